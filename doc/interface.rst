@@ -32,14 +32,19 @@ In functional mode ``test_mode`` and ``scan_en`` are held low. Every output is d
 Stream transfers
 ----------------
 
-A beat is transferred in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tvalid`` may go low between any two beats, inside a packet too, and the block never depends on how long the gap is. The block drives ``s_axis_tready`` low only in these cases:
+A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tvalid`` may go low between any two beats, inside a packet too, and the block never depends on how long the gap is.
 
-- during reset, and for 4 cycles after ``rst_n`` rises;
-- from the cycle after the last beat of a map until that map's backward pass has ended;
-- for up to 4 cycles after the last beat of a configuration packet, while the tiles load it;
-- while an error record waits to be loaded into the record register.
+``s_axis_tready`` is the output of a register whose D input does not depend on ``s_axis_tvalid``. Every accepted beat goes into an input register and is taken from it in the next cycle unless a hold is in force. When taking a beat starts a hold, ``s_axis_tready`` falls one cycle late, so one more beat can be accepted. That beat waits in the input register and is taken in the first cycle after the hold ends.
 
-Otherwise ``s_axis_tready`` is high. ``s_axis_tready`` does not depend combinationally on ``s_axis_tvalid``.
+In the rules below, edge ``e`` is the rising edge that ends the cycle in which the block takes the named beat from its input register. ``s_axis_tready`` is low in these cases and high otherwise:
+
+- Reset. It is low as given in section "Reset".
+- End of a map. After the last beat of a map, it falls at edge ``e`` and rises at the edge that starts step ``SSS_MAP_STEPS - 1`` of that map in the tiles. The drain that ends in that step waits while the previous map still has a record that has not been taken, so ``site_ready`` held low also holds the stream.
+- First beat of a configuration packet. It is low in the cycle after edge ``e``. From then until the second beat is accepted, it is high in every other cycle.
+- Second beat of a configuration packet. When the beat is well formed, it is low for two cycles from the edge at which the beat was accepted, while the tiles load configuration words 0, 1 and 2.
+- Last beat of a malformed packet. It falls at edge ``e`` and stays low until the error record is loaded into the site record register, and rises at the edge at which ``site_valid`` rises with that record.
+
+With ``s_axis_tvalid`` high throughout, the two beats of a configuration packet are accepted at consecutive edges and ``s_axis_tready`` is then low for two cycles, and the 2,048 beats of a map are accepted at consecutive edges.
 
 Packets
 -------
@@ -130,14 +135,17 @@ Status
 Reset
 -----
 
-``rst_n`` is sampled on the rising edge of ``clk``. It must be held low for at least 8 cycles. While it is low and for 4 cycles after it rises:
+``rst_n`` is sampled on the rising edge of ``clk`` and must be held low for at least 8 cycles. It passes through two registers in the top, and each tile registers it once more.
 
-- ``s_axis_tready`` and ``site_valid`` are low, and ``status_busy`` and ``status_error`` are low;
-- the map in progress, its candidates and any waiting record are discarded, and no record is sent for them;
-- the configuration is discarded, so the next map needs a configuration packet;
-- the sequence number returns to 0.
+If ``rst_n`` is sampled low at edge ``n``:
 
-If ``rst_n`` is sampled low at rising edge n, ``s_axis_tready`` is low from edge n+1 on. The top's logic enters reset at edge n+2 and the tiles at edge n+3, so no beat is accepted while any logic behind the port is in reset. ``s_axis_tready`` is cleared through its D input rather than its reset pin, which keeps its fall inside the timed output budget. A beat offered in the first cycle after reset is accepted once ``s_axis_tready`` rises. The SRAM contents are not cleared and are never read before they are written.
+- ``s_axis_tready`` is low from edge ``n + 1``. It is cleared through its D input rather than a reset pin, which keeps its fall inside the timed output budget.
+- The reset of the top's logic is asserted after edge ``n + 1`` and that of the tiles after edge ``n + 2``, so no beat is accepted while any logic behind the port is in reset. ``site_valid``, ``status_busy`` and ``status_error`` are low from edge ``n + 2``.
+- The map in progress, its candidates and any waiting record are discarded, and no record is sent for them.
+- The configuration is discarded, so the next map needs a configuration packet.
+- The sequence number returns to 0.
+
+If ``rst_n`` is then sampled high at edge ``m``, the top's logic leaves reset after edge ``m + 1`` and the tiles after edge ``m + 2``. ``s_axis_tready`` rises at edge ``m + 4``, so a beat offered in the first cycle after reset is accepted at edge ``m + 5``. The SRAM contents are not cleared and are never read before they are written.
 
 Test mode
 ---------
