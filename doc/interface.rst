@@ -70,7 +70,7 @@ Beat   Bits       Field                 Meaning
 1      8i+7:8i    safety[i], i = 0..15  score for a distance bin d >> 4
 =====  =========  ====================  ===============================================
 
-Bits 39, 47 and 127:76 of beat 0 are reserved and ignored. A second configuration packet before a map replaces the first.
+Bits 39, 47 and 127:76 of beat 0 are reserved and ignored. A second configuration packet before a map replaces the first. A malformed configuration packet leaves the configuration before it, if any, in force.
 
 Map packet
 ~~~~~~~~~~
@@ -115,7 +115,7 @@ Bits     Field       Meaning
 47:40    sequence    number of the map's outcome since reset, modulo 256
 =======  ==========  ====================================================
 
-All other bits are 0. Each map packet, and each malformed packet, gives one outcome: one to eight site records (the last with ``last`` set), or one record with ``no_site`` and ``last`` set, or one record with ``error`` and ``last`` set. The sequence number starts at 0 after reset and counts outcomes.
+All other bits are 0, and a no-site or error record has score and pick 0. Each map packet, and each malformed packet, gives one outcome: one to eight site records (the last with ``last`` set), or one record with ``no_site`` and ``last`` set, or one record with ``error`` and ``last`` set. The sequence number starts at 0 after reset and counts outcomes.
 
 Timing
 ------
@@ -130,7 +130,7 @@ The stream is held off after a map's last beat until that map's backward pass en
 Status
 ------
 
-``status_busy`` is high from the first accepted beat of a packet until the last record of its outcome has been taken, and whenever a map is in the tiles or the selector. It is low when the block is idle and no record waits. ``status_error`` is set as given above and cleared only by reset.
+``status_busy`` is high from the edge after the first beat of a packet is accepted until the last record of its outcome has been taken. It is also high while a valid configuration waits for its map, and whenever a map is in the tiles or the selector. It is low when the block is idle, holds no configuration and no record waits. ``status_error`` is set as given above and cleared only by reset.
 
 Reset
 -----

@@ -1,0 +1,131 @@
+CSARDAS-SSS verification
+========================
+
+We check ``sss_top`` against a reference model at its ports only. The model and the testbench were written from the CSARDAS-SSS interface description and the specification (section "Function"), without reading the RTL. The testbench sees nothing but the site records, the stream handshake and the status outputs, so every directed case is built so that the fault it targets changes a record.
+
+Reference model
+---------------
+
+``model/sss_model.py`` (Python 3 and numpy) computes hazard, dilation, both distance passes, scores, candidates and picks, and the records of a whole packet sequence with the packet, error and sequence rules. It is bit exact at the records.
+
+The model carries its own check, run with ``python3 model/sss_model.py --self-check``:
+
+- The two-pass chamfer is compared with a Dijkstra search over the 8-neighbour grid (steps 3 and 4, masked cells and the ring of cells just outside the map as sources, the result limited to 255) on 400 random masks of up to 14 x 14 cells, and on two long thin maps whose distances saturate.
+- The disk has 177 offsets and the half-widths of the specification.
+- In the turning map (one hazard cell at (40,80), and the border) d(50,60) is 47, and every cell matches the brute-force search.
+- The flat map of review finding 5 gives 8 sites.
+- The record fields sit at the documented bits.
+
+The two-pass chamfer is exact for this metric because the 3-4 weights are those of a metric with straight steps no dearer than diagonal ones and diagonal steps no dearer than two straight ones, and every cell can be crossed (masked cells are sources, never obstacles). A shortest path then uses at most two adjacent step directions, and its steps can be reordered so that the forward steps (east, south-east, south, south-west) all come before the backward ones (west, north-west, north, north-east). The forward pass carries the first part and the backward pass the rest. Saturation commutes with these minimums and sums. The check therefore compares for equality. It would not hold for masks whose cells block paths, or for weights such as 5-7-11 on a mask larger than 3 x 3.
+
+Broken variants
+~~~~~~~~~~~~~~~
+
+``--variant NAME`` runs the check on a deliberately broken model. The generator also uses the variants to prove that each directed case tells them apart from the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Fault
+     - Self-check result
+   * - min_passes
+     - two independent passes combined by a minimum (finding 3)
+     - fails, d(50,60) = 56
+   * - stale_boundary
+     - the in-row neighbour at a strip edge taken from the previous row, in both passes (finding 1)
+     - fails, d(50,60) = 48
+   * - halo_zero
+     - the 8-column halos never reach the neighbour strip (finding 2)
+     - passes, but ``test=boundary`` tells it apart
+   * - top16_cells
+     - the list holds the 16 best cells instead of block winners (finding 5)
+     - fails, 3 sites
+
+Case files
+----------
+
+``python3 model/gen_cases.py`` writes ``tests/cases/RUN.stim`` and ``tests/cases/RUN.exp`` for every run. Maps are not stored. A map is an elevation recipe (base, gradients, hashed noise, bumps, filled or raised rectangles) that the generator and the testbench expand in the same way, and the testbench compares its expansion with a checksum from the file. A stimulus word is 128 bits with the command in bits 127:120.
+
+======= ========== ===============================================================
+Command Name       Action
+======= ========== ===============================================================
+01      setup      timing checks on or off, watchdog, random seed
+02      gaps       chance of a TVALID gap before each beat, longest gap
+03      ready      chance of site_ready high each cycle (256 means always)
+04      ready_low  hold site_ready low for a number of cycles while the stream goes on
+05      beats      up to 16 raw beats with their TUSER and TLAST, such as configuration packets
+06      map        a map packet from a recipe: length, a beat with TUSER high, a reset after a beat
+07      idle       TVALID low for a number of cycles
+08      reset      now, after a number of cycles, or in mid-record after a number of records
+09      segment    the records after a reset
+======= ========== ===============================================================
+
+The expected file lists the records of each segment and ends each segment with ``8000000000000000``. A reset ends a segment, and only a prefix of its records can have been taken by then. The next segment starts with sequence 0 and no configuration.
+
+Testbench
+---------
+
+``tb/sss_tb.sv`` holds ``sss_top`` once as ``dut`` with test_mode, scan_en and scan_in at 0. Each run is selected with ``+test=NAME`` and reads its two case files with ``$readmemh``. The program drives the stream on the falling clock edge. The monitor samples on the rising edge and drives site_ready on the falling edge. Every run checks:
+
+- every record against the model, in order, including records beyond the expected ones;
+- site_valid and site_data held until the record is taken;
+- s_axis_tready high inside a packet when no error record is owed, and low in the cycle after a map's last beat;
+- the reset windows given below, and s_axis_tready high again five cycles after reset;
+- status_error set two cycles after the beat that shows a fault, never set without one, and sticky;
+- status_busy high while a packet, map or record is in progress, and low once the block is idle;
+- no unknown output after reset (this only bites in four-state simulation);
+- a run watchdog, and a stall watchdog of 40,000 cycles without a beat or a record.
+
+The reset checks count rising edges. If rst_n is sampled low first at edge n and high again first at edge m, s_axis_tready must be low at edges n+2 to m+3 and high at m+5. site_valid, status_busy and status_error must be low at edges n+3 to m+3, since the top's logic enters reset at edge n+2.
+
+The workload run prints these figures and holds them to the specification's bounds.
+
+======================== ================================================================== =======
+Figure                   Measured                                                           Bound
+======================== ================================================================== =======
+ingest_cycles            first to last map beat accepted, inclusive, worst map              2,048
+site_latency_cycles      map's last beat to the handshake of its last record, worst map     2,600
+map_period_cycles        first beat of one map to the first beat of the next, worst pair    none
+======================== ================================================================== =======
+
+Runs
+----
+
+Each run takes about a second in Verilator on one thread, about 9 s for all eleven.
+
+==================== ====== =====================================================================================
+Plusargs             Maps   Covers
+==================== ====== =====================================================================================
++test=workload       4      maps back to back with TVALID and site_ready high, 8 sites each, the figures (finding 4)
++test=random_a       4      random terrains and configurations, short TVALID gaps inside rows, site_ready at 70%
++test=random_b       4      long TVALID gaps, site_ready at 40%, reserved configuration bits set, a configuration
+                            replaced before its map (findings 12 and R1)
++test=boundary       8      paths that cross strip boundaries 32, 64 and 96 eastward and westward, and hazards in
+                            the outer 8 columns of every strip, each configuration proven to expose
+                            ``stale_boundary`` or ``halo_zero`` (findings 1 and 2)
++test=directed       3      the turning map, aimed at (50,60), in two configurations that expose ``min_passes``, and
+                            the flat map with site count 8 that gives 8 records (findings 3 and 5)
++test=extremes_a     5      aim point in each corner, site counts 0, 1, 8 and 15, radius 0 and 255, a cliff whose
+                            slope exceeds a threshold of 0xFFFF
++test=extremes_b     4      thresholds 0 on noisy and flat maps (all hazard, border only), a hazard-free map with an
+                            all-zero safety table, equal scores everywhere, a no-data block
++test=malformed      7      each malformed kind (configuration ending on its first beat, missing its TLAST, with
+                            TUSER low on beat 1, map without configuration, map ending at beat 700, map running to
+                            beat 2,053, TUSER high on beat 1,000), between good maps, with TVALID gaps
++test=backpressure   5      site_ready low for 9,000 cycles across three maps and three malformed packets, then at
+                            35% (finding 7)
++test=reset_a        3      reset of 8 cycles in mid-map, 8 cycles in mid-record, 37 cycles between a configuration
+                            and its map, a beat offered in the first cycle after each reset (finding R2)
++test=reset_b        5      resets of 8 and 19 cycles at fixed times in random traffic with gaps and back-pressure
+==================== ====== =====================================================================================
+
+Not covered here: scan shift, timing, the SRAM's BIST pins, and X propagation, which needs a four-state simulator.
+
+Results
+-------
+
+Against the RTL in the work tree, every record of every run matches the model. The workload run measured ingest_cycles 2048, site_latency_cycles 2436 and map_period_cycles 4367. All eleven runs fail on s_axis_tready, so each stands in ``tb/pending``:
+
+- s_axis_tready is still high in the cycle after a map's last beat, and the first beat of the next configuration packet is accepted during the hold-off (workload, edge 2068). An earlier RTL version passed this run.
+- s_axis_tready falls for single cycles inside a configuration packet while TVALID is low between its two beats (random_a, edge 18, first beat at edge 16).
