@@ -1,38 +1,18 @@
 {
   "top": "sss_top",
   "files": [
-    "rtl/sss_clock_gate.v",
-    "rtl/sss_halo_feeder.v",
-    "rtl/sss_ingest.v",
-    "rtl/sss_lane.v",
-    "rtl/sss_phase_control.v",
-    "rtl/sss_record_output.v",
-    "rtl/sss_selector.v",
-    "rtl/sss_selector_block.v",
-    "rtl/sss_selector_charge.v",
-    "rtl/sss_selector_list.v",
-    "rtl/sss_selector_tree.v",
-    "rtl/sss_sram_wrapper.v",
-    "rtl/sss_status.v",
-    "rtl/sss_tile.v",
-    "rtl/sss_tile_backward.v",
-    "rtl/sss_tile_config.v",
-    "rtl/sss_tile_control.v",
-    "rtl/sss_tile_dilation.v",
-    "rtl/sss_tile_forward.v",
-    "rtl/sss_tile_hazard.v",
-    "rtl/sss_tile_line_buffer.v",
-    "rtl/sss_tile_mask.v",
-    "rtl/sss_tile_mask_cell.v",
-    "rtl/sss_tile_mask_column.v",
-    "rtl/sss_tile_reset.v",
-    "rtl/sss_tile_row_assembly.v",
-    "rtl/sss_tile_row_store.v",
-    "rtl/sss_tile_score.v",
-    "rtl/sss_tile_skew_buffer.v",
-    "rtl/sss_tile_window_file.v",
     "rtl/sss_top.v",
-    "rtl/sss_top_reset.v"
+    "rtl/sss_top_reset.v",
+    "rtl/sss_ingest.v",
+    "rtl/sss_phase_control.v",
+    "rtl/sss_lane.v",
+    "rtl/sss_halo_feeder.v",
+    "rtl/sss_sram_wrapper.v",
+    "rtl/sss_selector*.v",
+    "rtl/sss_record_output.v",
+    "rtl/sss_status.v",
+    "rtl/sss_tile*.v",
+    "rtl/sss_clock_gate.v"
   ],
   "inc": [
     "rtl"
@@ -49,17 +29,6 @@
     "active": "low",
     "sync": true
   },
-  "spec": "doc/spec.rst",
-  "model": "model/sss_model.py",
-  "platform": "ihp-sg13g2",
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  },
   "bench": {
     "top": "sss_tb",
     "files": [
@@ -68,10 +37,7 @@
     "inc": [
       "rtl"
     ],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 20,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random_a",
@@ -84,16 +50,31 @@
       "+test=backpressure",
       "+test=reset_a",
       "+test=reset_b"
-    ]
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20
   },
+  "spec": "doc/spec.rst",
+  "model": "model/sss_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "sss_tile"
   ],
+  "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/sss_top/config.mk",
     "sdc": [
       "constraints/sss_top.sdc"
     ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
   }
 }

@@ -81,3 +81,32 @@ The selector takes ``n = min(site_count, 8)`` and the map's ``divert_coef`` and 
 3. Every remaining candidate with ``q = dr*dr + dc*dc <= R*R`` from the pick is dropped, the pick itself included. Every other one has its working score reduced by ``(divert_coef * q) >> 8``, floored at 0.
 
 The last record of the map has ``last`` set. A map with no pick (``n = 0``, or no candidate above 0) gives one record with ``no_site`` and ``last`` set.
+
+Microarchitecture
+-----------------
+
+Every map-pipeline register of a tile, and every register of the top's halo feeder, advances only in a *step*: a cycle in which the top's registered strobe ``lane_advance`` is high. During ingest there is one step for each accepted map beat, so beat ``b`` of a map is step ``b``. After the last beat the top keeps stepping, through the drain and the backward pass, up to step ``SSS_MAP_STEPS - 1`` (4,361). Slot, halo and skew delays all count steps, so a TVALID gap or a stall before the backward pass stops every tile and the feeder together and changes no result.
+
+The units and their schedules are described in three further chapters of this specification: "Tile mask front end" (line buffer, hazard, row assembly, window file and dilation), "Tile distance passes and scoring" (configuration, control, skew buffer, both passes and scoring) and "Top microarchitecture" (stream ports, parser, phase control, lanes, halo feeder, SRAM wrappers, selector, record output, status and reset).
+
+Changes to the plan
+-------------------
+
+=====  ========================================================================  ======================================================================
+#      Change                                                                     Reason
+=====  ========================================================================  ======================================================================
+1      CELLS_PER_CYCLE is fixed at 2 and the RTL is written for 2 only.           The 2,048-cycle ingest bound holds only at 2, and the trial synthesis
+                                                                                  already gives more than the planned cells at 2.
+2      One registered step strobe (``lane_advance``) steps every tile stage and  A TVALID gap inside a row must not move one tile's wavefront against
+       every halo feeder register.                                                its neighbour's (second review, case R1).
+3      Window file rows are 46 bits (7 + 32 + 7), not 48.                        The outermost halo column on each side is never read by the disk.
+4      ``s_axis_tready`` is cleared through its D input from the first reset     The reset-to-output arc of a far reset tree is not timed (second
+       register, and the top's logic is reset from a second register one cycle   review, case R2).
+       later; each tile adds its own register.
+5      ``s_axis_tready`` may fall one cycle late, and the beat accepted then     Only the handshake gate may stand between a pin and its flop, so the
+       waits in the input register.                                               register's D input cannot depend on ``s_axis_tvalid``.
+6      The configuration reaches the tiles as three 64-bit words on the lane     It reuses the lane port and needs no wide configuration bus into each
+       port after the packet, with the stream held for two cycles.                tile.
+7      Previous-row distances of both passes are kept in one 32 x 8 register     The passes of one tile never overlap, and row 127 needs no SRAM read
+       file in each tile, and the SRAM holds only the forward result.             at the turn in tile 3.
+=====  ========================================================================  ======================================================================

@@ -141,17 +141,9 @@ class Run:
     def _records(self):
         return model.stream_records(self.packets)
 
-    def _error_before(self):
-        records = self._records()
-        errors = [i + 1 for i, word in enumerate(records) if (word >> 34) & 1]
-        return errors[-1] if errors else 0
-
     def _packet(self, packet):
-        error_before = self._error_before()
         self.packets.append(packet)
-        after = len(self._records())
-        assert after < 256
-        return error_before, after
+        assert len(self._records()) < 256
 
     def gaps(self, probability, longest=4):
         self.words.append((OP_GAPS << 120) | probability | (longest << 16))
@@ -166,12 +158,11 @@ class Run:
         self.words.append((OP_IDLE << 120) | cycles)
 
     def beats(self, flags, data, fault_beat=None):
-        before, after = self._packet(model.Packet(flags, config_beats=tuple(data[:2]) if len(data) >= 2 else None))
+        self._packet(model.Packet(flags, config_beats=tuple(data[:2]) if len(data) >= 2 else None))
         users = sum(user << i for i, (user, _) in enumerate(flags))
         lasts = sum(last << i for i, (_, last) in enumerate(flags))
         fault = 0xFF if fault_beat is None else fault_beat
-        self.words.append((OP_BEATS << 120) | len(flags) | (users << 8) | (lasts << 24) | (before << 48)
-                          | (fault << 64) | (after << 80))
+        self.words.append((OP_BEATS << 120) | len(flags) | (users << 8) | (lasts << 24) | (fault << 64))
         self.words += list(data)
 
     def config(self, config, reserved=0):
@@ -186,24 +177,21 @@ class Run:
         packet = model.Packet(flags, elevation=elevation)
         well_formed = configured and packet.well_formed()
         if reset_after is None:
-            before, after = self._packet(packet)
-        else:
-            before, after = self._error_before(), len(self._records())
+            self._packet(packet)
         words = terrain.words(checksum(elevation))
         self.words.append((OP_MAP << 120) | length | ((NONE16 if user_beat is None else user_beat) << 16)
                           | ((len(words) - 1) << 32) | (int(well_formed) << 40)
                           | ((NONE16 if reset_after is None else reset_after) << 48) | (reset_cycles << 64)
-                          | (after << 80) | ((NONE16 if fault_beat is None else fault_beat) << 96)
-                          | (before << 112))
+                          | ((NONE16 if fault_beat is None else fault_beat) << 96))
         self.words += words
         if reset_after is not None:
             self.pending_reset = True
         return elevation
 
-    def reset(self, cycles=8, trigger=RESET_NOW, count=0):
+    def reset(self, cycles=8, trigger=RESET_NOW, count=0, test_mode=False):
         if trigger == RESET_MID_RECORD:
             assert len(self._records()) > count, "the reset needs a record on offer"
-        self.words.append((OP_RESET << 120) | cycles | (trigger << 16) | (count << 32))
+        self.words.append((OP_RESET << 120) | cycles | (trigger << 16) | (int(test_mode) << 20) | (count << 32))
         self.pending_reset = True
 
     def segment(self):
@@ -429,7 +417,40 @@ def run_directed():
     require_detection(flat(), config, "top16_cells", "bunching")
     run.config(config)
     run.map(flat())
+
+    # The cliff masks up to column 72, so the best cell lies one odd column east of the aim point.
+    cliff = Terrain(base=1000).add(0, 127, 65, 127, 5000)
+    config = single_hazard_config(aim_row=60, aim_col=72, fuel_coef=255, site_count=1, safety=[200] * 16)
+    assert sites(cliff, config) == [(60, 73, 200, 0)]
+    run.config(config)
+    run.map(cliff)
+
+    # One raised cell below 1024 makes its west neighbour rough only through its east column.
+    bump = Terrain(base=500).add(60, 60, 46, 46, 300)
+    run.config(east_column_config(bump))
+    run.map(bump)
     return run
+
+
+def mask_sites(mask, config):
+    return model.picks(model.candidates(model.scores(model.distance(model.dilate(mask)), config)), config)
+
+
+def east_column_config(terrain):
+    good = model.hazard(terrain.elevation(), 0xFFFF, 200)
+    bad = good.copy()
+    bad[59:62, 45] = False
+    assert good[59:62, 45].all() and int(good[1:-1, 1:-1].sum()) == 9
+    near = model.distance(model.dilate(good))
+    far = model.distance(model.dilate(bad))
+    for row, col in np.argwhere((near >> 4) != (far >> 4)).tolist():
+        for peak in (near[row, col] >> 4, far[row, col] >> 4):
+            config = single_hazard_config(slope_threshold=0xFFFF, roughness_threshold=200, aim_row=row, aim_col=col,
+                                          fuel_coef=255, exclusion_radius=3, divert_coef=64,
+                                          safety=bin_peak_safety(int(peak)))
+            if mask_sites(good, config) != mask_sites(bad, config):
+                return config
+    raise SystemExit("no configuration shows the missing east column")
 
 
 def run_extremes_a():
@@ -485,16 +506,41 @@ def run_malformed():
     run.map(random_terrain(rng), fault_beat=0, configured=False)
     random_map(run, length=700, fault_beat=699)
     random_map(run, length=model.MAP_BEATS + 5, fault_beat=model.MAP_BEATS - 1)
+    # long enough to reach the backward pass if the abandoned map kept its steps
+    random_map(run, length=2 * model.MAP_BEATS + 600, fault_beat=model.MAP_BEATS - 1)
     random_map(run, user_beat=1000, fault_beat=1000)
     random_map(run)
+
+    # a malformed configuration between a good one and its map leaves the good one in force
+    terrain, kept, dropped = kept_config_case(rng)
+    run.config(kept)
+    run.beats([(1, 0), (0, 1)], list(dropped.beats()), fault_beat=1)
+    run.map(terrain)
+    run.config(kept)
+    run.beats([(1, 1)], [dropped.beats()[0]], fault_beat=0)
+    run.map(terrain)
     return run
+
+
+def kept_config_case(rng):
+    while True:
+        terrain = random_terrain(rng)
+        kept = random_config(rng, terrain)
+        kept.site_count = 8
+        dropped = random_config(rng, terrain)
+        # a partial load of the dropped packet takes its first beat and keeps the safety table
+        mixed = model.Config(**{name: getattr(dropped, name) for name, _, _ in model.Config.FIELDS})
+        mixed.safety = kept.safety
+        good = sites(terrain, kept)
+        if len(good) >= 2 and good != sites(terrain, dropped) and good != sites(terrain, mixed):
+            return terrain, kept, dropped
 
 
 def run_backpressure():
     run = Run("backpressure", 71)
     rng = run.rng
     run.ready(256)
-    random_map(run)
+    random_map(run, least_sites=4)
     run.ready_low(9000)
     random_map(run)
     run.beats([(1, 1)], [0], fault_beat=0)
@@ -520,7 +566,7 @@ def run_reset_a():
     run.segment()
 
     run.config(random_config(rng))
-    run.reset(cycles=37)
+    run.reset(cycles=37, test_mode=True)
     run.segment()
 
     run.map(random_terrain(rng), fault_beat=0, configured=False)

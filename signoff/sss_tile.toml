@@ -1,10 +1,16 @@
 include = "signoff/sss_tile.limits.toml"
 design = "designs/sss_tile.json"
 
+[vars]
+tile = "build/orfs/results/ihp-sg13g2/sss_tile/base"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/sss_tile/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/sss_tile/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/sss_tile/base/6_final.gds"
+synth = "$tile/1_2_yosys.v"
+odb = "$tile/6_final.odb"
+gds = "$tile/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"
@@ -14,8 +20,19 @@ sdc = ["constraints/sss_tile.sdc"]
 name = "shift"
 sdc = ["constraints/sss_tile.sdc"]
 
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
+# Port budgets derived from the top's (Tile flow and constraints, section Tile constraints)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-1.0, 3.5]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-1.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

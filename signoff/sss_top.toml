@@ -1,20 +1,15 @@
 include = "signoff/sss_top.limits.toml"
 design = "designs/sss_top.json"
-patience = 4
+patience = 3
+
+[vars]
+tile = "build/orfs/results/ihp-sg13g2/sss_tile/base"
+top = "build/flow_top/results/ihp-sg13g2/sss_top/base"
 
 [files]
-synth = "build/orfs/results/ihp-sg13g2/sss_top/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/sss_top/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/sss_top/base/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "sss_tile"
-lef = "build/views/sss_tile.lef"
-gds = "build/views/sss_tile.gds"
-lib = { slow = "build/views/sss_tile_slow.lib", typical = "build/views/sss_tile_typ.lib", fast = "build/views/sss_tile_fast.lib" }
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,8 +19,11 @@ sdc = ["constraints/sss_top.sdc"]
 name = "shift"
 sdc = ["constraints/sss_top.sdc"]
 
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement"
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "sss_tile"
+lef = "$tile/sss_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/sss_tile_slow.lib", fast = "$tile/sss_tile_fast.lib", typical = "$tile/sss_tile_typ.lib" }

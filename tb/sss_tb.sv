@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "sss_params.vh"
+
 module sss_tb;
 
   // OPCODES AND MARKERS
@@ -22,6 +24,7 @@ module sss_tb;
   localparam int SITE_LATENCY_BOUND = 2600;
   localparam int DRAIN_TIMEOUT = 60000;
   localparam int STALL_TIMEOUT = 40000;
+  localparam int DRAIN_STEPS = `SSS_MAP_STEPS - MAP_BEATS;
 
   // DUT SIGNALS
   logic clk;
@@ -37,6 +40,7 @@ module sss_tb;
   logic status_busy;
   logic status_error;
   logic [7:0] scan_out;
+  logic test_mode;
 
   sss_top dut (
     .clk(clk),
@@ -51,7 +55,7 @@ module sss_tb;
     .site_ready(site_ready),
     .status_busy(status_busy),
     .status_error(status_error),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'd0),
     .scan_out(scan_out)
@@ -82,19 +86,14 @@ module sss_tb;
   int reset_left;
   int reset_timer;
   int reset_timer_length;
+  int reset_length;
+  bit reset_test_mode;
   bit reset_released;
   int resets_started;
   int resets_seen;
 
-  bit packet_open;
-  int unsigned open_edge;
-  int open_error_before;
   int fault_edge;
   int unsigned progress_edge;
-  int unsigned map_end_edge;
-
-  int unsigned busy_start_queue [$];
-  int busy_after_queue [$];
   int unsigned last_beat_queue [$];
 
   int gap_probability;
@@ -141,6 +140,7 @@ module sss_tb;
   task automatic start_reset(input int cycles);
     rst_n = 1'b0;
     reset_left = cycles;
+    reset_length = cycles;
     resets_started++;
     fault_edge = -1;
   endtask
@@ -150,6 +150,8 @@ module sss_tb;
     @(negedge clk);
     edge_count++;
     if (reset_left > 0) begin
+      // Raise test_mode only while every stage is already held in reset, so that it changes nothing.
+      test_mode = reset_test_mode && reset_left > 3 && reset_length - reset_left >= 3;
       reset_left--;
       if (reset_left == 0) begin
         rst_n = 1'b1;
@@ -194,19 +196,9 @@ module sss_tb;
     end
   endtask
 
-  task automatic note_beat(input int beat, input bit last, input int fault_beat, input int error_before,
-                           input int after);
-    if (beat == 0) begin
-      packet_open = 1'b1;
-      open_edge = edge_count;
-      open_error_before = error_before;
-      busy_start_queue.push_back(edge_count);
-      busy_after_queue.push_back(after);
-    end
+  task automatic note_fault(input int beat, input int fault_beat);
     if (beat == fault_beat && fault_edge < 0 && reset_left == 0)
       fault_edge = int'(edge_count);
-    if (last)
-      packet_open = 1'b0;
   endtask
 
   // MAP EXPANSION
@@ -295,7 +287,7 @@ module sss_tb;
       bit accepted;
       offer(stim[at + 1 + beat], command[8 + beat], command[24 + beat], accepted);
       if (accepted)
-        note_beat(beat, command[24 + beat], int'(command[71:64]), int'(command[55:48]), int'(command[87:80]));
+        note_fault(beat, int'(command[71:64]));
       if (reset_released) begin
         aborted = 1'b1;
         return;
@@ -325,7 +317,7 @@ module sss_tb;
       last = beat == length - 1;
       offer(map_beat(beat), beat == user_beat, last, accepted);
       if (accepted) begin
-        note_beat(beat, last, fault_beat, int'(command[119:112]), int'(command[87:80]));
+        note_fault(beat, fault_beat);
         if (well_formed && beat == 0) begin
           first_edge = edge_count;
           if (maps_timed > 0 && int'(edge_count - last_map_start) > period_worst)
@@ -336,7 +328,6 @@ module sss_tb;
           if (int'(edge_count - first_edge + 1) > ingest_worst)
             ingest_worst = int'(edge_count - first_edge + 1);
           last_beat_queue.push_back(edge_count);
-          map_end_edge = edge_count;
           maps_timed++;
         end
         if (beat == reset_after)
@@ -349,19 +340,139 @@ module sss_tb;
     end
   endtask
 
-  // RECORDS MONITOR AND SITE_READY
+  // STREAM AND RECORD MONITOR
+  typedef enum {TAKE_PLAIN, TAKE_CONFIG_FIRST, TAKE_MAP_END, TAKE_ERROR} take_t;
+
   int low_count;
   int high_count;
   logic prev_offered;
   logic [63:0] prev_data;
   bit prev_quiet;
   logic ready_next;
-  int unsigned reported_open_edge;
+
+  // packet parser at the port
+  bit in_packet;
+  bit packet_config;
+  bit packet_bad;
+  int packet_beat;
+  bit config_held;
+  int outcomes_started;
+  int outcomes_done;
+
+  // input register
+  bit held_full;
+  take_t held_take;
+  int held_outcome;
+
+  // rules that hold s_axis_tready low
+  bit alternate_on;
+  int unsigned alternate_from;
+  int unsigned alternate_until;
+  int unsigned words_until;
+  bit drain_on;
+  bit drain_clear;
+  int unsigned drain_take_edge;
+  int unsigned drain_clear_edge;
+  int drain_outcome;
+  bit error_on;
+  int error_sequence;
+
+  bit idle_history [0:2];
+  int ready_reports;
+  bit powered;
+
+  // The tiles run step 2047 in the cycle after edge e, and a drain held for a record resumes in the cycle
+  // after the take, so the release edge counts from the later of the two.
+  function automatic int unsigned drain_release();
+    int unsigned start;
+    start = drain_take_edge;
+    if (drain_clear_edge > start)
+      start = drain_clear_edge;
+    return start + DRAIN_STEPS + 1;
+  endfunction
+
+  task automatic clear_stream_state();
+    in_packet = 1'b0;
+    packet_beat = 0;
+    config_held = 1'b0;
+    outcomes_started = 0;
+    outcomes_done = 0;
+    held_full = 1'b0;
+    alternate_on = 1'b0;
+    words_until = 0;
+    drain_on = 1'b0;
+    error_on = 1'b0;
+  endtask
+
+  // Classify an accepted beat by the packet rules, and note what its take will start.
+  task automatic accept_beat(input bit user, input bit last, input int unsigned at);
+    take_t take;
+    take = TAKE_PLAIN;
+    if (!in_packet) begin
+      in_packet = 1'b1;
+      packet_config = user;
+      packet_bad = 1'b0;
+      packet_beat = 0;
+      if (!user) begin
+        packet_bad = !config_held;
+        config_held = 1'b0;
+        held_outcome = outcomes_started;
+        outcomes_started++;
+      end
+    end else begin
+      packet_beat++;
+    end
+
+    if (packet_config) begin
+      if (packet_beat == 0 && !last)
+        take = TAKE_CONFIG_FIRST;
+      if (packet_beat == 0 && last)
+        packet_bad = 1'b1;
+      if (packet_beat == 1) begin
+        // The register cannot see this acceptance in time, so the pattern still sets the next edge.
+        alternate_until = at + 1;
+        if (!user || !last)
+          packet_bad = 1'b1;
+        else if (!packet_bad)
+          words_until = at + 2;
+      end
+    end else begin
+      if (packet_beat > 0 && user)
+        packet_bad = 1'b1;
+      if ((packet_beat < MAP_BEATS - 1 && last) || (packet_beat == MAP_BEATS - 1 && !last))
+        packet_bad = 1'b1;
+    end
+
+    if (last) begin
+      in_packet = 1'b0;
+      if (packet_config && !packet_bad) begin
+        config_held = 1'b1;
+      end else if (packet_bad) begin
+        take = TAKE_ERROR;
+        if (packet_config) begin
+          held_outcome = outcomes_started;
+          outcomes_started++;
+        end
+      end else begin
+        take = TAKE_MAP_END;
+      end
+    end
+
+    if (held_full)
+      fail("beat accepted while the input register still holds one");
+    held_full = 1'b1;
+    held_take = take;
+  endtask
 
   always @(posedge clk) begin
     bit quiet;
     bit taken;
-    bit busy_needed;
+    bit accepted;
+    bit error_seen;
+    bit blocked;
+    bit expect_ready;
+    bit check_ready;
+    bit idle;
 
     monitor_edge++;
 
@@ -374,19 +485,38 @@ module sss_tb;
       high_count++;
     end
     quiet = rst_n && low_count > 0 && high_count > 6;
+    accepted = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+    taken = site_valid === 1'b1 && site_ready === 1'b1;
 
     // reset windows
-    if ((!rst_n && low_count >= 3) || (rst_n && high_count <= 4))
-      if (s_axis_tready !== 1'b0)
-        fail("s_axis_tready not low during or right after reset");
     if ((!rst_n && low_count >= 4) || (rst_n && high_count <= 4)) begin
       if (site_valid !== 1'b0)
         fail("site_valid not low during or right after reset");
       if (status_busy !== 1'b0 || status_error !== 1'b0)
         fail("status not low during or right after reset");
     end
-    if (rst_n && high_count == 6 && s_axis_tready !== 1'b1)
-      fail("s_axis_tready not high five cycles after reset");
+
+    // expected s_axis_tready
+    error_seen = error_on && site_valid === 1'b1 && site_data[34] && site_data[47:40] == error_sequence[7:0];
+    if (error_seen)
+      error_on = 1'b0;
+    if (drain_on && drain_clear && monitor_edge > drain_release())
+      drain_on = 1'b0;
+    blocked = drain_on || error_on;
+    expect_ready = !blocked && monitor_edge > words_until
+                   && !(alternate_on && monitor_edge >= alternate_from && monitor_edge <= alternate_until
+                        && (monitor_edge - alternate_from) % 2 == 0);
+    if (!rst_n && low_count >= 3)
+      powered = 1'b1;
+    check_ready = powered;
+    if ((!rst_n && low_count >= 3) || (rst_n && high_count <= 5))
+      expect_ready = 1'b0;
+    if (check_ready && s_axis_tready !== expect_ready) begin
+      ready_reports++;
+      if (ready_reports <= 4)
+        fail($sformatf("s_axis_tready %b, expected %b (drain %0d, error record %0d, configuration words to %0d, alternate %0d from %0d)",
+                       s_axis_tready, expect_ready, drain_on, error_on, words_until, alternate_on, alternate_from));
+    end
 
     // segment change after a program reset
     if (rst_n && high_count == 1 && resets_seen < resets_started) begin
@@ -396,8 +526,6 @@ module sss_tb;
       if (expected[pointer] == SEGMENT_END)
         pointer++;
       segment_taken = 0;
-      busy_start_queue.delete();
-      busy_after_queue.delete();
       last_beat_queue.delete();
     end
 
@@ -415,7 +543,6 @@ module sss_tb;
     end
 
     // records in order
-    taken = site_valid === 1'b1 && site_ready === 1'b1;
     if (taken) begin
       progress_edge = monitor_edge;
       if (expected[pointer][63])
@@ -433,7 +560,42 @@ module sss_tb;
         segment_taken++;
         records_taken++;
       end
+      if (site_data[32] === 1'b1) begin
+        outcomes_done++;
+        if (drain_on && !drain_clear && outcomes_done >= drain_outcome) begin
+          drain_clear = 1'b1;
+          drain_clear_edge = monitor_edge;
+        end
+      end
     end
+
+    // take from the input register, then accept
+    if (held_full && !blocked) begin
+      held_full = 1'b0;
+      case (held_take)
+        TAKE_CONFIG_FIRST: begin
+          alternate_on = 1'b1;
+          alternate_from = monitor_edge + 1;
+          alternate_until = '1;
+        end
+        TAKE_MAP_END: begin
+          drain_on = 1'b1;
+          drain_take_edge = monitor_edge;
+          drain_outcome = held_outcome;
+          drain_clear = outcomes_done >= held_outcome;
+          drain_clear_edge = 0;
+        end
+        TAKE_ERROR: begin
+          error_on = 1'b1;
+          error_sequence = held_outcome;
+        end
+        default: ;
+      endcase
+    end
+    if (accepted && rst_n)
+      accept_beat(s_axis_tuser, s_axis_tlast, monitor_edge);
+    if (!rst_n && low_count >= 2)
+      clear_stream_state();
 
     // status_error
     if (quiet && status_error === 1'b1 && (fault_edge < 0 || int'(monitor_edge) <= fault_edge))
@@ -441,27 +603,12 @@ module sss_tb;
     if (quiet && fault_edge >= 0 && int'(monitor_edge) >= fault_edge + 2 && status_error !== 1'b1)
       fail("status_error not set two cycles after the faulty beat");
 
-    // status_busy
-    while (busy_after_queue.size() > 0 && segment_taken >= busy_after_queue[0]) begin
-      void'(busy_start_queue.pop_front());
-      void'(busy_after_queue.pop_front());
-    end
-    busy_needed = site_valid === 1'b1 || (packet_open && monitor_edge >= open_edge + 2)
-                  || (busy_start_queue.size() > 0 && monitor_edge >= busy_start_queue[0] + 2);
-    if (quiet && busy_needed && status_busy !== 1'b1)
-      fail("status_busy low while a packet, map or record is in progress");
-
-    // stream held off after a map
-    if (quiet && map_end_edge != 0 && monitor_edge == map_end_edge + 1 && s_axis_tready !== 1'b0)
-      fail("s_axis_tready still high in the cycle after the last beat of a map");
-
-    // s_axis_tready inside a packet
-    if (quiet && packet_open && monitor_edge > open_edge && segment_taken >= open_error_before
-        && s_axis_tready !== 1'b1 && reported_open_edge != open_edge) begin
-      reported_open_edge = open_edge;
-      fail($sformatf("s_axis_tready low inside a packet (first beat at edge %0d) with no error record waiting",
-                     open_edge));
-    end
+    // status_busy registers the state of the cycle before, so it lags the parser by two edges
+    if (powered && !(!rst_n && low_count == 3) && status_busy !== !idle_history[1])
+      fail($sformatf("status_busy %b, expected %b", status_busy, !idle_history[1]));
+    idle = !held_full && !in_packet && !config_held && outcomes_done >= outcomes_started;
+    idle_history[1] = idle_history[0];
+    idle_history[0] = idle;
 
     // watchdogs
     if (monitor_edge > watchdog_limit) begin
@@ -511,6 +658,7 @@ module sss_tb;
     watchdog_limit = 400000;
     rst_n = 1'b0;
     s_axis_tvalid = 1'b0;
+    test_mode = 1'b0;
     s_axis_tdata = '0;
     s_axis_tuser = 1'b0;
     s_axis_tlast = 1'b0;
@@ -554,6 +702,7 @@ module sss_tb;
         OP_BEATS: run_beats(at, aborted);
         OP_MAP: run_map(at, aborted);
         OP_RESET: begin
+          reset_test_mode = command[20];
           case (command[17:16])
             2'd0: start_reset(int'(command[15:0]));
             2'd1: begin
@@ -581,7 +730,6 @@ module sss_tb;
               tick();
           reset_released = 1'b0;
           force_after = -1;
-          packet_open = 1'b0;
         end
         default: begin
           fail($sformatf("case file: unknown command %02h at word %0d", command[127:120], at));
@@ -592,7 +740,6 @@ module sss_tb;
       // a reset abandons the rest of its segment
       if (aborted || (reset_released && command[127:120] != OP_SEGMENT)) begin
         s_axis_tvalid = 1'b0;
-        packet_open = 1'b0;
         while (stim[next][127:120] != OP_SEGMENT && stim[next][127:120] != OP_END)
           next += command_length(next);
       end
