@@ -96,12 +96,12 @@ sB+1   safety[d >> 4] less fuel, floored at 0, and 0 where d = 0
 
 The split at bit 8 of q gives exactly (fuel_coef x q) >> 8, because the high product has no bits below bit 8. The score stage reads d from row store position 0, where the backward pass pushed it at the end of sB.
 
-``score_row`` and ``score_pair`` form an 11-bit counter that is cleared with ``lane_first`` and decremented with every score, so the first score of a map carries row 127 and pair 15. ``score_valid`` is loaded every cycle with ``lane_advance`` and the score stage's flag, and it is therefore high for exactly one cycle per pair.
+``score_row`` and ``score_pair`` form an 11-bit counter that is cleared in step 0 and decremented with every score, so the first score of a map carries row 127 and pair 15. ``score_valid`` is loaded every cycle with ``lane_advance`` and the score stage's flag, and it is therefore high for exactly one cycle per pair.
 
 Abandoned maps and reset
 ------------------------
 
-Every pipeline flag is cleared at the end of step 0 (``lane_first``). In step 0 itself a stale flag of an abandoned map can still be high, so ``mem_enable`` and ``score_valid`` are masked with ``lane_first`` in that step. Distances never depend on stale storage. Forward row 0 and backward row 127 force their previous rows, the row store is filled before it is read, and every SRAM word that the backward pass reads was written by the same map's forward pass.
+The tile marks step 0 itself. Configuration word 0 comes ahead of every map that reaches the tiles, so its arrival sets a first-step register, which the next step clears. Every pipeline flag is cleared at the end of step 0. In step 0 itself a stale flag of an abandoned map can still be high, so ``mem_enable`` and ``score_valid`` are masked with the first-step register in that step. The flag comes from a register inside the tile rather than from a port, which keeps it off the input budget. Distances never depend on stale storage. Forward row 0 and backward row 127 force their previous rows, the row store is filled before it is read, and every SRAM word that the backward pass reads was written by the same map's forward pass.
 
 The tile registers ``rst_n`` once and drives the asynchronous resets of its control flops (step counter, pass flags and counters, ``mem_enable``, ``mem_write``, the score index and ``score_valid``) from that register. With ``test_mode`` high the register is bypassed, so that a shifted 0 never resets the tile. Data registers have no reset.
 

@@ -3,7 +3,7 @@ Tile mask front end
 
 The mask front end (``sss_tile_mask``) turns the strip's elevation lanes into the hazard flags ``H`` and the dilated mask ``M`` of the specification (section "Function"). It handles two cells a step in five units: line buffer, hazard, row assembly, window file and dilation. Every register changes only at the end of a step (``lane_advance`` high) through ``sss_clock_gate``. No register has a reset, because every value that reaches a kept output is written earlier in the same map.
 
-All steps below count from ``lane_first`` (step 0) and are those of ``step_index``. Row ``r`` pair ``k`` means columns ``32t+2k`` and ``32t+2k+1`` of strip ``t``.
+All steps below count from step 0 of the map and are those of ``step_index``. Row ``r`` pair ``k`` means columns ``32t+2k`` and ``32t+2k+1`` of strip ``t``.
 
 Ports
 -----

@@ -53,7 +53,7 @@ A fault is found from the parser state and the beat in the input register, also 
 Phase control and lanes
 -----------------------
 
-A good map beat that is taken is also a step: the lanes register the beat slices with ``lane_advance`` and, on beat 0, ``lane_first``. After beat 2,047 the phase control waits until the selector is idle and the record register is empty, pulses ``selector_take`` and then issues a step every cycle up to and including step ``SSS_MAP_STEPS - 1``. The parser releases its map hold on that last step. A malformed map stops getting steps at the beat that shows the fault.
+A good map beat that is taken is also a step: the lanes register the beat slices with ``lane_advance``. The tiles count step 0 from the configuration words that precede every map. After beat 2,047 the phase control waits until the selector is idle and the record register is empty, pulses ``selector_take`` and then issues a step every cycle up to and including step ``SSS_MAP_STEPS - 1``. The parser releases its map hold on that last step. A malformed map stops getting steps at the beat that shows the fault.
 
 =========  ============================================
 lane_data  Contents for tile t
@@ -64,7 +64,7 @@ lane_data  Contents for tile t
 15:0       column 2k+1 of strip t-1, 0xFFFF for t = 0
 =========  ============================================
 
-The lane data register loads on a map beat or a configuration word. ``lane_advance``, ``lane_first``, ``lane_config_valid`` and ``lane_config_index`` are loaded every cycle. Each tile has its own lane so that the registers can be placed in its bay.
+The lane data register loads on a map beat or a configuration word. ``lane_advance``, ``lane_config_valid`` and ``lane_config_index`` are loaded every cycle. Each tile has its own lane so that the registers can be placed in its bay.
 
 Halo feeder
 -----------

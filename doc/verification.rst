@@ -177,7 +177,7 @@ Survivor                                           Test added                   
 
 These survivors have no test, because no sequence at the ports shows them:
 
-- ``!lane_first`` in the backward fetch and forward compute valid, tile 2. A map is only abandoned during ingest, before its backward pass, and a later map's own forward pass rewrites the state before it is read.
+- ``!first_step`` (formerly the ``lane_first`` port) in the backward fetch and forward compute valid, tile 2. A map is only abandoned during ingest, before its backward pass, and a later map's own forward pass rewrites the state before it is read.
 - the window file's ``pair_select`` bit in row 4 and the halo column's ``old_over_mid`` in tile 3. A one-cell change in these hazard terms is hidden by the disks of the neighbouring hazard cells, which the same raised elevation always produces.
 - the lane data enable stuck on. It only adds loads that no step reads.
 - ``~scan_en`` stuck in the SRAM wrapper's access enable. scan_en is held low in functional mode.

@@ -6,7 +6,6 @@ module sss_lane (
   input  wire        scan_en,
 
   input  wire        step_strobe,
-  input  wire        step_first,
   input  wire        map_beat,
   input  wire [63:0] map_slice,     // {east even, own odd, own even, west odd}
   input  wire        config_send,
@@ -14,7 +13,6 @@ module sss_lane (
   input  wire [63:0] config_word,
 
   output reg         lane_advance,
-  output reg         lane_first,
   output reg  [63:0] lane_data,
   output reg         lane_config_valid,
   output reg  [1:0]  lane_config_index
@@ -24,12 +22,10 @@ module sss_lane (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_advance <= 1'b0;
-      lane_first <= 1'b0;
       lane_config_valid <= 1'b0;
       lane_config_index <= 2'd0;
     end else begin
       lane_advance <= step_strobe;
-      lane_first <= step_first;
       lane_config_valid <= config_send;
       lane_config_index <= config_index;
     end

@@ -14,7 +14,6 @@ module sss_phase_control (
   input  wire        selector_free,
 
   output wire        step_strobe,
-  output wire        step_first,
   output reg  [12:0] step_count,
   output wire        map_done,
   output wire        selector_take,
@@ -32,7 +31,6 @@ module sss_phase_control (
   wire running = (phase == PHASE_RUN);
 
   assign step_strobe = map_beat | running;
-  assign step_first = map_first;
   assign map_done = running & (step_count == (`SSS_MAP_STEPS - 1));
 
   // The backward pass of this map must not start before the selector has
@@ -81,7 +79,7 @@ module sss_phase_control (
   always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n)
       step_count <= 13'd0;
-    else if (step_first)
+    else if (map_first)
       step_count <= 13'd1;
     else
       step_count <= step_count + 13'd1;

@@ -11,7 +11,6 @@ module sss_tile (
   output wire [1:0]  scan_out,
   input  wire [1:0]  tile_index,
   input  wire        lane_advance,
-  input  wire        lane_first,
   input  wire [63:0] lane_data,
   input  wire        lane_config_valid,
   input  wire [1:0]  lane_config_index,
@@ -81,12 +80,25 @@ module sss_tile (
     .tile_rst_n (tile_rst_n)
   );
 
+  // FIRST STEP
+  // Configuration word 0 comes ahead of every map that reaches the tiles, so
+  // the tile marks its next step as step 0 from a register, not from a port.
+  reg first_step;
+
+  always @(posedge clk or negedge tile_rst_n)
+    if (!tile_rst_n)
+      first_step <= 1'b0;
+    else if (lane_config_valid && (lane_config_index == 2'd0))
+      first_step <= 1'b1;
+    else if (lane_advance)
+      first_step <= 1'b0;
+
   sss_tile_control u_control (
     .clk            (clk),
     .rst_n          (tile_rst_n),
     .scan_en        (scan_en),
     .lane_advance   (lane_advance),
-    .lane_first     (lane_first),
+    .lane_first     (first_step),
     .tile_index     (tile_index),
     .step_index     (step_index),
     .forward_start  (forward_start),
@@ -153,7 +165,7 @@ module sss_tile (
     .rst_n         (tile_rst_n),
     .scan_en       (scan_en),
     .lane_advance  (lane_advance),
-    .lane_first    (lane_first),
+    .lane_first    (first_step),
     .start         (forward_start),
     .mask          (skewed_mask),
     .west_distance (west_in[9:2]),
@@ -174,7 +186,7 @@ module sss_tile (
     .rst_n         (tile_rst_n),
     .scan_en       (scan_en),
     .lane_advance  (lane_advance),
-    .lane_first    (lane_first),
+    .lane_first    (first_step),
     .start         (backward_start),
     .read_data     (mem_read_data),
     .west_distance (west_in[9:2]),
@@ -196,7 +208,7 @@ module sss_tile (
     .rst_n         (tile_rst_n),
     .scan_en       (scan_en),
     .lane_advance  (lane_advance),
-    .lane_first    (lane_first),
+    .lane_first    (first_step),
     .tile_index    (tile_index),
     .aim_row       (aim_row),
     .aim_col       (aim_col),
@@ -232,7 +244,7 @@ module sss_tile (
       mem_enable <= 1'b0;
       mem_write  <= 1'b0;
     end else begin
-      mem_enable <= !lane_first && (write_request || read_request);
+      mem_enable <= !first_step && (write_request || read_request);
       mem_write  <= write_request;
     end
 

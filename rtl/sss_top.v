@@ -87,7 +87,6 @@ module sss_top (
 
   // PHASE CONTROL
   wire step_strobe;
-  wire step_first;
   wire selector_take;
   wire selector_busy;
   wire map_active;
@@ -102,7 +101,6 @@ module sss_top (
     .map_abort     (map_abort),
     .selector_free (~selector_busy & ~site_valid),
     .step_strobe   (step_strobe),
-    .step_first    (step_first),
     .step_count    (step_count),
     .map_done      (map_done),
     .selector_take (selector_take),
@@ -126,7 +124,6 @@ module sss_top (
     for (t = 0; t < 4; t = t + 1) begin : g_strip
       wire [15:0] east_even;
       wire [15:0] west_odd;
-      wire        lane_first;
       wire [63:0] lane_data;
       wire        lane_config_valid;
       wire [1:0]  lane_config_index;
@@ -154,14 +151,12 @@ module sss_top (
         .rst_n             (logic_reset_n),
         .scan_en           (scan_en),
         .step_strobe       (step_strobe),
-        .step_first        (step_first),
         .map_beat          (map_beat),
         .map_slice         ({east_even, beat_data[32*t+31:32*t], west_odd}),
         .config_send       (config_send),
         .config_index      (config_index),
         .config_word       (config_word),
         .lane_advance      (lane_advance[t]),
-        .lane_first        (lane_first),
         .lane_data         (lane_data),
         .lane_config_valid (lane_config_valid),
         .lane_config_index (lane_config_index)
@@ -188,7 +183,6 @@ module sss_top (
         .scan_out          (),
         .tile_index        (t[1:0]),
         .lane_advance      (lane_advance[t]),
-        .lane_first        (lane_first),
         .lane_data         (lane_data),
         .lane_config_valid (lane_config_valid),
         .lane_config_index (lane_config_index),
