@@ -10,7 +10,6 @@ module tb_tile;
   reg          clk = 1'b0;
   reg          rst_n = 1'b0;
   reg          lane_advance = 1'b0;
-  reg          lane_first = 1'b0;
   reg  [63:0]  lane_data = 64'd0;
   reg          lane_config_valid = 1'b0;
   reg  [1:0]   lane_config_index = 2'd0;
@@ -82,7 +81,6 @@ module tb_tile;
         .scan_out          (),
         .tile_index        (t[1:0]),
         .lane_advance      (lane_advance),
-        .lane_first        (lane_first),
         .lane_data         (lane_data),
         .lane_config_valid (lane_config_valid),
         .lane_config_index (lane_config_index),
@@ -120,7 +118,6 @@ module tb_tile;
       for (count = 0; count < cycles; count = count + 1) begin
         @(negedge clk);
         lane_advance = 1'b0;
-        lane_first = 1'b0;
         lane_config_valid = 1'b0;
       end
     end
@@ -152,7 +149,6 @@ module tb_tile;
           idle(1 + ($random(seed) & 3));
         @(negedge clk);
         lane_advance = 1'b1;
-        lane_first = (step == 0);
         lane_data = {$random(seed), $random(seed)};
       end
       // The last scores leave in the cycle after the last step.

@@ -11,7 +11,6 @@ module sss_tile (
   output wire [1:0]  scan_out,
   input  wire [1:0]  tile_index,
   input  wire        lane_advance,
-  input  wire        lane_first,
   input  wire [63:0] lane_data,
   input  wire        lane_config_valid,
   input  wire [1:0]  lane_config_index,
@@ -38,7 +37,16 @@ module sss_tile (
   reg         reset_stage;
   wire        tile_reset_n = test_mode ? rst_n : reset_stage;
   reg [12:0]  step_count;
+  reg         lane_first;
   wire [12:0] step_index = lane_first ? 13'd0 : step_count;
+
+  always @(posedge clk or negedge tile_reset_n)
+    if (!tile_reset_n)
+      lane_first <= 1'b0;
+    else if (lane_config_valid && (lane_config_index == 2'd0))
+      lane_first <= 1'b1;
+    else if (lane_advance)
+      lane_first <= 1'b0;
   reg [7:0]   scores [0:4095];
   reg [63:0]  config_word [0:2];
   reg [63:0]  checksum;
