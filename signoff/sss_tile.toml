@@ -9,6 +9,7 @@ synth = "$tile/1_2_yosys.v"
 odb = "$tile/6_final.odb"
 gds = "$tile/6_final.gds"
 
+# The testbench runs the tile inside the top, which holds the SRAMs.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,95 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+BUILD := $(CURDIR)/build
+ORFS_WORK := $(BUILD)/orfs
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+SIGNOFF = signoff run -j $(NUM_CORES)
+
+.PHONY: help
+help:
+	@echo "tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-picture tile-abstract"
+	@echo "check-floorplan check-floorplan-fails bench early ci clean-tile"
+
+# SSS_TILE
+TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sss_tile/config.mk
+TILE_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sss_tile/base
+TILE_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/sss_tile/base
+TILE_STAGE ?= 3_6_place_repair_timing
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-picture tile-abstract clean-tile
+tile-synth:
+	$(TILE) synth
+	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/cell_count.tcl RUN_LOG_NAME_STEM=cell_count \
+	  SSS_ODB=$(TILE_RESULTS)/1_synth.odb SSS_REPORT=$(TILE_REPORTS)/cell_count.txt
+	@cat $(TILE_REPORTS)/cell_count.txt
+
+tile-floorplan: tile-synth
+	$(TILE) floorplan
+
+# Global placement ends in the placed check (flow/common/placed_check.tcl), which stops the flow.
+tile-global-place: tile-floorplan
+	$(TILE) $(TILE_RESULTS)/3_3_place_gp.odb
+
+tile-place: tile-global-place
+	$(TILE) place place_repair_timing
+
+tile-timing:
+	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TILE_STAGE) \
+	  SSS_STAGE=$(TILE_STAGE)
+
+tile-picture:
+	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_$(TILE_STAGE) \
+	  SSS_STAGE=$(TILE_STAGE)
+
+# One corner a session, so that the fast view keeps the fast clock-to-output. Until the tile is
+# routed, the views come from a placed database.
+TILE_ABSTRACT_SOURCE ?= 3_6_place_repair_timing
+tile-abstract:
+	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
+	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
+	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=typ
+
+clean-tile:
+	$(TILE) clean_all
+
+# SSS_TOP
+-include flow/sss_top/top.mk
+TOP_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
+
+# CHECKS
+# The placed tile against its floorplan targets, and a floorplan that must fail them.
+FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan:
+	SSS_LEVEL=sss_tile SSS_ODB=$(TILE_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
+
+check-floorplan-fails:
+	mkdir -p $(BUILD)/flow
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit tests/cases/floorplan_bad_pins.tcl \
+	  > $(BUILD)/flow/floorplan_bad_pins.log 2>&1
+	! SSS_LEVEL=sss_tile SSS_ODB=$(BUILD)/flow/floorplan_bad_pins.odb $(FLOORPLAN_CHECK) \
+	  > $(BUILD)/flow/floorplan_bad_check.log 2>&1
+	grep -q "FAIL pin_side" $(BUILD)/flow/floorplan_bad_check.log
+	@echo "check_floorplan.tcl rejects the bad pin placement, as it must"
+
+# SIGN-OFF
+.PHONY: bench early
+bench:
+	$(SIGNOFF) signoff/sss_tile.toml --only lock,design,bench --out $(BUILD)/signoff-ci/sss_tile
+	$(SIGNOFF) signoff/sss_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/sss_top
+
+early:
+	$(SIGNOFF) signoff/sss_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff-ci/sss_tile.early
+	$(SIGNOFF) signoff/sss_top.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff-ci/sss_top.early
+
+# CI
+# The top is synthesized against views of the tile's global placement.
+.PHONY: ci
+ci: bench tile-global-place
+	$(MAKE) tile-abstract TILE_ABSTRACT_SOURCE=3_3_place_gp
+	$(MAKE) top-synth
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails

@@ -1,0 +1,83 @@
+# MODE
+# The flow reads this file with no mode, which leaves scan_en and test_mode free, so that repair
+# covers functional and shift paths together. Sign-off names the mode (func or shift).
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "sss_tile.sdc: unknown mode $mode"
+}
+
+# CLOCK
+set period [expr {$mode eq "shift" ? 40.0 : 8.695}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE SETTINGS
+if {$mode eq "func"} {
+  # Functional mode: scan shift is off and the reset register is in use.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: test mode is off.
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode: the chains shift and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: the reset register is bypassed, so shifting never resets the tile.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# PORT BUDGETS
+# Every port is launched or captured by a register of sss_top. The tile's registers sit 0.5 to
+# 1.1 ns after the top's, so inputs give up 0.5 ns of the top's 4.0 ns share and may arrive up to
+# 1.0 ns ahead of the tile's clock (hold buffers at the inputs), and outputs add 1.1 ns to the
+# top's 4.9 ns share (Tile flow and constraints, section Tile constraints).
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+  set input_max 20.0
+  set output_max 20.0
+} else {
+  set input_max 3.5
+  set output_max 6.0
+}
+set input_min -1.0
+set output_min 0.0
+
+# Lanes and configuration
+set_input_delay {*}$outside -max $input_max [get_ports {lane_advance lane_first lane_data* lane_config_*}]
+set_input_delay {*}$outside -min $input_min [get_ports {lane_advance lane_first lane_data* lane_config_*}]
+
+# Halo exchange
+set_input_delay {*}$outside -max $input_max [get_ports {west_in* east_in*}]
+set_input_delay {*}$outside -min $input_min [get_ports {west_in* east_in*}]
+set_output_delay {*}$outside -max $output_max [get_ports {west_out* east_out*}]
+set_output_delay {*}$outside -min $output_min [get_ports {west_out* east_out*}]
+
+# SRAM wrapper
+set_input_delay {*}$outside -max $input_max [get_ports mem_read_data*]
+set_input_delay {*}$outside -min $input_min [get_ports mem_read_data*]
+set_output_delay {*}$outside -max $output_max [get_ports {mem_enable mem_write mem_address* mem_write_data*}]
+set_output_delay {*}$outside -min $output_min [get_ports {mem_enable mem_write mem_address* mem_write_data*}]
+
+# Scores
+set_output_delay {*}$outside -max $output_max [get_ports score_*]
+set_output_delay {*}$outside -min $output_min [get_ports score_*]
+
+# Reset, test and strip index
+set_input_delay {*}$outside -max $input_max [get_ports {rst_n test_mode scan_en scan_in* tile_index*}]
+set_input_delay {*}$outside -min $input_min [get_ports {rst_n test_mode scan_en scan_in* tile_index*}]
+set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
+set_output_delay {*}$outside -min $output_min [get_ports scan_out*]

@@ -1,0 +1,75 @@
+# MODE
+# The flow reads this file with no mode, which leaves scan_en and test_mode free, so that repair
+# covers functional and shift paths together. Sign-off names the mode (func or shift).
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "sss_top.sdc: unknown mode $mode"
+}
+
+# CLOCK
+set period [expr {$mode eq "shift" ? 40.0 : 8.695}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE SETTINGS
+if {$mode eq "func"} {
+  # Functional mode: scan shift is off and the SRAMs are enabled.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: test mode is off and the reset registers are in use.
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode: the chains shift, every clock gate is open and the SRAMs are disabled.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: both reset registers are bypassed, so shifting never resets the block.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# PORT BUDGETS
+# Counted from the mean clock arrival of the top's own registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$mode eq "shift"} {
+  set stream_max 20.0
+  set site_max 20.0
+  set other_max 20.0
+} else {
+  set stream_max 5.65
+  set site_max 3.9
+  set other_max 4.35
+}
+
+# Map stream, west edge
+# s_axis_tready must also reach its pin within 2.8 ns of the clk pin, insertion included. This
+# bound counts from the clk pin rather than the mean arrival, so it is held by the project's port
+# timing script after the clock tree and not here.
+set_input_delay {*}$outside -max $stream_max [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$outside -min 0.0 [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
+set_output_delay {*}$outside -max $stream_max [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+
+# Site records and status, east edge
+set_input_delay {*}$outside -max $site_max [get_ports site_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports site_ready]
+set_output_delay {*}$outside -max $site_max [get_ports {site_data* site_valid status_busy status_error}]
+set_output_delay {*}$outside -min 0.0 [get_ports {site_data* site_valid status_busy status_error}]
+
+# Reset and test, south edge
+set_input_delay {*}$outside -max $other_max [get_ports {rst_n test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -min 0.0 [get_ports {rst_n test_mode scan_en scan_in*}]
+set_output_delay {*}$outside -max $other_max [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

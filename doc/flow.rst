@@ -1,0 +1,184 @@
+Tile flow and constraints
+=========================
+
+The tile (``sss_tile``) is hardened once with OpenROAD-flow-scripts on IHP SG13G2 and placed four times in ``sss_top``. It holds logic only, routes on Metal1 to Metal4 and brings its supply out on Metal5. This note gives the tile's flow up to placement, the constraints of both levels and how the tile's port budgets follow from the top's.
+
+Running it
+----------
+
+Every target runs from the repository root and writes under ``build/`` (ORFS work area ``build/orfs``).
+
+=============================  ===================================================================
+Target                         Does
+=============================  ===================================================================
+``make tile-synth``            Yosys synthesis, then the cell count report
+``make tile-floorplan``        outline, pins and power grid
+``make tile-global-place``     global placement, ending in the placed check
+``make tile-place``            detailed placement and timing repair
+``make tile-timing``           worst paths of a stage (``TILE_STAGE=3_6_place_repair_timing``)
+``make tile-picture``          layout picture of a stage, cells coloured by module
+``make tile-abstract``         LEF and Liberty views for the top, one corner a session
+``make check-floorplan``       the placed tile against its floorplan targets
+``make check-floorplan-fails`` the same check on a floorplan with a misplaced pin, which must fail
+``make bench``                 ``signoff --only lock,design,bench`` at both levels
+``make early``                 ``signoff --early`` on the placed tile and the synthesized top
+``make ci``                    what CI runs, about 8 minutes on 4 threads
+=============================  ===================================================================
+
+Reports land in ``build/orfs/reports/ihp-sg13g2/sss_tile/base``: ``cell_count.txt``, ``timing_STAGE.txt`` and ``STAGE_modules.png``. Each stage leaves its database in the results folder beside them.
+
+Settings
+--------
+
+Settings common to both levels stand in ``flow/common/common.mk``, and each level's ``config.mk`` includes it.
+
+- Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL = 1``), so the report can give the window file's area by module. It maps with the area script (``ABC_AREA = 1``) against the slow Liberty at 8.695 ns, which gives faster logic on this kit than the delay script. The ABC buffers are removed at the floorplan (``REMOVE_ABC_BUFFERS = 1``) and left out of the logic cell count.
+- The clock gates are instances of ``sg13g2_slgcp_1`` in ``sss_clock_gate``. The kit lists that cell as dont_use, which only keeps the resizer from picking it, so the instances stay.
+- Two corners are loaded in every stage (``CORNERS = slow fast``), so repair sees setup at the slow corner and hold at the fast one.
+- Tracks are 0.48 um across and 0.42 um up on Metal1 to Metal5 (``flow/common/tracks.tcl``), on the cell grid. The kit's own tracks miss it.
+- Global routing reduces Metal2 by 0.65 and the layers above by 0.15 (``flow/common/fastroute.tcl``). With Metal5 in use (the top) Metal3 gets 0.5.
+- The repair step after detailed placement runs in a fresh session, so ``flow/common/dont_use.tcl`` sets the kit's dont_use list again before it.
+- The clock tree takes at most 8 sinks a cluster (the kit's fanout limit of 8 binds the tree too) and a buffer distance of 100 um.
+- Every run uses 4 threads (``NUM_CORES``).
+
+The placed check
+~~~~~~~~~~~~~~~~
+
+Global placement ends in ``flow/common/placed_check.tcl``, which stops the flow on any finding:
+
+- a line of ``check_setup`` (unconstrained endpoints, unclocked registers, missing port delays, loops);
+- a name in the level's SDC that matches nothing (the file is read again, because the database only keeps what matched);
+- a macro that is not fixed, lies outside the core, is off the manufacturing grid, overlaps another or has an orientation outside ``SSS_MACRO_ORIENTATIONS``;
+- a supply pin that is not on a supply net of its kind, or a supply net that ``check_power_grid`` finds broken.
+
+Timing-driven placement adds buffers with no supply connection, so the check runs ``global_connect`` first. The cells are not on their rows yet, so the grid check leaves out the rail contacts (``-floorplanning``).
+
+Constraints
+-----------
+
+Each level has one SDC (``constraints/sss_tile.sdc``, ``constraints/sss_top.sdc``) that reads the sign-off mode from ``SIGNOFF_MODE``. The flow reads it with no mode, which leaves ``scan_en`` and ``test_mode`` free, so repair covers functional and shift paths in one pass. Sign-off sets the mode.
+
+=====  ========  ==================================  =====================
+Mode   Period    Case analysis                       Port budgets
+=====  ========  ==================================  =====================
+flow   8.695 ns  none                                func
+func   8.695 ns  ``scan_en`` 0, ``test_mode`` 0      func
+shift  40 ns     ``scan_en`` 1, ``test_mode`` 1      20 ns on every port
+=====  ========  ==================================  =====================
+
+Both levels share these settings:
+
+- clock ``clk`` on its port, uncertainty 0.26 ns for setup and 0.05 ns for hold;
+- derates of 5% early and late on cells and nets;
+- every input driven by ``sg13g2_buf_4`` (``clk`` too) and every output loaded with 20 fF;
+- port delays counted from the mean clock arrival of the level's own registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), which is the clock port itself until the tree is built.
+
+Top ports
+~~~~~~~~~
+
+======================================================  ======================  ===============
+Ports                                                   func, max (min 0)       shift
+======================================================  ======================  ===============
+``s_axis_*`` (in and out)                               5.65 ns                 20 ns
+``site_*``, ``status_*``                                3.9 ns                  20 ns
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_*``       4.35 ns                 20 ns
+======================================================  ======================  ===============
+
+``s_axis_tready`` must also reach its pin within 2.8 ns of the ``clk`` pin, insertion included. The SDC cannot state a bound from the clock pin, so the project's port timing script holds it after the clock tree.
+
+Tile constraints
+~~~~~~~~~~~~~~~~
+
+Every tile port is launched or captured by a register of the top, and both levels are clocked from one tree. At the slow corner the top's tree reaches a tile's ``clk`` pin within 1.2 ns and the tile's own tree adds at most 1.2 ns, so the tile's registers sit 0.5 to 1.1 ns after the mean of the top's registers. We call that offset the step. The tile's SDC counts from its own registers, so the step moves every budget:
+
+- An input gives the top 4.0 ns from its register's clock to the tile pin (clock-to-output and a buffered wire along a band or bay). The tile's registers clock at least 0.5 ns later, so the input delay is 4.0 - 0.5 = **3.5 ns**, and the tile keeps 8.695 - 0.26 - 3.5 = 4.935 ns from the pin to its register.
+- An input can arrive as early as the top's fastest clock-to-output and wire, taken as 0.1 ns, while the tile's registers clock up to 1.1 ns later. The minimum input delay is 0.1 - 1.1 = **-1.0 ns**, so the tile must delay each input by about 1.05 ns at the fast corner. These hold buffers sit at the tile's inputs, inside the tile, where the tile's own timing sees them.
+- An output gives the top 4.9 ns from the tile pin to its register's setup. The tile's register launches up to 1.1 ns late, so the output delay is 4.9 + 1.1 = **6.0 ns**, and the tile keeps 8.695 - 0.26 - 6.0 = 2.435 ns from its register to the pin. Every tile output comes from a register.
+- An output's data leaves at least 0.5 ns after the top's capture edge, which covers the top's hold requirement. The minimum output delay is **0 ns**.
+
+In shift mode the budgets are 20 ns in and out, with the same minimums. The budgets also stand in ``signoff/sss_tile.toml`` as the tile's ``[[timing.port]]`` entries. Flat timing of both levels must confirm the step once both trees exist.
+
+Tile floorplan
+--------------
+
+Outline
+~~~~~~~
+
+``flow/sss_tile/floorplan.tcl`` runs before ORFS makes the rows and sets ``DIE_AREA`` and ``CORE_AREA``. It adds up the area of the cells that stay after the floorplan step, which leaves out the ABC buffers and counts one tie cell for every tie load (each flop without a reset ties its reset pin high). The core is that area over 52%, 1.6 times as tall as wide, rounded up to 10 sites across and two rows up. Two rows keep the row count even, so a mirrored tile keeps the rail order of its neighbours. The die adds 4.8 um at each side and 5.04 um at the top and bottom for the pins.
+
+Pins
+~~~~
+
+``flow/sss_tile/pins.tcl`` finds the ports by name pattern, sorts them by bit and places each with ``place_pin``. A pattern that matches nothing stops the flow, and so does a port left without a place.
+
+=====  ======  ==========================================================================
+Edge   Layer   Ports
+=====  ======  ==========================================================================
+north  Metal4  ``clk`` at the middle; ``lane_*`` in the west half; ``rst_n``, ``test_mode``, ``scan_en``, ``scan_*``, ``tile_index`` and ``score_*`` in the east half
+south  Metal4  ``mem_*``: data bits 0 to 31 west, ``mem_enable``, ``mem_write`` and ``mem_address`` in the middle, bits 32 to 63 east
+west   Metal3  ``west_out`` above mid-height, ``west_in`` below
+east   Metal3  ``east_out`` above mid-height, ``east_in`` below
+=====  ======  ==========================================================================
+
+The south edge follows the SRAM's pin order (bit 0 at its west end, data in and out side by side, address in the middle), so the wires between a tile and its SRAM run straight. Tiles 1 and 3 are mirrored about the x axis, which moves a pin at height y to the die height less y. Each ``east_out`` bit therefore sits at the mirror height of the same ``west_in`` bit, and each ``west_out`` bit at that of the same ``east_in`` bit. A halo bit then meets its neighbour's pin at the same height across every channel, whichever tile is mirrored. No pin lies within 9.6 um of a corner.
+
+Power grid
+~~~~~~~~~~
+
+``flow/sss_tile/pdn.tcl`` builds the grid on ``VDD`` and ``VSS``:
+
+- Metal1 rails, 0.44 um, on every row;
+- Metal4 stripes, 0.84 um, a pair every 48 um, which join the rails to the straps;
+- Metal5 straps, 2.4 um, a pair every 30.24 um (8 rows), which are the tile's supply pins.
+
+The Metal5 straps run level like the rails, so they cannot be joined to them directly without a via stack along a whole rail, which would close Metal2 to Metal4 under every strap. The Metal4 stripes take about 4% of that layer's tracks. The top crosses the straps with its TopMetal1 grid.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.tcl`` holds a placed database and the level's ``config.mk`` to these targets, and exits non-zero on any miss:
+
+- core aspect 1.55 to 1.65, utilization setting 52% and placed utilization 52 to 70% of the core;
+- every port on its planned edge, no port without one, no pin near a corner;
+- the halo pins at their mirror heights;
+- no macro in the tile (in the top, macros in R0 or MX only);
+- ``MAX_ROUTING_LAYER`` Metal4, no signal pin or wire above it, supply pins only on Metal5;
+- no scan flop yet. Chain tracing comes with scan insertion, and until then a scan flop fails the check rather than pass unseen.
+
+``tests/cases/floorplan_bad_pins.tcl`` moves ``mem_enable`` to the north edge, and ``make check-floorplan-fails`` requires the check to reject it.
+
+Results
+-------
+
+Runs on the RTL as of this note, placement parasitics and ideal clocks.
+
+Cells at synthesis (``cell_count.txt``):
+
+=====================  =======
+Figure                 Value
+=====================  =======
+all cells              22,523
+logic cells            21,176
+ABC buffers            1,333
+flip-flops             3,677
+clock gates            43
+logic area             338,188 um2
+window file share      29.6% of the logic area
+=====================  =======
+
+The floorplan step adds 3,618 tie cells (one for each flop without a reset) and removes 174 unused cells. All of them are read-mux gates of ``u_mask/u_window_file`` whose outputs nothing reads, which hierarchical synthesis cannot see across the module boundary.
+
+=====================================  ===========================
+Figure                                 Value
+=====================================  ===========================
+die                                    672.00 x 1076.04 um
+core                                   662.40 x 1065.96 um
+utilization at the floorplan           51.6%
+cells after placement and repair       26,964
+setup WNS / TNS, slow                  -0.053 ns / -0.103 ns
+hold WNS, fast (before the tree)       -0.611 ns, 43 endpoints
+=====================================  ===========================
+
+The worst setup paths all start at ``lane_first`` (13 to 16 cell levels into ``u_control`` step count and ``u_dilation`` row flags) after the 3.5 ns input budget. The worst internal path runs from ``u_mask/u_window_file`` pair select to ``u_mask/u_dilation`` (20 levels, 0.72 ns of slack at global placement). The remaining hold misses are on ``mem_read_data`` into ``u_backward`` and are left to repair after the clock tree.
+
+Not run yet: clock tree, routing, scan insertion, sign-off timing with parasitics.

@@ -1,0 +1,29 @@
+
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 4
+
+# SYNTHESIS
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# FLOORPLAN
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed_check.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

@@ -1,0 +1,43 @@
+# CORE SIZE
+# The core is sized from the cells that stay after this step, so that SSS_UTILIZATION is the
+# logic's own share of the core. ORFS removes the ABC buffers later in the step and gives every
+# tie load a tie cell of its own (one for each flop without a reset, since every flop of the kit
+# has a reset pin).
+set logic_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    continue
+  }
+  set copies 1
+  if {[string match sg13g2_tie* [$master getName]]} {
+    set copies 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr copies [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+  }
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set logic_area [expr {$logic_area + $copies * $area}]
+}
+
+set core_area [expr {$logic_area * 100.0 / $::env(SSS_UTILIZATION)}]
+set width [expr {sqrt($core_area / $::env(SSS_ASPECT_RATIO))}]
+set height [expr {$width * $::env(SSS_ASPECT_RATIO)}]
+
+# Ten sites across and two rows up, so that the row count is even and a mirrored tile keeps the
+# rail order of its neighbours.
+set width [expr {ceil($width / 4.8) * 4.8}]
+set height [expr {ceil($height / 7.56) * 7.56}]
+
+# OUTLINE
+set margin_x 4.8
+set margin_y 5.04
+set die_width [expr {$width + 2 * $margin_x}]
+set die_height [expr {$height + 2 * $margin_y}]
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+
+puts [format "Tile logic area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $logic_area $width $height $die_width $die_height [expr {100.0 * $logic_area / ($width * $height)}]]
