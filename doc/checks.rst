@@ -1,0 +1,155 @@
+CSARDAS-SSS project checks
+==========================
+
+The sign-off command judges most targets of the block. Four short scripts of our own cover what it does not measure: unknown control outputs after reset, the window file's share of the tile's cell area, timing of the flattened hierarchy, and the clock budgets that count from the ``clk`` pin or across the two levels. Each script prints its figures, ends with a PASS or FAIL line and exits with 1 on a miss. A script that cannot read its inputs, finds no object to measure or gets no result from a tool run also fails.
+
+We keep every input on which a script was seen to fail under ``tests/cases/``. Work files go to ``build/checks/``.
+
+Unknown outputs after reset
+---------------------------
+
+``scripts/xcheck/run.sh`` simulates the RTL of ``sss_top`` with Icarus in four-state logic, with the kit's cell models for the clock gates and the kit's model of ``RM_IHPSG13_1P_512x64_c2_bm_bist``. The testbench (``scripts/xcheck/sss_xcheck_tb.v``) holds ``test_mode``, ``scan_en`` and ``scan_in`` low, drives every other input to a known value and holds ``rst_n`` low for the minimum of 8 cycles. From the first cycle after reset it samples these outputs on every falling clock edge:
+
+============  ===============================================
+Level         Control outputs
+============  ===============================================
+``sss_top``   ``s_axis_tready``, ``site_valid``, ``status_busy``, ``status_error``
+each tile     ``score_valid``, ``mem_enable``, ``mem_write``
+============  ===============================================
+
+The run idles for 64 cycles, sends one configuration packet and one full map (2,048 beats, with ``site_ready`` high) and waits for the map's last record. The SRAM contents and the data registers without reset start unknown, so the map also shows whether an unknown value leaks from the data path into control. A sample with any X or Z fails, and so does a map whose last record does not leave within 8,000 cycles.
+
+.. code-block:: sh
+
+   make xcheck                    # calls scripts/xcheck/run.sh
+   scripts/xcheck/run.sh [RTL_DIR]
+
+The argument selects another copy of the RTL, and ``XCHECK_WORK`` moves the work folder (default ``build/checks/xcheck``). Note that the SRAM model is compiled with ``FUNCTIONAL`` defined, because its timing-check variant drives the memory from delayed copies of its pins that Icarus leaves undriven.
+
+Window file share
+-----------------
+
+``scripts/window_share.tcl`` runs in OpenROAD on a tile database (``.odb``) or on a gate-level netlist of ``sss_tile``. It sums the cell area of every instance under the module instance ``u_mask/u_window_file``, including the window file's own clock gates. A clock gate outside that module also counts when its gated clock reaches a window file register, directly or through buffers and inverters. The share is taken against the area of every standard cell in the tile. Fill, decap and antenna cells are physical only and stay out of both sums. The script prints ``window_file_share_pct`` and fails above 45%.
+
+.. code-block:: sh
+
+   WINDOW_SHARE_DESIGN=build/orfs/results/ihp-sg13g2/sss_tile/base/3_place.odb \
+     openroad -no_init -exit -threads 4 scripts/window_share.tcl
+
+A hierarchical database is searched by module, which also catches buffers that repair has put inside the window file under other names. A flat one is searched by instance name. Clock tree buffers that serve only the window file are placed at the tile's top level and count in the tile's area alone.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the final netlist of ``sss_top`` with the final netlist of ``sss_tile`` in each of the four tile instances, so no tile Liberty view is used. It reads the top's SPEF and the tile's SPEF once for each instance (``read_spef -path``), sources the sign-off SDC of the top with clocks propagated, and reports setup at the slow corner and hold at the fast corner in the modes func and shift. Every mode and corner runs in its own session, because the SDC picks its mode when it is read. A negative worst slack fails, and so does an unannotated driver, which is what a tile SPEF read under the wrong path leaves. The dummy loads of clock tree synthesis are the only drivers allowed without parasitics.
+
+Inputs are set by environment variables:
+
+==========================  ===========================================================
+Variable                    Default
+==========================  ===========================================================
+``FLAT_TOP_NETLIST``        ``build/signoff/sss_top/layout/final.v``
+``FLAT_TILE_NETLIST``       ``build/signoff/sss_tile/layout/final.v``
+``FLAT_TOP_SPEF_SLOW``      ``build/signoff/sss_top/parasitics/slow.spef``
+``FLAT_TOP_SPEF_FAST``      ``build/signoff/sss_top/parasitics/fast.spef``
+``FLAT_TILE_SPEF_SLOW``     ``build/signoff/sss_tile/parasitics/slow.spef``
+``FLAT_TILE_SPEF_FAST``     ``build/signoff/sss_tile/parasitics/fast.spef``
+``FLAT_SDC``                ``constraints/sss_top.sdc``
+``FLAT_MODES``              ``func shift``
+``FLAT_TILE_COUNT``         ``4``
+``FLAT_WORK``               ``build/checks/flat_timing``
+==========================  ===========================================================
+
+.. code-block:: sh
+
+   sta -no_init -exit -threads 4 scripts/flat_timing.tcl
+
+Each session's report (the 20 worst paths with the clock paths expanded) is kept as ``MODE_CORNER.log`` in the work folder. Note that the port budgets of the top SDC count from the mean clock arrival of all registers in the session. In the flat view that mean includes the tile registers, so it lies a few tenths of a nanosecond later than at sign-off, which tightens input ports and relaxes output ports by that amount.
+
+Clock budgets
+-------------
+
+``scripts/clock_report.tcl`` runs in OpenROAD on a database after clock tree synthesis, of either level. It reads the level's own SDC in functional mode with clocks propagated and takes the late arrival of the rising clock edge at every register clock pin at the slow corner, from SPEF when ``CLOCK_REPORT_SPEF`` names one and otherwise with parasitics estimated from placement. Clock gates and macros are not counted as registers. A database without clock tree buffers fails.
+
+==================================  ========  =====================================================
+Figure                              Limit     Measured at
+==================================  ========  =====================================================
+``tile_insertion_max_ns``           1.2 ns    every register of the tile, from the tile's clk pin
+``stream_insertion_max_ns``         1.5 ns    registers on paths from or to an ``s_axis_`` port
+``top_insertion_max_ns``            4.6 ns    every register of the top
+``tile_register_insertion_max_ns``  4.6 ns    latest tile clk pin plus the tile's own insertion
+``port_register_offset_max_ns``     0.5 ns    every port register, from the mean of the top's registers
+``tile_clk_pin_ns``                 1.2 ns    each tile's clk pin, through the top's tree
+``tready_clock_to_port_ns``         2.8 ns    the ``s_axis_tready`` port, from the clk port
+==================================  ========  =====================================================
+
+A port register ends a timed path from an input or starts one to an output, so ``scan_en`` and ``test_mode``, which the functional case analysis holds constant, add none. Insertion, mean and skew are printed for each level without a limit. The top run needs the tile's own insertion, which the tile run prints.
+
+.. code-block:: sh
+
+   CLOCK_REPORT_DB=build/orfs/results/ihp-sg13g2/sss_tile/base/4_cts.odb \
+     openroad -no_init -exit -threads 4 scripts/clock_report.tcl
+   CLOCK_REPORT_DB=$TOP/4_cts.odb CLOCK_REPORT_LIBS=$TILE_VIEWS/sss_tile_slow.lib \
+     CLOCK_REPORT_TILE_INSERTION=$TILE_INSERTION_NS \
+     openroad -no_init -exit -threads 4 scripts/clock_report.tcl
+
+Other settings are ``CLOCK_REPORT_SDC`` (default ``constraints/LEVEL.sdc``) and ``CLOCK_REPORT_TILE_COUNT`` (default 4).
+
+Small timing designs
+--------------------
+
+Both timing scripts were first run on small designs of our own, because no database of the block had a clock tree yet. ``tests/cases/timing_tiny/`` holds a tile with one register on each port group of ``sss_tile`` and a top with a register on each port of ``sss_top`` and four tile instances, so that the project SDCs apply to them unchanged. ``build.sh WORK [TILE]`` synthesizes both with Yosys, places them, builds the clock trees and repairs hold at the top only, and writes databases, netlists, abstracts and estimated SPEF. The SPEF of each level stands for both corners there.
+
+.. code-block:: sh
+
+   tests/cases/timing_tiny/build.sh build/checks/tiny
+   tests/cases/timing_tiny/build.sh build/checks/tiny_deep tests/cases/timing_tiny/tile_deep_clock.v
+
+Seen to fail
+------------
+
+Every script was run on a good input and on a bad one. The table gives what was seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Good input, result
+     - Bad input
+     - Result on the bad input
+   * - xcheck
+     - RTL of ``rtl/``: 4,508 cycles checked, 4 records, ``XCHECK PASS``
+     - ``tests/cases/xcheck_status_no_reset.patch`` (the status registers lose their reset), applied to a copy of ``rtl/`` with ``patch -p1``
+     - ``status_error=x`` in every one of the 4,508 cycles, ``XCHECK FAIL``, exit 1
+   * - window_share
+     - placed tile database: ``window_file_share_pct 29.73``, PASS
+     - ``tests/cases/window_share_heavy.v``, a tile netlist whose window file holds most of the area, with one of its clock gates outside the module
+     - ``window_file_share_pct 90.20``, two clock gates counted (one outside the module), FAIL, exit 1
+   * - flat_timing
+     - ``build/checks/tiny``: worst setup 0.899 ns (func) and 17.854 ns (shift), worst hold 0.072 ns, PASS
+     - the top of ``build/checks/tiny`` linked with the tile netlist and SPEF of ``build/checks/tiny_deep`` (``tile_deep_clock.v``, whose clock runs through 24 inverters)
+     - hold -0.353 ns from a top register into ``g_strip[1].u_tile`` in both modes and setup -0.204 ns in func, FAIL, exit 1
+   * - flat_timing
+     - as above
+     - the top's SPEF given as the tile SPEF, so the tile nets stay bare
+     - 250 unannotated drivers in each session, no slack taken, FAIL, exit 1
+   * - clock_report
+     - ``build/checks/tiny``: tile 0.316 ns, stream registers 0.673 ns, port offset 0.008 ns, tile clk pins 0.387 ns at most, ``s_axis_tready`` 1.129 ns, PASS on both levels
+     - ``build/checks/tiny_deep/tile.odb``
+     - ``tile_insertion_max_ns 1.429`` against 1.2 ns, MISS, FAIL, exit 1
+
+We also ran ``window_share.tcl`` with its variable unset and with a missing database, ``flat_timing.tcl`` with its default paths before any sign-off run (no netlist yet), and ``clock_report.tcl`` with its variable unset and on a floorplan database. Each failed with a message and exit 1.
+
+Results on the block
+--------------------
+
+=====================  ==========================================  ===========================
+Check                  Input                                       Result
+=====================  ==========================================  ===========================
+xcheck                 RTL of ``rtl/``                             PASS, no unknown control output
+window_share           ``sss_tile`` synthesized netlist            31.59% (113,627 of 359,652 um²)
+window_share           ``sss_tile`` floorplan database             28.67% (104,020 of 362,826 um²)
+window_share           ``sss_tile`` placed database (3_place)      29.73% (111,903 of 376,370 um²)
+flat_timing            no routed database of either level yet      not run
+clock_report           no database with a clock tree yet           not run
+=====================  ==========================================  ===========================

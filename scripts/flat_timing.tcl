@@ -1,0 +1,130 @@
+proc fail {message} {
+  puts "flat_timing: FAIL $message"
+  exit 1
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set root [file normalize [file dirname [info script]]/..]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set work [file normalize [setting FLAT_WORK $root/build/checks/flat_timing]]
+
+set top_netlist [setting FLAT_TOP_NETLIST $root/build/signoff/sss_top/layout/final.v]
+set tile_netlist [setting FLAT_TILE_NETLIST $root/build/signoff/sss_tile/layout/final.v]
+set sdc [setting FLAT_SDC $root/constraints/sss_top.sdc]
+set modes [setting FLAT_MODES {func shift}]
+set tile_count [setting FLAT_TILE_COUNT 4]
+
+foreach corner {slow fast} {
+  set top_spef($corner) [setting FLAT_TOP_SPEF_[string toupper $corner] $root/build/signoff/sss_top/parasitics/$corner.spef]
+  set tile_spef($corner) [setting FLAT_TILE_SPEF_[string toupper $corner] $root/build/signoff/sss_tile/parasitics/$corner.spef]
+}
+
+# RUNS
+# Every mode and corner gets a session of its own, because the SDC picks its mode when it is
+# read. Setup is reported at the slow corner and hold at the fast corner.
+if {![info exists ::env(FLAT_TIMING_RUN)]} {
+  foreach file [list $top_netlist $tile_netlist $sdc $top_spef(slow) $top_spef(fast) $tile_spef(slow) $tile_spef(fast)] {
+    if {![file readable $file]} {
+      fail "cannot read $file"
+    }
+  }
+  file mkdir $work
+
+  set failed 0
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set log $work/${mode}_$corner.log
+      set ::env(FLAT_TIMING_RUN) [list $mode $corner]
+      catch {exec [info nameofexecutable] -no_init -exit -threads 4 [info script] >& $log}
+      unset -nocomplain cause
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+      set found [regexp -line {^flat_timing_slack (\S+) (\S+) (\S+) (\S+)$} $text -> run_mode run_corner check slack]
+      if {!$found || ![string is double -strict $slack]} {
+        regexp -line {^flat_timing: FAIL (.*)$} $text -> cause
+        puts "flat_timing: $mode $corner gave no slack ([string range [expr {[info exists cause] ? $cause : "no result line"}] 0 120]), see $log"
+        incr failed
+        continue
+      }
+      set verdict [expr {$slack < 0.0 ? "VIOLATED" : "met"}]
+      puts [format "%-6s %-5s %-6s worst slack %8.3f ns  %s" $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack $verdict]
+      if {$slack < 0.0} {
+        incr failed
+      }
+    }
+  }
+  unset ::env(FLAT_TIMING_RUN)
+  if {$failed} {
+    fail "$failed run(s) violated or did not run, reports in $work"
+  }
+  puts "flat_timing: PASS"
+  exit 0
+}
+
+# ONE SESSION
+lassign $::env(FLAT_TIMING_RUN) mode corner
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+
+if {$corner eq "slow"} {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+} else {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+}
+
+# The tile is linked from its own netlist in every instance, so no tile Liberty is read.
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design sss_top
+
+set tiles [get_cells -hierarchical -filter "ref_name == sss_tile"]
+if {[llength $tiles] != $tile_count} {
+  fail "found [llength $tiles] sss_tile instances, expected $tile_count"
+}
+
+# PARASITICS
+read_spef $top_spef($corner)
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $tile_spef($corner)
+}
+
+# CONSTRAINTS
+set ::env(SIGNOFF_MODE) $mode
+set clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# ANNOTATION
+# A tile SPEF read under the wrong path leaves the tile's nets bare and the timing optimistic,
+# so an unannotated driver fails the run. The dummy loads that clock tree synthesis leaves drive no wire.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts $annotation
+set bare {}
+foreach line [split $annotation \n] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Found* $pin] || [string match *clkload* $pin]} continue
+  lappend bare $pin
+}
+if {[llength $bare]} {
+  fail "[llength $bare] unannotated drivers in $mode at $corner, first [lrange $bare 0 9]"
+}
+
+# REPORTS
+report_checks -path_delay $check -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pins} -digits 3
+report_tns -$check -digits 3
+
+set paths [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack]
+if {![llength $paths]} {
+  fail "no constrained path in $mode at $corner"
+}
+puts "flat_timing_slack $mode $corner $check [get_property [lindex $paths 0] slack]"
