@@ -93,3 +93,16 @@ ci: bench tile-global-place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+
+# PROJECT CHECKS
+# Checks that the sign-off command does not make (doc/checks.rst, doc/scan.rst).
+.PHONY: xcheck window-share scan-shift
+xcheck:
+	scripts/xcheck/run.sh
+
+window-share:
+	WINDOW_SHARE_DESIGN=$(TILE_RESULTS)/6_final.odb openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/window_share.tcl
+
+scan-shift:
+	scripts/scan_shift/run.sh tile $(TILE_RESULTS)/6_final.v
+	scripts/scan_shift/run.sh top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
