@@ -1,0 +1,48 @@
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/common/common.mk
+
+export DESIGN_NAME = sss_top
+export DESIGN_NICKNAME = sss_top
+
+# MACRO VIEWS
+# The tile comes from the tile flow's abstract of its placed database.
+export SSS_TILE_VIEWS ?= $(PROJECT_ROOT)/build/orfs/results/ihp-sg13g2/sss_tile/base
+export SSS_TILE_LEF ?= $(SSS_TILE_VIEWS)/sss_tile.lef
+export SSS_TILE_SLOW_LIB ?= $(SSS_TILE_VIEWS)/sss_tile_slow.lib
+export SSS_TILE_FAST_LIB ?= $(SSS_TILE_VIEWS)/sss_tile_fast.lib
+export SSS_TILE_GDS ?= $(SSS_TILE_VIEWS)/6_final.gds
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef $(SSS_TILE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $(SSS_TILE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SSS_TILE_FAST_LIB)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM).gds $(SSS_TILE_GDS)
+
+# SYNTHESIS
+# sss_tile is a black box here, defined by its Liberty view.
+export VERILOG_FILES = $(sort $(filter-out $(PROJECT_ROOT)/rtl/sss_tile%, $(wildcard $(PROJECT_ROOT)/rtl/sss_*.v)))
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sss_top.sdc
+export SSS_SDC_FILE = $(SDC_FILE)
+
+# FLOORPLAN
+export SSS_CHANNEL = 40
+export SSS_MEMORY_GAP = 49.14
+export SSS_OUTER_BAND = 18.9
+export SSS_SIDE_MINIMUM = 150
+export SSS_MACRO_ORIENTATIONS = R0 MX
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sss_top/outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/sss_top/floorplan.tcl
+# FOOTPRINT_TCL would otherwise pull in the kit's pad cells.
+export LOAD_ADDITIONAL_FILES = 0
+export PDN_TCL = $(PROJECT_ROOT)/flow/sss_top/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
