@@ -8,7 +8,8 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 
 .PHONY: help
 help:
-	@echo "tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-picture tile-abstract"
+	@echo "tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route tile-final"
+	@echo "tile-timing tile-picture tile-abstract"
 	@echo "check-floorplan check-floorplan-fails bench early ci clean-tile"
 
 # SSS_TILE
@@ -17,7 +18,8 @@ TILE_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sss_tile/base
 TILE_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/sss_tile/base
 TILE_STAGE ?= 3_6_place_repair_timing
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-timing tile-picture tile-abstract clean-tile
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route tile-final
+.PHONY: tile-timing tile-picture tile-abstract clean-tile
 tile-synth:
 	$(TILE) synth
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/cell_count.tcl RUN_LOG_NAME_STEM=cell_count \
@@ -34,6 +36,18 @@ tile-global-place: tile-floorplan
 tile-place: tile-global-place
 	$(TILE) place place_repair_timing
 
+tile-cts: tile-place
+	$(TILE) cts
+
+tile-global-route: tile-cts
+	$(TILE) $(TILE_RESULTS)/5_1_grt.odb
+
+tile-route: tile-global-route
+	$(TILE) route
+
+tile-final: tile-route
+	$(TILE) finish
+
 tile-timing:
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TILE_STAGE) \
 	  SSS_STAGE=$(TILE_STAGE)
@@ -42,13 +56,16 @@ tile-picture:
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_$(TILE_STAGE) \
 	  SSS_STAGE=$(TILE_STAGE)
 
-# One corner a session, so that the fast view keeps the fast clock-to-output. Until the tile is
-# routed, the views come from a placed database.
-TILE_ABSTRACT_SOURCE ?= 3_6_place_repair_timing
+# One corner a session, so that the fast view keeps the fast clock-to-output. The views land in
+# the results folder as sss_tile.lef and sss_tile_CORNER.lib, where the top's flow and sign-off
+# read them. CI takes them from the global placement instead.
+TILE_ABSTRACT_SOURCE ?= 6_final
 tile-abstract:
 	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
-	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
 	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=typ
+	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
+	ls -l $(TILE_RESULTS)/sss_tile.lef $(TILE_RESULTS)/sss_tile_fast.lib $(TILE_RESULTS)/sss_tile_typ.lib \
+	  $(TILE_RESULTS)/sss_tile_slow.lib
 
 clean-tile:
 	$(TILE) clean_all

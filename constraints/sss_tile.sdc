@@ -57,8 +57,8 @@ set input_min -1.0
 set output_min 0.0
 
 # Lanes and configuration
-set_input_delay {*}$outside -max $input_max [get_ports {lane_advance lane_first lane_data* lane_config_*}]
-set_input_delay {*}$outside -min $input_min [get_ports {lane_advance lane_first lane_data* lane_config_*}]
+set_input_delay {*}$outside -max $input_max [get_ports {lane_advance lane_data* lane_config_*}]
+set_input_delay {*}$outside -min $input_min [get_ports {lane_advance lane_data* lane_config_*}]
 
 # Halo exchange
 set_input_delay {*}$outside -max $input_max [get_ports {west_in* east_in*}]
@@ -77,7 +77,15 @@ set_output_delay {*}$outside -max $output_max [get_ports score_*]
 set_output_delay {*}$outside -min $output_min [get_ports score_*]
 
 # Reset, test and strip index
-set_input_delay {*}$outside -max $input_max [get_ports {rst_n test_mode scan_en scan_in* tile_index*}]
+# scan_en and test_mode are held constant in func, so only shift times them, with 20 ns to spare.
+# The flow gives them the whole cycle, or the func budget would block hold repair on the scan
+# enables and the reset bypass.
+set test_max $input_max
+if {$mode eq "flow"} {
+  set test_max 0.0
+}
+set_input_delay {*}$outside -max $input_max [get_ports {rst_n scan_in* tile_index*}]
+set_input_delay {*}$outside -max $test_max [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min $input_min [get_ports {rst_n test_mode scan_en scan_in* tile_index*}]
 set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$outside -min $output_min [get_ports scan_out*]

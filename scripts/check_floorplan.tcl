@@ -238,15 +238,117 @@ foreach net [$block getNets] {
 verdict signal_wire_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above $target(top_layer)"
 
 # SCAN CHAINS
-# Chains are stitched by the flow in a later stage. Until then the check only confirms that no
-# scan flop is present, so that a half-built chain cannot pass unseen.
-set scan_flops 0
+# Each chain is traced from its scan_in port through the scan data pins (SCD) to its scan_out
+# port, through buffers and through a tile's own chain at the top. Every flop must be a scan flop
+# on exactly one chain.
+proc chain_step {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_sdf* [$master getName]] && $pin eq "SCD"} {
+      return [list flop $inst [[$inst findITerm Q] getNet]]
+    }
+    if {[$master isBlock] && [string match scan_in* $pin]} {
+      set out [string map {scan_in scan_out} $pin]
+      return [list block $inst [[$inst findITerm $out] getNet]]
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+      lappend buffers $inst
+    }
+  }
+  # A buffer continues the chain only where the net has no scan data pin of its own.
+  foreach inst $buffers {
+    set out [[$inst findITerm X] getNet]
+    if {$out ne "NULL" && [chain_leads $out 8]} {
+      return [list buffer $inst $out]
+    }
+  }
+  return {}
+}
+
+proc chain_leads {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD" || ([[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]])} {
+      return 1
+    }
+    if {$depth > 0 && [regexp {^sg13g2_(buf|dlygate)} $master] && [chain_leads [[$inst findITerm X] getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set flops 0
+set plain_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr flops
+  } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
+    incr plain_flops
   }
 }
-verdict scan_chains [expr {$scan_flops == 0}] "$scan_flops scan flops; chain tracing is not written yet, so any scan flop fails here"
+verdict scan_flops [expr {$plain_flops == 0 && $flops > 0}] "$flops scan flops, $plain_flops registers without scan"
+
+set chained 0
+set chains 0
+set broken 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  incr chains
+  set net [$bterm getNet]
+  set length 0
+  set end ""
+  for {set guard 0} {$guard < 100000 && $net ne "NULL"} {incr guard} {
+    set out_port ""
+    foreach other [$net getBTerms] {
+      if {[string match scan_out* [$other getName]]} {
+        set out_port [$other getName]
+      }
+    }
+    if {$out_port ne ""} {
+      set end $out_port
+      break
+    }
+    set step [chain_step $net]
+    if {$step eq {}} {
+      break
+    }
+    lassign $step kind inst net
+    if {$kind eq "flop"} {
+      if {[info exists seen([$inst getName])]} {
+        break
+      }
+      set seen([$inst getName]) 1
+      incr length
+    }
+  }
+  if {$end eq ""} {
+    incr broken
+  }
+  incr chained $length
+  puts [format "     chain %-12s %6d flops, ends at %s" [$bterm getName] $length [expr {$end eq "" ? "nothing" : $end}]]
+}
+set expected_chains [expr {$level eq "sss_top" ? 8 : 2}]
+verdict scan_chains [expr {$chains == $expected_chains && $broken == 0 && $chained == $flops}] \
+  "$chains chains of $expected_chains, $broken broken, $chained of $flops scan flops on a chain"
 
 puts "check_floorplan: $level, $failures failed"
 if {$failures} {

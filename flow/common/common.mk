@@ -22,8 +22,9 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed_check.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_CLUSTER_DIAMETER = 100

@@ -24,3 +24,22 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# SCAN
+export SSS_SCAN_LEVEL = tile
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+# CLOCK TREE
+# Repair waits for POST_CTS_TCL, which reads the SDC again so that the port budgets count from
+# the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+
+# ROUTING
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
+
+# FINISHING
+# Decap cells left out of the fill, so that Metal1 spacing to the routed wires holds.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -2,10 +2,15 @@
 # The core is sized from the cells that stay after this step, so that SSS_UTILIZATION is the
 # logic's own share of the core. ORFS removes the ABC buffers later in the step and gives every
 # tie load a tie cell of its own (one for each flop without a reset, since every flop of the kit
-# has a reset pin).
+# has a reset pin). With scan, each flop is counted at the size of the scan twin that replaces it
+# after the floorplan (14.5 um2 more for sg13g2_dfrbpq_1).
+set scan [info exists ::env(SSS_SCAN_LEVEL)]
 set logic_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  if {$scan && [regexp {^sg13g2_(dfrbpq?_\d)$} [$master getName] -> flop]} {
+    set master [[ord::get_db] findMaster sg13g2_s$flop]
+  }
   if {[string match sg13g2_buf_* [$master getName]]} {
     continue
   }

@@ -58,7 +58,7 @@ proc place_at_heights {names edge heights} {
 set gap 19.2
 place_pin -pin_name clk -layer Metal4 -location [list [expr {round($die_middle_x / $::track_x) * $::track_x}] $::die_top] \
   -pin_size {0.20 1.00} -force_to_die_boundary
-place_along [ports lane_advance lane_first lane_config_valid lane_config_index* lane_data*] north \
+place_along [ports lane_advance lane_config_valid lane_config_index* lane_data*] north \
   [expr {$::die_left + $edge_keepout}] [expr {$die_middle_x - $gap}]
 place_along [ports rst_n test_mode scan_en scan_in* scan_out* tile_index* score_valid score_row* score_pair* score_low* score_high*] north \
   [expr {$die_middle_x + $gap}] [expr {$::die_right - $edge_keepout}]

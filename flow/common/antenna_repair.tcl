@@ -1,0 +1,5 @@
+# ANTENNAS
+# The margin of 30% leaves room for the detailed router's own wire shapes.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

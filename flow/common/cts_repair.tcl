@@ -1,0 +1,19 @@
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the registers' mean clock arrival, which exists only once the tree
+# is built, so the SDC is read again here. ORFS has unset SDC_FILE by now.
+set ::clock_tree_built 1
+read_sdc $::env(SSS_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

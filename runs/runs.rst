@@ -1,0 +1,45 @@
+Runs
+====
+
+Tile runs at full size on IHP SG13G2, 4 threads, in the ORFS work area ``build/orfs``. Setup is
+at the slow corner and hold at the fast corner, both with 5% OCV. Until the tile is extracted the
+figures rest on estimated parasitics (placement or global route), as the stage column says. The
+commit is the one the working tree was on, with the flow changes of the run not yet committed.
+
+=====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
+Run                    Date        Commit   Stage reached          WNS (ns)   TNS (ns)   Hold WNS   Overflow  DRC    Cell area    Util
+                                                                                         (ns)                        (um2)
+=====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
+tile_01_scan_place     2026-12-23  b9d4827  placement, repaired    -0.008     -0.008     -0.003     n/a       n/a    444,074      55%
+tile_02a_cts_100       2026-12-23  b9d4827  clock tree, repaired   -0.167     -0.448     -0.476     n/a       n/a    482,986      60%
+tile_02b_cts_200       2026-12-23  b9d4827  clock tree, repaired   -0.040     -0.356     -0.601     n/a       n/a    475,199      59%
+tile_02c_cts_budget    2026-12-23  b9d4827  clock tree, repaired   -0.048     -0.330     -0.479     n/a       n/a    475,199      59%
+tile_03_route          2026-12-23  b9d4827  global route           -0.021     -0.032     -0.493     0         n/a    485,898      61%
+tile_03_route          2026-12-23  b9d4827  final, extracted       +0.139     0.000      -0.549     0         0      486,083      61%
+=====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
+
+Records: ``tile_01_scan_place.rst``, ``tile_02_clock_tree.rst``, ``tile_03_route.rst``.
+
+Top runs
+--------
+
+Top runs at full size, 4 threads, work areas under ``build/flow_top``. Setup is at the slow corner.
+Placement rows use placement parasitics and an ideal clock, and the clock tree rows propagated
+clocks. WNS and TNS are in func mode (``SIGNOFF_MODE=func``) except where the stage says flow
+mode, in which the flow's own report times ``rst_n`` through the test-mode bypass. Cell area is
+standard cells without the macros. Every row rests on an abstract of the tile, so every figure is
+an estimate.
+
+======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
+Run                     Date        Commit   Stage reached               WNS (ns)   TNS (ns)   Hold WNS   Overflow  DRC    Cell area    Util
+                                                                                               (ns)                        (um2)
+======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
+top_01a_registers       2026-12-23  5751fa2  placement, flow mode        -1.78      -38.15     n/a        27,980    n/a    355,495      74%
+top_01b_no_registers    2026-12-23  5751fa2  placement, flow mode        -1.73      -15.97     n/a        20,697    n/a    353,494      74%
+top_02_tile_views       2026-12-23  5751fa2  placement                   -0.215     -3.105     n/a        60,403    n/a    366,732      76%
+top_02_tile_views       2026-12-23  5751fa2  clock tree, repaired        -1.819     -92.256    +0.033     n/a       n/a    394,950      77%
+top_02b_cts_clusters    2026-12-23  5751fa2  clock tree, not repaired    n/a        n/a        n/a        n/a       n/a    n/a          n/a
+======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
+
+Records: ``top_01_tile_registers.rst`` (runs 01a and 01b use the stand-in tile view),
+``top_02_tile_views.rst``.
