@@ -179,6 +179,6 @@ setup WNS / TNS, slow                  -0.053 ns / -0.103 ns
 hold WNS, fast (before the tree)       -0.611 ns, 43 endpoints
 =====================================  ===========================
 
-The worst setup paths all start at ``lane_first`` (13 to 16 cell levels into ``u_control`` step count and ``u_dilation`` row flags) after the 3.5 ns input budget. The worst internal path runs from ``u_mask/u_window_file`` pair select to ``u_mask/u_dilation`` (20 levels, 0.72 ns of slack at global placement). The remaining hold misses are on ``mem_read_data`` into ``u_backward`` and are left to repair after the clock tree.
+The worst setup paths all start at ``lane_first`` (13 to 16 cell levels into ``u_control`` step count and ``u_dilation`` row flags) after the 3.5 ns input budget. The worst internal path runs from ``u_mask/u_window_file`` pair select to ``u_mask/u_dilation`` (20 levels, 0.72 ns of slack at global placement). The remaining hold misses are on ``mem_read_data`` into ``u_backward`` and are left to repair after the clock tree. The tile has since marked its first step from configuration word 0, so that port is gone.
 
-Not run yet: clock tree, routing, scan insertion, sign-off timing with parasitics.
+These figures are from the first placement, before scan. The tile has since been taken through scan, the clock tree, routing and its views; the runs and their figures are in the table of runs (``runs/runs.rst``), records tile_01 to tile_03.
