@@ -15,7 +15,7 @@ The top, ``sss_top``, is a 2:1 rectangle of about 3.0 x 1.5 mm. The four tiles s
    +--------+----------------+---------+----------------+---------+--------+
                                         ^ clk, rst_n, test_mode, scan pins
 
-The scripts find the tiles and the SRAMs by their masters and place them from the sizes of their LEF views, so the outline follows the tile abstract. The figures below are for the present tile view of 610.08 x 971.46 um. They will move with the tile's final size, and the rules that produce them stay fixed.
+The scripts find the tiles and the SRAMs by their masters and place them from the sizes of their LEF views, so the outline follows the tile abstract. The figures below are for the tile view of 720.00 x 1144.08 um, written from the tile's placed database. They will move with the tile's final size, and the rules that produce them stay fixed.
 
 Outline
 -------
@@ -29,14 +29,14 @@ Outer band                     18.90       5 rows for wires along the die edge
 SRAM height                    191.34      RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM to tile band              49.14       13 rows for the read data registers
 Half, rounded to rows          260.82      69 rows
-Tile height                    971.46      tile view
-Core height                    1493.10     2 x 260.82 + 971.46
+Tile height                    1145.34     tile view, rounded up to 303 rows
+Core height                    1666.98     2 x 260.82 + 1145.34
 Core margin                    7.68, 7.56  x and y, to the die edge
-Die height                     1508.22
-Die width                      3017.28     2 x die height, rounded to 0.96 um
+Die height                     1682.10
+Die width                      3364.80     2 x die height, core rounded to 0.96 um
 Channel                        39.84       40 um rounded down to whole sites
-Tile row                       2559.84     4 x 610.08 + 3 x 39.84
-Side region, west and east     221.04      (3001.92 - 2559.84) / 2
+Tile row                       2999.52     4 x 720.00 + 3 x 39.84
+Side region, west and east     174.96      (3349.44 - 2999.52) / 2
 =============================  ==========  ========================================
 
 The width is kept at twice the height, so a wider tile narrows the side regions rather than the channels. If a side region would fall below 150 um (``SSS_SIDE_MINIMUM``), the die is widened and the floorplan step warns.
@@ -44,19 +44,19 @@ The width is kept at twice the height, so a wider tile narrows the side regions 
 Macro placement
 ---------------
 
-Tiles 1 and 3 are mirrored about the x axis, so every tile's mem_ edge faces its SRAM and the west_ and east_ pins at mid-height still line up across each channel. The SRAM pins lie along one long edge, so SRAM 0 and SRAM 2 are mirrored to turn that edge up towards tiles 0 and 2. An SRAM is about 174 um wider than a tile. The lower SRAMs are placed flush with the west edge of their tile and the upper ones flush with the east edge. Both ranks then stay inside the span of the tile row, the side regions keep their full height, and the middle of the south edge is open for the clock pin.
+Tiles 1 and 3 are mirrored about the x axis, so every tile's ``mem_`` edge faces its SRAM and the ``west_`` and ``east_`` pins at mid-height still line up across each channel. The SRAM pins lie along one long edge, so SRAM 0 and SRAM 2 are mirrored to turn that edge up towards tiles 0 and 2. An SRAM is about 64 um wider than a tile. The lower SRAMs are placed flush with the west edge of their tile and the upper ones flush with the east edge. Both ranks then stay inside the span of the tile row, the side regions keep their full height, and the middle of the south edge is open for the clock pin.
 
 ===================  ======  =========  =========  =========  =========
 Instance             Orient  x1 (um)    y1 (um)    x2 (um)    y2 (um)
 ===================  ======  =========  =========  =========  =========
-tile 0               R0      228.48     268.38     838.56     1239.84
-tile 1               MX      878.40     268.38     1488.48    1239.84
-tile 2               R0      1528.32    268.38     2138.40    1239.84
-tile 3               MX      2178.24    268.38     2788.32    1239.84
-SRAM 0               MX      228.48     26.46      1012.96    217.80
-SRAM 1               R0      703.68     1288.98    1488.16    1480.32
-SRAM 2               MX      1528.32    26.46      2312.80    217.80
-SRAM 3               R0      2003.52    1288.98    2788.00    1480.32
+tile 0               R0      182.88     268.38     902.88     1412.46
+tile 1               MX      942.72     268.38     1662.72    1412.46
+tile 2               R0      1702.56    268.38     2422.56    1412.46
+tile 3               MX      2462.40    268.38     3182.40    1412.46
+SRAM 0               MX      182.88     26.46      967.36     217.80
+SRAM 1               R0      877.92     1462.86    1662.40    1654.20
+SRAM 2               MX      1702.56    26.46      2487.04    217.80
+SRAM 3               R0      2397.60    1462.86    3182.08    1654.20
 ===================  ======  =========  =========  =========  =========
 
 The macros are placed as FIRM, so the macro placer of the flow finds nothing to move.
@@ -69,12 +69,12 @@ Each tile is served from the side opposite its SRAM. The lanes, halo registers, 
 ====================  ==================  =========================================
 Area                  Size (um)           Holds
 ====================  ==================  =========================================
-Bay 0                 475.20 x 260.82     lanes of tile 0, beside the ingest region
-Bay 1                 515.36 x 260.82     lanes of tile 1, clock and test pins
-Bay 2                 515.04 x 260.82     lanes of tile 2
-Bay 3                 475.52 x 260.82     lanes of tile 3, beside the selector
+Bay 0                 695.04 x 260.82     lanes of tile 0, beside the ingest region
+Bay 1                 735.20 x 260.82     lanes of tile 1, clock and test pins
+Bay 2                 735.20 x 260.82     lanes of tile 2
+Bay 3                 695.36 x 260.82     lanes of tile 3, beside the selector
 SRAM to tile bands    784.48 x 49.14      read data registers of the wrapper
-Channels              39.84 x 971.46      clock drops and halo wires, no cells
+Channels              39.84 x 1144.08     clock drops and halo wires, no cells
 ====================  ==================  =========================================
 
 The SRAM to tile bands carry no density cap. A cap of 50% left too little room for the 64 read data registers of each wrapper and their hold buffers, and detailed placement failed on 495 cells.
@@ -87,6 +87,18 @@ Keep-outs follow from that plan:
 - Row segments shorter than 43.68 um are removed, which clears the channels. A rail left in a channel would reach no TopMetal1 strap of its own net in every channel.
 - A second row along each SRAM pin edge is a hard placement blockage, for pin access.
 - The outer band behind each SRAM is a hard placement blockage. A cell there could reach the SRAM's pins only across the macro, where Metal2 and Metal4 are blocked.
+
+Registers at the tile pins
+--------------------------
+
+``flow/sss_top/tile_registers.tcl`` places every top register whose output drives an input pin of one tile before the first placement. It is not in the flow at present, because it raised the global route overflow (60,403 against 55,444 without it) while its registers' input muxes stayed beside the stream pins. It runs as ``PRE_GLOBAL_PLACE_SKIP_IO_TCL`` when set. These are the lane registers, the read data registers of the SRAM wrappers and the halo registers, 588 in all. Each goes to the free row site nearest a target beside its pin:
+
+- a pin on the north or south edge of a tile is served straight across that edge, so the lane registers land in the tile's bay and the read data registers in the SRAM to tile band;
+- a halo pin faces a channel, which has no rows, so its register goes to the end of the channel on the side that serves the driven tile (north for tiles 0 and 2, south for tiles 1 and 3).
+
+The script takes the registers in order along x, keeps out of hard placement blockages and never overlaps two of them, so the result is legal as placed. The registers stay FIRM through both global placements and the scan stitch, which therefore orders the chains with them in place. ``flow/sss_top/global_place.tcl`` runs the placed check and then releases them, so that resizing, timing repair and legalization treat them like any other cell.
+
+The reset register reaches all four tiles and is left to the placer.
 
 Pins
 ----
@@ -104,7 +116,7 @@ clk                                                south  centre of the channel 
 rst_n, test_mode, scan_en, scan_in, scan_out       south  130 um west of clk
 =================================================  =====  ===================================
 
-Side pins use Metal3 and the south pins Metal4. clk is centred at x = 1508.64 um, the middle of the south edge.
+Side pins use Metal3 and the south pins Metal4. clk is centred at x = 1682.64 um, 0.24 um from the middle of the south edge.
 
 Power grid
 ----------
@@ -128,7 +140,17 @@ Both nets pass the connectivity check of the grid (PSM-0040) after the grid is b
 Running the flow
 ----------------
 
-The top flow runs ORFS with ``flow/sss_top/config.mk`` and works in ``build/flow_top``. The tile's LEF and Liberty views are read from the tile flow's results (``SSS_TILE_VIEWS``).
+The top flow runs ORFS with ``flow/sss_top/config.mk`` and works in ``build/flow_top`` (``TOP_WORK`` moves it). The tile's LEF and Liberty views are read from the tile flow's results (``SSS_TILE_VIEWS``).
+
+The hooks run in this order:
+
+- ``outline.tcl`` (``PRE_FLOORPLAN_TCL``) sets the die from the tile and SRAM views;
+- ``floorplan.tcl`` (``FOOTPRINT_TCL``) places the macros, cuts the rows, adds the blockages and places the pins;
+- ``scan_replace.tcl`` (``POST_FLOORPLAN_TCL``) swaps every flop for its scan twin, ahead of the power grid;
+- ``scan_stitch.tcl`` (``POST_GLOBAL_PLACE_SKIP_IO_TCL``) stitches the eight chains through the tiles;
+- ``global_place.tcl`` (``POST_GLOBAL_PLACE_TCL``) runs the placed check and releases any tile registers held FIRM;
+- ``cts_repair.tcl`` (``POST_CTS_TCL``) reads the SDC again on the built tree and repairs;
+- ``tile_antennas.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) adds a diode beside every tile input pin and beside every top gate on a tile output, because the tile abstract has no antenna figures.
 
 =========================  ===========================================================
 Target                     Stage
@@ -137,6 +159,11 @@ Target                     Stage
 ``make top-floorplan``     outline, macros, keep-outs, pins, power grid
 ``make top-global-place``  global placement and the placed check
 ``make top-place``         placement, resizing and timing repair
+``make top-cts``           clock tree, then repair against the built tree
+``make top-global-route``  tile pin diodes, global route, antenna repair
+``make top-route``         detailed route
+``make top-final``         fill, GDS and the final reports
+``make top-clock``         clock budgets of ``4_cts.odb`` (``scripts/clock_report.tcl``)
 ``make top-clean``         removes the top's results
 =========================  ===========================================================
 
@@ -155,5 +182,23 @@ Timing repair                    +0.24 ns       0           1,244
 
 - Before timing repair, the worst paths run from the phase counter (``u_phase``) through the beat decode in ``u_ingest`` to the lane registers of tile 2, about 1.5 mm away. The decode takes 2.3 ns before the first long wire. After repair the worst path lies inside the selector. Repair added 613 hold buffers.
 - In the first run the outer bands behind the SRAMs held cells, and their wires crossed the SRAMs on Metal2 and Metal4. Global routing then overflowed by 28,926 (21,389 of it over the SRAMs). Blocking those bands brought the overflow down to 1,244.
-- The remaining overflow comes mostly from lane_data wires that cross a tile (the placer puts some lane registers of tiles 1 and 3 near the stream pins) and from mem_write_data in the SRAM to tile bands. The lanes still have to be guided into their bays. A first attempt with inclusive regions made global placement diverge (GPL-0305), so it was taken out.
+- The remaining overflow came mostly from lane_data wires that crossed a tile (the placer put some lane registers of tiles 1 and 3 near the stream pins) and from mem_write_data in the SRAM to tile bands. Inclusive regions for the lanes made global placement diverge (GPL-0305), so the registers are now placed by script (see above).
 - The selector fills most of the east region. Bay 3 is almost empty.
+
+Results with scan and the tile's placed view
+--------------------------------------------
+
+With scan and a tile view written from the tile's placed database (720.00 x 1144.08 um), the top places within the allowed setup miss but does not route. Figures at the slow corner, func mode, estimated parasitics:
+
+===============================  =============  ==========  ======================
+Stage                            Worst setup    TNS         Global route overflow
+===============================  =============  ==========  ======================
+Placement, timing repaired       -0.215 ns      -3.105 ns   60,403
+Clock tree, repaired             -1.819 ns      -92.256 ns
+===============================  =============  ==========  ======================
+
+- The selector has about 16,400 of the top's 20,300 cells before repair, and it does not fit in the east region (174.96 um wide). The placer spreads it over the east region, the north bays and bay 1, so many of its nets must pass between the halves of the die. With the channels full the router crosses the tiles, where no track is free. The congested gcells name selector nets 25,560 times and lane nets 694 times.
+- Placing the tile input registers by script put every lane, read data and halo register beside its pin, but it raised the overflow from 20,697 to 27,980 on the stand-in view and from 55,444 to 60,403 on the placed view, because each lane register's input mux stayed beside the stream pins. The table above is for the run with it; without it placement gave -0.180 ns and -0.956 ns.
+- The clock tree misses its budgets. The tree builder puts the 58 clock gates on the macro tree with the tiles and SRAMs and gives each gated net a tree of its own, so gated flops see two trees in series. Insertion runs from 2.94 to 6.38 ns, the stream registers reach 4.54 ns, the tile clk pins 2.64 to 3.01 ns and s_axis_tready 5.00 ns from the clk pin.
+
+The floorplan has to give the selector room on one side of the tile row, and the clock gates have to be balanced with the flops, before the top can route. Detailed routing, the antenna check and sign-off have not been run.

@@ -39,6 +39,8 @@ top_01b_no_registers    2026-12-23  5751fa2  placement, flow mode        -1.73  
 top_02_tile_views       2026-12-23  5751fa2  placement                   -0.215     -3.105     n/a        60,403    n/a    366,732      76%
 top_02_tile_views       2026-12-23  5751fa2  clock tree, repaired        -1.819     -92.256    +0.033     n/a       n/a    394,950      77%
 top_02b_cts_clusters    2026-12-23  5751fa2  clock tree, not repaired    n/a        n/a        n/a        n/a       n/a    n/a          n/a
+top_02c_no_routability  2026-12-23  5751fa2  placement                   -0.617     -27.964    n/a        59,804    n/a    360,384      76%
+top_02d_no_registers    2026-12-23  5751fa2  placement                   -0.180     -0.956     n/a        55,444    n/a    361,594      76%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Records: ``top_01_tile_registers.rst`` (runs 01a and 01b use the stand-in tile view),

@@ -27,3 +27,9 @@ name = "sss_tile"
 lef = "$tile/sss_tile.lef"
 gds = "$tile/6_final.gds"
 lib = { slow = "$tile/sss_tile_slow.lib", fast = "$tile/sss_tile_fast.lib", typical = "$tile/sss_tile_typ.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "g_strip*.u_tile/scan_in*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains through the tiles after placement; the RTL ties scan_out low"

@@ -37,12 +37,33 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sss_top/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/sss_top/floorplan.tcl
 # FOOTPRINT_TCL would otherwise pull in the kit's pad cells.
 export LOAD_ADDITIONAL_FILES = 0
+# scan_replace.tcl must run ahead of the power grid, which POST_FLOORPLAN_TCL does.
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/sss_top/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# SCAN
+export SSS_SCAN_LEVEL = top
+
 # PLACEMENT
+# flow/sss_top/tile_registers.tcl (PRE_GLOBAL_PLACE_SKIP_IO_TCL) is left out: it placed the tile
+# input registers at their pins but raised the overflow by 9% and cost 0.18 ns. global_place.tcl
+# releases whatever it held and is harmless without it.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sss_top/global_place.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Repair waits for POST_CTS_TCL, which reads the SDC again so that the port budgets count from
+# the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sss_top/tile_antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl

@@ -4,7 +4,8 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sss_top/base
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_PROJECT)/flow/sss_top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=4
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-clean
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final
+.PHONY: top-clock top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -17,6 +18,26 @@ top-global-place:
 
 top-place:
 	$(TOP_FLOW) place place_repair_timing
+
+top-cts:
+	$(TOP_FLOW) cts
+
+top-global-route:
+	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) finish
+
+# Clock budgets of the built tree (doc/checks.rst). The tile's own insertion comes from the tile run.
+TOP_TILE_VIEWS ?= $(TOP_PROJECT)/build/orfs/results/ihp-sg13g2/sss_tile/base
+TOP_TILE_INSERTION ?= 1.2
+top-clock:
+	CLOCK_REPORT_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_REPORT_TILE_INSERTION=$(TOP_TILE_INSERTION) \
+	  CLOCK_REPORT_LIBS=$(TOP_TILE_VIEWS)/sss_tile_slow.lib \
+	  openroad -no_init -no_splash -threads 4 -exit $(TOP_PROJECT)/scripts/clock_report.tcl
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
