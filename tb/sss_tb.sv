@@ -348,6 +348,7 @@ module sss_tb;
   logic prev_offered;
   logic [63:0] prev_data;
   bit prev_quiet;
+  bit reset_acted;
   logic ready_next;
 
   // packet parser at the port
@@ -484,9 +485,12 @@ module sss_tb;
     end else if (high_count < 1000000) begin
       high_count++;
     end
+    // Nothing is judged until the first reset has reached the record register (edge n+2).
+    if (!rst_n && low_count >= 2)
+      reset_acted = 1'b1;
     quiet = rst_n && low_count > 0 && high_count > 6;
     accepted = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
-    taken = site_valid === 1'b1 && site_ready === 1'b1;
+    taken = reset_acted && site_valid === 1'b1 && site_ready === 1'b1;
 
     // reset windows
     if ((!rst_n && low_count >= 4) || (rst_n && high_count <= 4)) begin
