@@ -241,24 +241,40 @@ verdict signal_wire_layers [expr {$high_wires == 0}] "$high_wires signal wire sh
 # Each chain is traced from its scan_in port through the scan data pins (SCD) to its scan_out
 # port, through buffers and through a tile's own chain at the top. Every flop must be a scan flop
 # on exactly one chain.
+# The kind of chain element that an input pin belongs to: a scan flop's SCD, a tile's scan_in, or a buffer.
+proc chain_sink {iterm} {
+  if {![$iterm isInputSignal]} {
+    return ""
+  }
+  set master [[$iterm getInst] getMaster]
+  set pin [[$iterm getMTerm] getName]
+  if {[string match sg13g2_sdf* [$master getName]] && $pin eq "SCD"} {
+    return flop
+  }
+  if {[$master isBlock] && [string match scan_in* $pin]} {
+    return block
+  }
+  if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+    return buffer
+  }
+  return ""
+}
+
 proc chain_step {net} {
   set buffers {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
     set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match sg13g2_sdf* [$master getName]] && $pin eq "SCD"} {
-      return [list flop $inst [[$inst findITerm Q] getNet]]
-    }
-    if {[$master isBlock] && [string match scan_in* $pin]} {
-      set out [string map {scan_in scan_out} $pin]
-      return [list block $inst [[$inst findITerm $out] getNet]]
-    }
-    if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
-      lappend buffers $inst
+    switch -- [chain_sink $iterm] {
+      flop {
+        return [list flop $inst [[$inst findITerm Q] getNet]]
+      }
+      block {
+        set out [string map {scan_in scan_out} [[$iterm getMTerm] getName]]
+        return [list block $inst [[$inst findITerm $out] getNet]]
+      }
+      buffer {
+        lappend buffers $inst
+      }
     }
   }
   # A buffer continues the chain only where the net has no scan data pin of its own.
@@ -278,15 +294,11 @@ proc chain_leads {net depth} {
     }
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SCD" || ([[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]])} {
+    set kind [chain_sink $iterm]
+    if {$kind in {flop block}} {
       return 1
     }
-    if {$depth > 0 && [regexp {^sg13g2_(buf|dlygate)} $master] && [chain_leads [[$inst findITerm X] getNet] [expr {$depth - 1}]]} {
+    if {$kind eq "buffer" && $depth > 0 && [chain_leads [[[$iterm getInst] findITerm X] getNet] [expr {$depth - 1}]]} {
       return 1
     }
   }
