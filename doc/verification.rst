@@ -114,7 +114,7 @@ map_period_cycles        first beat of one map to the first beat of the next, wo
 Runs
 ----
 
-Each run takes under 1.5 s in Verilator on one thread, about 8 s for all eleven.
+Each run takes under 1 s in Verilator on one thread, about 5 s for all eleven.
 
 ==================== ====== =====================================================================================
 Plusargs             Maps   Covers
@@ -127,14 +127,20 @@ Plusargs             Maps   Covers
 +test=boundary       8      paths that cross strip boundaries 32, 64 and 96 eastward and westward, and hazards in
                             the outer 8 columns of every strip, each configuration proven to expose
                             ``stale_boundary`` or ``halo_zero`` (findings 1 and 2)
-+test=directed       5      the turning map, aimed at (50,60), in two configurations that expose ``min_passes``, the
++test=directed       9      the turning map, aimed at (50,60), in two configurations that expose ``min_passes``, the
                             flat map with site count 8 that gives 8 records (findings 3 and 5), a cliff that puts the
-                            best cell one odd column east of the aim point, and one raised cell on terrain below
-                            1024 that is rough only through its east column
+                            best cell one odd column east of the aim point, one raised cell on terrain below
+                            1024 that is rough only through its east column, a raised cell of 700 in column 32 that
+                            makes column 31 rough only through the neighbour strip's elevation, a low cell in
+                            column 95 in two configurations, and one hazard cell at (47,79) whose disk alone masks
+                            (51,84) and (51,85)
 +test=extremes_a     5      aim point in each corner, site counts 0, 1, 8 and 15, radius 0 and 255, a cliff whose
                             slope exceeds a threshold of 0xFFFF
-+test=extremes_b     4      thresholds 0 on noisy and flat maps (all hazard, border only), a hazard-free map with an
-                            all-zero safety table, equal scores everywhere, a no-data block
++test=extremes_b     7      thresholds 0 on noisy and flat maps (all hazard, border only), a hazard-free map with an
+                            all-zero safety table, equal scores everywhere, a no-data block, a no-data cell on a
+                            plateau at 0xFFFE that is a hazard through its flag alone, a raised cell whose
+                            neighbours' slope equals the slope threshold, and a roughness threshold of 0x4190 that
+                            only its bit 14 lifts above the same cell's roughness
 +test=malformed      9      each malformed kind (configuration ending on its first beat, missing its TLAST, with
                             TUSER low on beat 1, map without configuration, map ending at beat 700, maps running to
                             beat 2,053 and 4,696, TUSER high on beat 1,000), between good maps, with TVALID gaps, and
@@ -157,15 +163,19 @@ Against the RTL in the work tree, every run passes on ``sss_top``, and every rec
 
 ::
 
-    PASS  bench        14 of 14 items passed, 18 s
-    SIGNOFF PARTIAL sss_top (not signed off): 3 passed; ...
+    PASS  bench        14 of 14 items passed, 30 s
+    PASS  coverage     3 of 3 items passed, 31 s
+    PASS  mutants      2 of 2 items passed, 261 s
+    SIGNOFF PARTIAL sss_top (not signed off): 5 passed; ...
 
-The tile's bench check does not build yet, because the tile's sign-off configuration names no model for the SRAM macro that the top around the tile holds. With that ``[[macro]]`` entry added in a scratch copy, all eleven runs pass at the tile level too. The row stands in ``tb/pending``.
+The tile's bench check runs the same eleven runs with all four tiles under test, and passes too (``PASS  bench  14 of 14 items passed, 21 s``).
 
 Mutants
 ~~~~~~~
 
-The first mutant run, on the eleven runs before the last three cases were added, caught 26 of 30 mutants over all modules and 15 of 20 in control logic, and passed. We then added a test for each survivor that a port can show, and checked it against that mutant's build:
+The top and the tile each have their own draw. The top's draw puts each mutant into one instance, and the tile's draw puts it into the tile module, so that all four strips carry it. Both are run on this bench.
+
+At the top, the first mutant run, on the eleven runs before the last three cases were added, caught 26 of 30 mutants over all modules and 15 of 20 in control logic, and passed. We then added a test for each survivor that a port can show, and checked it against that mutant's build:
 
 ================================================== =============================================== ========
 Survivor                                           Test added                                      Result
@@ -175,19 +185,36 @@ Survivor                                           Test added                   
 ``state == MAP_BEATS`` in the ingest's map abort   map running to beat 4,696 in ``malformed``      caught
 ================================================== =============================================== ========
 
+The tile's first draw, ``signoff run -j 4 signoff/sss_tile.toml --only lock,design,bench,mutants``, caught 24 of 30 over all modules (80%, against 85%) and 17 of 20 in control logic (85%). Each of the six survivors changes the hazard or the mask of a few cells. In the random maps hazards come in clusters, and the disks of the neighbouring cells cover that change. We added a map for each in which the changed cells alone decide a record. The generator builds the changed mask and keeps a configuration only when the model gives different records for it. Two survivors of the top's draw that we had listed as not shown at the ports fall to the same kind of map, and we added one for each. Every new map was run against the mutant's build:
+
+============================================================ ========================================================== ========
+Survivor                                                     Test added                                                 Result
+============================================================ ========================================================== ========
+``slope_threshold`` bit 1 inverted in the configuration      neighbours' slope equal to the threshold, ``extremes_b``   caught
+the no-data flag lost in the odd cell's hazard               no-data cell on a plateau at 0xFFFE, ``extremes_b``        caught
+``elevation_old`` bit 0 in the even column's no-data test    the same plateau map                                       caught
+``~roughness_threshold`` bit 14 in the odd cell's compare    roughness threshold 0x4190, ``extremes_b``                 caught
+window file slot 15, bit 2 on read port 3                    one hazard cell at (47,79), ``directed``                   caught
+halo column maximum bit 7                                    raised cell of 700 in column 32, ``directed``              caught
+window file ``pair_select`` bit 0 in row 4, tile 2 (top)     low cell at (84,95), second configuration, ``directed``    caught
+halo column ``old_over_mid`` stuck at 1, tile 3 (top)        low cell at (84,95), first configuration, ``directed``     caught
+============================================================ ========================================================== ========
+
+The same command on the final cases caught 30 of 30 over all modules (100%, one more proved equivalent and one set aside) and 17 of 20 in control logic (85%). Its bench check passed all eleven runs, with about 5 s of simulation in total. ``signoff run -j 4 signoff/sss_top.toml --only lock,design,bench,coverage,mutants`` on the final cases caught 29 of 30 over all modules (96.7%, one more proved equivalent) and 16 of 20 in control logic (80%, one more set aside), and passed.
+
 These survivors have no test, because no sequence at the ports shows them:
 
-- ``!first_step`` (formerly the ``lane_first`` port) in the backward fetch and forward compute valid, tile 2. A map is only abandoned during ingest, before its backward pass, and a later map's own forward pass rewrites the state before it is read.
-- the window file's ``pair_select`` bit in row 4 and the halo column's ``old_over_mid`` in tile 3. A one-cell change in these hazard terms is hidden by the disks of the neighbouring hazard cells, which the same raised elevation always produces.
-- the lane data enable stuck on. It only adds loads that no step reads.
-- ``~scan_en`` stuck in the SRAM wrapper's access enable. scan_en is held low in functional mode.
-
-The second mutant run, on the final cases, caught 28 of 30 over all modules (93.3%, one more proved equivalent) and 15 of 20 in control logic (75%), and passed. Its survivors are the ones listed above.
+- ``!first_step`` stuck at 1 in the SRAM request enable, tile 1 (top). After a map abandoned during its forward pass, a stale write request can write one word in step 0 of the next map. That map's forward pass writes every word again before its backward pass reads any.
+- ``!lane_first`` in the forward compute valid and the backward fetch valid, tile 2 (top, three mutants). A map is only abandoned during ingest, before its backward pass, and a later map's own forward pass rewrites the state before it is read.
+- the lane data enable stuck on (top). It only adds loads that no step reads.
+- ``!lane_first`` in the backward pass's ``score_valid`` (tile). The backward compute flag is clear in every step 0. The last compute of a pass is in step ``SSS_MAP_STEPS - 2``, a map is only abandoned during ingest, before its backward pass starts, and a reset clears the flag.
+- ``score_valid`` of the backward pass without its reset (tile). Every map that the tiles step follows configuration word 0, so the first step after a reset is step 0 of a map. The score stage masks the stale flag in that step, and the flag then reloads from the compute flag, which is reset.
+- ``pair_count`` of the forward pass without its reset (tile). It is read only under the pass's valid flags, which are reset, and the start of the pass clears it before the first of them rises.
 
 Coverage
 ~~~~~~~~
 
-The coverage run on the final cases reached 100% of 571 lines and 98.9% of 283 branches (280), against 90% for both. The first run, before the backpressure and test mode cases, had 97.5%. Not reached:
+The coverage run on the final cases reached 100% of 576 lines and 99.0% of 287 branches (284), against 90% for both. The first run, before the backpressure and test mode cases, had 97.5%. Not reached:
 
 - ``sss_selector`` line 224, one of the three waits for a free record register. The other two are now reached by the backpressure run, which holds site_ready low while a map with at least four picks is picked. We have not yet found which outcome takes this wait.
 - ``sss_tile_forward`` lines 96 and 97, the saturation of the forward distance at 255. The border mask bounds the forward pass at 192 (a flat map), so no input reaches it. It needs a ``[[coverage.exclude]]`` with that reason in the top's sign-off configuration.

@@ -429,11 +429,32 @@ def run_directed():
     bump = Terrain(base=500).add(60, 60, 46, 46, 300)
     run.config(east_column_config(bump))
     run.map(bump)
+
+    halo_maximum_case(run)
+    halo_minimum_cases(run)
+    disk_edge_case(run)
     return run
 
 
-def mask_sites(mask, config):
-    return model.picks(model.candidates(model.scores(model.distance(model.dilate(mask)), config)), config)
+def dilated_sites(dilated, config):
+    return model.picks(model.candidates(model.scores(model.distance(dilated), config)), config)
+
+
+def showing_config(good, bad_masks, **thresholds):
+    """A configuration aimed at a cell whose score every one of the changed dilated masks moves."""
+    near = model.distance(good)
+    for bad in bad_masks:
+        far = model.distance(bad)
+        binned = np.argwhere((near >> 4) != (far >> 4)).tolist()
+        zeroed = np.argwhere((near == 0) != (far == 0)).tolist()
+        for row, col in binned + zeroed:
+            for peak in (near[row, col] >> 4, far[row, col] >> 4):
+                config = single_hazard_config(aim_row=row, aim_col=col, fuel_coef=255, exclusion_radius=3,
+                                              divert_coef=64, safety=bin_peak_safety(int(peak)), **thresholds)
+                wanted = dilated_sites(good, config)
+                if all(dilated_sites(other, config) != wanted for other in bad_masks):
+                    return config
+    raise SystemExit("no configuration shows every changed mask")
 
 
 def east_column_config(terrain):
@@ -441,16 +462,95 @@ def east_column_config(terrain):
     bad = good.copy()
     bad[59:62, 45] = False
     assert good[59:62, 45].all() and int(good[1:-1, 1:-1].sum()) == 9
-    near = model.distance(model.dilate(good))
-    far = model.distance(model.dilate(bad))
-    for row, col in np.argwhere((near >> 4) != (far >> 4)).tolist():
-        for peak in (near[row, col] >> 4, far[row, col] >> 4):
-            config = single_hazard_config(slope_threshold=0xFFFF, roughness_threshold=200, aim_row=row, aim_col=col,
-                                          fuel_coef=255, exclusion_radius=3, divert_coef=64,
-                                          safety=bin_peak_safety(int(peak)))
-            if mask_sites(good, config) != mask_sites(bad, config):
-                return config
-    raise SystemExit("no configuration shows the missing east column")
+    return showing_config(model.dilate(good), [model.dilate(bad)], slope_threshold=0xFFFF, roughness_threshold=200)
+
+
+def threshold_edge_cases(run):
+    # One raised cell of odd height h gives its eight neighbours slope 2h and roughness h.
+    terrain = Terrain(base=1000).add(44, 44, 84, 84, 501)
+    elevation = terrain.elevation()
+
+    # slope equal to the threshold is no hazard, one above it is
+    good = model.hazard(elevation, 1002, 0xFFFF)
+    bad = model.hazard(elevation, 1001, 0xFFFF)
+    assert int(good[1:-1, 1:-1].sum()) == 0 and int(bad[1:-1, 1:-1].sum()) == 8
+    run.config(showing_config(model.dilate(good), [model.dilate(bad)], slope_threshold=1002,
+                              roughness_threshold=0xFFFF))
+    run.map(terrain)
+
+    # a roughness threshold whose bit 14 alone lifts it above the cell's roughness
+    good = model.hazard(elevation, 0xFFFF, 0x4000 | 400)
+    bad = model.hazard(elevation, 0xFFFF, 400)
+    assert int(good[1:-1, 1:-1].sum()) == 0 and int(bad[1:-1, 1:-1].sum()) == 9
+    run.config(showing_config(model.dilate(good), [model.dilate(bad)], slope_threshold=0xFFFF,
+                              roughness_threshold=0x4000 | 400))
+    run.map(terrain)
+
+
+def halo_maximum_case(run):
+    # A raised cell in column 32 makes column 31 rough only through the neighbour strip's elevation,
+    # and its value 700 has bit 7 set.
+    terrain = Terrain(base=500).add(76, 76, 32, 32, 200)
+    good = model.hazard(terrain.elevation(), 0xFFFF, 150)
+    bad = good.copy()
+    bad[75:78, 31] = False
+    assert good[75:78, 31:34].all() and int(good[1:-1, 1:-1].sum()) == 9
+    run.config(showing_config(model.dilate(good), [model.dilate(bad)], slope_threshold=0xFFFF,
+                              roughness_threshold=150))
+    run.map(terrain)
+
+
+def disk_edge_case(run):
+    # One hazard cell at (47, 79), alone in window file slot 15. The disk cells four rows below it at
+    # dx 5 and 6 are masked by it alone.
+    terrain = single_hazards([(47, 79)])
+    good = model.dilate(model.hazard(terrain.elevation(), 3000, 0xFFFF))
+    bad = good.copy()
+    bad[51, 84:86] = False
+    assert good[51, 84:86].all() and not good[51, 86]
+    run.config(showing_config(good, [bad], slope_threshold=3000, roughness_threshold=0xFFFF))
+    run.map(terrain)
+
+
+def halo_minimum_cases(run):
+    # A cell 600 below its neighbours in column 95 makes the block from (83, 94) to (85, 96) rough. Its
+    # corner (85, 96) lies in strip 3 and has the low cell in the top row of its neighbourhood.
+    terrain = Terrain(base=1000).add(84, 84, 95, 95, -600)
+    hazard_map = model.hazard(terrain.elevation(), 0xFFFF, 500)
+    assert hazard_map[83:86, 94:97].all() and int(hazard_map[1:-1, 1:-1].sum()) == 9
+    good = model.dilate(hazard_map)
+
+    without_corner = hazard_map.copy()
+    without_corner[85, 96] = False
+    run.config(showing_config(good, [model.dilate(without_corner)], slope_threshold=0xFFFF,
+                              roughness_threshold=500))
+    run.map(terrain)
+
+    # Row 84 shares its window file slot with every row 16k + 4. The second configuration shows those
+    # rows read two columns east in the even pairs of strip 2.
+    shifted = hazard_map.copy()
+    shifted[4::16, :-2] = hazard_map[4::16, 2:]
+    columns = [col for col in range(64, 96) if (col - 64) // 2 % 2 == 0]
+    moved = good.copy()
+    moved[:, columns] = model.dilate(shifted)[:, columns]
+    run.config(showing_config(good, [moved], slope_threshold=0xFFFF, roughness_threshold=500))
+    run.map(terrain)
+
+
+def plateau_no_data_case(run):
+    # On a plateau one count below no-data, a no-data cell is a hazard through its flag alone. The
+    # configuration must show the flag lost in the row below it or in its odd neighbours.
+    terrain = Terrain(base=0xFFFE).point(60, 74, model.NO_DATA)
+    good = model.hazard(terrain.elevation(), 0xFFFF, 0xFFFF)
+    assert int(good[1:-1, 1:-1].sum()) == 9 and good[59:62, 73:76].all()
+    without_row_below = good.copy()
+    without_row_below[61, 73:76] = False
+    without_odd_columns = good.copy()
+    without_odd_columns[59:62, 73] = False
+    without_odd_columns[59:62, 75] = False
+    bads = [model.dilate(without_row_below), model.dilate(without_odd_columns)]
+    run.config(showing_config(model.dilate(good), bads, slope_threshold=0xFFFF, roughness_threshold=0xFFFF))
+    run.map(terrain)
 
 
 def run_extremes_a():
@@ -489,6 +589,9 @@ def run_extremes_b():
     run.config(model.Config(slope_threshold=0xFFFF, roughness_threshold=0xFFFF, aim_row=127, aim_col=127,
                             exclusion_radius=30, divert_coef=16, site_count=8, safety=[150] * 16))
     run.map(Terrain(base=0).fill(30, 33, 40, 43, model.NO_DATA))
+
+    plateau_no_data_case(run)
+    threshold_edge_cases(run)
     return run
 
 
