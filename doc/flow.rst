@@ -38,7 +38,19 @@ Settings common to both levels stand in ``flow/common/common.mk``, and each leve
 - Tracks are 0.48 um across and 0.42 um up on Metal1 to Metal5 (``flow/common/tracks.tcl``), on the cell grid. The kit's own tracks miss it.
 - Global routing reduces Metal2 by 0.65 and the layers above by 0.15 (``flow/common/fastroute.tcl``). With Metal5 in use (the top) Metal3 gets 0.5.
 - The repair step after detailed placement runs in a fresh session, so ``flow/common/dont_use.tcl`` sets the kit's dont_use list again before it.
-- The clock tree takes at most 8 sinks a cluster (the kit's fanout limit of 8 binds the tree too) and a buffer distance of 100 um.
+- The clock tree takes at most 8 sinks a cluster (the kit's fanout limit of 8 binds the tree too) and a buffer distance of 200 um. The tile's own settings differ (below).
+- After the tree, ``flow/common/cts_repair.tcl`` reads the SDC again with the tree built, repairs setup and hold, and runs ``flow/common/gate_hold.tcl``. The resizer leaves the enable pins of the clock gates alone, so that script puts a ``sg13g2_dlygate4sd3_1`` in front of each net's enables that miss hold, wherever their setup slack exceeds 1.0 ns.
+
+The tile's clock tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Every tile register except three sits behind one of 43 clock gates, and one gate can serve registers all over the tile (the line buffer's gate drives 1,056 flops). Built as it stands, a register sees a tree to the gates, the gate, and a second tree under the gate, 1.79 to 1.95 ns at the slow corner against the plan's 1.2 ns. We rebuild the tree so that the gates are its leaves:
+
+- ``flow/common/clock_gates.tcl`` (``PRE_CTS_TCL``) splits every gate's registers by halving the group along its longer side until each part holds at most 6 registers within a half-perimeter of 60 um, adds a clone of the gate for each part, and places every gate at the centre of its registers. The 43 gates become 1,132. Their enable and scan enable nets are buffered again by ``repair_design``.
+- The tree builder is given ``clk`` alone (``-clk_nets clk`` in ``CTS_ARGS``), so it builds one tree to the gates and leaves the gated nets unbuffered. Each gate drives its registers directly, which also keeps every clock net within the kit's fanout of 8.
+- The gates count as macro sinks in the tree builder, so their clustering is set with ``-macro_clustering_size 8`` and ``-macro_clustering_max_diameter 100``, and buffers are placed every 400 um.
+
+The runs behind these choices are in ``runs/tile_05_clock_gates.rst``.
 - Every run uses 4 threads (``NUM_CORES``).
 
 The placed check

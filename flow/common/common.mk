@@ -25,6 +25,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.t
 export HOLD_SLACK_MARGIN = 0.05
 
 # CLOCK TREE
+export SSS_FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+export SSS_GATE_HOLD_CELL = sg13g2_dlygate4sd3_1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_CLUSTER_DIAMETER = 100

@@ -10,6 +10,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing_helper
+source $::env(SSS_FLOW_COMMON)/gate_hold.tcl
 detailed_placement
 check_placement -verbose
 

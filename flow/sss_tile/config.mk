@@ -31,6 +31,17 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 # CLOCK TREE
+# Every register is behind a clock gate. The gates are cloned by location
+# (clock_gates.tcl) into groups of at most 6 registers within 60 um, and the
+# tree is built to the gates only, so that each gate drives its registers
+# directly. Macro clustering applies to the gates, which the tree builder
+# counts as macro sinks.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_gates.tcl
+export SSS_GATE_SINKS = 6
+export SSS_GATE_SPAN = 60
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -distance_between_buffers 400 -clk_nets clk
 # Repair waits for POST_CTS_TCL, which reads the SDC again so that the port budgets count from
 # the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
