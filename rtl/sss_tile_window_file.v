@@ -13,6 +13,7 @@ module sss_tile_window_file #(
 );
 
   localparam [31:0] NEXT_READ_STEP = READ_STEP - 1;
+  localparam [31:0] NEXT_WRITE_STEP = WRITE_STEP - 1;
 
   // STEP CLOCK
   wire step_clock;
@@ -27,9 +28,16 @@ module sss_tile_window_file #(
   // WRITE
   // Row n goes to slot n mod 16 once a slot, so a row is overwritten
   // only by the row 16 below it, after its last read.
-  wire [7:0] write_offset = step_index[7:0] - WRITE_STEP[7:0];
-  wire write_step = lane_advance & (write_offset[3:0] == 4'd0);
-  wire [3:0] write_slot = write_offset[7:4];
+  // The slot is decoded one step ahead, so that lane_advance reaches each row
+  // gate through one AND gate and the gate enables can take hold delay. At the
+  // first step of a map the decode may be stale, which can only write a slot
+  // that is rewritten before the map reads it or that holds a row above the map.
+  wire [7:0] next_write_offset = step_index[7:0] - NEXT_WRITE_STEP[7:0];
+  reg [15:0] write_rows;
+
+  always @(posedge step_clock) begin
+    write_rows <= (next_write_offset[3:0] == 4'd0) ? (16'd1 << next_write_offset[7:4]) : 16'd0;
+  end
 
   // READ SELECT
   // Loaded one step ahead, since the selects fan out to every read mux.
@@ -54,7 +62,7 @@ module sss_tile_window_file #(
 
       sss_clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (write_step & (write_slot == slot)),
+        .enable      (lane_advance & write_rows[slot]),
         .test_enable (scan_en),
         .gated_clk   (row_clock)
       );
