@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+export PDK_ROOT ?= /opt/pdk
 
 BUILD := $(CURDIR)/build
 ORFS_WORK := $(BUILD)/orfs
@@ -111,6 +112,87 @@ ci: bench tile-global-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 
+# CLEAN BUILD AND SIGN-OFF
+# make signoff rebuilds both levels from the checkout to GDS, writes the tile's views, runs the
+# sign-off command on the tile and then the top, and then the project's own checks. It takes
+# hours and runs outside CI. Every step runs even when an earlier check fails, and the target
+# fails at the end if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff build-all signoff-tile signoff-top checks
+signoff:
+	$(MAKE) build-all
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+build-all:
+	$(MAKE) tile-final
+	$(MAKE) tile-abstract
+	$(MAKE) top-final
+
+signoff-tile:
+	$(SIGNOFF) signoff/sss_tile.toml --out $(SIGNOFF_OUT)/sss_tile
+
+signoff-top:
+	$(SIGNOFF) signoff/sss_top.toml --out $(SIGNOFF_OUT)/sss_top
+
+# The flat timing reads the netlists and SPEF files that the two sign-off runs wrote.
+checks:
+	status=0; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) window-share || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) tile-clock || status=1; \
+	$(MAKE) top-clock || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty (slow, typical, fast), netlist, SPEF (slow and fast) and SDC (func
+# and shift, budgets resolved) of each level, gathered in build/handoff. The top's abstract is written like the tile's, one corner a
+# session.
+HANDOFF := $(BUILD)/handoff
+WRITE_SDC = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/write_sdc.tcl
+SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: handoff top-abstract
+top-abstract:
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typ
+	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
+
+handoff: top-abstract
+	mkdir -p $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/sss_tile/sss_tile.gds
+	cp $(TILE_RESULTS)/sss_tile.lef $(HANDOFF)/sss_tile/sss_tile.lef
+	cp $(TILE_RESULTS)/sss_tile_slow.lib $(TILE_RESULTS)/sss_tile_typ.lib $(TILE_RESULTS)/sss_tile_fast.lib \
+	  $(HANDOFF)/sss_tile/
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/sss_tile/sss_tile.v
+	cp $(SIGNOFF_OUT)/sss_tile/parasitics/slow.spef $(HANDOFF)/sss_tile/sss_tile_slow.spef
+	cp $(SIGNOFF_OUT)/sss_tile/parasitics/fast.spef $(HANDOFF)/sss_tile/sss_tile_fast.spef
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode HANDOFF_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  HANDOFF_SDC=constraints/sss_tile.sdc HANDOFF_OUT=$(HANDOFF)/sss_tile/sss_tile_$$mode.sdc HANDOFF_LIBS= \
+	  $(WRITE_SDC) || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/sss_top/sss_top.gds
+	cp $(TOP_RESULTS)/sss_top.lef $(HANDOFF)/sss_top/sss_top.lef
+	cp $(TOP_RESULTS)/sss_top_slow.lib $(TOP_RESULTS)/sss_top_typ.lib $(TOP_RESULTS)/sss_top_fast.lib \
+	  $(HANDOFF)/sss_top/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/sss_top/sss_top.v
+	cp $(SIGNOFF_OUT)/sss_top/parasitics/slow.spef $(HANDOFF)/sss_top/sss_top_slow.spef
+	cp $(SIGNOFF_OUT)/sss_top/parasitics/fast.spef $(HANDOFF)/sss_top/sss_top_fast.spef
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  HANDOFF_SDC=constraints/sss_top.sdc HANDOFF_OUT=$(HANDOFF)/sss_top/sss_top_$$mode.sdc \
+	  HANDOFF_LIBS="$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB)" $(WRITE_SDC) || exit 1; \
+	done
+	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
+
 # PROJECT CHECKS
 # Checks that the sign-off command does not make (doc/checks.rst, doc/scan.rst).
 .PHONY: xcheck window-share scan-shift
@@ -123,3 +205,12 @@ window-share:
 scan-shift:
 	scripts/scan_shift/run.sh tile $(TILE_RESULTS)/6_final.v
 	scripts/scan_shift/run.sh top $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+
+# Insertion delay and skew of the tile's tree (doc/checks.rst). The top's is make top-clock.
+.PHONY: tile-clock flat-timing
+tile-clock:
+	CLOCK_REPORT_DB=$(TILE_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
+
+flat-timing:
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl

@@ -1,0 +1,17 @@
+# HAND-OFF CONSTRAINTS
+# Reads a level's final database and its SDC in one mode, with the built tree, and writes the
+# constraints with every budget resolved to numbers, so that the file needs nothing of this
+# project's to be read.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+
+set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
+set clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(HANDOFF_OUT)
