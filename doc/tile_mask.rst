@@ -75,7 +75,7 @@ Rows are 46 bits: 7 west halo columns, the 32 own columns and 7 east halo column
 
 The own hazard pairs pass through an 18-stage shift chain. When the east neighbour's pair 0 arrives, the row sits in stages 3 to 18 while stages 1 and 2 already hold pairs 1 and 2 of the next row, so the finished row is held apart from the row being filled without a separate row register.
 
-The window file holds 16 rows. Row ``r`` is written to slot ``r mod 16`` at the end of step ``16 r + 40`` through one clock gate for each slot. The read side has a 16-to-1 column mux for each slot, selecting columns ``2k-7`` to ``2k+8``, and a 16-to-1 row mux for each of the 15 ports, port ``i`` reading row ``r+i-7``. The column select changes every step and the slot select once a slot. Both are registered a step ahead because they fan out to every mux. A written row is readable on every port in the next step.
+The window file holds 16 rows. Row ``r`` is written to slot ``r mod 16`` at the end of step ``16 r + 40`` through one clock gate for each slot. The read side has a 16-to-1 column mux for each slot, selecting columns ``2k-7`` to ``2k+8``, and a 16-to-1 row mux for each of the 15 ports, port ``i`` reading row ``r+i-7``. The column select changes every step and the slot select once a slot. Both are registered a step ahead because they fan out to every mux. The slot to be written is registered a step ahead too, so that ``lane_advance`` reaches each row gate's enable through one AND gate and the enable has room for the hold delay that the tile's early input timing asks for. A written row is readable on every port in the next step.
 
 =========================  ==================  =====================================
 Event                      Step                Note
@@ -93,7 +93,7 @@ For each port the dilation ORs the window bits inside the disk for the even and 
 
 ``dilated_mask`` holds row ``r`` pair ``k`` in step ``SSS_DILATE_STEP + 16 r + k`` with ``SSS_DILATE_STEP`` = 155 (read in step ``16 r + 153 + k``, partials in ``+154``, output in ``+155``). This is the earliest step that the hazard lag, the halo return of the edge pairs and the seven rows below the output row allow. Values outside this schedule are free.
 
-A map that was abandoned leaves any content in every register. Every row that a kept output reads is written again in the current map (row 0 in step 40) before it is read, and rows ``-1`` and ``-2`` reach only the forced row 0. The phase flags of the hazard stage are decoded a step ahead and can be wrong in step 0 only, which feeds no kept output.
+A map that was abandoned leaves any content in every register. Every row that a kept output reads is written again in the current map (row 0 in step 40) before it is read, and rows ``-1`` and ``-2`` reach only the forced row 0. The phase flags of the hazard stage and the write slot of the window file are decoded a step ahead and can be wrong in step 0 only. A wrong phase feeds no kept output, and a slot written in step 0 is written again before it is read or holds a row outside the map, which the dilation never uses.
 
 Verification and size
 ---------------------
