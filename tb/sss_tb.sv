@@ -343,12 +343,13 @@ module sss_tb;
   // STREAM AND RECORD MONITOR
   typedef enum {TAKE_PLAIN, TAKE_CONFIG_FIRST, TAKE_MAP_END, TAKE_ERROR} take_t;
 
-  int low_count;
-  int high_count;
+  // Initialized, since gate-level runs start the bench's own variables at all ones too.
+  int low_count = 0;
+  int high_count = 0;
   logic prev_offered;
   logic [63:0] prev_data;
   bit prev_quiet;
-  bit reset_acted;
+  bit reset_acted = 1'b0;
   logic ready_next;
 
   // packet parser at the port
@@ -486,7 +487,7 @@ module sss_tb;
       high_count++;
     end
     // Nothing is judged until the first reset has reached the record register (edge n+2).
-    if (!rst_n && low_count >= 2)
+    if (!rst_n && low_count >= 3)
       reset_acted = 1'b1;
     quiet = rst_n && low_count > 0 && high_count > 6;
     accepted = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
