@@ -122,7 +122,7 @@ Every script was run on a good input and on a bad one. The table gives what was 
      - ``tests/cases/xcheck_status_no_reset.patch`` (the status registers lose their reset), applied to a copy of ``rtl/`` with ``patch -p1``
      - ``status_error=x`` in every one of the 4,508 cycles, ``XCHECK FAIL``, exit 1
    * - window_share
-     - placed tile database: ``window_file_share_pct 29.73``, PASS
+     - routed tile database: ``window_file_share_pct 26.52``, PASS
      - ``tests/cases/window_share_heavy.v``, a tile netlist whose window file holds most of the area, with one of its clock gates outside the module
      - ``window_file_share_pct 90.20``, two clock gates counted (one outside the module), FAIL, exit 1
    * - flat_timing
@@ -138,6 +138,8 @@ Every script was run on a good input and on a bad one. The table gives what was 
      - ``build/checks/tiny_deep/tile.odb``
      - ``tile_insertion_max_ns 1.429`` against 1.2 ns, MISS, FAIL, exit 1
 
+The script once searched a hierarchical database by module alone. The scan flops that the flow puts in after the floorplan belong to no module, so the 760 flops of the window file were missed and the routed tile read 14.75%. The script now takes the union of the module's instances and those named under ``u_mask/u_window_file``, and gives 26.52% on the same database.
+
 We also ran ``window_share.tcl`` with its variable unset and with a missing database, ``flat_timing.tcl`` with its default paths before any sign-off run (no netlist yet), and ``clock_report.tcl`` with its variable unset and on a floorplan database. Each failed with a message and exit 1.
 
 Results on the block
@@ -150,6 +152,7 @@ xcheck                 RTL of ``rtl/``                             PASS, no unkn
 window_share           ``sss_tile`` synthesized netlist            31.59% (113,627 of 359,652 um²)
 window_share           ``sss_tile`` floorplan database             28.67% (104,020 of 362,826 um²)
 window_share           ``sss_tile`` placed database (3_place)      29.73% (111,903 of 376,370 um²)
+window_share           ``sss_tile`` routed database (6_final)      26.52% (130,847 of 493,413 um²)
 flat_timing            no routed database of either level yet      not run
 clock_report           no database with a clock tree yet           not run
 =====================  ==========================================  ===========================

@@ -49,7 +49,8 @@ proc cell_area {inst} {
 
 # WINDOW FILE INSTANCES
 # A hierarchical database is searched by module, which also catches buffers that repair placed
-# inside the window file under other names. A flat one is searched by instance name.
+# inside the window file under other names. Every database is also searched by instance name,
+# because the scan flops that replace the flops after the floorplan belong to no module.
 set window {}
 
 proc collect_module {module} {
@@ -61,18 +62,17 @@ proc collect_module {module} {
   }
 }
 
+set method name
 set mod_inst [$block findModInst $window_path]
 if {$mod_inst ne "NULL"} {
-  set method module
+  set method "module and name"
   collect_module [$mod_inst getMaster]
-} else {
-  set method name
-  set dotted [string map {/ .} $window_path]
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string match $window_path/* $name] || [string match $dotted.* $name]} {
-      dict set window [$inst getName] $inst
-    }
+}
+set dotted [string map {/ .} $window_path]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match $window_path/* $name] || [string match $dotted.* $name]} {
+    dict set window [$inst getName] $inst
   }
 }
 if {![dict size $window]} {
