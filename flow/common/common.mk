@@ -23,10 +23,11 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed_check.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# The same margin for the project's own hold steps, which run where ORFS has erased its own.
+export SSS_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # CLOCK TREE
 export SSS_FLOW_COMMON = $(PROJECT_ROOT)/flow/common
-export SSS_GATE_HOLD_CELL = sg13g2_dlygate4sd3_1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_CLUSTER_DIAMETER = 100

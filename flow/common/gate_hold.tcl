@@ -3,12 +3,18 @@
 # a gate sits a stage ahead of its registers in the tree, so enables that come
 # from a port through a few cells miss hold at the fast corner. For each such
 # enable a delay cell goes in front of the cell input, on its shortest path,
-# that has the most setup slack, as long as that slack pays for the cell at the
-# slow corner. The check is repeated until nothing is left to fix.
+# that has the most setup slack. The cell is the longest of the kit's delay
+# cells whose slow-corner delay that slack pays for, with a margin. The check
+# is repeated until nothing is left to fix.
 set gate_master_name sg13g2_slgcp_1
-set delay_cell $::env(SSS_GATE_HOLD_CELL)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set setup_cost 0.9
+set hold_margin $::env(SSS_HOLD_MARGIN)
+
+# Delay cells, longest first, with the setup slack each one needs.
+set delay_cells {
+  sg13g2_dlygate4sd3_1 0.9
+  sg13g2_dlygate4sd2_1 0.55
+  sg13g2_dlygate4sd1_1 0.45
+}
 
 proc gate_enable_pins { master_name } {
   set pins {}
@@ -37,32 +43,78 @@ proc delay_point { pin } {
   return [list $best $best_slack]
 }
 
+# Placement parasitics after the tree, global-route parasitics on the routed tile.
+if { ![info exists gate_hold_parasitics] } {
+  set gate_hold_parasitics -placement
+}
+
+# The next drive strength of the cell that drives a pin's net (_1 to _2, _2 to _4):
+# 1 when sized up, 2 when already sized up in this round, 0 when there is none.
+proc size_up_driver { pin } {
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    if { [dict exists $::sized_this_round [get_full_name $inst]] } {
+      return 2
+    }
+    dict set ::sized_this_round [get_full_name $inst] 1
+    set cell [get_property $inst ref_name]
+    if { ![regexp {^(.*)_([124])$} $cell -> base strength] } {
+      return 0
+    }
+    set bigger [get_lib_cells -quiet */${base}_[expr { 2 * $strength }]]
+    if { [llength $bigger] == 0 } {
+      return 0
+    }
+    replace_cell $inst [lindex $bigger 0]
+    return 1
+  }
+  return 0
+}
+
 set inserted 0
+set resized 0
 for { set round 1 } { $round <= 8 } { incr round } {
-  estimate_parasitics -placement
+  estimate_parasitics $gate_hold_parasitics
   set points [dict create]
+  set resized_before $resized
+  set sized_this_round [dict create]
   foreach pin [gate_enable_pins $gate_master_name] {
     set hold [get_property $pin slack_min]
     if { $hold eq "" || $hold >= $hold_margin } {
       continue
     }
     lassign [delay_point $pin] point slack
-    if { $point eq "" || $slack < $setup_cost } {
-      utl::warn FLW 51 "[get_full_name $pin] hold [format %.3f $hold] ns: no input on its path with $setup_cost ns of setup slack"
+    set chosen ""
+    foreach { cell cost } $delay_cells {
+      if { $point ne "" && $slack >= $cost } {
+        set chosen $cell
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      # A weak driver of the enable net eats the setup slack, so it is sized up
+      # and the pin is tried again in the next round.
+      set sized [size_up_driver $pin]
+      if { $sized == 1 } {
+        incr resized
+      } elseif { $sized == 0 } {
+        utl::warn FLW 51 "[get_full_name $pin] hold [format %.3f $hold] ns: no input on its path with setup slack for a delay cell"
+      }
       continue
     }
-    dict set points [get_full_name $point] 1
+    dict set points [get_full_name $point] $chosen
   }
-  if { [dict size $points] == 0 } {
+  if { [dict size $points] == 0 && $resized == $resized_before } {
     break
   }
-  foreach point [dict keys $points] {
+  dict for { point cell } $points {
     set net [get_full_name [get_nets -of_objects [get_pins $point]]]
-    insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $point] \
+    insert_buffer -buffer_cell $cell -net $net -load_pins [list $point] \
       -buffer_name gate_hold -net_name gate_hold_net
     incr inserted
   }
   detailed_placement
 }
 
-utl::info FLW 50 "$inserted delay cells on the paths to clock gate enables"
+utl::info FLW 50 "$inserted delay cells on the paths to clock gate enables, $resized enable drivers sized up"

@@ -50,6 +50,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
 # ROUTING
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
+# Hold misses left after routing are repaired on the routed database (ECO).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/eco_hold.tcl
 
 # FINISHING
 # Decap cells left out of the fill, so that Metal1 spacing to the routed wires holds.
