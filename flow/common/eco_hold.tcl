@@ -30,3 +30,8 @@ report_worst_slack -min -digits 3
 
 # The same arguments as the flow's own detailed routing, on the changed nets.
 detailed_route {*}$::all_args
+
+# The new nets have had no antenna repair yet.
+if { [repair_antennas] } {
+  detailed_route {*}$::all_args
+}
