@@ -78,7 +78,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
   estimate_parasitics $gate_hold_parasitics
   set points [dict create]
   set resized_before $resized
-  set sized_this_round [dict create]
+  set ::sized_this_round [dict create]
   foreach pin [gate_enable_pins $gate_master_name] {
     set hold [get_property $pin slack_min]
     if { $hold eq "" || $hold >= $hold_margin } {
