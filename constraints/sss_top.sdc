@@ -32,6 +32,14 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # Shift mode: both reset registers are bypassed, so shifting never resets the block.
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Flow mode: scan_en and test_mode stay free so that repair sees the shift paths, but they
+  # only change under the 40 ns shift clock and are constant in func. Their paths get three
+  # func cycles, near the 20 ns that shift mode gives them, and keep the hold check at the
+  # launch edge. Timed in one cycle, the scan_en tree to the tiles missed by 5 ns and held
+  # back the repair of every func path.
+  set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
 }
 
 # DRIVERS AND LOADS

@@ -1,7 +1,7 @@
 Top floorplan and power grid
 ============================
 
-The top, ``sss_top``, is a 2:1 rectangle of about 3.0 x 1.5 mm. The four tiles stand in one row across the middle in strip order, with tile 0 at the west. An SRAM lies above or below each tile with its pin edge facing the tile. The stream ingest and the packet parser fill a region along the west edge, and the selector, the picks and the record output fill one along the east edge. Every other top-level cell sits in a bay or a band next to the tile that it serves.
+The top, ``sss_top``, is a 2:1 rectangle of about 3.55 x 1.78 mm. The four tiles stand in one row across the middle in strip order, with tile 0 at the west. An SRAM lies above or below each tile with its pin edge facing the tile. The stream ingest and the packet parser fill a region along the west edge, and the selector, the picks and the record output fill one along the east edge. Every other top-level cell sits in a bay or a band next to the tile that it serves.
 
 .. code-block:: text
 
@@ -15,48 +15,55 @@ The top, ``sss_top``, is a 2:1 rectangle of about 3.0 x 1.5 mm. The four tiles s
    +--------+----------------+---------+----------------+---------+--------+
                                         ^ clk, rst_n, test_mode, scan pins
 
-The scripts find the tiles and the SRAMs by their masters and place them from the sizes of their LEF views, so the outline follows the tile abstract. The figures below are for the tile view of 720.00 x 1144.08 um, written from the tile's placed database. They will move with the tile's final size, and the rules that produce them stay fixed.
+The scripts find the tiles and the SRAMs by their masters and place them from the sizes of their LEF views, and they size the side regions from the cells that fill them, so the outline follows the tile abstract and the netlist. The figures below are for the tile view of 720.00 x 1144.08 um and the current top netlist. They will move with the tile's final size, and the rules that produce them stay fixed.
 
 Outline
 -------
 
-The height is set by the tile row and the two SRAM ranks. Each half of the core below and above the tile row holds a band along the core edge, an SRAM and the band between the SRAM's pin edge and its tile. Each half is rounded up to whole rows of 3.78 um.
+The least height is set by the tile row and the two SRAM ranks. Each half of the core below and above the tile row holds a band along the core edge, an SRAM and the band between the SRAM's pin edge and its tile. Each half is rounded up to whole rows of 3.78 um.
 
-=============================  ==========  ========================================
+The width is the tile row and two side regions. ``flow/sss_top/outline.tcl`` adds up the synthesized cell area of the modules that each side region holds, leaving out the ABC buffers that the floorplan step removes:
+
+- the west region holds ``u_ingest`` and ``u_phase``;
+- the east region holds ``u_selector`` without its four block units (they serve the tiles from the bays), ``u_output`` and ``u_status``.
+
+Scan flops, tie cells and repair buffers grow the synthesized area by 1.45 (``SSS_AREA_GROWTH``, the placed over the synthesized area of run top_02). A region is that grown area at the placement density (``PLACE_DENSITY``) over the least core height. The west region never drops below 150 um (``SSS_SIDE_MINIMUM``), because every stream bit runs through it to both bands: about 260 wires up and down, against some 370 usable tracks on Metal2 and Metal4 in 150 um. When the row and the regions need more than twice the height, the die grows in both directions, and the extra height goes to the bands between the SRAMs and the tiles.
+
+=============================  ==========  ===================================================
 Item                           Size (um)   Reason
-=============================  ==========  ========================================
+=============================  ==========  ===================================================
 Outer band                     18.90       5 rows for wires along the die edge
 SRAM height                    191.34      RM_IHPSG13_1P_512x64_c2_bm_bist
-SRAM to tile band              49.14       13 rows for the read data registers
-Half, rounded to rows          260.82      69 rows
+SRAM to tile band, least       49.14       13 rows for the read data registers
 Tile height                    1145.34     tile view, rounded up to 303 rows
-Core height                    1666.98     2 x 260.82 + 1145.34
-Core margin                    7.68, 7.56  x and y, to the die edge
-Die height                     1682.10
-Die width                      3364.80     2 x die height, core rounded to 0.96 um
+Least core height              1666.98     2 x 260.82 + 1145.34
 Channel                        39.84       40 um rounded down to whole sites
 Tile row                       2999.52     4 x 720.00 + 3 x 39.84
-Side region, west and east     174.96      (3349.44 - 2999.52) / 2
-=============================  ==========  ========================================
+West region                    150.24      15,696 um2, floored at 150 um
+East region                    388.80      176,318 um2 x 1.45 / 0.40 / 1666.98 um, rounded
+Core                           3538.56     x 1761.48, from the width at 2:1
+Core margin                    7.68, 7.56  x and y, to the die edge
+Die                            3553.92     x 1776.60
+=============================  ==========  ===================================================
 
-The width is kept at twice the height, so a wider tile narrows the side regions rather than the channels. If a side region would fall below 150 um (``SSS_SIDE_MINIMUM``), the die is widened and the floorplan step warns.
+The tile row stands in the middle of the core height, and the bands between the SRAMs and the tiles are 95.94 um (south) and 99.54 um (north).
 
 Macro placement
 ---------------
 
-Tiles 1 and 3 are mirrored about the x axis, so every tile's ``mem_`` edge faces its SRAM and the ``west_`` and ``east_`` pins at mid-height still line up across each channel. The SRAM pins lie along one long edge, so SRAM 0 and SRAM 2 are mirrored to turn that edge up towards tiles 0 and 2. An SRAM is about 64 um wider than a tile. The lower SRAMs are placed flush with the west edge of their tile and the upper ones flush with the east edge. Both ranks then stay inside the span of the tile row, the side regions keep their full height, and the middle of the south edge is open for the clock pin.
+Tiles 1 and 3 are mirrored about the x axis, so every tile's ``mem_`` edge faces its SRAM and the ``west_`` and ``east_`` pins at mid-height still line up across each channel. The SRAM pins lie along one long edge, so SRAM 0 and SRAM 2 are mirrored to turn that edge up towards tiles 0 and 2. An SRAM is about 64 um wider than a tile. The lower SRAMs are placed flush with the west edge of their tile and the upper ones flush with the east edge. Both ranks then stay inside the span of the tile row, the side regions keep their full height, and the south edge under the channel between tiles 1 and 2 is open for the clock pin. Both SRAM ranks sit on the outer bands.
 
 ===================  ======  =========  =========  =========  =========
 Instance             Orient  x1 (um)    y1 (um)    x2 (um)    y2 (um)
 ===================  ======  =========  =========  =========  =========
-tile 0               R0      182.88     268.38     902.88     1412.46
-tile 1               MX      942.72     268.38     1662.72    1412.46
-tile 2               R0      1702.56    268.38     2422.56    1412.46
-tile 3               MX      2462.40    268.38     3182.40    1412.46
-SRAM 0               MX      182.88     26.46      967.36     217.80
-SRAM 1               R0      877.92     1462.86    1662.40    1654.20
-SRAM 2               MX      1702.56    26.46      2487.04    217.80
-SRAM 3               R0      2397.60    1462.86    3182.08    1654.20
+tile 0               R0      157.92     313.74     877.92     1457.82
+tile 1               MX      917.76     313.74     1637.76    1457.82
+tile 2               R0      1677.60    313.74     2397.60    1457.82
+tile 3               MX      2437.44    313.74     3157.44    1457.82
+SRAM 0               MX      157.92     26.46      942.40     217.80
+SRAM 1               R0      852.96     1557.36    1637.44    1748.70
+SRAM 2               MX      1677.60    26.46      2462.08    217.80
+SRAM 3               R0      2372.64    1557.36    3157.12    1748.70
 ===================  ======  =========  =========  =========  =========
 
 The macros are placed as FIRM, so the macro placer of the flow finds nothing to move.
@@ -69,11 +76,11 @@ Each tile is served from the side opposite its SRAM. The lanes, halo registers, 
 ====================  ==================  =========================================
 Area                  Size (um)           Holds
 ====================  ==================  =========================================
-Bay 0                 695.04 x 260.82     lanes of tile 0, beside the ingest region
-Bay 1                 735.20 x 260.82     lanes of tile 1, clock and test pins
-Bay 2                 735.20 x 260.82     lanes of tile 2
-Bay 3                 695.36 x 260.82     lanes of tile 3, beside the selector
-SRAM to tile bands    784.48 x 49.14      read data registers of the wrapper
+Bay 0                 695.04 x 311.22     lanes of tile 0, beside the ingest region
+Bay 1                 735.20 x 306.18     lanes of tile 1, clock and test pins
+Bay 2                 735.20 x 311.22     lanes of tile 2
+Bay 3                 695.36 x 306.18     lanes of tile 3, beside the selector
+SRAM to tile bands    784.48 x 96 to 100  read data registers of the wrapper
 Channels              39.84 x 1144.08     clock drops and halo wires, no cells
 ====================  ==================  =========================================
 
@@ -116,7 +123,7 @@ clk                                                south  centre of the channel 
 rst_n, test_mode, scan_en, scan_in, scan_out       south  130 um west of clk
 =================================================  =====  ===================================
 
-Side pins use Metal3 and the south pins Metal4. clk is centred at x = 1682.64 um, 0.24 um from the middle of the south edge.
+Side pins use Metal3 and the south pins Metal4. clk is centred in the channel between tiles 1 and 2 at x = 1657.92 um, 119 um west of the middle of the south edge, because the east region is wider than the west one. The trunk of the clock tree leaves the pin up that channel and along the south band.
 
 Power grid
 ----------
@@ -137,6 +144,18 @@ Metal5 over each SRAM  2.0         30.24     horizontal  crosses the SRAM's Meta
 
 Both nets pass the connectivity check of the grid (PSM-0040) after the grid is built. Static IR drop has not been analysed yet. The limit for the top is 1.5% of the supply.
 
+Clock tree
+----------
+
+The top's clock reaches 2,608 registers, 58 clock gates, the four SRAMs and the four tiles from the clk pin in the middle of the south edge. The tree is built in three parts, so that the clock gates stand at the leaves and the tiles keep their own early branches.
+
+- Each clock gate is split into clones that drive at most 8 registers within 100 um of each other (``SSS_GATE_SINKS``, ``SSS_GATE_SPAN``), and each clone sits at the centre of its registers (``flow/common/clock_gates.tcl``). The 58 gates become about 500, and no gated net needs a buffer of its own.
+- The sinks on ``clk`` (free registers, gates and SRAMs) are split into clock regions of the floorplan: the west region and each tile's column, each in a north and a south half, and the east region in four parts along its height. A ``sg13g2_buf_16`` at the centre of each region's sinks drives them, and the tree builder makes a tree inside each region only (clusters of 8 within 100 um, buffers every 200 um, no latency balancing).
+- The tiles are taken off the tree before it is built. A tile view gives its clk pin the tile's own insertion delay (1.66 ns at the slow corner), and the tree builder then held every top register back to the farthest tile pin plus that delay. After the tree each tile pin and each region buffer gets a spoke of its own from clk: a chain of ``sg13g2_buf_16`` every 600 um (``SSS_TRUNK_SPACING``) along the south band and, in the side regions, up to the sink. Spokes to the bays and tile pins of the north half run up the channel under the clk pin and along the north band. The channel has no rows, so its 1.1 mm run has a buffer at each end only. Each tile pin thus gets the shortest buffered path from clk, and its registers follow the top's by the step of the architecture.
+- Regions near the root arrive over 1 ns before the far ones. A region whose registers arrive more than 0.2 ns before the mean of all the top's registers gets ``sg13g2_buf_4`` stages (about 0.12 ns each) ahead of its region buffer, in two measured passes. Late regions are left alone, so the stream registers stay as early as the trunk allows.
+
+The tree builder of the flow, left to itself, put the gates on the macro tree with the tiles and balanced the two with chains of delay buffers: 277 to 556 of them, and 4 to 6 ns of insertion. The clock report (``make top-clock``) holds the result to the budgets of the architecture.
+
 Running the flow
 ----------------
 
@@ -144,12 +163,13 @@ The top flow runs ORFS with ``flow/sss_top/config.mk`` and works in ``build/flow
 
 The hooks run in this order:
 
-- ``outline.tcl`` (``PRE_FLOORPLAN_TCL``) sets the die from the tile and SRAM views;
+- ``outline.tcl`` (``PRE_FLOORPLAN_TCL``) sizes the side regions from the netlist and sets the die from them and the tile and SRAM views;
 - ``floorplan.tcl`` (``FOOTPRINT_TCL``) places the macros, cuts the rows, adds the blockages and places the pins;
 - ``scan_replace.tcl`` (``POST_FLOORPLAN_TCL``) swaps every flop for its scan twin, ahead of the power grid;
 - ``scan_stitch.tcl`` (``POST_GLOBAL_PLACE_SKIP_IO_TCL``) stitches the eight chains through the tiles;
 - ``global_place.tcl`` (``POST_GLOBAL_PLACE_TCL``) runs the placed check and releases any tile registers held FIRM;
-- ``cts_repair.tcl`` (``POST_CTS_TCL``) reads the SDC again on the built tree and repairs;
+- ``clock_prepare.tcl`` (``PRE_CTS_TCL``) clones the clock gates (``flow/common/clock_gates.tcl``), takes the tiles off the tree and splits the sinks into clock regions;
+- ``clock_trunk.tcl`` (``POST_CTS_TCL``) buffers the trunk to the regions and the tiles, balances the regions and then runs ``cts_repair.tcl``, which reads the SDC again on the built tree and repairs;
 - ``tile_antennas.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) adds a diode beside every tile input pin and beside every top gate on a tile output, because the tile abstract has no antenna figures.
 
 =========================  ===========================================================
@@ -201,4 +221,38 @@ Clock tree, repaired             -1.819 ns      -92.256 ns
 - Placing the tile input registers by script put every lane, read data and halo register beside its pin, but it raised the overflow from 20,697 to 27,980 on the stand-in view and from 55,444 to 60,403 on the placed view, because each lane register's input mux stayed beside the stream pins. The table above is for the run with it; without it placement gave -0.180 ns and -0.956 ns.
 - The clock tree misses its budgets. The tree builder puts the 58 clock gates on the macro tree with the tiles and SRAMs and gives each gated net a tree of its own, so gated flops see two trees in series. Insertion runs from 2.94 to 6.38 ns, the stream registers reach 4.54 ns, the tile clk pins 2.64 to 3.01 ns and s_axis_tready 5.00 ns from the clk pin.
 
-The floorplan has to give the selector room on one side of the tile row, and the clock gates have to be balanced with the flops, before the top can route. Detailed routing, the antenna check and sign-off have not been run.
+The floorplan has to give the selector room on one side of the tile row, and the clock gates have to be balanced with the flops, before the top can route.
+
+Results with sized side regions and clock regions
+-------------------------------------------------
+
+With the side regions sized from the netlist, the placement density at 0.40, the clock regions with their spokes and the routed tile's views, the top routes. Figures at the slow corner in func mode (hold at the fast corner), from run top_03g. The tile views rest on the tile's abstract, so the figures are estimates.
+
+===============================  =============  ==========  =========  ======================
+Stage                            Worst setup    TNS         Hold       Global route overflow
+===============================  =============  ==========  =========  ======================
+Placement, timing repaired       -0.031 ns      -0.031 ns
+Clock tree, repaired             -0.272 ns      -11.815 ns
+Global route                                                           0
+Final, extracted                 -0.316 ns      -6.148 ns   +0.016 ns
+===============================  =============  ==========  =========  ======================
+
+- The overflow fell from 60,403 to 491 when the east region grew from 175 to 282 um, and to 0 once the density went from 0.55 to 0.40. At 0.55 the candidate list packed into the south-east corner and overflowed there on Metal2 and Metal4. Holding the selector in the east region by an inclusive region during global placement raised the overflow to 5,009, because the ingest, the lanes and the block units then spread over both halves.
+- Detailed routing ends with no violation and 2.59 m of wire, and the antenna check finds nothing after repair (256 diodes).
+- The worst paths run into the candidate list's entry gates from the block units' ``block_pending``. The buffers on the gate enables are raised to ``sg13g2_buf_8`` after the tree, because the resizer does not repair the gating checks at the cloned gates, and with the weak fanout buffers of ``repair_design`` the lane gates missed by 1.0 ns after routing.
+- The flow's own static analysis gives 1.56% of IR drop on VDD and 1.60% on VSS, against 1.5%.
+
+Clock figures of the routed database with its SPEF (``scripts/clock_report.tcl``):
+
+===================================  ============================  ========  ======
+Figure                               Measured (ns)                 Limit     Result
+===================================  ============================  ========  ======
+top registers, min / mean / max      1.288 / 1.768 / 2.146         4.6       pass
+stream registers, latest             1.836                         1.5       miss
+port registers, farthest from mean   0.475                         0.5       pass
+tile clk pins, tiles 0 to 3          1.246, 0.623, 1.043, 0.885    1.2       miss
+clk pin to s_axis_tready             2.421                         2.8       pass
+===================================  ============================  ========  ======
+
+The stream registers are about 2.1 mm of trunk from the clk pin at the middle of the south edge, and the trunk, the region's tree and the gate take 1.8 ns to them at the slow corner. Tile 0's pin is the farthest north spoke, and the channel it climbs has no rows for a buffer.
+

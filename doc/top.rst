@@ -3,25 +3,25 @@ Top microarchitecture
 
 The top holds everything around the four tiles: the reset registers, the stream ingest and packet parser, the phase control that issues steps, one lane, one SRAM wrapper and one block-winner unit for each tile, the halo feeder, the candidate list and picks, the record output and the status registers. Its own logic synthesizes to about 13,300 cells, of which 2,528 are flip-flops and 58 are clock gates (Yosys, slow corner library, tiles and SRAMs as black boxes).
 
-Every register group with an enable is clocked through ``sss_clock_gate`` with ``scan_en`` on its test enable. Control registers have an asynchronous reset from the logic reset, and wide data registers have none.
+Every register group with an enable is clocked through ``sss_clock_gate`` with ``scan_en`` on its test enable. Control registers have an asynchronous reset from the logic reset, and wide data registers have none. In the layout each gate is cloned for every 8 of its registers that lie together, so the 58 gates become about 500 leaves of the clock tree (Top floorplan and power grid, section "Clock tree").
 
 Units
 -----
 
-=====================  ============================================  ==========================
-Module                 Contents                                      Placed
-=====================  ============================================  ==========================
-sss_top_reset          two reset registers and the test mode bypass  south, beside rst_n
-sss_ingest             input register, TREADY, parser, staging       west edge
-sss_phase_control      phase, step counter, selector take            west edge
-sss_lane (4)           lane data, strobes and configuration index    bay of its tile
-sss_sram_wrapper (4)   macro, read tracking, read data register      beside its SRAM
-sss_halo_feeder        six 10-bit halo registers                     channels between tiles
-sss_selector_block (4) score input registers, two running bests      bay of its tile
-sss_selector           list, search tree, charge lanes, pick control east edge
-sss_record_output      site record register and sequence number      east edge
-sss_status             status_busy and status_error                  east edge
-=====================  ============================================  ==========================
+======================  ==============================================  ==========================
+Module                  Contents                                        Placed
+======================  ==============================================  ==========================
+sss_top_reset           two reset registers and the test mode bypass    south, beside rst_n
+sss_ingest              input register, TREADY, parser, staging         west edge
+sss_phase_control       phase, step counter, selector take              left to the placer
+sss_lane (4)            lane data, strobes and configuration index      bay of its tile
+sss_sram_wrapper (4)    macro, read tracking, read data register        beside its SRAM
+sss_halo_feeder         six 10-bit halo registers                       bands at the channel ends
+sss_selector_block (4)  score input registers, two running bests        bay of its tile
+sss_selector            list, search tree, charge lanes, pick control   east region
+sss_record_output       site record register and sequence number        east edge
+sss_status              status_busy and status_error                    east edge
+======================  ==============================================  ==========================
 
 Reset
 -----

@@ -41,7 +41,29 @@ top_02_tile_views       2026-12-23  5751fa2  clock tree, repaired        -1.819 
 top_02b_cts_clusters    2026-12-23  5751fa2  clock tree, not repaired    n/a        n/a        n/a        n/a       n/a    n/a          n/a
 top_02c_no_routability  2026-12-23  5751fa2  placement                   -0.617     -27.964    n/a        59,804    n/a    360,384      76%
 top_02d_no_registers    2026-12-23  5751fa2  placement                   -0.180     -0.956     n/a        55,444    n/a    361,594      76%
+top_03a_sides           2026-12-23  f0bc1a0  placement                   -0.441     -39.938    n/a        491       n/a    368,365      73%
+top_03b_region          2026-12-23  f0bc1a0  placement                   +0.233     0          n/a        5,009     n/a    370,548      73%
+top_03c_flow_sdc        2026-12-23  f0bc1a0  placement                   -0.101     -0.245     n/a        451       n/a    365,718      73%
+top_03c_flow_sdc        2026-12-23  f0bc1a0  clock tree, repaired        -0.303     -9.176     n/a        1,664     n/a    370,495      73%
+top_03d_density         2026-12-23  34fc70f  placement                   -0.031     -0.031     n/a        n/a       n/a    359,160      68%
+top_03d_density         2026-12-23  34fc70f  clock tree, repaired        -0.218     -6.918     n/a        n/a       n/a    382,247      69%
+top_03d_density         2026-12-23  34fc70f  global route                -0.531     -57.011    n/a        0         n/a    389,715      69%
+top_03d_density         2026-12-23  34fc70f  final, part unannotated     -0.323     -3.784     +0.009     0         0      389,856      69%
+top_03f_spokes          2026-12-23  9baa9e3  clock tree, repaired        -0.227     -6.825     n/a        n/a       n/a    383,181      69%
+top_03f_spokes          2026-12-23  9baa9e3  global route                -0.650     -35.640    n/a        0         n/a    390,076      69%
+top_03f_spokes          2026-12-23  9baa9e3  final, extracted            -1.003     -10.914    +0.027     0         0      390,245      69%
+top_03g_gate_enables    2026-12-23  9baa9e3  clock tree, repaired        -0.272     -11.815    n/a        n/a       n/a    383,920      69%
+top_03g_gate_enables    2026-12-23  9baa9e3  global route                n/a        n/a        n/a        0         n/a    392,449      69%
+top_03g_gate_enables    2026-12-23  9baa9e3  final, extracted            -0.316     -6.148     +0.016     0         0      392,585      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
+Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
+global route after the tree otherwise (03c was stopped at iteration 20 with 1,664 left). The hold
+figure of the final row is func mode at the fast corner, and DRC is the detailed router's count
+(the kit's DRC deck was not run). From top_03d on, the tile views are those of the routed tile,
+and 03d, 03f and 03g share one placement. In 03d the SPEF left 294 clock nets without parasitics
+(their names equalled their drivers'), so its final row is optimistic.
+
 Records: ``top_01_tile_registers.rst`` (runs 01a and 01b use the stand-in tile view),
-``top_02_tile_views.rst``.
+``top_02_tile_views.rst``, ``top_03_floorplan.rst`` (side regions, density, flow-mode
+constraints) and ``top_03_clock_route.rst`` (clock regions, the routed top).

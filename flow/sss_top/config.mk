@@ -32,6 +32,9 @@ export SSS_CHANNEL = 40
 export SSS_MEMORY_GAP = 49.14
 export SSS_OUTER_BAND = 18.9
 export SSS_SIDE_MINIMUM = 150
+# Standard cell area after placement and repair over the synthesized area without the ABC
+# buffers, as measured in run top_02 (366,732 against 253,708 um2).
+export SSS_AREA_GROWTH = 1.45
 export SSS_MACRO_ORIENTATIONS = R0 MX
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sss_top/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/sss_top/floorplan.tcl
@@ -52,16 +55,25 @@ export SSS_SCAN_LEVEL = top
 # releases whatever it held and is harmless without it.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sss_top/global_place.tcl
-export PLACE_DENSITY = 0.55
+# At 0.55 the candidate list packed into the south-east corner, where global routing overflowed
+# by about 1,700 on Metal2 and Metal4 after the tree. outline.tcl sizes the east region by this
+# density too.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# Repair waits for POST_CTS_TCL, which reads the SDC again so that the port budgets count from
-# the built tree.
+# clock_prepare.tcl clones the clock gates, takes the tiles off the tree and splits the sinks
+# into regions, and sets CTS_ARGS so that the tree builder works inside the regions only.
+# clock_trunk.tcl then buffers the trunk to the regions and the tiles, balances the regions and
+# repairs, with the SDC read again so that the port budgets count from the built tree.
+export SSS_GATE_SINKS = 8
+export SSS_GATE_SPAN = 100
+export SSS_TRUNK_SPACING = 600
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sss_top/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/sss_top/clock_trunk.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sss_top/tile_antennas.tcl

@@ -41,19 +41,18 @@ set core [$block getCoreArea]
 set die_height [ord::dbu_to_microns [$die dy]]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
-set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
 # The channel is rounded down to whole sites, so that it never exceeds SSS_CHANNEL.
 set channel [expr { floor($::env(SSS_CHANNEL) / $site_width + 1e-6) * $site_width }]
-set memory_gap $::env(SSS_MEMORY_GAP)
 set outer_band $::env(SSS_OUTER_BAND)
-set row_width [expr { 4 * $tile_width + 3 * $channel }]
 
 # TILE ROW
-# Tiles 1 and 3 are mirrored about the x axis so that every tile's mem_ edge
-# faces its SRAM. The west_ and east_ pins sit at mid-height and still line up.
-set side_width [snap [expr { ($core_width - $row_width) / 2 }] $site_width]
-set row_x [expr { $core_x + $side_width }]
-set row_y [expr { $core_y + [snap_up [expr { $outer_band + $memory_height + $memory_gap }] $row_height] }]
+# The row starts after the west region that outline.tcl sized, and stands
+# in the middle of the core height. Tiles 1 and 3 are mirrored about the x
+# axis so that every tile's mem_ edge faces its SRAM. The west_ and east_
+# pins sit at mid-height and still line up.
+set row_x [expr { $core_x + $::env(SSS_WEST_REGION) }]
+set row_y [expr { $core_y + floor(($core_height - [snap_up $tile_height $row_height]) / (2 * $row_height)) * $row_height }]
 set row_top [expr { $row_y + $tile_height }]
 
 foreach tile $tiles index {0 1 2 3} {
@@ -69,7 +68,7 @@ foreach tile $tiles index {0 1 2 3} {
 # flush with the tile's east edge. Neither rank then reaches into the side
 # regions, and the middle of the south edge stays open for the clock pins.
 set lower_y [expr { $core_y + $outer_band }]
-set upper_y [snap_up [expr { $row_top + $memory_gap }] $row_height]
+set upper_y [expr { $core_y + floor(($core_height - $outer_band - $memory_height) / $row_height) * $row_height }]
 
 foreach memory $memories index {0 1 2 3} {
   if { $index % 2 == 0 } {
@@ -102,7 +101,7 @@ cut_rows -halo_width_x [expr { 4 * $site_width }] -halo_width_y $row_height \
 # A second row stays free along each SRAM pin edge for pin access. Cells on
 # the far side of an SRAM could only reach its pins across it, which Metal2
 # and Metal4 cannot do, so the outer band behind each SRAM takes no cells.
-set core_top [expr { $core_y + [ord::dbu_to_microns [$core dy]] }]
+set core_top [expr { $core_y + $core_height }]
 
 foreach index {0 1 2 3} {
   set x1 $memory_x($index)

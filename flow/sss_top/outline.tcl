@@ -10,41 +10,77 @@ proc master_size { master_name } {
   return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+proc snap_up { value pitch } {
+  return [expr { ceil($value / $pitch - 1e-6) * $pitch }]
+}
+
 lassign [master_size sss_tile] tile_width tile_height
 lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] memory_width memory_height
 
-# HEIGHT
+# HEIGHT FROM THE TILE ROW
 # The tile row, both SRAM ranks, the band between each SRAM and its tile and
-# a band along the core edge set the height.
+# a band along the core edge set the least height.
 # The channel is rounded down to whole sites, so that it never exceeds SSS_CHANNEL.
 set channel [expr { floor($::env(SSS_CHANNEL) / $site_width + 1e-6) * $site_width }]
-set memory_gap $::env(SSS_MEMORY_GAP)
-set outer_band $::env(SSS_OUTER_BAND)
 set margin_x 7.68
 set margin_y 7.56
 
-set lower_part [expr { ceil(($outer_band + $memory_height + $memory_gap) / $row_height - 1e-6) * $row_height }]
-set core_height [expr { 2 * $lower_part + ceil($tile_height / $row_height - 1e-6) * $row_height }]
-set die_height [expr { $core_height + 2 * $margin_y }]
+set lower_part [snap_up [expr { $::env(SSS_OUTER_BAND) + $memory_height + $::env(SSS_MEMORY_GAP) }] $row_height]
+set core_height [expr { 2 * $lower_part + [snap_up $tile_height $row_height] }]
+
+# SIDE REGIONS
+# The west region holds the ingest and the phase control, and the east region
+# the selector without its block units (those serve the tiles from the bays),
+# the record output and the status registers. Each region is as wide as its
+# cells need at the placement density over the core height. Scan, tie cells
+# and repair grow the synthesized area by SSS_AREA_GROWTH. The west region
+# never drops below SSS_SIDE_MINIMUM, because every stream bit runs through it
+# to both bands.
+set west_area 0.0
+set east_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [string match sg13g2_buf_* [$master getName]] } {
+    continue
+  }
+  set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  set name [$inst getName]
+  if { [string match u_ingest/* $name] || [string match u_phase/* $name] } {
+    set west_area [expr { $west_area + $area }]
+  } elseif { ([string match u_selector/* $name] && ![string match u_selector/g_block* $name]) || \
+    [string match u_output/* $name] || [string match u_status/* $name] } {
+    set east_area [expr { $east_area + $area }]
+  }
+}
+if { $west_area == 0 || $east_area == 0 } {
+  utl::error FLW 13 "no cells found for the side regions (west [expr {int($west_area)}] um2, east [expr {int($east_area)}] um2)"
+}
+
+set packing [expr { $::env(PLACE_DENSITY) * $core_height / $::env(SSS_AREA_GROWTH) }]
+set west_width [expr { max($west_area / $packing, $::env(SSS_SIDE_MINIMUM)) }]
+set east_width [expr { $east_area / $packing }]
 
 # WIDTH
-# The die is kept at 2:1. The ingest and selector regions at the west and
-# east edges take what the tile row leaves, and the die only grows wider than
-# 2:1 if they would drop below SSS_SIDE_MINIMUM.
+# The die stays at 2:1. When the tile row and both regions need more width
+# than twice the height gives, the die grows in both directions and the
+# extra height goes to the bands between the SRAMs and the tiles.
 set row_width [expr { 4 * $tile_width + 3 * $channel }]
-set core_width [expr { 2 * $die_height - 2 * $margin_x }]
-set narrowest [expr { $row_width + 2 * $::env(SSS_SIDE_MINIMUM) }]
-if { $core_width < $narrowest } {
-  utl::warn FLW 11 "tile row of $row_width um leaves no room for the side regions, core widened"
-  set core_width $narrowest
-}
-set core_width [expr { ceil($core_width / (2 * $site_width)) * 2 * $site_width }]
+set needed_width [expr { $row_width + $west_width + $east_width }]
+set core_height [expr { max($core_height, [snap_up [expr { ($needed_width + 2 * $margin_x) / 2 - 2 * $margin_y }] $row_height]) }]
+set die_height [expr { $core_height + 2 * $margin_y }]
+set core_width [expr { ceil((2 * $die_height - 2 * $margin_x) / (2 * $site_width) - 1e-6) * 2 * $site_width }]
 set die_width [expr { $core_width + 2 * $margin_x }]
+
+# The west region is kept to whole sites, and the east region takes the rest.
+set west_width [expr { ceil($west_width / $site_width - 1e-6) * $site_width }]
+set east_width [expr { $core_width - $row_width - $west_width }]
+set ::env(SSS_WEST_REGION) $west_width
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
 
-utl::info FLW 12 [format "tile %.2f x %.2f um, die %.2f x %.2f um, core %.2f x %.2f um, side regions %.2f um" \
-  $tile_width $tile_height $die_width $die_height $core_width $core_height \
-  [expr { ($core_width - $row_width) / 2 }]]
+utl::info FLW 12 [format "tile %.2f x %.2f um, die %.2f x %.2f um, core %.2f x %.2f um" \
+  $tile_width $tile_height $die_width $die_height $core_width $core_height]
+utl::info FLW 14 [format "west region %.2f um for %.0f um2, east region %.2f um for %.0f um2 of synthesized cells" \
+  $west_width $west_area $east_width $east_area]

@@ -1,11 +1,12 @@
 TOP_PROJECT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_WORK = $(TOP_PROJECT)/build/flow_top
+TOP_WORK ?= $(TOP_PROJECT)/build/flow_top
+TOP_CORES ?= 4
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sss_top/base
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_PROJECT)/flow/sss_top/config.mk \
-  WORK_HOME=$(TOP_WORK) NUM_CORES=4
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final
-.PHONY: top-clock top-clean
+.PHONY: top-clock top-timing top-picture top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -38,6 +39,16 @@ top-clock:
 	CLOCK_REPORT_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_REPORT_TILE_INSERTION=$(TOP_TILE_INSERTION) \
 	  CLOCK_REPORT_LIBS=$(TOP_TILE_VIEWS)/sss_tile_slow.lib \
 	  openroad -no_init -no_splash -threads 4 -exit $(TOP_PROJECT)/scripts/clock_report.tcl
+
+# Worst paths and the layout picture of a stage, as for the tile.
+TOP_STAGE ?= 6_final
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TOP_STAGE) \
+	  SSS_STAGE=$(TOP_STAGE)
+
+top-picture:
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_$(TOP_STAGE) \
+	  SSS_STAGE=$(TOP_STAGE)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
