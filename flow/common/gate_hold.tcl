@@ -62,11 +62,11 @@ proc size_up_driver { pin } {
     if { ![regexp {^(.*)_([124])$} $cell -> base strength] } {
       return 0
     }
-    set bigger [get_lib_cells -quiet */${base}_[expr { 2 * $strength }]]
-    if { [llength $bigger] == 0 } {
+    set bigger [[ord::get_db] findMaster ${base}_[expr { 2 * $strength }]]
+    if { $bigger == "NULL" } {
       return 0
     }
-    replace_cell $inst [lindex $bigger 0]
+    [[ord::get_db_block] findInst [get_full_name $inst]] swapMaster $bigger
     return 1
   }
   return 0
@@ -107,6 +107,9 @@ for { set round 1 } { $round <= 8 } { incr round } {
   }
   if { [dict size $points] == 0 && $resized == $resized_before } {
     break
+  }
+  if { $resized != $resized_before } {
+    estimate_parasitics $gate_hold_parasitics
   }
   dict for { point cell } $points {
     set net [get_full_name [get_nets -of_objects [get_pins $point]]]
