@@ -110,3 +110,17 @@ Changes to the plan
 7      Previous-row distances of both passes are kept in one 32 x 8 register     The passes of one tile never overlap, and row 127 needs no SRAM read
        file in each tile, and the SRAM holds only the forward result.             at the turn in tile 3.
 =====  ========================================================================  ======================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that last changed ``rtl/``, the window file's write decode a step ahead (``Window file: row slot decoded one step ahead``), which the tile's sign-off hold report asked for. From here on an RTL change needs a reason from a report, a review or a failing test, and goes in as an ECO patch with its own sign-off configuration.
+
+The outlines at freeze:
+
+========  =======================  =======================
+Level     Die (um)                 Core (um)
+========  =======================  =======================
+sss_tile  720.00 x 1,144.08        710.40 x 1,134.00
+sss_top   3,553.92 x 1,776.60      3,538.56 x 1,761.48
+========  =======================  =======================

@@ -79,3 +79,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/sss_top/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sss_top/tile_antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
+# The routed top is repaired in the functional mode with a setup margin for the gap between the
+# flow's parasitics and sign-off's extraction, and the changed nets are routed again (ECO).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sss_top/eco.tcl
+export SSS_ECO_SETUP_MARGIN = 0.4
+export SSS_ECO_CLOCK_SLEW = 0.2
