@@ -16,9 +16,18 @@ tile_02b_cts_200       2026-12-23  b9d4827  clock tree, repaired   -0.040     -0
 tile_02c_cts_budget    2026-12-23  b9d4827  clock tree, repaired   -0.048     -0.330     -0.479     n/a       n/a    475,199      59%
 tile_03_route          2026-12-23  b9d4827  global route           -0.021     -0.032     -0.493     0         n/a    485,898      61%
 tile_03_route          2026-12-23  b9d4827  final, extracted       +0.139     0.000      -0.549     0         0      486,083      61%
+tile_06_run1           2026-12-23  34fc70f  sign-off               -0.002     -0.003     -0.322     0         0      494,446      62%
+tile_06_run2           2026-12-23  3d4b7b6  sign-off               -0.009     -0.009     -0.212     0         0      493,413      61%
+tile_06_run3           2026-12-24  a9f28ff  sign-off               +0.022     0.000      -0.093     0         0      493,747      62%
+TILE_RUN4_ROW
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
-Records: ``tile_01_scan_place.rst``, ``tile_02_clock_tree.rst``, ``tile_03_route.rst``.
+From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
+corner and hold in func mode at the fast corner, with its extraction. DRC is the kit's deck run by
+sign-off.
+
+Records: ``tile_01_scan_place.rst``, ``tile_02_clock_tree.rst``, ``tile_03_route.rst``,
+``tile_04_signoff.rst``, ``tile_05_clock_gates.rst`` (the tree trials), ``tile_06_signoff.rst``.
 
 Top runs
 --------

@@ -12,6 +12,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 3
+# Sign-off's extraction gives these short paths less delay than the estimate
+# from global routes, so the ECO repairs hold to a wider margin.
+set ::env(SSS_HOLD_MARGIN) $::env(SSS_ECO_HOLD_MARGIN)
 repair_timing -hold -hold_margin $::env(SSS_HOLD_MARGIN) -verbose
 
 set gate_hold_parasitics -global_routing

@@ -1,8 +1,9 @@
 # ECO ON THE ROUTED TOP
 # Sign-off's extraction is slower than the flow's estimate, so the routed top
-# is repaired here in the functional mode with a setup margin, clock drivers
-# with too many loads or too slow an edge are split, and the changed nets are
-# routed again incrementally.
+# is repaired here in the functional mode with a setup margin. Clock drivers
+# with too many loads or too slow an edge are split first, and the changed nets
+# are routed again incrementally. Parasitics come from placement, because the
+# estimate from global routes rejects the nets that the split adds.
 set ::env(SIGNOFF_MODE) func
 set clock_tree_built 1
 read_sdc $::env(SSS_SDC_FILE)
@@ -11,7 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -79,17 +80,17 @@ foreach inst [$block getInsts] {
 utl::info FLW 60 "$split clock drivers split for fanout or slew"
 
 # REPAIR
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(SSS_HOLD_MARGIN) -verbose
-set gate_hold_parasitics -global_routing
+set gate_hold_parasitics -placement
 source $::env(SSS_FLOW_COMMON)/gate_hold.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -1,0 +1,16 @@
+name,figure,value
+sss_tile,bench_ingest_cycles,2048
+sss_tile,bench_map_period_cycles,4367
+sss_tile,bench_site_latency_cycles,2436
+sss_tile,cell_area_um2,493981
+sss_tile,core_area_um2,802908
+sss_tile,die_area_um2,823738
+sss_tile,excepted_endpoints,0
+sss_tile,exceptions,4
+sss_tile,hold_slack_ns,-0.093086
+sss_tile,period_ns,8.695
+sss_tile,power_mw,27.7721
+sss_tile,setup_slack_ns,0.021559
+sss_tile,synth_cells,22513
+sss_tile,timed_endpoints,17436
+sss_tile,wire_length_um,1.32636e+06
