@@ -29,10 +29,10 @@ gds = "$tile/6_final.gds"
 lib = { slow = "$tile/sss_tile_slow.lib", fast = "$tile/sss_tile_fast.lib", typical = "$tile/sss_tile_typ.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_strip*.u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains through the tiles after placement; the RTL ties scan_out low"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains through the tiles after placement; the RTL ties scan_out and the tiles' scan_in low, and with scan_en at 0 a tile's scan inputs reach no register, so they are held at 0 in the comparison"
 
 [[allow]]
 what = "constant_output"
