@@ -172,8 +172,8 @@ handoff: top-abstract
 	cp $(TILE_RESULTS)/sss_tile_slow.lib $(TILE_RESULTS)/sss_tile_typ.lib $(TILE_RESULTS)/sss_tile_fast.lib \
 	  $(HANDOFF)/sss_tile/
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/sss_tile/sss_tile.v
-	cp $(SIGNOFF_OUT)/sss_tile/parasitics/slow.spef $(HANDOFF)/sss_tile/sss_tile_slow.spef
-	cp $(SIGNOFF_OUT)/sss_tile/parasitics/fast.spef $(HANDOFF)/sss_tile/sss_tile_fast.spef
+	cp $(SIGNOFF_OUT)/sss_tile/parasitics/slow_1p08V_125C.spef $(HANDOFF)/sss_tile/sss_tile_slow.spef
+	cp $(SIGNOFF_OUT)/sss_tile/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/sss_tile/sss_tile_fast.spef
 	for mode in func shift; do \
 	  HANDOFF_MODE=$$mode HANDOFF_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(TILE_RESULTS)/6_final.spef \
 	  HANDOFF_SDC=constraints/sss_tile.sdc HANDOFF_OUT=$(HANDOFF)/sss_tile/sss_tile_$$mode.sdc HANDOFF_LIBS= \
@@ -184,8 +184,8 @@ handoff: top-abstract
 	cp $(TOP_RESULTS)/sss_top_slow.lib $(TOP_RESULTS)/sss_top_typ.lib $(TOP_RESULTS)/sss_top_fast.lib \
 	  $(HANDOFF)/sss_top/
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/sss_top/sss_top.v
-	cp $(SIGNOFF_OUT)/sss_top/parasitics/slow.spef $(HANDOFF)/sss_top/sss_top_slow.spef
-	cp $(SIGNOFF_OUT)/sss_top/parasitics/fast.spef $(HANDOFF)/sss_top/sss_top_fast.spef
+	cp $(SIGNOFF_OUT)/sss_top/parasitics/slow_1p08V_125C.spef $(HANDOFF)/sss_top/sss_top_slow.spef
+	cp $(SIGNOFF_OUT)/sss_top/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/sss_top/sss_top_fast.spef
 	for mode in func shift; do \
 	  HANDOFF_MODE=$$mode HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  HANDOFF_SDC=constraints/sss_top.sdc HANDOFF_OUT=$(HANDOFF)/sss_top/sss_top_$$mode.sdc \
@@ -213,4 +213,4 @@ tile-clock:
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
 
 flat-timing:
-	openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl
+	sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl

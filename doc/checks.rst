@@ -153,6 +153,19 @@ window_share           ``sss_tile`` synthesized netlist            31.59% (113,6
 window_share           ``sss_tile`` floorplan database             28.67% (104,020 of 362,826 um²)
 window_share           ``sss_tile`` placed database (3_place)      29.73% (111,903 of 376,370 um²)
 window_share           ``sss_tile`` routed database (6_final)      26.52% (130,847 of 493,413 um²)
-flat_timing            no routed database of either level yet      not run
-clock_report           no database with a clock tree yet           not run
+flat_timing            sign-off netlists and SPEFs, tile_06 run 3  func: setup -0.702 ns (slow), hold -0.016 ns
+                       and top_04                                  (fast, a removal check at ``u_phase``), FAIL;
+                                                                   shift: setup +13.930 ns, hold +0.023 ns
+clock_report           ``sss_tile`` 6_final with SPEF (run 3)      1.010 to 1.327 ns against 1.2 ns, MISS
+clock_report           ``sss_top`` 6_final with SPEF (top_04)      registers 1.29 to 2.00 ns, stream registers
+                                                                   1.741 ns (MISS), port offset 0.425 ns, tile
+                                                                   pins 0.62 to 1.25 ns (MISS at tile 0),
+                                                                   ``s_axis_tready`` 3.070 ns (MISS)
+scan_shift             ``sss_tile`` 6_final (run 3)                PASS, 2 chains of 1,847 flops
+scan_shift             ``sss_top`` 6_final (top_04) with the tile  PASS, 8 chains of 2,173 flops
 =====================  ==========================================  ===========================
+
+The flat run shows no hold miss between the levels in shift, where the top's sign-off run, which
+times the tiles by their Liberty views, reports -0.230 ns on the tiles' score outputs. The views
+count the ``sg13g2_buf_4`` driver that the tile's SDC puts on ``clk`` into every arc, which makes
+their outputs late and their hold checks early.

@@ -20,9 +20,12 @@ set sdc [setting FLAT_SDC $root/constraints/sss_top.sdc]
 set modes [setting FLAT_MODES {func shift}]
 set tile_count [setting FLAT_TILE_COUNT 4]
 
+# Sign-off names its SPEF files by the kit's corner.
+set spef_name(slow) slow_1p08V_125C.spef
+set spef_name(fast) fast_1p32V_m40C.spef
 foreach corner {slow fast} {
-  set top_spef($corner) [setting FLAT_TOP_SPEF_[string toupper $corner] $root/build/signoff/sss_top/parasitics/$corner.spef]
-  set tile_spef($corner) [setting FLAT_TILE_SPEF_[string toupper $corner] $root/build/signoff/sss_tile/parasitics/$corner.spef]
+  set top_spef($corner) [setting FLAT_TOP_SPEF_[string toupper $corner] $root/build/signoff/sss_top/parasitics/$spef_name($corner)]
+  set tile_spef($corner) [setting FLAT_TILE_SPEF_[string toupper $corner] $root/build/signoff/sss_tile/parasitics/$spef_name($corner)]
 }
 
 # RUNS

@@ -35,8 +35,11 @@ top-final:
 # Clock budgets of the built tree (doc/checks.rst). The tile's own insertion comes from the tile run.
 TOP_TILE_VIEWS ?= $(TOP_PROJECT)/build/orfs/results/ihp-sg13g2/sss_tile/base
 TOP_TILE_INSERTION ?= 1.2
+# The routed top is measured with its SPEF, the tree stage with placement parasitics.
+TOP_CLOCK_STAGE ?= 6_final
 top-clock:
-	CLOCK_REPORT_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_REPORT_TILE_INSERTION=$(TOP_TILE_INSERTION) \
+	CLOCK_REPORT_DB=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb CLOCK_REPORT_TILE_INSERTION=$(TOP_TILE_INSERTION) \
+	  CLOCK_REPORT_SPEF=$(if $(filter 6_final,$(TOP_CLOCK_STAGE)),$(TOP_RESULTS)/6_final.spef) \
 	  CLOCK_REPORT_LIBS=$(TOP_TILE_VIEWS)/sss_tile_slow.lib \
 	  openroad -no_init -no_splash -threads 4 -exit $(TOP_PROJECT)/scripts/clock_report.tcl
 
