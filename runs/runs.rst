@@ -64,6 +64,7 @@ top_03f_spokes          2026-12-23  9baa9e3  final, extracted            -1.003 
 top_03g_gate_enables    2026-12-23  9baa9e3  clock tree, repaired        -0.272     -11.815    n/a        n/a       n/a    383,920      69%
 top_03g_gate_enables    2026-12-23  9baa9e3  global route                n/a        n/a        n/a        0         n/a    392,449      69%
 top_03g_gate_enables    2026-12-23  9baa9e3  final, extracted            -0.316     -6.148     +0.016     0         0      392,585      69%
+top_04_eco              2026-12-24  ffc8bfb  sign-off                    -0.562     -10.29     -0.230     0         0      398,137      n/a
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -73,6 +74,10 @@ figure of the final row is func mode at the fast corner, and DRC is the detailed
 and 03d, 03f and 03g share one placement. In 03d the SPEF left 294 clock nets without parasitics
 (their names equalled their drivers'), so its final row is optimistic.
 
+The top_04 row gives the sign-off run's own figures: setup in func mode at the slow corner, hold
+in shift mode at the fast corner (func hold is met), the tile timed by its Liberty views.
+
 Records: ``top_01_tile_registers.rst`` (runs 01a and 01b use the stand-in tile view),
 ``top_02_tile_views.rst``, ``top_03_floorplan.rst`` (side regions, density, flow-mode
-constraints) and ``top_03_clock_route.rst`` (clock regions, the routed top).
+constraints), ``top_03_clock_route.rst`` (clock regions, the routed top) and
+``top_04_eco_signoff.rst`` (the ECO on the routed top, the sign-off run).

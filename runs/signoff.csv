@@ -14,3 +14,18 @@ sss_tile,setup_slack_ns,0.021559
 sss_tile,synth_cells,22513
 sss_tile,timed_endpoints,17436
 sss_tile,wire_length_um,1.32636e+06
+sss_top,bench_ingest_cycles,2048
+sss_top,bench_map_period_cycles,4367
+sss_top,bench_site_latency_cycles,2436
+sss_top,cell_area_um2,398137
+sss_top,core_area_um2,6.2331e+06
+sss_top,die_area_um2,6.31389e+06
+sss_top,excepted_endpoints,0
+sss_top,exceptions,4
+sss_top,hold_slack_ns,-0.230172
+sss_top,period_ns,8.695
+sss_top,power_mw,137.942
+sss_top,setup_slack_ns,-0.561826
+sss_top,synth_cells,17898
+sss_top,timed_endpoints,13588
+sss_top,wire_length_um,2.60144e+06

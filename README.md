@@ -18,14 +18,16 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 | Tile DRC, LVS, antennas, IR drop, gate-level runs | clean, 1.5% a level | all pass | tile_06 run 3 (sign-off) |
 | Tile clock insertion | at most 1.2 ns (plan budget) | 1.01 to 1.33 ns | tile_06 run 3, `make tile-clock` |
 | Window file share of the tile's cell area | at most 45% | 26.50% | `make window-share`, tile_06 run 3 |
-| Top setup, slow corner | met at sign-off | SETUP_TOP | TOP_RUN |
-| Top hold, fast corner | met at sign-off | HOLD_TOP | TOP_RUN |
-| Top global-route overflow, router DRC | 0 | 0 and 0 | top_03d, top_03g |
-| Top registers' insertion | at most 4.6 ns | 1.29 to 2.15 ns | top_03g, `make top-clock` |
-| Stream port registers' insertion | at most 1.5 ns | 1.84 ns | top_03g |
-| Port registers against the mean | within 0.5 ns | 0.48 ns | top_03g |
-| Top tree to each tile's clk pin | at most 1.2 ns (plan budget) | 0.62 to 1.25 ns | top_03g |
-| clk pin to `s_axis_tready` | at most 2.8 ns | 2.42 ns | top_03g |
+| Top setup, slow corner | met at sign-off | -0.562 ns at 66 selector endpoints | top_04 (sign-off) |
+| Top hold, fast corner | met at sign-off | met in func, -0.230 ns in shift (tile outputs into the selector) | top_04 (sign-off) |
+| Top global-route overflow, router DRC | 0 | 0 and 0 | top_03d, top_04 |
+| Top DRC, LVS, IR drop, gate-level runs | clean, 1.5% a level | all pass; one antenna net (ratio 349.8 against 200) | top_04 (sign-off) |
+| Flat timing of both levels | met | func setup -0.702 ns, hold -0.016 ns; shift met | `make flat-timing`, tile_06 run 3 and top_04 |
+| Top registers' insertion | at most 4.6 ns | 1.29 to 2.00 ns | top_04, `make top-clock` |
+| Stream port registers' insertion | at most 1.5 ns | 1.74 ns | top_04 |
+| Port registers against the mean | within 0.5 ns | 0.43 ns | top_04 |
+| Top tree to each tile's clk pin | at most 1.2 ns (plan budget) | 0.62 to 1.25 ns | top_04 |
+| clk pin to `s_axis_tready` | at most 2.8 ns | 3.07 ns (2.42 ns before the ECO's hold buffer) | top_04, top_03g |
 | Scan | 2 chains a tile, 8 at the top | tile 2 x 1,847 flops, shift simulation passes on the routed netlist | `make scan-shift`, tile_06 run 3 |
 | Tile cells at synthesis | about 17,000 planned | 21,162 logic, 22,513 all | tile synthesis |
 | Top's own cells at synthesis | about 14,000 planned | 13,306 | top synthesis (tiles as black boxes) |
