@@ -91,3 +91,12 @@ An ECO with the split repeated up the tree, the ``s_axis_tready`` path kept out 
 hold repair in shift mode as well and repeated antenna repair was tried on the same routed
 database (``build/flow_top_v3``). It stopped on a script error (``get_nets -of_objects`` of a port)
 after detailed routing and was not run again. Its script changes were not kept.
+
+Layout
+------
+
+The final database, cells coloured by module, with the fill cells that the finishing step adds
+(``make top-picture TOP_STAGE=6_final``, reduced to 1,000 pixels and 64 colours with ImageMagick
+``convert``):
+
+.. image:: top_04_final.png
