@@ -39,7 +39,8 @@ Settings common to both levels stand in ``flow/common/common.mk``, and each leve
 - Global routing reduces Metal2 by 0.65 and the layers above by 0.15 (``flow/common/fastroute.tcl``). With Metal5 in use (the top) Metal3 gets 0.5.
 - The repair step after detailed placement runs in a fresh session, so ``flow/common/dont_use.tcl`` sets the kit's dont_use list again before it.
 - The clock tree takes at most 8 sinks a cluster (the kit's fanout limit of 8 binds the tree too) and a buffer distance of 200 um. The tile's own settings differ (below).
-- After the tree, ``flow/common/cts_repair.tcl`` reads the SDC again with the tree built, repairs setup and hold, and runs ``flow/common/gate_hold.tcl``. The resizer leaves the enable pins of the clock gates alone, so that script puts a ``sg13g2_dlygate4sd3_1`` in front of each net's enables that miss hold, wherever their setup slack exceeds 1.0 ns.
+- After the tree, ``flow/common/cts_repair.tcl`` reads the SDC again with the tree built, repairs setup and hold, and runs ``flow/common/gate_hold.tcl``. The resizer leaves many enable pins of the clock gates alone, so that script puts a delay cell on the shortest path to each enable that misses hold, at the cell input with the most setup slack, choosing the longest of ``sg13g2_dlygate4sd3_1``, ``sd2`` and ``sd1`` that the slack pays for at the slow corner. A weak driver of an enable net with no such room is sized up first.
+- After detailed routing each level runs an ECO on the routed database (``POST_DETAIL_ROUTE_TCL``), and the changed nets are routed again with antenna repair. The tile's (``flow/common/eco_hold.tcl``) repairs hold in func mode to 0.18 ns (``SSS_ECO_HOLD_MARGIN``), because sign-off's extraction gives the short paths less delay than the global-route estimate. The top's (``flow/sss_top/eco.tcl``) splits clock drivers with more than 8 loads or a slow edge and repairs setup to a 0.4 ns margin (``SSS_ECO_SETUP_MARGIN``). Runs ``tile_06`` and ``top_04`` give the figures.
 
 The tile's clock tree
 ~~~~~~~~~~~~~~~~~~~~~
