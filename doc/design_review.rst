@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Shifting through a tile chain while the tile's reset register holds 0 clears the tile.
      - high
      - Both reset registers are bypassed in test mode, and rst_n is held high during shift.
-     - scan shift simulation on the final netlists (not yet built: scan is inserted in the next milestone)
+     - scan shift simulation on the final netlists (``make scan-shift``: the tile's 2 chains and the top's 8 chains of 2,173 flops pass, runs tile_06 run 3 and top_04)
    * - 7
      - site_ready held low across several maps: a later configuration overwrites the selector's fields, and a later backward pass mixes candidates.
      - high

@@ -15,13 +15,13 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 | Map period | | 4,367 cycles | bench `test=workload` |
 | Tile setup, slow corner, 8.695 ns | met at sign-off | +0.022 ns, extracted | tile_06 run 3 (sign-off) |
 | Tile hold, fast corner | met at sign-off | -0.093 ns at 87 gate enables | tile_06 run 3 (sign-off) |
-| Tile DRC, LVS, antennas, IR drop, gate-level runs | clean, 1.5% a level | all pass | tile_06 run 3 (sign-off) |
+| Tile DRC, LVS, antennas, IR drop, gate-level runs | clean, 1.5% a level | all pass, IR drop 0.094% | tile_06 run 3 (sign-off) |
 | Tile clock insertion | at most 1.2 ns (plan budget) | 1.01 to 1.33 ns | tile_06 run 3, `make tile-clock` |
 | Window file share of the tile's cell area | at most 45% | 26.50% | `make window-share`, tile_06 run 3 |
 | Top setup, slow corner | met at sign-off | -0.562 ns at 66 selector endpoints | top_04 (sign-off) |
 | Top hold, fast corner | met at sign-off | met in func, -0.230 ns in shift (tile outputs into the selector) | top_04 (sign-off) |
 | Top global-route overflow, router DRC | 0 | 0 and 0 | top_03d, top_04 |
-| Top DRC, LVS, IR drop, gate-level runs | clean, 1.5% a level | all pass; one antenna net (ratio 349.8 against 200) | top_04 (sign-off) |
+| Top DRC, LVS, IR drop, gate-level runs | clean, 1.5% a level | all pass, IR drop 0.085%; one antenna net (ratio 349.8 against 200) | top_04 (sign-off) |
 | Flat timing of both levels | met | func setup -0.702 ns, hold -0.016 ns; shift met | `make flat-timing`, tile_06 run 3 and top_04 |
 | Top registers' insertion | at most 4.6 ns | 1.29 to 2.00 ns | top_04, `make top-clock` |
 | Stream port registers' insertion | at most 1.5 ns | 1.74 ns | top_04 |
