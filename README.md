@@ -28,7 +28,7 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 | Port registers against the mean | within 0.5 ns | 0.43 ns | top_04 |
 | Top tree to each tile's clk pin | at most 1.2 ns (plan budget) | 0.62 to 1.25 ns | top_04 |
 | clk pin to `s_axis_tready` | at most 2.8 ns | 3.07 ns (2.42 ns before the ECO's hold buffer) | top_04, top_03g |
-| Scan | 2 chains a tile, 8 at the top | tile 2 x 1,847 flops, shift simulation passes on the routed netlist | `make scan-shift`, tile_06 run 3 |
+| Scan | 2 chains a tile, 8 at the top | tile 2 x 1,847 flops, top 8 x 2,173; the shift simulation passes on both routed netlists | `make scan-shift`, tile_06 run 3 and top_04 |
 | Tile cells at synthesis | about 17,000 planned | 21,162 logic, 22,513 all | tile synthesis |
 | Top's own cells at synthesis | about 14,000 planned | 13,306 | top synthesis (tiles as black boxes) |
 | Mutants caught | 26 of 30 over all, 14 of 20 in control | tile 30 of 30 and 17 of 20; top 29 of 30 and 16 of 20 | `signoff --only mutants` |
