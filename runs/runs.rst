@@ -19,7 +19,7 @@ tile_03_route          2026-12-23  b9d4827  final, extracted       +0.139     0.
 tile_06_run1           2026-12-23  34fc70f  sign-off               -0.002     -0.003     -0.322     0         0      494,446      62%
 tile_06_run2           2026-12-23  3d4b7b6  sign-off               -0.009     -0.009     -0.212     0         0      493,413      61%
 tile_06_run3           2026-12-24  a9f28ff  sign-off               +0.022     0.000      -0.093     0         0      493,747      62%
-TILE_RUN4_ROW
+tile_06_run4           2026-12-24  ffc8bfb  sign-off, no GDS       -0.048     -0.048     -0.012     0         n/a    509,073      63%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow

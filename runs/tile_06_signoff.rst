@@ -65,3 +65,25 @@ Run 3
 
 The tile rebuilt from a clean work area with every change above (``build/orfs_clean``). The ECO
 left setup at +0.040 ns and hold at +0.056 ns on global-route parasitics.
+
+Run 3 gave ``SIGNOFF OPEN``: 26 checks pass (DRC, LVS, antennas, IR drop 0.094%, power,
+equivalence, gate-level runs, mutants, coverage, electrical, clocks among them), and hold stays
+open at -0.093 ns on 87 gate enables (``build/signoff/sss_tile``, recorded in ``runs/signoff.csv``).
+The ECO had repaired hold to 0.05 ns on global-route parasitics, which sign-off's extraction does
+not match. The top's sign-off run uses this tile.
+
+Run 4: a wider ECO margin
+-------------------------
+
+The ECO of run 3's routed database again, with hold repaired to 0.18 ns
+(``SSS_ECO_HOLD_MARGIN``): 44 hold buffers and 27 delay cells, 15,000 um2 more cells. Sign-off
+(``build/signoff/sss_tile_eco2``, the finishing step run without its GDS, so DRC and LVS did not
+run)::
+
+    fail setup/func/slow_1p08V_125C: -0.047784 ns, lane_data[41] to u_config/aim_col[1]$_DFF_P_/D;
+         1 of 8533 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.01184 ns, lane_advance to first_step$_DFFE_PN0P_/D;
+         1 of 8533 endpoints miss
+
+Hold went from 87 endpoints to one, and one setup path lost 0.07 ns. The flow does not use this
+margin's result yet: the top was signed off against run 3.
