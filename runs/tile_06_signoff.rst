@@ -85,5 +85,6 @@ run)::
     fail hold/func/fast_1p32V_m40C: -0.01184 ns, lane_advance to first_step$_DFFE_PN0P_/D;
          1 of 8533 endpoints miss
 
-Hold went from 87 endpoints to one, and one setup path lost 0.07 ns. The flow does not use this
-margin's result yet: the top was signed off against run 3.
+Hold went from 87 endpoints to one, and one setup path lost 0.07 ns. The committed flow carries
+this margin, so ``make signoff`` builds the run 4 tile; the top's sign-off run ``top_04`` used
+the tile of run 3, whose views and GDS were the ones in place.
