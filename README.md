@@ -46,7 +46,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff` on both levels (lock, design and bench, and coverage and mutants at the top), the tile through global placement with its placed check, `signoff --early` on both levels, and the floorplan check with its failing case.
 
-`make signoff` rebuilds both levels from the checkout to GDS (the tile, its views one corner a session, then the top), runs `signoff run` on the tile and then the top, the project's own checks (four-state simulation, window file share, scan shift, clock reports at both levels, flat timing) and writes the hand-off views to `build/handoff`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists, SPEF at both corners and SDC for each mode. It takes about three hours. `make help` lists the flow targets by level and stage. Build output goes to `build/`.
+`make signoff` rebuilds both levels from the checkout to GDS (the tile, its views one corner a session, then the top), runs `signoff run` on the tile and then the top, the project's own checks (four-state simulation, window file share, scan shift, clock reports at both levels, flat timing) and writes the hand-off views to `build/handoff`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists, SPEF at both corners and SDC for each mode. It takes about three hours; this session ran its stages one by one rather than the whole target, and `make handoff` on the databases of tile_06 run 3 and top_04. `make help` lists the flow targets by level and stage. Build output goes to `build/`.
 
 ## Documents
 
