@@ -153,8 +153,8 @@ checks:
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty (slow, typical, fast), netlist, SPEF (slow and fast) and SDC (func
-# and shift, budgets resolved) of each level, gathered in build/handoff. The top's abstract is written like the tile's, one corner a
-# session.
+# and shift, budgets resolved) of each level, gathered in build/handoff. The top's abstract is
+# written like the tile's, one corner a session.
 HANDOFF := $(BUILD)/handoff
 WRITE_SDC = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/write_sdc.tcl
 SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib

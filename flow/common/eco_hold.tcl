@@ -1,8 +1,9 @@
 # HOLD ECO ON THE ROUTED DATABASE
 # Routing moves the clock arrivals of the tree's leaves and the delays of the
 # short paths from the ports, so a few hold misses reappear at the fast corner.
-# They are repaired here in the sign-off's functional mode, with routing
-# parasitics, and the changed nets are routed again incrementally.
+# They are repaired here in the sign-off's functional mode, with parasitics
+# estimated from the global routes, and the changed nets are routed again
+# incrementally.
 set ::env(SIGNOFF_MODE) func
 set clock_tree_built 1
 read_sdc $::env(SSS_SDC_FILE)

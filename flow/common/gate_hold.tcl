@@ -1,6 +1,6 @@
 # HOLD AT THE CLOCK GATE ENABLES
-# The resizer's hold repair leaves the enable pins of the clock gates alone, and
-# a gate sits a stage ahead of its registers in the tree, so enables that come
+# The resizer's hold repair does not reach every enable pin of the clock gates,
+# and a gate sits a stage ahead of its registers in the tree, so enables that come
 # from a port through a few cells miss hold at the fast corner. For each such
 # enable a delay cell goes in front of the cell input, on its shortest path,
 # that has the most setup slack. The cell is the longest of the kit's delay
