@@ -34,7 +34,7 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 | Mutants caught | 26 of 30 over all, 14 of 20 in control | tile 30 of 30 and 17 of 20; top 29 of 30 and 16 of 20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% of 576 lines, 98.95% of 287 branches | `signoff --only coverage` |
 
-Top figures rest on the tile's abstract (its LEF and Liberty views), as a hierarchical sign-off does. The flat timing across both levels (`make flat-timing`) is the project's own check of that. Run records are in `runs/`, and `runs/runs.rst` holds the table of runs.
+Top figures rest on the tile's abstract (its LEF and Liberty views), as a hierarchical sign-off does. The flat timing across both levels (`make flat-timing`) is the project's own check of that. Run records are in `runs/`, and `runs/runs.rst` holds the table of runs with the commit of each (tile_06 run 3 on a9f28ff, run 4 and top_04 on ffc8bfb); the bench figures are from the sign-off runs of both levels on those commits.
 
 ## Using it
 
