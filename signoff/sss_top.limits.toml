@@ -68,3 +68,7 @@ max = 2048
 [[goal]]
 figure = "bench_site_latency_cycles"  # FIGURE site_latency_cycles of the workload run
 max = 2600
+
+[[goal]]
+figure = "die_area_um2"               # outline at RTL freeze: 3553.92 x 1776.60 um, 2:1
+max = 6314000
