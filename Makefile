@@ -57,14 +57,18 @@ tile-picture:
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_$(TILE_STAGE) \
 	  SSS_STAGE=$(TILE_STAGE)
 
-# One corner a session, so that the fast view keeps the fast clock-to-output. The views land in
-# the results folder as sss_tile.lef and sss_tile_CORNER.lib, where the top's flow and sign-off
-# read them. CI takes them from the global placement instead.
+# One corner a session, so that the fast view keeps the fast clock-to-output, and no driver on
+# clk. The views land in the results folder as sss_tile.lef and sss_tile_CORNER.lib, where the
+# top's flow and sign-off read them. CI takes them from the global placement instead, with ideal
+# clocks and placement parasitics.
 TILE_ABSTRACT_SOURCE ?= 6_final
+WRITE_VIEWS = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/write_views.tcl
 tile-abstract:
-	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast
-	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=typ
-	$(TILE) do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow
+	for corner in fast typ slow; do \
+	  VIEWS_LEVEL=sss_tile VIEWS_CORNER=$$corner VIEWS_DB=$(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb \
+	  VIEWS_SPEF=$(if $(filter 6_final,$(TILE_ABSTRACT_SOURCE)),$(TILE_RESULTS)/6_final.spef) \
+	  VIEWS_OUT=$(TILE_RESULTS) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) $(WRITE_VIEWS) || exit 1; \
+	done
 	ls -l $(TILE_RESULTS)/sss_tile.lef $(TILE_RESULTS)/sss_tile_fast.lib $(TILE_RESULTS)/sss_tile_typ.lib \
 	  $(TILE_RESULTS)/sss_tile_slow.lib
 
@@ -161,9 +165,11 @@ SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_51
 
 .PHONY: handoff top-abstract
 top-abstract:
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=fast
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=typ
-	$(TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow
+	for corner in fast typ slow; do \
+	  VIEWS_LEVEL=sss_top VIEWS_CORNER=$$corner VIEWS_DB=$(TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEWS_TILE=$(TILE_RESULTS) VIEWS_OUT=$(TOP_RESULTS) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  $(WRITE_VIEWS) || exit 1; \
+	done
 
 handoff: top-abstract
 	mkdir -p $(HANDOFF)/sss_tile $(HANDOFF)/sss_top

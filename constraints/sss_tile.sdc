@@ -35,14 +35,19 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# Timing views are written without a driver on clk, because the parent's tree drives that pin and
+# write_timing_model would add the driver's delay to every arc.
+if {![info exists ::env(SSS_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
 # Every port is launched or captured by a register of sss_top. The tile's registers sit 0.5 to
-# 1.1 ns after the top's, so inputs give up 0.5 ns of the top's 4.0 ns share and may arrive up to
-# 1.0 ns ahead of the tile's clock (hold buffers at the inputs), and outputs add 1.1 ns to the
-# top's 4.9 ns share (Tile flow and constraints, section Tile constraints).
+# 1.1 ns after the top's, so inputs give up 0.5 ns of the top's 4.0 ns share and outputs add 1.1 ns
+# to the top's 4.9 ns share. At the fast corner an input may arrive up to 0.5 ns ahead of the
+# tile's clock (Tile flow and constraints, section Tile constraints).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -53,7 +58,7 @@ if {$mode eq "shift"} {
   set input_max 3.5
   set output_max 6.0
 }
-set input_min -1.0
+set input_min -0.5
 set output_min 0.0
 
 # Lanes and configuration

@@ -43,7 +43,12 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# Timing views are written without a driver on clk, because the parent's tree drives that pin and
+# write_timing_model would add the driver's delay to every arc.
+if {![info exists ::env(SSS_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS

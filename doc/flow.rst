@@ -105,7 +105,7 @@ Tile constraints
 Every tile port is launched or captured by a register of the top, and both levels are clocked from one tree. At the slow corner the top's tree reaches a tile's ``clk`` pin within 1.2 ns and the tile's own tree adds at most 1.2 ns, so the tile's registers sit 0.5 to 1.1 ns after the mean of the top's registers. We call that offset the step. The tile's SDC counts from its own registers, so the step moves every budget:
 
 - An input gives the top 4.0 ns from its register's clock to the tile pin (clock-to-output and a buffered wire along a band or bay). The tile's registers clock at least 0.5 ns later, so the input delay is 4.0 - 0.5 = **3.5 ns**, and the tile keeps 8.695 - 0.26 - 3.5 = 4.935 ns from the pin to its register.
-- An input can arrive as early as the top's fastest clock-to-output and wire, taken as 0.1 ns, while the tile's registers clock up to 1.1 ns later. The minimum input delay is 0.1 - 1.1 = **-1.0 ns**, so the tile must delay each input by about 1.05 ns at the fast corner. These hold buffers sit at the tile's inputs, inside the tile, where the tile's own timing sees them.
+- An input can arrive as early as the top's fastest clock-to-output and wire, taken as 0.1 ns. At the fast corner, where hold is judged, the tile's registers clock at most 0.6 ns after the top register that launches the input, so the minimum input delay is 0.1 - 0.6 = **-0.5 ns**. The plan had taken the slow corner's 1.1 ns for this step and -1.0 ns for the budget. Flat timing of the built trees (top_04 with tile_06 run 3) showed the step at 0.48 ns on the tile's ``lane_advance`` (top lane register at 0.570 ns, the tile's clock gate at 1.045 ns) and hold slack of 0.80 ns or more through every tile input, so the tile's hold buffers at its inputs were about 0.5 ns longer than needed. Those buffers sit inside the tile, where the tile's own timing sees them, and they were the paths where tile hold and setup traded against each other (runs tile_06 run 3 and run 4).
 - An output gives the top 4.9 ns from the tile pin to its register's setup. The tile's register launches up to 1.1 ns late, so the output delay is 4.9 + 1.1 = **6.0 ns**, and the tile keeps 8.695 - 0.26 - 6.0 = 2.435 ns from its register to the pin. Every tile output comes from a register.
 - An output's data leaves at least 0.5 ns after the top's capture edge, which covers the top's hold requirement. The minimum output delay is **0 ns**.
 
@@ -117,7 +117,7 @@ Tile floorplan
 Outline
 ~~~~~~~
 
-``flow/sss_tile/floorplan.tcl`` runs before ORFS makes the rows and sets ``DIE_AREA`` and ``CORE_AREA``. It adds up the area of the cells that stay after the floorplan step, which leaves out the ABC buffers and counts one tie cell for every tie load (each flop without a reset ties its reset pin high). The core is that area over 52%, 1.6 times as tall as wide, rounded up to 10 sites across and two rows up. Two rows keep the row count even, so a mirrored tile keeps the rail order of its neighbours. The die adds 4.8 um at each side and 5.04 um at the top and bottom for the pins.
+The outline is frozen at 720.00 x 1,144.08 um (core 710.40 x 1,134.00 um), and ``flow/sss_tile/floorplan.tcl`` sets ``DIE_AREA`` and ``CORE_AREA`` to it before ORFS makes the rows. The script derives the outline again and stores the derived die area in the database, where the floorplan check compares it with the frozen one. It adds up the area of the cells that stay after the floorplan step, which leaves out the ABC buffers and counts one tie cell for every tie load (each flop without a reset ties its reset pin high). The core is that area over 52%, 1.6 times as tall as wide, rounded up to 10 sites across and two rows up. Two rows keep the row count even, so a mirrored tile keeps the rail order of its neighbours. The die adds 4.8 um at each side and 5.04 um at the top and bottom for the pins.
 
 Pins
 ~~~~

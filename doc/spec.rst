@@ -114,7 +114,9 @@ Changes to the plan
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that last changed ``rtl/``, the window file's write decode a step ahead (``Window file: row slot decoded one step ahead``), which the tile's sign-off hold report asked for. From here on an RTL change needs a reason from a report, a review or a failing test, and goes in as an ECO patch with its own sign-off configuration.
+The RTL is frozen at the commit that last changed ``rtl/``, the window file's write decode a step ahead (``Window file: row slot decoded one step ahead``), which the tile's sign-off hold report asked for. From here on an RTL change needs a reason from a report, a review or a failing test. During closure it goes straight into ``rtl/``, is listed in the table of changes above with the report line that asked for it, and is followed by new runs of the testbench, mutants, equivalence and the four-state check. The ECO patch route, with its own sign-off configuration, is kept for a change asked for as an ECO after release.
+
+The outlines are fixed in the flow (``SSS_DIE_AREA`` and ``SSS_CORE_AREA`` of each level's configuration), so that no closure change moves them. The flow still derives each outline from the synthesized area, the tile's at 52% utilization (Tile flow and constraints, section Outline), and the floorplan check fails when the derived die area is more than 5% from the frozen one.
 
 The outlines at freeze:
 

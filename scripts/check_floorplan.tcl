@@ -74,6 +74,22 @@ if {$level eq "sss_top"} {
 lassign $target(aspect) low high
 verdict aspect [expr {$aspect >= $low && $aspect <= $high}] [format "%.3f (%s to %s)" $aspect $low $high]
 
+# The frozen outline, and the outline that the flow derives again from the synthesized logic
+set frozen [setting SSS_DIE_AREA]
+set drawn [format "0 0 %.2f %.2f" [microns [$die dx]] [microns [$die dy]]]
+verdict die_outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs([microns [$die dx]] - [lindex $frozen 2]) < 0.005 \
+  && abs([microns [$die dy]] - [lindex $frozen 3]) < 0.005}] "$drawn (frozen $frozen)"
+set derived_property [odb::dbDoubleProperty_find $block sss_derived_die_area]
+if {$derived_property eq "NULL"} {
+  verdict die_derivation 0 "the database holds no derived die area"
+} else {
+  set derived [$derived_property getValue]
+  set frozen_area [expr {[lindex $frozen 2] * [lindex $frozen 3]}]
+  set change [expr {100.0 * ($derived - $frozen_area) / $frozen_area}]
+  verdict die_derivation [expr {abs($change) <= 5.0}] [format "derived %.0f um2, %+.1f%% of the frozen %.0f um2 (within 5%%)" \
+    $derived $change $frozen_area]
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -10,7 +10,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/sss_tile.sdc
 export SSS_SDC_FILE = $(SDC_FILE)
 
 # FLOORPLAN
-# floorplan.tcl sets DIE_AREA and CORE_AREA from the logic area before the rows are made.
+# The outline is frozen at RTL freeze. floorplan.tcl derives it again from the logic area at
+# SSS_UTILIZATION for the floorplan check.
+export SSS_DIE_AREA = 0 0 720.00 1144.08
+export SSS_CORE_AREA = 4.80 5.04 715.20 1139.04
 export SSS_UTILIZATION = 52
 export SSS_ASPECT_RATIO = 1.6
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sss_tile/floorplan.tcl

@@ -37,12 +37,15 @@ set width [expr {ceil($width / 4.8) * 4.8}]
 set height [expr {ceil($height / 7.56) * 7.56}]
 
 # OUTLINE
+# The outline is frozen (SSS_DIE_AREA, SSS_CORE_AREA). The derivation above is kept on the block,
+# where the floorplan check holds the frozen die to it.
 set margin_x 4.8
 set margin_y 5.04
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
-set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+set ::env(DIE_AREA) $::env(SSS_DIE_AREA)
+set ::env(CORE_AREA) $::env(SSS_CORE_AREA)
+odb::dbDoubleProperty_create [ord::get_db_block] sss_derived_die_area [expr {$die_width * $die_height}]
 
-puts [format "Tile logic area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-  $logic_area $width $height $die_width $die_height [expr {100.0 * $logic_area / ($width * $height)}]]
+puts [format "Tile logic area %.0f um2, derived core %.2f x %.2f um and die %.2f x %.2f um at %.1f%%, frozen die %s" \
+  $logic_area $width $height $die_width $die_height [expr {100.0 * $logic_area / ($width * $height)}] $::env(DIE_AREA)]

@@ -28,6 +28,10 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sss_top.sdc
 export SSS_SDC_FILE = $(SDC_FILE)
 
 # FLOORPLAN
+# The outline is frozen at RTL freeze. outline.tcl derives it again from the netlist for the
+# floorplan check, and sizes the side regions.
+export SSS_DIE_AREA = 0 0 3553.92 1776.60
+export SSS_CORE_AREA = 7.68 7.56 3546.24 1769.04
 export SSS_CHANNEL = 40
 export SSS_MEMORY_GAP = 49.14
 export SSS_OUTER_BAND = 18.9

@@ -71,16 +71,22 @@ set die_height [expr { $core_height + 2 * $margin_y }]
 set core_width [expr { ceil((2 * $die_height - 2 * $margin_x) / (2 * $site_width) - 1e-6) * 2 * $site_width }]
 set die_width [expr { $core_width + 2 * $margin_x }]
 
-# The west region is kept to whole sites, and the east region takes the rest.
+# OUTLINE
+# The outline is frozen (SSS_DIE_AREA, SSS_CORE_AREA). The derivation above is kept on the block,
+# where the floorplan check holds the frozen die to it. The west region is kept to whole sites,
+# and the east region takes the rest of the frozen core.
+odb::dbDoubleProperty_create $block sss_derived_die_area [expr { $die_width * $die_height }]
+set derived_die [format "%.2f x %.2f" $die_width $die_height]
+set ::env(DIE_AREA) $::env(SSS_DIE_AREA)
+set ::env(CORE_AREA) $::env(SSS_CORE_AREA)
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr { $core_x1 - $core_x0 }]
+set core_height [expr { $core_y1 - $core_y0 }]
 set west_width [expr { ceil($west_width / $site_width - 1e-6) * $site_width }]
 set east_width [expr { $core_width - $row_width - $west_width }]
 set ::env(SSS_WEST_REGION) $west_width
 
-set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
-  [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
-
-utl::info FLW 12 [format "tile %.2f x %.2f um, die %.2f x %.2f um, core %.2f x %.2f um" \
-  $tile_width $tile_height $die_width $die_height $core_width $core_height]
+utl::info FLW 12 [format "tile %.2f x %.2f um, derived die %s um, frozen die %s, core %.2f x %.2f um" \
+  $tile_width $tile_height $derived_die $::env(DIE_AREA) $core_width $core_height]
 utl::info FLW 14 [format "west region %.2f um for %.0f um2, east region %.2f um for %.0f um2 of synthesized cells" \
   $west_width $west_area $east_width $east_area]

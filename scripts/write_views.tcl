@@ -1,0 +1,52 @@
+# Run as: VIEWS_LEVEL=sss_tile VIEWS_CORNER=fast VIEWS_DB=6_final.odb [VIEWS_SPEF=6_final.spef]
+#   VIEWS_OUT=folder [VIEWS_LEF=1] openroad -no_init -exit scripts/write_views.tcl
+# One corner a session: with several corners loaded, every view gets the slow clock-to-output.
+set root [file dirname [file dirname [file normalize [info script]]]]
+set level $::env(VIEWS_LEVEL)
+set corner $::env(VIEWS_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# LIBRARIES
+set corner_name(slow) slow_1p08V_125C
+set corner_name(typ) typ_1p20V_25C
+set corner_name(fast) fast_1p32V_m40C
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
+set sram_corner(fast) fast_1p32V_m55C
+if {![info exists corner_name($corner)]} {
+  error "write_views: unknown corner $corner"
+}
+define_corners $corner
+read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib
+if {$level eq "sss_top"} {
+  read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner($corner).lib
+  read_liberty -corner $corner $::env(VIEWS_TILE)/sss_tile_$corner.lib
+}
+
+# DESIGN
+read_db $::env(VIEWS_DB)
+set routed [expr {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""}]
+if {$routed} {
+  read_spef $::env(VIEWS_SPEF)
+  set ::clock_tree_built 1
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS
+# The flow's mode (scan_en and test_mode free), with the clock tree propagated once it is built.
+set ::env(SSS_VIEWS) 1
+read_sdc $root/constraints/$level.sdc
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+file mkdir $::env(VIEWS_OUT)
+write_timing_model -scene $corner $::env(VIEWS_OUT)/${level}_$corner.lib
+if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/$level.lef
+}
+puts "write_views: $level $corner written to $::env(VIEWS_OUT)"
