@@ -89,6 +89,87 @@ Every map-pipeline register of a tile, and every register of the top's halo feed
 
 The units and their schedules are described in three further chapters of this specification: "Tile mask front end" (line buffer, hazard, row assembly, window file and dilation), "Tile distance passes and scoring" (configuration, control, skew buffer, both passes and scoring) and "Top microarchitecture" (stream ports, parser, phase control, lanes, halo feeder, SRAM wrappers, selector, record output, status and reset).
 
+Size
+----
+
+We count cells at synthesis, with the hierarchy kept, against the slow corner library. Logic cells leave out the ABC buffers, which the floorplan step removes, and the tie cells. The tile's counts are those of ``make tile-synth`` (report ``cell_count.txt``). The top's are those of ``flow/common/cell_count.tcl`` run in OpenROAD on the top's ``1_synth.odb``, less the four tiles and four SRAMs that the script counts as cells. Both totals equal the sign-off figure ``synth_cells`` of tile_06 run 3 (22,513) and top_04 (17,898).
+
+Tile
+~~~~
+
+==============================  ============================  ===========  =====  ===========================
+Unit                            Instance                      Logic cells  Flops  Scales with CELLS_PER_CYCLE
+==============================  ============================  ===========  =====  ===========================
+line buffer                     ``u_mask/u_line_buffer``      1,163        1,152  no
+hazard                          ``u_mask/u_hazard``           5,445        674    yes
+row assembly                    ``u_mask/u_row_assembly``     59           53     no
+window file                     ``u_mask/u_window_file``      7,833        760    no
+dilation                        ``u_mask/u_dilation``         252          47     yes
+skew buffer                     ``u_skew_buffer``             132          108    no
+forward pass                    ``u_forward``                 807          117    yes
+backward pass                   ``u_backward``                956          105    yes
+row store                       ``u_row_store``               1,028        256    no
+fuel cost and scores            ``u_score``                   3,072        194    yes
+configuration                   ``u_config``                  192          182    no
+control                         ``u_control``                 106          15     no
+reset register                  ``u_reset``                   5            1      no
+ports and step gate             (tile level)                  112          30     no
+total                                                         21,162       3,694
+==============================  ============================  ===========  =====  ===========================
+
+With 1,337 ABC buffers and 14 tie cells the tile has 22,513 cells at synthesis.
+
+Top
+~~~
+
+==============================  ============================  ===========  =====  ===========================
+Unit                            Instance                      Logic cells  Flops  Scales with CELLS_PER_CYCLE
+==============================  ============================  ===========  =====  ===========================
+ingest and parser               ``u_ingest``                  582          235    no
+phase control                   ``u_phase``                   87           15     no
+reset registers                 ``u_reset``                   6            2      no
+lanes, four                     ``g_strip[*].u_lane``         1,052        272    no
+SRAM wrappers, four             ``g_strip[*].u_memory``       292          260    no
+halo feeder                     ``u_halo``                    64           60     no
+block units, four               ``u_selector/g_block[*]``     980          396    slightly
+candidate list                  ``u_selector/u_list``         3,591        368    no
+search tree                     ``u_selector/u_tree``         3,057        345    no
+charge lanes, four              ``u_selector/g_lane[*]``      6,004        484    no
+pick control                    ``u_selector`` (own)          1,152        124    no
+record output                   ``u_output``                  112          45     no
+status                          ``u_status``                  6            2      no
+top level                                                     1            0      no
+total                                                         16,986       2,608
+==============================  ============================  ===========  =====  ===========================
+
+With 880 ABC buffers and 32 tie cells the top's own logic has 17,898 cells at synthesis. The selector holds 14,784 of its 16,986 logic cells, and its size is set by the 16 candidates, the 4 charge lanes and the picks, whatever the rate.
+
+Against the plan
+~~~~~~~~~~~~~~~~
+
+The plan was about 17,000 cells a tile and 14,000 in the top's own logic, which the requirements put at about 82,000 placed cells in all. The measured counts replace it:
+
+=====================  ========  ===============  ===========  ========  ======================================
+Level                  Planned   Synthesis, all   Logic cells  Placed    Runs
+=====================  ========  ===============  ===========  ========  ======================================
+sss_tile               17,000    22,513           21,162       29,800    ``make tile-synth``; tile_06 run 3
+sss_top, own logic     14,000    17,898           16,986       26,273    top synthesis; top_04
+block, 4 tiles + top   82,000    107,950          101,634      145,473   the two rows above
+=====================  ========  ===============  ===========  ========  ======================================
+
+The placed count is the sign-off figure ``placed_cells``: every standard cell with a signal pin in a row, without fill and decap cells. Placement adds a tie cell for each flop without a reset, clock gate clones (in the tile 43 gates become 1,132), the clock tree, antenna diodes, and hold and repair buffers, and it removes the ABC buffers. Both levels pass the size check of sign-off against the cells figures of their limits (34,000 and 28,000, twice the plan as a ceiling).
+
+One cell a cycle
+~~~~~~~~~~~~~~~~
+
+``CELLS_PER_CYCLE`` sets how many cells a tile takes in each step. Only the units that compute per cell scale with it: hazard, dilation, both passes and the scores, 10,532 of the tile's 21,162 logic cells. The units that store rows or configuration hold the same bits at either rate, and so do the lanes and SRAM wrappers of the top, which carry a whole beat.
+
+The window file does not shrink either. Its 736 row bits are set by the disk, and its read side picks a 16-bit window from 16 positions at two cells a cycle, where one cell a cycle would need a 15-bit window from 32 positions.
+
+At one cell a cycle the scaling units would keep their counters, the 64-bit SRAM write word and the edge-pair handling of the hazard stage, so we estimate that they keep about 55% of their cells. That saves about 4,700 logic cells a tile, for about 16,400 logic cells and 17,500 cells at synthesis. The top would lose only the pair comparison of its block units. The block would then have about 88,000 cells at synthesis against 107,950, a fifth fewer. This estimate rests on the counts above and on no synthesis at one cell a cycle, because the RTL is written for two only.
+
+By size alone, one cell a cycle would come nearer the plan of the tile. The parameter stays at 2 because the requirements fix the ingest of a map at 2,048 cycles and the last record at 2,600 cycles after the map's last beat, and both hold only at two cells a cycle. At one, ingest and the backward pass take 4,096 cycles each and the record bound becomes 4,900. Both bounds stand as sign-off goals of the top (``bench_ingest_cycles`` and ``bench_site_latency_cycles``), and the workload run meets them at 2,048 and 2,436 cycles. The top's own logic, which is mostly the selector, would not shrink, and the measured counts at two lie within the ceilings.
+
 Changes to the plan
 -------------------
 

@@ -214,7 +214,9 @@ These survivors have no test, because no sequence at the ports shows them:
 Coverage
 ~~~~~~~~
 
-The coverage run on the final cases reached 100% of 576 lines and 99.0% of 287 branches (284), against 90% for both. The first run, before the backpressure and test mode cases, had 97.5%. Not reached:
+The coverage run on the final cases reached 100% of 576 lines and 99.0% of 287 branches (284), against 90% for both. The first run, before the backpressure and test mode cases, had 97.5%. Two branches were left unreached, and both are unreachable, so each now has a ``[[coverage.exclude]]`` with its reason in the sign-off configuration:
 
-- ``sss_selector`` line 224, one of the three waits for a free record register. The other two are now reached by the backpressure run, which holds site_ready low while a map with at least four picks is picked. We have not yet found which outcome takes this wait.
-- ``sss_tile_forward`` lines 96 and 97, the saturation of the forward distance at 255. The border mask bounds the forward pass at 192 (a flat map), so no input reaches it. It needs a ``[[coverage.exclude]]`` with that reason in the top's sign-off configuration.
+- ``sss_selector``, the wait for a free record register after a map with a site count of 0. A map is taken only while the selector is idle with no record waiting, and the collect state never raises ``record_valid``, so the record register is free in every collect cycle. The flush wait has the same line text and is left out with it, although the backpressure run reaches it.
+- ``sss_tile_forward``, the saturation of the forward distance at 255. Every cell within 7 cells of the map edge is masked, so the forward distance is at most min(3(r-7), 3(c-7), 4(120-c)), which is 192 at its largest (a map with no hazard), and the largest term that the saturation sees is 196. The exclusion stands in both configurations, since the tile's bench covers the same module.
+
+With both exclusions the coverage runs ``signoff run --only lock,design,bench,coverage`` reached 100% of 571 lines and 277 branches at the top, and 100% of 248 lines and 143 branches at the tile.

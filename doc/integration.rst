@@ -1,0 +1,218 @@
+CSARDAS-SSS integration notes
+=============================
+
+CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.695 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
+
+Every figure below names the run that produced it, as the table of runs names it (``runs/runs.rst`` and ``runs/signoff.csv``). The hand-off views were written from the databases of tile_06 run 3 and top_04.
+
+Sign-off status
+---------------
+
+Neither level is signed off. Both were routed, streamed to GDS and run through ``signoff run`` in full. The tile run (tile_06 run 3) ends ``SIGNOFF OPEN`` and the top run (top_04) ends ``SIGNOFF FAIL``. Every miss stands in ``signoff/pending`` with its figure:
+
+============================  ==========================================================  =============
+Item                          Figure                                                      Run
+============================  ==========================================================  =============
+tile hold, fast corner        -0.093 ns at 87 clock gate enables                          tile_06 run 3
+top setup, slow corner        -0.562 ns at 66 endpoints in the selector's charge lanes    top_04
+top hold in shift, fast       -0.230 ns, tile score outputs into the selector             top_04
+top electrical                fanout 12 on 17 clock buffers, slew up to 2.715 ns          top_04
+top antenna                   one Metal2 net, ratio 349.8 against 200                     top_04
+clk pin to ``s_axis_tready``  3.070 ns against 2.8 ns                                     top_04
+stream port registers         1.741 ns of insertion against 1.5 ns                        top_04
+top tree to tile 0's ``clk``   1.245 ns against 1.2 ns (plan)                              top_04
+tile's own clock tree         1.010 to 1.327 ns against 1.2 ns (plan)                     tile_06 run 3
+flat timing of both levels    func setup -0.702 ns, func hold -0.016 ns                   tile_06 run 3 and top_04
+============================  ==========================================================  =============
+
+Passed at both levels: DRC with the kit's deck and no waiver, LVS, static IR drop, the power grid checks, equivalence, the gate-level bench runs, coverage and mutants. The scan shift simulation passes on both final netlists.
+
+The chip team should therefore take the views as those of the best routed databases, not of a signed-off block.
+
+Pins
+----
+
+The ports sit on three edges. Positions are from the abstract of top_04 (``sss_top.lef``) and count from the lower left corner of the outline.
+
+===========  =========  ================================================  =====================================
+Edge         Layer      Ports                                             Position (um)
+===========  =========  ================================================  =====================================
+west         Metal3     ``s_axis_tdata`` strips 0 and 2 (bits 31:0,       y 961.38 to 1,014.30
+                        95:64)
+west         Metal3     ``s_axis_tuser``, ``s_axis_tlast``,               y 874.02 to 876.54
+                        ``s_axis_tvalid``, ``s_axis_tready``
+west         Metal3     ``s_axis_tdata`` strips 1 and 3 (bits 63:32,      y 761.46 to 814.38
+                        127:96)
+east         Metal3     ``site_data``, ``site_valid``, ``site_ready``,    y 769.02 to 937.02
+                        ``status_busy``, ``status_error``
+south        Metal4     ``clk``                                           x 1,657.92
+south        Metal2     ``rst_n``, ``test_mode``, ``scan_en``,            x 1,528.80 to 1,553.76
+                        ``scan_in[7:0]``
+south        Metal2     ``scan_out[7:0]``                                 x 1,646.88 to 1,653.60
+===========  =========  ================================================  =====================================
+
+The stream bits of strips 0 and 2 lie above the handshake pins because those strips are served from the north half of the block, and strips 1 and 3 from the south half.
+
+Budgets
+~~~~~~~
+
+The budgets are those of the specification. Each is the external delay that the chip may take, counted from the mean clock arrival of the block's own registers, so the block's insertion delay is already inside them. The hand-off SDC states each budget against the clock pin of the top register whose arrival lies nearest that mean. At the slow corner the mean is 1.66 ns after the ``clk`` pin (sign-off, top_04).
+
+===========================================================================  ===========  =====  =======
+Ports                                                                        func, max    min    shift
+===========================================================================  ===========  =====  =======
+``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``      5.65 ns in   0 ns   20 ns
+``s_axis_tready``                                                            5.65 ns out  0 ns   20 ns
+``site_ready``                                                               3.9 ns in    0 ns   20 ns
+``site_data``, ``site_valid``, ``status_busy``, ``status_error``             3.9 ns out   0 ns   20 ns
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``                           4.35 ns in   0 ns   20 ns
+``scan_out``                                                                 4.35 ns out  0 ns   20 ns
+===========================================================================  ===========  =====  =======
+
+Every input must be driven by a cell no stronger than ``sg13g2_buf_4``, and every output sees at least 20 fF. Each port is registered beside its pin. Only the handshake gate (``s_axis_tvalid`` with the TREADY copy, ``site_ready`` as the load enable of the record register) and hold buffers stand between a pin and its flop.
+
+``s_axis_tready`` must also reach its pin within 2.8 ns of the ``clk`` pin, insertion included, because the gridder uses it straight from the boundary. In top_04 it takes 3.070 ns (``make top-clock``), because the ECO's hold repair put a 0.92 ns delay cell between the register and the pin. Before that ECO it took 2.421 ns (top_03g).
+
+The slow and fast Liberty views give these arcs from the ``clk`` pin at a 20 fF load (top_04 views, worst bit of each group):
+
+=====================  ===================  ===================
+Port                   slow_1p08V_125C      fast_1p32V_m40C
+=====================  ===================  ===================
+``s_axis_tdata``       setup -0.40, hold    setup -0.27, hold
+                       1.18                 0.58
+``s_axis_tvalid``      setup 0.21, hold     setup -0.02, hold
+                       0.56                 0.34
+``site_ready``         setup -0.93, hold    setup -0.52, hold
+                       1.06                 0.57
+``s_axis_tready``      clock to out 2.90    clock to out 1.30
+``site_data``          clock to out 2.60    clock to out 1.22
+``site_valid``         clock to out 2.42    clock to out 1.13
+``status_error``       clock to out 3.75    clock to out 1.64
+=====================  ===================  ===================
+
+All times are in ns. The views were written from the flow's own constraints, which time the functional and shift paths together at 8.695 ns and leave ``scan_en`` and ``test_mode`` free, and which model ``sg13g2_buf_4`` on ``clk`` as well. Their arcs for ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` therefore belong to neither sign-off mode, and the shift SDC should be used for those ports.
+
+Clock
+-----
+
+``clk`` enters on Metal4 in the middle of the south edge, at x = 1,657.92 um, in the channel between tiles 1 and 2. From there a buffered trunk runs along the south band and up the channel to the north band. Each tile's ``clk`` pin and each clock region of the top gets its own spoke, and the clock gates stand at the leaves. The tree is described in the specification, chapter "Top floorplan and power grid", section "Clock tree".
+
+Insertion at the slow corner, top_04 with its extracted parasitics:
+
+====================================  ==================  ================  ===================================
+Figure                                Measured            Limit             Source
+====================================  ==================  ================  ===================================
+mean of the top's registers           1.66 ns                               sign-off, top_04
+top registers                         1.29 to 2.00 ns     4.6 ns            ``make top-clock``, top_04
+port registers from the mean          0.416 ns            0.5 ns            sign-off clocks check, top_04
+stream port registers                 1.741 ns            1.5 ns (miss)     ``make top-clock``, top_04
+``clk`` pin to ``s_axis_tready``      3.070 ns            2.8 ns (miss)     ``make top-clock``, top_04
+top tree to each tile's ``clk`` pin   0.62 to 1.25 ns     1.2 ns (plan)     ``make top-clock``, top_04
+tile's own tree                       1.010 to 1.327 ns   1.2 ns (plan)     ``make tile-clock``, tile_06 run 3
+====================================  ==================  ================  ===================================
+
+At the typical and fast corners the mean arrival of the top's registers is 1.09 ns and 0.77 ns (sign-off, top_04). The stream registers are the latest port registers, because they lie about 2.1 mm of trunk from the ``clk`` pin. The chip needs no balancing of its own to the block. Its registers on these ports are timed against the views, which carry the insertion.
+
+Reset and test mode
+-------------------
+
+``rst_n`` comes from the chip's reset controller, synchronous to ``clk`` and active low. It must be held low for at least 8 cycles. The top registers it twice and each tile once more. If ``rst_n`` is sampled low at edge ``n``, ``s_axis_tready`` is low from edge ``n + 1`` and ``site_valid``, ``status_busy`` and ``status_error`` from edge ``n + 2``. Once it is sampled high at edge ``m``, ``s_axis_tready`` rises at edge ``m + 4``. The exact rules are in the interface description, section "Reset".
+
+In functional mode ``test_mode`` and ``scan_en`` must be held low. With ``test_mode`` high both reset registers are bypassed, so ``rst_n`` drives the reset of every flop directly and a shifted 0 never clears a chain. ``rst_n`` must be held high during shift. The SRAM wrappers hold their macros disabled while ``scan_en`` is high, and the SRAMs' BIST ports are tied off inside the block.
+
+Scan
+----
+
+Every flop of both levels is a scan flop and every clock gate has its test enable on ``scan_en``. There is one shift mode:
+
+=========  =========  ===========  =======  ===========
+Mode       scan_en    test_mode    rst_n    clk period
+=========  =========  ===========  =======  ===========
+func       0          0            any      8.695 ns
+shift      1          1            1        40 ns
+=========  =========  ===========  =======  ===========
+
+The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``2t + c`` runs through chain ``c`` of tile ``t`` and ends on a top register beside its ``scan_out`` pin, so ``scan_out`` meets its functional budget.
+
+========  ======  ================================  ==========================================
+Level     Chains  Length                            Run
+========  ======  ================================  ==========================================
+sss_top   8       2,173 flops each, 17,384 in all   ``make scan-shift``, top_04 final netlist
+sss_tile  2       1,847 flops each                  ``make scan-shift``, tile_06 run 3
+========  ======  ================================  ==========================================
+
+Only func and shift are constrained and timed. A capture cycle with ``test_mode`` high and ``scan_en`` low is not a timed mode, and no test pattern set has been generated. The chain order and the stitch rules are in the specification, chapter "Scan".
+
+Power grid
+----------
+
+The block has one supply pair. Its supply pins are the TopMetal1 straps, a ``VDD`` and a ``VSS`` strap every 61.56 um, each 6.0 um wide and running the full height of the block to the north and south edges (57 ``VDD`` and 58 ``VSS`` straps in the top_04 abstract). The chip connects to them from TopMetal2 through TopVia2 anywhere along their length.
+
+==========================  ==========  ========  ==========  ==========================================
+Layer                       Width (um)  Pitch     Direction   Use
+==========================  ==========  ========  ==========  ==========================================
+TopMetal1                   6.0         61.56     vertical    top straps and the block's supply pins
+Metal5, over each SRAM      2.0         30.24     horizontal  joins the SRAM's Metal4 supply pins
+Metal5, in each tile        2.4         30.24     horizontal  tile straps, the tile's supply pins
+Metal4, in each tile        0.84        48.0      vertical    joins the tile's rails to its straps
+Metal1                      0.44        3.78      horizontal  cell rails
+==========================  ==========  ========  ==========  ==========================================
+
+The top drops TopVia1 onto the tile straps wherever a TopMetal1 strap crosses them. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are both on ``VDD``, and ``VSS!`` is on ``VSS``, so the block needs no second supply.
+
+Layers and the block edge
+-------------------------
+
+The top routes signals on Metal1 to Metal5 and its grid on Metal5 and TopMetal1. Its abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip can route over the block on TopMetal2 alone. TopMetal2 is left entirely to the chip, for its own grid and its long wires.
+
+The core sits 7.68 um inside the outline at the west and east edges and 7.56 um at the north and south edges. That margin holds no cells but carries the pin wires and the ends of the straps, and the abstract obstructs it like the rest of the outline. The block keeps no halo beyond its outline, so the spacing of the chip's cells and wires to the outline, and the access to the pins on Metal2, Metal3 and Metal4, are the chip's to keep.
+
+IR drop
+-------
+
+The specification allows 3% of static IR drop per rail. The drops of the two levels add, so each level takes 1.5%:
+
+========  ========  ====================================  ======================
+Level     Limit     Measured                              Run
+========  ========  ====================================  ======================
+sss_tile  1.5%      0.094% on VSS (1.13 mV), 0.080% on    tile_06 run 3 (sign-off)
+                    VDD (0.96 mV)
+sss_top   1.5%      0.085% on VDD (1.02 mV), 0.063% on    top_04 (sign-off)
+                    VSS (0.75 mV)
+========  ========  ====================================  ======================
+
+Sign-off solves each level with ideal supplies at its own supply pins: the Metal5 straps of the tile and the TopMetal1 straps of the top. The top run counts each tile as the power of its own run. The drop in the chip's grid up to the TopMetal1 straps is outside these 3%.
+
+The figures are estimates, because the currents come from the power at the typical corner (1.20 V, 25 C) of the workload bench run, with activity from a run without cell delays. That power is 137.9 mW for the whole block (27.77 mW for each tile, about 1.8 mW for each SRAM), about 115 mA from 1.2 V (sign-off, top_04).
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels in ``build/handoff/sss_top`` and ``build/handoff/sss_tile``. The top's GDS already holds the tiles and the SRAMs, so the chip needs only the top's views. The tile's are handed over for its own reviews.
+
+===============================  ==========================================================  ================================
+View                             Content                                                     Corners or modes
+===============================  ==========================================================  ================================
+``LEVEL.gds``                    final layout, merged with the tile and SRAM layouts         
+``LEVEL.lef``                    abstract: outline, pins, supply straps, obstructions        
+``LEVEL_slow.lib``               interface timing model                                      slow_1p08V_125C
+``LEVEL_typ.lib``                interface timing model                                      typ_1p20V_25C
+``LEVEL_fast.lib``               interface timing model                                      fast_1p32V_m40C
+``LEVEL.v``                      final netlist without power pins                            
+``LEVEL_slow.spef``              parasitics from sign-off's extraction, maximum RC           slow_1p08V_125C
+``LEVEL_fast.spef``              parasitics from sign-off's extraction, minimum RC           fast_1p32V_m40C
+``LEVEL_func.sdc``               constraints with every budget resolved to numbers           func
+``LEVEL_shift.sdc``              the same                                                    shift
+===============================  ==========================================================  ================================
+
+A netlist with power pins is not written yet. The top's SPEF holds the top's own nets only, so a flat analysis reads the tile's SPEF once for each tile instance (``read_spef -path``).
+
+What rests on a model
+---------------------
+
+These results rest on a typical-only or abstract model, and are estimates:
+
+- Power and IR drop use the typical corner only, and zero-delay activity, so glitch power is left out.
+- The top's sign-off timing uses the tile's Liberty views, not its netlist. The project's flat timing of both netlists (``make flat-timing``) gives func setup -0.702 ns at the slow corner and func hold -0.016 ns at the fast corner (tile_06 run 3 and top_04). It finds no hold miss in shift, where the view-based run reports -0.230 ns, because the views count the ``sg13g2_buf_4`` model on ``clk`` into every arc, which makes their outputs late.
+- The Liberty views of the top handed to the chip are interface models of the same kind, and carry the same clock driver model.
+- The SRAM is timed by the kit's Liberty, whose fast view is at 1.32 V and -55 C, for a fast corner that is signed off at -40 C.
