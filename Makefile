@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 export PDK_ROOT ?= /opt/pdk
@@ -124,10 +125,12 @@ ci: bench tile-global-place
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff build-all signoff-tile signoff-top checks
+# The tile's sign-off runs beside the top's flow, which needs only the tile's views.
 signoff:
-	$(MAKE) build-all
+	$(MAKE) tile-final
+	$(MAKE) tile-abstract
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) -j 2 -k signoff-tile top-final || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -156,9 +159,10 @@ checks:
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty (slow, typical, fast), netlist, SPEF (slow and fast) and SDC (func
-# and shift, budgets resolved) of each level, gathered in build/handoff. The top's abstract is
-# written like the tile's, one corner a session.
+# GDS, abstract LEF, Liberty (slow, typical, fast), netlists with and without supply pins, SPEF
+# (slow and fast) and SDC (func and shift, budgets resolved) of each level, gathered in
+# build/handoff and read back once. The top's views are written like the tile's, one corner a
+# session.
 HANDOFF := $(BUILD)/handoff
 WRITE_SDC = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/write_sdc.tcl
 SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -171,33 +175,71 @@ top-abstract:
 	  $(WRITE_VIEWS) || exit 1; \
 	done
 
-handoff: top-abstract
-	mkdir -p $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
-	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/sss_tile/sss_tile.gds
-	cp $(TILE_RESULTS)/sss_tile.lef $(HANDOFF)/sss_tile/sss_tile.lef
-	cp $(TILE_RESULTS)/sss_tile_slow.lib $(TILE_RESULTS)/sss_tile_typ.lib $(TILE_RESULTS)/sss_tile_fast.lib \
-	  $(HANDOFF)/sss_tile/
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/sss_tile/sss_tile.v
-	cp $(SIGNOFF_OUT)/sss_tile/parasitics/slow_1p08V_125C.spef $(HANDOFF)/sss_tile/sss_tile_slow.spef
-	cp $(SIGNOFF_OUT)/sss_tile/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/sss_tile/sss_tile_fast.spef
+# $(call handoff_level,LEVEL,RESULTS,LIBRARIES FOR THE SDC)
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(2)/$(1).v $(2)/$(1).pg.v $(HANDOFF)/$(1)/
+	cp $(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/$(1)/$(1)_slow.spef
+	cp $(SIGNOFF_OUT)/$(1)/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/$(1)/$(1)_fast.spef
 	for mode in func shift; do \
-	  HANDOFF_MODE=$$mode HANDOFF_DB=$(TILE_RESULTS)/6_final.odb HANDOFF_SPEF=$(TILE_RESULTS)/6_final.spef \
-	  HANDOFF_SDC=constraints/sss_tile.sdc HANDOFF_OUT=$(HANDOFF)/sss_tile/sss_tile_$$mode.sdc HANDOFF_LIBS= \
+	  HANDOFF_MODE=$$mode HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
+	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc HANDOFF_LIBS="$(3)" \
 	  $(WRITE_SDC) || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/sss_top/sss_top.gds
-	cp $(TOP_RESULTS)/sss_top.lef $(HANDOFF)/sss_top/sss_top.lef
-	cp $(TOP_RESULTS)/sss_top_slow.lib $(TOP_RESULTS)/sss_top_typ.lib $(TOP_RESULTS)/sss_top_fast.lib \
-	  $(HANDOFF)/sss_top/
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/sss_top/sss_top.v
-	cp $(SIGNOFF_OUT)/sss_top/parasitics/slow_1p08V_125C.spef $(HANDOFF)/sss_top/sss_top_slow.spef
-	cp $(SIGNOFF_OUT)/sss_top/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/sss_top/sss_top_fast.spef
-	for mode in func shift; do \
-	  HANDOFF_MODE=$$mode HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  HANDOFF_SDC=constraints/sss_top.sdc HANDOFF_OUT=$(HANDOFF)/sss_top/sss_top_$$mode.sdc \
-	  HANDOFF_LIBS="$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB)" $(WRITE_SDC) || exit 1; \
-	done
+endef
+
+handoff: top-abstract
+	$(call handoff_level,sss_tile,$(TILE_RESULTS),)
+	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB))
 	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
+	$(MAKE) handoff-check
+
+# HAND-OFF READ-BACK
+# Every view of both levels is read once by the tool that consumes it: LEF and Liberty in
+# OpenROAD, netlist, SDC and SPEF in OpenSTA (func with the slow SPEF, shift with the fast one),
+# GDS in KLayout. One log per tool and level, and the target fails if any read fails.
+HANDOFF_LOGS = $(HANDOFF)/logs
+PYTHON_EXE ?= python3
+READ_VIEWS = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/read_views.tcl
+READ_SDC = sta -no_init -exit -threads $(NUM_CORES) $(CURDIR)/scripts/read_sdc.tcl
+READ_GDS = $(PYTHON_EXE) $(CURDIR)/scripts/read_gds.py
+
+.PHONY: handoff-check handoff-check-fails
+handoff-check:
+	mkdir -p $(HANDOFF_LOGS)
+	status=0; \
+	for level in sss_tile sss_top; do \
+	  export HANDOFF_LEVEL=$$level HANDOFF_VIEWS=$(HANDOFF)/$$level HANDOFF_TILE_VIEWS=$(HANDOFF)/sss_tile; \
+	  $(READ_VIEWS) > $(HANDOFF_LOGS)/openroad_$$level.log 2>&1 || status=1; \
+	  HANDOFF_MODE=func HANDOFF_CORNER=slow $(READ_SDC) > $(HANDOFF_LOGS)/sta_$$level.log 2>&1 || status=1; \
+	  HANDOFF_MODE=shift HANDOFF_CORNER=fast $(READ_SDC) >> $(HANDOFF_LOGS)/sta_$$level.log 2>&1 || status=1; \
+	  $(READ_GDS) > $(HANDOFF_LOGS)/klayout_$$level.log 2>&1 || status=1; \
+	done; \
+	grep -h "^FAIL\|^read_[a-z]*: " $(HANDOFF_LOGS)/openroad_*.log $(HANDOFF_LOGS)/sta_*.log $(HANDOFF_LOGS)/klayout_*.log; \
+	exit $$status
+
+# Each script once more on a broken copy of the tile's views, where it must fail: a LEF pin
+# removed, an SDC that names a port the netlist does not have, and the tile's GDS in place of
+# the top's.
+HANDOFF_BAD = $(HANDOFF_LOGS)/bad
+handoff-check-fails:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/sss_tile $(HANDOFF_BAD)/sss_top
+	ln -s $(HANDOFF)/sss_tile/* $(HANDOFF_BAD)/sss_tile/
+	rm $(HANDOFF_BAD)/sss_tile/sss_tile.lef $(HANDOFF_BAD)/sss_tile/sss_tile_func.sdc
+	sed '/^  PIN east_in\[0\]$$/,/^  END east_in\[0\]$$/d' $(HANDOFF)/sss_tile/sss_tile.lef > $(HANDOFF_BAD)/sss_tile/sss_tile.lef
+	sed 's/get_ports {rst_n}/get_ports {reset_n}/' $(HANDOFF)/sss_tile/sss_tile_func.sdc > $(HANDOFF_BAD)/sss_tile/sss_tile_func.sdc
+	ln -s $(HANDOFF)/sss_tile/sss_tile.gds $(HANDOFF_BAD)/sss_top/sss_top.gds
+	ln -s $(HANDOFF)/sss_top/sss_top.lef $(HANDOFF_BAD)/sss_top/sss_top.lef
+	! HANDOFF_LEVEL=sss_tile HANDOFF_VIEWS=$(HANDOFF_BAD)/sss_tile $(READ_VIEWS) > $(HANDOFF_BAD)/openroad_pin.log 2>&1
+	grep -q "^FAIL lib_pins_slow" $(HANDOFF_BAD)/openroad_pin.log
+	! HANDOFF_LEVEL=sss_tile HANDOFF_VIEWS=$(HANDOFF_BAD)/sss_tile HANDOFF_MODE=func HANDOFF_CORNER=slow \
+	  $(READ_SDC) > $(HANDOFF_BAD)/sta_port.log 2>&1
+	grep -q "^FAIL sdc_objects" $(HANDOFF_BAD)/sta_port.log
+	! HANDOFF_LEVEL=sss_top HANDOFF_VIEWS=$(HANDOFF_BAD)/sss_top $(READ_GDS) > $(HANDOFF_BAD)/klayout_top.log 2>&1
+	grep -q "^FAIL top_cell" $(HANDOFF_BAD)/klayout_top.log
+	@echo "read_views.tcl, read_sdc.tcl and read_gds.py reject the broken views, as they must"
 
 # PROJECT CHECKS
 # Checks that the sign-off command does not make (doc/checks.rst, doc/scan.rst).
@@ -215,8 +257,9 @@ scan-shift:
 # Insertion delay and skew of the tile's tree (doc/checks.rst). The top's is make top-clock.
 .PHONY: tile-clock flat-timing
 tile-clock:
-	CLOCK_REPORT_DB=$(TILE_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl
+	mkdir -p $(BUILD)/checks
+	set -o pipefail; CLOCK_REPORT_DB=$(TILE_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl | tee $(BUILD)/checks/tile_clock.log
 
 flat-timing:
 	sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl

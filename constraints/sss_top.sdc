@@ -40,6 +40,10 @@ if {$mode eq "func"} {
   # back the repair of every func path.
   set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
+  # rst_n reaches a tile's pin only through the test mode bypass, so the same holds for it there.
+  # The tile's view carries the bypass into the tile's reset tree as a 3.1 ns setup arc.
+  set_multicycle_path -setup 3 -from [get_ports rst_n] -through [get_pins g_strip*.u_tile/rst_n]
+  set_multicycle_path -hold 2 -from [get_ports rst_n] -through [get_pins g_strip*.u_tile/rst_n]
 }
 
 # DRIVERS AND LOADS

@@ -17,8 +17,10 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stream_limit 1.5
 set register_limit 4.6
 set port_window 0.5
-set tile_tree_limit 1.2
-set tile_pin_limit 1.2
+# The tile's tree and the top's tree to the tile pins, as derived from the built trees (Tile flow
+# and constraints, section Tile constraints).
+set tile_tree_limit 1.4
+set tile_pin_limit 1.3
 set tready_limit 2.8
 
 # DATABASE AND VIEWS

@@ -45,8 +45,29 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 file mkdir $::env(VIEWS_OUT)
-write_timing_model -scene $corner $::env(VIEWS_OUT)/${level}_$corner.lib
+write_timing_model -scene $corner -library_name ${level}_$corner $::env(VIEWS_OUT)/${level}_$corner.lib
 if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/$level.lef
+
+  # The plain netlist leaves out the physical-only cells (fill, decap, antenna, tap), like the
+  # flow's own final netlist, so that a timing tool links it without black boxes.
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set timed [llength [get_lib_cells -quiet */[$master getName]]]
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal_pins
+        }
+      }
+      if {[regexp {^(COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|ANTENNACELL|WELLTAP)|ENDCAP)} [$master getType]]
+          || (!$timed && !$signal_pins)} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $::env(VIEWS_OUT)/$level.v
+  write_verilog -include_pwr_gnd $::env(VIEWS_OUT)/$level.pg.v
 }
 puts "write_views: $level $corner written to $::env(VIEWS_OUT)"

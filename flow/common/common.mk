@@ -26,6 +26,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # The same margin for the project's own hold steps, which run where ORFS has erased its own.
 export SSS_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
+# ROUTING
+# The extraction rules for the ECO stages, which run where ORFS has erased RCX_RULES.
+export SSS_RCX_RULES = $(RCX_RULES)
+
 # CLOCK TREE
 export SSS_FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export CTS_CLUSTER_SIZE = 8

@@ -1,41 +1,31 @@
 # HOLD ECO ON THE ROUTED DATABASE
-# Routing moves the clock arrivals of the tree's leaves and the delays of the
-# short paths from the ports, so a few hold misses reappear at the fast corner.
-# They are repaired here in the sign-off's functional mode, with parasitics
-# estimated from the global routes, and the changed nets are routed again
-# incrementally.
-set ::env(SIGNOFF_MODE) func
-set clock_tree_built 1
-read_sdc $::env(SSS_SDC_FILE)
-set_propagated_clock [all_clocks]
+# Routing moves the clock arrivals of the tree's leaves and the delays of the short paths from the
+# ports, so a few hold misses reappear at the fast corner. They are repaired here in both sign-off
+# modes on extracted parasitics, and the changed nets are routed again incrementally. A second
+# round repairs slew, capacitance and fanout after the first round's routing.
+source $::env(SSS_FLOW_COMMON)/eco_common.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set margin $::env(SSS_ECO_HOLD_MARGIN)
 
+# HOLD
+eco_mode func
+eco_extract
 global_route -start_incremental
-estimate_parasitics -global_routing
-report_worst_slack -min -digits 3
-# Sign-off's extraction gives these short paths less delay than the estimate
-# from global routes, so the ECO repairs hold to a wider margin.
-set ::env(SSS_HOLD_MARGIN) $::env(SSS_ECO_HOLD_MARGIN)
-repair_timing -hold -hold_margin $::env(SSS_HOLD_MARGIN) -verbose
-
-set gate_hold_parasitics -global_routing
+repair_timing -hold -hold_margin $margin -verbose
+set gate_hold_parasitics none
+set gate_hold_margin $margin
 source $::env(SSS_FLOW_COMMON)/gate_hold.tcl
+eco_mode shift
+repair_timing -hold -hold_margin $margin -verbose
 
 # The delay cells may cost a few paths their last picoseconds of setup.
-estimate_parasitics -global_routing
+eco_mode func
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
+eco_route
 
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# The same arguments as the flow's own detailed routing, on the changed nets.
-detailed_route {*}$::all_args
-
-# The new nets have had no antenna repair yet.
-if { [repair_antennas] } {
-  detailed_route {*}$::all_args
-}
+# ELECTRICAL
+eco_extract
+global_route -start_incremental
+repair_design
+eco_route
+eco_extract

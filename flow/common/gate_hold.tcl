@@ -7,7 +7,10 @@
 # cells whose slow-corner delay that slack pays for, with a margin. The check
 # is repeated until nothing is left to fix.
 set gate_master_name sg13g2_slgcp_1
-set hold_margin $::env(SSS_HOLD_MARGIN)
+if { ![info exists gate_hold_margin] } {
+  set gate_hold_margin $::env(SSS_HOLD_MARGIN)
+}
+set hold_margin $gate_hold_margin
 
 # Delay cells, longest first, with the setup slack each one needs.
 set delay_cells {
@@ -43,9 +46,15 @@ proc delay_point { pin } {
   return [list $best $best_slack]
 }
 
-# Placement parasitics after the tree, global-route parasitics on the routed tile.
+# Placement parasitics after the tree, global-route parasitics or the extraction (none) on a
+# routed database.
 if { ![info exists gate_hold_parasitics] } {
   set gate_hold_parasitics -placement
+}
+proc gate_hold_estimate { source } {
+  if { $source ne "none" } {
+    estimate_parasitics $source
+  }
 }
 
 # The next drive strength of the cell that drives a pin's net (_1 to _2, _2 to _4):
@@ -75,7 +84,7 @@ proc size_up_driver { pin } {
 set inserted 0
 set resized 0
 for { set round 1 } { $round <= 8 } { incr round } {
-  estimate_parasitics $gate_hold_parasitics
+  gate_hold_estimate $gate_hold_parasitics
   set points [dict create]
   set resized_before $resized
   set ::sized_this_round [dict create]
@@ -109,7 +118,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
     break
   }
   if { $resized != $resized_before } {
-    estimate_parasitics $gate_hold_parasitics
+    gate_hold_estimate $gate_hold_parasitics
   }
   dict for { point cell } $points {
     set net [get_full_name [get_nets -of_objects [get_pins $point]]]

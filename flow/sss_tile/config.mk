@@ -55,8 +55,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
 # Hold misses left after routing are repaired on the routed database (ECO).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/eco_hold.tcl
-# Sign-off missed hold by up to 0.093 ns after an ECO to 0.05 ns on estimated parasitics.
-export SSS_ECO_HOLD_MARGIN = 0.18
+# The ECO judges hold on extracted parasitics, with a margin for the fast corner.
+export SSS_ECO_HOLD_MARGIN = 0.08
 
 # FINISHING
 # Decap cells left out of the fill, so that Metal1 spacing to the routed wires holds.

@@ -23,6 +23,42 @@ foreach inst [$block getInsts] {
 set tiles [lmap item [lsort -integer -index 1 $tiles] { lindex $item 0 }]
 utl::info FLW 60 "[llength $::tile_clock_pins] tile clk pins held off the clock tree"
 
+# STREAM PORT REGISTERS
+# The registers on the s_axis ports lie 2.2 to 2.6 mm of trunk from clk, and their budget of
+# 1.5 ns leaves no room for the detour through the west region's tree. They and the gate clones
+# that clock them are taken out of the regions below and get stream regions of their own.
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
+set stream_paths [find_timing_paths -from $stream_inputs -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]
+set stream_cells {}
+foreach path $stream_paths {
+  lappend stream_cells [get_cells -of_objects [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] {
+  lappend stream_cells [get_cells -of_objects [get_property $path startpoint]]
+}
+array set stream_insts {}
+foreach cell $stream_cells {
+  set stream_insts([sta::sta_to_db_inst $cell]) 1
+}
+
+proc drives_stream { inst } {
+  upvar stream_insts stream_insts
+  if { [info exists stream_insts($inst)] } {
+    return 1
+  }
+  set output [$inst findITerm GCLK]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] && [info exists stream_insts([$iterm getInst])] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # CLOCK REGIONS
 # The tree builder balanced the cloned gates against the free registers with chains of delay
 # buffers and reached 4 to 6 ns. The sinks are split here into regions of the floorplan instead:
@@ -55,8 +91,13 @@ proc region_of { x y edges middle east_column east_rows core } {
 }
 
 array set region_sinks {}
+set stream_sinks {}
 foreach iterm [$clock_net getITerms] {
   if { ![$iterm isInputSignal] } {
+    continue
+  }
+  if { [drives_stream [$iterm getInst]] } {
+    lappend stream_sinks $iterm
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -91,7 +132,78 @@ foreach region [lsort [array names region_sinks]] {
   lappend region_nets [$net getName]
   utl::info FLW 61 [format "%-20s %4d sinks" $name [llength $sinks]]
 }
+
+# STREAM REGIONS
+# A stream gate clone with 8 registers took 0.35 ns, and the tree builder put three levels of
+# buffers under a single stream region. The stream gates are split again here, to 4 registers a
+# clone, and the clones and free registers are grouped by 8 along the column. Each group gets a
+# region buffer of its own on clk, and clock_trunk.tcl gives each a spoke. The free registers
+# (s_axis_tready among them) are grouped apart, because they miss the gate's delay.
+set stream_clones 0
+foreach iterm $stream_sinks {
+  set gate [$iterm getInst]
+  if { [[$gate getMaster] getName] != $gate_master_name } {
+    continue
+  }
+  set groups [split_group [gate_sinks [[$gate findITerm GCLK] getNet]] 4 $span_limit]
+  move_to_centre $gate [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$gate getName]_stream[incr index]"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "${name}_gclk"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $clone_net
+    }
+    move_to_centre $clone $group
+    lappend stream_sinks [$clone findITerm CLK]
+    incr stream_clones
+  }
+}
+
+set gated_sinks {}
+set free_sinks {}
+foreach iterm $stream_sinks {
+  if { [[[$iterm getInst] getMaster] getName] == $gate_master_name } {
+    lappend gated_sinks $iterm
+  } else {
+    lappend free_sinks $iterm
+  }
+}
+set stream_groups {}
+foreach sinks [list $gated_sinks $free_sinks] {
+  if { [llength $sinks] } {
+    lappend stream_groups {*}[split_group $sinks 8 [$core dy]]
+  }
+}
+set stream_regions 0
+foreach group $stream_groups {
+  set name "clock_region_stream_[incr stream_regions]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  move_to_centre $buffer $group
+  utl::info FLW 61 [format "%-20s %4d sinks" $name [llength $group]]
+}
+utl::info FLW 65 \
+  "[llength $stream_sinks] stream sinks ($stream_clones gate clones added) in $stream_regions regions"
+
+# The added clones load the gate enables.
 global_connect
+estimate_parasitics -placement
+repair_design
 
 # The flow takes its tree settings from CTS_ARGS once this hook has run. The fanout limit of
 # the kit's Liberty binds the tree, so the clusters stay at 8.

@@ -3,7 +3,7 @@ set clock_net [[$block findBTerm clk] getNet]
 
 # TRUNK
 # The tile clk pins go back on the clock port's net beside the region buffers of
-# clock_prepare.tcl, and each of them gets a spoke of its own from clk: a chain of buffers every
+# clock_prepare.tcl, and each of them gets a spoke of its own from clk: a chain of stages every
 # SSS_TRUNK_SPACING um along the south band and, in the side regions, up to the sink. Spokes to
 # the bays and tile pins of the north half run up the channel under the clk pin and along the
 # north band. The channel has no rows, so its 1.1 mm run has a buffer at each end only. A shared
@@ -45,32 +45,52 @@ set root_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
 set root_y [$pin_box yMax]
 set spacing [ord::microns_to_dbu $::env(SSS_TRUNK_SPACING)]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_16]
 
-proc place_buffer { block master name x y input_net } {
-  set buffer [odb::dbInst_create $block $master $name]
+proc place_stage { block master name x y input_net } {
+  set inst [odb::dbInst_create $block $master $name]
   # A net named like its buffer makes the SPEF reader take the net's nodes for the buffer's
   # pins (STA-1652), so the nets carry a suffix.
   set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm X] connect $net
-  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
-  $buffer setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $input_net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
   return $net
 }
 
+set stream_endpoints {}
 set endpoints {}
 foreach iterm [$clock_net getITerms] {
-  if { [$iterm isInputSignal] } {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  if { [string match clock_region_stream_* [[$iterm getInst] getName]] } {
+    lappend stream_endpoints $iterm
+  } else {
     lappend endpoints $iterm
   }
 }
 
-# Root buffers beside the pin, at most 8 spokes each, keep the port's load small.
-set roots {}
-for { set index 0 } { $index < ([llength $endpoints] + 7) / 8 } { incr index } {
-  lappend roots [place_buffer $block $buffer_master "clock_root_$index" $root_x $root_y $clock_net]
+# Root buffers beside the pin, at most 8 spokes each, keep the port's load small. The stream
+# regions' spokes have a root buffer of their own.
+set root_nets {}
+set index 0
+foreach group [list $stream_endpoints $endpoints] {
+  for { set first 0 } { $first < [llength $group] } { incr first 8 } {
+    set net [place_stage $block $buffer_master "clock_root_[incr index]" $root_x $root_y $clock_net]
+    foreach iterm [lrange $group $first [expr { $first + 7 }]] {
+      lappend root_nets $net
+    }
+  }
 }
+set endpoints [concat $stream_endpoints $endpoints]
 
 set spoke 0
 foreach iterm $endpoints {
@@ -83,19 +103,53 @@ foreach iterm $endpoints {
       [list $end_x $north_band] [list $end_x $end_y]]
     set channel_leg 1
   }
-  set net [lindex $roots [expr { $spoke / 8 }]]
-  set stage 0
   set last_leg [expr { [llength $points] - 2 }]
+  set leg_steps {}
+  set longest 0
   for { set leg 0 } { $leg <= $last_leg } { incr leg } {
     lassign [lindex $points $leg] from_x from_y
     lassign [lindex $points [expr { $leg + 1 }]] to_x to_y
     set length [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]
-    set steps [expr { $leg == $channel_leg ? 1 : max(1, int(ceil($length / double($spacing)))) }]
+    set steps [expr { max(1, int(ceil($length / double($spacing)))) }]
+    lappend leg_steps [expr { $leg == $channel_leg ? 1 : $steps }]
+    if { $leg != $channel_leg && $length > $longest } {
+      set longest $length
+      set longest_leg $leg
+    }
+  }
+
+  # Inverters make the trunk stages, about 0.06 ns faster than buffers each. Buffers, with a
+  # third of the input load, take the stages beside a shared root buffer and at the far end of
+  # the channel. The inverters must come in pairs, so an odd count gets one more stage.
+  set root_net [lindex $root_nets $spoke]
+  set shared_root [expr { [llength [lsearch -all -exact $root_nets $root_net]] > 1 }]
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    set kinds {}
+    for { set leg 0 } { $leg <= $last_leg } { incr leg } {
+      set steps [lindex $leg_steps $leg]
+      set last_step [expr { $leg == $last_leg ? $steps - 1 : $steps }]
+      for { set step 1 } { $step <= $last_step } { incr step } {
+        set buffered [expr { $leg == $channel_leg || ($shared_root && [llength $kinds] == 0) }]
+        lappend kinds [expr { $buffered ? $buffer_master : $inverter_master }]
+      }
+    }
+    if { [llength [lsearch -all -exact $kinds $inverter_master]] % 2 == 0 } {
+      break
+    }
+    lset leg_steps $longest_leg [expr { [lindex $leg_steps $longest_leg] + 1 }]
+  }
+
+  set net $root_net
+  set stage 0
+  for { set leg 0 } { $leg <= $last_leg } { incr leg } {
+    lassign [lindex $points $leg] from_x from_y
+    lassign [lindex $points [expr { $leg + 1 }]] to_x to_y
+    set steps [lindex $leg_steps $leg]
     set last_step [expr { $leg == $last_leg ? $steps - 1 : $steps }]
     for { set step 1 } { $step <= $last_step } { incr step } {
       set x [expr { $from_x + ($to_x - $from_x) * $step / double($steps) }]
       set y [expr { $from_y + ($to_y - $from_y) * $step / double($steps) }]
-      set net [place_buffer $block $buffer_master "clock_trunk_${spoke}_[incr stage]" $x $y $net]
+      set net [place_stage $block [lindex $kinds $stage] "trunk_${spoke}_[incr stage]" $x $y $net]
     }
   }
   $iterm disconnect
@@ -104,7 +158,32 @@ foreach iterm $endpoints {
 }
 global_connect
 detailed_placement
-utl::info FLW 63 "$spoke clock spokes from [llength $roots] root buffers"
+utl::info FLW 63 "$spoke clock spokes from $index root buffers"
+
+# FANOUT
+# The tree builder left two nets of 16 loads in the widest region (c4s) at a branching level. A
+# driver with more than 8 loads gets a twin on its input net, which takes the half of the loads
+# farther along the longer side, and the parent is checked again on the next pass.
+source [file join [file dirname [file normalize [info script]]] .. common clock_split.tcl]
+set twins 0
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set twins_before $twins
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if { ![string match clkbuf_* [$inst getName]] || $output == "NULL" } {
+      continue
+    }
+    if { [llength [clock_driver_loads $output]] <= 8 } {
+      continue
+    }
+    split_clock_driver $block $inst $output twin$pass
+    incr twins
+  }
+  if { $twins == $twins_before } {
+    break
+  }
+}
+utl::info FLW 67 "$twins clock buffers split to keep 8 loads a driver"
 
 # REGISTERS OF EACH REGION
 # Walks each region's tree through the buffers and clock gates down to the register clock
@@ -138,54 +217,91 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc region_means { region_buffers members_name } {
+# PORT REGISTERS
+# Sign-off holds every register on a path from or to a port within 0.5 ns of the mean arrival.
+# The functional mode's case analysis is applied for the search, since in the flow's mode
+# scan_en, test_mode and the reset bypass reach every register.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_full_name $port] ni {scan_en test_mode} } {
+    lappend inputs $port
+  }
+}
+set port_registers {}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Mean arrival, register count and earliest port register of each region.
+proc region_figures { region_buffers members_name port_registers } {
   upvar $members_name members
   set arrival {}
   foreach pin [all_registers -clock_pins] {
     dict set arrival [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
   }
-  set means {}
+  set figures {}
   foreach inst $region_buffers {
     set total 0.0
     set count 0
+    set earliest 1e9
     foreach name $members([$inst getName]) {
       if { [dict exists $arrival $name] } {
         set total [expr { $total + [dict get $arrival $name] }]
         incr count
+        if { [dict exists $port_registers $name] } {
+          set earliest [expr { min($earliest, [dict get $arrival $name]) }]
+        }
       }
     }
-    dict set means [$inst getName] [list [expr { $count ? $total / $count : 0.0 }] $count]
+    dict set figures [$inst getName] [list [expr { $count ? $total / $count : 0.0 }] $count $earliest]
   }
-  return $means
+  return $figures
 }
 
 # REGION BALANCE
-# Regions near the root reach their registers over 1 ns before the far ones, and the port
-# registers at the south pins would then sit far from the mean. Each region whose registers
-# arrive early gets buffers ahead of its region buffer, until it comes within 0.2 ns below the
-# mean arrival of all the top's registers. That keeps the port registers inside sign-off's
-# window of 0.5 ns and leaves the stream registers as early as the trunk allows. Late regions
-# are left as they are.
+# Regions near the root reach their registers over 1 ns before the far ones, and their port
+# registers (the south pins, and a few east ports placed in the south band) would then sit far
+# from the mean. A region gets buffers ahead of its region buffer until its earliest port
+# register comes within 0.4 ns of the mean arrival of all the top's registers. Regions without
+# port registers, and late ones, are left as they are, which keeps the mean low. The stream
+# regions are padded only up to 0.05 ns below the latest of them, so that the stream registers
+# stay as early as the trunk allows.
 set stage_delay 0.12
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set padded 0
 foreach pass { 1 2 } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set means [region_means $region_buffers members]
+  set figures [region_figures $region_buffers members $port_registers]
   set total 0.0
   set count 0
-  dict for {name figures} $means {
-    lassign $figures mean number
+  set stream_target 0.0
+  dict for {name values} $figures {
+    lassign $values mean number
     set total [expr { $total + $mean * $number }]
     incr count $number
+    if { [string match clock_region_stream_* $name] } {
+      set stream_target [expr { max($stream_target, $mean - 0.05) }]
+    }
   }
-  set target [expr { $total / $count - 0.2 }]
+  set window_start [expr { $total / $count - 0.4 }]
   foreach inst $region_buffers {
-    lassign [dict get $means [$inst getName]] mean number
-    set stages [expr { int(floor(($target - $mean) / $stage_delay)) }]
-    utl::info FLW 62 [format "pass %d %-22s %4d registers, mean %.3f ns, target %.3f ns, %d buffers added" \
-      $pass [$inst getName] $number $mean $target [expr { max($stages, 0) }]]
+    lassign [dict get $figures [$inst getName]] mean number earliest
+    if { [string match clock_region_stream_* [$inst getName]] } {
+      set stages [expr { max(0, int(floor(($stream_target - $mean) / $stage_delay))) }]
+    } else {
+      set stages [expr { max(0, int(ceil(($window_start - $earliest) / $stage_delay))) }]
+    }
+    set first_port [expr { $earliest < 1e9 ? [format "%.3f ns" $earliest] : "none" }]
+    utl::info FLW 62 [format "pass %d %-22s %4d registers, mean %.3f ns, earliest port %s, %d buffers added" \
+      $pass [$inst getName] $number $mean $first_port $stages]
     lassign [$inst getLocation] x y
     for { set stage 0 } { $stage < $stages } { incr stage } {
       set input [$inst findITerm A]
@@ -202,6 +318,7 @@ foreach pass { 1 2 } {
     }
   }
 }
+
 # GATE ENABLES
 # Cloning hands each gate's enable to all its clones, and repair_design drives the new fanout
 # with buffers of strength 1 and 2 across the gate's whole spread. The resizer then leaves the

@@ -63,6 +63,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sss_top/global_place.tcl
 # by about 1,700 on Metal2 and Metal4 after the tree. outline.tcl sizes the east region by this
 # density too.
 export PLACE_DENSITY = 0.40
+# Detailed routing lengthened some long nets to twice their global route (run top_05a), so
+# repair leaves them room in slew and capacitance.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
@@ -83,8 +87,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/sss_top/clock_trunk.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sss_top/tile_antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
-# The routed top is repaired in the functional mode with a setup margin for the gap between the
-# flow's parasitics and sign-off's extraction, and the changed nets are routed again (ECO).
+# The routed top is repaired on extracted parasitics, setup in func and hold in shift and func,
+# and the changed nets are routed again (ECO).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sss_top/eco.tcl
-export SSS_ECO_SETUP_MARGIN = 0.4
+export SSS_ECO_SETUP_MARGIN = 0.1
+export SSS_ECO_HOLD_MARGIN = 0.08
 export SSS_ECO_CLOCK_SLEW = 0.2

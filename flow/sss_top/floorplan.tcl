@@ -62,6 +62,25 @@ foreach tile $tiles index {0 1 2 3} {
   set tile_x($index) $x
 }
 
+# EAST REGION
+# The selector without its block units, the record output and the status registers are held
+# east of the tile row. Left free, the placer put some of the selector's logic in the bands above
+# and below tile 3, and the nets from there to the candidate list crossed the tile, where the
+# detailed router doubled their length (run top_05a).
+set east_region [odb::dbRegion_create $block sss_east]
+odb::dbBox_create $east_region [ord::microns_to_dbu [expr { $tile_x(3) + $tile_width + $channel }]] \
+  [$core yMin] [$core xMax] [$core yMax]
+set east_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ([string match u_selector/* $name] && ![string match u_selector/g_block* $name]) || \
+    [string match u_output/* $name] || [string match u_status/* $name] } {
+    $east_region addInst $inst
+    incr east_cells
+  }
+}
+utl::info FLW 15 "$east_cells cells held in the east region"
+
 # SRAMS
 # SRAM 0 and 2 lie below tiles 0 and 2, flush with the tile's west edge and
 # mirrored so that the pin edge faces up. SRAM 1 and 3 lie above tiles 1 and 3,

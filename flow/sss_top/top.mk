@@ -34,7 +34,8 @@ top-final:
 
 # Clock budgets of the built tree (doc/checks.rst). The tile's own insertion comes from the tile run.
 TOP_TILE_VIEWS ?= $(TOP_PROJECT)/build/orfs/results/ihp-sg13g2/sss_tile/base
-TOP_TILE_INSERTION ?= 1.2
+# The tile's insertion comes from the tile's own clock report (make tile-clock).
+TOP_TILE_INSERTION ?= $$(awk '/^tile_insertion_max_ns/ { print $$2 }' $(TOP_PROJECT)/build/checks/tile_clock.log)
 # The routed top is measured with its SPEF, the tree stage with placement parasitics.
 TOP_CLOCK_STAGE ?= 6_final
 top-clock:

@@ -1,0 +1,52 @@
+# CLOCK DRIVER SPLIT
+# A clock driver gets a twin on the same input nets, which takes the half of its loads farther
+# along the longer side of their spread and sits at their centre. The twin's name is the
+# driver's with the suffix, and its net carries a further _clk, so that the SPEF reader never
+# takes the net's nodes for the twin's pins (STA-1652).
+proc clock_driver_loads { output } {
+  set loads {}
+  if { [$output getNet] == "NULL" } {
+    return $loads
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  return $loads
+}
+
+proc split_clock_driver { block inst output suffix } {
+  set loads [clock_driver_loads $output]
+  set x_sorted [lsort -integer -index 1 $loads]
+  set y_sorted [lsort -integer -index 2 $loads]
+  set width [expr { [lindex $x_sorted end 1] - [lindex $x_sorted 0 1] }]
+  set height [expr { [lindex $y_sorted end 2] - [lindex $y_sorted 0 2] }]
+  set sorted [expr { $width >= $height ? $x_sorted : $y_sorted }]
+  set moved [lrange $sorted [expr { [llength $sorted] / 2 }] end]
+
+  set name "[$inst getName]_$suffix"
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$twin findITerm [[$output getMTerm] getName]] connect $net
+
+  set x_total 0
+  set y_total 0
+  foreach load $moved {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    incr x_total $x
+    incr y_total $y
+  }
+  $twin setLocation [expr { $x_total / [llength $moved] }] [expr { $y_total / [llength $moved] }]
+  $twin setPlacementStatus PLACED
+  return $twin
+}

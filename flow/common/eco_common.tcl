@@ -1,0 +1,45 @@
+# SIGN-OFF MODE
+# The SDC takes its mode from SIGNOFF_MODE when it is read, and reading it again overrides the
+# case analysis, clock and port budgets of the previous mode.
+proc eco_mode { mode } {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_sdc $::env(SSS_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# EXTRACTED PARASITICS
+# Repair on the routed database judges with the extraction that the final report and sign-off
+# use (OpenRCX and the kit's rules), not with an estimate. Nets that a repair adds have no
+# parasitics until the next extraction.
+proc eco_extract { } {
+  # The placement estimate is made first, so that the resizer estimates the nets it changes
+  # rather than taking them as bare pins (EST-0027). Every other net keeps the extraction.
+  estimate_parasitics -placement
+  set rules [expr { [info exists ::env(SSS_RCX_RULES)] ? $::env(SSS_RCX_RULES) : $::env(RCX_RULES) }]
+  if { ![info exists ::eco_corner_defined] } {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(RESULTS_DIR)/eco.spef
+  read_spef $::env(RESULTS_DIR)/eco.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
+# ROUTE THE CHANGED NETS
+# The same arguments as the flow's own detailed routing. Rerouted long nets can break the antenna
+# rule again, so antenna repair and routing repeat up to three times.
+proc eco_route { } {
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  for { set round 1 } { $round <= 3 } { incr round } {
+    if { ![repair_antennas] } {
+      break
+    }
+    detailed_route {*}$::all_args
+  }
+}
