@@ -154,6 +154,19 @@ The top's clock reaches 2,608 registers, 58 clock gates, the four SRAMs and the 
 - The tiles are taken off the tree before it is built. A tile view gives its clk pin the tile's own insertion delay (1.66 ns at the slow corner), and the tree builder then held every top register back to the farthest tile pin plus that delay. After the tree each tile pin and each region buffer gets a spoke of its own from clk: a chain of ``sg13g2_buf_16`` every 600 um (``SSS_TRUNK_SPACING``) along the south band and, in the side regions, up to the sink. Spokes to the bays and tile pins of the north half run up the channel under the clk pin and along the north band. The channel has no rows, so its 1.1 mm run has a buffer at each end only. Each tile pin thus gets the shortest buffered path from clk, and its registers follow the top's by the step of the architecture.
 - Regions near the root arrive over 1 ns before the far ones. A region whose registers arrive more than 0.2 ns before the mean of all the top's registers gets ``sg13g2_buf_4`` stages (about 0.12 ns each) ahead of its region buffer, in two measured passes. Late regions are left alone, so the stream registers stay as early as the trunk allows.
 
+Stream port clock
+~~~~~~~~~~~~~~~~~
+
+The requirements give the stream port registers at most 1.5 ns of insertion, and sign-off holds every port register within 0.5 ns of the mean of the top's registers. The stream pins lie on the west edge, 2.2 to 2.6 mm of trunk from the clk pin, and with the west regions' trees they reached 1.74 to 1.84 ns (top_03g, top_04). They now have a branch of their own:
+
+- The registers on ``s_axis_*`` ports are found by their timed paths, as the clock report finds them, and taken out of the west regions with their gate clones. Their gates are cloned again to 4 registers a clone, which cuts a clone's delay from about 0.35 to 0.25 ns.
+- The 36 stream sinks are grouped by 8 along the west column, with the free registers (``s_axis_tready`` and ``s_axis_tvalid``) apart, and each group gets a region buffer that drives it directly, with no tree below it.
+- The stream spokes have a root buffer of their own, and every spoke is built of ``sg13g2_inv_16`` pairs, about 0.06 ns a stage faster than buffers. A buffer stands beside a shared root buffer and at the top of the channel.
+- The region balance pads a region only until its earliest port register is within 0.4 ns of the mean, and the stream regions only up to 0.05 ns below the latest of them, so that they stay early and inside the port window.
+- Any clock driver with more than 8 loads is split in two by location, its twin on the same input, and the parents are checked again (``flow/common/clock_split.tcl``). The ECO stage uses the same split.
+
+The clk pin stays in the middle of the south edge, where it serves the east region, which holds most of the registers, and the four tile pins. At global route the branch gave 1.437 ns at the latest stream register, against 1.802 ns before (run top_05, ``runs/top_05_stream_clock.rst``).
+
 The tree builder of the flow, left to itself, put the gates on the macro tree with the tiles and balanced the two with chains of delay buffers: 277 to 556 of them, and 4 to 6 ns of insertion. The clock report (``make top-clock``) holds the result to the budgets of the architecture.
 
 Running the flow

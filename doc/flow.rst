@@ -102,7 +102,15 @@ Ports                                                   func, max (min 0)       
 Tile constraints
 ~~~~~~~~~~~~~~~~
 
-Every tile port is launched or captured by a register of the top, and both levels are clocked from one tree. At the slow corner the top's tree reaches a tile's ``clk`` pin within 1.2 ns and the tile's own tree adds at most 1.2 ns, so the tile's registers sit 0.5 to 1.1 ns after the mean of the top's registers. We call that offset the step. The tile's SDC counts from its own registers, so the step moves every budget:
+Every tile port is launched or captured by a register of the top, and both levels are clocked from one tree. The offset of the tile's registers from the mean of the top's registers is called the step. The tile's SDC counts from its own registers, so the step moves every budget.
+
+The plan allotted 1.2 ns at the slow corner to the top's tree up to a tile's ``clk`` pin and 1.2 ns to the tile's own tree, for a step of 0.5 to 1.1 ns. The built trees do not meet those two figures, and they are derived again here from what was built:
+
+- The tile's own tree measured 1.010 to 1.327 ns (tile_06 run 3) and 1.041 to 1.341 ns (tile_07 run 5) in ``make tile-clock``, which counts from a ``sg13g2_buf_4`` model on the port. About 0.2 ns of that is the model driving the 570 um trunk from the north-edge pin, which the top's ``sg13g2_buf_16`` spokes drive in the built design. The tile's allocation is **1.4 ns** with that model.
+- The top's spokes reach the tile pins at 0.71 to 1.22 ns at global route (top_05), and 0.62 to 1.25 ns extracted (top_04). Tile 0 is the farthest from the clk pin. The allocation is **1.3 ns**.
+- The largest step is then 1.3 + 1.4 - 0.2 - 1.65 = 0.85 ns against a mean of the top's registers of 1.65 ns, inside the 1.1 ns that the output budget below allows. The smallest step is below zero (tile 1's pin at 0.7 ns), not 0.5 ns. The input budget keeps 3.5 ns all the same, because the top's side of every tile input path is far shorter than its 4.0 ns share: flat timing of top_04 with tile_06 run 3 gave 6.1 ns or more of setup slack through every tile input. Flat timing of both levels, both modes and both corners decides.
+
+The budgets:
 
 - An input gives the top 4.0 ns from its register's clock to the tile pin (clock-to-output and a buffered wire along a band or bay). The tile's registers clock at least 0.5 ns later, so the input delay is 4.0 - 0.5 = **3.5 ns**, and the tile keeps 8.695 - 0.26 - 3.5 = 4.935 ns from the pin to its register.
 - An input can arrive as early as the top's fastest clock-to-output and wire, taken as 0.1 ns. At the fast corner, where hold is judged, the tile's registers clock at most 0.6 ns after the top register that launches the input, so the minimum input delay is 0.1 - 0.6 = **-0.5 ns**. The plan had taken the slow corner's 1.1 ns for this step and -1.0 ns for the budget. Flat timing of the built trees (top_04 with tile_06 run 3) showed the step at 0.48 ns on the tile's ``lane_advance`` (top lane register at 0.570 ns, the tile's clock gate at 1.045 ns) and hold slack of 0.80 ns or more through every tile input, so the tile's hold buffers at its inputs were about 0.5 ns longer than needed. Those buffers sit inside the tile, where the tile's own timing sees them, and they were the paths where tile hold and setup traded against each other (runs tile_06 run 3 and run 4).
