@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6. Their fixes are not yet made, and the runs named for them are those of the next clean ``make signoff``. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,33 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - s_axis_tready is cleared through its D input from the first reset register, and the logic behind it is reset from a second register one cycle later.
      - bench runs ``test=reset_a`` and ``test=reset_b`` (TREADY low from the edge after rst_n is sampled low, checked at every edge); the TREADY path is then an ordinary register-to-output path, met in sign-off at the slow corner (+1.369 ns, top_04)
+   * - C1
+     - Tile outputs at the fast corner. The minimum output delay of 0 ns rests on tile data leaving at least 0.5 ns after the top's capture edge, but the derived step is below zero for tile 1. Its clk pin is reached at 0.62 ns (top_04) or 0.71 ns (top_05) and its tree starts at 0.81 ns once the port model's 0.2 ns is taken off, so its registers clock from about 1.4 ns, while the top's registers run to 2.00 ns (top_04) and 2.12 ns (top_05). Sign-off of top_04 missed hold in shift mode by 0.230 ns from ``g_strip[1].u_tile/score_low[7]`` into the selector's block input. The SRAM that captures ``mem_address`` and ``mem_write_data`` needs up to 0.34 ns of hold on its address at the fast corner (the macro's fast Liberty view), more than a flop.
+     - medium
+     - Derive the minimum output delay from the smallest step at the fast corner and the hold of the capturing register or macro, or state that the top's hold repair in both modes carries these paths, and remove the 0.5 ns claim.
+     - clean ``make signoff``: the top's sign-off hold at the fast corner in func and shift mode, and ``make flat-timing`` hold in both modes at the fast corner
+   * - C2
+     - Tile input setup budget. The derivation of the 3.5 ns input delay still assumes that the tile's registers clock at least 0.5 ns after the top's (the tile SDC's comment says 0.5 to 1.1 ns), which the derived step below zero contradicts. With tile 1's registers from about 1.4 ns and a launching top register at up to 2.0 to 2.1 ns, the top keeps about 3.5 + (1.4 - 2.1) = 2.8 ns from its register's clock to the tile pin, not 4.0 ns. The only support given is the setup slack of top_04 with tile_06 run 3, whose top tree has since been replaced.
+     - low
+     - State the top's share as 3.5 ns plus the smallest step (about 2.8 ns), with the paths that use it, or lower the input delay. Correct the tile SDC's comment to the derived step.
+     - clean ``make signoff``: the top's sign-off setup at the slow corner in func mode through every tile input, and ``make flat-timing`` setup in both modes at the slow corner
+   * - C3
+     - Tile input hold budget of -0.5 ns. The 0.6 ns bound on the step is the 0.48 ns seen at a tile clock gate's pin on ``lane_advance`` plus 0.12 ns. The tile SDC counts from the mean of the tile's registers, which leaves the gates out and lies a gate's delay behind them (0.25 to 0.35 ns a clone at the slow corner, about 0.12 to 0.16 ns at the fast corner at the ratio 0.77 / 1.66 of the top's mean arrivals in top_04). On that path the step to the reference is thus about 0.60 to 0.64 ns, at or over the bound. The bound also comes from top_04's tree, and the new region balance leaves regions without a port register unpadded, which moved the earliest top register from 1.35 to 1.11 ns at global route (top_05). The 0.80 ns of flat hold slack was measured with the hold buffers of the -1.0 ns budget, so about 0.3 ns of it remains with -0.5 ns on the old tree.
+     - low
+     - Measure the step from the earliest top register that launches a tile input to the mean of the tile's registers at the fast corner on the rebuilt trees, and set the minimum input delay from that figure.
+     - clean ``make signoff``: ``make flat-timing`` hold in func and shift mode at the fast corner through every tile input, and the tile's sign-off hold at the fast corner
+   * - C4
+     - Hold at ``s_axis_tready``. The ECO now keeps the whole ``s_axis_tready`` path out of repair, hold included, although the ECO of top_04 found that path short of hold and put a 0.92 ns delay cell on it. The minimum output delay of 0 ns counts from the mean of the top's registers, and the stream branch keeps the stream registers early (1.44 ns against a mean of 1.72 ns at global route in top_05, where top_04 had 1.74 ns against 1.66 ns), so the port's hold gets tighter while no cell may be added. No section shows the hold at that port at the fast corner.
+     - medium
+     - Give the hold of ``s_axis_tready`` at the fast corner in both modes, from the register's offset to the mean, its clock-to-output and the pin wire. Where it misses, clock the register later in its own region, within the 2.8 ns bound (2.423 ns at global route in top_05) and the 0.5 ns window.
+     - clean ``make signoff``: the top's sign-off hold at the fast corner in func and shift mode at ``s_axis_tready``, and ``make top-clock`` (``tready_clock_to_port_ns``)
+   * - C5
+     - Port register window. The region balance pads a region until its earliest port register is within 0.4 ns of the mean, judged on placement parasitics, which leaves 0.1 ns to the 0.5 ns window. In top_05 the placement estimate and the global route differ by 0.21 ns on the stream registers (1.646 and 1.437 ns) and by 0.25 ns on the mean (1.968 and 1.720 ns), and at global route the farthest port register already lies 0.460 ns from the mean. Detailed routing, extraction and the ECO's driver split follow.
+     - low
+     - Balance on parasitics from the global route, or take the measured gap between the two estimates off the 0.4 ns target.
+     - clean ``make signoff``: the top's sign-off clocks check (port registers within 0.5 ns of the mean at every corner) and ``make top-clock``
+   * - C6
+     - Sources of the new allocations. The tile tree's 1.4 ns cites tile_07 run 5, which has no record in ``runs/``. The check descriptions and the integration notes still give 1.2 ns for the tile's own tree and for the top's tree to a tile pin, while ``scripts/clock_report.tcl`` now holds 1.4 and 1.3 ns, and the pending entries for both clock budgets still count their misses against 1.2 ns. A limit that verification needs is thus given twice with two values.
+     - low
+     - Record tile_07 run 5 or cite tile_06 run 3 alone, and give the 1.4 and 1.3 ns limits once, in the tile constraints section, with the other documents and the pending entries brought in line.
+     - clean ``make signoff``: ``make tile-clock`` and ``make top-clock`` against 1.4 and 1.3 ns

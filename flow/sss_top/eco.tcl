@@ -7,8 +7,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 eco_mode func
-eco_extract
 global_route -start_incremental
+estimate_parasitics -placement
 
 # CLOCK DRIVERS
 # A clock buffer or gate clone with more loads than the kit's fanout of 8, or
@@ -51,6 +51,10 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
   }
 }
 utl::info FLW 60 "$split clock drivers split for fanout or slew"
+
+# The extraction comes after the split, since the parasitics must match the netlist that the
+# repair starts from (EST-0104).
+eco_extract
 
 # REPAIR
 # The s_axis_tready path stays out of repair: its bound from the clk pin leaves no room for a hold
