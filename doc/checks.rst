@@ -74,16 +74,16 @@ Clock budgets
 ==================================  ========  =====================================================
 Figure                              Limit     Measured at
 ==================================  ========  =====================================================
-``tile_insertion_max_ns``           1.2 ns    every register of the tile, from the tile's clk pin
+``tile_insertion_max_ns``           1.4 ns    every register of the tile, from the tile's clk pin
 ``stream_insertion_max_ns``         1.5 ns    registers on paths from or to an ``s_axis_`` port
 ``top_insertion_max_ns``            4.6 ns    every register of the top
 ``tile_register_insertion_max_ns``  4.6 ns    latest tile clk pin plus the tile's own insertion
 ``port_register_offset_max_ns``     0.5 ns    every port register, from the mean of the top's registers
-``tile_clk_pin_ns``                 1.2 ns    each tile's clk pin, through the top's tree
+``tile_clk_pin_ns``                 1.3 ns    each tile's clk pin, through the top's tree
 ``tready_clock_to_port_ns``         2.8 ns    the ``s_axis_tready`` port, from the clk port
 ==================================  ========  =====================================================
 
-A port register ends a timed path from an input or starts one to an output, so ``scan_en`` and ``test_mode``, which the functional case analysis holds constant, add none. Insertion, mean and skew are printed for each level without a limit. The top run needs the tile's own insertion, which the tile run prints.
+The tile's 1.4 ns and the tile pins' 1.3 ns are derived from the built trees in the chapter Tile flow and constraints, section Tile constraints. A port register ends a timed path from an input or starts one to an output, so ``scan_en`` and ``test_mode``, which the functional case analysis holds constant, add none. Insertion, mean and skew are printed for each level without a limit. The top run needs the tile's own insertion, which the tile run prints.
 
 .. code-block:: sh
 
@@ -136,7 +136,7 @@ Every script was run on a good input and on a bad one. The table gives what was 
    * - clock_report
      - ``build/checks/tiny``: tile 0.316 ns, stream registers 0.673 ns, port offset 0.008 ns, tile clk pins 0.387 ns at most, ``s_axis_tready`` 1.129 ns, PASS on both levels
      - ``build/checks/tiny_deep/tile.odb``
-     - ``tile_insertion_max_ns 1.429`` against 1.2 ns, MISS, FAIL, exit 1
+     - ``tile_insertion_max_ns 1.429`` against 1.2 ns, MISS, FAIL, exit 1 (run with the plan's limit; 1.429 also exceeds the derived 1.4 ns)
 
 The script once searched a hierarchical database by module alone. The scan flops that the flow puts in after the floorplan belong to no module, so the 760 flops of the window file were missed and the routed tile read 14.75%. The script now takes the union of the module's instances and those named under ``u_mask/u_window_file``, and gives 26.52% on the same database.
 
