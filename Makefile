@@ -141,11 +141,14 @@ build-all:
 	$(MAKE) tile-abstract
 	$(MAKE) top-final
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, against which every later
+# run's record check compares.
+SIGNOFF_FLAGS ?=
 signoff-tile:
-	$(SIGNOFF) signoff/sss_tile.toml --out $(SIGNOFF_OUT)/sss_tile
+	$(SIGNOFF) signoff/sss_tile.toml --out $(SIGNOFF_OUT)/sss_tile $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) signoff/sss_top.toml --out $(SIGNOFF_OUT)/sss_top
+	$(SIGNOFF) signoff/sss_top.toml --out $(SIGNOFF_OUT)/sss_top $(SIGNOFF_FLAGS)
 
 # The flat timing reads the netlists and SPEF files that the two sign-off runs wrote.
 checks:
