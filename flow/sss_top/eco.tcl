@@ -1,7 +1,7 @@
 # ECO ON THE ROUTED TOP
 # The routed top is repaired on extracted parasitics: setup in the functional mode, hold in shift
-# and then functional mode. A second round repairs slew, capacitance and fanout after the first
-# round's routing, so that the last change is checked too.
+# and then functional mode. A second round repairs slew, capacitance, fanout and hold after the
+# first round's routing, so that the last change is checked too.
 source $::env(SSS_FLOW_COMMON)/eco_common.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -80,9 +80,16 @@ set gate_hold_margin $::env(SSS_ECO_HOLD_MARGIN)
 source $::env(SSS_FLOW_COMMON)/gate_hold.tcl
 eco_route
 
-# ELECTRICAL
+# ELECTRICAL AND HOLD AFTER THE ROUTE
+# The first round's routing moves hold by a few tens of picoseconds (-0.018 ns in run top_05b),
+# so hold is repaired again with the slew, capacitance and fanout.
 eco_extract
 global_route -start_incremental
 repair_design
+eco_mode shift
+repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
+eco_mode func
+repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 eco_route
 eco_extract
