@@ -23,7 +23,28 @@ proc eco_extract { } {
   }
   extract_parasitics -ext_model_file $rules
   write_spef $::env(RESULTS_DIR)/eco.spef
-  read_spef $::env(RESULTS_DIR)/eco.spef
+
+  # Sign-off times the slow corner with maximum and the fast one with minimum RC, 12% of
+  # capacitance either side of the nominal extraction, and the flow's own final report does not.
+  # Each corner reads a copy of the nominal SPEF with its capacitance unit scaled.
+  foreach { corner scale } { slow 1.12 fast 0.88 } {
+    set input [open $::env(RESULTS_DIR)/eco.spef]
+    set output [open $::env(RESULTS_DIR)/eco_$corner.spef w]
+    set scaled 0
+    while { [gets $input line] >= 0 } {
+      if { [regexp {^\*C_UNIT 1 PF$} $line] } {
+        set line "*C_UNIT $scale PF"
+        incr scaled
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if { $scaled != 1 } {
+      utl::error FLW 70 "eco.spef has no *C_UNIT 1 PF line to scale for the $corner corner"
+    }
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }

@@ -67,6 +67,10 @@ export PLACE_DENSITY = 0.40
 # repair leaves them room in slew and capacitance.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Sign-off's slow corner has 12% more capacitance than the flow's estimates, and the worst
+# selector paths read 0.5 ns worse at sign-off than in the flow's extraction (run top_05b), so
+# repair after the tree and at global route works to a setup margin.
+export SETUP_SLACK_MARGIN = 0.3
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
