@@ -34,11 +34,11 @@ Dilation
 
 ``M(r,c)`` is the OR of ``H(r+dy, c+dx)`` over the 177 offsets with ``dx*dx + dy*dy <= 56``, where a cell outside the map counts as 1. The disk reaches 7 cells in each axis. The half-widths by row offset are:
 
-=====  ===  ===  ===  ===  ===  ===  ===  ===
-|dy|   0    1    2    3    4    5    6    7
-=====  ===  ===  ===  ===  ===  ===  ===  ===
-|dx|   7    7    7    6    6    5    4    2
-=====  ===  ===  ===  ===  ===  ===  ===  ===
+========  ===  ===  ===  ===  ===  ===  ===  ===
+``|dy|``  0    1    2    3    4    5    6    7
+========  ===  ===  ===  ===  ===  ===  ===  ===
+``|dx|``  7    7    7    6    6    5    4    2
+========  ===  ===  ===  ===  ===  ===  ===  ===
 
 Every cell within 7 cells of the map edge is therefore masked.
 
@@ -190,6 +190,11 @@ Changes to the plan
        port after the packet, with the stream held for two cycles.                tile.
 7      Previous-row distances of both passes are kept in one 32 x 8 register     The passes of one tile never overlap, and row 127 needs no SRAM read
        file in each tile, and the SRAM holds only the forward result.             at the turn in tile 3.
+8      The selector registers the arbiter's winner beside the candidate list     After freeze, from the top's sign-off (run top_05b): setup -0.498 ns
+       (``insert_valid``, ``insert_entry``) and inserts it a cycle later. The    at 375 of 6,779 endpoints, ``u_selector/g_block[0].u_block/g_block[1].
+       collect phase ends once that register is empty, and the last record       block_pending`` to ``u_selector/u_list/g_entry[10].held_valid``. The
+       comes one cycle later (2,437 cycles after the last beat, against 2,600).  path ran from the block units in the bays across the die into the
+                                                                                 list's compares in one cycle.
 =====  ========================================================================  ======================================================================
 
 RTL freeze

@@ -89,6 +89,22 @@ module sss_selector (
   wire insert = |pending;
   assign insert_ack = insert_select;
 
+  // INSERTION REGISTER
+  // The winner is registered beside the list, so that the wires from the block
+  // units in the bays and the list's compares fall in different cycles.
+  reg        insert_valid;
+  reg [21:0] insert_entry;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      insert_valid <= 1'b0;
+    else
+      insert_valid <= insert;
+
+  always @(posedge clk)
+    if (insert)
+      insert_entry <= insert_candidate;
+
   // CANDIDATE LIST
   wire [15:0]  entry_valid;
   wire [351:0] entry_candidate;
@@ -102,8 +118,8 @@ module sss_selector (
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .clear            (take),
-    .insert           (insert),
-    .insert_candidate (insert_candidate),
+    .insert           (insert_valid),
+    .insert_candidate (insert_entry),
     .charge_write     (charge_write),
     .charge_group     (charge_group),
     .charge_score     (charge_score),
@@ -190,7 +206,7 @@ module sss_selector (
   end
 
   // PICK CONTROL
-  wire all_inserted = insert_count[6] & ~insert;
+  wire all_inserted = insert_count[6] & ~insert & ~insert_valid;
   wire found = winner_eligible;
   wire record_free = ~record_valid | record_accept;
   wire decide_go = ~held_valid | record_free;
