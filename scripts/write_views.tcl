@@ -27,7 +27,23 @@ if {$level eq "sss_top"} {
 read_db $::env(VIEWS_DB)
 set routed [expr {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""}]
 if {$routed} {
-  read_spef $::env(VIEWS_SPEF)
+  # Sign-off times the slow corner with maximum and the fast one with minimum RC, 12% of
+  # capacitance from the nominal extraction, so the view reads the SPEF with its unit scaled.
+  set scale(slow) 1.12
+  set scale(typ) 1
+  set scale(fast) 0.88
+  set input [open $::env(VIEWS_SPEF)]
+  set spef [read $input]
+  close $input
+  if {[regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale($corner) PF" spef] != 1} {
+    error "write_views: $::env(VIEWS_SPEF) has no *C_UNIT 1 PF line to scale"
+  }
+  set scaled $::env(VIEWS_OUT)/${level}_$corner.spef
+  set output [open $scaled w]
+  puts -nonewline $output $spef
+  close $output
+  read_spef $scaled
+  file delete $scaled
   set ::clock_tree_built 1
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
