@@ -10,9 +10,13 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 
 .PHONY: help
 help:
-	@echo "tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route tile-final"
-	@echo "tile-timing tile-picture tile-abstract"
-	@echo "check-floorplan check-floorplan-fails bench early ci clean-tile"
+	@echo "tile:     tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route"
+	@echo "          tile-final tile-timing tile-picture tile-abstract clean-tile"
+	@echo "top:      top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route"
+	@echo "          top-final top-timing top-picture top-abstract top-clean"
+	@echo "sign-off: signoff build-all signoff-tile signoff-top checks (xcheck window-share scan-shift"
+	@echo "          tile-clock top-clock flat-timing) handoff handoff-check handoff-check-fails"
+	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 
 # SSS_TILE
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sss_tile/config.mk
@@ -90,7 +94,7 @@ check-floorplan:
 
 check-floorplan-fails:
 	mkdir -p $(BUILD)/flow
-	openroad -no_init -no_splash -threads $(NUM_CORES) -exit tests/cases/floorplan_bad_pins.tcl \
+	SSS_ODB=$(TILE_RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -threads $(NUM_CORES) -exit tests/cases/floorplan_bad_pins.tcl \
 	  > $(BUILD)/flow/floorplan_bad_pins.log 2>&1
 	! SSS_LEVEL=sss_tile SSS_ODB=$(BUILD)/flow/floorplan_bad_pins.odb $(FLOORPLAN_CHECK) \
 	  > $(BUILD)/flow/floorplan_bad_check.log 2>&1
@@ -104,13 +108,23 @@ bench:
 	$(SIGNOFF) signoff/sss_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/sss_top
 
 early:
-	$(SIGNOFF) signoff/sss_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff-ci/sss_tile.early
-	$(SIGNOFF) signoff/sss_top.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff-ci/sss_top.early
+	$(SIGNOFF) signoff/sss_tile.toml -D tile=$(TILE_RESULTS) --early $(TILE_RESULTS)/3_3_place_gp.odb \
+	  --out $(BUILD)/signoff-ci/sss_tile.early
+	$(SIGNOFF) signoff/sss_top.toml -D tile=$(TILE_RESULTS) -D top=$(TOP_RESULTS) --early $(TOP_NETLIST) \
+	  --out $(BUILD)/signoff-ci/sss_top.early
 
 # CI
-# The top is synthesized against views of the tile's global placement.
-.PHONY: ci
-ci: bench tile-global-place
+# The top is synthesized against views of the tile's global placement. CI builds in folders of
+# its own, so that its placement-stage views never replace those of the routed tile.
+CI_WORK := $(BUILD)/ci
+CI_VARS = ORFS_WORK=$(CI_WORK)/orfs TOP_WORK=$(CI_WORK)/top \
+  SSS_TILE_VIEWS=$(CI_WORK)/orfs/results/ihp-sg13g2/sss_tile/base
+
+.PHONY: ci ci-flow
+ci: bench
+	$(MAKE) ci-flow $(CI_VARS)
+
+ci-flow: tile-global-place
 	$(MAKE) tile-abstract TILE_ABSTRACT_SOURCE=3_3_place_gp
 	$(MAKE) top-synth
 	$(MAKE) early
@@ -178,23 +192,24 @@ top-abstract:
 	  $(WRITE_VIEWS) || exit 1; \
 	done
 
-# $(call handoff_level,LEVEL,RESULTS,LIBRARIES FOR THE SDC)
+# $(call handoff_level,LEVEL,RESULTS,REPORTS,LIBRARIES FOR THE SDC)
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(3)/scan_chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(2)/$(1).v $(2)/$(1).pg.v $(HANDOFF)/$(1)/
 	cp $(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/$(1)/$(1)_slow.spef
 	cp $(SIGNOFF_OUT)/$(1)/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/$(1)/$(1)_fast.spef
 	for mode in func shift; do \
 	  HANDOFF_MODE=$$mode HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
-	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc HANDOFF_LIBS="$(3)" \
+	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc HANDOFF_LIBS="$(4)" \
 	  $(WRITE_SDC) || exit 1; \
 	done
 endef
 
 handoff: top-abstract
-	$(call handoff_level,sss_tile,$(TILE_RESULTS),)
-	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB))
+	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),)
+	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_WORK)/reports/ihp-sg13g2/sss_top/base,$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB))
 	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
 	$(MAKE) handoff-check
 

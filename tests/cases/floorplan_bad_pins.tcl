@@ -1,5 +1,5 @@
 # A tile floorplan with one memory pin moved to the north edge: check_floorplan.tcl must fail it.
-read_db build/orfs/results/ihp-sg13g2/sss_tile/base/3_3_place_gp.odb
+read_db $::env(SSS_ODB)
 set die [[ord::get_db_block] getDieArea]
 set x [expr {[ord::dbu_to_microns [$die xMax]] / 3}]
 set y [ord::dbu_to_microns [$die yMax]]
