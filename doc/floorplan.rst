@@ -120,10 +120,10 @@ s_axis_tuser, s_axis_tlast, s_axis_tvalid, tready  west   -15 to +15
 s_axis_tdata, strips 1 and 3 (bits 63:32, 127:96)  west   -180 to -20
 site_data, site_valid, site_ready, status_*        east   -120 to +120
 clk                                                south  centre of the channel of tiles 1, 2
-rst_n, test_mode, scan_en, scan_in, scan_out       south  130 um west of clk
+rst_n, test_mode, scan_en, scan_in, scan_out       south  4 to 130 um west of clk
 =================================================  =====  ===================================
 
-Side pins use Metal3 and the south pins Metal4. clk is centred in the channel between tiles 1 and 2 at x = 1657.92 um, 119 um west of the middle of the south edge, because the east region is wider than the west one. The trunk of the clock tree leaves the pin up that channel and along the south band.
+Side pins are on Metal3. clk is placed on Metal4 by the floorplan script and stays there. The floorplan asks for Metal4 on the other south pins as well, but ORFS's pin placement step (``3_2_place_iop``), after the first global placement, places them again on the platform's vertical pin layer (``IO_PLACER_V``). In the layout they are therefore on Metal2, within the same span. clk is centred in the channel between tiles 1 and 2 at x = 1657.92 um, 119 um west of the middle of the south edge, because the east region is wider than the west one. The trunk of the clock tree leaves the pin up that channel and along the south band.
 
 Power grid
 ----------

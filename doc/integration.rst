@@ -3,7 +3,7 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.695 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Every figure below names the run that produced it, as the table of runs names it (``runs/runs.rst`` and ``runs/signoff.csv``). The hand-off views were written from the databases of tile_06 run 3 and top_04.
+Every figure below names the run that produced it, as the table of runs names it (``runs/runs.rst`` and ``runs/signoff.csv``). The hand-off views were written from the databases of tile_06 run 3 and top_04, except the tile's Liberty views among them, which came from the tile's global placement (section What rests on a model).
 
 Sign-off status
 ---------------
@@ -56,7 +56,9 @@ The stream bits of strips 0 and 2 lie above the handshake pins because those str
 Budgets
 ~~~~~~~
 
-The budgets are those of the specification. Each is the external delay that the chip may take, counted from the mean clock arrival of the block's own registers, so the block's insertion delay is already inside them. The hand-off SDC states each budget against the clock pin of the top register whose arrival lies nearest that mean. At the slow corner the mean is 1.66 ns after the ``clk`` pin (sign-off, top_04).
+The budgets are those of the specification. Each is the external delay that the chip may take, counted from the mean clock arrival of the level's own registers. At the top that mean is taken over the top's registers alone, without those inside the tiles. The block's insertion delay up to that mean is thus already inside the budgets. Sign-off's clocks check prints the mean at every corner (its ``port_skew`` items, and the figures ``clock_arrival_clk_MODE_CORNER_ns`` in ``build/signoff/LEVEL/report.json``). For top_04 it is given in section Clock.
+
+The hand-off SDC states each budget against the clock pin of the register whose arrival lies nearest that mean (``-reference_pin``). That pin exists only inside the block, so the hand-off SDC applies to the block's own netlist, read with its SPEF. The chip times the block from its Liberty views instead, whose arcs start at the ``clk`` pin and carry the insertion.
 
 ===========================================================================  ===========  =====  =======
 Ports                                                                        func, max    min    shift
@@ -69,7 +71,7 @@ Ports                                                                        fun
 ``scan_out``                                                                 4.35 ns out  0 ns   20 ns
 ===========================================================================  ===========  =====  =======
 
-Every input must be driven by a cell no stronger than ``sg13g2_buf_4``, and every output sees at least 20 fF. Each port is registered beside its pin. Only the handshake gate (``s_axis_tvalid`` with the TREADY copy, ``site_ready`` as the load enable of the record register) and hold buffers stand between a pin and its flop.
+The budgets assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives a load of 20 fF. A weaker driver or a larger load takes its extra delay out of the chip's share. Each port is registered beside its pin. Only the handshake gate (``s_axis_tvalid`` with the TREADY copy, ``site_ready`` as the load enable of the record register) and hold buffers stand between a pin and its flop.
 
 ``s_axis_tready`` must also reach its pin within 2.8 ns of the ``clk`` pin, insertion included, because the gridder uses it straight from the boundary. In top_04 it takes 3.070 ns (``make top-clock``), because the ECO's hold repair put a 0.92 ns delay cell between the register and the pin. Before that ECO it took 2.421 ns (top_03g).
 
@@ -90,19 +92,21 @@ Port                   slow_1p08V_125C      fast_1p32V_m40C
 ``status_error``       clock to out 3.75    clock to out 1.64
 =====================  ===================  ===================
 
-All times are in ns. The views were written from the flow's own constraints, which time the functional and shift paths together at 8.695 ns and leave ``scan_en`` and ``test_mode`` free, and which model ``sg13g2_buf_4`` on ``clk`` as well. Their arcs for ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` therefore belong to neither sign-off mode, and the shift SDC should be used for those ports.
+All times are in ns. The views of top_04 were written by the flow's abstract step, whose constraints put an ``sg13g2_buf_4`` on ``clk``. The views that ``make handoff`` writes now have no driver on ``clk`` (section Hand-off views), so their arcs will differ from this table.
+
+The Liberty views are written in the flow's combined mode. It leaves ``scan_en`` and ``test_mode`` free and times the functional and shift paths together at 8.695 ns. The views therefore contain the scan arcs, and the arcs at the test ports (``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``) belong to shift rather than to functional operation. In functional timing the chip must hold ``test_mode`` and ``scan_en`` at 0 by case analysis (``set_case_analysis 0``), as the block's own func mode does. Shift is timed at 40 ns, as in the shift SDC.
 
 Clock
 -----
 
-``clk`` enters on Metal4 in the middle of the south edge, at x = 1,657.92 um, in the channel between tiles 1 and 2. From there a buffered trunk runs along the south band and up the channel to the north band. Each tile's ``clk`` pin and each clock region of the top gets its own spoke, and the clock gates stand at the leaves. The tree is described in the specification, chapter "Top floorplan and power grid", section "Clock tree".
+``clk`` enters on Metal4 at x = 1,657.92 um on the south edge, in the channel between tiles 1 and 2. That is 119 um west of the middle of the edge, because the east region is wider than the west one. From there a buffered trunk runs along the south band and up the channel to the north band. Each tile's ``clk`` pin and each clock region of the top gets its own spoke, and the clock gates stand at the leaves. The tree is described in the specification, chapter "Top floorplan and power grid", section "Clock tree".
 
 Insertion at the slow corner, top_04 with its extracted parasitics:
 
 ====================================  ==================  ================  ===================================
 Figure                                Measured            Limit             Source
 ====================================  ==================  ================  ===================================
-mean of the top's registers           1.66 ns                               sign-off, top_04
+mean of the top's registers           1.66 ns                               sign-off clocks check, top_04
 top registers                         1.29 to 2.00 ns     4.6 ns            ``make top-clock``, top_04
 port registers from the mean          0.416 ns            0.5 ns            sign-off clocks check, top_04
 stream port registers                 1.741 ns            1.5 ns (miss)     ``make top-clock``, top_04
@@ -111,14 +115,16 @@ top tree to each tile's ``clk`` pin   0.62 to 1.25 ns     1.2 ns (plan)     ``ma
 tile's own tree                       1.010 to 1.327 ns   1.2 ns (plan)     ``make tile-clock``, tile_06 run 3
 ====================================  ==================  ================  ===================================
 
-At the typical and fast corners the mean arrival of the top's registers is 1.09 ns and 0.77 ns (sign-off, top_04). The stream registers are the latest port registers, because they lie about 2.1 mm of trunk from the ``clk`` pin. The chip needs no balancing of its own to the block. Its registers on these ports are timed against the views, which carry the insertion.
+At the typical and fast corners the mean arrival of the top's registers is 1.09 ns and 0.77 ns (sign-off clocks check, top_04). The stream registers are the latest port registers, because they lie about 2.1 mm of trunk from the ``clk`` pin. The chip needs no balancing of its own to the block. Its registers on these ports are timed against the views, which carry the insertion.
 
 Reset and test mode
 -------------------
 
 ``rst_n`` comes from the chip's reset controller, synchronous to ``clk`` and active low. It must be held low for at least 8 cycles. The top registers it twice and each tile once more. If ``rst_n`` is sampled low at edge ``n``, ``s_axis_tready`` is low from edge ``n + 1`` and ``site_valid``, ``status_busy`` and ``status_error`` from edge ``n + 2``. Once it is sampled high at edge ``m``, ``s_axis_tready`` rises at edge ``m + 4``. The exact rules are in the interface description, section "Reset".
 
-In functional mode ``test_mode`` and ``scan_en`` must be held low. With ``test_mode`` high both reset registers are bypassed, so ``rst_n`` drives the reset of every flop directly and a shifted 0 never clears a chain. ``rst_n`` must be held high during shift. The SRAM wrappers hold their macros disabled while ``scan_en`` is high, and the SRAMs' BIST ports are tied off inside the block.
+In functional mode ``test_mode`` and ``scan_en`` must be held low. With ``test_mode`` high both reset registers are bypassed, so ``rst_n`` drives the reset of every flop directly and a shifted 0 never clears a chain. ``rst_n`` must be held high during shift.
+
+The four SRAMs cannot be tested from the block's ports, and the chip's test plan must carry them as a coverage gap. Each wrapper holds its macro disabled (``A_MEN`` low) while ``scan_en`` is high, so shifting never reaches the array. The BIST ports of every macro are tied off inside the block (``A_BIST_EN`` and the other BIST inputs at 0), so no memory test can be applied to the arrays from outside. The chains reach the wrapper's registers and the logic around each macro, but never the array, its decoders or the path from the array to the read data register. In functional operation a map writes and reads the arrays only with the distances that it produces.
 
 Scan
 ----
@@ -188,24 +194,61 @@ The figures are estimates, because the currents come from the power at the typic
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels in ``build/handoff/sss_top`` and ``build/handoff/sss_tile``. The top's GDS already holds the tiles and the SRAMs, so the chip needs only the top's views. The tile's are handed over for its own reviews.
+``make handoff`` gathers the views of both levels in ``build/handoff/sss_top`` and ``build/handoff/sss_tile`` and then reads them back (``make handoff-check``, below). ``scripts/write_views.tcl`` writes the LEF, the Liberty views and both netlists of a level from its final database, one corner a session. The Liberty views are timed with the clock tree propagated, with no driving cell on ``clk``, and on the flow's extraction with its capacitance scaled to sign-off's corners (1.12 at slow, 1.0 at typical, 0.88 at fast).
 
 ===============================  ==========================================================  ================================
 View                             Content                                                     Corners or modes
 ===============================  ==========================================================  ================================
-``LEVEL.gds``                    final layout, merged with the tile and SRAM layouts         
-``LEVEL.lef``                    abstract: outline, pins, supply straps, obstructions        
+``LEVEL.gds``                    final layout, merged with the tile and SRAM layouts
+``LEVEL.lef``                    abstract: outline, pins, supply straps, obstructions
 ``LEVEL_slow.lib``               interface timing model                                      slow_1p08V_125C
 ``LEVEL_typ.lib``                interface timing model                                      typ_1p20V_25C
 ``LEVEL_fast.lib``               interface timing model                                      fast_1p32V_m40C
-``LEVEL.v``                      final netlist without power pins                            
+``LEVEL.v``                      final netlist without supply pins and without the
+                                 physical-only cells (fill, decap, antenna diodes, taps)
+``LEVEL.pg.v``                   final netlist with ``VDD`` and ``VSS`` on every cell,
+                                 physical-only cells included
 ``LEVEL_slow.spef``              parasitics from sign-off's extraction, maximum RC           slow_1p08V_125C
 ``LEVEL_fast.spef``              parasitics from sign-off's extraction, minimum RC           fast_1p32V_m40C
 ``LEVEL_func.sdc``               constraints with every budget resolved to numbers           func
 ``LEVEL_shift.sdc``              the same                                                    shift
+``LEVEL_scan_chains.txt``        each chain's first and last flop and its length (at the
+                                 top, the flops before and after the tile's chain)
 ===============================  ==========================================================  ================================
 
-A netlist with power pins is not written yet. The top's SPEF holds the top's own nets only, so a flat analysis reads the tile's SPEF once for each tile instance (``read_spef -path``).
+The top's GDS already holds the tiles and the SRAMs, and its LEF and Liberty views cover the whole block, so placing, routing and timing the block as a macro needs only the top's views. The top's netlists, however, instantiate ``sss_tile`` four times and hold none of its cells. Gate-level simulation, flat timing and LVS of the chip therefore also need the tile's ``sss_tile.v`` or ``sss_tile.pg.v`` and its SPEF, with the kit's SRAM models. The top's SPEF holds the top's own nets only, so a flat analysis reads the tile's SPEF once for each tile instance (``read_spef -path``).
+
+The Liberty views declare ``VDD`` and ``VSS`` as plain input pins with zero capacitance, not as ``pg_pin`` groups, because OpenROAD's ``write_timing_model`` writes them so. A tool that expects supply pins in a Liberty cell must be told to ignore these two.
+
+The scan chain files are written by the stitch at global placement (``scan_chains.txt`` in each level's reports) and copied as they are.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` ends with ``make handoff-check``, which reads every view of both levels once in the tool that consumes it and fails if any check fails. Each check prints a PASS or FAIL line. The logs are ``openroad_LEVEL.log``, ``sta_LEVEL.log`` and ``klayout_LEVEL.log`` in ``build/handoff/logs``.
+
+==========  ========================================  ====================================================================
+Tool        Views read                                Checks
+==========  ========================================  ====================================================================
+OpenROAD    ``LEVEL.lef`` after the kit's LEF (the    read without error, a macro of class BLOCK, every signal pin with a
+            top also after the SRAM and tile LEF)     shape, ``VDD`` and ``VSS`` pins, obstructions present
+OpenROAD    ``LEVEL.pg.v``, linked to the LEF         every supply pin of every instance on a net, ``VDD`` and ``VSS``
+                                                      nets present
+OpenROAD    ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,    read without error, voltage and temperature of the corner, the same
+            ``LEVEL_fast.lib``                        signal pins as the LEF, timing arcs present (pins without an arc
+                                                      are listed)
+OpenSTA     ``LEVEL.v`` (the top linked with the      link without warning, no SDC warning (such as an object that
+            tile's netlist), ``LEVEL_func.sdc``       matches nothing), one clock, ``check_setup`` clean, SPEF read
+            with the slow SPEF, ``LEVEL_shift.sdc``   without warnings other than on physical-only cells, every driver
+            with the fast SPEF                        with a load annotated
+KLayout     ``LEVEL.gds``                             one top cell named for the level, bounding box equal to the LEF
+                                                      outline, four tiles and four SRAMs with layout in the top, no
+                                                      child cell empty or undefined
+==========  ========================================  ====================================================================
+
+``make handoff-check-fails`` shows that each read-back fails on a broken copy of the views: a pin removed from the tile's LEF, a func SDC that names a port the tile does not have, and the tile's GDS in place of the top's.
+
+The read-back does not time the block or judge any delay, and it does not compare the Liberty arcs with the netlist's timing. It runs no DRC or LVS on the copied GDS and does not compare the GDS with the netlists or the LEF pins with the layout. DRC and LVS were run by sign-off on the layouts that it was given. The func SDC is read only with the slow SPEF and the shift SDC only with the fast one, the plain netlist is not compared with the one with supply pins, and the scan chain files are not read.
 
 What rests on a model
 ---------------------
@@ -213,6 +256,6 @@ What rests on a model
 These results rest on a typical-only or abstract model, and are estimates:
 
 - Power and IR drop use the typical corner only, and zero-delay activity, so glitch power is left out.
-- The top's sign-off timing uses the tile's Liberty views, not its netlist. The project's flat timing of both netlists (``make flat-timing``) gives func setup -0.702 ns at the slow corner and func hold -0.016 ns at the fast corner (tile_06 run 3 and top_04). It finds no hold miss in shift, where the view-based run reports -0.230 ns, because the views count the ``sg13g2_buf_4`` model on ``clk`` into every arc, which makes their outputs late.
-- The Liberty views of the top handed to the chip are interface models of the same kind, and carry the same clock driver model.
+- The top's sign-off timing uses the tile's Liberty views, not its netlist. The project's flat timing of both netlists (``make flat-timing``) gives func setup -0.702 ns at the slow corner and func hold -0.016 ns at the fast corner (tile_06 run 3 and top_04). It finds no hold miss in shift, where the view-based run reports -0.230 ns. The tile views under top_04 had been written from the tile's global placement with ideal clocks, so they gave the tile's outputs too early: ``clk`` to ``score_high[6]`` took 0.215 ns at the fast corner, against 0.695 ns in a view written from the routed tile (run record "Top 06: tile views with the tile's clock, and an ECO that reads sign-off's corners").
+- The Liberty views of the top handed to the chip are interface models of the same kind. They time the tiles by the tile's own views, so an error in those views carries into them.
 - The SRAM is timed by the kit's Liberty, whose fast view is at 1.32 V and -55 C, for a fast corner that is signed off at -40 C.

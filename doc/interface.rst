@@ -39,7 +39,7 @@ A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and ``s_a
 In the rules below, edge ``e`` is the rising edge that ends the cycle in which the block takes the named beat from its input register. ``s_axis_tready`` is low in these cases and high otherwise:
 
 - Reset. It is low as given in section "Reset".
-- End of a map. After the last beat of a map, it falls at edge ``e`` and rises at the edge that starts step ``SSS_MAP_STEPS - 1`` of that map in the tiles. The drain that ends in that step waits while the previous map still has a record that has not been taken, so ``site_ready`` held low also holds the stream.
+- End of a map. After the last beat of a map, it falls at edge ``e`` and rises at edge ``max(e, T) + SSS_MAP_STEPS - 2047``, which starts step ``SSS_MAP_STEPS - 1`` of that map in the tiles. ``T`` is the edge at which the last record of the previous map is taken, or 0 when none is waiting, because the drain that ends in that step waits for it. With no record waiting and ``SSS_MAP_STEPS`` at 4,362, the rise comes at edge ``e + 2315``. ``site_ready`` held low thus also holds the stream.
 - First beat of a configuration packet. It is low in the cycle after edge ``e``. From then until the second beat is accepted, it is high in every other cycle.
 - Second beat of a configuration packet. When the beat is well formed, it is low for two cycles from the edge at which the beat was accepted, while the tiles load configuration words 0, 1 and 2.
 - Last beat of a malformed packet. It falls at edge ``e`` and stays low until the error record is loaded into the site record register, and rises at the edge at which ``site_valid`` rises with that record.

@@ -102,16 +102,15 @@ A netlist may be a Verilog file or a database, from which the script writes the 
 Results
 -------
 
-The tile was run through global placement with these hooks, and the top through global placement with a stand-in view of the tile. The final netlists are not built yet, so the design review's scan case stays open until the runs below are repeated on them.
+The shift simulation passes on the routed netlists of both levels (``make scan-shift``, on ``6_final`` of each level):
 
-===============================  ====================================  ===========================================
-Netlist                          Run                                   Result
-===============================  ====================================  ===========================================
-tile, stitched (3_1)             tile                                  pass, 1,839 and 1,838
-tile, placed (3_3)               tile                                  pass, 1,839 and 1,838
-tile, stitched (3_1)             tile, ``scan_cut_link.txt``           fail, chain 1 broken, chain 0 1,839
-top (3_1) with the placed tile   top                                   pass, 8 chains of 2,165
-top (3_3) with the placed tile   top                                   pass, 8 chains of 2,165
-===============================  ====================================  ===========================================
+=======================================  ==============  ==========================================
+Netlist                                  Run             Result
+=======================================  ==============  ==========================================
+tile, routed                             tile_06 run 3   pass, 2 chains of 1,847 flops (3,694)
+top, routed, with the routed tile        top_04          pass, 8 chains of 2,173 flops (17,384)
+=======================================  ==============  ==========================================
 
-After the top's timing-driven placement, the last flop of each chain lies 78 to 219 um from its ``scan_out`` pin. In the placed tile the links average 28 um from flop to flop.
+Every flop of the netlists is on a chain, and every chain has the same length. These are the results given in CSARDAS-SSS project checks, section "Results on the block", and they cover the scan case of the design review.
+
+Before the final netlists were built, the tile was run at stitching (3_1) and after placement (3_3), and the top's stitched and placed netlists with the placed tile. Those runs passed with chains of 1,839 and 1,838 flops in the tile and 2,165 at the top, and the tile with ``scan_cut_link.txt`` failed on its broken chain 1, as it must. After the top's timing-driven placement, the last flop of each chain lay 78 to 219 um from its ``scan_out`` pin. In the placed tile the links average 28 um from flop to flop.
