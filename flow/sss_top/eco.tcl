@@ -90,6 +90,23 @@ eco_mode shift
 repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
 eco_mode func
 repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 eco_route
 eco_extract
+
+# CLOSING ROUNDS
+# Each routing moves the slack by up to 0.25 ns (run top_05d), so the repair is repeated, at
+# most twice more, while setup or hold reads negative on the extraction.
+for { set round 1 } { $round <= 2 } { incr round } {
+  if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+    break
+  }
+  global_route -start_incremental
+  eco_mode shift
+  repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
+  eco_mode func
+  repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  eco_route
+  eco_extract
+}
