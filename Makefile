@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 
 BUILD := $(CURDIR)/build
 ORFS_WORK := $(BUILD)/orfs
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 SIGNOFF = signoff run -j $(NUM_CORES)
 
 .PHONY: help
@@ -139,7 +139,8 @@ ci-flow: tile-global-place
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff build-all signoff-tile signoff-top checks
-# The tile's sign-off runs beside the top's flow, which needs only the tile's views.
+# The tile's sign-off runs beside the top's flow, which needs only the tile's views. ORFS is
+# always called with -j 1, since its stages are not safe to run in parallel.
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract
