@@ -69,8 +69,10 @@ foreach path [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] {
 }
 set_dont_touch [get_nets s_axis_tready]
 
+# Setup repair keeps every buffer: on the routed top, a removed buffer's merged net stopped the
+# incremental router with signal 11 (run top_05d).
 repair_design
-repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 eco_mode shift
 repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
 eco_mode func
@@ -90,7 +92,7 @@ eco_mode shift
 repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
 eco_mode func
 repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 eco_route
 eco_extract
 
@@ -106,7 +108,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
   repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
   eco_mode func
   repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   eco_route
   eco_extract
 }
