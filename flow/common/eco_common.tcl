@@ -17,12 +17,23 @@ proc eco_extract { } {
   # rather than taking them as bare pins (EST-0027). Every other net keeps the extraction.
   estimate_parasitics -placement
   set rules [expr { [info exists ::env(SSS_RCX_RULES)] ? $::env(SSS_RCX_RULES) : $::env(RCX_RULES) }]
-  if { ![info exists ::eco_corner_defined] } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(RESULTS_DIR)/eco.spef
+
+  # OpenRCX runs in a session of its own on a copy of the database, since it leaves its
+  # segments in the database it extracts, and a database written after it read thousands of
+  # Metal2 minimum-area markers in sign-off's routing check (run tile_07 run 6).
+  set copy $::env(RESULTS_DIR)/eco_extract.odb
+  set script $::env(RESULTS_DIR)/eco_extract.tcl
+  write_db $copy
+  set channel [open $script w]
+  puts $channel "read_db $copy"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $rules"
+  puts $channel "write_spef $::env(RESULTS_DIR)/eco.spef"
+  close $channel
+  set threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4 }]
+  exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit $script \
+    >& $::env(RESULTS_DIR)/eco_extract.log
+  file delete $copy
 
   # Sign-off times the slow corner with maximum and the fast one with minimum RC, 12% of
   # capacitance either side of the nominal extraction, and the flow's own final report does not.

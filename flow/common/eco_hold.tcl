@@ -20,7 +20,7 @@ repair_timing -hold -hold_margin $margin -verbose
 
 # The delay cells may cost a few paths their last picoseconds of setup.
 eco_mode func
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
 eco_route
 
 # ELECTRICAL
