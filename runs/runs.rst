@@ -20,6 +20,8 @@ tile_06_run1           2026-12-23  34fc70f  sign-off               -0.002     -0
 tile_06_run2           2026-12-23  3d4b7b6  sign-off               -0.009     -0.009     -0.212     0         0      493,413      61%
 tile_06_run3           2026-12-24  a9f28ff  sign-off               +0.022     0.000      -0.093     0         0      493,747      62%
 tile_06_run4           2026-12-24  ffc8bfb  sign-off, no GDS       -0.048     -0.048     -0.012     0         n/a    509,073      63%
+tile_07_run5           2026-12-24  ca18c09  sign-off               -0.190     -2.552     +0.067     0         0      500,851      62%
+tile_07_run6           2026-12-24  3405990  final, flow RCX         +0.263     0.000      +0.056     0         n/a    n/a          n/a
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -27,7 +29,10 @@ corner and hold in func mode at the fast corner, with its extraction. DRC is the
 sign-off.
 
 Records: ``tile_01_scan_place.rst``, ``tile_02_clock_tree.rst``, ``tile_03_route.rst``,
-``tile_04_signoff.rst``, ``tile_05_clock_gates.rst`` (the tree trials), ``tile_06_signoff.rst``.
+``tile_04_signoff.rst``, ``tile_05_clock_gates.rst`` (the tree trials), ``tile_06_signoff.rst``,
+``tile_07_budget_eco.rst`` (input hold budget, ECO on extracted parasitics). Run 6 read 8,772
+Metal2 and 894 Metal3 minimum-area markers in ``signoff run --only routing``, since its ECO
+extracted the database in place (``top_06_views_eco.rst``).
 
 Top runs
 --------
@@ -65,6 +70,10 @@ top_03g_gate_enables    2026-12-23  9baa9e3  clock tree, repaired        -0.272 
 top_03g_gate_enables    2026-12-23  9baa9e3  global route                n/a        n/a        n/a        0         n/a    392,449      69%
 top_03g_gate_enables    2026-12-23  9baa9e3  final, extracted            -0.316     -6.148     +0.016     0         0      392,585      69%
 top_04_eco              2026-12-24  ffc8bfb  sign-off                    -0.562     -10.29     -0.230     0         0      398,137      n/a
+top_05a_views           2026-12-24  3405990  final, flow extraction      -0.819     -13.061    +0.060     0         n/a    n/a          n/a
+top_05b_east_region     2026-12-24  aea825d  sign-off, partial           -0.498     n/a        +0.006     0         n/a    n/a          n/a
+top_05c_corner_rc       2026-12-24  9d645d5  routed, ECO extraction      -0.476     n/a        +0.046     n/a       n/a    n/a          n/a
+top_05d_insert_reg      2026-12-24  26b6604  routed, ECO extraction      +0.066     n/a        -0.000     n/a       n/a    n/a          n/a
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -80,4 +89,9 @@ in shift mode at the fast corner (func hold is met), the tile timed by its Liber
 Records: ``top_01_tile_registers.rst`` (runs 01a and 01b use the stand-in tile view),
 ``top_02_tile_views.rst``, ``top_03_floorplan.rst`` (side regions, density, flow-mode
 constraints), ``top_03_clock_route.rst`` (clock regions, the routed top) and
-``top_04_eco_signoff.rst`` (the ECO on the routed top, the sign-off run).
+``top_04_eco_signoff.rst`` (the ECO on the routed top, the sign-off run), ``top_05_stream_clock.rst``
+(stream port clock branch) and ``top_06_views_eco.rst`` (05a to 05d: tile views, east region,
+ECO on sign-off's corner parasitics). The 05 rows after 05a read the ECO's extraction at sign-off's
+corner capacitance; 05b's row is ``signoff run --only slack,electrical,clocks,antenna``. 05c was
+stopped after the ECO's first extraction, and 05d (the selector's insertion register) stopped with
+signal 11 in the ECO's second round, after its first extraction had read the figures given.
