@@ -10,6 +10,10 @@ eco_mode func
 global_route -start_incremental
 estimate_parasitics -placement
 
+# Detailed routing lengthens long nets beyond their estimate (run top_06), so slew and
+# capacitance are repaired with a margin in percent.
+set electrical_margin 30
+
 # CLOCK DRIVERS
 # A clock buffer or gate clone with more loads than the kit's fanout of 8, or
 # whose output slew at the slow corner exceeds SSS_ECO_CLOCK_SLEW, gets a twin
@@ -71,7 +75,7 @@ set_dont_touch [get_nets s_axis_tready]
 
 # Setup repair keeps every buffer: on the routed top, a removed buffer's merged net stopped the
 # incremental router with signal 11 (run top_05d).
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 eco_mode shift
 repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
@@ -87,7 +91,7 @@ eco_route
 # so hold is repaired again with the slew, capacitance and fanout.
 eco_extract
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 eco_mode shift
 repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
 eco_mode func
@@ -97,13 +101,17 @@ eco_route
 eco_extract
 
 # CLOSING ROUNDS
-# Each routing moves the slack by up to 0.25 ns (run top_05d), so the repair is repeated, at
-# most twice more, while setup or hold reads negative on the extraction.
+# Each routing moves the slack by up to 0.25 ns (run top_05d) and lengthens some long nets again,
+# so the repair is repeated, at most twice more, while setup, hold, slew or capacitance reads a
+# violation on the extraction.
 for { set round 1 } { $round <= 2 } { incr round } {
-  if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+  set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  utl::info FLW 71 "closing round $round: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold, $electrical slew and capacitance violations"
+  if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0 } {
     break
   }
   global_route -start_incremental
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   eco_mode shift
   repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
   eco_mode func
