@@ -1,31 +1,31 @@
 name,figure,value
 sss_tile,bench_ingest_cycles,2048
 sss_tile,bench_map_period_cycles,4367
-sss_tile,bench_site_latency_cycles,2436
-sss_tile,cell_area_um2,493981
+sss_tile,bench_site_latency_cycles,2437
+sss_tile,cell_area_um2,487154
 sss_tile,core_area_um2,802908
 sss_tile,die_area_um2,823738
 sss_tile,excepted_endpoints,0
 sss_tile,exceptions,4
-sss_tile,hold_slack_ns,-0.093086
+sss_tile,hold_slack_ns,0.067652
 sss_tile,period_ns,8.695
-sss_tile,power_mw,27.7721
-sss_tile,setup_slack_ns,0.021559
+sss_tile,power_mw,27.706
+sss_tile,setup_slack_ns,0.045963
 sss_tile,synth_cells,22513
 sss_tile,timed_endpoints,17436
-sss_tile,wire_length_um,1.32636e+06
+sss_tile,wire_length_um,1.31238e+06
 sss_top,bench_ingest_cycles,2048
 sss_top,bench_map_period_cycles,4367
-sss_top,bench_site_latency_cycles,2436
-sss_top,cell_area_um2,398137
+sss_top,bench_site_latency_cycles,2437
+sss_top,cell_area_um2,394191
 sss_top,core_area_um2,6.2331e+06
 sss_top,die_area_um2,6.31389e+06
 sss_top,excepted_endpoints,0
 sss_top,exceptions,4
-sss_top,hold_slack_ns,-0.230172
+sss_top,hold_slack_ns,0.081542
 sss_top,period_ns,8.695
-sss_top,power_mw,137.942
-sss_top,setup_slack_ns,-0.561826
-sss_top,synth_cells,17898
-sss_top,timed_endpoints,13588
-sss_top,wire_length_um,2.60144e+06
+sss_top,power_mw,138.981
+sss_top,setup_slack_ns,0.113487
+sss_top,synth_cells,17850
+sss_top,timed_endpoints,13710
+sss_top,wire_length_um,2.61089e+06
