@@ -22,6 +22,7 @@ tile_06_run3           2026-12-24  a9f28ff  sign-off               +0.022     0.
 tile_06_run4           2026-12-24  ffc8bfb  sign-off, no GDS       -0.048     -0.048     -0.012     0         n/a    509,073      63%
 tile_07_run5           2026-12-24  ca18c09  sign-off               -0.190     -2.552     +0.067     0         0      500,851      62%
 tile_07_run6           2026-12-24  3405990  final, flow RCX         +0.263     0.000      +0.056     0         n/a    n/a          n/a
+clean_01_tile          2026-12-24  226c92a  sign-off, PASS          +0.046     0.000      +0.068     0         0      487,154      61%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -30,7 +31,8 @@ sign-off.
 
 Records: ``tile_01_scan_place.rst``, ``tile_02_clock_tree.rst``, ``tile_03_route.rst``,
 ``tile_04_signoff.rst``, ``tile_05_clock_gates.rst`` (the tree trials), ``tile_06_signoff.rst``,
-``tile_07_budget_eco.rst`` (input hold budget, ECO on extracted parasitics). Run 6 read 8,772
+``tile_07_budget_eco.rst`` (input hold budget, ECO on extracted parasitics),
+``clean_01_signoff.rst`` (the clean ``make signoff`` run of both levels). Run 6 read 8,772
 Metal2 and 894 Metal3 minimum-area markers in ``signoff run --only routing``, since its ECO
 extracted the database in place (``top_06_views_eco.rst``).
 
@@ -74,6 +76,7 @@ top_05a_views           2026-12-24  3405990  final, flow extraction      -0.819 
 top_05b_east_region     2026-12-24  aea825d  sign-off, partial           -0.498     n/a        +0.006     0         n/a    n/a          n/a
 top_05c_corner_rc       2026-12-24  9d645d5  routed, ECO extraction      -0.476     n/a        +0.046     n/a       n/a    n/a          n/a
 top_05d_insert_reg      2026-12-24  26b6604  routed, ECO extraction      +0.066     n/a        -0.000     n/a       n/a    n/a          n/a
+clean_01_top            2026-12-24  226c92a  sign-off, FAIL electrical   +0.113     0.000      +0.082     0         0      394,191      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's

@@ -2,56 +2,62 @@
 
 CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection processor, built as one hard macro on IHP SG13G2 at 115 MHz. It takes a 128 x 128 lidar elevation map on a 128-bit AXI4-Stream port, flags hazards by Sobel slope and 3 x 3 roughness, dilates them by a 15-cell disk, runs a 3-4 chamfer distance in two passes, scores every cell by safety and fuel cost, and sends up to eight ranked landing sites as 64-bit records. Four copies of one logic-only tile (`sss_tile`, one 32-column strip each) sit in a top (`sss_top`) with the stream ingest, the halo feeder, four 512x64 SRAMs and the site selector.
 
-![Top level after placement, run top_03d: four tiles, four SRAMs, the selector in the east region](runs/top_03_placed.png)
+![Routed top of the clean sign-off run: four tiles, four SRAMs, the selector in the east region](runs/clean_top_final.png)
 
-**The design is not signed off.** Both levels have been routed, streamed to GDS and run through `signoff run` in full, and neither run says SIGNOFF PASS. What stands is listed in `signoff/pending` and in the table below. The RTL is frozen (see the specification, section "RTL freeze").
+**The tile is signed off; the top is not.** In the clean sign-off run `clean_01` (flow at commit 226c92a), `signoff run` gave SIGNOFF PASS for `sss_tile` and SIGNOFF FAIL for `sss_top`, whose only failing check is electrical (slew and capacitance on a few long selector nets). Timing, DRC, LVS, antennas, IR drop, clocks and the levels check pass at the top. The project's flat timing across both levels misses by -0.083 ns (setup) and -0.018 ns (hold) on two reset paths. What stands open is listed in `signoff/pending` and below. The RTL is frozen, with one change after freeze listed in the specification (change 8).
 
 ## Targets and results
 
+Figures from the clean sign-off run `clean_01` (runs/clean_01_signoff.rst) unless the run column says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ingest of one map | 2,048 cycles | 2,048 | bench `test=workload` |
-| Last site record after the map's last beat | at most 2,600 cycles | 2,436 | bench `test=workload` |
-| Map period | | 4,367 cycles | bench `test=workload` |
-| Tile setup, slow corner, 8.695 ns | met at sign-off | +0.022 ns, extracted | tile_06 run 3 (sign-off) |
-| Tile hold, fast corner | met at sign-off | -0.093 ns at 87 gate enables | tile_06 run 3 (sign-off) |
-| Tile DRC, LVS, antennas, IR drop, gate-level runs | clean, 1.5% a level | all pass, IR drop 0.094% | tile_06 run 3 (sign-off) |
-| Tile clock insertion | at most 1.2 ns (plan budget) | 1.01 to 1.33 ns | tile_06 run 3, `make tile-clock` |
-| Window file share of the tile's cell area | at most 45% | 26.50% | `make window-share`, tile_06 run 3 |
-| Top setup, slow corner | met at sign-off | -0.562 ns at 66 selector endpoints | top_04 (sign-off) |
-| Top hold, fast corner | met at sign-off | met in func, -0.230 ns in shift (tile outputs into the selector) | top_04 (sign-off) |
-| Top global-route overflow, router DRC | 0 | 0 and 0 | top_03d, top_04 |
-| Top DRC, LVS, IR drop, gate-level runs | clean, 1.5% a level | all pass, IR drop 0.085%; one antenna net (ratio 349.8 against 200) | top_04 (sign-off) |
-| Flat timing of both levels | met | func setup -0.702 ns, hold -0.016 ns; shift met | `make flat-timing`, tile_06 run 3 and top_04 |
-| Top registers' insertion | at most 4.6 ns | 1.29 to 2.00 ns | top_04, `make top-clock` |
-| Stream port registers' insertion | at most 1.5 ns | 1.74 ns | top_04 |
-| Port registers against the mean | within 0.5 ns | 0.43 ns | top_04 |
-| Top tree to each tile's clk pin | at most 1.2 ns (plan budget) | 0.62 to 1.25 ns | top_04 |
-| clk pin to `s_axis_tready` | at most 2.8 ns | 3.07 ns (2.42 ns before the ECO's hold buffer) | top_04, top_03g |
-| Scan | 2 chains a tile, 8 at the top | tile 2 x 1,847 flops, top 8 x 2,173; the shift simulation passes on both routed netlists | `make scan-shift`, tile_06 run 3 and top_04 |
-| Tile cells at synthesis | about 17,000 planned | 21,162 logic, 22,513 all | tile synthesis |
-| Top's own cells at synthesis | about 14,000 planned | 13,306 | top synthesis (tiles as black boxes) |
-| Mutants caught | 26 of 30 over all, 14 of 20 in control | tile 30 of 30 and 17 of 20; top 29 of 30 and 16 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100% of 576 lines, 98.95% of 287 branches | `signoff --only coverage` |
+| Ingest of one map | 2,048 cycles | 2,048 | clean_01, bench `workload` |
+| Last site record after the map's last beat | at most 2,600 cycles | 2,437 | clean_01, bench |
+| Tile sign-off | SIGNOFF PASS | PASS (27 checks; also with `--release`) | clean_01 |
+| Tile setup / hold, 8.695 ns | met | +0.046 / +0.068 ns | clean_01 |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.094% | clean_01 |
+| Top sign-off | SIGNOFF PASS | FAIL: electrical (slew 3.186 ns against 2.507 on 18 pins, cap 767 fF against 600 on 6 pins) | clean_01 |
+| Top setup / hold | met | +0.113 / +0.082 ns | clean_01 |
+| Top DRC, LVS, antennas, IR drop, levels | clean, 1.5% a level | pass, IR drop 0.168% | clean_01 |
+| Flat timing of both levels | met in both modes | func setup -0.083 ns, hold -0.018 ns (reset paths); shift met | clean_01, `make flat-timing` |
+| Stream port registers' insertion | at most 1.5 ns | 1.454 ns | clean_01, `make top-clock` |
+| clk pin to `s_axis_tready` | at most 2.8 ns | 2.634 ns | clean_01, `make top-clock` |
+| Every register's insertion | at most 4.6 ns | 1.16 to 1.89 ns (top), 2.49 ns (tile registers) | clean_01 |
+| Port registers from the mean | within 0.5 ns | 0.477 ns | clean_01 |
+| Tile tree / top tree to tile pins (derived allocations) | 1.4 / 1.3 ns | 1.340 / 1.147 ns | clean_01 |
+| Scan shift | every chain | tile 2 x 1,847, top 8 chains of 2,175 to 2,176 flops, pass | clean_01, `make scan-shift` |
+| Four-state check, window file share | pass, at most 45% | pass, 26.83% | clean_01 |
+| Die outline | frozen at RTL freeze | 720.00 x 1,144.08 and 3,553.92 x 1,776.60 um | clean_01 (goal `die_area_um2` passes) |
+| Cells at synthesis | about 17,000 a tile planned | tile 22,513, top's own 17,850 | clean_01 |
+| Mutants, coverage | 85% / 70%, 90% | tile 96.7% / 85.0%, top 96.7% / 80.0%; 100% lines and branches | clean_01 |
 
-Top figures rest on the tile's abstract (its LEF and Liberty views), as a hierarchical sign-off does. The flat timing across both levels (`make flat-timing`) is the project's own check of that. Run records are in `runs/`, and `runs/runs.rst` holds the table of runs with the commit of each (tile_06 run 3 on a9f28ff, run 4 and top_04 on ffc8bfb); the bench figures are from the sign-off runs of both levels on those commits.
+## Release 1.0
+
+Release 1.0 is the tile of `clean_01` and the top of `clean_01` as its best routed database. `signoff run --release` gave SIGNOFF PASS for `sss_tile`. The top is not signed off: its electrical check fails (slew up to 3.186 ns and capacitance up to 767 fF on selector nets after detailed routing, cause and next step in runs/clean_01_signoff.rst), and flat timing misses on two reset paths by 0.083 and 0.018 ns. The hand-off views of both levels come from that run (`make handoff`, every view read back).
 
 ## Using it
 
-Tools: the `signoff` sign-off command (the project's sign-off, needed for every check it names), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
+Tools: the `signoff` sign-off command (the project's sign-off: only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts with OpenROAD, Yosys and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and the IHP SG13G2 PDK. `FLOW_HOME` defaults to `/opt/orfs/flow` and `PDK_ROOT` to `/opt/pdk`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` on both levels (lock, design and bench, and coverage and mutants at the top), the tile through global placement with its placed check, `signoff --early` on both levels, and the floorplan check with its failing case.
+It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top), the tile through global placement with its placed check, `signoff run --early` on both levels, and the floorplan check with its failing case, all in `build/ci` and `build/signoff-ci`.
 
-`make signoff` rebuilds both levels from the checkout to GDS (the tile, its views one corner a session, then the top), runs `signoff run` on the tile and then the top, the project's own checks (four-state simulation, window file share, scan shift, clock reports at both levels, flat timing) and writes the hand-off views to `build/handoff`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists, SPEF at both corners and SDC for each mode. It takes about three hours; this session ran its stages one by one rather than the whole target, and `make handoff` on the databases of tile_06 run 3 and top_04. `make help` lists the flow targets by level and stage. Build output goes to `build/`.
+    make signoff SIGNOFF_FLAGS=--record
+
+rebuilds both levels from the checkout to GDS (the tile, its timing views one corner a session, then the top, with the tile's sign-off beside the top's flow), runs `signoff run` on both levels, the project's own checks (four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and `make handoff`. It takes about two and a half hours at 4 to 8 threads. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
+
+    make handoff
+
+needs both sign-off runs under `build/signoff`. It writes, for each level, GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF at both corners, SDC for each mode and the scan chain file to `build/handoff`, and reads every view back once (`make handoff-check`: LEF and Liberty in OpenROAD, SDC and SPEF on the netlist in OpenSTA, GDS in KLayout). `make help` lists every target.
 
 ## Documents
 
-- `doc/spec.rst`: the specification (function, microarchitecture, changes to the plan, RTL freeze), with its chapters `doc/tile_mask.rst`, `doc/tile_distance.rst`, `doc/top.rst`, `doc/floorplan.rst` and `doc/flow.rst`.
-- `doc/interface.rst`: everything seen at the ports.
-- `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
+- `doc/spec.rst`: the specification (function, microarchitecture, size, changes to the plan, RTL freeze), with its chapters `doc/tile_mask.rst`, `doc/tile_distance.rst`, `doc/top.rst`, `doc/floorplan.rst` and `doc/flow.rst`.
+- `doc/interface.rst`: everything seen at the ports. `doc/integration.rst`: the integration notes for the chip team.
+- `doc/design_review.rst`: the review findings, their fixes and the tests or runs that cover them.
 - `doc/verification.rst`, `doc/checks.rst`, `doc/scan.rst`: testbench, own checks, scan.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
