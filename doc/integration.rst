@@ -3,29 +3,24 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.695 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Every figure below names the run that produced it, as the table of runs names it (``runs/runs.rst`` and ``runs/signoff.csv``). The hand-off views were written from the databases of tile_06 run 3 and top_04, except the tile's Liberty views among them, which came from the tile's global placement (section What rests on a model).
+Every figure in the sign-off status below names the run that produced it, as the table of runs names it (``runs/runs.rst`` and ``runs/signoff.csv``). The hand-off views are those of the clean sign-off run clean_01, written by ``make handoff`` and read back once. Figures in later sections that name tile_06 run 3 or top_04 come from the runs before it and were not measured again.
 
 Sign-off status
 ---------------
 
-Neither level is signed off. Both were routed, streamed to GDS and run through ``signoff run`` in full. The tile run (tile_06 run 3) ends ``SIGNOFF OPEN`` and the top run (top_04) ends ``SIGNOFF FAIL``. Every miss stands in ``signoff/pending`` with its figure:
+In run clean_01 (``make signoff`` from a clean checkout, flow at commit 226c92a) the tile ends ``SIGNOFF PASS``, also with ``--release``, and the top ends ``SIGNOFF FAIL`` on its electrical check alone. What stands open is in ``signoff/pending``:
 
 ============================  ==========================================================  =============
 Item                          Figure                                                      Run
 ============================  ==========================================================  =============
-tile hold, fast corner        -0.093 ns at 87 clock gate enables                          tile_06 run 3
-top setup, slow corner        -0.562 ns at 66 endpoints in the selector's charge lanes    top_04
-top hold in shift, fast       -0.230 ns, tile score outputs into the selector             top_04
-top electrical                fanout 12 on 17 clock buffers, slew up to 2.715 ns          top_04
-top antenna                   one Metal2 net, ratio 349.8 against 200                     top_04
-clk pin to ``s_axis_tready``  3.070 ns against 2.8 ns                                     top_04
-stream port registers         1.741 ns of insertion against 1.5 ns                        top_04
-top tree to tile 0's ``clk``   1.245 ns against 1.2 ns (plan)                              top_04
-tile's own clock tree         1.010 to 1.327 ns against 1.2 ns (plan)                     tile_06 run 3
-flat timing of both levels    func setup -0.702 ns, func hold -0.016 ns                   tile_06 run 3 and top_04
+top electrical, slow corner   slew 3.186 ns against 2.507 on 18 pins, capacitance 767 fF  clean_01
+                              against 600 on 6 pins, long selector nets
+flat timing of both levels    func setup -0.083 ns (recovery, top reset into              clean_01
+                              ``u_ingest/ready``), func hold -0.018 ns (removal inside
+                              tile 0); shift met
 ============================  ==========================================================  =============
 
-Passed at both levels: DRC with the kit's deck and no waiver, LVS, static IR drop, the power grid checks, equivalence, the gate-level bench runs, coverage and mutants. The scan shift simulation passes on both final netlists.
+Passed at both levels in clean_01: setup and hold in both modes at every corner (tile +0.046 and +0.068 ns, top +0.113 and +0.082 ns), DRC with the kit's deck and no waiver, LVS, antennas, static IR drop (tile 0.094%, top 0.168%), clocks, the power grid checks, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's clock reports pass (stream port registers 1.454 ns, ``s_axis_tready`` 2.634 ns from the clk pin, port registers within 0.477 ns of the mean), and so do the scan shift simulation and the four-state check.
 
 The chip team should therefore take the views as those of the best routed databases, not of a signed-off block.
 
