@@ -38,8 +38,12 @@ Sign-off
 
 ``lock`` reads not applicable in the clone, which has no lock folder beside it; CI compares the
 lock. ``record`` reads not applicable, since the run wrote its figures (``runs/signoff.csv``).
-``signoff run --release signoff/sss_tile.toml`` on the same tile: ``SIGNOFF PASS sss_tile: 28
-passed`` (record compared and passed).
+``signoff run --release`` on the same databases, each with its own ``--out``::
+
+    SIGNOFF PASS sss_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL sss_top (not signed off): 29 passed; failed: electrical; not applicable: lock, frozen, rebuilt, faults
+
+Both release runs compared their figures with ``runs/signoff.csv`` and passed the record check.
 
 =============================  ==================  ==================
 Figure                         sss_tile            sss_top
