@@ -210,7 +210,7 @@ endef
 
 handoff: top-abstract
 	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),)
-	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_WORK)/reports/ihp-sg13g2/sss_top/base,$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB))
+	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_REPORTS),$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB))
 	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
 	$(MAKE) handoff-check
 

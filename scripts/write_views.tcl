@@ -5,6 +5,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(VIEWS_LEVEL)
 set corner $::env(VIEWS_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source $root/flow/common/corner_spef.tcl
 
 # LIBRARIES
 set corner_name(slow) slow_1p08V_125C
@@ -27,21 +28,8 @@ if {$level eq "sss_top"} {
 read_db $::env(VIEWS_DB)
 set routed [expr {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""}]
 if {$routed} {
-  # Sign-off times the slow corner with maximum and the fast one with minimum RC, 12% of
-  # capacitance from the nominal extraction, so the view reads the SPEF with its unit scaled.
-  set scale(slow) 1.12
-  set scale(typ) 1
-  set scale(fast) 0.88
-  set input [open $::env(VIEWS_SPEF)]
-  set spef [read $input]
-  close $input
-  if {[regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale($corner) PF" spef] != 1} {
-    error "write_views: $::env(VIEWS_SPEF) has no *C_UNIT 1 PF line to scale"
-  }
   set scaled $::env(VIEWS_OUT)/${level}_$corner.spef
-  set output [open $scaled w]
-  puts -nonewline $output $spef
-  close $output
+  write_corner_spef $::env(VIEWS_SPEF) $corner $scaled
   read_spef $scaled
   file delete $scaled
   set ::clock_tree_built 1

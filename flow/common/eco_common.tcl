@@ -1,3 +1,5 @@
+source [file join [file dirname [file normalize [info script]]] corner_spef.tcl]
+
 # SIGN-OFF MODE
 # The SDC takes its mode from SIGNOFF_MODE when it is read, and reading it again overrides the
 # case analysis, clock and port budgets of the previous mode.
@@ -35,25 +37,8 @@ proc eco_extract { } {
     >& $::env(RESULTS_DIR)/eco_extract.log
   file delete $copy
 
-  # Sign-off times the slow corner with maximum and the fast one with minimum RC, 12% of
-  # capacitance either side of the nominal extraction, and the flow's own final report does not.
-  # Each corner reads a copy of the nominal SPEF with its capacitance unit scaled.
-  foreach { corner scale } { slow 1.12 fast 0.88 } {
-    set input [open $::env(RESULTS_DIR)/eco.spef]
-    set output [open $::env(RESULTS_DIR)/eco_$corner.spef w]
-    set scaled 0
-    while { [gets $input line] >= 0 } {
-      if { [regexp {^\*C_UNIT 1 PF$} $line] } {
-        set line "*C_UNIT $scale PF"
-        incr scaled
-      }
-      puts $output $line
-    }
-    close $input
-    close $output
-    if { $scaled != 1 } {
-      utl::error FLW 70 "eco.spef has no *C_UNIT 1 PF line to scale for the $corner corner"
-    }
+  foreach corner { slow fast } {
+    write_corner_spef $::env(RESULTS_DIR)/eco.spef $corner $::env(RESULTS_DIR)/eco_$corner.spef
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
   }
   report_worst_slack -max -digits 3

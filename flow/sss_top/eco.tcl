@@ -90,15 +90,19 @@ eco_route
 # The first round's routing moves hold by a few tens of picoseconds (-0.018 ns in run top_05b),
 # so hold is repaired again with the slew, capacitance and fanout.
 eco_extract
-global_route -start_incremental
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-eco_mode shift
-repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
-eco_mode func
-repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-eco_route
-eco_extract
+
+proc eco_repair_round { electrical_margin } {
+  global_route -start_incremental
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  eco_mode shift
+  repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
+  eco_mode func
+  repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  eco_route
+  eco_extract
+}
+eco_repair_round $electrical_margin
 
 # CLOSING ROUNDS
 # Each routing moves the slack by up to 0.25 ns (run top_05d) and lengthens some long nets again,
@@ -110,13 +114,5 @@ for { set round 1 } { $round <= 2 } { incr round } {
   if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0 } {
     break
   }
-  global_route -start_incremental
-  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-  eco_mode shift
-  repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
-  eco_mode func
-  repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-  eco_route
-  eco_extract
+  eco_repair_round $electrical_margin
 }

@@ -2,6 +2,7 @@ TOP_PROJECT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK ?= $(TOP_PROJECT)/build/flow_top
 TOP_CORES ?= 4
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sss_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/sss_top/base
 TOP_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_PROJECT)/flow/sss_top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
