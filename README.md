@@ -34,7 +34,7 @@ Figures from the clean sign-off run `clean_01` (runs/clean_01_signoff.rst) unles
 
 ## Release 1.0
 
-Released at commit 768addd (the flow of the last code change) with the records that follow it on main. Release 1.0 is the tile of `clean_01` and the top of `clean_01` as its best routed database. `signoff run --release` gave SIGNOFF PASS for `sss_tile` (28 checks) and SIGNOFF FAIL for `sss_top` (29 checks pass, electrical fails). The top is not signed off: its electrical check fails (slew up to 3.186 ns and capacitance up to 767 fF on selector nets after detailed routing, cause and next step in runs/clean_01_signoff.rst), and flat timing misses on two reset paths by 0.083 and 0.018 ns. The hand-off views of both levels come from that run (`make handoff`, every view read back).
+Released from the databases of `clean_01`, whose flow is that of commit 226c92a; the scripts changed since then only as recorded in the run record (the follow-up ECO of 768addd, and 6813254, which merges duplicated script code with outputs unchanged). Release 1.0 is the tile of `clean_01` and the top of `clean_01` as its best routed database. `signoff run --release` gave SIGNOFF PASS for `sss_tile` (28 checks) and SIGNOFF FAIL for `sss_top` (29 checks pass, electrical fails). The top is not signed off: its electrical check fails (slew up to 3.186 ns and capacitance up to 767 fF on selector nets after detailed routing, cause and next step in runs/clean_01_signoff.rst), and flat timing misses on two reset paths by 0.083 and 0.018 ns. The hand-off views of both levels come from that run (`make handoff`, every view read back).
 
 ## Using it
 
