@@ -95,5 +95,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
 # and the changed nets are routed again (ECO).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sss_top/eco.tcl
 export SSS_ECO_SETUP_MARGIN = 0.1
-export SSS_ECO_HOLD_MARGIN = 0.08
+# The tile's fast view gives a clock-to-output up to 0.06 ns later than its netlist does in flat
+# timing (run top_07: 0.778 against 0.727 ns into an SRAM data pin), so the top's hold margin is
+# 0.08 ns plus that.
+export SSS_ECO_HOLD_MARGIN = 0.15
 export SSS_ECO_CLOCK_SLEW = 0.2

@@ -3,6 +3,7 @@
 # and then functional mode. A second round repairs slew, capacitance, fanout and hold after the
 # first round's routing, so that the last change is checked too.
 source $::env(SSS_FLOW_COMMON)/eco_common.tcl
+source $::env(SSS_FLOW_COMMON)/electrical_repair.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -21,40 +22,55 @@ set electrical_margin 30
 # longer side. Sign-off holds clock pins to 150 ps at the typical corner. A twin
 # loads its parent's net, so the parents are checked again for fanout, up to
 # the root.
+# The split runs once on the routed database before the first extraction, and again at the end
+# of every later round on the extraction itself: on run top_07 a gate clone read 0.25 ns at the
+# slow corner once extracted, and sign-off 151.4 ps at the typical corner.
 source $::env(SSS_FLOW_COMMON)/clock_split.tcl
-set fanout_limit 8
-set slew_limit $::env(SSS_ECO_CLOCK_SLEW)
-set split 0
-for { set pass 1 } { $pass <= 4 } { incr pass } {
-  set split_before $split
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master_name [[$inst getMaster] getName]
-    if { ![string match clkbuf_* $name] && ![string match clock_* $name] && $master_name != "sg13g2_slgcp_1" } {
-      continue
-    }
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set output $iterm
+# With tag "" the drivers over the slew limit are only counted.
+proc split_clock_drivers { tag } {
+  set block [ord::get_db_block]
+  set fanout_limit 8
+  set slew_limit $::env(SSS_ECO_CLOCK_SLEW)
+  set split 0
+  for { set pass 1 } { $pass <= 4 } { incr pass } {
+    set split_before $split
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master_name [[$inst getMaster] getName]
+      if { ![string match clkbuf_* $name] && ![string match clock_* $name] && $master_name != "sg13g2_slgcp_1" } {
+        continue
       }
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set output $iterm
+        }
+      }
+      if { $output eq "" } {
+        continue
+      }
+      set loads [llength [clock_driver_loads $output]]
+      set slew [get_property [get_pins $name/[[$output getMTerm] getName]] slew_max]
+      if { $loads < 2 || ($loads <= $fanout_limit && ($pass > 1 || $slew <= $slew_limit)) } {
+        continue
+      }
+      if { $tag eq "" } {
+        incr split
+        continue
+      }
+      split_clock_driver $block $inst $output $tag$pass
+      incr split
     }
-    if { $output eq "" } {
-      continue
+    if { $split == $split_before || $tag eq "" } {
+      break
     }
-    set loads [llength [clock_driver_loads $output]]
-    set slew [get_property [get_pins $name/[[$output getMTerm] getName]] slew_max]
-    if { $loads < 2 || ($loads <= $fanout_limit && ($pass > 1 || $slew <= $slew_limit)) } {
-      continue
-    }
-    split_clock_driver $block $inst $output twin$pass
-    incr split
   }
-  if { $split == $split_before } {
-    break
+  if { $tag eq "" } {
+    return $split
   }
+  utl::info FLW 60 "$split clock drivers split for fanout or slew ($tag)"
 }
-utl::info FLW 60 "$split clock drivers split for fanout or slew"
+split_clock_drivers twin
 
 # The extraction comes after the split, since the parasitics must match the netlist that the
 # repair starts from (EST-0104).
@@ -84,6 +100,10 @@ repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
 set gate_hold_parasitics none
 set gate_hold_margin $::env(SSS_ECO_HOLD_MARGIN)
 source $::env(SSS_FLOW_COMMON)/gate_hold.tcl
+# Nets over a limit on the extraction are repaired from its list (electrical_repair.tcl), since
+# repair_design reads them on its estimate. This comes last before the route: after an edit of
+# its own, the resizer's next repair stops with EST-0104.
+repair_extracted_electrical
 eco_route
 
 # ELECTRICAL AND HOLD AFTER THE ROUTE
@@ -99,9 +119,12 @@ proc eco_repair_round { electrical_margin } {
   eco_mode func
   repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  repair_extracted_electrical
+  split_clock_drivers twin_[incr ::eco_round]_
   eco_route
   eco_extract
 }
+set ::eco_round 1
 eco_repair_round $electrical_margin
 
 # CLOSING ROUNDS
@@ -110,8 +133,9 @@ eco_repair_round $electrical_margin
 # violation on the extraction.
 for { set round 1 } { $round <= 2 } { incr round } {
   set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-  utl::info FLW 71 "closing round $round: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold, $electrical slew and capacitance violations"
-  if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0 } {
+  set clock_slew [split_clock_drivers ""]
+  utl::info FLW 71 "closing round $round: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold, $electrical slew and capacitance violations, $clock_slew clock drivers over [format %.2f $::env(SSS_ECO_CLOCK_SLEW)] ns"
+  if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0 && $clock_slew == 0 } {
     break
   }
   eco_repair_round $electrical_margin

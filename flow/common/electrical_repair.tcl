@@ -1,0 +1,171 @@
+# SLEW AND CAPACITANCE FROM THE EXTRACTION
+# repair_design judges each net on its own placement estimate (EST-0027), which reads long routed
+# nets short: on the top of run clean_01 it found every net within its limits where the extraction
+# read 767 fF on six selector buffers and 3.186 ns at their loads. This step takes its list from
+# the parasitics that sta holds, the extraction on a routed database. Each violating net's driver
+# is sized up to the smallest drive that covers the net with a margin; a net whose driver cannot
+# be sized (a block, SRAM or port, a cell that has no larger drive, or one already at the largest
+# drive) gets a buffer beside its driver that takes all its loads. A resized driver keeps its
+# net's extraction; a new buffer's nets are estimated until the next extraction.
+
+# Drives of one cell family, in the order that sizing tries them.
+set ::electrical_strengths {1 2 4 8 16}
+# The driver is sized for this much more than the net reads now.
+set ::electrical_factor 1.4
+# Buffers are numbered across every call, so that each gets a name of its own.
+if { ![info exists ::electrical_buffers] } {
+  set ::electrical_buffers 0
+}
+
+# Violating pins of the report, as a list of {check pin limit value}. A line that names a
+# violation and does not read fails the step.
+proc electrical_violations { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits -digits 4
+  set text [sta::redirect_string_end]
+  set check ""
+  set violations {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if { $line eq "max slew" } {
+      set check slew
+      continue
+    }
+    if { $line eq "max capacitance" } {
+      set check capacitance
+      continue
+    }
+    if { ![string match *VIOLATED* $line] } {
+      continue
+    }
+    if { $check eq "" || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack] } {
+      error "electrical_repair: cannot read the report line '$line'"
+    }
+    lappend violations [list $check $pin $limit $value]
+  }
+  set expected [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  if { $expected > 0 && [llength $violations] == 0 } {
+    error "electrical_repair: sta counts $expected violations and the report lists none"
+  }
+  return $violations
+}
+
+proc electrical_dont_use { cell } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $cell] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The smallest drive of the cell's family at least `factor` times its own, or "" if there is none.
+proc electrical_larger_master { cell factor } {
+  if { ![regexp {^(.*)_([0-9]+)$} $cell -> base strength] } {
+    return ""
+  }
+  foreach candidate $::electrical_strengths {
+    if { $candidate <= $strength || $candidate < $strength * $factor } {
+      continue
+    }
+    set master [[ord::get_db] findMaster ${base}_$candidate]
+    if { $master ne "NULL" && ![electrical_dont_use ${base}_$candidate] } {
+      return $master
+    }
+  }
+  return ""
+}
+
+# Clock nets belong to the clock split, and dont_touch nets (the s_axis_tready path) stay as
+# they are.
+proc electrical_skip_net { db_net } {
+  return [expr { [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK" }]
+}
+
+# One pass over the violations: returns the number of drivers sized and buffers added.
+proc electrical_repair_pass { block pass } {
+  # The worst ratio of value to limit, per net.
+  set ratio [dict create]
+  set nets [dict create]
+  foreach violation [electrical_violations] {
+    lassign $violation check pin_name limit value
+    if { $limit <= 0 } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin ne "" } {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif { [get_ports -quiet $pin_name] ne "" } {
+      # A port's net carries the port's name.
+      set net [get_nets -quiet $pin_name]
+    } else {
+      error "electrical_repair: the report names $pin_name, which is neither pin nor port"
+    }
+    if { $net eq "" } {
+      continue
+    }
+    set net_name [get_full_name $net]
+    dict set nets $net_name $net
+    set value_ratio [expr { $value / $limit }]
+    if { ![dict exists $ratio $net_name] || [dict get $ratio $net_name] < $value_ratio } {
+      dict set ratio $net_name $value_ratio
+    }
+  }
+
+  set sized 0
+  set buffered 0
+  set skipped 0
+  dict for {net_name value_ratio} $ratio {
+    # The database net is found through sta, since the two spell escaped names differently.
+    set net [dict get $nets $net_name]
+    set db_net [sta::sta_to_db_net $net]
+    if { $db_net eq "NULL" } {
+      error "electrical_repair: net $net_name has no database net"
+    }
+    if { [electrical_skip_net $db_net] } {
+      utl::info FLW 84 "electrical pass $pass: $net_name left as it is, a clock or dont_touch net ([format %.2f $value_ratio] of the limit)"
+      incr skipped
+      continue
+    }
+    set factor [expr { $value_ratio * $::electrical_factor }]
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    set master ""
+    if { $driver ne "" } {
+      set inst [$driver getInst]
+      if { ![[$inst getMaster] isBlock] } {
+        set master [electrical_larger_master [[$inst getMaster] getName] $factor]
+      }
+    }
+    if { $master ne "" } {
+      utl::info FLW 81 "electrical pass $pass: [$inst getName] [[$inst getMaster] getName] to [$master getName] ([format %.2f $value_ratio] of the limit on $net_name)"
+      $inst swapMaster $master
+      incr sized
+    } else {
+      # A buffer whose capacitance limit covers the net with the margin: sg13g2_buf_4 holds
+      # 1.2 pF at the slow corner, sg13g2_buf_8 2.4 pF and sg13g2_buf_16 4.8 pF.
+      set buffer [expr { $factor > 4.0 ? "sg13g2_buf_16" : ($factor > 2.0 ? "sg13g2_buf_8" : "sg13g2_buf_4") }]
+      utl::info FLW 82 "electrical pass $pass: $buffer on $net_name ([format %.2f $value_ratio] of the limit)"
+      set number [incr ::electrical_buffers]
+      insert_buffer -buffer_cell $buffer -net $net \
+        -buffer_name electrical_$number -net_name electrical_${number}_net
+      incr buffered
+    }
+  }
+  utl::info FLW 83 "electrical pass $pass: [dict size $ratio] nets over a limit, $sized drivers sized up, $buffered buffers added, $skipped clock or dont_touch nets left"
+  return [expr { $sized + $buffered }]
+}
+
+# Up to three passes, since a buffer or a larger drive loads the net before it.
+proc repair_extracted_electrical { } {
+  set block [ord::get_db_block]
+  for { set pass 1 } { $pass <= 3 } { incr pass } {
+    if { [electrical_repair_pass $block $pass] == 0 } {
+      break
+    }
+  }
+}
