@@ -23,6 +23,7 @@ tile_06_run4           2026-12-24  ffc8bfb  sign-off, no GDS       -0.048     -0
 tile_07_run5           2026-12-24  ca18c09  sign-off               -0.190     -2.552     +0.067     0         0      500,851      62%
 tile_07_run6           2026-12-24  3405990  final, flow RCX         +0.263     0.000      +0.056     0         n/a    n/a          n/a
 clean_01_tile          2026-12-24  226c92a  sign-off, PASS          +0.046     0.000      +0.068     0         0      487,154      61%
+tile_08                2026-12-24  b67c5e9  sign-off, PASS          +0.046     0.000      +0.068     0         0      487,154      61%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -77,6 +78,7 @@ top_05b_east_region     2026-12-24  aea825d  sign-off, partial           -0.498 
 top_05c_corner_rc       2026-12-24  9d645d5  routed, ECO extraction      -0.476     n/a        +0.046     n/a       n/a    n/a          n/a
 top_05d_insert_reg      2026-12-24  26b6604  routed, ECO extraction      +0.066     n/a        -0.000     n/a       n/a    n/a          n/a
 clean_01_top            2026-12-24  226c92a  sign-off, FAIL electrical   +0.113     0.000      +0.082     0         0      394,191      69%
+top_07_extracted        2026-12-24  b67c5e9  sign-off, FAIL clocks       +0.246     0.000      +0.082     0         0      396,170      n/a
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -94,7 +96,8 @@ Records: ``top_01_tile_registers.rst`` (runs 01a and 01b use the stand-in tile v
 constraints), ``top_03_clock_route.rst`` (clock regions, the routed top) and
 ``top_04_eco_signoff.rst`` (the ECO on the routed top, the sign-off run), ``top_05_stream_clock.rst``
 (stream port clock branch) and ``top_06_views_eco.rst`` (05a to 05d: tile views, east region,
-ECO on sign-off's corner parasitics). The 05 rows after 05a read the ECO's extraction at sign-off's
+ECO on sign-off's corner parasitics) and ``top_07_extracted_electrical.rst`` (repair from the
+extraction's violator list). The 05 rows after 05a read the ECO's extraction at sign-off's
 corner capacitance; 05b's row is ``signoff run --only slack,electrical,clocks,antenna``. 05c was
 stopped after the ECO's first extraction, and 05d (the selector's insertion register) stopped with
 signal 11 in the ECO's second round, after its first extraction had read the figures given.
