@@ -4,7 +4,7 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 
 ![Routed top of the clean sign-off run: four tiles, four SRAMs, the selector in the east region](runs/clean_top_final.png)
 
-**The tile is signed off; the top is not.** In the clean sign-off run `clean_01` (flow at commit 226c92a), `signoff run` gave SIGNOFF PASS for `sss_tile` and SIGNOFF FAIL for `sss_top`, whose only failing check is electrical (slew and capacitance on a few long selector nets). Timing, DRC, LVS, antennas, IR drop, clocks and the levels check pass at the top. The project's flat timing across both levels misses by -0.083 ns (setup) and -0.018 ns (hold) on two reset paths. What stands open is listed in `signoff/pending` and below. The RTL is frozen, with one change after freeze listed in the specification (change 8).
+**The tile is signed off; the top is not.** In the clean sign-off run `clean_01` (flow at commit 226c92a), `signoff run` gave SIGNOFF PASS for `sss_tile` and SIGNOFF FAIL for `sss_top`, whose only failing check is electrical (slew and capacitance on a few long selector nets). Timing, DRC, LVS, antennas, IR drop, clocks and the levels check pass at the top. The project's flat timing across both levels misses by -0.083 ns (setup) and -0.018 ns (hold) on two reset paths. A later rebuild of both levels, run `top_07` (runs/top_07_extracted_electrical.rst, not a clean `make signoff`), repaired slew and capacitance from the extraction's own violator list: the selector's misses are gone and top setup is +0.246 ns, but sign-off still fails on clock pin slew (151.4 ps against 150 on 4 registers) and slew on two SRAM address pins (0.756 ns against 0.595), and flat timing misses by -0.011 ns (setup) and -0.018 ns (hold, a tile output into an SRAM, where the tile's view reads 0.05 ns late). The flow changes for these three are committed (25ea718) and were not yet signed off. What stands open is listed in `signoff/pending` and below. The RTL is frozen, with one change after freeze listed in the specification (change 8).
 
 ## Targets and results
 
@@ -19,8 +19,10 @@ Figures from the clean sign-off run `clean_01` (runs/clean_01_signoff.rst) unles
 | Tile DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.094% | clean_01 |
 | Top sign-off | SIGNOFF PASS | FAIL: electrical (slew 3.186 ns against 2.507 on 18 pins, cap 767 fF against 600 on 6 pins) | clean_01 |
 | Top setup / hold | met | +0.113 / +0.082 ns | clean_01 |
+| Top sign-off, later rebuild | SIGNOFF PASS | FAIL: clocks (clock pin slew 151.4 ps against 150 on 4 pins); electrical open (SRAM A_ADDR[8] slew 0.756 ns against 0.595 on 2 pins); setup +0.246, hold +0.082 ns | top_07 |
 | Top DRC, LVS, antennas, IR drop, levels | clean, 1.5% a level | pass, IR drop 0.168% | clean_01 |
 | Flat timing of both levels | met in both modes | func setup -0.083 ns, hold -0.018 ns (reset paths); shift met | clean_01, `make flat-timing` |
+| Flat timing of both levels, later rebuild | met in both modes | func setup -0.011 ns (selector clock gate enable), hold -0.018 ns (tile output into SRAM); shift met | top_07, `make flat-timing` |
 | Stream port registers' insertion | at most 1.5 ns | 1.454 ns | clean_01, `make top-clock` |
 | clk pin to `s_axis_tready` | at most 2.8 ns | 2.634 ns | clean_01, `make top-clock` |
 | Every register's insertion | at most 4.6 ns | 1.16 to 1.89 ns (top), 2.49 ns (tile registers) | clean_01 |
