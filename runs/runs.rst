@@ -79,6 +79,7 @@ top_05c_corner_rc       2026-12-24  9d645d5  routed, ECO extraction      -0.476 
 top_05d_insert_reg      2026-12-24  26b6604  routed, ECO extraction      +0.066     n/a        -0.000     n/a       n/a    n/a          n/a
 clean_01_top            2026-12-24  226c92a  sign-off, FAIL electrical   +0.113     0.000      +0.082     0         0      394,191      69%
 top_07_extracted        2026-12-24  b67c5e9  sign-off, FAIL clocks       +0.246     0.000      +0.082     0         0      396,170      n/a
+top_08_eco              2026-12-24  c9e4300  sign-off, partial           -0.189     n/a        +0.115     0         n/a    n/a          n/a
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's

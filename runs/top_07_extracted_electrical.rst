@@ -80,3 +80,28 @@ Not done
 
 The ECO with the mended lookup, the split on the extraction and the 0.15 ns hold margin was started
 on the routed top of this run, but not signed off at the time of this record.
+
+Run top_08: the ECO again, with the mended lookup
+-------------------------------------------------
+
+The routing stage of the top was run again from top_07's global route with the flow of c9e4300
+(net lookup through sta, clock split on the extraction in later rounds, hold margin 0.15 ns), and
+checked with ``signoff run --only slack,electrical,clocks`` (not a full sign-off). The ECO's log::
+
+    [INFO FLW-0082] electrical pass 1: sg13g2_buf_4 on g_strip[0].mem_address[8] (1.28 of the limit)
+    [INFO FLW-0082] electrical pass 1: sg13g2_buf_4 on g_strip[2].mem_address[8] (1.27 of the limit)
+    [INFO FLW-0060] 22 clock drivers split for fanout or slew (twin_2_)
+    [INFO FLW-0071] closing round 1: 0.127 ns setup, 0.115 ns hold, 0 slew and capacitance violations, 1 clock drivers over 0.20 ns
+    [INFO FLW-0071] closing round 2: -0.134 ns setup, 0.115 ns hold, 0 slew and capacitance violations, 1 clock drivers over 0.20 ns
+
+and its last extraction read -0.189 ns setup. Sign-off's lines::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst fanout10785/X 9 (at most 8)
+    fail setup/func/slow_1p08V_125C: -0.18915 ns (at least 0), u_phase/step_count[2]$_DFF_PN0_/Q to g_strip[1].u_lane/u_gate_data/u_gate_clone7/GATE; 4 of 6844 endpoints miss, by 0.739 ns in all
+
+Clock pin slew and the SRAM pins now pass, and hold is +0.115 ns. The split at the end of a round
+comes after that round's setup repair, so the gate clones it adds are timed for the first time by
+the next extraction; two late splits took setup from +0.127 to -0.189 ns at four gate enables. The
+next step is to split on the extraction at the start of a round, ahead of the repairs (which needs
+the EST-0104 order solved: a fresh estimate and the extraction read again after the split), and to
+repair fanout from the violator list as slew and capacitance are.
