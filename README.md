@@ -4,7 +4,7 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 
 ![Routed top of the clean sign-off run: four tiles, four SRAMs, the selector in the east region](runs/clean_top_final.png)
 
-**The tile is signed off; the top is not.** In the clean sign-off run `clean_01` (flow at commit 226c92a), `signoff run` gave SIGNOFF PASS for `sss_tile` and SIGNOFF FAIL for `sss_top`, whose only failing check is electrical (slew and capacitance on a few long selector nets). Timing, DRC, LVS, antennas, IR drop, clocks and the levels check pass at the top. The project's flat timing across both levels misses by -0.083 ns (setup) and -0.018 ns (hold) on two reset paths. A later rebuild of both levels, run `top_07` (runs/top_07_extracted_electrical.rst, not a clean `make signoff`), repaired slew and capacitance from the extraction's own violator list: the selector's misses are gone and top setup is +0.246 ns, but sign-off still fails on clock pin slew (151.4 ps against 150 on 4 registers) and slew on two SRAM address pins (0.756 ns against 0.595), and flat timing misses by -0.011 ns (setup) and -0.018 ns (hold, a tile output into an SRAM, where the tile's view reads 0.05 ns late). The flow changes for these three are committed (25ea718) and were not yet signed off. What stands open is listed in `signoff/pending` and below. The RTL is frozen, with one change after freeze listed in the specification (change 8).
+**The tile is signed off; the top is not.** In the clean sign-off run `clean_01` (flow at commit 226c92a), `signoff run` gave SIGNOFF PASS for `sss_tile` and SIGNOFF FAIL for `sss_top`, whose only failing check is electrical (slew and capacitance on a few long selector nets). Timing, DRC, LVS, antennas, IR drop, clocks and the levels check pass at the top. The project's flat timing across both levels misses by -0.083 ns (setup) and -0.018 ns (hold) on two reset paths. A later rebuild of both levels, run `top_07` (runs/top_07_extracted_electrical.rst, not a clean `make signoff`), repaired slew and capacitance from the extraction's own violator list: the selector's misses are gone and top setup is +0.246 ns, but sign-off still fails on clock pin slew (151.4 ps against 150 on 4 registers) and slew on two SRAM address pins (0.756 ns against 0.595), and flat timing misses by -0.011 ns (setup) and -0.018 ns (hold, a tile output into an SRAM, where the tile's view reads 0.05 ns late). The flow changes for these (25ea718) were run once more on the top's routing stage, run `top_08` (checked with `signoff run --only slack,electrical,clocks`): clock pin slew and the SRAM pins pass and hold reads +0.115 ns, but clock drivers split late in the ECO left setup at -0.189 ns on four gate enables and one buffer drives 9 loads (limit 8). What stands open is listed in `signoff/pending` and below. The RTL is frozen, with one change after freeze listed in the specification (change 8).
 
 ## Targets and results
 
