@@ -75,6 +75,12 @@ from the tile's clk pin to ``mem_write_data[8]``, the netlist 0.727 ns; the top 
 The cause inside ``write_timing_model`` was not found; the top's ECO hold margin is raised from
 0.08 to 0.15 ns to cover the 0.05 ns found here. The flat setup miss was not analysed.
 
+Layout
+------
+
+``runs/top_07_final.png`` and ``runs/top_08_final.png`` (``make top-picture`` on 6_final of each
+run, scaled to 1,200 pixels wide).
+
 Not done
 --------
 
