@@ -26,47 +26,57 @@ set electrical_margin 30
 # of every later round on the extraction itself: on run top_07 a gate clone read 0.25 ns at the
 # slow corner once extracted, and sign-off 151.4 ps at the typical corner.
 source $::env(SSS_FLOW_COMMON)/clock_split.tcl
-# With tag "" the drivers over the slew limit are only counted.
+# The output of a clock driver that needs a split in this pass, or "": more loads than the kit's
+# fanout of 8, or (in the first pass only) a slow edge.
+proc clock_split_output { inst pass } {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if { ![string match clkbuf_* $name] && ![string match clock_* $name] && $master_name != "sg13g2_slgcp_1" } {
+    return ""
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set output $iterm
+    }
+  }
+  if { $output eq "" } {
+    return ""
+  }
+  set loads [llength [clock_driver_loads $output]]
+  set slew [get_property [get_pins $name/[[$output getMTerm] getName]] slew_max]
+  if { $loads < 2 || ($loads <= 8 && ($pass > 1 || $slew <= $::env(SSS_ECO_CLOCK_SLEW))) } {
+    return ""
+  }
+  return $output
+}
+
+# The clock drivers that the first pass of a split would take.
+proc clock_drivers_over_limit { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [clock_split_output $inst 1] ne "" } {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc split_clock_drivers { tag } {
   set block [ord::get_db_block]
-  set fanout_limit 8
-  set slew_limit $::env(SSS_ECO_CLOCK_SLEW)
   set split 0
   for { set pass 1 } { $pass <= 4 } { incr pass } {
     set split_before $split
     foreach inst [$block getInsts] {
-      set name [$inst getName]
-      set master_name [[$inst getMaster] getName]
-      if { ![string match clkbuf_* $name] && ![string match clock_* $name] && $master_name != "sg13g2_slgcp_1" } {
-        continue
-      }
-      set output ""
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set output $iterm
-        }
-      }
-      if { $output eq "" } {
-        continue
-      }
-      set loads [llength [clock_driver_loads $output]]
-      set slew [get_property [get_pins $name/[[$output getMTerm] getName]] slew_max]
-      if { $loads < 2 || ($loads <= $fanout_limit && ($pass > 1 || $slew <= $slew_limit)) } {
-        continue
-      }
-      if { $tag eq "" } {
+      set output [clock_split_output $inst $pass]
+      if { $output ne "" } {
+        split_clock_driver $block $inst $output $tag$pass
         incr split
-        continue
       }
-      split_clock_driver $block $inst $output $tag$pass
-      incr split
     }
-    if { $split == $split_before || $tag eq "" } {
+    if { $split == $split_before } {
       break
     }
-  }
-  if { $tag eq "" } {
-    return $split
   }
   utl::info FLW 60 "$split clock drivers split for fanout or slew ($tag)"
 }
@@ -133,7 +143,7 @@ eco_repair_round $electrical_margin
 # violation on the extraction.
 for { set round 1 } { $round <= 2 } { incr round } {
   set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-  set clock_slew [split_clock_drivers ""]
+  set clock_slew [clock_drivers_over_limit]
   utl::info FLW 71 "closing round $round: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold, $electrical slew and capacitance violations, $clock_slew clock drivers over [format %.2f $::env(SSS_ECO_CLOCK_SLEW)] ns"
   if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0 && $clock_slew == 0 } {
     break
