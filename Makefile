@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 export PDK_ROOT ?= /opt/pdk
 

@@ -254,3 +254,4 @@ These results rest on a typical-only or abstract model, and are estimates:
 - The top's sign-off timing uses the tile's Liberty views, not its netlist. The project's flat timing of both netlists (``make flat-timing``) gives func setup -0.702 ns at the slow corner and func hold -0.016 ns at the fast corner (tile_06 run 3 and top_04). It finds no hold miss in shift, where the view-based run reports -0.230 ns. The tile views under top_04 had been written from the tile's global placement with ideal clocks, so they gave the tile's outputs too early: ``clk`` to ``score_high[6]`` took 0.215 ns at the fast corner, against 0.695 ns in a view written from the routed tile (run record "Top 06: tile views with the tile's clock, and an ECO that reads sign-off's corners").
 - The Liberty views of the top handed to the chip are interface models of the same kind. They time the tiles by the tile's own views, so an error in those views carries into them.
 - The SRAM is timed by the kit's Liberty, whose fast view is at 1.32 V and -55 C, for a fast corner that is signed off at -40 C.
+- The standard cells are timed, in the flow, in sign-off and in the project's checks and views, with the Liberty revision 0.1.3 that the flow's platform folder holds. The kit's own lib folder holds revision 0.1.4, which reads slower on some cells: the worst gate-enable path of run top_08 took 0.182 ns longer with it (flat timing, slow corner). The block is not timed against revision 0.1.4.

@@ -12,6 +12,7 @@ proc setting {name {default ""}} {
 
 set root [file normalize [file dirname [info script]]/..]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 
 # LIMITS (ns, slow corner)
 set stream_limit 1.5
@@ -29,7 +30,7 @@ if {$db eq "" || ![file readable $db]} {
   fail "set CLOCK_REPORT_DB to a readable database after clock tree synthesis"
 }
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [cell_liberty slow_1p08V_125C]
 foreach lib [setting CLOCK_REPORT_LIBS] {
   if {![file readable $lib]} {
     fail "cannot read $lib"

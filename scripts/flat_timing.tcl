@@ -12,6 +12,7 @@ proc setting {name default} {
 
 set root [file normalize [file dirname [info script]]/..]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 set work [file normalize [setting FLAT_WORK $root/build/checks/flat_timing]]
 
 set top_netlist [setting FLAT_TOP_NETLIST $root/build/signoff/sss_top/layout/final.v]
@@ -76,10 +77,10 @@ lassign $::env(FLAT_TIMING_RUN) mode corner
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 
 if {$corner eq "slow"} {
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty [cell_liberty slow_1p08V_125C]
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 } else {
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty [cell_liberty fast_1p32V_m40C]
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 }
 

@@ -5,6 +5,7 @@ set views $::env(HANDOFF_VIEWS)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set failures 0
 
@@ -34,7 +35,7 @@ set corner_name(slow) slow_1p08V_125C
 set corner_name(fast) fast_1p32V_m40C
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(fast) fast_1p32V_m55C
-captured cell_lib {read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib}
+captured cell_lib {read_liberty [cell_liberty $corner_name($corner)]}
 if {$level eq "sss_top"} {
   captured sram_lib {read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib}
 }

@@ -3,6 +3,7 @@
 set level $::env(HANDOFF_LEVEL)
 set views $::env(HANDOFF_VIEWS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set failures 0
 
@@ -119,7 +120,7 @@ set condition(typ) {1.2 25}
 set condition(fast) {1.32 -40}
 define_corners slow typ fast
 foreach corner {slow typ fast} {
-  read_view cell_lib_$corner {read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib}
+  read_view cell_lib_$corner {read_liberty -corner $corner [cell_liberty $corner_name($corner)]}
   if {$level eq "sss_top"} {
     read_view sram_lib_$corner {read_liberty -corner $corner $kit/sg13g2_sram/lib/${sram}_$sram_corner($corner).lib}
     read_view tile_lib_$corner {read_liberty -corner $corner $::env(HANDOFF_TILE_VIEWS)/sss_tile_$corner.lib}

@@ -21,9 +21,10 @@ if {[file extension $design] eq ".odb"} {
   }
 } else {
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+  source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
   read_lef $kit/lef/sg13g2_tech.lef
   read_lef $kit/lef/sg13g2_stdcell.lef
-  read_liberty $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty [cell_liberty typ_1p20V_25C]
   if {[catch {read_verilog $design; link_design -hier sss_tile} message]} {
     fail "netlist: $message"
   }

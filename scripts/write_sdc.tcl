@@ -3,7 +3,8 @@
 # constraints with every budget resolved to numbers, so that the file needs nothing of this
 # project's to be read.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
+read_liberty [cell_liberty slow_1p08V_125C]
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }

@@ -5,6 +5,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(VIEWS_LEVEL)
 set corner $::env(VIEWS_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 source $root/flow/common/corner_spef.tcl
 
 # LIBRARIES
@@ -18,7 +19,7 @@ if {![info exists corner_name($corner)]} {
   error "write_views: unknown corner $corner"
 }
 define_corners $corner
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name($corner).lib
+read_liberty -corner $corner [cell_liberty $corner_name($corner)]
 if {$level eq "sss_top"} {
   read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner($corner).lib
   read_liberty -corner $corner $::env(VIEWS_TILE)/sss_tile_$corner.lib
