@@ -5,8 +5,10 @@
 # the parasitics that sta holds, the extraction on a routed database. Each violating net's driver
 # is sized up to the smallest drive that covers the net with a margin; a net whose driver cannot
 # be sized (a block, SRAM or port, a cell that has no larger drive, or one already at the largest
-# drive) gets a buffer beside its driver that takes all its loads. A resized driver keeps its
-# net's extraction; a new buffer's nets are estimated until the next extraction.
+# drive) gets a buffer beside its driver that takes all its loads. A net over the fanout limit
+# gets a buffer that takes the half of its loads farthest from the driver, since a larger drive
+# does not lower a fanout. A resized driver keeps its net's extraction; a new buffer's nets are
+# estimated until the next extraction.
 
 # Drives of one cell family, in the order that sizing tries them.
 set ::electrical_strengths {1 2 4 8 16}
@@ -18,10 +20,11 @@ if { ![info exists ::electrical_buffers] } {
 }
 
 # Violating pins of the report, as a list of {check pin limit value}. A line that names a
-# violation and does not read fails the step.
+# violation and does not read fails the step. The report comes ahead of sta's counts, which
+# stopped the session with signal 11 in the fanout check when called first.
 proc electrical_violations { } {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits -digits 4
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -digits 4
   set text [sta::redirect_string_end]
   set check ""
   set violations {}
@@ -35,15 +38,22 @@ proc electrical_violations { } {
       set check capacitance
       continue
     }
+    if { $line eq "max fanout" } {
+      set check fanout
+      continue
+    }
     if { ![string match *VIOLATED* $line] } {
       continue
     }
-    if { $check eq "" || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack] } {
+    # The fanout check prints no slack.
+    if { $check eq "" || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(?:([-0-9.]+)\s*)?\(VIOLATED\)$} $line -> pin limit value slack]
+         || ($check ne "fanout" && $slack eq "") } {
       error "electrical_repair: cannot read the report line '$line'"
     }
     lappend violations [list $check $pin $limit $value]
   }
-  set expected [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  set expected [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                         + [sta::max_fanout_violation_count] }]
   if { $expected > 0 && [llength $violations] == 0 } {
     error "electrical_repair: sta counts $expected violations and the report lists none"
   }
@@ -84,9 +94,10 @@ proc electrical_skip_net { db_net } {
 
 # One pass over the violations: returns the number of drivers sized and buffers added.
 proc electrical_repair_pass { block pass } {
-  # The worst ratio of value to limit, per net.
+  # The worst ratio of value to limit, per net, and the nets over the fanout limit.
   set ratio [dict create]
   set nets [dict create]
+  set fanout_nets [dict create]
   foreach violation [electrical_violations] {
     lassign $violation check pin_name limit value
     if { $limit <= 0 } {
@@ -106,7 +117,10 @@ proc electrical_repair_pass { block pass } {
     }
     set net_name [get_full_name $net]
     dict set nets $net_name $net
-    set value_ratio [expr { $value / $limit }]
+    if { $check eq "fanout" } {
+      dict set fanout_nets $net_name 1
+    }
+    set value_ratio [expr { double($value) / $limit }]
     if { ![dict exists $ratio $net_name] || [dict get $ratio $net_name] < $value_ratio } {
       dict set ratio $net_name $value_ratio
     }
@@ -134,6 +148,12 @@ proc electrical_repair_pass { block pass } {
         set driver $iterm
       }
     }
+    if { [dict exists $fanout_nets $net_name] } {
+      set buffer [electrical_split_loads $net $driver]
+      utl::info FLW 85 "electrical pass $pass: $buffer takes the far half of the loads of $net_name (fanout [format %.2f $value_ratio] of the limit)"
+      incr buffered
+      continue
+    }
     set master ""
     if { $driver ne "" } {
       set inst [$driver getInst]
@@ -158,6 +178,33 @@ proc electrical_repair_pass { block pass } {
   }
   utl::info FLW 83 "electrical pass $pass: [dict size $ratio] nets over a limit, $sized drivers sized up, $buffered buffers added, $skipped clock or dont_touch nets left"
   return [expr { $sized + $buffered }]
+}
+
+# A fanout: the half of the net's loads farthest from its driver (from the first load if it has
+# none) move behind a new sg13g2_buf_4. The loads are taken from sta, whose pins insert_buffer
+# wants. Returns the buffer's name.
+proc electrical_split_loads { net driver } {
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if { [get_property $pin direction] eq "input" } {
+      lappend loads [list $pin [sta::sta_to_db_pin $pin]]
+    }
+  }
+  set origin [expr { $driver ne "" ? $driver : [lindex $loads 0 1] }]
+  lassign [$origin getAvgXY] found x0 y0
+  set distances {}
+  foreach load $loads {
+    lassign [[lindex $load 1] getAvgXY] found x y
+    lappend distances [list [expr { abs($x - $x0) + abs($y - $y0) }] [lindex $load 0]]
+  }
+  set pins {}
+  foreach entry [lrange [lsort -integer -index 0 $distances] [expr { [llength $distances] / 2 }] end] {
+    lappend pins [lindex $entry 1]
+  }
+  set number [incr ::electrical_buffers]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins \
+    -buffer_name electrical_$number -net_name electrical_${number}_net
+  return electrical_$number
 }
 
 # Up to three passes, since a buffer or a larger drive loads the net before it.

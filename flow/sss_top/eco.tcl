@@ -22,9 +22,12 @@ set electrical_margin 30
 # longer side. Sign-off holds clock pins to 150 ps at the typical corner. A twin
 # loads its parent's net, so the parents are checked again for fanout, up to
 # the root.
-# The split runs once on the routed database before the first extraction, and again at the end
+# The split runs once on the routed database before the first extraction, and again at the start
 # of every later round on the extraction itself: on run top_07 a gate clone read 0.25 ns at the
-# slow corner once extracted, and sign-off 151.4 ps at the typical corner.
+# slow corner once extracted, and sign-off 151.4 ps at the typical corner. It comes ahead of the
+# round's repairs, which then see the twin's load on the enable net: run top_08 split at the end
+# of a round, and one gate twin took setup from +0.127 to -0.134 ns at the enables of its
+# neighbours and left their enable buffer with a fanout of 9.
 source $::env(SSS_FLOW_COMMON)/clock_split.tcl
 # The output of a clock driver that needs a split in this pass, or "": more loads than the kit's
 # fanout of 8, or (in the first pass only) a slow edge.
@@ -79,6 +82,7 @@ proc split_clock_drivers { tag } {
     }
   }
   utl::info FLW 60 "$split clock drivers split for fanout or slew ($tag)"
+  return $split
 }
 split_clock_drivers twin
 
@@ -123,6 +127,11 @@ eco_extract
 
 proc eco_repair_round { electrical_margin } {
   global_route -start_incremental
+  # After a split the extraction is made again, so that the parasitics match the netlist that
+  # the repair starts from (EST-0104).
+  if { [split_clock_drivers twin_[incr ::eco_round]_] > 0 } {
+    eco_extract
+  }
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   eco_mode shift
   repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
@@ -130,7 +139,6 @@ proc eco_repair_round { electrical_margin } {
   repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   repair_extracted_electrical
-  split_clock_drivers twin_[incr ::eco_round]_
   eco_route
   eco_extract
 }
@@ -139,14 +147,21 @@ eco_repair_round $electrical_margin
 
 # CLOSING ROUNDS
 # Each routing moves the slack by up to 0.25 ns (run top_05d) and lengthens some long nets again,
-# so the repair is repeated, at most twice more, while setup, hold, slew or capacitance reads a
-# violation on the extraction.
-for { set round 1 } { $round <= 2 } { incr round } {
-  set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+# so the repair is repeated, at most twice more, while setup, hold, slew, capacitance or fanout
+# reads a violation on the extraction, or a clock driver reads a slow edge.
+# The state on the latest extraction, reported under the given label; returns 1 if it is clean.
+proc eco_state_clean { label } {
+  set electrical [llength [electrical_violations]]
   set clock_slew [clock_drivers_over_limit]
-  utl::info FLW 71 "closing round $round: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold, $electrical slew and capacitance violations, $clock_slew clock drivers over [format %.2f $::env(SSS_ECO_CLOCK_SLEW)] ns"
-  if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0 && $clock_slew == 0 } {
+  utl::info FLW 71 "$label: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold, $electrical slew, capacitance and fanout violations, $clock_slew clock drivers over [format %.2f $::env(SSS_ECO_CLOCK_SLEW)] ns"
+  return [expr { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0 && $clock_slew == 0 }]
+}
+for { set round 1 } { $round <= 2 } { incr round } {
+  if { [eco_state_clean "closing round $round"] } {
     break
   }
   eco_repair_round $electrical_margin
+}
+if { $round > 2 } {
+  eco_state_clean "after the closing rounds"
 }
