@@ -80,6 +80,7 @@ top_05d_insert_reg      2026-12-24  26b6604  routed, ECO extraction      +0.066 
 clean_01_top            2026-12-24  226c92a  sign-off, FAIL electrical   +0.113     0.000      +0.082     0         0      394,191      69%
 top_07_extracted        2026-12-24  b67c5e9  sign-off, FAIL clocks       +0.246     0.000      +0.082     0         0      396,170      n/a
 top_08_eco              2026-12-24  c9e4300  sign-off, partial           -0.189     n/a        +0.115     0         n/a    n/a          n/a
+top_09_split_order      2026-12-24  68ff981  sign-off, partial           +0.058     n/a        +0.115     0         n/a    n/a          n/a
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -98,7 +99,8 @@ constraints), ``top_03_clock_route.rst`` (clock regions, the routed top) and
 ``top_04_eco_signoff.rst`` (the ECO on the routed top, the sign-off run), ``top_05_stream_clock.rst``
 (stream port clock branch) and ``top_06_views_eco.rst`` (05a to 05d: tile views, east region,
 ECO on sign-off's corner parasitics) and ``top_07_extracted_electrical.rst`` (repair from the
-extraction's violator list). The 05 rows after 05a read the ECO's extraction at sign-off's
+extraction's violator list; also top_08) and ``top_09_split_order.rst`` (the split ahead of the
+repairs, the Liberty that the checks read). The 05 rows after 05a read the ECO's extraction at sign-off's
 corner capacitance; 05b's row is ``signoff run --only slack,electrical,clocks,antenna``. 05c was
 stopped after the ECO's first extraction, and 05d (the selector's insertion register) stopped with
 signal 11 in the ECO's second round, after its first extraction had read the figures given.
