@@ -58,7 +58,13 @@ set_load 0.020 [all_outputs]
 # PORT BUDGETS
 # Counted from the mean clock arrival of the top's own registers.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing of both levels (make flat-timing) links the tiles' netlists, whose registers would
+# move the mean; it names the register that it finds nearest the mean of the top's own registers.
+if {[info exists ::env(SSS_PORT_REFERENCE)]} {
+  set outside [list -clock clk -reference_pin [get_pins $::env(SSS_PORT_REFERENCE)]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 if {$mode eq "shift"} {
   set stream_max 20.0

@@ -43,9 +43,29 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
   set failed 0
   foreach mode $modes {
     foreach corner {slow fast} {
-      set log $work/${mode}_$corner.log
-      set ::env(FLAT_TIMING_RUN) [list $mode $corner]
+      # The port budgets count from the register nearest the mean clock arrival of the top's own
+      # registers, as in the top's sign-off, where the tiles and SRAMs are macros. A first
+      # session finds it; with the tiles' registers counted, the mean would move later.
+      set log $work/${mode}_${corner}_reference.log
+      set ::env(FLAT_TIMING_RUN) [list $mode $corner reference]
+      unset -nocomplain ::env(SSS_PORT_REFERENCE)
       catch {exec [info nameofexecutable] -no_init -exit -threads 4 [info script] >& $log}
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+      if {![regexp -line {^flat_timing_reference (\S+) (\S+) (\S+) (\S+)$} $text -> reference own_mean all_mean count]} {
+        puts "flat_timing: $mode $corner found no reference register, see $log"
+        incr failed
+        continue
+      }
+      puts [format "%-6s %-5s port budgets from %s: mean of the top's %d registers %.3f ns (%.3f ns with the tiles')" \
+        $mode $corner $reference $count $own_mean $all_mean]
+
+      set log $work/${mode}_$corner.log
+      set ::env(FLAT_TIMING_RUN) [list $mode $corner timing]
+      set ::env(SSS_PORT_REFERENCE) $reference
+      catch {exec [info nameofexecutable] -no_init -exit -threads 4 [info script] >& $log}
+      unset ::env(SSS_PORT_REFERENCE)
       unset -nocomplain cause
       set channel [open $log]
       set text [read $channel]
@@ -73,7 +93,7 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
 }
 
 # ONE SESSION
-lassign $::env(FLAT_TIMING_RUN) mode corner
+lassign $::env(FLAT_TIMING_RUN) mode corner purpose
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 
 if {$corner eq "slow"} {
@@ -121,6 +141,49 @@ foreach line [split $annotation \n] {
 }
 if {[llength $bare]} {
   fail "[llength $bare] unannotated drivers in $mode at $corner, first [lrange $bare 0 9]"
+}
+
+# REFERENCE
+# The register clock pins of the top's own flops (not in a tile, no macro), with the midpoint of
+# their early and late rising arrivals: the mean of these, and the pin nearest it, whose name is
+# written with its brackets escaped for get_pins.
+if {$purpose eq "reference"} {
+  set prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
+  set arrivals {}
+  set all_sum 0.0
+  set all_count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set all_sum [expr {$all_sum + $arrival}]
+    incr all_count
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set in_tile 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set in_tile 1
+      }
+    }
+    if {!$in_tile} {
+      lappend arrivals [list $name $arrival]
+    }
+  }
+  if {![llength $arrivals]} {
+    fail "no register of the top's own in $mode at $corner"
+  }
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set ranked [lmap entry $arrivals { list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0] }]
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  set escaped [string map {[ \\[ ] \\]} $nearest]
+  if {[llength [get_pins -quiet $escaped]] != 1} {
+    fail "the reference pin $nearest is not found again as $escaped"
+  }
+  puts "flat_timing_reference $escaped $mean [expr {$all_sum / $all_count}] [llength $arrivals]"
+  exit 0
 }
 
 # REPORTS
