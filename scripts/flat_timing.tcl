@@ -32,7 +32,19 @@ foreach corner {slow fast} {
 # RUNS
 # Every mode and corner gets a session of its own, because the SDC picks its mode when it is
 # read. Setup is reported at the slow corner and hold at the fast corner.
+# One session of this script for a mode, corner and purpose (reference or timing); returns the
+# text of its log.
+proc run_session {mode corner purpose log} {
+  set ::env(FLAT_TIMING_RUN) [list $mode $corner $purpose]
+  catch {exec [info nameofexecutable] -no_init -exit -threads 4 $::flat_timing_script >& $log}
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 if {![info exists ::env(FLAT_TIMING_RUN)]} {
+  set ::flat_timing_script [info script]
   foreach file [list $top_netlist $tile_netlist $sdc $top_spef(slow) $top_spef(fast) $tile_spef(slow) $tile_spef(fast)] {
     if {![file readable $file]} {
       fail "cannot read $file"
@@ -47,12 +59,8 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
       # registers, as in the top's sign-off, where the tiles and SRAMs are macros. A first
       # session finds it; with the tiles' registers counted, the mean would move later.
       set log $work/${mode}_${corner}_reference.log
-      set ::env(FLAT_TIMING_RUN) [list $mode $corner reference]
       unset -nocomplain ::env(SSS_PORT_REFERENCE)
-      catch {exec [info nameofexecutable] -no_init -exit -threads 4 [info script] >& $log}
-      set channel [open $log]
-      set text [read $channel]
-      close $channel
+      set text [run_session $mode $corner reference $log]
       if {![regexp -line {^flat_timing_reference (\S+) (\S+) (\S+) (\S+)$} $text -> reference own_mean all_mean count]} {
         puts "flat_timing: $mode $corner found no reference register, see $log"
         incr failed
@@ -62,14 +70,10 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
         $mode $corner $reference $count $own_mean $all_mean]
 
       set log $work/${mode}_$corner.log
-      set ::env(FLAT_TIMING_RUN) [list $mode $corner timing]
       set ::env(SSS_PORT_REFERENCE) $reference
-      catch {exec [info nameofexecutable] -no_init -exit -threads 4 [info script] >& $log}
+      set text [run_session $mode $corner timing $log]
       unset ::env(SSS_PORT_REFERENCE)
       unset -nocomplain cause
-      set channel [open $log]
-      set text [read $channel]
-      close $channel
       set found [regexp -line {^flat_timing_slack (\S+) (\S+) (\S+) (\S+)$} $text -> run_mode run_corner check slack]
       if {!$found || ![string is double -strict $slack]} {
         regexp -line {^flat_timing: FAIL (.*)$} $text -> cause
@@ -162,6 +166,7 @@ if {$purpose eq "reference"} {
     foreach prefix $prefixes {
       if {[string first $prefix $name] == 0} {
         set in_tile 1
+        break
       }
     }
     if {!$in_tile} {
