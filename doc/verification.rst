@@ -127,13 +127,14 @@ Plusargs             Maps   Covers
 +test=boundary       8      paths that cross strip boundaries 32, 64 and 96 eastward and westward, and hazards in
                             the outer 8 columns of every strip, each configuration proven to expose
                             ``stale_boundary`` or ``halo_zero`` (findings 1 and 2)
-+test=directed       9      the turning map, aimed at (50,60), in two configurations that expose ``min_passes``, the
++test=directed       10     the turning map, aimed at (50,60), in two configurations that expose ``min_passes``, the
                             flat map with site count 8 that gives 8 records (findings 3 and 5), a cliff that puts the
                             best cell one odd column east of the aim point, one raised cell on terrain below
                             1024 that is rough only through its east column, a raised cell of 700 in column 32 that
                             makes column 31 rough only through the neighbour strip's elevation, a low cell in
-                            column 95 in two configurations, and one hazard cell at (47,79) whose disk alone masks
-                            (51,84) and (51,85)
+                            column 95 in two configurations, one hazard cell at (47,79) whose disk alone masks
+                            (51,84) and (51,85), and cells of 1060 and 1100 at (36,106) and (36,107) whose
+                            roughness turns on the even cell's compare of centre and east maxima
 +test=extremes_a     5      aim point in each corner, site counts 0, 1, 8 and 15, radius 0 and 255, a cliff whose
                             slope exceeds a threshold of 0xFFFF
 +test=extremes_b     7      thresholds 0 on noisy and flat maps (all hazard, border only), a hazard-free map with an
@@ -198,9 +199,10 @@ window file slot 15, bit 2 on read port 3                    one hazard cell at 
 halo column maximum bit 7                                    raised cell of 700 in column 32, ``directed``              caught
 window file ``pair_select`` bit 0 in row 4, tile 2 (top)     low cell at (84,95), second configuration, ``directed``    caught
 halo column ``old_over_mid`` stuck at 1, tile 3 (top)        low cell at (84,95), first configuration, ``directed``     caught
+``east_max`` bit 6 inverted in the even cell's max compare   cells of 1060 and 1100 at (36,106-107), ``directed``       caught
 ============================================================ ========================================================== ========
 
-The same command on the final cases caught 30 of 30 over all modules (100%, one more proved equivalent and one set aside) and 17 of 20 in control logic (85%). Its bench check passed all eleven runs, with about 5 s of simulation in total. ``signoff run -j 4 signoff/sss_top.toml --only lock,design,bench,coverage,mutants`` on the final cases caught 29 of 30 over all modules (96.7%, one more proved equivalent) and 16 of 20 in control logic (80%, one more set aside), and passed.
+A later run of ``signoff run -j 4 signoff/sss_tile.toml --only lock,design,bench,mutants``, at commit a451f4a with the cases as they were then, caught 29 of 30 over all modules (96.7%, one more proved equivalent and one set aside) and 17 of 20 in control logic (85%). Its one survivor over all modules, mutant 31 (``rtl/sss_tile_mask_cell.v:33``, bit 6 of ``east_max`` inverted in ``centre_max > east_max``, ``centre_over_east_max`` of ``u_mask.u_hazard.u_even_cell``), can lower the 3 x 3 maximum of an even cell whose centre and east column maxima lie within 64 of each other: the cell then takes the lower of the two. Its map raises (36,107) to 1100 and (36,106) to 1060 on terrain at 1000, with a roughness threshold of 80. The mutant gives the even cells (35,106) to (37,106), the west edge of the rough block, a maximum of 1060 and no hazard. The generator computes the hazard map with the compare so changed, checks that it loses those three cells alone, and keeps the configuration only when the model gives different records for it. The same command on the final cases, with that map, caught 30 of 30 over all modules (100%, one more proved equivalent and one set aside) and 17 of 20 in control logic (85%, one more proved equivalent). Its bench check passed all eleven runs, with about 5.5 s of simulation in total. ``signoff run -j 4 signoff/sss_top.toml --only lock,design,bench,coverage,mutants`` on the final cases, with that map, caught 29 of 30 over all modules (96.7%, one more proved equivalent) and 16 of 20 in control logic (80%, one more set aside), and passed.
 
 These survivors have no test, because no sequence at the ports shows them:
 
@@ -219,4 +221,4 @@ The coverage run on the final cases reached 100% of 576 lines and 99.0% of 287 b
 - ``sss_selector``, the wait for a free record register after a map with a site count of 0. A map is taken only while the selector is idle with no record waiting, and the collect state never raises ``record_valid``, so the record register is free in every collect cycle. The flush wait has the same line text and is left out with it, although the backpressure run reaches it.
 - ``sss_tile_forward``, the saturation of the forward distance at 255. Every cell within 7 cells of the map edge is masked, so the forward distance is at most min(3(r-7), 3(c-7), 4(120-c)), which is 192 at its largest (a map with no hazard), and the largest term that the saturation sees is 196. The exclusion stands in both configurations, since the tile's bench covers the same module.
 
-With both exclusions the coverage runs ``signoff run --only lock,design,bench,coverage`` reached 100% of 571 lines and 277 branches at the top, and 100% of 248 lines and 143 branches at the tile.
+With both exclusions the coverage runs ``signoff run --only lock,design,bench,coverage`` reached 100% of 571 lines and 277 branches at the top, and 100% of 248 lines and 143 branches at the tile. The top's run with the map for the tile's mutant 31 (``--only lock,design,bench,coverage,mutants``) reached 100% of 578 lines and 281 branches.

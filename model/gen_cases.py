@@ -433,6 +433,7 @@ def run_directed():
     halo_maximum_case(run)
     halo_minimum_cases(run)
     disk_edge_case(run)
+    even_cell_maximum_case(run)
     return run
 
 
@@ -497,6 +498,43 @@ def halo_maximum_case(run):
     assert good[75:78, 31:34].all() and int(good[1:-1, 1:-1].sum()) == 9
     run.config(showing_config(model.dilate(good), [model.dilate(bad)], slope_threshold=0xFFFF,
                               roughness_threshold=150))
+    run.map(terrain)
+
+
+def cell_maximum_hazard(elevation, slope_threshold, roughness_threshold, even_east_flip=0):
+    """The hazard map with the even cells' max of three column maxima taken as the cell stage takes it, with
+    east_max XORed with even_east_flip in its compare with centre_max alone."""
+    e = elevation.astype(np.int64)
+    pad = np.zeros((model.ROWS + 2, model.COLS + 2), dtype=np.int64)
+    pad[1:-1, 1:-1] = e
+    rows = np.stack([pad[dy:dy + model.ROWS, :] for dy in range(3)])
+    column_max, column_min = rows.max(axis=0), rows.min(axis=0)
+    west_max, centre_max, east_max = (column_max[:, dx:dx + model.COLS] for dx in range(3))
+    west_min, centre_min, east_min = (column_min[:, dx:dx + model.COLS] for dx in range(3))
+    flip = np.zeros(model.COLS, dtype=np.int64)
+    flip[0::2] = even_east_flip
+    west_is_max = (west_max > centre_max) & (west_max > east_max)
+    centre_is_max = ~(west_max > centre_max) & (centre_max > (east_max ^ flip[None, :]))
+    cell_max = np.where(west_is_max, west_max, np.where(centre_is_max, centre_max, east_max))
+    cell_min = np.minimum(np.minimum(west_min, centre_min), east_min)
+    return model.hazard(elevation, slope_threshold, 0xFFFF) | (cell_max - cell_min > roughness_threshold)
+
+
+def even_cell_maximum_case(run):
+    # A raised cell of 1100 at (36, 107) makes the block from (35, 106) to (37, 108) rough, and one of 1060
+    # west of it is below the threshold on its own. The even cells of column 106 have their max in the east
+    # column, 40 above the centre column's, and 1100 has bit 6 set: with that bit inverted in the compare
+    # of centre and east maxima they take 1060 and fall below the threshold, on the block's west edge.
+    terrain = Terrain(base=1000).add(36, 36, 107, 107, 100).add(36, 36, 106, 106, 60)
+    elevation = terrain.elevation()
+    good = model.hazard(elevation, 0xFFFF, 80)
+    assert (cell_maximum_hazard(elevation, 0xFFFF, 80) == good).all()
+    bad = cell_maximum_hazard(elevation, 0xFFFF, 80, even_east_flip=0x40)
+    changed = good.copy()
+    changed[35:38, 106] = False
+    assert good[35:38, 106:109].all() and int(good[1:-1, 1:-1].sum()) == 9 and (bad == changed).all()
+    run.config(showing_config(model.dilate(good), [model.dilate(bad)], slope_threshold=0xFFFF,
+                              roughness_threshold=80))
     run.map(terrain)
 
 

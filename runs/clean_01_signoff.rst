@@ -2,7 +2,7 @@ Clean 01: make signoff from a clean checkout
 =============================================
 
 ``make signoff NUM_CORES=6 TOP_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty
-build folder (``/var/cache/sss-build/clean``), started at commit 26b6604.
+build folder, started at commit 26b6604.
 
 The run did not go through in one pass, and the clone was moved forward while it ran:
 

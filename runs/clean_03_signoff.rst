@@ -4,8 +4,8 @@ Clean 02 and 03: make signoff from a clean checkout
 Both runs: ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 TOP_CORES=8`` in a fresh clone with
 an empty build folder, one pass each, nothing changed in the clone while it ran.
 
-- clean_02 at commit 0d06137 (``/var/cache/clean02``), 131 minutes end to end.
-- clean_03 at commit 7cce4da (``/var/cache/clean03``), 124 minutes end to end; ``make signoff`` exited with 0.
+- clean_02 at commit 0d06137, 131 minutes end to end.
+- clean_03 at commit 7cce4da, 124 minutes end to end; ``make signoff`` exited with 0.
 
 7cce4da changes, against 0d06137, only the flat timing check (``scripts/flat_timing.tcl``), the
 SDC branch that the check uses (``SSS_PORT_REFERENCE``, unset in the flow and in sign-off) and the
