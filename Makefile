@@ -16,6 +16,7 @@ help:
 	@echo "          top-final top-timing top-picture top-abstract top-clean"
 	@echo "sign-off: signoff build-all signoff-tile signoff-top checks (xcheck window-share scan-shift"
 	@echo "          tile-clock top-clock flat-timing) handoff handoff-check handoff-check-fails"
+	@echo "          view-accuracy view-accuracy-fails"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 
 # SSS_TILE
@@ -212,7 +213,10 @@ handoff: top-abstract
 	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),)
 	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_REPORTS),$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB))
 	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
-	$(MAKE) handoff-check
+	status=0; \
+	$(MAKE) handoff-check || status=1; \
+	$(MAKE) view-accuracy || status=1; \
+	exit $$status
 
 # HAND-OFF READ-BACK
 # Every view of both levels is read once by the tool that consumes it: LEF and Liberty in
@@ -259,6 +263,29 @@ handoff-check-fails:
 	! HANDOFF_LEVEL=sss_top HANDOFF_VIEWS=$(HANDOFF_BAD)/sss_top $(READ_GDS) > $(HANDOFF_BAD)/klayout_top.log 2>&1
 	grep -q "^FAIL top_cell" $(HANDOFF_BAD)/klayout_top.log
 	@echo "read_views.tcl, read_sdc.tcl and read_gds.py reject the broken views, as they must"
+
+# VIEW ACCURACY
+# Each level's slow and fast Liberty views against its hand-off netlist and SPEF, port by port,
+# under the constraints that the views are written with. Clock-to-output arcs must agree within
+# 10 ps; input setup and hold arcs are reported. The failing case passes the slow view off as the
+# fast one.
+VIEW_ACCURACY = python3 $(CURDIR)/scripts/view_accuracy.py
+VIEW_ACCURACY_BAD = $(BUILD)/view_accuracy_bad
+
+.PHONY: view-accuracy view-accuracy-fails
+view-accuracy:
+	ACCURACY_HANDOFF=$(HANDOFF) ACCURACY_OUT_DIR=$(BUILD)/view_accuracy $(VIEW_ACCURACY)
+
+view-accuracy-fails:
+	rm -rf $(VIEW_ACCURACY_BAD)
+	mkdir -p $(VIEW_ACCURACY_BAD)/handoff/sss_tile
+	ln -s $(HANDOFF)/sss_tile/* $(VIEW_ACCURACY_BAD)/handoff/sss_tile/
+	rm $(VIEW_ACCURACY_BAD)/handoff/sss_tile/sss_tile_fast.lib
+	cp $(HANDOFF)/sss_tile/sss_tile_slow.lib $(VIEW_ACCURACY_BAD)/handoff/sss_tile/sss_tile_fast.lib
+	! ACCURACY_HANDOFF=$(VIEW_ACCURACY_BAD)/handoff ACCURACY_OUT_DIR=$(VIEW_ACCURACY_BAD) ACCURACY_LEVELS=sss_tile \
+	  $(VIEW_ACCURACY) > $(VIEW_ACCURACY_BAD)/bad.log 2>&1
+	grep -q "^FAIL sss_tile fast: clock to output" $(VIEW_ACCURACY_BAD)/bad.log
+	@echo "view_accuracy.py rejects a slow view given as the fast one, as it must"
 
 # PROJECT CHECKS
 # Checks that the sign-off command does not make (doc/checks.rst, doc/scan.rst).

@@ -47,13 +47,14 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-# Timing views are written without a driver on clk, because the parent's tree drives that pin and
-# write_timing_model would add the driver's delay to every arc.
+# Timing views are written with no driver and no load on any port, because the parent's own
+# drivers and loads are added when a view is used. write_timing_model keeps the SDC's drivers and
+# loads in its arcs, so with them the tile's clock-to-output arcs read 0.1 ns late (slow corner).
 if {![info exists ::env(SSS_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+  set_load 0.020 [all_outputs]
 }
-set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
 # Counted from the mean clock arrival of the top's own registers.
