@@ -1,7 +1,7 @@
 CSARDAS-SSS project checks
 ==========================
 
-The sign-off command judges most targets of the block. Four short scripts of our own cover what it does not measure: unknown control outputs after reset, the window file's share of the tile's cell area, timing of the flattened hierarchy, and the clock budgets that count from the ``clk`` pin or across the two levels. Each script prints its figures, ends with a PASS or FAIL line and exits with 1 on a miss. A script that cannot read its inputs, finds no object to measure or gets no result from a tool run also fails.
+The sign-off command judges most targets of the block. Five short scripts of our own cover what it does not measure: unknown control outputs after reset, the window file's share of the tile's cell area, timing of the flattened hierarchy, the clock budgets that count from the ``clk`` pin or across the two levels, and the accuracy of the timing views against the netlists. Each script prints its figures, ends with a PASS or FAIL line and exits with 1 on a miss. A script that cannot read its inputs, finds no object to measure or gets no result from a tool run also fails.
 
 We keep every input on which a script was seen to fail under ``tests/cases/``. Work files go to ``build/checks/``.
 
@@ -68,7 +68,7 @@ Variable                    Default
 
    sta -no_init -exit -threads 4 scripts/flat_timing.tcl
 
-Each session's report (the 20 worst paths with the clock paths expanded) is kept as ``MODE_CORNER.log`` in the work folder. Note that the port budgets of the top SDC count from the mean clock arrival of all registers in the session. In the flat view that mean includes the tile registers, so it lies a few tenths of a nanosecond later than at sign-off, which tightens input ports and relaxes output ports by that amount.
+Each session's report (the 20 worst paths with the clock paths expanded) is kept as ``MODE_CORNER.log`` in the work folder.
 
 Clock budgets
 -------------
@@ -173,3 +173,22 @@ The flat run shows no hold miss between the levels in shift, where the top's sig
 times the tiles by their Liberty views, reports -0.230 ns on the tiles' score outputs. The views
 count the ``sg13g2_buf_4`` driver that the tile's SDC puts on ``clk`` into every arc, which makes
 their outputs late and their hold checks early.
+
+Timing view accuracy
+--------------------
+
+``make view-accuracy`` (``scripts/view_accuracy.py`` with ``scripts/view_accuracy.tcl``) compares
+each level's slow and fast Liberty views in ``build/handoff`` with the level's hand-off netlist
+and SPEF. For each corner it runs two OpenSTA sessions, one on the netlist and one on a wrapper
+with the same ports around one instance of the view, under the SDC that the views are written
+with, every input driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF. Drivers and
+loads are set before the SDC is read, because the SDC times the design to find its port
+reference and OpenSTA keeps the delays of that update when a load is set after it. For every
+output it takes the latest and earliest arrival, and for every input the latest and earliest
+arrival at the pin that the block's paths allow. It fails when a port is timed on one side only,
+when a session fails or a line cannot be parsed, or when a clock-to-output arc differs from the
+netlist by more than 10 ps (``ACCURACY_OUTPUT_LIMIT``). Input arcs are reported and not judged,
+because the view writer drops the SDC's derates from them (integration notes, section Hand-off
+views). The figures go to ``build/view_accuracy`` (a CSV file for each level and corner, and
+``summary.txt``). ``make view-accuracy-fails`` gives it the tile's slow view as the fast one,
+where it must fail.

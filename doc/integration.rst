@@ -3,31 +3,26 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.695 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Every figure in the sign-off status below names the run that produced it, as the table of runs names it (``runs/runs.rst`` and ``runs/signoff.csv``). The hand-off views are those of the clean sign-off run clean_01, written by ``make handoff`` and read back once. Figures in later sections that name tile_06 run 3 or top_04 come from the runs before it and were not measured again.
+The hand-off views are release 1.1: those of run clean_04 (commit 7c39858), written by its ``make handoff``, read back once and compared with the netlists (``runs/clean_04_release.rst``). Every figure below comes from that run unless it names another, as the table of runs names it (``runs/runs.rst`` and ``runs/signoff.csv``).
 
 Sign-off status
 ---------------
 
-In run clean_01 (``make signoff`` from a clean checkout, flow at commit 226c92a) the tile ends ``SIGNOFF PASS``, also with ``--release``, and the top ends ``SIGNOFF FAIL`` on its electrical check alone. What stands open is in ``signoff/pending``:
+In run clean_04 both levels end ``SIGNOFF PASS``, in the plain run and with ``--release`` on the same databases, and ``signoff/pending`` is empty:
 
-============================  ==========================================================  =============
-Item                          Figure                                                      Run
-============================  ==========================================================  =============
-top electrical, slow corner   slew 3.186 ns against 2.507 on 18 pins, capacitance 767 fF  clean_01
-                              against 600 on 6 pins, long selector nets
-flat timing of both levels    func setup -0.083 ns (recovery, top reset into              clean_01
-                              ``u_ingest/ready``), func hold -0.018 ns (removal inside
-                              tile 0); shift met
-============================  ==========================================================  =============
+========  ==========================  ================================  ================
+Level     Plain run                   ``--release``                     Setup / hold
+========  ==========================  ================================  ================
+sss_tile  PASS, 28 checks             PASS, 29 checks                   +0.046 / +0.068 ns
+sss_top   PASS, 30 checks             PASS, 31 checks                   +0.102 / +0.147 ns
+========  ==========================  ================================  ================
 
-Passed at both levels in clean_01: setup and hold in both modes at every corner (tile +0.046 and +0.068 ns, top +0.113 and +0.082 ns), DRC with the kit's deck and no waiver, LVS, antennas, static IR drop (tile 0.094%, top 0.168%), clocks, the power grid checks, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's clock reports pass (stream port registers 1.454 ns, ``s_axis_tready`` 2.634 ns from the clk pin, port registers within 0.477 ns of the mean), and so do the scan shift simulation and the four-state check.
-
-The chip team should therefore take the views as those of the best routed databases, not of a signed-off block.
+Setup is func mode at the slow corner and hold func mode at the fast corner, with sign-off's extraction and the top timing the tiles by their views. The checks cover setup and hold in both modes at every corner, DRC with the kit's deck and no waiver, LVS, antennas, static IR drop (tile 0.094%, top 0.203%), clocks, the power grid, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's own checks pass too: flat timing of both netlists (func setup +0.102 ns, hold +0.092 ns), the clock reports, the scan shift simulation, the four-state check and the view accuracy check.
 
 Pins
 ----
 
-The ports sit on three edges. Positions are from the abstract of top_04 (``sss_top.lef``) and count from the lower left corner of the outline.
+The ports sit on three edges. Positions are the pin centres in the release abstract (``sss_top.lef``) and count from the lower left corner of the outline.
 
 ===========  =========  ================================================  =====================================
 Edge         Layer      Ports                                             Position (um)
@@ -38,10 +33,10 @@ west         Metal3     ``s_axis_tuser``, ``s_axis_tlast``,               y 874.
                         ``s_axis_tvalid``, ``s_axis_tready``
 west         Metal3     ``s_axis_tdata`` strips 1 and 3 (bits 63:32,      y 761.46 to 814.38
                         127:96)
-east         Metal3     ``site_data``, ``site_valid``, ``site_ready``,    y 769.02 to 937.02
+east         Metal3     ``site_data``, ``site_valid``, ``site_ready``,    y 769.02 to 942.06
                         ``status_busy``, ``status_error``
 south        Metal4     ``clk``                                           x 1,657.92
-south        Metal2     ``rst_n``, ``test_mode``, ``scan_en``,            x 1,528.80 to 1,553.76
+south        Metal2     ``rst_n``, ``test_mode``, ``scan_en``,            x 1,528.80 to 1,538.40
                         ``scan_in[7:0]``
 south        Metal2     ``scan_out[7:0]``                                 x 1,646.88 to 1,653.60
 ===========  =========  ================================================  =====================================
@@ -51,9 +46,9 @@ The stream bits of strips 0 and 2 lie above the handshake pins because those str
 Budgets
 ~~~~~~~
 
-The budgets are those of the specification. Each is the external delay that the chip may take, counted from the mean clock arrival of the level's own registers. At the top that mean is taken over the top's registers alone, without those inside the tiles. The block's insertion delay up to that mean is thus already inside the budgets. Sign-off's clocks check prints the mean at every corner (its ``port_skew`` items, and the figures ``clock_arrival_clk_MODE_CORNER_ns`` in ``build/signoff/LEVEL/report.json``). For top_04 it is given in section Clock.
+The budgets are those of the specification. Each is the external delay that the chip may take, counted from the mean clock arrival of the level's own registers. At the top that mean is taken over the top's registers alone, without those inside the tiles. The block's insertion delay up to that mean is thus already inside the budgets. Sign-off's clocks check prints the mean at every corner (its ``port_skew`` items, and the figures ``clock_arrival_clk_MODE_CORNER_ns`` in ``build/signoff/LEVEL/report.json``). It is given in section Clock.
 
-The hand-off SDC states each budget against the clock pin of the register whose arrival lies nearest that mean (``-reference_pin``). That pin exists only inside the block, so the hand-off SDC applies to the block's own netlist, read with its SPEF. The chip times the block from its Liberty views instead, whose arcs start at the ``clk`` pin and carry the insertion.
+The hand-off SDC files contain SDC commands alone. They source no file and call no Tcl procedure, so they need nothing outside the hand-off folder. Each budget is written as a number against the clock pin of the register whose arrival lies nearest that mean (``-reference_pin``), which is ``u_selector/u_list/g_entry[3].held[20]$_DFF_P_/CLK`` at the top and ``u_row_store/pair[13][9]$_DFF_P_/CLK`` in the tile. That pin exists only inside the block, so the hand-off SDC applies to the block's own netlist, read with its SPEF, where it follows the arrival at each corner. The chip times the block from its Liberty views instead, whose arcs start at the ``clk`` pin and carry the insertion.
 
 ===========================================================================  ===========  =====  =======
 Ports                                                                        func, max    min    shift
@@ -68,26 +63,29 @@ Ports                                                                        fun
 
 The budgets assume that every input is driven by an ``sg13g2_buf_4`` and that every output drives a load of 20 fF. A weaker driver or a larger load takes its extra delay out of the chip's share. Each port is registered beside its pin. Only the handshake gate (``s_axis_tvalid`` with the TREADY copy, ``site_ready`` as the load enable of the record register) and hold buffers stand between a pin and its flop.
 
-``s_axis_tready`` must also reach its pin within 2.8 ns of the ``clk`` pin, insertion included, because the gridder uses it straight from the boundary. In top_04 it takes 3.070 ns (``make top-clock``), because the ECO's hold repair put a 0.92 ns delay cell between the register and the pin. Before that ECO it took 2.421 ns (top_03g).
+``s_axis_tready`` must also reach its pin within 2.8 ns of the ``clk`` pin, insertion included, because the gridder uses it straight from the boundary. It takes 2.563 ns (``make top-clock``).
 
-The slow and fast Liberty views give these arcs from the ``clk`` pin at a 20 fF load (top_04 views, worst bit of each group):
+The slow and fast Liberty views give these arcs from the ``clk`` pin, the clock-to-output arcs at a 20 fF load (worst bit of each group, read from the release views):
 
-=====================  ===================  ===================
-Port                   slow_1p08V_125C      fast_1p32V_m40C
-=====================  ===================  ===================
-``s_axis_tdata``       setup -0.40, hold    setup -0.27, hold
-                       1.18                 0.58
-``s_axis_tvalid``      setup 0.21, hold     setup -0.02, hold
-                       0.56                 0.34
-``site_ready``         setup -0.93, hold    setup -0.52, hold
-                       1.06                 0.57
-``s_axis_tready``      clock to out 2.90    clock to out 1.30
-``site_data``          clock to out 2.60    clock to out 1.22
-``site_valid``         clock to out 2.42    clock to out 1.13
-``status_error``       clock to out 3.75    clock to out 1.64
-=====================  ===================  ===================
+=======================  ===================  ===================
+Port                     slow_1p08V_125C      fast_1p32V_m40C
+=======================  ===================  ===================
+``s_axis_tdata``         setup 0.02, hold     setup -0.07, hold
+                         0.90                 0.44
+``s_axis_tvalid``        setup 0.89, hold     setup 0.23, hold
+                         0.18                 0.15
+``s_axis_tuser``,        setup -0.11, hold    setup -0.17, hold
+``s_axis_tlast``         0.56                 0.31
+``site_ready``           setup 0.06, hold     setup -0.10, hold
+                         0.11                 0.16
+``s_axis_tready``        clock to out 2.38    clock to out 1.00
+``site_data``            clock to out 2.42    clock to out 1.06
+``site_valid``           clock to out 2.97    clock to out 1.23
+``status_busy``,         clock to out 3.18    clock to out 1.34
+``status_error``
+=======================  ===================  ===================
 
-All times are in ns. The views of top_04 were written by the flow's abstract step, whose constraints put an ``sg13g2_buf_4`` on ``clk``. The views that ``make handoff`` writes now have no driver on ``clk`` (section Hand-off views), so their arcs will differ from this table.
+All times are in ns. The arcs carry no OCV (section Hand-off views, accuracy).
 
 The Liberty views are written in the flow's combined mode. It leaves ``scan_en`` and ``test_mode`` free and times the functional and shift paths together at 8.695 ns. The views therefore contain the scan arcs, and the arcs at the test ports (``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``) belong to shift rather than to functional operation. In functional timing the chip must hold ``test_mode`` and ``scan_en`` at 0 by case analysis (``set_case_analysis 0``), as the block's own func mode does. Shift is timed at 40 ns, as in the shift SDC.
 
@@ -96,21 +94,22 @@ Clock
 
 ``clk`` enters on Metal4 at x = 1,657.92 um on the south edge, in the channel between tiles 1 and 2. That is 119 um west of the middle of the edge, because the east region is wider than the west one. From there a buffered trunk runs along the south band and up the channel to the north band. Each tile's ``clk`` pin and each clock region of the top gets its own spoke, and the clock gates stand at the leaves. The tree is described in the specification, chapter "Top floorplan and power grid", section "Clock tree".
 
-Insertion at the slow corner, top_04 with its extracted parasitics:
+Insertion at the slow corner, with sign-off's extraction:
 
 ====================================  ==================  ================  ===================================
 Figure                                Measured            Limit             Source
 ====================================  ==================  ================  ===================================
-mean of the top's registers           1.66 ns                               sign-off clocks check, top_04
-top registers                         1.29 to 2.00 ns     4.6 ns            ``make top-clock``, top_04
-port registers from the mean          0.416 ns            0.5 ns            sign-off clocks check, top_04
-stream port registers                 1.741 ns            1.5 ns (miss)     ``make top-clock``, top_04
-``clk`` pin to ``s_axis_tready``      3.070 ns            2.8 ns (miss)     ``make top-clock``, top_04
-top tree to each tile's ``clk`` pin   0.62 to 1.25 ns     1.2 ns (plan)     ``make top-clock``, top_04
-tile's own tree                       1.010 to 1.327 ns   1.2 ns (plan)     ``make tile-clock``, tile_06 run 3
+mean of the top's registers           1.573 ns                              sign-off clocks check
+top registers                         1.156 to 1.841 ns   4.6 ns            ``make top-clock``
+port registers from the mean          0.453 ns            0.5 ns            ``make top-clock``
+stream port registers                 1.467 ns            1.5 ns            ``make top-clock``
+``clk`` pin to ``s_axis_tready``      2.563 ns            2.8 ns            ``make top-clock``
+top tree to each tile's ``clk`` pin   0.623 to 1.144 ns   1.3 ns            ``make top-clock``
+tile's own tree                       1.022 to 1.330 ns   1.4 ns            ``make tile-clock``
+tile registers from the ``clk`` pin   up to 2.474 ns      4.6 ns            ``make top-clock``
 ====================================  ==================  ================  ===================================
 
-At the typical and fast corners the mean arrival of the top's registers is 1.09 ns and 0.77 ns (sign-off clocks check, top_04). The stream registers are the latest port registers, because they lie about 2.1 mm of trunk from the ``clk`` pin. The chip needs no balancing of its own to the block. Its registers on these ports are timed against the views, which carry the insertion.
+At the typical and fast corners the mean arrival of the top's registers is 1.048 ns and 0.744 ns (sign-off clocks check). The stream registers are the latest port registers, because they lie about 2.1 mm of trunk from the ``clk`` pin. The chip needs no balancing of its own to the block. Its registers on these ports are timed against the views, which carry the insertion.
 
 Reset and test mode
 -------------------
@@ -138,8 +137,8 @@ The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``2t +
 ========  ======  ================================  ==========================================
 Level     Chains  Length                            Run
 ========  ======  ================================  ==========================================
-sss_top   8       2,173 flops each, 17,384 in all   ``make scan-shift``, top_04 final netlist
-sss_tile  2       1,847 flops each                  ``make scan-shift``, tile_06 run 3
+sss_top   8       2,175 to 2,176 flops, 17,407      ``make scan-shift``, clean_04 final netlist
+sss_tile  2       1,847 flops each                  ``make scan-shift``, clean_04 final netlist
 ========  ======  ================================  ==========================================
 
 Only func and shift are constrained and timed. A capture cycle with ``test_mode`` high and ``scan_en`` low is not a timed mode, and no test pattern set has been generated. The chain order and the stitch rules are in the specification, chapter "Scan".
@@ -147,7 +146,7 @@ Only func and shift are constrained and timed. A capture cycle with ``test_mode`
 Power grid
 ----------
 
-The block has one supply pair. Its supply pins are the TopMetal1 straps, a ``VDD`` and a ``VSS`` strap every 61.56 um, each 6.0 um wide and running the full height of the block to the north and south edges (57 ``VDD`` and 58 ``VSS`` straps in the top_04 abstract). The chip connects to them from TopMetal2 through TopVia2 anywhere along their length.
+The block has one supply pair. Its supply pins are the TopMetal1 straps, a ``VDD`` and a ``VSS`` strap every 61.56 um, each 6.0 um wide and running the full height of the block to the north and south edges (57 ``VDD`` and 58 ``VSS`` straps in the release abstract). The chip connects to them from TopMetal2 through TopVia2 anywhere along their length.
 
 ==========================  ==========  ========  ==========  ==========================================
 Layer                       Width (um)  Pitch     Direction   Use
@@ -176,20 +175,18 @@ The specification allows 3% of static IR drop per rail. The drops of the two lev
 ========  ========  ====================================  ======================
 Level     Limit     Measured                              Run
 ========  ========  ====================================  ======================
-sss_tile  1.5%      0.094% on VSS (1.13 mV), 0.080% on    tile_06 run 3 (sign-off)
-                    VDD (0.96 mV)
-sss_top   1.5%      0.085% on VDD (1.02 mV), 0.063% on    top_04 (sign-off)
-                    VSS (0.75 mV)
+sss_tile  1.5%      0.094% (1.12 mV), worst rail          clean_04 (sign-off)
+sss_top   1.5%      0.203% (2.44 mV), worst rail          clean_04 (sign-off)
 ========  ========  ====================================  ======================
 
 Sign-off solves each level with ideal supplies at its own supply pins: the Metal5 straps of the tile and the TopMetal1 straps of the top. The top run counts each tile as the power of its own run. The drop in the chip's grid up to the TopMetal1 straps is outside these 3%.
 
-The figures are estimates, because the currents come from the power at the typical corner (1.20 V, 25 C) of the workload bench run, with activity from a run without cell delays. That power is 137.9 mW for the whole block (27.77 mW for each tile, about 1.8 mW for each SRAM), about 115 mA from 1.2 V (sign-off, top_04).
+The figures are estimates, because the currents come from the power at the typical corner (1.20 V, 25 C) of the workload bench run, with activity from a run without cell delays. That power is 138.8 mW for the whole block (27.71 mW for each tile), about 116 mA from 1.2 V (sign-off, clean_04).
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels in ``build/handoff/sss_top`` and ``build/handoff/sss_tile`` and then reads them back (``make handoff-check``, below). ``scripts/write_views.tcl`` writes the LEF, the Liberty views and both netlists of a level from its final database, one corner a session. The Liberty views are timed with the clock tree propagated, with no driving cell on ``clk``, and on the flow's extraction with its capacitance scaled to sign-off's corners (1.12 at slow, 1.0 at typical, 0.88 at fast).
+``make handoff`` gathers the views of both levels in ``build/handoff/sss_top`` and ``build/handoff/sss_tile`` and then reads them back (``make handoff-check``, below). ``scripts/write_views.tcl`` writes the LEF, the Liberty views and both netlists of a level from its final database, one corner a session. The Liberty views are timed with the clock tree propagated, with no driving cell and no load on any port, and on the flow's extraction with its capacitance scaled to sign-off's corners (1.12 at slow, 1.0 at typical, 0.88 at fast), which gives the same arcs as sign-off's extraction. ``write_timing_model`` keeps the SDC's drivers and loads in the arcs and the parent adds its own again, so the views written before release 1.1, with the 20 fF load in their SDC, gave the tile's clock-to-output 0.104 ns late at the slow corner and 0.042 ns late at the fast one.
 
 ===============================  ==========================================================  ================================
 View                             Content                                                     Corners or modes
@@ -217,6 +214,23 @@ The Liberty views declare ``VDD`` and ``VSS`` as plain input pins with zero capa
 
 The scan chain files are written by the stitch at global placement (``scan_chains.txt`` in each level's reports) and copied as they are.
 
+Accuracy
+~~~~~~~~
+
+``make view-accuracy`` (run by ``make handoff``) times each level's slow and fast views against its hand-off netlist and SPEF in OpenSTA, port by port. Both sides read the SDC that the views are written with (``scan_en`` and ``test_mode`` free, no driver on ``clk``), with every input driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF. For an output the figure is the arrival at the pin, and for an input the latest (setup) or earliest (hold) arrival at the pin that the block's paths allow. A difference is the view's figure less the netlist's, so a positive setup difference and a negative hold difference are optimistic. The check fails when a clock-to-output arc differs by more than 10 ps, and reports the input arcs without judging them. Largest differences in clean_04 (``rst_n``, ``scan_en`` and ``test_mode`` left out of the input columns, because their paths carry the flow mode's multicycle exceptions in the netlist only):
+
+========  ======  ==================  ==================  =================  =================
+Level     Corner  Clock to output,    Clock to output,    Input setup,       Input hold,
+                  latest              earliest            most optimistic    most optimistic
+========  ======  ==================  ==================  =================  =================
+sss_tile  slow    -0.002 ns           -0.002 ns           +0.272 ns          -0.422 ns
+sss_tile  fast    -0.002 ns           -0.002 ns           +0.103 ns          -0.158 ns
+sss_top   slow    +0.007 ns           +0.006 ns           +0.191 ns          -0.090 ns
+sss_top   fast    -0.003 ns           +0.002 ns           +0.062 ns          -0.043 ns
+========  ======  ==================  ==================  =================  =================
+
+The clock-to-output arcs are exact to a few picoseconds. The input arcs are a modelling limit of ``write_timing_model``, which sets the SDC's derates aside while it characterizes, so the setup and hold arcs carry no OCV while the netlist derates its data and clock paths by 5%. With the derates removed on both sides the tile's input arcs agree within 0.02 ns on average, apart from a few ports up to 0.34 ns off (``lane_data[16]`` and ``lane_data[38]`` hold) whose cause was not found. The chip team must therefore keep 0.2 ns of setup margin and 0.1 ns of hold margin at the block's inputs when it times them from the views, or time the block flat from the netlists and SPEF. Note that the views' arcs do not follow the transition at ``clk``, which is 0 in both sessions of the check. Inside the block, the top times the tiles by their views, which is why the top's ECO repairs hold to 0.15 ns and flat timing of both netlists is run as a check of its own (it passes with func hold +0.092 ns).
+
 Read-back
 ~~~~~~~~~
 
@@ -243,7 +257,7 @@ KLayout     ``LEVEL.gds``                             one top cell named for the
 
 ``make handoff-check-fails`` shows that each read-back fails on a broken copy of the views: a pin removed from the tile's LEF, a func SDC that names a port the tile does not have, and the tile's GDS in place of the top's.
 
-The read-back does not time the block or judge any delay, and it does not compare the Liberty arcs with the netlist's timing. It runs no DRC or LVS on the copied GDS and does not compare the GDS with the netlists or the LEF pins with the layout. DRC and LVS were run by sign-off on the layouts that it was given. The func SDC is read only with the slow SPEF and the shift SDC only with the fast one, the plain netlist is not compared with the one with supply pins, and the scan chain files are not read.
+The read-back does not time the block or judge any delay (the accuracy check above compares the Liberty arcs with the netlists). It runs no DRC or LVS on the copied GDS and does not compare the GDS with the netlists or the LEF pins with the layout. DRC and LVS were run by sign-off on the layouts that it was given. The func SDC is read only with the slow SPEF and the shift SDC only with the fast one, the plain netlist is not compared with the one with supply pins, and the scan chain files are not read.
 
 What rests on a model
 ---------------------
@@ -251,7 +265,7 @@ What rests on a model
 These results rest on a typical-only or abstract model, and are estimates:
 
 - Power and IR drop use the typical corner only, and zero-delay activity, so glitch power is left out.
-- The top's sign-off timing uses the tile's Liberty views, not its netlist. The project's flat timing of both netlists (``make flat-timing``) gives func setup -0.702 ns at the slow corner and func hold -0.016 ns at the fast corner (tile_06 run 3 and top_04). It finds no hold miss in shift, where the view-based run reports -0.230 ns. The tile views under top_04 had been written from the tile's global placement with ideal clocks, so they gave the tile's outputs too early: ``clk`` to ``score_high[6]`` took 0.215 ns at the fast corner, against 0.695 ns in a view written from the routed tile (run record "Top 06: tile views with the tile's clock, and an ECO that reads sign-off's corners").
+- The top's sign-off timing uses the tile's Liberty views, not its netlist. The project's flat timing of both netlists (``make flat-timing``) gives func setup +0.102 ns at the slow corner and func hold +0.092 ns at the fast corner, and shift setup +13.391 ns and hold +0.092 ns (clean_04), against +0.102 and +0.147 ns in the top's sign-off.
 - The Liberty views of the top handed to the chip are interface models of the same kind. They time the tiles by the tile's own views, so an error in those views carries into them.
 - The SRAM is timed by the kit's Liberty, whose fast view is at 1.32 V and -55 C, for a fast corner that is signed off at -40 C.
-- The standard cells are timed, in the flow, in sign-off and in the project's checks and views, with the Liberty revision 0.1.3 that the flow's platform folder holds. The kit's own lib folder holds revision 0.1.4, which reads slower on some cells: the worst gate-enable path of run top_08 took 0.182 ns longer with it (flat timing, slow corner). The block is not timed against revision 0.1.4.
+- The standard cells are timed, in the flow, in sign-off and in the project's checks, with the Liberty revision 0.1.3 that the flow's platform folder holds, and the views are characterized with it. The kit's own lib folder holds revision 0.1.4, which reads slower on some cells: the worst gate-enable path of run top_08 took 0.182 ns longer with it (flat timing, slow corner). The block is not timed against revision 0.1.4, and this stays open.

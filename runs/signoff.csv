@@ -17,15 +17,15 @@ sss_tile,wire_length_um,1.31238e+06
 sss_top,bench_ingest_cycles,2048
 sss_top,bench_map_period_cycles,4367
 sss_top,bench_site_latency_cycles,2437
-sss_top,cell_area_um2,400041
+sss_top,cell_area_um2,400861
 sss_top,core_area_um2,6.2331e+06
 sss_top,die_area_um2,6.31389e+06
 sss_top,excepted_endpoints,0
 sss_top,exceptions,4
-sss_top,hold_slack_ns,0.133256
+sss_top,hold_slack_ns,0.146867
 sss_top,period_ns,8.695
-sss_top,power_mw,138.857
-sss_top,setup_slack_ns,0.099835
+sss_top,power_mw,138.845
+sss_top,setup_slack_ns,0.102402
 sss_top,synth_cells,17850
-sss_top,timed_endpoints,13720
-sss_top,wire_length_um,2.59001e+06
+sss_top,timed_endpoints,13716
+sss_top,wire_length_um,2.62401e+06
