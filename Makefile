@@ -18,6 +18,7 @@ help:
 	@echo "          tile-clock top-clock flat-timing) handoff handoff-check handoff-check-fails"
 	@echo "          view-accuracy view-accuracy-fails"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
+	@echo "eco 1:    eco1-source eco1-xcheck eco1-synth eco1 eco1-picture eco1-checks signoff-eco1"
 
 # SSS_TILE
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sss_tile/config.mk
@@ -114,6 +115,103 @@ early:
 	$(SIGNOFF) signoff/sss_top.toml -D tile=$(TILE_RESULTS) -D top=$(TOP_RESULTS) --early $(TOP_NETLIST) \
 	  --out $(BUILD)/signoff-ci/sss_top.early
 
+# ECO 1
+# The error record's cause code. Release 1.1 stays in the checkout, and the ECO's changes to RTL,
+# model, bench, cases and design description are one patch, applied to a copy in build/eco1/source.
+# The copy is made again when the patch or a copied file changes in content: the sums file is
+# rewritten only then, so dates alone never rebuild it. The patch must apply with no offset or fuzz.
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_FOLDER := $(patsubst $(CURDIR)/%,%,$(ECO1_SOURCE))
+ECO1_PATCH := eco/eco1_error_cause.patch
+ECO1_COPIED := rtl model tb tests designs flow constraints
+
+.PHONY: eco1-source eco1-xcheck eco1-sums
+eco1-source: $(ECO1)/source.stamp
+
+eco1-sums:
+	mkdir -p $(ECO1)
+	set -o pipefail; find $(ECO1_COPIED) $(ECO1_PATCH) eco/relocate_design.py -type f ! -path '*/__pycache__/*' \
+	  | LC_ALL=C sort | xargs sha256sum > $(ECO1)/inputs.sha256.new
+	cmp -s $(ECO1)/inputs.sha256.new $(ECO1)/inputs.sha256 || mv $(ECO1)/inputs.sha256.new $(ECO1)/inputs.sha256
+	rm -f $(ECO1)/inputs.sha256.new
+
+$(ECO1)/inputs.sha256: eco1-sums ;
+
+$(ECO1)/source.stamp: $(ECO1)/inputs.sha256
+	rm -rf $(ECO1_SOURCE) $@
+	mkdir -p $(ECO1_SOURCE)
+	cp -r $(ECO1_COPIED) $(ECO1_SOURCE)/
+	find $(ECO1_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	cd $(ECO1_SOURCE) && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$(ECO1_PATCH) > $(ECO1)/patch.log \
+	  || { cat $(ECO1)/patch.log; exit 1; }
+	cat $(ECO1)/patch.log
+	! grep -q "offset\|fuzz\|reversed" $(ECO1)/patch.log
+	python3 eco/relocate_design.py $(ECO1_SOURCE)/designs/sss_top.json $(ECO1_FOLDER) \
+	  $(ECO1_SOURCE)/designs/sss_top_eco1.json
+	cp $< $@
+
+# The four-state check on the patched RTL, in a work folder of its own.
+eco1-xcheck: eco1-source
+	XCHECK_WORK=$(ECO1)/xcheck scripts/xcheck/run.sh $(ECO1_SOURCE)/rtl
+
+# The patched RTL is synthesized by the copy of the top's own flow configuration, so every
+# synthesis setting is the release's. Its netlist is what the ECO's equivalence check compares.
+ECO1_CORES ?= 6
+ECO1_RESULTS := $(ECO1)/results
+ECO1_REPORTS := $(ECO1)/reports
+ECO1_SYNTH_RESULTS := $(ECO1)/synth/results/ihp-sg13g2/sss_top/base
+ECO1_SYNTH = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO1_SOURCE)/flow/sss_top/config.mk \
+  WORK_HOME=$(ECO1)/synth NUM_CORES=$(ECO1_CORES) SSS_TILE_VIEWS=$(TILE_RESULTS)
+
+.PHONY: eco1-synth eco1 eco1-picture eco1-checks signoff-eco1
+eco1-synth: eco1-source
+	$(ECO1_SYNTH) synth
+	mkdir -p $(ECO1_RESULTS)
+	cp $(ECO1_SYNTH_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v
+
+# The physical ECO runs on release 1.1's routed top (eco/eco1_physical.tcl) in a flow folder of
+# its own, and the top's finish steps then extract it and merge its GDS with the tile and SRAMs.
+ECO1_FLOW_RESULTS := $(ECO1)/flow/results/ihp-sg13g2/sss_top/base
+ECO1_FLOW = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/sss_top/config.mk \
+  WORK_HOME=$(ECO1)/flow NUM_CORES=$(ECO1_CORES)
+eco1: eco1-synth
+	rm -rf $(ECO1)/flow
+	mkdir -p $(ECO1_REPORTS)
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco1_physical.tcl RUN_LOG_NAME_STEM=eco1_physical \
+	  ECO1_START_DB=$(TOP_RESULTS)/6_final.odb ECO1_START_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  ECO1_NETLIST_DB=$(ECO1_SYNTH_RESULTS)/1_synth.odb ECO1_CHAINS=$(ECO1_REPORTS)/scan_chains.txt
+	test -f $(ECO1_FLOW_RESULTS)/6_1_fill.odb
+	$(ECO1_FLOW) do-6_report
+	$(ECO1_FLOW) do-gds
+	cp $(ECO1_FLOW_RESULTS)/6_1_fill.sdc $(ECO1_FLOW_RESULTS)/6_final.sdc
+	cd $(ECO1_FLOW_RESULTS) && cp 6_final.odb 6_final.v 6_final.def 6_final.gds 6_final.spef 6_final.sdc \
+	  eco1_cells.txt $(ECO1_RESULTS)/
+
+# The routed top with the ECO's cells marked, whole and around the new cells.
+eco1-picture:
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco1_picture.tcl RUN_LOG_NAME_STEM=eco1_picture \
+	  ECO1_DB=$(ECO1_RESULTS)/6_final.odb ECO1_CELLS=$(ECO1_RESULTS)/eco1_cells.txt \
+	  ECO1_PICTURE=$(ECO1_REPORTS)/eco1_layout.png
+
+# Sign-off of the ECO's top, in its own folder.
+signoff-eco1:
+	signoff run -j $(ECO1_CORES) signoff/sss_top_eco1.toml --out $(SIGNOFF_OUT)/sss_top_eco1 $(SIGNOFF_FLAGS)
+
+# The project's own checks on the ECO's top: the scan shift through every chain, both clock
+# reports and the flat timing, which reads the netlist and SPEF of the ECO's sign-off run.
+eco1-checks:
+	status=0; \
+	scripts/scan_shift/run.sh --name eco1_top top $(ECO1_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) tile-clock || status=1; \
+	$(MAKE) top-clock TOP_WORK=$(ECO1)/flow || status=1; \
+	FLAT_WORK=$(ECO1)/checks/flat_timing FLAT_SDC=$(ECO1_SOURCE)/constraints/sss_top.sdc \
+	  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/sss_top_eco1/layout/final.v \
+	  FLAT_TOP_SPEF_SLOW=$(SIGNOFF_OUT)/sss_top_eco1/parasitics/slow_1p08V_125C.spef \
+	  FLAT_TOP_SPEF_FAST=$(SIGNOFF_OUT)/sss_top_eco1/parasitics/fast_1p32V_m40C.spef \
+	  $(MAKE) flat-timing || status=1; \
+	exit $$status
+
 # CI
 # The top is synthesized against views of the tile's global placement. CI builds in folders of
 # its own, so that its placement-stage views never replace those of the routed tile.
@@ -123,6 +221,8 @@ CI_VARS = ORFS_WORK=$(CI_WORK)/orfs TOP_WORK=$(CI_WORK)/top \
 
 .PHONY: ci ci-flow
 ci: bench
+	$(MAKE) eco1-source
+	$(SIGNOFF) signoff/sss_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-ci/sss_top_eco1
 	$(MAKE) ci-flow $(CI_VARS)
 
 ci-flow: tile-global-place
@@ -141,7 +241,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff build-all signoff-tile signoff-top checks
 # The tile's sign-off runs beside the top's flow, which needs only the tile's views. ORFS is
-# always called with -j 1, since its stages are not safe to run in parallel.
+# always called with -j 1, since its stages are not safe to run in parallel. ECO 1 runs last, on
+# the routed top that the run has just rebuilt.
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract
@@ -150,6 +251,9 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) eco1 || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 build-all:

@@ -89,13 +89,30 @@ Elevation is unsigned with a 1 cm LSB. The value 0xFFFF means no data.
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
-A packet is malformed when any of these holds:
+A packet is malformed when it breaks one of these rules. In release 1.2 the rule's code goes into the ``cause`` field of its error record (section "Site records").
 
-- a configuration packet whose ``s_axis_tlast`` comes on its first beat, or is missing on its second, or whose second beat has ``s_axis_tuser`` low;
-- a map packet with no valid configuration packet since the last map packet (or since reset);
-- a map packet with ``s_axis_tlast`` before beat 2,048 or missing on beat 2,048, or with ``s_axis_tuser`` high on any beat after the first.
+====  ==========================================================================================
+Code  Rule broken
+====  ==========================================================================================
+1     a configuration packet has ``s_axis_tlast`` on its first beat
+2     a configuration packet has ``s_axis_tlast`` missing on its second beat
+3     the second beat of a configuration packet has ``s_axis_tuser`` low
+4     a map packet has no valid configuration packet since the last map packet (or since reset)
+5     a map packet has ``s_axis_tlast`` before beat 2,048
+6     a map packet has ``s_axis_tlast`` missing on beat 2,048
+7     a map packet has ``s_axis_tuser`` high on a beat after the first
+====  ==========================================================================================
 
 The block accepts and drops the rest of a malformed packet up to its ``s_axis_tlast``. It sets ``status_error`` by the second cycle after the beat that shows the fault, abandons the map (a map packet consumes its configuration even when it is malformed), and sends exactly one error record once the packet has ended. A malformed packet that follows a map does not disturb that map's records, which leave first.
+
+The cause is decided by the first beat of the packet that breaks a rule. Faults on the dropped rest of the packet do not change it. When that beat breaks more than one rule, the lowest of their codes is given. For example:
+
+- the second beat of a configuration packet with ``s_axis_tuser`` low and no ``s_axis_tlast`` gives 2;
+- the first beat of a map packet with no valid configuration and ``s_axis_tlast`` high gives 4, and with a valid configuration it gives 5;
+- a map beat after the first and before beat 2,048 with ``s_axis_tuser`` and ``s_axis_tlast`` both high gives 5;
+- beat 2,048 of a map with ``s_axis_tuser`` high and no ``s_axis_tlast`` gives 6.
+
+Because the first beat decides the kind of a packet, a beat with ``s_axis_tuser`` low that follows the first beat of a configuration packet is judged as its second beat (code 2 or 3) and never starts a map.
 
 Site records
 ------------
@@ -113,9 +130,12 @@ Bits     Field       Meaning
 33       no_site     the map gave no pick
 34       error       the packet was malformed and its map abandoned
 47:40    sequence    number of the map's outcome since reset, modulo 256
+50:48    cause       code of the rule broken, release 1.2 only
 =======  ==========  ====================================================
 
-All other bits are 0, and a no-site or error record has score and pick 0. Each map packet, and each malformed packet, gives one outcome: one to eight site records (the last with ``last`` set), or one record with ``no_site`` and ``last`` set, or one record with ``error`` and ``last`` set. The sequence number starts at 0 after reset and counts outcomes.
+All other bits are 0. A no-site or error record has score and pick 0, and a site or no-site record has cause 0. Each map packet, and each malformed packet, gives one outcome: one to eight site records (the last with ``last`` set), or one record with ``no_site`` and ``last`` set, or one record with ``error`` and ``last`` set. The sequence number starts at 0 after reset and counts outcomes.
+
+Release 1.1 sends 0 in bits 50:48 of every record, error records included. Release 1.2 is release 1.1 with ECO 1, which sends the code of the malformed-packet rule in those bits. ECO 1 is the patch ``eco/eco1_error_cause.patch``, which ``make eco1-source`` applies to a copy of the sources, so the checkout itself still builds release 1.1. No other port behaves differently between the two releases.
 
 Timing
 ------

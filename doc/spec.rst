@@ -195,6 +195,11 @@ Changes to the plan
        collect phase ends once that register is empty, and the last record       block_pending`` to ``u_selector/u_list/g_entry[10].held_valid``. The
        comes one cycle later (2,437 cycles after the last beat, against 2,600).  path ran from the block units in the bays across the die into the
                                                                                  list's compares in one cycle.
+ECO 1  Release 1.2, an ECO on the routed top of release 1.1, applied as a        The guidance processor needs to know which rule a packet broke, to
+       patch. An error record carries the code of the rule broken in             tell a gridder fault from a link fault. The parser already decides the
+       ``site_data`` bits 50:48. The parser registers the code                   rule.
+       (``error_cause``) when it takes the faulty beat, and the record register
+       copies it (``cause``).
 =====  ========================================================================  ======================================================================
 
 RTL freeze
@@ -212,3 +217,25 @@ Level     Die (um)                 Core (um)
 sss_tile  720.00 x 1,144.08        710.40 x 1,134.00
 sss_top   3,553.92 x 1,776.60      3,538.56 x 1,761.48
 ========  =======================  =======================
+
+ECO 1
+-----
+
+ECO 1 makes release 1.2. It is the first change to take the ECO patch route. The frozen RTL of release 1.1 stays in the checkout, so ``make`` still rebuilds release 1.1 and its routed database. The change to the top's RTL, the model, the testbench and the cases is the patch ``eco/eco1_error_cause.patch``, which ``make eco1-source`` applies to a copy of the sources in ``build/eco1/source``. The routed top of release 1.1 is the starting database of the ECO, and the tile is not touched.
+
+Release 1.1 sends 0 in ``site_data`` bits 50:48. In release 1.2 an error record carries there, in ``cause``, the code of the rule that its packet broke, as given in the interface description (sections "Malformed packets" and "Site records"). Site and no-site records keep 0. Nothing else changes at the ports: no port is added, and the TREADY edges, ``status_busy``, ``status_error`` and the sequence number behave as before.
+
+Every existing register keeps its name and function. The patch adds six flip-flops and no clock gate:
+
+=================  ============  =====  ===========  ==============================================
+Register           Instance      Flops  Logic cells  Clock and reset
+=================  ============  =====  ===========  ==============================================
+``error_cause``    ``u_ingest``  3      10           ``clk``, asynchronous reset, enable in logic
+``cause``          ``u_output``  3      3            ``u_gate_record``, no reset, like the record
+=================  ============  =====  ===========  ==============================================
+
+The logic cells are the difference between Yosys syntheses of each module alone before and after the patch (``synth -flatten``, then ``dfflibmap`` and ``abc`` with the slow corner library, counted by ``stat``). The ingest grows from 497 to 510 cells and the record output from 98 to 104. The flow's own synthesis has not been run on the patched RTL. We keep ``error_cause`` beside ``error_pending`` with an enable in logic, as ``config_valid`` is kept, so the ECO needs no new clock gate in the routed database.
+
+The code is decoded from the registers that the fault flag already reads (parser state, TUSER, TLAST, ``config_valid`` and the last-beat decode of the step count). ``error_cause`` loads when the parser takes the faulty beat, which is the same condition that starts a drop or ends the packet. No later packet is taken while the error record is pending, so the code cannot change before the record register copies it. No timing has been run on the patched RTL.
+
+The ECO has its own sign-off configuration (``signoff/sss_top_eco1.toml``), with the top's locked limits. It reads the RTL, the testbench and the design description from the patched copy. Its frozen comparison starts from the routed top of release 1.1 and keeps the ports, pin shapes, outline, placement and clock tree, except for the six new registers, which join the clock tree. Only the lock, design, bench, coverage and mutant checks have been run so far, because the physical ECO stage, which is to write its netlist and layout to ``build/eco1/results``, does not exist yet.

@@ -50,6 +50,8 @@ The first configuration beat is staged (54 tile bits and 20 selector bits). Noth
 
 A fault is found from the parser state and the beat in the input register, also while the beat waits, so ``status_error`` rises at the edge after the one that accepts the beat. An error record becomes pending when the packet ends. While it is pending the parser holds, and it is loaded into the record register only once the selector has handed over every record of the map before it.
 
+In release 1.2 (ECO 1, applied by ``make`` to a copy as the patch ``eco/eco1_error_cause.patch``) the parser also decodes which rule the beat breaks, with the lowest code where it breaks more than one, and loads the code into ``error_cause`` when it takes that beat. The beats dropped after it do not load the register, and it holds its value while the record is pending because the parser takes no beat then. The codes are listed in the interface description (section "Malformed packets").
+
 Phase control and lanes
 -----------------------
 
@@ -104,7 +106,7 @@ With ``site_ready`` high, the last record of a map with eight picks enters the r
 Record output
 -------------
 
-The record register is loaded only when it is empty, so ``site_ready`` reaches nothing but the ``site_valid`` register and a record can leave every second cycle. The selector has priority, and an error record is loaded only while the selector is idle. The sequence number counts outcomes and is copied into each record as it is loaded. Bits that the record layout does not use are tied low.
+The record register is loaded only when it is empty, so ``site_ready`` reaches nothing but the ``site_valid`` register and a record can leave every second cycle. The selector has priority, and an error record is loaded only while the selector is idle. In release 1.2 an error record copies ``error_cause`` into its ``cause`` field (bits 50:48), and a site or no-site record loads 0 there. Release 1.1 has no ``cause`` register and ties those bits low with the other unused bits. The sequence number counts outcomes and is copied into each record as it is loaded. Bits that the record layout does not use are tied low.
 
 Status and scan
 ---------------
