@@ -157,7 +157,7 @@ eco1-xcheck: eco1-source
 
 # The patched RTL is synthesized by the copy of the top's own flow configuration, so every
 # synthesis setting is the release's. Its netlist is what the ECO's equivalence check compares.
-ECO1_CORES ?= 6
+ECO1_CORES ?= $(TOP_CORES)
 ECO1_RESULTS := $(ECO1)/results
 ECO1_REPORTS := $(ECO1)/reports
 ECO1_SYNTH_RESULTS := $(ECO1)/synth/results/ihp-sg13g2/sss_top/base

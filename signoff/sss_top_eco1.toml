@@ -37,8 +37,8 @@ lib = { slow = "$tile/sss_tile_slow.lib", fast = "$tile/sss_tile_fast.lib", typi
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
 except = ["u_ingest/error_cause*", "u_output/cause*", "u_output._150__617", "u_output._151__618", "u_output._152__619",
-  "u_ingest.beat_tuser$_DFF_P_", "fanout11420", "fanout11757"]
-reason = "the ECO adds the three error_cause registers of the ingest and the three cause registers of the record output, which join the clock tree as new sinks, and removes the three tie cells that held site_data[50:48] low; the repair after the ECO sized up release cells on nets that the new logic loads, and the placer moved three of them by 0.5 to 7.7 um since the larger cells no longer fit where they stood (the beat_tuser register and two fanout buffers of the phase counter); every other release cell keeps its place"
+  "u_ingest.beat_tlast$_DFF_P_", "u_output.site_valid$_DFF_PN0_", "fanout11449"]
+reason = "the ECO adds the three error_cause registers of the ingest and the three cause registers of the record output, which join the clock tree as new sinks, and removes the three tie cells that held site_data[50:48] low; the repair after the ECO sized up three release cells on nets that the new logic loads (the beat_tlast and site_valid registers and a fanout buffer), and the placer moved the beat_tlast register since the larger cell no longer fit where it stood; every other release cell keeps its place. The names are those of release 1.1 as make rebuilds it at 8 threads (run clean_04)"
 
 [[inserted]]
 hold = { scan_en = 0, "g_strip*.u_tile/scan_in*" = 0 }
@@ -58,9 +58,9 @@ reason = "the record's unused bits are 0 by its layout (CSARDAS-SSS interface de
 # ECO SIZE
 # The patch itself is 70 cells: 6 registers, 58 cone cells copied from the ECO's synthesis, a tie
 # cell for each cause register's reset and an output buffer for each of site_data[50:48]. Repair
-# adds about 20 buffers around them (88 cells in all on the routed run, diodes not counted),
-# and the margin allows for a rebuilt release. The router redraws the changed nets and some of
-# their neighbours (297 nets on that run).
+# adds buffers and hold cells around them (118 cells in all by the ECO's own count on release
+# 1.1, antenna diodes included). The router redraws the changed nets and some of their
+# neighbours.
 [[goal]]
 figure = "cells_added"
 max = 120
