@@ -37,8 +37,8 @@ lib = { slow = "$tile/sss_tile_slow.lib", fast = "$tile/sss_tile_fast.lib", typi
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
 except = ["u_ingest/error_cause*", "u_output/cause*", "u_output._150__617", "u_output._151__618", "u_output._152__619",
-  "u_ingest.beat_tlast$_DFF_P_", "u_output.site_valid$_DFF_PN0_", "fanout11449"]
-reason = "the ECO adds the three error_cause registers of the ingest and the three cause registers of the record output, which join the clock tree as new sinks, and removes the three tie cells that held site_data[50:48] low; the repair after the ECO sized up three release cells on nets that the new logic loads (the beat_tlast and site_valid registers and a fanout buffer), and the placer moved the beat_tlast register since the larger cell no longer fit where it stood; every other release cell keeps its place. The names are those of release 1.1 as make rebuilds it at 8 threads (run clean_04)"
+  "u_ingest.beat_tlast$_DFF_P_"]
+reason = "the ECO adds the three error_cause registers of the ingest and the three cause registers of the record output, which join the clock tree as new sinks, and removes the three tie cells that held site_data[50:48] low; the repair after the ECO sized up release cells on nets that the new logic loads, and the placer moved the beat_tlast register since its larger cell no longer fit where it stood; every other release cell keeps its place. The name is that of release 1.1 as make rebuilds it at 8 threads (run clean_04)"
 
 [[inserted]]
 hold = { scan_en = 0, "g_strip*.u_tile/scan_in*" = 0 }
