@@ -259,6 +259,11 @@ KLayout     ``LEVEL.gds``                             one top cell named for the
 
 The read-back does not time the block or judge any delay (the accuracy check above compares the Liberty arcs with the netlists). It runs no DRC or LVS on the copied GDS and does not compare the GDS with the netlists or the LEF pins with the layout. DRC and LVS were run by sign-off on the layouts that it was given. The func SDC is read only with the slow SPEF and the shift SDC only with the fast one, the plain netlist is not compared with the one with supply pins, and the scan chain files are not read.
 
+ECO 1
+-----
+
+Release 1.2 is release 1.1 with ECO 1, which puts the code of the broken malformed-packet rule into ``site_data[50:48]`` of the error record (the interface description, section "Malformed packets"). Release 1.1 sends 0 there. No port is added, and the port budgets, status outputs and sequence number are unchanged. The ECO changes the top alone: the tile and its views stay those of release 1.1, and the top's views of release 1.2 will replace those of release 1.1 as a whole (GDS, LEF, Liberty, netlists, SPEF, SDC and the scan chain file, in which four chains grow by one or two flops). ``make handoff`` does not write them yet, so release 1.2 has no hand-off views.
+
 What rests on a model
 ---------------------
 

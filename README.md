@@ -42,6 +42,10 @@ Open, and not covered by the table:
 
 Release 1.1 is run `clean_04` at commit 7c39858: both levels signed off with `signoff run --release`, and the hand-off views written by its `make handoff`, read back and compared with the netlists (`make view-accuracy`). Release 1.0 was made from run `clean_01`, whose top was not signed off (its electrical check failed).
 
+## ECO 1 (release 1.2, in progress)
+
+ECO 1 puts the code of the broken malformed-packet rule into bits 50:48 of the error record (the interface description, section "Malformed packets"). It is the patch `eco/eco1_error_cause.patch`, applied to a copy by `make eco1-source`, and the scripted stage `make eco1` on release 1.1's routed top; the checkout itself still builds release 1.1. Run `eco1_01` (runs/eco1_01.rst) ran it on clean_04's top: 118 cells added, 3 tie cells removed, one release cell moved, and the ECO's own sign-off configuration (`signoff/sss_top_eco1.toml`) and checks as recorded there. Release 1.2 is not released: no clean `make signoff` has yet built every level with the ECO in one run, `signoff run --release` has not been run on the ECO's top, and `make handoff` does not yet write its views.
+
 ## Using it
 
 Tools: the `signoff` sign-off command (the project's sign-off: only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts with OpenROAD, Yosys and OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), and the IHP SG13G2 PDK. `FLOW_HOME` defaults to `/opt/orfs/flow` and `PDK_ROOT` to `/opt/pdk`.
@@ -50,11 +54,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top), the tile through global placement with its placed check, `signoff run --early` on both levels, and the floorplan check with its failing case, all in `build/ci` and `build/signoff-ci`.
+It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top), lock, design and bench on ECO 1's patched copy, the tile through global placement with its placed check, `signoff run --early` on both levels, and the floorplan check with its failing case, all in `build/ci` and `build/signoff-ci`.
 
     make signoff SIGNOFF_FLAGS=--record
 
-rebuilds both levels from the checkout to GDS (the tile, its timing views one corner a session, then the top, with the tile's sign-off beside the top's flow), runs `signoff run` on both levels, the project's own checks (four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and `make handoff`. It took 124 minutes at 8 threads (`NUM_CORES=8 TOP_CORES=8`, run clean_03), and 143 minutes in run clean_04 with both `--release` runs beside it. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
+rebuilds both levels from the checkout to GDS (the tile, its timing views one corner a session, then the top, with the tile's sign-off beside the top's flow), runs `signoff run` on both levels, the project's own checks (four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and `make handoff`, and then ECO 1 on the rebuilt top (`make eco1`, `make signoff-eco1`, `make eco1-checks`). It took 124 minutes at 8 threads (`NUM_CORES=8 TOP_CORES=8`, run clean_03), and 143 minutes in run clean_04 with both `--release` runs beside it. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
 
     make handoff
 
