@@ -65,8 +65,14 @@ Sign-off
 The ``[frozen]`` check counts a cell resized in place as unchanged, so the two resized cells that
 the configuration had listed matched nothing. With only the moved cell listed (commit 54ca6f5),
 ``signoff run --only frozen`` on the same database gives ``PASS frozen 6 of 6 items passed``.
-``record`` fails because ``runs/signoff.csv`` holds no figures of the ECO's top yet. Every other
-check passed: lock, design, bench (15 runs), structure, crossings, equivalence against the
+``record`` fails because ``runs/signoff.csv`` held no figures of the ECO's top yet. A whole run
+with the mended configuration on the same database, ``signoff run -j 12 signoff/sss_top_eco1.toml
+--record``, then passed and wrote those figures::
+
+    PASS  drc          3 of 3 items passed, 1525 s
+    SIGNOFF PASS sss_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+
+The first run's other checks had all passed: lock, design, bench (15 runs), structure, crossings, equivalence against the
 patched RTL's netlist, placement, antennas, parasitics, slack, electrical, corners, clocks,
 constraints, grid, coverage, power, gate-level simulation, macros, IR drop, LVS, routing, rtl,
 mutants, DRC, levels and goals.
@@ -110,7 +116,8 @@ Not done
 --------
 
 - One clean ``make signoff`` that rebuilds every level and runs the ECO after the top has not been
-  run, and ``signoff run --release`` was not run on the ECO's top.
+  run, and ``signoff run --release`` was not run on the ECO's top. The passing sign-off above is
+  of this run's database, made by ``make eco1`` in the clone of clean_04.
 - The ``[frozen]`` table names the three release cells that the repair resized on clean_04's top.
   A rebuild that differs in any cell can resize others, and the table must then follow.
 - ``make handoff`` does not yet write the ECO's top views (release 1.2).

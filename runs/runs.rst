@@ -89,7 +89,7 @@ top_09_split_order      2026-12-24  68ff981  sign-off, partial           +0.058 
 clean_02_top            2026-12-24  0d06137  sign-off, PASS              +0.100     0.000      +0.133     0         0      400,041      69%
 clean_03_top            2026-12-24  7cce4da  sign-off, PASS              +0.100     0.000      +0.133     0         0      400,041      69%
 clean_04_top            2026-12-25  7c39858  sign-off, PASS              +0.102     0.000      +0.147     0         0      400,861      69%
-eco1_01                 2026-12-25  54ca6f5  sign-off, FAIL frozen       +0.189     0.000      +0.150     0         0      402,367      69%
+eco1_01                 2026-12-25  54ca6f5  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's

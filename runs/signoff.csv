@@ -29,3 +29,18 @@ sss_top,setup_slack_ns,0.102402
 sss_top,synth_cells,17850
 sss_top,timed_endpoints,13716
 sss_top,wire_length_um,2.62401e+06
+sss_top_eco1,bench_ingest_cycles,2048
+sss_top_eco1,bench_map_period_cycles,4367
+sss_top_eco1,bench_site_latency_cycles,2437
+sss_top_eco1,cell_area_um2,402367
+sss_top_eco1,core_area_um2,6.2331e+06
+sss_top_eco1,die_area_um2,6.31389e+06
+sss_top_eco1,excepted_endpoints,0
+sss_top_eco1,exceptions,4
+sss_top_eco1,hold_slack_ns,0.149885
+sss_top_eco1,period_ns,8.695
+sss_top_eco1,power_mw,138.873
+sss_top_eco1,setup_slack_ns,0.189319
+sss_top_eco1,synth_cells,17887
+sss_top_eco1,timed_endpoints,13752
+sss_top_eco1,wire_length_um,2.65036e+06

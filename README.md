@@ -44,7 +44,7 @@ Release 1.1 is run `clean_04` at commit 7c39858: both levels signed off with `si
 
 ## ECO 1 (release 1.2, in progress)
 
-ECO 1 puts the code of the broken malformed-packet rule into bits 50:48 of the error record (the interface description, section "Malformed packets"). It is the patch `eco/eco1_error_cause.patch`, applied to a copy by `make eco1-source`, and the scripted stage `make eco1` on release 1.1's routed top; the checkout itself still builds release 1.1. Run `eco1_01` (runs/eco1_01.rst) ran it on clean_04's top: 118 cells added, 3 tie cells removed, one release cell moved, and the ECO's own sign-off configuration (`signoff/sss_top_eco1.toml`) and checks as recorded there. Release 1.2 is not released: no clean `make signoff` has yet built every level with the ECO in one run, `signoff run --release` has not been run on the ECO's top, and `make handoff` does not yet write its views.
+ECO 1 puts the code of the broken malformed-packet rule into bits 50:48 of the error record (the interface description, section "Malformed packets"). It is the patch `eco/eco1_error_cause.patch`, applied to a copy by `make eco1-source`, and the scripted stage `make eco1` on release 1.1's routed top; the checkout itself still builds release 1.1. Run `eco1_01` (runs/eco1_01.rst) ran it on clean_04's top: 118 cells added, 3 tie cells removed, one release cell moved, and SIGNOFF PASS from the ECO's own sign-off configuration (`signoff/sss_top_eco1.toml`, 31 checks, setup +0.189 ns, hold +0.150 ns) on that database, with scan shift, both clock reports and flat timing passing. Release 1.2 is not released: no clean `make signoff` has yet built every level with the ECO in one run, `signoff run --release` has not been run on the ECO's top, and `make handoff` does not yet write its views.
 
 ## Using it
 
