@@ -16,9 +16,9 @@ help:
 	@echo "          top-final top-timing top-picture top-abstract top-clean"
 	@echo "sign-off: signoff build-all signoff-tile signoff-top checks (xcheck window-share scan-shift"
 	@echo "          tile-clock top-clock flat-timing) handoff handoff-check handoff-check-fails"
-	@echo "          view-accuracy view-accuracy-fails"
+	@echo "          view-accuracy view-accuracy-fails handoff-1.1 handoff-1.2"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
-	@echo "eco 1:    eco1-source eco1-xcheck eco1-synth eco1 eco1-picture eco1-checks signoff-eco1"
+	@echo "eco 1:    eco1-source eco1-xcheck eco1-synth eco1 eco1-picture eco1-checks signoff-eco1 eco1-abstract"
 
 # SSS_TILE
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sss_tile/config.mk
@@ -198,10 +198,12 @@ eco1-picture:
 signoff-eco1:
 	signoff run -j $(ECO1_CORES) signoff/sss_top_eco1.toml --out $(SIGNOFF_OUT)/sss_top_eco1 $(SIGNOFF_FLAGS)
 
-# The project's own checks on the ECO's top: the scan shift through every chain, both clock
-# reports and the flat timing, which reads the netlist and SPEF of the ECO's sign-off run.
+# The project's own checks on the ECO's top: the four-state check on the patched RTL, the scan
+# shift through every chain, both clock reports and the flat timing, which reads the netlist and
+# SPEF of the ECO's sign-off run.
 eco1-checks:
 	status=0; \
+	$(MAKE) eco1-xcheck || status=1; \
 	scripts/scan_shift/run.sh --name eco1_top top $(ECO1_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) tile-clock || status=1; \
 	$(MAKE) top-clock TOP_WORK=$(ECO1)/flow || status=1; \
@@ -250,10 +252,10 @@ signoff:
 	$(MAKE) -j 2 -k signoff-tile top-final || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) handoff || status=1; \
 	$(MAKE) eco1 || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 build-all:
@@ -283,43 +285,79 @@ checks:
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty (slow, typical, fast), netlists with and without supply pins, SPEF
-# (slow and fast) and SDC (func and shift, budgets resolved) of each level, gathered in
-# build/handoff and read back once. The top's views are written like the tile's, one corner a
-# session.
+# (slow and fast) and SDC (func and shift, budgets resolved) of each level, gathered in one
+# folder a release and read back once: build/handoff holds release 1.1 (the design as the
+# checkout builds it), build/handoff-1.2 release 1.2 (the same tile, and the top after ECO 1).
+# The top's views are written like the tile's, one corner a session.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_ECO1 := $(BUILD)/handoff-1.2
 WRITE_SDC = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/write_sdc.tcl
 SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: handoff top-abstract
-top-abstract:
+.PHONY: handoff handoff-1.1 handoff-1.2 top-abstract eco1-abstract
+# $(call top_views,RESULTS): the top's views from RESULTS/6_final.odb and .spef, into RESULTS.
+define top_views
 	for corner in fast typ slow; do \
-	  VIEWS_LEVEL=sss_top VIEWS_CORNER=$$corner VIEWS_DB=$(TOP_RESULTS)/6_final.odb VIEWS_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  VIEWS_TILE=$(TILE_RESULTS) VIEWS_OUT=$(TOP_RESULTS) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  VIEWS_LEVEL=sss_top VIEWS_CORNER=$$corner VIEWS_DB=$(1)/6_final.odb VIEWS_SPEF=$(1)/6_final.spef \
+	  VIEWS_TILE=$(TILE_RESULTS) VIEWS_OUT=$(1) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(WRITE_VIEWS) || exit 1; \
 	done
+endef
 
-# $(call handoff_level,LEVEL,RESULTS,REPORTS,LIBRARIES FOR THE SDC)
+top-abstract:
+	$(call top_views,$(TOP_RESULTS))
+
+# The ECO's top keeps the release's constraints (the patch does not change them).
+eco1-abstract:
+	$(call top_views,$(ECO1_RESULTS))
+
+# $(call handoff_level,LEVEL,RESULTS,REPORTS,LIBRARIES FOR THE SDC,HAND-OFF FOLDER,SIGN-OFF FOLDER)
 define handoff_level
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(3)/scan_chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
-	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(2)/$(1).v $(2)/$(1).pg.v $(HANDOFF)/$(1)/
-	cp $(SIGNOFF_OUT)/$(1)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/$(1)/$(1)_slow.spef
-	cp $(SIGNOFF_OUT)/$(1)/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+	mkdir -p $(5)/$(1)
+	cp $(2)/6_final.gds $(5)/$(1)/$(1).gds
+	cp $(3)/scan_chains.txt $(5)/$(1)/$(1)_scan_chains.txt
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(2)/$(1).v $(2)/$(1).pg.v $(5)/$(1)/
+	cp $(6)/parasitics/slow_1p08V_125C.spef $(5)/$(1)/$(1)_slow.spef
+	cp $(6)/parasitics/fast_1p32V_m40C.spef $(5)/$(1)/$(1)_fast.spef
 	for mode in func shift; do \
 	  HANDOFF_MODE=$$mode HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
-	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc HANDOFF_LIBS="$(4)" \
+	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(5)/$(1)/$(1)_$$mode.sdc HANDOFF_LIBS="$(4)" \
 	  $(WRITE_SDC) || exit 1; \
 	done
 endef
 
-handoff: top-abstract
-	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),)
-	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_REPORTS),$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB))
+TOP_SDC_LIBS = $(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB)
+
+# Both releases. Release 1.2 needs ECO 1's routed top and its sign-off run (make eco1,
+# make signoff-eco1).
+handoff:
+	status=0; \
+	$(MAKE) handoff-1.1 || status=1; \
+	$(MAKE) handoff-1.2 || status=1; \
+	exit $$status
+
+handoff-1.1: top-abstract
+	rm -rf $(HANDOFF)
+	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),,$(HANDOFF),$(SIGNOFF_OUT)/sss_tile)
+	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_SDC_LIBS),$(HANDOFF),$(SIGNOFF_OUT)/sss_top)
 	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
 	status=0; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) view-accuracy || status=1; \
+	exit $$status
+
+# Release 1.2: the tile's views as release 1.1's, the top's from the ECO's database, its SPEF from
+# the ECO's sign-off run and its chain file from the ECO stage. View accuracy is judged on the top
+# alone, since the tile's files are release 1.1's.
+handoff-1.2: eco1-abstract
+	rm -rf $(HANDOFF_ECO1)
+	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),,$(HANDOFF_ECO1),$(SIGNOFF_OUT)/sss_tile)
+	$(call handoff_level,sss_top,$(ECO1_RESULTS),$(ECO1_REPORTS),$(TOP_SDC_LIBS),$(HANDOFF_ECO1),$(SIGNOFF_OUT)/sss_top_eco1)
+	ls -l $(HANDOFF_ECO1)/sss_tile $(HANDOFF_ECO1)/sss_top
+	status=0; \
+	$(MAKE) handoff-check HANDOFF=$(HANDOFF_ECO1) || status=1; \
+	$(MAKE) view-accuracy HANDOFF=$(HANDOFF_ECO1) VIEW_ACCURACY_OUT=$(BUILD)/view_accuracy-1.2 \
+	  VIEW_ACCURACY_LEVELS=sss_top || status=1; \
 	exit $$status
 
 # HAND-OFF READ-BACK
@@ -377,8 +415,11 @@ VIEW_ACCURACY = python3 $(CURDIR)/scripts/view_accuracy.py
 VIEW_ACCURACY_BAD = $(BUILD)/view_accuracy_bad
 
 .PHONY: view-accuracy view-accuracy-fails
+VIEW_ACCURACY_OUT ?= $(BUILD)/view_accuracy
+VIEW_ACCURACY_LEVELS ?= sss_tile sss_top
 view-accuracy:
-	ACCURACY_HANDOFF=$(HANDOFF) ACCURACY_OUT_DIR=$(BUILD)/view_accuracy $(VIEW_ACCURACY)
+	ACCURACY_HANDOFF=$(HANDOFF) ACCURACY_OUT_DIR=$(VIEW_ACCURACY_OUT) ACCURACY_LEVELS="$(VIEW_ACCURACY_LEVELS)" \
+	  $(VIEW_ACCURACY)
 
 view-accuracy-fails:
 	rm -rf $(VIEW_ACCURACY_BAD)
