@@ -174,6 +174,15 @@ times the tiles by their Liberty views, reports -0.230 ns on the tiles' score ou
 count the ``sg13g2_buf_4`` driver that the tile's SDC puts on ``clk`` into every arc, which makes
 their outputs late and their hold checks early.
 
+The table above is of the runs in which the checks were written. In the release run clean_05
+every check passes on both releases (runs/clean_05_release12.rst). ``make checks`` runs them on
+release 1.1. ``make eco1-checks`` runs on the ECO's top of release 1.2: the four-state check on the
+patched RTL (``make eco1-xcheck``, 4,509 cycles, 4 records, ``XCHECK PASS``), scan shift through its
+eight chains (2,176 to 2,178 flops), both clock reports (``s_axis_tready`` 2.522 ns, stream
+registers 1.460 ns) and flat timing on the ECO's sign-off netlist and SPEF (func +0.189 / +0.092
+ns, shift +13.328 / +0.092 ns). The window file share is a figure of the tile, which the ECO does
+not change.
+
 Timing view accuracy
 --------------------
 

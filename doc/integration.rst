@@ -3,19 +3,20 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.695 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-The hand-off views are release 1.1: those of run clean_04 (commit 7c39858), written by its ``make handoff``, read back once and compared with the netlists (``runs/clean_04_release.rst``). Every figure below comes from that run unless it names another, as the table of runs names it (``runs/runs.rst`` and ``runs/signoff.csv``).
+Two releases have hand-off views. Release 1.2 is the current one: release 1.1 with ECO 1, which adds the error record's cause code (section "ECO 1" below). Release 1.1 is the design as the checkout builds it before the ECO. Run clean_05 (commit 959d19a) built both in one ``make signoff``, wrote their views with ``make handoff`` (``build/handoff`` for release 1.1, ``build/handoff-1.2`` for release 1.2), read them back and compared them with the netlists (``runs/clean_05_release12.rst``). It rebuilt release 1.1 with every sign-off figure equal to clean_04's (commit 7c39858), in which release 1.1 was first made. The figures below are release 1.1's, from clean_04 and equal in clean_05, unless they name another run; section "ECO 1" gives every figure that release 1.2 changes. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
 
 Sign-off status
 ---------------
 
-In run clean_04 both levels end ``SIGNOFF PASS``, in the plain run and with ``--release`` on the same databases, and ``signoff/pending`` is empty:
+In run clean_05 every level ends ``SIGNOFF PASS``, and ``signoff/pending`` is empty. ``--release`` ran on the same databases for the tile and the ECO's top in clean_05, and for release 1.1's top in clean_04:
 
-========  ==========================  ================================  ================
-Level     Plain run                   ``--release``                     Setup / hold
-========  ==========================  ================================  ================
-sss_tile  PASS, 28 checks             PASS, 29 checks                   +0.046 / +0.068 ns
-sss_top   PASS, 30 checks             PASS, 31 checks                   +0.102 / +0.147 ns
-========  ==========================  ================================  ================
+============================  ==========================  ================================  ================
+Level                         Plain run                   ``--release``                     Setup / hold
+============================  ==========================  ================================  ================
+sss_tile (both releases)      PASS, 28 checks             PASS, 29 checks                   +0.046 / +0.068 ns
+sss_top, release 1.1          PASS, 30 checks             PASS, 31 checks (clean_04)        +0.102 / +0.147 ns
+sss_top, release 1.2          PASS, 31 checks             PASS, 32 checks                   +0.189 / +0.150 ns
+============================  ==========================  ================================  ================
 
 Setup is func mode at the slow corner and hold func mode at the fast corner, with sign-off's extraction and the top timing the tiles by their views. The checks cover setup and hold in both modes at every corner, DRC with the kit's deck and no waiver, LVS, antennas, static IR drop (tile 0.094%, top 0.203%), clocks, the power grid, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's own checks pass too: flat timing of both netlists (func setup +0.102 ns, hold +0.092 ns), the clock reports, the scan shift simulation, the four-state check and the view accuracy check.
 
@@ -229,7 +230,7 @@ sss_top   slow    +0.007 ns           +0.006 ns           +0.191 ns          -0.
 sss_top   fast    -0.003 ns           +0.002 ns           +0.062 ns          -0.043 ns
 ========  ======  ==================  ==================  =================  =================
 
-The clock-to-output arcs are exact to a few picoseconds. The input arcs are a modelling limit of ``write_timing_model``, which sets the SDC's derates aside while it characterizes, so the setup and hold arcs carry no OCV while the netlist derates its data and clock paths by 5%. With the derates removed on both sides the tile's input arcs agree within 0.02 ns on average, apart from a few ports up to 0.34 ns off (``lane_data[16]`` and ``lane_data[38]`` hold) whose cause was not found. The chip team must therefore keep 0.2 ns of setup margin and 0.1 ns of hold margin at the block's inputs when it times them from the views, or time the block flat from the netlists and SPEF. Note that the views' arcs do not follow the transition at ``clk``, which is 0 in both sessions of the check. Inside the block, the top times the tiles by their views, which is why the top's ECO repairs hold to 0.15 ns and flat timing of both netlists is run as a check of its own (it passes with func hold +0.092 ns).
+The clock-to-output arcs are exact to a few picoseconds. The input arcs are a modelling limit of ``write_timing_model``, which sets the SDC's derates aside while it characterizes, so the setup and hold arcs carry no OCV while the netlist derates its data and clock paths by 5%. With the derates removed on both sides the tile's input arcs agree within 0.02 ns on average, apart from a few ports up to 0.34 ns off (``lane_data[16]`` and ``lane_data[38]`` hold). One probe looked at ``lane_data[16]`` at the slow corner with the derates removed (clean_05 views): the netlist's earliest path ends at ``u_config/roughness_threshold[0]``, whose clock comes through the clone gate ``u_config/u_word0_gate/u_gate_clone19`` at 0.912 ns, after 1.420 ns of data path (two hold delay cells and the input buffer), so the pin may change no earlier than 0.765 ns before the clock edge at ``clk``. The view's hold arc (-1.159 ns rising, -1.123 ns falling) allows 1.07 ns, as if that register were clocked about 0.31 ns earlier. The cause inside ``write_timing_model`` was not traced further. The chip team must therefore keep 0.2 ns of setup margin and 0.1 ns of hold margin at the block's inputs when it times them from the views, or time the block flat from the netlists and SPEF. Note that the views' arcs do not follow the transition at ``clk``, which is 0 in both sessions of the check. Inside the block, the top times the tiles by their views, which is why the top's ECO repairs hold to 0.15 ns and flat timing of both netlists is run as a check of its own (it passes with func hold +0.092 ns).
 
 Read-back
 ~~~~~~~~~
@@ -262,7 +263,55 @@ The read-back does not time the block or judge any delay (the accuracy check abo
 ECO 1
 -----
 
-Release 1.2 is release 1.1 with ECO 1, which puts the code of the broken malformed-packet rule into ``site_data[50:48]`` of the error record (the interface description, section "Malformed packets"). Release 1.1 sends 0 there. No port is added, and the port budgets, status outputs and sequence number are unchanged. The ECO changes the top alone: the tile and its views stay those of release 1.1, and the top's views of release 1.2 will replace those of release 1.1 as a whole (GDS, LEF, Liberty, netlists, SPEF, SDC and the scan chain file, in which four chains grow by one or two flops). ``make handoff`` does not write them yet, so release 1.2 has no hand-off views.
+Release 1.2 is release 1.1 with ECO 1, which puts the code of the broken malformed-packet rule into ``site_data[50:48]`` of the error record (the interface description, sections "Malformed packets" and "Site records"). Release 1.1 sends 0 there in every record. The ECO is an edit of release 1.1's routed top (the specification, section "ECO 1"); the tile is untouched.
+
+At the ports
+~~~~~~~~~~~~
+
+- ``site_data[50:48]`` of an error record carries the cause code, 1 to 7. Site and no-site records keep 0 there. In release 1.1 the three bits are tied low; in release 1.2 each is driven by a register of the record output through an output buffer beside its pin, like the other record bits.
+- No port is added or removed, and no pin moves: the ``[frozen]`` check of the ECO's sign-off keeps the ports, pin shapes and outline of release 1.1. Port budgets, ``s_axis_tready``, ``site_valid``, ``status_busy``, ``status_error`` and the sequence number behave as in release 1.1.
+- The clock-to-output arcs change within their budgets (views of clean_05, 20 fF load, read as in section "Budgets"):
+
+  =======================  ====================  ====================
+  Port                     slow, 1.1 -> 1.2      fast, 1.1 -> 1.2
+  =======================  ====================  ====================
+  ``s_axis_tready``        2.38 -> 2.34          1.00 -> 0.97
+  ``site_data``            2.42 -> 2.61          1.06 -> 1.13
+  ``site_valid``           2.97 -> 3.29          1.23 -> 1.31
+  ``status_busy``,         3.18 -> 3.18          1.34 -> 1.34
+  ``status_error``
+  =======================  ====================  ====================
+
+  The latest ``site_data`` arc is now one of the three new bits. ``site_valid`` is later because its register now also drives an inverter of the new record logic (``u_output/eco1_067``), and the repair resized it to ``sg13g2_sdfrbpq_2``. The setup and hold arcs of the stream and record inputs change by at most 0.01 ns at either corner, and those of ``rst_n`` and ``test_mode`` by up to 0.05 ns. The output budget of ``site_data`` and ``site_valid`` (3.9 ns) holds in sign-off (+0.189 ns worst setup slack over all paths).
+- Scan: the six new flops are scan flops in four of the top's chains (0, 1, 6 and 7, two flops each in chains 0 and 7), which now hold 2,176 to 2,178 flops (17,413 in all, against 17,407). The scan ports, modes and chain order rules are unchanged. The chain file of release 1.2 gives the new lengths.
+- Insertion: ``clk`` pin to ``s_axis_tready`` 2.522 ns, stream port registers 1.460 ns, port registers within 0.448 ns of the mean, the top's registers 1.163 to 1.842 ns (``make eco1-checks``, clean_05). The tile's tree and its pins are unchanged.
+- IR drop 0.210% (2.52 mV) at the top, and 138.87 mW at the typical corner (sign-off, clean_05).
+- Flat timing of both netlists with the ECO's top: func setup +0.189 ns, hold +0.092 ns; shift setup +13.328 ns, hold +0.092 ns (clean_05).
+
+Which views replace which
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's views keep the file names of release 1.1, in a folder of their own. Every view of ``sss_top`` is replaced as a whole, and every view of ``sss_tile`` stays the same:
+
+=============================================  =============================================  ===================================
+Release 1.1 (``build/handoff``)                Release 1.2 (``build/handoff-1.2``)            Change
+=============================================  =============================================  ===================================
+``sss_top/sss_top.gds``                        ``sss_top/sss_top.gds``                        replaced: the ECO's cells and wires
+``sss_top/sss_top.lef``                        ``sss_top/sss_top.lef``                        replaced: same outline, pins and
+                                                                                              straps
+``sss_top/sss_top_{slow,typ,fast}.lib``        ``sss_top/sss_top_{slow,typ,fast}.lib``        replaced: new arcs on
+                                                                                              ``site_data[50:48]``, others as above
+``sss_top/sss_top.v``, ``sss_top.pg.v``        ``sss_top/sss_top.v``, ``sss_top.pg.v``        replaced: the ECO's cells
+``sss_top/sss_top_{slow,fast}.spef``           ``sss_top/sss_top_{slow,fast}.spef``           replaced: the ECO's sign-off
+                                                                                              extraction
+``sss_top/sss_top_{func,shift}.sdc``           ``sss_top/sss_top_{func,shift}.sdc``           replaced: the same constraints,
+                                                                                              budgets resolved on the new database
+``sss_top/sss_top_scan_chains.txt``            ``sss_top/sss_top_scan_chains.txt``            replaced: four chains longer
+``sss_tile/*``                                 ``sss_tile/*``                                 the same views, written again from
+                                                                                              the same tile
+=============================================  =============================================  ===================================
+
+A chip that used release 1.1 takes every ``sss_top`` file of release 1.2 together: the netlist, SPEF and Liberty of one release do not match the GDS or netlist of the other. The tile's files need not change, since they are written from the same tile database, and flat analysis reads them as before. ``make handoff`` read release 1.2 back like release 1.1 (``read_views``, ``read_sdc`` and ``read_gds`` PASS at both levels), and the top's slow and fast views agree with its netlist and SPEF within 7 ps on every clock-to-output arc. Their input arcs carry no OCV, as in release 1.1 (section "Hand-off views"), and are optimistic by up to 0.191 ns (setup) and 0.090 ns (hold) at the slow corner (clean_05).
 
 What rests on a model
 ---------------------

@@ -234,8 +234,20 @@ Register           Instance      Flops  Logic cells  Clock and reset
 ``cause``          ``u_output``  3      3            ``u_gate_record``, no reset, like the record
 =================  ============  =====  ===========  ==============================================
 
-The logic cells are the difference between Yosys syntheses of each module alone before and after the patch (``synth -flatten``, then ``dfflibmap`` and ``abc`` with the slow corner library, counted by ``stat``). The ingest grows from 497 to 510 cells and the record output from 98 to 104. The flow's own synthesis has not been run on the patched RTL. We keep ``error_cause`` beside ``error_pending`` with an enable in logic, as ``config_valid`` is kept, so the ECO needs no new clock gate in the routed database.
+The logic cells are the difference between Yosys syntheses of each module alone before and after the patch (``synth -flatten``, then ``dfflibmap`` and ``abc`` with the slow corner library, counted by ``stat``). The ingest grows from 497 to 510 cells and the record output from 98 to 104. The ECO stage synthesizes the patched RTL with the top's own flow settings and copies 58 logic cells of the new registers' cones into the routed top (run clean_05). We keep ``error_cause`` beside ``error_pending`` with an enable in logic, as ``config_valid`` is kept, so the ECO needs no new clock gate in the routed database.
 
-The code is decoded from the registers that the fault flag already reads (parser state, TUSER, TLAST, ``config_valid`` and the last-beat decode of the step count). ``error_cause`` loads when the parser takes the faulty beat, which is the same condition that starts a drop or ends the packet. No later packet is taken while the error record is pending, so the code cannot change before the record register copies it. No timing has been run on the patched RTL.
+The code is decoded from the registers that the fault flag already reads (parser state, TUSER, TLAST, ``config_valid`` and the last-beat decode of the step count). ``error_cause`` loads when the parser takes the faulty beat, which is the same condition that starts a drop or ends the packet. No later packet is taken while the error record is pending, so the code cannot change before the record register copies it.
 
-The ECO has its own sign-off configuration (``signoff/sss_top_eco1.toml``), with the top's locked limits. It reads the RTL, the testbench and the design description from the patched copy. Its frozen comparison starts from the routed top of release 1.1 and keeps the ports, pin shapes, outline, placement and clock tree, except for the six new registers, which join the clock tree. Only the lock, design, bench, coverage and mutant checks have been run so far, because the physical ECO stage, which is to write its netlist and layout to ``build/eco1/results``, does not exist yet.
+The ECO has its own sign-off configuration (``signoff/sss_top_eco1.toml``), with the top's locked limits. It reads the RTL, the testbench and the design description from the patched copy, and the netlist of the patched RTL's synthesis as ``files.synth``. Its frozen comparison starts from the routed top of release 1.1 and keeps the ports, pin shapes, outline, placement and clock tree, except for the six new registers, which join the clock tree, the three tie cells that the new record bits replace, and the one release register that the repair moved.
+
+The physical stage is ``eco/eco1_physical.tcl``, run by ``make eco1`` on release 1.1's routed top in a flow folder of its own (``build/eco1/flow``), so the release's database is never written. It:
+
+- reads the patched RTL's synthesis beside the routed top and copies each new register with its fan-in cone, back to the registers, macros and ports of the release, which it finds by name (gate and net names of the two syntheses differ, register names do not);
+- joins each new register to the clock net of a release register on its own clock branch, one new register a clock net and only below the kit's fanout of 8, with that register's scan enable and reset;
+- replaces the tie cell of each record bit that the new logic drives with an output buffer beside its pin;
+- stitches each new scan flop into a chain of the top just ahead of a release register on its own clock net, keeping every chain within two flops of the shortest, and writes the chain file again;
+- holds every release cell LOCKED while the detailed placer legalizes the new cells beside their loads, takes the wires off every release net that gained or lost a pin, and routes them again with antenna repair;
+- repairs on the flow's extraction in up to three rounds with the margins of the top's own ECO (slew, capacitance and fanout, hold in shift and then func mode to 0.15 ns, setup to 0.1 ns, the clock gate enables, the extracted electrical list), each round routed and extracted again; a release cell that a repair resizes stays locked where it still fits;
+- puts the fill back, connects the supplies, and lists every cell added, removed, resized and moved.
+
+``make signoff`` runs the stage after the top's sign-off, then ``make signoff-eco1`` and the ECO's own checks (``make eco1-checks``: the four-state check on the patched RTL, scan shift through every chain, both clock reports and flat timing), and ``make handoff`` writes the views of release 1.2. The results of run clean_05 are in the integration notes (section "ECO 1") and in its run record.

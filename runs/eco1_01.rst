@@ -47,7 +47,7 @@ views were still written with the port loads. Three runs there found:
 - with every release cell dont_touch during repair, ``repair_design`` stopped with RSZ-3006 on a
   reset net, so release cells may be resized and the ``[frozen]`` table lists those that are;
 - chains that grew by three flops each failed the scan shift balance, so the new flops are spread
-  over three chains.
+  over several chains (four in this run: chains 0, 1, 6 and 7).
 
 Sign-off
 --------

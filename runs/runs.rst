@@ -27,6 +27,7 @@ tile_08                2026-12-24  b67c5e9  sign-off, PASS          +0.046     0
 clean_02_tile          2026-12-24  0d06137  sign-off, PASS          +0.046     0.000      +0.068     0         0      487,154      61%
 clean_03_tile          2026-12-24  7cce4da  sign-off, PASS          +0.046     0.000      +0.068     0         0      487,154      61%
 clean_04_tile          2026-12-25  7c39858  sign-off, PASS          +0.046     0.000      +0.068     0         0      487,154      61%
+clean_05_tile          2026-12-25  959d19a  sign-off, PASS          +0.046     0.000      +0.068     0         0      487,154      61%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -38,7 +39,7 @@ Records: ``tile_01_scan_place.rst``, ``tile_02_clock_tree.rst``, ``tile_03_route
 ``tile_07_budget_eco.rst`` (input hold budget, ECO on extracted parasitics),
 ``clean_01_signoff.rst`` (the clean ``make signoff`` run of both levels), ``clean_03_signoff.rst``
 (clean_02 and clean_03, both levels signed off), ``clean_04_release.rst`` (release 1.1, with
-``--release`` at both levels), ``eco1_01.rst`` (ECO 1 on release 1.1's routed top). Run 6 read 8,772
+``--release`` at both levels), ``eco1_01.rst`` (ECO 1 on release 1.1's routed top), ``clean_05_release12.rst`` (release 1.2: both levels and ECO 1 in one clean run, ``--release`` on the tile and the ECO's top). Run 6 read 8,772
 Metal2 and 894 Metal3 minimum-area markers in ``signoff run --only routing``, since its ECO
 extracted the database in place (``top_06_views_eco.rst``).
 
@@ -90,6 +91,8 @@ clean_02_top            2026-12-24  0d06137  sign-off, PASS              +0.100 
 clean_03_top            2026-12-24  7cce4da  sign-off, PASS              +0.100     0.000      +0.133     0         0      400,041      69%
 clean_04_top            2026-12-25  7c39858  sign-off, PASS              +0.102     0.000      +0.147     0         0      400,861      69%
 eco1_01                 2026-12-25  54ca6f5  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
+clean_05_top            2026-12-25  959d19a  sign-off, PASS              +0.102     0.000      +0.147     0         0      400,861      69%
+clean_05_eco1           2026-12-25  959d19a  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
