@@ -336,29 +336,27 @@ handoff:
 	$(MAKE) handoff-1.2 || status=1; \
 	exit $$status
 
-handoff-1.1: top-abstract
-	rm -rf $(HANDOFF)
-	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),,$(HANDOFF),$(SIGNOFF_OUT)/sss_tile)
-	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_SDC_LIBS),$(HANDOFF),$(SIGNOFF_OUT)/sss_top)
-	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
+# $(call handoff_release,FOLDER,TOP RESULTS,TOP REPORTS,TOP SIGN-OFF FOLDER,ACCURACY FOLDER,ACCURACY LEVELS):
+# one release's views of both levels, read back and judged by view accuracy.
+define handoff_release
+	rm -rf $(1)
+	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),,$(1),$(SIGNOFF_OUT)/sss_tile)
+	$(call handoff_level,sss_top,$(2),$(3),$(TOP_SDC_LIBS),$(1),$(4))
+	ls -l $(1)/sss_tile $(1)/sss_top
 	status=0; \
-	$(MAKE) handoff-check || status=1; \
-	$(MAKE) view-accuracy || status=1; \
+	$(MAKE) handoff-check HANDOFF=$(1) || status=1; \
+	$(MAKE) view-accuracy HANDOFF=$(1) VIEW_ACCURACY_OUT=$(5) VIEW_ACCURACY_LEVELS="$(6)" || status=1; \
 	exit $$status
+endef
+
+handoff-1.1: top-abstract
+	$(call handoff_release,$(HANDOFF),$(TOP_RESULTS),$(TOP_REPORTS),$(SIGNOFF_OUT)/sss_top,$(BUILD)/view_accuracy,sss_tile sss_top)
 
 # Release 1.2: the tile's views as release 1.1's, the top's from the ECO's database, its SPEF from
 # the ECO's sign-off run and its chain file from the ECO stage. View accuracy is judged on the top
 # alone, since the tile's files are release 1.1's.
 handoff-1.2: eco1-abstract
-	rm -rf $(HANDOFF_ECO1)
-	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),,$(HANDOFF_ECO1),$(SIGNOFF_OUT)/sss_tile)
-	$(call handoff_level,sss_top,$(ECO1_RESULTS),$(ECO1_REPORTS),$(TOP_SDC_LIBS),$(HANDOFF_ECO1),$(SIGNOFF_OUT)/sss_top_eco1)
-	ls -l $(HANDOFF_ECO1)/sss_tile $(HANDOFF_ECO1)/sss_top
-	status=0; \
-	$(MAKE) handoff-check HANDOFF=$(HANDOFF_ECO1) || status=1; \
-	$(MAKE) view-accuracy HANDOFF=$(HANDOFF_ECO1) VIEW_ACCURACY_OUT=$(BUILD)/view_accuracy-1.2 \
-	  VIEW_ACCURACY_LEVELS=sss_top || status=1; \
-	exit $$status
+	$(call handoff_release,$(HANDOFF_ECO1),$(ECO1_RESULTS),$(ECO1_REPORTS),$(SIGNOFF_OUT)/sss_top_eco1,$(BUILD)/view_accuracy-1.2,sss_top)
 
 # HAND-OFF READ-BACK
 # Every view of both levels is read once by the tool that consumes it: LEF and Liberty in
