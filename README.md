@@ -20,7 +20,7 @@ Figures from the release run `clean_05` (runs/clean_05_release12.rst). The tile 
 | Tile sign-off | SIGNOFF PASS | PASS (28 checks; 29 with `--release`) | same tile |
 | Tile setup / hold, 8.695 ns | met | +0.046 / +0.068 ns | same tile |
 | Tile DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.094% | same tile |
-| Top sign-off | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks, `[frozen]` included; 32 with `--release`) |
+| Top sign-off | SIGNOFF PASS | PASS (30 checks; 31 with `--release` in clean_04 on the same build) | PASS (31 checks, `[frozen]` included; 32 with `--release`) |
 | Top setup / hold | met | +0.102 / +0.147 ns | +0.189 / +0.150 ns |
 | Top DRC, LVS, antennas, IR drop, levels | clean, 1.5% a level | pass, IR drop 0.203% | pass, IR drop 0.210% |
 | ECO changes (sign-off's `[frozen]`) | within the ECO's goals | n/a | 97 cells added, 3 removed, 1 moved, 313 nets rerouted |
