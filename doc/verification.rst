@@ -222,7 +222,7 @@ We ran the ECO's bench first against the RTL of release 1.1, which leaves bits 5
     FAIL  bench        11 of 15 items passed, 10 s
             fail run/test=error_cause: BENCH FAIL [160876, edge 19] record 0 of segment: got row 0 col 0 score 0 pick 0 last 1 no_site 0 error 1 seq 0 cause 0 (0000000500000000), expected row 0 col 0 score 0 pick 0 last 1 no_site 0 error 1 seq 0 cause 1 (0001000500000000)
 
-Against the patched RTL, ``make eco1-source`` and then ``signoff run -j 4 signoff/sss_top_eco1.toml --only lock,design,bench,coverage,mutants`` passed. Coverage reached 100% of 589 lines and 297 branches, with the two exclusions of release 1.1 (section Coverage). The mutant draw caught 29 of 30 over all modules (96.7%, one more proved equivalent) and 16 of 20 in control logic (80%, one more set aside). Its survivors are the five listed at the end of the Mutants section below (``!first_step`` in tile 1, ``!lane_first`` three times in tile 2, and the lane data enable), and no mutant of this draw fell in the ECO's logic. In release run clean_05 the ECO's whole sign-off (``make signoff-eco1``) gave the same coverage and mutant figures with the same five survivors, 15 of 15 bench runs and 24 of 24 gate-level items on the ECO's routed netlist.
+Against the patched RTL, ``make eco1-source`` and then ``signoff run -j 4 signoff/sss_top_eco1.toml --only lock,design,bench,coverage,mutants`` passed. Coverage reached 100% of 589 lines and 297 branches, with the two exclusions of release 1.1 (section Coverage). The mutant draw caught 29 of 30 over all modules (96.7%, one more proved equivalent) and 16 of 20 in control logic (80%, one more set aside). Its survivors are the five listed at the end of the Mutants section below (``!first_step`` in tile 1, ``!lane_first`` three times in tile 2, and the lane data enable), and no mutant of this draw fell in the ECO's logic. In release run clean_05 the ECO's whole sign-off (``make signoff-eco1``) gave the same coverage and mutant figures with the same five survivors, 15 of 15 bench runs and 24 of 24 gate-level items: the twelve runs on the patched RTL's synthesized netlist and again on the ECO's routed netlist.
 
 ::
 
