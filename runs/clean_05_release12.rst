@@ -121,6 +121,11 @@ has 51 timed outputs against release 1.1's 48: ``site_data[50:48]`` are now driv
 ``cause`` register and no longer tied. The tile of release 1.2 is release 1.1's, and its view
 accuracy was judged once, in release 1.1.
 
+After the run, commit 5afbad3 made the two hand-off recipes one macro. ``make handoff`` at that
+commit, on this run's build in its clone, wrote every hand-off file of both releases and both view
+accuracy summaries byte for byte as the run had (sha256), and ``make handoff-check-fails`` and
+``make view-accuracy-fails`` still failed on their broken inputs as they must.
+
 Pictures
 --------
 
