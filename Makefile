@@ -20,6 +20,13 @@ help:
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 	@echo "eco 1:    eco1-source eco1-xcheck eco1-synth eco1 eco1-picture eco1-checks signoff-eco1 eco1-abstract"
 
+# GDS DATES
+# KLayout stamps the time of writing into BGNLIB and every BGNSTR, and the ORFS merge script takes
+# no save options, so each level's final GDS has those dates set to zero afterwards, as KLayout
+# writes them with timestamps off. make top-final alone leaves the top's dates, which make
+# build-all and make signoff clear.
+CLEAR_GDS_DATES = python3 $(CURDIR)/scripts/clear_gds_dates.py
+
 # SSS_TILE
 TILE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sss_tile/config.mk
 TILE_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sss_tile/base
@@ -55,6 +62,7 @@ tile-route: tile-global-route
 
 tile-final: tile-route
 	$(TILE) finish
+	$(CLEAR_GDS_DATES) $(TILE_RESULTS)/6_final.gds
 
 tile-timing:
 	$(TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(TILE_STAGE) \
@@ -184,6 +192,7 @@ eco1: eco1-synth
 	test -f $(ECO1_FLOW_RESULTS)/6_1_fill.odb
 	$(ECO1_FLOW) do-6_report
 	$(ECO1_FLOW) do-gds
+	$(CLEAR_GDS_DATES) $(ECO1_FLOW_RESULTS)/6_final.gds
 	cp $(ECO1_FLOW_RESULTS)/6_1_fill.sdc $(ECO1_FLOW_RESULTS)/6_final.sdc
 	cd $(ECO1_FLOW_RESULTS) && cp 6_final.odb 6_final.v 6_final.def 6_final.gds 6_final.spef 6_final.sdc \
 	  eco1_cells.txt $(ECO1_RESULTS)/
@@ -250,6 +259,7 @@ signoff:
 	$(MAKE) tile-abstract
 	status=0; \
 	$(MAKE) -j 2 -k signoff-tile top-final || status=1; \
+	$(CLEAR_GDS_DATES) $(TOP_RESULTS)/6_final.gds || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco1 || status=1; \
@@ -262,6 +272,7 @@ build-all:
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract
 	$(MAKE) top-final
+	$(CLEAR_GDS_DATES) $(TOP_RESULTS)/6_final.gds
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, against which every later
 # run's record check compares.

@@ -15,7 +15,7 @@ configuration and checks, and the docs) and by the hand-off of release 1.2. Noth
 release 1.1 changed, and the run gave release 1.1 again: every sign-off figure of the tile and of
 the top equals clean_04's, and the final netlists of the top and of the ECO's top are the same
 files byte for byte as those of clean_04 and eco1_01 (sha256). The GDS files differ from
-clean_04's in content; where they differ was not examined.
+clean_04's in the record dates alone (record *Clean 05: GDS against clean_04*).
 
 Sign-off
 --------

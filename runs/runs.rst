@@ -39,7 +39,7 @@ Records: ``tile_01_scan_place.rst``, ``tile_02_clock_tree.rst``, ``tile_03_route
 ``tile_07_budget_eco.rst`` (input hold budget, ECO on extracted parasitics),
 ``clean_01_signoff.rst`` (the clean ``make signoff`` run of both levels), ``clean_03_signoff.rst``
 (clean_02 and clean_03, both levels signed off), ``clean_04_release.rst`` (release 1.1, with
-``--release`` at both levels), ``eco1_01.rst`` (ECO 1 on release 1.1's routed top), ``clean_05_release12.rst`` (release 1.2: both levels and ECO 1 in one clean run, ``--release`` on the tile and the ECO's top). Run 6 read 8,772
+``--release`` at both levels), ``eco1_01.rst`` (ECO 1 on release 1.1's routed top), ``clean_05_release12.rst`` (release 1.2: both levels and ECO 1 in one clean run, ``--release`` on the tile and the ECO's top), ``clean_05_gds_dates.rst`` (its GDS and clean_04's differ in the record dates alone). Run 6 read 8,772
 Metal2 and 894 Metal3 minimum-area markers in ``signoff run --only routing``, since its ECO
 extracted the database in place (``top_06_views_eco.rst``).
 
