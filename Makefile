@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export PDK_ROOT ?= /opt/pdk
 
 BUILD := $(CURDIR)/build
@@ -16,15 +16,16 @@ help:
 	@echo "          top-final top-timing top-picture top-abstract top-clean"
 	@echo "sign-off: signoff build-all signoff-tile signoff-top checks (xcheck window-share scan-shift"
 	@echo "          tile-clock top-clock flat-timing) handoff handoff-check handoff-check-fails"
-	@echo "          view-accuracy view-accuracy-fails handoff-1.1 handoff-1.2"
+	@echo "          view-accuracy view-accuracy-fails handoff-1.1 handoff-1.2 handoff-1.3"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 	@echo "eco 1:    eco1-source eco1-xcheck eco1-synth eco1 eco1-picture eco1-checks signoff-eco1 eco1-abstract"
+	@echo "eco 2:    eco2-tile eco2-tile-abstract eco2-top eco2 eco2-top-abstract signoff-eco2-tile signoff-eco2-top"
+	@echo "          eco2-checks"
 
 # GDS DATES
 # KLayout stamps the time of writing into BGNLIB and every BGNSTR, and the ORFS merge script takes
 # no save options, so each level's final GDS has those dates set to zero afterwards, as KLayout
-# writes them with timestamps off. make top-final alone leaves the top's dates, which make
-# build-all and make signoff clear.
+# writes them with timestamps off.
 CLEAR_GDS_DATES = python3 $(CURDIR)/scripts/clear_gds_dates.py
 
 # SSS_TILE
@@ -223,6 +224,94 @@ eco1-checks:
 	  $(MAKE) flat-timing || status=1; \
 	exit $$status
 
+# ECO 2
+# The block timed and repaired with the kit's standard-cell Liberty, revision 0.1.4, in place of
+# the flow platform's 0.1.3. The tile's ECO runs on release 1.1's routed tile, and the top's on
+# release 1.2's routed top (ECO 1) with the ECO's tile views. eco/eco2_tile.mk and eco/eco2_top.mk
+# are the levels' own flow settings with the Liberty swapped, and each stage works in a folder of
+# its own under build/eco2.
+ECO2 := $(BUILD)/eco2
+ECO2_TILE_RESULTS := $(ECO2)/tile/results
+ECO2_TOP_RESULTS := $(ECO2)/top/results
+ECO2_TILE_FLOW_RESULTS := $(ECO2)/tile/flow/results/ihp-sg13g2/sss_tile/base
+ECO2_TOP_FLOW_RESULTS := $(ECO2)/top/flow/results/ihp-sg13g2/sss_top/base
+ECO2_TILE_FLOW = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/eco2_tile.mk \
+  WORK_HOME=$(ECO2)/tile/flow NUM_CORES=$(NUM_CORES)
+ECO2_TOP_FLOW = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/eco2_top.mk \
+  WORK_HOME=$(ECO2)/top/flow NUM_CORES=$(TOP_CORES) SSS_TILE_VIEWS=$(ECO2_TILE_RESULTS) \
+  ECO2_BLOCK_LEF=$(ECO2_TILE_RESULTS)/sss_tile.lef
+
+.PHONY: eco2-tile eco2-tile-abstract eco2-top eco2-top-abstract signoff-eco2-tile signoff-eco2-top eco2
+# $(call eco2_stage,FLOW,FLOW RESULTS,RESULTS,START RESULTS): the repair on a routed database, then
+# the flow's own extraction, reports and GDS merge.
+define eco2_stage
+	rm -rf $(dir $(3))
+	mkdir -p $(3)
+	$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco2_repair.tcl RUN_LOG_NAME_STEM=eco2_repair \
+	  ECO2_START_DB=$(4)/6_final.odb ECO2_START_SDC=$(4)/6_final.sdc
+	test -f $(2)/6_1_fill.odb
+	$(1) do-6_report
+	$(1) do-gds
+	$(CLEAR_GDS_DATES) $(2)/6_final.gds
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+	cd $(2) && cp 6_final.odb 6_final.v 6_final.def 6_final.gds 6_final.spef 6_final.sdc eco2_cells.txt $(3)/
+endef
+
+eco2-tile:
+	$(call eco2_stage,$(ECO2_TILE_FLOW),$(ECO2_TILE_FLOW_RESULTS),$(ECO2_TILE_RESULTS),$(TILE_RESULTS))
+
+# The tile's views, one corner a session, timed with 0.1.4.
+eco2-tile-abstract:
+	for corner in fast typ slow; do \
+	  SSS_CELL_LIBERTY=kit VIEWS_LEVEL=sss_tile VIEWS_CORNER=$$corner VIEWS_DB=$(ECO2_TILE_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(ECO2_TILE_RESULTS)/6_final.spef VIEWS_OUT=$(ECO2_TILE_RESULTS) \
+	  VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) $(WRITE_VIEWS) || exit 1; \
+	done
+
+eco2-top:
+	$(call eco2_stage,$(ECO2_TOP_FLOW),$(ECO2_TOP_FLOW_RESULTS),$(ECO2_TOP_RESULTS),$(ECO1_RESULTS))
+
+signoff-eco2-tile:
+	$(SIGNOFF) signoff/sss_tile_eco2.toml --out $(SIGNOFF_OUT)/sss_tile_eco2 $(SIGNOFF_FLAGS)
+
+signoff-eco2-top:
+	signoff run -j $(TOP_CORES) signoff/sss_top_eco2.toml --out $(SIGNOFF_OUT)/sss_top_eco2 $(SIGNOFF_FLAGS)
+
+# The tile's ECO and sign-off need only release 1.1's tile, the top's ECO also release 1.2's top.
+eco2:
+	$(MAKE) eco2-tile
+	$(MAKE) eco2-tile-abstract
+	$(MAKE) eco2-top
+
+# The project's own checks on ECO 2's levels, every timing script reading 0.1.4: the four-state
+# check on the release's RTL (ECO 1's), the window share, the scan shift through every chain, both
+# clock reports and the flat timing, which reads the netlists and SPEF of the ECO's sign-off runs.
+ECO2_CHECKS := $(ECO2)/checks
+.PHONY: eco2-checks
+eco2-checks: export SSS_CELL_LIBERTY = kit
+eco2-checks:
+	mkdir -p $(ECO2_CHECKS)
+	status=0; \
+	XCHECK_WORK=$(ECO2_CHECKS)/xcheck scripts/xcheck/run.sh $(ECO1_SOURCE)/rtl || status=1; \
+	WINDOW_SHARE_DESIGN=$(ECO2_TILE_RESULTS)/6_final.odb openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  scripts/window_share.tcl || status=1; \
+	scripts/scan_shift/run.sh --name eco2_tile tile $(ECO2_TILE_RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift/run.sh --name eco2_top top $(ECO2_TOP_RESULTS)/6_final.v $(ECO2_TILE_RESULTS)/6_final.v || status=1; \
+	set -o pipefail; CLOCK_REPORT_DB=$(ECO2_TILE_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ECO2_TILE_RESULTS)/6_final.spef \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_report.tcl | tee $(ECO2_CHECKS)/tile_clock.log \
+	  || status=1; \
+	$(MAKE) top-clock TOP_WORK=$(ECO2)/top/flow TOP_TILE_VIEWS=$(ECO2_TILE_RESULTS) \
+	  TOP_TILE_INSERTION=$$(awk '/^tile_insertion_max_ns/ { print $$2 }' $(ECO2_CHECKS)/tile_clock.log) || status=1; \
+	FLAT_WORK=$(ECO2_CHECKS)/flat_timing FLAT_SDC=$(ECO1_SOURCE)/constraints/sss_top.sdc \
+	  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/sss_top_eco2/layout/final.v \
+	  FLAT_TOP_SPEF_SLOW=$(SIGNOFF_OUT)/sss_top_eco2/parasitics/slow_1p08V_125C.spef \
+	  FLAT_TOP_SPEF_FAST=$(SIGNOFF_OUT)/sss_top_eco2/parasitics/fast_1p32V_m40C.spef \
+	  FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/sss_tile_eco2/layout/final.v \
+	  FLAT_TILE_SPEF_SLOW=$(SIGNOFF_OUT)/sss_tile_eco2/parasitics/slow_1p08V_125C.spef \
+	  FLAT_TILE_SPEF_FAST=$(SIGNOFF_OUT)/sss_tile_eco2/parasitics/fast_1p32V_m40C.spef \
+	  $(MAKE) flat-timing || status=1; \
+	exit $$status
+
 # CI
 # The top is synthesized against views of the tile's global placement. CI builds in folders of
 # its own, so that its placement-stage views never replace those of the routed tile.
@@ -234,6 +323,8 @@ CI_VARS = ORFS_WORK=$(CI_WORK)/orfs TOP_WORK=$(CI_WORK)/top \
 ci: bench
 	$(MAKE) eco1-source
 	$(SIGNOFF) signoff/sss_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-ci/sss_top_eco1
+	$(SIGNOFF) signoff/sss_tile_eco2.toml --only lock,design --out $(BUILD)/signoff-ci/sss_tile_eco2
+	$(SIGNOFF) signoff/sss_top_eco2.toml --only lock,design --out $(BUILD)/signoff-ci/sss_top_eco2
 	$(MAKE) ci-flow $(CI_VARS)
 
 ci-flow: tile-global-place
@@ -244,35 +335,81 @@ ci-flow: tile-global-place
 	$(MAKE) check-floorplan-fails
 
 # CLEAN BUILD AND SIGN-OFF
-# make signoff rebuilds both levels from the checkout to GDS, writes the tile's views, runs the
-# sign-off command on the tile and then the top, and then the project's own checks. It takes
-# hours and runs outside CI. Every step runs even when an earlier check fails, and the target
-# fails at the end if any did.
+# make signoff rebuilds both levels from the checkout to GDS, writes the tile's views, and then
+# runs the stages below side by side as their inputs become ready: the top's flow, ECO 1 and ECO 2,
+# the sign-off command on each of the five levels, the project's own checks of each release and
+# the hand-off of the three releases. It takes hours and runs outside CI. A failed check never
+# stops a later stage: it is noted in build/failed, and the target fails at the end if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
+FAILED := $(BUILD)/failed
 
 .PHONY: signoff build-all signoff-tile signoff-top checks
-# The tile's sign-off runs beside the top's flow, which needs only the tile's views. ORFS is
-# always called with -j 1, since its stages are not safe to run in parallel. ECO 1 runs last, on
-# the routed top that the run has just rebuilt.
 signoff:
+	rm -rf $(FAILED)
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract
 	status=0; \
-	$(MAKE) -j 2 -k signoff-tile top-final || status=1; \
-	$(CLEAR_GDS_DATES) $(TOP_RESULTS)/6_final.gds || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) eco1 || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) -j 3 -k signoff-stages || status=1; \
 	$(MAKE) handoff || status=1; \
+	if [ -d $(FAILED) ]; then echo "failed: $$(ls $(FAILED))"; status=1; fi; \
 	exit $$status
+
+# STAGES
+# A stage that builds a database stops the stages that need it when it fails. A check only records
+# its failure. ORFS is always called with -j 1 within a stage, since its steps are not safe to run
+# in parallel, and each stage has its own work folder.
+SIGNOFF_STAGES := stage-signoff-tile stage-checks stage-signoff-eco1 stage-eco1-checks stage-signoff-eco2-tile \
+  stage-signoff-eco2-top stage-eco2-checks
+.PHONY: signoff-stages $(SIGNOFF_STAGES) stage-top-final stage-signoff-top stage-eco1 stage-eco2-tile stage-eco2-top
+signoff-stages: $(SIGNOFF_STAGES)
+
+define check_stage
+	mkdir -p $(FAILED)
+	$(MAKE) $(1) || touch $(FAILED)/$(1)
+endef
+
+stage-top-final:
+	$(MAKE) top-final
+
+stage-eco1: stage-top-final
+	$(MAKE) eco1
+
+stage-eco2-tile:
+	$(MAKE) eco2-tile
+	$(MAKE) eco2-tile-abstract
+
+stage-eco2-top: stage-eco1 stage-eco2-tile
+	$(MAKE) eco2-top
+
+stage-signoff-tile:
+	$(call check_stage,signoff-tile)
+
+stage-signoff-top: stage-top-final
+	$(call check_stage,signoff-top)
+
+# The release checks and ECO 1's share the tile's clock report, so they run one after the other.
+stage-checks: stage-signoff-tile stage-signoff-top
+	$(call check_stage,checks)
+
+stage-signoff-eco1: stage-eco1
+	$(call check_stage,signoff-eco1)
+
+stage-eco1-checks: stage-signoff-eco1 stage-checks
+	$(call check_stage,eco1-checks)
+
+stage-signoff-eco2-tile: stage-eco2-tile
+	$(call check_stage,signoff-eco2-tile)
+
+stage-signoff-eco2-top: stage-eco2-top
+	$(call check_stage,signoff-eco2-top)
+
+stage-eco2-checks: stage-signoff-eco2-tile stage-signoff-eco2-top
+	$(call check_stage,eco2-checks)
 
 build-all:
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract
 	$(MAKE) top-final
-	$(CLEAR_GDS_DATES) $(TOP_RESULTS)/6_final.gds
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, against which every later
 # run's record check compares.
@@ -298,7 +435,8 @@ checks:
 # GDS, abstract LEF, Liberty (slow, typical, fast), netlists with and without supply pins, SPEF
 # (slow and fast) and SDC (func and shift, budgets resolved) of each level, gathered in one
 # folder a release and read back once: build/handoff holds release 1.1 (the design as the
-# checkout builds it), build/handoff-1.2 release 1.2 (the same tile, and the top after ECO 1).
+# checkout builds it), build/handoff-1.2 release 1.2 (the same tile, and the top after ECO 1),
+# build/handoff-1.3 release 1.3 (both levels after ECO 2).
 # The top's views are written like the tile's, one corner a session.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_ECO1 := $(BUILD)/handoff-1.2
@@ -306,21 +444,21 @@ WRITE_SDC = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/wri
 SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: handoff handoff-1.1 handoff-1.2 top-abstract eco1-abstract
-# $(call top_views,RESULTS): the top's views from RESULTS/6_final.odb and .spef, into RESULTS.
+# $(call top_views,RESULTS,TILE VIEWS): the top's views from RESULTS/6_final.odb and .spef, into RESULTS.
 define top_views
 	for corner in fast typ slow; do \
 	  VIEWS_LEVEL=sss_top VIEWS_CORNER=$$corner VIEWS_DB=$(1)/6_final.odb VIEWS_SPEF=$(1)/6_final.spef \
-	  VIEWS_TILE=$(TILE_RESULTS) VIEWS_OUT=$(1) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	  VIEWS_TILE=$(2) VIEWS_OUT=$(1) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(WRITE_VIEWS) || exit 1; \
 	done
 endef
 
 top-abstract:
-	$(call top_views,$(TOP_RESULTS))
+	$(call top_views,$(TOP_RESULTS),$(TILE_RESULTS))
 
 # The ECO's top keeps the release's constraints (the patch does not change them).
 eco1-abstract:
-	$(call top_views,$(ECO1_RESULTS))
+	$(call top_views,$(ECO1_RESULTS),$(TILE_RESULTS))
 
 # $(call handoff_level,LEVEL,RESULTS,REPORTS,LIBRARIES FOR THE SDC,HAND-OFF FOLDER,SIGN-OFF FOLDER)
 define handoff_level
@@ -337,37 +475,44 @@ define handoff_level
 	done
 endef
 
-TOP_SDC_LIBS = $(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB)
-
-# Both releases. Release 1.2 needs ECO 1's routed top and its sign-off run (make eco1,
-# make signoff-eco1).
+# Every release. Release 1.2 needs ECO 1's routed top and its sign-off run (make eco1,
+# make signoff-eco1), release 1.3 both levels of ECO 2 and their sign-off runs.
 handoff:
-	status=0; \
-	$(MAKE) handoff-1.1 || status=1; \
-	$(MAKE) handoff-1.2 || status=1; \
-	exit $$status
+	$(MAKE) -j 3 -k handoff-1.1 handoff-1.2 handoff-1.3
 
-# $(call handoff_release,FOLDER,TOP RESULTS,TOP REPORTS,TOP SIGN-OFF FOLDER,ACCURACY FOLDER,ACCURACY LEVELS):
-# one release's views of both levels, read back and judged by view accuracy.
+# $(call handoff_release,FOLDER,TILE RESULTS,TILE SIGN-OFF FOLDER,TOP RESULTS,TOP REPORTS,TOP SIGN-OFF FOLDER,
+#   ACCURACY FOLDER,ACCURACY LEVELS): one release's views of both levels, read back and judged by view accuracy.
 define handoff_release
 	rm -rf $(1)
-	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),,$(1),$(SIGNOFF_OUT)/sss_tile)
-	$(call handoff_level,sss_top,$(2),$(3),$(TOP_SDC_LIBS),$(1),$(4))
+	$(call handoff_level,sss_tile,$(2),$(TILE_REPORTS),,$(1),$(3))
+	$(call handoff_level,sss_top,$(4),$(5),$(2)/sss_tile_slow.lib $(SRAM_SLOW_LIB),$(1),$(6))
 	ls -l $(1)/sss_tile $(1)/sss_top
 	status=0; \
 	$(MAKE) handoff-check HANDOFF=$(1) || status=1; \
-	$(MAKE) view-accuracy HANDOFF=$(1) VIEW_ACCURACY_OUT=$(5) VIEW_ACCURACY_LEVELS="$(6)" || status=1; \
+	$(MAKE) view-accuracy HANDOFF=$(1) VIEW_ACCURACY_OUT=$(7) VIEW_ACCURACY_LEVELS="$(8)" || status=1; \
 	exit $$status
 endef
 
 handoff-1.1: top-abstract
-	$(call handoff_release,$(HANDOFF),$(TOP_RESULTS),$(TOP_REPORTS),$(SIGNOFF_OUT)/sss_top,$(BUILD)/view_accuracy,sss_tile sss_top)
+	$(call handoff_release,$(HANDOFF),$(TILE_RESULTS),$(SIGNOFF_OUT)/sss_tile,$(TOP_RESULTS),$(TOP_REPORTS),$(SIGNOFF_OUT)/sss_top,$(BUILD)/view_accuracy,sss_tile sss_top)
 
 # Release 1.2: the tile's views as release 1.1's, the top's from the ECO's database, its SPEF from
 # the ECO's sign-off run and its chain file from the ECO stage. View accuracy is judged on the top
 # alone, since the tile's files are release 1.1's.
 handoff-1.2: eco1-abstract
-	$(call handoff_release,$(HANDOFF_ECO1),$(ECO1_RESULTS),$(ECO1_REPORTS),$(SIGNOFF_OUT)/sss_top_eco1,$(BUILD)/view_accuracy-1.2,sss_top)
+	$(call handoff_release,$(HANDOFF_ECO1),$(TILE_RESULTS),$(SIGNOFF_OUT)/sss_tile,$(ECO1_RESULTS),$(ECO1_REPORTS),$(SIGNOFF_OUT)/sss_top_eco1,$(BUILD)/view_accuracy-1.2,sss_top)
+
+# Release 1.3: both levels after ECO 2, every view written and judged with the kit's 0.1.4
+# Liberty. ECO 2 changes no scan chain, so the chain files are those of releases 1.1 and 1.2.
+HANDOFF_ECO2 := $(BUILD)/handoff-1.3
+.PHONY: handoff-1.3 eco2-top-abstract
+eco2-top-abstract: export SSS_CELL_LIBERTY = kit
+eco2-top-abstract:
+	$(call top_views,$(ECO2_TOP_RESULTS),$(ECO2_TILE_RESULTS))
+
+handoff-1.3: export SSS_CELL_LIBERTY = kit
+handoff-1.3: eco2-top-abstract
+	$(call handoff_release,$(HANDOFF_ECO2),$(ECO2_TILE_RESULTS),$(SIGNOFF_OUT)/sss_tile_eco2,$(ECO2_TOP_RESULTS),$(ECO1_REPORTS),$(SIGNOFF_OUT)/sss_top_eco2,$(BUILD)/view_accuracy-1.3,sss_tile sss_top)
 
 # HAND-OFF READ-BACK
 # Every view of both levels is read once by the tool that consumes it: LEF and Liberty in

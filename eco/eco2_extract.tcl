@@ -69,12 +69,14 @@ proc eco2_same_file { path reference } {
 }
 
 # SLEW, CAPACITANCE AND FANOUT
-# The list of electrical_violations, with antenna diodes left out of a pin's fanout. The diodes
-# load the net and still count as capacitance, but sign-off does not count them as fanout.
-proc eco2_electrical_violations { } {
+# electrical_violations (electrical_repair.tcl) with antenna diodes left out of a pin's fanout. The
+# diodes load the net and still count as capacitance, but sign-off does not count them as fanout.
+# The list replaces the original, so that the extracted repair sees sign-off's list too.
+rename electrical_violations eco2_listed_violations
+proc electrical_violations { } {
   set block [ord::get_db_block]
   set violations {}
-  foreach violation [electrical_violations] {
+  foreach violation [eco2_listed_violations] {
     lassign $violation check pin limit value
     if { $check eq "fanout" } {
       set value [expr { $value - [eco2_diodes $block $pin] }]
@@ -95,7 +97,7 @@ proc eco2_diodes { block pin } {
   } elseif { [get_ports -quiet $pin] ne "" } {
     set net [[$block findBTerm $pin] getNet]
   } else {
-    error "eco2_electrical_violations: no pin or port $pin"
+    error "electrical_violations: no pin or port $pin"
   }
   set diodes 0
   foreach load [$net getITerms] {
@@ -131,7 +133,7 @@ proc eco2_corner_slacks { } {
     puts $channel "set ::clock_tree_built 1"
     puts $channel [list read_sdc $::env(SSS_SDC_FILE)]
     puts $channel "set_propagated_clock \[all_clocks\]"
-    puts $channel "puts \"CORNER [list $corner] \[sta::worst_slack -max\] \[sta::worst_slack -min\] \[llength \[eco2_electrical_violations\]\]\""
+    puts $channel "puts \"CORNER [list $corner] \[sta::worst_slack -max\] \[sta::worst_slack -min\] \[llength \[electrical_violations\]\]\""
     close $channel
     set log $::env(RESULTS_DIR)/eco2_$corner.log
     exec [info nameofexecutable] -no_init -no_splash -threads [eco2_threads] -exit $script >& $log

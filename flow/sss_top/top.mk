@@ -1,6 +1,6 @@
 TOP_PROJECT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK ?= $(TOP_PROJECT)/build/flow_top
-TOP_CORES ?= 4
+TOP_CORES ?= 8
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sss_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/sss_top/base
 TOP_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_PROJECT)/flow/sss_top/config.mk \
@@ -32,6 +32,7 @@ top-route:
 
 top-final:
 	$(TOP_FLOW) finish
+	python3 $(TOP_PROJECT)/scripts/clear_gds_dates.py $(TOP_RESULTS)/6_final.gds
 
 # Clock budgets of the built tree (doc/checks.rst). The tile's own insertion comes from the tile run.
 TOP_TILE_VIEWS ?= $(TOP_PROJECT)/build/orfs/results/ihp-sg13g2/sss_tile/base
