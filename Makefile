@@ -406,9 +406,9 @@ handoff-check-fails:
 
 # VIEW ACCURACY
 # Each level's slow and fast Liberty views against its hand-off netlist and SPEF, port by port,
-# under the constraints that the views are written with. Clock-to-output arcs must agree within
-# 10 ps; input setup and hold arcs are reported. The failing case passes the slow view off as the
-# fast one.
+# both timed with the SDC's 5% derates, the view as an instance that a parent derates. No arc may
+# be optimistic, and clock-to-output arcs must agree within 10 ps. The failing cases pass the
+# slow view off as the fast one, with one hold arc made optimistic, and then leave out a SPEF.
 VIEW_ACCURACY = python3 $(CURDIR)/scripts/view_accuracy.py
 VIEW_ACCURACY_BAD = $(BUILD)/view_accuracy_bad
 
@@ -423,12 +423,19 @@ view-accuracy-fails:
 	rm -rf $(VIEW_ACCURACY_BAD)
 	mkdir -p $(VIEW_ACCURACY_BAD)/handoff/sss_tile
 	ln -s $(HANDOFF)/sss_tile/* $(VIEW_ACCURACY_BAD)/handoff/sss_tile/
-	rm $(VIEW_ACCURACY_BAD)/handoff/sss_tile/sss_tile_fast.lib
+	rm $(VIEW_ACCURACY_BAD)/handoff/sss_tile/sss_tile_fast.lib $(VIEW_ACCURACY_BAD)/handoff/sss_tile/sss_tile_slow.lib
 	cp $(HANDOFF)/sss_tile/sss_tile_slow.lib $(VIEW_ACCURACY_BAD)/handoff/sss_tile/sss_tile_fast.lib
+	sed '/pin("lane_data\[16\]")/,/timing_type : setup_rising/ s/values("[-0-9.]*")/values("-5.00000")/' \
+	  $(HANDOFF)/sss_tile/sss_tile_slow.lib > $(VIEW_ACCURACY_BAD)/handoff/sss_tile/sss_tile_slow.lib
 	! ACCURACY_HANDOFF=$(VIEW_ACCURACY_BAD)/handoff ACCURACY_OUT_DIR=$(VIEW_ACCURACY_BAD) ACCURACY_LEVELS=sss_tile \
 	  $(VIEW_ACCURACY) > $(VIEW_ACCURACY_BAD)/bad.log 2>&1
-	grep -q "^FAIL sss_tile fast: clock to output" $(VIEW_ACCURACY_BAD)/bad.log
-	@echo "view_accuracy.py rejects a slow view given as the fast one, as it must"
+	grep -q "^FAIL sss_tile fast: .* output_m" $(VIEW_ACCURACY_BAD)/bad.log
+	grep -q "^FAIL sss_tile slow: lane_data\[16\] hold rise optimistic" $(VIEW_ACCURACY_BAD)/bad.log
+	rm $(VIEW_ACCURACY_BAD)/handoff/sss_tile/sss_tile_fast.spef
+	! ACCURACY_HANDOFF=$(VIEW_ACCURACY_BAD)/handoff ACCURACY_OUT_DIR=$(VIEW_ACCURACY_BAD) ACCURACY_LEVELS=sss_tile \
+	  $(VIEW_ACCURACY) > $(VIEW_ACCURACY_BAD)/missing.log 2>&1
+	grep -q "^FAIL sss_tile fast: netlist: missing .*sss_tile_fast.spef" $(VIEW_ACCURACY_BAD)/missing.log
+	@echo "view_accuracy.py rejects a slow view given as the fast one, an optimistic hold arc and a missing SPEF, as it must"
 
 # PROJECT CHECKS
 # Checks that the sign-off command does not make (doc/checks.rst, doc/scan.rst).

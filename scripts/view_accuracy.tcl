@@ -8,6 +8,7 @@ set views $::env(ACCURACY_VIEWS)
 set root [file dirname [file dirname [file normalize [info script]]]]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source $root/scripts/cell_liberty.tcl
+source $root/scripts/spef_annotation.tcl
 
 # LIBRARIES
 set corner_name(slow) slow_1p08V_125C
@@ -22,24 +23,31 @@ if {$level eq "sss_top"} {
 
 # DESIGN
 # The netlist side is the hand-off netlist with the hand-off SPEF of the corner. The view side is
-# a wrapper with the same ports around one instance of the level's Liberty view.
+# a wrapper with the same ports around one instance of the level's Liberty view, which the
+# session derates like any other instance, as a parent does.
 if {$side eq "netlist"} {
   read_verilog $views/$level.v
   link_design $level
   read_spef $views/${level}_$corner.spef
+  check_annotation $views/${level}_$corner.spef
 } elseif {$side eq "view"} {
   read_liberty $views/${level}_$corner.lib
   read_verilog $::env(ACCURACY_WRAPPER)
   link_design ${level}_view
+  foreach port [get_ports *] {
+    if {![llength [get_pins -quiet u_view/[get_name $port]]]} {
+      error "view_accuracy: the view has no pin [get_name $port]"
+    }
+  }
 } else {
   error "view_accuracy: unknown side $side"
 }
 
 # CONSTRAINTS
 # The mode in which the views are written (scan_en and test_mode free, the clock propagated from
-# the clk pin with no driver on it), with the SDC's drivers and loads on both sides. Drivers and
-# loads go first, because the SDC times the design to find its port reference, and OpenSTA keeps
-# the delays of that update when a load is set after it.
+# the clk pin with no driver on it), with the SDC's drivers, loads and 5% derates on both sides.
+# Drivers and loads go first, because the SDC times the design to find its port reference, and
+# OpenSTA keeps the delays of that update when a load is set after it.
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ne "clk"} {
@@ -51,51 +59,116 @@ set_load 0.020 [all_outputs]
 set ::env(SSS_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $root/constraints/$level.sdc
+if {[llength [all_inputs -no_clocks]] != [llength $data_inputs]} {
+  error "view_accuracy: $level has clock ports other than clk"
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-if {[info exists ::env(ACCURACY_NO_DERATE)]} {
-  unset_timing_derate
-}
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # ARCS
-# For each output, the latest and earliest arrival at the pin. For each input, the latest and the
-# earliest arrival at the pin that its paths allow (arrival plus setup slack, arrival minus hold
-# slack), so that the input budget of the session does not enter the figure.
-proc path_figures { port side } {
+# One line for each port, arc and edge: the latest and earliest arrival at an output, and for an
+# input the latest and earliest arrival at the pin that its paths allow (arrival plus setup slack,
+# arrival minus hold slack), so that the input budget of the session does not enter the figure.
+# The last field names the endpoint that sets the figure. A port that reaches an asynchronous
+# register pin also gets its recovery and removal figures, which the view's setup and hold arcs
+# must cover.
+proc worst_path { arguments } {
   sta::redirect_string_begin
-  report_checks {*}$side -path_delay $::check_side -format json -digits 6
+  report_checks {*}$arguments -format full -digits 6
   set text [sta::redirect_string_end]
-  if {![regexp {"slack": *(-?[0-9.e+-]+)} $text -> slack]} {
-    return ""
+  if {[regexp {No paths found} $text]} {
+    return {}
   }
-  if {![regexp {"data_arrival_time": *(-?[0-9.e+-]+)} $text -> arrival]
-      || ![regexp {"source_path": *\[\s*\{[^\}]*"arrival": *(-?[0-9.e+-]+)} $text -> pin_arrival]} {
-    error "view_accuracy: unparsed path report for [get_full_name $port]"
+  if {![regexp {Endpoint: (\S+)\s*\(([^)]*)\)} $text -> endpoint endpoint_kind]
+      || ![regexp {\n\s+(-?[0-9.]+)\s+data arrival time} $text -> arrival]
+      || ![regexp {\n\s+(-?[0-9.]+)\s+slack \(} $text -> slack]} {
+    error "view_accuracy: unparsed path report for $arguments"
   }
-  return [list [expr {$slack * 1e9}] [expr {$arrival * 1e9}] [expr {$pin_arrival * 1e9}]]
+  set pin_arrival $arrival
+  if {[string match "*input port*" [lindex [regexp -inline {Startpoint: [^\n]*} $text] 0]]
+      && ![regexp {input external delay\n\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[\^v]\s+\S+ \(in\)\n} $text -> pin_arrival]} {
+    error "view_accuracy: no input port arrival in the path report for $arguments"
+  }
+  set type [expr {[string match "*output port*" $endpoint_kind] ? "output_delay" : "check"}]
+  return [list $type $endpoint $pin_arrival $arrival $slack]
+}
+
+proc by_name { ports } {
+  return [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $ports]
+}
+
+set data_names {}
+foreach port $data_inputs {
+  dict set data_names [get_full_name $port] 1
+}
+
+# Asynchronous pins of the netlist's registers, timed by recovery and removal checks.
+set async_pins {}
+set async_inputs {}
+if {$side eq "netlist"} {
+  set async_pins [get_pins -hierarchical -quiet {*/RESET_B */SET_B}]
+  if {![llength $async_pins]} {
+    error "view_accuracy: no asynchronous register pin found in $level"
+  }
+  foreach port [get_fanin -to $async_pins -startpoints_only -flat] {
+    if {[dict exists $data_names [get_full_name $port]]} {
+      lappend async_inputs [get_full_name $port]
+    }
+  }
 }
 
 set out [open $::env(ACCURACY_OUT) w]
-foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $data_inputs] {
-  foreach ::check_side {max min} {
-    set figures [path_figures $port [list -from $port]]
-    if {$figures eq ""} {
-      puts $out "[get_full_name $port] input $::check_side none"
-      continue
+foreach port [by_name [all_inputs]] {
+  set name [get_full_name $port]
+  if {![dict exists $data_names $name]} {
+    puts $out "$name clock - none -"
+    continue
+  }
+  set kinds {setup max {} hold min {}}
+  if {$name in $async_inputs} {
+    lappend kinds recovery max [list -to $async_pins] removal min [list -to $async_pins]
+  }
+  foreach {kind path_side to} $kinds {
+    foreach edge {rise fall} {
+      set path [worst_path [list -${edge}_from $port -path_delay $path_side {*}$to]]
+      if {$path eq {}} {
+        puts $out "$name $kind $edge none -"
+        continue
+      }
+      lassign $path type endpoint pin_arrival arrival slack
+      if {$type ne "check"} {
+        puts $out "$name $kind $edge $type $endpoint"
+        continue
+      }
+      set allowed [expr {$path_side eq "max" ? $pin_arrival + $slack : $pin_arrival - $slack}]
+      puts $out [format "%s %s %s %.6f %s" $name $kind $edge $allowed $endpoint]
     }
-    lassign $figures slack arrival pin_arrival
-    set allowed [expr {$::check_side eq "max" ? $pin_arrival + $slack : $pin_arrival - $slack}]
-    puts $out "[get_full_name $port] input $::check_side $allowed"
   }
 }
-foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [all_outputs]] {
-  foreach ::check_side {max min} {
-    set figures [path_figures $port [list -to $port]]
-    if {$figures eq ""} {
-      puts $out "[get_full_name $port] output $::check_side none"
+foreach port [by_name [all_outputs]] {
+  set name [get_full_name $port]
+  if {$side eq "netlist" && [worst_path [list -to $port]] eq {}} {
+    set drivers {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"] {
+      lappend drivers [get_property [get_cells -of_objects $pin] ref_name]
+    }
+    if {[llength $drivers] == 1 && [string match sg13g2_tie* [lindex $drivers 0]]} {
+      puts $out "$name constant - none [lindex $drivers 0]"
       continue
     }
-    puts $out "[get_full_name $port] output $::check_side [lindex $figures 1]"
+  }
+  foreach {kind path_side} {output_max max output_min min} {
+    foreach edge {rise fall} {
+      set path [worst_path [list -${edge}_to $port -path_delay $path_side]]
+      if {$path eq {}} {
+        puts $out "$name $kind $edge none -"
+        continue
+      }
+      lassign $path type endpoint pin_arrival arrival slack
+      puts $out [format "%s %s %s %.6f %s" $name $kind $edge $arrival $endpoint]
+    }
   }
 }
 close $out

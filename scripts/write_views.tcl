@@ -7,6 +7,8 @@ set corner $::env(VIEWS_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 source $root/flow/common/corner_spef.tcl
+source $root/scripts/spef_annotation.tcl
+source $root/scripts/check_margins.tcl
 
 # LIBRARIES
 set corner_name(slow) slow_1p08V_125C
@@ -28,12 +30,13 @@ if {$level eq "sss_top"} {
 # DESIGN
 read_db $::env(VIEWS_DB)
 set routed [expr {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""}]
+file mkdir $::env(VIEWS_OUT)
 if {$routed} {
   set scaled $::env(VIEWS_OUT)/${level}_$corner.spef
   write_corner_spef $::env(VIEWS_SPEF) $corner $scaled
   read_spef $scaled
-  file delete $scaled
   set ::clock_tree_built 1
+  check_annotation $::env(VIEWS_SPEF)
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
@@ -49,13 +52,42 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-file mkdir $::env(VIEWS_OUT)
-write_timing_model -scene $corner -library_name ${level}_$corner $::env(VIEWS_OUT)/${level}_$corner.lib
+# The clock-to-output arcs are written without derates, because a parent derates them again.
+set view $::env(VIEWS_OUT)/${level}_$corner.lib
+write_timing_model -scene $corner -library_name ${level}_$corner $view
+
+# CHECK ARCS WITH DERATES
+# Hold margins are timed with ideal input transitions, the fastest data that a parent can give.
+# Setup margins are timed behind the port driver of the sign-off configuration (sg13g2_buf_4).
+# OpenSTA keeps the delays of a driver that is set after timing until the parasitics are read
+# again, so the SPEF is read once more.
+set hold_margins [input_check_margins min]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {$routed} {
+  read_spef $scaled
+  file delete $scaled
+} else {
+  estimate_parasitics -placement
+}
+set setup_margins [input_check_margins max]
+set arcs [write_check_margins $view $setup_margins $hold_margins]
+puts "write_views: $arcs setup and hold arcs of $view carry the derates"
+
 if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/$level.lef
 
-  # The plain netlist leaves out the physical-only cells (fill, decap, antenna, tap), like the
-  # flow's own final netlist, so that a timing tool links it without black boxes.
+  # ANTENNA DATA
+  # write_abstract_lef gives no antenna areas, so a parent's checker would see no gate behind a
+  # pin. The odb's antenna models are read in Python, where their area lists can be read.
+  set ::env(ANTENNA_DB) $::env(VIEWS_DB)
+  set ::env(ANTENNA_LEF) $::env(VIEWS_OUT)/$level.lef
+  set ::env(ANTENNA_TECH_LEF) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+  puts [exec openroad -python -no_splash -exit $root/scripts/lef_antenna.py 2>@1]
+
+  # The plain netlist leaves out the physical-only cells (fill, decap, tap), so that a timing
+  # tool links it without black boxes. Antenna diodes stay, because they have Liberty models and
+  # the SPEF names their pins: without them a reader cuts the parasitics of every net that
+  # carries a diode at the missing pin.
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -66,7 +98,7 @@ if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
           incr signal_pins
         }
       }
-      if {[regexp {^(COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|ANTENNACELL|WELLTAP)|ENDCAP)} [$master getType]]
+      if {[regexp {^(COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|WELLTAP)|ENDCAP)} [$master getType]]
           || (!$timed && !$signal_pins)} {
         lappend physical_only [$master getName]
       }
