@@ -68,58 +68,24 @@ verdict check_setup [expr {$problems == 0}] \
   "$problems kinds of problem (unconstrained endpoints, missing delays, unclocked registers, loops)"
 
 # PARASITICS
-# The SPEF comes from the database with its antenna diodes, which the plain netlist leaves out
-# like every physical-only cell. Warnings on such instances are counted but pass.
-proc physical_only_instances {spef} {
-  set stream [open $spef]
-  set names {}
-  set instances {}
-  while {[gets $stream line] >= 0} {
-    if {[string match {\*I *} $line]} {
-      if {[regexp {^\*I \*(\d+):\S+ \S+ .*\*D (sg13g2_(?:antennanp|fill_\d+|decap_\d+))$} $line -> index cell]} {
-        dict set instances [dict get $names $index] $cell
-      }
-    } elseif {[string match {\*[0-9]* *} $line] && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-      dict set names $index $name
-    }
-  }
-  close $stream
-  return $instances
-}
-
+# The plain netlist keeps the antenna diodes, so every instance that the SPEF names is in it. A
+# SPEF object that the netlist lacks cuts its net's parasitics, so any warning fails.
 proc read_parasitics {spef args} {
   set log [captured spef {read_spef {*}$args $spef}]
-  set physical_only [physical_only_instances $spef]
-  set skipped 0
-  foreach {- name} [regexp -all -inline -line {^Warning .* (?:instance|net) (\S+?)(?::\S+)? not found} $log] {
-    if {[dict exists $physical_only $name]} {
-      incr skipped
-    }
-  }
-  set other [expr {[regexp -all -line {^Warning} $log] - $skipped}]
-  return [list $other $skipped [lsort -unique [dict values $physical_only]]]
+  return [regexp -all -line {^Warning} $log]
 }
 
 set warnings 0
-set skipped 0
-set cells {}
 set files {}
 if {$level eq "sss_top"} {
   foreach tile [get_cells -filter "ref_name == sss_tile" *] {
-    lassign [read_parasitics $::env(HANDOFF_TILE_VIEWS)/sss_tile_$corner.spef -path [get_full_name $tile]] other physical cell_list
-    incr warnings $other
-    incr skipped $physical
-    lappend cells {*}$cell_list
+    incr warnings [read_parasitics $::env(HANDOFF_TILE_VIEWS)/sss_tile_$corner.spef -path [get_full_name $tile]]
     lappend files "sss_tile_$corner.spef on [get_full_name $tile]"
   }
 }
-lassign [read_parasitics $views/${level}_$corner.spef] other physical cell_list
-incr warnings $other
-incr skipped $physical
-lappend cells {*}$cell_list
+incr warnings [read_parasitics $views/${level}_$corner.spef]
 lappend files ${level}_$corner.spef
-verdict spef_read [expr {$warnings == 0}] \
-  "[join $files {, }], $warnings warnings, $skipped more on instances of [join [lsort -unique $cells] { }]"
+verdict spef_read [expr {$warnings == 0}] "[join $files {, }], $warnings warnings"
 
 # Drivers without a load (the tree's dummy loads) need no parasitics.
 sta::redirect_string_begin

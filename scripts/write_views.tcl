@@ -8,7 +8,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 source $root/flow/common/corner_spef.tcl
 source $root/scripts/spef_annotation.tcl
-source $root/scripts/check_margins.tcl
+source $root/scripts/view_arcs.tcl
 
 # LIBRARIES
 set corner_name(slow) slow_1p08V_125C
@@ -70,8 +70,16 @@ if {$routed} {
   estimate_parasitics -placement
 }
 set setup_margins [input_check_margins max]
-set arcs [write_check_margins $view $setup_margins $hold_margins]
-puts "write_views: $arcs setup and hold arcs of $view carry the derates"
+
+# EARLIEST CLOCK TO OUTPUT
+# write_timing_model writes the latest clock-to-output delay alone. With the kit's Liberty (0.1.4)
+# the earliest path to a port runs up to 2% faster, because its cells give smaller pin
+# capacitances for min delays, so the earliest delay is timed here without derates and gets an
+# arc of its own.
+unset_timing_derate
+set spreads [output_spreads]
+lassign [write_view_arcs $view $setup_margins $hold_margins $spreads] checks split
+puts "write_views: $checks setup and hold arcs of $view carry the derates, $split clock-to-output arcs split"
 
 if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/$level.lef
