@@ -186,18 +186,35 @@ not change.
 Timing view accuracy
 --------------------
 
-``make view-accuracy`` (``scripts/view_accuracy.py`` with ``scripts/view_accuracy.tcl``) compares
-each level's slow and fast Liberty views in ``build/handoff`` with the level's hand-off netlist
+``make view-accuracy`` (``scripts/view_accuracy.py`` with ``scripts/view_accuracy.tcl``) judges
+each level's slow and fast Liberty views in ``build/handoff`` against the level's hand-off netlist
 and SPEF. For each corner it runs two OpenSTA sessions, one on the netlist and one on a wrapper
-with the same ports around one instance of the view, under the SDC that the views are written
-with, every input driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF. Drivers and
-loads are set before the SDC is read, because the SDC times the design to find its port
-reference and OpenSTA keeps the delays of that update when a load is set after it. For every
-output it takes the latest and earliest arrival, and for every input the latest and earliest
-arrival at the pin that the block's paths allow. It fails when a port is timed on one side only,
-when a session fails or a line cannot be parsed, or when a clock-to-output arc differs from the
-netlist by more than 10 ps (``ACCURACY_OUTPUT_LIMIT``). Input arcs are reported and not judged,
-because the view writer drops the SDC's derates from them (integration notes, section Hand-off
-views). The figures go to ``build/view_accuracy`` (a CSV file for each level and corner, and
-``summary.txt``). ``make view-accuracy-fails`` gives it the tile's slow view as the fast one,
-where it must fail.
+with the same ports around one instance of the view. Both read the SDC that the views are written
+with, its 5% derates included, so the view is derated as a parent derates a block instance. Every
+input is driven by an ``sg13g2_buf_4`` and every output is loaded with 20 fF. Drivers and loads
+are set before the SDC is read, because the SDC times the design to find its port reference and
+OpenSTA keeps the delays of that update when a load is set after it.
+
+Each port gets a figure for each arc kind and edge:
+
+==========================  ==============================================================  =====================
+Arc kind                    Figure                                                           Optimistic when the
+                                                                                             view's figure is
+==========================  ==============================================================  =====================
+setup, recovery             latest arrival at the input that the block's paths allow         later
+hold, removal               earliest arrival at the input that the block's paths allow       earlier
+clock to output, latest     latest arrival at the output                                     earlier
+clock to output, earliest   earliest arrival at the output                                   later
+==========================  ==============================================================  =====================
+
+Recovery and removal are timed in the netlist for the inputs that reach an asynchronous register
+pin (``RESET_B``), against the view's setup and hold arcs, which must cover them. No check arc may
+be optimistic by more than 1 ps, the rounding of the views' printed values. A clock-to-output arc
+serves both the latest and the earliest arrival, so it must agree within 10 ps either way. ``clk``
+and the outputs driven by a tie cell are listed with their reason. The check fails on an
+optimistic arc, on a port or arc timed on one side only, on a missing file, a failed session, an
+unparsed line, and on any SPEF object that the netlist lacks, since the reader then drops part of
+that net's parasitics. The figures go to ``build/view_accuracy`` (a CSV file for each level and
+corner, and ``summary.txt``). ``make view-accuracy-fails`` gives it the tile's slow view as the
+fast one and a slow view with one optimistic hold arc (``lane_data[16]``), and then takes away the
+fast SPEF, and each must fail.

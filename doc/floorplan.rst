@@ -183,7 +183,7 @@ The hooks run in this order:
 - ``global_place.tcl`` (``POST_GLOBAL_PLACE_TCL``) runs the placed check and releases any tile registers held FIRM;
 - ``clock_prepare.tcl`` (``PRE_CTS_TCL``) clones the clock gates (``flow/common/clock_gates.tcl``), takes the tiles off the tree and splits the sinks into clock regions;
 - ``clock_trunk.tcl`` (``POST_CTS_TCL``) buffers the trunk to the regions and the tiles, balances the regions and then runs ``cts_repair.tcl``, which reads the SDC again on the built tree and repairs;
-- ``tile_antennas.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) adds a diode beside every tile input pin and beside every top gate on a tile output, because the tile abstract has no antenna figures.
+- ``tile_antennas.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) adds a diode beside every tile input pin and beside every top gate on a tile output, because the tile abstracts of releases 1.1 and 1.2 had no antenna figures. The abstract now gives each pin's gate and diffusion area, so the top's antenna check and repair also judge the nets that end at a tile pin.
 
 =========================  ===========================================================
 Target                     Stage

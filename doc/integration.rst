@@ -86,7 +86,7 @@ Port                     slow_1p08V_125C      fast_1p32V_m40C
 ``status_error``
 =======================  ===================  ===================
 
-All times are in ns. The arcs carry no OCV (section Hand-off views, accuracy).
+All times are in ns. These are release 1.2's views, whose setup and hold arcs carry no OCV. Views written from release 1.3 on carry the 5% derates in their check arcs (section Hand-off views, accuracy).
 
 The Liberty views are written in the flow's combined mode. It leaves ``scan_en`` and ``test_mode`` free and times the functional and shift paths together at 8.695 ns. The views therefore contain the scan arcs, and the arcs at the test ports (``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``) belong to shift rather than to functional operation. In functional timing the chip must hold ``test_mode`` and ``scan_en`` at 0 by case analysis (``set_case_analysis 0``), as the block's own func mode does. Shift is timed at 40 ns, as in the shift SDC.
 
@@ -193,12 +193,14 @@ Hand-off views
 View                             Content                                                     Corners or modes
 ===============================  ==========================================================  ================================
 ``LEVEL.gds``                    final layout, merged with the tile and SRAM layouts
-``LEVEL.lef``                    abstract: outline, pins, supply straps, obstructions
+``LEVEL.lef``                    abstract: outline, pins with their antenna areas, supply
+                                 straps, obstructions
 ``LEVEL_slow.lib``               interface timing model                                      slow_1p08V_125C
 ``LEVEL_typ.lib``                interface timing model                                      typ_1p20V_25C
 ``LEVEL_fast.lib``               interface timing model                                      fast_1p32V_m40C
 ``LEVEL.v``                      final netlist without supply pins and without the
-                                 physical-only cells (fill, decap, antenna diodes, taps)
+                                 physical-only cells (fill, decap, taps), antenna diodes
+                                 included
 ``LEVEL.pg.v``                   final netlist with ``VDD`` and ``VSS`` on every cell,
                                  physical-only cells included
 ``LEVEL_slow.spef``              parasitics from sign-off's extraction, maximum RC           slow_1p08V_125C
@@ -211,6 +213,10 @@ View                             Content                                        
 
 The top's GDS already holds the tiles and the SRAMs, and its LEF and Liberty views cover the whole block, so placing, routing and timing the block as a macro needs only the top's views. The top's netlists, however, instantiate ``sss_tile`` four times and hold none of its cells. Gate-level simulation, flat timing and LVS of the chip therefore also need the tile's ``sss_tile.v`` or ``sss_tile.pg.v`` and its SPEF, with the kit's SRAM models. The top's SPEF holds the top's own nets only, so a flat analysis reads the tile's SPEF once for each tile instance (``read_spef -path``).
 
+The setup and hold arcs of the Liberty views carry the SDC's 5% derates. ``write_timing_model`` sets the derates aside while it writes a view, and a parent's ``set_timing_derate -cell_delay`` scales a block's delay arcs but never its check arcs (in OpenSTA only ``-cell_check`` reaches them). ``scripts/write_views.tcl`` therefore times each input's setup and hold margin again with the derates in force and writes it into the view. Setup margins are timed behind an ``sg13g2_buf_4``, hold margins with an ideal input transition, since the arcs are single values that do not follow the transition at the pin. The clock-to-output arcs stay without derates, because the parent derates them. Where a port's earliest clock-to-output path is more than 0.5 ps ahead of its latest, the arc is written twice, with the latest and the earliest delay, under the conditions ``clk`` and ``!clk``. A Liberty arc holds one delay, and OpenSTA keeps two arcs between the same pins only under different conditions. Nothing holds ``clk`` constant, so both arcs stay enabled and the earliest one serves min paths. With the kit's Liberty (0.1.4) every output of both levels needs the pair, because its cells give smaller pin capacitances for min delays.
+
+The abstract LEF carries, on every signal pin, the gate area that the pin reaches inside the block (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``) and the diffusion area of the pin's drivers and antenna diodes (``ANTENNADIFFAREA``), both on the pin's layer. The figures are summed from the cells' antenna models in the routed database by ``scripts/lef_antenna.py``, and the file is read back in OpenROAD. With them a parent's ``check_antennas`` judges the nets that end at a block pin. Without them such a net has no gate and is skipped.
+
 The Liberty views declare ``VDD`` and ``VSS`` as plain input pins with zero capacitance, not as ``pg_pin`` groups, because OpenROAD's ``write_timing_model`` writes them so. A tool that expects supply pins in a Liberty cell must be told to ignore these two.
 
 The scan chain files are written by the stitch at global placement (``scan_chains.txt`` in each level's reports) and copied as they are.
@@ -218,19 +224,22 @@ The scan chain files are written by the stitch at global placement (``scan_chain
 Accuracy
 ~~~~~~~~
 
-``make view-accuracy`` (run by ``make handoff``) times each level's slow and fast views against its hand-off netlist and SPEF in OpenSTA, port by port. Both sides read the SDC that the views are written with (``scan_en`` and ``test_mode`` free, no driver on ``clk``), with every input driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF. For an output the figure is the arrival at the pin, and for an input the latest (setup) or earliest (hold) arrival at the pin that the block's paths allow. A difference is the view's figure less the netlist's, so a positive setup difference and a negative hold difference are optimistic. The check fails when a clock-to-output arc differs by more than 10 ps, and reports the input arcs without judging them. Largest differences in clean_04 (``rst_n``, ``scan_en`` and ``test_mode`` left out of the input columns, because their paths carry the flow mode's multicycle exceptions in the netlist only):
+``make view-accuracy`` (run by ``make handoff``) times each level's slow and fast views against its hand-off netlist and SPEF in OpenSTA, port by port (the checks notes, section "Timing view accuracy"). Both sides read the SDC that the views are written with, its derates included, so the view is derated as any block instance is in a parent. No check arc may be optimistic by more than 1 ps, and a clock-to-output arc must agree within 10 ps either way, since it serves both the latest and the earliest arrival. Figures on the routed databases of release 1.2 (run ``views_01``, views written by this checkout with the platform's Liberty, differences in ns, positive when optimistic):
 
-========  ======  ==================  ==================  =================  =================
-Level     Corner  Clock to output,    Clock to output,    Input setup,       Input hold,
-                  latest              earliest            most optimistic    most optimistic
-========  ======  ==================  ==================  =================  =================
-sss_tile  slow    -0.002 ns           -0.002 ns           +0.272 ns          -0.422 ns
-sss_tile  fast    -0.002 ns           -0.002 ns           +0.103 ns          -0.158 ns
-sss_top   slow    +0.007 ns           +0.006 ns           +0.191 ns          -0.090 ns
-sss_top   fast    -0.003 ns           +0.002 ns           +0.062 ns          -0.043 ns
-========  ======  ==================  ==================  =================  =================
+========  ======  ================  ================  =================  =================
+Level     Corner  Setup, recovery   Hold, removal     Clock to output,   Clock to output,
+                  optimism /        optimism /        latest             earliest
+                  pessimism         pessimism
+========  ======  ================  ================  =================  =================
+sss_tile  slow    0.000 / 0.000     -0.013 / 0.064    +0.003             -0.002
+sss_tile  fast    0.000 / 0.000     -0.003 / 0.013    +0.002             -0.002
+sss_top   slow    0.000 / 0.000     -0.014 / 0.068    +0.003             -0.003
+sss_top   fast    0.000 / 0.000     0.000 / 0.011     +0.003             -0.002
+========  ======  ================  ================  =================  =================
 
-The clock-to-output arcs are exact to a few picoseconds. The input arcs are a modelling limit of ``write_timing_model``, which sets the SDC's derates aside while it characterizes, so the setup and hold arcs carry no OCV while the netlist derates its data and clock paths by 5%. With the derates removed on both sides the tile's input arcs agree within 0.02 ns on average, apart from a few ports up to 0.34 ns off (``lane_data[16]`` and ``lane_data[38]`` hold). One probe looked at ``lane_data[16]`` at the slow corner with the derates removed (clean_05 views): the netlist's earliest path ends at ``u_config/roughness_threshold[0]``, whose clock comes through the clone gate ``u_config/u_word0_gate/u_gate_clone19`` at 0.912 ns, after 1.420 ns of data path (two hold delay cells and the input buffer), so the pin may change no earlier than 0.765 ns before the clock edge at ``clk``. The view's hold arc (-1.159 ns rising, -1.123 ns falling) allows 1.07 ns, as if that register were clocked about 0.31 ns earlier. The cause inside ``write_timing_model`` was not traced further. The chip team must therefore keep 0.2 ns of setup margin and 0.1 ns of hold margin at the block's inputs when it times them from the views, or time the block flat from the netlists and SPEF. Note that the views' arcs do not follow the transition at ``clk``, which is 0 in both sessions of the check. Inside the block, the top times the tiles by their views, which is why the top's ECO repairs hold to 0.15 ns and flat timing of both netlists is run as a check of its own (it passes with func hold +0.092 ns).
+Release 1.2's views were optimistic by up to 0.640 ns in setup (``scan_en`` at the top) and 0.202 ns in hold (``mem_read_data[33]`` at the tile) under the same judgement. The hold pessimism that remains comes from the ideal transition with which the hold margins are timed.
+
+Until release 1.2 the plain netlist left out the antenna diodes, while the SPEF names their pins. OpenSTA then drops the part of each such net's parasitics beyond the missing pin, so release 1.2's netlist times those nets too fast (``lane_data[16]`` into ``u_config/roughness_threshold[0]``, 0.27 ns of input buffer delay against 0.50 ns with the diode's wire). That made the views look 0.31 ns optimistic in hold at ``lane_data[16]`` and ``lane_data[38]``. ``make handoff`` now writes the diodes into the netlist of either release, and the read-back fails on any SPEF warning. Hand-off folders written before this change keep the short netlist, which ``read_spef`` accepts with warnings only.
 
 Read-back
 ~~~~~~~~~
@@ -249,8 +258,8 @@ OpenROAD    ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,    read without error, voltag
                                                       are listed)
 OpenSTA     ``LEVEL.v`` (the top linked with the      link without warning, no SDC warning (such as an object that
             tile's netlist), ``LEVEL_func.sdc``       matches nothing), one clock, ``check_setup`` clean, SPEF read
-            with the slow SPEF, ``LEVEL_shift.sdc``   without warnings other than on physical-only cells, every driver
-            with the fast SPEF                        with a load annotated
+            with the slow SPEF, ``LEVEL_shift.sdc``   without warnings, every driver with a load annotated
+            with the fast SPEF
 KLayout     ``LEVEL.gds``                             one top cell named for the level, bounding box equal to the LEF
                                                       outline, four tiles and four SRAMs with layout in the top, no
                                                       child cell empty or undefined

@@ -116,3 +116,6 @@ repairs, the Liberty that the checks read). The 05 rows after 05a read the ECO's
 corner capacitance; 05b's row is ``signoff run --only slack,electrical,clocks,antenna``. 05c was
 stopped after the ECO's first extraction, and 05d (the selector's insertion register) stopped with
 signal 11 in the ECO's second round, after its first extraction had read the figures given.
+
+``views_01.rst`` records no flow run: the hand-off views of clean_05's databases written again by
+the current scripts and judged under derates, with the platform's and the kit's Liberty.

@@ -98,7 +98,8 @@ def session(level, corner, side, wrapper):
         except subprocess.TimeoutExpired:
             return f"sta timed out, see {log}"
     if code != 0 or not os.path.exists(out):
-        return f"sta failed (exit {code}), see {log}"
+        errors = [line.strip() for line in open(log) if line.startswith("Error")]
+        return f"sta failed (exit {code}{': ' + errors[-1] if errors else ''}), see {log}"
     # The SPEF reader only warns about a net or pin that the netlist lacks, and drops that part
     # of the net's parasitics.
     dropped = [line.strip() for line in open(log) if re.match(r"Warning 16\d\d: .*\.spef line", line)]

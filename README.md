@@ -41,7 +41,7 @@ Figures from the release run `clean_05` (runs/clean_05_release12.rst). The tile 
 Open, and not covered by the table:
 
 - The block is timed with the flow platform's Liberty (revision 0.1.3), the revision that sign-off reads and with which the views are characterized. With the kit's revision 0.1.4 the worst path of run top_08 read 0.182 ns slower, and no run has been timed against 0.1.4.
-- The timing views' input setup and hold arcs carry no OCV, because `write_timing_model` sets the SDC's derates aside. Against the netlists they are optimistic by up to 0.191 ns (setup) and 0.090 ns (hold) at the top's ports in both releases, and 0.272 ns and 0.422 ns at the tile's (clean_05, doc/integration.rst). The top's ECO still repairs hold to 0.15 ns, and flat timing, which reads the netlists, passes.
+- The timing views of releases 1.1 and 1.2 have input setup and hold arcs without OCV, because `write_timing_model` sets the SDC's derates aside. Judged with the derates on both sides, they are optimistic by up to 0.640 ns (setup, `scan_en` at the top) and 0.202 ns (hold, `mem_read_data[33]` at the tile). Views written by the current scripts carry the derates in their check arcs and pass view accuracy at both levels and corners on release 1.2's databases with either Liberty revision (run views_01); they serve release 1.3.
 - ECO 1's `[frozen]` table names the one release register that the ECO moved in clean_05 (and eco1_01). A rebuild of release 1.1 that differs in any cell, such as one at another thread count, can move another, and the table must then follow.
 
 ## Releases
