@@ -115,6 +115,8 @@ one and ran ``check_antennas``::
             Cumulative area ratio: 1162.91
             Required ratio:  200.00 (Cumulative area) (VIOLATED)
 
+``lef_antenna.py`` stops on a LEF that already holds antenna lines (``pin clk is not in the form
+that write_abstract_lef gives``) and on one without ``east_in[0]`` (``has no pin east_in[0]``).
 ``net11348`` runs from ``wire11349`` to the tile pin alone. With the old LEF it reached no gate and
 was skipped. ``tile_antennas.tcl`` puts a diode beside every tile input pin before global route,
 but a repeater added later left this stretch without one.
