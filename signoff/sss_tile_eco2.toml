@@ -24,6 +24,44 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V
 name = "fast_1p32V_m40C"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
+# RELEASE 1.1 START
+[frozen]
+start = "$release/6_final.odb"
+keep = ["ports", "pins", "outline", "placement", "clock_tree"]
+except = ["*_eco2", "*_eco2_fanout*", "u_forward._0937_", "fanout11060",
+  "u_config.safety_low[34]$_DFF_P_", "u_config.safety_low[40]$_DFF_P_", "u_config.safety_low[41]$_DFF_P_",
+  "u_mask.u_line_buffer.west_rows[21]$_DFF_P_", "u_mask.u_line_buffer.west_rows[25]$_DFF_P_",
+  "u_mask.u_line_buffer.west_rows[40]$_DFF_P_", "u_row_store.pair[3][3]$_DFF_P_", "u_row_store.pair[4][3]$_DFF_P_",
+  "u_row_store.pair[5][12]$_DFF_P_", "u_mask.u_line_buffer.u_west_gate.u_gate_clone7",
+  "u_mask.u_line_buffer.u_west_gate.u_gate_clone8", "u_mask.u_line_buffer.u_west_gate.u_gate_clone11",
+  "u_mask.u_line_buffer.u_east_gate.u_gate_clone10", "u_config.u_word1_gate.u_gate_clone9",
+  "u_config.u_word1_gate.u_gate_clone10", "u_config.u_word1_gate.u_gate_clone11", "u_config.u_word1_gate.u_gate_clone12",
+  "u_config.u_word2_gate.u_gate_clone17", "u_forward.u_east_gate.u_gate", "u_row_store.u_shift_gate.u_gate_clone38",
+  "u_row_store.u_shift_gate.u_gate_clone39", "u_row_store.u_shift_gate.u_gate_clone40"]
+reason = "the clock gate clones whose edge read over 145 ps at the typical corner with 0.1.4 each get a twin that takes half their registers (names ending in _eco2), and the leaf buffers that drive them, left with 9 loads, get a twin of their own (_eco2_fanout); the nine registers and thirteen gate clones listed hang on a twin since; the setup repair sized up a NOR3 and a buffer that then no longer fit in place, so the placer moved them. The names are those of release 1.1 as make rebuilds it at 8 threads"
+
+# ECO SIZE
+# The measurement with 0.1.4 (run eco2_01) found one gate clone over the clock slew bound and two
+# within 5 ps of it, and eight setup misses behind one input path. The ECO adds a twin to each of
+# the three clones and to each of their leaf buffers, and sizes or buffers a few cells for setup
+# and for the enables that the twins load. The router redraws the changed nets and some of their
+# neighbours.
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 4
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
 # The testbench runs the tile inside the top, which holds the SRAMs.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -54,8 +54,8 @@ lib = { slow = "$tile/sss_tile_slow.lib", fast = "$tile/sss_tile_fast.lib", typi
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be set from the ECO"
+except = ["u_selector.u_list.fanout11845"]
+reason = "the setup repair sized up the buffer that drives the candidate list's gate enables behind insert_entry[0], and the placer moved it since the larger cell no longer fit where it stood; the ECO adds no clock tree cell. The name is that of release 1.2 as make rebuilds it at 8 threads"
 
 [[inserted]]
 hold = { scan_en = 0, "g_strip*.u_tile/scan_in*" = 0 }
@@ -71,6 +71,28 @@ names = ["site_data[7]", "site_data[15]", "site_data[27]", "site_data[28]", "sit
   "site_data[57]", "site_data[58]", "site_data[59]", "site_data[60]", "site_data[61]", "site_data[62]",
   "site_data[63]"]
 reason = "the record's unused bits are 0 by its layout (CSARDAS-SSS interface description, section Site records); bits 50 to 48 carry the error record's cause code from release 1.2 on"
+
+# ECO SIZE
+# The measurement with 0.1.4 (run eco2_01) found ten setup misses at the candidate list's gate
+# enables behind one insert register, and no clock, hold or electrical miss. The ECO sizes the few
+# cells of that path and buffers what sizing leaves. The tile's new antenna data shows three top
+# nets into tile pins over the antenna ratio, which get diodes (sign-off does not count diodes as
+# cells). The router redraws the changed nets and some of their neighbours.
+[[goal]]
+figure = "cells_added"
+max = 6
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 2
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
 
 [[coverage.exclude]]
 module = "sss_tile_forward"
