@@ -20,7 +20,7 @@ help:
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 	@echo "eco 1:    eco1-source eco1-xcheck eco1-synth eco1 eco1-picture eco1-checks signoff-eco1 eco1-abstract"
 	@echo "eco 2:    eco2-tile eco2-tile-abstract eco2-top eco2 eco2-top-abstract signoff-eco2-tile signoff-eco2-top"
-	@echo "          eco2-checks"
+	@echo "          eco2-checks eco2-picture"
 
 # GDS DATES
 # KLayout stamps the time of writing into BGNLIB and every BGNSTR, and the ORFS merge script takes
@@ -270,6 +270,17 @@ eco2-tile-abstract:
 
 eco2-top:
 	$(call eco2_stage,$(ECO2_TOP_FLOW),$(ECO2_TOP_FLOW_RESULTS),$(ECO2_TOP_RESULTS),$(ECO1_RESULTS))
+
+# Each level after ECO 2, with the added cells in the first highlight colour and the resized ones
+# in the second.
+.PHONY: eco2-picture
+eco2-picture:
+	$(ECO2_TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco2_picture.tcl RUN_LOG_NAME_STEM=eco2_picture \
+	  ECO2_DB=$(ECO2_TILE_RESULTS)/6_final.odb ECO2_CELLS=$(ECO2_TILE_RESULTS)/eco2_cells.txt \
+	  ECO2_PICTURE=$(ECO2)/eco2_tile.png
+	$(ECO2_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco2_picture.tcl RUN_LOG_NAME_STEM=eco2_picture \
+	  ECO2_DB=$(ECO2_TOP_RESULTS)/6_final.odb ECO2_CELLS=$(ECO2_TOP_RESULTS)/eco2_cells.txt \
+	  ECO2_PICTURE=$(ECO2)/eco2_top.png
 
 signoff-eco2-tile:
 	$(SIGNOFF) signoff/sss_tile_eco2.toml --out $(SIGNOFF_OUT)/sss_tile_eco2 $(SIGNOFF_FLAGS)

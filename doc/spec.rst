@@ -251,3 +251,21 @@ The physical stage is ``eco/eco1_physical.tcl``, run by ``make eco1`` on release
 - puts the fill back, connects the supplies, and lists every cell added, removed, resized and moved.
 
 ``make signoff`` runs the stage after the top's sign-off, then ``make signoff-eco1`` and the ECO's own checks (``make eco1-checks``: the four-state check on the patched RTL, scan shift through every chain, both clock reports and flat timing), and ``make handoff`` writes the views of release 1.2. The results of run clean_05 are in the integration notes (section "ECO 1") and in its run record.
+
+ECO 2
+-----
+
+ECO 2 makes release 1.3. Releases 1.1 and 1.2 are built and signed off with the flow platform's standard-cell Liberty, revision 0.1.3. The IHP SG13G2 kit ships revision 0.1.4 beside it, with the same cells and layouts and other delay tables and pin capacitances, and a chip team times the block with the kit's library. ECO 2 signs both levels off against 0.1.4. The RTL and the function do not change, so release 1.3 has the RTL, the testbench and the design description of release 1.2.
+
+Timed with 0.1.4 before any repair (run eco2_01), release 1.1's tile misses setup by 0.024 ns at eight clock gate enables behind the input ``lane_config_index[0]``, and one gate clone drives its six registers with a 152 ps edge at the typical corner, over the 150 ps that sign-off allows. Release 1.2's top misses setup by 0.099 ns at ten gate enables of the candidate list. Hold and the electrical limits are met at both levels. Both levels are therefore repaired on their routed databases, the tile first, since the top's ECO reads the tile's new views.
+
+The stage is ``eco/eco2_repair.tcl``, run by ``make eco2-tile`` on release 1.1's routed tile and by ``make eco2-top`` on release 1.2's routed top, each in a flow folder of its own under ``build/eco2``. The flow settings are the level's own with the Liberty swapped (``eco/eco2_tile.mk``, ``eco/eco2_top.mk``). The stage:
+
+- times the database on the flow's extraction, with the SDC read again after the parasitics so that the port budgets count from the same register as in sign-off (``eco/eco2_extract.tcl``, run eco2_00);
+- gives each clock driver whose edge is over 0.228 ns at the slow corner (145 ps at the typical one) a twin that takes half its registers, and then splits any clock buffer left with more than eight loads;
+- repairs slew, capacitance and fanout, then setup by sizing in place, with buffering only for what sizing leaves, then hold in shift and func mode, the clock gate enables and the extracted electrical list;
+- holds every release cell LOCKED while the detailed placer legalizes new and resized cells, routes the changed nets again with antenna repair, and repeats the round while anything is left, at most three times;
+- at the top, first takes the tile pins' antenna areas from ECO 2's tile abstract, so that the repair judges the nets into the tiles as sign-off does;
+- lists every cell added, removed, resized and moved (``eco2_cells.txt``).
+
+The tile's views are written again from ECO 2's tile with 0.1.4 (``make eco2-tile-abstract``) before the top's stage. Each level has its own sign-off configuration with its locked limits, the kit's Liberty at the three corners and a ``[frozen]`` table whose start is the release database (``signoff/sss_tile_eco2.toml``, ``signoff/sss_top_eco2.toml``). The top's configuration also reads the kit's SRAM Liberty, which differs from the platform's copy only in how one ``max_capacitance`` is written. ``make eco2-checks`` runs the project's own checks on both levels with 0.1.4, and ``make handoff-1.3`` writes and judges release 1.3's views. The results are in the integration notes (section "ECO 2") and in the run records.

@@ -40,9 +40,9 @@ Fix
 
 ``scripts/clear_gds_dates.py`` sets the 24 date bytes of BGNLIB and BGNSTR to zero, as KLayout
 writes them with timestamps off, and touches no other byte. The Makefile runs it on the tile's
-GDS in ``make tile-final``, on the top's after ``top-final`` in ``make build-all`` and
-``make signoff``, and on the ECO's after its GDS step in ``make eco1``. The flow scripts are
-unchanged, so both releases build with the same targets.
+GDS in ``make tile-final``, on the top's in ``make top-final``, and on each ECO's after its GDS
+step (``make eco1``, and ECO 2's stages). The flow scripts are unchanged, so both releases build
+with the same targets.
 
 We reran the ORFS GDS step twice on each level's final DEF of clean_04 and cleared the dates of
 those two files and of the clean_04 and clean_05 originals. The four files of each level are

@@ -35,7 +35,8 @@ Fix
 
 ``eco/eco2_extract.tcl`` defines ``eco2_extract``, which extracts as ``eco_extract`` does and then
 reads the SDC again in the same mode, so that the register is picked on the extracted tree.
-``eco2_electrical_violations`` leaves antenna diodes out of each fanout. ``eco2_corner_slacks``
+Its ``electrical_violations`` replaces the one of ``electrical_repair.tcl`` and leaves antenna diodes
+out of each fanout, so that the extracted repair sees sign-off's list too. ``eco2_corner_slacks``
 times each corner in a session of its own, as sign-off does.
 
 Results
