@@ -260,11 +260,12 @@ endef
 eco2-tile:
 	$(call eco2_stage,$(ECO2_TILE_FLOW),$(ECO2_TILE_FLOW_RESULTS),$(ECO2_TILE_RESULTS),$(TILE_RESULTS))
 
-# The tile's views, one corner a session, timed with 0.1.4.
+# The tile's views, one corner a session, timed with 0.1.4, in the hand-off's form: ECO 2's top is
+# built and signed off with them.
 eco2-tile-abstract:
 	for corner in fast typ slow; do \
-	  SSS_CELL_LIBERTY=kit VIEWS_LEVEL=sss_tile VIEWS_CORNER=$$corner VIEWS_DB=$(ECO2_TILE_RESULTS)/6_final.odb \
-	  VIEWS_SPEF=$(ECO2_TILE_RESULTS)/6_final.spef VIEWS_OUT=$(ECO2_TILE_RESULTS) \
+	  SSS_CELL_LIBERTY=kit VIEWS_HANDOFF=1 VIEWS_LEVEL=sss_tile VIEWS_CORNER=$$corner \
+	  VIEWS_DB=$(ECO2_TILE_RESULTS)/6_final.odb VIEWS_SPEF=$(ECO2_TILE_RESULTS)/6_final.spef VIEWS_OUT=$(ECO2_TILE_RESULTS) \
 	  VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) $(WRITE_VIEWS) || exit 1; \
 	done
 
@@ -454,34 +455,48 @@ HANDOFF_ECO1 := $(BUILD)/handoff-1.2
 WRITE_SDC = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/write_sdc.tcl
 SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: handoff handoff-1.1 handoff-1.2 top-abstract eco1-abstract
-# $(call top_views,RESULTS,TILE VIEWS): the top's views from RESULTS/6_final.odb and .spef, into RESULTS.
+.PHONY: handoff handoff-1.1 handoff-1.2 top-abstract eco1-abstract tile-handoff-views
+# Hand-off views differ from the views that the top's flow reads (scripts/write_views.tcl with
+# VIEWS_HANDOFF=1): their check arcs carry the derates, outputs get earliest clock-to-output arcs,
+# the LEF carries antenna areas and the netlist the antenna diodes. The tile's flow views of
+# releases 1.1 and 1.2 stay as those releases were built, so the hand-off writes the tile's views
+# again into a folder of their own.
+TILE_HANDOFF_VIEWS := $(BUILD)/handoff-views/sss_tile
+tile-handoff-views:
+	for corner in fast typ slow; do \
+	  VIEWS_HANDOFF=1 VIEWS_LEVEL=sss_tile VIEWS_CORNER=$$corner VIEWS_DB=$(TILE_RESULTS)/6_final.odb \
+	  VIEWS_SPEF=$(TILE_RESULTS)/6_final.spef VIEWS_OUT=$(TILE_HANDOFF_VIEWS) \
+	  VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) $(WRITE_VIEWS) || exit 1; \
+	done
+
+# $(call top_views,RESULTS,TILE VIEWS): the top's hand-off views from RESULTS/6_final.odb and
+# .spef, into RESULTS.
 define top_views
 	for corner in fast typ slow; do \
-	  VIEWS_LEVEL=sss_top VIEWS_CORNER=$$corner VIEWS_DB=$(1)/6_final.odb VIEWS_SPEF=$(1)/6_final.spef \
+	  VIEWS_HANDOFF=1 VIEWS_LEVEL=sss_top VIEWS_CORNER=$$corner VIEWS_DB=$(1)/6_final.odb VIEWS_SPEF=$(1)/6_final.spef \
 	  VIEWS_TILE=$(2) VIEWS_OUT=$(1) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	  $(WRITE_VIEWS) || exit 1; \
 	done
 endef
 
-top-abstract:
-	$(call top_views,$(TOP_RESULTS),$(TILE_RESULTS))
+top-abstract: tile-handoff-views
+	$(call top_views,$(TOP_RESULTS),$(TILE_HANDOFF_VIEWS))
 
 # The ECO's top keeps the release's constraints (the patch does not change them).
-eco1-abstract:
-	$(call top_views,$(ECO1_RESULTS),$(TILE_RESULTS))
+eco1-abstract: tile-handoff-views
+	$(call top_views,$(ECO1_RESULTS),$(TILE_HANDOFF_VIEWS))
 
-# $(call handoff_level,LEVEL,RESULTS,REPORTS,LIBRARIES FOR THE SDC,HAND-OFF FOLDER,SIGN-OFF FOLDER)
+# $(call handoff_level,LEVEL,RESULTS,VIEWS,REPORTS,LIBRARIES FOR THE SDC,HAND-OFF FOLDER,SIGN-OFF FOLDER)
 define handoff_level
-	mkdir -p $(5)/$(1)
-	cp $(2)/6_final.gds $(5)/$(1)/$(1).gds
-	cp $(3)/scan_chains.txt $(5)/$(1)/$(1)_scan_chains.txt
-	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(2)/$(1).v $(2)/$(1).pg.v $(5)/$(1)/
-	cp $(6)/parasitics/slow_1p08V_125C.spef $(5)/$(1)/$(1)_slow.spef
-	cp $(6)/parasitics/fast_1p32V_m40C.spef $(5)/$(1)/$(1)_fast.spef
+	mkdir -p $(6)/$(1)
+	cp $(2)/6_final.gds $(6)/$(1)/$(1).gds
+	cp $(4)/scan_chains.txt $(6)/$(1)/$(1)_scan_chains.txt
+	cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(3)/$(1).v $(3)/$(1).pg.v $(6)/$(1)/
+	cp $(7)/parasitics/slow_1p08V_125C.spef $(6)/$(1)/$(1)_slow.spef
+	cp $(7)/parasitics/fast_1p32V_m40C.spef $(6)/$(1)/$(1)_fast.spef
 	for mode in func shift; do \
 	  HANDOFF_MODE=$$mode HANDOFF_DB=$(2)/6_final.odb HANDOFF_SPEF=$(2)/6_final.spef \
-	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(5)/$(1)/$(1)_$$mode.sdc HANDOFF_LIBS="$(4)" \
+	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(6)/$(1)/$(1)_$$mode.sdc HANDOFF_LIBS="$(5)" \
 	  $(WRITE_SDC) || exit 1; \
 	done
 endef
@@ -491,30 +506,32 @@ endef
 handoff:
 	$(MAKE) -j 3 -k handoff-1.1 handoff-1.2 handoff-1.3
 
-# $(call handoff_release,FOLDER,TILE RESULTS,TILE SIGN-OFF FOLDER,TOP RESULTS,TOP REPORTS,TOP SIGN-OFF FOLDER,
-#   ACCURACY FOLDER,ACCURACY LEVELS): one release's views of both levels, read back and judged by view accuracy.
+# $(call handoff_release,FOLDER,TILE RESULTS,TILE VIEWS,TILE SIGN-OFF FOLDER,TOP RESULTS,TOP REPORTS,
+#   TOP SIGN-OFF FOLDER,ACCURACY FOLDER,ACCURACY LEVELS): one release's views of both levels, read
+#   back and judged by view accuracy.
 define handoff_release
 	rm -rf $(1)
-	$(call handoff_level,sss_tile,$(2),$(TILE_REPORTS),,$(1),$(3))
-	$(call handoff_level,sss_top,$(4),$(5),$(2)/sss_tile_slow.lib $(SRAM_SLOW_LIB),$(1),$(6))
+	$(call handoff_level,sss_tile,$(2),$(3),$(TILE_REPORTS),,$(1),$(4))
+	$(call handoff_level,sss_top,$(5),$(5),$(6),$(3)/sss_tile_slow.lib $(SRAM_SLOW_LIB),$(1),$(7))
 	ls -l $(1)/sss_tile $(1)/sss_top
 	status=0; \
 	$(MAKE) handoff-check HANDOFF=$(1) || status=1; \
-	$(MAKE) view-accuracy HANDOFF=$(1) VIEW_ACCURACY_OUT=$(7) VIEW_ACCURACY_LEVELS="$(8)" || status=1; \
+	$(MAKE) view-accuracy HANDOFF=$(1) VIEW_ACCURACY_OUT=$(8) VIEW_ACCURACY_LEVELS="$(9)" || status=1; \
 	exit $$status
 endef
 
 handoff-1.1: top-abstract
-	$(call handoff_release,$(HANDOFF),$(TILE_RESULTS),$(SIGNOFF_OUT)/sss_tile,$(TOP_RESULTS),$(TOP_REPORTS),$(SIGNOFF_OUT)/sss_top,$(BUILD)/view_accuracy,sss_tile sss_top)
+	$(call handoff_release,$(HANDOFF),$(TILE_RESULTS),$(TILE_HANDOFF_VIEWS),$(SIGNOFF_OUT)/sss_tile,$(TOP_RESULTS),$(TOP_REPORTS),$(SIGNOFF_OUT)/sss_top,$(BUILD)/view_accuracy,sss_tile sss_top)
 
 # Release 1.2: the tile's views as release 1.1's, the top's from the ECO's database, its SPEF from
 # the ECO's sign-off run and its chain file from the ECO stage. View accuracy is judged on the top
 # alone, since the tile's files are release 1.1's.
 handoff-1.2: eco1-abstract
-	$(call handoff_release,$(HANDOFF_ECO1),$(TILE_RESULTS),$(SIGNOFF_OUT)/sss_tile,$(ECO1_RESULTS),$(ECO1_REPORTS),$(SIGNOFF_OUT)/sss_top_eco1,$(BUILD)/view_accuracy-1.2,sss_top)
+	$(call handoff_release,$(HANDOFF_ECO1),$(TILE_RESULTS),$(TILE_HANDOFF_VIEWS),$(SIGNOFF_OUT)/sss_tile,$(ECO1_RESULTS),$(ECO1_REPORTS),$(SIGNOFF_OUT)/sss_top_eco1,$(BUILD)/view_accuracy-1.2,sss_top)
 
 # Release 1.3: both levels after ECO 2, every view written and judged with the kit's 0.1.4
-# Liberty. ECO 2 changes no scan chain, so the chain files are those of releases 1.1 and 1.2.
+# Liberty. ECO 2's tile views are hand-off views already, since ECO 2's top is built and signed off
+# with them. ECO 2 changes no scan chain, so the chain files are those of releases 1.1 and 1.2.
 HANDOFF_ECO2 := $(BUILD)/handoff-1.3
 .PHONY: handoff-1.3 eco2-top-abstract
 eco2-top-abstract: export SSS_CELL_LIBERTY = kit
@@ -523,7 +540,7 @@ eco2-top-abstract:
 
 handoff-1.3: export SSS_CELL_LIBERTY = kit
 handoff-1.3: eco2-top-abstract
-	$(call handoff_release,$(HANDOFF_ECO2),$(ECO2_TILE_RESULTS),$(SIGNOFF_OUT)/sss_tile_eco2,$(ECO2_TOP_RESULTS),$(ECO1_REPORTS),$(SIGNOFF_OUT)/sss_top_eco2,$(BUILD)/view_accuracy-1.3,sss_tile sss_top)
+	$(call handoff_release,$(HANDOFF_ECO2),$(ECO2_TILE_RESULTS),$(ECO2_TILE_RESULTS),$(SIGNOFF_OUT)/sss_tile_eco2,$(ECO2_TOP_RESULTS),$(ECO1_REPORTS),$(SIGNOFF_OUT)/sss_top_eco2,$(BUILD)/view_accuracy-1.3,sss_tile sss_top)
 
 # HAND-OFF READ-BACK
 # Every view of both levels is read once by the tool that consumes it: LEF and Liberty in
