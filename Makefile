@@ -396,14 +396,15 @@ stage-eco2-top: stage-eco1 stage-eco2-tile
 stage-signoff-tile:
 	$(call check_stage,signoff-tile)
 
-stage-signoff-top: stage-top-final
+# The top's sign-off takes the tile's GDS as clean only once the tile's own sign-off has passed.
+stage-signoff-top: stage-top-final stage-signoff-tile
 	$(call check_stage,signoff-top)
 
 # The release checks and ECO 1's share the tile's clock report, so they run one after the other.
 stage-checks: stage-signoff-tile stage-signoff-top
 	$(call check_stage,checks)
 
-stage-signoff-eco1: stage-eco1
+stage-signoff-eco1: stage-eco1 stage-signoff-tile
 	$(call check_stage,signoff-eco1)
 
 stage-eco1-checks: stage-signoff-eco1 stage-checks
@@ -412,7 +413,7 @@ stage-eco1-checks: stage-signoff-eco1 stage-checks
 stage-signoff-eco2-tile: stage-eco2-tile
 	$(call check_stage,signoff-eco2-tile)
 
-stage-signoff-eco2-top: stage-eco2-top
+stage-signoff-eco2-top: stage-eco2-top stage-signoff-eco2-tile
 	$(call check_stage,signoff-eco2-top)
 
 stage-eco2-checks: stage-signoff-eco2-tile stage-signoff-eco2-top
