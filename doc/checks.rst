@@ -183,6 +183,16 @@ registers 1.460 ns) and flat timing on the ECO's sign-off netlist and SPEF (func
 ns, shift +13.328 / +0.092 ns). The window file share is a figure of the tile, which the ECO does
 not change.
 
+``make eco2-checks`` runs every check on release 1.3 (ECO 2) with ``SSS_CELL_LIBERTY=kit``, so
+that each timing script reads the kit's standard-cell Liberty, revision 0.1.4, which ECO 2 is
+built and signed off with. The scripts read the platform's 0.1.3 otherwise, as for releases 1.1
+and 1.2. In run eco2_02 it gave: the four-state check on release 1.2's RTL (4,509 cycles, 4
+records, ``XCHECK PASS``), window file share 26.81%, scan shift through the tile's two chains
+(1,847 flops each) and the top's eight (2,176 to 2,178 flops), the tile's clock report (tree
+1.339 ns), the top's (``s_axis_tready`` 2.551 ns, stream registers 1.500 ns against the limit of
+1.5 ns, port registers within 0.450 ns of the mean) and flat timing on ECO 2's sign-off netlists
+and SPEF (func +0.049 / +0.074 ns, shift +13.208 / +0.074 ns).
+
 Timing view accuracy
 --------------------
 

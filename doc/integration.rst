@@ -8,14 +8,16 @@ Two releases have hand-off views. Release 1.2 is the current one: release 1.1 wi
 Sign-off status
 ---------------
 
-In run clean_05 every level ends ``SIGNOFF PASS``, and ``signoff/pending`` is empty. ``--release`` ran on the same databases for the tile and the ECO's top in clean_05, and for release 1.1's top in clean_04:
+In run clean_05 every level of releases 1.1 and 1.2 ends ``SIGNOFF PASS``, and in run eco2_02 both levels of release 1.3, timed with the kit's Liberty 0.1.4. ``signoff/pending`` is empty. ``--release`` ran on the same databases for the tile and the ECO's top in clean_05, for release 1.1's top in clean_04, and for both levels of release 1.3 in eco2_02:
 
 ============================  ==========================  ================================  ================
 Level                         Plain run                   ``--release``                     Setup / hold
 ============================  ==========================  ================================  ================
-sss_tile (both releases)      PASS, 28 checks             PASS, 29 checks                   +0.046 / +0.068 ns
+sss_tile, releases 1.1, 1.2  PASS, 28 checks             PASS, 29 checks                   +0.046 / +0.068 ns
 sss_top, release 1.1          PASS, 30 checks             PASS, 31 checks (clean_04)        +0.102 / +0.147 ns
 sss_top, release 1.2          PASS, 31 checks             PASS, 32 checks                   +0.189 / +0.150 ns
+sss_tile, release 1.3         PASS, 29 checks             PASS, 30 checks                   +0.017 / +0.036 ns
+sss_top, release 1.3          PASS, 31 checks             PASS, 32 checks                   +0.049 / +0.076 ns
 ============================  ==========================  ================================  ================
 
 Setup is func mode at the slow corner and hold func mode at the fast corner, with sign-off's extraction and the top timing the tiles by their views. The checks cover setup and hold in both modes at every corner, DRC with the kit's deck and no waiver, LVS, antennas, static IR drop (tile 0.094%, top 0.203%), clocks, the power grid, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's own checks pass too: flat timing of both netlists (func setup +0.102 ns, hold +0.092 ns), the clock reports, the scan shift simulation, the four-state check and the view accuracy check.
@@ -213,7 +215,7 @@ View                             Content                                        
 
 The top's GDS already holds the tiles and the SRAMs, and its LEF and Liberty views cover the whole block, so placing, routing and timing the block as a macro needs only the top's views. The top's netlists, however, instantiate ``sss_tile`` four times and hold none of its cells. Gate-level simulation, flat timing and LVS of the chip therefore also need the tile's ``sss_tile.v`` or ``sss_tile.pg.v`` and its SPEF, with the kit's SRAM models. The top's SPEF holds the top's own nets only, so a flat analysis reads the tile's SPEF once for each tile instance (``read_spef -path``).
 
-The setup and hold arcs of the Liberty views carry the SDC's 5% derates. ``write_timing_model`` sets the derates aside while it writes a view, and a parent's ``set_timing_derate -cell_delay`` scales a block's delay arcs but never its check arcs (in OpenSTA only ``-cell_check`` reaches them). ``scripts/write_views.tcl`` therefore times each input's setup and hold margin again with the derates in force and writes it into the view. Setup margins are timed behind an ``sg13g2_buf_4``, hold margins with an ideal input transition, since the arcs are single values that do not follow the transition at the pin. The clock-to-output arcs stay without derates, because the parent derates them. Where a port's earliest clock-to-output path is more than 0.5 ps ahead of its latest, the arc is written twice, with the latest and the earliest delay, under the conditions ``clk`` and ``!clk``. A Liberty arc holds one delay, and OpenSTA keeps two arcs between the same pins only under different conditions. Nothing holds ``clk`` constant, so both arcs stay enabled and the earliest one serves min paths. With the kit's Liberty (0.1.4) every output of both levels needs the pair, because its cells give smaller pin capacitances for min delays.
+The setup and hold arcs of the Liberty views carry the SDC's 5% derates. ``write_timing_model`` sets the derates aside while it writes a view, and a parent's ``set_timing_derate -cell_delay`` scales a block's delay arcs but never its check arcs (in OpenSTA only ``-cell_check`` reaches them). ``scripts/write_views.tcl`` therefore times each input's setup and hold margin again with the derates in force and writes it into the view. Setup margins are timed behind an ``sg13g2_buf_4``, hold margins with an ideal input transition, since the arcs are single values that do not follow the transition at the pin. The clock-to-output arcs stay without derates, because the parent derates them. Where a port's earliest clock-to-output path is more than 0.5 ps ahead of its latest, the arc is written twice, with the latest and the earliest delay, under the conditions ``clk`` and ``!clk``. A Liberty arc holds one delay, and OpenSTA keeps two arcs between the same pins only under different conditions. Nothing holds ``clk`` constant, so both arcs stay enabled and the earliest one serves min paths. With the kit's Liberty (0.1.4) every output of both levels needs the pair, because its cells give smaller pin capacitances for min delays. These are the hand-off views (``scripts/write_views.tcl`` with ``VIEWS_HANDOFF=1``). The tile views that the top's flow and sign-off of releases 1.1 and 1.2 read are plain ``write_timing_model`` views, kept as those releases were built, so ``make handoff`` writes the tile's hand-off views of those releases again into ``build/handoff-views``. ECO 2's top is built and signed off with ECO 2's tile hand-off views.
 
 The abstract LEF carries, on every signal pin, the gate area that the pin reaches inside the block (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``) and the diffusion area of the pin's drivers and antenna diodes (``ANTENNADIFFAREA``), both on the pin's layer. The figures are summed from the cells' antenna models in the routed database by ``scripts/lef_antenna.py``, and the file is read back in OpenROAD. With them a parent's ``check_antennas`` judges the nets that end at a block pin. Without them such a net has no gate and is skipped.
 
@@ -322,6 +324,72 @@ Release 1.1 (``build/handoff``)                Release 1.2 (``build/handoff-1.2`
 
 A chip that used release 1.1 takes every ``sss_top`` file of release 1.2 together: the netlist, SPEF and Liberty of one release do not match the GDS or netlist of the other. The tile's files need not change, since they are written from the same tile database, and flat analysis reads them as before. ``make handoff`` read release 1.2 back like release 1.1 (``read_views``, ``read_sdc`` and ``read_gds`` PASS at both levels), and the top's slow and fast views agree with its netlist and SPEF within 7 ps on every clock-to-output arc. Their input arcs carry no OCV, as in release 1.1 (section "Hand-off views"), and are optimistic by up to 0.191 ns (setup) and 0.090 ns (hold) at the slow corner (clean_05).
 
+ECO 2
+-----
+
+Release 1.3 is release 1.2 with ECO 2, which signs both levels off with the kit's standard-cell Liberty, revision 0.1.4, in place of the flow platform's 0.1.3 (the specification, section "ECO 2"). The RTL, the function and the ports are those of release 1.2. Both levels were repaired on their routed databases: the tile from release 1.1's tile, the top from release 1.2's top with the new tile.
+
+Library revision
+~~~~~~~~~~~~~~~~
+
+Every view of release 1.3 is characterized with the kit's own Liberty (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``, revision 0.1.4) and the kit's SRAM Liberty, at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (the SRAM's fast view is at -55 C). Sign-off of both levels and the project's own checks read the same files. A chip timed with 0.1.3 should take release 1.2. Mixing revisions misstates the block by the difference between the libraries, which on the released databases was 0.07 ns of setup at the tile and 0.29 ns at the top (run eco2_01).
+
+At the ports
+~~~~~~~~~~~~
+
+- No port, pin or strap changes: the ``[frozen]`` check of both ECO configurations keeps the ports, pin shapes and outline of the release databases.
+- Port budgets and their reference registers are unchanged. The clock-to-output arcs move with the library, by 0.02 to 0.05 ns. Latest arcs of the top's views, worst bit of each group, in ns, as view accuracy times them (20 fF load, the parent's 5% derate):
+
+  =======================  ====================  ====================
+  Port                     slow, 1.2 -> 1.3      fast, 1.2 -> 1.3
+  =======================  ====================  ====================
+  ``s_axis_tready``        2.46 -> 2.48          1.02 -> 1.04
+  ``site_data``            2.74 -> 2.79          1.19 -> 1.22
+  ``site_valid``           3.45 -> 3.50          1.37 -> 1.41
+  ``status_busy``          2.86 -> 2.90          1.23 -> 1.27
+  ``status_error``         3.34 -> 3.37          1.40 -> 1.42
+  ``scan_out``             3.08 -> 3.11          1.26 -> 1.29
+  =======================  ====================  ====================
+
+  Release 1.2's figures here are those of its views as ``make handoff`` now writes them (run eco2_02), so both columns are timed the same way.
+- Scan: no chain changes. The six clock twins of the tile take registers of their own gate clones only, and no flop is added, so the chain files of releases 1.1 and 1.2 hold.
+- Insertion (``make eco2-checks``, run eco2_02): ``clk`` pin to ``s_axis_tready`` 2.551 ns, stream port registers 1.500 ns (the limit is 1.5 ns), port registers within 0.450 ns of the mean, the top's registers 1.201 to 1.880 ns, the tile's tree 1.339 ns and its registers up to 2.510 ns from the block's ``clk`` pin. The tile's tree gained six twins: three gate clones and their leaf buffers.
+- Flat timing of both netlists with 0.1.4: func setup +0.049 ns, hold +0.074 ns; shift setup +13.208 ns, hold +0.074 ns (run eco2_02). Sign-off reads +0.049 / +0.076 ns at the top and +0.017 / +0.036 ns in the tile.
+- IR drop 0.211% (2.53 mV) at the top and 0.096% in the tile; 141.51 mW at the typical corner (sign-off, run eco2_02).
+
+Derating the views
+~~~~~~~~~~~~~~~~~~
+
+The chip derates the block's instance as any cell: ``set_timing_derate -cell_delay`` (and ``-net_delay`` on its own nets) scales the clock-to-output arcs, which are written without derates. The setup and hold arcs already carry the block's own 5% derates on its internal paths, so no ``-cell_check`` derate should be applied to them. A chip that uses more than 5% of OCV must add the difference to the block's check arcs itself. The views assume propagated clocks at the parent; with an ideal clock OpenSTA subtracts the block's clock tree path from its hold checks. On release 1.3's hand-off (run eco2_02) view accuracy found no check arc optimistic at either level or corner (hold pessimism up to 0.068 ns from the ideal transition), and clock-to-output within 3 ps of the netlists.
+
+Antenna data
+~~~~~~~~~~~~
+
+The abstract LEF of each level carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every signal pin (section "Hand-off views"). The top's sign-off now judges the top's nets into the tile pins, which release 1.2 left unjudged. The flow's antenna check found three of them over the ratio on release 1.2's top, and ECO 2 put ten diodes on them. The chip's own antenna check judges its nets into the block's pins the same way.
+
+Which views replace which
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's views are in ``build/handoff-1.3`` with the file names of the earlier releases. Every file of both levels is replaced, and the files of one release never mix with those of another:
+
+=============================================  ===================================================
+Release 1.3 (``build/handoff-1.3``)            Change against release 1.2
+=============================================  ===================================================
+``sss_tile/sss_tile.gds``, ``sss_tile.v``,     the tile's ECO: six clock twins, two buffers, two
+``sss_tile.pg.v``, SPEF                        cells sized up
+``sss_tile/sss_tile.lef``                      same outline, pins and straps, antenna areas added
+``sss_tile/sss_tile_{slow,typ,fast}.lib``      0.1.4, check arcs with derates, earliest arcs
+``sss_tile/sss_tile_{func,shift}.sdc``         the same constraints, budgets resolved again
+``sss_top/sss_top.gds``, ``sss_top.v``,        the top's ECO and the new tiles
+``sss_top.pg.v``, SPEF
+``sss_top/sss_top.lef``                        same outline, pins and straps, antenna areas added
+``sss_top/sss_top_{slow,typ,fast}.lib``        0.1.4, check arcs with derates, earliest arcs
+``sss_top/sss_top_{func,shift}.sdc``           the same constraints, budgets resolved again
+``*_scan_chains.txt``                          unchanged
+=============================================  ===================================================
+
+``make handoff`` also writes the views of releases 1.1 and 1.2 again in the same form, with their own databases and the 0.1.3 Liberty (the tile's in ``build/handoff-views``). The views that the top's flow and sign-off of those releases read stay as the releases were built.
+
 What rests on a model
 ---------------------
 
@@ -331,4 +399,4 @@ These results rest on a typical-only or abstract model, and are estimates:
 - The top's sign-off timing uses the tile's Liberty views, not its netlist. The project's flat timing of both netlists (``make flat-timing``) gives func setup +0.102 ns at the slow corner and func hold +0.092 ns at the fast corner, and shift setup +13.391 ns and hold +0.092 ns (clean_04), against +0.102 and +0.147 ns in the top's sign-off.
 - The Liberty views of the top handed to the chip are interface models of the same kind. They time the tiles by the tile's own views, so an error in those views carries into them.
 - The SRAM is timed by the kit's Liberty, whose fast view is at 1.32 V and -55 C, for a fast corner that is signed off at -40 C.
-- The standard cells are timed, in the flow, in sign-off and in the project's checks, with the Liberty revision 0.1.3 that the flow's platform folder holds, and the views are characterized with it. The kit's own lib folder holds revision 0.1.4, which reads slower on some cells: the worst gate-enable path of run top_08 took 0.182 ns longer with it (flat timing, slow corner). The block is not timed against revision 0.1.4, and this stays open.
+- Releases 1.1 and 1.2 are timed, in the flow, in sign-off and in the project's checks, with the Liberty revision 0.1.3 that the flow's platform folder holds, and their views are characterized with it. Release 1.3 is timed and characterized with the kit's revision 0.1.4 (section "ECO 2").

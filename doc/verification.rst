@@ -233,6 +233,8 @@ Against the patched RTL, ``make eco1-source`` and then ``signoff run -j 4 signof
 
 The four-state check on the patched RTL (``make eco1-xcheck``, which runs ``scripts/xcheck/run.sh`` on ``build/eco1/source/rtl``) passed (``XCHECK checked 4509 cycles, 4 records``). The tile is not changed by the ECO and has no ECO configuration of its own, so its bench was not run with ``error_cause``. Gate-level simulation, equivalence and every layout check of the ECO wait for its physical stage.
 
+ECO 2 (release 1.3) changes no RTL, model, bench or case. Its two sign-off configurations read release 1.2's sources: the tile's those of the checkout, the top's the patched copy of ECO 1. Each runs the whole function group again on the ECO's netlists. In run eco2_02 the tile's sign-off passed 14 of 14 bench runs and 22 of 22 gate-level items, and the top's 15 of 15 and 24 of 24, each with the coverage and mutant figures of its release. The four-state check ran on release 1.2's RTL (``make eco2-checks``, 4,509 cycles, 4 records).
+
 Mutants
 ~~~~~~~
 
