@@ -45,7 +45,7 @@ Flat timing
 
 The port budgets of the top's SDC count from the register nearest the mean clock arrival of the top's own registers. In the top's sign-off the tiles and SRAMs are macros, so their registers are not in that mean; with the tiles' netlists linked, the SDC's own lookup would take in the tiles' 14,776 registers too. For each mode and corner a first session therefore reads the SDC as it stands, takes the midpoint of the early and late rising arrival at every flop of the top's own (a standard cell outside the tile instances), and names the flop nearest their mean; the timing session reads the SDC with that pin (``SSS_PORT_REFERENCE``). In run clean_02 the mean of the top's 2,631 registers was 1.566 ns at the slow corner, and 1.795 ns with the tiles' registers counted; with the later reference, flat timing read -0.140 ns at the enables of ``u_ingest/u_gate_beat`` from ``s_axis_tvalid``, and with the top's own reference +0.100 ns, where the top's sign-off read +0.0998 ns.
 
-The standard cells are timed with the Liberty in the flow's platform folder (revision 0.1.3), which the flow repairs with and sign-off times with; ``scripts/cell_liberty.tcl`` names it for every project script that times the design (flat timing, the clock reports, the views, the SDC checks and the window share). The kit's own lib folder holds revision 0.1.4, whose delay tables differ. Until this was aligned, flat timing read the kit's revision: on run top_08 it gave func setup -0.371 ns at the slow corner where sign-off gave -0.189 ns on the same path (``u_phase/step_count[2]`` to the enable of ``g_strip[1].u_lane/u_gate_data/u_gate_clone7``), and with the flow's revision it gives -0.189 ns, as sign-off does.
+The standard cells are timed with the Liberty in the flow's platform folder (revision 0.1.3), which the flow repairs with and sign-off times with; ``scripts/cell_liberty.tcl`` names it for every project script that times the design (flat timing, the clock reports, the views, the SDC checks and the window share). The kit's own lib folder holds revision 0.1.4, whose delay tables differ, and with which release 1.3 is built: ``SSS_CELL_LIBERTY=kit`` makes the same scripts read it (``make eco2-checks``, below). Until this was aligned, flat timing read the kit's revision: on run top_08 it gave func setup -0.371 ns at the slow corner where sign-off gave -0.189 ns on the same path (``u_phase/step_count[2]`` to the enable of ``g_strip[1].u_lane/u_gate_data/u_gate_clone7``), and with the flow's revision it gives -0.189 ns, as sign-off does.
 
 Inputs are set by environment variables:
 
