@@ -363,7 +363,7 @@ signoff:
 	status=0; \
 	$(MAKE) -j 3 -k signoff-stages || status=1; \
 	$(MAKE) handoff || status=1; \
-	if [ -d $(FAILED) ]; then echo "failed: $$(ls $(FAILED))"; status=1; fi; \
+	if [ -n "$$(ls -A $(FAILED) 2>/dev/null)" ]; then echo "failed: $$(ls $(FAILED))"; status=1; fi; \
 	exit $$status
 
 # STAGES
