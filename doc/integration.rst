@@ -8,7 +8,7 @@ Two releases have hand-off views. Release 1.2 is the current one: release 1.1 wi
 Sign-off status
 ---------------
 
-In run clean_05 every level of releases 1.1 and 1.2 ends ``SIGNOFF PASS``, and in run eco2_02 both levels of release 1.3, timed with the kit's Liberty 0.1.4. ``signoff/pending`` is empty. ``--release`` ran on the same databases for the tile and the ECO's top in clean_05, for release 1.1's top in clean_04, and for both levels of release 1.3 in eco2_02:
+In run clean_06, one ``make signoff`` from a clean checkout, every level of the three releases ends ``SIGNOFF PASS``, release 1.3's timed with the kit's Liberty 0.1.4, with the figures of runs clean_05 (releases 1.1 and 1.2) and eco2_02 (release 1.3). ``signoff/pending`` is empty. ``--release`` ran on the same databases for the tile and the ECO's top in clean_05, for release 1.1's top in clean_04, and for both levels of release 1.3 in eco2_02:
 
 ============================  ==========================  ================================  ================
 Level                         Plain run                   ``--release``                     Setup / hold

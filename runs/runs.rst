@@ -30,6 +30,8 @@ clean_04_tile          2026-12-25  7c39858  sign-off, PASS          +0.046     0
 clean_05_tile          2026-12-25  959d19a  sign-off, PASS          +0.046     0.000      +0.068     0         0      487,154      61%
 eco2_01_tile           2026-12-25  183d672  timing, Liberty 0.1.4  -0.024     -0.140     +0.034     n/a       n/a    487,154      61%
 eco2_02_tile           2026-12-25  528756e  sign-off, PASS, 0.1.4  +0.017     0.000      +0.036     0         0      487,426      61%
+clean_06_tile          2026-12-25  528756e  sign-off, PASS         +0.046     0.000      +0.068     0         0      487,154      61%
+clean_06_eco2_tile     2026-12-25  528756e  sign-off, PASS, 0.1.4  +0.017     0.000      +0.036     0         0      487,426      61%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -97,6 +99,9 @@ clean_05_top            2026-12-25  959d19a  sign-off, PASS              +0.102 
 clean_05_eco1           2026-12-25  959d19a  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
 eco2_01_top             2026-12-25  183d672  timing only, Liberty 0.1.4  -0.099     -0.485     +0.076     n/a       n/a    402,367      69%
 eco2_02_top             2026-12-25  528756e  sign-off, PASS, 0.1.4       +0.049     0.000      +0.076     0         0      402,467      69%
+clean_06_top            2026-12-25  528756e  sign-off, PASS              +0.102     0.000      +0.147     0         0      400,861      69%
+clean_06_eco1           2026-12-25  528756e  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
+clean_06_eco2           2026-12-25  528756e  sign-off, PASS, 0.1.4       +0.049     0.000      +0.076     0         0      402,467      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -126,7 +131,9 @@ the current scripts and judged under derates, with the platform's and the kit's 
 ECO 2 records: ``eco2_00_extraction.rst`` (the ECO's timing against sign-off's on the release
 databases, no flow run), ``eco2_01_measure.rst`` (both levels timed with Liberty 0.1.4 by
 ``signoff run --only timing``, before any repair) and ``eco2_02.rst`` (ECO 2 on clean_05's
-databases, sign-off of both levels, own checks, hand-off of release 1.3). The eco2 rows give
+databases, sign-off of both levels, own checks, hand-off of release 1.3), and
+``clean_06_release13.rst`` (one ``make signoff`` from a clean checkout that rebuilt all three
+releases with the same figures). The eco2 rows give
 sign-off's figures with 0.1.4: setup in func mode at the slow corner and hold in func mode at the
 fast corner.
 

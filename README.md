@@ -4,13 +4,13 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 
 ![Routed top of release 1.3: four tiles, four SRAMs, the selector in the east region](runs/eco2_02_top.png)
 
-**Release 1.3 is the signed-off build.** It is release 1.2 with ECO 2, which signs both levels off with the kit's standard-cell Liberty, revision 0.1.4, in place of the flow platform's 0.1.3 that releases 1.1 and 1.2 were built with. The RTL and the function are release 1.2's. ECO 2 is a scripted repair of release 1.1's routed tile and of release 1.2's routed top (below). In run `eco2_02` (the scripts of commit 528756e on run clean_05's databases, which `make` rebuilds byte for byte), `signoff run` gave SIGNOFF PASS for ECO 2's tile (`sss_tile_eco2`) and top (`sss_top_eco2`), and `signoff run --release` passed on both (30 and 32 checks). The project's own checks passed on both levels with 0.1.4: flat timing in both modes, both clock reports, scan shift through every chain, the four-state check, the window file share, and `make handoff-1.3`'s read-back and view accuracy. `signoff/pending` is empty.
+**Release 1.3 is the signed-off build.** It is release 1.2 with ECO 2, which signs both levels off with the kit's standard-cell Liberty, revision 0.1.4, in place of the flow platform's 0.1.3 that releases 1.1 and 1.2 were built with. The RTL and the function are release 1.2's. ECO 2 is a scripted repair of release 1.1's routed tile and of release 1.2's routed top (below). In run `clean_06` (commit 528756e: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, 202 minutes at the default 8 threads), `signoff run` gave SIGNOFF PASS for all five levels: `sss_tile` and `sss_top` (release 1.1), `sss_top_eco1` (release 1.2), and ECO 2's tile (`sss_tile_eco2`) and top (`sss_top_eco2`). Every own check of the three releases passed, and `make handoff` read back all three releases and passed their view accuracy. The run ended with exit status 1 only because its last test took the empty `build/failed` folder for a failure, which commit 0820982 mends (runs/clean_06_release13.rst). `signoff run --release` passed on ECO 2's tile and top in run `eco2_02`, on the same databases, which clean_06 rebuilt byte for byte. Release 1.3's own checks used 0.1.4 throughout: flat timing in both modes, both clock reports, scan shift through every chain, the four-state check, the window file share, and `make handoff-1.3`'s read-back and view accuracy. `signoff/pending` is empty.
 
 **Releases 1.1 and 1.2 are what the checkout builds before ECO 2.** The RTL is frozen, with one change after freeze listed in the specification (change 8), and `make` rebuilds release 1.1's routed databases from it. ECO 1 (release 1.2) and ECO 2 (release 1.3) are scripted stages on those databases. Run clean_05 rebuilt release 1.1 with every sign-off figure equal to clean_04's, and signed off release 1.2. The GDS files of the two runs differed only in the dates that KLayout writes, which every GDS step now clears (runs/clean_05_gds_dates.rst).
 
 ## Targets and results
 
-Release 1.1 and 1.2 figures are from run `clean_05` (runs/clean_05_release12.rst), release 1.3 figures from run `eco2_02` (runs/eco2_02.rst). Releases 1.1 and 1.2 share the tile, and 1.3 has the tile's ECO. Timing of 1.1 and 1.2 is with Liberty 0.1.3, of 1.3 with 0.1.4.
+All figures are from run `clean_06` (runs/clean_06_release13.rst), which gave the same figures as clean_05 for releases 1.1 and 1.2 and as eco2_02 for release 1.3; `--release` results are from the runs named. Releases 1.1 and 1.2 share the tile, and 1.3 has the tile's ECO. Timing of 1.1 and 1.2 is with Liberty 0.1.3, of 1.3 with 0.1.4.
 
 | Target | Specification | Release 1.1 (top as rebuilt) | Release 1.2 (ECO 1) | Release 1.3 (ECO 2) |
 |---|---|---|---|---|
@@ -41,7 +41,7 @@ Release 1.1 and 1.2 figures are from run `clean_05` (runs/clean_05_release12.rst
 
 Open, and not covered by the table:
 
-- Release 1.3 was made by ECO 2 on run clean_05's databases (run eco2_02). One `make signoff` from a clean checkout that rebuilds all three releases (run clean_06, at commit 528756e) has not yet finished; its tile and ECO 2 tile came out byte-identical to clean_05's and eco2_02's.
+- `make signoff` with the mended final test has not run from start to end; clean_06, at commit 528756e, ran every stage and check with the test that failed it. `--release` did not run in clean_06 (see the release runs named above, on identical databases).
 - The stream port registers' insertion reads 1.500 ns in release 1.3 against the limit of 1.5 ns (0.1.4 clock buffers are slower than 0.1.3's; 1.460 ns in release 1.2). The clock report passes it, and ECO 2 left the top's tree as it was.
 - The timing views' clock-to-output arcs read up to 3 ps earlier than the netlists (within the 10 ps rule). A Liberty delay arc serves both the latest and the earliest arrival, so "never optimistic" holds for the check arcs, which are judged to 1 ps. The check arcs are single values that do not follow the input transition: a parent driver slower than `sg13g2_buf_4` can make a setup arc slightly optimistic. The earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which OpenSTA reads as two arcs; another timer may keep only the latest. The typical views are read back but not judged.
 - The `[frozen]` tables of ECO 1 and ECO 2 name cells of the release builds (moved cells, the clock twins' sinks). A rebuild of releases 1.1 and 1.2 that differs in any cell, such as one at another thread count, needs them written again.
@@ -49,7 +49,7 @@ Open, and not covered by the table:
 
 ## Releases
 
-- **1.3**: run `eco2_02` (commit 528756e's scripts on run clean_05's databases). ECO 2 on release 1.1's routed tile and release 1.2's routed top, with Liberty 0.1.4; SIGNOFF PASS at both levels; views in `build/handoff-1.3`, read back and judged under derates.
+- **1.3**: run `clean_06` at commit 528756e, first made by run `eco2_02` on clean_05's databases. ECO 2 on release 1.1's routed tile and release 1.2's routed top, with Liberty 0.1.4; SIGNOFF PASS at both levels, and `--release` PASS in eco2_02; views in `build/handoff-1.3`, read back and judged under derates.
 - **1.2**: run `clean_05` at commit 959d19a. ECO 1 on release 1.1's routed top; SIGNOFF PASS and `--release` PASS at the tile and at the ECO's top; views in `build/handoff-1.2`.
 - **1.1**: run `clean_04` at commit 7c39858, rebuilt unchanged by clean_05; both levels signed off with `signoff run --release`; views in `build/handoff`.
 - **1.0**: run `clean_01`, whose top was not signed off (its electrical check failed).
@@ -74,7 +74,7 @@ It runs `signoff run` on both levels (lock, design and bench, and coverage and m
 
     make signoff SIGNOFF_FLAGS=--record
 
-rebuilds both levels from the checkout to GDS at the releases' thread count (`NUM_CORES` and `TOP_CORES` default to 8), writes the tile's timing views one corner a session, and then runs the rest side by side as its inputs become ready (at most three stages at a time): the top's flow, ECO 1 on the rebuilt top, ECO 2 on the rebuilt tile and then on ECO 1's top, `signoff run` on each of the five levels, each release's own checks (`make checks`, `make eco1-checks`, `make eco2-checks`: four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and last `make handoff` for the three releases. A failed check is noted in `build/failed` and stops no other stage, and the target fails at the end if any did. Release run clean_05, with releases 1.1 and 1.2 only and its stages one after the other, took 168 minutes. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
+rebuilds both levels from the checkout to GDS at the releases' thread count (`NUM_CORES` and `TOP_CORES` default to 8), writes the tile's timing views one corner a session, and then runs the rest side by side as its inputs become ready (at most three stages at a time): the top's flow, ECO 1 on the rebuilt top, ECO 2 on the rebuilt tile and then on ECO 1's top, `signoff run` on each of the five levels, each release's own checks (`make checks`, `make eco1-checks`, `make eco2-checks`: four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and last `make handoff` for the three releases. A failed check is noted in `build/failed` and stops no other stage, and the target fails at the end if any did. Run clean_06 took 202 minutes for the three releases (clean_05, with releases 1.1 and 1.2 only and its stages one after the other, took 168). `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
 
     make handoff
 
