@@ -108,10 +108,6 @@ if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
   # tool links it without black boxes. In the hand-off netlist antenna diodes stay, because they
   # have Liberty models and the SPEF names their pins: without them a reader cuts the parasitics
   # of every net that carries a diode at the missing pin.
-  set physical_types {COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|WELLTAP)|ENDCAP}
-  if {!$handoff} {
-    set physical_types {COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|ANTENNACELL|WELLTAP)|ENDCAP}
-  }
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -122,8 +118,9 @@ if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
           incr signal_pins
         }
       }
-      if {[regexp "^($physical_types)" [$master getType]]
-          || (!$timed && !$signal_pins)} {
+      set type [$master getType]
+      if {[regexp {^(COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|WELLTAP)|ENDCAP)} $type]
+          || (!$handoff && $type eq "CORE_ANTENNACELL") || (!$timed && !$signal_pins)} {
         lappend physical_only [$master getName]
       }
     }
