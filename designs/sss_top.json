@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {
@@ -47,6 +47,7 @@
       "+test=extremes_a",
       "+test=extremes_b",
       "+test=malformed",
+      "+test=error_cause",
       "+test=backpressure",
       "+test=reset_a",
       "+test=reset_b"

@@ -694,6 +694,66 @@ def run_backpressure():
     return run
 
 
+def run_error_cause():
+    run = Run("error_cause", 111)
+    rng = run.rng
+    run.gaps(24, 2)
+    run.ready(230)
+    good_beats = list(random_config(rng).beats())
+    terrain = random_terrain(rng)
+
+    # one packet for each rule, in code order
+    run.beats([(1, 1)], good_beats[:1], fault_beat=0)
+    random_map(run, least_sites=1)
+    run.beats([(1, 0), (1, 0), (1, 1)], good_beats + good_beats[:1], fault_beat=1)
+    random_map(run, least_sites=1)
+    run.beats([(1, 0), (0, 1)], good_beats, fault_beat=1)
+    random_map(run, least_sites=1)
+    run.map(terrain, fault_beat=0, configured=False)
+    random_map(run, least_sites=1)
+    run.config(random_config(rng))
+    run.map(terrain, length=300, fault_beat=299)
+    random_map(run, least_sites=1)
+    run.config(random_config(rng))
+    run.map(terrain, length=model.MAP_BEATS + 2, fault_beat=model.MAP_BEATS - 1)
+    random_map(run, least_sites=1)
+    run.config(random_config(rng))
+    run.map(terrain, user_beat=1499, fault_beat=1499)
+    random_map(run, least_sites=1)
+
+    # one beat that breaks two rules gives the lower code
+    run.beats([(1, 0), (0, 0), (0, 0), (1, 1)], good_beats * 2, fault_beat=1)
+    random_map(run, least_sites=1)
+    run.map(terrain, length=1, fault_beat=0, configured=False)
+    random_map(run, least_sites=1)
+    run.config(random_config(rng))
+    run.map(terrain, length=900, user_beat=899, fault_beat=899)
+    random_map(run, least_sites=1)
+    run.config(random_config(rng))
+    run.map(terrain, length=model.MAP_BEATS + 3, user_beat=model.MAP_BEATS - 1, fault_beat=model.MAP_BEATS - 1)
+    random_map(run, least_sites=1)
+
+    # faults in the dropped rest of a packet leave its code
+    run.config(random_config(rng))
+    run.map(terrain, length=1000, user_beat=399, fault_beat=399)
+    random_map(run, least_sites=1)
+    run.map(terrain, length=50, user_beat=9, fault_beat=0, configured=False)
+    random_map(run, least_sites=1)
+
+    # a malformed configuration is no configuration for the map after it
+    run.beats([(1, 0), (0, 1)], good_beats, fault_beat=1)
+    run.map(terrain, fault_beat=0, configured=False)
+    random_map(run, least_sites=1)
+
+    records = run._records()
+    causes = sorted({word >> 48 & 7 for word in records if word >> 34 & 1})
+    assert causes == list(range(1, 8)), causes
+    for variant in ("highest_cause", "latest_fault"):
+        if model.stream_records(run.packets, variant) == records:
+            raise SystemExit("error_cause: the case does not tell %s from the reference" % variant)
+    return run
+
+
 def run_reset_a():
     run = Run("reset_a", 81)
     rng = run.rng
@@ -740,6 +800,7 @@ RUNS = {
     "extremes_b": run_extremes_b,
     "malformed": run_malformed,
     "backpressure": run_backpressure,
+    "error_cause": run_error_cause,
     "reset_a": run_reset_a,
     "reset_b": run_reset_b,
 }

@@ -19,7 +19,16 @@ LIST_SIZE = 16
 MAX_PICKS = 8
 
 # Broken variants, used only to show that a check or a test case catches the fault.
-VARIANTS = ("min_passes", "stale_boundary", "halo_zero", "top16_cells")
+VARIANTS = ("min_passes", "stale_boundary", "halo_zero", "top16_cells", "highest_cause", "latest_fault")
+
+# ERROR CAUSES
+CONFIG_LAST_FIRST = 1
+CONFIG_LAST_MISSING = 2
+CONFIG_USER_LOW = 3
+MAP_UNCONFIGURED = 4
+MAP_LAST_EARLY = 5
+MAP_LAST_MISSING = 6
+MAP_USER_HIGH = 7
 
 DISK = [(dy, dx) for dy in range(-7, 8) for dx in range(-7, 8) if dx * dx + dy * dy <= DISK_LIMIT]
 
@@ -289,9 +298,9 @@ def map_sites(elevation, config, variant=None):
 
 
 # RECORDS
-def record(row=0, col=0, score=0, pick=0, last=0, no_site=0, error=0, sequence=0):
+def record(row=0, col=0, score=0, pick=0, last=0, no_site=0, error=0, sequence=0, cause=0):
     return (row | (col << 8) | (score << 16) | (pick << 24) | (last << 32) | (no_site << 33)
-            | (error << 34) | ((sequence & 0xFF) << 40))
+            | (error << 34) | ((sequence & 0xFF) << 40) | (cause << 48))
 
 
 def outcome_records(sites, sequence):
@@ -315,11 +324,41 @@ class Packet:
     def is_config(self):
         return bool(self.flags[0][0])
 
-    def well_formed(self):
-        users = [user for user, _ in self.flags]
+    def beat_causes(self, beat, configured):
+        user, last = self.flags[beat]
+        causes = []
         if self.is_config:
-            return len(self.flags) == 2 and users[1] == 1
-        return len(self.flags) == MAP_BEATS and not any(users)
+            if beat == 0 and last:
+                causes.append(CONFIG_LAST_FIRST)
+            if beat == 1 and not last:
+                causes.append(CONFIG_LAST_MISSING)
+            if beat == 1 and not user:
+                causes.append(CONFIG_USER_LOW)
+            return causes
+        if beat == 0 and not configured:
+            causes.append(MAP_UNCONFIGURED)
+        if beat < MAP_BEATS - 1 and last:
+            causes.append(MAP_LAST_EARLY)
+        if beat == MAP_BEATS - 1 and not last:
+            causes.append(MAP_LAST_MISSING)
+        if beat > 0 and user:
+            causes.append(MAP_USER_HIGH)
+        return causes
+
+    def cause(self, configured=True, variant=None):
+        """Cause code of the first faulty beat, 0 for a well-formed packet."""
+        faulty = [causes for causes in (self.beat_causes(beat, configured) for beat in range(len(self.flags)))
+                  if causes]
+        if not faulty:
+            return 0
+        if variant == "latest_fault":
+            return min(faulty[-1])
+        if variant == "highest_cause":
+            return max(faulty[0])
+        return min(faulty[0])
+
+    def well_formed(self):
+        return self.cause() == 0
 
 
 def stream_records(packets, variant=None):
@@ -329,14 +368,16 @@ def stream_records(packets, variant=None):
     sequence = 0
     for packet in packets:
         if packet.is_config:
-            if packet.well_formed():
+            cause = packet.cause(variant=variant)
+            if not cause:
                 config = Config.from_beats(*packet.config_beats)
                 continue
-            records += [record(last=1, error=1, sequence=sequence)]
+            records += [record(last=1, error=1, sequence=sequence, cause=cause)]
         else:
             map_config, config = config, None
-            if map_config is None or not packet.well_formed():
-                records += [record(last=1, error=1, sequence=sequence)]
+            cause = packet.cause(map_config is not None, variant)
+            if cause:
+                records += [record(last=1, error=1, sequence=sequence, cause=cause)]
             else:
                 records += outcome_records(map_sites(packet.elevation, map_config, variant), sequence)
         sequence += 1
@@ -366,6 +407,37 @@ def turning_config(**extra):
 def bunching_config():
     return Config(slope_threshold=0xFFFF, roughness_threshold=0xFFFF, aim_row=64, aim_col=64,
                   fuel_coef=1, divert_coef=0, exclusion_radius=3, site_count=8, safety=[200] * 16)
+
+
+def map_flags(length, user_beat=None):
+    flags = [(0, 0)] * (length - 1) + [(0, 1)]
+    if user_beat is not None:
+        flags[user_beat] = (1, flags[user_beat][1])
+    return flags
+
+
+def cause_cases():
+    """Packets and their cause codes: every rule alone, the beats that break two rules, faults after the first."""
+    long_map = MAP_BEATS + 3
+    return [
+        ([(1, 0), (1, 1)], True, 0),
+        (map_flags(MAP_BEATS), True, 0),
+        (map_flags(MAP_BEATS, user_beat=MAP_BEATS - 1), True, MAP_USER_HIGH),
+        ([(1, 1)], True, CONFIG_LAST_FIRST),
+        ([(1, 0), (1, 0), (0, 1)], True, CONFIG_LAST_MISSING),
+        ([(1, 0), (0, 1)], True, CONFIG_USER_LOW),
+        (map_flags(MAP_BEATS), False, MAP_UNCONFIGURED),
+        (map_flags(700), True, MAP_LAST_EARLY),
+        (map_flags(long_map), True, MAP_LAST_MISSING),
+        (map_flags(MAP_BEATS, user_beat=1000), True, MAP_USER_HIGH),
+        ([(1, 0), (0, 0), (1, 1)], True, CONFIG_LAST_MISSING),
+        (map_flags(1), False, MAP_UNCONFIGURED),
+        (map_flags(900, user_beat=899), True, MAP_LAST_EARLY),
+        (map_flags(long_map, user_beat=MAP_BEATS - 1), True, MAP_LAST_MISSING),
+        (map_flags(50, user_beat=10), False, MAP_UNCONFIGURED),
+        (map_flags(1000, user_beat=400), True, MAP_USER_HIGH),
+        (map_flags(long_map, user_beat=MAP_BEATS + 1), True, MAP_LAST_MISSING),
+    ]
 
 
 def self_check(variant, seed, trials):
@@ -414,9 +486,29 @@ def self_check(variant, seed, trials):
         failures.append("flat map: %d sites, expected 8" % len(sites))
 
     # record fields
-    word = record(row=127, col=127, score=255, pick=7, last=1, no_site=1, error=1, sequence=300)
-    if word != 0x2C0707FF7F7F:
+    word = record(row=127, col=127, score=255, pick=7, last=1, no_site=1, error=1, sequence=300, cause=7)
+    if word != 0x72C0707FF7F7F:
         failures.append("record layout 0x%x" % word)
+
+    # error causes, with the beats that break two rules
+    for flags, configured, want in cause_cases():
+        got = Packet(flags).cause(configured, variant)
+        if got != want:
+            failures.append("cause %d, expected %d, for a %d-beat %s packet%s"
+                            % (got, want, len(flags), "configuration" if flags[0][0] else "map",
+                               "" if configured else " without configuration"))
+    config_beats = Config(site_count=1, safety=[9] * 16).beats()
+    stream = [Packet([(1, 0), (0, 0), (1, 1)], config_beats=config_beats),
+              Packet(map_flags(MAP_BEATS, user_beat=300), elevation=flat_map()),
+              Packet([(1, 0), (1, 1)], config_beats=config_beats),
+              Packet(map_flags(1), elevation=flat_map()),
+              Packet(map_flags(MAP_BEATS), elevation=flat_map())]
+    want = [record(last=1, error=1, sequence=0, cause=CONFIG_LAST_MISSING),
+            record(last=1, error=1, sequence=1, cause=MAP_UNCONFIGURED),
+            record(last=1, error=1, sequence=2, cause=MAP_LAST_EARLY),
+            record(last=1, error=1, sequence=3, cause=MAP_UNCONFIGURED)]
+    if stream_records(stream, variant) != want:
+        failures.append("error records of a short stream differ")
 
     return failures
 

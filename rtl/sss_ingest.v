@@ -30,6 +30,7 @@ module sss_ingest (
   output wire [3:0]   site_count,
 
   output reg          error_pending,
+  output reg  [2:0]   error_cause,     // malformed-packet code of the pending error
   input  wire         error_accept,
   output wire         fault_seen,
   output wire         ingest_busy
@@ -57,6 +58,7 @@ module sss_ingest (
   reg [19:0]  staged_selector;   // beat 0 divert_coef, exclusion_radius, site_count
   reg [19:0]  committed_selector;
   reg         fault;
+  reg [2:0]   fault_cause;
 
   // INPUT REGISTERS
   wire accept = s_axis_tvalid & ready;
@@ -91,6 +93,18 @@ module sss_ingest (
 
   assign fault_seen = beat_valid & fault;
 
+  // FAULT CAUSE
+  // A beat that breaks two rules gets the lower code. The value is used only
+  // while fault is high.
+  always @(*) begin
+    case (state)
+      PACKET_IDLE:   fault_cause = beat_tuser ? 3'd1 : (config_valid ? 3'd5 : 3'd4);
+      CONFIG_SECOND: fault_cause = beat_tlast ? 3'd3 : 3'd2;
+      MAP_BEATS:     fault_cause = (beat_tlast ^ final_beat) ? (final_beat ? 3'd6 : 3'd5) : 3'd7;
+      default:       fault_cause = 3'd0;
+    endcase
+  end
+
   // PARSER
   wire can_process = beat_valid & ~map_hold & ~error_pending;
   wire config_hold = (state == CONFIG_SECOND) & ~fault;
@@ -100,6 +114,7 @@ module sss_ingest (
   wire config_first = first_beat & beat_tuser & ~beat_tlast;
   wire error_end = consume & beat_tlast & (fault | (state == DROP_BEATS));
   wire drop_start = consume & fault & ~beat_tlast;
+  wire fault_taken = consume & fault;
   wire commit = consume & (state == CONFIG_WORD2);
 
   assign map_first = first_beat & ~beat_tuser & ~fault;
@@ -145,6 +160,7 @@ module sss_ingest (
       state <= PACKET_IDLE;
       map_hold <= 1'b0;
       error_pending <= 1'b0;
+      error_cause <= 3'd0;
       config_valid <= 1'b0;
     end else begin
       ready <= ready_next;
@@ -154,6 +170,8 @@ module sss_ingest (
       state <= state_next;
       map_hold <= map_hold_next;
       error_pending <= error_pending_next;
+      if (fault_taken)
+        error_cause <= fault_cause;
       if (commit)
         config_valid <= 1'b1;
       else if (first_beat & ~beat_tuser)

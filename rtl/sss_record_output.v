@@ -10,6 +10,7 @@ module sss_record_output (
   input  wire        selector_busy,
   output wire        selector_accept,
   input  wire        error_pending,
+  input  wire [2:0]  error_cause,
   output wire        error_accept,
 
   output reg         site_valid,
@@ -24,6 +25,7 @@ module sss_record_output (
   reg       last;
   reg       no_site;
   reg       error;
+  reg [2:0] cause;
   reg [7:0] sequence_number;
 
   // SOURCES
@@ -64,6 +66,7 @@ module sss_record_output (
       row <= selector_record[13:7];
       col <= selector_record[6:0];
       error <= 1'b0;
+      cause <= 3'd0;
     end else begin
       last <= 1'b1;
       no_site <= 1'b0;
@@ -72,6 +75,7 @@ module sss_record_output (
       row <= 7'd0;
       col <= 7'd0;
       error <= 1'b1;
+      cause <= error_cause;
     end
   end
 
@@ -99,6 +103,6 @@ module sss_record_output (
     end
   end
 
-  assign site_data = {16'd0, record_sequence, 5'd0, error, no_site, last, 5'd0, pick, score, 1'b0, col, 1'b0, row};
+  assign site_data = {13'd0, cause, record_sequence, 5'd0, error, no_site, last, 5'd0, pick, score, 1'b0, col, 1'b0, row};
 
 endmodule

@@ -52,6 +52,7 @@ module sss_top (
   wire [7:0]   exclusion_radius;
   wire [3:0]   site_count;
   wire         error_pending;
+  wire [2:0]   error_cause;
   wire         error_accept;
   wire         fault_seen;
   wire         ingest_busy;
@@ -80,6 +81,7 @@ module sss_top (
     .exclusion_radius (exclusion_radius),
     .site_count       (site_count),
     .error_pending    (error_pending),
+    .error_cause      (error_cause),
     .error_accept     (error_accept),
     .fault_seen       (fault_seen),
     .ingest_busy      (ingest_busy)
@@ -249,6 +251,7 @@ module sss_top (
     .selector_busy   (selector_busy),
     .selector_accept (selector_accept),
     .error_pending   (error_pending),
+    .error_cause     (error_cause),
     .error_accept    (error_accept),
     .site_valid      (site_valid),
     .site_data       (site_data),

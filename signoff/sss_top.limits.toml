@@ -2,6 +2,19 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 28000
 
+# The kit's standard-cell Liberty, revision 0.1.4, at every corner
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [limits]
 ir_drop_pct = 1.5
 
@@ -12,7 +25,7 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.695
+period_ns = 8.0                       # 125 MHz grade, release 2.0
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -24,8 +37,8 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.port]]
 name = "s_axis_*"
 modes = ["func"]
-input_ns = [0.0, 5.65]
-output_ns = [0.0, 5.65]
+input_ns = [0.0, 5.2]                 # 65% of the period
+output_ns = [0.0, 5.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

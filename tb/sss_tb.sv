@@ -2,6 +2,11 @@
 
 `include "sss_params.vh"
 
+// A copy of the project that is run from the project root names its own case folder.
+`ifndef SSS_CASES
+`define SSS_CASES "tests/cases"
+`endif
+
 module sss_tb;
 
   // OPCODES AND MARKERS
@@ -131,9 +136,9 @@ module sss_tb;
   endfunction
 
   function automatic string describe(input logic [63:0] word);
-    return $sformatf("row %0d col %0d score %0d pick %0d last %0d no_site %0d error %0d seq %0d (%016h)",
+    return $sformatf("row %0d col %0d score %0d pick %0d last %0d no_site %0d error %0d seq %0d cause %0d (%016h)",
                      word[6:0], word[14:8], word[23:16], word[26:24], word[32], word[33], word[34],
-                     word[47:40], word);
+                     word[47:40], word[50:48], word);
   endfunction
 
   // RESET AND CYCLE STEP
@@ -355,11 +360,12 @@ module sss_tb;
   // packet parser at the port
   bit in_packet;
   bit packet_config;
-  bit packet_bad;
+  int packet_cause;                     // code of the first faulty beat, 0 while none
   int packet_beat;
   bit config_held;
   int outcomes_started;
   int outcomes_done;
+  logic [2:0] parsed_cause [0:255];     // by sequence number
 
   // input register
   bit held_full;
@@ -406,6 +412,12 @@ module sss_tb;
     error_on = 1'b0;
   endtask
 
+  // Rules are tried in code order, so the first faulty beat gives the lowest code that it breaks.
+  task automatic mark_cause(input int code);
+    if (packet_cause == 0)
+      packet_cause = code;
+  endtask
+
   // Classify an accepted beat by the packet rules, and note what its take will start.
   task automatic accept_beat(input bit user, input bit last, input int unsigned at);
     take_t take;
@@ -413,10 +425,11 @@ module sss_tb;
     if (!in_packet) begin
       in_packet = 1'b1;
       packet_config = user;
-      packet_bad = 1'b0;
+      packet_cause = 0;
       packet_beat = 0;
       if (!user) begin
-        packet_bad = !config_held;
+        if (!config_held)
+          mark_cause(4);
         config_held = 1'b0;
         held_outcome = outcomes_started;
         outcomes_started++;
@@ -429,32 +442,37 @@ module sss_tb;
       if (packet_beat == 0 && !last)
         take = TAKE_CONFIG_FIRST;
       if (packet_beat == 0 && last)
-        packet_bad = 1'b1;
+        mark_cause(1);
       if (packet_beat == 1) begin
         // The register cannot see this acceptance in time, so the pattern still sets the next edge.
         alternate_until = at + 1;
-        if (!user || !last)
-          packet_bad = 1'b1;
-        else if (!packet_bad)
+        if (!last)
+          mark_cause(2);
+        if (!user)
+          mark_cause(3);
+        if (packet_cause == 0)
           words_until = at + 2;
       end
     end else begin
+      if (packet_beat < MAP_BEATS - 1 && last)
+        mark_cause(5);
+      if (packet_beat == MAP_BEATS - 1 && !last)
+        mark_cause(6);
       if (packet_beat > 0 && user)
-        packet_bad = 1'b1;
-      if ((packet_beat < MAP_BEATS - 1 && last) || (packet_beat == MAP_BEATS - 1 && !last))
-        packet_bad = 1'b1;
+        mark_cause(7);
     end
 
     if (last) begin
       in_packet = 1'b0;
-      if (packet_config && !packet_bad) begin
+      if (packet_config && packet_cause == 0) begin
         config_held = 1'b1;
-      end else if (packet_bad) begin
+      end else if (packet_cause != 0) begin
         take = TAKE_ERROR;
         if (packet_config) begin
           held_outcome = outcomes_started;
           outcomes_started++;
         end
+        parsed_cause[held_outcome % 256] = packet_cause[2:0];
       end else begin
         take = TAKE_MAP_END;
       end
@@ -556,6 +574,9 @@ module sss_tb;
         if (site_data !== expected[pointer])
           fail($sformatf("record %0d of segment: got %s, expected %s", segment_taken, describe(site_data),
                          describe(expected[pointer])));
+        if (site_data[34] === 1'b1 && site_data[50:48] !== parsed_cause[site_data[47:40]])
+          fail($sformatf("error record with cause %0d, the packet seen at the port gives %0d", site_data[50:48],
+                         parsed_cause[site_data[47:40]]));
         if (expected[pointer][32] && !expected[pointer][34] && last_beat_queue.size() > 0) begin
           if (int'(monitor_edge - last_beat_queue[0]) > latency_worst)
             latency_worst = int'(monitor_edge - last_beat_queue[0]);
@@ -652,8 +673,8 @@ module sss_tb;
       $display("BENCH FAIL no +test=NAME given");
       $finish;
     end
-    $readmemh({"tests/cases/", test_name, ".stim"}, stim);
-    $readmemh({"tests/cases/", test_name, ".exp"}, expected);
+    $readmemh({`SSS_CASES, "/", test_name, ".stim"}, stim);
+    $readmemh({`SSS_CASES, "/", test_name, ".exp"}, expected);
 
     errors = 0;
     pointer = 0;
@@ -671,7 +692,7 @@ module sss_tb;
     ready_next = 1'b0;
 
     if (stim[0][127:120] != OP_SETUP) begin
-      $display("BENCH FAIL case file tests/cases/%s.stim not read", test_name);
+      $display("BENCH FAIL case file %s/%s.stim not read", `SSS_CASES, test_name);
       $finish;
     end
     check_timing = stim[0][0];
