@@ -10,7 +10,7 @@ if {$mode ni {flow func shift}} {
 }
 
 # CLOCK
-set period [expr {$mode eq "shift" ? 40.0 : 8.695}]
+set period [expr {$mode eq "shift" ? 40.0 : 8.0}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -45,10 +45,11 @@ if {![info exists ::env(SSS_VIEWS)]} {
 }
 
 # PORT BUDGETS
-# Every port is launched or captured by a register of sss_top. The tile's registers sit 0.5 to
-# 1.1 ns after the top's, so inputs give up 0.5 ns of the top's 4.0 ns share and outputs add 1.1 ns
-# to the top's 4.9 ns share. At the fast corner an input may arrive up to 0.5 ns ahead of the
-# tile's clock (Tile flow and constraints, section Tile constraints).
+# Every port is launched or captured by a register of sss_top. The budgets come from the flat
+# arrivals at the tile pins of release 1.3 timed at 8.000 ns (run grade_01): no input arrives
+# later than 2.8 ns after the mean of the tile's registers at the slow corner, and none earlier
+# than 0.29 ns before it at the fast corner, SRAM read data being the earliest. Outputs keep the
+# 6.0 ns of release 1.3 (Tile flow and constraints, section Tile constraints).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -56,10 +57,11 @@ if {$mode eq "shift"} {
   set input_max 20.0
   set output_max 20.0
 } else {
-  set input_max 3.5
+  set input_max 3.0
   set output_max 6.0
 }
-set input_min -0.5
+set input_min -0.25
+set memory_input_min -0.35
 set output_min 0.0
 
 # Lanes and configuration
@@ -74,7 +76,7 @@ set_output_delay {*}$outside -min $output_min [get_ports {west_out* east_out*}]
 
 # SRAM wrapper
 set_input_delay {*}$outside -max $input_max [get_ports mem_read_data*]
-set_input_delay {*}$outside -min $input_min [get_ports mem_read_data*]
+set_input_delay {*}$outside -min $memory_input_min [get_ports mem_read_data*]
 set_output_delay {*}$outside -max $output_max [get_ports {mem_enable mem_write mem_address* mem_write_data*}]
 set_output_delay {*}$outside -min $output_min [get_ports {mem_enable mem_write mem_address* mem_write_data*}]
 

@@ -10,7 +10,7 @@ if {$mode ni {flow func shift}} {
 }
 
 # CLOCK
-set period [expr {$mode eq "shift" ? 40.0 : 8.695}]
+set period [expr {$mode eq "shift" ? 40.0 : 8.0}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -72,7 +72,7 @@ if {$mode eq "shift"} {
   set site_max 20.0
   set other_max 20.0
 } else {
-  set stream_max 5.65
+  set stream_max 5.2
   set site_max 3.9
   set other_max 4.35
 }

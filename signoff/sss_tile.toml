@@ -25,7 +25,7 @@ sdc = ["constraints/sss_tile.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.5, 3.5]
+input_ns = [-0.25, 3.0]
 output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -33,8 +33,23 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.5, 20.0]
+input_ns = [-0.25, 20.0]
 output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SRAM read data arrives earliest, from the read register beside the macro.
+[[timing.port]]
+name = "mem_read_data*"
+modes = ["func"]
+input_ns = [-0.35, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "mem_read_data*"
+modes = ["shift"]
+input_ns = [-0.35, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

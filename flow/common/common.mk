@@ -7,13 +7,16 @@ export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8695
+export ABC_CLOCK_PERIOD_IN_PS = 8000
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # CORNERS
+# The kit's standard-cell Liberty, revision 0.1.4, from synthesis on. The platform's LEF stays.
+KIT_CELL_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export SLOW_LIB_FILES = $(KIT_CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(KIT_CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(KIT_CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # FLOORPLAN
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl

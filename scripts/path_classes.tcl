@@ -1,0 +1,112 @@
+# Every failing setup endpoint of one mode and corner of a sign-off run, grouped by class, with
+# the worst path of each class. Reads the run's own netlist, parasitics and SDC.
+#   PATHS_RUN     sign-off output folder of a level
+#   PATHS_LEVEL   sss_tile or sss_top
+#   PATHS_LIBS    Liberty files of the corner, cells first
+#   PATHS_SDC     the level's SDC
+#   PATHS_CORNER  corner name of the parasitics (default slow_1p08V_125C)
+#   PATHS_DELAY   max or min (default max)
+#   PATHS_SLACK   endpoints at or below this slack are listed (default 0)
+set run $::env(PATHS_RUN)
+set level $::env(PATHS_LEVEL)
+set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "slow_1p08V_125C"}]
+set delay [expr {[info exists ::env(PATHS_DELAY)] ? $::env(PATHS_DELAY) : "max"}]
+set limit [expr {[info exists ::env(PATHS_SLACK)] ? $::env(PATHS_SLACK) : 0.0}]
+
+suppress_message STA 1212
+foreach lib $::env(PATHS_LIBS) {
+  read_liberty $lib
+}
+read_db $run/layout/final.odb
+read_spef $run/parasitics/$corner.spef
+
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+source $::env(PATHS_SDC)
+
+# CLASSES
+proc pin_class {name is_port} {
+  global level
+  if {$is_port} {
+    if {$level eq "sss_tile"} {
+      return port
+    }
+    if {[string match s_axis_tready $name]} {
+      return tready
+    }
+    if {[string match s_axis_* $name]} {
+      return stream
+    }
+    return site
+  }
+  if {[string match */u_sram/* $name] || [string match *u_macro/* $name]} {
+    return sram
+  }
+  if {[string match g_strip*.u_tile/* $name]} {
+    return tile
+  }
+  return reg
+}
+
+proc path_class {start start_port end end_port} {
+  global level
+  set from [pin_class $start $start_port]
+  set to [pin_class $end $end_port]
+  if {$level eq "sss_tile"} {
+    if {$from eq "port"} {
+      return "tile inputs"
+    }
+    if {$to eq "port"} {
+      return "tile outputs"
+    }
+    return "tile internal"
+  }
+  foreach kind {tready stream site} {
+    if {$from eq $kind || $to eq $kind} {
+      return "$kind ports"
+    }
+  }
+  if {$from eq "sram"} {
+    return "SRAM read"
+  }
+  if {$to eq "sram"} {
+    return "SRAM write"
+  }
+  if {$from eq "tile"} {
+    return "tile outputs"
+  }
+  if {$to eq "tile"} {
+    return "tile inputs"
+  }
+  return "top internal"
+}
+
+set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
+array set count {}
+array set worst {}
+array set total {}
+foreach path $paths {
+  set start_pin [get_property $path startpoint]
+  set end_pin [get_property $path endpoint]
+  set start [get_full_name $start_pin]
+  set end [get_full_name $end_pin]
+  set slack [get_property $path slack]
+  set class [path_class $start [$start_pin is_top_level_port] $end [$end_pin is_top_level_port]]
+  incr count($class)
+  if {![info exists total($class)]} {
+    set total($class) 0.0
+  }
+  set total($class) [expr {$total($class) + $slack}]
+  if {![info exists worst($class)] || $slack < [lindex $worst($class) 0]} {
+    set worst($class) [list $slack $start $end]
+  }
+  puts [format "endpoint %-14s %8.3f %s -> %s" [string map {" " _} $class] $slack $start $end]
+}
+
+puts "class summary ($level, $delay, $corner)"
+foreach class [lsort [array names count]] {
+  lassign $worst($class) slack start end
+  puts [format "class %-14s endpoints %5d  tns %9.3f  worst %7.3f  %s -> %s" \
+    [string map {" " _} $class] $count($class) $total($class) $slack $start $end]
+}
+puts "endpoints at or below $limit ns: [llength $paths]"
