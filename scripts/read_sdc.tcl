@@ -24,7 +24,7 @@ proc captured {name command} {
   puts -nonewline $log
   if {$code} {
     verdict $name 0 $message
-    puts "read_sdc: $::level $::mode FAIL"
+    puts "read_sdc: $::level $::mode $::corner FAIL"
     exit 1
   }
   return $log
@@ -32,8 +32,10 @@ proc captured {name command} {
 
 # LIBRARIES
 set corner_name(slow) slow_1p08V_125C
+set corner_name(typ) typ_1p20V_25C
 set corner_name(fast) fast_1p32V_m40C
 set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 captured cell_lib {read_liberty [cell_liberty $corner_name($corner)]}
 if {$level eq "sss_top"} {
@@ -119,7 +121,7 @@ verdict spef_annotation [expr {$unannotated == 0}] \
   "$unannotated unannotated drivers, $open_outputs more without a load, $partial partially annotated"
 
 if {$failures} {
-  puts "read_sdc: $level $mode FAIL, $failures checks failed"
+  puts "read_sdc: $level $mode $corner FAIL, $failures checks failed"
   exit 1
 }
-puts "read_sdc: $level $mode PASS"
+puts "read_sdc: $level $mode $corner PASS"

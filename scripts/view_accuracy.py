@@ -9,7 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 HANDOFF = os.environ.get("ACCURACY_HANDOFF", "build/handoff")
 OUT = os.environ.get("ACCURACY_OUT_DIR", "build/view_accuracy")
 LEVELS = os.environ.get("ACCURACY_LEVELS", "sss_tile sss_top").split()
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typ", "fast")
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "view_accuracy.tcl")
 
 # No check arc may be optimistic by more than RESOLUTION, the rounding of the views' printed
@@ -219,7 +219,7 @@ def main():
         print(f"FAIL {line}")
     if not failures:
         print(f"PASS view accuracy: no check arc optimistic by more than {RESOLUTION:.3f} ns, clock to output "
-              f"within {OUTPUT_LIMIT:.3f} ns, at {' '.join(LEVELS)}, slow and fast")
+              f"within {OUTPUT_LIMIT:.3f} ns, at {' '.join(LEVELS)}, slow, typical and fast")
     with open(os.path.join(OUT, "summary.txt"), "w") as handle:
         handle.write("\n".join(summary + notes + [f"FAIL {line}" for line in failures]) + "\n")
     sys.exit(1 if failures else 0)

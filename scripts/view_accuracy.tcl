@@ -12,8 +12,10 @@ source $root/scripts/spef_annotation.tcl
 
 # LIBRARIES
 set corner_name(slow) slow_1p08V_125C
+set corner_name(typ) typ_1p20V_25C
 set corner_name(fast) fast_1p32V_m40C
 set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 read_liberty [cell_liberty $corner_name($corner)]
 if {$level eq "sss_top"} {

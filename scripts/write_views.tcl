@@ -1,13 +1,11 @@
 # Run as: VIEWS_LEVEL=sss_tile VIEWS_CORNER=fast VIEWS_DB=6_final.odb [VIEWS_SPEF=6_final.spef]
-#   VIEWS_OUT=folder [VIEWS_LEF=1] [VIEWS_HANDOFF=1] openroad -no_init -exit scripts/write_views.tcl
+#   VIEWS_OUT=folder [VIEWS_LEF=1] [VIEWS_TILE=folder] openroad -no_init -exit scripts/write_views.tcl
 # One corner a session: with several corners loaded, every view gets the slow clock-to-output.
-# VIEWS_HANDOFF=1 writes the hand-off views: check arcs with the derates, earliest clock-to-output
-# arcs, antenna areas in the LEF and the diodes in the netlist. Without it the script writes the
-# views that the top's flow and sign-off of releases 1.1 and 1.2 read, as those were built.
+# The top's flow, its sign-off and the hand-off read the same views: check arcs with the derates,
+# earliest clock-to-output arcs, antenna areas in the LEF and the diodes in the netlist.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(VIEWS_LEVEL)
 set corner $::env(VIEWS_CORNER)
-set handoff [expr {[info exists ::env(VIEWS_HANDOFF)] && $::env(VIEWS_HANDOFF)}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 source $root/flow/common/corner_spef.tcl
@@ -40,11 +38,7 @@ if {$routed} {
   write_corner_spef $::env(VIEWS_SPEF) $corner $scaled
   read_spef $scaled
   set ::clock_tree_built 1
-  if {$handoff} {
-    check_annotation $::env(VIEWS_SPEF)
-  } else {
-    file delete $scaled
-  }
+  check_annotation $::env(VIEWS_SPEF)
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
@@ -64,50 +58,46 @@ set_clock_latency -source 0 [all_clocks]
 set view $::env(VIEWS_OUT)/${level}_$corner.lib
 write_timing_model -scene $corner -library_name ${level}_$corner $view
 
-if {$handoff} {
-  # CHECK ARCS WITH DERATES
-  # Hold margins are timed with ideal input transitions, the fastest data that a parent can give.
-  # Setup margins are timed behind the port driver of the sign-off configuration (sg13g2_buf_4).
-  # OpenSTA keeps the delays of a driver that is set after timing until the parasitics are read
-  # again, so the SPEF is read once more.
-  set hold_margins [input_check_margins min]
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-  if {$routed} {
-    read_spef $scaled
-    file delete $scaled
-  } else {
-    estimate_parasitics -placement
-  }
-  set setup_margins [input_check_margins max]
-
-  # EARLIEST CLOCK TO OUTPUT
-  # write_timing_model writes the latest clock-to-output delay alone. With the kit's Liberty (0.1.4)
-  # the earliest path to a port runs up to 2% faster, because its cells give smaller pin
-  # capacitances for min delays, so the earliest delay is timed here without derates and gets an
-  # arc of its own.
-  unset_timing_derate
-  set spreads [output_spreads]
-  lassign [write_view_arcs $view $setup_margins $hold_margins $spreads] checks split
-  puts "write_views: $checks setup and hold arcs of $view carry the derates, $split clock-to-output arcs split"
+# CHECK ARCS WITH DERATES
+# Hold margins are timed with ideal input transitions, the fastest data that a parent can give.
+# Setup margins are timed behind the port driver of the sign-off configuration (sg13g2_buf_4).
+# OpenSTA keeps the delays of a driver that is set after timing until the parasitics are read
+# again, so the SPEF is read once more.
+set hold_margins [input_check_margins min]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+if {$routed} {
+  read_spef $scaled
+  file delete $scaled
+} else {
+  estimate_parasitics -placement
 }
+set setup_margins [input_check_margins max]
+
+# EARLIEST CLOCK TO OUTPUT
+# write_timing_model writes the latest clock-to-output delay alone. With the kit's Liberty (0.1.4)
+# the earliest path to a port runs up to 2% faster, because its cells give smaller pin
+# capacitances for min delays, so the earliest delay is timed here without derates and gets an
+# arc of its own.
+unset_timing_derate
+set spreads [output_spreads]
+lassign [write_view_arcs $view $setup_margins $hold_margins $spreads] checks split
+puts "write_views: $checks setup and hold arcs of $view carry the derates, $split clock-to-output arcs split"
 
 if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/$level.lef
 
-  if {$handoff} {
-    # ANTENNA DATA
-    # write_abstract_lef gives no antenna areas, so a parent's checker would see no gate behind a
-    # pin. The odb's antenna models are read in Python, where their area lists can be read.
-    set ::env(ANTENNA_DB) $::env(VIEWS_DB)
-    set ::env(ANTENNA_LEF) $::env(VIEWS_OUT)/$level.lef
-    set ::env(ANTENNA_TECH_LEF) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-    puts [exec openroad -python -no_splash -exit $root/scripts/lef_antenna.py 2>@1]
-  }
+  # ANTENNA DATA
+  # write_abstract_lef gives no antenna areas, so a parent's checker would see no gate behind a
+  # pin. The odb's antenna models are read in Python, where their area lists can be read.
+  set ::env(ANTENNA_DB) $::env(VIEWS_DB)
+  set ::env(ANTENNA_LEF) $::env(VIEWS_OUT)/$level.lef
+  set ::env(ANTENNA_TECH_LEF) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+  puts [exec openroad -python -no_splash -exit $root/scripts/lef_antenna.py 2>@1]
 
   # The plain netlist leaves out the physical-only cells (fill, decap, tap), so that a timing
-  # tool links it without black boxes. In the hand-off netlist antenna diodes stay, because they
-  # have Liberty models and the SPEF names their pins: without them a reader cuts the parasitics
-  # of every net that carries a diode at the missing pin.
+  # tool links it without black boxes. Antenna diodes stay, because they have Liberty models and
+  # the SPEF names their pins: without them a reader cuts the parasitics of every net that
+  # carries a diode at the missing pin.
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -120,7 +110,7 @@ if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
       }
       set type [$master getType]
       if {[regexp {^(COVER|RING|PAD_SPACER|CORE_(FEEDTHROUGH|SPACER|WELLTAP)|ENDCAP)} $type]
-          || (!$handoff && $type eq "CORE_ANTENNACELL") || (!$timed && !$signal_pins)} {
+          || (!$timed && !$signal_pins)} {
         lappend physical_only [$master getName]
       }
     }

@@ -34,10 +34,11 @@ top-final:
 	$(TOP_FLOW) finish
 	python3 $(TOP_PROJECT)/scripts/clear_gds_dates.py $(TOP_RESULTS)/6_final.gds
 
-# Clock budgets of the built tree (doc/checks.rst). The tile's own insertion comes from the tile run.
-TOP_TILE_VIEWS ?= $(TOP_PROJECT)/build/orfs/results/ihp-sg13g2/sss_tile/base
-# The tile's insertion comes from the tile's own clock report (make tile-clock).
-TOP_TILE_INSERTION ?= $$(awk '/^tile_insertion_max_ns/ { print $$2 }' $(TOP_PROJECT)/build/checks/tile_clock.log)
+# Clock budgets of the built tree (CSARDAS-SSS project checks, section Clock budgets). The tile's
+# insertion comes from the tile's own clock report (make tile-clock), and its views from the
+# tile's results folder.
+TOP_TILE_VIEWS ?= $(TILE_RESULTS)
+TOP_TILE_INSERTION ?= $$(awk '/^tile_insertion_max_ns/ { print $$2 }' $(BUILD)/checks/tile_clock.log)
 # The routed top is measured with its SPEF, the tree stage with placement parasitics.
 TOP_CLOCK_STAGE ?= 6_final
 top-clock:
