@@ -78,13 +78,20 @@ if {$mode eq "shift"} {
 }
 
 # Map stream, west edge
-# s_axis_tready must also reach its pin within 2.8 ns of the clk pin, insertion included. This
-# bound counts from the clk pin rather than the mean arrival, so it is held by the project's port
-# timing script after the clock tree and not here.
 set_input_delay {*}$outside -max $stream_max [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$outside -min 0.0 [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
-set_output_delay {*}$outside -max $stream_max [get_ports s_axis_tready]
-set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+if {$mode eq "flow"} {
+  # The flow also works to the specification's 2.5 ns from the clk pin to the s_axis_tready pin,
+  # less 0.1 ns of margin. Counted from the port's ideal edge, this output delay is tighter
+  # than the budget from the mean, so it replaces it in the flow's own mode. Sign-off's modes
+  # keep the budget, and the clock report holds the 2.5 ns.
+  set ready_max [expr {$period - 0.26 - 2.4}]
+  set_output_delay -clock clk -max $ready_max [get_ports s_axis_tready]
+  set_output_delay -clock clk -min 0.0 [get_ports s_axis_tready]
+} else {
+  set_output_delay {*}$outside -max $stream_max [get_ports s_axis_tready]
+  set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+}
 
 # Site records and status, east edge
 set_input_delay {*}$outside -max $site_max [get_ports site_ready]

@@ -19,8 +19,14 @@ sdc = ["constraints/sss_top.sdc"]
 name = "shift"
 sdc = ["constraints/sss_top.sdc"]
 
+# The kit's own SRAM Liberty, which the flow reads too. It writes the read port's
+# max_capacitance as a number.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+[macro.lib]
+slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 [[macro]]
 name = "sss_tile"

@@ -47,12 +47,12 @@ set spacing [ord::microns_to_dbu $::env(SSS_TRUNK_SPACING)]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set inverter_master [[ord::get_db] findMaster sg13g2_inv_16]
 
-proc place_stage { block master name x y input_net } {
+proc place_stage { block master name x y input_net { type CLOCK } } {
   set inst [odb::dbInst_create $block $master $name]
   # A net named like its buffer makes the SPEF reader take the net's nodes for the buffer's
   # pins (STA-1652), so the nets carry a suffix.
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
+  set net [odb::dbNet_create $block "${name}_[expr { $type == "CLOCK" ? "clk" : "net" }]"]
+  $net setSigType $type
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
       $iterm connect $input_net
@@ -272,7 +272,16 @@ proc region_figures { region_buffers members_name port_registers } {
 # register comes within 0.4 ns of the mean arrival of all the top's registers. Regions without
 # port registers, and late ones, are left as they are, which keeps the mean low. The stream
 # regions are padded only up to 0.05 ns below the latest of them, so that the stream registers
-# stay as early as the trunk allows.
+# stay as early as the trunk allows. The region of the s_axis_tready register takes the window
+# rule instead: padded to the other stream regions it gave 2.551 ns from the clk pin to the
+# s_axis_tready pin (run grade_01), against 2.5 ns.
+set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
+set ready_register [get_full_name [get_cells -of_objects [get_property $ready_path startpoint]]]
+proc stream_region { inst members_name ready_register } {
+  upvar $members_name members
+  expr { [string match clock_region_stream_* [$inst getName]] && $ready_register ni $members([$inst getName]) }
+}
+
 set stage_delay 0.12
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set padded 0
@@ -287,14 +296,14 @@ foreach pass { 1 2 } {
     lassign $values mean number
     set total [expr { $total + $mean * $number }]
     incr count $number
-    if { [string match clock_region_stream_* $name] } {
+    if { [stream_region [$block findInst $name] members $ready_register] } {
       set stream_target [expr { max($stream_target, $mean - 0.05) }]
     }
   }
   set window_start [expr { $total / $count - 0.4 }]
   foreach inst $region_buffers {
     lassign [dict get $figures [$inst getName]] mean number earliest
-    if { [string match clock_region_stream_* [$inst getName]] } {
+    if { [stream_region $inst members $ready_register] } {
       set stages [expr { max(0, int(floor(($stream_target - $mean) / $stage_delay))) }]
     } else {
       set stages [expr { max(0, int(ceil(($window_start - $earliest) / $stage_delay))) }]
@@ -347,6 +356,121 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 64 "$raised buffers on clock gate enables raised to sg13g2_buf_8"
+
+# STREAM GATE ENABLES
+# The stream registers' clock gates take TVALID with TREADY as their enable, and their gating
+# check sits at the gate's clock pin, 0.3 ns ahead of the registers. repair_design drove the
+# 36 clones along the west column through a chain of eight buffers (0.77 ns, run grade_02). The
+# buffers that feed only these enables are removed, and the enable is driven again through one
+# sg13g2_buf_16 beside its driver and one sg13g2_buf_8 for every 8 gates, at their centre.
+set stream_gates {}
+foreach region $region_buffers {
+  if { ![string match clock_region_stream_* [$region getName]] } {
+    continue
+  }
+  foreach iterm [[[$region findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+      dict set stream_gates [$inst findITerm GATE] 1
+    }
+  }
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc is_buffer { inst } {
+  regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# A buffer is removed when every load below it is a stream gate's enable or another such buffer.
+proc enable_only { inst gates_name removable_name } {
+  upvar $gates_name gates $removable_name removable
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    if { [dict exists $gates $load] } {
+      continue
+    }
+    set load_inst [$load getInst]
+    if { [is_buffer $load_inst] && [enable_only $load_inst gates removable] } {
+      continue
+    }
+    return 0
+  }
+  dict set removable $inst 1
+  return 1
+}
+
+set roots {}
+dict for {gate unused} $stream_gates {
+  set net [$gate getNet]
+  while { $net != "NULL" } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![is_buffer [$driver getInst]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if { $net != "NULL" && $driver != "NULL" } {
+    dict lappend roots [$net getName] $gate
+  }
+}
+
+set rebuilt 0
+set group_master [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {root_name gates} $roots {
+  if { [llength $gates] <= 8 } {
+    continue
+  }
+  set root_net [$block findNet $root_name]
+  set driver [net_driver $root_net]
+  set removable {}
+  foreach load [$root_net getITerms] {
+    if { [$load isInputSignal] && [is_buffer [$load getInst]] } {
+      enable_only [$load getInst] stream_gates removable
+    }
+  }
+  foreach gate $gates {
+    $gate disconnect
+  }
+  foreach inst [dict keys $removable] {
+    set output_net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if { $output_net != "NULL" && [llength [$output_net getITerms]] == 0 } {
+      odb::dbNet_destroy $output_net
+    }
+  }
+
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set trunk_net [place_stage $block $buffer_master "stream_enable_[incr rebuilt]" $driver_x $driver_y $root_net SIGNAL]
+  set ordered [lsort -integer -index 1 [lmap gate $gates { list $gate [lindex [$gate getAvgXY] 2] }]]
+  set group_count [expr { ([llength $ordered] + 7) / 8 }]
+  for { set group 0 } { $group < $group_count } { incr group } {
+    set members_of_group [lrange $ordered [expr { $group * 8 }] [expr { $group * 8 + 7 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach item $members_of_group {
+      lassign [[lindex $item 0] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members_of_group]
+    set group_net [place_stage $block $group_master "stream_enable_${rebuilt}_$group" \
+      [expr { $sum_x / $count }] [expr { $sum_y / $count }] $trunk_net SIGNAL]
+    foreach item $members_of_group {
+      [lindex $item 0] connect $group_net
+    }
+  }
+  utl::info FLW 73 "enable $root_name: [llength $gates] stream gates in $group_count groups, [dict size $removable] buffers removed"
+}
 
 global_connect
 detailed_placement

@@ -58,6 +58,7 @@ export SSS_SCAN_LEVEL = top
 # input registers at their pins but raised the overflow by 9% and cost 0.18 ns. global_place.tcl
 # releases whatever it held and is harmless without it.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sss_top/ready_register.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sss_top/global_place.tcl
 # At 0.55 the candidate list packed into the south-east corner, where global routing overflowed
 # by about 1,700 on Metal2 and Metal4 after the tree. outline.tcl sizes the east region by this

@@ -1,9 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] .. common placed_check.tcl]
 
-# RELEASE TILE REGISTERS
-# The registers that tile_registers.tcl set beside the tile pins were held FIRM through global
-# placement. They become movable again, so that resizing and legalization can treat them as
-# any other cell.
+# RELEASE HELD REGISTERS
+# The registers held FIRM beside their pins through global placement (ready_register.tcl) become
+# movable again, so that resizing and legalization can treat them as any other cell.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] == "FIRM" } {
@@ -11,4 +10,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
-utl::info FLW 43 "$released tile registers released for detailed placement"
+utl::info FLW 43 "$released held registers released for detailed placement"
