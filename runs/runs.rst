@@ -32,6 +32,7 @@ eco2_01_tile           2026-12-25  183d672  timing, Liberty 0.1.4  -0.024     -0
 eco2_02_tile           2026-12-25  528756e  sign-off, PASS, 0.1.4  +0.017     0.000      +0.036     0         0      487,426      61%
 clean_06_tile          2026-12-25  528756e  sign-off, PASS         +0.046     0.000      +0.068     0         0      487,154      61%
 clean_06_eco2_tile     2026-12-25  528756e  sign-off, PASS, 0.1.4  +0.017     0.000      +0.036     0         0      487,426      61%
+grade_01_tile          2026-12-25  e7cb853  timing, 8.000 ns       -0.678     -27.724    +0.036     n/a       n/a    487,426      61%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -45,7 +46,10 @@ Records: ``tile_01_scan_place.rst``, ``tile_02_clock_tree.rst``, ``tile_03_route
 (clean_02 and clean_03, both levels signed off), ``clean_04_release.rst`` (release 1.1, with
 ``--release`` at both levels), ``eco1_01.rst`` (ECO 1 on release 1.1's routed top), ``clean_05_release12.rst`` (release 1.2: both levels and ECO 1 in one clean run, ``--release`` on the tile and the ECO's top), ``clean_05_gds_dates.rst`` (its GDS and clean_04's differ in the record dates alone). Run 6 read 8,772
 Metal2 and 894 Metal3 minimum-area markers in ``signoff run --only routing``, since its ECO
-extracted the database in place (``top_06_views_eco.rst``).
+extracted the database in place (``top_06_views_eco.rst``). Release 2.0 records:
+``grade_01_measure.rst`` (run grade_01, release 1.3's routed tile of run clean_06 timed at 8.000 ns
+by ``signoff run --only timing`` with release 1.3's port budgets, before any change, its failing
+endpoints by class).
 
 Top runs
 --------
@@ -102,6 +106,7 @@ eco2_02_top             2026-12-25  528756e  sign-off, PASS, 0.1.4       +0.049 
 clean_06_top            2026-12-25  528756e  sign-off, PASS              +0.102     0.000      +0.147     0         0      400,861      69%
 clean_06_eco1           2026-12-25  528756e  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
 clean_06_eco2           2026-12-25  528756e  sign-off, PASS, 0.1.4       +0.049     0.000      +0.076     0         0      402,467      69%
+grade_01_top            2026-12-25  e7cb853  timing only, 8.000 ns       -0.646     -33.162    +0.076     n/a       n/a    402,467      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -136,4 +141,8 @@ databases, sign-off of both levels, own checks, hand-off of release 1.3), and
 releases with the same figures). The eco2 rows give
 sign-off's figures with 0.1.4: setup in func mode at the slow corner and hold in func mode at the
 fast corner.
+Release 2.0 records: ``grade_01_measure.rst`` (run grade_01, release 1.3's routed top of run
+clean_06, ECO 2 with its tile's views, timed at 8.000 ns with the grade's SDC by
+``signoff run --only timing`` before any change, its failing endpoints by class). Its row gives
+setup in func mode at the slow corner and hold in func mode at the fast corner.
 

@@ -1,13 +1,13 @@
 # Every failing setup endpoint of one mode and corner of a sign-off run, grouped by class, with
 # the worst path of each class. Reads the run's own netlist, parasitics and SDC.
-#   PATHS_RUN     sign-off output folder of a level
+#   PATHS_RUN     sign-off output folder of a level, or
+#   PATHS_ODB     a flow database, timed with placement parasitics
 #   PATHS_LEVEL   sss_tile or sss_top
 #   PATHS_LIBS    Liberty files of the corner, cells first
 #   PATHS_SDC     the level's SDC
 #   PATHS_CORNER  corner name of the parasitics (default slow_1p08V_125C)
 #   PATHS_DELAY   max or min (default max)
 #   PATHS_SLACK   endpoints at or below this slack are listed (default 0)
-set run $::env(PATHS_RUN)
 set level $::env(PATHS_LEVEL)
 set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "slow_1p08V_125C"}]
 set delay [expr {[info exists ::env(PATHS_DELAY)] ? $::env(PATHS_DELAY) : "max"}]
@@ -17,12 +17,19 @@ suppress_message STA 1212
 foreach lib $::env(PATHS_LIBS) {
   read_liberty $lib
 }
-read_db $run/layout/final.odb
-read_spef $run/parasitics/$corner.spef
+if {[info exists ::env(PATHS_ODB)]} {
+  read_db $::env(PATHS_ODB)
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_db $::env(PATHS_RUN)/layout/final.odb
+  read_spef $::env(PATHS_RUN)/parasitics/$corner.spef
+}
 
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 source $::env(PATHS_SDC)
+set_propagated_clock [all_clocks]
 
 # CLASSES
 proc pin_class {name is_port} {
