@@ -15,7 +15,7 @@ help:
 	@echo "top:      top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route"
 	@echo "          top-final top-timing top-picture top-abstract top-clean"
 	@echo "sign-off: signoff build-all signoff-tile signoff-top checks (xcheck window-share scan-shift"
-	@echo "          tile-clock top-clock flat-timing)"
+	@echo "          tile-clock top-clock flat-timing) flat-timing-fails"
 	@echo "hand-off: handoff handoff-check handoff-check-fails view-accuracy view-accuracy-fails"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 
@@ -366,3 +366,24 @@ tile-clock:
 
 flat-timing:
 	sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl
+
+# Flat timing fails on a tile count that the netlists do not have, and on a copy of the tile's
+# SDC with budgets that the tiles' inputs cannot meet (none earlier than the mean clock arrival
+# of the tile's registers, none later than 1.0 ns after it).
+FLAT_TIMING_BAD := $(BUILD)/checks/flat_timing_fails
+.PHONY: flat-timing-fails
+flat-timing-fails:
+	rm -rf $(FLAT_TIMING_BAD)
+	mkdir -p $(FLAT_TIMING_BAD)
+	! FLAT_TILE_COUNT=3 FLAT_MODES=func FLAT_WORK=$(FLAT_TIMING_BAD)/count \
+	  sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(FLAT_TIMING_BAD)/count.log 2>&1
+	grep -q "found 4 sss_tile instances, expected 3" $(FLAT_TIMING_BAD)/count.log
+	sed -e 's/^\( *\)set input_min .*/\1set input_min 0.0/' -e 's/^\( *\)set input_max .*/\1set input_max 1.0/' \
+	  constraints/sss_tile.sdc > $(FLAT_TIMING_BAD)/sss_tile.sdc
+	grep -q "^set input_min 0.0" $(FLAT_TIMING_BAD)/sss_tile.sdc
+	grep -q "^ *set input_max 1.0" $(FLAT_TIMING_BAD)/sss_tile.sdc
+	! FLAT_TILE_SDC=$(FLAT_TIMING_BAD)/sss_tile.sdc FLAT_MODES=func FLAT_WORK=$(FLAT_TIMING_BAD)/budget \
+	  sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl > $(FLAT_TIMING_BAD)/budget.log 2>&1
+	grep -Eq "^func +slow +[0-9]+ pins timed, [0-9]+ held constant, [1-9][0-9]* beyond the budget" $(FLAT_TIMING_BAD)/budget.log
+	grep -Eq "^func +fast +[0-9]+ pins timed, [0-9]+ held constant, [1-9][0-9]* beyond the budget" $(FLAT_TIMING_BAD)/budget.log
+	@echo "flat_timing.tcl rejects a wrong tile count and tile inputs beyond a tighter budget, as it must"

@@ -45,30 +45,85 @@ Flat timing
 
 The port budgets of the top's SDC count from the register nearest the mean clock arrival of the top's own registers. In the top's sign-off the tiles and SRAMs are macros, so their registers are not in that mean; with the tiles' netlists linked, the SDC's own lookup would take in the tiles' 14,776 registers too. For each mode and corner a first session therefore reads the SDC as it stands, takes the midpoint of the early and late rising arrival at every flop of the top's own (a standard cell outside the tile instances), and names the flop nearest their mean; the timing session reads the SDC with that pin (``SSS_PORT_REFERENCE``). In run clean_02 the mean of the top's 2,631 registers was 1.566 ns at the slow corner, and 1.795 ns with the tiles' registers counted; with the later reference, flat timing read -0.140 ns at the enables of ``u_ingest/u_gate_beat`` from ``s_axis_tvalid``, and with the top's own reference +0.100 ns, where the top's sign-off read +0.0998 ns.
 
+The tile is built and signed off alone, against input delays that count from the mean clock arrival of its own registers. The flat run holds every tile input to those delays. In each timing session the script takes, for each tile instance, the midpoint of the early and late rising arrival at every flop of the instance, and their mean. Each input pin of the instance except ``clk`` is measured from that mean:
+
+- at the fast corner, the earliest arrival must be no earlier than the tile's minimum input delay;
+- at the slow corner, the latest arrival must be no later than its maximum input delay.
+
+The delays are read from the tile's SDC (``FLAT_TILE_SDC``) for the session's mode, so they are written in that file alone. The script evaluates the file in a Tcl interpreter of its own, in which ``get_ports`` and ``set_input_delay`` are recorded and every other command does nothing, and a pin takes the last delay whose port pattern matches it, as in the SDC. A variable that the file does not set, a pin left without a delay, a file that ignores the mode, or a ``set_input_delay`` with an option other than ``-min``, ``-max``, ``-clock`` and ``-reference_pin`` fails the session.
+
+OpenSTA gives a hierarchical pin no arrival, so the first load inside the tile stands for the pin. This is the load on the tile's side of the net that the signal reaches earliest, in release 1.3 a hold gate, an input buffer or an antenna diode. It reads later than the pin by the tile's own wire to that load. The driver in the top would read earlier by the whole route to the pin, which the tile's budget has to cover. We measured both on the netlists of run grade_01, in sessions of their own:
+
+- the tile alone, with an ideal arrival at each input, reaches the first load 0.4 ps after the pin on average and 6 ps after it at most at the fast corner (``west_in[8]``, whose first load lies 384 um from the pin), and 8 ps at most at the slow corner;
+- in the flat netlist at the fast corner, the driver in the top is earlier than the first load by 23 ps on average and by 0.84 ns at most (``west_in[5]`` of ``g_strip[1].u_tile``, a net of 0.69 pF driven by an ``sg13g2_buf_8``).
+
+An input with no arrival at all must be held constant, by the mode's case analysis (``scan_en`` and ``test_mode``) or by a tie cell (``tile_index``, ``west_in`` of ``g_strip[0].u_tile`` and ``east_in`` of ``g_strip[3].u_tile``). Any other input without an arrival fails the session, and so does a session in which no input has one.
+
+For each mode and corner the script prints the mean of each tile's registers and, for each port group, the number of pins, the worst arrival with its pin and tile, and the budget, followed by the groups held constant. A pin beyond its budget fails the run.
+
 The standard cells are timed with the Liberty in the flow's platform folder (revision 0.1.3), which the flow repairs with and sign-off times with; ``scripts/cell_liberty.tcl`` names it for every project script that times the design (flat timing, the clock reports, the views, the SDC checks and the window share). The kit's own lib folder holds revision 0.1.4, whose delay tables differ, and with which release 1.3 is built: ``SSS_CELL_LIBERTY=kit`` makes the same scripts read it (``make eco2-checks``, below). Until this was aligned, flat timing read the kit's revision: on run top_08 it gave func setup -0.371 ns at the slow corner where sign-off gave -0.189 ns on the same path (``u_phase/step_count[2]`` to the enable of ``g_strip[1].u_lane/u_gate_data/u_gate_clone7``), and with the flow's revision it gives -0.189 ns, as sign-off does.
 
 Inputs are set by environment variables:
 
-==========================  ===========================================================
+==========================  ==========================================================
 Variable                    Default
-==========================  ===========================================================
+==========================  ==========================================================
 ``FLAT_TOP_NETLIST``        ``build/signoff/sss_top/layout/final.v``
 ``FLAT_TILE_NETLIST``       ``build/signoff/sss_tile/layout/final.v``
-``FLAT_TOP_SPEF_SLOW``      ``build/signoff/sss_top/parasitics/slow.spef``
-``FLAT_TOP_SPEF_FAST``      ``build/signoff/sss_top/parasitics/fast.spef``
-``FLAT_TILE_SPEF_SLOW``     ``build/signoff/sss_tile/parasitics/slow.spef``
-``FLAT_TILE_SPEF_FAST``     ``build/signoff/sss_tile/parasitics/fast.spef``
+``FLAT_TOP_SPEF_SLOW``      ``build/signoff/sss_top/parasitics/slow_1p08V_125C.spef``
+``FLAT_TOP_SPEF_FAST``      ``build/signoff/sss_top/parasitics/fast_1p32V_m40C.spef``
+``FLAT_TILE_SPEF_SLOW``     ``build/signoff/sss_tile/parasitics/slow_1p08V_125C.spef``
+``FLAT_TILE_SPEF_FAST``     ``build/signoff/sss_tile/parasitics/fast_1p32V_m40C.spef``
 ``FLAT_SDC``                ``constraints/sss_top.sdc``
+``FLAT_TILE_SDC``           ``constraints/sss_tile.sdc``
 ``FLAT_MODES``              ``func shift``
 ``FLAT_TILE_COUNT``         ``4``
 ``FLAT_WORK``               ``build/checks/flat_timing``
-==========================  ===========================================================
+==========================  ==========================================================
 
 .. code-block:: sh
 
    sta -no_init -exit -threads 4 scripts/flat_timing.tcl
 
-Each session's report (the 20 worst paths with the clock paths expanded) is kept as ``MODE_CORNER.log`` in the work folder.
+Every session runs with the thread count of this first one. Each session's report (the 20 worst paths with the clock paths expanded) is kept as ``MODE_CORNER.log`` in the work folder, with a ``flat_timing_pin`` line for every tile input: the pin, the load that was read, its arrival from the tile's mean and its budget.
+
+``make flat-timing-fails`` runs the script twice in func on bad inputs, and each run must fail. The first gives a tile count of 3, which every session rejects (``found 4 sss_tile instances, expected 3``). The second gives a copy of the tile's SDC in which ``input_min`` is 0.0 ns and ``input_max`` 1.0 ns, so that no input may arrive before the tile's mean or more than 1.0 ns after it, and both corners must report pins beyond the budget.
+
+Release 1.3 at 8.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run grade_01 measured release 1.3 at the grade's period. It timed the sign-off netlists and SPEF of ``sss_top_eco2`` and ``sss_tile_eco2`` from run clean_06 with the SDCs of both levels at 8.000 ns and the kit's Liberty 0.1.4 (``SSS_CELL_LIBERTY=kit``). Release 1.3 was closed at 8.695 ns, and the script fails on it, as expected:
+
+=====  ======  ====================  =====================================
+Mode   Corner  Worst slack           Tile inputs beyond the budget
+=====  ======  ====================  =====================================
+func   slow    setup -0.646 ns       none of 600
+func   fast    hold +0.074 ns        none of 600
+shift  slow    setup +13.208 ns      4 of 600 (``rst_n`` of every tile)
+shift  fast    hold +0.074 ns        none of 600
+=====  ======  ====================  =====================================
+
+The tile inputs in func, from the mean of each tile's registers (2.142, 1.590, 1.909 and 1.700 ns at the slow corner, 1.046, 0.744, 0.915 and 0.806 ns at the fast corner, for tiles 0 to 3):
+
+=======================  ====  ===========================================  ==========================================
+Port group               Pins  Earliest, fast corner (tile, pin)            Latest, slow corner (tile, pin)
+=======================  ====  ===========================================  ==========================================
+``east_in``              30    -0.126 ns (0, ``east_in[8]``)                1.571 ns (1, ``east_in[6]``)
+``lane_advance``         4     0.007 ns (2)                                 1.237 ns (0)
+``lane_config_index``    8     -0.191 ns (0, ``lane_config_index[0]``)      0.666 ns (3, ``lane_config_index[1]``)
+``lane_config_valid``    4     -0.181 ns (0)                                0.715 ns (2)
+``lane_data``            256   -0.187 ns (0, ``lane_data[0]``)              2.390 ns (3, ``lane_data[4]``)
+``mem_read_data``        256   -0.284 ns (0, ``mem_read_data[39]``)         1.236 ns (3, ``mem_read_data[31]``)
+``rst_n``                4     0.411 ns (0)                                 2.795 ns (1)
+``scan_in``              8     -0.028 ns (3, ``scan_in[0]``)                2.508 ns (3, ``scan_in[1]``)
+``west_in``              30    0.052 ns (2, ``west_in[3]``)                 1.847 ns (1, ``west_in[5]``)
+=======================  ====  ===========================================  ==========================================
+
+The budgets of that run were -0.25 ns (-0.35 ns for ``mem_read_data``) and 3.0 ns. ``scan_en`` and ``test_mode`` are held by the case analysis, and ``tile_index``, the 10 ``west_in`` pins of tile 0 and the 10 ``east_in`` pins of tile 3 by tie cells.
+
+Shift gives the same arrivals, within 1 ps, except at ``rst_n``: 0.376 ns at the fast corner and 22.596 ns at the slow corner against 20 ns. In shift ``rst_n`` reaches the tiles from the top's ``rst_n`` port through the test-mode bypass of ``u_reset``, and the top's SDC already gives that port 20 ns outside the block, so the tiles' own shift timing of ``rst_n`` is optimistic by up to 2.6 ns. The flat run, which times the whole path, still has 13.208 ns of recovery slack there.
+
+``make flat-timing-fails`` on the same netlists (run grade_01) failed as it must: 155 of 600 pins beyond the tighter budget at the slow corner and 83 at the fast corner.
 
 Clock budgets
 -------------
@@ -84,10 +139,10 @@ Figure                              Limit     Measured at
 ``tile_register_insertion_max_ns``  4.6 ns    latest tile clk pin plus the tile's own insertion
 ``port_register_offset_max_ns``     0.5 ns    every port register, from the mean of the top's registers
 ``tile_clk_pin_ns``                 1.3 ns    each tile's clk pin, through the top's tree
-``tready_clock_to_port_ns``         2.8 ns    the ``s_axis_tready`` port, from the clk port
+``tready_clock_to_port_ns``         2.5 ns    the ``s_axis_tready`` port, from the clk port
 ==================================  ========  =====================================================
 
-The tile's 1.4 ns and the tile pins' 1.3 ns are derived from the built trees in the chapter Tile flow and constraints, section Tile constraints. A port register ends a timed path from an input or starts one to an output, so ``scan_en`` and ``test_mode``, which the functional case analysis holds constant, add none. Insertion, mean and skew are printed for each level without a limit. The top run needs the tile's own insertion, which the tile run prints.
+The tile's 1.4 ns and the tile pins' 1.3 ns are derived from the built trees in the chapter Tile flow and constraints, section Tile constraints. The 2.5 ns of ``s_axis_tready`` is the specification's limit for the 125 MHz grade, where releases 1.1 to 1.3 had 2.8 ns at 115 MHz. It counts along the worst path from the ``clk`` port, so the insertion of the launching register is included. A port register ends a timed path from an input or starts one to an output, so ``scan_en`` and ``test_mode``, which the functional case analysis holds constant, add none. Insertion, mean and skew are printed for each level without a limit. The top run needs the tile's own insertion, which the tile run prints.
 
 .. code-block:: sh
 
@@ -98,6 +153,20 @@ The tile's 1.4 ns and the tile pins' 1.3 ns are derived from the built trees in 
      openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
 Other settings are ``CLOCK_REPORT_SDC`` (default ``constraints/LEVEL.sdc``) and ``CLOCK_REPORT_TILE_COUNT`` (default 4).
+
+In run grade_01 both reports ran on release 1.3's routed databases, the ``6_final.odb`` and SPEF of ECO 2's tile and top from run clean_06, with the tile's slow view, the SDCs at 8.000 ns and ``SSS_CELL_LIBERTY=kit``. The tile passed. The top failed on ``s_axis_tready`` alone, 2.551 ns against 2.5 ns, and the stream port registers sit at their limit:
+
+==================================  ====================================================
+Figure                              Release 1.3 (run grade_01)
+==================================  ====================================================
+``tile_insertion_max_ns``           1.339 ns (registers from 1.037 ns)
+``top_insertion_max_ns``            1.880 ns (registers from 1.201 ns, mean 1.651 ns)
+``stream_insertion_max_ns``         1.500 ns (132 registers)
+``port_register_offset_max_ns``     0.450 ns (191 registers, ``u_ingest/beat_tlast``)
+``tile_clk_pin_ns``                 0.645 to 1.171 ns
+``tile_register_insertion_max_ns``  2.510 ns
+``tready_clock_to_port_ns``         2.551 ns, MISS
+==================================  ====================================================
 
 Small timing designs
 --------------------

@@ -22,7 +22,7 @@ set port_window 0.5
 # and constraints, section Tile constraints).
 set tile_tree_limit 1.4
 set tile_pin_limit 1.3
-set tready_limit 2.8
+set tready_limit 2.5
 
 # DATABASE AND VIEWS
 set db [setting CLOCK_REPORT_DB]

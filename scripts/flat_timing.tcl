@@ -18,6 +18,7 @@ set work [file normalize [setting FLAT_WORK $root/build/checks/flat_timing]]
 set top_netlist [setting FLAT_TOP_NETLIST $root/build/signoff/sss_top/layout/final.v]
 set tile_netlist [setting FLAT_TILE_NETLIST $root/build/signoff/sss_tile/layout/final.v]
 set sdc [setting FLAT_SDC $root/constraints/sss_top.sdc]
+set tile_sdc [setting FLAT_TILE_SDC $root/constraints/sss_tile.sdc]
 set modes [setting FLAT_MODES {func shift}]
 set tile_count [setting FLAT_TILE_COUNT 4]
 
@@ -36,7 +37,7 @@ foreach corner {slow fast} {
 # text of its log.
 proc run_session {mode corner purpose log} {
   set ::env(FLAT_TIMING_RUN) [list $mode $corner $purpose]
-  catch {exec [info nameofexecutable] -no_init -exit -threads 4 $::flat_timing_script >& $log}
+  catch {exec [info nameofexecutable] -no_init -exit -threads [sta::thread_count] $::flat_timing_script >& $log}
   set channel [open $log]
   set text [read $channel]
   close $channel
@@ -45,7 +46,7 @@ proc run_session {mode corner purpose log} {
 
 if {![info exists ::env(FLAT_TIMING_RUN)]} {
   set ::flat_timing_script [info script]
-  foreach file [list $top_netlist $tile_netlist $sdc $top_spef(slow) $top_spef(fast) $tile_spef(slow) $tile_spef(fast)] {
+  foreach file [list $top_netlist $tile_netlist $sdc $tile_sdc $top_spef(slow) $top_spef(fast) $tile_spef(slow) $tile_spef(fast)] {
     if {![file readable $file]} {
       fail "cannot read $file"
     }
@@ -62,7 +63,9 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
       unset -nocomplain ::env(SSS_PORT_REFERENCE)
       set text [run_session $mode $corner reference $log]
       if {![regexp -line {^flat_timing_reference (\S+) (\S+) (\S+) (\S+)$} $text -> reference own_mean all_mean count]} {
-        puts "flat_timing: $mode $corner found no reference register, see $log"
+        set cause "no result line"
+        regexp -line {^flat_timing: FAIL (.*)$} $text -> cause
+        puts "flat_timing: $mode $corner found no reference register ([string range $cause 0 120]), see $log"
         incr failed
         continue
       }
@@ -74,16 +77,46 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
       set text [run_session $mode $corner timing $log]
       unset ::env(SSS_PORT_REFERENCE)
       unset -nocomplain cause
+      regexp -line {^flat_timing: FAIL (.*)$} $text -> cause
+      set cause [string range [expr {[info exists cause] ? $cause : "no result line"}] 0 120]
+
       set found [regexp -line {^flat_timing_slack (\S+) (\S+) (\S+) (\S+)$} $text -> run_mode run_corner check slack]
       if {!$found || ![string is double -strict $slack]} {
-        regexp -line {^flat_timing: FAIL (.*)$} $text -> cause
-        puts "flat_timing: $mode $corner gave no slack ([string range [expr {[info exists cause] ? $cause : "no result line"}] 0 120]), see $log"
+        puts "flat_timing: $mode $corner gave no slack ($cause), see $log"
+        incr failed
+      } else {
+        set verdict [expr {$slack < 0.0 ? "VIOLATED" : "met"}]
+        puts [format "%-6s %-5s %-6s worst slack %8.3f ns  %s" $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack $verdict]
+        if {$slack < 0.0} {
+          incr failed
+        }
+      }
+
+      # Tile inputs against the tile's own budgets
+      if {![regexp -line {^flat_timing_inputs (\d+) (\d+) (\d+)$} $text -> timed constant misses]} {
+        puts "flat_timing: $mode $corner gave no tile input arrivals ($cause), see $log"
         incr failed
         continue
       }
-      set verdict [expr {$slack < 0.0 ? "VIOLATED" : "met"}]
-      puts [format "%-6s %-5s %-6s worst slack %8.3f ns  %s" $mode $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack $verdict]
-      if {$slack < 0.0} {
+      set side [expr {$corner eq "slow" ? "latest" : "earliest"}]
+      puts [format "%-6s %-5s tile inputs, %s arrival from the mean clock arrival of the tile's registers" $mode $corner $side]
+      foreach {line tile registers mean} [regexp -all -inline -line {^flat_timing_tile_mean (\S+) (\S+) (\S+)$} $text] {
+        puts [format "  %-18s %5d registers, mean %.3f ns" $tile $registers $mean]
+      }
+      puts [format "  %-18s %5s %8s %8s  %-18s %s" group pins arrival budget tile pin]
+      foreach {line group pins group_miss arrival budget tile pin} [regexp -all -inline -line \
+          {^flat_timing_group (\S+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $text] {
+        set verdict met
+        if {$group_miss} {
+          set verdict "MISS ($group_miss [expr {$group_miss == 1 ? "pin" : "pins"}])"
+        }
+        puts [format "  %-18s %5d %8.3f %8.3f  %-18s %-22s %s" $group $pins $arrival $budget $tile $pin $verdict]
+      }
+      foreach {line group pins values} [regexp -all -inline -line {^flat_timing_constant (\S+) (\S+) (.*)$} $text] {
+        puts [format "  %-18s %5d %8s" $group $pins "held at [join $values " and "]"]
+      }
+      puts [format "%-6s %-5s %d pins timed, %d held constant, %d beyond the budget" $mode $corner $timed $constant $misses]
+      if {$misses} {
         incr failed
       }
     }
@@ -99,7 +132,69 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
 # ONE SESSION
 lassign $::env(FLAT_TIMING_RUN) mode corner purpose
 set check [expr {$corner eq "slow" ? "max" : "min"}]
+set ::env(SIGNOFF_MODE) $mode
 
+# TILE BUDGETS
+# The tile's SDC is evaluated in an interpreter of its own, in which every command does nothing
+# except get_ports and set_input_delay, which are recorded. The budgets then stand in that file
+# alone, with the values that it gives this mode.
+set channel [open $tile_sdc]
+set tile_sdc_text [read $channel]
+close $channel
+set reader [interp create]
+$reader eval {
+  set input_delays {}
+  rename source {}
+  proc unknown {args} {}
+  proc get_ports {patterns} {
+    return $patterns
+  }
+  proc set_input_delay {args} {
+    set sides {min max}
+    set values {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      switch -- $word {
+        -min - -max { set sides [list [string range $word 1 end]] }
+        -clock - -reference_pin { incr i }
+        default { lappend values $word }
+      }
+    }
+    lappend ::input_delays [list $sides {*}$values]
+  }
+}
+if {[catch {$reader eval $tile_sdc_text} message]} {
+  fail "$tile_sdc does not evaluate in $mode: $message"
+}
+# The SDC keeps the mode that it took from SIGNOFF_MODE in the variable mode.
+if {![$reader eval {info exists mode}] || [$reader eval {set mode}] ne $mode} {
+  fail "$tile_sdc did not take the mode $mode"
+}
+set input_delays {}
+foreach entry [$reader eval {set input_delays}] {
+  if {[llength $entry] != 3 || ![string is double -strict [lindex $entry 1]]} {
+    fail "cannot parse set_input_delay [lrange $entry 1 end] in $tile_sdc"
+  }
+  lappend input_delays $entry
+}
+interp delete $reader
+
+# The last matching set_input_delay of the side wins, as in the SDC.
+proc tile_budget {port side} {
+  set budget ""
+  foreach entry $::input_delays {
+    lassign $entry sides delay patterns
+    if {$side ni $sides} continue
+    foreach pattern $patterns {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+        set budget $delay
+      }
+    }
+  }
+  return $budget
+}
+
+# LIBRARIES AND NETLISTS
 if {$corner eq "slow"} {
   read_liberty [cell_liberty slow_1p08V_125C]
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -125,7 +220,6 @@ foreach tile $tiles {
 }
 
 # CONSTRAINTS
-set ::env(SIGNOFF_MODE) $mode
 set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -200,3 +294,118 @@ if {![llength $paths]} {
   fail "no constrained path in $mode at $corner"
 }
 puts "flat_timing_slack $mode $corner $check [get_property [lindex $paths 0] slack]"
+
+# TILE REGISTERS
+# The tile's budgets count from the mean clock arrival of its own registers, the midpoint of
+# the early and late rising arrival at each.
+foreach tile $tiles {
+  set tile_name [get_full_name $tile]
+  set clock_sum($tile_name) 0.0
+  set clock_count($tile_name) 0
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  foreach tile_name [array names clock_sum] {
+    if {[string first $tile_name/ $name] == 0} {
+      set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+      set clock_sum($tile_name) [expr {$clock_sum($tile_name) + $arrival}]
+      incr clock_count($tile_name)
+      break
+    }
+  }
+}
+foreach tile_name [lsort [array names clock_sum]] {
+  if {!$clock_count($tile_name)} {
+    fail "no register with a clock arrival in $tile_name"
+  }
+  set tile_mean($tile_name) [expr {$clock_sum($tile_name) / $clock_count($tile_name)}]
+  puts [format "flat_timing_tile_mean %s %d %.4f" $tile_name $clock_count($tile_name) $tile_mean($tile_name)]
+}
+
+# TILE INPUTS
+# A hierarchical pin has no arrival, so the first load inside the tile, the one on the pin's net
+# that the signal reaches earliest, stands for the pin. It reads late by the tile's own wire to
+# that load, a few picoseconds, where the driver in the top would read early by the whole route
+# to the pin, which the tile's budget has to cover.
+set timed 0
+set constant 0
+set misses 0
+set worst {}
+set group_pins {}
+set group_misses {}
+set held_pins {}
+set held_values {}
+foreach tile $tiles {
+  set tile_name [get_full_name $tile]
+  foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+    set port [string range [get_full_name $pin] [string length $tile_name/] end]
+    if {$port eq "clk"} continue
+    set group [regsub {\[\d+\]$} $port {}]
+    set budget [tile_budget $port $check]
+    if {![string is double -strict $budget]} {
+      fail "$tile_sdc gives $port no $check input delay in $mode"
+    }
+    set loads [get_pins -of_objects [[$pin term] net] -filter "direction == input"]
+    if {![llength $loads]} {
+      fail "$tile_name/$port has no load inside the tile"
+    }
+
+    set first ""
+    foreach load $loads {
+      set early [expr {min([get_property $load arrival_min_rise], [get_property $load arrival_min_fall])}]
+      if {abs($early) > 1e6} continue
+      if {$first eq "" || $early < $first_early} {
+        set first $load
+        set first_early $early
+      }
+    }
+
+    # A pin without an arrival must be held by case analysis or by a tie cell.
+    if {$first eq ""} {
+      set value [sta::pin_sim_logic_value [lindex $loads 0]]
+      if {$value ni {0 1}} {
+        fail "$tile_name/$port has no arrival in $mode at $corner and is not constant"
+      }
+      incr constant
+      dict incr held_pins $group
+      dict set held_values $group $value 1
+      puts "flat_timing_pin $tile_name $port [get_full_name [lindex $loads 0]] constant $value"
+      continue
+    }
+
+    if {$check eq "min"} {
+      set arrival [expr {$first_early - $tile_mean($tile_name)}]
+      set margin [expr {$arrival - $budget}]
+    } else {
+      set late [expr {max([get_property $first arrival_max_rise], [get_property $first arrival_max_fall])}]
+      set arrival [expr {$late - $tile_mean($tile_name)}]
+      set margin [expr {$budget - $arrival}]
+    }
+    incr timed
+    dict incr group_pins $group
+    set verdict met
+    if {$margin < 0.0} {
+      set verdict MISS
+      incr misses
+      dict incr group_misses $group
+    }
+    puts [format "flat_timing_pin %s %s %s %.4f %.4f %s" $tile_name $port [get_full_name $first] $arrival $budget $verdict]
+    if {![dict exists $worst $group] || $margin < [lindex [dict get $worst $group] 0]} {
+      dict set worst $group [list $margin $arrival $budget $tile_name $port]
+    }
+  }
+}
+
+foreach group [lsort [dict keys $worst]] {
+  lassign [dict get $worst $group] margin arrival budget tile_name port
+  set group_miss [expr {[dict exists $group_misses $group] ? [dict get $group_misses $group] : 0}]
+  puts [format "flat_timing_group %s %d %d %.4f %.4f %s %s" $group [dict get $group_pins $group] $group_miss \
+    $arrival $budget $tile_name $port]
+}
+foreach group [lsort [dict keys $held_pins]] {
+  puts "flat_timing_constant $group [dict get $held_pins $group] [lsort [dict keys [dict get $held_values $group]]]"
+}
+if {!$timed} {
+  fail "no tile input has an arrival in $mode at $corner"
+}
+puts "flat_timing_inputs $timed $constant $misses"
