@@ -92,7 +92,12 @@ set test_max $input_max
 if {$mode eq "flow"} {
   set test_max 0.0
 }
-set_input_delay {*}$outside -max $input_max [get_ports {rst_n scan_in* tile_index*}]
+# In shift the top's rst_n port reaches the tile through the top's test mode bypass alone, after
+# the 20 ns that the top gives its port and about 2.6 ns of the top's own path (flat timing of run
+# grade_01: 22.6 ns after the mean of the tile's registers).
+set reset_max [expr {$mode eq "shift" ? 24.0 : $input_max}]
+set_input_delay {*}$outside -max $reset_max [get_ports rst_n]
+set_input_delay {*}$outside -max $input_max [get_ports {scan_in* tile_index*}]
 set_input_delay {*}$outside -max $test_max [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min $input_min [get_ports {rst_n test_mode scan_en scan_in* tile_index*}]
 set_output_delay {*}$outside -max $output_max [get_ports scan_out*]

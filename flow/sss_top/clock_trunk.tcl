@@ -209,13 +209,61 @@ proc region_registers { net } {
   return $registers
 }
 
-set region_buffers {}
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Each region is balanced by pads ahead of its region buffer, or for a stream region ahead of
+# the stage that drives its sinks.
+set regions {}
 foreach inst [$block getInsts] {
   if { [string match clock_region_* [$inst getName]] } {
-    lappend region_buffers $inst
     set members([$inst getName]) [region_registers [[$inst findITerm X] getNet]]
+    dict set regions [$inst getName] [list [$inst getLocation] [list [$inst findITerm A]]]
   }
 }
+
+# STREAM REGION BUFFERS
+# The stream registers must be clocked within 1.5 ns, and their spokes are the longest of the
+# top. With region buffers the latest came at 1.506 ns in the routed top of run grade_03. Each
+# stream region's buffer is taken out, and the spoke's last stage drives the region's clock
+# gates and free registers directly. Pads then go ahead of that stage and beside it, so that the
+# stage still drives the sinks. A region whose spoke has no stage of its own keeps its buffer.
+set stream_sinks {}
+set taken_out 0
+dict for {name region} $regions {
+  if { ![string match clock_region_stream_* $name] } {
+    continue
+  }
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend stream_sinks $iterm
+    }
+  }
+  set driver [[net_driver $input_net] getInst]
+  if { [llength [$input_net getITerms]] != 2 || ![string match trunk_* [$driver getName]] } {
+    continue
+  }
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  dict set regions $name [list [$driver getLocation] [list [$driver findITerm A]]]
+  incr taken_out
+}
+utl::info FLW 74 "$taken_out stream region buffers taken out"
 
 # PORT REGISTERS
 # Sign-off holds every register on a path from or to a port within 0.5 ns of the mean arrival.
@@ -240,18 +288,18 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Mean arrival, register count and earliest port register of each region.
-proc region_figures { region_buffers members_name port_registers } {
+proc region_figures { regions members_name port_registers } {
   upvar $members_name members
   set arrival {}
   foreach pin [all_registers -clock_pins] {
     dict set arrival [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
   }
   set figures {}
-  foreach inst $region_buffers {
+  foreach region [dict keys $regions] {
     set total 0.0
     set count 0
     set earliest 1e9
-    foreach name $members([$inst getName]) {
+    foreach name $members($region) {
       if { [dict exists $arrival $name] } {
         set total [expr { $total + [dict get $arrival $name] }]
         incr count
@@ -260,7 +308,7 @@ proc region_figures { region_buffers members_name port_registers } {
         }
       }
     }
-    dict set figures [$inst getName] [list [expr { $count ? $total / $count : 0.0 }] $count $earliest]
+    dict set figures $region [list [expr { $count ? $total / $count : 0.0 }] $count $earliest]
   }
   return $figures
 }
@@ -268,18 +316,21 @@ proc region_figures { region_buffers members_name port_registers } {
 # REGION BALANCE
 # Regions near the root reach their registers over 1 ns before the far ones, and their port
 # registers (the south pins, and a few east ports placed in the south band) would then sit far
-# from the mean. A region gets buffers ahead of its region buffer until its earliest port
-# register comes within 0.4 ns of the mean arrival of all the top's registers. Regions without
-# port registers, and late ones, are left as they are, which keeps the mean low. The stream
-# regions are padded only up to 0.05 ns below the latest of them, so that the stream registers
-# stay as early as the trunk allows. The region of the s_axis_tready register takes the window
-# rule instead: padded to the other stream regions it gave 2.551 ns from the clk pin to the
-# s_axis_tready pin (run grade_01), against 2.5 ns.
+# from the mean. A region gets buffers ahead of its sinks until its earliest port register comes
+# within 0.4 ns of the mean arrival of all the top's registers. Regions without port registers,
+# and late ones, are left as they are, which keeps the mean low. The stream regions are padded to
+# the nearest stage of 0.05 ns below the latest of them, so that the stream registers stay as
+# early as the trunk allows and close together inside the port window. The region of the
+# s_axis_tready register takes the window rule, without passing the window's start: padded to
+# the other stream regions it gave 2.551 ns from the clk pin to the s_axis_tready pin (run
+# grade_01), against 2.5 ns.
 set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
 set ready_register [get_full_name [get_cells -of_objects [get_property $ready_path startpoint]]]
-proc stream_region { inst members_name ready_register } {
-  upvar $members_name members
-  expr { [string match clock_region_stream_* [$inst getName]] && $ready_register ni $members([$inst getName]) }
+set ready_region ""
+foreach region [dict keys $regions] {
+  if { $ready_register in $members($region) } {
+    set ready_region $region
+  }
 }
 
 set stage_delay 0.12
@@ -288,7 +339,7 @@ set padded 0
 foreach pass { 1 2 } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set figures [region_figures $region_buffers members $port_registers]
+  set figures [region_figures $regions members $port_registers]
   set total 0.0
   set count 0
   set stream_target 0.0
@@ -296,31 +347,36 @@ foreach pass { 1 2 } {
     lassign $values mean number
     set total [expr { $total + $mean * $number }]
     incr count $number
-    if { [stream_region [$block findInst $name] members $ready_register] } {
+    if { [string match clock_region_stream_* $name] && $name ne $ready_region } {
       set stream_target [expr { max($stream_target, $mean - 0.05) }]
     }
   }
   set window_start [expr { $total / $count - 0.4 }]
-  foreach inst $region_buffers {
-    lassign [dict get $figures [$inst getName]] mean number earliest
-    if { [stream_region $inst members $ready_register] } {
-      set stages [expr { max(0, int(floor(($stream_target - $mean) / $stage_delay))) }]
+  dict for {name region} $regions {
+    lassign [dict get $figures $name] mean number earliest
+    if { $name eq $ready_region } {
+      set stages [expr { max(0, int(floor(($window_start - $earliest) / $stage_delay))) }]
+    } elseif { [string match clock_region_stream_* $name] } {
+      set stages [expr { max(0, int(round(($stream_target - $mean) / $stage_delay))) }]
     } else {
       set stages [expr { max(0, int(ceil(($window_start - $earliest) / $stage_delay))) }]
     }
     set first_port [expr { $earliest < 1e9 ? [format "%.3f ns" $earliest] : "none" }]
     utl::info FLW 62 [format "pass %d %-22s %4d registers, mean %.3f ns, earliest port %s, %d buffers added" \
-      $pass [$inst getName] $number $mean $first_port $stages]
-    lassign [$inst getLocation] x y
+      $pass $name $number $mean $first_port $stages]
+    lassign $region location sinks
+    lassign $location x y
     for { set stage 0 } { $stage < $stages } { incr stage } {
-      set input [$inst findITerm A]
-      set name "clock_pad_[incr padded]"
-      set pad [odb::dbInst_create $block $pad_master $name]
-      set net [odb::dbNet_create $block "${name}_clk"]
+      set feed [[lindex $sinks 0] getNet]
+      set pad_name "clock_pad_[incr padded]"
+      set pad [odb::dbInst_create $block $pad_master $pad_name]
+      set net [odb::dbNet_create $block "${pad_name}_clk"]
       $net setSigType CLOCK
-      [$pad findITerm A] connect [$input getNet]
-      $input disconnect
-      $input connect $net
+      [$pad findITerm A] connect $feed
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+      }
       [$pad findITerm X] connect $net
       $pad setLocation $x $y
       $pad setPlacementStatus PLACED
@@ -364,25 +420,11 @@ utl::info FLW 64 "$raised buffers on clock gate enables raised to sg13g2_buf_8"
 # buffers that feed only these enables are removed, and the enable is driven again through one
 # sg13g2_buf_16 beside its driver and one sg13g2_buf_8 for every 8 gates, at their centre.
 set stream_gates {}
-foreach region $region_buffers {
-  if { ![string match clock_region_stream_* [$region getName]] } {
-    continue
+foreach sink $stream_sinks {
+  set inst [$sink getInst]
+  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    dict set stream_gates [$inst findITerm GATE] 1
   }
-  foreach iterm [[[$region findITerm X] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
-      dict set stream_gates [$inst findITerm GATE] 1
-    }
-  }
-}
-
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return "NULL"
 }
 
 proc is_buffer { inst } {
