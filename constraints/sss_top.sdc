@@ -81,13 +81,16 @@ if {$mode eq "shift"} {
 set_input_delay {*}$outside -max $stream_max [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$outside -min 0.0 [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
 if {$mode eq "flow"} {
-  # The flow also works to the specification's 2.5 ns from the clk pin to the s_axis_tready pin,
-  # less 0.1 ns of margin. Counted from the port's ideal edge, this output delay is tighter
-  # than the budget from the mean, so it replaces it in the flow's own mode. Sign-off's modes
-  # keep the budget, and the clock report holds the 2.5 ns.
-  set ready_max [expr {$period - 0.26 - 2.4}]
-  set_output_delay -clock clk -max $ready_max [get_ports s_axis_tready]
-  set_output_delay -clock clk -min 0.0 [get_ports s_axis_tready]
+  # The flow works to the specification's 2.5 ns from the clk pin to the s_axis_tready pin,
+  # which counts from the port's ideal edge and is tighter than the budget from the mean. The
+  # flow's repairs keep 0.3 ns of setup margin, so the maximum here is 2.7 ns and repair holds
+  # the port to 2.4 ns. A port takes one reference, so the minimum counts from the ideal edge
+  # too: 1.0 ns stands for the mean clock arrival of the top's registers at the fast corner,
+  # from which sign-off times the port's hold (0.92 ns at the tree stage of run grade_04), and
+  # lets hold repair pad the port. Sign-off's modes keep the budgets from the mean, and the
+  # clock report holds the 2.5 ns.
+  set_output_delay -clock clk -max [expr {$period - 0.26 - 2.7}] [get_ports s_axis_tready]
+  set_output_delay -clock clk -min -1.0 [get_ports s_axis_tready]
 } else {
   set_output_delay {*}$outside -max $stream_max [get_ports s_axis_tready]
   set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]

@@ -320,19 +320,12 @@ proc region_figures { regions members_name port_registers } {
 # within 0.4 ns of the mean arrival of all the top's registers. Regions without port registers,
 # and late ones, are left as they are, which keeps the mean low. The stream regions are padded to
 # the nearest stage of 0.05 ns below the latest of them, so that the stream registers stay as
-# early as the trunk allows and close together inside the port window. The region of the
-# s_axis_tready register takes the window rule, without passing the window's start: padded to
-# the other stream regions it gave 2.551 ns from the clk pin to the s_axis_tready pin (run
-# grade_01), against 2.5 ns.
+# early as the trunk allows and close together inside the port window. The s_axis_tready
+# register's region is padded up to that level, not to the nearest stage: its path to the pin is
+# short, and sign-off times its hold from the mean (-0.025 ns at the tree stage of run grade_05
+# with the nearest stage).
 set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
 set ready_register [get_full_name [get_cells -of_objects [get_property $ready_path startpoint]]]
-set ready_region ""
-foreach region [dict keys $regions] {
-  if { $ready_register in $members($region) } {
-    set ready_region $region
-  }
-}
-
 set stage_delay 0.12
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set padded 0
@@ -347,15 +340,15 @@ foreach pass { 1 2 } {
     lassign $values mean number
     set total [expr { $total + $mean * $number }]
     incr count $number
-    if { [string match clock_region_stream_* $name] && $name ne $ready_region } {
+    if { [string match clock_region_stream_* $name] } {
       set stream_target [expr { max($stream_target, $mean - 0.05) }]
     }
   }
   set window_start [expr { $total / $count - 0.4 }]
   dict for {name region} $regions {
     lassign [dict get $figures $name] mean number earliest
-    if { $name eq $ready_region } {
-      set stages [expr { max(0, int(floor(($window_start - $earliest) / $stage_delay))) }]
+    if { [string match clock_region_stream_* $name] && $ready_register in $members($name) } {
+      set stages [expr { max(0, int(ceil(($stream_target - $mean) / $stage_delay))) }]
     } elseif { [string match clock_region_stream_* $name] } {
       set stages [expr { max(0, int(round(($stream_target - $mean) / $stage_delay))) }]
     } else {
