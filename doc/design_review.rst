@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6. Their fixes are not yet made, and the runs named for them are those of the next clean ``make signoff``. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Tile 3's first backward pair needs f(127,31) in the cycle that computes it.
      - low
      - Row 127 is read from the previous-row flops, and the schedule budgets the turn.
-     - bench run ``test=workload``: the last record leaves 2,436 cycles after the map's last beat, against 2,600 (sign-off runs tile_06 run 3 and top_04)
+     - bench run ``test=workload``: the last record leaves 2,436 cycles after the map's last beat, against 2,600 (sign-off runs tile_06 run 3 and top_04), and 2,437 cycles since change 8 of the specification
    * - 5
      - Flat map, aim point (64,64), fuel_coef 1, R = 3: the 16 best cells lie within one exclusion radius, so one record leaves for a site count of 8.
      - high
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The TREADY bound counted from the register's clock pin lets 3.0 ns pass.
      - medium
      - The bound is from the clk pin to the s_axis_tready pin, insertion included, and the register sits at its pin on the earliest leaf.
-     - the project's clock report on the final top (``make top-clock``, figure ``tready_clock_to_port_ns``). Open: 3.070 ns in top_04, because the ECO's hold repair put a 0.92 ns delay cell between the register and the pin (2.421 ns in top_03g, before that ECO)
+     - the project's clock report on the final top (``make top-clock``, figure ``tready_clock_to_port_ns``): 3.070 ns in top_04, where the ECO's hold repair had put a 0.92 ns delay cell between the register and the pin, and 2.551 ns against 2.8 ns in release 1.3 (clean_06). The 125 MHz grade's bound is 2.5 ns (run clean_07).
    * - 9
      - A scan chain ending inside tile 0 misses the scan_out budget by about 1.4 ns.
      - high
@@ -61,17 +61,17 @@ The plan was reviewed against the requirements before design work started, by wo
      - A west-edge clock root puts the east site registers 1.5 ns after the stream registers.
      - high
      - clk enters at the middle of the south edge and the top's registers form one balanced tree.
-     - sign-off clocks check (top_04): port registers within 0.416 ns of the mean at the slow corner; the project's clock report (``make top-clock``, top_04): registers 1.29 to 2.00 ns. Open: the stream port registers arrive at 1.741 ns against 1.5 ns
+     - sign-off clocks check (top_04): port registers within 0.416 ns of the mean at the slow corner; the project's clock report (``make top-clock``, top_04): registers 1.29 to 2.00 ns. The stream port registers, at 1.741 ns in top_04, got a clock branch of their own and arrive at 1.500 ns against 1.5 ns in release 1.3 (clean_06)
    * - 11
      - A top register at 1.5 ns launching into a tile register at 3.6 ns misses hold at the fast corner.
      - medium
      - The top tree reaches a tile's clk pin within 1.2 ns and the tile's tree stays within 1.2 ns; the tile's minimum input delays budget the step.
-     - tile constraints (``constraints/``); flat timing of both final netlists (``make flat-timing``, tile_06 run 3 and top_04): no hold miss from a top register into a tile at the fast corner in either mode. Open: the top tree reaches tile 0's clk pin at 1.245 ns against 1.2 ns (``make top-clock``, top_04), and flat func hold misses by 0.016 ns on five SRAM write data paths of tile 2
+     - tile constraints (``constraints/``); flat timing of both final netlists (``make flat-timing``, tile_06 run 3 and top_04): no hold miss from a top register into a tile at the fast corner in either mode. In top_04 the top tree reached tile 0's clk pin at 1.245 ns against 1.2 ns (``make top-clock``), and flat func hold missed by 0.016 ns on five SRAM write data paths of tile 2. The allocations were then derived again as 1.3 ns and 1.4 ns (Tile flow and constraints, section Tile constraints), and release 1.3 reads 1.171 ns and 1.339 ns, with flat func hold +0.074 ns (clean_06)
    * - 12
      - With no logic allowed between pin and flop, a registered site_ready cannot drive a correct valid/ready port.
      - medium
      - Only the handshake gate and hold buffers stand between a pin and its flop.
-     - bench runs ``test=backpressure``, ``test=random_a`` and ``test=random_b`` (random site_ready and TVALID gaps); sign-off hold at the fast corner (top_04): met in func mode (+0.053 ns), open in shift mode (-0.230 ns at the tiles' score outputs)
+     - bench runs ``test=backpressure``, ``test=random_a`` and ``test=random_b`` (random site_ready and TVALID gaps); sign-off hold at the fast corner: +0.053 ns in func mode and -0.230 ns in shift mode at the tiles' score outputs in top_04, and met in both modes in every release from 1.1 on (clean_04 to clean_06)
    * - 13
      - The tile abstract blocks Metal1 to Metal5, so a clock trunk through the middle of the die cannot cross a tile.
      - medium
@@ -117,3 +117,18 @@ The plan was reviewed against the requirements before design work started, by wo
      - low
      - Record tile_07 run 5 or cite tile_06 run 3 alone, and give the 1.4 and 1.3 ns limits once, in the tile constraints section, with the other documents and the pending entries brought in line.
      - clean ``make signoff``: ``make tile-clock`` and ``make top-clock`` against 1.4 and 1.3 ns
+   * - 14
+     - The requirements give the site and status budgets as 3.9 ns, not as a share of the cycle. Scaled to 45% of 8.000 ns (3.60 ns), a ``site_data`` output passes sign-off with 8.000 - 3.60 - 0.26 = 4.14 ns after the mean clock arrival, where the chip's 3.9 ns leaves 3.84 ns, so up to 0.30 ns of miss goes unseen, and the same on ``site_ready``. The other ports, scaled from 4.35 to 4.00 ns, would be 0.35 ns kinder than release 1.3's interface.
+     - medium
+     - ``site_*`` and ``status_*`` stay at 3.90 ns and the other functional ports at 4.35 ns, in the specification and in the locked limits. Only the stream budget, which the requirements give as 65% of the cycle, scales to 5.20 ns.
+     - sign-off's sdc and slack checks at the top with the locked limits (run clean_07)
+   * - 15
+     - At 8.000 ns the tile's path from ``lane_config_index[0]`` to the configuration word gates misses setup by 0.678 ns (grade_01) and carries 2.24 ns of delay cells that the tile's own run sized against an input hold budget of -0.5 ns. A smaller clock step in the top leaves that run and its padding unchanged, and a shallower tile tree frees only as much padding as it moves the capture.
+     - medium
+     - The tile's input hold budget is taken from the flat arrivals at the fast corner with OCV (-0.25 ns, and -0.35 ns on ``mem_read_data``), flat timing holds the tile to it, and the tile's hold is repaired again against it. Early-clocked input registers, if any, go on the lane and configuration inputs only: on ``west_in`` and ``east_in`` they would make L = 3, the wavefront offset 19 cycles, tile 3's skew buffer 57 cycles and the east distance's spare 7 cycles.
+     - the tile's sign-off hold at the fast corner; ``make flat-timing``, which holds every tile input to the budgets at both corners; runs grade_01 and clean_07 (the path's delay cells before and after)
+   * - 16
+     - A register inside the window file's 15 read muxes makes a row written in cycle n reach the ports in cycle n + 2, where the requirements make it readable on every port in cycle n + 1. Any added tile stage also delays the end of the backward pass, the rise of ``s_axis_tready`` after a map and the last record (2,437 to 2,438 cycles), while the plan promised release 1.3's cycle counts.
+     - high
+     - The read muxes' data path stays unregistered. Their selects are known from the schedule, so they can be decoded and registered a cycle ahead, and a real stage can go into the OR tree after the ports. The drop-in promise on cycles is the 2,048-cycle ingest and the 2,600-cycle record bound, and the specification and the RTL's schedule parameters, which the testbench reads, give any new hold-off.
+     - the locked testbench: its window file and boundary cases (``test=directed``, ``test=boundary``), its ``s_axis_tready`` prediction at every edge, and the workload's ``ingest_cycles`` and ``site_latency_cycles``. Release 2.0 adds no stage to the window file, so the read muxes' data path stays unregistered.

@@ -107,6 +107,8 @@ The script takes the registers in order along x, keeps out of hard placement blo
 
 The reset register reaches all four tiles and is left to the placer.
 
+The ``s_axis_tready`` register is placed by ``flow/sss_top/ready_register.tcl`` (``PRE_GLOBAL_PLACE_TCL``) and is in the flow. The specification allows 2.5 ns from the ``clk`` pin to the ``s_axis_tready`` pin in release 2.0, while sign-off sees only the port's 5.2 ns budget, so the placer had put the register 600 um from its pin and the output buffer's wire took 0.62 ns (run grade_01). The script finds the register that drives the port, through buffers, and holds it FIRM in the row nearest the pin, 20 sites in from the core's edge, through global placement. The flow's own mode of the SDC also times the port from the ``clk`` pin (section "Stream port clock"), so that repair sizes the register and its output buffer. ``global_place.tcl`` then releases it with the others.
+
 Pins
 ----
 
@@ -166,6 +168,15 @@ The requirements give the stream port registers at most 1.5 ns of insertion, and
 - Any clock driver with more than 8 loads is split in two by location, its twin on the same input, and the parents are checked again (``flow/common/clock_split.tcl``). The ECO stage uses the same split.
 
 The clk pin stays in the middle of the south edge, where it serves the east region, which holds most of the registers, and the four tile pins. At global route the branch gave 1.437 ns at the latest stream register, against 1.802 ns before (run top_05, ``runs/top_05_stream_clock.rst``).
+
+Release 2.0 changes the branch in four ways, because with Liberty 0.1.4 from synthesis on the latest stream register reached 1.506 ns in the routed top (run grade_03) against the 1.5 ns limit, and ``s_axis_tready`` had 2.5 ns instead of 2.8 ns:
+
+- The stream regions have no region buffer. Once the spokes are built, each spoke's last stage drives its region's clock gates and free registers directly, and the region's pads go ahead of that stage, beside it. A region whose spoke has no stage of its own keeps its buffer.
+- The stream regions are padded to the nearest whole stage of 0.05 ns below the latest of them, in place of the stage below, so that they lie closer together inside the port window.
+- The region of the ``s_axis_tready`` register is padded up to the level of the other stream regions, not to the nearest stage. With the register at its pin its path to the pin is short, and sign-off times its hold from the mean: placed earlier, by the window rule or to the nearest stage, it read -0.025 ns of hold at the tree stage (run grade_05). The flow's own mode times the port from its ideal edge at both bounds, 2.7 ns at most, which the repair's 0.3 ns setup margin holds to 2.4 ns, and 1.0 ns at least, which stands for the mean at the fast corner, so that hold repair pads the port.
+- The stream gates take TVALID with TREADY as their enable, and the gating check sits at each gate's clock pin, about 0.3 ns ahead of its registers. ``repair_design`` had driven the 36 clones along the west column through a chain of eight buffers of 0.77 ns (run grade_02). The buffers that feed only these enables are removed, and the enable is driven through one ``sg13g2_buf_16`` beside its driver and one ``sg13g2_buf_8`` for every 8 gates, at their centre.
+
+At the tree stage of the same placement (run grade_05) the four changes took the latest stream register from 1.657 to 1.631 ns, with ``s_axis_tready`` at 2.28 ns, its hold from the mean at +0.051 ns and the port registers' largest offset from the mean unchanged at 0.52 ns. These figures rest on placement parasitics, which read the stream registers about 0.16 ns later than the routed extraction (run grade_03). The released figures are in the integration notes.
 
 The tree builder of the flow, left to itself, put the gates on the macro tree with the tiles and balanced the two with chains of delay buffers: 277 to 556 of them, and 4 to 6 ns of insertion. The clock report (``make top-clock``) holds the result to the budgets of the architecture.
 

@@ -8,22 +8,22 @@ Running it
 
 Every target runs from the repository root and writes under ``build/`` (ORFS work area ``build/orfs``).
 
-=============================  ===================================================================
-Target                         Does
-=============================  ===================================================================
-``make tile-synth``            Yosys synthesis, then the cell count report
-``make tile-floorplan``        outline, pins and power grid
-``make tile-global-place``     global placement, ending in the placed check
-``make tile-place``            detailed placement and timing repair
-``make tile-timing``           worst paths of a stage (``TILE_STAGE=3_6_place_repair_timing``)
-``make tile-picture``          layout picture of a stage, cells coloured by module
-``make tile-abstract``         LEF and Liberty views for the top, one corner a session
-``make check-floorplan``       the placed tile against its floorplan targets
-``make check-floorplan-fails`` the same check on a floorplan with a misplaced pin, which must fail
-``make bench``                 ``signoff --only lock,design,bench`` at both levels
-``make early``                 ``signoff --early`` on the placed tile and the synthesized top
-``make ci``                    what CI runs, about 8 minutes on 4 threads
-=============================  ===================================================================
+==============================  ===================================================================
+Target                          Does
+==============================  ===================================================================
+``make tile-synth``             Yosys synthesis, then the cell count report
+``make tile-floorplan``         outline, pins and power grid
+``make tile-global-place``      global placement, ending in the placed check
+``make tile-place``             detailed placement and timing repair
+``make tile-timing``            worst paths of a stage (``TILE_STAGE=3_6_place_repair_timing``)
+``make tile-picture``           layout picture of a stage, cells coloured by module
+``make tile-abstract``          LEF and Liberty views for the top, one corner a session
+``make check-floorplan``        the placed tile against its floorplan targets
+``make check-floorplan-fails``  the same check on a floorplan with a misplaced pin, which must fail
+``make bench``                  ``signoff --only lock,design,bench`` at both levels
+``make early``                  ``signoff --early`` on the placed tile and the synthesized top
+``make ci``                     what CI runs, about 8 minutes on 4 threads
+==============================  ===================================================================
 
 Reports land in ``build/orfs/reports/ihp-sg13g2/sss_tile/base``: ``cell_count.txt``, ``timing_STAGE.txt`` and ``STAGE_modules.png``. Each stage leaves its database in the results folder beside them.
 
@@ -32,15 +32,16 @@ Settings
 
 Settings common to both levels stand in ``flow/common/common.mk``, and each level's ``config.mk`` includes it.
 
-- Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL = 1``), so the report can give the window file's area by module. It maps with the area script (``ABC_AREA = 1``) against the slow Liberty at 8.695 ns, which gives faster logic on this kit than the delay script. The ABC buffers are removed at the floorplan (``REMOVE_ABC_BUFFERS = 1``) and left out of the logic cell count.
+- Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL = 1``), so the report can give the window file's area by module. It maps with the area script (``ABC_AREA = 1``) against the slow Liberty at 8.000 ns, which gives faster logic on this kit than the delay script. The ABC buffers are removed at the floorplan (``REMOVE_ABC_BUFFERS = 1``) and left out of the logic cell count.
 - The clock gates are instances of ``sg13g2_slgcp_1`` in ``sss_clock_gate``. The kit lists that cell as dont_use, which only keeps the resizer from picking it, so the instances stay.
-- Two corners are loaded in every stage (``CORNERS = slow fast``), so repair sees setup at the slow corner and hold at the fast one.
+- The standard cells are timed with the kit's own Liberty, revision 0.1.4, from synthesis on (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), with the platform's LEF. Two corners are loaded in every stage (``CORNERS = slow fast``), so repair sees setup at the slow corner and hold at the fast one.
+- The releases are built at 8 threads (``NUM_CORES`` and ``TOP_CORES``, the Makefile's defaults). The placer and router repeat their results exactly only at the same thread count.
 - Tracks are 0.48 um across and 0.42 um up on Metal1 to Metal5 (``flow/common/tracks.tcl``), on the cell grid. The kit's own tracks miss it.
 - Global routing reduces Metal2 by 0.65 and the layers above by 0.15 (``flow/common/fastroute.tcl``). With Metal5 in use (the top) Metal3 gets 0.5.
 - The repair step after detailed placement runs in a fresh session, so ``flow/common/dont_use.tcl`` sets the kit's dont_use list again before it.
 - The clock tree takes at most 8 sinks a cluster (the kit's fanout limit of 8 binds the tree too) and a buffer distance of 200 um. The tile's own settings differ (below).
 - After the tree, ``flow/common/cts_repair.tcl`` reads the SDC again with the tree built, repairs setup and hold, and runs ``flow/common/gate_hold.tcl``. The resizer leaves many enable pins of the clock gates alone, so that script puts a delay cell on the shortest path to each enable that misses hold, at the cell input with the most setup slack, choosing the longest of ``sg13g2_dlygate4sd3_1``, ``sd2`` and ``sd1`` that the slack pays for at the slow corner. A weak driver of an enable net with no such room is sized up first.
-- After detailed routing each level runs an ECO on the routed database (``POST_DETAIL_ROUTE_TCL``) that judges on its own extraction (OpenRCX in a session of its own, at sign-off's corner capacitance), and the changed nets are routed again with antenna repair. The tile's (``flow/common/eco_hold.tcl``) repairs hold in func and shift mode to 0.08 ns (``SSS_ECO_HOLD_MARGIN``), then setup, then slew and capacitance. The top's (``flow/sss_top/eco.tcl``) splits clock drivers with more than 8 loads or a slow edge, repairs setup to a 0.1 ns margin (``SSS_ECO_SETUP_MARGIN``) and hold in shift and func mode to 0.15 ns. The margin was set when the tile's fast view read its clock-to-output 0.05 ns later than the tile's netlist (run ``top_07``). That error is gone since the views are written without the SDC's port loads (run ``clean_04``), and the views now carry the 5% derates in their input arcs (integration notes, section Hand-off views, and run ``views_01``). The margin stays in the flow of releases 1.1 and 1.2. ECO 2, which signs the top off against such views, repairs hold to 0.05 ns (specification, section ECO 2). Last before each route, ``flow/common/electrical_repair.tcl`` takes the nets over a slew, capacitance or fanout limit from the extraction's violator list and sizes up or buffers their drivers (for fanout, a buffer takes the half of the loads farthest from the driver), since ``repair_design`` judges nets on its placement estimate (run ``top_07``: the selector's 18 slew and 6 capacitance misses of ``clean_01`` cleared). Each later round starts with the clock split on the extraction, extracts again if it split a driver, and only then repairs, so that the repairs see a gate twin's load on its enable net: in run ``top_08`` the split came after the repairs, and one gate twin took setup from +0.127 to -0.189 ns and left an enable buffer with 9 loads. Up to two closing rounds follow while setup, hold, slew, capacitance, fanout or a clock driver's slew reads a violation.
+- After detailed routing each level runs an ECO on the routed database (``POST_DETAIL_ROUTE_TCL``) that judges on its own extraction (OpenRCX in a session of its own, at sign-off's corner capacitance), and the changed nets are routed again with antenna repair. The tile's (``flow/common/eco_hold.tcl``) repairs hold in func and shift mode to 0.08 ns (``SSS_ECO_HOLD_MARGIN``), then setup, then slew and capacitance. The top's (``flow/sss_top/eco.tcl``) splits clock drivers with more than 8 loads or a slow edge, repairs setup to a 0.1 ns margin (``SSS_ECO_SETUP_MARGIN``) and hold in shift and func mode to 0.15 ns. The margin was set when the tile's fast view read its clock-to-output 0.05 ns later than the tile's netlist (run ``top_07``). That error is gone since the views are written without the SDC's port loads (run ``clean_04``), and the views now carry the 5% derates in their input arcs (integration notes, section Hand-off views, and run ``views_01``). Last before each route, ``flow/common/electrical_repair.tcl`` takes the nets over a slew, capacitance or fanout limit from the extraction's violator list and sizes up or buffers their drivers (for fanout, a buffer takes the half of the loads farthest from the driver), since ``repair_design`` judges nets on its placement estimate (run ``top_07``: the selector's 18 slew and 6 capacitance misses of ``clean_01`` cleared). Each later round starts with the clock split on the extraction, extracts again if it split a driver, and only then repairs, so that the repairs see a gate twin's load on its enable net: in run ``top_08`` the split came after the repairs, and one gate twin took setup from +0.127 to -0.189 ns and left an enable buffer with 9 loads. Up to two closing rounds follow while setup, hold, slew, capacitance, fanout or a clock driver's slew reads a violation.
 
 The tile's clock tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -52,7 +53,6 @@ Every tile register except three sits behind one of 43 clock gates, and one gate
 - The gates count as macro sinks in the tree builder, so their clustering is set with ``-macro_clustering_size 8`` and ``-macro_clustering_max_diameter 100``, and buffers are placed every 400 um.
 
 The runs behind these choices are in ``runs/tile_05_clock_gates.rst``.
-- The releases are built at 8 threads (``NUM_CORES`` and ``TOP_CORES``, the Makefile's defaults). The placer and router repeat their results exactly only at the same thread count.
 
 The placed check
 ~~~~~~~~~~~~~~~~
@@ -74,8 +74,8 @@ Each level has one SDC (``constraints/sss_tile.sdc``, ``constraints/sss_top.sdc`
 =====  ========  ==================================  =====================
 Mode   Period    Case analysis                       Port budgets
 =====  ========  ==================================  =====================
-flow   8.695 ns  none                                func
-func   8.695 ns  ``scan_en`` 0, ``test_mode`` 0      func
+flow   8.000 ns  none                                func
+func   8.000 ns  ``scan_en`` 0, ``test_mode`` 0      func
 shift  40 ns     ``scan_en`` 1, ``test_mode`` 1      20 ns on every port
 =====  ========  ==================================  =====================
 
@@ -92,32 +92,51 @@ Top ports
 ======================================================  ======================  ===============
 Ports                                                   func, max (min 0)       shift
 ======================================================  ======================  ===============
-``s_axis_*`` (in and out)                               5.65 ns                 20 ns
+``s_axis_*`` (in and out)                               5.2 ns                  20 ns
 ``site_*``, ``status_*``                                3.9 ns                  20 ns
 ``rst_n``, ``test_mode``, ``scan_en``, ``scan_*``       4.35 ns                 20 ns
 ======================================================  ======================  ===============
 
-``s_axis_tready`` must also reach its pin within 2.8 ns of the ``clk`` pin, insertion included. The SDC cannot state a bound from the clock pin, so the project's port timing script holds it after the clock tree.
+The budgets are derived in the specification, section "125 MHz grade (release 2.0)". ``s_axis_tready`` must also reach its pin within 2.5 ns of the ``clk`` pin, insertion included. The SDC cannot state a bound from the clock pin, so the project's port timing script holds it after the clock tree.
 
 Tile constraints
 ~~~~~~~~~~~~~~~~
 
-Every tile port is launched or captured by a register of the top, and both levels are clocked from one tree. The offset of the tile's registers from the mean of the top's registers is called the step. The tile's SDC counts from its own registers, so the step moves every budget.
+Every tile port is launched or captured by a register of the top, and both levels hang on one clock tree. The tile's SDC counts every budget from the mean clock arrival of the tile's own registers, so the budgets depend on where the top's registers clock against the tile's.
 
-The plan allotted 1.2 ns at the slow corner to the top's tree up to a tile's ``clk`` pin and 1.2 ns to the tile's own tree, for a step of 0.5 to 1.1 ns. The built trees do not meet those two figures, and they are derived again here from what was built:
+The plan allotted 1.2 ns at the slow corner to the top's tree up to a tile's ``clk`` pin and 1.2 ns to the tile's own tree. The built trees of release 1.1 did not meet those figures, and the allocations were derived again from them:
 
 - The tile's own tree measured 1.010 to 1.327 ns (tile_06 run 3) and 1.041 to 1.341 ns (tile_07 run 5) in ``make tile-clock``, which counts from a ``sg13g2_buf_4`` model on the port. About 0.2 ns of that is the model driving the 570 um trunk from the north-edge pin, which the top's ``sg13g2_buf_16`` spokes drive in the built design. The tile's allocation is **1.4 ns** with that model.
 - The top's spokes reach the tile pins at 0.71 to 1.22 ns at global route (top_05), and 0.62 to 1.25 ns extracted (top_04). Tile 0 is the farthest from the clk pin. The allocation is **1.3 ns**.
-- The largest step is then 1.3 + 1.4 - 0.2 - 1.65 = 0.85 ns against a mean of the top's registers of 1.65 ns, inside the 1.1 ns that the output budget below allows. The smallest step is below zero (tile 1's pin at 0.7 ns), not 0.5 ns. The input budget keeps 3.5 ns all the same, because the top's side of every tile input path is far shorter than its 4.0 ns share: flat timing of top_04 with tile_06 run 3 gave 6.1 ns or more of setup slack through every tile input. Flat timing of both levels, both modes and both corners decides.
+
+The input budgets of release 2.0 come from measured arrivals instead. Run grade_01 timed the sign-off netlists and SPEF of release 1.3's tile and top flat at 8.000 ns, with the 5% OCV, and measured each arrival at a tile pin from the mean clock arrival of that tile's own registers, which is where the tile's SDC counts from. Worst of the four tiles, in ns:
+
+=============================  ===================  =====================
+Input                          Latest, slow corner  Earliest, fast corner
+=============================  ===================  =====================
+``rst_n``                      2.795                +0.411
+``scan_in``                    2.508                -0.028
+``lane_data``                  2.390                -0.187
+``west_in``                    1.851                +0.052
+``east_in``                    1.572                -0.126
+``lane_advance``               1.238                +0.007
+``mem_read_data``              1.236                -0.284
+``lane_config_index``          0.72                 -0.191
+``lane_config_valid``          0.72                 -0.181
+=============================  ===================  =====================
+
+``tile_index`` is tied at the top, and ``test_mode`` and ``scan_en`` are held by case analysis in func mode, so they have no functional arrival.
 
 The budgets:
 
-- An input gives the top 4.0 ns from its register's clock to the tile pin (clock-to-output and a buffered wire along a band or bay). The tile's registers clock at least 0.5 ns later, so the input delay is 4.0 - 0.5 = **3.5 ns**, and the tile keeps 8.695 - 0.26 - 3.5 = 4.935 ns from the pin to its register.
-- An input can arrive as early as the top's fastest clock-to-output and wire, taken as 0.1 ns. At the fast corner, where hold is judged, the tile's registers clock at most 0.6 ns after the top register that launches the input, so the minimum input delay is 0.1 - 0.6 = **-0.5 ns**. The plan had taken the slow corner's 1.1 ns for this step and -1.0 ns for the budget. Flat timing of the built trees (top_04 with tile_06 run 3) showed the step at 0.48 ns on the tile's ``lane_advance`` (top lane register at 0.570 ns, the tile's clock gate at 1.045 ns) and hold slack of 0.80 ns or more through every tile input, so the tile's hold buffers at its inputs were about 0.5 ns longer than needed. Those buffers sit inside the tile, where the tile's own timing sees them, and they were the paths where tile hold and setup traded against each other (runs tile_06 run 3 and run 4).
-- An output gives the top 4.9 ns from the tile pin to its register's setup. The tile's register launches up to 1.1 ns late, so the output delay is 4.9 + 1.1 = **6.0 ns**, and the tile keeps 8.695 - 0.26 - 6.0 = 2.435 ns from its register to the pin. Every tile output comes from a register.
-- An output's data leaves at least 0.5 ns after the top's capture edge, which covers the top's hold requirement. The minimum output delay is **0 ns**.
+- An input arrives no later than 2.795 ns (``rst_n``). The maximum input delay is **3.0 ns**, which covers every latest arrival with 0.2 ns or more, and the tile keeps 8.000 - 0.26 - 3.0 = 4.74 ns from the pin to its registers.
+- SRAM read data arrives earliest, at -0.284 ns, from the read data register beside its macro. Every other input arrives at -0.191 ns or later. The minimum input delay is **-0.25 ns**, which covers every earliest arrival but that of SRAM read data with 0.06 ns or more, and **-0.35 ns** on ``mem_read_data``, 0.066 ns below its arrival.
+- An output gives the top 4.9 ns from the tile pin to its register's setup, and the tile's register launches up to 1.1 ns late, so the output delay stays **6.0 ns**, and the tile keeps 8.000 - 0.26 - 6.0 = 1.74 ns from its register to the pin. Every tile output comes from a register. In grade_01 no top path from or to a tile pin had less than 0.5 ns of setup slack at 8.000 ns.
+- The minimum output delay stays **0 ns**. The top's hold repair, judged by its sign-off at the fast corner in both modes, carries the paths from the tile outputs (review case C1).
 
-In shift mode the budgets are 20 ns in and out, with the same minimums. The budgets also stand in ``signoff/sss_tile.toml`` as the tile's ``[[timing.port]]`` entries. Flat timing of both levels must confirm the step once both trees exist.
+Until release 1.3 the inputs had 3.5 ns and -0.5 ns. The -0.5 ns asked for about 0.2 to 0.3 ns more hold than any input needs, and the tile's own run repaired hold against it with delay cells on the inputs. Those cells sit on the tile's worst setup path at 8.000 ns, ``lane_config_index[0]`` to ``u_config/u_word0_gate/u_gate_clone1/GATE`` at -0.678 ns in grade_01: three ``sg13g2_dlygate4sd3_1`` (``hold11788``, ``hold11517`` and ``u_config/hold11518``) of 2.24 ns at the slow corner, after an input delay of 3.5 ns. A smaller clock step in the top would not remove them, since they are sized in the tile's own run (review finding 15). With the new budgets the tile's hold is repaired again, and the path also gains 0.5 ns of input delay. In the tile of run grade_02 it keeps one delay cell of 0.841 ns and +0.620 ns of setup slack.
+
+In shift mode the budgets are 20 ns in and out, with the same minimums, and 24 ns on ``rst_n``. In shift the top's ``rst_n`` port reaches the tiles through the top's test mode bypass alone, after the 20 ns that the top gives the port and about 2.6 ns of the top's own path: flat timing of grade_01 measured 22.6 ns from the mean of the tile's registers. The budgets also stand in ``signoff/sss_tile.toml`` as the tile's ``[[timing.port]]`` entries. Flat timing of both levels (``make flat-timing``) holds every tile input to them at both corners: the latest arrival within the maximum input delay at the slow corner, and the earliest no earlier than the minimum at the fast corner.
 
 Tile floorplan
 --------------
@@ -202,4 +221,4 @@ hold WNS, fast (before the tree)       -0.611 ns, 43 endpoints
 
 The worst setup paths all start at ``lane_first`` (13 to 16 cell levels into ``u_control`` step count and ``u_dilation`` row flags) after the 3.5 ns input budget. The worst internal path runs from ``u_mask/u_window_file`` pair select to ``u_mask/u_dilation`` (20 levels, 0.72 ns of slack at global placement). The remaining hold misses are on ``mem_read_data`` into ``u_backward`` and are left to repair after the clock tree. The tile has since marked its first step from configuration word 0, so that port is gone.
 
-These figures are from the first placement, before scan. The tile has since been taken through scan, the clock tree, routing and its views; the runs and their figures are in the table of runs (``runs/runs.rst``), records tile_01 to tile_03.
+These figures are from the first placement, before scan, at 8.695 ns with the budgets of that time. The tile has since been taken through scan, the clock tree, routing and its views; the runs and their figures are in the table of runs (``runs/runs.rst``), records tile_01 to tile_03.

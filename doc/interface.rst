@@ -1,7 +1,7 @@
 CSARDAS-SSS interface
 =====================
 
-CSARDAS-SSS takes a 128 x 128 elevation map on an AXI4-Stream port at the west edge and returns up to eight ranked landing sites as 64-bit records on a valid/ready port at the east edge. Everything below is seen at the ports of ``sss_top``, which has one clock (``clk``, 115 MHz) and one synchronous reset (``rst_n``). The algorithm that turns a map into records is given in the specification (section "Function"), and the reference model in ``model/`` follows it bit for bit.
+CSARDAS-SSS takes a 128 x 128 elevation map on an AXI4-Stream port at the west edge and returns up to eight ranked landing sites as 64-bit records on a valid/ready port at the east edge. Everything below is seen at the ports of ``sss_top``, which has one clock (``clk``, 125 MHz in release 2.0) and one synchronous reset (``rst_n``). The algorithm that turns a map into records is given in the specification (section "Function"), and the reference model in ``model/`` follows it bit for bit.
 
 Ports
 -----
@@ -89,7 +89,7 @@ Elevation is unsigned with a 1 cm LSB. The value 0xFFFF means no data.
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
-A packet is malformed when it breaks one of these rules. In release 1.2 the rule's code goes into the ``cause`` field of its error record (section "Site records").
+A packet is malformed when it breaks one of these rules. The rule's code goes into the ``cause`` field of its error record (section "Site records").
 
 ====  ==========================================================================================
 Code  Rule broken
@@ -130,12 +130,12 @@ Bits     Field       Meaning
 33       no_site     the map gave no pick
 34       error       the packet was malformed and its map abandoned
 47:40    sequence    number of the map's outcome since reset, modulo 256
-50:48    cause       code of the rule broken, release 1.2 only
+50:48    cause       code of the rule broken (error records)
 =======  ==========  ====================================================
 
 All other bits are 0. A no-site or error record has score and pick 0, and a site or no-site record has cause 0. Each map packet, and each malformed packet, gives one outcome: one to eight site records (the last with ``last`` set), or one record with ``no_site`` and ``last`` set, or one record with ``error`` and ``last`` set. The sequence number starts at 0 after reset and counts outcomes.
 
-Release 1.1 sends 0 in bits 50:48 of every record, error records included. Release 1.2 is release 1.1 with ECO 1, which sends the code of the malformed-packet rule in those bits. ECO 1 is the patch ``eco/eco1_error_cause.patch``, which ``make eco1-source`` applies to a copy of the sources, so the checkout itself still builds release 1.1. No other port behaves differently between the two releases.
+The cause code came with release 1.2. Releases 1.0 and 1.1 send 0 in bits 50:48 of every record, error records included, and no other port behaves differently between them and later releases.
 
 Timing
 ------

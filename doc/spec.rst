@@ -1,7 +1,7 @@
 CSARDAS-SSS specification
 =========================
 
-CSARDAS-SSS is the safe-site selector of the lander hazard detection processor. It turns a gridded lidar elevation map of 128 x 128 cells into a ranked list of up to eight landing sites for the guidance processor. It is one hard macro on IHP SG13G2 with one clock, ``clk``, at 115 MHz (8.695 ns). The ports, packet formats, record layout, status, errors and reset are given in the CSARDAS-SSS interface description. This document gives the function, the microarchitecture, the floorplan and the clocking.
+CSARDAS-SSS is the safe-site selector of the lander hazard detection processor. It turns a gridded lidar elevation map of 128 x 128 cells into a ranked list of up to eight landing sites for the guidance processor. It is one hard macro on IHP SG13G2 with one clock, ``clk``. Release 2.0 runs it at 125 MHz (8.000 ns), and releases 1.0 to 1.3 ran at 115 MHz (8.695 ns). The ports, packet formats, record layout, status, errors and reset are given in the CSARDAS-SSS interface description. This document gives the function, the microarchitecture, the floorplan and the clocking.
 
 Function
 --------
@@ -92,7 +92,7 @@ The units and their schedules are described in three further chapters of this sp
 Size
 ----
 
-We count cells at synthesis, with the hierarchy kept, against the slow corner library. Logic cells leave out the ABC buffers, which the floorplan step removes, and the tie cells. The tile's counts are those of ``make tile-synth`` (report ``cell_count.txt``). The top's are those of ``flow/common/cell_count.tcl`` run in OpenROAD on the top's ``1_synth.odb``, less the four tiles and four SRAMs that the script counts as cells. Both totals equal the sign-off figure ``synth_cells`` of tile_06 run 3 (22,513) and top_04 (17,898).
+We count cells at synthesis, with the hierarchy kept, against the slow corner library. Logic cells leave out the ABC buffers, which the floorplan step removes, and the tie cells. The tile's counts are those of ``make tile-synth`` (report ``cell_count.txt``). The top's are those of ``flow/common/cell_count.tcl`` run in OpenROAD on the top's ``1_synth.odb``, less the four tiles and four SRAMs that the script counts as cells. Both totals equal the sign-off figure ``synth_cells`` of tile_06 run 3 (22,513) and top_04 (17,898). These are counts of the RTL at freeze, mapped at 8.695 ns against the platform's Liberty 0.1.3. The error record's cause code (change 9) adds six flops to the top. In a synthesis of each module alone it grows the ingest from 497 to 510 cells and the record output from 98 to 104.
 
 Tile
 ~~~~
@@ -168,7 +168,7 @@ The window file does not shrink either. Its 736 row bits are set by the disk, an
 
 At one cell a cycle the scaling units would keep their counters, the 64-bit SRAM write word and the edge-pair handling of the hazard stage, so we estimate that they keep about 55% of their cells. That saves about 4,700 logic cells a tile, for about 16,400 logic cells and 17,500 cells at synthesis. The top would lose only the pair comparison of its block units. The block would then have about 88,000 cells at synthesis against 107,950, a fifth fewer. This estimate rests on the counts above and on no synthesis at one cell a cycle, because the RTL is written for two only.
 
-By size alone, one cell a cycle would come nearer the plan of the tile. The parameter stays at 2 because the requirements fix the ingest of a map at 2,048 cycles and the last record at 2,600 cycles after the map's last beat, and both hold only at two cells a cycle. At one, ingest and the backward pass take 4,096 cycles each and the record bound becomes 4,900. Both bounds stand as sign-off goals of the top (``bench_ingest_cycles`` and ``bench_site_latency_cycles``), and the workload run meets them at 2,048 and 2,436 cycles. The top's own logic, which is mostly the selector, would not shrink, and the measured counts at two lie within the ceilings.
+By size alone, one cell a cycle would come nearer the plan of the tile. The parameter stays at 2 because the requirements fix the ingest of a map at 2,048 cycles and the last record at 2,600 cycles after the map's last beat, and both hold only at two cells a cycle. At one, ingest and the backward pass take 4,096 cycles each and the record bound becomes 4,900. Both bounds stand as sign-off goals of the top (``bench_ingest_cycles`` and ``bench_site_latency_cycles``), and the workload run meets them at 2,048 and 2,437 cycles. The top's own logic, which is mostly the selector, would not shrink, and the measured counts at two lie within the ceilings.
 
 Changes to the plan
 -------------------
@@ -195,21 +195,21 @@ Changes to the plan
        collect phase ends once that register is empty, and the last record       block_pending`` to ``u_selector/u_list/g_entry[10].held_valid``. The
        comes one cycle later (2,437 cycles after the last beat, against 2,600).  path ran from the block units in the bays across the die into the
                                                                                  list's compares in one cycle.
-ECO 1  Release 1.2, an ECO on the routed top of release 1.1, applied as a        The guidance processor needs to know which rule a packet broke, to
-       patch. An error record carries the code of the rule broken in             tell a gridder fault from a link fault. The parser already decides the
-       ``site_data`` bits 50:48. The parser registers the code                   rule.
-       (``error_cause``) when it takes the faulty beat, and the record register
-       copies it (``cause``).
+9      An error record carries the code of the rule that its packet broke in     After freeze, for release 1.2. The guidance processor needs to know
+       ``site_data`` bits 50:48. The parser registers the code                   which rule a packet broke, to tell a gridder fault from a link fault,
+       (``error_cause``, 3 flops, enable in logic) when it takes the faulty      and the parser already decides the rule.
+       beat, and the record register copies it (``cause``, 3 flops, on the
+       record's clock gate).
 =====  ========================================================================  ======================================================================
 
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that last changed ``rtl/``, the window file's write decode a step ahead (``Window file: row slot decoded one step ahead``), which the tile's sign-off hold report asked for. From here on an RTL change needs a reason from a report, a review or a failing test. During closure it goes straight into ``rtl/``, is listed in the table of changes above with the report line that asked for it, and is followed by new runs of the testbench, mutants, equivalence and the four-state check. The ECO patch route, with its own sign-off configuration, is kept for a change asked for as an ECO after release.
+The RTL was frozen at the commit that then last changed ``rtl/``, the window file's write decode a step ahead (``Window file: row slot decoded one step ahead``), which the tile's sign-off hold report asked for. From there on an RTL change needs a reason from a report, a review or a failing test. It goes into ``rtl/``, is listed in the table above with the report or request behind it, and is followed by new runs of the testbench, mutants, equivalence and the four-state check.
 
 The outlines are fixed in the flow (``SSS_DIE_AREA`` and ``SSS_CORE_AREA`` of each level's configuration), so that no closure change moves them. The flow still derives each outline from the synthesized area, the tile's at 52% utilization (Tile flow and constraints, section Outline), and the floorplan check fails when the derived die area is more than 5% from the frozen one.
 
-The outlines at freeze:
+The outlines at freeze, which every release keeps:
 
 ========  =======================  =======================
 Level     Die (um)                 Core (um)
@@ -218,54 +218,153 @@ sss_tile  720.00 x 1,144.08        710.40 x 1,134.00
 sss_top   3,553.92 x 1,776.60      3,538.56 x 1,761.48
 ========  =======================  =======================
 
-ECO 1
------
+Releases
+--------
 
-ECO 1 makes release 1.2. It is the first change to take the ECO patch route. The frozen RTL of release 1.1 stays in the checkout, so ``make`` still rebuilds release 1.1 and its routed database. The change to the top's RTL, the model, the testbench and the cases is the patch ``eco/eco1_error_cause.patch``, which ``make eco1-source`` applies to a copy of the sources in ``build/eco1/source``. The routed top of release 1.1 is the starting database of the ECO, and the tile is not touched.
+Releases 1.2 and 1.3 were made as ECOs, scripted edits of the routed databases of release 1.1 (release 1.3's top of release 1.2's), so that the frozen RTL and the flow still rebuilt release 1.1 unchanged. Release 2.0 folds both into the RTL, the model, the testbench, the cases and the flow, and builds both levels from synthesis. Releases 1.1 to 1.3 are rebuilt from their release commit, e7cb853.
 
-Release 1.1 sends 0 in ``site_data`` bits 50:48. In release 1.2 an error record carries there, in ``cause``, the code of the rule that its packet broke, as given in the interface description (sections "Malformed packets" and "Site records"). Site and no-site records keep 0. Nothing else changes at the ports: no port is added, and the TREADY edges, ``status_busy``, ``status_error`` and the sequence number behave as before.
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 16 36 32
 
-Every existing register keeps its name and function. The patch adds six flip-flops and no clock gate:
+   * - Release
+     - Clock
+     - Run
+     - Change
+     - Reason
+   * - 1.0
+     - 8.695 ns
+     - clean_01
+     - first build of both levels to sign-off
+     - The top was not signed off, because its electrical check failed.
+   * - 1.1
+     - 8.695 ns
+     - clean_04 (commit 7c39858)
+     - change 8, both levels signed off with the platform's Liberty 0.1.3
+     - The top's sign-off asked for change 8 (run top_05b).
+   * - 1.2
+     - 8.695 ns
+     - clean_05 (commit 959d19a)
+     - change 9, the cause code, on release 1.1's routed top. The tile is release 1.1's.
+     - See change 9.
+   * - 1.3
+     - 8.695 ns
+     - clean_06 (commit 528756e), first made in eco2_02
+     - Both levels signed off with the kit's standard-cell Liberty, revision 0.1.4, which has the cells and layouts of 0.1.3 with other delay tables and pin capacitances. The routed tile and top were repaired against it: clock drivers with a slow edge got a twin, cells were sized for setup, and hold was repaired.
+     - A chip team times the block with the kit's library. Timed with 0.1.4, release 1.1's tile missed setup by 0.024 ns and release 1.2's top by 0.099 ns (run eco2_01).
+   * - 2.0
+     - 8.000 ns
+     - clean_07
+     - The 125 MHz grade of release 1.3 (section below), built from synthesis on with 0.1.4. The tile's input budgets are derived again.
+     - A drop-in replacement for release 1.3 at 125 MHz.
 
-=================  ============  =====  ===========  ==============================================
-Register           Instance      Flops  Logic cells  Clock and reset
-=================  ============  =====  ===========  ==============================================
-``error_cause``    ``u_ingest``  3      10           ``clk``, asynchronous reset, enable in logic
-``cause``          ``u_output``  3      3            ``u_gate_record``, no reset, like the record
-=================  ============  =====  ===========  ==============================================
+125 MHz grade (release 2.0)
+---------------------------
 
-The logic cells are the difference between Yosys syntheses of each module alone before and after the patch (``synth -flatten``, then ``dfflibmap`` and ``abc`` with the slow corner library, counted by ``stat``). The ingest grows from 497 to 510 cells and the record output from 98 to 104. The ECO stage synthesizes the patched RTL with the top's own flow settings and copies 58 logic cells of the new registers' cones into the routed top (run clean_05). We keep ``error_cause`` beside ``error_pending`` with an enable in logic, as ``config_valid`` is kept, so the ECO needs no new clock gate in the routed database.
+Release 2.0 is release 1.3 at 8.000 ns. The function (with the cause code), the ports, the packet and record formats, the ingest and record bounds in cycles, the outline, the pins, the SRAMs, the layers, the power grid and scan are those of release 1.3. Three things change: the period, the stream budget, which the requirements give as a share of the cycle, and the standard-cell Liberty, which is the kit's revision 0.1.4 from synthesis on. The platform's LEF and the SRAM views are used as before.
 
-The code is decoded from the registers that the fault flag already reads (parser state, TUSER, TLAST, ``config_valid`` and the last-beat decode of the step count). ``error_cause`` loads when the parser takes the faulty beat, which is the same condition that starts a drop or ends the packet. No later packet is taken while the error record is pending, so the code cannot change before the record register copies it.
+Budgets
+~~~~~~~
 
-The ECO has its own sign-off configuration (``signoff/sss_top_eco1.toml``), with the top's locked limits. It reads the RTL, the testbench and the design description from the patched copy, and the netlist of the patched RTL's synthesis as ``files.synth``. Its frozen comparison starts from the routed top of release 1.1 and keeps the ports, pin shapes, outline, placement and clock tree, except for the six new registers, which join the clock tree, the three tie cells that the new record bits replace, and the one release register that the repair moved.
+=====================================  ==============  ============  ======================================
+Item                                   Releases 1.x    Release 2.0   Rule
+=====================================  ==============  ============  ======================================
+``clk`` period, func                   8.695 ns        8.000 ns
+``clk`` period, shift                  40 ns           40 ns         25 MHz tester clock
+uncertainty, setup / hold              0.26 / 0.05 ns  the same      absolute
+OCV, early and late                    5%              5%
+``s_axis_*``, in and out               5.65 ns         5.20 ns       65% of the period
+``site_*``, ``status_*``               3.90 ns         3.90 ns       given in ns
+other ports, func                      4.35 ns         4.35 ns       given in ns
+every port, shift                      20 ns           20 ns
+``clk`` pin to ``s_axis_tready`` pin   2.8 ns          2.5 ns        period less 65% and setup uncertainty
+stream port registers' insertion       1.5 ns          1.5 ns        absolute
+any register's insertion               4.6 ns          4.6 ns        absolute
+static IR drop                         1.5% a level    1.5% a level  half of 3% a rail
+window file share of the tile          45%             45%
+ingest, last record after last beat    2,048, 2,600    the same      cycles
+=====================================  ==============  ============  ======================================
 
-The physical stage is ``eco/eco1_physical.tcl``, run by ``make eco1`` on release 1.1's routed top in a flow folder of its own (``build/eco1/flow``), so the release's database is never written. It:
+We keep every budget that is stated in nanoseconds, so no port of release 2.0 is held to less than release 1.3 was:
 
-- reads the patched RTL's synthesis beside the routed top and copies each new register with its fan-in cone, back to the registers, macros and ports of the release, which it finds by name (gate and net names of the two syntheses differ, register names do not);
-- joins each new register to the clock net of a release register on its own clock branch, one new register a clock net and only below the kit's fanout of 8, with that register's scan enable and reset;
-- replaces the tie cell of each record bit that the new logic drives with an output buffer beside its pin;
-- stitches each new scan flop into a chain of the top just ahead of a release register on its own clock net, keeping every chain within two flops of the shortest, and writes the chain file again;
-- holds every release cell LOCKED while the detailed placer legalizes the new cells beside their loads, takes the wires off every release net that gained or lost a pin, and routes them again with antenna repair;
-- repairs on the flow's extraction in up to three rounds with the margins of the top's own ECO (slew, capacitance and fanout, hold in shift and then func mode to 0.15 ns, setup to 0.1 ns, the clock gate enables, the extracted electrical list), each round routed and extracted again; a release cell that a repair resizes stays locked where it still fits;
-- puts the fill back, connects the supplies, and lists every cell added, removed, resized and moved.
+- The requirements give the stream budget as 65% of the cycle, which is 5.65 ns at 8.695 ns and 5.20 ns at 8.000 ns.
+- The site and status budgets are given as 3.9 ns. Scaled with the period to 45% of the cycle they would be 3.60 ns, and a ``site_data`` output would then pass sign-off with 8.000 - 3.60 - 0.26 = 4.14 ns after the mean clock arrival, where the chip's 3.9 ns leaves 3.84 ns (review finding 14). The other functional ports keep the 4.35 ns of release 1.3 for the same reason, where scaling would give 4.00 ns.
+- The gridder uses ``s_axis_tready`` straight from the boundary, so the bound from the ``clk`` pin is what the cycle leaves after the stream budget and the setup uncertainty: 8.000 - 5.20 - 0.26 = 2.54 ns, rounded down to 2.5 ns to cover the OCV on the path. The same rule gives 2.785 ns at 8.695 ns, the requirements' 2.8 ns.
+- The SRAM's read access is 6.4 to 6.6 ns at the slow corner. The read data register beside each macro keeps 8.000 - 0.26 - 1.05 x 6.6 = 0.81 ns for its setup, the skew between the macro's clock pin and its own and the wire. The macro's clock pin and the register must therefore share one clock leaf, with no logic between the macro's outputs and the register.
+- The tile's port budgets are derived from measured arrivals at the tile pins, in Tile flow and constraints, section Tile constraints: 3.0 ns in (-0.25 ns at the earliest, -0.35 ns on ``mem_read_data``) and 6.0 ns out (0 ns at the earliest).
 
-``make signoff`` runs the stage after the top's sign-off, then ``make signoff-eco1`` and the ECO's own checks (``make eco1-checks``: the four-state check on the patched RTL, scan shift through every chain, both clock reports and flat timing), and ``make handoff`` writes the views of release 1.2. The results of run clean_05 are in the integration notes (section "ECO 1") and in its run record.
+Fixed latencies
+~~~~~~~~~~~~~~~
 
-ECO 2
------
+The forward and backward recurrences across a tile's two cells close in one cycle, and a window file row written in one cycle is readable on every read port in the next, so no register may stand in the read muxes' data path (review finding 16). A pipeline stage added in the same place in all four tiles moves the whole schedule together, and delays by one cycle the end of the backward pass, the rise of ``s_axis_tready`` after a map and the last record, which has 163 cycles of slack (2,437 of 2,600). Such a stage would be a change of the architecture, shown in the schedules of the tile chapters and in the RTL's schedule parameters, which the testbench reads. Release 2.0 adds none, and ``SSS_MAP_STEPS`` stays 4,362.
 
-ECO 2 makes release 1.3. Releases 1.1 and 1.2 are built and signed off with the flow platform's standard-cell Liberty, revision 0.1.3. The IHP SG13G2 kit ships revision 0.1.4 beside it, with the same cells and layouts and other delay tables and pin capacitances, and a chip team times the block with the kit's library. ECO 2 signs both levels off against 0.1.4. The RTL and the function do not change, so release 1.3 has the RTL, the testbench and the design description of release 1.2.
+Release 1.3 at 8.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Timed with 0.1.4 before any repair (run eco2_01), release 1.1's tile misses setup by 0.024 ns at eight clock gate enables behind the input ``lane_config_index[0]``, and one gate clone drives its six registers with a 152 ps edge at the typical corner, over the 150 ps that sign-off allows. Release 1.2's top misses setup by 0.099 ns at ten gate enables of the candidate list. Hold and the electrical limits are met at both levels. Both levels are therefore repaired on their routed databases, the tile first, since the top's ECO reads the tile's new views.
+We timed release 1.3's routed databases with the grade's constraints before changing anything (run grade_01, ``signoff run --only timing``, func mode at the slow corner):
 
-The stage is ``eco/eco2_repair.tcl``, run by ``make eco2-tile`` on release 1.1's routed tile and by ``make eco2-top`` on release 1.2's routed top, each in a flow folder of its own under ``build/eco2``. The flow settings are the level's own with the Liberty swapped (``eco/eco2_tile.mk``, ``eco/eco2_top.mk``). The stage:
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
 
-- times the database on the flow's extraction, with the SDC read again after the parasitics so that the port budgets count from the same register as in sign-off (``eco/eco2_extract.tcl``, run eco2_00);
-- gives each clock driver whose edge is over 0.228 ns at the slow corner (145 ps at the typical one) a twin that takes half its registers, and then splits any clock buffer left with more than eight loads;
-- repairs slew, capacitance and fanout, then setup by sizing in place, with buffering only for what sizing leaves, then hold in shift and func mode, the clock gate enables and the extracted electrical list;
-- holds every release cell LOCKED while the detailed placer legalizes new and resized cells, routes the changed nets again with antenna repair, and repeats the round while anything is left, at most three times;
-- at the top, first takes the tile pins' antenna areas from ECO 2's tile abstract, so that the repair judges the nets into the tiles as sign-off does;
-- lists every cell added, removed, resized and moved (``eco2_cells.txt``).
+   * - Class
+     - Worst setup
+     - Failing endpoints
+     - Worst path
+   * - tile inputs
+     - -0.678 ns
+     - 111 (TNS -27.72 ns)
+     - ``lane_config_index[0]`` to ``u_config/u_word0_gate/u_gate_clone1/GATE``, through three ``sg13g2_dlygate4sd3_1`` hold cells (``hold11788``, ``hold11517``, ``u_config/hold11518``) of 2.24 ns, after an input delay of 3.5 ns
+   * - tile internal
+     - +0.038 ns
+     - 0
+     - ``u_forward/carry[0]`` to the ``east_out[6]`` register
+   * - tile outputs
+     - +0.451 ns
+     - 0
+     - ``u_score/score_valid`` to its port
+   * - top internal
+     - -0.646 ns
+     - 117
+     - ``u_selector/insert_entry`` to the clock gate enables of the candidate list's 16 entries, through a 22-bit compare and an ``sg13g2_nand3_1`` of 1.175 ns that drives 92 fF
+   * - stream ports
+     - -0.159 ns
+     - 1
+     - ``s_axis_tvalid`` to the ingest's beat gate (``u_ingest/u_gate_beat``), whose clock pin is reached 0.81 ns before the mean of the top's registers
+   * - SRAM read
+     - +0.495 ns
+     - 0
+     - ``A_DOUT[56]`` of tile 2's macro to its read data register
 
-The tile's views are written again from ECO 2's tile with 0.1.4 (``make eco2-tile-abstract``) before the top's stage. Each level has its own sign-off configuration with its locked limits, the kit's Liberty at the three corners and a ``[frozen]`` table whose start is the release database (``signoff/sss_tile_eco2.toml``, ``signoff/sss_top_eco2.toml``). The top's configuration also reads the kit's SRAM Liberty, which differs from the platform's copy only in how one ``max_capacitance`` is written. ``make eco2-checks`` runs the project's own checks on both levels with 0.1.4, and ``make handoff-1.3`` writes and judges release 1.3's views. The results are in the integration notes (section "ECO 2") and in the run records.
+Hold was met at both levels (top +0.076 ns), and no path into the window file or the dilation failed.
+
+The tile's input class is a budget fault, not a logic one. Its worst path carries the hold cells that the tile's own run put there against an input hold budget of -0.5 ns, although no tile input arrives that early (review finding 15). Release 2.0 derives the tile's budgets from the arrivals and repairs the tile's hold again against them. Any further change of the RTL joins the table of changes above with the report that asked for it, and a change of the floorplan or the clock tree is given in its chapter.
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is release 1.3's, with ECO 1 folded in. No report called for an RTL change: once the flow repaired at 8.000 ns with 0.1.4 from synthesis on, the candidate list's compare path and the other internal classes of grade_01 closed by sizing and buffering. The changes are in the constraints, the floorplan and the clock tree:
+
+==================================================  ==============================================================  ================================================
+Change                                              Reason                                                          Run
+==================================================  ==============================================================  ================================================
+tile inputs 3.0 ns at most, -0.25 ns at the         the flat arrivals at the tile pins (review finding 15)          grade_01 (measured), grade_02 (the tile)
+earliest, ``mem_read_data`` -0.35 ns
+tile ``rst_n`` 24 ns in shift                       the top's 20 ns shift budget plus 2.6 ns of bypass path         grade_01 (flat timing)
+``s_axis_tready`` register held beside its pin      the pin is 2.5 ns from ``clk``, and the register sat 600 um     grade_01, grade_03
+through global placement, and timed from the        away
+``clk`` pin in the flow's mode
+stream regions without region buffers, balanced     the latest stream register at 1.506 ns against 1.5 ns           grade_03, grade_05
+to the nearest stage, the ``s_axis_tready``
+region up to their level
+stream gates' enable driven by a two-level tree     a chain of eight buffers took 0.77 ns of the TVALID path        grade_02, grade_05
+==================================================  ==============================================================  ================================================
+
+The floorplan and clock changes are described in the chapter "Top floorplan and power grid", sections "Registers at the tile pins" and "Stream port clock".
+
+@@TABLE: release 2.0 timing by class at 8.000 ns, clean_07, beside grade_01@@
+
+Power
+~~~~~
+
+Release 1.3 takes 141.51 mW at the typical corner with the workload's activity (run clean_06). With the same activity per cycle the dynamic power grows with the frequency, by 8.695 / 8.000, so we expect about 9% more, near 154 mW. Release 2.0's figure is given in the integration notes, section "IR drop and power".

@@ -1,7 +1,7 @@
 Top microarchitecture
 =====================
 
-The top holds everything around the four tiles: the reset registers, the stream ingest and packet parser, the phase control that issues steps, one lane, one SRAM wrapper and one block-winner unit for each tile, the halo feeder, the candidate list and picks, the record output and the status registers. Its own logic synthesizes to about 13,300 cells, of which 2,528 are flip-flops and 58 are clock gates (Yosys, slow corner library, tiles and SRAMs as black boxes).
+The top holds everything around the four tiles: the reset registers, the stream ingest and packet parser, the phase control that issues steps, one lane, one SRAM wrapper and one block-winner unit for each tile, the halo feeder, the candidate list and picks, the record output and the status registers. Its cells and flops by unit are counted in the specification, section Size.
 
 Every register group with an enable is clocked through ``sss_clock_gate`` with ``scan_en`` on its test enable. Control registers have an asynchronous reset from the logic reset, and wide data registers have none. In the layout each gate is cloned for every 8 of its registers that lie together, so the 58 gates become about 500 leaves of the clock tree (Top floorplan and power grid, section "Clock tree").
 
@@ -50,7 +50,7 @@ The first configuration beat is staged (54 tile bits and 20 selector bits). Noth
 
 A fault is found from the parser state and the beat in the input register, also while the beat waits, so ``status_error`` rises at the edge after the one that accepts the beat. An error record becomes pending when the packet ends. While it is pending the parser holds, and it is loaded into the record register only once the selector has handed over every record of the map before it.
 
-In release 1.2 (ECO 1, applied by ``make`` to a copy as the patch ``eco/eco1_error_cause.patch``) the parser also decodes which rule the beat breaks, with the lowest code where it breaks more than one, and loads the code into ``error_cause`` when it takes that beat. The beats dropped after it do not load the register, and it holds its value while the record is pending because the parser takes no beat then. The codes are listed in the interface description (section "Malformed packets").
+The parser also decodes which rule the beat breaks, with the lowest code where it breaks more than one, and loads the code into ``error_cause`` when it takes that beat. The code is decoded from the registers that the fault flag reads (parser state, TUSER, TLAST, ``config_valid`` and the last-beat decode of the step count). ``error_cause`` is clocked by ``clk`` with an enable in logic and an asynchronous reset, beside ``error_pending``. The beats dropped after the faulty one do not load it, and it holds its value while the record is pending because the parser takes no beat then. The codes are listed in the interface description (section "Malformed packets").
 
 Phase control and lanes
 -----------------------
@@ -106,7 +106,7 @@ With ``site_ready`` high, the last record of a map with eight picks enters the r
 Record output
 -------------
 
-The record register is loaded only when it is empty, so ``site_ready`` reaches nothing but the ``site_valid`` register and a record can leave every second cycle. The selector has priority, and an error record is loaded only while the selector is idle. In release 1.2 an error record copies ``error_cause`` into its ``cause`` field (bits 50:48), and a site or no-site record loads 0 there. Release 1.1 has no ``cause`` register and ties those bits low with the other unused bits. The sequence number counts outcomes and is copied into each record as it is loaded. Bits that the record layout does not use are tied low.
+The record register is loaded only when it is empty, so ``site_ready`` reaches nothing but the ``site_valid`` register and a record can leave every second cycle. The selector has priority, and an error record is loaded only while the selector is idle. An error record copies ``error_cause`` into its ``cause`` field (bits 50:48), and a site or no-site record loads 0 there. The ``cause`` register is clocked through the record register's gate and has no reset, like the rest of the record. The sequence number counts outcomes and is copied into each record as it is loaded. Bits that the record layout does not use are tied low.
 
 Status and scan
 ---------------
@@ -120,4 +120,4 @@ Unit testbench
 
 The run covers seven maps and five malformed packets with TVALID gaps, random ``site_ready``, and ``site_ready`` held low for 9,000 cycles so that a second map completes and waits for the first one's records. It passes with all 20 records, every lane checksum and every configuration word as expected.
 
-Not covered by the unit testbench: reset in mid-traffic, test mode, the exact TREADY edges listed in the interface description, and timing. Yosys was run only for a cell count, so no gate depth or slack has been measured yet.
+Not covered by the unit testbench: reset in mid-traffic, test mode, the exact TREADY edges listed in the interface description, and timing.

@@ -15,7 +15,7 @@ The model carries its own check, run with ``python3 model/sss_model.py --self-ch
 - In the turning map (one hazard cell at (40,80), and the border) d(50,60) is 47, and every cell matches the brute-force search.
 - The flat map of review finding 5 gives 8 sites.
 - The record fields sit at the documented bits.
-- In release 1.2, seventeen packets give their cause codes (0 for the two well-formed ones), among them every rule, the beats that break two rules and packets with more faults after the first. A short stream of malformed packets gives its error records.
+- Seventeen packets give their cause codes (0 for the two well-formed ones), among them every rule, the beats that break two rules and packets with more faults after the first. A short stream of malformed packets gives its error records.
 
 The two-pass chamfer is exact for this metric because the 3-4 weights are those of a metric with straight steps no dearer than diagonal ones and diagonal steps no dearer than two straight ones, and every cell can be crossed (masked cells are sources, never obstacles). A shortest path then uses at most two adjacent step directions, and its steps can be reordered so that the forward steps (east, south-east, south, south-west) all come before the backward ones (west, north-west, north, north-east). The forward pass carries the first part and the backward pass the rest. Saturation commutes with these minimums and sums. The check therefore compares for equality. It would not hold for masks whose cells block paths, or for weights such as 5-7-11 on a mask larger than 3 x 3.
 
@@ -42,10 +42,10 @@ Broken variants
    * - top16_cells
      - the list holds the 16 best cells instead of block winners (finding 5)
      - fails, 3 sites
-   * - highest_cause (release 1.2)
+   * - highest_cause
      - a beat that breaks two rules gives the higher cause code
      - fails, four packets and the stream
-   * - latest_fault (release 1.2)
+   * - latest_fault
      - the cause code comes from the last faulty beat of the packet
      - fails, three packets and the stream
 
@@ -78,7 +78,7 @@ Testbench
 The monitor parses the accepted beats by the packet rules of the interface description on its own, without help from the case file. From the parse it keeps a copy of the input register and predicts s_axis_tready and status_busy for every edge after power-on reset. Every run checks:
 
 - every record against the model, in order, all 64 bits, including records beyond the expected ones;
-- in release 1.2, the cause code of every error record against the code of the packet as the monitor parsed it;
+- the cause code of every error record against the code of the packet as the monitor parsed it;
 - site_valid and site_data held until the record is taken;
 - s_axis_tready at every edge against the prediction below;
 - status_busy at every edge against the parsed state two edges earlier, since the output registers the state of the cycle before;
@@ -122,7 +122,7 @@ map_period_cycles        first beat of one map to the first beat of the next, wo
 Runs
 ----
 
-Each run takes under 2 s in Verilator on one thread. Release 1.1 has eleven runs. Release 1.2 adds ``error_cause``, and its twelve runs took 5.4 s of simulation in all (``rtl_simulation_s`` of the ECO's coverage and mutant run below).
+The testbench and its case files are locked as release 1.2 runs them, and release 2.0 runs them unchanged: a bench miss is listed in ``signoff/pending`` with its reason, and the bench and the cases do not change. Each run takes under 2 s in Verilator on one thread, and the twelve runs took 5.4 s of simulation in all (``rtl_simulation_s`` of release 1.2's coverage and mutant run). ``error_cause`` came with release 1.2, and the other eleven runs are those of release 1.1.
 
 ==================== ====== =====================================================================================
 Plusargs             Maps   Covers
@@ -155,9 +155,9 @@ Plusargs             Maps   Covers
                             beat 2,053 and 4,696, TUSER high on beat 1,000), between good maps, with TVALID gaps, and
                             a malformed configuration of either kind between a good one and its map, which must use
                             the good one
-+test=error_cause    24     release 1.2 only: one malformed packet for each cause code, the beats that break two
-                            rules, faults after the first one, and a malformed configuration ahead of a map, each
-                            followed by a good configuration and map (see "Error causes" below)
++test=error_cause    24     one malformed packet for each cause code, the beats that break two rules, faults after
+                            the first one, and a malformed configuration ahead of a map, each followed by a good
+                            configuration and map (see "Error causes" below)
 +test=backpressure   6      site_ready low for 9,000 cycles across three maps and three malformed packets, with
                             picks made while the record register is full, then at 35% (finding 7)
 +test=reset_a        4      reset of 8 cycles in mid-map, 8 cycles in mid-record, 37 cycles between a configuration
@@ -171,7 +171,7 @@ Not covered here: scan shift, timing, the SRAM's BIST pins, and X propagation, w
 Error causes
 ~~~~~~~~~~~~
 
-Release 1.1 sends 0 in ``site_data[50:48]``, and its bench compares those bits with the 0 of its case files. In release 1.2 (ECO 1) an error record carries a cause code there. The codes 1 to 7 follow the order of the rules in the interface description (section "Malformed packets"), and site and no-site records keep 0 there. The code is that of the first beat in the packet that breaks a rule. Where that beat breaks two rules the lower code is given, and faults in the dropped rest of the packet do not change it.
+An error record carries a cause code in ``site_data[50:48]`` (releases 1.0 and 1.1 sent 0 there). The codes 1 to 7 follow the order of the rules in the interface description (section "Malformed packets"), and site and no-site records keep 0 there. The code is that of the first beat in the packet that breaks a rule. Where that beat breaks two rules the lower code is given, and faults in the dropped rest of the packet do not change it.
 
 The model gives each beat the rules that it breaks and takes the lowest of the first faulty beat. The monitor works the code out again from its own parse of the port, and checks it against every error record that it takes, on top of the comparison of all 64 bits with the case file. The generator refuses ``error_cause`` unless its records tell ``highest_cause`` and ``latest_fault`` apart from the reference, and checks that every code from 1 to 7 occurs. The run has TVALID gaps (a chance of 24 in 256 before each beat, up to 2 cycles) and site_ready high with a chance of 230 in 256. Every packet below is followed by a good configuration and a map with at least one site. Beats are counted from 1.
 
@@ -194,46 +194,28 @@ Code Packet                                                       Rules broken
 3, 4 configuration with TUSER low on beat 2, then a map           3, then 4
 ==== ============================================================ ===============
 
-ECO 1 changes the model, the generator, the testbench, four case files and the top's design description together with the RTL, all in the patch ``eco/eco1_error_cause.patch``. ``make eco1-source`` applies it to a copy of the sources in ``build/eco1/source``, and the ECO's sign-off configuration (``signoff/sss_top_eco1.toml``) reads the RTL, the bench and the cases from there. Sign-off runs the bench from the project root, so the bench takes its case folder from the ``SSS_CASES`` define (default ``tests/cases``), which the ECO's design description sets to the copy's folder. The patched generator, run in a patched copy (``python3 model/gen_cases.py``), writes the four changed files and ``error_cause`` as the patch holds them, and every other case file byte for byte as release 1.1 has it.
-
 The older runs check codes too. ``malformed`` gives each of the seven codes, ``backpressure`` codes 1 and 4, and ``reset_a`` code 4. The case file of ``reset_b`` expects code 1 in two records, but its resets come before either is taken, so that run checks no code.
 
 Results
 -------
 
-Against the RTL in the work tree, every run passes on ``sss_top``, and every record matches the model. The workload run measured ingest_cycles 2048, site_latency_cycles 2436 and map_period_cycles 4367.
+On release 2.0's RTL (commit f931316), ``signoff run --only lock,design,bench`` on ``sss_top`` passed 15 of 15 bench items, and every record matched the model. The workload run measured ingest_cycles 2048 and site_latency_cycles 2437.
 
-::
+@@TABLE: bench, gate-level, coverage and mutant results of sss_tile and sss_top, clean_07@@
 
-    PASS  bench        14 of 14 items passed, 30 s
-    PASS  coverage     3 of 3 items passed, 31 s
-    PASS  mutants      2 of 2 items passed, 261 s
-    SIGNOFF PARTIAL sss_top (not signed off): 5 passed; ...
-
-The tile's bench check runs the same eleven runs with all four tiles under test, and passes too (``PASS  bench  14 of 14 items passed, 21 s``).
+The sections below give how the bench, its mutants and its coverage came to their present form, on releases 1.1 and 1.2. Release 2.0 has release 1.2's RTL, so their figures still describe it.
 
 Error cause runs
 ~~~~~~~~~~~~~~~~
 
-We ran the ECO's bench first against the RTL of release 1.1, which leaves bits 50:48 at 0, with the patched bench and cases in a copy. ``signoff run -j 4 --only lock,design,bench`` on that copy failed in the four runs whose error records are taken (``malformed``, ``error_cause``, ``backpressure`` and ``reset_a``). Every failing line is about the cause of an error record, and the monitor's own check gives the same verdict (``error record with cause 0, the packet seen at the port gives 1``).
+We first ran the error cause bench against release 1.1's RTL, which leaves bits 50:48 at 0. ``signoff run -j 4 --only lock,design,bench`` failed in the four runs whose error records are taken (``malformed``, ``error_cause``, ``backpressure`` and ``reset_a``). Every failing line is about the cause of an error record, and the monitor's own check gives the same verdict (``error record with cause 0, the packet seen at the port gives 1``).
 
 ::
 
     FAIL  bench        11 of 15 items passed, 10 s
             fail run/test=error_cause: BENCH FAIL [160876, edge 19] record 0 of segment: got row 0 col 0 score 0 pick 0 last 1 no_site 0 error 1 seq 0 cause 0 (0000000500000000), expected row 0 col 0 score 0 pick 0 last 1 no_site 0 error 1 seq 0 cause 1 (0001000500000000)
 
-Against the patched RTL, ``make eco1-source`` and then ``signoff run -j 4 signoff/sss_top_eco1.toml --only lock,design,bench,coverage,mutants`` passed. Coverage reached 100% of 589 lines and 297 branches, with the two exclusions of release 1.1 (section Coverage). The mutant draw caught 29 of 30 over all modules (96.7%, one more proved equivalent) and 16 of 20 in control logic (80%, one more set aside). Its survivors are the five listed at the end of the Mutants section below (``!first_step`` in tile 1, ``!lane_first`` three times in tile 2, and the lane data enable), and no mutant of this draw fell in the ECO's logic. In release run clean_05 the ECO's whole sign-off (``make signoff-eco1``) gave the same coverage and mutant figures with the same five survivors, 15 of 15 bench runs and 24 of 24 gate-level items: the twelve runs on the patched RTL's synthesized netlist and again on the ECO's routed netlist.
-
-::
-
-    PASS  bench        15 of 15 items passed, 31 s
-    PASS  coverage     6 of 6 items passed, 34 s
-    PASS  mutants      2 of 2 items passed, 262 s
-    SIGNOFF PARTIAL sss_top_eco1 (not signed off): 5 passed; ...
-
-The four-state check on the patched RTL (``make eco1-xcheck``, which runs ``scripts/xcheck/run.sh`` on ``build/eco1/source/rtl``) passed (``XCHECK checked 4509 cycles, 4 records``). The tile is not changed by the ECO and has no ECO configuration of its own, so its bench was not run with ``error_cause``. Gate-level simulation, equivalence and every layout check of the ECO wait for its physical stage.
-
-ECO 2 (release 1.3) changes no RTL, model, bench or case. Its two sign-off configurations read release 1.2's sources: the tile's those of the checkout, the top's the patched copy of ECO 1. Each runs the whole function group again on the ECO's netlists. In run eco2_02 the tile's sign-off passed 14 of 14 bench runs and 22 of 22 gate-level items, and the top's 15 of 15 and 24 of 24, each with the coverage and mutant figures of its release. The four-state check ran on release 1.2's RTL (``make eco2-checks``, 4,509 cycles, 4 records).
+Against release 1.2's RTL the same command with coverage and mutants passed. Coverage reached 100% of 589 lines and 297 branches, with the two exclusions of release 1.1 (section Coverage). The mutant draw caught 29 of 30 over all modules (96.7%, one more proved equivalent) and 16 of 20 in control logic (80%, one more set aside). Its survivors are the five listed at the end of the Mutants section below (``!first_step`` in tile 1, ``!lane_first`` three times in tile 2, and the lane data enable), and no mutant of this draw fell in the cause code's logic. Release 1.2's sign-off in run clean_05 gave the same figures with the same five survivors, 15 of 15 bench runs and 24 of 24 gate-level items, and the four-state check passed on its RTL (4,509 cycles, 4 records). In run eco2_02 release 1.3's sign-off passed 14 of 14 bench items and 22 of 22 gate-level items at the tile, and 15 of 15 and 24 of 24 at the top.
 
 Mutants
 ~~~~~~~

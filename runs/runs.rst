@@ -33,6 +33,8 @@ eco2_02_tile           2026-12-25  528756e  sign-off, PASS, 0.1.4  +0.017     0.
 clean_06_tile          2026-12-25  528756e  sign-off, PASS         +0.046     0.000      +0.068     0         0      487,154      61%
 clean_06_eco2_tile     2026-12-25  528756e  sign-off, PASS, 0.1.4  +0.017     0.000      +0.036     0         0      487,426      61%
 grade_01_tile          2026-12-25  e7cb853  timing, 8.000 ns       -0.678     -27.724    +0.036     n/a       n/a    487,426      61%
+grade_02_tile          2026-12-25  4f15018  placed, ideal clock    +0.65      0.000      n/a        n/a       n/a    435,422      54%
+grade_02_tile          2026-12-25  4f15018  sign-off, record fail  +0.077     0.000      +0.017     0         0      485,010      60%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -49,7 +51,8 @@ Metal2 and 894 Metal3 minimum-area markers in ``signoff run --only routing``, si
 extracted the database in place (``top_06_views_eco.rst``). Release 2.0 records:
 ``grade_01_measure.rst`` (run grade_01, release 1.3's routed tile of run clean_06 timed at 8.000 ns
 by ``signoff run --only timing`` with release 1.3's port budgets, before any change, its failing
-endpoints by class).
+endpoints by class). ``grade_02_tile.rst`` (the tile built and signed off at 8.000 ns with the
+budgets from the flat arrivals; its sign-off failed ``record`` alone, against release 1.1's rows).
 
 Top runs
 --------
@@ -107,6 +110,10 @@ clean_06_top            2026-12-25  528756e  sign-off, PASS              +0.102 
 clean_06_eco1           2026-12-25  528756e  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
 clean_06_eco2           2026-12-25  528756e  sign-off, PASS, 0.1.4       +0.049     0.000      +0.076     0         0      402,467      69%
 grade_01_top            2026-12-25  e7cb853  timing only, 8.000 ns       -0.646     -33.162    +0.076     n/a       n/a    402,467      69%
+grade_02_top            2026-12-25  4f15018  clock tree, repaired        -0.257     -5.265     +0.050     n/a       n/a    n/a          n/a
+grade_02_top            2026-12-25  4f15018  global route, flow mode     -0.17      -2.15      n/a        0         n/a    n/a          n/a
+grade_03_top            2026-12-25  4f15018  final, flow RCX (eco)       +0.182     0.000      +0.012     0         n/a    n/a          69%
+grade_04_top            2026-12-25  e924250  final, timing only          +0.059     0.000      +0.055     0         n/a    n/a          69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -145,4 +152,10 @@ Release 2.0 records: ``grade_01_measure.rst`` (run grade_01, release 1.3's route
 clean_06, ECO 2 with its tile's views, timed at 8.000 ns with the grade's SDC by
 ``signoff run --only timing`` before any change, its failing endpoints by class). Its row gives
 setup in func mode at the slow corner and hold in func mode at the fast corner.
+``grade_03_top_clock.rst`` (runs grade_02 to grade_05: the top built at 8.000 ns, the
+``s_axis_tready`` register at its pin, the stream gates' enable tree, the stream regions without
+region buffers and the trials of the tree stage). grade_02 and grade_03 read release 1.3's tile
+views, grade_04 those of grade_02's tile, and grade_05 is a set of tree-stage trials on grade_04's
+placement with no row of its own. The grade_03 row is the flow's ECO on its own extraction, and
+the grade_04 row ``signoff run --only timing`` on its routed database.
 
