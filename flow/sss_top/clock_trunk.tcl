@@ -323,7 +323,8 @@ proc region_figures { regions members_name port_registers } {
 # early as the trunk allows and close together inside the port window. The s_axis_tready
 # register's region is padded up to that level, not to the nearest stage: its path to the pin is
 # short, and sign-off times its hold from the mean (-0.025 ns at the tree stage of run grade_05
-# with the nearest stage).
+# with the nearest stage). It sets no level of its own: counted in, it raised the level by one
+# pad for beat_valid, the latest stream register at 1.534 ns in run clean_08.
 set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
 set ready_register [get_full_name [get_cells -of_objects [get_property $ready_path startpoint]]]
 set stage_delay 0.12
@@ -340,7 +341,7 @@ foreach pass { 1 2 } {
     lassign $values mean number
     set total [expr { $total + $mean * $number }]
     incr count $number
-    if { [string match clock_region_stream_* $name] } {
+    if { [string match clock_region_stream_* $name] && $ready_register ni $members($name) } {
       set stream_target [expr { max($stream_target, $mean - 0.05) }]
     }
   }
