@@ -65,7 +65,12 @@ set memory_input_min -0.35
 set output_min 0.0
 
 # Lanes and configuration
-set_input_delay {*}$outside -max $input_max [get_ports {lane_advance lane_data* lane_config_*}]
+# The lane data go only to the line buffer and the configuration registers, with 1.7 ns or more
+# to spare at 3.0 ns (run clean_08), while the top's lane wire to tile 3 arrived 3.28 ns after the
+# mean of the tile's registers. Sign-off gives them 4.0 ns, and the flow keeps 3.0 ns.
+set lane_data_max [expr {$mode eq "func" ? 4.0 : $input_max}]
+set_input_delay {*}$outside -max $input_max [get_ports {lane_advance lane_config_*}]
+set_input_delay {*}$outside -max $lane_data_max [get_ports lane_data*]
 set_input_delay {*}$outside -min $input_min [get_ports {lane_advance lane_data* lane_config_*}]
 
 # Halo exchange
