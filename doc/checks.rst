@@ -61,7 +61,7 @@ An input with no arrival at all must be held constant, by the mode's case analys
 
 For each mode and corner the script prints the mean of each tile's registers and, for each port group, the number of pins, the worst arrival with its pin and tile, and the budget, followed by the groups held constant. A pin beyond its budget fails the run.
 
-The standard cells are timed with the Liberty in the flow's platform folder (revision 0.1.3), which the flow repairs with and sign-off times with; ``scripts/cell_liberty.tcl`` names it for every project script that times the design (flat timing, the clock reports, the views, the SDC checks and the window share). The kit's own lib folder holds revision 0.1.4, whose delay tables differ, and with which release 1.3 is built: ``SSS_CELL_LIBERTY=kit`` makes the same scripts read it (``make eco2-checks``, below). Until this was aligned, flat timing read the kit's revision: on run top_08 it gave func setup -0.371 ns at the slow corner where sign-off gave -0.189 ns on the same path (``u_phase/step_count[2]`` to the enable of ``g_strip[1].u_lane/u_gate_data/u_gate_clone7``), and with the flow's revision it gives -0.189 ns, as sign-off does.
+The standard cells are timed with the kit's Liberty, revision 0.1.4, which the flow repairs with and sign-off times with; ``scripts/cell_liberty.tcl`` names it for every project script that times the design (flat timing, the clock reports, the views, the SDC checks and the window share). Releases 1.1 and 1.2 were built with the platform's revision 0.1.3, and their scripts at commit e7cb853 read that one.
 
 Inputs are set by environment variables:
 
@@ -243,30 +243,13 @@ times the tiles by their Liberty views, reports -0.230 ns on the tiles' score ou
 count the ``sg13g2_buf_4`` driver that the tile's SDC puts on ``clk`` into every arc, which makes
 their outputs late and their hold checks early.
 
-The table above is of the runs in which the checks were written. In the release run clean_05
-every check passes on both releases (runs/clean_05_release12.rst). ``make checks`` runs them on
-release 1.1. ``make eco1-checks`` runs on the ECO's top of release 1.2: the four-state check on the
-patched RTL (``make eco1-xcheck``, 4,509 cycles, 4 records, ``XCHECK PASS``), scan shift through its
-eight chains (2,176 to 2,178 flops), both clock reports (``s_axis_tready`` 2.522 ns, stream
-registers 1.460 ns) and flat timing on the ECO's sign-off netlist and SPEF (func +0.189 / +0.092
-ns, shift +13.328 / +0.092 ns). The window file share is a figure of the tile, which the ECO does
-not change.
-
-``make eco2-checks`` runs every check on release 1.3 (ECO 2) with ``SSS_CELL_LIBERTY=kit``, so
-that each timing script reads the kit's standard-cell Liberty, revision 0.1.4, which ECO 2 is
-built and signed off with. The scripts read the platform's 0.1.3 otherwise, as for releases 1.1
-and 1.2. In run eco2_02 it gave: the four-state check on release 1.2's RTL (4,509 cycles, 4
-records, ``XCHECK PASS``), window file share 26.81%, scan shift through the tile's two chains
-(1,847 flops each) and the top's eight (2,176 to 2,178 flops), the tile's clock report (tree
-1.339 ns), the top's (``s_axis_tready`` 2.551 ns, stream registers 1.500 ns against the limit of
-1.5 ns, port registers within 0.450 ns of the mean) and flat timing on ECO 2's sign-off netlists
-and SPEF (func +0.049 / +0.074 ns, shift +13.208 / +0.074 ns).
+The table above is of the runs in which the checks were written. ``make checks`` runs every check on release 2.0 in its release run, and the results of run clean_11 are in its run record and in the integration notes. The checks of releases 1.1 to 1.3 (``make eco1-checks`` and ``make eco2-checks`` at commit e7cb853) passed in run clean_06.
 
 Timing view accuracy
 --------------------
 
 ``make view-accuracy`` (``scripts/view_accuracy.py`` with ``scripts/view_accuracy.tcl``) judges
-each level's slow and fast Liberty views in ``build/handoff`` against the level's hand-off netlist
+each level's slow, typical and fast Liberty views in ``build/handoff`` against the level's hand-off netlist
 and SPEF. For each corner it runs two OpenSTA sessions, one on the netlist and one on a wrapper
 with the same ports around one instance of the view. Both read the SDC that the views are written
 with, its 5% derates included, so the view is derated as a parent derates a block instance. Every

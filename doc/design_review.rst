@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The TREADY bound counted from the register's clock pin lets 3.0 ns pass.
      - medium
      - The bound is from the clk pin to the s_axis_tready pin, insertion included, and the register sits at its pin on the earliest leaf.
-     - the project's clock report on the final top (``make top-clock``, figure ``tready_clock_to_port_ns``): 3.070 ns in top_04, where the ECO's hold repair had put a 0.92 ns delay cell between the register and the pin, and 2.551 ns against 2.8 ns in release 1.3 (clean_06). The 125 MHz grade's bound is 2.5 ns (run clean_08).
+     - the project's clock report on the final top (``make top-clock``, figure ``tready_clock_to_port_ns``): 3.070 ns in top_04, where the ECO's hold repair had put a 0.92 ns delay cell between the register and the pin, and 2.551 ns against 2.8 ns in release 1.3 (clean_06). The 125 MHz grade's bound is 2.5 ns (run clean_11).
    * - 9
      - A scan chain ending inside tile 0 misses the scan_out budget by about 1.4 ns.
      - high
@@ -121,12 +121,12 @@ The plan was reviewed against the requirements before design work started, by wo
      - The requirements give the site and status budgets as 3.9 ns, not as a share of the cycle. Scaled to 45% of 8.000 ns (3.60 ns), a ``site_data`` output passes sign-off with 8.000 - 3.60 - 0.26 = 4.14 ns after the mean clock arrival, where the chip's 3.9 ns leaves 3.84 ns, so up to 0.30 ns of miss goes unseen, and the same on ``site_ready``. The other ports, scaled from 4.35 to 4.00 ns, would be 0.35 ns kinder than release 1.3's interface.
      - medium
      - ``site_*`` and ``status_*`` stay at 3.90 ns and the other functional ports at 4.35 ns, in the specification and in the locked limits. Only the stream budget, which the requirements give as 65% of the cycle, scales to 5.20 ns.
-     - sign-off's sdc and slack checks at the top with the locked limits (run clean_08)
+     - sign-off's sdc and slack checks at the top with the locked limits (run clean_11)
    * - 15
      - At 8.000 ns the tile's path from ``lane_config_index[0]`` to the configuration word gates misses setup by 0.678 ns (grade_01) and carries 2.24 ns of delay cells that the tile's own run sized against an input hold budget of -0.5 ns. A smaller clock step in the top leaves that run and its padding unchanged, and a shallower tile tree frees only as much padding as it moves the capture.
      - medium
      - The tile's input hold budget is taken from the flat arrivals at the fast corner with OCV (-0.25 ns, and -0.35 ns on ``mem_read_data``), flat timing holds the tile to it, and the tile's hold is repaired again against it. Early-clocked input registers, if any, go on the lane and configuration inputs only: on ``west_in`` and ``east_in`` they would make L = 3, the wavefront offset 19 cycles, tile 3's skew buffer 57 cycles and the east distance's spare 7 cycles.
-     - the tile's sign-off hold at the fast corner; ``make flat-timing``, which holds every tile input to the budgets at both corners; runs grade_01 and clean_08 (the path's delay cells before and after)
+     - the tile's sign-off hold at the fast corner; ``make flat-timing``, which holds every tile input to the budgets at both corners; runs grade_01 and clean_11 (the path's delay cells before and after)
    * - 16
      - A register inside the window file's 15 read muxes makes a row written in cycle n reach the ports in cycle n + 2, where the requirements make it readable on every port in cycle n + 1. Any added tile stage also delays the end of the backward pass, the rise of ``s_axis_tready`` after a map and the last record (2,437 to 2,438 cycles), while the plan promised release 1.3's cycle counts.
      - high

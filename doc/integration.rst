@@ -3,7 +3,7 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.000 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Release 2.0 is the current release, the 125 MHz grade of release 1.3 (the specification, section "125 MHz grade (release 2.0)"). Run clean_08 built both levels from a clean checkout in one ``make signoff``, signed them off, and wrote and judged their views with ``make handoff`` (``build/handoff``). Figures below are release 2.0's from clean_08 unless they name another run. Release 1.3's figures come from its release run clean_06, and releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
+Release 2.0 is the current release, the 125 MHz grade of release 1.3 (the specification, section "125 MHz grade (release 2.0)"). Run clean_11 built both levels from a clean checkout in one ``make signoff``, signed them off, and wrote and judged their views with ``make handoff`` (``build/handoff``). Figures below are release 2.0's from clean_11 unless they name another run. Release 1.3's figures come from its release run clean_06, and releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
 
 Changes from release 1.3
 ------------------------
@@ -22,7 +22,7 @@ A chip timed with the flow platform's Liberty, revision 0.1.3, should take relea
 Sign-off status
 ---------------
 
-@@TABLE: sign-off of sss_tile and sss_top in clean_08 (plain run and --release, checks passed, setup and hold, IR drop), with release 1.3's clean_06 figures beside@@
+@@TABLE: sign-off of sss_tile and sss_top in clean_11 (plain run and --release, checks passed, setup and hold, IR drop), with release 1.3's clean_06 figures beside@@
 
 Setup is func mode at the slow corner and hold func mode at the fast corner, with sign-off's extraction and the top timing the tiles by their views. The checks cover setup and hold in both modes at every corner, DRC with the kit's deck and no waiver, LVS, antennas, static IR drop, clocks, the power grid, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's own checks cover flat timing of both netlists, the clock reports, the scan shift simulation, the four-state check, the window file share and the view accuracy check.
 
@@ -74,7 +74,7 @@ The budgets assume that every input is driven by an ``sg13g2_buf_4`` and that ev
 
 The slow, typical and fast Liberty views give the setup and hold arcs of the inputs and the clock-to-output arcs of the outputs from the ``clk`` pin, at a 20 fF load:
 
-@@TABLE: setup, hold and clock-to-output arcs of the top's release 2.0 views at slow, typical and fast, worst bit of each port group, clean_08@@
+@@TABLE: setup, hold and clock-to-output arcs of the top's release 2.0 views at slow, typical and fast, worst bit of each port group, clean_11@@
 
 The Liberty views are written in the flow's combined mode. It leaves ``scan_en`` and ``test_mode`` free and times the functional and shift paths together at 8.000 ns. The views therefore contain the scan arcs, and the arcs at the test ports (``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``) belong to shift rather than to functional operation. In functional timing the chip must hold ``test_mode`` and ``scan_en`` at 0 by case analysis (``set_case_analysis 0``), as the block's own func mode does. Shift is timed at 40 ns, as in the shift SDC.
 
@@ -85,7 +85,7 @@ Clock
 
 Insertion at the slow corner, with sign-off's extraction, against the specification's limits: 4.6 ns for any register, 1.5 ns for the stream port registers, 0.5 ns between a port register and the mean of the top's registers, 2.5 ns from the ``clk`` pin to ``s_axis_tready``, and the allocations of 1.3 ns for the top's tree to a tile's ``clk`` pin and 1.4 ns for the tile's own tree:
 
-@@TABLE: clock insertion figures of both levels at the slow corner, clean_08 (make top-clock, make tile-clock, sign-off clocks check), with release 1.3's clean_06 figures beside@@
+@@TABLE: clock insertion figures of both levels at the slow corner, clean_11 (make top-clock, make tile-clock, sign-off clocks check), with release 1.3's clean_06 figures beside@@
 
 Release 1.3 read 1.500 ns at the stream port registers and 2.551 ns from the ``clk`` pin to ``s_axis_tready`` (clean_06). The stream registers are the latest port registers, because they lie about 2.1 mm of trunk from the ``clk`` pin. The chip needs no balancing of its own to the block. Its registers on these ports are timed against the views, which carry the insertion.
 
@@ -145,7 +145,7 @@ IR drop and power
 
 The specification allows 3% of static IR drop per rail. The drops of the two levels add, so each level takes 1.5%. Release 1.3 read 0.096% in the tile and 0.211% at the top (clean_06), and release 2.0's figures are in section Sign-off status. Sign-off solves each level with ideal supplies at its own supply pins: the Metal5 straps of the tile and the TopMetal1 straps of the top. The top run counts each tile as the power of its own run. The drop in the chip's grid up to the TopMetal1 straps is outside these 3%.
 
-The block takes @@FIGURE: power of sss_top at the typical corner with the workload's activity, clean_08@@ mW at the typical corner (1.20 V, 25 C) in the workload bench run, against 141.51 mW for release 1.3 (clean_06). The frequency alone would add about 9% (the specification, section "125 MHz grade (release 2.0)"). Both figures are estimates (section "What rests on a model").
+The block takes @@FIGURE: power of sss_top at the typical corner with the workload's activity, clean_11@@ mW at the typical corner (1.20 V, 25 C) in the workload bench run, against 141.51 mW for release 1.3 (clean_06). The frequency alone would add about 9% (the specification, section "125 MHz grade (release 2.0)"). Both figures are estimates (section "What rests on a model").
 
 Hand-off views
 --------------
@@ -195,7 +195,7 @@ Accuracy
 
 ``make view-accuracy`` (run by ``make handoff``) times each level's slow, typical and fast views against its hand-off netlist and parasitics in OpenSTA, port by port (the checks notes, section "Timing view accuracy"). Both sides read the SDC that the views are written with, its derates included, so the view is derated as any block instance is in a parent. No check arc may be optimistic by more than 1 ps, and a clock-to-output arc must agree within 10 ps either way, since it serves both the latest and the earliest arrival. Differences in ns, positive when optimistic:
 
-@@TABLE: view accuracy of both levels at slow, typical and fast (setup and hold optimism and pessimism, latest and earliest clock to output), clean_08@@
+@@TABLE: view accuracy of both levels at slow, typical and fast (setup and hold optimism and pessimism, latest and earliest clock to output), clean_11@@
 
 The hold pessimism comes from the ideal transition with which the hold margins are timed. The plain netlist holds the antenna diodes: without a pin that the SPEF names, OpenSTA drops the parasitics of the net beyond it and times the net too fast, which once made views look 0.31 ns optimistic in hold at ``lane_data[16]``. The read-back therefore fails on any SPEF warning.
 

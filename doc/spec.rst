@@ -254,7 +254,7 @@ Releases 1.2 and 1.3 were made as ECOs, scripted edits of the routed databases o
      - A chip team times the block with the kit's library. Timed with 0.1.4, release 1.1's tile missed setup by 0.024 ns and release 1.2's top by 0.099 ns (run eco2_01).
    * - 2.0
      - 8.000 ns
-     - clean_08
+     - clean_11
      - The 125 MHz grade of release 1.3 (section below), built from synthesis on with 0.1.4. The tile's input budgets are derived again.
      - A drop-in replacement for release 1.3 at 125 MHz.
 
@@ -362,7 +362,7 @@ stream gates' enable driven by a two-level tree     a chain of eight buffers too
 
 The floorplan and clock changes are described in the chapter "Top floorplan and power grid", sections "Registers at the tile pins" and "Stream port clock".
 
-@@TABLE: release 2.0 timing by class at 8.000 ns, clean_08, beside grade_01@@
+@@TABLE: release 2.0 timing by class at 8.000 ns, clean_11, beside grade_01@@
 
 Power
 ~~~~~

@@ -201,7 +201,7 @@ Results
 
 On release 2.0's RTL (commit f931316), ``signoff run --only lock,design,bench`` on ``sss_top`` passed 15 of 15 bench items, and every record matched the model. The workload run measured ingest_cycles 2048 and site_latency_cycles 2437.
 
-@@TABLE: bench, gate-level, coverage and mutant results of sss_tile and sss_top, clean_08@@
+@@TABLE: bench, gate-level, coverage and mutant results of sss_tile and sss_top, clean_11@@
 
 The sections below give how the bench, its mutants and its coverage came to their present form, on releases 1.1 and 1.2. Release 2.0 has release 1.2's RTL, so their figures still describe it.
 

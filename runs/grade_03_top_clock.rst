@@ -114,4 +114,4 @@ tile ``clk`` pins                                 0.660 to 1.083 ns
 timing item: setup +0.059 ns (``u_phase/step_count[7]`` to tile 0's lane data gate), hold
 +0.055 ns (``s_axis_tready``'s register to its pin, func and shift at the fast corner).
 
-The release run clean_08 builds this form from a clean checkout.
+The release run clean_11 builds this form from a clean checkout (run clean_08, the first release run, is recorded in ``clean_08_first_release.rst``).

@@ -176,11 +176,15 @@ foreach iterm $stream_sinks {
     lappend free_sinks $iterm
   }
 }
+# The free registers are grouped within the gates' span as well: grouped with s_axis_tready's
+# register at its pin, beat_valid 1.2 mm away shared one clock net, whose pin slew at the
+# ready register read 229 ps in run clean_11.
 set stream_groups {}
-foreach sinks [list $gated_sinks $free_sinks] {
-  if { [llength $sinks] } {
-    lappend stream_groups {*}[split_group $sinks 8 [$core dy]]
-  }
+if { [llength $gated_sinks] } {
+  lappend stream_groups {*}[split_group $gated_sinks 8 [$core dy]]
+}
+if { [llength $free_sinks] } {
+  lappend stream_groups {*}[split_group $free_sinks 8 $span_limit]
 }
 set stream_regions 0
 foreach group $stream_groups {
