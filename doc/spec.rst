@@ -362,7 +362,18 @@ stream gates' enable driven by a two-level tree     a chain of eight buffers too
 
 The floorplan and clock changes are described in the chapter "Top floorplan and power grid", sections "Registers at the tile pins" and "Stream port clock".
 
-@@TABLE: release 2.0 timing by class at 8.000 ns, clean_11, beside grade_01@@
+In the release run clean_11 every class met setup at the slow corner (``scripts/path_classes.tcl`` on its sign-off runs, endpoints within 0.5 ns counted):
+
+=============  =================  ==========================  ================================================
+Class          grade_01 (1.3)     clean_11                    Worst path in clean_11
+=============  =================  ==========================  ================================================
+tile inputs    -0.678 ns, 111     +0.110 ns, 293 within 0.5   ``lane_advance`` to a window file row gate
+tile internal  +0.038 ns          over +0.5 ns
+tile outputs   +0.451 ns          over +0.5 ns
+top internal   -0.646 ns, 117     +0.040 ns, 94 within 0.5    ``u_selector/g_lane[2].u_charge``, distance to product
+stream ports   -0.159 ns, 1       +0.453 ns, 24 within 0.5    ``s_axis_tvalid`` to a beat gate clone
+others         over +0.5 ns       over +0.5 ns
+=============  =================  ==========================  ================================================
 
 Power
 ~~~~~

@@ -35,6 +35,8 @@ clean_06_eco2_tile     2026-12-25  528756e  sign-off, PASS, 0.1.4  +0.017     0.
 grade_01_tile          2026-12-25  e7cb853  timing, 8.000 ns       -0.678     -27.724    +0.036     n/a       n/a    487,426      61%
 grade_02_tile          2026-12-25  4f15018  placed, ideal clock    +0.65      0.000      n/a        n/a       n/a    435,422      54%
 grade_02_tile          2026-12-25  4f15018  sign-off, record fail  +0.077     0.000      +0.017     0         0      485,010      60%
+clean_08_tile          2026-12-25  d4626a6  sign-off, PASS         +0.076     0.000      +0.017     0         0      485,009      60%
+clean_11_tile          2026-12-25  40e1d00  sign-off, PASS         +0.110     0.000      +0.018     0         0      485,015      60%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -114,6 +116,8 @@ grade_02_top            2026-12-25  4f15018  clock tree, repaired        -0.257 
 grade_02_top            2026-12-25  4f15018  global route, flow mode     -0.17      -2.15      n/a        0         n/a    n/a          n/a
 grade_03_top            2026-12-25  4f15018  final, flow RCX (eco)       +0.182     0.000      +0.012     0         n/a    n/a          69%
 grade_04_top            2026-12-25  e924250  final, timing only          +0.059     0.000      +0.055     0         n/a    n/a          69%
+clean_08_top            2026-12-25  d4626a6  sign-off, FAIL (structure)  +0.142     0.000      +0.090     0         0      415,133      69%
+clean_11_top            2026-12-25  40e1d00  sign-off, FAIL (clocks)     +0.040     0.000      +0.111     0         0      416,875      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -158,4 +162,7 @@ region buffers and the trials of the tree stage). grade_02 and grade_03 read rel
 views, grade_04 those of grade_02's tile, and grade_05 is a set of tree-stage trials on grade_04's
 placement with no row of its own. The grade_03 row is the flow's ECO on its own extraction, and
 the grade_04 row ``signoff run --only timing`` on its routed database.
+``clean_08_first_release.rst`` (the first release run of release 2.0 and its three fixes) and
+``clean_11_release20.rst`` (the release run; clean_07, clean_09 and clean_10 were stopped within
+minutes for a fix each, as the first record says).
 

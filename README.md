@@ -1,66 +1,97 @@
 # CSARDAS-SSS
 
-CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection processor, built as one hard macro on IHP SG13G2 at 115 MHz. It takes a 128 x 128 lidar elevation map on a 128-bit AXI4-Stream port, flags hazards by Sobel slope and 3 x 3 roughness, dilates them by a 15-cell disk, runs a 3-4 chamfer distance in two passes, scores every cell by safety and fuel cost, and sends up to eight ranked landing sites as 64-bit records. Four copies of one logic-only tile (`sss_tile`, one 32-column strip each) sit in a top (`sss_top`) with the stream ingest, the halo feeder, four 512x64 SRAMs and the site selector.
+CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection processor, built as one hard macro on IHP SG13G2. Release 2.0 runs at 125 MHz (8.000 ns). It takes a 128 x 128 lidar elevation map on a 128-bit AXI4-Stream port, flags hazards by Sobel slope and 3 x 3 roughness, dilates them by a 15-cell disk, runs a 3-4 chamfer distance in two passes, scores every cell by safety and fuel cost, and sends up to eight ranked landing sites as 64-bit records. Four copies of one logic-only tile (`sss_tile`, one 32-column strip each) sit in a top (`sss_top`) with the stream ingest, the halo feeder, four 512x64 SRAMs and the site selector.
 
-![Routed top of release 1.3: four tiles, four SRAMs, the selector in the east region](runs/eco2_02_top.png)
+![Placed top of release 2.0 (run clean_11): four tiles, four SRAMs, the ingest at the west edge and the selector in the east region](runs/clean_11_top.png)
 
-**Release 1.3 is the signed-off build.** It is release 1.2 with ECO 2, which signs both levels off with the kit's standard-cell Liberty, revision 0.1.4, in place of the flow platform's 0.1.3 that releases 1.1 and 1.2 were built with. The RTL and the function are release 1.2's. ECO 2 is a scripted repair of release 1.1's routed tile and of release 1.2's routed top (below). In run `clean_06` (commit 528756e: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder, 202 minutes at the default 8 threads), `signoff run` gave SIGNOFF PASS for all five levels: `sss_tile` and `sss_top` (release 1.1), `sss_top_eco1` (release 1.2), and ECO 2's tile (`sss_tile_eco2`) and top (`sss_top_eco2`). Every own check of the three releases passed, and `make handoff` read back all three releases and passed their view accuracy. The run ended with exit status 1 only because its last test took the empty `build/failed` folder for a failure, which commit 0820982 mends (runs/clean_06_release13.rst). `signoff run --release` passed on ECO 2's tile and top in run `eco2_02`, on the same databases, which clean_06 rebuilt byte for byte. Release 1.3's own checks used 0.1.4 throughout: flat timing in both modes, both clock reports, scan shift through every chain, the four-state check, the window file share, and `make handoff-1.3`'s read-back and view accuracy. `signoff/pending` is empty.
+**Release 2.0 is not yet signed off at the top.** It is the 125 MHz grade (8.000 ns) of release 1.3, with the same function (the error record's cause code included), ports, pins, outline, SRAMs, layers, grid, scan and cycle counts, built from synthesis on with the kit's standard-cell Liberty 0.1.4. Its release run `clean_11` (commit 40e1d00: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads) gave SIGNOFF PASS at `sss_tile`, and `signoff run --release` passed on that tile (29 checks). At `sss_top` 29 checks passed, setup and hold among them, and one failed: sign-off's clock pin slew at the `s_axis_tready` register, 229 ps at the typical corner against 150 ps. The register shared a clock net with `beat_valid`, 1.2 mm away. Commit 1b67e5a groups the two apart, and the tree stage on clean_11's placement gives the ready register a net of its own, but no run has yet rebuilt the top with it. The miss stands in `signoff/pending`. Two of the project's own checks also missed, by a few picoseconds: the top's port registers reach 0.502 ns from the mean of its registers against 0.5 ns (sign-off's own port window reads 0.480 ns), and flat timing finds one tile input 7 ps earlier than the tile's hold budget while flat hold is met. Both stand in `signoff/pending` too, and `make signoff` exited with status 2.
 
-**Releases 1.1 and 1.2 are what the checkout builds before ECO 2.** The RTL is frozen, with one change after freeze listed in the specification (change 8), and `make` rebuilds release 1.1's routed databases from it. ECO 1 (release 1.2) and ECO 2 (release 1.3) are scripted stages on those databases. Run clean_05 rebuilt release 1.1 with every sign-off figure equal to clean_04's, and signed off release 1.2. The GDS files of the two runs differed only in the dates that KLayout writes, which every GDS step now clears (runs/clean_05_gds_dates.rst).
+No RTL change was needed for the grade. The tile's port budgets were derived again from the flat arrivals at its pins, which took 2.24 ns of input hold padding off its worst path, and the top's `s_axis_tready` register, stream clock branch and stream gate enables were reworked. The specification's section "125 MHz grade (release 2.0)" lists every change with its run, and runs/clean_11_release20.rst gives the release run.
+
+Release 1.3 (run clean_06, commit 528756e) remains the signed-off build at 115 MHz.
 
 ## Targets and results
 
-All figures are from run `clean_06` (runs/clean_06_release13.rst), which gave the same figures as clean_05 for releases 1.1 and 1.2 and as eco2_02 for release 1.3; `--release` results are from the runs named. Releases 1.1 and 1.2 share the tile, and 1.3 has the tile's ECO. Timing of 1.1 and 1.2 is with Liberty 0.1.3, of 1.3 with 0.1.4.
+Release 2.0's figures are from run `clean_07` (runs/clean_07_release20.rst), release 1.3's from run `clean_06`. Both are timed with the kit's standard-cell Liberty 0.1.4, release 1.3 at its own 8.695 ns.
 
-| Target | Specification | Release 1.1 (top as rebuilt) | Release 1.2 (ECO 1) | Release 1.3 (ECO 2) |
-|---|---|---|---|---|
-| Ingest of one map | 2,048 cycles | 2,048 | 2,048 (bench of the patched copy) | 2,048 |
-| Last site record after the map's last beat | at most 2,600 cycles | 2,437 | 2,437 | 2,437 |
-| Error record cause code | ECO 1: code of the rule in bits 50:48 | 0 (not in release 1.1) | bench `error_cause` and every error record of every run, pass | as 1.2 |
-| Tile sign-off | SIGNOFF PASS | PASS (28 checks; 29 with `--release`) | same tile | PASS (29 checks, `[frozen]` included; 30 with `--release`) |
-| Tile setup / hold, 8.695 ns | met | +0.046 / +0.068 ns | same tile | +0.017 / +0.036 ns |
-| Tile clock pin slew | at most 150 ps (sign-off) | under 150 ps | same tile | 144.1 ps (152.5 ps before the ECO) |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.094% | same tile | pass, IR drop 0.096% |
-| Top sign-off | SIGNOFF PASS | PASS (30 checks; 31 with `--release` in clean_04 on the same build) | PASS (31 checks, `[frozen]` included; 32 with `--release`) | PASS (31 checks, `[frozen]` included; 32 with `--release`) |
-| Top setup / hold | met | +0.102 / +0.147 ns | +0.189 / +0.150 ns | +0.049 / +0.076 ns |
-| Top DRC, LVS, antennas, IR drop, levels | clean, 1.5% a level | pass, IR drop 0.203% | pass, IR drop 0.210% | pass, IR drop 0.211%; nets into the tiles judged for antennas (10 diodes added) |
-| ECO changes (sign-off's `[frozen]`) | within the ECO's goals | n/a | 97 cells added, 3 removed, 1 moved, 313 nets rerouted | tile 8 added, 0 removed, 2 moved, 47 nets; top 2 added (and 10 diodes), 0 removed, 1 moved, 60 nets |
-| Flat timing of both levels | met in both modes | func +0.102 / +0.092 ns; shift +13.391 / +0.092 ns | func +0.189 / +0.092 ns; shift +13.328 / +0.092 ns | func +0.049 / +0.074 ns; shift +13.208 / +0.074 ns |
-| Stream port registers' insertion | at most 1.5 ns | 1.467 ns | 1.460 ns | 1.500 ns |
-| clk pin to `s_axis_tready` | at most 2.8 ns | 2.563 ns | 2.522 ns | 2.551 ns |
-| Every register's insertion | at most 4.6 ns | 1.156 to 1.841 ns (top), up to 2.474 ns (tile registers) | 1.163 to 1.842 ns (top), up to 2.474 ns (tile registers) | 1.201 to 1.880 ns (top), up to 2.510 ns (tile registers) |
-| Port registers from the mean | within 0.5 ns | 0.453 ns | 0.448 ns | 0.450 ns |
-| Tile tree / top tree to tile pins (derived allocations) | 1.4 / 1.3 ns | 1.330 / 1.144 ns | 1.330 / 1.144 ns | 1.339 / 1.171 ns |
-| Scan shift | every chain | tile 2 x 1,847; top 8 chains of 2,175 to 2,176 flops | top 8 chains of 2,176 to 2,178 flops | tile 2 x 1,847; top 8 chains of 2,176 to 2,178 flops |
-| Four-state check | pass | pass | pass (patched RTL) | pass (release 1.2's RTL) |
-| Window file share | at most 45% | 26.83% | same tile | 26.81% |
-| Die outline | frozen at RTL freeze | 720.00 x 1,144.08 and 3,553.92 x 1,776.60 um | unchanged (`[frozen]` outline) | unchanged (`[frozen]` outline, both levels) |
-| Cells at synthesis | about 17,000 a tile planned | tile 22,513, top's own 17,850 | top's own 17,887 | as 1.2 (no new synthesis) |
-| Mutants, coverage | 85% / 70%, 90% | tile 100% / 85.0%, top 96.7% / 80.0%; 100% lines and branches | 96.7% / 80.0%; 100% lines and branches | tile 100% / 85.0%, top 96.7% / 80.0%; 100% lines and branches |
-| Timing views against the netlists (project's check) | check arcs never optimistic, clock-to-output within 10 ps | views as built: at most 7 ps clock-to-output, check arcs not judged under derates; views written again by `make handoff`: pass | as 1.1 | pass: no check arc optimistic, clock-to-output within 3 ps, both levels and corners |
+| Target | Specification (release 2.0) | Release 2.0 (clean_11) | Release 1.3 (clean_06) |
+|---|---|---|---|
+| Clock | 125 MHz (8.000 ns); 115 MHz for 1.x | 8.000 ns | 8.695 ns |
+| Ingest of one map | 2,048 cycles | 2,048 | 2,048 |
+| Last site record after the map's last beat | at most 2,600 cycles | 2,437 | 2,437 |
+| Tile sign-off | SIGNOFF PASS | PASS (28 checks; 29 with `--release`) | PASS (29; 30 with `--release`) |
+| Tile setup / hold | met | +0.110 / +0.018 ns | +0.017 / +0.036 ns |
+| Tile clock pin slew | at most 150 ps | 146.6 ps | 144.1 ps |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.100% | pass, IR drop 0.096% |
+| Top sign-off | SIGNOFF PASS | **FAIL**: 29 checks pass, `clocks` fails on one pin's slew (229.4 ps) | PASS (31; 32 with `--release`) |
+| Top setup / hold | met | +0.040 / +0.111 ns | +0.049 / +0.076 ns |
+| Top DRC, LVS, antennas, IR drop, levels | clean, 1.5% a level | pass, IR drop 0.245% | pass, IR drop 0.211% |
+| Flat timing of both levels | met in both modes | func +0.040 / +0.082 ns, shift met; one tile input 7 ps under its hold budget (**miss**) | func +0.049 / +0.074 ns |
+| Stream port registers' insertion | at most 1.5 ns | 1.366 ns | 1.500 ns |
+| clk pin to `s_axis_tready` | at most 2.5 ns (2.8 ns for 1.x) | 2.042 ns | 2.551 ns |
+| Every register's insertion | at most 4.6 ns | 1.123 to 1.893 ns (top), up to 2.549 ns (tile registers) | 1.201 to 1.880 ns, up to 2.510 ns |
+| Port registers from the mean | within 0.5 ns | 0.502 ns in the clock report (**miss**), 0.480 ns in sign-off | 0.450 ns |
+| Tile tree / top tree to tile pins | 1.4 / 1.3 ns | 1.335 / 1.214 ns | 1.339 / 1.171 ns |
+| Scan shift | every chain | tile 2 x 1,847; top 8 chains of 2,176 to 2,177 flops | tile 2 x 1,847; top 2,176 to 2,178 |
+| Four-state check | pass | pass | pass |
+| Window file share | at most 45% | 26.87% | 26.81% |
+| Power, typical corner, workload | reported | 153.50 mW (tile 30.47 mW) | 141.51 mW (tile 28.29 mW) |
+| Cells at synthesis | about 17,000 a tile planned | tile 22,514, top's own 17,887 | as 1.2 |
+| Mutants, coverage | 85% / 70%, 90% | tile 100% / 85.0%, top 96.7% / 80.0%; 100% lines and branches | the same |
+| Timing views against the netlists | check arcs never optimistic, clock-to-output within 10 ps | pass at slow, typical and fast: no check arc optimistic, clock-to-output within 2 ps | slow and fast judged, pass |
 
 Open, and not covered by the table:
 
-- `make signoff` with the mended final test has not run from start to end; clean_06, at commit 528756e, ran every stage and check with the test that failed it. `--release` did not run in clean_06 (see the release runs named above, on identical databases).
-- The stream port registers' insertion reads 1.500 ns in release 1.3 against the limit of 1.5 ns (0.1.4 clock buffers are slower than 0.1.3's; 1.460 ns in release 1.2). The clock report passes it, and ECO 2 left the top's tree as it was.
-- The timing views' clock-to-output arcs read up to 3 ps earlier than the netlists (within the 10 ps rule). A Liberty delay arc serves both the latest and the earliest arrival, so "never optimistic" holds for the check arcs, which are judged to 1 ps. The check arcs are single values that do not follow the input transition: a parent driver slower than `sg13g2_buf_4` can make a setup arc slightly optimistic. The earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which OpenSTA reads as two arcs; another timer may keep only the latest. The typical views are read back but not judged.
-- The `[frozen]` tables of ECO 1 and ECO 2 name cells of the release builds (moved cells, the clock twins' sinks). A rebuild of releases 1.1 and 1.2 that differs in any cell, such as one at another thread count, needs them written again.
-- ECO 2's own timing reads the top's fast-corner port paths about 11 ps apart from sign-off (one port-budget register for both corners in one session, run eco2_00); the top's hold margin of 0.05 ns covers it.
+- Release 2.0 is not signed off at the top, and `signoff run --release` was not run on the top of clean_11. The fix of the clock pin slew (commit 1b67e5a) was judged at the tree stage only, and the next clean run must show it together with the two own-check misses above, whose margins are a few picoseconds.
+- The tile's netlist and DEF differ between runs at one thread count: clean_08's tile netlist equalled grade_02's, with a few routed segments apart, and clean_11's tile, whose SDC text had changed in the flow's mode by order only, differs in 242 netlist lines. Sign-off figures stayed within 0.04 ns.
+- The timing views' clock-to-output arcs read up to 3 ps earlier than the netlists (within the 10 ps rule), the check arcs are single values that do not follow the input transition, and the earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which another timer may read as one arc.
 
 ## Releases
 
-- **1.3**: run `clean_06` at commit 528756e, first made by run `eco2_02` on clean_05's databases. ECO 2 on release 1.1's routed tile and release 1.2's routed top, with Liberty 0.1.4; SIGNOFF PASS at both levels, and `--release` PASS in eco2_02; views in `build/handoff-1.3`, read back and judged under derates.
-- **1.2**: run `clean_05` at commit 959d19a. ECO 1 on release 1.1's routed top; SIGNOFF PASS and `--release` PASS at the tile and at the ECO's top; views in `build/handoff-1.2`.
-- **1.1**: run `clean_04` at commit 7c39858, rebuilt unchanged by clean_05; both levels signed off with `signoff run --release`; views in `build/handoff`.
+- **2.0**: run `clean_07` at commit 40e1d00 (not signed off at the top), the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
+- **1.3**: run `clean_06` at commit 528756e. Release 1.2 with ECO 2, which signed both levels off with Liberty 0.1.4.
+- **1.2**: run `clean_05` at commit 959d19a. Release 1.1 with ECO 1, the error record's cause code.
+- **1.1**: run `clean_04` at commit 7c39858. Both levels signed off with the platform's Liberty 0.1.3.
 - **1.0**: run `clean_01`, whose top was not signed off (its electrical check failed).
 
-## ECO 2
+## Rebuilding releases 1.1 to 1.3
 
-ECO 2 changes no RTL. `make eco2-tile` and `make eco2-top` run `eco/eco2_repair.tcl` on release 1.1's routed tile and on release 1.2's routed top, each with the level's own flow settings and the kit's Liberty (`eco/eco2_tile.mk`, `eco/eco2_top.mk`). It times on the flow's extraction with sign-off's port budgets (`eco/eco2_extract.tcl`), gives the clock drivers whose edge is too slow with 0.1.4 a twin that takes half their registers, sizes cells in place for setup before it buffers, repairs hold and electrical, and routes the changed nets again with every release cell locked. At the top it first takes the tile pins' antenna areas from ECO 2's tile abstract. `signoff/sss_tile_eco2.toml` and `signoff/sss_top_eco2.toml` sign the levels off with their locked limits, the kit's Liberty at the three default corners (and the kit's SRAM Liberty at the top) and `[frozen]` tables whose starts are the release databases. What the chip team sees change, the library revision, how to derate the views and their antenna data are in doc/integration.rst, section "ECO 2".
+Releases 1.1, 1.2 and 1.3 are built from their release commit, e7cb853. That commit holds everything that this line no longer carries: release 1.1's frozen RTL, the ECO 1 patch and the ECO 2 stages in `eco/`, the sign-off configurations of both ECOs, and the `make` targets that chain them. It also holds its own copy of the locked limits, testbench and cases, with the clock at 8.695 ns. Sign-off's `lock` check compares a checkout with the locked files of the machine it runs on, which for this line are release 2.0's. The rebuild must therefore run where no locked files are installed, so that `lock` reads not applicable, as it did in run clean_01.
 
-## ECO 1
+In a fresh clone with an empty build folder:
 
-ECO 1 is the patch `eco/eco1_error_cause.patch` (RTL, reference model, testbench and cases), which `make eco1-source` applies to a copy in `build/eco1/source`, and the scripted stage `make eco1` (`eco/eco1_physical.tcl`) on release 1.1's routed top: the patched RTL is synthesized with the top's own settings, the six new registers' fan-in cones are copied in by register name, the new scan flops are stitched into four of the top's chains, the new cells are legalized with every release cell locked, the touched nets are rerouted, and hold and electrical are repaired on the extraction. `signoff/sss_top_eco1.toml` signs it off with the top's locked limits and a `[frozen]` table whose start is release 1.1's routed top. The tile is untouched. What the chip team sees change is in doc/integration.rst, section "ECO 1".
+    git clone <repository> sss-release-1.3
+    cd sss-release-1.3
+    git checkout e7cb853
+    make signoff SIGNOFF_FLAGS=--record
+    git diff --exit-code runs/signoff.csv
+
+Leave `NUM_CORES` and `TOP_CORES` at their default of 8. Another thread count gives other databases, and the `[frozen]` tables of ECO 1 and ECO 2 name cells of the 8-thread build. The byte-for-byte figures below also need the tools that run clean_06 logged (OpenROAD 26Q2, Yosys 0.69).
+
+At that commit `make signoff` rebuilds release 1.1's tile and top, runs ECO 1 and ECO 2 on them, signs off all five levels, runs each release's own checks and writes the three hand-offs: `build/handoff` (1.1), `build/handoff-1.2` and `build/handoff-1.3`. Run clean_06 did this at commit 528756e in 202 minutes. The commits from there to e7cb853 change only the order of the stages and the final test of `make signoff`, the documents and records, and the form of one script whose views came out the same.
+
+The rebuild must reproduce run clean_06:
+
+| Level | Release | Standard-cell Liberty | Sign-off | Setup / hold |
+|---|---|---|---|---|
+| `sss_tile` | 1.1 and 1.2 | 0.1.3 | SIGNOFF PASS | +0.046 / +0.068 ns |
+| `sss_top` | 1.1 | 0.1.3 | SIGNOFF PASS | +0.102 / +0.147 ns |
+| `sss_top_eco1` | 1.2 | 0.1.3 | SIGNOFF PASS | +0.189 / +0.150 ns |
+| `sss_tile_eco2` | 1.3 | 0.1.4 | SIGNOFF PASS | +0.017 / +0.036 ns |
+| `sss_top_eco2` | 1.3 | 0.1.4 | SIGNOFF PASS | +0.049 / +0.076 ns |
+
+`record` reads not applicable, because the run writes its figures. The `git diff` must then find `runs/signoff.csv` unchanged, as in clean_06, where the 15 figures of every level came out equal to the committed rows.
+
+Release 1.1's final netlists and DEF files must come out byte-identical to clean_06's, which were byte-identical to clean_05's:
+
+| File | sha256 in run clean_06 |
+|---|---|
+| `build/orfs/results/ihp-sg13g2/sss_tile/base/6_final.v` | `077252c60a39c4f227114e50eadeec50b752ab65f924755c08200be9a99316d4` |
+| `build/orfs/results/ihp-sg13g2/sss_tile/base/6_final.def` | `561c59ed0bf22c9ea2f49c52b6279b00b728b88f8892f71da8d9e707388166c6` |
+| `build/flow_top/results/ihp-sg13g2/sss_top/base/6_final.v` | `1a44fe7ef395e82868a2dfbdadf60054f2d1bdbd74ec7c926bcbb933b5f29239` |
+| `build/flow_top/results/ihp-sg13g2/sss_top/base/6_final.def` | `2536984047e0eeb2d4d4602ece12c6595ae39562e3bd7bd400a8c5da437da0c6` |
+
+Every own check of the three releases and all three hand-offs must pass (read-back, and view accuracy of the slow and fast views), and `make signoff` must exit with status 0. Run clean_06 itself exited with 1 only because its last test took the empty `build/failed` folder for a failure. Commit 0820982 mends that test, which has not yet run from start to end.
 
 ## Using it
 
@@ -70,19 +101,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top), lock, design and bench on ECO 1's patched copy, lock and design on ECO 2's configurations, the tile through global placement with its placed check, `signoff run --early` on both levels, and the floorplan check with its failing case, all in `build/ci` and `build/signoff-ci`.
+It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top), the tile through global placement with its placed check, `signoff run --early` on both levels, and the floorplan check with its failing case, all in `build/ci` and `build/signoff-ci`.
 
     make signoff SIGNOFF_FLAGS=--record
 
-rebuilds both levels from the checkout to GDS at the releases' thread count (`NUM_CORES` and `TOP_CORES` default to 8), writes the tile's timing views one corner a session, and then runs the rest side by side as its inputs become ready (at most three stages at a time): the top's flow, ECO 1 on the rebuilt top, ECO 2 on the rebuilt tile and then on ECO 1's top, `signoff run` on each of the five levels, each release's own checks (`make checks`, `make eco1-checks`, `make eco2-checks`: four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and last `make handoff` for the three releases. A failed check is noted in `build/failed` and stops no other stage, and the target fails at the end if any did. Run clean_06 took 202 minutes for the three releases (clean_05, with releases 1.1 and 1.2 only and its stages one after the other, took 168). `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
+rebuilds both levels from the checkout to GDS at 8 threads (`NUM_CORES` and `TOP_CORES`), writes the tile's timing views one corner a session, and then runs the top's flow, `signoff run` on each level, the project's own checks (`make checks`: four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and `make handoff`. A failed check is noted in `build/failed` and stops no other stage, and the target fails at the end if any did. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
 
     make handoff
 
-needs the five sign-off runs under `build/signoff` and the ECOs' databases. It writes, for each level, GDS, abstract LEF with antenna areas, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF at both corners, SDC for each mode and the scan chain file, to `build/handoff` for release 1.1, `build/handoff-1.2` for release 1.2 and `build/handoff-1.3` for release 1.3, and reads every view back once (`make handoff-check`: LEF and Liberty in OpenROAD, SDC and SPEF on the netlist in OpenSTA, GDS in KLayout). `make view-accuracy` then times each level's slow and fast Liberty views against its netlist and SPEF, every arc at every port, under sign-off's derates (in release 1.2 the top's only, since its tile is release 1.1's). Release 1.3's views are characterized with Liberty 0.1.4, those of 1.1 and 1.2 with 0.1.3. `make handoff-1.1`, `handoff-1.2` and `handoff-1.3` write one release each. `make help` lists every target.
+writes, for each level, GDS, abstract LEF with antenna areas, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF at the three corners, SDC for each mode and the scan chain file into `build/handoff`, reads every view back once (`make handoff-check`), and times each level's Liberty views against its netlist and SPEF at every port (`make view-accuracy`). `make help` lists every target.
 
 ## Documents
 
-- `doc/spec.rst`: the specification (function, microarchitecture, size, changes to the plan, RTL freeze), with its chapters `doc/tile_mask.rst`, `doc/tile_distance.rst`, `doc/top.rst`, `doc/floorplan.rst` and `doc/flow.rst`.
+- `doc/spec.rst`: the specification (function, microarchitecture, size, changes to the plan, releases, the 125 MHz grade), with its chapters `doc/tile_mask.rst`, `doc/tile_distance.rst`, `doc/top.rst`, `doc/floorplan.rst` and `doc/flow.rst`.
 - `doc/interface.rst`: everything seen at the ports. `doc/integration.rst`: the integration notes for the chip team.
 - `doc/design_review.rst`: the review findings, their fixes and the tests or runs that cover them.
 - `doc/verification.rst`, `doc/checks.rst`, `doc/scan.rst`: testbench, own checks, scan.
