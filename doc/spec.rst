@@ -254,8 +254,8 @@ Releases 1.2 and 1.3 were made as ECOs, scripted edits of the routed databases o
      - A chip team times the block with the kit's library. Timed with 0.1.4, release 1.1's tile missed setup by 0.024 ns and release 1.2's top by 0.099 ns (run eco2_01).
    * - 2.0
      - 8.000 ns
-     - clean_11
-     - The 125 MHz grade of release 1.3 (section below), built from synthesis on with 0.1.4. The tile's input budgets are derived again.
+     - clean_11 (commit 40e1d00), the tile signed off, the top not (one clock pin's slew)
+     - The 125 MHz grade of release 1.3 (section below), built from synthesis on with 0.1.4. The tile's input budgets are derived again, and the top's stream clock and ``s_axis_tready`` register are reworked.
      - A drop-in replacement for release 1.3 at 125 MHz.
 
 125 MHz grade (release 2.0)

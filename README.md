@@ -12,7 +12,7 @@ Release 1.3 (run clean_06, commit 528756e) remains the signed-off build at 115 M
 
 ## Targets and results
 
-Release 2.0's figures are from run `clean_07` (runs/clean_07_release20.rst), release 1.3's from run `clean_06`. Both are timed with the kit's standard-cell Liberty 0.1.4, release 1.3 at its own 8.695 ns.
+Release 2.0's figures are from run `clean_11` (runs/clean_11_release20.rst), release 1.3's from run `clean_06`. Both are timed with the kit's standard-cell Liberty 0.1.4, release 1.3 at its own 8.695 ns. Misses are in bold.
 
 | Target | Specification (release 2.0) | Release 2.0 (clean_11) | Release 1.3 (clean_06) |
 |---|---|---|---|
@@ -44,11 +44,11 @@ Open, and not covered by the table:
 
 - Release 2.0 is not signed off at the top, and `signoff run --release` was not run on the top of clean_11. The fix of the clock pin slew (commit 1b67e5a) was judged at the tree stage only, and the next clean run must show it together with the two own-check misses above, whose margins are a few picoseconds.
 - The tile's netlist and DEF differ between runs at one thread count: clean_08's tile netlist equalled grade_02's, with a few routed segments apart, and clean_11's tile, whose SDC text had changed in the flow's mode by order only, differs in 242 netlist lines. Sign-off figures stayed within 0.04 ns.
-- The timing views' clock-to-output arcs read up to 3 ps earlier than the netlists (within the 10 ps rule), the check arcs are single values that do not follow the input transition, and the earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which another timer may read as one arc.
+- The timing views' clock-to-output arcs read up to 2 ps earlier than the netlists in run clean_11 (within the 10 ps rule), the check arcs are single values that do not follow the input transition, and the earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which another timer may read as one arc.
 
 ## Releases
 
-- **2.0**: run `clean_07` at commit 40e1d00 (not signed off at the top), the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
+- **2.0**: run `clean_11` at commit 40e1d00, not signed off at the top (one clock pin's slew), the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
 - **1.3**: run `clean_06` at commit 528756e. Release 1.2 with ECO 2, which signed both levels off with Liberty 0.1.4.
 - **1.2**: run `clean_05` at commit 959d19a. Release 1.1 with ECO 1, the error record's cause code.
 - **1.1**: run `clean_04` at commit 7c39858. Both levels signed off with the platform's Liberty 0.1.3.
