@@ -48,7 +48,8 @@ if {![info exists ::env(SSS_VIEWS)]} {
 # Every port is launched or captured by a register of sss_top. The budgets come from the flat
 # arrivals at the tile pins of release 1.3 timed at 8.000 ns (run grade_01): no input arrives
 # later than 2.8 ns after the mean of the tile's registers at the slow corner, and none earlier
-# than 0.29 ns before it at the fast corner, SRAM read data being the earliest. Outputs keep the
+# than 0.29 ns before it at the fast corner, SRAM read data being the earliest. The configuration
+# inputs and the read data were widened after runs clean_08 and clean_11 (below). Outputs keep the
 # 6.0 ns of release 1.3 (Tile flow and constraints, section Tile constraints).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -61,8 +62,16 @@ if {$mode eq "shift"} {
   set output_max 6.0
 }
 set input_min -0.25
-set memory_input_min -0.35
+set memory_input_min -0.45
 set output_min 0.0
+# The configuration inputs and the SRAM read data arrive earliest, and their arrivals move with
+# the top's tree to each tile pin: at the fast corner lane_config_valid came 0.157 ns before the
+# mean of tile 0's registers in run clean_08 and 0.257 ns before it in run clean_11, where tile
+# 0's registers were clocked 0.07 ns later, and the read data 0.241 and 0.325 ns before it. They
+# get 0.1 ns more than their earliest arrival so far. Their paths have time to spare for the hold
+# delay: 0.49 ns or more on lane_config_index and over 1 ns on the read data at 3.0 ns (slow
+# corner, run clean_11).
+set config_input_min -0.35
 
 # Lanes and configuration
 # The lane data go only to the line buffer and the configuration registers, with 1.7 ns or more
@@ -71,7 +80,8 @@ set output_min 0.0
 set lane_data_max [expr {$mode eq "func" ? 4.0 : $input_max}]
 set_input_delay {*}$outside -max $input_max [get_ports {lane_advance lane_config_*}]
 set_input_delay {*}$outside -max $lane_data_max [get_ports lane_data*]
-set_input_delay {*}$outside -min $input_min [get_ports {lane_advance lane_data* lane_config_*}]
+set_input_delay {*}$outside -min $input_min [get_ports {lane_advance lane_data*}]
+set_input_delay {*}$outside -min $config_input_min [get_ports lane_config_*]
 
 # Halo exchange
 set_input_delay {*}$outside -max $input_max [get_ports {west_in* east_in*}]

@@ -38,16 +38,31 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# SRAM read data arrives earliest, from the read register beside the macro.
+# SRAM read data and the configuration inputs arrive earliest: the read data from the read
+# register beside the macro, the configuration from the top's registers nearest the clk pin.
 [[timing.port]]
 name = "mem_read_data*"
+modes = ["func"]
+input_ns = [-0.45, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "mem_read_data*"
+modes = ["shift"]
+input_ns = [-0.45, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "lane_config_*"
 modes = ["func"]
 input_ns = [-0.35, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "mem_read_data*"
+name = "lane_config_*"
 modes = ["shift"]
 input_ns = [-0.35, 20.0]
 driver = "sg13g2_buf_4"

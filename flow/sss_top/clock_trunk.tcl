@@ -318,13 +318,15 @@ proc region_figures { regions members_name port_registers } {
 # registers (the south pins, and a few east ports placed in the south band) would then sit far
 # from the mean. A region gets buffers ahead of its sinks until its earliest port register comes
 # within 0.4 ns of the mean arrival of all the top's registers. Regions without port registers,
-# and late ones, are left as they are, which keeps the mean low. The stream regions are padded to
-# the nearest stage of 0.05 ns below the latest of them, so that the stream registers stay as
-# early as the trunk allows and close together inside the port window. The s_axis_tready
-# register's region is padded up to that level, not to the nearest stage: its path to the pin is
-# short, and sign-off times its hold from the mean (-0.025 ns at the tree stage of run grade_05
-# with the nearest stage). It sets no level of its own: counted in, it raised the level by one
-# pad for beat_valid, the latest stream register at 1.534 ns in run clean_08.
+# and late ones, are left as they are, which keeps the mean low. Every stream region is padded up
+# to 0.05 ns below the latest of them, so that the stream registers stay as early as the trunk
+# allows and close together inside the port window. Padded only to the nearest stage, the
+# unpadded regions came earliest in the routed top of run clean_11: a stream register 0.502 ns
+# before the mean against the 0.5 ns window, while the latest stream register had 0.134 ns to
+# spare below its 1.5 ns. The s_axis_tready register's region is padded up to that level too: its
+# path to the pin is short, and sign-off times its hold from the mean (-0.025 ns at the tree stage
+# of run grade_05 with the nearest stage). It sets no level of its own: counted in, it raised the
+# level by one pad for beat_valid, the latest stream register at 1.534 ns in run clean_08.
 set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
 set ready_register [get_full_name [get_cells -of_objects [get_property $ready_path startpoint]]]
 set stage_delay 0.12
@@ -348,10 +350,8 @@ foreach pass { 1 2 } {
   set window_start [expr { $total / $count - 0.4 }]
   dict for {name region} $regions {
     lassign [dict get $figures $name] mean number earliest
-    if { [string match clock_region_stream_* $name] && $ready_register in $members($name) } {
+    if { [string match clock_region_stream_* $name] } {
       set stages [expr { max(0, int(ceil(($stream_target - $mean) / $stage_delay))) }]
-    } elseif { [string match clock_region_stream_* $name] } {
-      set stages [expr { max(0, int(round(($stream_target - $mean) / $stage_delay))) }]
     } else {
       set stages [expr { max(0, int(ceil(($window_start - $earliest) / $stage_delay))) }]
     }
