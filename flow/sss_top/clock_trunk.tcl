@@ -326,7 +326,9 @@ proc region_figures { regions members_name port_registers } {
 # spare below its 1.5 ns. The s_axis_tready register's region is padded up to that level too: its
 # path to the pin is short, and sign-off times its hold from the mean (-0.025 ns at the tree stage
 # of run grade_05 with the nearest stage). It sets no level of its own: counted in, it raised the
-# level by one pad for beat_valid, the latest stream register at 1.534 ns in run clean_08.
+# level by one pad for beat_valid, the latest stream register at 1.534 ns in run clean_08. The
+# level is taken in the first pass alone, before any pad: the second pass only tops up the regions
+# that still lie below it, or each pass would raise the level to its latest padded region.
 set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
 set ready_register [get_full_name [get_cells -of_objects [get_property $ready_path startpoint]]]
 set stage_delay 0.12
@@ -338,12 +340,14 @@ foreach pass { 1 2 } {
   set figures [region_figures $regions members $port_registers]
   set total 0.0
   set count 0
-  set stream_target 0.0
+  if { $pass == 1 } {
+    set stream_target 0.0
+  }
   dict for {name values} $figures {
     lassign $values mean number
     set total [expr { $total + $mean * $number }]
     incr count $number
-    if { [string match clock_region_stream_* $name] && $ready_register ni $members($name) } {
+    if { $pass == 1 && [string match clock_region_stream_* $name] && $ready_register ni $members($name) } {
       set stream_target [expr { max($stream_target, $mean - 0.05) }]
     }
   }
