@@ -172,7 +172,7 @@ The clk pin stays in the middle of the south edge, where it serves the east regi
 Release 2.0 changes the branch in four ways, because with Liberty 0.1.4 from synthesis on the latest stream register reached 1.506 ns in the routed top (run grade_03) against the 1.5 ns limit, and ``s_axis_tready`` had 2.5 ns instead of 2.8 ns:
 
 - The stream regions have no region buffer. Once the spokes are built, each spoke's last stage drives its region's clock gates and free registers directly, and the region's pads go ahead of that stage, beside it. A region whose spoke has no stage of its own keeps its buffer.
-- The stream regions are padded to the nearest whole stage of 0.05 ns below the latest of them, in place of the stage below, so that they lie closer together inside the port window.
+- The stream regions are padded to the nearest whole stage of 0.05 ns below the latest of them, in place of the stage below, so that they lie closer together inside the port window. In the routed top of run clean_11 this left the unpadded regions earliest: a stream register 0.502 ns before the mean of the top's registers against the 0.5 ns window, while the latest stream register had 0.134 ns to spare below 1.5 ns. Since then every stream region is padded up to that level (a whole stage or more), and the level is taken in the balance's first pass, before any pad, since each later pass would otherwise raise it to its latest padded region. On clean_11's placement the tree stage then put the stream regions at 1.557 to 1.616 ns (placement parasitics), against 1.462 to 1.566 ns with the nearest stage.
 - The region of the ``s_axis_tready`` register is padded up to the level of the other stream regions, not to the nearest stage. With the register at its pin its path to the pin is short, and sign-off times its hold from the mean: placed earlier, by the window rule or to the nearest stage, it read -0.025 ns of hold at the tree stage (run grade_05). The flow's own mode times the port from its ideal edge at both bounds, 2.7 ns at most, which the repair's 0.3 ns setup margin holds to 2.4 ns, and 1.0 ns at least, which stands for the mean at the fast corner, so that hold repair pads the port.
 - The stream gates take TVALID with TREADY as their enable, and the gating check sits at each gate's clock pin, about 0.3 ns ahead of its registers. ``repair_design`` had driven the 36 clones along the west column through a chain of eight buffers of 0.77 ns (run grade_02). The buffers that feed only these enables are removed, and the enable is driven through one ``sg13g2_buf_16`` beside its driver and one ``sg13g2_buf_8`` for every 8 gates, at their centre.
 

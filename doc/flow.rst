@@ -130,11 +130,24 @@ Input                          Latest, slow corner  Earliest, fast corner
 The budgets:
 
 - An input arrives no later than 2.795 ns (``rst_n``). The maximum input delay is **3.0 ns**, which covers every latest arrival with 0.2 ns or more, and the tile keeps 8.000 - 0.26 - 3.0 = 4.74 ns from the pin to its registers.
-- SRAM read data arrives earliest, at -0.284 ns, from the read data register beside its macro. Every other input arrives at -0.191 ns or later. The minimum input delay is **-0.25 ns**, which covers every earliest arrival but that of SRAM read data with 0.06 ns or more, and **-0.35 ns** on ``mem_read_data``, 0.066 ns below its arrival.
+- SRAM read data arrives earliest, at -0.284 ns, from the read data register beside its macro. Every other input arrives at -0.191 ns or later. The minimum input delay was set at **-0.25 ns**, which covers every earliest arrival but that of SRAM read data with 0.06 ns or more, and **-0.35 ns** on ``mem_read_data``, 0.066 ns below its arrival. The built tops then moved these arrivals with their trees to the tile pins (below), and the configuration inputs and the read data were given 0.1 ns more: **-0.35 ns** on ``lane_config_index`` and ``lane_config_valid``, and **-0.45 ns** on ``mem_read_data``.
 - An output gives the top 4.9 ns from the tile pin to its register's setup, and the tile's register launches up to 1.1 ns late, so the output delay stays **6.0 ns**, and the tile keeps 8.000 - 0.26 - 6.0 = 1.74 ns from its register to the pin. Every tile output comes from a register. In grade_01 no top path from or to a tile pin had less than 0.5 ns of setup slack at 8.000 ns.
 - The minimum output delay stays **0 ns**. The top's hold repair, judged by its sign-off at the fast corner in both modes, carries the paths from the tile outputs (review case C1).
 
 Until release 1.3 the inputs had 3.5 ns and -0.5 ns. The -0.5 ns asked for about 0.2 to 0.3 ns more hold than any input needs, and the tile's own run repaired hold against it with delay cells on the inputs. Those cells sit on the tile's worst setup path at 8.000 ns, ``lane_config_index[0]`` to ``u_config/u_word0_gate/u_gate_clone1/GATE`` at -0.678 ns in grade_01: three ``sg13g2_dlygate4sd3_1`` (``hold11788``, ``hold11517`` and ``u_config/hold11518``) of 2.24 ns at the slow corner, after an input delay of 3.5 ns. A smaller clock step in the top would not remove them, since they are sized in the tile's own run (review finding 15). With the new budgets the tile's hold is repaired again, and the path also gains 0.5 ns of input delay. In the tile of run grade_02 it keeps one delay cell of 0.841 ns and +0.620 ns of setup slack.
+
+The earliest arrivals move with the top's clock tree, since each tile pin has its own spoke and the budgets count from the mean of that tile's registers. Flat timing at the fast corner of the release runs found:
+
+=======================  ======================  ======================  ==============
+Input                    clean_08                clean_11                minimum delay
+=======================  ======================  ======================  ==============
+``lane_config_valid``    -0.157 ns (tile 0)      -0.257 ns (tile 0)      -0.35 ns
+``lane_config_index``    -0.145 ns (tile 0)      -0.246 ns (tile 0)      -0.35 ns
+``mem_read_data``        -0.241 ns (tile 0)      -0.325 ns (tile 0)      -0.45 ns
+``lane_data``            -0.146 ns (tile 0)      -0.194 ns (tile 0)      -0.25 ns
+=======================  ======================  ======================  ==============
+
+In clean_11 tile 0's registers were clocked 0.07 ns later than in clean_08 (mean 1.072 against 1.003 ns at the fast corner), and ``lane_config_valid`` came 7 ps before its budget of -0.25 ns, while flat hold was met with +0.082 ns. The configuration inputs and the read data therefore get 0.1 ns more than their earliest arrival so far. Their paths have room for the added hold delay: at the slow corner of clean_11's tile, ``lane_config_index`` had 0.486 ns of setup slack or more at 3.0 ns, and no path from ``mem_read_data`` had less than 1 ns. ``lane_advance``, the tile's worst setup input (+0.110 ns in clean_11), keeps -0.25 ns: it arrived no earlier than -0.031 ns.
 
 In shift mode the budgets are 20 ns in and out, with the same minimums, and 24 ns on ``rst_n``. In shift the top's ``rst_n`` port reaches the tiles through the top's test mode bypass alone, after the 20 ns that the top gives the port and about 2.6 ns of the top's own path: flat timing of grade_01 measured 22.6 ns from the mean of the tile's registers. The budgets also stand in ``signoff/sss_tile.toml`` as the tile's ``[[timing.port]]`` entries. Flat timing of both levels (``make flat-timing``) holds every tile input to them at both corners: the latest arrival within the maximum input delay at the slow corner, and the earliest no earlier than the minimum at the fast corner.
 

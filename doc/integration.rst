@@ -12,7 +12,7 @@ Release 2.0 is built afresh from the RTL, so every view of both levels is new. F
 
 - ``clk`` runs at 125 MHz (8.000 ns) in functional mode, against 115 MHz (8.695 ns). Shift stays at 40 ns.
 - The stream budget is 65% of the cycle, so ``s_axis_*`` inputs and ``s_axis_tready`` get 5.20 ns in place of 5.65 ns, and ``s_axis_tready`` must reach its pin within 2.5 ns of the ``clk`` pin in place of 2.8 ns. The site, status and other port budgets keep their nanoseconds (section Budgets).
-- The tile's port budgets were derived again (inputs 3.0 ns, at the earliest -0.25 ns and -0.35 ns on SRAM read data). They lie inside the block and change nothing at its ports.
+- The tile's port budgets were derived again (inputs 3.0 ns, at the earliest -0.25 ns, -0.35 ns on the configuration inputs and -0.45 ns on SRAM read data). They lie inside the block and change nothing at its ports.
 - The function, with the error record's cause code, the ports, the pin positions, the outline, the supply straps and the cycle counts (2,048 cycles to ingest a map, the last record within 2,600 cycles of its last beat, the edges of ``s_axis_tready``) are those of release 1.3.
 - Power rises with the frequency (section "IR drop and power").
 - Every view is characterized with the kit's standard-cell Liberty, revision 0.1.4, as in release 1.3, now from synthesis on. View accuracy judges the slow, typical and fast views, where release 1.3 read its typical views back without judging them.

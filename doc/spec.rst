@@ -291,7 +291,7 @@ We keep every budget that is stated in nanoseconds, so no port of release 2.0 is
 - The site and status budgets are given as 3.9 ns. Scaled with the period to 45% of the cycle they would be 3.60 ns, and a ``site_data`` output would then pass sign-off with 8.000 - 3.60 - 0.26 = 4.14 ns after the mean clock arrival, where the chip's 3.9 ns leaves 3.84 ns (review finding 14). The other functional ports keep the 4.35 ns of release 1.3 for the same reason, where scaling would give 4.00 ns.
 - The gridder uses ``s_axis_tready`` straight from the boundary, so the bound from the ``clk`` pin is what the cycle leaves after the stream budget and the setup uncertainty: 8.000 - 5.20 - 0.26 = 2.54 ns, rounded down to 2.5 ns to cover the OCV on the path. The same rule gives 2.785 ns at 8.695 ns, the requirements' 2.8 ns.
 - The SRAM's read access is 6.4 to 6.6 ns at the slow corner. The read data register beside each macro keeps 8.000 - 0.26 - 1.05 x 6.6 = 0.81 ns for its setup, the skew between the macro's clock pin and its own and the wire. The macro's clock pin and the register must therefore share one clock leaf, with no logic between the macro's outputs and the register.
-- The tile's port budgets are derived from measured arrivals at the tile pins, in Tile flow and constraints, section Tile constraints: 3.0 ns in (-0.25 ns at the earliest, -0.35 ns on ``mem_read_data``) and 6.0 ns out (0 ns at the earliest).
+- The tile's port budgets are derived from measured arrivals at the tile pins, in Tile flow and constraints, section Tile constraints: 3.0 ns in (-0.25 ns at the earliest, -0.35 ns on ``lane_config_index`` and ``lane_config_valid``, -0.45 ns on ``mem_read_data``) and 6.0 ns out (0 ns at the earliest).
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
@@ -350,6 +350,8 @@ Change                                              Reason                      
 ==================================================  ==============================================================  ================================================
 tile inputs 3.0 ns at most, -0.25 ns at the         the flat arrivals at the tile pins (review finding 15)          grade_01 (measured), grade_02 (the tile)
 earliest, ``mem_read_data`` -0.35 ns
+configuration inputs -0.35 ns and                   the earliest arrivals moved with the top's tree: 7 ps           clean_08, clean_11 (flat timing)
+``mem_read_data`` -0.45 ns at the earliest          past -0.25 ns on ``lane_config_valid`` in clean_11
 tile ``rst_n`` 24 ns in shift                       the top's 20 ns shift budget plus 2.6 ns of bypass path         grade_01 (flat timing)
 ``s_axis_tready`` register held beside its pin      the pin is 2.5 ns from ``clk``, and the register sat 600 um     grade_01, grade_03
 through global placement, and timed from the        away
@@ -357,6 +359,8 @@ through global placement, and timed from the        away
 stream regions without region buffers, balanced     the latest stream register at 1.506 ns against 1.5 ns           grade_03, grade_05
 to the nearest stage, the ``s_axis_tready``
 region up to their level
+every stream region padded up to the stream         a stream register 0.502 ns before the top's mean against        clean_11
+level, the level taken before any pad               the 0.5 ns port window, the latest 0.134 ns inside 1.5 ns
 stream gates' enable driven by a two-level tree     a chain of eight buffers took 0.77 ns of the TVALID path        grade_02, grade_05
 ==================================================  ==============================================================  ================================================
 
