@@ -50,14 +50,14 @@ reran only the routing stage of run 5 (same global route)::
     [INFO RSZ-0035] Found 2 fanout violations.
     [INFO ANT-0002] Found 0 net violations.
 
-==============================  ==============  ==============
-Figure                          run 5           run 6
-==============================  ==============  ==============
-ECO hold buffers                50              12
-setup, slow corner              -0.190 (sign-off)  +0.263 (flow, extracted)
-hold, fast corner               +0.067 (sign-off)  +0.056 (flow, extracted)
-antenna nets                    3 (sign-off)    0 (router's check)
-==============================  ==============  ==============
+==============================  ==================  ========================
+Figure                          run 5               run 6
+==============================  ==================  ========================
+ECO hold buffers                50                  12
+setup, slow corner              -0.190 (sign-off)   +0.263 (flow, extracted)
+hold, fast corner               +0.067 (sign-off)   +0.056 (flow, extracted)
+antenna nets                    3 (sign-off)        0 (router's check)
+==============================  ==================  ========================
 
 Run 6 was not signed off on its own. The clean ``make signoff`` run builds the tile again from
 the checkout with the same flow and signs it off.

@@ -31,7 +31,7 @@ net for one to leave. The lookup now goes through ``sta::sta_to_db_net``, and a 
 database net stops the step.
 
 Sign-off (``make signoff-tile``, ``make signoff-top``)
------------------------------------------------------
+-------------------------------------------------------
 
 =========================  =====================  =====================
 Figure                     clean_01               top_07
