@@ -101,3 +101,10 @@ export SSS_ECO_SETUP_MARGIN = 0.1
 # 0.08 ns plus that.
 export SSS_ECO_HOLD_MARGIN = 0.15
 export SSS_ECO_CLOCK_SLEW = 0.2
+# The ECO balances the port registers on the routed top's extraction (port_balance.tcl): within
+# 0.40 ns of the mean of the top's registers, against sign-off's 0.5 ns, since the flow's
+# extraction and sign-off's read the offset 0.02 ns apart in runs clean_11 and clean_12 and the
+# later repair rounds move the clock by a few picoseconds; and the stream registers within
+# 1.42 ns of clk, against the clock report's 1.5 ns.
+export SSS_PORT_OFFSET = 0.40
+export SSS_STREAM_LIMIT = 1.42

@@ -90,6 +90,14 @@ split_clock_drivers twin
 # repair starts from (EST-0104).
 eco_extract
 
+# PORT REGISTERS
+# The port registers are balanced on the extraction (port_balance.tcl), and the extraction is
+# made again if that changed the netlist.
+source [file join [file dirname [file normalize [info script]]] port_balance.tcl]
+if { $port_balance_changes } {
+  eco_extract
+}
+
 # REPAIR
 # The s_axis_tready path stays out of repair: its bound from the clk pin leaves no room for a hold
 # cell.

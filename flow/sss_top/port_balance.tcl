@@ -1,0 +1,213 @@
+# PORT REGISTER BALANCE ON THE EXTRACTION
+# Sign-off holds every register on a path from or to a port within 0.5 ns of the mean clock
+# arrival of the top's registers, and the clock report the stream registers within 1.5 ns of
+# clk. The region balance of the tree stage works on placement parasitics, which read the stream
+# spokes 0.2 to 0.32 ns late and its pads early, by a different amount on each spoke. In run
+# clean_12 two stream gate clones of two registers each, estimated among the latest stream
+# registers, came earliest once routed (1.144 ns, against a mean of 1.666 ns in the flow's
+# extraction; 0.502 ns in sign-off's port window), and beat_valid, padded by eight buffers from
+# beside the clk pin, came at 1.536 ns.
+# Here, on the routed top's extraction, each clock driver of a port register is judged:
+# - one whose earliest port register lies more than SSS_PORT_OFFSET before the mean gets
+#   buffers between it and its loads, as many as bring that register inside the offset while its
+#   latest register stays within its limit: SSS_PORT_OFFSET after the mean, and for a stream
+#   register SSS_STREAM_LIMIT too. Only a driver whose loads are all registers is padded, so that
+#   no other branch moves.
+# - one whose latest port register lies beyond its limit loses pads of the tree stage from the
+#   chain straight above it (clock_pad_* buffers with no other load), as many as bring it inside
+#   while its earliest port register stays inside the offset.
+# The ECO's extraction, repairs and route that follow take the changes in. Sourced by eco.tcl with
+# the functional mode read and the extraction loaded; sets port_balance_changes.
+set port_offset $::env(SSS_PORT_OFFSET)
+set stream_limit $::env(SSS_STREAM_LIMIT)
+# A sg13g2_buf_4 driving a gate clone's registers, as a pad of the region balance on the routed
+# tops: 0.08 to 0.10 ns (runs clean_11 and clean_12).
+set pad_delay 0.08
+set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+set block [ord::get_db_block]
+
+# Late rising arrival at each register's clock pin, as the clock report takes it: clock gates and
+# macros are left out.
+set arrival {}
+set clock_pin {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  if { [$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]] } {
+    continue
+  }
+  set value [get_property $pin arrival_max_rise]
+  if { $value eq "" } {
+    continue
+  }
+  dict set arrival [get_full_name $cell] $value
+  dict set clock_pin [get_full_name $cell] $pin
+}
+if { ![dict size $arrival] } {
+  error "port_balance: no register with a clock arrival"
+}
+set total 0.0
+foreach value [dict values $arrival] {
+  set total [expr { $total + $value }]
+}
+set mean [expr { $total / [dict size $arrival] }]
+
+# Port registers, with the functional case analysis that eco_mode func has set: the stream
+# registers from the s_axis_ ports, the others from every other port but clk.
+proc port_balance_registers { ports } {
+  set found {}
+  set inputs [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  if { [llength $inputs] } {
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      dict set found [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+    }
+  }
+  if { [llength $outputs] } {
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      dict set found [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+    }
+  }
+  return $found
+}
+set stream [port_balance_registers s_axis_*]
+set ports [dict merge [port_balance_registers [all_inputs -no_clocks]] [port_balance_registers [all_outputs]]]
+
+# Drivers of the port registers' clock nets, with their figures.
+set window_start [expr { $mean - $port_offset }]
+set drivers {}
+dict for {name unused} $ports {
+  if { ![dict exists $arrival $name] } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [dict get $clock_pin $name]] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      dict set drivers [[$iterm getInst] getName] $iterm
+    }
+  }
+}
+
+# The pads of the tree stage straight above a driver, nearest first: each a clock_pad_* buffer
+# whose output feeds only the next stage down.
+proc port_balance_chain { inst } {
+  set chain {}
+  while { 1 } {
+    set input [$inst findITerm A]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    set net [$input getNet]
+    set above "NULL"
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set above [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr sinks
+      }
+    }
+    if { $above == "NULL" || $sinks != 1 || ![string match clock_pad_* [$above getName]] } {
+      break
+    }
+    lappend chain $above
+    set inst $above
+  }
+  return $chain
+}
+
+set padded 0
+set padded_drivers 0
+set removed 0
+set port_balance_changes 0
+dict for {driver_name output} $drivers {
+  set net [$output getNet]
+  set loads {}
+  set earliest 1e9
+  set latest 0.0
+  set limit [expr { $mean + $port_offset }]
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lappend loads $iterm
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if { ![dict exists $arrival $name] } {
+      set registers_only 0
+      continue
+    }
+    set value [dict get $arrival $name]
+    set latest [expr { max($latest, $value) }]
+    if { [dict exists $ports $name] } {
+      set earliest [expr { min($earliest, $value) }]
+    }
+    if { [dict exists $stream $name] } {
+      set limit [expr { min($limit, $stream_limit) }]
+    }
+  }
+  if { $earliest < $window_start } {
+    # Early: pads below the driver.
+    set wanted [expr { int(ceil(($window_start - $earliest) / $pad_delay)) }]
+    set room [expr { int(floor(($limit - $latest) / $pad_delay)) }]
+    set stages [expr { max(0, min($wanted, $room)) }]
+    utl::info FLW 80 [format "%-44s %2d loads, %.3f to %.3f ns, early: %d of %d pads added (window %.3f to %.3f ns)" \
+      $driver_name [llength $loads] $earliest $latest $stages $wanted $window_start $limit]
+    if { !$registers_only } {
+      utl::warn FLW 81 "$driver_name also drives a cell other than a register: not padded"
+      continue
+    }
+    if { $stages < $wanted } {
+      utl::warn FLW 82 "$driver_name: room for $stages of $wanted pads below its limit"
+    }
+    lassign [[$output getInst] getLocation] x y
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set pad_name "port_pad_[incr padded]"
+      set pad [odb::dbInst_create $block $pad_master $pad_name]
+      set pad_net [odb::dbNet_create $block "${pad_name}_clk"]
+      $pad_net setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $pad_net
+      }
+      [$pad findITerm A] connect $net
+      [$pad findITerm X] connect $pad_net
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set net $pad_net
+      incr port_balance_changes
+    }
+    if { $stages } {
+      incr padded_drivers
+    }
+  } elseif { $latest > $limit } {
+    # Late: pads of the tree stage above the driver taken out.
+    set chain [port_balance_chain [$output getInst]]
+    set wanted [expr { int(ceil(($latest - $limit) / $pad_delay)) }]
+    set room [expr { int(floor(($earliest - $window_start) / $pad_delay)) }]
+    set stages [expr { max(0, min($wanted, $room, [llength $chain])) }]
+    utl::info FLW 84 [format "%-44s %2d loads, %.3f to %.3f ns, late: %d of %d pads taken out, %d above it (window %.3f to %.3f ns)" \
+      $driver_name [llength $loads] $earliest $latest $stages $wanted [llength $chain] $window_start $limit]
+    if { $stages < $wanted } {
+      utl::warn FLW 85 "$driver_name: $stages of $wanted pads can be taken out"
+    }
+    foreach pad [lrange $chain 0 [expr { $stages - 1 }]] {
+      set pad_input [[$pad findITerm A] getNet]
+      set pad_output [[$pad findITerm X] getNet]
+      foreach iterm [$pad_output getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $pad_input
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_output
+      incr removed
+      incr port_balance_changes
+    }
+  }
+}
+utl::info FLW 83 [format "port balance: mean %.3f ns over %d registers, window %.3f to %.3f ns (stream %.3f ns), %d port registers (%d stream) on %d drivers, %d drivers padded with %d buffers, %d pads taken out" \
+  $mean [dict size $arrival] $window_start [expr { $mean + $port_offset }] $stream_limit [dict size $ports] [dict size $stream] [dict size $drivers] $padded_drivers $padded $removed]
