@@ -153,14 +153,14 @@ dict for {driver_name output} $drivers {
     set wanted [expr { int(ceil(($window_start - $earliest) / $pad_delay)) }]
     set room [expr { int(floor(($limit - $latest) / $pad_delay)) }]
     set stages [expr { max(0, min($wanted, $room)) }]
-    utl::info FLW 80 [format "%-44s %2d loads, %.3f to %.3f ns, early: %d of %d pads added (window %.3f to %.3f ns)" \
+    utl::info FLW 90 [format "%-44s %2d loads, %.3f to %.3f ns, early: %d of %d pads added (window %.3f to %.3f ns)" \
       $driver_name [llength $loads] $earliest $latest $stages $wanted $window_start $limit]
     if { !$registers_only } {
-      utl::warn FLW 81 "$driver_name also drives a cell other than a register: not padded"
+      utl::warn FLW 91 "$driver_name also drives a cell other than a register: not padded"
       continue
     }
     if { $stages < $wanted } {
-      utl::warn FLW 82 "$driver_name: room for $stages of $wanted pads below its limit"
+      utl::warn FLW 92 "$driver_name: room for $stages of $wanted pads below its limit"
     }
     lassign [[$output getInst] getLocation] x y
     for { set stage 0 } { $stage < $stages } { incr stage } {
@@ -188,10 +188,10 @@ dict for {driver_name output} $drivers {
     set wanted [expr { int(ceil(($latest - $limit) / $pad_delay)) }]
     set room [expr { int(floor(($earliest - $window_start) / $pad_delay)) }]
     set stages [expr { max(0, min($wanted, $room, [llength $chain])) }]
-    utl::info FLW 84 [format "%-44s %2d loads, %.3f to %.3f ns, late: %d of %d pads taken out, %d above it (window %.3f to %.3f ns)" \
+    utl::info FLW 94 [format "%-44s %2d loads, %.3f to %.3f ns, late: %d of %d pads taken out, %d above it (window %.3f to %.3f ns)" \
       $driver_name [llength $loads] $earliest $latest $stages $wanted [llength $chain] $window_start $limit]
     if { $stages < $wanted } {
-      utl::warn FLW 85 "$driver_name: $stages of $wanted pads can be taken out"
+      utl::warn FLW 95 "$driver_name: $stages of $wanted pads can be taken out"
     }
     foreach pad [lrange $chain 0 [expr { $stages - 1 }]] {
       set pad_input [[$pad findITerm A] getNet]
@@ -209,5 +209,5 @@ dict for {driver_name output} $drivers {
     }
   }
 }
-utl::info FLW 83 [format "port balance: mean %.3f ns over %d registers, window %.3f to %.3f ns (stream %.3f ns), %d port registers (%d stream) on %d drivers, %d drivers padded with %d buffers, %d pads taken out" \
+utl::info FLW 93 [format "port balance: mean %.3f ns over %d registers, window %.3f to %.3f ns (stream %.3f ns), %d port registers (%d stream) on %d drivers, %d drivers padded with %d buffers, %d pads taken out" \
   $mean [dict size $arrival] $window_start [expr { $mean + $port_offset }] $stream_limit [dict size $ports] [dict size $stream] [dict size $drivers] $padded_drivers $padded $removed]
