@@ -243,7 +243,7 @@ times the tiles by their Liberty views, reports -0.230 ns on the tiles' score ou
 count the ``sg13g2_buf_4`` driver that the tile's SDC puts on ``clk`` into every arc, which makes
 their outputs late and their hold checks early.
 
-The table above is of the runs in which the checks were written. ``make checks`` runs every check on release 2.0 in its release run, and the results of run clean_11 are in its run record and in the integration notes. The checks of releases 1.1 to 1.3 (``make eco1-checks`` and ``make eco2-checks`` at commit e7cb853) passed in run clean_06.
+The table above is of the runs in which the checks were written. ``make checks`` runs every check on release 2.0 in its release run, and the results of run clean_13, in which every check passed, are in its run record and in the integration notes. The checks of releases 1.1 to 1.3 (``make eco1-checks`` and ``make eco2-checks`` at commit e7cb853) passed in run clean_06.
 
 Timing view accuracy
 --------------------

@@ -125,8 +125,8 @@ The plan was reviewed against the requirements before design work started, by wo
    * - 15
      - At 8.000 ns the tile's path from ``lane_config_index[0]`` to the configuration word gates misses setup by 0.678 ns (grade_01) and carries 2.24 ns of delay cells that the tile's own run sized against an input hold budget of -0.5 ns. A smaller clock step in the top leaves that run and its padding unchanged, and a shallower tile tree frees only as much padding as it moves the capture.
      - medium
-     - The tile's input hold budget is taken from the flat arrivals at the fast corner with OCV (-0.25 ns, and -0.35 ns on ``mem_read_data``), flat timing holds the tile to it, and the tile's hold is repaired again against it. Early-clocked input registers, if any, go on the lane and configuration inputs only: on ``west_in`` and ``east_in`` they would make L = 3, the wavefront offset 19 cycles, tile 3's skew buffer 57 cycles and the east distance's spare 7 cycles.
-     - the tile's sign-off hold at the fast corner; ``make flat-timing``, which holds every tile input to the budgets at both corners; runs grade_01 and clean_11 (the path's delay cells before and after)
+     - The tile's input hold budget is taken from the flat arrivals at the fast corner with OCV (-0.25 ns, and -0.35 ns on ``mem_read_data``; after runs clean_08 and clean_11, -0.35 ns on the configuration inputs and -0.45 ns on ``mem_read_data``), flat timing holds the tile to it, and the tile's hold is repaired again against it. Early-clocked input registers, if any, go on the lane and configuration inputs only: on ``west_in`` and ``east_in`` they would make L = 3, the wavefront offset 19 cycles, tile 3's skew buffer 57 cycles and the east distance's spare 7 cycles.
+     - the tile's sign-off hold at the fast corner; ``make flat-timing``, which holds every tile input to the budgets at both corners; runs grade_01 and clean_11 (the path's delay cells before and after); flat timing of clean_13 met every budget
    * - 16
      - A register inside the window file's 15 read muxes makes a row written in cycle n reach the ports in cycle n + 2, where the requirements make it readable on every port in cycle n + 1. Any added tile stage also delays the end of the backward pass, the rise of ``s_axis_tready`` after a map and the last record (2,437 to 2,438 cycles), while the plan promised release 1.3's cycle counts.
      - high

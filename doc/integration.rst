@@ -3,7 +3,7 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.000 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Release 2.0 is the current release, the 125 MHz grade of release 1.3 (the specification, section "125 MHz grade (release 2.0)"). Run clean_11 built both levels from a clean checkout in one ``make signoff``, signed them off, and wrote and judged their views with ``make handoff`` (``build/handoff``). The tile is signed off. The top is not: one clock pin's slew failed sign-off's clocks check, and two of the project's own checks missed by a few picoseconds (section Sign-off status). Figures below are release 2.0's from clean_11 unless they name another run. Release 1.3's figures come from its release run clean_06, and releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
+Release 2.0 is the current release, the 125 MHz grade of release 1.3 (the specification, section "125 MHz grade (release 2.0)"). Run clean_13 (commit a6c0cbf) built both levels from a clean checkout in one ``make signoff``, signed both off, ran the project's own checks, and wrote and judged their views with ``make handoff`` (``build/handoff``); ``signoff run --release`` then passed on both levels (section Sign-off status). Figures below are release 2.0's from clean_13 unless they name another run. Release 1.3's figures come from its release run clean_06, and releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
 
 Changes from release 1.3
 ------------------------
@@ -25,13 +25,13 @@ Sign-off status
 ==============================  ==========================  =========================  ====================  ==========
 Level                           Plain run                   ``--release``              Setup / hold          IR drop
 ==============================  ==========================  =========================  ====================  ==========
-sss_tile, release 2.0           PASS, 28 checks             PASS, 29 checks            +0.110 / +0.018 ns    0.100%
-sss_top, release 2.0            FAIL, 29 of 30 checks       not run                    +0.040 / +0.111 ns    0.245%
+sss_tile, release 2.0           PASS, 28 checks             PASS, 29 checks            +0.054 / +0.081 ns    0.101%
+sss_top, release 2.0            PASS, 30 checks             PASS, 31 checks            +0.119 / +0.064 ns    0.387%
 sss_tile, release 1.3           PASS, 29 checks             PASS, 30 checks            +0.017 / +0.036 ns    0.096%
 sss_top, release 1.3            PASS, 31 checks             PASS, 32 checks            +0.049 / +0.076 ns    0.211%
 ==============================  ==========================  =========================  ====================  ==========
 
-The top's failed check is the clock pin slew at the typical corner: 229.4 ps against 150 ps at the ``s_axis_tready`` register alone, which shared a clock net with ``beat_valid`` 1.2 mm away. The flow now keeps them apart, and no run has yet rebuilt the top with that change. The project's clock report put the earliest stream register 0.502 ns before the mean of the top's registers against 0.5 ns (sign-off's own port window read 0.480 ns), and flat timing found tile 0's ``lane_config_valid`` 7 ps earlier than the tile's hold budget, with flat hold met at +0.082 ns. The three misses are listed in ``signoff/pending``.
+Every project check passed in the same run: flat timing of both netlists (+0.119 ns setup and +0.064 ns hold, every tile input within the tile's budgets), the clock reports of both levels, the scan shift simulation, the four-state check, the window file share and the view accuracy check. ``signoff/pending`` is empty. The first release run of release 2.0, clean_11, had left the top unsigned: the ``s_axis_tready`` register's clock pin slew (229.4 ps against 150 ps at the typical corner), the port window of the clock report (0.502 ns) and one tile input 7 ps past its hold budget in flat timing. Run clean_12 cleared the first and the last and failed sign-off's port window (0.502 ns), which the top's ECO now balances on its extraction (the specification, section "125 MHz grade (release 2.0)").
 
 Setup is func mode at the slow corner and hold func mode at the fast corner, with sign-off's extraction and the top timing the tiles by their views. The checks cover setup and hold in both modes at every corner, DRC with the kit's deck and no waiver, LVS, antennas, static IR drop, clocks, the power grid, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's own checks cover flat timing of both netlists, the clock reports, the scan shift simulation, the four-state check, the window file share and the view accuracy check.
 
@@ -81,24 +81,25 @@ The budgets assume that every input is driven by an ``sg13g2_buf_4`` and that ev
 
 ``s_axis_tready`` must also reach its pin within 2.5 ns of the ``clk`` pin, insertion included, because the gridder uses it straight from the boundary (section Clock).
 
-The slow, typical and fast Liberty views give the setup and hold arcs of the inputs and the clock-to-output arcs of the outputs from the ``clk`` pin, at a 20 fF load. The inputs are given as the latest and the earliest arrival that the views allow at the pin, counted from the edge at the ``clk`` pin, and the outputs as the latest and the earliest clock-to-output. Worst bit of each group, run clean_11, in ns:
+The slow, typical and fast Liberty views give the setup and hold arcs of the inputs and the clock-to-output arcs of the outputs from the ``clk`` pin, at a 20 fF load. The inputs are given as the latest and the earliest arrival that the views allow at the pin, counted from the edge at the ``clk`` pin, and the outputs as the latest and the earliest clock-to-output. Worst bit of each group, run clean_13, in ns (setup and recovery arcs give the latest input, hold and removal arcs the earliest):
 
 =============================================  ============  =====  =====  =====
 Ports                                          Arc           slow   typ    fast
 =============================================  ============  =====  =====  =====
-``s_axis_tdata``                               latest in     7.294  7.533  7.654
-``s_axis_tdata``                               earliest in   0.873  0.615  0.475
-``s_axis_tvalid``                              latest in     7.198  7.406  7.540
-``s_axis_tuser``, ``s_axis_tlast``             latest in     7.440  7.624  7.703
-``s_axis_tlast``, worst of its group           earliest in   0.707  0.531  0.428
-``s_axis_tready``                              latest out    1.930  1.268  0.895
-``s_axis_tready``                              earliest out  1.686  1.104  0.770
-``site_ready``                                 latest in     7.602  7.726  7.780
-``site_ready``                                 earliest in   0.418  0.362  0.328
-``site_data``, ``site_valid``, ``status_*``    latest out    3.565  2.219  1.457
-``site_data``, ``site_valid``, ``status_*``    earliest out  1.906  1.238  0.860
-``rst_n``                                      latest in     5.906  6.644  7.061
-``rst_n``                                      earliest in   0.387  0.322  0.291
+``s_axis_tdata``                               latest in     7.407  7.600  7.692
+``s_axis_tdata``                               earliest in   0.873  0.622  0.483
+``s_axis_tvalid``                              latest in     7.074  7.320  7.475
+``s_axis_tvalid``                              earliest in   0.049  0.091  0.115
+``s_axis_tuser``, ``s_axis_tlast``             latest in     7.485  7.641  7.726
+``s_axis_tuser``, ``s_axis_tlast``             earliest in   0.236  0.248  0.244
+``s_axis_tready``                              latest out    1.953  1.281  0.899
+``s_axis_tready``                              earliest out  1.661  1.079  0.747
+``site_ready``                                 latest in     7.620  7.742  7.796
+``site_ready``                                 earliest in   0.440  0.380  0.345
+``site_data``, ``site_valid``, ``status_*``    latest out    3.683  2.290  1.501
+``site_data``, ``site_valid``, ``status_*``    earliest out  1.873  1.226  0.848
+``rst_n``                                      latest in     5.825  6.632  7.083
+``rst_n``                                      earliest in   0.372  0.307  0.276
 =============================================  ============  =====  =====  =====
 
 
@@ -109,22 +110,22 @@ Clock
 
 ``clk`` enters on Metal4 at x = 1,657.92 um on the south edge, in the channel between tiles 1 and 2. That is 119 um west of the middle of the edge, because the east region is wider than the west one. From there a buffered trunk runs along the south band and up the channel to the north band. Each tile's ``clk`` pin and each clock region of the top gets its own spoke, and the clock gates stand at the leaves. The tree is described in the specification, chapter "Top floorplan and power grid", section "Clock tree".
 
-Insertion at the slow corner, with sign-off's extraction, against the specification's limits: 4.6 ns for any register, 1.5 ns for the stream port registers, 0.5 ns between a port register and the mean of the top's registers, 2.5 ns from the ``clk`` pin to ``s_axis_tready``, and the allocations of 1.3 ns for the top's tree to a tile's ``clk`` pin and 1.4 ns for the tile's own tree:
+Insertion at the slow corner, with the flow's extraction of the final database, against the specification's limits: 4.6 ns for any register, 1.5 ns for the stream port registers, 0.5 ns between a port register and the mean of the top's registers, 2.5 ns from the ``clk`` pin to ``s_axis_tready``, and the allocations of 1.3 ns for the top's tree to a tile's ``clk`` pin and 1.4 ns for the tile's own tree:
 
 =====================================  ====================  ====================  ==========
 Figure                                 Release 2.0           Release 1.3           Limit
 =====================================  ====================  ====================  ==========
-top registers from the ``clk`` pin     1.123 to 1.893 ns     1.201 to 1.880 ns     4.6 ns
-mean of the top's registers            1.625 ns              1.651 ns
-stream port registers, latest          1.366 ns              1.500 ns              1.5 ns
-port registers from the mean           0.502 ns (miss)       0.450 ns              0.5 ns
-``clk`` pin to ``s_axis_tready``       2.042 ns              2.551 ns              2.5 ns
-top tree to a tile's ``clk`` pin       0.650 to 1.214 ns     0.645 to 1.171 ns     1.3 ns
-tile's own tree                        0.996 to 1.335 ns     1.037 to 1.339 ns     1.4 ns
-tile registers from the ``clk`` pin    up to 2.549 ns        up to 2.510 ns        4.6 ns
+top registers from the ``clk`` pin     1.228 to 1.950 ns     1.201 to 1.880 ns     4.6 ns
+mean of the top's registers            1.665 ns              1.651 ns
+stream port registers, latest          1.402 ns              1.500 ns              1.5 ns
+port registers from the mean           0.399 ns              0.450 ns              0.5 ns
+``clk`` pin to ``s_axis_tready``       2.064 ns              2.551 ns              2.5 ns
+top tree to a tile's ``clk`` pin       0.658 to 1.105 ns     0.645 to 1.171 ns     1.3 ns
+tile's own tree                        0.997 to 1.335 ns     1.037 to 1.339 ns     1.4 ns
+tile registers from the ``clk`` pin    up to 2.440 ns        up to 2.510 ns        4.6 ns
 =====================================  ====================  ====================  ==========
 
-These are the project's clock reports (``make top-clock``, ``make tile-clock``) of runs clean_11 and clean_06, at the slow corner with sign-off's extraction and late arrivals.
+These are the project's clock reports (``make top-clock``, ``make tile-clock``) of runs clean_13 and clean_06, at the slow corner with the flow's extraction and late arrivals. Sign-off's own port window, from the midpoint of early and late arrivals on its extraction, read 0.423 ns in clean_13.
 
 Release 1.3 read 1.500 ns at the stream port registers and 2.551 ns from the ``clk`` pin to ``s_axis_tready`` (clean_06). The stream registers are the latest port registers, because they lie about 2.1 mm of trunk from the ``clk`` pin. The chip needs no balancing of its own to the block. Its registers on these ports are timed against the views, which carry the insertion.
 
@@ -184,7 +185,7 @@ IR drop and power
 
 The specification allows 3% of static IR drop per rail. The drops of the two levels add, so each level takes 1.5%. Release 1.3 read 0.096% in the tile and 0.211% at the top (clean_06), and release 2.0's figures are in section Sign-off status. Sign-off solves each level with ideal supplies at its own supply pins: the Metal5 straps of the tile and the TopMetal1 straps of the top. The top run counts each tile as the power of its own run. The drop in the chip's grid up to the TopMetal1 straps is outside these 3%.
 
-The block takes 153.50 mW at the typical corner (1.20 V, 25 C) in the workload bench run, against 141.51 mW for release 1.3 (clean_06). The frequency alone would add about 9% (the specification, section "125 MHz grade (release 2.0)"). Both figures are estimates (section "What rests on a model").
+The block takes 153.02 mW at the typical corner (1.20 V, 25 C) in the workload bench run, against 141.51 mW for release 1.3 (clean_06). The frequency alone would add about 9% (the specification, section "125 MHz grade (release 2.0)"). Both figures are estimates (section "What rests on a model").
 
 Hand-off views
 --------------
@@ -238,15 +239,15 @@ Accuracy
 Level      Corner  Setup arcs, optimism  Hold arcs, optimism /  Clock to output, latest /
                                          pessimism              earliest, worst difference
 =========  ======  ====================  =====================  ==========================
-sss_tile   slow    0.000                 -0.013 / +0.052        0.002 / 0.002
-sss_tile   typ     0.000                 -0.007 / +0.026        0.002 / 0.002
+sss_tile   slow    0.000                 -0.013 / +0.054        0.003 / 0.002
+sss_tile   typ     0.000                 -0.007 / +0.027        0.003 / 0.002
 sss_tile   fast    0.000                 -0.003 / +0.011        0.002 / 0.002
-sss_top    slow    0.000                 -0.014 / +0.045        0.002 / 0.002
-sss_top    typ     0.000                 -0.007 / +0.021        0.002 / 0.002
-sss_top    fast    0.000                 -0.003 / +0.009        0.002 / 0.002
+sss_top    slow    0.000                 -0.014 / +0.050        0.002 / 0.002
+sss_top    typ     0.000                 -0.008 / +0.024        0.002 / 0.002
+sss_top    fast    0.000                 -0.003 / +0.010        0.002 / 0.002
 =========  ======  ====================  =====================  ==========================
 
-These are of run clean_11, whose view accuracy passed at every corner.
+These are of run clean_13, whose view accuracy passed at every corner.
 
 The hold pessimism comes from the ideal transition with which the hold margins are timed. The plain netlist holds the antenna diodes: without a pin that the SPEF names, OpenSTA drops the parasitics of the net beyond it and times the net too fast, which once made views look 0.31 ns optimistic in hold at ``lane_data[16]``. The read-back therefore fails on any SPEF warning.
 

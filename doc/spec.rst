@@ -254,8 +254,8 @@ Releases 1.2 and 1.3 were made as ECOs, scripted edits of the routed databases o
      - A chip team times the block with the kit's library. Timed with 0.1.4, release 1.1's tile missed setup by 0.024 ns and release 1.2's top by 0.099 ns (run eco2_01).
    * - 2.0
      - 8.000 ns
-     - clean_11 (commit 40e1d00), the tile signed off, the top not (one clock pin's slew)
-     - The 125 MHz grade of release 1.3 (section below), built from synthesis on with 0.1.4. The tile's input budgets are derived again, and the top's stream clock and ``s_axis_tready`` register are reworked.
+     - clean_13 (commit a6c0cbf), both levels signed off, ``--release`` passed on both; first made in clean_11 (commit 40e1d00), whose top was not signed off
+     - The 125 MHz grade of release 1.3 (section below), built from synthesis on with 0.1.4. The tile's input budgets are derived again, the top's stream clock and ``s_axis_tready`` register are reworked, and the top's ECO balances the port registers' clocks on its extraction.
      - A drop-in replacement for release 1.3 at 125 MHz.
 
 125 MHz grade (release 2.0)
@@ -361,23 +361,26 @@ to the nearest stage, the ``s_axis_tready``
 region up to their level
 every stream region padded up to the stream         a stream register 0.502 ns before the top's mean against        clean_11
 level, the level taken before any pad               the 0.5 ns port window, the latest 0.134 ns inside 1.5 ns
+port registers balanced in the top's ECO on its     the tree stage's estimates missed the routed stream spokes      clean_12, trial 13, clean_13
+extraction: pads below early drivers, tree          by 0.20 to 0.32 ns: sign-off's port window 0.502 ns and
+pads taken above late ones                          ``beat_valid`` at 1.536 ns in clean_12
 stream gates' enable driven by a two-level tree     a chain of eight buffers took 0.77 ns of the TVALID path        grade_02, grade_05
 ==================================================  ==============================================================  ================================================
 
 The floorplan and clock changes are described in the chapter "Top floorplan and power grid", sections "Registers at the tile pins" and "Stream port clock".
 
-In the release run clean_11 every class met setup at the slow corner (``scripts/path_classes.tcl`` on its sign-off runs, endpoints within 0.5 ns counted):
+In the release run clean_13 every class met setup at the slow corner (``scripts/path_classes.tcl`` on its sign-off runs, endpoints within 0.5 ns counted; clean_11 for comparison):
 
-=============  =================  ==========================  ================================================
-Class          grade_01 (1.3)     clean_11                    Worst path in clean_11
-=============  =================  ==========================  ================================================
-tile inputs    -0.678 ns, 111     +0.110 ns, 293 within 0.5   ``lane_advance`` to a window file row gate
-tile internal  +0.038 ns          over +0.5 ns
-tile outputs   +0.451 ns          over +0.5 ns
-top internal   -0.646 ns, 117     +0.040 ns, 94 within 0.5    ``u_selector/g_lane[2].u_charge``, distance to product
-stream ports   -0.159 ns, 1       +0.453 ns, 24 within 0.5    ``s_axis_tvalid`` to a beat gate clone
-others         over +0.5 ns       over +0.5 ns
-=============  =================  ==========================  ================================================
+=============  =================  ==========================  ==========================  ========================================================
+Class          grade_01 (1.3)     clean_11                    clean_13                    Worst path in clean_13
+=============  =================  ==========================  ==========================  ========================================================
+tile inputs    -0.678 ns, 111     +0.110 ns, 293 within 0.5   +0.055 ns, 280 within 0.5   ``lane_advance`` to a window file row gate
+tile internal  +0.038 ns          over +0.5 ns                over +0.5 ns
+tile outputs   +0.451 ns          over +0.5 ns                over +0.5 ns
+top internal   -0.646 ns, 117     +0.040 ns, 94 within 0.5    +0.119 ns, 57 within 0.5    ``u_selector/u_list`` entry to ``g_lane[0].u_charge``
+stream ports   -0.159 ns, 1       +0.453 ns, 24 within 0.5    +0.287 ns, 35 within 0.5    ``s_axis_tvalid`` to ``beat_valid``
+others         over +0.5 ns       over +0.5 ns                over +0.5 ns
+=============  =================  ==========================  ==========================  ========================================================
 
 Power
 ~~~~~

@@ -38,6 +38,7 @@ grade_02_tile          2026-12-25  4f15018  sign-off, record fail  +0.077     0.
 clean_08_tile          2026-12-25  d4626a6  sign-off, PASS         +0.076     0.000      +0.017     0         0      485,009      60%
 clean_11_tile          2026-12-25  40e1d00  sign-off, PASS         +0.110     0.000      +0.018     0         0      485,015      60%
 clean_12_tile          2026-12-25  3063918  sign-off, PASS         +0.054     0.000      +0.081     0         0      485,448      60%
+clean_13_tile          2026-12-26  a6c0cbf  sign-off, PASS         +0.054     0.000      +0.081     0         0      485,448      60%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -121,6 +122,7 @@ clean_08_top            2026-12-25  d4626a6  sign-off, FAIL (structure)  +0.142 
 clean_11_top            2026-12-25  40e1d00  sign-off, FAIL (clocks)     +0.040     0.000      +0.111     0         0      416,875      69%
 clean_12_top            2026-12-25  3063918  sign-off, FAIL (clocks)     +0.178     0.000      +0.059     0         0      413,651      69%
 trial_13_top            2026-12-26  63068af  sign-off, clocks and slack  +0.119     n/a        +0.064     n/a       n/a    n/a          n/a
+clean_13_top            2026-12-26  a6c0cbf  sign-off, PASS              +0.119     0.000      +0.064     0         0      413,660      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -170,5 +172,6 @@ the grade_04 row ``signoff run --only timing`` on its routed database.
 minutes for a fix each, as the first record says).
 ``clean_12_port_balance.rst`` (run clean_12, from a clean checkout, and trial 13, the port
 balance of the top's ECO on a copy of clean_12's global route with clean_12's tile views; its row
-is ``signoff run --only clocks,slack``).
+is ``signoff run --only clocks,slack``) and ``clean_13_release20.rst`` (the release run of release
+2.0: both levels signed off, ``--release`` passed on both, every project check passed).
 

@@ -2,57 +2,71 @@
 
 CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection processor, built as one hard macro on IHP SG13G2. Release 2.0 runs at 125 MHz (8.000 ns). It takes a 128 x 128 lidar elevation map on a 128-bit AXI4-Stream port, flags hazards by Sobel slope and 3 x 3 roughness, dilates them by a 15-cell disk, runs a 3-4 chamfer distance in two passes, scores every cell by safety and fuel cost, and sends up to eight ranked landing sites as 64-bit records. Four copies of one logic-only tile (`sss_tile`, one 32-column strip each) sit in a top (`sss_top`) with the stream ingest, the halo feeder, four 512x64 SRAMs and the site selector.
 
-![Placed top of release 2.0 (run clean_11): four tiles, four SRAMs, the ingest at the west edge and the selector in the east region](runs/clean_11_top.png)
+![Placed top of release 2.0 (run clean_13): four tiles, four SRAMs, the ingest at the west edge and the selector in the east region](runs/clean_13_top.png)
 
-**Release 2.0 is not yet signed off at the top.** It is the 125 MHz grade (8.000 ns) of release 1.3, with the same function (the error record's cause code included), ports, pins, outline, SRAMs, layers, grid, scan and cycle counts, built from synthesis on with the kit's standard-cell Liberty 0.1.4. Its release run `clean_11` (commit 40e1d00: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads) gave SIGNOFF PASS at `sss_tile`, and `signoff run --release` passed on that tile (29 checks). At `sss_top` 29 checks passed, setup and hold among them, and one failed: sign-off's clock pin slew at the `s_axis_tready` register, 229 ps at the typical corner against 150 ps. The register shared a clock net with `beat_valid`, 1.2 mm away. Commit 1b67e5a groups the two apart, and the tree stage on clean_11's placement gives the ready register a net of its own, but no run has yet rebuilt the top with it. The miss stands in `signoff/pending`. Two of the project's own checks also missed, by a few picoseconds: the top's port registers reach 0.502 ns from the mean of its registers against 0.5 ns (sign-off's own port window reads 0.480 ns), and flat timing finds one tile input 7 ps earlier than the tile's hold budget while flat hold is met. Both stand in `signoff/pending` too, and `make signoff` exited with status 2.
+**Release 2.0 is signed off at both levels.** It is the 125 MHz grade (8.000 ns) of release 1.3, with the same function (the error record's cause code included), ports, pins, outline, SRAMs, layers, grid, scan and cycle counts, built from synthesis on with the kit's standard-cell Liberty 0.1.4. Its release run `clean_13` (commit a6c0cbf: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 115 minutes, exit status 0) gave SIGNOFF PASS at `sss_tile` (28 checks) and at `sss_top` (30 checks), and `signoff run --release` then passed on both (29 and 31 checks). Every one of the project's own checks passed in the same run (four-state simulation, window file share, scan shift, the clock reports of both levels, flat timing), and the hand-off was read back and judged at the slow, typical and fast corners. `signoff/pending` is empty.
 
-No RTL change was needed for the grade. The tile's port budgets were derived again from the flat arrivals at its pins, which took 2.24 ns of input hold padding off its worst path, and the top's `s_axis_tready` register, stream clock branch and stream gate enables were reworked. The specification's section "125 MHz grade (release 2.0)" lists every change with its run, and runs/clean_11_release20.rst gives the release run.
+No RTL change was needed for the grade. The tile's port budgets were derived again from the flat arrivals at its pins, which took 2.24 ns of input hold padding off its worst path, and the top's `s_axis_tready` register, stream clock branch and stream gate enables were reworked. The top's ECO balances the port registers' clocks on its own extraction of the routed top. The specification's section "125 MHz grade (release 2.0)" lists every change with its run, and runs/clean_13_release20.rst gives the release run.
 
 Release 1.3 (run clean_06, commit 528756e) remains the signed-off build at 115 MHz.
 
 ## Targets and results
 
-Release 2.0's figures are from run `clean_11` (runs/clean_11_release20.rst), release 1.3's from run `clean_06`. Both are timed with the kit's standard-cell Liberty 0.1.4, release 1.3 at its own 8.695 ns. Misses are in bold.
+Release 2.0's figures are from run `clean_13` (runs/clean_13_release20.rst), release 1.3's from run `clean_06`. Both are timed with the kit's standard-cell Liberty 0.1.4, release 1.3 at its own 8.695 ns. Misses are in bold.
 
-| Target | Specification (release 2.0) | Release 2.0 (clean_11) | Release 1.3 (clean_06) |
+| Target | Specification (release 2.0) | Release 2.0 (clean_13) | Release 1.3 (clean_06) |
 |---|---|---|---|
 | Clock | 125 MHz (8.000 ns); 115 MHz for 1.x | 8.000 ns | 8.695 ns |
 | Ingest of one map | 2,048 cycles | 2,048 | 2,048 |
 | Last site record after the map's last beat | at most 2,600 cycles | 2,437 | 2,437 |
 | Tile sign-off | SIGNOFF PASS | PASS (28 checks; 29 with `--release`) | PASS (29; 30 with `--release`) |
-| Tile setup / hold | met | +0.110 / +0.018 ns | +0.017 / +0.036 ns |
-| Tile clock pin slew | at most 150 ps | 146.6 ps | 144.1 ps |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.100% | pass, IR drop 0.096% |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 29 checks pass, `clocks` fails on one pin's slew (229.4 ps) | PASS (31; 32 with `--release`) |
-| Top setup / hold | met | +0.040 / +0.111 ns | +0.049 / +0.076 ns |
-| Top DRC, LVS, antennas, IR drop, levels | clean, 1.5% a level | pass, IR drop 0.245% | pass, IR drop 0.211% |
-| Flat timing of both levels | met in both modes | func +0.040 / +0.082 ns, shift met; one tile input 7 ps under its hold budget (**miss**) | func +0.049 / +0.074 ns |
-| Stream port registers' insertion | at most 1.5 ns | 1.366 ns | 1.500 ns |
-| clk pin to `s_axis_tready` | at most 2.5 ns (2.8 ns for 1.x) | 2.042 ns | 2.551 ns |
-| Every register's insertion | at most 4.6 ns | 1.123 to 1.893 ns (top), up to 2.549 ns (tile registers) | 1.201 to 1.880 ns, up to 2.510 ns |
-| Port registers from the mean | within 0.5 ns | 0.502 ns in the clock report (**miss**), 0.480 ns in sign-off | 0.450 ns |
-| Tile tree / top tree to tile pins | 1.4 / 1.3 ns | 1.335 / 1.214 ns | 1.339 / 1.171 ns |
+| Tile setup / hold | met | +0.054 / +0.081 ns | +0.017 / +0.036 ns |
+| Tile clock pin slew | at most 150 ps | 143.1 ps | 144.1 ps |
+| Tile DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.101% | pass, IR drop 0.096% |
+| Top sign-off | SIGNOFF PASS | PASS (30 checks; 31 with `--release`) | PASS (31; 32 with `--release`) |
+| Top setup / hold | met | +0.119 / +0.064 ns | +0.049 / +0.076 ns |
+| Top DRC, LVS, antennas, IR drop, levels | clean, 1.5% a level | pass, IR drop 0.387% | pass, IR drop 0.211% |
+| Flat timing of both levels | met in both modes, tile inputs within the tile's budgets | func +0.119 / +0.064 ns, shift met; every tile input within its budget | func +0.049 / +0.074 ns |
+| Stream port registers' insertion | at most 1.5 ns | 1.402 ns | 1.500 ns |
+| clk pin to `s_axis_tready` | at most 2.5 ns (2.8 ns for 1.x) | 2.064 ns | 2.551 ns |
+| Every register's insertion | at most 4.6 ns | 1.228 to 1.950 ns (top), up to 2.440 ns (tile registers) | 1.201 to 1.880 ns, up to 2.510 ns |
+| Port registers from the mean | within 0.5 ns | 0.399 ns in the clock report, 0.423 ns in sign-off | 0.450 ns |
+| Tile tree / top tree to tile pins | 1.4 / 1.3 ns | 1.335 / 1.105 ns | 1.339 / 1.171 ns |
 | Scan shift | every chain | tile 2 x 1,847; top 8 chains of 2,176 to 2,177 flops | tile 2 x 1,847; top 2,176 to 2,178 |
 | Four-state check | pass | pass | pass |
-| Window file share | at most 45% | 26.87% | 26.81% |
-| Power, typical corner, workload | reported | 153.50 mW (tile 30.47 mW) | 141.51 mW (tile 28.29 mW) |
+| Window file share | at most 45% | 26.85% | 26.81% |
+| Power, typical corner, workload | reported | 153.02 mW (tile 30.48 mW) | 141.51 mW (tile 28.29 mW) |
 | Cells at synthesis | about 17,000 a tile planned | tile 22,514, top's own 17,887 | as 1.2 |
 | Mutants, coverage | 85% / 70%, 90% | tile 100% / 85.0%, top 96.7% / 80.0%; 100% lines and branches | the same |
-| Timing views against the netlists | check arcs never optimistic, clock-to-output within 10 ps | pass at slow, typical and fast: no check arc optimistic, clock-to-output within 2 ps | slow and fast judged, pass |
+| Timing views against the netlists | check arcs never optimistic, clock-to-output within 10 ps | pass at slow, typical and fast | slow and fast judged, pass |
 
 Open, and not covered by the table:
 
-- Release 2.0 is not signed off at the top, and `signoff run --release` was not run on the top of clean_11. The fix of the clock pin slew (commit 1b67e5a) was judged at the tree stage only, and the next clean run must show it together with the two own-check misses above, whose margins are a few picoseconds.
-- The tile's netlist and DEF differ between runs at one thread count: clean_08's tile netlist equalled grade_02's, with a few routed segments apart, and clean_11's tile, whose SDC text had changed in the flow's mode by order only, differs in 242 netlist lines. Sign-off figures stayed within 0.04 ns.
-- The timing views' clock-to-output arcs read up to 2 ps earlier than the netlists in run clean_11 (within the 10 ps rule), the check arcs are single values that do not follow the input transition, and the earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which another timer may read as one arc.
+- The tile's worst setup path has +0.054 ns, from `lane_advance` through the fanout buffers to the window file's row gates, and the top's worst hold path +0.064 ns at `s_axis_tready`, whose path the ECO leaves out of repair. Both are met, with little to spare.
+- The port registers are balanced by the top's ECO on the flow's own extraction, and the flow's clock report and sign-off read the port window up to 0.024 ns apart, either way: 0.399 against 0.423 ns in clean_13, 0.522 against 0.502 ns in clean_12 and 0.502 against 0.480 ns in clean_11. The ECO aims at 0.40 ns to leave room for that.
+- Detailed routing repeats at one thread count for one input: clean_12's and clean_13's tiles, from the same tile inputs, have the same DEF. A change of text that does not change the constraints' meaning (clean_11's tile SDC, commands reordered) gave a different netlist, with sign-off figures within 0.04 ns.
+- The timing views' check arcs are single values that do not follow the input transition, and the earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which another timer may read as one arc.
 
 ## Releases
 
-- **2.0**: run `clean_11` at commit 40e1d00, not signed off at the top (one clock pin's slew), the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
+- **2.0**: run `clean_13` at commit a6c0cbf, both levels signed off, `--release` passed on both; the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. The commits after a6c0cbf change only the port balance's log message numbers (a19c2eb), the documents and the records. Run `clean_11` (commit 40e1d00) was its first release run, with the top not signed off (one clock pin's slew). What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
 - **1.3**: run `clean_06` at commit 528756e. Release 1.2 with ECO 2, which signed both levels off with Liberty 0.1.4.
 - **1.2**: run `clean_05` at commit 959d19a. Release 1.1 with ECO 1, the error record's cause code.
 - **1.1**: run `clean_04` at commit 7c39858. Both levels signed off with the platform's Liberty 0.1.3.
 - **1.0**: run `clean_01`, whose top was not signed off (its electrical check failed).
+
+## Rebuilding release 2.0
+
+In a fresh clone of this line (commit a6c0cbf or later) with an empty build folder, on a machine with release 2.0's locked files installed, `make signoff SIGNOFF_FLAGS=--record` at the default 8 threads must exit with status 0, and `git diff --exit-code runs/signoff.csv` must then find the figures of run clean_13 unchanged. Its final netlists and DEF files were:
+
+| File | sha256 in run clean_13 |
+|---|---|
+| `build/orfs/results/ihp-sg13g2/sss_tile/base/6_final.v` | `8aa400f86fee59c0356fbc76f20fc55e11e997a02580ffa3ac28e2a9fe69c7e3` |
+| `build/orfs/results/ihp-sg13g2/sss_tile/base/6_final.def` | `e293964c75d2df84738e49cb1b2dd4369bf1f8e59e49c1462f6846b5b5741bb8` |
+| `build/flow_top/results/ihp-sg13g2/sss_top/base/6_final.v` | `b947736d794eacd53681d2d46575e8c83d094f2ad12e704ec3373f63e776733f` |
+| `build/flow_top/results/ihp-sg13g2/sss_top/base/6_final.def` | `460ce7411892fbbd3f71bfe5bba78fcc1a512ab6f13545dc594a18f33d82be2f` |
+
+The tile's two files were the same in run clean_12, built from the same tile inputs, and the top's DEF the same in trial 13, which routed clean_12's top at 6 threads with the same ECO. Then run `signoff run -j 4 signoff/LEVEL.toml --release --out build/signoff-release/LEVEL` for `sss_tile` and `sss_top`.
 
 ## Rebuilding releases 1.1 to 1.3
 
