@@ -50,3 +50,35 @@ proc split_clock_driver { block inst output suffix } {
   $twin setPlacementStatus PLACED
   return $twin
 }
+
+# CLOCK PADS
+# A pad buffer named NAME goes between the net of the first sink and the given sinks, at (x, y).
+# Its output net carries the suffix _clk, as above. Returns that net.
+proc insert_clock_pad { block master name sinks x y } {
+  set feed [[lindex $sinks 0] getNet]
+  set pad [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$pad findITerm A] connect $feed
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  [$pad findITerm X] connect $net
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  return $net
+}
+
+# A clock buffer is taken out: the sinks of its output net move to its input net, and the buffer
+# and its output net are destroyed.
+proc remove_clock_buffer { inst input_net output_net } {
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}

@@ -252,14 +252,7 @@ dict for {name region} $regions {
   if { [llength [$input_net getITerms]] != 2 || ![string match trunk_* [$driver getName]] } {
     continue
   }
-  foreach iterm [$output_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
+  remove_clock_buffer $inst $input_net $output_net
   dict set regions $name [list [$driver getLocation] [list [$driver findITerm A]]]
   incr taken_out
 }
@@ -365,19 +358,7 @@ foreach pass { 1 2 } {
     lassign $region location sinks
     lassign $location x y
     for { set stage 0 } { $stage < $stages } { incr stage } {
-      set feed [[lindex $sinks 0] getNet]
-      set pad_name "clock_pad_[incr padded]"
-      set pad [odb::dbInst_create $block $pad_master $pad_name]
-      set net [odb::dbNet_create $block "${pad_name}_clk"]
-      $net setSigType CLOCK
-      [$pad findITerm A] connect $feed
-      foreach sink $sinks {
-        $sink disconnect
-        $sink connect $net
-      }
-      [$pad findITerm X] connect $net
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
+      insert_clock_pad $block $pad_master "clock_pad_[incr padded]" $sinks $x $y
     }
   }
 }

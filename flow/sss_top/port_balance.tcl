@@ -17,7 +17,8 @@
 #   chain straight above it (clock_pad_* buffers with no other load), as many as bring it inside
 #   while its earliest port register stays inside the offset.
 # The ECO's extraction, repairs and route that follow take the changes in. Sourced by eco.tcl with
-# the functional mode read and the extraction loaded; sets port_balance_changes.
+# the functional mode read, the extraction loaded and flow/common/clock_split.tcl sourced; sets
+# port_balance_changes.
 set port_offset $::env(SSS_PORT_OFFSET)
 set stream_limit $::env(SSS_STREAM_LIMIT)
 # A sg13g2_buf_4 driving a gate clone's registers, as a pad of the region balance on the routed
@@ -164,19 +165,7 @@ dict for {driver_name output} $drivers {
     }
     lassign [[$output getInst] getLocation] x y
     for { set stage 0 } { $stage < $stages } { incr stage } {
-      set pad_name "port_pad_[incr padded]"
-      set pad [odb::dbInst_create $block $pad_master $pad_name]
-      set pad_net [odb::dbNet_create $block "${pad_name}_clk"]
-      $pad_net setSigType CLOCK
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $pad_net
-      }
-      [$pad findITerm A] connect $net
-      [$pad findITerm X] connect $pad_net
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
-      set net $pad_net
+      insert_clock_pad $block $pad_master "port_pad_[incr padded]" $loads $x $y
       incr port_balance_changes
     }
     if { $stages } {
@@ -194,16 +183,7 @@ dict for {driver_name output} $drivers {
       utl::warn FLW 95 "$driver_name: $stages of $wanted pads can be taken out"
     }
     foreach pad [lrange $chain 0 [expr { $stages - 1 }]] {
-      set pad_input [[$pad findITerm A] getNet]
-      set pad_output [[$pad findITerm X] getNet]
-      foreach iterm [$pad_output getITerms] {
-        if { [$iterm isInputSignal] } {
-          $iterm disconnect
-          $iterm connect $pad_input
-        }
-      }
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $pad_output
+      remove_clock_buffer $pad [[$pad findITerm A] getNet] [[$pad findITerm X] getNet]
       incr removed
       incr port_balance_changes
     }
