@@ -15,7 +15,8 @@
 #   no other branch moves.
 # - one whose latest port register lies beyond its limit loses pads of the tree stage from the
 #   chain straight above it (clock_pad_* buffers with no other load), as many as bring it inside
-#   while its earliest port register stays inside the offset.
+#   while its earliest port register stays inside the offset. Here too only a driver whose loads
+#   are all registers is changed, since the registers behind a clock gate are not measured.
 # The ECO's extraction, repairs and route that follow take the changes in. Sourced by eco.tcl with
 # the functional mode read, the extraction loaded and flow/common/clock_split.tcl sourced; sets
 # port_balance_changes.
@@ -179,6 +180,10 @@ dict for {driver_name output} $drivers {
     set stages [expr { max(0, min($wanted, $room, [llength $chain])) }]
     utl::info FLW 94 [format "%-44s %2d loads, %.3f to %.3f ns, late: %d of %d pads taken out, %d above it (window %.3f to %.3f ns)" \
       $driver_name [llength $loads] $earliest $latest $stages $wanted [llength $chain] $window_start $limit]
+    if { !$registers_only } {
+      utl::warn FLW 91 "$driver_name also drives a cell other than a register: no pad taken out"
+      continue
+    }
     if { $stages < $wanted } {
       utl::warn FLW 95 "$driver_name: $stages of $wanted pads can be taken out"
     }
