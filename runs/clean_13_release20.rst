@@ -111,5 +111,11 @@ tree: the trunk along the south band, up the channel and along the north band, t
 to the west column.
 
 After this run, commit a19c2eb changed only the message numbers of the port balance in the flow's
-log (FLW 90 to 95, which had shared numbers with the electrical repair's), and the documents and
+log (FLW 90 to 95, which had shared numbers with the electrical repair's). Commit bedc07f moved the
+pad insertion and the buffer removal of the tree stage and the port balance into two shared
+procedures (``flow/common/clock_split.tcl``), and ee42371 keeps the port balance from taking tree
+pads off a late driver that also drives a clock gate. At ee42371 the tree stage
+(``do-4_1_cts``) and the route with its ECO (``do-5_2_route``) were run again at 8 threads on
+copies of this run's databases: the DEF files written from their results equal this run's
+``4_1_cts.odb`` and ``5_2_route.odb``, byte for byte. The other commits are documents and
 records.

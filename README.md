@@ -49,7 +49,7 @@ Open, and not covered by the table:
 
 ## Releases
 
-- **2.0**: run `clean_13` at commit a6c0cbf, both levels signed off, `--release` passed on both; the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. The commits after a6c0cbf change only the port balance's log message numbers (a19c2eb), the documents and the records. Run `clean_11` (commit 40e1d00) was its first release run, with the top not signed off (one clock pin's slew). What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
+- **2.0**: run `clean_13` at commit a6c0cbf, both levels signed off, `--release` passed on both; the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. The commits after a6c0cbf change the port balance's log message numbers (a19c2eb), move the pad insertion and removal of the tree stage and the port balance into shared procedures (bedc07f), and keep the port balance off late drivers that also drive a clock gate (ee42371); the tree stage and the ECO rerun on copies of clean_13's databases at ee42371 gave DEF files equal to clean_13's. The rest are documents and records. Run `clean_11` (commit 40e1d00) was its first release run, with the top not signed off (one clock pin's slew). What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
 - **1.3**: run `clean_06` at commit 528756e. Release 1.2 with ECO 2, which signed both levels off with Liberty 0.1.4.
 - **1.2**: run `clean_05` at commit 959d19a. Release 1.1 with ECO 1, the error record's cause code.
 - **1.1**: run `clean_04` at commit 7c39858. Both levels signed off with the platform's Liberty 0.1.3.
