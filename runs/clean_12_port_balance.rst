@@ -7,8 +7,8 @@ Trial 12: the stream level at the tree stage
 Before clean_12, the tree stage (``do-4_1_cts``, 4 threads) ran on a copy of clean_11's placement
 with every stream region padded up to the stream level. Its first form took the level afresh in
 each of the balance's two passes, and the second pass raised it to the latest padded region and
-padded regions that already stood at it (stream_3 to about 1.67 ns, and 8 pads on one free
-register). Commit 3063918 takes the level in the first pass only. The tree stage then put the
+padded regions that already stood at it (stream_3 by one more pad, to about 1.67 ns).
+Commit 3063918 takes the level in the first pass only. The tree stage then put the
 stream regions at 1.557 to 1.616 ns on placement parasitics, and the clock report on that
 database read the port offset 0.454 ns and the stream registers 1.629 ns (clean_11's own tree
 stage: 0.499 and 1.607 ns, on the same estimate).
