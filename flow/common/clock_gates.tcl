@@ -66,6 +66,22 @@ proc split_group { sinks limit span } {
   return [concat [split_group $lower $limit $span] [split_group $upper $limit $span]]
 }
 
+proc clone_gate { gate name group } {
+  set clone [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set clone_net [odb::dbNet_create [ord::get_db_block] "${name}_gclk"]
+  $clone_net setSigType CLOCK
+  [$clone findITerm GCLK] connect $clone_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  move_to_centre $clone $group
+  return $clone
+}
+
 proc move_to_centre { inst sinks } {
   set x_total 0
   set y_total 0
@@ -86,8 +102,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A spare group's gate is LOCKED beside its flop, and stays there.
 set clones 0
 foreach gate [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $gates] {
+  if { [$gate getPlacementStatus] eq "LOCKED" } {
+    continue
+  }
   set output [$gate findITerm GCLK]
   set gated_net [$output getNet]
   if { $gated_net == "NULL" } {
@@ -102,20 +122,7 @@ foreach gate [lsort -command { apply { { a b } { string compare [$a getName] [$b
 
   set index 0
   foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$gate getName]_clone$index"
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set clone_net [odb::dbNet_create $block "${name}_gclk"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    move_to_centre $clone $group
+    clone_gate $gate "[$gate getName]_clone[incr index]" $group
     incr clones
   }
 }

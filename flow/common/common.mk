@@ -22,6 +22,12 @@ export TYP_LIB_FILES = $(KIT_CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib $(AD
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 
+# SPARE CELLS
+# Every standard cell lies within SSS_SPARE_REACH of a spare group's centre. The grid is drawn
+# SSS_SPARE_MARGIN closer, since a group moves to the nearest legal site.
+export SSS_SPARE_REACH = 150
+export SSS_SPARE_MARGIN = 8
+
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed_check.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl

@@ -18,6 +18,9 @@ export SSS_UTILIZATION = 52
 export SSS_ASPECT_RATIO = 1.6
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/sss_tile/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/sss_tile/pins.tcl
+# Spare groups are placed after the rows are cut and before the power grid, since OpenROAD
+# cannot create an instance once the grid exists, and the macro placer refuses fixed cells.
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/spares.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/sss_tile/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4

@@ -149,19 +149,7 @@ foreach iterm $stream_sinks {
   move_to_centre $gate [lindex $groups 0]
   set index 0
   foreach group [lrange $groups 1 end] {
-    set name "[$gate getName]_stream[incr index]"
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set clone_net [odb::dbNet_create $block "${name}_gclk"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    foreach sink $group {
-      $sink disconnect
-      $sink connect $clone_net
-    }
-    move_to_centre $clone $group
+    set clone [clone_gate $gate "[$gate getName]_stream[incr index]" $group]
     lappend stream_sinks [$clone findITerm CLK]
     incr stream_clones
   }

@@ -46,6 +46,9 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/sss_top/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 # scan_replace.tcl must run ahead of the power grid, which POST_FLOORPLAN_TCL does.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+# Spare groups are placed after the rows are cut and before the power grid, since OpenROAD
+# cannot create an instance once the grid exists, and the macro placer refuses fixed cells.
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/spares.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/sss_top/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
