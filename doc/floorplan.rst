@@ -98,16 +98,9 @@ Keep-outs follow from that plan:
 Registers at the tile pins
 --------------------------
 
-``flow/sss_top/tile_registers.tcl`` places every top register whose output drives an input pin of one tile before the first placement. It is not in the flow at present, because it raised the global route overflow (60,403 against 55,444 without it) while its registers' input muxes stayed beside the stream pins. It runs as ``PRE_GLOBAL_PLACE_SKIP_IO_TCL`` when set. These are the lane registers, the read data registers of the SRAM wrappers and the halo registers, 588 in all. Each goes to the free row site nearest a target beside its pin:
+An earlier placement of the top registers that drive an input pin of one tile, each beside its pin, raised the global route overflow (60,403 against 55,444 without it, runs top_02 and top_02d), because the registers' input muxes stayed beside the stream pins. It was dropped.
 
-- a pin on the north or south edge of a tile is served straight across that edge, so the lane registers land in the tile's bay and the read data registers in the SRAM to tile band;
-- a halo pin faces a channel, which has no rows, so its register goes to the end of the channel on the side that serves the driven tile (north for tiles 0 and 2, south for tiles 1 and 3).
-
-The script takes the registers in order along x, keeps out of hard placement blockages and never overlaps two of them, so the result is legal as placed. The registers stay FIRM through both global placements and the scan stitch, which therefore orders the chains with them in place. ``flow/sss_top/global_place.tcl`` runs the placed check and then releases them, so that resizing, timing repair and legalization treat them like any other cell.
-
-The reset register reaches all four tiles and is left to the placer.
-
-The ``s_axis_tready`` register is placed by ``flow/sss_top/ready_register.tcl`` (``PRE_GLOBAL_PLACE_TCL``) and is in the flow. The specification allows 2.5 ns from the ``clk`` pin to the ``s_axis_tready`` pin in release 2.0, while sign-off sees only the port's 5.2 ns budget, so the placer had put the register 600 um from its pin and the output buffer's wire took 0.62 ns (run grade_01). The script finds the register that drives the port, through buffers, and holds it FIRM in the row nearest the pin, 20 sites in from the core's edge, through global placement. The flow's own mode of the SDC also times the port from the ``clk`` pin (section "Stream port clock"), so that repair sizes the register and its output buffer. ``global_place.tcl`` then releases it with the others.
+The ``s_axis_tready`` register is placed by ``flow/sss_top/ready_register.tcl`` (``PRE_GLOBAL_PLACE_TCL``). The specification allows 2.5 ns from the ``clk`` pin to the ``s_axis_tready`` pin in release 2.0, while sign-off sees only the port's 5.2 ns budget, so the placer had put the register 600 um from its pin and the output buffer's wire took 0.62 ns (run grade_01). The script finds the register that drives the port, through buffers, and holds it FIRM in the row nearest the pin, 20 sites in from the core's edge, through global placement. The flow's own mode of the SDC also times the port from the ``clk`` pin (section "Stream port clock"), so that repair sizes the register and its output buffer. ``flow/sss_top/global_place.tcl`` runs the placed check and then releases the register, so that resizing, timing repair and legalization treat it like any other cell.
 
 Pins
 ----
@@ -191,7 +184,7 @@ The hooks run in this order:
 - ``floorplan.tcl`` (``FOOTPRINT_TCL``) places the macros, cuts the rows, adds the blockages and places the pins;
 - ``scan_replace.tcl`` (``POST_FLOORPLAN_TCL``) swaps every flop for its scan twin, ahead of the power grid;
 - ``scan_stitch.tcl`` (``POST_GLOBAL_PLACE_SKIP_IO_TCL``) stitches the eight chains through the tiles;
-- ``global_place.tcl`` (``POST_GLOBAL_PLACE_TCL``) runs the placed check and releases any tile registers held FIRM;
+- ``global_place.tcl`` (``POST_GLOBAL_PLACE_TCL``) runs the placed check and releases the ``s_axis_tready`` register held FIRM;
 - ``clock_prepare.tcl`` (``PRE_CTS_TCL``) clones the clock gates (``flow/common/clock_gates.tcl``), takes the tiles off the tree and splits the sinks into clock regions;
 - ``clock_trunk.tcl`` (``POST_CTS_TCL``) buffers the trunk to the regions and the tiles, balances the regions and then runs ``cts_repair.tcl``, which reads the SDC again on the built tree and repairs;
 - ``tile_antennas.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) adds a diode beside every tile input pin and beside every top gate on a tile output, because the tile abstracts of releases 1.1 and 1.2 had no antenna figures. The abstract now gives each pin's gate and diffusion area, so the top's antenna check and repair also judge the nets that end at a tile pin.

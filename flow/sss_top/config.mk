@@ -54,9 +54,6 @@ export MAX_ROUTING_LAYER = Metal5
 export SSS_SCAN_LEVEL = top
 
 # PLACEMENT
-# flow/sss_top/tile_registers.tcl (PRE_GLOBAL_PLACE_SKIP_IO_TCL) is left out: it placed the tile
-# input registers at their pins but raised the overflow by 9% and cost 0.18 ns. global_place.tcl
-# releases whatever it held and is harmless without it.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sss_top/ready_register.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sss_top/global_place.tcl
