@@ -81,7 +81,7 @@ proc split_clock_drivers { tag } {
       break
     }
   }
-  utl::info FLW 60 "$split clock drivers split for fanout or slew ($tag)"
+  utl::info FLW 150 "$split clock drivers split for fanout or slew ($tag)"
   return $split
 }
 split_clock_drivers twin
@@ -161,7 +161,7 @@ eco_repair_round $electrical_margin
 proc eco_state_clean { label } {
   set electrical [llength [electrical_violations]]
   set clock_slew [clock_drivers_over_limit]
-  utl::info FLW 71 "$label: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold, $electrical slew, capacitance and fanout violations, $clock_slew clock drivers over [format %.2f $::env(SSS_ECO_CLOCK_SLEW)] ns"
+  utl::info FLW 151 "$label: [format %.3f [sta::worst_slack -max]] ns setup, [format %.3f [sta::worst_slack -min]] ns hold, $electrical slew, capacitance and fanout violations, $clock_slew clock drivers over [format %.2f $::env(SSS_ECO_CLOCK_SLEW)] ns"
   return [expr { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0 && $clock_slew == 0 }]
 }
 for { set round 1 } { $round <= 2 } { incr round } {

@@ -181,7 +181,7 @@ dict for {driver_name output} $drivers {
     utl::info FLW 94 [format "%-44s %2d loads, %.3f to %.3f ns, late: %d of %d pads taken out, %d above it (window %.3f to %.3f ns)" \
       $driver_name [llength $loads] $earliest $latest $stages $wanted [llength $chain] $window_start $limit]
     if { !$registers_only } {
-      utl::warn FLW 91 "$driver_name also drives a cell other than a register: no pad taken out"
+      utl::warn FLW 96 "$driver_name also drives a cell other than a register: no pad taken out"
       continue
     }
     if { $stages < $wanted } {
