@@ -1,9 +1,8 @@
-# Run as: openroad -exit cell_count.tcl with SSS_ODB (a synthesized database) and SSS_REPORT set.
 read_db $::env(SSS_ODB)
 set block [ord::get_db_block]
 
 # CLASSIFY
-# Logic cells leave out the ABC buffers, which the floorplan step removes, and the tie cells.
+# The ABC buffers, which the floorplan step removes, and the tie cells are not logic cells.
 set all_cells 0
 set buffer_cells 0
 set tie_cells 0
@@ -34,7 +33,7 @@ foreach inst [$block getInsts] {
   }
   set logic_area [expr {$logic_area + $area}]
 
-  # Hierarchy down to two levels, from the instance path
+  # Two hierarchy levels
   set path [split [$inst getName] "/."]
   foreach depth {1 2} {
     if {[llength $path] <= $depth} {

@@ -1,8 +1,6 @@
 # CLOCK DRIVER SPLIT
-# A clock driver gets a twin on the same input nets, which takes the half of its loads farther
-# along the longer side of their spread and sits at their centre. The twin's name is the
-# driver's with the suffix, and its net carries a further _clk, so that the SPEF reader never
-# takes the net's nodes for the twin's pins (STA-1652).
+# New clock nets end in _clk, because the SPEF reader takes the nodes of a net named like an
+# instance for that instance's pins (STA-1652).
 proc clock_driver_loads { output } {
   set loads {}
   if { [$output getNet] == "NULL" } {
@@ -52,8 +50,6 @@ proc split_clock_driver { block inst output suffix } {
 }
 
 # CLOCK PADS
-# A pad buffer named NAME goes between the net of the first sink and the given sinks, at (x, y).
-# Its output net carries the suffix _clk, as above. Returns that net.
 proc insert_clock_pad { block master name sinks x y } {
   set feed [[lindex $sinks 0] getNet]
   set pad [odb::dbInst_create $block $master $name]
@@ -70,8 +66,7 @@ proc insert_clock_pad { block master name sinks x y } {
   return $net
 }
 
-# A clock buffer is taken out: the sinks of its output net move to its input net, and the buffer
-# and its output net are destroyed.
+# Clock buffer removal
 proc remove_clock_buffer { inst input_net output_net } {
   foreach iterm [$output_net getITerms] {
     if { [$iterm isInputSignal] } {

@@ -1,7 +1,6 @@
 # CORNER PARASITICS
-# Sign-off times the slow corner with maximum and the fast one with minimum RC, 12% of
-# capacitance either side of the nominal extraction. A corner's copy of a nominal SPEF carries
-# the scaled capacitance unit.
+# Sign-off extracts the slow corner at maximum and the fast one at minimum RC, 12% of capacitance
+# either side of nominal, so each corner reads a copy of the nominal SPEF with C_UNIT scaled.
 set ::corner_capacitance(slow) 1.12
 set ::corner_capacitance(typ) 1
 set ::corner_capacitance(fast) 0.88

@@ -1,8 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] corner_spef.tcl]
 
 # SIGN-OFF MODE
-# The SDC takes its mode from SIGNOFF_MODE when it is read, and reading it again overrides the
-# case analysis, clock and port budgets of the previous mode.
+# Reading the SDC again replaces the previous mode's case analysis, clock and port budgets.
 proc eco_mode { mode } {
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
@@ -11,18 +10,14 @@ proc eco_mode { mode } {
 }
 
 # EXTRACTED PARASITICS
-# Repair on the routed database judges with the extraction that the final report and sign-off
-# use (OpenRCX and the kit's rules), not with an estimate. Nets that a repair adds have no
-# parasitics until the next extraction.
 proc eco_extract { } {
-  # The placement estimate is made first, so that the resizer estimates the nets it changes
-  # rather than taking them as bare pins (EST-0027). Every other net keeps the extraction.
+  # The placement estimate comes first, so that the resizer estimates the nets it changes instead
+  # of taking them as bare pins (EST-0027). Every other net keeps the extraction.
   estimate_parasitics -placement
   set rules [expr { [info exists ::env(SSS_RCX_RULES)] ? $::env(SSS_RCX_RULES) : $::env(RCX_RULES) }]
 
-  # OpenRCX runs in a session of its own on a copy of the database, since it leaves its
-  # segments in the database it extracts, and a database written after it read thousands of
-  # Metal2 minimum-area markers in sign-off's routing check (run tile_07 run 6).
+  # OpenRCX runs in a session of its own on a copy, because the segments that it leaves in a
+  # database show up as thousands of Metal2 minimum-area markers in sign-off's routing check.
   set copy $::env(RESULTS_DIR)/eco_extract.odb
   set script $::env(RESULTS_DIR)/eco_extract.tcl
   write_db $copy
@@ -46,8 +41,8 @@ proc eco_extract { } {
 }
 
 # ROUTE THE CHANGED NETS
-# The same arguments as the flow's own detailed routing. Rerouted long nets can break the antenna
-# rule again, so antenna repair and routing repeat up to three times.
+# Rerouted long nets can break the antenna rule again, so antenna repair and routing repeat up to
+# three times.
 proc eco_route { } {
   detailed_placement
   check_placement -verbose

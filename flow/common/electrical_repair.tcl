@@ -1,27 +1,17 @@
-# SLEW AND CAPACITANCE FROM THE EXTRACTION
-# repair_design judges each net on its own placement estimate (EST-0027), which reads long routed
-# nets short: on the top of run clean_01 it found every net within its limits where the extraction
-# read 767 fF on six selector buffers and 3.186 ns at their loads. This step takes its list from
-# the parasitics that sta holds, the extraction on a routed database. Each violating net's driver
-# is sized up to the smallest drive that covers the net with a margin; a net whose driver cannot
-# be sized (a block, SRAM or port, a cell that has no larger drive, or one already at the largest
-# drive) gets a buffer beside its driver that takes all its loads. A net over the fanout limit
-# gets a buffer that takes the half of its loads farthest from the driver, since a larger drive
-# does not lower a fanout. A resized driver keeps its net's extraction; a new buffer's nets are
-# estimated until the next extraction.
-
-# Drives of one cell family, in the order that sizing tries them.
+# SETTINGS
 set ::electrical_strengths {1 2 4 8 16}
-# The driver is sized for this much more than the net reads now.
+# Sizing margin over the present value
 set ::electrical_factor 1.4
-# Buffers are numbered across every call, so that each gets a name of its own.
+# Buffer numbering across calls
 if { ![info exists ::electrical_buffers] } {
   set ::electrical_buffers 0
 }
 
-# Violating pins of the report, as a list of {check pin limit value}. A line that names a
-# violation and does not read fails the step. The report comes ahead of sta's counts, which
-# stopped the session with signal 11 in the fanout check when called first.
+# VIOLATORS FROM THE EXTRACTION
+# repair_design judges each net on its placement estimate (EST-0027), which reads long routed nets
+# short, so the violators are read from sta's report on the extraction. The report must come
+# ahead of sta's violation counts, whose fanout check stopped the session with signal 11 when
+# called first.
 proc electrical_violations { } {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -digits 4
@@ -69,7 +59,7 @@ proc electrical_dont_use { cell } {
   return 0
 }
 
-# The smallest drive of the cell's family at least `factor` times its own, or "" if there is none.
+# Next drive up that covers the factor
 proc electrical_larger_master { cell factor } {
   if { ![regexp {^(.*)_([0-9]+)$} $cell -> base strength] } {
     return ""
@@ -92,9 +82,9 @@ proc electrical_skip_net { db_net } {
   return [expr { [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK" }]
 }
 
-# One pass over the violations: returns the number of drivers sized and buffers added.
+# REPAIR PASS
 proc electrical_repair_pass { block pass } {
-  # The worst ratio of value to limit, per net, and the nets over the fanout limit.
+  # Worst ratio to the limit per net
   set ratio [dict create]
   set nets [dict create]
   set fanout_nets [dict create]
@@ -166,8 +156,8 @@ proc electrical_repair_pass { block pass } {
       $inst swapMaster $master
       incr sized
     } else {
-      # A buffer whose capacitance limit covers the net with the margin: sg13g2_buf_4 holds
-      # 1.2 pF at the slow corner, sg13g2_buf_8 2.4 pF and sg13g2_buf_16 4.8 pF.
+      # Slow-corner capacitance limits are 1.2 pF for sg13g2_buf_4, 2.4 pF for sg13g2_buf_8 and
+      # 4.8 pF for sg13g2_buf_16.
       set buffer [expr { $factor > 4.0 ? "sg13g2_buf_16" : ($factor > 2.0 ? "sg13g2_buf_8" : "sg13g2_buf_4") }]
       utl::info FLW 82 "electrical pass $pass: $buffer on $net_name ([format %.2f $value_ratio] of the limit)"
       set number [incr ::electrical_buffers]
@@ -180,9 +170,9 @@ proc electrical_repair_pass { block pass } {
   return [expr { $sized + $buffered }]
 }
 
-# A fanout: the half of the net's loads farthest from its driver (from the first load if it has
-# none) move behind a new sg13g2_buf_4. The loads are taken from sta, whose pins insert_buffer
-# wants. Returns the buffer's name.
+# FANOUT SPLIT
+# The far half of the loads moves behind a new buffer, because a larger drive does not lower a
+# fanout. The loads come from sta, since insert_buffer takes sta pins.
 proc electrical_split_loads { net driver } {
   set loads {}
   foreach pin [get_pins -of_objects $net] {
@@ -207,6 +197,7 @@ proc electrical_split_loads { net driver } {
   return electrical_$number
 }
 
+# ENTRY
 # Up to three passes, since a buffer or a larger drive loads the net before it.
 proc repair_extracted_electrical { } {
   set block [ord::get_db_block]

@@ -1,3 +1,4 @@
+# LAYER ADJUSTMENTS
 # Metal2 carries most pin access, so it gets the largest reduction. Without Metal5 above it,
 # Metal3 keeps the light reduction of the upper layers.
 set_global_routing_layer_adjustment Metal2 0.65

@@ -1,18 +1,11 @@
-# HOLD AT THE CLOCK GATE ENABLES
-# The resizer's hold repair does not reach every enable pin of the clock gates,
-# and a gate sits a stage ahead of its registers in the tree, so enables that come
-# from a port through a few cells miss hold at the fast corner. For each such
-# enable a delay cell goes in front of the cell input, on its shortest path,
-# that has the most setup slack. The cell is the longest of the kit's delay
-# cells whose slow-corner delay that slack pays for, with a margin. The check
-# is repeated until nothing is left to fix.
+# SETTINGS
 set gate_master_name sg13g2_slgcp_1
 if { ![info exists gate_hold_margin] } {
   set gate_hold_margin $::env(SSS_HOLD_MARGIN)
 }
 set hold_margin $gate_hold_margin
 
-# Delay cells, longest first, with the setup slack each one needs.
+# Delay cells, longest first, and the setup slack that each needs
 set delay_cells {
   sg13g2_dlygate4sd3_1 0.9
   sg13g2_dlygate4sd2_1 0.55
@@ -27,7 +20,7 @@ proc gate_enable_pins { master_name } {
   return $pins
 }
 
-# The cell input on the shortest path to a pin with the most setup slack.
+# Input on the shortest path with the most setup slack
 proc delay_point { pin } {
   set path [find_timing_paths -path_delay min -to $pin]
   set best ""
@@ -46,8 +39,7 @@ proc delay_point { pin } {
   return [list $best $best_slack]
 }
 
-# Placement parasitics after the tree, global-route parasitics or the extraction (none) on a
-# routed database.
+# Parasitics source, none to keep an extraction
 if { ![info exists gate_hold_parasitics] } {
   set gate_hold_parasitics -placement
 }
@@ -57,8 +49,7 @@ proc gate_hold_estimate { source } {
   }
 }
 
-# The next drive strength of the cell that drives a pin's net (_1 to _2, _2 to _4):
-# 1 when sized up, 2 when already sized up in this round, 0 when there is none.
+# Enable driver size-up
 proc size_up_driver { pin } {
   set net [get_nets -of_objects $pin]
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
@@ -81,6 +72,9 @@ proc size_up_driver { pin } {
   return 0
 }
 
+# DELAY CELLS ON THE ENABLES
+# The resizer's hold repair misses some clock gate enables, and a gate sits a stage ahead of its
+# registers, so enables fed from a port miss hold at the fast corner.
 set inserted 0
 set resized 0
 for { set round 1 } { $round <= 8 } { incr round } {

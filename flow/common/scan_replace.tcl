@@ -1,5 +1,3 @@
-# Sourced as POST_FLOORPLAN_TCL, ahead of the power grid: an instance created once the grid
-# exists makes OpenROAD's own scan_replace crash on this kit, and the same holds for this script.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -17,8 +15,8 @@ if {$scan_enable eq "NULL" || [$block findBTerm scan_en] eq "NULL"} {
 }
 
 # SWAP FLOPS
-# A master swap needs equal pin sets, so each flop is rebuilt under its own name with the
-# same connections, and SCE is joined to scan_en. SCD stays open until the chains are stitched.
+# This runs ahead of the power grid, because an instance created once the grid exists crashes
+# OpenROAD on this kit. A master swap needs equal pin sets, so each flop is rebuilt instead.
 set replaced 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -52,8 +50,6 @@ foreach inst [$block getInsts] {
 }
 
 # CHECK
-# Every register must now be a scan flop, and every clock gate the scan-enabled one with its
-# test enable on scan_en.
 set plain {}
 set gates 0
 foreach inst [$block getInsts] {

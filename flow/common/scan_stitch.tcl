@@ -1,5 +1,4 @@
-# Sourced as POST_GLOBAL_PLACE_SKIP_IO_TCL. SSS_SCAN_LEVEL is tile (two chains of the tile's
-# own flops) or top (eight chains, each through one chain of a tile).
+# LEVEL
 set block [ord::get_db_block]
 set level $::env(SSS_SCAN_LEVEL)
 if {$level ni {tile top}} {
@@ -36,8 +35,8 @@ proc distance {x0 y0 x1 y1} {
   return [expr {hypot($x1 - $x0, $y1 - $y0)}]
 }
 
-# Orders {inst x y} items in passes (columns for axis x, rows for axis y). The passes advance
-# towards the end point and alternate in direction, and the last one runs towards it.
+# HELPERS
+# Snake order ending towards the end point
 proc snake {items axis end_x end_y} {
   set count [llength $items]
   if {$count == 0} {
@@ -70,8 +69,8 @@ proc snake {items axis end_x end_y} {
   return [lmap item $order {lindex $item 0}]
 }
 
-# A chain must not end on a reset register, which sign-off may take as a synchronizer's first
-# stage. Such a register is moved one place up the chain.
+# A chain must not end on a reset register, which sign-off may take for a synchronizer's first
+# stage.
 proc keep_reset_off_end {insts} {
   set end [expr {[llength $insts] - 1}]
   for {set index $end} {$index >= 0} {incr index -1} {
@@ -95,8 +94,7 @@ proc q_net {inst} {
   return [$iterm getNet]
 }
 
-# Frees an input pin or a port from the tie cell that held it, and removes the tie once it
-# drives nothing.
+# Tie release
 proc release_tie {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -121,7 +119,7 @@ proc connect_input {iterm net} {
   $iterm connect $net
 }
 
-# Joins SCD of each flop to Q of the one before and returns Q of the last.
+# Stitch in order
 proc stitch {insts input_net} {
   set net $input_net
   foreach inst $insts {
@@ -212,8 +210,6 @@ if {$unplaced} {
 set chain_report {}
 
 # TILE CHAINS
-# The west half of the flops forms chain 0 and the east half chain 1. Each runs in columns
-# and ends at the flop nearest its scan_out pin.
 if {$level eq "tile"} {
   set sorted [lsort -real -index 1 [flop_items $flops]]
   set half [expr {([llength $sorted] + 1) / 2}]
@@ -227,9 +223,8 @@ if {$level eq "tile"} {
 }
 
 # TOP CHAINS
-# Chain 2t+c starts on a flop beside the scan_in pins, runs through a slab of the top's flops
-# to scan_in[c] of tile t, leaves the tile at scan_out[c] and ends with a short tail of flops
-# beside the scan_out pins. The tail keeps scan_out on a top register in functional mode.
+# Each chain ends in a tail of the top's own flops, which keeps scan_out on a top register in
+# functional mode.
 if {$level eq "top"} {
   set tiles {}
   foreach inst [$block getInsts] {
@@ -316,11 +311,10 @@ if {$level eq "top"} {
   }
 }
 
-# The new buffers join the supply nets by the rules that the power grid step stored.
+# Supplies of the new buffers
 global_connect
 
 # REPORT
-# Own flops are counted before and after the tile, so a tile chain has none after.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-12s %-12s %-56s %s" chain before_tile after_tile first last]
 foreach row $chain_report {

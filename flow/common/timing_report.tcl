@@ -1,4 +1,3 @@
-# Run through ORFS (make run) with SSS_STAGE naming a database in RESULTS_DIR, e.g. 3_place.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(SSS_STAGE)
 set sdc 2_floorplan.sdc

@@ -1,3 +1,4 @@
+# ROUTING TRACKS
 # The kit's tracks miss the cell grid (0.48 um sites, 0.42 um pitch across a 3.78 um row), so
 # every routing layer gets both pitches.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -34,11 +34,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 # CLOCK TREE
-# Every register is behind a clock gate. The gates are cloned by location
-# (clock_gates.tcl) into groups of at most 6 registers within 60 um, and the
-# tree is built to the gates only, so that each gate drives its registers
-# directly. Macro clustering applies to the gates, which the tree builder
-# counts as macro sinks.
+# The tree is built to the clock gate clones alone, each with at most 6 registers within 60 um.
+# The tree builder counts the gates as macro sinks, so macro clustering applies to them.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_gates.tcl
 export SSS_GATE_SINKS = 6
 export SSS_GATE_SPAN = 60
@@ -53,7 +50,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
 # ROUTING
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
-# Hold misses left after routing are repaired on the routed database (ECO).
+# Routing moves the clock arrivals and the short paths from the ports, so a few hold misses
+# return and are repaired on the routed database.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/eco_hold.tcl
 # The ECO judges hold on extracted parasitics, with a margin for the fast corner.
 export SSS_ECO_HOLD_MARGIN = 0.08

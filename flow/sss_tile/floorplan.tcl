@@ -1,9 +1,6 @@
 # CORE SIZE
-# The core is sized from the cells that stay after this step, so that SSS_UTILIZATION is the
-# logic's own share of the core. ORFS removes the ABC buffers later in the step and gives every
-# tie load a tie cell of its own (one for each flop without a reset, since every flop of the kit
-# has a reset pin). With scan, each flop is counted at the size of the scan twin that replaces it
-# after the floorplan (14.5 um2 more for sg13g2_dfrbpq_1).
+# SSS_UTILIZATION is the share of the cells that stay after this step, so the ABC buffers are left
+# out, each tie load counts a tie cell of its own, and each flop counts at its scan twin's size.
 set scan [info exists ::env(SSS_SCAN_LEVEL)]
 set logic_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -37,8 +34,7 @@ set width [expr {ceil($width / 4.8) * 4.8}]
 set height [expr {ceil($height / 7.56) * 7.56}]
 
 # OUTLINE
-# The outline is frozen (SSS_DIE_AREA, SSS_CORE_AREA). The derivation above is kept on the block,
-# where the floorplan check holds the frozen die to it.
+# The outline is frozen, and the derived die area is kept on the block for the floorplan check.
 set margin_x 4.8
 set margin_y 5.04
 set die_width [expr {$width + 2 * $margin_x}]

@@ -5,9 +5,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
-# The Metal5 straps run level, like the Metal1 rails, so narrow upright Metal4 stripes join the
-# two. Without them every via stack would lie along a whole rail and close Metal2 to Metal4 there.
-# The straps are the tile's supply pins, which the top crosses with TopMetal1.
+# The Metal5 straps run level like the rails, so narrow upright Metal4 stripes join the two.
+# Without them every via stack would lie along a whole rail and close Metal2 to Metal4 there.
 define_pdn_grid -name core -voltage_domains CORE -pins Metal5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 0.84 -pitch 48.0 -offset 12.0 -spacing 3.0

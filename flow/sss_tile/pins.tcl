@@ -10,7 +10,8 @@ set ::track_x 0.48                ;# Metal4, upright pins on the north and south
 set ::track_y 0.42                ;# Metal3, level pins on the west and east edges
 set edge_keepout 9.6            ;# no pin next to a corner
 
-# Port names in bit order, found in the netlist. A pattern that matches nothing stops the flow.
+# HELPERS
+# Ports by pattern, in bit order
 proc ports {args} {
   set names {}
   foreach pattern $args {
@@ -28,7 +29,7 @@ proc ports {args} {
   return $names
 }
 
-# Spreads names evenly over x_start to x_end on one horizontal edge, on Metal4 tracks.
+# Even spread on a north or south edge
 proc place_along {names edge x_start x_end} {
   set count [llength $names]
   set pitch [expr {($x_end - $x_start) / max($count, 1)}]
@@ -44,7 +45,7 @@ proc place_along {names edge x_start x_end} {
   }
 }
 
-# Places names on one vertical edge at the given heights, on Metal3.
+# Given heights on a west or east edge
 proc place_at_heights {names edge heights} {
   set x [expr {$edge eq "west" ? $::die_left : $::die_right}]
   foreach name $names y $heights {
@@ -53,8 +54,7 @@ proc place_at_heights {names edge heights} {
 }
 
 # NORTH EDGE
-# clk sits at the middle of the edge, above the root of the tile's tree. Lanes fill the west
-# half, the reset, test and scan pins and the scores the east half.
+# clk sits at the middle of the edge, above the root of the tile's tree.
 set gap 19.2
 place_pin -pin_name clk -layer Metal4 -location [list [expr {round($die_middle_x / $::track_x) * $::track_x}] $::die_top] \
   -pin_size {0.20 1.00} -force_to_die_boundary
@@ -64,8 +64,7 @@ place_along [ports rst_n test_mode scan_en scan_in* scan_out* tile_index* score_
   [expr {$die_middle_x + $gap}] [expr {$::die_right - $edge_keepout}]
 
 # SOUTH EDGE
-# The SRAM has bit 0 at its west end and bit 63 at its east end, with data in and out side by
-# side and the address in the middle. The tile's memory pins follow the same order.
+# The memory pins follow the SRAM's own order, so the wires to it run straight.
 set low_bits {}
 set high_bits {}
 for {set bit 0} {$bit < 64} {incr bit} {
@@ -86,9 +85,8 @@ place_along $memory_control south $control_start $control_end
 place_along $high_bits south $control_end [expr {$::die_right - $edge_keepout}]
 
 # WEST AND EAST EDGES
-# Tiles 1 and 3 are mirrored about the x axis. Outputs sit above mid-height and inputs at the
-# mirrored heights below it, so each east_out bit faces its neighbour's west_in bit and each
-# west_out bit its neighbour's east_in bit, for either orientation.
+# Tiles 1 and 3 are mirrored about the x axis, so inputs sit at the mirror heights of the outputs.
+# Each halo bit then faces its neighbour's pin in either orientation.
 set side_pitch [expr {6 * $::track_y}]
 set first_above [expr {ceil(($::die_top + $::die_bottom) / 2 / $::track_y + 3) * $::track_y}]
 set above {}

@@ -2,12 +2,9 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
 # TRUNK
-# The tile clk pins go back on the clock port's net beside the region buffers of
-# clock_prepare.tcl, and each of them gets a spoke of its own from clk: a chain of stages every
-# SSS_TRUNK_SPACING um along the south band and, in the side regions, up to the sink. Spokes to
-# the bays and tile pins of the north half run up the channel under the clk pin and along the
-# north band. The channel has no rows, so its 1.1 mm run has a buffer at each end only. A shared
-# tree on the port's net (repair_clock_nets) reached the far regions only after 2 ns.
+# Every region buffer and tile clk pin gets a spoke of its own from clk, because a shared tree on
+# the port's net reached the far regions only after 2 ns. The channel has no rows, so its 1.1 mm
+# run has a buffer at each end only.
 foreach inst_name $::tile_clock_pins {
   [[$block findInst $inst_name] findITerm clk] connect $clock_net
 }
@@ -78,8 +75,7 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# Root buffers beside the pin, at most 8 spokes each, keep the port's load small. The stream
-# regions' spokes have a root buffer of their own.
+# Root buffers, 8 spokes each, the stream spokes apart
 set root_nets {}
 set index 0
 foreach group [list $stream_endpoints $endpoints] {
@@ -118,9 +114,9 @@ foreach iterm $endpoints {
     }
   }
 
-  # Inverters make the trunk stages, about 0.06 ns faster than buffers each. Buffers, with a
-  # third of the input load, take the stages beside a shared root buffer and at the far end of
-  # the channel. The inverters must come in pairs, so an odd count gets one more stage.
+  # Inverters make the trunk stages, about 0.06 ns faster than buffers, and must come in pairs, so
+  # an odd count gets one more stage. Buffers, with a third of the input load, take the stages
+  # beside a shared root buffer and at the channel's far end.
   set root_net [lindex $root_nets $spoke]
   set shared_root [expr { [llength [lsearch -all -exact $root_nets $root_net]] > 1 }]
   for { set pass 0 } { $pass < 2 } { incr pass } {
@@ -161,9 +157,8 @@ detailed_placement
 utl::info FLW 63 "$spoke clock spokes from $index root buffers"
 
 # FANOUT
-# The tree builder left two nets of 16 loads in the widest region (c4s) at a branching level. A
-# driver with more than 8 loads gets a twin on its input net, which takes the half of the loads
-# farther along the longer side, and the parent is checked again on the next pass.
+# The tree builder can leave a branching net over the kit's fanout of 8, so its driver gets a twin
+# that takes half the loads.
 source [file join [file dirname [file normalize [info script]]] .. common clock_split.tcl]
 set twins 0
 for { set pass 1 } { $pass <= 3 } { incr pass } {
@@ -186,8 +181,7 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 utl::info FLW 67 "$twins clock buffers split to keep 8 loads a driver"
 
 # REGISTERS OF EACH REGION
-# Walks each region's tree through the buffers and clock gates down to the register clock
-# pins. STA names carry no escapes, so the names are stored without them.
+# STA names carry no escapes, so the names are stored without them.
 proc region_registers { net } {
   set registers {}
   foreach iterm [$net getITerms] {
@@ -218,8 +212,7 @@ proc net_driver { net } {
   return "NULL"
 }
 
-# Each region is balanced by pads ahead of its region buffer, or for a stream region ahead of
-# the stage that drives its sinks.
+# Pad points of each region
 set regions {}
 foreach inst [$block getInsts] {
   if { [string match clock_region_* [$inst getName]] } {
@@ -229,11 +222,9 @@ foreach inst [$block getInsts] {
 }
 
 # STREAM REGION BUFFERS
-# The stream registers must be clocked within 1.5 ns, and their spokes are the longest of the
-# top. With region buffers the latest came at 1.506 ns in the routed top of run grade_03. Each
-# stream region's buffer is taken out, and the spoke's last stage drives the region's clock
-# gates and free registers directly. Pads then go ahead of that stage and beside it, so that the
-# stage still drives the sinks. A region whose spoke has no stage of its own keeps its buffer.
+# The stream registers must be clocked within 1.5 ns and have the longest spokes, so each stream
+# region's buffer is taken out and the spoke's last stage drives the sinks. A region whose spoke
+# has no stage of its own keeps its buffer.
 set stream_sinks {}
 set taken_out 0
 dict for {name region} $regions {
@@ -259,9 +250,8 @@ dict for {name region} $regions {
 utl::info FLW 74 "$taken_out stream region buffers taken out"
 
 # PORT REGISTERS
-# Sign-off holds every register on a path from or to a port within 0.5 ns of the mean arrival.
-# The functional mode's case analysis is applied for the search, since in the flow's mode
-# scan_en, test_mode and the reset bypass reach every register.
+# The search runs under the func case analysis, because in the flow's mode scan_en, test_mode and
+# the reset bypass reach every register.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -280,7 +270,7 @@ foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_co
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Mean arrival, register count and earliest port register of each region.
+# Region mean, count and earliest port register
 proc region_figures { regions members_name port_registers } {
   upvar $members_name members
   set arrival {}
@@ -307,21 +297,14 @@ proc region_figures { regions members_name port_registers } {
 }
 
 # REGION BALANCE
-# Regions near the root reach their registers over 1 ns before the far ones, and their port
-# registers (the south pins, and a few east ports placed in the south band) would then sit far
-# from the mean. A region gets buffers ahead of its sinks until its earliest port register comes
-# within 0.4 ns of the mean arrival of all the top's registers. Regions without port registers,
-# and late ones, are left as they are, which keeps the mean low. Every stream region is padded up
-# to 0.05 ns below the latest of them, so that the stream registers stay as early as the trunk
-# allows and close together inside the port window. Padded only to the nearest stage, the
-# unpadded regions came earliest in the routed top of run clean_11: a stream register 0.502 ns
-# before the mean against the 0.5 ns window, while the latest stream register had 0.134 ns to
-# spare below its 1.5 ns. The s_axis_tready register's region is padded up to that level too: its
-# path to the pin is short, and sign-off times its hold from the mean (-0.025 ns at the tree stage
-# of run grade_05 with the nearest stage). It sets no level of its own: counted in, it raised the
-# level by one pad for beat_valid, the latest stream register at 1.534 ns in run clean_08. The
-# level is taken in the first pass alone, before any pad: the second pass only tops up the regions
-# that still lie below it, or each pass would raise the level to its latest padded region.
+# A region with port registers gets pads until its earliest one comes within 0.4 ns of the mean
+# arrival of the top's registers. Late regions keep their arrival, which keeps the mean low.
+# Stream regions are padded up to 0.05 ns below the latest of them, so that they stay early and
+# close together inside the port window. The s_axis_tready register's region is padded to that
+# level too, because sign-off times the hold of its short path from the mean, but it sets no
+# level of its own.
+# The level is taken in the first pass only, or each pass would raise it to its latest padded
+# region.
 set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
 set ready_register [get_full_name [get_cells -of_objects [get_property $ready_path startpoint]]]
 set stage_delay 0.12
@@ -364,10 +347,8 @@ foreach pass { 1 2 } {
 }
 
 # GATE ENABLES
-# Cloning hands each gate's enable to all its clones, and repair_design drives the new fanout
-# with buffers of strength 1 and 2 across the gate's whole spread. The resizer then leaves the
-# gating checks at the clone pins unrepaired, and after routing they missed by 1.0 ns (run
-# top_03f). Every buffer between an enable's driver and its gates is raised to sg13g2_buf_8.
+# repair_design drives the cloned enables with weak buffers across each gate's spread, and the
+# resizer leaves the gating checks at the clone pins unrepaired, so these buffers are raised.
 set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
 set raised 0
 foreach inst [$block getInsts] {
@@ -393,11 +374,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 64 "$raised buffers on clock gate enables raised to sg13g2_buf_8"
 
 # STREAM GATE ENABLES
-# The stream registers' clock gates take TVALID with TREADY as their enable, and their gating
-# check sits at the gate's clock pin, 0.3 ns ahead of the registers. repair_design drove the
-# 36 clones along the west column through a chain of eight buffers (0.77 ns, run grade_02). The
-# buffers that feed only these enables are removed, and the enable is driven again through one
-# sg13g2_buf_16 beside its driver and one sg13g2_buf_8 for every 8 gates, at their centre.
+# The stream gates' enable (TVALID with TREADY) is checked at the gate's clock pin, 0.3 ns ahead
+# of the registers, and repair_design drove it through a long buffer chain. The enable is driven
+# again through one sg13g2_buf_16 beside its driver and one sg13g2_buf_8 for every 8 gates.
 set stream_gates {}
 foreach sink $stream_sinks {
   set inst [$sink getInst]
@@ -410,7 +389,7 @@ proc is_buffer { inst } {
   regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]
 }
 
-# A buffer is removed when every load below it is a stream gate's enable or another such buffer.
+# Enable-only buffers
 proc enable_only { inst gates_name removable_name } {
   upvar $gates_name gates $removable_name removable
   foreach load [[[$inst findITerm X] getNet] getITerms] {

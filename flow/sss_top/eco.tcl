@@ -1,7 +1,3 @@
-# ECO ON THE ROUTED TOP
-# The routed top is repaired on extracted parasitics: setup in the functional mode, hold in shift
-# and then functional mode. A second round repairs slew, capacitance, fanout and hold after the
-# first round's routing, so that the last change is checked too.
 source $::env(SSS_FLOW_COMMON)/eco_common.tcl
 source $::env(SSS_FLOW_COMMON)/electrical_repair.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -11,26 +7,17 @@ eco_mode func
 global_route -start_incremental
 estimate_parasitics -placement
 
-# Detailed routing lengthens long nets beyond their estimate (run top_06), so slew and
-# capacitance are repaired with a margin in percent.
+# Detailed routing lengthens long nets beyond their estimate, so slew and capacitance are repaired
+# with a margin in percent.
 set electrical_margin 30
 
 # CLOCK DRIVERS
-# A clock buffer or gate clone with more loads than the kit's fanout of 8, or
-# whose output slew at the slow corner exceeds SSS_ECO_CLOCK_SLEW, gets a twin
-# on the same inputs, which takes the half of its loads farther along the
-# longer side. Sign-off holds clock pins to 150 ps at the typical corner. A twin
-# loads its parent's net, so the parents are checked again for fanout, up to
-# the root.
-# The split runs once on the routed database before the first extraction, and again at the start
-# of every later round on the extraction itself: on run top_07 a gate clone read 0.25 ns at the
-# slow corner once extracted, and sign-off 151.4 ps at the typical corner. It comes ahead of the
-# round's repairs, which then see the twin's load on the enable net: run top_08 split at the end
-# of a round, and one gate twin took setup from +0.127 to -0.134 ns at the enables of its
-# neighbours and left their enable buffer with a fanout of 9.
+# A clock driver over the kit's fanout of 8, or over SSS_ECO_CLOCK_SLEW at the slow corner, gets a
+# twin that takes half its loads. The slew limit keeps the clock pins inside sign-off's 150 ps at
+# the typical corner. The split runs again at the start of every later round, on the extraction
+# and ahead of the repairs, so that they see the twin's load on the enable net.
 source $::env(SSS_FLOW_COMMON)/clock_split.tcl
-# The output of a clock driver that needs a split in this pass, or "": more loads than the kit's
-# fanout of 8, or (in the first pass only) a slow edge.
+# Output to split in this pass, or none
 proc clock_split_output { inst pass } {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
@@ -54,7 +41,7 @@ proc clock_split_output { inst pass } {
   return $output
 }
 
-# The clock drivers that the first pass of a split would take.
+# Drivers over the limit
 proc clock_drivers_over_limit { } {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -86,21 +73,19 @@ proc split_clock_drivers { tag } {
 }
 split_clock_drivers twin
 
-# The extraction comes after the split, since the parasitics must match the netlist that the
-# repair starts from (EST-0104).
+# The extraction follows the split, since the parasitics must match the netlist that the repair
+# starts from (EST-0104).
 eco_extract
 
 # PORT REGISTERS
-# The port registers are balanced on the extraction (port_balance.tcl), and the extraction is
-# made again if that changed the netlist.
 source [file join [file dirname [file normalize [info script]]] port_balance.tcl]
 if { $port_balance_changes } {
   eco_extract
 }
 
 # REPAIR
-# The s_axis_tready path stays out of repair: its bound from the clk pin leaves no room for a hold
-# cell.
+# The s_axis_tready path stays out of repair, because its bound from the clk pin leaves no room
+# for a hold cell.
 foreach path [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -111,8 +96,8 @@ foreach path [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] {
 }
 set_dont_touch [get_nets s_axis_tready]
 
-# Setup repair keeps every buffer: on the routed top, a removed buffer's merged net stopped the
-# incremental router with signal 11 (run top_05d).
+# Setup repair keeps every buffer, because a removed buffer's merged net stopped the incremental
+# router with signal 11.
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 eco_mode shift
@@ -122,21 +107,18 @@ repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose
 set gate_hold_parasitics none
 set gate_hold_margin $::env(SSS_ECO_HOLD_MARGIN)
 source $::env(SSS_FLOW_COMMON)/gate_hold.tcl
-# Nets over a limit on the extraction are repaired from its list (electrical_repair.tcl), since
-# repair_design reads them on its estimate. This comes last before the route: after an edit of
-# its own, the resizer's next repair stops with EST-0104.
+# The extraction's own violators are repaired last before the route, because the resizer's next
+# repair after an outside edit stops with EST-0104.
 repair_extracted_electrical
 eco_route
 
-# ELECTRICAL AND HOLD AFTER THE ROUTE
-# The first round's routing moves hold by a few tens of picoseconds (-0.018 ns in run top_05b),
-# so hold is repaired again with the slew, capacitance and fanout.
+# SECOND ROUND
+# The first round's routing moves hold by a few tens of picoseconds, so hold is repaired again.
 eco_extract
 
 proc eco_repair_round { electrical_margin } {
   global_route -start_incremental
-  # After a split the extraction is made again, so that the parasitics match the netlist that
-  # the repair starts from (EST-0104).
+  # Extraction again after a split (EST-0104)
   if { [split_clock_drivers twin_[incr ::eco_round]_] > 0 } {
     eco_extract
   }
@@ -154,10 +136,8 @@ set ::eco_round 1
 eco_repair_round $electrical_margin
 
 # CLOSING ROUNDS
-# Each routing moves the slack by up to 0.25 ns (run top_05d) and lengthens some long nets again,
-# so the repair is repeated, at most twice more, while setup, hold, slew, capacitance or fanout
-# reads a violation on the extraction, or a clock driver reads a slow edge.
-# The state on the latest extraction, reported under the given label; returns 1 if it is clean.
+# Each routing moves the slack by up to 0.25 ns and lengthens some long nets again, so the round
+# is repeated at most twice while the extraction reads any violation.
 proc eco_state_clean { label } {
   set electrical [llength [electrical_violations]]
   set clock_slew [clock_drivers_over_limit]

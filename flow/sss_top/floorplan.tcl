@@ -47,10 +47,7 @@ set channel [expr { floor($::env(SSS_CHANNEL) / $site_width + 1e-6) * $site_widt
 set outer_band $::env(SSS_OUTER_BAND)
 
 # TILE ROW
-# The row starts after the west region that outline.tcl sized, and stands
-# in the middle of the core height. Tiles 1 and 3 are mirrored about the x
-# axis so that every tile's mem_ edge faces its SRAM. The west_ and east_
-# pins sit at mid-height and still line up.
+# Tiles 1 and 3 are mirrored about the x axis, so that every tile's mem_ edge faces its SRAM.
 set row_x [expr { $core_x + $::env(SSS_WEST_REGION) }]
 set row_y [expr { $core_y + floor(($core_height - [snap_up $tile_height $row_height]) / (2 * $row_height)) * $row_height }]
 set row_top [expr { $row_y + $tile_height }]
@@ -63,10 +60,8 @@ foreach tile $tiles index {0 1 2 3} {
 }
 
 # EAST REGION
-# The selector without its block units, the record output and the status registers are held
-# east of the tile row. Left free, the placer put some of the selector's logic in the bands above
-# and below tile 3, and the nets from there to the candidate list crossed the tile, where the
-# detailed router doubled their length (run top_05a).
+# Left free, the placer put selector logic above and below tile 3, and its nets to the candidate
+# list crossed the tile and doubled in length in detailed routing.
 set east_region [odb::dbRegion_create $block sss_east]
 odb::dbBox_create $east_region [ord::microns_to_dbu [expr { $tile_x(3) + $tile_width + $channel }]] \
   [$core yMin] [$core xMax] [$core yMax]
@@ -82,10 +77,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 15 "$east_cells cells held in the east region"
 
 # SRAMS
-# SRAM 0 and 2 lie below tiles 0 and 2, flush with the tile's west edge and
-# mirrored so that the pin edge faces up. SRAM 1 and 3 lie above tiles 1 and 3,
-# flush with the tile's east edge. Neither rank then reaches into the side
-# regions, and the middle of the south edge stays open for the clock pins.
+# Each SRAM is flush with the west or east edge of its tile, so that neither rank reaches into the
+# side regions and the middle of the south edge stays open for the clock pins.
 set lower_y [expr { $core_y + $outer_band }]
 set upper_y [expr { $core_y + floor(($core_height - $outer_band - $memory_height) / $row_height) * $row_height }]
 
@@ -110,16 +103,13 @@ foreach name [concat $tiles $memories] {
 }
 
 # KEEP-OUTS
-# Rows are cut one row and four sites clear of every macro. The channel rows
-# are then shorter than the minimum and go as well: the channels carry the
-# clock drops and the halo wires only, and a rail there would reach no
-# TopMetal1 strap of its own net.
+# The minimum row width also clears the channels, where a rail would reach no TopMetal1 strap of
+# its own net.
 cut_rows -halo_width_x [expr { 4 * $site_width }] -halo_width_y $row_height \
   -row_min_width [expr { $channel + 8 * $site_width }]
 
-# A second row stays free along each SRAM pin edge for pin access. Cells on
-# the far side of an SRAM could only reach its pins across it, which Metal2
-# and Metal4 cannot do, so the outer band behind each SRAM takes no cells.
+# A second row stays free along each SRAM pin edge for pin access. The outer band behind each
+# SRAM takes no cells, because Metal2 and Metal4 cannot cross the SRAM to its pins.
 set core_top [expr { $core_y + $core_height }]
 
 foreach index {0 1 2 3} {
@@ -136,9 +126,8 @@ foreach index {0 1 2 3} {
 }
 
 # PINS
-# Stream pins are grouped by the strip that they feed. Strips 0 and 2 are
-# served from the north band and strips 1 and 3 from the south band, so
-# their bits sit above and below the handshake pins.
+# Strips 0 and 2 are served from the north band and strips 1 and 3 from the south band, so their
+# stream bits sit above and below the handshake pins.
 proc ports_matching { patterns } {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -179,8 +168,7 @@ set_io_pin_constraint -pin_names $south_stream -group -order \
 set_io_pin_constraint -pin_names $record_ports \
   -region right:[expr { $middle_y - 120 }]-[expr { $middle_y + 120 }]
 
-# clk enters in the channel between tiles 1 and 2, at the middle of the south
-# edge, and the reset and scan pins sit just west of it.
+# clk below the middle channel, test pins west of it
 set clock_x [snap [expr { $tile_x(2) - $channel / 2 }] $site_width]
 place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0] -pin_size {0.4 1.0} -force_to_die_boundary
 set_io_pin_constraint -pin_names $test_ports \

@@ -1,8 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] .. common placed_check.tcl]
 
 # RELEASE HELD REGISTERS
-# The registers held FIRM beside their pins through global placement (ready_register.tcl) become
-# movable again, so that resizing and legalization can treat them as any other cell.
+# The s_axis_tready register, held FIRM through global placement (ready_register.tcl), becomes
+# movable again for resizing and legalization.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] == "FIRM" } {

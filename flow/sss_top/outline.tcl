@@ -18,8 +18,6 @@ lassign [master_size sss_tile] tile_width tile_height
 lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] memory_width memory_height
 
 # HEIGHT FROM THE TILE ROW
-# The tile row, both SRAM ranks, the band between each SRAM and its tile and
-# a band along the core edge set the least height.
 # The channel is rounded down to whole sites, so that it never exceeds SSS_CHANNEL.
 set channel [expr { floor($::env(SSS_CHANNEL) / $site_width + 1e-6) * $site_width }]
 set margin_x 7.68
@@ -29,13 +27,8 @@ set lower_part [snap_up [expr { $::env(SSS_OUTER_BAND) + $memory_height + $::env
 set core_height [expr { 2 * $lower_part + [snap_up $tile_height $row_height] }]
 
 # SIDE REGIONS
-# The west region holds the ingest and the phase control, and the east region
-# the selector without its block units (those serve the tiles from the bays),
-# the record output and the status registers. Each region is as wide as its
-# cells need at the placement density over the core height. Scan, tie cells
-# and repair grow the synthesized area by SSS_AREA_GROWTH. The west region
-# never drops below SSS_SIDE_MINIMUM, because every stream bit runs through it
-# to both bands.
+# The west region never drops below SSS_SIDE_MINIMUM, because every stream bit runs through it to
+# both bands.
 set west_area 0.0
 set east_area 0.0
 foreach inst [$block getInsts] {
@@ -61,9 +54,7 @@ set west_width [expr { max($west_area / $packing, $::env(SSS_SIDE_MINIMUM)) }]
 set east_width [expr { $east_area / $packing }]
 
 # WIDTH
-# The die stays at 2:1. When the tile row and both regions need more width
-# than twice the height gives, the die grows in both directions and the
-# extra height goes to the bands between the SRAMs and the tiles.
+# The die stays at 2:1, and any extra height goes to the bands between the SRAMs and the tiles.
 set row_width [expr { 4 * $tile_width + 3 * $channel }]
 set needed_width [expr { $row_width + $west_width + $east_width }]
 set core_height [expr { max($core_height, [snap_up [expr { ($needed_width + 2 * $margin_x) / 2 - 2 * $margin_y }] $row_height]) }]
@@ -72,9 +63,7 @@ set core_width [expr { ceil((2 * $die_height - 2 * $margin_x) / (2 * $site_width
 set die_width [expr { $core_width + 2 * $margin_x }]
 
 # OUTLINE
-# The outline is frozen (SSS_DIE_AREA, SSS_CORE_AREA). The derivation above is kept on the block,
-# where the floorplan check holds the frozen die to it. The west region is kept to whole sites,
-# and the east region takes the rest of the frozen core.
+# The outline is frozen, and the derived die area is kept on the block for the floorplan check.
 odb::dbDoubleProperty_create $block sss_derived_die_area [expr { $die_width * $die_height }]
 set derived_die [format "%.2f x %.2f" $die_width $die_height]
 set ::env(DIE_AREA) $::env(SSS_DIE_AREA)

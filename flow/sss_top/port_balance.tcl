@@ -1,35 +1,13 @@
-# PORT REGISTER BALANCE ON THE EXTRACTION
-# Sign-off holds every register on a path from or to a port within 0.5 ns of the mean clock
-# arrival of the top's registers, and the clock report the stream registers within 1.5 ns of
-# clk. The region balance of the tree stage works on placement parasitics, which read the stream
-# spokes 0.2 to 0.32 ns late and its pads early, by a different amount on each spoke. In run
-# clean_12 two stream gate clones of two registers each, estimated among the latest stream
-# registers, came earliest once routed (1.144 ns, against a mean of 1.666 ns in the flow's
-# extraction; 0.502 ns in sign-off's port window), and beat_valid, padded by eight buffers from
-# beside the clk pin, came at 1.536 ns.
-# Here, on the routed top's extraction, each clock driver of a port register is judged:
-# - one whose earliest port register lies more than SSS_PORT_OFFSET before the mean gets
-#   buffers between it and its loads, as many as bring that register inside the offset while its
-#   latest register stays within its limit: SSS_PORT_OFFSET after the mean, and for a stream
-#   register SSS_STREAM_LIMIT too. Only a driver whose loads are all registers is padded, so that
-#   no other branch moves.
-# - one whose latest port register lies beyond its limit loses pads of the tree stage from the
-#   chain straight above it (clock_pad_* buffers with no other load), as many as bring it inside
-#   while its earliest port register stays inside the offset. Here too only a driver whose loads
-#   are all registers is changed, since the registers behind a clock gate are not measured.
-# The ECO's extraction, repairs and route that follow take the changes in. Sourced by eco.tcl with
-# the functional mode read, the extraction loaded and flow/common/clock_split.tcl sourced; sets
-# port_balance_changes.
+# LIMITS
 set port_offset $::env(SSS_PORT_OFFSET)
 set stream_limit $::env(SSS_STREAM_LIMIT)
-# A sg13g2_buf_4 driving a gate clone's registers, as a pad of the region balance on the routed
-# tops: 0.08 to 0.10 ns (runs clean_11 and clean_12).
+# One sg13g2_buf_4 pad, the low end of its delay on the routed tops
 set pad_delay 0.08
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 
-# Late rising arrival at each register's clock pin, as the clock report takes it: clock gates and
-# macros are left out.
+# REGISTER ARRIVALS
+# Clock gates and macros left out, as in the clock report
 set arrival {}
 set clock_pin {}
 foreach pin [all_registers -clock_pins] {
@@ -54,8 +32,7 @@ foreach value [dict values $arrival] {
 }
 set mean [expr { $total / [dict size $arrival] }]
 
-# Port registers, with the functional case analysis that eco_mode func has set: the stream
-# registers from the s_axis_ ports, the others from every other port but clk.
+# PORT REGISTERS
 proc port_balance_registers { ports } {
   set found {}
   set inputs [get_ports -quiet $ports -filter "direction == input"]
@@ -77,7 +54,7 @@ proc port_balance_registers { ports } {
 set stream [port_balance_registers s_axis_*]
 set ports [dict merge [port_balance_registers [all_inputs -no_clocks]] [port_balance_registers [all_outputs]]]
 
-# Drivers of the port registers' clock nets, with their figures.
+# Their clock drivers
 set window_start [expr { $mean - $port_offset }]
 set drivers {}
 dict for {name unused} $ports {
@@ -92,8 +69,7 @@ dict for {name unused} $ports {
   }
 }
 
-# The pads of the tree stage straight above a driver, nearest first: each a clock_pad_* buffer
-# whose output feeds only the next stage down.
+# Tree-stage pads straight above a driver, nearest first
 proc port_balance_chain { inst } {
   set chain {}
   while { 1 } {
@@ -120,6 +96,9 @@ proc port_balance_chain { inst } {
   return $chain
 }
 
+# BALANCE
+# Only a driver whose loads are all registers is changed, because the registers behind a clock
+# gate are not measured.
 set padded 0
 set padded_drivers 0
 set removed 0
@@ -151,7 +130,7 @@ dict for {driver_name output} $drivers {
     }
   }
   if { $earliest < $window_start } {
-    # Early: pads below the driver.
+    # Early driver, pads added below it
     set wanted [expr { int(ceil(($window_start - $earliest) / $pad_delay)) }]
     set room [expr { int(floor(($limit - $latest) / $pad_delay)) }]
     set stages [expr { max(0, min($wanted, $room)) }]
@@ -173,7 +152,7 @@ dict for {driver_name output} $drivers {
       incr padded_drivers
     }
   } elseif { $latest > $limit } {
-    # Late: pads of the tree stage above the driver taken out.
+    # Late driver, tree pads above it taken out
     set chain [port_balance_chain [$output getInst]]
     set wanted [expr { int(ceil(($latest - $limit) / $pad_delay)) }]
     set room [expr { int(floor(($earliest - $window_start) / $pad_delay)) }]

@@ -1,10 +1,8 @@
 set block [ord::get_db_block]
 
 # READY REGISTER AT ITS PIN
-# The specification gives s_axis_tready 2.5 ns from the clk pin to its pin, and the placer, which
-# sees the port's 5.2 ns budget counted from the mean, put the register 600 um from the pin (run
-# grade_01: 0.62 ns in the output buffer's wire). The register that drives the port is held FIRM
-# in the row next to the pin through global placement, and global_place.tcl releases it again.
+# The placer sees the port's 5.2 ns budget from the mean and not the specification's 2.5 ns from
+# the clk pin, so the register is held FIRM beside the pin until global_place.tcl releases it.
 set port [$block findBTerm s_axis_tready]
 set net [$port getNet]
 set driver "NULL"

@@ -2,9 +2,8 @@ set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 # TILE PIN DIODES
-# The tile abstract carries no antenna figures, so the router cannot see the gates behind a
-# tile input or the gates that a tile output drives at the top. A diode is added beside every
-# tile input pin and beside every top-level gate on a tile output net.
+# The router cannot see the gates behind a tile pin, so a diode goes beside every tile input pin
+# and every top gate on a tile output net.
 set diodes 0
 set diode_sites {}
 foreach inst [$block getInsts] {
