@@ -1,6 +1,6 @@
 # MODE
 # The flow reads this file with no mode, which leaves scan_en and test_mode free, so that repair
-# covers functional and shift paths together. Sign-off names the mode (func or shift).
+# covers functional and shift paths together.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -23,21 +23,20 @@ set_timing_derate -late -net_delay 1.05
 
 # MODE SETTINGS
 if {$mode eq "func"} {
-  # Functional mode: scan shift is off and the reset register is in use.
+  # Scan shift off
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: test mode is off.
+  # Reset register in use
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode: the chains shift and every clock gate is open.
+  # Chains shifting, every clock gate open
   set_case_analysis 1 [get_ports scan_en]
-  # Shift mode: the reset register is bypassed, so shifting never resets the tile.
+  # Reset register bypassed, so that shifting never resets the tile
   set_case_analysis 1 [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS
-# Timing views are written with no driver and no load on any port, because the parent's own
-# drivers and loads are added when a view is used. write_timing_model keeps the SDC's drivers and
-# loads in its arcs, so with them the tile's clock-to-output arcs read 0.1 ns late (slow corner).
+# Timing views are written without them, because write_timing_model keeps the SDC's drivers and
+# loads in its arcs and the parent adds its own again.
 if {![info exists ::env(SSS_VIEWS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
@@ -45,12 +44,8 @@ if {![info exists ::env(SSS_VIEWS)]} {
 }
 
 # PORT BUDGETS
-# Every port is launched or captured by a register of sss_top. The budgets come from the flat
-# arrivals at the tile pins of release 1.3 timed at 8.000 ns (run grade_01): no input arrives
-# later than 2.8 ns after the mean of the tile's registers at the slow corner, and none earlier
-# than 0.29 ns before it at the fast corner, SRAM read data being the earliest. The configuration
-# inputs and the read data were widened after runs clean_08 and clean_11 (below). Outputs keep the
-# 6.0 ns of release 1.3 (Tile flow and constraints, section Tile constraints).
+# Every port is launched or captured by a register of sss_top. The budgets cover the flat arrivals
+# at the tile pins (Tile flow and constraints, section Tile constraints).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -65,18 +60,14 @@ set input_min -0.25
 set memory_input_min -0.45
 set output_min 0.0
 # The configuration inputs and the SRAM read data arrive earliest, and their arrivals move with
-# the top's tree to each tile pin: at the fast corner lane_config_valid came 0.157 ns before the
-# mean of tile 0's registers in run clean_08 and 0.257 ns before it in run clean_11, where tile
-# 0's registers were clocked 0.07 ns later, and the read data 0.241 and 0.325 ns before it. They
-# get 0.1 ns more than their earliest arrival so far. Their paths have time to spare for the hold
-# delay: 0.49 ns or more on lane_config_index and over 1 ns on the read data at 3.0 ns (slow
-# corner, run clean_11).
+# the top's tree, so they get 0.1 ns more than their earliest arrival so far. Their paths have
+# setup slack to spare for the added hold delay.
 set config_input_min -0.35
 
 # Lanes and configuration
-# The lane data go only to the line buffer and the configuration registers, with 1.7 ns or more
-# to spare at 3.0 ns (run clean_08), while the top's lane wire to tile 3 arrived 3.28 ns after the
-# mean of the tile's registers. Sign-off gives them 4.0 ns, and the flow keeps 3.0 ns.
+# The top's lane wire to tile 3 arrives after 3.0 ns, so sign-off gives the lane data 4.0 ns. They
+# feed only the line buffer and the configuration registers, which have the slack, and the flow
+# keeps 3.0 ns.
 set lane_data_max [expr {$mode eq "func" ? 4.0 : $input_max}]
 set_input_delay {*}$outside -max $input_max [get_ports {lane_advance lane_config_*}]
 set_input_delay {*}$outside -max $lane_data_max [get_ports lane_data*]
@@ -100,16 +91,14 @@ set_output_delay {*}$outside -max $output_max [get_ports score_*]
 set_output_delay {*}$outside -min $output_min [get_ports score_*]
 
 # Reset, test and strip index
-# scan_en and test_mode are held constant in func, so only shift times them, with 20 ns to spare.
-# The flow gives them the whole cycle, or the func budget would block hold repair on the scan
-# enables and the reset bypass.
+# scan_en and test_mode are constant in func, so the flow gives them the whole cycle, or the func
+# budget would block hold repair on the scan enables and the reset bypass.
 set test_max $input_max
 if {$mode eq "flow"} {
   set test_max 0.0
 }
-# In shift the top's rst_n port reaches the tile through the top's test mode bypass alone, after
-# the 20 ns that the top gives its port and about 2.6 ns of the top's own path (flat timing of run
-# grade_01: 22.6 ns after the mean of the tile's registers).
+# In shift rst_n arrives through the top's test mode bypass alone, after the top's 20 ns port
+# budget and about 2.6 ns of the top's own path.
 set reset_max [expr {$mode eq "shift" ? 24.0 : $input_max}]
 set_input_delay {*}$outside -max $reset_max [get_ports rst_n]
 set_input_delay {*}$outside -max $input_max [get_ports {scan_in* tile_index*}]

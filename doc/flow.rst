@@ -99,7 +99,7 @@ Ports                                                   func, max (min 0)       
 ``rst_n``, ``test_mode``, ``scan_en``, ``scan_*``       4.35 ns                 20 ns
 ======================================================  ======================  ===============
 
-The budgets are derived in the specification, section "125 MHz grade (release 2.0)". ``s_axis_tready`` must also reach its pin within 2.5 ns of the ``clk`` pin, insertion included. The SDC cannot state a bound from the clock pin, so the project's port timing script holds it after the clock tree.
+The budgets are derived in the specification, section "125 MHz grade (release 2.0)". ``s_axis_tready`` must also reach its pin within 2.5 ns of the ``clk`` pin, insertion included. The SDC cannot state a bound from the clock pin, so the project's port timing script holds it after the clock tree. Sign-off's modes keep the port's budget from the mean, and the flow's own mode times it from the ideal ``clk`` edge, so that repair works towards the 2.5 ns. Its maximum there is 2.7 ns, which the repairs' 0.3 ns setup margin holds to 2.4 ns. Its minimum is 1.0 ns, which stands for the mean clock arrival of the top's registers at the fast corner, from which sign-off times the port's hold (0.92 ns at the tree stage of run grade_04).
 
 Tile constraints
 ~~~~~~~~~~~~~~~~
