@@ -86,8 +86,8 @@ if {$spef ne ""} {
 }
 
 # REGISTER CLOCK PINS
-# Late arrival of the rising edge at each register's clock pin. Clock gates and macros
-# are left out of the registers, and a tile's clk pin is reported on its own.
+# Late rising arrival. Clock gates and macros are not registers, and a tile's clk pin is reported
+# on its own.
 set latency {}
 set tile_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -149,8 +149,7 @@ if {$design eq "sss_tile"} {
 }
 
 # TOP PORT REGISTERS
-# A port register ends a timed path from an input or starts one to an output. Case analysis
-# leaves scan_en and test_mode without paths in functional mode.
+# Case analysis leaves scan_en and test_mode without paths in functional mode.
 proc register_of {pin} {
   set inst [get_full_name [get_cells -of_objects $pin]]
   if {[dict exists $::latency $inst]} {

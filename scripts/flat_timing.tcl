@@ -32,9 +32,7 @@ foreach corner {slow fast} {
 
 # RUNS
 # Every mode and corner gets a session of its own, because the SDC picks its mode when it is
-# read. Setup is reported at the slow corner and hold at the fast corner.
-# One session of this script for a mode, corner and purpose (reference or timing); returns the
-# text of its log.
+# read.
 proc run_session {mode corner purpose log} {
   set ::env(FLAT_TIMING_RUN) [list $mode $corner $purpose]
   catch {exec [info nameofexecutable] -no_init -exit -threads [sta::thread_count] $::flat_timing_script >& $log}
@@ -56,9 +54,8 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
   set failed 0
   foreach mode $modes {
     foreach corner {slow fast} {
-      # The port budgets count from the register nearest the mean clock arrival of the top's own
-      # registers, as in the top's sign-off, where the tiles and SRAMs are macros. A first
-      # session finds it; with the tiles' registers counted, the mean would move later.
+      # The port budgets count from the register nearest the mean of the top's own registers, as
+      # in the top's sign-off, where the tiles are macros. A first session finds that register.
       set log $work/${mode}_${corner}_reference.log
       unset -nocomplain ::env(SSS_PORT_REFERENCE)
       set text [run_session $mode $corner reference $log]
@@ -92,7 +89,7 @@ if {![info exists ::env(FLAT_TIMING_RUN)]} {
         }
       }
 
-      # Tile inputs against the tile's own budgets
+      # Tile inputs against their budgets
       if {![regexp -line {^flat_timing_inputs (\d+) (\d+) (\d+)$} $text -> timed constant misses]} {
         puts "flat_timing: $mode $corner gave no tile input arrivals ($cause), see $log"
         incr failed
@@ -135,9 +132,8 @@ set check [expr {$corner eq "slow" ? "max" : "min"}]
 set ::env(SIGNOFF_MODE) $mode
 
 # TILE BUDGETS
-# The tile's SDC is evaluated in an interpreter of its own, in which every command does nothing
-# except get_ports and set_input_delay, which are recorded. The budgets then stand in that file
-# alone, with the values that it gives this mode.
+# The tile's SDC runs in an interpreter of its own that records get_ports and set_input_delay
+# and ignores every other command, so the budgets stand in that file alone.
 set channel [open $tile_sdc]
 set tile_sdc_text [read $channel]
 close $channel
@@ -242,9 +238,7 @@ if {[llength $bare]} {
 }
 
 # REFERENCE
-# The register clock pins of the top's own flops (not in a tile, no macro), with the midpoint of
-# their early and late rising arrivals: the mean of these, and the pin nearest it, whose name is
-# written with its brackets escaped for get_pins.
+# Midpoint of the early and late rising arrival at each of the top's own flops
 if {$purpose eq "reference"} {
   set prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
   set arrivals {}
@@ -296,8 +290,6 @@ if {![llength $paths]} {
 puts "flat_timing_slack $mode $corner $check [get_property [lindex $paths 0] slack]"
 
 # TILE REGISTERS
-# The tile's budgets count from the mean clock arrival of its own registers, the midpoint of
-# the early and late rising arrival at each.
 foreach tile $tiles {
   set tile_name [get_full_name $tile]
   set clock_sum($tile_name) 0.0
@@ -323,10 +315,8 @@ foreach tile_name [lsort [array names clock_sum]] {
 }
 
 # TILE INPUTS
-# A hierarchical pin has no arrival, so the first load inside the tile, the one on the pin's net
-# that the signal reaches earliest, stands for the pin. It reads late by the tile's own wire to
-# that load, a few picoseconds, where the driver in the top would read early by the whole route
-# to the pin, which the tile's budget has to cover.
+# A hierarchical pin has no arrival, so the earliest load inside the tile stands for it. That
+# reads a few picoseconds late, where the top's driver would read early by the whole route.
 set timed 0
 set constant 0
 set misses 0

@@ -1,18 +1,10 @@
-# Every failing setup endpoint of one mode and corner of a sign-off run, grouped by class, with
-# the worst path of each class. Reads the run's own netlist, parasitics and SDC.
-#   PATHS_RUN     sign-off output folder of a level, or
-#   PATHS_ODB     a flow database, timed with placement parasitics
-#   PATHS_LEVEL   sss_tile or sss_top
-#   PATHS_LIBS    Liberty files of the corner, cells first
-#   PATHS_SDC     the level's SDC
-#   PATHS_CORNER  corner name of the parasitics (default slow_1p08V_125C)
-#   PATHS_DELAY   max or min (default max)
-#   PATHS_SLACK   endpoints at or below this slack are listed (default 0)
+# SETTINGS
 set level $::env(PATHS_LEVEL)
 set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "slow_1p08V_125C"}]
 set delay [expr {[info exists ::env(PATHS_DELAY)] ? $::env(PATHS_DELAY) : "max"}]
 set limit [expr {[info exists ::env(PATHS_SLACK)] ? $::env(PATHS_SLACK) : 0.0}]
 
+# DESIGN
 suppress_message STA 1212
 foreach lib $::env(PATHS_LIBS) {
   read_liberty $lib
@@ -88,6 +80,7 @@ proc path_class {start start_port end end_port} {
   return "top internal"
 }
 
+# ENDPOINTS BY CLASS
 set paths [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
 array set count {}
 array set worst {}

@@ -1,4 +1,3 @@
-# Run as: HANDOFF_LEVEL=sss_top HANDOFF_VIEWS=build/handoff/sss_top $PYTHON_EXE scripts/read_gds.py
 import os
 import re
 import sys
@@ -9,7 +8,7 @@ level = os.environ["HANDOFF_LEVEL"]
 views = os.environ["HANDOFF_VIEWS"]
 failures = 0
 
-# The top holds every tile and SRAM as a child cell. The tile holds only kit standard cells.
+# Child cells by level
 expected_children = {
     "sss_top": {"tile": ("sss_tile", 4), "sram": ("RM_IHPSG13_1P_512x64_c2_bm_bist", 4)},
     "sss_tile": {},

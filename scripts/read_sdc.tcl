@@ -1,5 +1,4 @@
-# Run as: HANDOFF_LEVEL=sss_top HANDOFF_VIEWS=build/handoff/sss_top HANDOFF_MODE=func HANDOFF_CORNER=slow
-#   [HANDOFF_TILE_VIEWS=build/handoff/sss_tile] sta -no_init -exit scripts/read_sdc.tcl
+# SETTINGS
 set level $::env(HANDOFF_LEVEL)
 set views $::env(HANDOFF_VIEWS)
 set mode $::env(HANDOFF_MODE)
@@ -16,7 +15,7 @@ proc verdict {name ok text} {
   }
 }
 
-# The output of a command is kept and printed, and an error ends the check.
+# Logged command, ending the check on an error
 proc captured {name command} {
   sta::redirect_string_begin
   set code [catch {uplevel 1 $command} message]
@@ -70,8 +69,7 @@ verdict check_setup [expr {$problems == 0}] \
   "$problems kinds of problem (unconstrained endpoints, missing delays, unclocked registers, loops)"
 
 # PARASITICS
-# The plain netlist keeps the antenna diodes, so every instance that the SPEF names is in it. A
-# SPEF object that the netlist lacks cuts its net's parasitics, so any warning fails.
+# A SPEF object that the netlist lacks cuts its net's parasitics, so any warning fails.
 proc read_parasitics {spef args} {
   set log [captured spef {read_spef {*}$args $spef}]
   return [regexp -all -line {^Warning} $log]

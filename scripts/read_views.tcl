@@ -1,5 +1,4 @@
-# Run as: HANDOFF_LEVEL=sss_top HANDOFF_VIEWS=build/handoff/sss_top [HANDOFF_TILE_VIEWS=build/handoff/sss_tile]
-#   openroad -no_init -exit scripts/read_views.tcl
+# SETTINGS
 set level $::env(HANDOFF_LEVEL)
 set views $::env(HANDOFF_VIEWS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,7 +13,7 @@ proc verdict {name ok text} {
   }
 }
 
-# Every message of a read is kept, so that an error the tool only logs still fails the check.
+# Logged read, failing on an error that the tool only logs
 proc read_view {name command} {
   utl::teeStringBegin
   set code [catch {uplevel 1 $command} message]
@@ -90,8 +89,7 @@ verdict lef_obstruction [expr {[llength $obstruction_layers] > 0}] \
   "obstructions on [join $obstruction_layers { }]"
 
 # NETLIST WITH POWER PINS
-# Linked against the LEF masters alone, before any Liberty is read, because the Liberty cells
-# have no supply ports. Every supply pin of every instance must be on a net.
+# Linked before any Liberty is read, because the Liberty cells have no supply ports.
 read_view pg_netlist {
   read_verilog $views/$level.pg.v
   link_design $level
@@ -126,7 +124,7 @@ foreach corner {slow typ fast} {
     read_view tile_lib_$corner {read_liberty -corner $corner $::env(HANDOFF_TILE_VIEWS)/sss_tile_$corner.lib}
   }
 
-  # Each corner's view carries the same library name, so the library read last is the view.
+  # Every corner's view has the same library name, so the view is the library read last.
   set file $views/${level}_$corner.lib
   set before [liberty_libraries]
   set log [read_view view_lib_$corner {read_liberty -corner $corner $file}]

@@ -1,7 +1,6 @@
 # SPEF ANNOTATION
-# A net that the SPEF leaves out, or cuts at a pin that the netlist lacks, is timed by its pin
-# loads alone. The clock tree's dummy loads drive nets without loads, the only ones allowed to
-# stay unannotated.
+# A net that the SPEF leaves out or cuts is timed by its pin loads alone. Only the nets of the
+# tree's dummy loads, which have no loads, may stay unannotated.
 proc check_annotation { spef } {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated

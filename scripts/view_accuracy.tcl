@@ -1,6 +1,4 @@
-# Run as: ACCURACY_LEVEL=sss_tile ACCURACY_CORNER=fast ACCURACY_SIDE=netlist|view
-#   ACCURACY_VIEWS=build/handoff/sss_tile [ACCURACY_TILE_VIEWS=build/handoff/sss_tile]
-#   [ACCURACY_WRAPPER=wrapper.v] ACCURACY_OUT=arcs.txt sta -no_init -exit scripts/view_accuracy.tcl
+# SETTINGS
 set level $::env(ACCURACY_LEVEL)
 set corner $::env(ACCURACY_CORNER)
 set side $::env(ACCURACY_SIDE)
@@ -24,9 +22,8 @@ if {$level eq "sss_top"} {
 }
 
 # DESIGN
-# The netlist side is the hand-off netlist with the hand-off SPEF of the corner. The view side is
-# a wrapper with the same ports around one instance of the level's Liberty view, which the
-# session derates like any other instance, as a parent does.
+# The view side wraps one instance of the level's view, which the session derates as a parent
+# does.
 if {$side eq "netlist"} {
   read_verilog $views/$level.v
   link_design $level
@@ -46,8 +43,6 @@ if {$side eq "netlist"} {
 }
 
 # CONSTRAINTS
-# The mode in which the views are written (scan_en and test_mode free, the clock propagated from
-# the clk pin with no driver on it), with the SDC's drivers, loads and 5% derates on both sides.
 # Drivers and loads go first, because the SDC times the design to find its port reference, and
 # OpenSTA keeps the delays of that update when a load is set after it.
 set data_inputs {}
@@ -70,12 +65,8 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # ARCS
-# One line for each port, arc and edge: the latest and earliest arrival at an output, and for an
-# input the latest and earliest arrival at the pin that its paths allow (arrival plus setup slack,
-# arrival minus hold slack), so that the input budget of the session does not enter the figure.
-# The last field names the endpoint that sets the figure. A port that reaches an asynchronous
-# register pin also gets its recovery and removal figures, which the view's setup and hold arcs
-# must cover.
+# An input's figure is the arrival that its paths allow (arrival plus setup slack, or minus hold
+# slack), so that the session's input budget drops out.
 proc worst_path { arguments } {
   sta::redirect_string_begin
   report_checks {*}$arguments -format full -digits 6
@@ -106,7 +97,7 @@ foreach port $data_inputs {
   dict set data_names [get_full_name $port] 1
 }
 
-# Asynchronous pins of the netlist's registers, timed by recovery and removal checks.
+# Asynchronous register pins
 set async_pins {}
 set async_inputs {}
 if {$side eq "netlist"} {

@@ -1,13 +1,9 @@
 # VIEW ARCS
-# write_timing_model sets the timing derates aside while it writes a view, so its setup and hold
-# arcs carry no on-chip variation, and a parent's -cell_delay derates never reach a check arc.
-# These procs time the same margins with the session's derates in force and write them into the
-# view. A margin is the one write_timing_model defines: for setup the data delay less the capture
-# clock latency plus the library setup time, for hold the clock latency less the data delay plus
-# the library hold time, taken from the path with the least slack for each input edge.
+# write_timing_model sets the derates aside, so its check arcs carry no on-chip variation, and a
+# parent's cell derates never reach a check arc. The margins are timed again here with the
+# derates in force and written into the view.
 
-# {type data_delay clock_latency library_margin}: the worst path of a report_checks argument list,
-# read from the full report, whose figures carry all the digits asked for
+# Worst path from the full report
 proc check_path { arguments } {
   sta::redirect_string_begin
   report_checks {*}$arguments -format full_clock_expanded -digits 6
@@ -49,7 +45,7 @@ proc check_path { arguments } {
   return [list check [expr {$data_arrival - $port_arrival}] [expr {$clock_pin - $edge}] $library]
 }
 
-# {port {rise MARGIN fall MARGIN}}: margins in ns of every data input for one side (max or min)
+# Check margins of every data input
 proc input_check_margins { side } {
   set margins {}
   foreach port [all_inputs -no_clocks] {
@@ -73,8 +69,7 @@ proc input_check_margins { side } {
   return $margins
 }
 
-# {port {rise SPREAD fall SPREAD}}: how much earlier than the latest path the earliest one reaches
-# each output, in ns, as timed in the session
+# Earliest-to-latest spread at each output
 proc output_spreads {} {
   set spreads {}
   foreach port [all_outputs] {
@@ -101,12 +96,10 @@ proc output_spreads {} {
   return $spreads
 }
 
-# Rewrite a written view: the constraint of every setup_rising and hold_rising arc becomes its
-# derated margin, and every margin must find its arc. A clock-to-output arc whose earliest path is
-# more than 0.5 ps ahead of its latest one is split in two, the latest and the earliest delays.
-# A Liberty arc holds one delay, and OpenSTA keeps two arcs between the same pins only under
-# different conditions, so the pair is conditioned on clk and !clk: nothing holds clk constant,
-# so both arcs are always enabled, the latest serves max paths and the earliest min paths.
+# VIEW REWRITE
+# A clock-to-output arc with more than 0.5 ps between its earliest and latest path is split in
+# two, conditioned on clk and !clk, because OpenSTA keeps two arcs between the same pins only
+# under different conditions. Nothing holds clk constant, so both arcs stay enabled.
 proc write_view_arcs { path setup hold spreads } {
   set input [open $path]
   set lines [split [read $input] "\n"]

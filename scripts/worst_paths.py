@@ -27,7 +27,7 @@ def paths(report):
             raise SystemExit(f"worst_paths: cannot read a path of {report} that starts at {start}")
         arrival = block.split("data arrival time")[0]
         lines = arrival.splitlines()
-        # The data path starts at the startpoint's clock pin; stages before it are the clock's.
+        # Stages before the startpoint's clock pin belong to the clock.
         data = []
         launched = False
         for line in lines:

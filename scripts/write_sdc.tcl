@@ -1,7 +1,4 @@
-# HAND-OFF CONSTRAINTS
-# Reads a level's final database and its SDC in one mode, with the built tree, and writes the
-# constraints with every budget resolved to numbers, so that the file needs nothing of this
-# project's to be read.
+# DESIGN
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file join [file dirname [file normalize [info script]]] cell_liberty.tcl]
 read_liberty [cell_liberty slow_1p08V_125C]
@@ -11,6 +8,7 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
 
+# CONSTRAINTS RESOLVED TO NUMBERS
 set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
 set clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)

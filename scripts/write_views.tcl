@@ -1,8 +1,4 @@
-# Run as: VIEWS_LEVEL=sss_tile VIEWS_CORNER=fast VIEWS_DB=6_final.odb [VIEWS_SPEF=6_final.spef]
-#   VIEWS_OUT=folder [VIEWS_LEF=1] [VIEWS_TILE=folder] openroad -no_init -exit scripts/write_views.tcl
-# One corner a session: with several corners loaded, every view gets the slow clock-to-output.
-# The top's flow, its sign-off and the hand-off read the same views: check arcs with the derates,
-# earliest clock-to-output arcs, antenna areas in the LEF and the diodes in the netlist.
+# SETTINGS
 set root [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(VIEWS_LEVEL)
 set corner $::env(VIEWS_CORNER)
@@ -13,6 +9,8 @@ source $root/scripts/spef_annotation.tcl
 source $root/scripts/view_arcs.tcl
 
 # LIBRARIES
+# One corner a session, because with several corners loaded every view gets the slow
+# clock-to-output delays.
 set corner_name(slow) slow_1p08V_125C
 set corner_name(typ) typ_1p20V_25C
 set corner_name(fast) fast_1p32V_m40C
@@ -45,7 +43,6 @@ if {$routed} {
 }
 
 # CONSTRAINTS
-# The flow's mode (scan_en and test_mode free), with the clock tree propagated once it is built.
 set ::env(SSS_VIEWS) 1
 read_sdc $root/constraints/$level.sdc
 if {$routed} {
@@ -59,10 +56,9 @@ set view $::env(VIEWS_OUT)/${level}_$corner.lib
 write_timing_model -scene $corner -library_name ${level}_$corner $view
 
 # CHECK ARCS WITH DERATES
-# Hold margins are timed with ideal input transitions, the fastest data that a parent can give.
-# Setup margins are timed behind the port driver of the sign-off configuration (sg13g2_buf_4).
-# OpenSTA keeps the delays of a driver that is set after timing until the parasitics are read
-# again, so the SPEF is read once more.
+# Hold is timed with ideal input transitions, the fastest that a parent can give, and setup
+# behind sign-off's sg13g2_buf_4. OpenSTA keeps the old delays after a late driver until the
+# parasitics are read again, so the SPEF is read once more.
 set hold_margins [input_check_margins min]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 if {$routed} {
@@ -74,10 +70,9 @@ if {$routed} {
 set setup_margins [input_check_margins max]
 
 # EARLIEST CLOCK TO OUTPUT
-# write_timing_model writes the latest clock-to-output delay alone. With the kit's Liberty (0.1.4)
-# the earliest path to a port runs up to 2% faster, because its cells give smaller pin
-# capacitances for min delays, so the earliest delay is timed here without derates and gets an
-# arc of its own.
+# write_timing_model writes the latest delay alone, and with the kit's Liberty the earliest path
+# to a port runs up to 2% faster (smaller pin capacitances for min delays). The earliest delay
+# gets an arc of its own, timed without derates.
 unset_timing_derate
 set spreads [output_spreads]
 lassign [write_view_arcs $view $setup_margins $hold_margins $spreads] checks split
@@ -94,10 +89,8 @@ if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
   set ::env(ANTENNA_TECH_LEF) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
   puts [exec openroad -python -no_splash -exit $root/scripts/lef_antenna.py 2>@1]
 
-  # The plain netlist leaves out the physical-only cells (fill, decap, tap), so that a timing
-  # tool links it without black boxes. Antenna diodes stay, because they have Liberty models and
-  # the SPEF names their pins: without them a reader cuts the parasitics of every net that
-  # carries a diode at the missing pin.
+  # The plain netlist leaves out the physical-only cells, so that a timing tool links it without
+  # black boxes. Antenna diodes stay, because the SPEF names their pins.
   set physical_only {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -1,10 +1,7 @@
 #!/usr/bin/env bash
-# Usage: scripts/scan_shift/run.sh [--cut FILE] [--name NAME] tile TILE_NETLIST
-#        scripts/scan_shift/run.sh [--cut FILE] [--name NAME] top TOP_NETLIST TILE_NETLIST
-# A netlist is a Verilog file or an OpenROAD database (.odb). Exit status 0 means every chain
-# shifted at its length and the lengths add up to the flops of the netlist.
 set -euo pipefail
 
+# ARGUMENTS
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cut_file=""
 name=""
@@ -27,6 +24,7 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # NETLISTS
+# A database is written out as Verilog first.
 sources=()
 for index in "${!netlists[@]}"; do
   input=$(realpath "${netlists[$index]}")
