@@ -1,10 +1,6 @@
-# CLOCK GATE CLONING
-# A gated register group can be spread over the whole tile (the line buffer
-# holds 1,056 flops), and a single gate then needs a tree of its own under it,
-# in series with the tree above it. Each gate is split here into clones that
-# drive at most SSS_GATE_SINKS registers within SSS_GATE_SPAN um of each other,
-# and every clone sits at the centre of its registers. The tree builder then sees the gates as
-# leaves of one tree, and the gated nets stay a single level deep.
+# CLOCK GATE CLONES
+# A gate is split into clones of at most SSS_GATE_SINKS registers within SSS_GATE_SPAN um, each
+# at the centre of its registers, so that no gated net needs a tree of its own.
 set block [ord::get_db_block]
 set gate_master_name sg13g2_slgcp_1
 set group_limit $::env(SSS_GATE_SINKS)
@@ -25,7 +21,7 @@ proc sink_location { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Halves a group along its longer side until no part exceeds either limit.
+# Halved along the longer side until both limits hold
 proc split_group { sinks limit span } {
   if { [llength $sinks] == 1 } {
     return [list $sinks]
@@ -49,7 +45,7 @@ proc split_group { sinks limit span } {
   set axis [expr { $width >= $height ? 1 : 2 }]
   set points [lsort -integer -index $axis $points]
 
-  # Whole groups of the limit go to the first half, so that no small remnant is left over.
+  # Whole groups first, so that no small remnant is left
   set groups [expr { ([llength $points] + $limit - 1) / $limit }]
   set first [expr { ($groups / 2) * $limit }]
   if { $groups == 1 } {
@@ -129,7 +125,7 @@ foreach gate [lsort -command { apply { { a b } { string compare [$a getName] [$b
 
 utl::info FLW 40 "[llength $gates] clock gates, $clones clones added, at most $group_limit registers within $::env(SSS_GATE_SPAN) um a gate"
 
-# The enables and the scan enable now reach every clone.
+# ENABLE REPAIR
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design

@@ -4,11 +4,8 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
 # TILE CLOCK PINS
-# The tile views give each clk pin the tile's own insertion delay (1.26 to 1.66 ns at the slow
-# corner so far). The tree builder would then hold every top register back until the farthest
-# tile pin plus that delay, about 5 ns. The tiles are taken off the tree here, and
-# clock_trunk.tcl feeds them from clk after it, so that the tile registers follow the top's by
-# the step of the plan.
+# Taken off the tree, since the tree builder would hold every top register back to the farthest
+# tile pin plus the tile's own insertion. clock_trunk.tcl feeds them after the tree.
 set ::tile_clock_pins {}
 set tiles {}
 foreach inst [$block getInsts] {
@@ -24,9 +21,7 @@ set tiles [lmap item [lsort -integer -index 1 $tiles] { lindex $item 0 }]
 utl::info FLW 60 "[llength $::tile_clock_pins] tile clk pins held off the clock tree"
 
 # STREAM PORT REGISTERS
-# The registers on the s_axis ports lie 2.2 to 2.6 mm of trunk from clk, and their budget of
-# 1.5 ns leaves no room for the detour through the west region's tree. They and the gate clones
-# that clock them are taken out of the regions below and get stream regions of their own.
+# Kept out of the west region's tree, since their 1.5 ns insertion leaves no room for it
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
 set stream_paths [find_timing_paths -from $stream_inputs -path_delay max -group_path_count 100000 \
   -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -60,12 +55,9 @@ proc drives_stream { inst } {
 }
 
 # CLOCK REGIONS
-# The tree builder balanced the cloned gates against the free registers with chains of delay
-# buffers and reached 4 to 6 ns. The sinks are split here into regions of the floorplan instead:
-# the west region and each tile's column, each in a north and a south half, and the east region
-# in four parts, since it holds most of the registers. A buffer at the centre of each region's
-# sinks drives them, the tree builder makes a tree inside each region only, and clock_trunk.tcl
-# buffers the trunk from clk to the region buffers. A gate drives its registers directly.
+# West region, each tile column in a north and a south half, and the east region in four parts.
+# The tree builder works inside a region only, so that it does not balance gates against free
+# registers with chains of delay buffers.
 set core [$block getCoreArea]
 set middle_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
 set channel [expr { [[[lindex $tiles 1] getBBox] xMin] - [[[lindex $tiles 0] getBBox] xMax] }]
@@ -134,11 +126,8 @@ foreach region [lsort [array names region_sinks]] {
 }
 
 # STREAM REGIONS
-# A stream gate clone with 8 registers took 0.35 ns, and the tree builder put three levels of
-# buffers under a single stream region. The stream gates are split again here, to 4 registers a
-# clone, and the clones and free registers are grouped by 8 along the column. Each group gets a
-# region buffer of its own on clk, and clock_trunk.tcl gives each a spoke. The free registers
-# (s_axis_tready among them) are grouped apart, because they miss the gate's delay.
+# Clones of 4 registers, grouped by 8 along the column, each group with its own region buffer.
+# Free registers are grouped apart, because they miss the gate's delay.
 set stream_clones 0
 foreach iterm $stream_sinks {
   set gate [$iterm getInst]
@@ -164,9 +153,8 @@ foreach iterm $stream_sinks {
     lappend free_sinks $iterm
   }
 }
-# The free registers are grouped within the gates' span as well: grouped with s_axis_tready's
-# register at its pin, beat_valid 1.2 mm away shared one clock net, whose pin slew at the
-# ready register read 229 ps in run clean_11.
+# Free registers within the gates' span too, or a far one shares the ready register's clock net
+# and breaks its pin slew.
 set stream_groups {}
 if { [llength $gated_sinks] } {
   lappend stream_groups {*}[split_group $gated_sinks 8 [$core dy]]
@@ -192,13 +180,13 @@ foreach group $stream_groups {
 utl::info FLW 65 \
   "[llength $stream_sinks] stream sinks ($stream_clones gate clones added) in $stream_regions regions"
 
-# The added clones load the gate enables.
+# ENABLE REPAIR
 global_connect
 estimate_parasitics -placement
 repair_design
 
-# The flow takes its tree settings from CTS_ARGS once this hook has run. The fanout limit of
-# the kit's Liberty binds the tree, so the clusters stay at 8.
+# TREE SETTINGS
+# Clusters of 8, the fanout limit of the kit's Liberty
 set ::env(CTS_ARGS) [list -clk_nets $region_nets -no_insertion_delay -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter 100 -macro_clustering_size 8 \
   -macro_clustering_max_diameter 100 -distance_between_buffers 200]
