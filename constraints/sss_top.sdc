@@ -81,9 +81,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports {s_axis_tdata* s_axis_tuser s_ax
 if {$mode eq "flow"} {
   # The flow times s_axis_tready from the ideal clk edge, to the specification's 2.5 ns from the
   # clk pin, which is tighter than the budget from the mean. With the repairs' 0.3 ns setup margin
-  # the 2.7 ns maximum holds the port to 2.4 ns. The minimum of 1.0 ns stands for the mean clock
-  # arrival at the fast corner, from which sign-off times the port's hold, so that hold repair can
-  # pad the port.
+  # the 2.7 ns maximum holds the port to 2.4 ns. The 1.0 ns minimum lies above the fast-corner
+  # mean clock arrival from which sign-off times the port's hold (derived in the flow notes).
   set_output_delay -clock clk -max [expr {$period - 0.26 - 2.7}] [get_ports s_axis_tready]
   set_output_delay -clock clk -min -1.0 [get_ports s_axis_tready]
 } else {

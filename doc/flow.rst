@@ -99,7 +99,23 @@ Ports                                                   func, max (min 0)       
 ``rst_n``, ``test_mode``, ``scan_en``, ``scan_*``       4.35 ns                 20 ns
 ======================================================  ======================  ===============
 
-The budgets are derived in the specification, section "125 MHz grade (release 2.0)". ``s_axis_tready`` must also reach its pin within 2.5 ns of the ``clk`` pin, insertion included. The SDC cannot state a bound from the clock pin, so the project's port timing script holds it after the clock tree. Sign-off's modes keep the port's budget from the mean, and the flow's own mode times it from the ideal ``clk`` edge, so that repair works towards the 2.5 ns. Its maximum there is 2.7 ns, which the repairs' 0.3 ns setup margin holds to 2.4 ns. Its minimum is 1.0 ns, which stands for the mean clock arrival of the top's registers at the fast corner, from which sign-off times the port's hold (0.92 ns at the tree stage of run grade_04).
+The budgets are derived in the specification, section "125 MHz grade (release 2.0)". ``s_axis_tready`` must also reach its pin within 2.5 ns of the ``clk`` pin, insertion included. The SDC cannot state a bound from the clock pin, so the project's port timing script holds it after the clock tree. Sign-off's modes keep the port's budget from the mean, and the flow's own mode times it from the ideal ``clk`` edge, so that repair works towards the 2.5 ns. Its maximum there is 2.7 ns, which the repairs' 0.3 ns setup margin holds to 2.4 ns. Its minimum is 1.0 ns, derived below.
+
+Hold bound on ``s_axis_tready`` in the flow mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off times the hold of ``s_axis_tready`` with a minimum output delay of 0 ns from the register nearest the mean clock arrival M of the top's own registers. At the fast corner the check asks for the data to reach the pin at least M plus the 0.05 ns hold uncertainty after the ideal clock edge. The flow's mode counts the port from the ideal edge, where a minimum output delay of -M asks for the same, so -M is the same check and a larger magnitude is stricter. OpenSTA takes the reference register's early clock arrival for a hold check, which lies below M by half of that register's early-to-late spread (0.687 against 0.755 ns in clean_13). A minimum of -M is therefore already about 0.07 ns stricter than sign-off.
+
+========  ======  ===============================  ============================
+Run       Corner  Mean clock arrival, top          ``s_axis_tready`` hold slack
+========  ======  ===============================  ============================
+clean_11  fast    0.739 ns                         +0.111 ns
+clean_12  fast    0.756 ns                         +0.059 ns
+clean_13  fast    0.755 ns                         +0.064 ns
+clean_13  slow    1.588 ns                         +0.280 ns
+========  ======  ===============================  ============================
+
+The figures are sign-off's, in func mode (shift mode agrees within 1 ps). The fast-corner mean moved by 0.018 ns over the three builds, so the flow's -1.0 ns is 0.24 to 0.26 ns stricter than the mean and 0.31 to 0.34 ns stricter than the bound that sign-off applies. The flow's final report shows the port as its one hold miss (-0.238 ns in clean_13). Hold repair left the path as it was (the register and its output buffer), so the margin cost no cell, and sign-off judges the port.
 
 Tile constraints
 ~~~~~~~~~~~~~~~~
