@@ -12,7 +12,7 @@ SIGNOFF = signoff run -j $(NUM_CORES)
 help:
 	@echo "tile:     tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route"
 	@echo "          tile-final tile-timing tile-picture tile-abstract clean-tile"
-	@echo "top:      top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route"
+	@echo "top:      top-synth top-floorplan top-global-place top-detail-place top-place top-cts top-global-route top-route"
 	@echo "          top-final top-timing top-picture top-abstract top-clean"
 	@echo "sign-off: signoff build-all signoff-tile signoff-top checks (xcheck window-share scan-shift"
 	@echo "          tile-clock top-clock flat-timing) flat-timing-fails"
@@ -102,12 +102,28 @@ top-abstract:
 	done
 
 # CHECKS
-# The placed tile against its floorplan targets, and a floorplan that must fail them.
+# Both placed levels against their floorplan targets, and floorplans that must fail them.
 FLOORPLAN_CHECK = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-fails
 check-floorplan:
-	SSS_LEVEL=sss_tile SSS_ODB=$(TILE_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
+	status=0; \
+	SSS_LEVEL=sss_tile SSS_ODB=$(TILE_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK) || status=1; \
+	SSS_LEVEL=sss_top SSS_ODB=$(TOP_RESULTS)/3_place.odb $(FLOORPLAN_CHECK) || status=1; \
+	exit $$status
+
+# A level with the spare group nearest its core centre removed and its chain closed around the
+# flop, so that the spare items alone fail.
+# $(call no_spare_group,LEVEL,DATABASE)
+define no_spare_group
+	SSS_ODB=$(2) openroad -no_init -no_splash -threads $(NUM_CORES) -exit tests/cases/floorplan_no_spare_group.tcl \
+	  > $(BUILD)/flow/floorplan_no_spare_group_$(1).log 2>&1
+	! SSS_LEVEL=$(1) SSS_ODB=$(BUILD)/flow/floorplan_no_spare_group_$(1).odb $(FLOORPLAN_CHECK) \
+	  > $(BUILD)/flow/floorplan_no_spare_check_$(1).log 2>&1
+	grep -q "^FAIL spare_groups" $(BUILD)/flow/floorplan_no_spare_check_$(1).log
+	grep -q "^FAIL spare_distance" $(BUILD)/flow/floorplan_no_spare_check_$(1).log
+	! grep "^FAIL" $(BUILD)/flow/floorplan_no_spare_check_$(1).log | grep -qv "^FAIL spare_\(groups\|distance\)"
+endef
 
 check-floorplan-fails:
 	mkdir -p $(BUILD)/flow
@@ -116,7 +132,9 @@ check-floorplan-fails:
 	! SSS_LEVEL=sss_tile SSS_ODB=$(BUILD)/flow/floorplan_bad_pins.odb $(FLOORPLAN_CHECK) \
 	  > $(BUILD)/flow/floorplan_bad_check.log 2>&1
 	grep -q "FAIL pin_side" $(BUILD)/flow/floorplan_bad_check.log
-	@echo "check_floorplan.tcl rejects the bad pin placement, as it must"
+	$(call no_spare_group,sss_tile,$(TILE_RESULTS)/3_3_place_gp.odb)
+	$(call no_spare_group,sss_top,$(TOP_RESULTS)/3_place.odb)
+	@echo "check_floorplan.tcl rejects the bad pin placement and a missing spare group, as it must"
 
 # SIGN-OFF
 .PHONY: bench early
@@ -131,8 +149,10 @@ early:
 	  --out $(BUILD)/signoff-ci/sss_top.early
 
 # CI
-# The top is synthesized against views of the tile's global placement. CI builds in folders of
-# its own, so that its placement-stage views never replace those of the routed tile.
+# The top is synthesized against views of the tile's global placement, and placed itself for the
+# floorplan check. Its check reads the detailed placement, since global placement leaves some
+# cells over the tiles and SRAMs. CI builds in folders of its own, so that its placement-stage views
+# never replace those of the routed tile.
 CI_WORK := $(BUILD)/ci
 CI_VARS = ORFS_WORK=$(CI_WORK)/orfs TOP_WORK=$(CI_WORK)/top \
   SSS_TILE_VIEWS=$(CI_WORK)/orfs/results/ihp-sg13g2/sss_tile/base
@@ -145,6 +165,7 @@ ci-flow: tile-global-place
 	$(MAKE) tile-abstract TILE_ABSTRACT_SOURCE=3_3_place_gp
 	$(MAKE) top-synth
 	$(MAKE) early
+	$(MAKE) top-detail-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 
@@ -227,11 +248,12 @@ checks:
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF with antenna areas, Liberty, netlists with and without supply pins, SPEF (one
-# file a corner, from the sign-off run), SDC (func and shift, budgets resolved) and the scan chains
-# of each level, gathered in build/handoff, read back once and judged by view accuracy. It needs
-# both routed levels, the tile's views and both sign-off runs.
+# file a corner, from the sign-off run), SDC (func and shift, budgets resolved), the scan chains
+# and the spare cells of each level, gathered in build/handoff, read back once and judged by view
+# accuracy. It needs both routed levels, the tile's views and both sign-off runs.
 HANDOFF := $(BUILD)/handoff
 WRITE_SDC = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/write_sdc.tcl
+SPARE_LIST = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/spare_list.tcl
 SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: handoff
@@ -240,6 +262,7 @@ define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(3)/scan_chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
+	SPARE_LIST_DB=$(2)/6_final.odb SPARE_LIST_OUT=$(HANDOFF)/$(1)/$(1)_spares.txt $(SPARE_LIST)
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(2)/$(1).v $(2)/$(1).pg.v $(HANDOFF)/$(1)/
 	cp $(5)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/$(1)/$(1)_slow.spef
 	cp $(5)/parasitics/typ_1p20V_25C.spef $(HANDOFF)/$(1)/$(1)_typ.spef
@@ -264,12 +287,15 @@ handoff: top-abstract
 # HAND-OFF READ-BACK
 # Every view of both levels is read once by the tool that consumes it: LEF and Liberty in
 # OpenROAD, netlist, SDC and SPEF in OpenSTA (func with the slow and the typical SPEF, shift with
-# the fast one), GDS in KLayout. One log per tool and level, and the target fails if any read fails.
+# the fast one), GDS in KLayout. The spare list is held to the hand-off netlist and to the final
+# database. One log per tool and level, and the target fails if any read fails.
 HANDOFF_LOGS = $(HANDOFF)/logs
 PYTHON_EXE ?= python3
 READ_VIEWS = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/read_views.tcl
 READ_SDC = sta -no_init -exit -threads $(NUM_CORES) $(CURDIR)/scripts/read_sdc.tcl
 READ_GDS = $(PYTHON_EXE) $(CURDIR)/scripts/read_gds.py
+# $(call read_spares,LEVEL,RESULTS,LIST)
+read_spares = SPARE_LIST_DB=$(2)/6_final.odb SPARE_LIST_CHECK=$(3) SPARE_LIST_NETLIST=$(HANDOFF)/$(1)/$(1).v $(SPARE_LIST)
 
 .PHONY: handoff-check handoff-check-fails
 handoff-check:
@@ -283,12 +309,17 @@ handoff-check:
 	  HANDOFF_MODE=shift HANDOFF_CORNER=fast $(READ_SDC) >> $(HANDOFF_LOGS)/sta_$$level.log 2>&1 || status=1; \
 	  $(READ_GDS) > $(HANDOFF_LOGS)/klayout_$$level.log 2>&1 || status=1; \
 	done; \
-	grep -h "^FAIL\|^read_[a-z]*: " $(HANDOFF_LOGS)/openroad_*.log $(HANDOFF_LOGS)/sta_*.log $(HANDOFF_LOGS)/klayout_*.log; \
+	$(call read_spares,sss_tile,$(TILE_RESULTS),$(HANDOFF)/sss_tile/sss_tile_spares.txt) \
+	  > $(HANDOFF_LOGS)/spares_sss_tile.log 2>&1 || status=1; \
+	$(call read_spares,sss_top,$(TOP_RESULTS),$(HANDOFF)/sss_top/sss_top_spares.txt) \
+	  > $(HANDOFF_LOGS)/spares_sss_top.log 2>&1 || status=1; \
+	grep -h "^FAIL\|^read_[a-z]*: \|^spare_list: " $(HANDOFF_LOGS)/openroad_*.log $(HANDOFF_LOGS)/sta_*.log \
+	  $(HANDOFF_LOGS)/klayout_*.log $(HANDOFF_LOGS)/spares_*.log; \
 	exit $$status
 
 # Each script once more on a broken copy of the tile's views, where it must fail: a LEF pin
-# removed, an SDC that names a port the netlist does not have, and the tile's GDS in place of
-# the top's.
+# removed, an SDC that names a port the netlist does not have, the tile's GDS in place of the
+# top's, and spare lists with a line removed or a master changed.
 HANDOFF_BAD = $(HANDOFF_LOGS)/bad
 handoff-check-fails:
 	rm -rf $(HANDOFF_BAD)
@@ -306,7 +337,14 @@ handoff-check-fails:
 	grep -q "^FAIL sdc_objects" $(HANDOFF_BAD)/sta_port.log
 	! HANDOFF_LEVEL=sss_top HANDOFF_VIEWS=$(HANDOFF_BAD)/sss_top $(READ_GDS) > $(HANDOFF_BAD)/klayout_top.log 2>&1
 	grep -q "^FAIL top_cell" $(HANDOFF_BAD)/klayout_top.log
-	@echo "read_views.tcl, read_sdc.tcl and read_gds.py reject the broken views, as they must"
+	sed '2d' $(HANDOFF)/sss_tile/sss_tile_spares.txt > $(HANDOFF_BAD)/spares_line.txt
+	! $(call read_spares,sss_tile,$(TILE_RESULTS),$(HANDOFF_BAD)/spares_line.txt) > $(HANDOFF_BAD)/spares_line.log 2>&1
+	grep -q "^FAIL group_cells" $(HANDOFF_BAD)/spares_line.log
+	sed '0,/ sg13g2_mux2_1 /s// sg13g2_mux2_2 /' $(HANDOFF)/sss_tile/sss_tile_spares.txt > $(HANDOFF_BAD)/spares_master.txt
+	grep -q " sg13g2_mux2_2 " $(HANDOFF_BAD)/spares_master.txt
+	! $(call read_spares,sss_tile,$(TILE_RESULTS),$(HANDOFF_BAD)/spares_master.txt) > $(HANDOFF_BAD)/spares_master.log 2>&1
+	grep -q "^FAIL netlist_cells" $(HANDOFF_BAD)/spares_master.log
+	@echo "read_views.tcl, read_sdc.tcl, read_gds.py and spare_list.tcl reject the broken views, as they must"
 
 # VIEW ACCURACY
 # Each level's slow, typical and fast Liberty views against its hand-off netlist and SPEF, port by

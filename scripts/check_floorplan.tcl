@@ -28,7 +28,8 @@ proc setting {name} {
 }
 
 # TARGETS
-# Tile: the specification's outline and layers, and the pin sides of its floorplan.
+# Tile: the specification's outline and layers, the pin sides of its floorplan, and the spare
+# groups in each region.
 set targets(sss_tile) {
   utilization_pct {52 70}
   aspect {1.55 1.65}
@@ -42,6 +43,7 @@ set targets(sss_tile) {
     east {east_*}
   }
   macros {}
+  spare_groups {core 24}
 }
 set targets(sss_top) {
   utilization_pct {0 100}
@@ -57,6 +59,10 @@ set targets(sss_top) {
   macros {
     *u_tile* {R0 MX}
     *u_macro* {R0 MX}
+  }
+  spare_groups {
+    west 8 east 18 band0 3 band1 3 band2 3 band3 3
+    bay0 6 bay1 8 bay2 8 bay3 6
   }
 }
 array set target $targets($level)
@@ -327,7 +333,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     incr flops
-  } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
+  } elseif {[regexp {^sg13g2_(df|dlh|dll)} $master]} {
     incr plain_flops
   }
 }
@@ -377,6 +383,503 @@ foreach bterm [$block getBTerms] {
 set expected_chains [expr {$level eq "sss_top" ? 8 : 2}]
 verdict scan_chains [expr {$chains == $expected_chains && $broken == 0 && $chained == $flops}] \
   "$chains chains of $expected_chains, $broken broken, $chained of $flops scan flops on a chain"
+
+# SPARE CELLS
+# Groups are found by instance name (spare_NN_ROLE) and judged by their masters, nets and places.
+set spare_roles {
+  flop sg13g2_sdfrbpq_1
+  gate sg13g2_slgcp_1
+  delay sg13g2_dlygate4sd3_1
+  buf sg13g2_buf_4
+  mux2 sg13g2_mux2_1
+  xor2 sg13g2_xor2_1
+  a21oi sg13g2_a21oi_1
+  o21ai sg13g2_o21ai_1
+  tielo sg13g2_tielo
+  tiehi sg13g2_tiehi
+  inv_a sg13g2_inv_1
+  inv_b sg13g2_inv_1
+  nand2_a sg13g2_nand2_1
+  nand2_b sg13g2_nand2_1
+  nor2_a sg13g2_nor2_1
+  nor2_b sg13g2_nor2_1
+}
+set spare_reach 150.0
+set group_spread 20.0
+set halo_x 1.92
+set halo_y 3.78
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+}
+
+proc port_driven {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  return $drivers
+}
+
+# The net that a net is buffered from, after repair
+proc unbuffered {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set drivers [net_drivers $net]
+    if {[port_driven $net] || [llength $drivers] != 1} {
+      return $net
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+# A clock pin must reach the clk port through the tree's buffers, inverters and clock gates.
+proc reaches_clock {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set drivers [net_drivers $net]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc tie_driven {net} {
+  foreach driver [net_drivers $net] {
+    if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+)_(\w+)$} [$inst getName] -> group role]} {
+    dict set groups $group $role $inst
+  }
+}
+
+# GROUPS AND REGIONS
+# A complete group holds every role with its master, placed, and no cell centre farther than
+# group_spread from the centre of the group's bounding box.
+set complete {}
+set incomplete {}
+set group_boxes {}
+dict for {group members} $groups {
+  set faults {}
+  foreach {role master} $spare_roles {
+    if {![dict exists $members $role]} {
+      lappend faults "no $role"
+    } elseif {[[[dict get $members $role] getMaster] getName] ne $master} {
+      lappend faults "$role is [[[dict get $members $role] getMaster] getName]"
+    }
+  }
+  set box {}
+  dict for {role inst} $members {
+    if {![dict exists $spare_roles $role]} {
+      lappend faults "extra cell $role"
+    }
+    if {![$inst isPlaced]} {
+      lappend faults "$role unplaced"
+      continue
+    }
+    set cell [box_microns [$inst getBBox]]
+    if {$box eq {}} {
+      set box $cell
+    } else {
+      lassign $box x1 y1 x2 y2
+      set box [list [expr {min($x1, [lindex $cell 0])}] [expr {min($y1, [lindex $cell 1])}] \
+        [expr {max($x2, [lindex $cell 2])}] [expr {max($y2, [lindex $cell 3])}]]
+    }
+  }
+  if {$box eq {}} {
+    lappend incomplete "$group ([join $faults {, }])"
+    continue
+  }
+  dict set group_boxes $group $box
+  lassign $box x1 y1 x2 y2
+  set centre_x [expr {($x1 + $x2) / 2}]
+  set centre_y [expr {($y1 + $y2) / 2}]
+  dict for {role inst} $members {
+    if {[$inst isPlaced]} {
+      lassign [box_microns [$inst getBBox]] cx1 cy1 cx2 cy2
+      if {hypot(($cx1 + $cx2) / 2 - $centre_x, ($cy1 + $cy2) / 2 - $centre_y) > $group_spread} {
+        lappend faults "$role beyond $group_spread um"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    lappend incomplete "$group ([join $faults {, }])"
+  } else {
+    dict set complete $group [list $centre_x $centre_y]
+  }
+}
+
+# At the top, a group left or right of the tile row is west or east. Between an SRAM and the tile
+# row, within the SRAM's x span, it is that SRAM's band. Any other place above or below the row is
+# the bay of the tile nearest in x. SRAMs and tiles are numbered by x.
+proc outlines {master} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend boxes [box_microns [$inst getBBox]]
+    }
+  }
+  return [lsort -real -index 0 $boxes]
+}
+
+set tiles [outlines sss_tile]
+set srams [outlines RM_IHPSG13_1P_512x64_c2_bm_bist]
+if {[llength $tiles]} {
+  set row_x1 [lindex $tiles 0 0]
+  set row_x2 [lindex $tiles end 2]
+  set row_y1 [tcl::mathfunc::min {*}[lmap tile $tiles {lindex $tile 1}]]
+  set row_y2 [tcl::mathfunc::max {*}[lmap tile $tiles {lindex $tile 3}]]
+}
+
+proc region_of {x y} {
+  if {![llength $::tiles]} {
+    return core
+  }
+  if {$x < $::row_x1} {
+    return west
+  }
+  if {$x > $::row_x2} {
+    return east
+  }
+  if {$y >= $::row_y1 && $y <= $::row_y2} {
+    foreach tile $::tiles {
+      if {$x >= [lindex $tile 0] && $x <= [lindex $tile 2]} {
+        return macro
+      }
+    }
+    return channel
+  }
+  foreach sram $::srams index {0 1 2 3} {
+    lassign $sram x1 y1 x2 y2
+    if {$x < $x1 || $x > $x2} {
+      continue
+    }
+    if {$y >= $y1 && $y <= $y2} {
+      return macro
+    }
+    if {($y2 <= $::row_y1 && $y > $y2 && $y < $::row_y1) || ($y1 >= $::row_y2 && $y < $y1 && $y > $::row_y2)} {
+      return band$index
+    }
+  }
+  set nearest 0
+  foreach tile $::tiles index {0 1 2 3} {
+    set gap [expr {abs(([lindex $tile 0] + [lindex $tile 2]) / 2 - $x)}]
+    if {$index == 0 || $gap < $best} {
+      set best $gap
+      set nearest $index
+    }
+  }
+  return bay$nearest
+}
+
+set found {}
+dict for {group box} $group_boxes {
+  lassign $box x1 y1 x2 y2
+  dict lappend found [region_of [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] $group
+}
+set miscounted {}
+dict for {region expected} $target(spare_groups) {
+  set count [expr {[dict exists $found $region] ? [llength [dict get $found $region]] : 0}]
+  puts [format "     spare region %-8s %3d groups of %3d" $region $count $expected]
+  if {$count != $expected} {
+    lappend miscounted $region
+  }
+}
+dict for {region members} $found {
+  if {![dict exists $target(spare_groups) $region]} {
+    puts [format "     spare region %-8s %3d groups, none planned %s" $region [llength $members] [lrange $members 0 4]]
+    lappend miscounted $region
+  }
+}
+set planned [tcl::mathop::+ {*}[dict values $target(spare_groups)]]
+verdict spare_groups [expr {[dict size $groups] && ![llength $miscounted] && ![llength $incomplete]}] \
+  "[dict size $groups] groups of $planned, [dict size $complete] complete, [llength $incomplete] incomplete,\
+  [llength $miscounted] regions off their count [concat $miscounted [lrange $incomplete 0 2]]"
+
+# SPARE GATES
+# Every input on the group's tie-low, every output open, and dont_touch on the gates, the tie
+# cells and both tie nets. A tie net carries pins of its own group alone.
+set gates 0
+set untied {}
+set driving {}
+set touchable {}
+set tie_faults {}
+dict for {group members} $groups {
+  set low_net NULL
+  foreach {role pin} {tielo L_LO tiehi L_HI} {
+    if {![dict exists $members $role]} {
+      continue
+    }
+    set inst [dict get $members $role]
+    if {![$inst isDoNotTouch]} {
+      lappend touchable [$inst getName]
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$role eq "tielo"} {
+      set low_net $net
+    }
+    if {$net eq "NULL"} {
+      lappend tie_faults "[$inst getName] drives nothing"
+      continue
+    }
+    if {![$net isDoNotTouch]} {
+      lappend tie_faults "[$net getName] without dont_touch"
+    }
+    if {[llength [$net getBTerms]] || [llength [net_drivers $net]] != 1} {
+      lappend tie_faults "[$net getName] with another driver or a port"
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match ${group}_* [[$iterm getInst] getName]]} {
+        lappend tie_faults "[$net getName] reaches [[$iterm getInst] getName]"
+      }
+    }
+  }
+  dict for {role inst} $members {
+    if {$role in {flop gate tielo tiehi}} {
+      continue
+    }
+    incr gates
+    if {![$inst isDoNotTouch]} {
+      lappend touchable [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal] && ($low_net eq "NULL" || [$iterm getNet] ne $low_net)} {
+        lappend untied "$pin on [net_name [$iterm getNet]]"
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend driving "$pin drives [[$iterm getNet] getName]"
+      }
+    }
+  }
+}
+set gate_faults [concat $untied $driving $touchable $tie_faults]
+verdict spare_gates [expr {$gates && ![llength $gate_faults]}] \
+  "$gates gates, [llength $untied] inputs off the tie-low, [llength $driving] outputs connected,\
+  [llength $touchable] cells without dont_touch, [llength $tie_faults] tie net faults [lrange $gate_faults 0 2]"
+
+# SPARE FLOPS AND THEIR CLOCK GATES
+# The flop takes D from its group's tie-low, its clock from its group's gate alone, the reset of
+# the functional flops and the scan enable, and sits on a chain. The gate has GATE on the
+# tie-high, SCE on the scan enable and a clock from clk. Neither is dont_touch, since the tree
+# builder must drive them.
+set reset_sources {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net ne "NULL" && ![info exists reset_seen([$net getName])]} {
+      set reset_seen([$net getName]) 1
+      dict set reset_sources [[unbuffered $net] getName] 1
+    }
+  }
+}
+set scan_enable [$block findBTerm scan_en]
+set scan_enable [expr {$scan_enable eq "NULL" ? "NULL" : [$scan_enable getNet]}]
+
+set pairs 0
+set flop_faults {}
+dict for {group members} $groups {
+  if {![dict exists $members flop] || ![dict exists $members gate]} {
+    lappend flop_faults "$group has no flop or gate"
+    continue
+  }
+  incr pairs
+  set flop [dict get $members flop]
+  set gate [dict get $members gate]
+  set low_net [expr {[dict exists $members tielo] ? [[[dict get $members tielo] findITerm L_LO] getNet] : "NULL"}]
+  set high_net [expr {[dict exists $members tiehi] ? [[[dict get $members tiehi] findITerm L_HI] getNet] : "NULL"}]
+
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL" || $net ne $low_net} {
+    lappend flop_faults "[$flop getName]/D on [net_name $net]"
+  }
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL" || [port_driven $net] || [net_drivers $net] ne [list [$gate findITerm GCLK]]} {
+    lappend flop_faults "[$flop getName]/CLK on [net_name $net], not its gate's GCLK alone"
+  }
+  set net [[$flop findITerm RESET_B] getNet]
+  if {$net eq "NULL" || !([port_driven $net] || [llength [net_drivers $net]]) || [tie_driven $net]
+      || ![dict exists $reset_sources [[unbuffered $net] getName]]} {
+    lappend flop_faults "[$flop getName]/RESET_B on [net_name $net], not the functional reset"
+  }
+  foreach inst [list $flop $gate] {
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || $scan_enable eq "NULL" || [unbuffered $net] ne $scan_enable} {
+      lappend flop_faults "[$inst getName]/SCE on [net_name $net], not scan_en"
+    }
+    if {[$inst isDoNotTouch]} {
+      lappend flop_faults "[$inst getName] dont_touch"
+    }
+  }
+  if {![info exists seen([$flop getName])]} {
+    lappend flop_faults "[$flop getName] on no chain"
+  }
+  set net [[$gate findITerm GATE] getNet]
+  if {$net eq "NULL" || $net ne $high_net} {
+    lappend flop_faults "[$gate getName]/GATE on [net_name $net]"
+  }
+  set net [[$gate findITerm CLK] getNet]
+  if {$net eq "NULL" || [tie_driven $net] || ![reaches_clock $net]} {
+    lappend flop_faults "[$gate getName]/CLK on [net_name $net], which does not reach clk"
+  }
+}
+verdict spare_flops [expr {$pairs && ![llength $flop_faults]}] \
+  "$pairs flops with their gates, [llength $flop_faults] faults [lrange $flop_faults 0 2]"
+
+# DISTANCE
+# Every standard cell but fill, spares included, within spare_reach of a complete group's centre.
+# Group centres are kept in square buckets of that size, so a cell looks at its own bucket and
+# the eight around it. Global placement can leave a cell over a macro or in a channel, far from
+# any group until detailed placement moves it, so such cells are counted apart in the text.
+set channels {}
+foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+  lappend channels [list [lindex $left 2] $row_y1 [lindex $right 0] $row_y2]
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_boxes [$inst getName] [box_microns [$inst getBBox]]
+  }
+}
+set blocked_areas [concat $channels [dict values $macro_boxes]]
+
+set buckets {}
+dict for {group centre} $complete {
+  lassign $centre x y
+  dict lappend buckets [expr {int(floor($x / $spare_reach))}],[expr {int(floor($y / $spare_reach))}] $centre
+}
+set measured 0
+set beyond 0
+set beyond_blocked 0
+set unplaced 0
+set worst 0.0
+set worst_cell ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  incr measured
+  lassign [box_microns [$inst getBBox]] x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set column [expr {int(floor($x / $spare_reach))}]
+  set row [expr {int(floor($y / $spare_reach))}]
+  set nearest inf
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if {[dict exists $buckets $key]} {
+        foreach centre [dict get $buckets $key] {
+          set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+      }
+    }
+  }
+  if {$nearest > $spare_reach} {
+    incr beyond
+    foreach area $blocked_areas {
+      if {[boxes_overlap [list $x1 $y1 $x2 $y2] $area]} {
+        incr beyond_blocked
+        break
+      }
+    }
+    dict for {group centre} $complete {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [$inst getName]
+  }
+}
+if {[dict size $complete]} {
+  set text [format "worst %.1f um (%s), %d of %d placed cells beyond %.0f um (%d over a macro or in a channel), %d unplaced" \
+    $worst $worst_cell $beyond $measured $spare_reach $beyond_blocked $unplaced]
+} else {
+  set text "no complete group, $measured placed cells, $unplaced unplaced"
+}
+verdict spare_distance [expr {[dict size $complete] && !$beyond && !$unplaced}] $text
+
+# PLACEMENT OF THE GROUPS
+# No group outside the core, in a channel between tiles, or on or within one row height and four
+# sites of a macro.
+set core_box [box_microns $core]
+set keepouts {}
+dict for {name box} $macro_boxes {
+  lassign $box x1 y1 x2 y2
+  lappend keepouts [list $name [list [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}] [expr {$x2 + $halo_x}] [expr {$y2 + $halo_y}]]]
+}
+set misplaced {}
+dict for {group box} $group_boxes {
+  lassign $box x1 y1 x2 y2
+  lassign $core_box core_x1 core_y1 core_x2 core_y2
+  if {$x1 < $core_x1 || $y1 < $core_y1 || $x2 > $core_x2 || $y2 > $core_y2} {
+    lappend misplaced "$group outside the core"
+  }
+  foreach channel $channels {
+    if {[boxes_overlap $box $channel]} {
+      lappend misplaced "$group in a channel"
+    }
+  }
+  foreach keepout $keepouts {
+    if {[boxes_overlap $box [lindex $keepout 1]]} {
+      lappend misplaced "$group at [lindex $keepout 0]"
+    }
+  }
+}
+verdict spare_placement [expr {[dict size $group_boxes] && ![llength $misplaced]}] \
+  "[dict size $group_boxes] groups placed, [llength $misplaced] in a channel, a macro halo or outside the core [lrange $misplaced 0 2]"
 
 puts "check_floorplan: $level, $failures failed"
 if {$failures} {

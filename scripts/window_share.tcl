@@ -118,10 +118,18 @@ foreach inst [$block getInsts] {
 }
 
 # AREAS
+# Spare cells serve no function yet, so they stay out of the tile's cell area.
 set tile_area 0.0
 set tile_cells 0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   if {![is_logic [$inst getMaster]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [cell_area $inst]}]
+    incr spare_cells
+    continue
+  }
   set tile_area [expr {$tile_area + [cell_area $inst]}]
   incr tile_cells
 }
@@ -151,6 +159,7 @@ puts "window_file_clock_gates $window_gates ($outside_gates outside $window_path
 puts [format "window_file_area_um2 %.1f" $window_area]
 puts "tile_cells $tile_cells"
 puts [format "tile_cell_area_um2 %.1f" $tile_area]
+puts [format "spare_cells_left_out %d (%.1f um2)" $spare_cells $spare_area]
 puts [format "window_file_share_pct %.2f" $share]
 
 if {$share > $limit_pct} {

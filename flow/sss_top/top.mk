@@ -6,7 +6,7 @@ TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/sss_top/base
 TOP_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_PROJECT)/flow/sss_top/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final
+.PHONY: top-synth top-floorplan top-global-place top-detail-place top-place top-cts top-global-route top-route top-final
 .PHONY: top-clock top-timing top-picture top-clean
 
 top-synth:
@@ -17,6 +17,9 @@ top-floorplan:
 
 top-global-place:
 	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-detail-place:
+	$(TOP_FLOW) $(TOP_RESULTS)/3_place.odb
 
 top-place:
 	$(TOP_FLOW) place place_repair_timing
