@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16, and a review of the spare cells (release 2.1) added 17 to 20. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,23 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - The read muxes' data path stays unregistered. Their selects are known from the schedule, so they can be decoded and registered a cycle ahead, and a real stage can go into the OR tree after the ports. The drop-in promise on cycles is the 2,048-cycle ingest and the 2,600-cycle record bound, and the specification and the RTL's schedule parameters, which the testbench reads, give any new hold-off.
      - the locked testbench: its window file and boundary cases (``test=directed``, ``test=boundary``), its ``s_axis_tready`` prediction at every edge, and the workload's ``ingest_cycles`` and ``site_latency_cycles``. Release 2.0 adds no stage to the window file, so the read muxes' data path stays unregistered.
+   * - 17
+     - The top's group count. On a grid of about 200 um the top's regions need 9 groups in the west region, 18 in the east region, 8 in each bay and 4 in each band, 75 in all, and at least about 55 packed to the 150 um rule, where the first plan gave 40. A CI check that holds both the count and the distance rule would fail one of them on every build, and the rule held only as a straight-line distance.
+     - medium
+     - The count of each region follows from the rule, 150 um in a straight line between cell centres, and the specification gives it (section "Spare cells (release 2.1)"): 66 groups at the top, 3 x 2 or 4 x 2 in each bay.
+     - the floorplan check in CI (``make check-floorplan``) on the tile's global and the top's detailed placement, and its failing case with a group removed (``make check-floorplan-fails``); run spare_01
+   * - 18
+     - A spare flop on an ungated leaf is not balanced with its neighbours. Nearly every register sits behind a gate clone whose clock pin arrives about 0.3 ns ahead of its registers, so a spare flop on a free leaf captures about 0.3 ns early. A metal fix that adds a register on the tile's ``lane_advance`` logic (+0.054 ns in release 2.0) would land near -0.25 ns, with no cell left to size.
+     - medium
+     - Each group holds a ``sg13g2_slgcp_1`` with GATE tied high and SCE on ``scan_en``, clocked from the same tree as its neighbours' gates, and the spare flop is clocked through it. A fix that needs an enabled register moves GATE to the enable.
+     - the clock reports of both levels, which count the spare flops among the registers (run clean_14); the scan shift simulation through every chain (run clean_14)
+   * - 19
+     - The floorplan check was to hold every cell of a group to tied inputs, open outputs and dont_touch, while the spare flop has a driven clock, reset and scan input, drives the next flop's scan input and is left free of dont_touch for the tree builder. The check would fail every group.
+     - medium
+     - The spare flop and its clock gate have their own rule (D on the group's tie-low net, clock through the group's gate, reset, scan enable, on a chain, no dont_touch), and the check holds them to it.
+     - the floorplan check in CI (``spare_flops``) and its failing case; run spare_01
+   * - 20
+     - Release 2.1 adds 384 cells to each tile and 1,056 to the top, with the flops clocked every cycle, and none of them serves the released function, while the requirements ask that every cell serve the function. The plan kept them out of the synthesized counts but gave no reason against the rule.
+     - low
+     - The specification names the spares as the one kind of cell that does not serve the current function, with the reason (a later fix in metal and via layers alone), and gives their count and area apart from the function's cells.
+     - the specification's section "Spare cells (release 2.1)" and the floorplan check's group count

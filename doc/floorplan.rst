@@ -183,6 +183,7 @@ The hooks run in this order:
 - ``outline.tcl`` (``PRE_FLOORPLAN_TCL``) sizes the side regions from the netlist and sets the die from them and the tile and SRAM views;
 - ``floorplan.tcl`` (``FOOTPRINT_TCL``) places the macros, cuts the rows, adds the blockages and places the pins;
 - ``scan_replace.tcl`` (``POST_FLOORPLAN_TCL``) swaps every flop for its scan twin, ahead of the power grid;
+- ``spares.tcl`` (``POST_TAPCELL_TCL``) places the spare groups LOCKED on their grid, after the rows are cut and ahead of the power grid (specification, section "Spare cells (release 2.1)");
 - ``scan_stitch.tcl`` (``POST_GLOBAL_PLACE_SKIP_IO_TCL``) stitches the eight chains through the tiles;
 - ``global_place.tcl`` (``POST_GLOBAL_PLACE_TCL``) runs the placed check and releases the ``s_axis_tready`` register held FIRM;
 - ``clock_prepare.tcl`` (``PRE_CTS_TCL``) clones the clock gates (``flow/common/clock_gates.tcl``), takes the tiles off the tree and splits the sinks into clock regions;

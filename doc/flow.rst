@@ -16,10 +16,10 @@ Target                          Does
 ``make tile-global-place``      global placement, ending in the placed check
 ``make tile-place``             detailed placement and timing repair
 ``make tile-timing``            worst paths of a stage (``TILE_STAGE=3_6_place_repair_timing``)
-``make tile-picture``           layout picture of a stage, cells coloured by module
+``make tile-picture``           layout picture of a stage, cells coloured by module, spare groups highlighted
 ``make tile-abstract``          LEF and Liberty views for the top, one corner a session
-``make check-floorplan``        the placed tile against its floorplan targets
-``make check-floorplan-fails``  the same check on a floorplan with a misplaced pin, which must fail
+``make check-floorplan``        both placed levels against their floorplan targets
+``make check-floorplan-fails``  the same check on a misplaced pin and on a missing spare group
 ``make bench``                  ``signoff --only lock,design,bench`` at both levels
 ``make early``                  ``signoff --early`` on the placed tile and the synthesized top
 ``make ci``                     what CI runs, about 8 minutes on 4 threads
@@ -50,7 +50,7 @@ The tile's clock tree
 
 Every tile register except three sits behind one of 43 clock gates, and one gate can serve registers all over the tile (the line buffer's gate drives 1,056 flops). Built as it stands, a register sees a tree to the gates, the gate, and a second tree under the gate, 1.79 to 1.95 ns at the slow corner against the plan's 1.2 ns. We rebuild the tree so that the gates are its leaves:
 
-- ``flow/common/clock_gates.tcl`` (``PRE_CTS_TCL``) splits every gate's registers by halving the group along its longer side until each part holds at most 6 registers within a half-perimeter of 60 um, adds a clone of the gate for each part, and places every gate at the centre of its registers. The 43 gates become 1,132. Their enable and scan enable nets are buffered again by ``repair_design``.
+- ``flow/common/clock_gates.tcl`` (``PRE_CTS_TCL``) splits every gate's registers by halving the group along its longer side until each part holds at most 6 registers within a half-perimeter of 60 um, adds a clone of the gate for each part, and places every gate at the centre of its registers. The 43 gates become 1,132. A spare group's gate is LOCKED and stays in its group, clocked from the tree like the others. The top's stream gates are cloned again by the same procedure (``clone_gate``). Their enable and scan enable nets are buffered again by ``repair_design``.
 - The tree builder is given ``clk`` alone (``-clk_nets clk`` in ``CTS_ARGS``), so it builds one tree to the gates and leaves the gated nets unbuffered. Each gate drives its registers directly, which also keeps every clock net within the kit's fanout of 8.
 - The gates count as macro sinks in the tree builder, so their clustering is set with ``-macro_clustering_size 8`` and ``-macro_clustering_max_diameter 100``, and buffers are placed every 400 um.
 
@@ -209,14 +209,14 @@ Floorplan check
 
 ``scripts/check_floorplan.tcl`` holds a placed database and the level's ``config.mk`` to these targets, and exits non-zero on any miss:
 
-- core aspect 1.55 to 1.65, utilization setting 52% and placed utilization 52 to 70% of the core;
-- every port on its planned edge, no port without one, no pin near a corner;
-- the halo pins at their mirror heights;
-- no macro in the tile (in the top, macros in R0 or MX only);
-- ``MAX_ROUTING_LAYER`` Metal4, no signal pin or wire above it, supply pins only on Metal5;
-- no scan flop yet. Chain tracing comes with scan insertion, and until then a scan flop fails the check rather than pass unseen.
+- core aspect 1.55 to 1.65 in the tile and die aspect 1.9 to 2.1 at the top, the frozen outline and its derivation within 5%, utilization setting 52% and placed utilization 52 to 70% of the tile's core;
+- every port on its planned edge, no port without one, no pin near a corner, and the tile's halo pins at their mirror heights;
+- no macro in the tile, and at the top the tiles and SRAMs in R0 or MX only;
+- ``MAX_ROUTING_LAYER`` at the level's top layer, no signal pin or wire above it, supply pins only on the level's supply layer;
+- every register a scan flop, on one of the level's chains (2 in the tile, 8 at the top), traced from ``scan_in`` to ``scan_out``;
+- the spare groups of the specification's section "Spare cells (release 2.1)": the count in each region, all 16 cells of every group within 20 um of its centre, the spare gates' inputs on their group's tie-low net, their outputs open and dont_touch on the gates, ties and tie nets, the flop and its clock gate on their own rule, every standard cell within 150 um of a complete group's centre, and no group in a channel or within a macro's halo.
 
-``tests/cases/floorplan_bad_pins.tcl`` moves ``mem_enable`` to the north edge, and ``make check-floorplan-fails`` requires the check to reject it.
+CI runs it on the tile's global placement and on the top's detailed placement, since the top's global placement leaves some cells over the tiles and SRAMs (run spare_01). ``tests/cases/floorplan_bad_pins.tcl`` moves ``mem_enable`` to the north edge, and ``tests/cases/floorplan_no_spare_group.tcl`` removes the group nearest the core's centre from either level and closes the scan chain around its flop. ``make check-floorplan-fails`` requires the check to reject the first with ``pin_side`` and the second with ``spare_groups`` and ``spare_distance`` alone.
 
 Results
 -------

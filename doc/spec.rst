@@ -386,3 +386,66 @@ Power
 ~~~~~
 
 Release 1.3 takes 141.51 mW at the typical corner with the workload's activity (run clean_06). With the same activity per cycle the dynamic power grows with the frequency, by 8.695 / 8.000, so we expect about 9% more, near 154 mW. Release 2.0's figure is given in the integration notes, section "IR drop and power".
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 is release 2.0 with groups of spare cells in both levels, so that a later fix of a few gates and flops can be made in the metal and via layers alone, with every base layer, pin and the outline unchanged. Function, ports, pins, outline, SRAMs, layers, power grid, the constraints' budgets and the cycle counts are those of release 2.0, and the RTL is unchanged. The scan chains are longer by the spare flops.
+
+Spare group
+~~~~~~~~~~~
+
+Every group is the same cluster of 16 abutting cells in four rows, 16.80 um wide and 15.12 um tall:
+
+=====================  =====  ==========  =====================================
+Cell                   Count  Area (um²)  Instances
+=====================  =====  ==========  =====================================
+sg13g2_sdfrbpq_1       1      63.50       ``spare_NN_flop``
+sg13g2_slgcp_1         1      30.84       ``spare_NN_gate``
+sg13g2_dlygate4sd3_1   1      16.33       ``spare_NN_delay``
+sg13g2_buf_4           1      14.52       ``spare_NN_buf``
+sg13g2_mux2_1          1      18.14       ``spare_NN_mux2``
+sg13g2_xor2_1          1      14.52       ``spare_NN_xor2``
+sg13g2_a21oi_1         1      9.07        ``spare_NN_a21oi``
+sg13g2_o21ai_1         1      9.07        ``spare_NN_o21ai``
+sg13g2_inv_1           2      10.89       ``spare_NN_inv_a``, ``_inv_b``
+sg13g2_nand2_1         2      14.52       ``spare_NN_nand2_a``, ``_nand2_b``
+sg13g2_nor2_1          2      14.52       ``spare_NN_nor2_a``, ``_nor2_b``
+sg13g2_tielo           1      7.26        ``spare_NN_tielo``
+sg13g2_tiehi           1      7.26        ``spare_NN_tiehi``
+group                  16     230.43
+=====================  =====  ==========  =====================================
+
+- Spare gates (the twelve logic cells from the delay cell down): every input is on the group's tie-low net ``spare_NN_lo`` and every output is left unconnected. The gates, both tie cells and both tie nets are dont_touch, so no repair sizes, removes or buffers them.
+- Spare flop and clock gate: every functional register sits behind a clock gate clone, whose clock pin arrives about 0.3 ns ahead of its registers, since nothing balances latency below the region buffers. A spare flop on a free leaf would capture about 0.3 ns early, and a fix that used it on the tile's ``lane_advance`` logic (+0.054 ns in release 2.0) would land near -0.25 ns with no cell left to size. The flop is therefore clocked through the group's own ``sg13g2_slgcp_1``, whose clock comes from the same tree as its neighbours' gates, with GATE on the tie-high net and SCE on ``scan_en``. The flop takes the level's reset (``tile_rst_n`` in the tile, ``logic_reset_n`` at the top) and its D from the tie-low net, and scan stitching takes it by location like every other flop. A fix that needs an enabled register moves the gate's GATE from the tie to the enable.
+- The flop and its gate are not dont_touch, so that the tree builder can drive the gate and the repairs can buffer the flop's scan path. The floorplan check holds them to their own rule, not to the spare gates' one.
+
+Spare cells are the one kind of cell in the block that does not serve the current function. They are kept because a fix in metal and via layers alone costs a few masks, where a fix that needs new cells costs a full mask set. They stand outside the synthesized netlist, and the cells at synthesis, the size check of sign-off and the window file share leave them out. Placed-cell figures name the spares apart.
+
+Placement
+~~~~~~~~~
+
+Every standard cell of a level must lie within 150 um of the centre of a complete group, measured in a straight line from the cell's centre. Groups stand on a regular grid over every region that holds logic. Each region takes the fewest groups whose grid reaches every point of the region within 142 um of a grid point, since a group then moves by up to 8 um to the nearest legal site. No group goes in a channel or a macro halo, where there are no rows, nor beside the stream pins (their span plus 20 um, 60 um in from the west core edge), where the stream port and ``s_axis_tready`` registers sit, nor on the clock trunk's way from the ``clk`` pin to the tile row (60 um wide).
+
+=========  ==================  =====================  ===========  ======  ===========
+Level      Region              Size (um)              Grid         Groups  Area (um²)
+=========  ==================  =====================  ===========  ======  ===========
+sss_tile   core                710.40 x 1130.22       4 x 6        24      5,530
+sss_top    west region         150.24 x 1761.48       1 x 8        8       1,843
+sss_top    east region         388.80 x 1761.48       2 x 9        18      4,148
+sss_top    bays 0 and 3        695 x 306 to 311       3 x 2        6 each  1,383 each
+sss_top    bays 1 and 2        735.20 x 306 to 311    4 x 2        8 each  1,843 each
+sss_top    bands 0 to 3        784.48 x 96 to 100     3 x 1        3 each  691 each
+sss_top    all                                                     66      15,208
+=========  ==================  =====================  ===========  ======  ===========
+
+The groups are placed LOCKED by ``flow/common/spares.tcl`` after the tap cell step, once the top's rows are cut and before the power grid. OpenROAD cannot create an instance on this kit once the grid exists, and the macro placer, which runs at the top even with every macro placed, stops on a fixed standard cell (MPL-0050). ``global_connect`` skips dont_touch cells (ODB-0383), so the script joins the groups to VDD and VSS itself. The spares are placed before the fill, so a fix that uses them leaves the fill as it is. The tile keeps its 52% starting utilization of the function's cells, and the outlines are those of release 2.0.
+
+The regions are found by query from the tiles and SRAMs, as the floorplan scripts find them. At the top these are the west and east regions beside the tile row, the band between each SRAM and its tile, and the bays that the SRAMs leave above and below the tile row, each named after the tile whose centre is nearest.
+
+The floorplan check of CI holds both levels to this section: the group count of each region, the cells of every group, the spare gates' ties, open outputs and dont_touch, the flop's and gate's own rule, the distance rule and the keep-outs. It reads the tile's global placement and the top's detailed placement, since global placement leaves some of the top's cells over the tiles and SRAMs. It fails on either level with one group removed.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix by metal is a later release's ECO on release 2.1's routed databases. The changed function is mapped by hand onto spare gates and flops near its logic, and only metal and via shapes change: ``global_route -start_incremental``, the new connections to the spares and from the logic, ``odb::dbWire_destroy`` on each touched net, ``global_route -end_incremental`` and ``detailed_route``, written as the ``6_1_fill.odb`` of a new flow variant and finished with the flow's report and GDS steps. Its sign-off configuration holds the start database with a ``[frozen]`` table that keeps ``base_layers``, ``pins`` and ``outline``. A fix that needs more gates or flops than the groups within reach of its logic is a full rebuild.
