@@ -222,17 +222,26 @@ set_propagated_clock [all_clocks]
 
 # ANNOTATION
 # A tile SPEF read under the wrong path leaves the tile's nets bare and the timing optimistic,
-# so an unannotated driver fails the run. The dummy loads that clock tree synthesis leaves drive no wire.
+# so an unannotated driver fails the run. A driver with no load drives no wire: the dummy loads
+# of the clock tree and the spare gates.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 puts $annotation
 set bare {}
+set open 0
 foreach line [split $annotation \n] {
   set pin [string trim $line]
-  if {$pin eq "" || [string match Found* $pin] || [string match *clkload* $pin]} continue
+  if {$pin eq "" || [string match Found* $pin]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {$net eq "" || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+    && ![llength [get_ports -quiet -of_objects $net]])} {
+    incr open
+    continue
+  }
   lappend bare $pin
 }
+puts "flat_timing: $open unannotated drivers with no load left out in $mode at $corner"
 if {[llength $bare]} {
   fail "[llength $bare] unannotated drivers in $mode at $corner, first [lrange $bare 0 9]"
 }
