@@ -100,3 +100,7 @@ export SSS_ECO_CLOCK_SLEW = 0.2
 # rounds move the clock by a few picoseconds.
 export SSS_PORT_OFFSET = 0.40
 export SSS_STREAM_LIMIT = 1.42
+# The s_axis_tready register's clock is padded until the port's hold at the fast corner reaches
+# 0.10 ns on the ECO's extraction, with its pin at most 2.4 ns from clk against the 2.5 ns bound.
+export SSS_READY_HOLD = 0.10
+export SSS_READY_LIMIT = 2.4

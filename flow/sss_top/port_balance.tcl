@@ -96,6 +96,27 @@ proc port_balance_chain { inst } {
   return $chain
 }
 
+# READY REGISTER HOLD
+# The s_axis_tready path stays out of repair, so its hold at the fast corner is kept by the
+# register's clock. Its driver gets pads until the hold reaches SSS_READY_HOLD, while the pin stays
+# within SSS_READY_LIMIT of the clk pin at the slow corner.
+# A path end lives only until the next path search, so each is read at once.
+set ready_setup [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max -scenes slow] 0]
+set ready_pin [get_property [lindex [get_property $ready_setup points] end] arrival]
+set ready_register [get_full_name [get_cells -of_objects [get_property $ready_setup startpoint]]]
+set ready_hold [get_property [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay min -scenes fast] 0] slack]
+set ready_driver ""
+foreach iterm [[[sta::sta_to_db_pin [dict get $clock_pin $ready_register]] getNet] getITerms] {
+  if { [$iterm isOutputSignal] } {
+    set ready_driver [[$iterm getInst] getName]
+  }
+}
+# One pad at its low end at the fast corner and its high end at the slow one
+set ready_wanted [expr { max(0, int(ceil(($::env(SSS_READY_HOLD) - $ready_hold) / 0.04))) }]
+set ready_room [expr { max(0, int(floor(($::env(SSS_READY_LIMIT) - $ready_pin) / 0.10))) }]
+utl::info FLW 97 [format "%s: hold %.3f ns at the fast corner, pin %.3f ns from clk at the slow corner, %d pads wanted, room for %d" \
+  $ready_register $ready_hold $ready_pin $ready_wanted $ready_room]
+
 # BALANCE
 # Only a driver whose loads are all registers is changed, because the registers behind a clock
 # gate are not measured.
@@ -129,10 +150,17 @@ dict for {driver_name output} $drivers {
       set limit [expr { min($limit, $stream_limit) }]
     }
   }
+  set wanted 0
   if { $earliest < $window_start } {
-    # Early driver, pads added below it
     set wanted [expr { int(ceil(($window_start - $earliest) / $pad_delay)) }]
-    set room [expr { int(floor(($limit - $latest) / $pad_delay)) }]
+  }
+  set room [expr { int(floor(($limit - $latest) / $pad_delay)) }]
+  if { $driver_name eq $ready_driver } {
+    set wanted [expr { max($wanted, $ready_wanted) }]
+    set room [expr { min($room, $ready_room) }]
+  }
+  if { $wanted > 0 } {
+    # Early driver, pads added below it
     set stages [expr { max(0, min($wanted, $room)) }]
     utl::info FLW 90 [format "%-44s %2d loads, %.3f to %.3f ns, early: %d of %d pads added (window %.3f to %.3f ns)" \
       $driver_name [llength $loads] $earliest $latest $stages $wanted $window_start $limit]
