@@ -29,7 +29,7 @@ The argument selects another copy of the RTL, and ``XCHECK_WORK`` moves the work
 Window file share
 -----------------
 
-``scripts/window_share.tcl`` runs in OpenROAD on a tile database (``.odb``) or on a gate-level netlist of ``sss_tile``. It sums the cell area of every instance under the module instance ``u_mask/u_window_file``, including the window file's own clock gates. A clock gate outside that module also counts when its gated clock reaches a window file register, directly or through buffers and inverters. The share is taken against the area of every standard cell in the tile. Fill, decap and antenna cells are physical only and stay out of both sums. The script prints ``window_file_share_pct`` and fails above 45%.
+``scripts/window_share.tcl`` runs in OpenROAD on a tile database (``.odb``) or on a gate-level netlist of ``sss_tile``. It sums the cell area of every instance under the module instance ``u_mask/u_window_file``, including the window file's own clock gates. A clock gate outside that module also counts when its gated clock reaches a window file register, directly or through buffers and inverters. The share is taken against the area of every standard cell in the tile. Fill, decap and antenna cells are physical only and stay out of both sums, and so do the spare cells (instances ``spare_*``), which serve no current function. The script prints how many spare cells it left out. The script prints ``window_file_share_pct`` and fails above 45%.
 
 .. code-block:: sh
 
@@ -41,7 +41,7 @@ A hierarchical database is searched by module, which also catches buffers that r
 Flat timing
 -----------
 
-``scripts/flat_timing.tcl`` links the final netlist of ``sss_top`` with the final netlist of ``sss_tile`` in each of the four tile instances, so no tile Liberty view is used. It reads the top's SPEF and the tile's SPEF once for each instance (``read_spef -path``), sources the sign-off SDC of the top with clocks propagated, and reports setup at the slow corner and hold at the fast corner in the modes func and shift. Every mode and corner runs in its own session, because the SDC picks its mode when it is read. A negative worst slack fails, and so does an unannotated driver, which is what a tile SPEF read under the wrong path leaves. The dummy loads of clock tree synthesis are the only drivers allowed without parasitics.
+``scripts/flat_timing.tcl`` links the final netlist of ``sss_top`` with the final netlist of ``sss_tile`` in each of the four tile instances, so no tile Liberty view is used. It reads the top's SPEF and the tile's SPEF once for each instance (``read_spef -path``), sources the sign-off SDC of the top with clocks propagated, and reports setup at the slow corner and hold at the fast corner in the modes func and shift. Every mode and corner runs in its own session, because the SDC picks its mode when it is read. A negative worst slack fails, and so does an unannotated driver, which is what a tile SPEF read under the wrong path leaves. Only a driver with no load and no port may go without parasitics, since it drives no wire: the dummy loads of clock tree synthesis and the open outputs of the spare gates. Run clean_14 failed on the spare gates' 1,944 open outputs while the script still allowed the dummy loads alone, by name.
 
 The port budgets of the top's SDC count from the register nearest the mean clock arrival of the top's own registers. In the top's sign-off the tiles and SRAMs are macros, so their registers are not in that mean; with the tiles' netlists linked, the SDC's own lookup would take in the tiles' 14,776 registers too. For each mode and corner a first session therefore reads the SDC as it stands, takes the midpoint of the early and late rising arrival at every flop of the top's own (a standard cell outside the tile instances), and names the flop nearest their mean; the timing session reads the SDC with that pin (``SSS_PORT_REFERENCE``). In run clean_02 the mean of the top's 2,631 registers was 1.566 ns at the slow corner, and 1.795 ns with the tiles' registers counted; with the later reference, flat timing read -0.140 ns at the enables of ``u_ingest/u_gate_beat`` from ``s_axis_tvalid``, and with the top's own reference +0.100 ns, where the top's sign-off read +0.0998 ns.
 
@@ -243,7 +243,7 @@ times the tiles by their Liberty views, reports -0.230 ns on the tiles' score ou
 count the ``sg13g2_buf_4`` driver that the tile's SDC puts on ``clk`` into every arc, which makes
 their outputs late and their hold checks early.
 
-The table above is of the runs in which the checks were written. ``make checks`` runs every check on release 2.0 in its release run, and the results of run clean_13, in which every check passed, are in its run record and in the integration notes. The checks of releases 1.1 to 1.3 (``make eco1-checks`` and ``make eco2-checks`` at commit e7cb853) passed in run clean_06.
+The table above is of the runs in which the checks were written. ``make checks`` runs every check in each release run. Every check passed in run clean_13 (release 2.0) and in run clean_15 (release 2.1), and their results are in the run records and in the integration notes. The checks of releases 1.1 to 1.3 (``make eco1-checks`` and ``make eco2-checks`` at commit e7cb853) passed in run clean_06.
 
 Timing view accuracy
 --------------------

@@ -3,7 +3,33 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.000 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Release 2.0 is the current release, the 125 MHz grade of release 1.3 (the specification, section "125 MHz grade (release 2.0)"). Run clean_13 (commit a6c0cbf) built both levels from a clean checkout in one ``make signoff``, signed both off, ran the project's own checks, and wrote and judged their views with ``make handoff`` (``build/handoff``); ``signoff run --release`` then passed on both levels (section Sign-off status). Figures below are release 2.0's from clean_13 unless they name another run. Release 1.3's figures come from its release run clean_06, and releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
+Release 2.1 is the current release: release 2.0 with groups of spare cells in both levels, so that a later fix of a few gates and flops can be made in the metal and via layers alone (the specification, section "Spare cells (release 2.1)"). Run clean_15 (commit f1e8187) built both levels from a clean checkout in one ``make signoff``, signed both off, ran the project's own checks, and wrote and judged their views with ``make handoff`` (``build/handoff``); ``signoff run --release`` then passed on both levels (section Sign-off status). Figures below are release 2.1's from clean_15 unless they name another run. Release 2.0's come from its release run clean_13 (commit a6c0cbf), and release 1.3's from clean_06; releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 changes nothing at the block's edge. Function, ports, pins, outline, SRAMs, layers, supply straps, budgets and cycle counts are those of release 2.0, and the RTL is the same. For the chip:
+
+- Each tile holds 24 spare groups and the top's own logic 66, each of 16 cells (two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a mux, an XOR, a ``sg13g2_buf_4``, a delay cell, a clock gate, a scan flop and two tie cells). Every standard cell lies within 150 um of a group. The hand-off lists every spare cell of each level (section Hand-off views).
+- The spare gates are tied and dont_touch. The spare flop of each group is clocked every cycle through its group's clock gate, reset with its neighbours and on a scan chain, so the chains are longer: 1,859 flops in each tile chain and 2,196 to 2,197 in each of the block's eight chains (section Scan).
+- The top's ECO now also pads the ``s_axis_tready`` register's clock for the port's hold at the fast corner (runs clean_14 and trial 15 in ``runs/clean_14_release21.rst``). The port's budgets are unchanged.
+
+What the spares cost, from clean_15:
+
+=====================================  =====================  ======================
+Figure                                 sss_tile               sss_top, own logic
+=====================================  =====================  ======================
+groups, cells                          24, 384                66, 1,056
+area                                   5,530 um²              15,208 um²
+share of the level's cell area         1.13%                  3.54%
+placed cells, with / without spares    29,671 / 29,287        28,099 / 27,043
+clock gate pins added to the tree      24 (0.12 pF)           66 (0.33 pF)
+power at typical, workload             0.239 of 30.81 mW      0.651 of 32.40 mW [1]
+leakage at typical                     0.1 of 6.1 uW          0.2 of 106.9 uW [1]
+=====================================  =====================  ======================
+
+[1] The top's own power includes its four SRAMs. The spares' power is nearly all in the spare flops and their clock gates. The clock gate pins are counted at the typical corner's input capacitance of ``sg13g2_slgcp_1`` (4.98 fF). Sign-off's placed-cell figure counts the spares, and the cells at synthesis and the window file share leave them out.
+
 
 Changes from release 1.3
 ------------------------
@@ -25,13 +51,15 @@ Sign-off status
 ==============================  ==========================  =========================  ====================  ==========
 Level                           Plain run                   ``--release``              Setup / hold          IR drop
 ==============================  ==========================  =========================  ====================  ==========
+sss_tile, release 2.1           PASS, 28 checks             PASS, 29 checks            +0.149 / +0.080 ns    0.099%
+sss_top, release 2.1            PASS, 30 checks             PASS, 31 checks            +0.214 / +0.055 ns    0.227%
 sss_tile, release 2.0           PASS, 28 checks             PASS, 29 checks            +0.054 / +0.081 ns    0.101%
 sss_top, release 2.0            PASS, 30 checks             PASS, 31 checks            +0.119 / +0.064 ns    0.387%
 sss_tile, release 1.3           PASS, 29 checks             PASS, 30 checks            +0.017 / +0.036 ns    0.096%
 sss_top, release 1.3            PASS, 31 checks             PASS, 32 checks            +0.049 / +0.076 ns    0.211%
 ==============================  ==========================  =========================  ====================  ==========
 
-Every project check passed in the same run: flat timing of both netlists (+0.119 ns setup and +0.064 ns hold, every tile input within the tile's budgets), the clock reports of both levels, the scan shift simulation, the four-state check, the window file share and the view accuracy check. ``signoff/pending`` is empty. The first release run of release 2.0, clean_11, had left the top unsigned: the ``s_axis_tready`` register's clock pin slew (229.4 ps against 150 ps at the typical corner), the port window of the clock report (0.502 ns) and one tile input 7 ps past its hold budget in flat timing. Run clean_12 cleared the first and the last and failed sign-off's port window (0.502 ns), which the top's ECO now balances on its extraction (the specification, section "125 MHz grade (release 2.0)").
+Every project check passed in clean_15: flat timing of both netlists (func +0.214 / +0.055 ns, every tile input within the tile's budgets), the clock reports of both levels, the scan shift simulation, the four-state check, the window file share (26.96%) and the view accuracy check. ``signoff/pending`` is empty. The first release run of release 2.1, clean_14, signed both levels off with the top's hold at ``s_axis_tready`` at +0.010 ns, and failed only its flat timing check, which took the spare gates' open outputs for missing parasitics. Release 2.0's release run was clean_13, and its first, clean_11, had left the top unsigned (the specification, section "125 MHz grade (release 2.0)").
 
 Setup is func mode at the slow corner and hold func mode at the fast corner, with sign-off's extraction and the top timing the tiles by their views. The checks cover setup and hold in both modes at every corner, DRC with the kit's deck and no waiver, LVS, antennas, static IR drop, clocks, the power grid, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's own checks cover flat timing of both netlists, the clock reports, the scan shift simulation, the four-state check, the window file share and the view accuracy check.
 
@@ -113,19 +141,19 @@ Clock
 Insertion at the slow corner, with the flow's extraction of the final database, against the specification's limits: 4.6 ns for any register, 1.5 ns for the stream port registers, 0.5 ns between a port register and the mean of the top's registers, 2.5 ns from the ``clk`` pin to ``s_axis_tready``, and the allocations of 1.3 ns for the top's tree to a tile's ``clk`` pin and 1.4 ns for the tile's own tree:
 
 =====================================  ====================  ====================  ==========
-Figure                                 Release 2.0           Release 1.3           Limit
+Figure                                 Release 2.1           Release 2.0           Limit
 =====================================  ====================  ====================  ==========
-top registers from the ``clk`` pin     1.228 to 1.950 ns     1.201 to 1.880 ns     4.6 ns
-mean of the top's registers            1.665 ns              1.651 ns
-stream port registers, latest          1.402 ns              1.500 ns              1.5 ns
-port registers from the mean           0.399 ns              0.450 ns              0.5 ns
-``clk`` pin to ``s_axis_tready``       2.064 ns              2.551 ns              2.5 ns
-top tree to a tile's ``clk`` pin       0.658 to 1.105 ns     0.645 to 1.171 ns     1.3 ns
-tile's own tree                        0.997 to 1.335 ns     1.037 to 1.339 ns     1.4 ns
-tile registers from the ``clk`` pin    up to 2.440 ns        up to 2.510 ns        4.6 ns
+top registers from the ``clk`` pin     1.139 to 1.957 ns     1.228 to 1.950 ns     4.6 ns
+mean of the top's registers            1.668 ns              1.665 ns
+stream port registers, latest          1.446 ns              1.402 ns              1.5 ns
+port registers from the mean           0.428 ns              0.399 ns              0.5 ns
+``clk`` pin to ``s_axis_tready``       2.049 ns              2.064 ns              2.5 ns
+top tree to a tile's ``clk`` pin       0.669 to 1.063 ns     0.658 to 1.105 ns     1.3 ns
+tile's own tree                        1.009 to 1.338 ns     0.997 to 1.335 ns     1.4 ns
+tile registers from the ``clk`` pin    up to 2.401 ns        up to 2.440 ns        4.6 ns
 =====================================  ====================  ====================  ==========
 
-These are the project's clock reports (``make top-clock``, ``make tile-clock``) of runs clean_13 and clean_06, at the slow corner with the flow's extraction and late arrivals. Sign-off's own port window, from the midpoint of early and late arrivals on its extraction, read 0.423 ns in clean_13.
+These are the project's clock reports (``make top-clock``, ``make tile-clock``) of runs clean_15 and clean_13, at the slow corner with the flow's extraction and late arrivals. The registers include the spare flops. Sign-off's own port window, from the midpoint of early and late arrivals on its extraction, read 0.407 ns in clean_15 and 0.423 ns in clean_13.
 
 Release 1.3 read 1.500 ns at the stream port registers and 2.551 ns from the ``clk`` pin to ``s_axis_tready`` (clean_06). The stream registers are the latest port registers, because they lie about 2.1 mm of trunk from the ``clk`` pin. The chip needs no balancing of its own to the block. Its registers on these ports are timed against the views, which carry the insertion.
 
@@ -152,7 +180,7 @@ shift      1          1            1        40 ns
 
 The block has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``2t + c`` runs through chain ``c`` of tile ``t`` and ends on a top register beside its ``scan_out`` pin, so ``scan_out`` meets its functional budget.
 
-The chain file of each level in the hand-off gives every chain's first and last flop and its length. The error record's cause code put six flops into the top's chains in release 1.2.
+The chain file of each level in the hand-off gives every chain's first and last flop and its length. The error record's cause code put six flops into the top's chains in release 1.2. Release 2.1's spare flops lengthen every chain: 24 flops in each tile (two chains of 1,859) and 66 in the top's own logic, so the block's chains hold 2,196 to 2,197 flops.
 
 Only func and shift are constrained and timed. A capture cycle with ``test_mode`` high and ``scan_en`` low is not a timed mode, and no test pattern set has been generated. The chain order and the stitch rules are in the specification, chapter "Scan".
 
@@ -185,7 +213,7 @@ IR drop and power
 
 The specification allows 3% of static IR drop per rail. The drops of the two levels add, so each level takes 1.5%. Release 1.3 read 0.096% in the tile and 0.211% at the top (clean_06), and release 2.0's figures are in section Sign-off status. Sign-off solves each level with ideal supplies at its own supply pins: the Metal5 straps of the tile and the TopMetal1 straps of the top. The top run counts each tile as the power of its own run. The drop in the chip's grid up to the TopMetal1 straps is outside these 3%.
 
-The block takes 153.02 mW at the typical corner (1.20 V, 25 C) in the workload bench run, against 141.51 mW for release 1.3 (clean_06). The frequency alone would add about 9% (the specification, section "125 MHz grade (release 2.0)"). Both figures are estimates (section "What rests on a model").
+Release 2.1 takes 155.64 mW at the typical corner (1.20 V, 25 C) in the workload bench run, with its IR drop at 0.099% in the tile and 0.227% at the top (clean_15). Of that, the spare cells take 1.61 mW (section "Changes from release 2.0"). Release 2.0 took 153.02 mW, against 141.51 mW for release 1.3 (clean_06). The frequency alone would add about 9% (the specification, section "125 MHz grade (release 2.0)"). Both figures are estimates (section "What rests on a model").
 
 Hand-off views
 --------------
@@ -213,6 +241,8 @@ View                             Content                                        
 ``LEVEL_shift.sdc``              the same                                                    shift
 ``LEVEL_scan_chains.txt``        each chain's first and last flop and its length (at the
                                  top, the flops before and after the tile's chain)
+``LEVEL_spares.txt``             every spare cell: group, instance, master, lower-left
+                                 corner (um) and orientation, from the final database
 ===============================  ==========================================================  ================================
 
 The top's GDS already holds the tiles and the SRAMs, and its LEF and Liberty views cover the whole block, so placing, routing and timing the block as a macro needs only the top's views. The top's netlists, however, instantiate ``sss_tile`` four times and hold none of its cells. Gate-level simulation, flat timing and LVS of the chip therefore also need the tile's ``sss_tile.v`` or ``sss_tile.pg.v`` and its SPEF, with the kit's SRAM models. The top's SPEF holds the top's own nets only, so a flat analysis reads the tile's SPEF once for each tile instance (``read_spef -path``).
@@ -223,7 +253,7 @@ The abstract LEF carries, on every signal pin, the gate area that the pin reache
 
 The Liberty views declare ``VDD`` and ``VSS`` as plain input pins with zero capacitance, not as ``pg_pin`` groups, because OpenROAD's ``write_timing_model`` writes them so. A tool that expects supply pins in a Liberty cell must be told to ignore these two.
 
-The scan chain files are written by the stitch at global placement (``scan_chains.txt`` in each level's reports) and copied as they are.
+The scan chain files are written by the stitch at global placement (``scan_chains.txt`` in each level's reports) and copied as they are. The spare lists are written from each level's final database by ``scripts/spare_list.tcl``, and the read-back holds every line to the hand-off netlist and to the database, with every group complete.
 
 Derating the views
 ~~~~~~~~~~~~~~~~~~

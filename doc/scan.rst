@@ -111,6 +111,6 @@ tile, routed                             tile_06 run 3   pass, 2 chains of 1,847
 top, routed, with the routed tile        top_04          pass, 8 chains of 2,173 flops (17,384)
 =======================================  ==============  ==========================================
 
-Every flop of the netlists is on a chain, and every chain has the same length. These are the results given in CSARDAS-SSS project checks, section "Results on the block", and they cover the scan case of the design review. These runs came before release 1.1, whose top chains hold 2,175 to 2,176 flops (clean_04). The cause code of release 1.2 adds six flops to the top (2,176 to 2,178 a chain in releases 1.2 and 1.3), and release 2.0's netlists are checked in the same way by its release run: in clean_13 the tile had 2 chains of 1,847 flops and the top 8 chains of 2,176 to 2,177.
+Every flop of the netlists is on a chain, and every chain has the same length. These are the results given in CSARDAS-SSS project checks, section "Results on the block", and they cover the scan case of the design review. These runs came before release 1.1, whose top chains hold 2,175 to 2,176 flops (clean_04). The cause code of release 1.2 adds six flops to the top (2,176 to 2,178 a chain in releases 1.2 and 1.3), and release 2.0's netlists are checked in the same way by its release run: in clean_13 the tile had 2 chains of 1,847 flops and the top 8 chains of 2,176 to 2,177. Release 2.1 adds a spare flop to every spare group, which scan stitching takes by location like every other flop: 24 in the tile and 66 in the top's own logic. In its release runs the tile has 2 chains of 1,859 flops (3,718) and the top 8 chains of 2,196 to 2,197 (17,575, tiles included).
 
 Before the final netlists were built, the tile was run at stitching (3_1) and after placement (3_3), and the top's stitched and placed netlists with the placed tile. Those runs passed with chains of 1,839 and 1,838 flops in the tile and 2,165 at the top, and the tile with ``scan_cut_link.txt`` failed on its broken chain 1, as it must. After the top's timing-driven placement, the last flop of each chain lay 78 to 219 um from its ``scan_out`` pin. In the placed tile the links average 28 um from flop to flop.

@@ -201,7 +201,7 @@ Results
 
 On release 2.0's RTL (commit f931316), ``signoff run --only lock,design,bench`` on ``sss_top`` passed 15 of 15 bench items, and every record matched the model. The workload run measured ingest_cycles 2048 and site_latency_cycles 2437.
 
-In the release run clean_13 every function check of both levels passed, with the same figures as in clean_11:
+In the release runs clean_13 (release 2.0) and clean_15 (release 2.1, with the spare cells in the gate-level netlists) every function check of both levels passed, with the same figures as in clean_11:
 
 ========  ==============  ==============================  ================  ===========================
 Level     Bench           Gate-level runs                 Coverage          Mutants (all, control)

@@ -94,7 +94,29 @@ held its hold, and the flow mode's -1.0 ns bound did not act either (flow notes,
 bound on ``s_axis_tready`` in the flow mode"). We therefore let the port balance pad the
 register's own clock until the port's hold at the fast corner reads 0.10 ns on the ECO's
 extraction, as long as the pin stays within 2.4 ns of ``clk`` at the slow corner (1.871 ns in
-clean_14). The next run tries it.
+clean_14).
+
+Trial 15 ran the top's route and ECO again (``do-5_2_route`` to ``do-finish``, 8 threads) on a
+copy of clean_14's global route with commit f1e8187, and ``signoff run --only slack,clocks`` on
+the result:
+
+.. code-block:: text
+
+   [INFO FLW-0097] u_ingest/s_axis_tready$_DFF_P_: hold -0.080 ns at the fast corner, pin 1.911 ns
+     from clk at the slow corner, 5 pads wanted, room for 4
+   [INFO FLW-0090] trunk_1_5   1 loads, 1.315 to 1.315 ns, early: 1 of 5 pads added (window 1.300 to 1.420 ns)
+   [WARNING FLW-0092] trunk_1_5: room for 1 of 5 pads below its limit
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=8 setup_slack_ns=0.21432 hold_slack_ns=0.055246
+
+The register is a stream port register, so the stream limit of 1.42 ns left room for one pad,
+which took the port's hold to +0.055 ns. Setup stayed at +0.214 ns and the port window at
+0.407 ns. The ECO reads this hold 0.09 ns lower than sign-off (-0.080 against +0.010 ns on
+clean_14's database), so its target of 0.10 ns is on the safe side. The likely reason: with both
+corners in one session the SDC's ``at_mean_arrival`` takes one reference register, the one
+nearest the mean at both corners together, where sign-off reads one corner at a time. We did not
+measure which register the ECO took. Commit f1e8187 went into the second release run, clean_15.
 
 Other observations
 ------------------

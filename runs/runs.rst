@@ -39,6 +39,9 @@ clean_08_tile          2026-12-25  d4626a6  sign-off, PASS         +0.076     0.
 clean_11_tile          2026-12-25  40e1d00  sign-off, PASS         +0.110     0.000      +0.018     0         0      485,015      60%
 clean_12_tile          2026-12-25  3063918  sign-off, PASS         +0.054     0.000      +0.081     0         0      485,448      60%
 clean_13_tile          2026-12-26  a6c0cbf  sign-off, PASS         +0.054     0.000      +0.081     0         0      485,448      60%
+spare_01_tile          2026-12-26  4118252  global route           +0.026     0.000      +0.052     0         n/a    490,100      61%
+clean_14_tile          2026-12-26  b464278  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
+clean_15_tile          2026-12-26  f1e8187  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -123,6 +126,10 @@ clean_11_top            2026-12-25  40e1d00  sign-off, FAIL (clocks)     +0.040 
 clean_12_top            2026-12-25  3063918  sign-off, FAIL (clocks)     +0.178     0.000      +0.059     0         0      413,651      69%
 trial_13_top            2026-12-26  63068af  sign-off, clocks and slack  +0.119     n/a        +0.064     n/a       n/a    n/a          n/a
 clean_13_top            2026-12-26  a6c0cbf  sign-off, PASS              +0.119     0.000      +0.064     0         0      413,660      69%
+spare_01_top            2026-12-26  4118252  global route                +0.309     0.000      -0.194     0         n/a    414,060      69%
+clean_14_top            2026-12-26  b464278  sign-off, PASS              +0.213     0.000      +0.010     0         0      429,928      69%
+trial_15_top            2026-12-26  f1e8187  sign-off, clocks and slack  +0.214     n/a        +0.055     n/a       n/a    n/a          n/a
+clean_15_top            2026-12-26  f1e8187  sign-off, PASS              +0.214     0.000      +0.055     0         0      429,909      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -174,4 +181,10 @@ minutes for a fix each, as the first record says).
 balance of the top's ECO on a copy of clean_12's global route with clean_12's tile views; its row
 is ``signoff run --only clocks,slack``) and ``clean_13_release20.rst`` (the release run of release
 2.0: both levels signed off, ``--release`` passed on both, every project check passed).
-
+Release 2.1 records: ``spare_01_placement.rst`` (run spare_01, the first placement of both levels
+with spare groups, taken to global route and judged against clean_13; the top read clean_13's
+tile views, and its global-route row is in the flow's mode, whose hold is the flow mode's
+``s_axis_tready`` bound), ``clean_14_release21.rst`` (the first release run of release 2.1, and
+trial 15, the top's route and ECO again on a copy of clean_14's global route with the
+``s_axis_tready`` pad; its row is ``signoff run --only slack,clocks``) and
+``clean_15_release21.rst`` (the release run of release 2.1).

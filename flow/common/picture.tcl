@@ -12,6 +12,7 @@ gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Nets/Clock" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Module view" visible true
   gui::set_display_controls "Misc/Highlight selected" visible true
   if { [llength [get_cells -quiet spare_*]] } {
