@@ -1,4 +1,3 @@
-# Run as: SSS_LEVEL=sss_tile SSS_ODB=placed.odb openroad -no_init -exit scripts/check_floorplan.tcl
 set level $::env(SSS_LEVEL)
 set root [file dirname [file dirname [file normalize [info script]]]]
 read_db $::env(SSS_ODB)
