@@ -15,17 +15,23 @@ port's hold (trial 15).
      from clk at the slow corner, 5 pads wanted, room for 4
    [WARNING FLW-0092] trunk_1_5: room for 1 of 5 pads below its limit
    XCHECK PASS
-   window_file_share_pct 26.96        (spare_cells_left_out 384, 5530.3 um2)
+   spare_cells_left_out 384 (5530.3 um2)
+   window_file_share_pct 26.96
    SCAN SHIFT PASS: 2 chains, 3718 flops, lengths 1859 to 1859
    SCAN SHIFT PASS: 8 chains, 17575 flops, lengths 2196 to 2197
-   clock_report: PASS                 (tile: insertion 1.009 to 1.338 ns)
-   clock_report: PASS                 (top: stream 1.446 ns, port offset 0.428 ns, s_axis_tready 2.049 ns)
+   tile_insertion_max_ns                  1.338   limit <= 1.400
+   clock_report: PASS
+   stream_insertion_max_ns                1.446   limit <= 1.500
+   port_register_offset_max_ns            0.428   limit <= 0.500
+   tready_clock_to_port_ns                2.049   limit <= 2.500
+   clock_report: PASS
    flat_timing: 2259 unannotated drivers with no load left out in func at slow
-   flat_timing: PASS                  (func +0.214 / +0.055 ns, all 600 tile pins within budget)
+   func   slow  setup  worst slack    0.214 ns  met
+   func   fast  hold   worst slack    0.055 ns  met
+   flat_timing: PASS
    spare_list: sss_tile_spares.txt, 0 failed
    spare_list: sss_top_spares.txt, 0 failed
-   PASS view accuracy: no check arc optimistic by more than 0.001 ns, clock to output within 0.010 ns,
-     at sss_tile sss_top, slow, typical and fast
+   PASS view accuracy: no check arc optimistic by more than 0.001 ns, clock to output within 0.010 ns, at sss_tile sss_top, slow, typical and fast
 
 ``signoff run -j 4 signoff/LEVEL.toml --release --out build/signoff-release/LEVEL`` then passed
 on both levels:
@@ -36,7 +42,10 @@ on both levels:
    SIGNOFF PASS sss_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The flat timing check left out 1,944 open spare gate outputs and 315 dummy loads of the tree in
-each session. ``make handoff-check-fails`` on the same build rejected the spare list with a line
+each session. Run again on the same build with the top's SPEF given as the tile's, so that the
+tile nets stay bare, it failed as it must (155,161 unannotated drivers in func at slow and at
+fast, exit 1), and ``make flat-timing-fails`` passed (a wrong tile count and tighter tile budgets
+rejected). ``make handoff-check-fails`` on the same build rejected the spare list with a line
 removed and with a master changed, as it must.
 
 The spare items of the floorplan check passed on both final databases: every group complete,
