@@ -186,6 +186,7 @@ signoff:
 	status=0; \
 	$(MAKE) -j 3 -k signoff-stages || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-2.2 || status=1; \
 	if [ -n "$$(ls -A $(FAILED) 2>/dev/null)" ]; then echo "failed: $$(ls $(FAILED))"; status=1; fi; \
 	exit $$status
 
@@ -193,8 +194,8 @@ signoff:
 # A stage that builds a database stops the stages that need it when it fails. A check only records
 # its failure. ORFS is always called with -j 1 within a stage, since its steps are not safe to run
 # in parallel.
-SIGNOFF_STAGES := stage-signoff-tile stage-signoff-top stage-checks
-.PHONY: signoff-stages $(SIGNOFF_STAGES) stage-top-final
+SIGNOFF_STAGES := stage-signoff-tile stage-signoff-top stage-checks stage-signoff-eco3 stage-eco3-checks
+.PHONY: signoff-stages $(SIGNOFF_STAGES) stage-top-final stage-eco3
 signoff-stages: $(SIGNOFF_STAGES)
 
 define check_stage
@@ -221,6 +222,23 @@ stage-signoff-top: stage-top-final stage-signoff-tile
 # The flat timing reads the netlists and SPEF files of both sign-off runs.
 stage-checks: stage-signoff-tile stage-signoff-top
 	$(call check_stage,checks)
+
+# ECO 3 starts from the top's final database and signs off like the top. Its checks take the
+# tile's clock report from the release's checks.
+stage-eco3: stage-top-final
+	$(MAKE) eco3-synth
+	$(MAKE) eco3
+
+stage-signoff-eco3: stage-eco3 stage-signoff-tile
+	mkdir -p $(FAILED)
+	if [ -e $(FAILED)/signoff-tile ]; then \
+	  echo "signoff-eco3: not run, since the tile's sign-off failed"; touch $(FAILED)/signoff-eco3; \
+	else \
+	  $(MAKE) signoff-eco3 || touch $(FAILED)/signoff-eco3; \
+	fi
+
+stage-eco3-checks: stage-signoff-eco3 stage-checks
+	$(call check_stage,eco3-checks)
 
 build-all:
 	$(MAKE) tile-final
@@ -256,13 +274,18 @@ WRITE_SDC = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/wri
 SPARE_LIST = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/spare_list.tcl
 SRAM_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
+# An ECO's top marks its used spare cells by the ECO's mapping table (HANDOFF_SPARES_USED).
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/sss_top
+HANDOFF_SPARES_USED ?=
+spares_used = $(if $(and $(filter sss_top,$(1)),$(HANDOFF_SPARES_USED)),SPARE_LIST_USED=$(HANDOFF_SPARES_USED))
+
 .PHONY: handoff
 # $(call handoff_level,LEVEL,RESULTS,REPORTS,LIBRARIES FOR THE SDC,SIGN-OFF FOLDER)
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(3)/scan_chains.txt $(HANDOFF)/$(1)/$(1)_scan_chains.txt
-	SPARE_LIST_DB=$(2)/6_final.odb SPARE_LIST_OUT=$(HANDOFF)/$(1)/$(1)_spares.txt $(SPARE_LIST)
+	SPARE_LIST_DB=$(2)/6_final.odb SPARE_LIST_OUT=$(HANDOFF)/$(1)/$(1)_spares.txt $(call spares_used,$(1)) $(SPARE_LIST)
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(2)/$(1).v $(2)/$(1).pg.v $(HANDOFF)/$(1)/
 	cp $(5)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/$(1)/$(1)_slow.spef
 	cp $(5)/parasitics/typ_1p20V_25C.spef $(HANDOFF)/$(1)/$(1)_typ.spef
@@ -277,7 +300,7 @@ endef
 handoff: top-abstract
 	rm -rf $(HANDOFF)
 	$(call handoff_level,sss_tile,$(TILE_RESULTS),$(TILE_REPORTS),,$(SIGNOFF_OUT)/sss_tile)
-	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_REPORTS),$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB),$(SIGNOFF_OUT)/sss_top)
+	$(call handoff_level,sss_top,$(TOP_RESULTS),$(TOP_REPORTS),$(TILE_RESULTS)/sss_tile_slow.lib $(SRAM_SLOW_LIB),$(HANDOFF_TOP_SIGNOFF))
 	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
 	status=0; \
 	$(MAKE) handoff-check || status=1; \
@@ -295,7 +318,8 @@ READ_VIEWS = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/
 READ_SDC = sta -no_init -exit -threads $(NUM_CORES) $(CURDIR)/scripts/read_sdc.tcl
 READ_GDS = $(PYTHON_EXE) $(CURDIR)/scripts/read_gds.py
 # $(call read_spares,LEVEL,RESULTS,LIST)
-read_spares = SPARE_LIST_DB=$(2)/6_final.odb SPARE_LIST_CHECK=$(3) SPARE_LIST_NETLIST=$(HANDOFF)/$(1)/$(1).v $(SPARE_LIST)
+read_spares = SPARE_LIST_DB=$(2)/6_final.odb SPARE_LIST_CHECK=$(3) SPARE_LIST_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+  $(call spares_used,$(1)) $(SPARE_LIST)
 
 .PHONY: handoff-check handoff-check-fails
 handoff-check:
@@ -425,3 +449,5 @@ flat-timing-fails:
 	grep -Eq "^func +slow +[0-9]+ pins timed, [0-9]+ held constant, [1-9][0-9]* beyond the budget" $(FLAT_TIMING_BAD)/budget.log
 	grep -Eq "^func +fast +[0-9]+ pins timed, [0-9]+ held constant, [1-9][0-9]* beyond the budget" $(FLAT_TIMING_BAD)/budget.log
 	@echo "flat_timing.tcl rejects a wrong tile count and tile inputs beyond a tighter budget, as it must"
+
+include eco/eco3.mk
