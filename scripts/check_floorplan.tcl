@@ -241,7 +241,14 @@ foreach bterm [$block getBTerms] {
 verdict signal_pin_layers [expr {![llength $high_pins]}] "[llength $high_pins] signal pins above $target(top_layer) [lrange $high_pins 0 4]"
 verdict supply_pin_layers [expr {$supply_shapes && ![llength $supply_pins]}] "$supply_shapes supply pin shapes, [llength $supply_pins] supply pin shapes off $target(supply_layer) [lrange [lsort -unique $supply_pins] 0 4]"
 
-set high_wires 0
+# Signal wiring is read with the wire decoder. A path, junction or rectangle names its own layer,
+# while a via carries the path on to another layer without naming it, so the top layer of each
+# via is read as well.
+set decoder [odb::dbWireDecoder]
+set layer_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+  $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_RECT]
+set wired 0
+set high_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -250,13 +257,30 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high_wires
+  incr wired
+  $decoder begin $wire
+  for {set code [$decoder next]} {$code != $::odb::dbWireDecoder_END_DECODE} {set code [$decoder next]} {
+    if {$code == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$code == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$code in $layer_codes} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend high_nets "[$net getName] on [$layer getName]"
+      break
     }
   }
 }
-verdict signal_wire_layers [expr {$high_wires == 0}] "$high_wires signal wire shapes above $target(top_layer)"
+if {$wired} {
+  set text "$wired routed signal nets, [llength $high_nets] with wires above $target(top_layer) [lrange $high_nets 0 2]"
+} else {
+  set text "no signal net is routed yet, so there is no wire to hold to $target(top_layer)"
+}
+verdict signal_wire_layers [expr {![llength $high_nets]}] $text
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through the scan data pins (SCD) to its scan_out
@@ -498,6 +522,50 @@ foreach inst [$block getInsts] {
   }
 }
 
+# USED SPARE CELLS
+# An ECO database comes with its mapping table (SSS_SPARE_USED) of instance, pin and net, with "-"
+# for a pin left open. A pin that the table names is held to the table in place of the spare
+# rule, and a used cell may be free of dont_touch. The ECO edits the tie nets of a group that it
+# uses, so those nets may lose dont_touch as well. Names in the database escape brackets, and
+# names in the table do not.
+proc plain_name {object} {
+  return [string map {\\[ [ \\] ]} [$object getName]]
+}
+
+proc mapped {inst pin} {
+  return [dict exists $::mapping [list [plain_name $inst] $pin]]
+}
+
+set mapping {}
+set mapping_faults {}
+set used {}
+if {[info exists ::env(SSS_SPARE_USED)]} {
+  if {[catch {open $::env(SSS_SPARE_USED)} file]} {
+    lappend mapping_faults "cannot read $::env(SSS_SPARE_USED)"
+  } else {
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*(#.*)?$} $line]} {
+        continue
+      }
+      if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name pin net]} {
+        lappend mapping_faults "unparsed line '$line'"
+      } elseif {[dict exists $mapping [list $name $pin]]} {
+        lappend mapping_faults "$name/$pin listed twice"
+      } else {
+        dict set mapping [list $name $pin] $net
+      }
+    }
+    close $file
+  }
+  foreach key [dict keys $mapping] {
+    set name [lindex $key 0]
+    if {[regexp {^(spare_\d+)_(\w+)$} $name -> group role] && [dict exists $groups $group $role]} {
+      dict set used $name $group
+    }
+  }
+}
+set used_groups [lsort -unique [dict values $used]]
+
 # GROUPS AND REGIONS
 # A complete group holds every role with its master, placed, and no cell centre farther than
 # group_spread from the centre of the group's bounding box.
@@ -643,8 +711,10 @@ verdict spare_groups [expr {[dict size $groups] && ![llength $miscounted] && ![l
 
 # SPARE GATES
 # Every input on the group's tie-low, every output open, and dont_touch on the gates, the tie
-# cells and both tie nets. A tie net carries pins of its own group alone.
+# cells and both tie nets. A tie net carries pins of its own group alone, and those that the
+# mapping table puts on it.
 set gates 0
+set used_gates 0
 set untied {}
 set driving {}
 set touchable {}
@@ -667,15 +737,16 @@ dict for {group members} $groups {
       lappend tie_faults "[$inst getName] drives nothing"
       continue
     }
-    if {![$net isDoNotTouch]} {
+    if {![$net isDoNotTouch] && $group ni $used_groups} {
       lappend tie_faults "[$net getName] without dont_touch"
     }
     if {[llength [$net getBTerms]] || [llength [net_drivers $net]] != 1} {
       lappend tie_faults "[$net getName] with another driver or a port"
     }
     foreach iterm [$net getITerms] {
-      if {![string match ${group}_* [[$iterm getInst] getName]]} {
-        lappend tie_faults "[$net getName] reaches [[$iterm getInst] getName]"
+      set inst [$iterm getInst]
+      if {![string match ${group}_* [$inst getName]] && ![mapped $inst [[$iterm getMTerm] getName]]} {
+        lappend tie_faults "[$net getName] reaches [$inst getName]"
       }
     }
   }
@@ -684,10 +755,15 @@ dict for {group members} $groups {
       continue
     }
     incr gates
-    if {![$inst isDoNotTouch]} {
+    if {[dict exists $used [$inst getName]]} {
+      incr used_gates
+    } elseif {![$inst isDoNotTouch]} {
       lappend touchable [$inst getName]
     }
     foreach iterm [$inst getITerms] {
+      if {[mapped $inst [[$iterm getMTerm] getName]]} {
+        continue
+      }
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[$iterm isInputSignal] && ($low_net eq "NULL" || [$iterm getNet] ne $low_net)} {
         lappend untied "$pin on [net_name [$iterm getNet]]"
@@ -700,14 +776,15 @@ dict for {group members} $groups {
 }
 set gate_faults [concat $untied $driving $touchable $tie_faults]
 verdict spare_gates [expr {$gates && ![llength $gate_faults]}] \
-  "$gates gates, [llength $untied] inputs off the tie-low, [llength $driving] outputs connected,\
+  "$gates gates ($used_gates used), [llength $untied] inputs off the tie-low, [llength $driving] outputs connected,\
   [llength $touchable] cells without dont_touch, [llength $tie_faults] tie net faults [lrange $gate_faults 0 2]"
 
 # SPARE FLOPS AND THEIR CLOCK GATES
 # The flop takes D from its group's tie-low, its clock from its group's gate alone, the reset of
 # the functional flops and the scan enable, and sits on a chain. The gate has GATE on the
 # tie-high, SCE on the scan enable and a clock from clk. Neither is dont_touch, since the tree
-# builder must drive them.
+# builder must drive them. A used flop or gate keeps this rule on the pins that the table does
+# not name.
 set reset_sources {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
@@ -722,6 +799,7 @@ set scan_enable [$block findBTerm scan_en]
 set scan_enable [expr {$scan_enable eq "NULL" ? "NULL" : [$scan_enable getNet]}]
 
 set pairs 0
+set used_flops 0
 set flop_faults {}
 dict for {group members} $groups {
   if {![dict exists $members flop] || ![dict exists $members gate]} {
@@ -733,23 +811,26 @@ dict for {group members} $groups {
   set gate [dict get $members gate]
   set low_net [expr {[dict exists $members tielo] ? [[[dict get $members tielo] findITerm L_LO] getNet] : "NULL"}]
   set high_net [expr {[dict exists $members tiehi] ? [[[dict get $members tiehi] findITerm L_HI] getNet] : "NULL"}]
+  if {[dict exists $used [$flop getName]]} {
+    incr used_flops
+  }
 
   set net [[$flop findITerm D] getNet]
-  if {$net eq "NULL" || $net ne $low_net} {
+  if {![mapped $flop D] && ($net eq "NULL" || $net ne $low_net)} {
     lappend flop_faults "[$flop getName]/D on [net_name $net]"
   }
   set net [[$flop findITerm CLK] getNet]
-  if {$net eq "NULL" || [port_driven $net] || [net_drivers $net] ne [list [$gate findITerm GCLK]]} {
+  if {![mapped $flop CLK] && ($net eq "NULL" || [port_driven $net] || [net_drivers $net] ne [list [$gate findITerm GCLK]])} {
     lappend flop_faults "[$flop getName]/CLK on [net_name $net], not its gate's GCLK alone"
   }
   set net [[$flop findITerm RESET_B] getNet]
-  if {$net eq "NULL" || !([port_driven $net] || [llength [net_drivers $net]]) || [tie_driven $net]
-      || ![dict exists $reset_sources [[unbuffered $net] getName]]} {
+  if {![mapped $flop RESET_B] && ($net eq "NULL" || !([port_driven $net] || [llength [net_drivers $net]])
+      || [tie_driven $net] || ![dict exists $reset_sources [[unbuffered $net] getName]])} {
     lappend flop_faults "[$flop getName]/RESET_B on [net_name $net], not the functional reset"
   }
   foreach inst [list $flop $gate] {
     set net [[$inst findITerm SCE] getNet]
-    if {$net eq "NULL" || $scan_enable eq "NULL" || [unbuffered $net] ne $scan_enable} {
+    if {![mapped $inst SCE] && ($net eq "NULL" || $scan_enable eq "NULL" || [unbuffered $net] ne $scan_enable)} {
       lappend flop_faults "[$inst getName]/SCE on [net_name $net], not scan_en"
     }
     if {[$inst isDoNotTouch]} {
@@ -760,19 +841,50 @@ dict for {group members} $groups {
     lappend flop_faults "[$flop getName] on no chain"
   }
   set net [[$gate findITerm GATE] getNet]
-  if {$net eq "NULL" || $net ne $high_net} {
+  if {![mapped $gate GATE] && ($net eq "NULL" || $net ne $high_net)} {
     lappend flop_faults "[$gate getName]/GATE on [net_name $net]"
   }
   set net [[$gate findITerm CLK] getNet]
-  if {$net eq "NULL" || [tie_driven $net] || ![reaches_clock $net]} {
+  if {![mapped $gate CLK] && ($net eq "NULL" || [tie_driven $net] || ![reaches_clock $net])} {
     lappend flop_faults "[$gate getName]/CLK on [net_name $net], which does not reach clk"
   }
 }
 verdict spare_flops [expr {$pairs && ![llength $flop_faults]}] \
-  "$pairs flops with their gates, [llength $flop_faults] faults [lrange $flop_faults 0 2]"
+  "$pairs flops with their gates ($used_flops used), [llength $flop_faults] faults [lrange $flop_faults 0 2]"
+
+# USED SPARE PINS
+# Every pin of the mapping table on its net, or open for "-".
+if {[info exists ::env(SSS_SPARE_USED)]} {
+  set off_table {}
+  dict for {key net} $mapping {
+    lassign $key name pin
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+      lappend off_table "no instance $name"
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      lappend off_table "$name has no pin $pin"
+      continue
+    }
+    set actual [expr {[$iterm getNet] eq "NULL" ? "-" : [plain_name [$iterm getNet]]}]
+    if {$actual ne $net} {
+      lappend off_table "$name/$pin on [expr {$actual eq "-" ? "nothing" : $actual}], not [expr {$net eq "-" ? "open" : $net}]"
+    }
+  }
+  set used_faults [concat $mapping_faults $off_table]
+  verdict spare_used [expr {[dict size $mapping] && ![llength $used_faults]}] \
+    "[dict size $used] cells used in [llength $used_groups] groups, [dict size $mapping] pins in the table,\
+    [llength $used_faults] faults [lrange $used_faults 0 2]"
+}
 
 # DISTANCE
-# Every standard cell but fill, spares included, within spare_reach of a complete group's centre.
+# Every standard cell but fill and decap (both CORE SPACER), spares included, within spare_reach
+# of a complete group's centre.
 # Group centres are kept in square buckets of that size, so a cell looks at its own bucket and
 # the eight around it. Global placement can leave a cell over a macro or in a channel, far from
 # any group until detailed placement moves it, so such cells are counted apart in the text.
