@@ -141,6 +141,7 @@ check-floorplan-fails:
 bench:
 	$(SIGNOFF) signoff/sss_tile.toml --only lock,design,bench --out $(BUILD)/signoff-ci/sss_tile
 	$(SIGNOFF) signoff/sss_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/sss_top
+	$(MAKE) eco3-bench
 
 early:
 	$(SIGNOFF) signoff/sss_tile.toml -D tile=$(TILE_RESULTS) --early $(TILE_RESULTS)/3_3_place_gp.odb \

@@ -121,6 +121,66 @@ check-floorplan-routed:
 check-floorplan-eco3:
 	SSS_LEVEL=sss_top SSS_ODB=$(ECO3_FLOW_RESULTS)/6_final.odb SSS_SPARE_USED=$(ECO3_MAPPING) $(FLOORPLAN_CHECK)
 
+# MASK COMPARISON
+# Release 2.1's top GDS against the ECO's, layer by layer. Only Metal1 to Metal3 and their vias
+# may change, and the report lists the masks that did.
+MASK_DIFF = $(PYTHON_EXE) $(CURDIR)/scripts/mask_diff.py
+MASK_DIFF_BEFORE ?= $(TOP_RESULTS)/6_final.gds
+MASK_DIFF_AFTER ?= $(ECO3_FLOW_RESULTS)/6_final.gds
+MASK_DIFF_REPORT ?= $(HANDOFF_22)/sss_top/sss_top_masks.txt
+
+.PHONY: eco3-masks mask-diff-fails
+eco3-masks:
+	mkdir -p $(dir $(MASK_DIFF_REPORT))
+	$(MASK_DIFF) --report $(MASK_DIFF_REPORT) $(MASK_DIFF_BEFORE) $(MASK_DIFF_AFTER)
+
+# Copies of release 2.1's top GDS with a square added in the top cell on Metal4, one with a square
+# added on Metal2, and one with the top cell renamed. The first and the last must fail, as must a
+# missing file, and the second must pass with Metal2 listed.
+MASK_DIFF_BAD := $(BUILD)/checks/mask_diff_fails
+mask-diff-fails:
+	rm -rf $(MASK_DIFF_BAD)
+	mkdir -p $(MASK_DIFF_BAD)
+	$(PYTHON_EXE) tests/cases/mask_diff_bad.py $(MASK_DIFF_BEFORE) $(MASK_DIFF_BAD)
+	! $(MASK_DIFF) $(MASK_DIFF_BEFORE) $(MASK_DIFF_BAD)/metal4_added.gds > $(MASK_DIFF_BAD)/metal4_added.log 2>&1
+	grep -q "^FAIL held_layers .*: Metal4.drawing$$" $(MASK_DIFF_BAD)/metal4_added.log
+	$(MASK_DIFF) $(MASK_DIFF_BEFORE) $(MASK_DIFF_BAD)/metal2_added.gds > $(MASK_DIFF_BAD)/metal2_added.log 2>&1
+	grep -q "^changed masks (1): Metal2$$" $(MASK_DIFF_BAD)/metal2_added.log
+	! $(MASK_DIFF) $(MASK_DIFF_BEFORE) $(MASK_DIFF_BAD)/top_renamed.gds > $(MASK_DIFF_BAD)/top_renamed.log 2>&1
+	grep -q "^FAIL top_cell" $(MASK_DIFF_BAD)/top_renamed.log
+	! $(MASK_DIFF) $(MASK_DIFF_BEFORE) $(MASK_DIFF_BAD)/missing.gds > $(MASK_DIFF_BAD)/missing.log 2>&1
+	grep -q "^FAIL gds_read .*missing.gds: no such file" $(MASK_DIFF_BAD)/missing.log
+	@echo "mask_diff.py rejects a square added on Metal4, a renamed top cell and a missing file, and lists a square added on Metal2, as it must"
+
+# FLOORPLAN CHECK ON ROUTED DATABASES
+# The routed tile with one net stepped up through a via onto Metal5, and release 2.1's routed top
+# with the connections of the mapping table made (no route), once as it is and once with one used
+# input put back on its tie-low. Each broken copy must fail exactly one item.
+FLOORPLAN_ROUTED_BAD = $(BUILD)/flow/floorplan_routed
+FLOORPLAN_CASE = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+.PHONY: check-floorplan-routed-fails
+check-floorplan-routed-fails:
+	rm -rf $(FLOORPLAN_ROUTED_BAD)
+	mkdir -p $(FLOORPLAN_ROUTED_BAD)
+	SSS_ODB=$(TILE_RESULTS)/6_final.odb SSS_OUT=$(FLOORPLAN_ROUTED_BAD)/high_wire.odb \
+	  $(FLOORPLAN_CASE) tests/cases/floorplan_high_wire.tcl > $(FLOORPLAN_ROUTED_BAD)/high_wire.log 2>&1
+	! SSS_LEVEL=sss_tile SSS_ODB=$(FLOORPLAN_ROUTED_BAD)/high_wire.odb $(FLOORPLAN_CHECK) \
+	  > $(FLOORPLAN_ROUTED_BAD)/high_wire_check.log 2>&1
+	grep -q "^FAIL signal_wire_layers" $(FLOORPLAN_ROUTED_BAD)/high_wire_check.log
+	! grep "^FAIL" $(FLOORPLAN_ROUTED_BAD)/high_wire_check.log | grep -qv "^FAIL signal_wire_layers"
+	SSS_ODB=$(TOP_RESULTS)/6_final.odb SSS_SPARE_USED=$(ECO3_MAPPING) SSS_OUT=$(FLOORPLAN_ROUTED_BAD)/eco3_connected.odb \
+	  $(FLOORPLAN_CASE) tests/cases/floorplan_eco3_connect.tcl > $(FLOORPLAN_ROUTED_BAD)/eco3_connected.log 2>&1
+	SSS_LEVEL=sss_top SSS_ODB=$(FLOORPLAN_ROUTED_BAD)/eco3_connected.odb SSS_SPARE_USED=$(ECO3_MAPPING) \
+	  $(FLOORPLAN_CHECK) > $(FLOORPLAN_ROUTED_BAD)/eco3_connected_check.log 2>&1
+	SSS_ODB=$(FLOORPLAN_ROUTED_BAD)/eco3_connected.odb SSS_SPARE_USED=$(ECO3_MAPPING) \
+	  SSS_OUT=$(FLOORPLAN_ROUTED_BAD)/used_pin_moved.odb \
+	  $(FLOORPLAN_CASE) tests/cases/floorplan_used_pin_moved.tcl > $(FLOORPLAN_ROUTED_BAD)/used_pin_moved.log 2>&1
+	! SSS_LEVEL=sss_top SSS_ODB=$(FLOORPLAN_ROUTED_BAD)/used_pin_moved.odb SSS_SPARE_USED=$(ECO3_MAPPING) \
+	  $(FLOORPLAN_CHECK) > $(FLOORPLAN_ROUTED_BAD)/used_pin_moved_check.log 2>&1
+	grep -q "^FAIL spare_used" $(FLOORPLAN_ROUTED_BAD)/used_pin_moved_check.log
+	! grep "^FAIL" $(FLOORPLAN_ROUTED_BAD)/used_pin_moved_check.log | grep -qv "^FAIL spare_used"
+	@echo "check_floorplan.tcl rejects a wire above the top routing layer and a used spare pin off its net, as it must"
+
 # HAND-OFF OF RELEASE 2.2
 # The top's views from the ECO database and its sign-off run, the tile's of release 2.1, the top's
 # spare list with the used cells marked, all read back and judged by view accuracy as release
