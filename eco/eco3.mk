@@ -87,16 +87,20 @@ eco3:
 	cp $(ECO3_FLOW_RESULTS)/6_1_fill.sdc $(ECO3_FLOW_RESULTS)/6_final.sdc
 
 eco3-picture:
-	$(ECO3_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_6_final SSS_STAGE=6_final
+	$(ECO3_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco3_picture.tcl RUN_LOG_NAME_STEM=eco3_picture ECO3_MAPPING=$(ECO3_MAPPING)
+	ls -l $(ECO3_FLOW_REPORTS)/eco3_east.png $(ECO3_FLOW_REPORTS)/eco3_bay.png
 
 # SIGN-OFF AND CHECKS OF THE ECO TOP
 # The same checks as the release's top: scan shift through every chain with the used spare flops
 # in them, the four-state check on the patched RTL, the clock report and flat timing with the tile.
 .PHONY: signoff-eco3 eco3-checks
-signoff-eco3:
-	$(SIGNOFF) signoff/sss_top_eco3.toml --out $(SIGNOFF_OUT)/sss_top_eco3 $(SIGNOFF_FLAGS)
+relative = $(patsubst $(CURDIR)/%,%,$(1))
+signoff-eco3: eco3-source
+	$(SIGNOFF) signoff/sss_top_eco3.toml -D tile=$(call relative,$(TILE_RESULTS)) -D release=$(call relative,$(TOP_RESULTS)) \
+	  -D eco=$(call relative,$(ECO3_RESULTS)) -D source=$(ECO3_FOLDER) -D layout=$(call relative,$(ECO3_FLOW_RESULTS)) \
+	  --out $(SIGNOFF_OUT)/sss_top_eco3 $(SIGNOFF_FLAGS)
 
-ECO3_SIGNOFF := $(patsubst $(CURDIR)/%,%,$(SIGNOFF_OUT))/sss_top_eco3
+ECO3_SIGNOFF := $(SIGNOFF_OUT)/sss_top_eco3
 eco3-checks:
 	status=0; \
 	$(MAKE) eco3-xcheck || status=1; \
@@ -105,6 +109,9 @@ eco3-checks:
 	FLAT_WORK=$(BUILD)/checks/flat_timing_eco3 FLAT_TOP_NETLIST=$(ECO3_SIGNOFF)/layout/final.v \
 	  FLAT_TOP_SPEF_SLOW=$(ECO3_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  FLAT_TOP_SPEF_FAST=$(ECO3_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/sss_tile/layout/final.v \
+	  FLAT_TILE_SPEF_SLOW=$(SIGNOFF_OUT)/sss_tile/parasitics/slow_1p08V_125C.spef \
+	  FLAT_TILE_SPEF_FAST=$(SIGNOFF_OUT)/sss_tile/parasitics/fast_1p32V_m40C.spef \
 	  sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl || status=1; \
 	$(MAKE) check-floorplan-eco3 || status=1; \
 	exit $$status

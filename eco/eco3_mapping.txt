@@ -26,18 +26,20 @@ spare_44_a21oi                                       A2       spare_44_hi
 spare_44_a21oi                                       B1       spare_44_lo
 spare_44_a21oi                                       Y        eco3_pick_adjusted_next
 spare_44_flop                                        D        eco3_pick_adjusted_next
-spare_44_gate                                        GATE     net13207
+spare_44_gate                                        GATE     selector_take
 spare_44_buf                                         A        spare_44_flop_scan_q
 spare_44_buf                                         X        eco3_pick_adjusted
-spare_17_nand2_a                                     A        eco3_pick_adjusted
-spare_17_nand2_a                                     B        selector_accept
-spare_17_nand2_a                                     Y        eco3_adjusted_next_n
-spare_17_inv_a                                       A        eco3_adjusted_next_n
-spare_17_inv_a                                       Y        eco3_adjusted_next
+spare_17_inv_a                                       A        eco3_pick_adjusted
+spare_17_inv_a                                       Y        eco3_pick_adjusted_n
+spare_17_nor2_a                                      A        eco3_pick_adjusted_n
+spare_17_nor2_a                                      B        net4307
+spare_17_nor2_a                                      Y        eco3_adjusted_next
 spare_17_flop                                        D        eco3_adjusted_next
-spare_17_gate                                        GATE     net12775
-spare_17_flop                                        Q        site_data[35]
-u_selector/g_lane[2].u_charge/group_2[0]$_DFF_P_     SCD      site_data[35]
+spare_17_inv_b                                       A        u_output/_063_
+spare_17_inv_b                                       Y        eco3_load
+spare_17_gate                                        GATE     eco3_load
+spare_17_buf                                         A        spare_17_flop_scan_q
+spare_17_buf                                         X        site_data[35]
 u_output/_147__612                                   L_LO     -
 u_selector/_1530_                                    Y        -
 u_selector/_1531_                                    A        spare_17_lo
