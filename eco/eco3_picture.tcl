@@ -21,7 +21,7 @@ while { [gets $channel line] >= 0 } {
 close $channel
 
 set ::picture_windows [list \
-  east [list 3300 620 3553.92 1000] \
+  east [list 3330 680 3553.92 960] \
   bay [list 1280 160 1560 340]]
 set ::picture_used [lsort -unique $used]
 set ::picture_nets [lsort -unique $nets]
@@ -41,6 +41,6 @@ gui::show {
   }
   gui::clear_selections
   foreach {label area} $::picture_windows {
-    save_image -area $area -width 800 $::env(REPORTS_DIR)/eco3_$label.png
+    save_image -area $area -width 640 $::env(REPORTS_DIR)/eco3_$label.png
   }
 } false
