@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16, and a review of the spare cells (release 2.1) added 17 to 20. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16, a review of the spare cells (release 2.1) added 17 to 20, and a review of the metal-only ECO 3 (release 2.2) added 21 to 24. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,23 @@ The plan was reviewed against the requirements before design work started, by wo
      - low
      - The specification names the spares as the one kind of cell that does not serve the current function, with the reason (a later fix in metal and via layers alone), and gives their count and area apart from the function's cells.
      - the specification's section "Spare cells (release 2.1)" and the floorplan check's group count
+   * - 21
+     - ``site_count[3]`` runs from the ingest at the west edge to ``pick_limit`` in the selector and can cross an SRAM on Metal5, with Via3 and Via4 stacks at each end. Moving ``pick_limit[3]``'s D input off that net and adding spare inputs to it makes the scratch route destroy and redraw its whole wiring, so Metal5, Via4 and Via3 change and the fix costs eight masks instead of five. A route on Metal1 to Metal3 alone cannot cross the SRAM. The same holds for ``take``, ``load`` or any touched net with a run on Metal4.
+     - high
+     - Every connection is made on a net whose wiring in the start database lies wholly on Metal1 to Metal3, and the scratch route is limited to Metal1 to Metal3. The ECO script lists the layers of each touched net's shapes and stops on one with Via3 or above (specification, section "Metal-only ECO 3 (release 2.2)").
+     - the ``[frozen]`` check of ``sss_top_eco3`` with Via3 to TopMetal1 held, its ``nets_rerouted`` goal, and the layer-by-layer comparison of the two releases' top GDS in the hand-off
+   * - 22
+     - After the change the limit is never 0 after a ``take``, so the no-pick-by-limit branch (``pick_limit == 0``) can never be reached. Kept in the patched RTL so that the netlists match, it would be deliberate dead code. Its cells would enter the synthesized netlist, and a mutant that deletes it would survive every test.
+     - high
+     - The patch removes the branch. The metal change ties the net that carries only the limit-zero term low from a spare group's tie-low, and the specification lists the cells left without a function.
+     - equivalence of ``sss_top_eco3`` against the synthesized patched RTL, and its mutants
+   * - 23
+     - Release 2.1 makes the spare gates, their tie cells and tie nets dont_touch. The ECO's first edit, taking a spare input off its tie net, is refused (ODB-0370), and the stage stops before routing. The spare flop's D and its clock gate's GATE are on dont_touch tie nets too.
+     - medium
+     - The ECO script clears dont_touch on exactly the spare cells and tie nets that it edits, and sets it again on every cell that stays spare.
+     - the ECO stage in ``make signoff``, and release 2.2's spare list, which marks the used cells and holds the rest to the spare rule
+   * - 24
+     - The plan let a spare ``sg13g2_buf_4`` stand between the new ``adjusted`` register and ``site_data[35]`` to fix a timing miss, while only the handshake gate and hold buffers may stand between a pin and its flop. The output budget, 8.000 - 3.9 - 0.26 = 3.84 ns, does not need it.
+     - medium
+     - ``adjusted`` is the free spare flop nearest the ``site_data[35]`` pin, and no buffer is placed for timing. Its Q first drove the pin directly, and sign-off's electrical check then failed on the port (``port_buffers``, run eco3_01), since every switching output must have a buffer at its pin, as the flow's port buffers give every other output. The group's ``sg13g2_buf_4`` is therefore the port's buffer and the one cell between Q and pin.
+     - sign-off's port budget and ``port_buffers`` item on ``site_data[35]`` in ``sss_top_eco3`` (runs eco3_01 and eco3_02), and the flat timing check

@@ -5,6 +5,19 @@ CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 
 
 Release 2.1 is the current release: release 2.0 with groups of spare cells in both levels, so that a later fix of a few gates and flops can be made in the metal and via layers alone (the specification, section "Spare cells (release 2.1)"). Run clean_15 (commit f1e8187) built both levels from a clean checkout in one ``make signoff``, signed both off, ran the project's own checks, and wrote and judged their views with ``make handoff`` (``build/handoff``); ``signoff run --release`` then passed on both levels (section Sign-off status). Figures below are release 2.1's from clean_15 unless they name another run. Release 2.0's come from its release run clean_13 (commit a6c0cbf), and release 1.3's from clean_06; releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
 
+Changes from release 2.1
+------------------------
+
+Release 2.2 changes one field of the site record and the meaning of one configuration value. It is made as ECO 3 in the metal and via layers of release 2.1's routed top, using its spare cells (the specification, section "Metal-only ECO 3 (release 2.2)"). For the chip:
+
+- A ``site_count`` of 0 gives up to eight picks, as 8 and above do. Up to release 2.1 it gave no pick, only one no-site record.
+- ``site_data`` bit 35 (``adjusted``) is 1 in every site and no-site record of a map whose ``site_count`` was 0 or above 8, the values at which the number of picks differs from the field. It is 0 in every other record, error records included. Release 2.1 tied the bit low. It now leaves a register like the other record bits and is held to the same 3.9 ns budget.
+- A map with no candidate above 0 still gives one no-site record, with ``adjusted`` as above.
+
+A reader that ignores bit 35 sees no difference except for a ``site_count`` of 0. The exact rules are in the interface description, section "Site records".
+
+Ports, pin positions, outline, supply straps, budgets and cycle counts are those of release 2.1. The tile is release 2.1's, and its views are used unchanged. The top's views are new and are written from the ECO's database. The ECO's target is that only Metal1, Via1, Metal2, Via2 and Metal3 of the top change, and the hand-off lists the masks that differ from release 2.1's top GDS, layer by layer. The used spare flops stay on their scan chains, so the chain lengths do not change, and the top's spare list marks the cells that the change uses. As with every release, the top's views of release 2.2 must not be mixed with those of release 2.1.
+
 Changes from release 2.0
 ------------------------
 

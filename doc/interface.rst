@@ -66,7 +66,7 @@ Beat   Bits       Field                 Meaning
 0      55:48      fuel_coef             fuel cost coefficient
 0      63:56      divert_coef           divert cost coefficient between picks
 0      71:64      exclusion_radius      radius R in cells, 0 to 255
-0      75:72      site_count            records wanted, 0 to 15 (above 8 means 8)
+0      75:72      site_count            records wanted, 0 to 15 (0 and above 8 mean 8)
 1      8i+7:8i    safety[i], i = 0..15  score for a distance bin d >> 4
 =====  =========  ====================  ===============================================
 
@@ -129,13 +129,28 @@ Bits     Field       Meaning
 32       last        last record of the map
 33       no_site     the map gave no pick
 34       error       the packet was malformed and its map abandoned
+35       adjusted    the map's ``site_count`` was 0 or above 8
 47:40    sequence    number of the map's outcome since reset, modulo 256
 50:48    cause       code of the rule broken (error records)
 =======  ==========  ====================================================
 
 All other bits are 0. A no-site or error record has score and pick 0, and a site or no-site record has cause 0. Each map packet, and each malformed packet, gives one outcome: one to eight site records (the last with ``last`` set), or one record with ``no_site`` and ``last`` set, or one record with ``error`` and ``last`` set. The sequence number starts at 0 after reset and counts outcomes.
 
+The ``site_count`` of the configuration in force for a map sets the largest number of picks, ``n``, and the ``adjusted`` bit of the map's records:
+
+==============  ==================  ============
+``site_count``  ``n``               ``adjusted``
+==============  ==================  ============
+0               8                   1
+1 to 8          ``site_count``      0
+9 to 15         8                   1
+==============  ==================  ============
+
+A map gives ``n`` site records, or fewer when no remaining candidate has a working score above 0 (specification, section "Picks"). A map with no candidate above 0 gives one no-site record, whatever its ``site_count``. Every site and no-site record of the map carries its ``adjusted`` value, and an error record always has bit 35 low.
+
 The cause code came with release 1.2. Releases 1.0 and 1.1 send 0 in bits 50:48 of every record, error records included, and no other port behaves differently between them and later releases.
+
+The ``adjusted`` bit came with release 2.2. Up to release 2.1 bit 35 is 0 in every record, and a ``site_count`` of 0 gives no pick, so such a map gives one record with ``no_site`` and ``last`` set. Nothing else at the ports differs between releases 2.1 and 2.2, so a reader that ignores bit 35 sees a difference only for a ``site_count`` of 0.
 
 Timing
 ------

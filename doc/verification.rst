@@ -277,3 +277,78 @@ The coverage run on the final cases reached 100% of 576 lines and 99.0% of 287 b
 - ``sss_tile_forward``, the saturation of the forward distance at 255. Every cell within 7 cells of the map edge is masked, so the forward distance is at most min(3(r-7), 3(c-7), 4(120-c)), which is 192 at its largest (a map with no hazard), and the largest term that the saturation sees is 196. The exclusion stands in both configurations, since the tile's bench covers the same module.
 
 With both exclusions the coverage runs ``signoff run --only lock,design,bench,coverage`` reached 100% of 571 lines and 277 branches at the top, and 100% of 248 lines and 143 branches at the tile. The top's run with the map for the tile's mutant 31 (``--only lock,design,bench,coverage,mutants``) reached 100% of 578 lines and 281 branches.
+
+Release 2.2 (metal-only ECO 3)
+------------------------------
+
+Release 2.2 changes two rules at the ports (CSARDAS-SSS interface description, section "Site records"). A ``site_count`` of 0 gives eight picks, as 8 and above do. Bit 35 of ``site_data`` (``adjusted``) is 1 in every site and no-site record of a map whose ``site_count`` was 0 or above 8, and 0 in error records. The checkout's model, testbench and cases stay as release 2.1 runs them. Their changes are the patch ``eco/eco3_bench.patch``, which ``make eco3-source`` applies after the RTL patch to the copy in ``build/eco3/source``. The ECO's sign-off configuration (``signoff/sss_top_eco3.toml``) runs the bench on that copy, and ``make eco3-bench`` runs its ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks. CI runs that target with the top's bench.
+
+Model change
+~~~~~~~~~~~~
+
+- The pick limit is 8 for a ``site_count`` of 0 and the smaller of ``site_count`` and 8 otherwise.
+- Site and no-site records carry ``adjusted`` at bit 35 when the count of their map's configuration is 0 or above 8. Error records keep 0 there.
+- The self-check adds the pick count of the flat map for site counts 0, 1, 7, 8, 9 and 15 (8, 1, 7, 8, 8 and 8), the record layout with bit 35 set, and bit 35 in the site, no-site and error records of a short stream. In that stream a malformed configuration between a configuration and its map must leave the first one's count in force.
+
+Testbench change
+~~~~~~~~~~~~~~~~
+
+The monitor reads ``site_count`` (bits 75:72) from the first beat of each configuration packet at the port, and makes it the count in force when the packet ends well formed. A malformed configuration does not replace it. When a map starts, the monitor notes for that outcome whether the count in force is 0 or above 8, and an error outcome notes 0. Two checks are added on every record taken:
+
+- bit 35 against the note of the record's sequence number
+- no bit set outside the record's fields (bits 7, 15, 27 to 31, 36 to 39 and 51 to 63), whatever the case file expects
+
+New maps
+~~~~~~~~
+
+The bench allows at most twelve runs, so the new maps go at the end of four existing cases. Each case draws a random map and configuration that give exactly eight picks at a site count of 8, so that the counts below, at and above 8 give different records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Maps added
+   * - extremes_a
+     - The same map at counts 0, 1, 8, 9 and 15. Maps with no candidate above 0 at counts 0 and 12. A second configuration before a map, from 0 to 3 and from 2 to 0.
+   * - malformed
+     - An error record right after a map of count 9. A malformed map (TUSER high on beat 600) configured with count 0. Malformed configurations between a configuration and its map, which must keep the first count (0 over a malformed 5, and 4 over a configuration of count 0 that ends on its first beat).
+   * - backpressure
+     - The records of a map of count 0, and later of count 5, held back by ``site_ready`` while the next configuration (count 3, and then 10) is committed and its map streams in.
+   * - reset_a
+     - Reset at the fourth record of a map of count 0. Reset during the ingest of a map of count 12. Then maps of counts 3 and 0.
+
+The records that the cases already had change with the rule as well. Bit 35 is set in the records of every map with a count of 0 or above 8, and the two maps of count 0 in ``backpressure`` now give their picks in place of a no-site record.
+
+Results on the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sss_top_eco3.toml --only lock,design,bench,coverage,mutants`` on the patched copy:
+
+=====================  =======================================================
+Check                  Result
+=====================  =======================================================
+bench                  15 of 15 items
+coverage               599 of 599 lines, 301 of 301 branches
+mutants, all modules   29 of 30 caught (96.7%), 1 more proved equivalent
+mutants, control       16 of 20 caught (80%), 1 more set aside
+=====================  =======================================================
+
+The surviving mutants are 26, 94, 99, 104 and 105, in the tile and lane logic, the same as in release 2.1's draw: ``!first_step`` in tile 1's SRAM request enable, ``!lane_first`` three times in tile 2, and the lane data enable (section Mutants). The selector's coverage exclusion of release 2.1 is gone from ``sss_top_eco3``. The patch removes the wait for a free record register after a map with a site count of 0, and the flush wait that the same line text also matched is reached by the backpressure run. The exclusion of the forward distance's saturation stays.
+
+Against release 2.1's RTL the patched bench passed 7 of 15 items. Every run with a map of count 0 or above 8 failed, for example:
+
+::
+
+    record with adjusted 0, the configuration seen at the port gives 1
+
+Each of the four new groups of maps, run alone, fails on release 2.1 and passes on the patch.
+
+No mutant of the draw fell in the changed logic, so we ran 18 mutants of that logic by hand, each on a copy of the patched RTL. The bench caught 16. The two survivors both lose a reset:
+
+- ``pick_adjusted`` without its reset. It is loaded again at every take, before a record of that map reads it.
+- ``adjusted`` without its reset. The record register is defined at the port only while ``site_valid`` is high, like the other record fields, which have no reset.
+
+No sequence at the ports shows either one, and they stand as the bench's known weakness. Equivalence compares resets, so sign-off's ``equiv`` of ``sss_top_eco3`` covers them against the metal netlist, whose spare flops take the logic reset.
+
+In run eco3_02 sign-off's ``equiv`` of ``sss_top_eco3`` passed 6 of 6 items and ``rtl`` 7 of 7 items, with 16 of 9,805 compare points left to random cycles where the proof was incomplete. ``gatesim`` passed 24 of 24 items.
