@@ -266,6 +266,11 @@ The abstract LEF carries, on every signal pin, the gate area that the pin reache
 
 The Liberty views declare ``VDD`` and ``VSS`` as plain input pins with zero capacitance, not as ``pg_pin`` groups, because OpenROAD's ``write_timing_model`` writes them so. A tool that expects supply pins in a Liberty cell must be told to ignore these two.
 
+Release 2.2's views are gathered by ``make handoff-2.2`` in ``build/handoff-2.2`` in the same form and read back and judged the same way. The top's views there are written from the ECO's database and its sign-off run, and the tile's are release 2.1's. Two files differ from release 2.1's hand-off:
+
+- ``sss_top_spares.txt`` has a column ``use`` that marks each spare cell ``used`` or ``spare``, by the ECO's mapping table, and its read-back holds the marks to the table and to the database.
+- ``sss_top_masks.txt`` lists, layer by layer, what changed between release 2.1's top GDS and release 2.2's, from a geometric comparison of the two (``scripts/mask_diff.py``), and names the changed masks.
+
 The scan chain files are written by the stitch at global placement (``scan_chains.txt`` in each level's reports) and copied as they are. The spare lists are written from each level's final database by ``scripts/spare_list.tcl``, and the read-back holds every line to the hand-off netlist and to the database, with every group complete.
 
 Derating the views

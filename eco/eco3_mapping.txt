@@ -40,6 +40,5 @@ spare_17_inv_b                                       Y        eco3_load
 spare_17_gate                                        GATE     eco3_load
 spare_17_buf                                         A        spare_17_flop_scan_q
 spare_17_buf                                         X        site_data[35]
-u_output/_147__612                                   L_LO     -
+u_output/_147__612                                   L_LO     u_selector/_0432_
 u_selector/_1530_                                    Y        -
-u_selector/_1531_                                    A        spare_17_lo

@@ -85,9 +85,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that gain or lose a pin in eco/eco3_mapping.txt: 15 of the release, one of which is
-# left with no pin and removed, and 12 new ones (CSARDAS-SSS specification, section Metal-only
-# ECO 3 (release 2.2)).
+# The nets that gain or lose a pin in eco/eco3_mapping.txt: 15 of the release and 12 new ones
+# (CSARDAS-SSS specification, section Metal-only ECO 3 (release 2.2)).
 [[goal]]
 figure = "nets_rerouted"
 max = 27
