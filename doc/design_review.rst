@@ -160,7 +160,7 @@ The plan was reviewed against the requirements before design work started, by wo
    * - 22
      - After the change the limit is never 0 after a ``take``, so the no-pick-by-limit branch (``pick_limit == 0``) can never be reached. Kept in the patched RTL so that the netlists match, it would be deliberate dead code. Its cells would enter the synthesized netlist, and a mutant that deletes it would survive every test.
      - high
-     - The patch removes the branch. The metal change ties the net that carries only the limit-zero term low from a spare group's tie-low, and the specification lists the cells left without a function.
+     - The patch removes the branch. The metal change ties the net that carries only the limit-zero term low, and the specification lists the cell left without a function. The tie is the cell that held ``site_data[35]`` low, not a spare group's tie-low, since sign-off counted that tie cell, left with no connection, as removed (run eco3_02).
      - equivalence of ``sss_top_eco3`` against the synthesized patched RTL, and its mutants
    * - 23
      - Release 2.1 makes the spare gates, their tie cells and tie nets dont_touch. The ECO's first edit, taking a spare input off its tie net, is refused (ODB-0370), and the stage stops before routing. The spare flop's D and its clock gate's GATE are on dont_touch tie nets too.

@@ -289,7 +289,7 @@ dont_touch
 
 Release 2.1 makes the spare gates, their tie cells and the tie nets dont_touch, and OpenDB refuses to connect or disconnect a pin of a dont_touch instance or net (ODB-0370). The script therefore clears dont_touch on exactly the instances that the table edits and on the touched nets, and then makes the connections. Afterwards it sets dont_touch again on every spare cell that the table does not name, except the flops and clock gates, which carry none by the spare rule, and on the tie-low and tie-high nets of all groups (``spare_N_lo``, ``spare_N_hi``).
 
-A touched net left with no pin is removed (``u_selector/_0432_``, the output of the limit-zero decode). Every other touched net loses its wiring and is routed again with the new nets.
+A touched net left with no pin would be removed (none is in the final mapping; in run eco3_02 it was ``u_selector/_0432_``, the output of the limit-zero decode). Every other touched net loses its wiring and is routed again with the new nets.
 
 Held wiring
 ~~~~~~~~~~~
@@ -320,7 +320,7 @@ Route
 Rerouted nets
 ~~~~~~~~~~~~~
 
-The ``nets_rerouted`` goal of ``sss_top_eco3`` is 27, the nets that gain or lose a pin in the mapping table. Of the release's nets, 15 change, and one of them is left with no pin and removed. The other 12 are new.
+The ``nets_rerouted`` goal of ``sss_top_eco3`` is 27, the nets that gain or lose a pin in the mapping table. Of the release's nets, 15 change and none is removed. The other 12 are new.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ The ``nets_rerouted`` goal of ``sss_top_eco3`` is 27, the nets that gain or lose
      - 3
    * - ``net4307``, ``u_output/_063_``, ``site_data[35]``
      - 3
-   * - ``u_selector/_0432_``, removed
+   * - ``u_selector/_0432_``, from the decode to the released tie cell
      - 1
    * - new: ``eco3_count_01_zero``, ``eco3_count_2_zero``, ``eco3_count_low_set``, ``eco3_count_low_zero``, ``eco3_limit_3``, ``eco3_count_3_clear``
      - 6

@@ -435,7 +435,7 @@ group                  16     230.43
 - Spare flop and clock gate: every functional register sits behind a clock gate clone, whose clock pin arrives about 0.3 ns ahead of its registers, since nothing balances latency below the region buffers. A spare flop on a free leaf would capture about 0.3 ns early, and a fix that used it on the tile's ``lane_advance`` logic (+0.054 ns in release 2.0) would land near -0.25 ns with no cell left to size. The flop is therefore clocked through the group's own ``sg13g2_slgcp_1``, whose clock comes from the same tree as its neighbours' gates, with GATE on the tie-high net and SCE on ``scan_en``. The flop takes the level's reset (``tile_rst_n`` in the tile, ``logic_reset_n`` at the top) and its D from the tie-low net, and scan stitching takes it by location like every other flop. A fix that needs an enabled register moves the gate's GATE from the tie to the enable.
 - The flop and its gate are not dont_touch, so that the tree builder can drive the gate and the repairs can buffer the flop's scan path. The floorplan check holds them to their own rule, not to the spare gates' one.
 
-Spare cells are the one kind of cell in the block that does not serve the current function. They are kept because a fix in metal and via layers alone costs a few masks, where a fix that needs new cells costs a full mask set. They stand outside the synthesized netlist, and the cells at synthesis, the size check of sign-off and the window file share leave them out. Placed-cell figures name the spares apart. From release 2.2 they are joined by two cells that ECO 3 leaves without a function, for the same reason (section "Metal-only ECO 3 (release 2.2)").
+Spare cells are the one kind of cell in the block that does not serve the current function. They are kept because a fix in metal and via layers alone costs a few masks, where a fix that needs new cells costs a full mask set. They stand outside the synthesized netlist, and the cells at synthesis, the size check of sign-off and the window file share leave them out. Placed-cell figures name the spares apart. From release 2.2 they are joined by one cell that ECO 3 leaves without a function, for the same reason (section "Metal-only ECO 3 (release 2.2)").
 
 Placement
 ~~~~~~~~~
@@ -590,20 +590,13 @@ Group ``spare_17`` stands in the east region. Its flop, at x 3,440.6 um, y 880.7
 
 Two edits cut the old logic in the function's netlist:
 
-- The limit-zero decode ``u_selector/_1530_`` (sg13g2_nor4_1) has one load, the inverter ``u_selector/_1531_``. The inverter's A input moves to ``spare_17_lo``, the tie-low net of group ``spare_17``, so the limit-zero term that the patch removes reads a constant 0, and the decode's output is left open.
-- The tie cell ``u_output/_147__612`` (sg13g2_tielo), which held ``site_data[35]`` low, loses its load, and its output is left open.
+- The limit-zero decode ``u_selector/_1530_`` (sg13g2_nor4_1) drives ``u_selector/_0432_``, whose one load is the inverter ``u_selector/_1531_``. The decode's output is taken off the net and left open.
+- The tie cell ``u_output/_147__612`` (sg13g2_tielo), which held ``site_data[35]`` low, drives ``u_selector/_0432_`` instead, so the limit-zero term that the patch removes reads a constant 0. A spare group's tie-low would serve as well, but sign-off counts a cell left with no connection as removed, and the tie cell would have been one (run eco3_02).
 
 Cells without a function
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Apart from the spare cells, release 2.2 holds two cells that serve no function. They are kept for the same reason as the spares: a fix in metal and via layers alone holds the base layers, so no cell can be removed.
-
-=======================  ===============  ==================================================
-Instance                 Cell             Former use
-=======================  ===============  ==================================================
-``u_selector/_1530_``    sg13g2_nor4_1    decode of ``pick_limit == 0``, output left open
-``u_output/_147__612``   sg13g2_tielo     held ``site_data[35]`` low, output left open
-=======================  ===============  ==================================================
+Apart from the spare cells, release 2.2 holds one cell that serves no function, the limit-zero decode ``u_selector/_1530_`` (sg13g2_nor4_1), with its inputs on ``pick_limit`` and its output left open. It is kept for the same reason as the spares: a fix in metal and via layers alone holds the base layers, so no cell can be removed.
 
 The spare cells that carry the change serve the function from release 2.2 on. The hand-off's spare list of the top marks them as used.
 

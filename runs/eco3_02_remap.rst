@@ -1,5 +1,5 @@
-Run eco3_02: the mapping that signs off
-========================================
+Run eco3_02: the second mapping
+===============================
 
 The second route of ECO 3 took the fixes of run eco3_01 (commit 37a1cc2): the spare clock gates'
 enables from nets with room for one more load, ``adjusted``'s D from ``selector_accept``
@@ -44,10 +44,29 @@ folder that linked clean_15's tile, top and sign-off runs and held this run's EC
            note: black boxes, not checked inside: sss_tile (passed in .../signoff/sss_tile/report.json)
    PASS  routing      6 of 6 items passed, 1001 s
 
-Every check that ran before DRC passed (lock, design, size, bench, structure, crossings, antenna,
-placement, parasitics, slack, electrical, corners, equiv, clocks, constrained, exceptions, sdc,
-frozen, coverage, grid, power, gatesim, macros, rtl, ir, lvs, routing). The project's own checks
-of the ECO top all passed:
+Every check passed but two (30 passed; SIGNOFF FAIL):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1751 s
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail cells_removed: 1 (at most 0)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for sss_top_eco3: run once with --record, and commit it
+   figures: ... power_mw=155.62 period_ns=8 setup_slack_ns=0.21128 hold_slack_ns=0.055122 ...
+
+``record`` has nothing to compare until a run with ``--record`` writes the level's row, as the
+release run does. ``frozen`` itself passed with 0 changes in every item, and the same number of
+instances stood in both netlists that it compared, so the removed cell is one that is still placed:
+the tie cell ``u_output/_147__612``, which had held ``site_data[35]`` low and was left with no
+connection. To confirm it, the tie's output was joined to a copy of the limit-zero net on a copy of
+this database (no route) and ``signoff run --only frozen,goals`` read ``cells_removed`` 0 there.
+The mapping therefore ties the limit-zero net ``u_selector/_0432_`` low from that tie cell in place
+of ``spare_17_lo``: the net is kept, loses the decode's output and gains the tie, and the decode
+``u_selector/_1530_`` is the one cell left without a function. The count of touched nets stays 27
+(15 of the release, none removed, and 12 new). Run eco3_03 and the release run take this mapping.
+
+The project's own checks of the ECO top all passed:
 
 .. code-block:: text
 
@@ -84,5 +103,6 @@ Endpoint                                  clean_15         eco3_01          eco3
 ``site_data[35]``                         untimed          +3.290 / +0.132  +3.248 / +0.142
 ========================================  ===============  ===============  ===============
 
-The top's worst paths stay those of release 2.1 (flat timing +0.211 / +0.055 ns against
-clean_15's +0.214 / +0.055 ns). This mapping went into the release run.
+The top's worst paths stay those of release 2.1 (sign-off +0.211 / +0.055 ns, flat timing
++0.211 / +0.055 ns, against clean_15's +0.214 / +0.055 ns). Power at the typical corner was
+155.62 mW and IR drop 0.227%.
