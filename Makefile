@@ -18,6 +18,8 @@ help:
 	@echo "          tile-clock top-clock flat-timing) flat-timing-fails"
 	@echo "hand-off: handoff handoff-check handoff-check-fails view-accuracy view-accuracy-fails"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
+	@echo "eco 3:    eco3-source eco3-xcheck eco3-synth eco3-bench eco3 eco3-picture signoff-eco3 eco3-checks handoff-2.2"
+	@echo "          eco3-masks mask-diff-fails check-floorplan-routed check-floorplan-routed-fails"
 
 # GDS DATES
 # KLayout stamps the time of writing into BGNLIB and every BGNSTR, and the ORFS merge script takes

@@ -141,15 +141,15 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top), the tile through global placement with its placed check, `signoff run --early` on both levels, the top through detailed placement, and the floorplan check of both levels, spare groups included, with its failing cases (a misplaced pin, a missing spare group), all in `build/ci` and `build/signoff-ci`.
+It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top) and on `sss_top_eco3`'s patched copy (bench, coverage and mutants), the tile through global placement with its placed check, `signoff run --early` on both levels, the top through detailed placement, and the floorplan check of both levels, spare groups included, with its failing cases (a misplaced pin, a missing spare group), all in `build/ci` and `build/signoff-ci`.
 
     make signoff SIGNOFF_FLAGS=--record
 
-rebuilds both levels from the checkout to GDS at 8 threads (`NUM_CORES` and `TOP_CORES`), writes the tile's timing views one corner a session, and then runs the top's flow, `signoff run` on each level, the project's own checks (`make checks`: four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and `make handoff`. A failed check is noted in `build/failed` and stops no other stage, and the target fails at the end if any did. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
+rebuilds both levels of release 2.1 from the checkout to GDS at 8 threads (`NUM_CORES` and `TOP_CORES`), writes the tile's timing views one corner a session, and then runs the top's flow, ECO 3 on the top's final database (`make eco3-synth eco3`), `signoff run` on `sss_tile`, `sss_top` and `sss_top_eco3`, the project's own checks (`make checks`: four-state simulation, window file share, scan shift, clock reports of both levels, flat timing; `make eco3-checks`: the same on the ECO top and its patched RTL, with the floorplan check of the used spares), `make handoff` (release 2.1) and `make handoff-2.2`. A failed check is noted in `build/failed` and stops no other stage, and the target fails at the end if any did. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
 
     make handoff
 
-writes, for each level, GDS, abstract LEF with antenna areas, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF at the three corners, SDC for each mode, the scan chain file and the spare-cell list into `build/handoff`, reads every view back once (`make handoff-check`), and times each level's Liberty views against its netlist and SPEF at every port (`make view-accuracy`). `make help` lists every target.
+writes, for each level, GDS, abstract LEF with antenna areas, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF at the three corners, SDC for each mode, the scan chain file and the spare-cell list into `build/handoff`, reads every view back once (`make handoff-check`), and times each level's Liberty views against its netlist and SPEF at every port (`make view-accuracy`). `make handoff-2.2` does the same for release 2.2 in `build/handoff-2.2`, with the top's views from the ECO database, the used spare cells marked in the top's spare list, and `sss_top_masks.txt`, the masks that differ from release 2.1's top GDS. `make help` lists the main targets, and `eco/eco3.mk` holds those of ECO 3.
 
 ## Documents
 
