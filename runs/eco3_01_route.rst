@@ -92,9 +92,12 @@ a folder of its own:
    ERROR lvs          11 of 12 items passed, 553 s
            error inside/sss_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
-Every other check that ran passed, the bench, coverage, mutants, gate-level simulation and ``rtl``
-among them. The LVS error comes from the trial's folders: sign-off found no sign-off of the tile
-beside this run, which ``make signoff`` provides. The fanout failures are the three enable and
+The bench, coverage, mutants, gate-level simulation, ``rtl``, power, IR drop and routing passed
+with the others shown. The LVS error and a ``levels`` failure ("no run of its own has judged this
+GDS") come from the trial's folders: sign-off found no sign-off of the tile beside this run, which
+``make signoff`` provides. DRC was not judged: KLayout was killed (``klayout exited with -9``)
+after 95 minutes, while two other flows ran on the machine. ``goals`` failed on ``cells_removed``
+1 (run eco3_02 found which cell), and ``record`` had no row yet. The fanout failures are the three enable and
 accept nets that the mapping gave a ninth load (``net12775``, the record register's enable copy;
 ``net13207``, the fields gate's; and ``selector_accept``, eight loads each in release 2.1). The
 port failure is the rule that every switching output has a buffer at its port, as the flow's
