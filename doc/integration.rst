@@ -3,7 +3,7 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.000 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Release 2.1 is the current release: release 2.0 with groups of spare cells in both levels, so that a later fix of a few gates and flops can be made in the metal and via layers alone (the specification, section "Spare cells (release 2.1)"). Run clean_15 (commit f1e8187) built both levels from a clean checkout in one ``make signoff``, signed both off, ran the project's own checks, and wrote and judged their views with ``make handoff`` (``build/handoff``); ``signoff run --release`` then passed on both levels (section Sign-off status). Figures below are release 2.1's from clean_15 unless they name another run. Release 2.0's come from its release run clean_13 (commit a6c0cbf), and release 1.3's from clean_06; releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
+Release 2.2 is the current release: release 2.1 with ECO 3, a change of the top's function made in its metal layers alone (the specification, section "Metal-only ECO 3 (release 2.2)"). Run clean_16 (commit c8f57ab) built release 2.1 at both levels from a clean checkout in one ``make signoff``, with the same databases as clean_15, ran ECO 3 on its top, signed off ``sss_tile``, ``sss_top`` and ``sss_top_eco3``, ran the project's own checks on both releases, and wrote and judged both hand-offs (``build/handoff`` for release 2.1, ``build/handoff-2.2`` for release 2.2); ``signoff run --release`` then passed on all three (section Sign-off status). Release 2.1 is release 2.0 with groups of spare cells in both levels (the specification, section "Spare cells (release 2.1)"). Figures below are release 2.1's from clean_15 unless they name another run, and the top's figures of release 2.2 are clean_16's. Release 2.0's come from its release run clean_13 (commit a6c0cbf), and release 1.3's from clean_06; releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
 
 Changes from release 2.1
 ------------------------
@@ -64,6 +64,7 @@ Sign-off status
 ==============================  ==========================  =========================  ====================  ==========
 Level                           Plain run                   ``--release``              Setup / hold          IR drop
 ==============================  ==========================  =========================  ====================  ==========
+sss_top_eco3, release 2.2       PASS, 31 checks             PASS, 32 checks            +0.211 / +0.055 ns    0.227%
 sss_tile, release 2.1           PASS, 28 checks             PASS, 29 checks            +0.149 / +0.080 ns    0.099%
 sss_top, release 2.1            PASS, 30 checks             PASS, 31 checks            +0.214 / +0.055 ns    0.227%
 sss_tile, release 2.0           PASS, 28 checks             PASS, 29 checks            +0.054 / +0.081 ns    0.101%
@@ -71,6 +72,8 @@ sss_top, release 2.0            PASS, 30 checks             PASS, 31 checks     
 sss_tile, release 1.3           PASS, 29 checks             PASS, 30 checks            +0.017 / +0.036 ns    0.096%
 sss_top, release 1.3            PASS, 31 checks             PASS, 32 checks            +0.049 / +0.076 ns    0.211%
 ==============================  ==========================  =========================  ====================  ==========
+
+Release 2.2's sign-off (clean_16) also held ``[frozen]``: against release 2.1's top no cell was added, removed, moved or resized, the pins, the outline and every base layer were unchanged, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 had no change, and 27 nets were rerouted, the nets that the change touches. Release 2.1's tile is the tile of release 2.2, and clean_16 signed it off again with clean_15's figures. Every project check passed on release 2.2's top in clean_16 as well: flat timing with the tile, the clock report, the scan shift simulation with the used spare flops on their chains, the four-state check of the patched RTL, the floorplan check with the used spares held to the mapping table, and the view accuracy of release 2.2's views. The mask comparison of the two releases' top GDS found Metal1, Via1, Metal2, Via2 and Metal3 changed and nothing else.
 
 Every project check passed in clean_15: flat timing of both netlists (func +0.214 / +0.055 ns, every tile input within the tile's budgets), the clock reports of both levels, the scan shift simulation, the four-state check, the window file share (26.96%) and the view accuracy check. ``signoff/pending`` is empty. The first release run of release 2.1, clean_14, signed both levels off with the top's hold at ``s_axis_tready`` at +0.010 ns, and failed only its flat timing check, which took the spare gates' open outputs for missing parasitics. Release 2.0's release run was clean_13, and its first, clean_11, had left the top unsigned (the specification, section "125 MHz grade (release 2.0)").
 
@@ -226,7 +229,7 @@ IR drop and power
 
 The specification allows 3% of static IR drop per rail. The drops of the two levels add, so each level takes 1.5%. Release 1.3 read 0.096% in the tile and 0.211% at the top (clean_06), and release 2.0's figures are in section Sign-off status. Sign-off solves each level with ideal supplies at its own supply pins: the Metal5 straps of the tile and the TopMetal1 straps of the top. The top run counts each tile as the power of its own run. The drop in the chip's grid up to the TopMetal1 straps is outside these 3%.
 
-Release 2.1 takes 155.64 mW at the typical corner (1.20 V, 25 C) in the workload bench run, with its IR drop at 0.099% in the tile and 0.227% at the top (clean_15). Of that, the spare cells take 1.61 mW (section "Changes from release 2.0"). Release 2.0 took 153.02 mW, against 141.51 mW for release 1.3 (clean_06). The frequency alone would add about 9% (the specification, section "125 MHz grade (release 2.0)"). Both figures are estimates (section "What rests on a model").
+Release 2.2 takes 155.62 mW at the typical corner in the same run, with the top's IR drop at 0.227% (clean_16). Release 2.1 takes 155.64 mW at the typical corner (1.20 V, 25 C) in the workload bench run, with its IR drop at 0.099% in the tile and 0.227% at the top (clean_15). Of that, the spare cells take 1.61 mW (section "Changes from release 2.0"). Release 2.0 took 153.02 mW, against 141.51 mW for release 1.3 (clean_06). The frequency alone would add about 9% (the specification, section "125 MHz grade (release 2.0)"). Both figures are estimates (section "What rests on a model").
 
 Hand-off views
 --------------

@@ -42,6 +42,7 @@ clean_13_tile          2026-12-26  a6c0cbf  sign-off, PASS         +0.054     0.
 spare_01_tile          2026-12-26  4118252  global route           +0.026     0.000      +0.052     0         n/a    490,100      61%
 clean_14_tile          2026-12-26  b464278  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
 clean_15_tile          2026-12-26  f1e8187  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
+clean_16_tile          2026-12-26  c8f57ab  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -130,6 +131,11 @@ spare_01_top            2026-12-26  4118252  global route                +0.309 
 clean_14_top            2026-12-26  b464278  sign-off, PASS              +0.213     0.000      +0.010     0         0      429,928      69%
 trial_15_top            2026-12-26  f1e8187  sign-off, clocks and slack  +0.214     n/a        +0.055     n/a       n/a    n/a          n/a
 clean_15_top            2026-12-26  f1e8187  sign-off, PASS              +0.214     0.000      +0.055     0         0      429,909      69%
+eco3_01                 2026-12-26  7054a1f  sign-off, FAIL (electrical) +0.211     0.000      +0.055     0         n/a    429,909      69%
+eco3_02                 2026-12-26  37a1cc2  sign-off, FAIL (goals)      +0.211     0.000      +0.055     0         0      429,909      69%
+eco3_03                 2026-12-26  c8f57ab  frozen, goals, timing       +0.211     n/a        +0.055     0         n/a    n/a          n/a
+clean_16_top            2026-12-26  c8f57ab  sign-off, PASS              +0.214     0.000      +0.055     0         0      429,909      69%
+clean_16_eco3           2026-12-26  c8f57ab  sign-off, PASS              +0.211     0.000      +0.055     0         0      429,909      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -188,3 +194,11 @@ tile views, and its global-route row is in the flow's mode, whose hold is the fl
 trial 15, the top's route and ECO again on a copy of clean_14's global route with the
 ``s_axis_tready`` pad; its row is ``signoff run --only slack,clocks``) and
 ``clean_15_release21.rst`` (the release run of release 2.1).
+Release 2.2 records: ``eco3_01_route.rst`` (run eco3_01, the first route of ECO 3 on clean_15's
+top, with its two stopped tries and its sign-off), ``eco3_02_remap.rst`` (run eco3_02, the second
+mapping, its sign-off, own checks and hand-off, and the tie cell that sign-off counted as removed)
+and ``clean_16_release22.rst`` (the release run of release 2.2, which rebuilt release 2.1 with
+clean_15's files, and run eco3_03, the final mapping on clean_15's top, whose row is
+``signoff run --only frozen,slack,electrical,equiv,structure`` and ``--only frozen,goals``). The
+eco3 rows are ``sss_top_eco3``'s sign-off figures: setup in func mode at the slow corner, hold at
+the fast corner; eco3_01's DRC was not judged.

@@ -29,3 +29,18 @@ sss_top,setup_slack_ns,0.21432
 sss_top,synth_cells,17887
 sss_top,timed_endpoints,13994
 sss_top,wire_length_um,2.62946e+06
+sss_top_eco3,bench_ingest_cycles,2048
+sss_top_eco3,bench_map_period_cycles,4367
+sss_top_eco3,bench_site_latency_cycles,2437
+sss_top_eco3,cell_area_um2,429909
+sss_top_eco3,core_area_um2,6.2331e+06
+sss_top_eco3,die_area_um2,6.31389e+06
+sss_top_eco3,excepted_endpoints,0
+sss_top_eco3,exceptions,4
+sss_top_eco3,hold_slack_ns,0.055122
+sss_top_eco3,period_ns,8
+sss_top_eco3,power_mw,155.624
+sss_top_eco3,setup_slack_ns,0.211327
+sss_top_eco3,synth_cells,17840
+sss_top_eco3,timed_endpoints,14004
+sss_top_eco3,wire_length_um,2.63351e+06

@@ -1,77 +1,82 @@
 # CSARDAS-SSS
 
-CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection processor, built as one hard macro on IHP SG13G2. Releases 2.0 and 2.1 run at 125 MHz (8.000 ns). It takes a 128 x 128 lidar elevation map on a 128-bit AXI4-Stream port, flags hazards by Sobel slope and 3 x 3 roughness, dilates them by a 15-cell disk, runs a 3-4 chamfer distance in two passes, scores every cell by safety and fuel cost, and sends up to eight ranked landing sites as 64-bit records. Four copies of one logic-only tile (`sss_tile`, one 32-column strip each) sit in a top (`sss_top`) with the stream ingest, the halo feeder, four 512x64 SRAMs and the site selector.
+CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection processor, built as one hard macro on IHP SG13G2. Releases 2.0 to 2.2 run at 125 MHz (8.000 ns). It takes a 128 x 128 lidar elevation map on a 128-bit AXI4-Stream port, flags hazards by Sobel slope and 3 x 3 roughness, dilates them by a 15-cell disk, runs a 3-4 chamfer distance in two passes, scores every cell by safety and fuel cost, and sends up to eight ranked landing sites as 64-bit records. Four copies of one logic-only tile (`sss_tile`, one 32-column strip each) sit in a top (`sss_top`) with the stream ingest, the halo feeder, four 512x64 SRAMs and the site selector.
 
-![Placed top of release 2.1 (run clean_15): four tiles, four SRAMs, the ingest at the west edge, the selector in the east region, and the spare groups as small green squares](runs/clean_15_top.png)
+![Placed top of release 2.1 (run clean_15), which release 2.2 keeps: four tiles, four SRAMs, the ingest at the west edge, the selector in the east region, and the spare groups as small green squares](runs/clean_15_top.png)
 
-**Release 2.1 is signed off at both levels.** It is release 2.0 with groups of spare cells in both levels, so that a later fix of a few gates and flops can be made in the metal and via layers alone: 24 groups of 16 cells in each tile and 66 at the top, every standard cell within 150 um of a group. Function, ports, pins, outline, SRAMs, layers, budgets and cycle counts are those of release 2.0, and the RTL is the same. Its release run `clean_15` (commit f1e8187: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 113 minutes, exit status 0) gave SIGNOFF PASS at `sss_tile` (28 checks) and at `sss_top` (30 checks), and `signoff run --release` then passed on both (29 and 31 checks). Every one of the project's own checks passed in the same run (four-state simulation, window file share, scan shift through the longer chains, the clock reports of both levels, flat timing), and the hand-off, with a spare-cell list for each level, was read back and judged at the slow, typical and fast corners. `signoff/pending` is empty. The specification's section "Spare cells (release 2.1)" gives the groups and their rules, and runs/clean_15_release21.rst the release run.
+**Release 2.2 is signed off.** It changes the top's function in the metal of release 2.1's routed top (ECO 3): a `site_count` of 0 now gives eight picks, as 8 and above do, and `site_data` bit 35 (`adjusted`) marks every site and no-site record of a map whose `site_count` was 0 or above 8. The change is mapped by hand onto 17 cells of two spare groups (`eco/eco3_mapping.txt`), and only Metal1, Via1, Metal2, Via2 and Metal3 of the top change. No cell is added, removed, moved or resized, the tile is release 2.1's, and ports, pins, outline and cycle counts are unchanged. Its release run `clean_16` (commit c8f57ab: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 147 minutes, exit status 0) rebuilt release 2.1 byte for byte, ran ECO 3 on its top, and gave SIGNOFF PASS at `sss_tile` (28 checks), `sss_top` (30) and `sss_top_eco3` (31, with `[frozen]` holding Via3 to TopMetal1, the pins, the outline and every base layer). `signoff run --release` then passed on all three (29, 31 and 32 checks). Every one of the project's own checks passed on both releases, and both hand-offs were read back and judged at the slow, typical and fast corners; release 2.2's lists the five changed masks from a layer-by-layer comparison of the two top GDS files. `signoff/pending` is empty. The specification's section "Metal-only ECO 3 (release 2.2)" gives the change and its mapping, and runs/clean_16_release22.rst the release run.
 
-Release 2.0 (run clean_13, commit a6c0cbf) remains signed off at 125 MHz without spare cells, and release 1.3 (run clean_06, commit 528756e) at 115 MHz.
+Release 2.1 (run clean_15, commit f1e8187, and again in clean_16) remains signed off without the change, release 2.0 (run clean_13, commit a6c0cbf) without spare cells, and release 1.3 (run clean_06, commit 528756e) at 115 MHz.
 
 ## Targets and results
 
-Release 2.1's figures are from run `clean_15` (runs/clean_15_release21.rst), release 2.0's from run `clean_13`. Both are timed with the kit's standard-cell Liberty 0.1.4 at 8.000 ns. Misses are in bold.
+Release 2.2's figures are from run `clean_16` (runs/clean_16_release22.rst), release 2.1's from run `clean_15`, whose databases `clean_16` rebuilt with the same files and figures. Both are timed with the kit's standard-cell Liberty 0.1.4 at 8.000 ns. The tile of release 2.2 is release 2.1's.
 
-| Target | Specification | Release 2.1 (clean_15) | Release 2.0 (clean_13) |
+| Target | Specification | Release 2.2 (clean_16) | Release 2.1 (clean_15) |
 |---|---|---|---|
 | Clock | 125 MHz (8.000 ns) | 8.000 ns | 8.000 ns |
 | Ingest of one map | 2,048 cycles | 2,048 | 2,048 |
 | Last site record after the map's last beat | at most 2,600 cycles | 2,437 | 2,437 |
-| Tile sign-off | SIGNOFF PASS | PASS (28 checks; 29 with `--release`) | PASS (28 checks; 29 with `--release`) |
-| Tile setup / hold | met | +0.149 / +0.080 ns | +0.054 / +0.081 ns |
-| Tile clock pin slew | at most 150 ps | 147.7 ps | 143.1 ps |
-| Tile DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.099% | pass, IR drop 0.101% |
-| Top sign-off | SIGNOFF PASS | PASS (30 checks; 31 with `--release`) | PASS (30 checks; 31 with `--release`) |
-| Top setup / hold | met | +0.214 / +0.055 ns | +0.119 / +0.064 ns |
-| Top DRC, LVS, antennas, IR drop, levels | clean, 1.5% a level | pass, IR drop 0.227% | pass, IR drop 0.387% |
-| Flat timing of both levels | met in both modes, tile inputs within the tile's budgets | func +0.214 / +0.055 ns, shift met; every tile input within its budget | func +0.119 / +0.064 ns, shift met; every tile input within its budget |
-| Stream port registers' insertion | at most 1.5 ns | 1.446 ns | 1.402 ns |
-| clk pin to `s_axis_tready` | at most 2.5 ns | 2.049 ns | 2.064 ns |
-| Every register's insertion | at most 4.6 ns | 1.139 to 1.957 ns (top), up to 2.401 ns (tile registers) | 1.228 to 1.950 ns (top), up to 2.440 ns (tile registers) |
-| Port registers from the mean | within 0.5 ns | 0.428 ns in the clock report, 0.407 ns in sign-off | 0.399 ns in the clock report, 0.423 ns in sign-off |
-| Tile tree / top tree to tile pins | 1.4 / 1.3 ns | 1.338 / 1.063 ns | 1.335 / 1.105 ns |
-| Spare groups | every cell within 150 um of one | tile 24, top 66; worst 128.1 / 137.2 um in the final databases | none |
-| Scan shift | every chain | tile 2 x 1,859; top 8 chains of 2,196 to 2,197 flops | tile 2 x 1,847; top 8 chains of 2,176 to 2,177 |
-| Four-state check | pass | pass | pass |
-| Window file share | at most 45% | 26.96% (spares left out) | 26.85% |
-| Placed cells, with / without spares | reported | tile 29,671 / 29,287; top 28,099 / 27,043 | tile 29,284; top 26,982 |
-| Cell area, with / without spares | reported | tile 490,864 / 485,334 um²; top 429,909 / 414,701 um² | tile 485,448 um²; top 413,660 um² |
-| Power, typical corner, workload | reported | 155.64 mW (tile 30.81 mW); spares 1.61 mW | 153.02 mW (tile 30.48 mW) |
-| Cells at synthesis | about 17,000 a tile planned | tile 22,514, top's own 17,887 | the same |
-| Mutants, coverage | 85% / 70%, 90% | tile 100% / 85.0%, top 96.7% / 80.0%; 100% lines and branches | the same |
-| Timing views against the netlists | check arcs never optimistic, clock-to-output within 10 ps | pass at slow, typical and fast | pass at slow, typical and fast |
+| Tile sign-off | SIGNOFF PASS | release 2.1's tile | PASS (28 checks; 29 with `--release`) |
+| Tile setup / hold, clock pin slew, IR drop | met, 150 ps, 1.5% a level | release 2.1's tile | +0.149 / +0.080 ns, 147.7 ps, 0.099% |
+| Top sign-off | SIGNOFF PASS | `sss_top_eco3` PASS (31 checks; 32 with `--release`) | PASS (30 checks; 31 with `--release`) |
+| Top setup / hold | met | +0.211 / +0.055 ns | +0.214 / +0.055 ns |
+| `site_data[35]` output, setup / hold | met | +3.248 / +0.142 ns | tied low |
+| Top DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.227% | pass, IR drop 0.227% |
+| Flat timing of both levels | met in both modes, tile inputs within budget | func +0.211 / +0.055 ns, shift met; every tile input within its budget | func +0.214 / +0.055 ns; every tile input within its budget |
+| Stream port registers' insertion | at most 1.5 ns | 1.446 ns | 1.446 ns |
+| clk pin to `s_axis_tready` | at most 2.5 ns | 2.049 ns | 2.049 ns |
+| Port registers from the mean | within 0.5 ns | 0.428 ns in the clock report, 0.407 ns in sign-off (192 port registers with `adjusted`) | 0.428 ns in the clock report, 0.407 ns in sign-off |
+| Metal-only change | only Metal1 to Metal3 and their vias | 5 masks changed: Metal1, Via1, Metal2, Via2, Metal3 | none |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | none |
+| Nets rerouted | the touched nets, 27 | 27 | none |
+| Spare cells | every cell within 150 um of a group | 17 used in 2 groups, 1,039 left in 66 groups; worst distance 137.2 um | tile 24 groups, top 66; worst 128.1 / 137.2 um |
+| Cells without a function | spares only, with the reason | the spares and the limit-zero decode `u_selector/_1530_` | the spares |
+| Scan shift | every chain | top 8 chains of 2,196 to 2,197 flops, the used spare flops included | tile 2 x 1,859; top 8 x 2,196 to 2,197 |
+| Four-state check | pass | pass (patched RTL) | pass |
+| Window file share | at most 45% | release 2.1's tile | 26.96% |
+| Placed cells | reported | top 28,099, of which 27,058 serve the function | top 28,099 / 27,043 without spares |
+| Power, typical corner, workload | reported | 155.62 mW | 155.64 mW (tile 30.81 mW); spares 1.61 mW |
+| Mutants, coverage | 85% / 70%, 90% | top 96.7% / 80.0%; 100% lines and branches (patched copy) | top 96.7% / 80.0%; 100% lines and branches |
+| Timing views against the netlists | never optimistic, clock-to-output within 10 ps | pass at slow, typical and fast | pass at slow, typical and fast |
 
 Open, and not covered by the table:
 
-- The top's worst hold path is at `s_axis_tready`, +0.055 ns at the fast corner. The ECO keeps that path out of repair and now pads the register's clock for it, but the register is a stream port register and the stream limit left room for one pad only. The ECO reads this hold about 0.09 ns lower than sign-off, most likely because it times both corners in one session, so its target of 0.10 ns is on the safe side.
-- The tile's worst setup path has +0.149 ns, from `lane_advance` through its fanout buffers to the row store's shift gates, and its clock pin slew is 147.7 ps against 150 ps. Both are met.
-- The port registers are balanced by the top's ECO on the flow's own extraction, and the flow's clock report and sign-off read the port window up to 0.024 ns apart, either way (0.428 against 0.407 ns in clean_15, 0.399 against 0.423 ns in clean_13). The ECO aims at 0.40 ns to leave room for that.
-- The spare groups stand on a grid that follows the distance rule, not the logic, so the bays hold groups in rows with little logic around them (runs/spare_01_placement.rst). A metal fix is only outlined in the specification and has not been tried on these databases.
-- The floorplan check reads placed databases only: on a routed one its wire-layer item stops on a method that OpenDB's Tcl interface lacks. Its spare items were run on clean_15's final databases with that item taken out of a copy of the script, and passed (worst distance 128.1 um in the tile, 137.2 um at the top).
-- Detailed routing repeats at one thread count for one input: clean_14's and clean_15's tiles have the same DEF, and so do trial 15's and clean_15's tops.
+- `site_data[35]` has a spare `sg13g2_buf_4` between its register and the pin. The plan had the register's Q on the pin, and sign-off's electrical check failed on that (every switching output needs a buffer at its port, as every other output has). The buffer is the port's buffer, not a timing fix.
+- The limit-zero net is held low by the tie cell that held `site_data[35]` low, not by a spare group's tie-low as planned, because sign-off counts a cell left with no connection as removed (run eco3_02).
+- `pick_adjusted` crosses from the bay beside the selector's fields register to the east region on one 2.7 mm net on Metal2 and Metal3, driven by a spare `sg13g2_buf_4`. It has 5.3 ns of setup slack.
+- The ECO holds every other net as special wiring during its route, drawn from each wire's segments, vias and patches. A shape that this drawing misses could let a new wire come too close to an old one; sign-off's DRC and routing checks found nothing.
+- The bench of the patched copy misses two hand-made mutants, both a lost reset of a new register (`pick_adjusted` is reloaded at every take before use, and `adjusted` is defined at the port only while `site_valid` is high). Sign-off's equivalence check compares resets and covers them.
+- The top's worst hold path is still at `s_axis_tready`, +0.055 ns at the fast corner, as in release 2.1. The ECO of release 2.1 reads that hold about 0.09 ns lower than sign-off, most likely because it times both corners in one session; ECO 3 times its pins one corner a session and does no repair.
+- The tile's worst setup path has +0.149 ns and its clock pin slew is 147.7 ps against 150 ps. Both are met.
+- The spare groups stand on a grid that follows the distance rule, so the bays hold groups in rows with little logic around them.
+- Detailed routing repeats at one thread count for one input: release 2.1's files in clean_16 are those of clean_15, and clean_16's ECO top is that of run eco3_03.
 - The timing views' check arcs are single values that do not follow the input transition, and the earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which another timer may read as one arc.
 
 ## Releases
 
-- **2.1**: run `clean_15` at commit f1e8187, both levels signed off, `--release` passed on both; release 2.0 with spare groups in both levels, and the top's ECO padding the `s_axis_tready` register's clock for the port's hold. Run `clean_14` (commit b464278) was its first release run: both levels signed off, the top's hold at `s_axis_tready` at +0.010 ns, and the flat timing check failed on the spare gates' open outputs (runs/clean_14_release21.rst).
-- **2.0**: run `clean_13` at commit a6c0cbf, both levels signed off, `--release` passed on both; the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. The commits after a6c0cbf change the port balance's log message numbers (a19c2eb), move the pad insertion and removal of the tree stage and the port balance into shared procedures (bedc07f), and keep the port balance off late drivers that also drive a clock gate (ee42371); the tree stage and the ECO rerun on copies of clean_13's databases at ee42371 gave DEF files equal to clean_13's. The rest are documents and records. Run `clean_11` (commit 40e1d00) was its first release run, with the top not signed off (one clock pin's slew). What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
+- **2.2**: run `clean_16` at commit c8f57ab, `sss_tile`, `sss_top` and `sss_top_eco3` signed off, `--release` passed on all three; ECO 3 on release 2.1's routed top. Runs eco3_01 to eco3_03 made the mapping (runs/eco3_01_route.rst, runs/eco3_02_remap.rst).
+- **2.1**: run `clean_15` at commit f1e8187, both levels signed off, `--release` passed on both; release 2.0 with spare groups in both levels, and the top's ECO padding the `s_axis_tready` register's clock for the port's hold. Run `clean_14` (commit b464278) was its first release run (runs/clean_14_release21.rst).
+- **2.0**: run `clean_13` at commit a6c0cbf, both levels signed off, `--release` passed on both; the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. Run `clean_11` (commit 40e1d00) was its first release run, with the top not signed off (one clock pin's slew). What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
 - **1.3**: run `clean_06` at commit 528756e. Release 1.2 with ECO 2, which signed both levels off with Liberty 0.1.4.
 - **1.2**: run `clean_05` at commit 959d19a. Release 1.1 with ECO 1, the error record's cause code.
 - **1.1**: run `clean_04` at commit 7c39858. Both levels signed off with the platform's Liberty 0.1.3.
 - **1.0**: run `clean_01`, whose top was not signed off (its electrical check failed).
 
-## Rebuilding release 2.1
+## Rebuilding releases 2.2 and 2.1
 
-In a fresh clone of this line (commit f1e8187 or later) with an empty build folder, on a machine with the locked files of releases 2.0 and 2.1 installed (they are the same), `make signoff SIGNOFF_FLAGS=--record` at the default 8 threads must exit with status 0, and `git diff --exit-code runs/signoff.csv` must then find the figures of run clean_15 unchanged. Its final netlists and DEF files were:
+In a fresh clone of this line (commit c8f57ab or later) with an empty build folder, on a machine with the locked files of releases 2.0 to 2.2 installed (they are the same), `make signoff SIGNOFF_FLAGS=--record` at the default 8 threads builds release 2.1 at both levels and then ECO 3, and must exit with status 0. `git diff --exit-code runs/signoff.csv` must then find the figures of run clean_16 unchanged. Release 2.1's hand-off is `build/handoff`, release 2.2's `build/handoff-2.2`. The final netlists and DEF files were:
 
-| File | sha256 in run clean_15 |
+| File | sha256 in runs clean_15 and clean_16 |
 |---|---|
 | `build/orfs/results/ihp-sg13g2/sss_tile/base/6_final.v` | `8191c21f3069ce9e6c5aeef1cae23c78b41bf305e9751423a56aa8a5d3a6bfe5` |
 | `build/orfs/results/ihp-sg13g2/sss_tile/base/6_final.def` | `9c8ee703a1cdf39c694162c015fb3ac76d830158d768d1fba1d958e448e62bd8` |
 | `build/flow_top/results/ihp-sg13g2/sss_top/base/6_final.v` | `bcc6d5942e996696979ae7299d2d593249d29bb143ec88663d1e38bceb40f961` |
 | `build/flow_top/results/ihp-sg13g2/sss_top/base/6_final.def` | `6a2c82090e8fb74d50fd5cee5281c22600378d2ef82b8e0efa4760db444eefa7` |
+| `build/eco3/flow/results/ihp-sg13g2/sss_top/eco3/6_final.v` (2.2, clean_16 only) | `c96f0107aed646328399f3b6ef52ea2c4b91f8d082fb332e0413036978080f68` |
+| `build/eco3/flow/results/ihp-sg13g2/sss_top/eco3/6_final.def` (2.2, clean_16 only) | `3ea2f0751a1b355be17b9dd7157f5e0d491f4c5becd05430802a46b601af9a65` |
 
-The tile's two files were the same in run clean_14, built from the same tile inputs, and the top's DEF the same in trial 15, which routed clean_14's top at 8 threads with the same ECO. Then run `signoff run -j 4 signoff/LEVEL.toml --release --out build/signoff-release/LEVEL` for `sss_tile` and `sss_top`.
+Release 2.1's four files were the same in clean_15 (commit f1e8187), and the ECO's two the same in run eco3_03, which ran the final mapping on clean_15's top. Then run `signoff run -j 4 signoff/LEVEL.toml --release --out build/signoff-release/LEVEL` for `sss_tile`, `sss_top` and `sss_top_eco3`.
 
 ## Rebuilding release 2.0
 
