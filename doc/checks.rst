@@ -345,3 +345,5 @@ In run eco3_02 the scan shift passed with 8 chains of 2,196 to 2,197 flops (17,5
 ::
 
     PASS spare_used             17 cells used in 2 groups, 44 pins in the table, 0 faults
+
+In the release run clean_16 every one of them passed on the final mapping: ``XCHECK PASS``, scan shift of the same 8 chains, the clock report (stream registers 1.446 ns, port registers 0.428 ns from the mean, ``s_axis_tready`` 2.049 ns from ``clk``), flat timing (func +0.211 / +0.055 ns, shift met, every tile input within its budget) and the floorplan check (``17 cells used in 2 groups, 43 pins in the table, 0 faults``; the final table has one line fewer, since the limit-zero inverter stays on its net). The mask comparison of release 2.2's hand-off found Metal1, Via1, Metal2, Via2 and Metal3 changed and nothing else, in 123 s. The failing cases (``make mask-diff-fails`` and ``make check-floorplan-routed-fails``) were run on clean_15's databases and failed as they must.
