@@ -157,7 +157,7 @@ sss_top, own logic     14,000    17,898           16,986       26,273    top syn
 block, 4 tiles + top   82,000    107,950          101,634      145,473   the two rows above
 =====================  ========  ===============  ===========  ========  ======================================
 
-The placed count is the sign-off figure ``placed_cells``: every standard cell with a signal pin in a row, without fill and decap cells. Placement adds a tie cell for each flop without a reset, clock gate clones (in the tile 43 gates become 1,132), the clock tree, antenna diodes, and hold and repair buffers, and it removes the ABC buffers. Both levels pass the size check of sign-off against the cells figures of their limits (34,000 and 28,000, twice the plan as a ceiling). From release 2.1 the placed cells include the spare cells, 384 in a tile and 1,056 at the top (section "Spare cells (release 2.1)"), which the counts at synthesis leave out: 29,671 placed cells in the tile and 28,099 at the top in run clean_15, of which 29,287 and 27,043 serve the function. Release 2.2 keeps every placed cell: at the top 17 spare cells serve the function from then on and the limit-zero decode no longer does, so 27,058 of the 28,099 serve it (run clean_16). The synthesized netlist of the patched copy has 17,840 cells, against 17,887 of release 2.1's top (the selector's unchanged tree comes out 50 cells smaller, a difference of synthesis alone).
+The placed count is the sign-off figure ``placed_cells``: every standard cell with a signal pin in a row, without fill and decap cells. Placement adds a tie cell for each flop without a reset, clock gate clones (in the tile 43 gates become 1,132), the clock tree, antenna diodes, and hold and repair buffers, and it removes the ABC buffers. Both levels pass the size check of sign-off against the cells figures of their limits (34,000 and 28,000, twice the plan as a ceiling). From release 2.1 the placed cells include the spare cells, 384 in a tile and 1,056 at the top (section "Spare cells (release 2.1)"), which the counts at synthesis leave out: 29,671 placed cells in the tile and 28,099 at the top in run clean_15, of which 29,287 and 27,043 serve the function. Release 2.2 keeps every placed cell: at the top 17 spare cells serve the function from then on and the limit-zero decode no longer does, so 27,059 of the 28,099 serve it (run clean_16). The synthesized netlist of the patched copy has 17,840 cells, against 17,887 of release 2.1's top (the selector's unchanged tree comes out 50 cells smaller, a difference of synthesis alone).
 
 One cell a cycle
 ~~~~~~~~~~~~~~~~

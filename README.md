@@ -21,7 +21,7 @@ Release 2.2's figures are from run `clean_16` (runs/clean_16_release22.rst), rel
 | Tile setup / hold, clock pin slew, IR drop | met, 150 ps, 1.5% a level | release 2.1's tile | +0.149 / +0.080 ns, 147.7 ps, 0.099% |
 | Top sign-off | SIGNOFF PASS | `sss_top_eco3` PASS (31 checks; 32 with `--release`) | PASS (30 checks; 31 with `--release`) |
 | Top setup / hold | met | +0.211 / +0.055 ns | +0.214 / +0.055 ns |
-| `site_data[35]` output, setup / hold | met | +3.248 / +0.142 ns | tied low |
+| `site_data[35]` output, setup / hold | met | +3.249 / +0.142 ns | tied low |
 | Top DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.227% | pass, IR drop 0.227% |
 | Flat timing of both levels | met in both modes, tile inputs within budget | func +0.211 / +0.055 ns, shift met; every tile input within its budget | func +0.214 / +0.055 ns; every tile input within its budget |
 | Stream port registers' insertion | at most 1.5 ns | 1.446 ns | 1.446 ns |
@@ -35,7 +35,7 @@ Release 2.2's figures are from run `clean_16` (runs/clean_16_release22.rst), rel
 | Scan shift | every chain | top 8 chains of 2,196 to 2,197 flops, the used spare flops included | tile 2 x 1,859; top 8 x 2,196 to 2,197 |
 | Four-state check | pass | pass (patched RTL) | pass |
 | Window file share | at most 45% | release 2.1's tile | 26.96% |
-| Placed cells | reported | top 28,099, of which 27,058 serve the function | top 28,099 / 27,043 without spares |
+| Placed cells | reported | top 28,099, of which 27,059 serve the function | top 28,099 / 27,043 without spares |
 | Power, typical corner, workload | reported | 155.62 mW | 155.64 mW (tile 30.81 mW); spares 1.61 mW |
 | Mutants, coverage | 85% / 70%, 90% | top 96.7% / 80.0%; 100% lines and branches (patched copy) | top 96.7% / 80.0%; 100% lines and branches |
 | Timing views against the netlists | never optimistic, clock-to-output within 10 ps | pass at slow, typical and fast | pass at slow, typical and fast |
