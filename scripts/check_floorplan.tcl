@@ -1,5 +1,6 @@
 set level $::env(SSS_LEVEL)
 set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/scripts/mapping_table.tcl
 read_db $::env(SSS_ODB)
 set block [ord::get_db_block]
 set failures 0
@@ -540,22 +541,9 @@ set mapping {}
 set mapping_faults {}
 set used {}
 if {[info exists ::env(SSS_SPARE_USED)]} {
-  if {[catch {open $::env(SSS_SPARE_USED)} file]} {
+  if {[catch {read_mapping_table $::env(SSS_SPARE_USED) mapping_faults} mapping]} {
+    set mapping {}
     lappend mapping_faults "cannot read $::env(SSS_SPARE_USED)"
-  } else {
-    foreach line [split [read $file] \n] {
-      if {[regexp {^\s*(#.*)?$} $line]} {
-        continue
-      }
-      if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name pin net]} {
-        lappend mapping_faults "unparsed line '$line'"
-      } elseif {[dict exists $mapping [list $name $pin]]} {
-        lappend mapping_faults "$name/$pin listed twice"
-      } else {
-        dict set mapping [list $name $pin] $net
-      }
-    }
-    close $file
   }
   foreach key [dict keys $mapping] {
     set name [lindex $key 0]

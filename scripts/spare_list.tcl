@@ -1,3 +1,4 @@
+source [file join [file dirname [file normalize [info script]]] mapping_table.tcl]
 set group_size 16
 set failures 0
 
@@ -44,22 +45,9 @@ set mapping {}
 set mapping_faults {}
 set used {}
 if {[info exists ::env(SPARE_LIST_USED)]} {
-  if {[catch {open $::env(SPARE_LIST_USED)} file]} {
+  if {[catch {read_mapping_table $::env(SPARE_LIST_USED) mapping_faults} mapping]} {
     stop "cannot read $::env(SPARE_LIST_USED)"
   }
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*(#.*)?$} $line]} {
-      continue
-    }
-    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name pin net]} {
-      lappend mapping_faults "unparsed line '$line'"
-    } elseif {[dict exists $mapping [list $name $pin]]} {
-      lappend mapping_faults "$name/$pin listed twice"
-    } else {
-      dict set mapping [list $name $pin] $net
-    }
-  }
-  close $file
   foreach key [dict keys $mapping] {
     set name [lindex $key 0]
     if {[dict exists $spares $name]} {
