@@ -55,7 +55,7 @@ Open, and not covered by the table:
 
 ## Releases
 
-- **2.2**: run `clean_16` at commit c8f57ab, `sss_tile`, `sss_top` and `sss_top_eco3` signed off, `--release` passed on all three; ECO 3 on release 2.1's routed top. Runs eco3_01 to eco3_03 made the mapping (runs/eco3_01_route.rst, runs/eco3_02_remap.rst). The commits after c8f57ab change documents, records and the text of `make help` only.
+- **2.2**: run `clean_16` at commit c8f57ab, `sss_tile`, `sss_top` and `sss_top_eco3` signed off, `--release` passed on all three; ECO 3 on release 2.1's routed top. Runs eco3_01 to eco3_03 made the mapping (runs/eco3_01_route.rst, runs/eco3_02_remap.rst). The commits after c8f57ab change documents, records and the text of `make help`, and move the mapping table's parsing in the floorplan check and the spare list into one shared procedure (4dea8a8), which gave the same results on clean_16's databases.
 - **2.1**: run `clean_15` at commit f1e8187, both levels signed off, `--release` passed on both; release 2.0 with spare groups in both levels, and the top's ECO padding the `s_axis_tready` register's clock for the port's hold. Run `clean_14` (commit b464278) was its first release run (runs/clean_14_release21.rst).
 - **2.0**: run `clean_13` at commit a6c0cbf, both levels signed off, `--release` passed on both; the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. Run `clean_11` (commit 40e1d00) was its first release run, with the top not signed off (one clock pin's slew). What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
 - **1.3**: run `clean_06` at commit 528756e. Release 1.2 with ECO 2, which signed both levels off with Liberty 0.1.4.
