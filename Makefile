@@ -18,8 +18,6 @@ help:
 	@echo "          tile-clock top-clock flat-timing) flat-timing-fails"
 	@echo "hand-off: handoff handoff-check handoff-check-fails view-accuracy view-accuracy-fails"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
-	@echo "eco 3:    eco3-source eco3-xcheck eco3-synth eco3-bench eco3 eco3-picture signoff-eco3 eco3-checks handoff-2.2"
-	@echo "          eco3-masks mask-diff-fails check-floorplan-routed check-floorplan-routed-fails"
 
 # GDS DATES
 # KLayout stamps the time of writing into BGNLIB and every BGNSTR, and the ORFS merge script takes
@@ -143,7 +141,6 @@ check-floorplan-fails:
 bench:
 	$(SIGNOFF) signoff/sss_tile.toml --only lock,design,bench --out $(BUILD)/signoff-ci/sss_tile
 	$(SIGNOFF) signoff/sss_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/sss_top
-	$(MAKE) eco3-bench
 
 early:
 	$(SIGNOFF) signoff/sss_tile.toml -D tile=$(TILE_RESULTS) --early $(TILE_RESULTS)/3_3_place_gp.odb \
@@ -189,7 +186,6 @@ signoff:
 	status=0; \
 	$(MAKE) -j 3 -k signoff-stages || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) handoff-2.2 || status=1; \
 	if [ -n "$$(ls -A $(FAILED) 2>/dev/null)" ]; then echo "failed: $$(ls $(FAILED))"; status=1; fi; \
 	exit $$status
 
@@ -197,8 +193,8 @@ signoff:
 # A stage that builds a database stops the stages that need it when it fails. A check only records
 # its failure. ORFS is always called with -j 1 within a stage, since its steps are not safe to run
 # in parallel.
-SIGNOFF_STAGES := stage-signoff-tile stage-signoff-top stage-checks stage-signoff-eco3 stage-eco3-checks
-.PHONY: signoff-stages $(SIGNOFF_STAGES) stage-top-final stage-eco3
+SIGNOFF_STAGES := stage-signoff-tile stage-signoff-top stage-checks
+.PHONY: signoff-stages $(SIGNOFF_STAGES) stage-top-final
 signoff-stages: $(SIGNOFF_STAGES)
 
 define check_stage
@@ -225,23 +221,6 @@ stage-signoff-top: stage-top-final stage-signoff-tile
 # The flat timing reads the netlists and SPEF files of both sign-off runs.
 stage-checks: stage-signoff-tile stage-signoff-top
 	$(call check_stage,checks)
-
-# ECO 3 starts from the top's final database and signs off like the top. Its checks take the
-# tile's clock report from the release's checks.
-stage-eco3: stage-top-final
-	$(MAKE) eco3-synth
-	$(MAKE) eco3
-
-stage-signoff-eco3: stage-eco3 stage-signoff-tile
-	mkdir -p $(FAILED)
-	if [ -e $(FAILED)/signoff-tile ]; then \
-	  echo "signoff-eco3: not run, since the tile's sign-off failed"; touch $(FAILED)/signoff-eco3; \
-	else \
-	  $(MAKE) signoff-eco3 || touch $(FAILED)/signoff-eco3; \
-	fi
-
-stage-eco3-checks: stage-signoff-eco3 stage-checks
-	$(call check_stage,eco3-checks)
 
 build-all:
 	$(MAKE) tile-final
@@ -453,4 +432,3 @@ flat-timing-fails:
 	grep -Eq "^func +fast +[0-9]+ pins timed, [0-9]+ held constant, [1-9][0-9]* beyond the budget" $(FLAT_TIMING_BAD)/budget.log
 	@echo "flat_timing.tcl rejects a wrong tile count and tile inputs beyond a tighter budget, as it must"
 
-include eco/eco3.mk

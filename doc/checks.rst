@@ -1,7 +1,7 @@
 CSARDAS-SSS project checks
 ==========================
 
-The sign-off command judges most targets of the block. Six short scripts of our own cover what it does not measure: unknown control outputs after reset, the window file's share of the tile's cell area, timing of the flattened hierarchy, the clock budgets that count from the ``clk`` pin or across the two levels, the accuracy of the timing views against the netlists, and the masks that a metal-only ECO changes. Each script prints its figures, ends with a PASS or FAIL line and exits with 1 on a miss. A script that cannot read its inputs, finds no object to measure or gets no result from a tool run also fails.
+The sign-off command judges most targets of the block. Five short scripts of our own cover what it does not measure: unknown control outputs after reset, the window file's share of the tile's cell area, timing of the flattened hierarchy, the clock budgets that count from the ``clk`` pin or across the two levels, and the accuracy of the timing views against the netlists. Each script prints its figures, ends with a PASS or FAIL line and exits with 1 on a miss. A script that cannot read its inputs, finds no object to measure or gets no result from a tool run also fails.
 
 We keep every input on which a script was seen to fail under ``tests/cases/``. Work files go to ``build/checks/``.
 
@@ -243,7 +243,7 @@ times the tiles by their Liberty views, reports -0.230 ns on the tiles' score ou
 count the ``sg13g2_buf_4`` driver that the tile's SDC puts on ``clk`` into every arc, which makes
 their outputs late and their hold checks early.
 
-The table above is of the runs in which the checks were written. ``make checks`` runs every check in each release run. Every check passed in run clean_13 (release 2.0) and in run clean_15 (release 2.1), and their results are in the run records and in the integration notes. The checks of releases 1.1 to 1.3 (``make eco1-checks`` and ``make eco2-checks`` at commit e7cb853) passed in run clean_06.
+The table above is of the runs in which the checks were written. ``make checks`` runs every check in each release run. Every check passed in run clean_13 (release 2.0), in run clean_15 (release 2.1) and in run clean_16 (releases 2.1 and 2.2), and their results are in the run records and in the integration notes. The checks of releases 1.1 to 1.3 (``make eco1-checks`` and ``make eco2-checks`` at commit e7cb853) passed in run clean_06.
 
 Timing view accuracy
 --------------------
@@ -281,69 +281,9 @@ corner, and ``summary.txt``). ``make view-accuracy-fails`` gives it the tile's s
 fast one and a slow view with one optimistic hold arc (``lane_data[16]``), and then takes away the
 fast SPEF, and each must fail.
 
-Metal-only ECO 3 (release 2.2)
-------------------------------
+Routed databases and ECO tables
+-------------------------------
 
-Release 2.2 is made in the metal of release 2.1's routed top (CSARDAS-SSS specification, section "Metal-only ECO 3 (release 2.2)"). Sign-off's ``[frozen]`` check of ``sss_top_eco3`` compares the ECO's layout with release 2.1's. Our own checks hold the used spare cells to the ECO's mapping table (``eco/eco3_mapping.txt``), mark them in the hand-off, list the masks that changed and run the release's checks again on the ECO top.
+``scripts/check_floorplan.tcl`` (chapter Tile flow and constraints, section Floorplan check) also runs whole on a routed database. Its ``signal_wire_layers`` item reads each signal net's wiring with ``odb::dbWireDecoder``, because OpenDB's Tcl interface has no call that returns all of a wire's shapes, and fails on a net with any shape above the level's top routing layer. On a placed database no net has wiring yet, and the item says so. With ``SSS_SPARE_USED`` set to an ECO's mapping table, the ``spare_used`` item holds every pin of the table to its net, and every other cell of the groups stays on the spare rule. ``scripts/spare_list.tcl`` marks the used cells in the hand-off's spare list in the same way when ``SPARE_LIST_USED`` names a table. This line has no ECO, so neither variable is set.
 
-Floorplan check on routed databases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``scripts/check_floorplan.tcl`` (chapter Tile flow and constraints, section Floorplan check) runs whole on a routed database. Its ``signal_wire_layers`` item reads each signal net's wiring with ``odb::dbWireDecoder``, because OpenDB's Tcl interface has no call that returns all of a wire's shapes. A path, junction or rectangle gives its own layer, and a via is taken at its top layer. A net with any shape above the level's top routing layer fails the item. On the final databases of run clean_15 it passed with 29,442 routed signal nets in the tile and 26,758 at the top.
-
-With ``SSS_SPARE_USED`` set to an ECO's mapping table the check holds the ECO's used spares:
-
-- ``spare_used`` requires every pin of the table on its net, or open where the table gives ``-``. An unparsed line, a pin listed twice, or an instance or pin that the database lacks also fails it.
-- Every other cell of every group stays on the spare rule of ``spare_gates`` and ``spare_flops``. A pin that the table names is exempt from the rule, a used gate may be free of dont_touch, and the tie nets of a used group may lose dont_touch and carry the pins that the table puts on them.
-
-``make check-floorplan-routed`` runs the check on both routed levels, and ``make check-floorplan-eco3`` on the ECO top with the table. ``make check-floorplan-routed-fails`` builds two broken databases, and each must fail one item and no other:
-
-- ``tests/cases/floorplan_high_wire.tcl`` redraws the first routed signal net of the routed tile as a path on its top layer that steps up through a via onto the layer above. Only ``signal_wire_layers`` may fail.
-- ``tests/cases/floorplan_eco3_connect.tcl`` makes the connections of the mapping table on release 2.1's routed top without a route, and the check with the table must pass on it. ``tests/cases/floorplan_used_pin_moved.tcl`` then puts one used spare input back on its group's tie-low net. Only ``spare_used`` may fail.
-
-Spare list
-~~~~~~~~~~
-
-``scripts/spare_list.tcl`` writes each level's spare list for the hand-off (integration notes, section Hand-off views) and reads it back. With ``SPARE_LIST_USED`` set to an ECO's mapping table, the list gets a last column ``use`` with ``used`` for every spare cell that the table names and ``spare`` for the others. The hand-off of release 2.2 sets it for the top. A fault in the table (an unparsed line, a pin listed twice, or a spare instance that the database lacks) stops the writer. The read-back then has two more items:
-
-- ``use_marks`` holds every mark to the table and requires every used cell of the table in the list.
-- ``database_use`` holds each cell to the database. A used cell has every pin that the table names on its net. A cell marked spare has its inputs on the group's tie-low and its output open, a spare flop its D on the tie-low and a spare clock gate its GATE on the tie-high.
-
-Changed masks
-~~~~~~~~~~~~~
-
-``scripts/mask_diff.py`` compares two top GDS files layer by layer with KLayout's Python module (``$PYTHON_EXE``), by an XOR of each layer/datatype over the whole hierarchy, with texts compared by string and place. ``make eco3-masks`` compares release 2.1's top with the ECO's and writes ``sss_top_masks.txt`` into the top's folder of release 2.2's hand-off (``build/handoff-2.2``). The report gives, for each layer/datatype, the XOR area and polygon count and the text differences, then the changed masks and the changed non-mask data.
-
-The layer names come from the kit's layer properties file at run time, through the KLayout technology file of the PDK. The drawing, filler and slit datatypes are mask data, since the kit's LVS and density decks build each metal from its drawing and filler shapes less its slits. Pin, text and other datatypes, and the kit's recognition and marker layers, are reported as non-mask data. Only Metal1, Via1, Metal2, Via2 and Metal3 may change (``--allow``), and the ``held_layers`` item fails on any change of another layer, whatever its datatype. The script also fails on a missing or unreadable file, a layer table that cannot be read, a layer/datatype that the table does not name, differing top cells or database units.
-
-``make mask-diff-fails`` runs the script on three copies of release 2.1's top GDS, written by ``tests/cases/mask_diff_bad.py``, and on a file that does not exist:
-
-=========================================  ===================================================
-Input                                      Required result
-=========================================  ===================================================
-a 2 um square on Metal4 in the top cell    FAIL ``held_layers``, Metal4.drawing named
-a 2 um square on Metal2 in the top cell    PASS, ``changed masks (1): Metal2``
-the top cell renamed                       FAIL ``top_cell``
-a file that does not exist                 FAIL ``gds_read``
-=========================================  ===================================================
-
-Each square is placed where no shape of its layer lies, so that it cannot disappear into existing metal in the XOR.
-
-Checks of the ECO top
-~~~~~~~~~~~~~~~~~~~~~
-
-``make eco3-checks`` runs the release's own checks on the ECO and fails if any one fails, after running all of them:
-
-- the four-state check on the patched RTL (``make eco3-xcheck``, work folder ``build/eco3/xcheck``)
-- scan shift through every chain of the ECO netlist with the tile's netlist, with the used spare flops in their chains
-- the top's clock report on the ECO's final database
-- flat timing of the ECO top with the tile, from ``sss_top_eco3``'s sign-off netlist and SPEF and release 2.1's tile (work folder ``build/checks/flat_timing_eco3``)
-- the floorplan check of the ECO top with the mapping table
-
-In run eco3_02 the scan shift passed with 8 chains of 2,196 to 2,197 flops (17,575 flops with the tiles'), and the floorplan check passed every item on the ECO's database, among them:
-
-::
-
-    PASS spare_used             17 cells used in 2 groups, 44 pins in the table, 0 faults
-
-In the release run clean_16 every one of them passed on the final mapping: ``XCHECK PASS``, scan shift of the same 8 chains, the clock report (stream registers 1.446 ns, port registers 0.428 ns from the mean, ``s_axis_tready`` 2.049 ns from ``clk``), flat timing (func +0.211 / +0.055 ns, shift met, every tile input within its budget) and the floorplan check (``17 cells used in 2 groups, 43 pins in the table, 0 faults``; the final table has one line fewer, since the limit-zero inverter stays on its net). The mask comparison of release 2.2's hand-off found Metal1, Via1, Metal2, Via2 and Metal3 changed and nothing else, in 123 s. The failing cases (``make mask-diff-fails`` and ``make check-floorplan-routed-fails``) were run on clean_15's databases and failed as they must.
+Release 2.2 used both on its ECO top, compared the two releases' top GDS layer by layer, and ran the release's own checks again on the ECO (four-state, scan shift, clock report, flat timing). The make targets of those runs, the GDS comparison script, and the failing cases of the routed check, of the table's items and of the comparison are at release 2.2's commit, c8f57ab. In run clean_16 every one of these checks passed, and the comparison found Metal1, Via1, Metal2, Via2 and Metal3 changed and nothing else. The failing cases were run on clean_15's databases and failed as they must.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16, a review of the spare cells (release 2.1) added 17 to 20, and a review of the metal-only ECO 3 (release 2.2) added 21 to 24. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16, a review of the spare cells (release 2.1) added 17 to 20, a review of the metal-only ECO 3 (release 2.2) added 21 to 24, and a review of power recovery (release 3.0) added 25 to 28. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,23 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - ``adjusted`` is the free spare flop nearest the ``site_data[35]`` pin, and no buffer is placed for timing. Its Q first drove the pin directly, and sign-off's electrical check then failed on the port (``port_buffers``, run eco3_01), since every switching output must have a buffer at its pin, as the flow's port buffers give every other output. The group's ``sg13g2_buf_4`` is therefore the port's buffer and the one cell between Q and pin.
      - sign-off's port budget and ``port_buffers`` item on ``site_data[35]`` in ``sss_top_eco3`` (runs eco3_01 and eco3_02), and the flat timing check
+   * - 25
+     - The kit's typical SRAM Liberty charges the clock 80.0 pJ in the state ``A_MEN & A_WEN`` and 68.9 pJ in ``A_MEN & A_REN``, and sign-off weighs the states by each pin's own duty, as if the pins were independent. With 512 writes and 512 reads a strip in a map of about 4,360 cycles, driving the pins another way (``A_MEN`` as ``A_WEN | A_REN``, with both low when idle) counts the access duty in twice and lowers the four SRAMs' figure by about 6 mW, 40% of the 15.6 mW needed, with the same accesses.
+     - high
+     - The wrapper keeps release 2.2's drive of the three pins: ``A_MEN`` on an access, ``A_WEN`` on a write and ``A_REN`` its complement. The SRAM lever is the count of accesses per map against the least count of the schedule, and its saving is counted as the accesses removed times the Liberty's energies at the typical corner (68.9 pJ a read, 80.0 pJ a write), beside sign-off's macro figure.
+     - release 3.0's run record (the access counts and the energy computation)
+   * - 26
+     - The top counts each tile at the tile run's figure, which is tile 0's in release 2.2. Tile 0 holds the west map-edge columns (hazards with distance and score 0), constant west halos and no skew-buffer stages, so four times its figure understates the block. A lever that saves most on such strips (holding the fuel cost on cells at distance 0, stopping unused skew stages) is credited up to twice.
+     - high
+     - Sign-off's power check of the tile runs once for each strip on release 2.2's final tile, and the tile's bench names the strip with the highest figure from then on. The baseline is release 2.2's top figure computed again with that strip, and release 3.0 must be at most 140.0 mW and at least 10% below it. The four strips' figures of both releases are recorded.
+     - release 3.0's run record (the four strip runs on release 2.2 and on release 3.0), and the locked ``power_mw`` goal of ``sss_top``
+   * - 27
+     - Three attempts that reach, for example, 143.2, 141.6 and 142.4 mW each end SIGNOFF OPEN on the pending goal, so no build of release 3.0 is signed off. The plan had the release go on from the best signed-off build, which is release 2.2.
+     - medium
+     - The missed goal stays in ``signoff/pending`` with the best figure and its cause, release 3.0 goes on from its best routed database, and the README says that it is not signed off.
+     - ``signoff/pending`` and the README at release 3.0's commit, and release 3.0's run record
+   * - 28
+     - Cells are sized down after the clock tree with the margin chosen for global route, for example 0.2 ns. A path at +0.7 ns goes to +0.2 ns, reads about 0.6 ns worse at global route (about -0.4 ns), and the repair there sizes it up again, so the saving is undone and a slow repair round is added.
+     - medium
+     - After the clock tree, cells are sized down only with the global-route margin plus the slack that paths lose between the two stages, measured on the same database. Both margins are written down with their derivation.
+     - release 3.0's run record (both margins, the slack histograms, and the repair's cell counts at each stage)

@@ -1,7 +1,7 @@
 Tile flow and constraints
 =========================
 
-The tile (``sss_tile``) is hardened once with OpenROAD-flow-scripts on IHP SG13G2 and placed four times in ``sss_top``. It holds logic only, routes on Metal1 to Metal4 and brings its supply out on Metal5. This note gives the tile's flow up to placement, the constraints of both levels, how the tile's port budgets follow from the top's, and the metal-only ECO stage of release 2.2 on the top.
+The tile (``sss_tile``) is hardened once with OpenROAD-flow-scripts on IHP SG13G2 and placed four times in ``sss_top``. It holds logic only, routes on Metal1 to Metal4 and brings its supply out on Metal5. This note gives the tile's flow up to placement, the constraints of both levels and how the tile's port budgets follow from the top's.
 
 Running it
 ----------
@@ -218,7 +218,7 @@ Floorplan check
 
 CI runs it on the tile's global placement and on the top's detailed placement, since the top's global placement leaves some cells over the tiles and SRAMs (run spare_01). ``tests/cases/floorplan_bad_pins.tcl`` moves ``mem_enable`` to the north edge, and ``tests/cases/floorplan_no_spare_group.tcl`` removes the group nearest the core's centre from either level and closes the scan chain around its flop. ``make check-floorplan-fails`` requires the check to reject the first with ``pin_side`` and the second with ``spare_groups`` and ``spare_distance`` alone.
 
-The check also runs whole on routed databases, and on an ECO's database it holds the used spare cells to the ECO's mapping table (chapter CSARDAS-SSS project checks, section Metal-only ECO 3 (release 2.2)).
+The check also runs whole on a routed database, and with an ECO's mapping table it holds the used spare cells to the table (chapter CSARDAS-SSS project checks, section "Routed databases and ECO tables").
 
 Results
 -------
@@ -259,104 +259,4 @@ These figures are from the first placement, before scan, at 8.695 ns with the bu
 Metal-only ECO 3 (release 2.2)
 ------------------------------
 
-Release 2.2 changes the top's function in the metal of release 2.1's routed top, using its spare cells (CSARDAS-SSS specification, section "Metal-only ECO 3 (release 2.2)"). The tile, the frozen RTL and release 2.1's flow are not touched. ``make eco3`` runs ``eco/eco3_physical.tcl`` as flow variant ``eco3`` of the top's configuration, in a work area of its own (``build/eco3/flow``) that is cleared at every run. The script starts from release 2.1's ``6_final.odb`` and ``6_final.sdc`` of the top and writes the variant's ``6_1_fill.odb``. The flow's ``do-6_report`` and ``do-gds`` steps then finish it as they finish a release. The SDC is carried over unchanged.
-
-==========================  =========================================================================
-Target                      Does
-==========================  =========================================================================
-``make eco3-source``        the patched copy of RTL, model, testbench and cases in ``build/eco3/source``
-``make eco3-synth``         synthesis of the copy at release 2.1's settings, the reference of equivalence
-``make eco3``               the metal-only stage, then the flow's final report and GDS
-``make eco3-picture``       ``eco3_east.png`` and ``eco3_bay.png``, the used spares and the new wires
-``make signoff-eco3``       sign-off of ``sss_top_eco3``
-``make eco3-checks``        the project's own checks on the ECO top
-==========================  =========================================================================
-
-Mapping table
-~~~~~~~~~~~~~
-
-``eco/eco3_mapping.txt`` maps the patch by hand onto two spare groups, ``spare_44`` in the bay beside the selector and ``spare_17`` in the east region. Each line gives an instance, one of its pins and the net that the pin is on after the change, or ``-`` for a pin left open. The script makes no connection that the table does not give, so no cell is added, sized or inferred. A net that the start database lacks is created.
-
-Before the first edit the script collects the touched nets (every net that a listed pin leaves or joins) and prints the layers of each one's wiring (FLW-0306), read with ``odb::dbWireDecoder``. A touched net with wiring on Via3 or above stops the run (FLW-0307), because routing it again would change a held mask. A special net among them stops it too (FLW-0305).
-
-We pick the nets for each connection by two rules:
-
-- A connection is made on a net that lies on Metal1 to Metal3 in the start database and has room for one more load under the kit's fanout limit of 8. The clock gate of ``pick_adjusted`` takes ``selector_take``, the gate of ``adjusted`` takes the complement of the record register's load (``u_output/_063_``) through the spare inverter ``spare_17_inv_b``, and the D input of ``adjusted`` is made from ``net4307``, the inverse of ``selector_accept``. The first mapping, in run eco3_01, put a ninth load on two enable buffers and on ``selector_accept``, and sign-off's fanout item failed at every corner.
-- A spare gate whose output pin lies under a held Metal2 wire is not used, because the held wire blocks the router's access to the pin. In run eco3_01 the clock net ``clknet_4_14__leaf_clock_region_c2s_clk`` ran on Metal2 over the output of ``spare_44_xor2``, and the router ended with two shorts there after 64 iterations. ``spare_44_xor2`` and ``spare_44_nor2_a``, whose output lies under the same wire, now stay spare, and the D input of ``pick_adjusted`` is made from ``spare_44_nand2_b``, ``spare_44_o21ai`` and ``spare_44_a21oi``.
-
-dont_touch
-~~~~~~~~~~
-
-Release 2.1 makes the spare gates, their tie cells and the tie nets dont_touch, and OpenDB refuses to connect or disconnect a pin of a dont_touch instance or net (ODB-0370). The script therefore clears dont_touch on exactly the instances that the table edits and on the touched nets, and then makes the connections. Afterwards it sets dont_touch again on every spare cell that the table does not name, except the flops and clock gates, which carry none by the spare rule, and on the tie-low and tie-high nets of all groups (``spare_N_lo``, ``spare_N_hi``).
-
-A touched net left with no pin would be removed (none is in the final mapping; in run eco3_02 it was ``u_selector/_0432_``, the output of the limit-zero decode). Every other touched net loses its wiring and is routed again with the new nets.
-
-Held wiring
-~~~~~~~~~~~
-
-The detailed router rips up and redraws the neighbours of a new route whatever their wire type or dont_touch, so a plain incremental route would move wires of nets that the change does not touch, and with them Via3 and the layers above. Every other net is therefore held as special wiring during the route, which the router takes as fixed:
-
-- The net's wire is decoded into special boxes on the net. A segment becomes a box of the layer's width, or of its non-default rule's width, extended at each end by half the width unless the point gives its own extension. A via becomes a via box at its point.
-- A patch is read from the wire's own data, since ``getRect`` of the decoder returns its coordinates through output pointers, which the Tcl interface cannot pass.
-- The wire is detached from the net and the net is marked special.
-- After the route the special boxes are deleted, the net's special flag is cleared and its own wire is attached again.
-
-A wire opcode that the hold does not draw stops the run (FLW-0310). Runs eco3_01 and eco3_02 held 26,743 nets.
-
-Two more things of the release are cleared before the route:
-
-- Route guides. The release's guides reach Metal5, and the router checks the guides of every net against its layer range, also on nets that it does not route. It stopped with DRT-0155 on a held net's Metal4 guide (``beat_data[101]``), so every net's guides are cleared.
-- Pin access points. The router computes its own and writes them into the database. Written over the release's points they crashed the router with signal 11 in ``dbITerm::setAccessPoint`` after 14.5 minutes of routing (run eco3_01), so the release's points are dropped first.
-
-Route
-~~~~~
-
-- ``set_routing_layers -signal Metal2-Metal3``. The top's lowest routing layer is Metal2, and pins on Metal1 are reached through Via1.
-- ``global_route`` with the flow's layer adjustments and 50 congestion iterations.
-- ``detailed_route -droute_end_iter 64``, with its DRC report in ``eco3_route_drc.rpt``.
-- The held wiring is given back, and each routed net is printed with its layers (FLW-0312). The script fails (FLW-0313) if a routed net reaches beyond Metal3, or if a net with two or more pins has no wiring.
-- ``check_antennas`` writes ``eco3_antennas.log``, and sign-off's antenna check judges the result.
-
-Rerouted nets
-~~~~~~~~~~~~~
-
-The ``nets_rerouted`` goal of ``sss_top_eco3`` is 27, the nets that gain or lose a pin in the mapping table. Of the release's nets, 15 change and none is removed. The other 12 are new.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 80 20
-
-   * - Nets
-     - Count
-   * - ``site_count[0]`` to ``site_count[3]``, ``selector_take``
-     - 5
-   * - ``spare_44_lo``, ``spare_44_hi``, ``spare_44_flop_scan_q``
-     - 3
-   * - ``spare_17_lo``, ``spare_17_hi``, ``spare_17_flop_scan_q``
-     - 3
-   * - ``net4307``, ``u_output/_063_``, ``site_data[35]``
-     - 3
-   * - ``u_selector/_0432_``, from the decode to the released tie cell
-     - 1
-   * - new: ``eco3_count_01_zero``, ``eco3_count_2_zero``, ``eco3_count_low_set``, ``eco3_count_low_zero``, ``eco3_limit_3``, ``eco3_count_3_clear``
-     - 6
-   * - new: ``eco3_pick_adjusted_next_n``, ``eco3_pick_adjusted_next``, ``eco3_pick_adjusted``, ``eco3_pick_adjusted_n``, ``eco3_adjusted_next``, ``eco3_load``
-     - 6
-   * - Total
-     - 27
-
-Timing at the edited pins
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-ECO 3 has no timing repair. A timing miss must be fixed by the route or by another spare, never by a new cell. ``eco/eco3_paths.tcl`` prints the worst setup and hold slack at the pins that the change edits: D of ``pick_limit[3]``, D of both used spare flops, GATE of both used spare clock gates, and the ``site_data[35]`` port. It reads the final database and the SPEF of a sign-off run and times one corner a session, as sign-off does, because the top's post-route ECO of the release flow, which times both corners in one session, read the fast-corner hold of ``s_axis_tready`` 0.09 ns below sign-off (-0.080 against +0.010 ns on the database of run clean_14).
-
-==================  ==================================================
-Variable            Value
-==================  ==================================================
-``PATHS_SIGNOFF``   sign-off output folder (``layout``, ``parasitics``)
-``PATHS_CORNER``    ``slow`` or ``fast``
-``PATHS_TILE``      tile results folder, for its Liberty views
-``PATHS_SDC``       the top's SDC, read in func mode
-==================  ==================================================
-
-``make eco3-picture`` runs ``eco/eco3_picture.tcl`` on the final database. It highlights the cells of the table and the touched nets in two windows, the east region around ``spare_17`` and the bay around ``spare_44``, and writes them to the variant's reports folder.
+Release 2.2 was built by a scripted stage on release 2.1's final top database, flow variant ``eco3``. It mapped the change by hand onto named spare cells, held the wiring of every other net, and routed the touched nets again on Metal2 and Metal3 alone. Release 3.0 carries the change in the RTL, so the stage, its make targets, scripts and mapping table have left this line. They stay at release 2.2's commit, c8f57ab, and the records of runs eco3_01 and eco3_02 give what each step ran into.

@@ -3,7 +3,12 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.000 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Release 2.2 is the current release: release 2.1 with ECO 3, a change of the top's function made in its metal layers alone (the specification, section "Metal-only ECO 3 (release 2.2)"). Run clean_16 (commit c8f57ab) built release 2.1 at both levels from a clean checkout in one ``make signoff``, with the same databases as clean_15, ran ECO 3 on its top, signed off ``sss_tile``, ``sss_top`` and ``sss_top_eco3``, ran the project's own checks on both releases, and wrote and judged both hand-offs (``build/handoff`` for release 2.1, ``build/handoff-2.2`` for release 2.2); ``signoff run --release`` then passed on all three (section Sign-off status). Release 2.1 is release 2.0 with groups of spare cells in both levels (the specification, section "Spare cells (release 2.1)"). Figures below are release 2.1's from clean_15 unless they name another run, and the top's figures of release 2.2 are clean_16's. Release 2.0's come from its release run clean_13 (commit a6c0cbf), and release 1.3's from clean_06; releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
+Release 2.2 is the current release: release 2.1 with ECO 3, a change of the top's function made in its metal layers alone (the specification, section "Metal-only ECO 3 (release 2.2)"). Run clean_16 (commit c8f57ab) built release 2.1 at both levels from a clean checkout in one ``make signoff``, with the same databases as clean_15, ran ECO 3 on its top, signed off ``sss_tile``, ``sss_top`` and ``sss_top_eco3``, ran the project's own checks on both releases, and wrote and judged both hand-offs. ``signoff run --release`` then passed on all three (section Sign-off status). Releases 2.1 and 2.2 are rebuilt from that commit. Release 3.0 is in progress (section "Changes from release 2.2"). Release 2.1 is release 2.0 with groups of spare cells in both levels (the specification, section "Spare cells (release 2.1)"). Figures below are release 2.1's from clean_15 unless they name another run, and the top's figures of release 2.2 are clean_16's. Release 2.0's come from its release run clean_13 (commit a6c0cbf), and release 1.3's from clean_06; releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
+
+Changes from release 2.2
+------------------------
+
+Release 3.0 is in progress and has no figures yet. It carries ECO 3 in the RTL, so both levels are built again from synthesis and every view is new. The function and its rules at the ports are those of release 2.2. Its aim is lower power at the same clock, outline and pins (the specification, section "Power recovery (release 3.0)"). There is one hand-off again, ``build/handoff``, and no spare cell is used.
 
 Changes from release 2.1
 ------------------------
@@ -269,10 +274,7 @@ The abstract LEF carries, on every signal pin, the gate area that the pin reache
 
 The Liberty views declare ``VDD`` and ``VSS`` as plain input pins with zero capacitance, not as ``pg_pin`` groups, because OpenROAD's ``write_timing_model`` writes them so. A tool that expects supply pins in a Liberty cell must be told to ignore these two.
 
-Release 2.2's views are gathered by ``make handoff-2.2`` in ``build/handoff-2.2`` in the same form and read back and judged the same way. The top's views there are written from the ECO's database and its sign-off run, and the tile's are release 2.1's. Two files differ from release 2.1's hand-off:
-
-- ``sss_top_spares.txt`` has a column ``use`` that marks each spare cell ``used`` or ``spare``, by the ECO's mapping table, and its read-back holds the marks to the table and to the database.
-- ``sss_top_masks.txt`` lists, layer by layer, what changed between release 2.1's top GDS and release 2.2's, from a geometric comparison of the two (``scripts/mask_diff.py``), and names the changed masks.
+Release 2.2 had a hand-off of its own, built at commit c8f57ab beside release 2.1's in the same form, with the top's views from the ECO's database and the tile's of release 2.1. Its top's spare list marked each spare cell ``used`` or ``spare`` by the ECO's mapping table, and one more file listed the masks that differ from release 2.1's top GDS. Both belong to release 2.2 and are rebuilt from that commit.
 
 The scan chain files are written by the stitch at global placement (``scan_chains.txt`` in each level's reports) and copied as they are. The spare lists are written from each level's final database by ``scripts/spare_list.tcl``, and the read-back holds every line to the hand-off netlist and to the database, with every group complete.
 

@@ -1,7 +1,7 @@
 CSARDAS-SSS interface
 =====================
 
-CSARDAS-SSS takes a 128 x 128 elevation map on an AXI4-Stream port at the west edge and returns up to eight ranked landing sites as 64-bit records on a valid/ready port at the east edge. Everything below is seen at the ports of ``sss_top``, which has one clock (``clk``, 125 MHz in release 2.0) and one synchronous reset (``rst_n``). The algorithm that turns a map into records is given in the specification (section "Function"), and the reference model in ``model/`` follows it bit for bit.
+CSARDAS-SSS takes a 128 x 128 elevation map on an AXI4-Stream port at the west edge and returns up to eight ranked landing sites as 64-bit records on a valid/ready port at the east edge. Everything below is seen at the ports of ``sss_top``, which has one clock (``clk``, 125 MHz from release 2.0) and one synchronous reset (``rst_n``). The algorithm that turns a map into records is given in the specification (section "Function"), and the reference model in ``model/`` follows it bit for bit.
 
 Ports
 -----
@@ -150,7 +150,7 @@ A map gives ``n`` site records, or fewer when no remaining candidate has a worki
 
 The cause code came with release 1.2. Releases 1.0 and 1.1 send 0 in bits 50:48 of every record, error records included, and no other port behaves differently between them and later releases.
 
-The ``adjusted`` bit came with release 2.2. Up to release 2.1 bit 35 is 0 in every record, and a ``site_count`` of 0 gives no pick, so such a map gives one record with ``no_site`` and ``last`` set. Nothing else at the ports differs between releases 2.1 and 2.2, so a reader that ignores bit 35 sees a difference only for a ``site_count`` of 0.
+The ``adjusted`` bit and the eight picks for a ``site_count`` of 0 came with release 2.2. Releases up to 2.1 send 0 in bit 35 of every record and make no pick for a ``site_count`` of 0, so such a map gives one record with ``no_site`` and ``last`` set. Nothing else at the ports differs between them and later releases, so a reader that ignores bit 35 sees a difference only for a ``site_count`` of 0.
 
 Timing
 ------

@@ -1,7 +1,7 @@
 CSARDAS-SSS specification
 =========================
 
-CSARDAS-SSS is the safe-site selector of the lander hazard detection processor. It turns a gridded lidar elevation map of 128 x 128 cells into a ranked list of up to eight landing sites for the guidance processor. It is one hard macro on IHP SG13G2 with one clock, ``clk``. Release 2.0 runs it at 125 MHz (8.000 ns), and releases 1.0 to 1.3 ran at 115 MHz (8.695 ns). The ports, packet formats, record layout, status, errors and reset are given in the CSARDAS-SSS interface description. This document gives the function, the microarchitecture, the floorplan and the clocking.
+CSARDAS-SSS is the safe-site selector of the lander hazard detection processor. It turns a gridded lidar elevation map of 128 x 128 cells into a ranked list of up to eight landing sites for the guidance processor. It is one hard macro on IHP SG13G2 with one clock, ``clk``. Releases 2.0 and later run it at 125 MHz (8.000 ns), and releases 1.0 to 1.3 ran at 115 MHz (8.695 ns). The ports, packet formats, record layout, status, errors and reset are given in the CSARDAS-SSS interface description. This document gives the function, the microarchitecture, the floorplan and the clocking.
 
 Function
 --------
@@ -74,13 +74,13 @@ Cells are ordered by score (higher first), then row (lower first), then column (
 Picks
 ~~~~~
 
-The selector takes ``n = min(site_count, 8)`` and the map's ``divert_coef`` and ``exclusion_radius`` (``R``). From release 2.2 a ``site_count`` of 0 also gives ``n = 8`` (section "Metal-only ECO 3 (release 2.2)"). Each candidate carries a working score, at first its cell's score. For pick ``k = 0, 1, ... n-1``:
+The selector takes ``n = min(site_count, 8)``, or ``n = 8`` for a ``site_count`` of 0, and the map's ``divert_coef`` and ``exclusion_radius`` (``R``). Each candidate carries a working score, at first its cell's score. For pick ``k = 0, 1, ... n-1``:
 
 1. The pick is the first remaining candidate in the order above, by working score, that has a working score above 0. If there is none, picking stops.
 2. A record is sent with the pick's row, column, working score and ``k``.
 3. Every remaining candidate with ``q = dr*dr + dc*dc <= R*R`` from the pick is dropped, the pick itself included. Every other one has its working score reduced by ``(divert_coef * q) >> 8``, floored at 0.
 
-The last record of the map has ``last`` set. A map with no pick (no candidate above 0, or ``n = 0`` up to release 2.1) gives one record with ``no_site`` and ``last`` set.
+The last record of the map has ``last`` set. A map with no pick (no candidate above 0) gives one record with ``no_site`` and ``last`` set. When ``n`` differs from ``site_count`` (a ``site_count`` of 0 or above 8), every site and no-site record of the map has ``adjusted`` set (interface description, section "Site records").
 
 Microarchitecture
 -----------------
@@ -88,6 +88,8 @@ Microarchitecture
 Every map-pipeline register of a tile, and every register of the top's halo feeder, advances only in a *step*: a cycle in which the top's registered strobe ``lane_advance`` is high. During ingest there is one step for each accepted map beat, so beat ``b`` of a map is step ``b``. After the last beat the top keeps stepping, through the drain and the backward pass, up to step ``SSS_MAP_STEPS - 1`` (4,361). Slot, halo and skew delays all count steps, so a TVALID gap or a stall before the backward pass stops every tile and the feeder together and changes no result.
 
 The units and their schedules are described in three further chapters of this specification: "Tile mask front end" (line buffer, hazard, row assembly, window file and dilation), "Tile distance passes and scoring" (configuration, control, skew buffer, both passes and scoring) and "Top microarchitecture" (stream ports, parser, phase control, lanes, halo feeder, SRAM wrappers, selector, record output, status and reset).
+
+The selector copies the site count from the ingest's committed configuration register at the take, through its fields clock gate. ``pick_limit`` gets ``site_count`` when it is 1 to 8 and 8 otherwise, and the new register ``pick_adjusted`` gets 1 when the count is out of that range. The record register copies ``pick_adjusted`` into ``adjusted`` for a selector record and loads 0 for an error record, and ``adjusted`` drives ``site_data[35]``. Unlike the other record fields, both registers take the top's logic reset (``logic_reset_n``), as the spare flops that carried them in release 2.2 did. The limit is never 0 after a take, so the pick control has no no-pick-by-limit branch. A map always goes from collect to select, and its no-site record comes only from a search that finds no candidate above 0.
 
 Size
 ----
@@ -157,7 +159,7 @@ sss_top, own logic     14,000    17,898           16,986       26,273    top syn
 block, 4 tiles + top   82,000    107,950          101,634      145,473   the two rows above
 =====================  ========  ===============  ===========  ========  ======================================
 
-The placed count is the sign-off figure ``placed_cells``: every standard cell with a signal pin in a row, without fill and decap cells. Placement adds a tie cell for each flop without a reset, clock gate clones (in the tile 43 gates become 1,132), the clock tree, antenna diodes, and hold and repair buffers, and it removes the ABC buffers. Both levels pass the size check of sign-off against the cells figures of their limits (34,000 and 28,000, twice the plan as a ceiling). From release 2.1 the placed cells include the spare cells, 384 in a tile and 1,056 at the top (section "Spare cells (release 2.1)"), which the counts at synthesis leave out: 29,671 placed cells in the tile and 28,099 at the top in run clean_15, of which 29,287 and 27,043 serve the function. Release 2.2 keeps every placed cell: at the top 17 spare cells serve the function from then on and the limit-zero decode no longer does, so 27,059 of the 28,099 serve it (run clean_16). The synthesized netlist of the patched copy has 17,840 cells, against 17,887 of release 2.1's top (the selector's unchanged tree comes out 50 cells smaller, a difference of synthesis alone).
+The placed count is the sign-off figure ``placed_cells``: every standard cell with a signal pin in a row, without fill and decap cells. Placement adds a tie cell for each flop without a reset, clock gate clones (in the tile 43 gates become 1,132), the clock tree, antenna diodes, and hold and repair buffers, and it removes the ABC buffers. Both levels pass the size check of sign-off against the cells figures of their limits (34,000 and 28,000, twice the plan as a ceiling). From release 2.1 the placed cells include the spare cells, 384 in a tile and 1,056 at the top (section "Spare cells (release 2.1)"), which the counts at synthesis leave out: 29,671 placed cells in the tile and 28,099 at the top in run clean_15, of which 29,287 and 27,043 serve the function. Release 2.2 kept every placed cell of release 2.1's top: 17 spare cells took up the function and the limit-zero decode lost it, so 27,059 of the 28,099 served it (run clean_16). Its patched RTL, which release 3.0 carries, synthesized to 17,840 cells against 17,887 of release 2.1's top (the selector's unchanged tree came out 50 cells smaller, a difference of synthesis alone). Release 3.0 is built from that RTL, so every placed cell but the spares serves the function.
 
 One cell a cycle
 ~~~~~~~~~~~~~~~~
@@ -202,9 +204,10 @@ Changes to the plan
        record's clock gate).
 10     A ``site_count`` of 0 gives eight picks, as 8 and above do, and           After freeze, for release 2.2. A reader that asks for 0 sites got no
        ``site_data`` bit 35 (``adjusted``) is set in every site and no-site      pick at all, and the guidance processor cannot tell from a record that
-       record of a map whose ``site_count`` was 0 or above 8. The selector       its site count was clamped. The fix is made in metal on release 2.1's
-       registers ``pick_adjusted`` at the take, and the record register copies   top, so that the base layers, the tile and every mask from Via3 up
-       it into ``adjusted`` (section "Metal-only ECO 3 (release 2.2)").          stay as released.
+       record of a map whose ``site_count`` was 0 or above 8. The selector       its site count was clamped. Release 2.2 made the fix in metal on
+       registers ``pick_adjusted`` at the take and the record register copies    release 2.1's top (section "Metal-only ECO 3 (release 2.2)"), and
+       it into ``adjusted``, both with the logic reset. The no-pick-by-limit     release 3.0 carries it in the RTL.
+       branch (``pick_limit == 0``) is removed.
 =====  ========================================================================  ======================================================================
 
 RTL freeze
@@ -226,7 +229,7 @@ sss_top   3,553.92 x 1,776.60      3,538.56 x 1,761.48
 Releases
 --------
 
-Releases 1.2 and 1.3 were made as ECOs, scripted edits of the routed databases of release 1.1 (release 1.3's top of release 1.2's), so that the frozen RTL and the flow still rebuilt release 1.1 unchanged. Release 2.0 folds both into the RTL, the model, the testbench, the cases and the flow, and builds both levels from synthesis. Releases 1.1 to 1.3 are rebuilt from their release commit, e7cb853. Release 2.2 is again an ECO, on release 2.1's routed top, so the frozen RTL and flow of this line still rebuild release 2.1 unchanged.
+Releases 1.2 and 1.3 were made as ECOs, scripted edits of the routed databases of release 1.1 (release 1.3's top of release 1.2's), so that the frozen RTL and the flow still rebuilt release 1.1 unchanged. Release 2.0 folds both into the RTL, the model, the testbench, the cases and the flow, and builds both levels from synthesis. Releases 1.1 to 1.3 are rebuilt from their release commit, e7cb853. Release 2.2 was again an ECO, on release 2.1's routed top. Release 3.0 folds it into the RTL, the model, the testbench and the cases and builds both levels again, and releases 2.1 and 2.2 are rebuilt from their release commit, c8f57ab.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +275,11 @@ Releases 1.2 and 1.3 were made as ECOs, scripted edits of the routed databases o
      - clean_16 (commit c8f57ab), ``sss_tile``, ``sss_top`` and ``sss_top_eco3`` signed off, ``--release`` passed on all three; the mapping made in runs eco3_01 to eco3_03
      - ECO 3 on release 2.1's routed top: a ``site_count`` of 0 gives eight picks, and ``site_data`` bit 35 (``adjusted``) marks a map whose site count was clamped (change 10, section "Metal-only ECO 3 (release 2.2)"). The tile is release 2.1's.
      - See change 10.
+   * - 3.0
+     - 8.000 ns
+     - in progress
+     - ECO 3 in the RTL (change 10), and power recovery, section "Power recovery (release 3.0)"
+     - A full build carries change 10 without the metal ECO, and the chip can take a block of lower power in place of release 2.2.
 
 125 MHz grade (release 2.0)
 ---------------------------
@@ -435,7 +443,7 @@ group                  16     230.43
 - Spare flop and clock gate: every functional register sits behind a clock gate clone, whose clock pin arrives about 0.3 ns ahead of its registers, since nothing balances latency below the region buffers. A spare flop on a free leaf would capture about 0.3 ns early, and a fix that used it on the tile's ``lane_advance`` logic (+0.054 ns in release 2.0) would land near -0.25 ns with no cell left to size. The flop is therefore clocked through the group's own ``sg13g2_slgcp_1``, whose clock comes from the same tree as its neighbours' gates, with GATE on the tie-high net and SCE on ``scan_en``. The flop takes the level's reset (``tile_rst_n`` in the tile, ``logic_reset_n`` at the top) and its D from the tie-low net, and scan stitching takes it by location like every other flop. A fix that needs an enabled register moves the gate's GATE from the tie to the enable.
 - The flop and its gate are not dont_touch, so that the tree builder can drive the gate and the repairs can buffer the flop's scan path. The floorplan check holds them to their own rule, not to the spare gates' one.
 
-Spare cells are the one kind of cell in the block that does not serve the current function. They are kept because a fix in metal and via layers alone costs a few masks, where a fix that needs new cells costs a full mask set. They stand outside the synthesized netlist, and the cells at synthesis, the size check of sign-off and the window file share leave them out. Placed-cell figures name the spares apart. From release 2.2 they are joined by one cell that ECO 3 leaves without a function, for the same reason (section "Metal-only ECO 3 (release 2.2)").
+Spare cells are the one kind of cell in the block that does not serve the current function. They are kept because a fix in metal and via layers alone costs a few masks, where a fix that needs new cells costs a full mask set. They stand outside the synthesized netlist, and the cells at synthesis, the size check of sign-off and the window file share leave them out. Placed-cell figures name the spares apart. In release 2.2 they were joined by the limit-zero decode, which ECO 3 left without a function in the metal. Release 3.0 has the change in its RTL, so the spare cells are again the only cells that do not serve the function.
 
 Placement
 ~~~~~~~~~
@@ -463,146 +471,14 @@ The floorplan check of CI holds both levels to this section: the group count of 
 Metal-only fix
 ~~~~~~~~~~~~~~
 
-A fix by metal is a later release's ECO on release 2.1's routed databases. The changed function is mapped by hand onto spare gates and flops near its logic, and only metal and via shapes change: ``global_route -start_incremental``, the new connections to the spares and from the logic, ``odb::dbWire_destroy`` on each touched net, ``global_route -end_incremental`` and ``detailed_route``, written as the ``6_1_fill.odb`` of a new flow variant and finished with the flow's report and GDS steps. Its sign-off configuration holds the start database with a ``[frozen]`` table that keeps ``base_layers``, ``pins`` and ``outline``. A fix that needs more gates or flops than the groups within reach of its logic is a full rebuild. Release 2.2 is the first such fix (section "Metal-only ECO 3 (release 2.2)").
+A fix by metal is an ECO on a release's routed databases. The changed function is mapped by hand onto spare gates and flops near its logic, and only metal and via shapes change: ``global_route -start_incremental``, the new connections to the spares and from the logic, ``odb::dbWire_destroy`` on each touched net, ``global_route -end_incremental`` and ``detailed_route``, written as the ``6_1_fill.odb`` of a new flow variant and finished with the flow's report and GDS steps. Its sign-off configuration holds the start database with a ``[frozen]`` table that keeps ``base_layers``, ``pins`` and ``outline``. A fix that needs more gates or flops than the groups within reach of its logic is a full rebuild. Release 2.2 was such a fix on release 2.1 (section "Metal-only ECO 3 (release 2.2)").
 
 Metal-only ECO 3 (release 2.2)
 ------------------------------
 
-Release 2.2 changes the top's function in the metal and via layers of release 2.1's routed top, using its spare cells (change 10). A ``site_count`` of 0 gives eight picks, as 8 and above do, and ``site_data`` bit 35 (``adjusted``) marks the records of a map whose ``site_count`` was clamped. The rules at the ports are given in the interface description, section "Site records". The tile keeps release 2.1's database and views. Ports, pins, outline, base layers, SRAMs, power grid, the budgets at 8.000 ns and the cycle counts are those of release 2.1.
+Release 2.2 made change 10 in the metal and via layers of release 2.1's routed top. It used 17 cells of two spare groups, changed five masks (Metal1, Via1, Metal2, Via2 and Metal3), and added, removed, moved or resized no cell. The tile was release 2.1's. The net that carried the limit-zero term was tied low, so its decode (``u_selector/_1530_``) stayed in release 2.2 without a function. Release 3.0 carries the change in the RTL (section "Microarchitecture") and synthesizes it with the rest of the top. The mapping tables, the ECO's scripts, patches and sign-off configuration (``sss_top_eco3``) belong to release 2.2 and stay in the history at its release commit, c8f57ab.
 
-Logic
-~~~~~
+Power recovery (release 3.0)
+----------------------------
 
-The change is two registers and a few gates in the selector and the record output:
-
-- The selector loads ``pick_limit`` at ``take`` through its fields clock gate (``u_gate_fields``) from ``site_count``, which comes from the ingest's committed configuration register. Bit 3 of the limit becomes ``site_count[3]`` or all four bits zero. Bits 2:0 already give 0 for a ``site_count`` of 0 or 8 and above, so only the D input of ``pick_limit[3]`` changes.
-- A new register ``pick_adjusted`` in the selector is loaded at ``take`` on the same gate. It is 1 when ``site_count`` is 0 or above 8.
-- A new register ``adjusted`` in the record register is loaded at ``load`` with the other fields, on the record's clock gate. It takes ``pick_adjusted`` for a selector record and 0 for an error record, and it drives ``site_data[35]``, which release 2.1 tied low.
-- Both registers are reset by the top's logic reset (``logic_reset_n``). The spare flops that carry them have that reset, and equivalence compares resets, so the RTL must have it too.
-- After a ``take`` the limit can no longer be 0, so the no-pick-by-limit branch (``pick_limit == 0`` in the pick control and in ``empty_record``) can never be reached. It is removed from the RTL rather than kept as dead code.
-
-Build
-~~~~~
-
-The frozen RTL and flow still rebuild release 2.1 unchanged. The RTL change is a patch in ``eco/``, which make applies to a copy. The copy is synthesized at release 2.1's settings, and its netlist is the reference for the ECO's equivalence check.
-
-The ECO is a scripted stage on release 2.1's final top database. It maps the patch by hand onto named spare cells from the committed table ``eco/eco3_mapping.txt`` (instance, pin and net on each line), with no synthesis or inference. The spare gates, their tie cells and tie nets are dont_touch, and OpenROAD refuses to reconnect them (ODB-0370), so the script clears dont_touch on exactly the spare cells and tie nets that it edits and sets it again on every cell that stays spare. Only the touched nets are routed again, from scratch and on Metal1 to Metal3, and every other net keeps its wires. The stage writes the ``6_1_fill.odb`` of flow variant ``eco3`` and finishes with the flow's report and GDS steps.
-
-No cell is added, removed, moved or resized. A timing miss must be fixed by the route or by another spare (a delay cell for hold, a ``sg13g2_buf_4`` on an internal net), never by a new cell. Only the port's buffer stands between ``adjusted`` and its pin, as at every other output (review finding 24).
-
-Masks
-~~~~~
-
-The target is a fix of five masks: Metal1, Via1, Metal2, Via2 and Metal3. Via3 and every layer above it, every base layer, the pins and the outline are held. A net that crosses the die, such as ``site_count[3]`` from the ingest to the selector, can run over an SRAM on Metal5, and a scratch route of the whole net would redraw its Via3, Metal4, Via4 and Metal5 shapes (review finding 21). Each connection is therefore made on a net whose wiring in the start database lies wholly on Metal1 to Metal3. The script lists the layers of every touched net's shapes in the start database and stops on a touched net with wiring on Via3 or above.
-
-Mapping
-~~~~~~~
-
-Two spare groups carry the change. Group ``spare_44`` stands in the bay beside the selector's fields register, near x 1,393 um, y 230 um, and computes the new limit bit and ``pick_adjusted``. Its ``xor2`` and ``nor2_a`` stay spare, because a clock net's Metal2 wire runs over their outputs (run eco3_01):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 40 24
-
-   * - Instance
-     - Cell
-     - Connections
-     - Function
-   * - ``spare_44_nor2_b``
-     - sg13g2_nor2_1
-     - A ``site_count[0]``, B ``site_count[1]``, Y ``eco3_count_01_zero``
-     - ``site_count[1:0]`` zero
-   * - ``spare_44_inv_b``
-     - sg13g2_inv_1
-     - A ``site_count[2]``, Y ``eco3_count_2_zero``
-     - ``site_count[2]`` zero
-   * - ``spare_44_nand2_a``
-     - sg13g2_nand2_1
-     - A ``eco3_count_01_zero``, B ``eco3_count_2_zero``, Y ``eco3_count_low_set``
-     - ``site_count[2:0]`` not zero
-   * - ``spare_44_inv_a``
-     - sg13g2_inv_1
-     - A ``eco3_count_low_set``, Y ``eco3_count_low_zero``
-     - ``site_count[2:0]`` zero
-   * - ``spare_44_mux2``
-     - sg13g2_mux2_1
-     - A0 ``site_count[3]``, A1 ``spare_44_hi`` (the group's tie-high net), S ``eco3_count_low_zero``, X ``eco3_limit_3`` to D of ``u_selector/pick_limit[3]$_SDFF_PN1_``
-     - new ``pick_limit[3]``
-   * - ``spare_44_nand2_b``
-     - sg13g2_nand2_1
-     - A and B ``site_count[3]``, Y ``eco3_count_3_clear``
-     - ``site_count[3]`` inverted
-   * - ``spare_44_o21ai``
-     - sg13g2_o21ai_1
-     - A1 ``eco3_count_3_clear``, A2 ``eco3_count_low_set``, B1 ``eco3_limit_3``, Y ``eco3_pick_adjusted_next_n``
-     - D of ``pick_adjusted``, inverted
-   * - ``spare_44_a21oi``
-     - sg13g2_a21oi_1
-     - A1 ``eco3_pick_adjusted_next_n``, A2 ``spare_44_hi``, B1 ``spare_44_lo``, Y ``eco3_pick_adjusted_next``
-     - D of ``pick_adjusted``
-   * - ``spare_44_gate``
-     - sg13g2_slgcp_1
-     - GATE ``selector_take`` (the selector's ``take``, ahead of the buffers that feed the fields gate), in place of the tie-high
-     - clock gate of ``pick_adjusted``
-   * - ``spare_44_flop``
-     - sg13g2_sdfrbpq_1
-     - D ``eco3_pick_adjusted_next``, Q ``spare_44_flop_scan_q``, which stays on the scan chain
-     - ``pick_adjusted``
-   * - ``spare_44_buf``
-     - sg13g2_buf_4
-     - A ``spare_44_flop_scan_q``, X ``eco3_pick_adjusted``
-     - drives ``pick_adjusted`` to the east region
-
-Group ``spare_17`` stands in the east region. Its flop, at x 3,440.6 um, y 880.7 um, is the free spare flop nearest the ``site_data[35]`` pin and becomes ``adjusted``. Every enable and data net is taken where it has room for one more load under the kit's fanout limit of 8 (run eco3_01):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 40 24
-
-   * - Instance
-     - Cell
-     - Connections
-     - Function
-   * - ``spare_17_inv_a``
-     - sg13g2_inv_1
-     - A ``eco3_pick_adjusted``, Y ``eco3_pick_adjusted_n``
-     - ``pick_adjusted`` inverted
-   * - ``spare_17_nor2_a``
-     - sg13g2_nor2_1
-     - A ``eco3_pick_adjusted_n``, B ``net4307`` (``selector_accept`` inverted), Y ``eco3_adjusted_next``
-     - D of ``adjusted``: ``selector_accept`` and ``pick_adjusted``
-   * - ``spare_17_inv_b``
-     - sg13g2_inv_1
-     - A ``u_output/_063_`` (``load`` inverted), Y ``eco3_load``
-     - ``load``
-   * - ``spare_17_gate``
-     - sg13g2_slgcp_1
-     - GATE ``eco3_load``, in place of the tie-high
-     - clock gate of ``adjusted``
-   * - ``spare_17_flop``
-     - sg13g2_sdfrbpq_1
-     - D ``eco3_adjusted_next``, Q ``spare_17_flop_scan_q``, which stays on the scan chain
-     - ``adjusted``
-   * - ``spare_17_buf``
-     - sg13g2_buf_4
-     - A ``spare_17_flop_scan_q``, X ``site_data[35]``
-     - the port's buffer
-
-Two edits cut the old logic in the function's netlist:
-
-- The limit-zero decode ``u_selector/_1530_`` (sg13g2_nor4_1) drives ``u_selector/_0432_``, whose one load is the inverter ``u_selector/_1531_``. The decode's output is taken off the net and left open.
-- The tie cell ``u_output/_147__612`` (sg13g2_tielo), which held ``site_data[35]`` low, drives ``u_selector/_0432_`` instead, so the limit-zero term that the patch removes reads a constant 0. A spare group's tie-low would serve as well, but sign-off counts a cell left with no connection as removed, and the tie cell would have been one (run eco3_02).
-
-Cells without a function
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Apart from the spare cells, release 2.2 holds one cell that serves no function, the limit-zero decode ``u_selector/_1530_`` (sg13g2_nor4_1), with its inputs on ``pick_limit`` and its output left open. It is kept for the same reason as the spares: a fix in metal and via layers alone holds the base layers, so no cell can be removed.
-
-The spare cells that carry the change serve the function from release 2.2 on. The hand-off's spare list of the top marks them as used.
-
-Sign-off
-~~~~~~~~
-
-The ECO is signed off as ``sss_top_eco3`` with the top's locked limits and its own bench on the patched copy. Equivalence compares its netlist with the synthesized patched RTL. Its ``[frozen]`` table starts from release 2.1's final top database and keeps ``base_layers``, ``pins``, ``outline`` and the layers Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1. Its goals allow no cell added, removed, moved or resized, and no net rerouted beyond the touched nets (``nets_rerouted``).
-
-One ``make signoff`` builds release 2.1 at both levels, then ECO 3, and signs off ``sss_tile``, ``sss_top`` and ``sss_top_eco3``. The project's own checks run on the ECO top too: the scan shift simulation with the used spare flops on their chains, the four-state check, flat timing with the tile and the clock reports. The hand-off of release 2.2 is the top's views from the ECO database with the tile's views of release 2.1, spare lists that mark the used cells, and the list of changed masks from a layer-by-layer comparison of the two releases' top GDS.
+This section is written with release 3.0.

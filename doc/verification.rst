@@ -14,7 +14,8 @@ The model carries its own check, run with ``python3 model/sss_model.py --self-ch
 - The disk has 177 offsets and the half-widths of the specification.
 - In the turning map (one hazard cell at (40,80), and the border) d(50,60) is 47, and every cell matches the brute-force search.
 - The flat map of review finding 5 gives 8 sites.
-- The record fields sit at the documented bits.
+- The record fields sit at the documented bits, ``adjusted`` included.
+- The flat map gives 8, 1, 7, 8, 8 and 8 picks at site counts 0, 1, 7, 8, 9 and 15, and a short stream gives ``adjusted`` in its site and no-site records and 0 in its error records (section "Site count and the adjusted bit").
 - Seventeen packets give their cause codes (0 for the two well-formed ones), among them every rule, the beats that break two rules and packets with more faults after the first. A short stream of malformed packets gives its error records.
 
 The two-pass chamfer is exact for this metric because the 3-4 weights are those of a metric with straight steps no dearer than diagonal ones and diagonal steps no dearer than two straight ones, and every cell can be crossed (masked cells are sources, never obstacles). A shortest path then uses at most two adjacent step directions, and its steps can be reordered so that the forward steps (east, south-east, south, south-west) all come before the backward ones (west, north-west, north, north-east). The forward pass carries the first part and the backward pass the rest. Saturation commutes with these minimums and sums. The check therefore compares for equality. It would not hold for masks whose cells block paths, or for weights such as 5-7-11 on a mask larger than 3 x 3.
@@ -122,7 +123,7 @@ map_period_cycles        first beat of one map to the first beat of the next, wo
 Runs
 ----
 
-The testbench and its case files are locked as release 1.2 runs them, and release 2.0 runs them unchanged: a bench miss is listed in ``signoff/pending`` with its reason, and the bench and the cases do not change. Each run takes under 2 s in Verilator on one thread, and the twelve runs took 5.4 s of simulation in all (``rtl_simulation_s`` of release 1.2's coverage and mutant run). ``error_cause`` came with release 1.2, and the other eleven runs are those of release 1.1.
+The testbench and its case files are locked as release 2.2's patched copy ran them, and from release 3.0 they stand in the checkout as they were there. The bench's pending list, locked with them, has one row ``*``. A miss of the bench is listed under that row with its figure and cause, and the bench and the cases do not change. Releases 2.0 and 2.1 ran release 1.2's bench and cases unchanged. Each run takes under 2 s in Verilator on one thread, and the twelve runs took 5.4 s of simulation in all (``rtl_simulation_s`` of release 1.2's coverage and mutant run). ``error_cause`` came with release 1.2, the other eleven runs are those of release 1.1, and release 2.2 added maps to four of them.
 
 ==================== ====== =====================================================================================
 Plusargs             Maps   Covers
@@ -278,22 +279,19 @@ The coverage run on the final cases reached 100% of 576 lines and 99.0% of 287 b
 
 With both exclusions the coverage runs ``signoff run --only lock,design,bench,coverage`` reached 100% of 571 lines and 277 branches at the top, and 100% of 248 lines and 143 branches at the tile. The top's run with the map for the tile's mutant 31 (``--only lock,design,bench,coverage,mutants``) reached 100% of 578 lines and 281 branches.
 
-Release 2.2 (metal-only ECO 3)
-------------------------------
+The selector's exclusion holds for the RTL up to release 2.1. With ECO 3 in the RTL the wait is gone, and release 2.2's configuration of the patched copy reached every branch without it (section "Results in release 2.2").
 
-Release 2.2 changes two rules at the ports (CSARDAS-SSS interface description, section "Site records"). A ``site_count`` of 0 gives eight picks, as 8 and above do. Bit 35 of ``site_data`` (``adjusted``) is 1 in every site and no-site record of a map whose ``site_count`` was 0 or above 8, and 0 in error records. The checkout's model, testbench and cases stay as release 2.1 runs them. Their changes are the patch ``eco/eco3_bench.patch``, which ``make eco3-source`` applies after the RTL patch to the copy in ``build/eco3/source``. The ECO's sign-off configuration (``signoff/sss_top_eco3.toml``) runs the bench on that copy, and ``make eco3-bench`` runs its ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks. CI runs that target with the top's bench.
+Site count and the adjusted bit
+-------------------------------
 
-Model change
-~~~~~~~~~~~~
+Release 2.2 changed two rules at the ports (CSARDAS-SSS interface description, section "Site records"). A ``site_count`` of 0 gives eight picks, as 8 and above do. Bit 35 of ``site_data`` (``adjusted``) is 1 in every site and no-site record of a map whose ``site_count`` was 0 or above 8, and 0 in error records. Release 2.2 carried the changes of the model, testbench and cases as a patch that make applied to a copy. Release 3.0 has them in the checkout, as that copy ran them.
 
-- The pick limit is 8 for a ``site_count`` of 0 and the smaller of ``site_count`` and 8 otherwise.
-- Site and no-site records carry ``adjusted`` at bit 35 when the count of their map's configuration is 0 or above 8. Error records keep 0 there.
-- The self-check adds the pick count of the flat map for site counts 0, 1, 7, 8, 9 and 15 (8, 1, 7, 8, 8 and 8), the record layout with bit 35 set, and bit 35 in the site, no-site and error records of a short stream. In that stream a malformed configuration between a configuration and its map must leave the first one's count in force.
+In the model the pick limit is 8 for a ``site_count`` of 0 and the smaller of ``site_count`` and 8 otherwise. Site and no-site records carry ``adjusted`` when the count of their map's configuration is 0 or above 8, and error records keep 0 there. The short stream of the self-check has a malformed configuration between a configuration and its map, which must leave the first one's count in force.
 
-Testbench change
-~~~~~~~~~~~~~~~~
+Testbench
+~~~~~~~~~
 
-The monitor reads ``site_count`` (bits 75:72) from the first beat of each configuration packet at the port, and makes it the count in force when the packet ends well formed. A malformed configuration does not replace it. When a map starts, the monitor notes for that outcome whether the count in force is 0 or above 8, and an error outcome notes 0. Two checks are added on every record taken:
+The monitor reads ``site_count`` (bits 75:72) from the first beat of each configuration packet at the port, and makes it the count in force when the packet ends well formed. A malformed configuration does not replace it. When a map starts, the monitor notes for that outcome whether the count in force is 0 or above 8, and an error outcome notes 0. Two checks run on every record taken:
 
 - bit 35 against the note of the record's sequence number
 - no bit set outside the record's fields (bits 7, 15, 27 to 31, 36 to 39 and 51 to 63), whatever the case file expects
@@ -301,7 +299,7 @@ The monitor reads ``site_count`` (bits 75:72) from the first beat of each config
 New maps
 ~~~~~~~~
 
-The bench allows at most twelve runs, so the new maps go at the end of four existing cases. Each case draws a random map and configuration that give exactly eight picks at a site count of 8, so that the counts below, at and above 8 give different records.
+The bench allows at most twelve runs, so release 2.2 put its maps at the end of four existing cases. Each case draws a random map and configuration that give exactly eight picks at a site count of 8, so that the counts below, at and above 8 give different records.
 
 .. list-table::
    :header-rows: 1
@@ -320,10 +318,10 @@ The bench allows at most twelve runs, so the new maps go at the end of four exis
 
 The records that the cases already had change with the rule as well. Bit 35 is set in the records of every map with a count of 0 or above 8, and the two maps of count 0 in ``backpressure`` now give their picks in place of a no-site record.
 
-Results on the patched copy
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/sss_top_eco3.toml --only lock,design,bench,coverage,mutants`` on the patched copy:
+These are the figures of release 2.2's sign-off configuration ``sss_top_eco3``, which ran the bench on the patched copy (``--only lock,design,bench,coverage,mutants``). The configuration is at commit c8f57ab. Release 3.0 runs the same bench and cases as ``sss_top``, and its figures come with its release run.
 
 =====================  =======================================================
 Check                  Result
@@ -334,7 +332,7 @@ mutants, all modules   29 of 30 caught (96.7%), 1 more proved equivalent
 mutants, control       16 of 20 caught (80%), 1 more set aside
 =====================  =======================================================
 
-The surviving mutants are 26, 94, 99, 104 and 105, in the tile and lane logic, the same as in release 2.1's draw: ``!first_step`` in tile 1's SRAM request enable, ``!lane_first`` three times in tile 2, and the lane data enable (section Mutants). The selector's coverage exclusion of release 2.1 is gone from ``sss_top_eco3``. The patch removes the wait for a free record register after a map with a site count of 0, and the flush wait that the same line text also matched is reached by the backpressure run. The exclusion of the forward distance's saturation stays.
+The surviving mutants are 26, 94, 99, 104 and 105, in the tile and lane logic, the same as in release 2.1's draw: ``!first_step`` in tile 1's SRAM request enable, ``!lane_first`` three times in tile 2, and the lane data enable (section Mutants). ``sss_top_eco3`` had no selector exclusion. The patch removes the wait for a free record register after a map with a site count of 0, and the flush wait that the same line text also matched is reached by the backpressure run. The exclusion of the forward distance's saturation stays.
 
 Against release 2.1's RTL the patched bench passed 7 of 15 items. Every run with a map of count 0 or above 8 failed, for example:
 
@@ -349,6 +347,6 @@ No mutant of the draw fell in the changed logic, so we ran 18 mutants of that lo
 - ``pick_adjusted`` without its reset. It is loaded again at every take, before a record of that map reads it.
 - ``adjusted`` without its reset. The record register is defined at the port only while ``site_valid`` is high, like the other record fields, which have no reset.
 
-No sequence at the ports shows either one, and they stand as the bench's known weakness. Equivalence compares resets, so sign-off's ``equiv`` of ``sss_top_eco3`` covers them against the metal netlist, whose spare flops take the logic reset.
+No sequence at the ports shows either one, and they stand as the bench's known weakness. In release 2.2 sign-off's ``equiv`` of ``sss_top_eco3`` covered them, because it compared the RTL with the metal netlist, whose spare flops take the logic reset. Release 3.0's netlist is synthesized from the RTL itself, so that cover is gone.
 
 In run eco3_02 sign-off's ``equiv`` of ``sss_top_eco3`` passed 6 of 6 items and ``rtl`` 7 of 7 items, with 16 of 9,805 compare points left to random cycles where the proof was incomplete. ``gatesim`` passed 24 of 24 items.

@@ -287,6 +287,26 @@ def require_detection(terrain, config, variant, label):
         raise SystemExit("%s: the case does not tell %s from the reference" % (label, variant))
 
 
+def with_count(config, site_count):
+    copy = model.Config(**{name: getattr(config, name) for name, _, _ in model.Config.FIELDS})
+    copy.safety = list(config.safety)
+    copy.site_count = site_count
+    return copy
+
+
+def busy_map(rng):
+    """A random map and configuration that give exactly eight picks at a site count of 8."""
+    while True:
+        terrain = random_terrain(rng)
+        config = with_count(random_config(rng, terrain), 8)
+        if len(sites(terrain, config)) == 8:
+            return terrain, config
+
+
+def adjusted_flags(records):
+    return [word >> 35 & 1 for word in records]
+
+
 # DIRECTED CONTENT
 def flat():
     return Terrain(base=1000)
@@ -609,7 +629,41 @@ def run_extremes_a():
     run.config(model.Config(slope_threshold=0xFFFF, roughness_threshold=0xFFFF, aim_row=64, aim_col=64,
                             divert_coef=255, exclusion_radius=4, site_count=8, safety=[255] * 16))
     run.map(steep)
+
+    site_count_cases(run)
     return run
+
+
+def site_count_cases(run):
+    terrain, config = busy_map(run.rng)
+
+    # counts on both sides of the limit
+    before = len(run._records())
+    for site_count in (0, 1, 8, 9, 15):
+        run.config(with_count(config, site_count))
+        run.map(terrain)
+    records = run._records()[before:]
+    assert len(records) == 8 + 1 + 8 + 8 + 8
+    assert adjusted_flags(records) == [1] * 8 + [0] * 9 + [1] * 16
+
+    # no candidate above 0
+    before = len(run._records())
+    for site_count in (0, 12):
+        run.config(model.Config(slope_threshold=0xFFFF, roughness_threshold=0xFFFF, site_count=site_count,
+                                safety=[0] * 16))
+        run.map(flat())
+    records = run._records()[before:]
+    assert [word >> 33 & 1 for word in records] == [1, 1] and adjusted_flags(records) == [1, 1]
+
+    # the second configuration before a map replaces the first
+    before = len(run._records())
+    run.config(with_count(config, 0))
+    run.config(with_count(config, 3))
+    run.map(terrain)
+    run.config(with_count(config, 2))
+    run.config(with_count(config, 0))
+    run.map(terrain)
+    assert adjusted_flags(run._records()[before:]) == [0] * 3 + [1] * 8
 
 
 def run_extremes_b():
@@ -660,7 +714,33 @@ def run_malformed():
     run.config(kept)
     run.beats([(1, 1)], [dropped.beats()[0]], fault_beat=0)
     run.map(terrain)
+
+    adjusted_error_cases(run)
     return run
+
+
+def adjusted_error_cases(run):
+    terrain, config = busy_map(run.rng)
+    before = len(run._records())
+
+    # error records straight after an adjusted map, and of a map configured for eight picks by a count of 0
+    run.config(with_count(config, 9))
+    run.map(terrain)
+    run.beats([(1, 0), (0, 1)], list(with_count(config, 9).beats()), fault_beat=1)
+    run.config(with_count(config, 0))
+    run.map(terrain, user_beat=600, fault_beat=600)
+
+    # a dropped configuration leaves the count before it, and its own count never shows
+    run.config(with_count(config, 0))
+    run.beats([(1, 0), (0, 1)], list(with_count(config, 5).beats()), fault_beat=1)
+    run.map(terrain)
+    run.config(with_count(config, 4))
+    run.beats([(1, 1)], [with_count(config, 0).beats()[0]], fault_beat=0)
+    run.map(terrain)
+
+    records = run._records()[before:]
+    assert [word >> 34 & 1 for word in records] == [0] * 8 + [1, 1, 1] + [0] * 8 + [1] + [0] * 4
+    assert adjusted_flags(records) == [1] * 8 + [0] * 3 + [1] * 8 + [0] * 5
 
 
 def kept_config_case(rng):
@@ -691,7 +771,26 @@ def run_backpressure():
     random_map(run)
     run.ready(90)
     random_map(run)
+
+    held_adjusted_cases(run)
     return run
+
+
+def held_adjusted_cases(run):
+    # The program reaches ready_low once the first map's last beat is accepted. The next configuration,
+    # with the other reading of its count, is committed about 2,320 cycles later while the selector still
+    # picks, and its map streams in while site_ready holds every record of the first map.
+    terrain, config = busy_map(run.rng)
+    before = len(run._records())
+    run.ready(256)
+    for first, second in ((0, 3), (5, 10)):
+        run.config(with_count(config, first))
+        run.map(terrain)
+        run.ready_low(5000)
+        run.config(with_count(config, second))
+        run.map(terrain)
+    records = run._records()[before:]
+    assert adjusted_flags(records) == [1] * 8 + [0] * 3 + [0] * 5 + [1] * 8
 
 
 def run_error_cause():
@@ -772,7 +871,32 @@ def run_reset_a():
 
     run.map(random_terrain(rng), fault_beat=0, configured=False)
     random_map(run)
+
+    adjusted_reset_cases(run)
     return run
+
+
+def adjusted_reset_cases(run):
+    terrain, config = busy_map(run.rng)
+
+    # reset at the fourth record of a map whose count of 0 gave eight picks
+    count = len(run._records()) + 3
+    run.config(with_count(config, 0))
+    run.map(terrain)
+    run.reset(cycles=8, trigger=RESET_MID_RECORD, count=count)
+    run.segment()
+
+    # reset in the ingest of a map with a count above 8
+    run.config(with_count(config, 12))
+    run.map(terrain, reset_after=1200)
+    run.segment()
+
+    # after reset the flag follows the new configuration alone
+    run.config(with_count(config, 3))
+    run.map(terrain)
+    run.config(with_count(config, 0))
+    run.map(terrain)
+    assert adjusted_flags(run._records()) == [0] * 3 + [1] * 8
 
 
 def run_reset_b():

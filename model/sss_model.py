@@ -268,8 +268,18 @@ def candidates(score, variant=None):
     return winners[:LIST_SIZE]
 
 
+# From release 2.2 a site count of 0 asks for eight picks, as any count above 8 does, and every site and
+# no-site record of such a map has the adjusted bit set.
+def pick_limit(site_count):
+    return MAX_PICKS if site_count == 0 else min(site_count, MAX_PICKS)
+
+
+def count_adjusted(site_count):
+    return int(site_count == 0 or site_count > MAX_PICKS)
+
+
 def picks(candidate_list, config):
-    count = min(config.site_count, MAX_PICKS)
+    count = pick_limit(config.site_count)
     radius_squared = config.exclusion_radius * config.exclusion_radius
     remaining = list(candidate_list)
     chosen = []
@@ -298,15 +308,15 @@ def map_sites(elevation, config, variant=None):
 
 
 # RECORDS
-def record(row=0, col=0, score=0, pick=0, last=0, no_site=0, error=0, sequence=0, cause=0):
+def record(row=0, col=0, score=0, pick=0, last=0, no_site=0, error=0, adjusted=0, sequence=0, cause=0):
     return (row | (col << 8) | (score << 16) | (pick << 24) | (last << 32) | (no_site << 33)
-            | (error << 34) | ((sequence & 0xFF) << 40) | (cause << 48))
+            | (error << 34) | (adjusted << 35) | ((sequence & 0xFF) << 40) | (cause << 48))
 
 
-def outcome_records(sites, sequence):
+def outcome_records(sites, sequence, adjusted=0):
     if not sites:
-        return [record(last=1, no_site=1, sequence=sequence)]
-    return [record(row, col, score, pick, last=int(i == len(sites) - 1), sequence=sequence)
+        return [record(last=1, no_site=1, adjusted=adjusted, sequence=sequence)]
+    return [record(row, col, score, pick, last=int(i == len(sites) - 1), adjusted=adjusted, sequence=sequence)
             for i, (row, col, score, pick) in enumerate(sites)]
 
 
@@ -379,7 +389,8 @@ def stream_records(packets, variant=None):
             if cause:
                 records += [record(last=1, error=1, sequence=sequence, cause=cause)]
             else:
-                records += outcome_records(map_sites(packet.elevation, map_config, variant), sequence)
+                records += outcome_records(map_sites(packet.elevation, map_config, variant), sequence,
+                                           count_adjusted(map_config.site_count))
         sequence += 1
     return records
 
@@ -485,9 +496,18 @@ def self_check(variant, seed, trials):
     if len(sites) != 8:
         failures.append("flat map: %d sites, expected 8" % len(sites))
 
+    # picks by site count
+    for site_count, want in ((0, 8), (1, 1), (7, 7), (8, 8), (9, 8), (15, 8)):
+        config = bunching_config()
+        config.site_count = site_count
+        got = len(map_sites(flat_map(), config, variant))
+        if got != want:
+            failures.append("flat map: %d sites for site count %d, expected %d" % (got, site_count, want))
+
     # record fields
-    word = record(row=127, col=127, score=255, pick=7, last=1, no_site=1, error=1, sequence=300, cause=7)
-    if word != 0x72C0707FF7F7F:
+    word = record(row=127, col=127, score=255, pick=7, last=1, no_site=1, error=1, adjusted=1, sequence=300,
+                  cause=7)
+    if word != 0x72C0F07FF7F7F:
         failures.append("record layout 0x%x" % word)
 
     # error causes, with the beats that break two rules
@@ -509,6 +529,19 @@ def self_check(variant, seed, trials):
             record(last=1, error=1, sequence=3, cause=MAP_UNCONFIGURED)]
     if stream_records(stream, variant) != want:
         failures.append("error records of a short stream differ")
+
+    # adjusted bit in site, no-site and error records
+    def config_packet(site_count, safety=9, flags=((1, 0), (1, 1))):
+        return Packet(list(flags), config_beats=Config(site_count=site_count, safety=[safety] * 16).beats())
+
+    stream = [config_packet(0), Packet(map_flags(MAP_BEATS), elevation=flat_map()),
+              config_packet(9), Packet(map_flags(MAP_BEATS, user_beat=7), elevation=flat_map()),
+              config_packet(5), config_packet(0, flags=((1, 0), (0, 1))),
+              Packet(map_flags(MAP_BEATS), elevation=flat_map()),
+              config_packet(0, safety=0), Packet(map_flags(MAP_BEATS), elevation=flat_map())]
+    flags = [(word >> 35 & 1, word >> 33 & 1, word >> 34 & 1) for word in stream_records(stream, variant)]
+    if flags != [(1, 0, 0)] * 8 + [(0, 0, 1)] * 2 + [(0, 0, 0)] * 5 + [(1, 1, 0)]:
+        failures.append("adjusted, no_site and error bits of a short stream: %s" % flags)
 
     return failures
 

@@ -7,6 +7,7 @@ module sss_record_output (
 
   input  wire        selector_valid,
   input  wire [26:0] selector_record,  // {last, no_site, pick, score, row, col}
+  input  wire        pick_adjusted,
   input  wire        selector_busy,
   output wire        selector_accept,
   input  wire        error_pending,
@@ -25,6 +26,7 @@ module sss_record_output (
   reg       last;
   reg       no_site;
   reg       error;
+  reg       adjusted;
   reg [2:0] cause;
   reg [7:0] sequence_number;
 
@@ -79,6 +81,15 @@ module sss_record_output (
     end
   end
 
+  // Reset, unlike the fields above, since the spare flop that holds it in the
+  // metal-only ECO takes the logic reset, and equivalence compares resets.
+  always @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n)
+      adjusted <= 1'b0;
+    else
+      adjusted <= selector_accept & pick_adjusted;
+  end
+
   // SEQUENCE NUMBER
   // Counts outcomes. The field of a record is the count before its own outcome.
   wire outcome_end = load & (selector_accept ? selector_record[26] : 1'b1);
@@ -103,6 +114,6 @@ module sss_record_output (
     end
   end
 
-  assign site_data = {13'd0, cause, record_sequence, 5'd0, error, no_site, last, 5'd0, pick, score, 1'b0, col, 1'b0, row};
+  assign site_data = {13'd0, cause, record_sequence, 4'd0, adjusted, error, no_site, last, 5'd0, pick, score, 1'b0, col, 1'b0, row};
 
 endmodule

@@ -18,6 +18,7 @@ module sss_selector (
 
   output reg         record_valid,
   output reg  [26:0] record,         // {last, no_site, pick, score, row, col}
+  output reg         pick_adjusted,  // site count 0 or above 8
   input  wire        record_accept,
   output wire        busy
 );
@@ -186,9 +187,21 @@ module sss_selector (
     .gated_clk   (fields_clk)
   );
 
+  // A site count of 0 asks for eight picks, as every count above 8 does.
+  wire count_in_range = (site_count_in != 4'd0) & (site_count_in <= 4'd8);
+
   always @(posedge fields_clk) begin
     divert_coef <= divert_coef_in;
-    pick_limit <= (site_count_in > 4'd8) ? 4'd8 : site_count_in;
+    pick_limit <= count_in_range ? site_count_in : 4'd8;
+  end
+
+  // Reset, unlike the other fields, since the spare flop that holds it in the
+  // metal-only ECO takes the logic reset, and equivalence compares resets.
+  always @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n)
+      pick_adjusted <= 1'b0;
+    else
+      pick_adjusted <= ~count_in_range;
   end
 
   // EXCLUSION RADIUS SQUARE
@@ -236,15 +249,8 @@ module sss_selector (
           if (insert)
             insert_count <= insert_count + 7'd1;
           if (all_inserted) begin
-            if (pick_limit == 4'd0) begin
-              if (record_free) begin
-                record_valid <= 1'b1;
-                state <= STATE_IDLE;
-              end
-            end else begin
-              state <= STATE_SELECT;
-              phase_count <= 4'd0;
-            end
+            state <= STATE_SELECT;
+            phase_count <= 4'd0;
           end
         end
         STATE_SELECT: begin
@@ -305,11 +311,10 @@ module sss_selector (
 
   wire decide_record = (state == STATE_DECIDE) & decide_go & (held_valid | ~found);
   wire flush_record = (state == STATE_FLUSH) & record_free;
-  wire empty_record = (state == STATE_COLLECT) & all_inserted & (pick_limit == 4'd0) & record_free;
 
   sss_clock_gate u_gate_record (
     .clk         (clk),
-    .enable      (decide_record | flush_record | empty_record),
+    .enable      (decide_record | flush_record),
     .test_enable (scan_en),
     .gated_clk   (record_clk)
   );

@@ -221,6 +221,7 @@ module sss_top (
   wire        selector_record_valid;
   wire [26:0] selector_record;
   wire        selector_accept;
+  wire        pick_adjusted;
 
   sss_selector u_selector (
     .clk                 (clk),
@@ -237,6 +238,7 @@ module sss_top (
     .score_high          (score_high),
     .record_valid        (selector_record_valid),
     .record              (selector_record),
+    .pick_adjusted       (pick_adjusted),
     .record_accept       (selector_accept),
     .busy                (selector_busy)
   );
@@ -248,6 +250,7 @@ module sss_top (
     .scan_en         (scan_en),
     .selector_valid  (selector_record_valid),
     .selector_record (selector_record),
+    .pick_adjusted   (pick_adjusted),
     .selector_busy   (selector_busy),
     .selector_accept (selector_accept),
     .error_pending   (error_pending),

@@ -85,3 +85,7 @@ max = 2600
 [[goal]]
 figure = "die_area_um2"               # outline at RTL freeze: 3553.92 x 1776.60 um, 2:1
 max = 6314000
+
+[[goal]]
+figure = "power_mw"                   # release 3.0: typical corner, workload run, four tiles included
+max = 140.0

@@ -23,6 +23,7 @@ module sss_tb;
 
   localparam logic [63:0] SEGMENT_END = 64'h8000_0000_0000_0000;
   localparam logic [63:0] FILE_END = 64'hC000_0000_0000_0000;
+  localparam logic [63:0] RECORD_UNUSED = 64'hFFF8_00F0_F800_8080;
 
   localparam int MAP_BEATS = 2048;
   localparam int INGEST_BOUND = 2048;
@@ -136,8 +137,8 @@ module sss_tb;
   endfunction
 
   function automatic string describe(input logic [63:0] word);
-    return $sformatf("row %0d col %0d score %0d pick %0d last %0d no_site %0d error %0d seq %0d cause %0d (%016h)",
-                     word[6:0], word[14:8], word[23:16], word[26:24], word[32], word[33], word[34],
+    return $sformatf("row %0d col %0d score %0d pick %0d last %0d no_site %0d error %0d adjusted %0d seq %0d cause %0d (%016h)",
+                     word[6:0], word[14:8], word[23:16], word[26:24], word[32], word[33], word[34], word[35],
                      word[47:40], word[50:48], word);
   endfunction
 
@@ -363,9 +364,12 @@ module sss_tb;
   int packet_cause;                     // code of the first faulty beat, 0 while none
   int packet_beat;
   bit config_held;
+  logic [3:0] staged_count;             // site_count of a configuration's first beat
+  logic [3:0] held_count;               // site_count of the configuration in force
   int outcomes_started;
   int outcomes_done;
   logic [2:0] parsed_cause [0:255];     // by sequence number
+  logic parsed_adjusted [0:255];        // by sequence number
 
   // input register
   bit held_full;
@@ -419,7 +423,7 @@ module sss_tb;
   endtask
 
   // Classify an accepted beat by the packet rules, and note what its take will start.
-  task automatic accept_beat(input bit user, input bit last, input int unsigned at);
+  task automatic accept_beat(input bit user, input bit last, input logic [3:0] site_count, input int unsigned at);
     take_t take;
     take = TAKE_PLAIN;
     if (!in_packet) begin
@@ -430,15 +434,18 @@ module sss_tb;
       if (!user) begin
         if (!config_held)
           mark_cause(4);
-        config_held = 1'b0;
         held_outcome = outcomes_started;
         outcomes_started++;
+        parsed_adjusted[held_outcome % 256] = config_held && (held_count == 4'd0 || held_count > 4'd8);
+        config_held = 1'b0;
       end
     end else begin
       packet_beat++;
     end
 
     if (packet_config) begin
+      if (packet_beat == 0)
+        staged_count = site_count;
       if (packet_beat == 0 && !last)
         take = TAKE_CONFIG_FIRST;
       if (packet_beat == 0 && last)
@@ -466,6 +473,7 @@ module sss_tb;
       in_packet = 1'b0;
       if (packet_config && packet_cause == 0) begin
         config_held = 1'b1;
+        held_count = staged_count;
       end else if (packet_cause != 0) begin
         take = TAKE_ERROR;
         if (packet_config) begin
@@ -473,6 +481,7 @@ module sss_tb;
           outcomes_started++;
         end
         parsed_cause[held_outcome % 256] = packet_cause[2:0];
+        parsed_adjusted[held_outcome % 256] = 1'b0;
       end else begin
         take = TAKE_MAP_END;
       end
@@ -577,6 +586,11 @@ module sss_tb;
         if (site_data[34] === 1'b1 && site_data[50:48] !== parsed_cause[site_data[47:40]])
           fail($sformatf("error record with cause %0d, the packet seen at the port gives %0d", site_data[50:48],
                          parsed_cause[site_data[47:40]]));
+        if (site_data[35] !== parsed_adjusted[site_data[47:40]])
+          fail($sformatf("record with adjusted %b, the configuration seen at the port gives %b: %s", site_data[35],
+                         parsed_adjusted[site_data[47:40]], describe(site_data)));
+        if ((site_data & RECORD_UNUSED) !== 64'd0)
+          fail($sformatf("record sets bits outside its fields: %s", describe(site_data)));
         if (expected[pointer][32] && !expected[pointer][34] && last_beat_queue.size() > 0) begin
           if (int'(monitor_edge - last_beat_queue[0]) > latency_worst)
             latency_worst = int'(monitor_edge - last_beat_queue[0]);
@@ -619,7 +633,7 @@ module sss_tb;
       endcase
     end
     if (accepted && rst_n)
-      accept_beat(s_axis_tuser, s_axis_tlast, monitor_edge);
+      accept_beat(s_axis_tuser, s_axis_tlast, s_axis_tdata[75:72], monitor_edge);
     if (!rst_n && low_count >= 2)
       clear_stream_state();
 

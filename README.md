@@ -4,7 +4,9 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 
 ![Placed top of release 2.1 (run clean_15), which release 2.2 keeps: four tiles, four SRAMs, the ingest at the west edge, the selector in the east region, and the spare groups as small green squares](runs/clean_15_top.png)
 
-**Release 2.2 is signed off.** It changes the top's function in the metal of release 2.1's routed top (ECO 3): a `site_count` of 0 now gives eight picks, as 8 and above do, and `site_data` bit 35 (`adjusted`) marks every site and no-site record of a map whose `site_count` was 0 or above 8. The change is mapped by hand onto 17 cells of two spare groups (`eco/eco3_mapping.txt`), and only Metal1, Via1, Metal2, Via2 and Metal3 of the top change. No cell is added, removed, moved or resized, the tile is release 2.1's, and ports, pins, outline and cycle counts are unchanged. Its release run `clean_16` (commit c8f57ab: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 147 minutes, exit status 0) rebuilt release 2.1 byte for byte, ran ECO 3 on its top, and gave SIGNOFF PASS at `sss_tile` (28 checks), `sss_top` (30) and `sss_top_eco3` (31, with `[frozen]` holding Via3 to TopMetal1, the pins, the outline and every base layer). `signoff run --release` then passed on all three (29, 31 and 32 checks). Every one of the project's own checks passed on both releases, and both hand-offs were read back and judged at the slow, typical and fast corners; release 2.2's lists the five changed masks from a layer-by-layer comparison of the two top GDS files. `signoff/pending` is empty. The specification's section "Metal-only ECO 3 (release 2.2)" gives the change and its mapping, and runs/clean_16_release22.rst the release run.
+**Release 3.0 is in progress and not signed off.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels will be built again from that RTL, aiming at lower power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Release 3.0 has no figures yet, so the figures below are those of releases 2.2 and 2.1. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
+
+**Release 2.2 is signed off.** It changes the top's function in the metal of release 2.1's routed top (ECO 3): a `site_count` of 0 gives eight picks, as 8 and above do, and `site_data` bit 35 (`adjusted`) marks every site and no-site record of a map whose `site_count` was 0 or above 8. The change is mapped by hand onto 17 cells of two spare groups, and only Metal1, Via1, Metal2, Via2 and Metal3 of the top change. No cell is added, removed, moved or resized, the tile is release 2.1's, and ports, pins, outline and cycle counts are unchanged. Its release run `clean_16` (commit c8f57ab: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 147 minutes, exit status 0) rebuilt release 2.1 byte for byte, ran ECO 3 on its top, and gave SIGNOFF PASS at `sss_tile` (28 checks), `sss_top` (30) and `sss_top_eco3` (31, with `[frozen]` holding Via3 to TopMetal1, the pins, the outline and every base layer). `signoff run --release` then passed on all three (29, 31 and 32 checks). Every one of the project's own checks passed on both releases, and both hand-offs were read back and judged at the slow, typical and fast corners; release 2.2's lists the five changed masks from a layer-by-layer comparison of the two top GDS files. `signoff/pending` was empty. The mapping table and the ECO's scripts are at commit c8f57ab, and runs/clean_16_release22.rst is the release run.
 
 Release 2.1 (run clean_15, commit f1e8187, and again in clean_16) remains signed off without the change, release 2.0 (run clean_13, commit a6c0cbf) without spare cells, and release 1.3 (run clean_06, commit 528756e) at 115 MHz.
 
@@ -42,20 +44,23 @@ Release 2.2's figures are from run `clean_16` (runs/clean_16_release22.rst), rel
 
 Open, and not covered by the table:
 
-- `site_data[35]` has a spare `sg13g2_buf_4` between its register and the pin. The plan had the register's Q on the pin, and sign-off's electrical check failed on that (every switching output needs a buffer at its port, as every other output has). The buffer is the port's buffer, not a timing fix.
-- The limit-zero net is held low by the tie cell that held `site_data[35]` low, not by a spare group's tie-low as planned, because sign-off counts a cell left with no connection as removed (run eco3_02).
-- `pick_adjusted` crosses from the bay beside the selector's fields register to the east region on one 2.7 mm net on Metal2 and Metal3, driven by a spare `sg13g2_buf_4`. It has 5.3 ns of setup slack.
-- The ECO holds every other net as special wiring during its route, drawn from each wire's segments, vias and patches. A shape that this drawing misses could let a new wire come too close to an old one; sign-off's DRC and routing checks found nothing.
-- The bench of the patched copy misses two hand-made mutants, both a lost reset of a new register (`pick_adjusted` is reloaded at every take before use, and `adjusted` is defined at the port only while `site_valid` is high). Sign-off's equivalence check compares resets and covers them.
-- The top's worst hold path is still at `s_axis_tready`, +0.055 ns at the fast corner, as in release 2.1. The ECO of release 2.1 reads that hold about 0.09 ns lower than sign-off, most likely because it times both corners in one session; ECO 3 times its pins one corner a session and does no repair.
+- The bench misses two hand-made mutants, both a lost reset of a register that ECO 3 added (`pick_adjusted` is reloaded at every take before use, and `adjusted` is defined at the port only while `site_valid` is high). In release 2.2 sign-off's equivalence check covered them against the metal netlist, whose spare flops take the reset. Release 3.0's netlist is synthesized from the RTL itself, so that check no longer covers them.
+- The top's worst hold path is still at `s_axis_tready`, +0.055 ns at the fast corner, as in release 2.1. The top's post-route ECO reads that hold about 0.09 ns lower than sign-off, most likely because it times both corners in one session.
 - The tile's worst setup path has +0.149 ns and its clock pin slew is 147.7 ps against 150 ps. Both are met.
 - The spare groups stand on a grid that follows the distance rule, so the bays hold groups in rows with little logic around them.
-- Detailed routing repeats at one thread count for one input: release 2.1's files in clean_16 are those of clean_15, and clean_16's ECO top is that of run eco3_03.
+- Detailed routing repeats at one thread count for one input: release 2.1's files in clean_16 are those of clean_15.
 - The timing views' check arcs are single values that do not follow the input transition, and the earliest clock-to-output arcs are written under `clk` and `!clk` conditions, which another timer may read as one arc.
 
 ## Releases
 
-- **2.2**: run `clean_16` at commit c8f57ab, `sss_tile`, `sss_top` and `sss_top_eco3` signed off, `--release` passed on all three; ECO 3 on release 2.1's routed top. Runs eco3_01 to eco3_03 made the mapping (runs/eco3_01_route.rst, runs/eco3_02_remap.rst). The commits after c8f57ab change documents, records and the text of `make help`, and move the mapping table's parsing in the floorplan check and the spare list into one shared procedure (4dea8a8), which gave the same results on clean_16's databases.
+- **3.0**: in progress. ECO 3 in the RTL, and power recovery.
+- **2.2**: run `clean_16` at commit c8f57ab, `sss_tile`, `sss_top` and `sss_top_eco3` signed off, `--release` passed on all three; ECO 3 on release 2.1's routed top. Runs eco3_01 to eco3_03 made the mapping (runs/eco3_01_route.rst, runs/eco3_02_remap.rst). The commits after c8f57ab change documents, records and the text of `make help`, and move the mapping table's parsing in the floorplan check and the spare list into one shared procedure (4dea8a8), which gave the same results on clean_16's databases. Open at its release:
+  - `site_data[35]` has a spare `sg13g2_buf_4` between its register and the pin. The plan had the register's Q on the pin, and sign-off's electrical check failed on that (every switching output needs a buffer at its port, as every other output has). The buffer is the port's buffer, not a timing fix.
+  - The limit-zero net is held low by the tie cell that held `site_data[35]` low, not by a spare group's tie-low as planned, because sign-off counts a cell left with no connection as removed (run eco3_02).
+  - `pick_adjusted` crosses from the bay beside the selector's fields register to the east region on one 2.7 mm net on Metal2 and Metal3, driven by a spare `sg13g2_buf_4`. It has 5.3 ns of setup slack.
+  - The ECO holds every other net as special wiring during its route, drawn from each wire's segments, vias and patches. A shape that this drawing misses could let a new wire come too close to an old one. Sign-off's DRC and routing checks found nothing.
+  - ECO 3 timed its edited pins one corner a session, as sign-off does, and made no timing repair.
+  - Detailed routing repeated for the ECO too: clean_16's ECO top is that of run eco3_03, which ran the final mapping on clean_15's top.
 - **2.1**: run `clean_15` at commit f1e8187, both levels signed off, `--release` passed on both; release 2.0 with spare groups in both levels, and the top's ECO padding the `s_axis_tready` register's clock for the port's hold. Run `clean_14` (commit b464278) was its first release run (runs/clean_14_release21.rst).
 - **2.0**: run `clean_13` at commit a6c0cbf, both levels signed off, `--release` passed on both; the 125 MHz grade of release 1.3, built from synthesis on with Liberty 0.1.4. Run `clean_11` (commit 40e1d00) was its first release run, with the top not signed off (one clock pin's slew). What changed for the grade is in the specification, section "125 MHz grade (release 2.0)", and in the integration notes, section "Changes from release 1.3".
 - **1.3**: run `clean_06` at commit 528756e. Release 1.2 with ECO 2, which signed both levels off with Liberty 0.1.4.
@@ -65,7 +70,17 @@ Open, and not covered by the table:
 
 ## Rebuilding releases 2.2 and 2.1
 
-In a fresh clone of this line (commit c8f57ab or later) with an empty build folder, on a machine with the locked files of releases 2.0 to 2.2 installed (they are the same), `make signoff SIGNOFF_FLAGS=--record` at the default 8 threads builds release 2.1 at both levels and then ECO 3, and must exit with status 0. `git diff --exit-code runs/signoff.csv` must then find the figures of run clean_16 unchanged. Release 2.1's hand-off is `build/handoff`, release 2.2's `build/handoff-2.2`. The final netlists and DEF files were:
+Releases 2.1 and 2.2 are built from their release commit, c8f57ab. That commit holds everything that this line no longer carries: release 2.1's RTL, model, testbench and cases, the ECO 3 patches and stages in `eco/`, the sign-off configuration of `sss_top_eco3`, the mask comparison, and the `make` targets that chain them. Sign-off's `lock` check compares a checkout with the locked files of the machine it runs on, which for this line are those of release 3.0. The rebuild must therefore run on a machine whose locked files are those of releases 2.0 to 2.2 (they are the same) or where none are installed, so that `lock` passes or reads not applicable.
+
+In a fresh clone with an empty build folder:
+
+    git clone <repository> sss-release-2.2
+    cd sss-release-2.2
+    git checkout c8f57ab
+    make signoff SIGNOFF_FLAGS=--record
+    git diff --exit-code 7b0b396 -- runs/signoff.csv
+
+Leave `NUM_CORES` and `TOP_CORES` at their default of 8. At that commit `make signoff` builds release 2.1 at both levels and then ECO 3, and must exit with status 0. The rows of `sss_top_eco3` were committed after c8f57ab, so the `git diff` compares with 7b0b396, the commit that holds run clean_16's figures, and must find no change. In that checkout release 2.1's hand-off is `build/handoff` and release 2.2's `build/handoff-2.2`. The final netlists and DEF files were:
 
 | File | sha256 in runs clean_15 and clean_16 |
 |---|---|
@@ -80,7 +95,7 @@ Release 2.1's four files were the same in clean_15 (commit f1e8187), and the ECO
 
 ## Rebuilding release 2.0
 
-Release 2.0 is built from its release commit, a6c0cbf, whose flow places no spare cells. Its locked files are those of release 2.1, so `lock` passes there too. In a fresh clone with an empty build folder:
+Release 2.0 is built from its release commit, a6c0cbf, whose flow places no spare cells. Its locked files are those of releases 2.1 and 2.2, so it runs on the same kind of machine as their rebuild, where `lock` passes or reads not applicable. In a fresh clone with an empty build folder:
 
     git clone <repository> sss-release-2.0
     cd sss-release-2.0
@@ -101,7 +116,7 @@ Then run `signoff run -j 4 signoff/LEVEL.toml --release --out build/signoff-rele
 
 ## Rebuilding releases 1.1 to 1.3
 
-Releases 1.1, 1.2 and 1.3 are built from their release commit, e7cb853. That commit holds everything that this line no longer carries: release 1.1's frozen RTL, the ECO 1 patch and the ECO 2 stages in `eco/`, the sign-off configurations of both ECOs, and the `make` targets that chain them. It also holds its own copy of the locked limits, testbench and cases, with the clock at 8.695 ns. Sign-off's `lock` check compares a checkout with the locked files of the machine it runs on, which for this line are those of releases 2.0 and 2.1. The rebuild must therefore run where no locked files are installed, so that `lock` reads not applicable, as it did in run clean_01.
+Releases 1.1, 1.2 and 1.3 are built from their release commit, e7cb853. That commit holds everything that this line no longer carries: release 1.1's frozen RTL, the ECO 1 patch and the ECO 2 stages in `eco/`, the sign-off configurations of both ECOs, and the `make` targets that chain them. It also holds its own copy of the locked limits, testbench and cases, with the clock at 8.695 ns. Sign-off's `lock` check compares a checkout with the locked files of the machine it runs on, which for this line are those of release 3.0. The rebuild must therefore run where no locked files are installed, so that `lock` reads not applicable, as it did in run clean_01.
 
 In a fresh clone with an empty build folder:
 
@@ -146,19 +161,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top) and on `sss_top_eco3`'s patched copy (bench, coverage and mutants), the tile through global placement with its placed check, `signoff run --early` on both levels, the top through detailed placement, and the floorplan check of both levels, spare groups included, with its failing cases (a misplaced pin, a missing spare group), all in `build/ci` and `build/signoff-ci`.
+It runs `signoff run` on both levels (lock, design and bench, and coverage and mutants at the top), the tile through global placement with its placed check, `signoff run --early` on both levels, the top through detailed placement, and the floorplan check of both levels, spare groups included, with its failing cases (a misplaced pin, a missing spare group), all in `build/ci` and `build/signoff-ci`.
 
     make signoff SIGNOFF_FLAGS=--record
 
-rebuilds both levels of release 2.1 from the checkout to GDS at 8 threads (`NUM_CORES` and `TOP_CORES`), writes the tile's timing views one corner a session, and then runs the top's flow, ECO 3 on the top's final database (`make eco3-synth eco3`), `signoff run` on `sss_tile`, `sss_top` and `sss_top_eco3`, the project's own checks (`make checks`: four-state simulation, window file share, scan shift, clock reports of both levels, flat timing; `make eco3-checks`: the same on the ECO top and its patched RTL, with the floorplan check of the used spares), `make handoff` (release 2.1) and `make handoff-2.2`. A failed check is noted in `build/failed` and stops no other stage, and the target fails at the end if any did. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
+rebuilds both levels from the checkout to GDS at 8 threads (`NUM_CORES` and `TOP_CORES`), writes the tile's timing views one corner a session, and then runs the top's flow, `signoff run` on `sss_tile` and `sss_top`, the project's own checks (`make checks`: four-state simulation, window file share, scan shift, clock reports of both levels, flat timing) and `make handoff`. A failed check is noted in `build/failed` and stops no other stage, and the target fails at the end if any did. `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, against which later runs' record checks compare.
 
     make handoff
 
-writes, for each level, GDS, abstract LEF with antenna areas, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF at the three corners, SDC for each mode, the scan chain file and the spare-cell list into `build/handoff`, reads every view back once (`make handoff-check`), and times each level's Liberty views against its netlist and SPEF at every port (`make view-accuracy`). `make handoff-2.2` does the same for release 2.2 in `build/handoff-2.2`, with the top's views from the ECO database, the used spare cells marked in the top's spare list, and `sss_top_masks.txt`, the masks that differ from release 2.1's top GDS. `make help` lists the main targets, and `eco/eco3.mk` holds those of ECO 3.
+writes, for each level, GDS, abstract LEF with antenna areas, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF at the three corners, SDC for each mode, the scan chain file and the spare-cell list into `build/handoff`, reads every view back once (`make handoff-check`), and times each level's Liberty views against its netlist and SPEF at every port (`make view-accuracy`). `make help` lists the main targets.
 
 ## Documents
 
-- `doc/spec.rst`: the specification (function, microarchitecture, size, changes to the plan, releases, the 125 MHz grade), with its chapters `doc/tile_mask.rst`, `doc/tile_distance.rst`, `doc/top.rst`, `doc/floorplan.rst` and `doc/flow.rst`.
+- `doc/spec.rst`: the specification (function, microarchitecture, size, changes to the plan, releases, the 125 MHz grade, spare cells, power recovery), with its chapters `doc/tile_mask.rst`, `doc/tile_distance.rst`, `doc/top.rst`, `doc/floorplan.rst` and `doc/flow.rst`.
 - `doc/interface.rst`: everything seen at the ports. `doc/integration.rst`: the integration notes for the chip team.
 - `doc/design_review.rst`: the review findings, their fixes and the tests or runs that cover them.
 - `doc/verification.rst`, `doc/checks.rst`, `doc/scan.rst`: testbench, own checks, scan.
