@@ -17,6 +17,7 @@ help:
 	@echo "sign-off: signoff build-all signoff-tile signoff-top checks (xcheck window-share scan-shift"
 	@echo "          tile-clock top-clock flat-timing) flat-timing-fails"
 	@echo "hand-off: handoff handoff-check handoff-check-fails view-accuracy view-accuracy-fails"
+	@echo "          lef-pins lef-pins-fails"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 
 # GDS DATES
@@ -286,6 +287,7 @@ handoff: top-abstract
 	ls -l $(HANDOFF)/sss_tile $(HANDOFF)/sss_top
 	status=0; \
 	$(MAKE) handoff-check || status=1; \
+	$(MAKE) lef-pins || status=1; \
 	$(MAKE) view-accuracy || status=1; \
 	exit $$status
 
@@ -386,6 +388,36 @@ view-accuracy-fails:
 	  $(VIEW_ACCURACY) > $(VIEW_ACCURACY_BAD)/missing.log 2>&1
 	grep -q "^FAIL sss_tile fast: netlist: missing .*sss_tile_fast.spef" $(VIEW_ACCURACY_BAD)/missing.log
 	@echo "view_accuracy.py rejects a slow view given as the fast one, a fast view given as the typical one, an optimistic hold arc and a missing SPEF, as it must"
+
+# RELEASE 2.2 PINS
+# The chip takes release 3.0 in place of release 2.2 with no change, so the hand-off LEF of both
+# levels must keep release 2.2's SIZE and every pin's name, direction, use, layer and rectangle,
+# supply pins included (the specification, section "Power recovery (release 3.0)"). The two lists
+# were written by lef_pins.py list from the LEF files of release 2.2's hand-off in run clean_16.
+LEF_PINS = python3 $(CURDIR)/scripts/lef_pins.py
+LEF_PINS_BAD = $(BUILD)/lef_pins_bad
+
+.PHONY: lef-pins lef-pins-fails
+lef-pins:
+	status=0; \
+	for level in sss_tile sss_top; do \
+	  $(LEF_PINS) check $(HANDOFF)/$$level/$$level.lef flow/$$level/release_2_2_pins.txt || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the tile's LEF with east_in[0] one Metal3 track (0.42 um) higher on the east edge, and
+# one with the tile a row (3.78 um) taller.
+lef-pins-fails:
+	rm -rf $(LEF_PINS_BAD)
+	mkdir -p $(LEF_PINS_BAD)
+	awk '/^  PIN east_in\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 = sprintf("%.3f", $$3 + 0.42); $$5 = sprintf("%.3f", $$5 + 0.42) } \
+	  /^  END east_in\[0\]$$/ { pin = 0 } { print }' $(HANDOFF)/sss_tile/sss_tile.lef > $(LEF_PINS_BAD)/moved_pin.lef
+	! $(LEF_PINS) check $(LEF_PINS_BAD)/moved_pin.lef flow/sss_tile/release_2_2_pins.txt > $(LEF_PINS_BAD)/moved_pin.log 2>&1
+	grep -q "^FAIL moved_shape east_in\[0\] Metal3 " $(LEF_PINS_BAD)/moved_pin.log
+	awk '$$1 == "SIZE" { $$4 = sprintf("%.3f", $$4 + 3.78) } { print }' $(HANDOFF)/sss_tile/sss_tile.lef > $(LEF_PINS_BAD)/size.lef
+	! $(LEF_PINS) check $(LEF_PINS_BAD)/size.lef flow/sss_tile/release_2_2_pins.txt > $(LEF_PINS_BAD)/size.log 2>&1
+	grep -q "^FAIL size_changed " $(LEF_PINS_BAD)/size.log
+	@echo "lef_pins.py rejects a signal pin moved by one track and a changed SIZE, as it must"
 
 # PROJECT CHECKS
 # Checks that the sign-off command does not make (CSARDAS-SSS project checks; Scan).
