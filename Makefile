@@ -18,6 +18,7 @@ help:
 	@echo "          tile-clock top-clock flat-timing) flat-timing-fails"
 	@echo "hand-off: handoff handoff-check handoff-check-fails view-accuracy view-accuracy-fails"
 	@echo "          lef-pins lef-pins-fails"
+	@echo "power:    power-report (power-strips power-breakdown) power-breakdown-fails"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 
 # GDS DATES
@@ -194,7 +195,7 @@ signoff:
 # A stage that builds a database stops the stages that need it when it fails. A check only records
 # its failure. ORFS is always called with -j 1 within a stage, since its steps are not safe to run
 # in parallel.
-SIGNOFF_STAGES := stage-signoff-tile stage-signoff-top stage-checks
+SIGNOFF_STAGES := stage-signoff-tile stage-signoff-top stage-checks stage-power
 .PHONY: signoff-stages $(SIGNOFF_STAGES) stage-top-final
 signoff-stages: $(SIGNOFF_STAGES)
 
@@ -222,6 +223,9 @@ stage-signoff-top: stage-top-final stage-signoff-tile
 # The flat timing reads the netlists and SPEF files of both sign-off runs.
 stage-checks: stage-signoff-tile stage-signoff-top
 	$(call check_stage,checks)
+
+stage-power: stage-signoff-tile stage-signoff-top
+	$(call check_stage,power-report)
 
 build-all:
 	$(MAKE) tile-final
@@ -418,6 +422,37 @@ lef-pins-fails:
 	! $(LEF_PINS) check $(LEF_PINS_BAD)/size.lef flow/sss_tile/release_2_2_pins.txt > $(LEF_PINS_BAD)/size.log 2>&1
 	grep -q "^FAIL size_changed " $(LEF_PINS_BAD)/size.log
 	@echo "lef_pins.py rejects a signal pin moved by one track and a changed SIZE, as it must"
+
+# POWER
+# Sign-off's power check of the tile once for each strip, and of the top with every tile at the
+# highest strip's figure (build/power_strips/strips.txt), then each level's breakdown by unit, by
+# kind of cell, by clock gate and by register group (build/power). Both need the sign-off runs.
+POWER_OUT := $(BUILD)/power
+POWER_BREAKDOWN = python3 $(CURDIR)/scripts/power_breakdown.py
+
+.PHONY: power-report power-strips power-breakdown power-breakdown-fails
+power-report:
+	status=0; \
+	$(MAKE) power-strips || status=1; \
+	$(MAKE) power-breakdown || status=1; \
+	exit $$status
+
+power-strips:
+	rm -rf $(BUILD)/power_strips
+	scripts/power_strips.sh . $(patsubst $(CURDIR)/%,%,$(BUILD))/power_strips 2
+
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	status=0; \
+	for level in sss_tile sss_top; do \
+	  $(POWER_BREAKDOWN) $(SIGNOFF_OUT)/$$level --label $$level --out $(POWER_OUT)/$$level.rst || status=1; \
+	done; \
+	exit $$status
+
+# The breakdown on copies of the tile's sign-off folder with a cut activity file, no clock
+# activity, a broken instance line and no netlist, where it must stop.
+power-breakdown-fails:
+	sh tests/cases/power_breakdown_bad.sh $(SIGNOFF_OUT)/sss_tile
 
 # PROJECT CHECKS
 # Checks that the sign-off command does not make (CSARDAS-SSS project checks; Scan).

@@ -37,7 +37,7 @@
     "inc": [
       "rtl"
     ],
-    "instance": "dut.g_strip[0].u_tile",
+    "instance": "dut.g_strip[3].u_tile",
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
