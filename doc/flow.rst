@@ -43,7 +43,24 @@ Settings common to both levels stand in ``flow/common/common.mk``, and each leve
 - After the tree, ``flow/common/cts_repair.tcl`` reads the SDC again with the tree built, repairs setup and hold, and runs ``flow/common/gate_hold.tcl``. The resizer leaves many enable pins of the clock gates alone, so that script puts a delay cell on the shortest path to each enable that misses hold, at the cell input with the most setup slack, choosing the longest of ``sg13g2_dlygate4sd3_1``, ``sd2`` and ``sd1`` that the slack pays for at the slow corner. A weak driver of an enable net with no such room is sized up first.
 - After detailed routing each level runs an ECO on the routed database (``POST_DETAIL_ROUTE_TCL``) that judges on its own extraction (OpenRCX in a session of its own, at sign-off's corner capacitance), and the changed nets are routed again with antenna repair. The tile's (``flow/common/eco_hold.tcl``) repairs hold in func and shift mode to 0.08 ns (``SSS_ECO_HOLD_MARGIN``), then setup, then slew and capacitance. The top's (``flow/sss_top/eco.tcl``) splits clock drivers with more than 8 loads or a slow edge, balances the port registers on the extraction (``flow/sss_top/port_balance.tcl``, below), repairs setup to a 0.1 ns margin (``SSS_ECO_SETUP_MARGIN``) and hold in shift and func mode to 0.15 ns. The margin was set when the tile's fast view read its clock-to-output 0.05 ns later than the tile's netlist (run ``top_07``). That error is gone since the views are written without the SDC's port loads (run ``clean_04``), and the views now carry the 5% derates in their input arcs (integration notes, section Hand-off views, and run ``views_01``). Last before each route, ``flow/common/electrical_repair.tcl`` takes the nets over a slew, capacitance or fanout limit from the extraction's violator list and sizes up or buffers their drivers (for fanout, a buffer takes the half of the loads farthest from the driver), since ``repair_design`` judges nets on its placement estimate (run ``top_07``: the selector's 18 slew and 6 capacitance misses of ``clean_01`` cleared). Each later round starts with the clock split on the extraction, extracts again if it split a driver, and only then repairs, so that the repairs see a gate twin's load on its enable net: in run ``top_08`` the split came after the repairs, and one gate twin took setup from +0.127 to -0.189 ns and left an enable buffer with 9 loads. Up to two closing rounds follow while setup, hold, slew, capacitance, fanout or a clock driver's slew reads a violation, because each routing moved the slack by up to 0.25 ns in run top_05d. Setup repair in the ECO keeps every buffer (``-skip_buffer_removal``): in the same run a removed buffer's merged net stopped the incremental router with signal 11.
 
-  The port balance judges each clock driver of a port register on the extraction, with the figures of the project's clock report: a driver whose earliest port register lies more than 0.40 ns (``SSS_PORT_OFFSET``) before the mean of the top's registers gets ``sg13g2_buf_4`` pads between it and its loads, counted at 0.08 ns each (a pad gave 0.08 to 0.10 ns on the routed tops of runs clean_11 and clean_12), as many as bring that register inside while its latest register stays within 0.40 ns after the mean and a stream register within 1.42 ns (``SSS_STREAM_LIMIT``). Only a driver whose loads are all registers is padded. A driver whose latest port register lies beyond its limit loses pads of the tree stage from the chain straight above it, while its earliest stays inside. The tree stage balances the same registers on placement parasitics, which read the stream spokes 0.2 to 0.32 ns late and the pads early, by a different amount on each spoke: in run clean_12 two stream gate clones of two registers, estimated among the latest stream registers, came earliest once routed (1.144 ns against a mean of 1.666 ns in the flow's extraction, and 0.502 ns in sign-off's port window), and ``beat_valid``, padded by eight buffers from beside the clk pin, came at 1.536 ns. On clean_12's routed database the step pads 12 gate clones with 14 buffers and takes two pads from ``beat_valid``'s chain. The 0.40 ns leaves room for the 0.02 ns by which the flow's extraction and sign-off's read the window apart (runs clean_11 and clean_12) and for the later repair rounds.
+  The port balance judges each clock driver of a port register on the extraction, with the figures of the project's clock report: a driver whose earliest port register lies more than 0.40 ns (``SSS_PORT_OFFSET``) before the mean of the top's registers gets ``sg13g2_buf_4`` pads between it and its loads, counted at 0.08 ns each (below), as many as bring that register inside while its latest register stays within 0.40 ns after the mean and a stream register within 1.42 ns (``SSS_STREAM_LIMIT``). Only a driver whose loads are all registers is padded. A driver whose latest port register lies beyond its limit loses pads of the tree stage from the chain straight above it, while its earliest stays inside. The tree stage balances the same registers on placement parasitics, which read the stream spokes 0.2 to 0.32 ns late and the pads early, by a different amount on each spoke: in run clean_12 two stream gate clones of two registers, estimated among the latest stream registers, came earliest once routed (1.144 ns against a mean of 1.666 ns in the flow's extraction, and 0.502 ns in sign-off's port window), and ``beat_valid``, padded by eight buffers from beside the clk pin, came at 1.536 ns. On clean_12's routed database the step pads 12 gate clones with 14 buffers and takes two pads from ``beat_valid``'s chain. The 0.40 ns leaves room for the 0.02 ns by which the flow's extraction and sign-off's read the window apart (runs clean_11 and clean_12) and for the later repair rounds.
+
+  The 0.08 ns is the step that one pad gives the registers below a stream gate clone. It stays a fixed figure, because a pad's own delay overstates it. The pad takes the registers' load off the clone, which then drives faster. On a scratch copy of release 2.2's routed top (run clean_16), timed at the slow corner with placement parasitics, taking out each of the 12 pads below a clone of four registers moved them by 0.080 to 0.097 ns, against 0.159 to 0.162 ns of the pad's own delay. A pad gave 0.08 to 0.10 ns on the routed tops of runs clean_11 and clean_12. Below a driver of one or two registers the step was 0.113 to 0.131 ns, so the balance can overshoot there by up to 0.05 ns a pad.
+
+  The ``s_axis_tready`` register stays out of repair, so the port balance also pads its clock until the port's hold at the fast corner reads 0.10 ns (``SSS_READY_HOLD``), while its pin stays within 2.4 ns of ``clk`` at the slow corner (``SSS_READY_LIMIT``) and the register within the stream limit. ``flow/sss_top/ready_hold.tcl`` reads the hold, the pin's arrival and the rising-edge delay of every clock pad in the design (``clock_pad_*``, ``port_pad_*``) on a copy of the database, in one session for each corner with only that corner's Liberty and scaled ECO extraction loaded and the SDC in func mode, as sign-off times it. With both corners in one session the SDC can take another reference register for the port's budget than sign-off does. A pad counts at the least delay at the fast corner and the largest at the slow corner, since the register has a clock net of its own and a pad moves it by about its own delay. At the port balance the design holds only the tree stage's pads (16 in clean_16). A session that fails, or a log without its line, stops the ECO (FLW 99). On clean_16's routed top with the ECO's final extraction:
+
+  ===================================================  =================  =================
+  Figure                                               Fast corner        Slow corner
+  ===================================================  =================  =================
+  ``s_axis_tready`` hold, one corner a session         +0.055 ns
+  ``s_axis_tready`` hold, both corners in one session  +0.045 ns
+  ``s_axis_tready`` hold, sign-off                     +0.055 ns
+  ``s_axis_tready`` pin from ``clk``                                      2.093 ns
+  Clock pad delay, rising edge, 34 pads                0.047 to 0.070 ns  0.121 to 0.204 ns
+  Step at the ready register from its pad              0.067 ns           0.180 ns
+  ===================================================  =================  =================
+
+  Sign-off read its own extraction of the same layout. In the two-corner session the port's budget came from ``u_selector/u_list/g_entry[6].held[8]``, clocked at 0.698 ns, where sign-off took ``u_selector/g_block[1].u_block/g_block[0].best_score[7]`` at 0.688 ns. The tree stage's 15 pads alone give the same least and largest delays as all 34. The step was timed with placement parasitics on a scratch copy with the pad taken out, against the pad's own 0.069 and 0.193 ns there. The measured 0.047 and 0.204 ns replace the fixed 0.04 and 0.10 ns of release 2.2.
 
 The tile's clock tree
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,8 @@
 # LIMITS
 set port_offset $::env(SSS_PORT_OFFSET)
 set stream_limit $::env(SSS_STREAM_LIMIT)
-# One sg13g2_buf_4 pad, the low end of its delay on the routed tops
+# One sg13g2_buf_4 pad's step at the registers below a gate clone at the slow corner. It is about
+# half the pad's own delay, because the clone sheds the registers' load.
 set pad_delay 0.08
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
@@ -100,20 +101,29 @@ proc port_balance_chain { inst } {
 # The s_axis_tready path stays out of repair, so its hold at the fast corner is kept by the
 # register's clock. Its driver gets pads until the hold reaches SSS_READY_HOLD, while the pin stays
 # within SSS_READY_LIMIT of the clk pin at the slow corner.
-# A path end lives only until the next path search, so each is read at once.
-set ready_setup [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max -scenes slow] 0]
-set ready_pin [get_property [lindex [get_property $ready_setup points] end] arrival]
-set ready_register [get_full_name [get_cells -of_objects [get_property $ready_setup startpoint]]]
-set ready_hold [get_property [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay min -scenes fast] 0] slack]
+# The port and the pads are read on a copy in one session a corner, as sign-off reads them,
+# because with both corners loaded the SDC can take another register for the port's budget.
+source [file join [file dirname [file normalize [info script]]] ready_hold.tcl]
+set ready_database $::env(RESULTS_DIR)/ready_hold.odb
+write_db $ready_database
+set ready_fast [ready_corner_session fast $ready_database]
+set ready_slow [ready_corner_session slow $ready_database]
+file delete $ready_database
+utl::info FLW 98 [format "%d clock pads, rising edge %.3f ns least at the fast corner, %.3f ns largest at the slow corner" \
+  [dict get $ready_fast count] [dict get $ready_fast least] [dict get $ready_slow largest]]
+
+set ready_register [dict get $ready_fast register]
+set ready_hold [dict get $ready_fast slack]
+set ready_pin [dict get $ready_slow arrival]
 set ready_driver ""
 foreach iterm [[[sta::sta_to_db_pin [dict get $clock_pin $ready_register]] getNet] getITerms] {
   if { [$iterm isOutputSignal] } {
     set ready_driver [[$iterm getInst] getName]
   }
 }
-# One pad at its low end at the fast corner and its high end at the slow one
-set ready_wanted [expr { max(0, int(ceil(($::env(SSS_READY_HOLD) - $ready_hold) / 0.04))) }]
-set ready_room [expr { max(0, int(floor(($::env(SSS_READY_LIMIT) - $ready_pin) / 0.10))) }]
+# The register has a clock net of its own, so a pad moves it by the pad's own delay.
+set ready_wanted [expr { max(0, int(ceil(($::env(SSS_READY_HOLD) - $ready_hold) / [dict get $ready_fast least]))) }]
+set ready_room [expr { max(0, int(floor(($::env(SSS_READY_LIMIT) - $ready_pin) / [dict get $ready_slow largest]))) }]
 utl::info FLW 97 [format "%s: hold %.3f ns at the fast corner, pin %.3f ns from clk at the slow corner, %d pads wanted, room for %d" \
   $ready_register $ready_hold $ready_pin $ready_wanted $ready_room]
 
