@@ -481,4 +481,31 @@ Release 2.2 made change 10 in the metal and via layers of release 2.1's routed t
 Power recovery (release 3.0)
 ----------------------------
 
-This section is written with release 3.0.
+Release 3.0 carries release 2.2's function and takes at least 10% less power than release 2.2 in the same workload, at 8.000 ns, with the same outline, pins, macro places, layers, grid, spare rule and chain count, so that the chip can take it in place of release 2.2 unchanged. The power figure is sign-off's ``power_mw`` of ``sss_top`` at the typical corner over the whole workload run, with the ``[power]`` table at its defaults. It must be at most 140.0 mW (the locked goal) and at most 90% of release 2.2's baseline.
+
+Baseline
+~~~~~~~~
+
+The top counts each tile at the tile run's figure, which is the power of the strip that the tile's bench names. The strips differ in their data, so sign-off's power check of release 2.2's final tile was run once for each strip (run power_01):
+
+=====  ============
+Strip  Tile (mW)
+=====  ============
+0      30.809
+1      30.344
+2      30.499
+3      30.880
+=====  ============
+
+The tile's bench names strip 3, the highest, from release 3.0 on (``dut.g_strip[3].u_tile``), so that four times its figure never understates the block. With every tile at strip 3, release 2.2's top takes 155.924 mW. This is the baseline, and 90% of it is 140.33 mW, so the locked 140.0 mW is the bound. ``make power-report`` repeats the four strip runs and the top's run at the highest strip on every release build.
+
+Levers
+~~~~~~
+
+The levers follow from a breakdown of release 2.2's power by unit, kind of cell, clock gate and register group (``scripts/power_breakdown.py``, run power_01). Four fifths of the block is the four tiles, and 81% of a tile is its clock network and its flip-flops. The levers were judged on the tile first (run power_02):
+
+- The elevation line buffer was a shift line of 33 pairs, whose 1,056 flops were clocked at every step. It now shifts only rows R and R-1 (17 pairs), and row R-2 stands in 16 slots that are written once a row and read through an AND-OR (chapter "Tile mask front end"). A line wholly in slots would save more flop power, but its 64-bit read adds 6.1% to the logic area, beyond the 5% by which the outline may differ from the one that the logic derives at 52%.
+- The tile's clock tree is built from ``sg13g2_buf_8`` below a ``sg13g2_buf_16`` root, where the tree builder took ``sg13g2_buf_16`` throughout. This moves the registers' clock arrival by about 0.05 to 0.08 ns.
+- The clock gate clones stay at 6 registers within 60 um. Clones of 8 within 100 um would save about 2 mW a tile, but broke the 150 ps clock slew limit at 1,313 flops.
+
+The SRAMs run at the least access count of the schedule (512 writes and 512 reads a strip and map), so there is nothing to remove there, and the wrapper keeps release 2.2's drive of ``A_MEN``, ``A_WEN`` and ``A_REN`` (review finding 25). Sizing down after repair was ranked last, since repair buffers and other logic take 1.7 mW a tile, and was not used, so no sizing margin is set (review finding 28). Leakage is small at the typical corner and is not a lever.

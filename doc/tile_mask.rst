@@ -27,7 +27,7 @@ dilated_mask         out  2     register, ``M`` of the current output pair (bit 
 Hazard
 ------
 
-The line buffer is a shift register of 33 column pairs, so positions 0, 16 and 32 always hold the same pair of rows ``R``, ``R-1`` and ``R-2``. Three 16-bit registers a side keep the halo columns ``32t-1`` and ``32t+32`` of the last three rows. They load in the steps where ``lane_data`` carries them (pair 15 and pair 0).
+The line buffer holds the newest column pair (row ``R``) in one register and the two earlier rows in 16 slots, one for each pair position of a row. A slot holds its pair of rows ``R-1`` and ``R-2`` and has a clock gate of its own. The pair of step ``n`` is written to its slot at step ``n+1`` (the slot's ``R-1`` half moves to its ``R-2`` half), and the slot is read at step ``n+16``, so each slot is clocked once a row. A one-hot register of the last step's position selects the slot to write and the slot to read, and the read is an AND-OR of the 16 slots. Up to release 2.2 the line buffer was a shift line of 33 pairs whose 1,056 flops were all clocked at every step (section "Power recovery (release 3.0)" of the specification). Three 16-bit registers a side keep the halo columns ``32t-1`` and ``32t+32`` of the last three rows. They load in the steps where ``lane_data`` carries them (pair 15 and pair 0).
 
 The column stage forms, for each column, the Sobel column sum and difference, the maximum and minimum and the no-data flag. Two cells share these terms, so a cell stage needs only the terms of four columns. The threshold stage compares ``|Gx| + |Gy|`` and ``max - min`` with the thresholds as the carry out of one three-operand sum each.
 
@@ -36,7 +36,7 @@ A row's west elevation halo arrives with its last beat, so pairs 15 and 0 of row
 ==========  ===========================================  ===================
 Step        Work for beat ``u = 16 R + k``               Register loaded
 ==========  ===========================================  ===================
-u           beat on ``lane_data``                        line position 0
+u           beat on ``lane_data``                        newest pair        
 u + 1       column terms of pair ``k``                   ``terms_new``
 u + 2       cell terms of row ``R-1`` pair ``k-1``       ``cell_terms``
 u + 3       thresholds, rows 0 and 127 forced to 1       ``hazard_pair``

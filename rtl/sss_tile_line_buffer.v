@@ -16,20 +16,19 @@ module sss_tile_line_buffer (
 );
 
   localparam PAIR_BITS = 2 * 16;
-  localparam LINE_PAIRS = 2 * `SSS_SLOT_STEPS + 1;
 
   // STEP CLOCKS
-  wire line_clock;
+  wire step_clock;
   wire west_clock;
   wire east_clock;
   wire west_load = lane_advance & (step_index[3:0] == 4'd15);
   wire east_load = lane_advance & (step_index[3:0] == 4'd0);
 
-  sss_clock_gate u_line_gate (
+  sss_clock_gate u_step_gate (
     .clk         (clk),
     .enable      (lane_advance),
     .test_enable (scan_en),
-    .gated_clk   (line_clock)
+    .gated_clk   (step_clock)
   );
 
   sss_clock_gate u_west_gate (
@@ -46,18 +45,59 @@ module sss_tile_line_buffer (
     .gated_clk   (east_clock)
   );
 
-  // OWN COLUMNS
-  // A plain shift by one pair a step. Positions 0, 16 and 32 hold the same
-  // pair of three consecutive rows, so the buffer needs no read mux.
-  reg [LINE_PAIRS*PAIR_BITS-1:0] line;
+  // ROWS R AND R-1
+  // A shift line of 17 pairs, so that positions 0 and 16 hold the same pair
+  // of rows R and R-1.
+  reg [(`SSS_SLOT_STEPS+1)*PAIR_BITS-1:0] line;
+  reg [`SSS_SLOT_STEPS-1:0] last_slot;  // one-hot pair position of the last step
 
-  always @(posedge line_clock) begin
-    line <= {line[(LINE_PAIRS-1)*PAIR_BITS-1:0], lane_data[47:16]};
+  always @(posedge step_clock) begin
+    line <= {line[`SSS_SLOT_STEPS*PAIR_BITS-1:0], lane_data[47:16]};
+    last_slot <= {{(`SSS_SLOT_STEPS-1){1'b0}}, 1'b1} << step_index[3:0];
+  end
+
+  // ROW R-2
+  // The pair that leaves the line goes to the slot of its position, which is
+  // written once a row, where a longer line would clock 512 more registers
+  // at every step. After step n the slot of position n mod 16 is read, and
+  // it is written at step n+1 with the pair of step n-16. A slot is read by
+  // masking every slot with its select bit and ORing them.
+  wire [`SSS_SLOT_STEPS*PAIR_BITS-1:0] old_masked;
+
+  genvar position;
+  generate
+    for (position = 0; position < `SSS_SLOT_STEPS; position = position + 1) begin : pair
+      wire slot_clock;
+      reg [PAIR_BITS-1:0] old;
+
+      sss_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (lane_advance & last_slot[position]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        old <= line[`SSS_SLOT_STEPS*PAIR_BITS +: PAIR_BITS];
+      end
+
+      assign old_masked[PAIR_BITS*position +: PAIR_BITS] = old & {PAIR_BITS{last_slot[position]}};
+    end
+  endgenerate
+
+  reg [PAIR_BITS-1:0] old_read;
+  integer index;
+
+  always @(*) begin
+    old_read = {PAIR_BITS{1'b0}};
+    for (index = 0; index < `SSS_SLOT_STEPS; index = index + 1) begin
+      old_read = old_read | old_masked[PAIR_BITS*index +: PAIR_BITS];
+    end
   end
 
   assign pair_new = line[PAIR_BITS-1:0];
   assign pair_mid = line[`SSS_SLOT_STEPS*PAIR_BITS +: PAIR_BITS];
-  assign pair_old = line[2*`SSS_SLOT_STEPS*PAIR_BITS +: PAIR_BITS];
+  assign pair_old = old_read;
 
   // HALO COLUMNS
   reg [47:0] west_rows;
