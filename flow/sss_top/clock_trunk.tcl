@@ -303,6 +303,9 @@ proc region_figures { regions members_name port_registers } {
 # close together inside the port window. The s_axis_tready register's region is padded to that
 # level too, because sign-off times the hold of its short path from the mean, but it sets no
 # level of its own.
+# Stream regions stop at the last whole pad below that level and below SSS_STREAM_LIMIT, the
+# post-route ECO's own bound, so that the ECO only ever adds pads to them. Taking a pad out of
+# the routed tree stopped the ECO's incremental router with signal 11 (run power_03).
 # The level is taken in the first pass only, or each pass would raise it to its latest padded
 # region.
 set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
@@ -319,6 +322,7 @@ foreach pass { 1 2 } {
   if { $pass == 1 } {
     set stream_target 0.0
   }
+  set stream_limit $::env(SSS_STREAM_LIMIT)
   dict for {name values} $figures {
     lassign $values mean number
     set total [expr { $total + $mean * $number }]
@@ -331,7 +335,8 @@ foreach pass { 1 2 } {
   dict for {name region} $regions {
     lassign [dict get $figures $name] mean number earliest
     if { [string match clock_region_stream_* $name] } {
-      set stages [expr { max(0, int(ceil(($stream_target - $mean) / $stage_delay))) }]
+      set level [expr { min($stream_target, $stream_limit) }]
+      set stages [expr { max(0, int(floor(($level - $mean) / $stage_delay))) }]
     } else {
       set stages [expr { max(0, int(ceil(($window_start - $earliest) / $stage_delay))) }]
     }
