@@ -24,6 +24,13 @@ module sss_tile_mask (
   localparam WRITE_STEP = HAZARD_STEP + 18;
   localparam READ_STEP = `SSS_DILATE_STEP - 2;
 
+  // FRONT END STEPS
+  // The last output of a map, pair 15 of row 127 on dilated_mask, is taken
+  // in step LAST_STEP. The front end's registers then keep their values over
+  // the drain and the backward pass, where nothing reads them.
+  localparam [12:0] LAST_STEP = `SSS_DILATE_STEP + `SSS_MAP_BEATS - 1;
+  wire front_advance = lane_advance & (step_index <= LAST_STEP);
+
   // LINE BUFFER
   wire [31:0] pair_new;
   wire [31:0] pair_mid;
@@ -34,7 +41,7 @@ module sss_tile_mask (
   sss_tile_line_buffer u_line_buffer (
     .clk          (clk),
     .scan_en      (scan_en),
-    .lane_advance (lane_advance),
+    .lane_advance (front_advance),
     .step_index   (step_index),
     .lane_data    (lane_data),
     .pair_new     (pair_new),
@@ -50,7 +57,7 @@ module sss_tile_mask (
   ) u_hazard (
     .clk                 (clk),
     .scan_en             (scan_en),
-    .lane_advance        (lane_advance),
+    .lane_advance        (front_advance),
     .step_index          (step_index),
     .slope_threshold     (slope_threshold),
     .roughness_threshold (roughness_threshold),
@@ -70,7 +77,7 @@ module sss_tile_mask (
   ) u_row_assembly (
     .clk          (clk),
     .scan_en      (scan_en),
-    .lane_advance (lane_advance),
+    .lane_advance (front_advance),
     .step_index   (step_index),
     .hazard_pair  (hazard_pair),
     .west_in_mask (west_in_mask),
@@ -87,7 +94,7 @@ module sss_tile_mask (
   ) u_window_file (
     .clk          (clk),
     .scan_en      (scan_en),
-    .lane_advance (lane_advance),
+    .lane_advance (front_advance),
     .step_index   (step_index),
     .mask_row     (mask_row),
     .window       (window)
@@ -99,7 +106,7 @@ module sss_tile_mask (
   ) u_dilation (
     .clk          (clk),
     .scan_en      (scan_en),
-    .lane_advance (lane_advance),
+    .lane_advance (front_advance),
     .step_index   (step_index),
     .window       (window),
     .dilated_mask (dilated_mask)
