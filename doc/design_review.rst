@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16, a review of the spare cells (release 2.1) added 17 to 20, a review of the metal-only ECO 3 (release 2.2) added 21 to 24, and a review of power recovery (release 3.0) added 25 to 28. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added two cases (R1 and R2). A review of the closure changes to the clock structure and the tile budgets added C1 to C6, whose rows name the checks of a clean ``make signoff``. A review of the 125 MHz grade (release 2.0) added 14 to 16, a review of the spare cells (release 2.1) added 17 to 20, a review of the metal-only ECO 3 (release 2.2) added 21 to 24, a review of power recovery (release 3.0) added 25 to 28, and a review of the two tile changes that release 3.0 made for power (the line buffer's slots and the front end's step limit), which ran the unit mask bench with maps stopped in and after the drain and found no functional fault, added 29 to 32. Each row gives the failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. Run names are those of the top-level testbench (``tb/sss_tb.sv``) and of the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,23 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - After the clock tree, cells are sized down only with the global-route margin plus the slack that paths lose between the two stages, measured on the same database. Both margins are written down with their derivation.
      - release 3.0's run record (both margins, the slack histograms, and the repair's cell counts at each stage)
+   * - 29
+     - The mask chapter described the line buffer wholly in slots (row R in one register, rows R-1 and R-2 in the slots), which run power_02 rejected. Beat 40 followed through it lands in slot 8 at step 41, where the RTL shifts it to line position 16 by step 56 and writes it to slot 8 as row R-2 at the end of step 57.
+     - medium
+     - The chapter gives the kept design: rows R and R-1 in a 17-pair shift line, row R-2 in 16 one-pair slots read and written through ``last_slot``, 1,168 flops.
+     - the unit mask bench (``tests/unit/mask``), and the bench on the tile
+   * - 30
+     - Every front end gate enable takes one more AND after the ``lane_advance`` port (two for the decoded gates), on the tile's critical class of paths. Run front misses setup there by 0.017 ns (``lane_advance`` to ``u_row_assembly/u_step_gate/u_gate_clone23/GATE``).
+     - high
+     - The post-route ECO repairs setup with a 0.05 ns margin after its last ``repair_design``. If that does not close the path, the front end's clock is gated once with an enable from registers alone and ``lane_advance`` stays on the units' own gates.
+     - the tile's sign-off setup in both modes (run fin), and the flat timing check
+   * - 31
+     - ``last_slot`` is stale in step 0 after every map (one-hot at position 10 after a whole map, since the front end stops at step 2,202), not only after an abandoned one, and the chapter's list of step-0 decodes left it out. The slot it reads feeds only row -1, and the slot it writes is written again in steps 11 and 27 before row 0 is read in step 43.
+     - low
+     - The chapter lists ``last_slot`` with the step-0 decodes and says why it feeds no kept output.
+     - the unit mask bench with a map after a whole map and after maps stopped in the drain (run in review, not yet a committed run)
+   * - 32
+     - The specification said that the drain and backward steps clocked the front end in 97.4% of the cycles for nothing. 97.4% is the share of cycles with the gates enabled. The unused part is steps 2,203 to 4,361, 49.5% of a map.
+     - low
+     - The section says that about half of the front end's clocking served nothing.
+     - document review

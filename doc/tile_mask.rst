@@ -1,7 +1,7 @@
 Tile mask front end
 ===================
 
-The mask front end (``sss_tile_mask``) turns the strip's elevation lanes into the hazard flags ``H`` and the dilated mask ``M`` of the specification (section "Function"). It handles two cells a step in five units: line buffer, hazard, row assembly, window file and dilation. Every register changes only at the end of a step (``lane_advance`` high) through ``sss_clock_gate``. No register has a reset, because every value that reaches a kept output is written earlier in the same map.
+The mask front end (``sss_tile_mask``) turns the strip's elevation lanes into the hazard flags ``H`` and the dilated mask ``M`` of the specification (section "Function"). It handles two cells a step in five units: line buffer, hazard, row assembly, window file and dilation. Every register changes only at the end of a step (``lane_advance`` high) through ``sss_clock_gate``, and only in steps 0 to ``SSS_DILATE_STEP + SSS_MAP_BEATS - 1`` (2,202) of a map, the step in which ``dilated_mask`` holds pair 15 of row 127. Over the drain and the backward pass the front end keeps its values, and nothing reads them. No register has a reset, because every value that reaches a kept output is written earlier in the same map.
 
 All steps below count from step 0 of the map and are those of ``step_index``. Row ``r`` pair ``k`` means columns ``32t+2k`` and ``32t+2k+1`` of strip ``t``.
 
@@ -27,7 +27,7 @@ dilated_mask         out  2     register, ``M`` of the current output pair (bit 
 Hazard
 ------
 
-The line buffer holds the newest column pair (row ``R``) in one register and the two earlier rows in 16 slots, one for each pair position of a row. A slot holds its pair of rows ``R-1`` and ``R-2`` and has a clock gate of its own. The pair of step ``n`` is written to its slot at step ``n+1`` (the slot's ``R-1`` half moves to its ``R-2`` half), and the slot is read at step ``n+16``, so each slot is clocked once a row. A one-hot register of the last step's position selects the slot to write and the slot to read, and the read is an AND-OR of the 16 slots. Up to release 2.2 the line buffer was a shift line of 33 pairs whose 1,056 flops were all clocked at every step (section "Power recovery (release 3.0)" of the specification). Three 16-bit registers a side keep the halo columns ``32t-1`` and ``32t+32`` of the last three rows. They load in the steps where ``lane_data`` carries them (pair 15 and pair 0).
+The line buffer keeps rows ``R`` and ``R-1`` in a shift line of 17 column pairs, so positions 0 and 16 hold the same pair of both rows. Row ``R-2`` stands in 16 slots of one pair, one for each pair position of a row, each with a clock gate of its own. In step ``n+1`` the slot of position ``n mod 16`` is read, and at the end of that step it is written with line position 16, the pair of step ``n-16``, so each slot is clocked once a row. The one-hot register ``last_slot`` (the position of the last step) selects the slot to read and to write, and the read is a 32-bit AND-OR of the slots. Up to release 2.2 the line buffer was a shift line of 33 pairs whose 1,056 flops were all clocked at every step (section "Power recovery (release 3.0)" of the specification). The line buffer now has 1,168 flops: 544 in the line, 512 in the slots, 16 in ``last_slot`` and 96 in the halo registers. Three 16-bit registers a side keep the halo columns ``32t-1`` and ``32t+32`` of the last three rows. They load in the steps where ``lane_data`` carries them (pair 15 and pair 0).
 
 The column stage forms, for each column, the Sobel column sum and difference, the maximum and minimum and the no-data flag. Two cells share these terms, so a cell stage needs only the terms of four columns. The threshold stage compares ``|Gx| + |Gy|`` and ``max - min`` with the thresholds as the carry out of one three-operand sum each.
 
@@ -75,7 +75,7 @@ Rows are 46 bits: 7 west halo columns, the 32 own columns and 7 east halo column
 
 The own hazard pairs pass through an 18-stage shift chain. When the east neighbour's pair 0 arrives, the row sits in stages 3 to 18 while stages 1 and 2 already hold pairs 1 and 2 of the next row, so the finished row is held apart from the row being filled without a separate row register.
 
-The window file holds 16 rows. Row ``r`` is written to slot ``r mod 16`` at the end of step ``16 r + 40`` through one clock gate for each slot. The read side has a 16-to-1 column mux for each slot, selecting columns ``2k-7`` to ``2k+8``, and a 16-to-1 row mux for each of the 15 ports, port ``i`` reading row ``r+i-7``. The column select changes every step and the slot select once a slot. Both are registered a step ahead because they fan out to every mux. The slot to be written is registered a step ahead too, so that ``lane_advance`` reaches each row gate's enable through one AND gate and the enable has room for the hold delay that the tile's early input timing asks for. A written row is readable on every port in the next step.
+The window file holds 16 rows. Row ``r`` is written to slot ``r mod 16`` at the end of step ``16 r + 40`` through one clock gate for each slot. The read side has a 16-to-1 column mux for each slot, selecting columns ``2k-7`` to ``2k+8``, and a 16-to-1 row mux for each of the 15 ports, port ``i`` reading row ``r+i-7``. The column select changes every step and the slot select once a slot. Both are registered a step ahead because they fan out to every mux. The slot to be written is registered a step ahead too, so that the row gate's enable is ``lane_advance`` ANDed with register outputs, with room for the hold delay that the tile's early input timing asks for. From release 3.0 the front end's step limit is one more term of that AND (section "Hazard" above). A written row is readable on every port in the next step.
 
 =========================  ==================  =====================================
 Event                      Step                Note
@@ -93,7 +93,7 @@ For each port the dilation ORs the window bits inside the disk for the even and 
 
 ``dilated_mask`` holds row ``r`` pair ``k`` in step ``SSS_DILATE_STEP + 16 r + k`` with ``SSS_DILATE_STEP`` = 155 (read in step ``16 r + 153 + k``, partials in ``+154``, output in ``+155``). This is the earliest step that the hazard lag, the halo return of the edge pairs and the seven rows below the output row allow. Values outside this schedule are free.
 
-A map that was abandoned leaves any content in every register. Every row that a kept output reads is written again in the current map (row 0 in step 40) before it is read, and rows ``-1`` and ``-2`` reach only the forced row 0. The phase flags of the hazard stage and the write slot of the window file are decoded a step ahead and can be wrong in step 0 only. A wrong phase feeds no kept output, and a slot written in step 0 is written again before it is read or holds a row outside the map, which the dilation never uses.
+A map that was abandoned leaves any content in every register. Every row that a kept output reads is written again in the current map (row 0 in step 40) before it is read, and rows ``-1`` and ``-2`` reach only the forced row 0. The phase flags of the hazard stage and the write slot of the window file are decoded a step ahead and can be wrong in step 0 only. A wrong phase feeds no kept output, and a slot written in step 0 is written again before it is read or holds a row outside the map, which the dilation never uses. The line buffer's ``last_slot`` is wrong in step 0 after every map, since the front end stops at step 2,202 (position 10 after a whole map). The slot that it reads then feeds only row ``-1``, and the slot that it writes is written again in steps 11 and 27 before row 0 is read from it in step 43.
 
 Verification and size
 ---------------------

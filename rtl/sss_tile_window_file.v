@@ -28,8 +28,9 @@ module sss_tile_window_file #(
   // WRITE
   // Row n goes to slot n mod 16 once a slot, so a row is overwritten
   // only by the row 16 below it, after its last read.
-  // The slot is decoded one step ahead, so that lane_advance reaches each row
-  // gate through one AND gate and the gate enables can take hold delay. At the
+  // The slot is decoded one step ahead, so that the step strobe reaches each
+  // row gate through one AND gate in this unit and the gate enables can take
+  // hold delay. The mask front end's step limit adds a second one. At the
   // first step of a map the decode may be stale, which can only write a slot
   // that is rewritten before the map reads it or that holds a row above the map.
   wire [7:0] next_write_offset = step_index[7:0] - NEXT_WRITE_STEP[7:0];
