@@ -186,7 +186,9 @@ estimate_parasitics -placement
 repair_design
 
 # TREE SETTINGS
-# Clusters of 8, the fanout limit of the kit's Liberty
+# Clusters of 8, the fanout limit of the kit's Liberty. Below each region's root the tree takes
+# sg13g2_buf_8, which saved 1.49 mW at the top with timing and clocks met (run T2, power_05).
 set ::env(CTS_ARGS) [list -clk_nets $region_nets -no_insertion_delay -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter 100 -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 100 -distance_between_buffers 200]
+  -macro_clustering_max_diameter 100 -distance_between_buffers 200 -buf_list sg13g2_buf_8 \
+  -root_buf sg13g2_buf_16]

@@ -13,7 +13,8 @@ set electrical_margin 30
 
 # CLOCK DRIVERS
 # A clock driver over the kit's fanout of 8, or over SSS_ECO_CLOCK_SLEW at the slow corner, gets a
-# twin that takes half its loads. The slew limit keeps the clock pins inside sign-off's 150 ps at
+# twin that takes half its loads. Trunk stages count too, since a gate clone's twin adds a load to
+# the trunk stage above it (trunk_6_5 reached 9 in run T1). The slew limit keeps the clock pins inside sign-off's 150 ps at
 # the typical corner. The split runs again at the start of every later round, on the extraction
 # and ahead of the repairs, so that they see the twin's load on the enable net.
 source $::env(SSS_FLOW_COMMON)/clock_split.tcl
@@ -21,7 +22,8 @@ source $::env(SSS_FLOW_COMMON)/clock_split.tcl
 proc clock_split_output { inst pass } {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
-  if { ![string match clkbuf_* $name] && ![string match clock_* $name] && $master_name != "sg13g2_slgcp_1" } {
+  if { ![string match clkbuf_* $name] && ![string match clock_* $name] && ![string match trunk_* $name] \
+    && $master_name != "sg13g2_slgcp_1" } {
     return ""
   }
   set output ""
