@@ -55,3 +55,37 @@ routing check finds no open. Run noeco routed half6's global route again at 3 th
 the post-route ECO, and sign-off's parasitics check failed on the same net, so the detailed
 router's first result already has it, not the ECO. Release 2.2's tile, routed at 8 threads,
 has none. The cause is not found. Run fin routes at 7 threads.
+
+Run fin
+-------
+
+Run fin rebuilt the tile at 7 threads from commit c549482 with the tree back to
+``sg13g2_buf_16`` alone and the post-route ECO's setup margin of 0.05 ns, and ran the tile's
+whole sign-off (``signoff run signoff/sss_tile.toml``). 26 checks passed, DRC, LVS, equivalence,
+gate-level bench, coverage, mutants, IR drop and goals among them:
+
+.. code-block:: text
+
+   PASS  slack        ...   setup_slack_ns=0.028  hold_slack_ns=0.079
+   FAIL  parasitics   0 of 3 items passed: 2 of 31312 loaded nets have no or partial parasitics (unrouted or open?): spare_09_lo, spare_06_lo
+   FAIL  clocks       8 of 10 items passed: slew/func/typ_1p20V_25C: 152.42 ps (at most 150), u_config/safety_low[40]$_DFF_P_/CLK; 6 of 3734 pins over
+   FAIL  record       power_mw: 25.054, recorded as 30.809; cell_area_um2 5.1651e+05; synth_cells 23808
+
+=====================  ==========  ========  ==========  =============  =========  ======
+Tile run, strip 3      Tile (mW)   Clock     Sequential  Combinational  Setup      Hold
+=====================  ==========  ========  ==========  =============  =========  ======
+clean_16 (release 2.2) 30.880      12.523    13.645      4.712          +0.149     +0.080
+front                  22.997      10.793    8.910       3.293          -0.017     +0.066
+fin                    25.054      12.851    8.912       3.290          +0.028     +0.079
+=====================  ==========  ========  ==========  =============  =========  ======
+
+The margin closed setup. The ``sg13g2_buf_16`` tree costs 2.06 mW against run front's
+``sg13g2_buf_8`` tree, but did not clear the clock slew: the worst pin is again
+``u_config/safety_low[40]`` behind a clone of ``u_config``'s word gate, at 152.4 ps, so the slew
+follows the clone's own load, not the leaf buffers. Release 2.2's tile had 147.7 ps at its worst
+pin. The record items fail because ``runs/signoff.csv`` holds release 2.2's figures until a
+release run records release 3.0's. The spare tie nets failed again at 7 threads.
+
+Not done in this series: a clone split for slew in the tile's post-route ECO, as the top's ECO
+has, which would take the six pins under 150 ps with ``sg13g2_buf_8`` leaves back; and a cause
+for the spare tie nets' extraction.
