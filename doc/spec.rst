@@ -507,7 +507,7 @@ The levers follow from a breakdown of release 2.2's power by unit, kind of cell,
 - The elevation line buffer was a shift line of 33 pairs, whose 1,056 flops were clocked at every step. It now shifts only rows R and R-1 (17 pairs), and row R-2 stands in 16 slots that are written once a row and read through an AND-OR (chapter "Tile mask front end"). A line wholly in slots would save more flop power, but its 64-bit read adds 6.1% to the logic area, beyond the 5% by which the outline may differ from the one that the logic derives at 52%.
 - The mask front end advances only in the steps up to ``SSS_DILATE_STEP + SSS_MAP_BEATS - 1`` (2,202), in which it gives its last output of a map, and keeps its registers over the drain and the backward pass (run power_04). Before, it was clocked in 97.4% of the cycles, and the clocking of steps 2,203 to 4,361, about half, served nothing. This lever saves the most, 5.9 mW a tile.
 - The top's clock regions are built from ``sg13g2_buf_8`` below each region's ``sg13g2_buf_16`` root (run power_05), 1.5 mW.
-- The tile's tree stays all ``sg13g2_buf_16``. ``sg13g2_buf_8`` leaves save about 1.8 mW a tile, but slowed the clones' input edge enough to take 12 flop clock pins to 153 ps against the 150 ps limit (run power_04).
+- The tile's tree is built from ``sg13g2_buf_8`` below a ``sg13g2_buf_16`` root, where the tree builder took ``sg13g2_buf_16`` throughout, which saves 2.06 mW a tile (runs front and fin of power_04).
 - The clock gate clones stay at 6 registers within 60 um. Clones of 8 within 100 um would save about 2 mW a tile, but broke the 150 ps clock slew limit at 1,313 flops.
 
 The SRAMs run at the least access count of the schedule (512 writes and 512 reads a strip and map), so there is nothing to remove there, and the wrapper keeps release 2.2's drive of ``A_MEN``, ``A_WEN`` and ``A_REN`` (review finding 25). Sizing down after repair was ranked last, since repair buffers and other logic take 1.7 mW a tile, and was not used, so no sizing margin is set (review finding 28). Leakage is small at the typical corner and is not a lever.
