@@ -89,3 +89,6 @@ release run records release 3.0's. The spare tie nets failed again at 7 threads.
 Not done in this series: a clone split for slew in the tile's post-route ECO, as the top's ECO
 has, which would take the six pins under 150 ps with ``sg13g2_buf_8`` leaves back; and a cause
 for the spare tie nets' extraction.
+
+After run fin the tree went back to ``sg13g2_buf_8`` below the root, since the slew follows the
+clone and the ``sg13g2_buf_16`` tree only cost power. Both faults stand in ``signoff/pending``.
