@@ -202,3 +202,33 @@ clean_15's files, and run eco3_03, the final mapping on clean_15's top, whose ro
 ``signoff run --only frozen,slack,electrical,equiv,structure`` and ``--only frozen,goals``). The
 eco3 rows are ``sss_top_eco3``'s sign-off figures: setup in func mode at the slow corner, hold at
 the fast corner; eco3_01's DRC was not judged.
+
+Power runs (release 3.0)
+------------------------
+
+Full builds of one level each, in work areas under ``/var/cache``, judged by sign-off's power
+check with the tile's bench at strip 3 (strip 0 for run flow, which built release 2.2's RTL).
+Setup is func mode at the slow corner and hold func mode at the fast corner, from
+``signoff run --only`` with the checks named. A top's power counts each tile at run half6's
+28.910 mW. Records: ``power_01_baseline.rst`` to ``power_05_top.rst``.
+
+==========  ==========  =======  =====  ===================================  ==========  =========  =========
+Run         Date        Commit   Level  Checks run, verdict                  Power (mW)  WNS (ns)   Hold (ns)
+==========  ==========  =======  =====  ===================================  ==========  =========  =========
+power_01    2026-12-26  c8f57ab  both   power (four strips, top at strip 3)  155.924     n/a        n/a
+flow        2026-12-26  c8f57ab  tile   power                                27.231      n/a        n/a
+ringc       2026-12-26  24b7216  tile   power                                29.578      n/a        n/a
+all         2026-12-26  24b7216  tile   whole sign-off, FAIL clocks, slack   24.062      -0.097     n/a
+half6       2026-12-26  24b7216  tile   power, clocks, slack, FAIL slack     28.910      -1.146     +0.078
+front       2026-12-26  8f2c9c9  tile   power, clocks, slack, FAIL clocks    22.997      -0.017     +0.066
+fin         2026-12-26  c549482  tile   whole sign-off, FAIL clocks, paras.  25.054      +0.028     +0.079
+topdev      2026-12-26  24b7216  top    route, stopped (signal 11)           n/a         n/a        n/a
+T1          2026-12-26  aa71ec3  top    power, timing, FAIL electrical       147.738     +0.132     +0.111
+T2          2026-12-26  aa71ec3  top    power, timing, FAIL electrical       146.251     +0.140     +0.081
+T3          2026-12-26  c549482  top    power, timing, parasitics, PASS      147.820     +0.150     +0.095
+==========  ==========  =======  =====  ===================================  ==========  =========  =========
+
+The commit is the one the working tree was on, with the run's flow or RTL change not yet
+committed. Run all's setup miss is the window file's gate clone enables with clones of 8 within
+100 um, and its hold was not read. Every tile run also failed sign-off's parasitics item on one or
+two spare tie-low nets.

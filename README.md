@@ -4,7 +4,7 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 
 ![Placed top of release 2.1 (run clean_15), which release 2.2 keeps: four tiles, four SRAMs, the ingest at the west edge, the selector in the east region, and the spare groups as small green squares](runs/clean_15_top.png)
 
-**Release 3.0 is in progress and not signed off.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels will be built again from that RTL, aiming at lower power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Release 3.0 has no figures yet, so the figures below are those of releases 2.2 and 2.1. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
+**Release 3.0 is in progress and not signed off.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels are built again from that RTL for at least 10% less power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Release 2.2's top, with every tile at the highest of its four strips (strip 3, which the tile's bench now names), takes 155.924 mW (run power_01), so the bound is the locked 140.0 mW. The levers so far, each measured by sign-off's power check on a full build (runs power_02 to power_05): the tile's mask front end stops after its last output of a map (5.9 mW a tile), row R-2 of the line buffer in slots written once a row, and `sg13g2_buf_8` below the root of the tile's tree and of the top's clock regions. Tile run front gives 22.997 mW at strip 3 against 30.880, and the top's own cells and SRAMs 30.611 mW against 32.404 (run T2), so the top is expected near 123 mW; this is an estimate from the two levels built apart, and no top has yet been built on release 3.0's tile. Not yet closed (`signoff/pending`): every release 3.0 tile has one or two spare tie-low nets with a pin isolated in sign-off's extraction, and 6 flop clock pins at 152 to 154 ps against 150 ps. No release run was made. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
 
 **Release 2.2 is signed off.** It changes the top's function in the metal of release 2.1's routed top (ECO 3): a `site_count` of 0 gives eight picks, as 8 and above do, and `site_data` bit 35 (`adjusted`) marks every site and no-site record of a map whose `site_count` was 0 or above 8. The change is mapped by hand onto 17 cells of two spare groups, and only Metal1, Via1, Metal2, Via2 and Metal3 of the top change. No cell is added, removed, moved or resized, the tile is release 2.1's, and ports, pins, outline and cycle counts are unchanged. Its release run `clean_16` (commit c8f57ab: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 147 minutes, exit status 0) rebuilt release 2.1 byte for byte, ran ECO 3 on its top, and gave SIGNOFF PASS at `sss_tile` (28 checks), `sss_top` (30) and `sss_top_eco3` (31, with `[frozen]` holding Via3 to TopMetal1, the pins, the outline and every base layer). `signoff run --release` then passed on all three (29, 31 and 32 checks). Every one of the project's own checks passed on both releases, and both hand-offs were read back and judged at the slow, typical and fast corners; release 2.2's lists the five changed masks from a layer-by-layer comparison of the two top GDS files. `signoff/pending` was empty. The mapping table and the ECO's scripts are at commit c8f57ab, and runs/clean_16_release22.rst is the release run.
 
@@ -53,7 +53,7 @@ Open, and not covered by the table:
 
 ## Releases
 
-- **3.0**: in progress. ECO 3 in the RTL, and power recovery.
+- **3.0**: in progress. ECO 3 in the RTL, and power recovery: the baseline and breakdown in runs/power_01_baseline.rst, the tile's levers in runs/power_02_tile_levers.rst and runs/power_04_front_steps.rst, the top's route and levers in runs/power_03_top_route.rst and runs/power_05_top.rst. The top's ECO now reads the `s_axis_tready` hold one corner a session (+0.0553 ns on release 2.2's top, equal to sign-off), and the hand-off LEF of both levels is held to release 2.2's pins (`make lef-pins`).
 - **2.2**: run `clean_16` at commit c8f57ab, `sss_tile`, `sss_top` and `sss_top_eco3` signed off, `--release` passed on all three; ECO 3 on release 2.1's routed top. Runs eco3_01 to eco3_03 made the mapping (runs/eco3_01_route.rst, runs/eco3_02_remap.rst). The commits after c8f57ab change documents, records and the text of `make help`, and move the mapping table's parsing in the floorplan check and the spare list into one shared procedure (4dea8a8), which gave the same results on clean_16's databases. Open at its release:
   - `site_data[35]` has a spare `sg13g2_buf_4` between its register and the pin. The plan had the register's Q on the pin, and sign-off's electrical check failed on that (every switching output needs a buffer at its port, as every other output has). The buffer is the port's buffer, not a timing fix.
   - The limit-zero net is held low by the tie cell that held `site_data[35]` low, not by a spare group's tie-low as planned, because sign-off counts a cell left with no connection as removed (run eco3_02).
