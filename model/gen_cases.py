@@ -914,6 +914,21 @@ def run_reset_b():
     return run
 
 
+def run_high_plateau():
+    """Elevations above 32767 across every strip, so that bit 15 of each stored row matters."""
+    run = Run("high_plateau", 41)
+    terrain = Terrain(base=40000, grad_row=24, grad_col=40, noise_mask=7, seed=5)
+    terrain.bump(40, 100, 64, 600, shift=6).bump(90, 70, 100, 400, shift=6).bump(70, 20, 49, 500, shift=6)
+    for aim_row, aim_col in ((64, 100), (30, 40)):
+        config = model.Config(slope_threshold=3000, roughness_threshold=400, aim_row=aim_row, aim_col=aim_col,
+                              fuel_coef=2, divert_coef=4, exclusion_radius=5, site_count=8,
+                              safety=[10 * index + 20 for index in range(16)])
+        assert len(sites(terrain, config)) >= 5
+        run.config(config)
+        run.map(terrain)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "random_a": lambda: run_random("random_a", 101, 4, 64, 3, 180),
@@ -927,6 +942,7 @@ RUNS = {
     "error_cause": run_error_cause,
     "reset_a": run_reset_a,
     "reset_b": run_reset_b,
+    "high_plateau": run_high_plateau,
 }
 
 

@@ -59,3 +59,12 @@ reason = "the forward distance never reaches its saturation at 255: every cell w
 module = "sss_selector"
 text = ["if (record_free) begin"]
 reason = "the wait for a free record register after a map with site count 0 cannot occur: a map is taken only while the selector is idle with no record waiting (busy low), and the collect state never raises record_valid, so record_free is high in every collect cycle; the flush wait has the same line text and is left out with it, although the backpressure run reaches it"
+
+# The project's own case beside the locked ones: a map above 32767 in every strip, so that bit 15 of
+# each stored elevation row reaches the outputs (tests/cases/high_plateau, from model/gen_cases.py).
+[[extra_bench]]
+top = "sss_tb"
+files = ["tb/sss_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=high_plateau"]
