@@ -41,7 +41,7 @@ Settings common to both levels stand in ``flow/common/common.mk``, and each leve
 - The repair step after detailed placement runs in a fresh session, so ``flow/common/dont_use.tcl`` sets the kit's dont_use list again before it.
 - The clock tree takes at most 8 sinks a cluster (the kit's fanout limit of 8 binds the tree too) and a buffer distance of 200 um. The tile's own settings differ (below).
 - After the tree, ``flow/common/cts_repair.tcl`` reads the SDC again with the tree built, repairs setup and hold, and runs ``flow/common/gate_hold.tcl``. The resizer leaves many enable pins of the clock gates alone, so that script puts a delay cell on the shortest path to each enable that misses hold, at the cell input with the most setup slack, choosing the longest of ``sg13g2_dlygate4sd3_1``, ``sd2`` and ``sd1`` that the slack pays for at the slow corner. A weak driver of an enable net with no such room is sized up first.
-- After detailed routing each level runs an ECO on the routed database (``POST_DETAIL_ROUTE_TCL``) that judges on its own extraction (OpenRCX in a session of its own, at sign-off's corner capacitance), and the changed nets are routed again with antenna repair. The tile's (``flow/common/eco_hold.tcl``) repairs hold in func and shift mode to 0.08 ns (``SSS_ECO_HOLD_MARGIN``), then setup, then slew and capacitance. The top's (``flow/sss_top/eco.tcl``) splits clock drivers with more than 8 loads or a slow edge, balances the port registers on the extraction (``flow/sss_top/port_balance.tcl``, below), repairs setup to a 0.1 ns margin (``SSS_ECO_SETUP_MARGIN``) and hold in shift and func mode to 0.15 ns. The margin was set when the tile's fast view read its clock-to-output 0.05 ns later than the tile's netlist (run ``top_07``). That error is gone since the views are written without the SDC's port loads (run ``clean_04``), and the views now carry the 5% derates in their input arcs (integration notes, section Hand-off views, and run ``views_01``). Last before each route, ``flow/common/electrical_repair.tcl`` takes the nets over a slew, capacitance or fanout limit from the extraction's violator list and sizes up or buffers their drivers (for fanout, a buffer takes the half of the loads farthest from the driver), since ``repair_design`` judges nets on its placement estimate (run ``top_07``: the selector's 18 slew and 6 capacitance misses of ``clean_01`` cleared). Each later round starts with the clock split on the extraction, extracts again if it split a driver, and only then repairs, so that the repairs see a gate twin's load on its enable net: in run ``top_08`` the split came after the repairs, and one gate twin took setup from +0.127 to -0.189 ns and left an enable buffer with 9 loads. Up to two closing rounds follow while setup, hold, slew, capacitance, fanout or a clock driver's slew reads a violation, because each routing moved the slack by up to 0.25 ns in run top_05d. Setup repair in the ECO keeps every buffer (``-skip_buffer_removal``): in the same run a removed buffer's merged net stopped the incremental router with signal 11.
+- After detailed routing each level runs an ECO on the routed database (``POST_DETAIL_ROUTE_TCL``) that judges on its own extraction (OpenRCX in a session of its own, at sign-off's corner capacitance), and the changed nets are routed again with antenna repair. The tile's (``flow/common/eco_hold.tcl``) first splits every gate clone over 0.2 ns of slew at the slow corner (``SSS_ECO_CLOCK_SLEW``) and every leaf buffer that the twins take over 8 loads, as the top's does, since the kit's one scan clock gate, ``sg13g2_slgcp_1``, left 6 flop clock pins at 152 ps in release 3.0's run fin. It then repairs hold in func and shift mode to 0.08 ns (``SSS_ECO_HOLD_MARGIN``), then setup, then slew and capacitance, and setup once more with a 0.05 ns margin, since the last ``repair_design`` met the fanout limit with ``sg13g2_buf_1`` trees that cost ``lane_advance``'s gate enables over 1 ns in run half6. The top's (``flow/sss_top/eco.tcl``) splits clock drivers with more than 8 loads or a slow edge, balances the port registers on the extraction (``flow/sss_top/port_balance.tcl``, below), repairs setup to a 0.1 ns margin (``SSS_ECO_SETUP_MARGIN``) and hold in shift and func mode to 0.15 ns. The margin was set when the tile's fast view read its clock-to-output 0.05 ns later than the tile's netlist (run ``top_07``). That error is gone since the views are written without the SDC's port loads (run ``clean_04``), and the views now carry the 5% derates in their input arcs (integration notes, section Hand-off views, and run ``views_01``). Last before each route, ``flow/common/electrical_repair.tcl`` takes the nets over a slew, capacitance or fanout limit from the extraction's violator list and sizes up or buffers their drivers (for fanout, a buffer takes the half of the loads farthest from the driver), since ``repair_design`` judges nets on its placement estimate (run ``top_07``: the selector's 18 slew and 6 capacitance misses of ``clean_01`` cleared). Each later round starts with the clock split on the extraction, extracts again if it split a driver, and only then repairs, so that the repairs see a gate twin's load on its enable net: in run ``top_08`` the split came after the repairs, and one gate twin took setup from +0.127 to -0.189 ns and left an enable buffer with 9 loads. Up to two closing rounds follow while setup, hold, slew, capacitance, fanout or a clock driver's slew reads a violation, because each routing moved the slack by up to 0.25 ns in run top_05d. Setup repair in the ECO keeps every buffer (``-skip_buffer_removal``): in the same run a removed buffer's merged net stopped the incremental router with signal 11.
 
   The port balance judges each clock driver of a port register on the extraction, with the figures of the project's clock report: a driver whose earliest port register lies more than 0.40 ns (``SSS_PORT_OFFSET``) before the mean of the top's registers gets ``sg13g2_buf_4`` pads between it and its loads, counted at 0.08 ns each (below), as many as bring that register inside while its latest register stays within 0.40 ns after the mean and a stream register within 1.42 ns (``SSS_STREAM_LIMIT``). Only a driver whose loads are all registers is padded. A driver whose latest port register lies beyond its limit loses pads of the tree stage from the chain straight above it, while its earliest stays inside. The tree stage balances the same registers on placement parasitics, which read the stream spokes 0.2 to 0.32 ns late and the pads early, by a different amount on each spoke: in run clean_12 two stream gate clones of two registers, estimated among the latest stream registers, came earliest once routed (1.144 ns against a mean of 1.666 ns in the flow's extraction, and 0.502 ns in sign-off's port window), and ``beat_valid``, padded by eight buffers from beside the clk pin, came at 1.536 ns. On clean_12's routed database the step pads 12 gate clones with 14 buffers and takes two pads from ``beat_valid``'s chain. The 0.40 ns leaves room for the 0.02 ns by which the flow's extraction and sign-off's read the window apart (runs clean_11 and clean_12) and for the later repair rounds.
 

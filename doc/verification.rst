@@ -213,7 +213,7 @@ sss_top   15 of 15 items  24 of 24 (synthesis and final)  100% lines, 100%  29 o
                                                           branches
 ========  ==============  ==============================  ================  ===========================
 
-Release 3.0's RTL (the line buffer's slots and the front end's step limit) left one new survivor in the top's draw, mutant 5: bit 15 of slot 2's stored row R-2 stuck at 0 in tile 3. Every locked map keeps its elevations below 32768 except for no-data cells, so that bit never reaches a record. The project's own case ``high_plateau`` (``model/gen_cases.py``, run in sign-off as an ``[[extra_bench]]`` of ``sss_top`` beside the locked bench) builds two maps on a plateau from 40,005 to 40,939 with three bumps, with configurations for which the model gives at least five sites. ``signoff run -j 4 signoff/sss_top.toml --only lock,design,bench,coverage,mutants`` with it (commit after 2b99ee1) caught mutant 5 and passed, with the five older survivors listed below. The regenerated locked cases came out byte for byte as they are.
+Release 3.0's RTL (the line buffer's slots and the front end's step limit) left one new survivor in the top's draw, mutant 5: bit 15 of slot 2's stored row R-2 stuck at 0 in tile 3. Every locked map keeps its elevations below 32768 except for no-data cells, so that bit never reaches a record. The project's own case ``high_plateau`` (``model/gen_cases.py``, run in sign-off as an ``[[extra_bench]]`` of ``sss_top`` beside the locked bench) builds two maps on a plateau from 40,005 to 40,939 with three bumps, with configurations for which the model gives at least five sites. ``signoff run -j 4 signoff/sss_top.toml --only lock,design,bench,coverage,mutants`` with it (commit 7e89ad7) caught mutant 5 and passed, with the five older survivors listed below. The regenerated locked cases came out byte for byte as they are.
 
 The sections below give how the bench, its mutants and its coverage came to their present form, on releases 1.1 and 1.2. Release 2.0 has release 1.2's RTL, so their figures still describe it.
 

@@ -92,3 +92,26 @@ for the spare tie nets' extraction.
 
 After run fin the tree went back to ``sg13g2_buf_8`` below the root, since the slew follows the
 clone and the ``sg13g2_buf_16`` tree only cost power. Both faults stand in ``signoff/pending``.
+
+Run split
+---------
+
+Run split (commit 7e89ad7 with the ECO's clone split, ``sg13g2_buf_8`` tree, 8 threads) gave
+each gate clone over 0.2 ns of slew at the slow corner a twin in the post-route ECO, as the top's
+ECO does, and split the leaf buffers that went over 8 loads: 96 drivers. ``signoff run --only
+power,clocks,slack,electrical,parasitics,routing``:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.15511 ns, lane_advance to u_row_store/u_shift_gate/u_gate_clone30/GATE; 43 of 8904 endpoints miss
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       10 of 11 items (the clock slew passes; the eleventh item asks to remove the pending row)
+   PASS  routing      6 of 6 items passed
+   PASS  power        power_mw=23.85
+   OPEN  parasitics   (the spare tie-low nets, pending)
+
+The split clears the clock slew for 0.85 mW against run front (23.85 against 22.997 mW), but each
+twin is one more load on its enable net, and ``lane_advance``'s enables, which already carry the
+front end's step limit, lose 0.155 ns. The split stays, and the setup miss replaces the slew in
+``signoff/pending``. Taking the step limit off ``lane_advance``'s path (design review row 30) is
+the next change.

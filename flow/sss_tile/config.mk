@@ -62,6 +62,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/eco_hold.tcl
 # The ECO judges hold on extracted parasitics, with a margin for the fast corner.
 export SSS_ECO_HOLD_MARGIN = 0.08
+# A gate clone over this slew at the slow corner is split, as at the top, so that its registers'
+# clock pins stay inside 150 ps at the typical corner.
+export SSS_ECO_CLOCK_SLEW = 0.2
 
 # FINISHING
 # Decap cells left out of the fill, so that Metal1 spacing to the routed wires holds.
