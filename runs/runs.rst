@@ -222,6 +222,7 @@ all         2026-12-26  24b7216  tile   whole sign-off, FAIL clocks, slack   24.
 half6       2026-12-26  24b7216  tile   power, clocks, slack, FAIL slack     28.910      -1.146     +0.078
 front       2026-12-26  8f2c9c9  tile   power, clocks, slack, FAIL clocks    22.997      -0.017     +0.066
 fin         2026-12-26  c549482  tile   whole sign-off, FAIL clocks, paras.  25.054      +0.028     +0.079
+split       2026-12-26  7e89ad7  tile   power, timing, FAIL slack            23.850      -0.155     +0.009
 topdev      2026-12-26  24b7216  top    route, stopped (signal 11)           n/a         n/a        n/a
 T1          2026-12-26  aa71ec3  top    power, timing, FAIL electrical       147.738     +0.132     +0.111
 T2          2026-12-26  aa71ec3  top    power, timing, FAIL electrical       146.251     +0.140     +0.081
