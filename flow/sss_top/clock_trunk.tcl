@@ -311,6 +311,7 @@ proc region_figures { regions members_name port_registers } {
 set ready_path [lindex [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] 0]
 set ready_register [get_full_name [get_cells -of_objects [get_property $ready_path startpoint]]]
 set stage_delay 0.12
+set stream_limit $::env(SSS_STREAM_LIMIT)
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set padded 0
 foreach pass { 1 2 } {
@@ -322,7 +323,6 @@ foreach pass { 1 2 } {
   if { $pass == 1 } {
     set stream_target 0.0
   }
-  set stream_limit $::env(SSS_STREAM_LIMIT)
   dict for {name values} $figures {
     lassign $values mean number
     set total [expr { $total + $mean * $number }]

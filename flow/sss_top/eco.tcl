@@ -14,9 +14,10 @@ set electrical_margin 30
 # CLOCK DRIVERS
 # A clock driver over the kit's fanout of 8, or over SSS_ECO_CLOCK_SLEW at the slow corner, gets a
 # twin that takes half its loads. Trunk stages count too, since a gate clone's twin adds a load to
-# the trunk stage above it (trunk_6_5 reached 9 in run T1). The slew limit keeps the clock pins inside sign-off's 150 ps at
-# the typical corner. The split runs again at the start of every later round, on the extraction
-# and ahead of the repairs, so that they see the twin's load on the enable net.
+# the trunk stage above it (trunk_6_5 reached 9 in run T1). The slew limit keeps the clock pins
+# inside sign-off's 150 ps at the typical corner. The split runs again at the start of every later
+# round, on the extraction and ahead of the repairs, so that they see the twin's load on the
+# enable net.
 source $::env(SSS_FLOW_COMMON)/clock_split.tcl
 # Output to split in this pass, or none
 proc clock_split_output { inst pass } {
