@@ -115,3 +115,8 @@ twin is one more load on its enable net, and ``lane_advance``'s enables, which a
 front end's step limit, lose 0.155 ns. The split stays, and the setup miss replaces the slew in
 ``signoff/pending``. Taking the step limit off ``lane_advance``'s path (design review row 30) is
 the next change.
+
+.. figure:: power_04_split_tile.png
+
+   Run split's routed tile by module (``make tile-picture TILE_STAGE=6_final``, scaled to 500
+   pixels), with the spare groups as small green squares.
