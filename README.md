@@ -4,7 +4,7 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 
 ![Placed top of release 2.1 (run clean_15), which release 2.2 keeps: four tiles, four SRAMs, the ingest at the west edge, the selector in the east region, and the spare groups as small green squares](runs/clean_15_top.png)
 
-**Release 3.0 is in progress and not signed off.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels are built again from that RTL for at least 10% less power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Release 2.2's top, with every tile at the highest of its four strips (strip 3, which the tile's bench now names), takes 155.924 mW (run power_01), so the bound is the locked 140.0 mW. The levers so far, each measured by sign-off's power check on a full build (runs power_02 to power_05): the tile's mask front end stops after its last output of a map (5.9 mW a tile), row R-2 of the line buffer in slots written once a row, and `sg13g2_buf_8` below the root of the tile's tree and of the top's clock regions. Tile run front gives 22.997 mW at strip 3 against 30.880, and the top's own cells and SRAMs 30.611 mW against 32.404 (run T2), so the top is expected near 123 mW (126 mW with run split's tile, 23.85 mW); this is an estimate from the two levels built apart, and no top has yet been built on release 3.0's tile. Not yet closed (`signoff/pending`): every release 3.0 tile has one or two spare tie-low nets with a pin isolated in sign-off's extraction, and the tile's post-route split of slow gate clones, which clears the clock slew (152 to 154 ps on up to 12 pins before it), leaves `lane_advance`'s gate enables 0.155 ns short of setup (run split, tile 23.85 mW). No release run was made. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
+**Release 3.0 is in progress and not signed off.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels are built again from that RTL for at least 10% less power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Release 2.2's top, with every tile at the highest of its four strips (strip 3, which the tile's bench now names), takes 155.924 mW (run power_01), so the bound is the locked 140.0 mW. The levers so far, each measured by sign-off's power check on a full build (runs power_02 to power_05, with each run's commit in runs/runs.rst): the tile's mask front end stops after its last output of a map (5.9 mW a tile), row R-2 of the line buffer in slots written once a row, and `sg13g2_buf_8` below the root of the tile's tree and of the top's clock regions. Tile run front gives 22.997 mW at strip 3 against 30.880, and the top's own cells and SRAMs 30.611 mW against 32.404 (run T2), so the top is expected near 123 mW (126 mW with run split's tile, 23.85 mW); this is an estimate from the two levels built apart, and no top has yet been built on release 3.0's tile. Not yet closed (`signoff/pending`): every release 3.0 tile has one or two spare tie-low nets with a pin isolated in sign-off's extraction, and the tile's post-route split of slow gate clones, which clears the clock slew (152 to 154 ps on up to 12 pins before it), leaves `lane_advance`'s gate enables 0.155 ns short of setup (run split, tile 23.85 mW). No release run was made. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
 
 **Release 2.2 is signed off.** It changes the top's function in the metal of release 2.1's routed top (ECO 3): a `site_count` of 0 gives eight picks, as 8 and above do, and `site_data` bit 35 (`adjusted`) marks every site and no-site record of a map whose `site_count` was 0 or above 8. The change is mapped by hand onto 17 cells of two spare groups, and only Metal1, Via1, Metal2, Via2 and Metal3 of the top change. No cell is added, removed, moved or resized, the tile is release 2.1's, and ports, pins, outline and cycle counts are unchanged. Its release run `clean_16` (commit c8f57ab: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 147 minutes, exit status 0) rebuilt release 2.1 byte for byte, ran ECO 3 on its top, and gave SIGNOFF PASS at `sss_tile` (28 checks), `sss_top` (30) and `sss_top_eco3` (31, with `[frozen]` holding Via3 to TopMetal1, the pins, the outline and every base layer). `signoff run --release` then passed on all three (29, 31 and 32 checks). Every one of the project's own checks passed on both releases, and both hand-offs were read back and judged at the slow, typical and fast corners; release 2.2's lists the five changed masks from a layer-by-layer comparison of the two top GDS files. `signoff/pending` was empty. The mapping table and the ECO's scripts are at commit c8f57ab, and runs/clean_16_release22.rst is the release run.
 
