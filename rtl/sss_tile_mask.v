@@ -24,12 +24,22 @@ module sss_tile_mask (
   localparam WRITE_STEP = HAZARD_STEP + 18;
   localparam READ_STEP = `SSS_DILATE_STEP - 2;
 
-  // FRONT END STEPS
+  // FRONT END CLOCK
   // The last output of a map, pair 15 of row 127 on dilated_mask, is taken
-  // in step LAST_STEP. The front end's registers then keep their values over
-  // the drain and the backward pass, where nothing reads them.
+  // in step LAST_STEP. The front end's clock then stops, and its registers
+  // keep their values over the drain and the backward pass, where nothing
+  // reads them. The gate's enable comes from the step counter's registers
+  // alone, so that lane_advance keeps a single AND to each unit gate's
+  // enable; the unit gates sit behind this one.
   localparam [12:0] LAST_STEP = `SSS_DILATE_STEP + `SSS_MAP_BEATS - 1;
-  wire front_advance = lane_advance & (step_index <= LAST_STEP);
+  wire front_clk;
+
+  sss_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (step_index <= LAST_STEP),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
 
   // LINE BUFFER
   wire [31:0] pair_new;
@@ -39,9 +49,9 @@ module sss_tile_mask (
   wire [47:0] east_column;
 
   sss_tile_line_buffer u_line_buffer (
-    .clk          (clk),
+    .clk          (front_clk),
     .scan_en      (scan_en),
-    .lane_advance (front_advance),
+    .lane_advance (lane_advance),
     .step_index   (step_index),
     .lane_data    (lane_data),
     .pair_new     (pair_new),
@@ -55,9 +65,9 @@ module sss_tile_mask (
   sss_tile_hazard #(
     .HAZARD_STEP (HAZARD_STEP)
   ) u_hazard (
-    .clk                 (clk),
+    .clk                 (front_clk),
     .scan_en             (scan_en),
-    .lane_advance        (front_advance),
+    .lane_advance        (lane_advance),
     .step_index          (step_index),
     .slope_threshold     (slope_threshold),
     .roughness_threshold (roughness_threshold),
@@ -75,9 +85,9 @@ module sss_tile_mask (
   sss_tile_row_assembly #(
     .HAZARD_STEP (HAZARD_STEP)
   ) u_row_assembly (
-    .clk          (clk),
+    .clk          (front_clk),
     .scan_en      (scan_en),
-    .lane_advance (front_advance),
+    .lane_advance (lane_advance),
     .step_index   (step_index),
     .hazard_pair  (hazard_pair),
     .west_in_mask (west_in_mask),
@@ -92,9 +102,9 @@ module sss_tile_mask (
     .WRITE_STEP (WRITE_STEP),
     .READ_STEP  (READ_STEP)
   ) u_window_file (
-    .clk          (clk),
+    .clk          (front_clk),
     .scan_en      (scan_en),
-    .lane_advance (front_advance),
+    .lane_advance (lane_advance),
     .step_index   (step_index),
     .mask_row     (mask_row),
     .window       (window)
@@ -104,9 +114,9 @@ module sss_tile_mask (
   sss_tile_dilation #(
     .READ_STEP (READ_STEP)
   ) u_dilation (
-    .clk          (clk),
+    .clk          (front_clk),
     .scan_en      (scan_en),
-    .lane_advance (front_advance),
+    .lane_advance (lane_advance),
     .step_index   (step_index),
     .window       (window),
     .dilated_mask (dilated_mask)

@@ -98,9 +98,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A gate that clocks other gates (the tile's front end gate) is split last, so that its groups
+# are made of the clones of the gates behind it.
+proc drives_gates { gate master_name } {
+  set net [[$gate findITerm GCLK] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] == $master_name && [$iterm isInputSignal] } {
+      return 1
+    }
+  }
+  return 0
+}
+set leaf_gates {}
+set parent_gates {}
+foreach gate [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $gates] {
+  if { [drives_gates $gate $gate_master_name] } {
+    lappend parent_gates $gate
+  } else {
+    lappend leaf_gates $gate
+  }
+}
+
 # A spare group's gate is LOCKED beside its flop, and stays there.
 set clones 0
-foreach gate [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $gates] {
+foreach gate [concat $leaf_gates $parent_gates] {
   if { [$gate getPlacementStatus] eq "LOCKED" } {
     continue
   }
@@ -123,7 +147,7 @@ foreach gate [lsort -command { apply { { a b } { string compare [$a getName] [$b
   }
 }
 
-utl::info FLW 40 "[llength $gates] clock gates, $clones clones added, at most $group_limit registers within $::env(SSS_GATE_SPAN) um a gate"
+utl::info FLW 40 "[llength $gates] clock gates ([llength $parent_gates] clocking gates), $clones clones added, at most $group_limit registers within $::env(SSS_GATE_SPAN) um a gate"
 
 # ENABLE REPAIR
 set_dont_use $::env(DONT_USE_CELLS)

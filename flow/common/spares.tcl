@@ -36,7 +36,9 @@ foreach row $group_rows {
 set group_height [expr { [llength $group_rows] * $row_height }]
 
 # NETS THAT A GROUP JOINS
-proc most_common_net { master_pattern pin } {
+# With port_only, only nets that a port drives count: a gate behind another gate (the tile's
+# front end) would otherwise give the spare gate a gated clock.
+proc most_common_net { master_pattern pin { port_only 0 } } {
   array set count {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match $master_pattern [[$inst getMaster] getName]] } {
@@ -51,6 +53,9 @@ proc most_common_net { master_pattern pin } {
       if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
         set tied 1
       }
+    }
+    if { $port_only && [llength [$net getBTerms]] == 0 } {
+      continue
     }
     if { !$tied } {
       incr count([$net getName])
@@ -69,7 +74,7 @@ proc most_common_net { master_pattern pin } {
 }
 
 set reset_net [most_common_net sg13g2_sdf* RESET_B]
-set clock_net [most_common_net sg13g2_slgcp_1 CLK]
+set clock_net [most_common_net sg13g2_slgcp_1 CLK 1]
 set scan_enable [$block findNet scan_en]
 if { $scan_enable eq "NULL" } {
   utl::error FLW 141 "spares: no scan_en net"
