@@ -17,7 +17,7 @@ help:
 	@echo "sign-off: signoff build-all signoff-tile signoff-top checks (xcheck window-share scan-shift"
 	@echo "          tile-clock top-clock flat-timing) flat-timing-fails"
 	@echo "hand-off: handoff handoff-check handoff-check-fails view-accuracy view-accuracy-fails"
-	@echo "          lef-pins lef-pins-fails"
+	@echo "          lef-pins lef-pins-fails wire-order-fails"
 	@echo "power:    power-report (power-strips power-breakdown) power-breakdown-fails"
 	@echo "ci:       ci bench early check-floorplan check-floorplan-fails"
 
@@ -60,7 +60,14 @@ tile-global-route: tile-cts
 tile-route: tile-global-route
 	$(TILE) route
 
+# The extractor's tree rebuild (orderWires) splits a few routed nets for some orders of the
+# router's paths; flow/common/wire_order.py writes those nets' paths in another order, shapes
+# unchanged, before the final stage extracts them.
+WIRE_ORDER = openroad -python -no_splash -exit $(CURDIR)/flow/common/wire_order.py
+
 tile-final: tile-route
+	$(WIRE_ORDER) $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route.odb $(TILE_REPORTS)/5_4_wire_order.txt
+	@cat $(TILE_REPORTS)/5_4_wire_order.txt
 	$(TILE) finish
 	$(CLEAR_GDS_DATES) $(TILE_RESULTS)/6_final.gds
 
@@ -422,6 +429,25 @@ lef-pins-fails:
 	! $(LEF_PINS) check $(LEF_PINS_BAD)/size.lef flow/sss_tile/release_2_2_pins.txt > $(LEF_PINS_BAD)/size.log 2>&1
 	grep -q "^FAIL size_changed " $(LEF_PINS_BAD)/size.log
 	@echo "lef_pins.py rejects a signal pin moved by one track and a changed SIZE, as it must"
+
+# WIRE ORDER
+# The repair of flow/common/wire_order.py on the routed tile with a floating Metal2 piece added to
+# one net (tests/cases/wire_order_open.py): no order joins a true open, so the step must fail and
+# name the net.
+WIRE_ORDER_BAD := $(BUILD)/checks/wire_order_bad
+
+.PHONY: wire-order-fails
+wire-order-fails:
+	rm -rf $(WIRE_ORDER_BAD)
+	mkdir -p $(WIRE_ORDER_BAD)
+	openroad -python -no_splash -exit tests/cases/wire_order_open.py $(TILE_RESULTS)/5_route.odb \
+	  $(WIRE_ORDER_BAD)/open.odb > $(WIRE_ORDER_BAD)/open_case.log 2>&1
+	net=$$(awk '/floating Metal2 piece added to/ { print $$NF }' $(WIRE_ORDER_BAD)/open_case.log); \
+	  test -n "$$net" && \
+	  ! $(WIRE_ORDER) $(WIRE_ORDER_BAD)/open.odb $(WIRE_ORDER_BAD)/repaired.odb $(WIRE_ORDER_BAD)/report.txt \
+	    > $(WIRE_ORDER_BAD)/wire_order.log 2>&1 && \
+	  grep -q "^FAIL still split after [0-9]* orders: .*$$net" $(WIRE_ORDER_BAD)/report.txt
+	@echo "wire_order.py fails on a net with a true open, as it must"
 
 # POWER
 # Sign-off's power check of the tile once for each strip, and of the top with every tile at the

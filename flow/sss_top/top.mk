@@ -34,6 +34,9 @@ top-route:
 	$(TOP_FLOW) route
 
 top-final:
+	openroad -python -no_splash -exit $(TOP_PROJECT)/flow/common/wire_order.py $(TOP_RESULTS)/5_route.odb \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_4_wire_order.txt
+	@cat $(TOP_REPORTS)/5_4_wire_order.txt
 	$(TOP_FLOW) finish
 	python3 $(TOP_PROJECT)/scripts/clear_gds_dates.py $(TOP_RESULTS)/6_final.gds
 
