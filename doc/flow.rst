@@ -41,6 +41,7 @@ Settings common to both levels stand in ``flow/common/common.mk``, and each leve
 - The repair step after detailed placement runs in a fresh session, so ``flow/common/dont_use.tcl`` sets the kit's dont_use list again before it.
 - The clock tree takes at most 8 sinks a cluster (the kit's fanout limit of 8 binds the tree too) and a buffer distance of 200 um. The tile's own settings differ (below).
 - After the tree, ``flow/common/cts_repair.tcl`` reads the SDC again with the tree built, repairs setup and hold, and runs ``flow/common/gate_hold.tcl``. The resizer leaves many enable pins of the clock gates alone, so that script puts a delay cell on the shortest path to each enable that misses hold, at the cell input with the most setup slack, choosing the longest of ``sg13g2_dlygate4sd3_1``, ``sd2`` and ``sd1`` that the slack pays for at the slow corner. A weak driver of an enable net with no such room is sized up first.
+- Before the final stage, ``flow/common/wire_order.py`` (in ``make tile-final`` and ``make top-final``) repairs the order of the router's paths in ``5_route.odb``. The extractor rebuilds each net's tree from the router's two-point paths (odb's ``orderWires``), and for some orders it leaves a piece of a net outside the tree although the shapes touch: in every release 3.0 tile up to run split, one or two spare tie-low nets had a pin on an island of its own in sign-off's extraction, while the routing check and LVS found them whole. The step runs ``orderWires`` on a scratch copy, and writes the paths of each net that it splits in reversed order, then in up to seven seeded shuffles, until every net is one tree. It compares each repaired net's paths, as the DEF writer gives them, with the router's, fails on any difference or on a net still split, and writes the database only if it repaired a net (report ``5_4_wire_order.txt``). On run split's routed tile it repaired ``spare_16_lo`` and ``spare_08_lo`` with the reversed order, and an extraction of the result with sign-off's rules left no island. ``make wire-order-fails`` adds a floating Metal2 piece to one net of the routed tile (``tests/cases/wire_order_open.py``) and shows the step failing on it.
 - After detailed routing each level runs an ECO on the routed database (``POST_DETAIL_ROUTE_TCL``) that judges on its own extraction (OpenRCX in a session of its own, at sign-off's corner capacitance), and the changed nets are routed again with antenna repair. The tile's (``flow/common/eco_hold.tcl``) first splits every gate clone over 0.2 ns of slew at the slow corner (``SSS_ECO_CLOCK_SLEW``) and every leaf buffer that the twins take over 8 loads, as the top's does, since the kit's one scan clock gate, ``sg13g2_slgcp_1``, left 6 flop clock pins at 152 ps in release 3.0's run fin. It then repairs hold in func and shift mode to 0.08 ns (``SSS_ECO_HOLD_MARGIN``), then setup, then slew and capacitance, and setup once more with a 0.05 ns margin, since the last ``repair_design`` met the fanout limit with ``sg13g2_buf_1`` trees that cost ``lane_advance``'s gate enables over 1 ns in run half6. The top's (``flow/sss_top/eco.tcl``) splits clock drivers with more than 8 loads or a slow edge, balances the port registers on the extraction (``flow/sss_top/port_balance.tcl``, below), repairs setup to a 0.1 ns margin (``SSS_ECO_SETUP_MARGIN``) and hold in shift and func mode to 0.15 ns. The margin was set when the tile's fast view read its clock-to-output 0.05 ns later than the tile's netlist (run ``top_07``). That error is gone since the views are written without the SDC's port loads (run ``clean_04``), and the views now carry the 5% derates in their input arcs (integration notes, section Hand-off views, and run ``views_01``). Last before each route, ``flow/common/electrical_repair.tcl`` takes the nets over a slew, capacitance or fanout limit from the extraction's violator list and sizes up or buffers their drivers (for fanout, a buffer takes the half of the loads farthest from the driver), since ``repair_design`` judges nets on its placement estimate (run ``top_07``: the selector's 18 slew and 6 capacitance misses of ``clean_01`` cleared). Each later round starts with the clock split on the extraction, extracts again if it split a driver, and only then repairs, so that the repairs see a gate twin's load on its enable net: in run ``top_08`` the split came after the repairs, and one gate twin took setup from +0.127 to -0.189 ns and left an enable buffer with 9 loads. Up to two closing rounds follow while setup, hold, slew, capacitance, fanout or a clock driver's slew reads a violation, because each routing moved the slack by up to 0.25 ns in run top_05d. Setup repair in the ECO keeps every buffer (``-skip_buffer_removal``): in the same run a removed buffer's merged net stopped the incremental router with signal 11.
 
   The port balance judges each clock driver of a port register on the extraction, with the figures of the project's clock report: a driver whose earliest port register lies more than 0.40 ns (``SSS_PORT_OFFSET``) before the mean of the top's registers gets ``sg13g2_buf_4`` pads between it and its loads, counted at 0.08 ns each (below), as many as bring that register inside while its latest register stays within 0.40 ns after the mean and a stream register within 1.42 ns (``SSS_STREAM_LIMIT``). Only a driver whose loads are all registers is padded. A driver whose latest port register lies beyond its limit loses pads of the tree stage from the chain straight above it, while its earliest stays inside. The tree stage balances the same registers on placement parasitics, which read the stream spokes 0.2 to 0.32 ns late and the pads early, by a different amount on each spoke: in run clean_12 two stream gate clones of two registers, estimated among the latest stream registers, came earliest once routed (1.144 ns against a mean of 1.666 ns in the flow's extraction, and 0.502 ns in sign-off's port window), and ``beat_valid``, padded by eight buffers from beside the clk pin, came at 1.536 ns. On clean_12's routed database the step pads 12 gate clones with 14 buffers and takes two pads from ``beat_valid``'s chain. The 0.40 ns leaves room for the 0.02 ns by which the flow's extraction and sign-off's read the window apart (runs clean_11 and clean_12) and for the later repair rounds.
@@ -67,7 +68,7 @@ The tile's clock tree
 
 Every tile register except three sits behind one of 43 clock gates, and one gate can serve registers all over the tile (the line buffer's gate drives 1,056 flops). Built as it stands, a register sees a tree to the gates, the gate, and a second tree under the gate, 1.79 to 1.95 ns at the slow corner against the plan's 1.2 ns. We rebuild the tree so that the gates are its leaves:
 
-- ``flow/common/clock_gates.tcl`` (``PRE_CTS_TCL``) splits every gate's registers by halving the group along its longer side until each part holds at most 6 registers within a half-perimeter of 60 um, adds a clone of the gate for each part, and places every gate at the centre of its registers. The 43 gates become 1,132. A spare group's gate is LOCKED and stays in its group, clocked from the tree like the others. The top's stream gates are cloned again by the same procedure (``clone_gate``). Their enable and scan enable nets are buffered again by ``repair_design``.
+- ``flow/common/clock_gates.tcl`` (``PRE_CTS_TCL``) splits every gate's registers by halving the group along its longer side until each part holds at most 6 registers within a half-perimeter of 60 um, adds a clone of the gate for each part, and places every gate at the centre of its registers. The 43 gates become 1,132. A spare group's gate is LOCKED and stays in its group, clocked from the tree like the others. A gate that clocks other gates (from release 3.0 the tile's front end gate, ``u_mask/u_front_gate``) is split last, so that its parts are made of the clones of the gates behind it, with the same limits. The spare groups' gates take the net of the clock port, not the gate clock that most gates share, since the front end's gates outnumber the others. The top's stream gates are cloned again by the same procedure (``clone_gate``). Their enable and scan enable nets are buffered again by ``repair_design``.
 - The tree builder is given ``clk`` alone (``-clk_nets clk`` in ``CTS_ARGS``), so it builds one tree to the gates and leaves the gated nets unbuffered. Each gate drives its registers directly, which also keeps every clock net within the kit's fanout of 8.
 - The gates count as macro sinks in the tree builder, so their clustering is set with ``-macro_clustering_size 8`` and ``-macro_clustering_max_diameter 100``, and buffers are placed every 400 um.
 

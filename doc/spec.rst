@@ -505,7 +505,7 @@ Levers
 The levers follow from a breakdown of release 2.2's power by unit, kind of cell, clock gate and register group (``scripts/power_breakdown.py``, run power_01). Four fifths of the block is the four tiles, and 81% of a tile is its clock network and its flip-flops. The levers were judged on the tile first (run power_02):
 
 - The elevation line buffer was a shift line of 33 pairs, whose 1,056 flops were clocked at every step. It now shifts only rows R and R-1 (17 pairs), and row R-2 stands in 16 slots that are written once a row and read through an AND-OR (chapter "Tile mask front end"). A line wholly in slots would save more flop power, but its 64-bit read adds 6.1% to the logic area, beyond the 5% by which the outline may differ from the one that the logic derives at 52%.
-- The mask front end advances only in the steps up to ``SSS_DILATE_STEP + SSS_MAP_BEATS - 1`` (2,202), in which it gives its last output of a map, and keeps its registers over the drain and the backward pass (run power_04). Before, it was clocked in 97.4% of the cycles, and the clocking of steps 2,203 to 4,361, about half, served nothing. This lever saves the most, 5.9 mW a tile.
+- The mask front end advances only in the steps up to ``SSS_DILATE_STEP + SSS_MAP_BEATS - 1`` (2,202), in which it gives its last output of a map, and keeps its registers over the drain and the backward pass (run power_04). Its clock passes one gate of its own, enabled by the step counter's compare, ahead of the unit gates. Before, it was clocked in 97.4% of the cycles, and the clocking of steps 2,203 to 4,361, about half, served nothing. This lever saves the most, 5.9 mW a tile.
 - The top's clock regions are built from ``sg13g2_buf_8`` below each region's ``sg13g2_buf_16`` root (run power_05), 1.5 mW.
 - The tile's tree is built from ``sg13g2_buf_8`` below a ``sg13g2_buf_16`` root, where the tree builder took ``sg13g2_buf_16`` throughout, which saves 2.06 mW a tile (runs front and fin of power_04).
 - The clock gate clones stay at 6 registers within 60 um. Clones of 8 within 100 um would save about 2 mW a tile, but broke the 150 ps clock slew limit at 1,313 flops.

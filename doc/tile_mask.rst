@@ -1,7 +1,7 @@
 Tile mask front end
 ===================
 
-The mask front end (``sss_tile_mask``) turns the strip's elevation lanes into the hazard flags ``H`` and the dilated mask ``M`` of the specification (section "Function"). It handles two cells a step in five units: line buffer, hazard, row assembly, window file and dilation. Every register changes only at the end of a step (``lane_advance`` high) through ``sss_clock_gate``, and only in steps 0 to ``SSS_DILATE_STEP + SSS_MAP_BEATS - 1`` (2,202) of a map, the step in which ``dilated_mask`` holds pair 15 of row 127. Over the drain and the backward pass the front end keeps its values, and nothing reads them. No register has a reset, because every value that reaches a kept output is written earlier in the same map.
+The mask front end (``sss_tile_mask``) turns the strip's elevation lanes into the hazard flags ``H`` and the dilated mask ``M`` of the specification (section "Function"). It handles two cells a step in five units: line buffer, hazard, row assembly, window file and dilation. Every register changes only at the end of a step (``lane_advance`` high) through ``sss_clock_gate``, and only in steps 0 to ``SSS_DILATE_STEP + SSS_MAP_BEATS - 1`` (2,202) of a map, the step in which ``dilated_mask`` holds pair 15 of row 127. The step limit is a gate of its own, ``u_front_gate``, whose enable is ``step_index <= 2,202`` from the step counter's registers alone and whose clock feeds every unit gate of the front end; the unit gates keep ``lane_advance`` with their own decodes, one AND each (design review row 30). Over the drain and the backward pass the front end keeps its values, and nothing reads them. No register has a reset, because every value that reaches a kept output is written earlier in the same map.
 
 All steps below count from step 0 of the map and are those of ``step_index``. Row ``r`` pair ``k`` means columns ``32t+2k`` and ``32t+2k+1`` of strip ``t``.
 
@@ -75,7 +75,7 @@ Rows are 46 bits: 7 west halo columns, the 32 own columns and 7 east halo column
 
 The own hazard pairs pass through an 18-stage shift chain. When the east neighbour's pair 0 arrives, the row sits in stages 3 to 18 while stages 1 and 2 already hold pairs 1 and 2 of the next row, so the finished row is held apart from the row being filled without a separate row register.
 
-The window file holds 16 rows. Row ``r`` is written to slot ``r mod 16`` at the end of step ``16 r + 40`` through one clock gate for each slot. The read side has a 16-to-1 column mux for each slot, selecting columns ``2k-7`` to ``2k+8``, and a 16-to-1 row mux for each of the 15 ports, port ``i`` reading row ``r+i-7``. The column select changes every step and the slot select once a slot. Both are registered a step ahead because they fan out to every mux. The slot to be written is registered a step ahead too, so that the row gate's enable is ``lane_advance`` ANDed with register outputs, with room for the hold delay that the tile's early input timing asks for. From release 3.0 the front end's step limit is one more term of that AND (section "Hazard" above). A written row is readable on every port in the next step.
+The window file holds 16 rows. Row ``r`` is written to slot ``r mod 16`` at the end of step ``16 r + 40`` through one clock gate for each slot. The read side has a 16-to-1 column mux for each slot, selecting columns ``2k-7`` to ``2k+8``, and a 16-to-1 row mux for each of the 15 ports, port ``i`` reading row ``r+i-7``. The column select changes every step and the slot select once a slot. Both are registered a step ahead because they fan out to every mux. The slot to be written is registered a step ahead too, so that the row gate's enable is ``lane_advance`` ANDed with register outputs, with room for the hold delay that the tile's early input timing asks for. The front end's step limit is not a term of that AND, but the enable of the front end's own gate ahead of the row gates. A written row is readable on every port in the next step.
 
 =========================  ==================  =====================================
 Event                      Step                Note

@@ -34,6 +34,7 @@ top-route:
 	$(TOP_FLOW) route
 
 top-final:
+	$(TOP_FLOW) route
 	openroad -python -no_splash -exit $(TOP_PROJECT)/flow/common/wire_order.py $(TOP_RESULTS)/5_route.odb \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/5_4_wire_order.txt
 	@cat $(TOP_REPORTS)/5_4_wire_order.txt
