@@ -69,3 +69,35 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 eco_route
 eco_extract
+
+# CLOSING ROUNDS
+# The route after that repair moved setup from +0.024 to -0.139 ns in run r30 (lane_config_valid
+# to u_config's gate enables through sg13g2_buf_1 fanout trees), so the repairs are repeated at
+# most twice, with a setup margin of SSS_ECO_SETUP_MARGIN, while the extraction reads a setup or
+# hold miss in func mode or a hold miss in shift mode.
+proc eco_hold_state_clean { label } {
+  eco_mode shift
+  set shift_hold [sta::worst_slack -min]
+  eco_mode func
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  utl::info FLW 152 "$label: [format %.3f $setup] ns setup, [format %.3f $hold] ns hold (func), [format %.3f $shift_hold] ns hold (shift)"
+  return [expr { $setup >= 0 && $hold >= 0 && $shift_hold >= 0 }]
+}
+for { set round 1 } { $round <= 2 } { incr round } {
+  if { [eco_hold_state_clean "closing round $round"] } {
+    break
+  }
+  global_route -start_incremental
+  repair_design
+  eco_mode shift
+  repair_timing -hold -hold_margin $margin -verbose
+  eco_mode func
+  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -setup -setup_margin $::env(SSS_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  eco_route
+  eco_extract
+}
+if { $round > 2 } {
+  eco_hold_state_clean "after the closing rounds"
+}

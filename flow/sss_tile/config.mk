@@ -62,6 +62,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/antenna_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/eco_hold.tcl
 # The ECO judges hold on extracted parasitics, with a margin for the fast corner.
 export SSS_ECO_HOLD_MARGIN = 0.08
+# Setup margin of the post-route ECO's closing rounds (flow/common/eco_hold.tcl)
+export SSS_ECO_SETUP_MARGIN = 0.1
 # A gate clone over this slew at the slow corner is split, as at the top, so that its registers'
 # clock pins stay inside 150 ps at the typical corner.
 export SSS_ECO_CLOCK_SLEW = 0.2
