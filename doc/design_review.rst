@@ -200,8 +200,8 @@ The plan was reviewed against the requirements before design work started, by wo
    * - 30
      - Every front end gate enable takes one more AND after the ``lane_advance`` port (two for the decoded gates), on the tile's critical class of paths. Run front misses setup there by 0.017 ns (``lane_advance`` to ``u_row_assembly/u_step_gate/u_gate_clone23/GATE``).
      - high
-     - The post-route ECO repairs setup with a 0.05 ns margin after its last ``repair_design``. If that does not close the path, the front end's clock is gated once with an enable from registers alone and ``lane_advance`` stays on the units' own gates.
-     - the tile's sign-off setup in both modes (run fin), and the flat timing check
+     - The post-route ECO repairs setup with a 0.05 ns margin after its last ``repair_design``. That closed run fin (+0.028 ns), but the gate clone split that the clock slew needs added loads to the same enable nets (run split, -0.155 ns). The front end's clock is therefore gated once, by ``u_mask/u_front_gate`` with the step counter's compare as its enable, and ``lane_advance`` keeps one AND to each unit gate's enable (runs r30 and r30b). The front end's registers then clock one gate later than the rest, which moves the tile's mean clock arrival, the reference of its port budgets, later: 1.574 ns in run r30 against 1.407 ns in run split at the slow corner.
+     - the tile's sign-off setup in both modes (runs fin, split, r30 and r30b), and the flat timing check
    * - 31
      - ``last_slot`` is stale in step 0 after every map (one-hot at position 10 after a whole map, since the front end stops at step 2,202), not only after an abandoned one, and the chapter's list of step-0 decodes left it out. The slot it reads feeds only row -1, and the slot it writes is written again in steps 11 and 27 before row 0 is read in step 43.
      - low
