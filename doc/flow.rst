@@ -142,7 +142,7 @@ Every tile port is launched or captured by a register of the top, and both level
 
 The plan allotted 1.2 ns at the slow corner to the top's tree up to a tile's ``clk`` pin and 1.2 ns to the tile's own tree. The built trees of release 1.1 did not meet those figures, and the allocations were derived again from them:
 
-- The tile's own tree measured 1.010 to 1.327 ns (tile_06 run 3) and 1.041 to 1.341 ns (tile_07 run 5) in ``make tile-clock``, which counts from a ``sg13g2_buf_4`` model on the port. About 0.2 ns of that is the model driving the 570 um trunk from the north-edge pin, which the top's ``sg13g2_buf_16`` spokes drive in the built design. The tile's allocation is **1.4 ns** with that model.
+- The tile's own tree measured 1.010 to 1.327 ns (tile_06 run 3) and 1.041 to 1.341 ns (tile_07 run 5) in ``make tile-clock``, which counts from a ``sg13g2_buf_4`` model on the port. About 0.2 ns of that is the model driving the 570 um trunk from the north-edge pin, which the top's ``sg13g2_buf_16`` spokes drive in the built design. The tile's allocation is **1.4 ns** with that model. From release 3.0 the tile's tree has ``sg13g2_buf_8`` below its root, and the mask front end's registers clock through the front end's own gate ahead of their unit gates (0.19 ns at the slow corner in run r30): ``make tile-clock`` measured 1.071 to 1.735 ns on run r30b's tile, so the allocation is **1.8 ns**. The tile's SDC counts its budgets from the mean of its registers, and each tile pin keeps its own spoke from ``clk`` at the top, so the later front end reaches the top's timing through the tile's views, which the top's sign-off reads, and through ``make flat-timing``; ``make top-clock`` still holds a tile register's insertion, the latest tile pin plus the tile's tree, to 4.6 ns.
 - The top's spokes reach the tile pins at 0.71 to 1.22 ns at global route (top_05), and 0.62 to 1.25 ns extracted (top_04). Tile 0 is the farthest from the clk pin. The allocation is **1.3 ns**.
 
 The input budgets of release 2.0 come from measured arrivals instead. Run grade_01 timed the sign-off netlists and SPEF of release 1.3's tile and top flat at 8.000 ns, with the 5% OCV, and measured each arrival at a tile pin from the mean clock arrival of that tile's own registers, which is where the tile's SDC counts from. Worst of the four tiles, in ns:

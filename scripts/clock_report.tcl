@@ -19,8 +19,10 @@ set stream_limit 1.5
 set register_limit 4.6
 set port_window 0.5
 # The tile's tree and the top's tree to the tile pins, as derived from the built trees (Tile flow
-# and constraints, section Tile constraints).
-set tile_tree_limit 1.4
+# and constraints, section Tile constraints). From release 3.0 the tile's front end clocks through
+# a second gate, behind a tree of sg13g2_buf_8, which took its latest registers to 1.735 ns
+# (run r30b).
+set tile_tree_limit 1.8
 set tile_pin_limit 1.3
 set tready_limit 2.5
 
