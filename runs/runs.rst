@@ -210,7 +210,7 @@ Full builds of one level each, in work areas under ``/var/cache``, judged by sig
 check with the tile's bench at strip 3 (strip 0 for run flow, which built release 2.2's RTL).
 Setup is func mode at the slow corner and hold func mode at the fast corner, from
 ``signoff run --only`` with the checks named. A top's power counts each tile at run half6's
-28.910 mW. Records: ``power_01_baseline.rst`` to ``power_05_top.rst``.
+28.910 mW. Records: ``power_01_baseline.rst`` to ``power_06_front_gate.rst``.
 
 ==========  ==========  =======  =====  ===================================  ==========  =========  =========
 Run         Date        Commit   Level  Checks run, verdict                  Power (mW)  WNS (ns)   Hold (ns)
@@ -227,9 +227,14 @@ topdev      2026-12-26  24b7216  top    route, stopped (signal 11)           n/a
 T1          2026-12-26  aa71ec3  top    power, timing, FAIL electrical       147.738     +0.132     +0.111
 T2          2026-12-26  aa71ec3  top    power, timing, FAIL electrical       146.251     +0.140     +0.081
 T3          2026-12-26  c549482  top    power, timing, parasitics, PASS      147.820     +0.150     +0.095
+r30         2026-12-26  2ea7781  tile   whole sign-off, stopped after IR     23.185      -0.117     n/a
+r30b        2026-12-26  505607c  tile   whole sign-off, FAIL record          23.190      +0.103     +0.060
 ==========  ==========  =======  =====  ===================================  ==========  =========  =========
 
 The commit is the one the working tree was on, with the run's flow or RTL change not yet
 committed. Run all's setup miss is the window file's gate clone enables with clones of 8 within
 100 um, and its hold was not read. Every tile run also failed sign-off's parasitics item on one or
-two spare tie-low nets.
+two spare tie-low nets. Run r30 is the first with the front end's own gate; its final stage ran
+at commit 03e8146 with the wire order repair, and its sign-off stopped after the IR check, since
+its database was removed for run r30b (power from the power check's instance list). Run r30b
+routed run r30's global route again with the ECO's closing rounds.
