@@ -98,7 +98,7 @@ A map that was abandoned leaves any content in every register. Every row that a 
 Verification and size
 ---------------------
 
-The unit testbench in ``tests/unit/mask`` runs four front ends with a model of the out and feeder registers (L = 2, edge value 11). It drives random maps through the schedule with random ``lane_advance`` gaps, and compares every ``hazard_pair`` and ``dilated_mask`` in its step with a Python model of the specification. Each run has six maps: two smooth terrains with rocks and no-data cells, a map with no thresholds, two maps with sparse hazards within 9 columns of the strip boundaries, and a map of blocks at both ends of the elevation range for the gradient limits. The second map is abandoned at a random step.
+The unit testbench in ``tests/unit/mask`` runs four front ends with a model of the out and feeder registers (L = 2, edge value 11). It drives random maps through the schedule with random ``lane_advance`` gaps, and compares every ``hazard_pair`` and ``dilated_mask`` in its step with a Python model of the specification. Each run has six maps: two smooth terrains with rocks and no-data cells, a map with no thresholds, two maps with sparse hazards within 9 columns of the strip boundaries, and a map of blocks at both ends of the elevation range for the gradient limits. The second map is abandoned at a random step. The outputs cannot show where the front end stops, since rows 120 to 127 are masked whatever their values, so the bench also counts the rising edges of each front end's gated clock (``front_clk``): none may come with ``step_index`` above 2,202, and at least one with ``lane_advance`` in step 2,202. With ``LAST_STEP`` one higher the run failed (20 late edges), and two lower as well (no edge in step 2,202); ``tests/unit/mask/run.sh 1 4`` passes on the RTL. Sign-off's mutant draw runs the locked bench, not this one.
 
 ===================  =====================================================
 Run                  Result

@@ -58,6 +58,24 @@ module tb_mask;
     end
   endgenerate
 
+  // FRONT END CLOCK
+  // The front end's own gate passes clock edges in steps 0 to SSS_DILATE_STEP + SSS_MAP_BEATS - 1
+  // (2,202) and none after, which the outputs alone cannot show: rows 120 to 127 are masked
+  // whatever their values. Every tile's gated clock is counted in the last step and after it.
+  localparam FRONT_LAST = `SSS_DILATE_STEP + `SSS_MAP_BEATS - 1;
+  integer front_late = 0;
+  integer front_last_edges = 0;
+  generate
+    for (t = 0; t < 4; t = t + 1) begin : front
+      always @(posedge tile[t].u_mask.front_clk) begin
+        if (step_index > FRONT_LAST)
+          front_late = front_late + 1;
+        if (step_index == FRONT_LAST && lane_advance)
+          front_last_edges = front_last_edges + 1;
+      end
+    end
+  endgenerate
+
   // STIMULUS
   integer seed;
   integer maps;
@@ -180,6 +198,9 @@ module tb_mask;
     end
 
     $display("maps %0d, hazard pairs checked %0d, mask pairs checked %0d, errors %0d", maps, hazard_checks, mask_checks, errors);
+    $display("front end clock: %0d edges after step %0d, %0d edges with lane_advance in it", front_late, FRONT_LAST, front_last_edges);
+    if (front_late != 0 || front_last_edges == 0)
+      errors = errors + 1;
     if (errors == 0 && mask_checks > 0)
       $display("PASS");
     else
