@@ -43,7 +43,7 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 [[allow]]
 what = "constant_output"
 names = ["site_data[7]", "site_data[15]", "site_data[27]", "site_data[28]", "site_data[29]", "site_data[30]",
-  "site_data[31]", "site_data[35]", "site_data[36]", "site_data[37]", "site_data[38]", "site_data[39]",
+  "site_data[31]", "site_data[36]", "site_data[37]", "site_data[38]", "site_data[39]",
   "site_data[51]", "site_data[52]", "site_data[53]", "site_data[54]", "site_data[55]", "site_data[56]",
   "site_data[57]", "site_data[58]", "site_data[59]", "site_data[60]", "site_data[61]", "site_data[62]",
   "site_data[63]"]
