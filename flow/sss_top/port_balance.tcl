@@ -4,6 +4,11 @@ set stream_limit $::env(SSS_STREAM_LIMIT)
 # One sg13g2_buf_4 pad's step at the registers below a gate clone at the slow corner. It is about
 # half the pad's own delay, because the clone sheds the registers' load.
 set pad_delay 0.08
+# The room below a driver's limit is counted with the largest step instead, so that its pads never
+# take its registers beyond the limit. Below a stream gate clone of two registers each pad gave
+# 0.123 ns in the release run clean_17 (u_ingest/u_gate_beat/u_gate_clone1: three pads counted at
+# 0.08 ns took it from 1.149 to 1.518 ns, over the 1.5 ns of the requirements).
+set pad_step_max 0.13
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 
@@ -164,7 +169,7 @@ dict for {driver_name output} $drivers {
   if { $earliest < $window_start } {
     set wanted [expr { int(ceil(($window_start - $earliest) / $pad_delay)) }]
   }
-  set room [expr { int(floor(($limit - $latest) / $pad_delay)) }]
+  set room [expr { int(floor(($limit - $latest) / $pad_step_max)) }]
   if { $driver_name eq $ready_driver } {
     set wanted [expr { max($wanted, $ready_wanted) }]
     set room [expr { min($room, $ready_room) }]
