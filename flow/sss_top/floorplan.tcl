@@ -126,52 +126,39 @@ foreach index {0 1 2 3} {
 }
 
 # PINS
-# Strips 0 and 2 are served from the north band and strips 1 and 3 from the south band, so their
-# stream bits sit above and below the handshake pins.
-proc ports_matching { patterns } {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if { [string match $pattern $name] } {
-        lappend names $name
-        break
-      }
-    }
+# From release 3.0 every signal pin stands where release 2.2's hand-off had it, since the
+# requirements keep the pins of release 2.2. Each is placed from flow/sss_top/release_2_2_pins.txt
+# (written by scripts/lef_pins.py from that hand-off's LEF) on its layer and rectangle, and the
+# pin placer is left none: up to release 2.2 the pins came from region constraints and the pin
+# placer, whose result moves with the placement (70 pins in release run clean_17). The list puts
+# the stream bits on the west edge around the handshake pins, the record and status ports on the
+# east edge, clk on Metal4 below the middle channel and the test pins west of it.
+set pin_list [file join [file dirname [file normalize [info script]]] release_2_2_pins.txt]
+set channel_in [open $pin_list]
+set listed 0
+while { [gets $channel_in line] >= 0 } {
+  if { [lindex $line 0] ne "pin" } {
+    continue
   }
-  return [lsort -dictionary $names]
-}
-
-proc stream_bits { strips } {
-  set names {}
-  foreach strip $strips {
-    for { set bit [expr { 32 * $strip }] } { $bit < 32 * $strip + 32 } { incr bit } {
-      lappend names "s_axis_tdata\[$bit\]"
-    }
+  lassign $line keyword name direction use layer x1 y1 x2 y2
+  if { $use ne "SIGNAL" } {
+    continue
   }
-  return $names
+  if { [[ord::get_db_block] findBTerm $name] eq "NULL" } {
+    utl::error FLW 170 "floorplan: $pin_list lists $name, which the netlist has no port for"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr { ($x1 + $x2) / 2.0 }] [expr { ($y1 + $y2) / 2.0 }]] \
+    -pin_size [list [expr { $x2 - $x1 }] [expr { $y2 - $y1 }]]
+  incr listed
 }
-
-set middle_y [expr { $die_height / 2 }]
-set north_stream [stream_bits {0 2}]
-set south_stream [stream_bits {1 3}]
-set stream_control [ports_matching {s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready}]
-set record_ports [ports_matching {site_* status_*}]
-set test_ports [ports_matching {rst_n test_mode scan_en scan_in* scan_out*}]
-
-set_io_pin_constraint -pin_names $north_stream -group -order \
-  -region left:[expr { $middle_y + 20 }]-[expr { $middle_y + 180 }]
-set_io_pin_constraint -pin_names $stream_control \
-  -region left:[expr { $middle_y - 15 }]-[expr { $middle_y + 15 }]
-set_io_pin_constraint -pin_names $south_stream -group -order \
-  -region left:[expr { $middle_y - 180 }]-[expr { $middle_y - 20 }]
-set_io_pin_constraint -pin_names $record_ports \
-  -region right:[expr { $middle_y - 120 }]-[expr { $middle_y + 120 }]
-
-# clk below the middle channel, test pins west of it
-set clock_x [snap [expr { $tile_x(2) - $channel / 2 }] $site_width]
-place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0] -pin_size {0.4 1.0} -force_to_die_boundary
-set_io_pin_constraint -pin_names $test_ports \
-  -region bottom:[expr { $clock_x - 130 }]-[expr { $clock_x - 4 }]
-
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+close $channel_in
+set unplaced 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND" && [llength [$bterm getBPins]] == 0 } {
+    incr unplaced
+  }
+}
+if { $unplaced } {
+  utl::error FLW 171 "floorplan: $unplaced signal ports not in $pin_list"
+}
+utl::info FLW 172 "$listed signal pins placed from $pin_list"
