@@ -63,6 +63,10 @@ set output_min 0.0
 # the top's tree, so they get 0.1 ns more than their earliest arrival so far. Their paths have
 # setup slack to spare for the added hold delay.
 set config_input_min -0.35
+# From release 3.0 the front end's registers clock behind a second gate, which moved the tile's
+# mean clock arrival later, and the lane data then arrived 0.305 ns before it at tile 0 (flat
+# timing of release run clean_17), so they get 0.1 ns more as well.
+set lane_data_min -0.40
 
 # Lanes and configuration
 # The top's lane wire to tile 3 arrives after 3.0 ns, so sign-off gives the lane data 4.0 ns. They
@@ -71,7 +75,8 @@ set config_input_min -0.35
 set lane_data_max [expr {$mode eq "func" ? 4.0 : $input_max}]
 set_input_delay {*}$outside -max $input_max [get_ports {lane_advance lane_config_*}]
 set_input_delay {*}$outside -max $lane_data_max [get_ports lane_data*]
-set_input_delay {*}$outside -min $input_min [get_ports {lane_advance lane_data*}]
+set_input_delay {*}$outside -min $input_min [get_ports lane_advance]
+set_input_delay {*}$outside -min $lane_data_min [get_ports lane_data*]
 set_input_delay {*}$outside -min $config_input_min [get_ports lane_config_*]
 
 # Halo exchange

@@ -185,6 +185,8 @@ Input                    clean_08                clean_11                minimum
 
 In clean_11 tile 0's registers were clocked 0.07 ns later than in clean_08 (mean 1.072 against 1.003 ns at the fast corner), and ``lane_config_valid`` came 7 ps before its budget of -0.25 ns, while flat hold was met with +0.082 ns. The configuration inputs and the read data therefore get 0.1 ns more than their earliest arrival so far. Their paths have room for the added hold delay: at the slow corner of clean_11's tile, ``lane_config_index`` had 0.486 ns of setup slack or more at 3.0 ns, and no path from ``mem_read_data`` had less than 1 ns. ``lane_advance``, the tile's worst setup input (+0.110 ns in clean_11), keeps -0.25 ns: it arrived no earlier than -0.031 ns.
 
+Release 3.0 clocks the mask front end behind a second gate, which moved the mean clock arrival of the tile's registers later (tile 0: 1.118 ns at the fast corner in release run clean_17). Flat timing of clean_17 then found 10 ``lane_data`` pins of tile 0 arriving up to 0.305 ns before it, beyond the -0.25 ns budget, with flat hold met at +0.060 ns. The lane data get 0.1 ns more than that arrival, as the configuration inputs and the read data did: **-0.40 ns** on ``lane_data``. They feed only the line buffer and the configuration registers, whose setup budget is 4.0 ns at sign-off.
+
 In shift mode the budgets are 20 ns in and out, with the same minimums, and 24 ns on ``rst_n``. In shift the top's ``rst_n`` port reaches the tiles through the top's test mode bypass alone, after the 20 ns that the top gives the port and about 2.6 ns of the top's own path: flat timing of grade_01 measured 22.6 ns from the mean of the tile's registers. The budgets also stand in ``signoff/sss_tile.toml`` as the tile's ``[[timing.port]]`` entries. Flat timing of both levels (``make flat-timing``) holds every tile input to them at both corners: the latest arrival within the maximum input delay at the slow corner, and the earliest no earlier than the minimum at the fast corner.
 
 Tile floorplan
