@@ -43,6 +43,7 @@ spare_01_tile          2026-12-26  4118252  global route           +0.026     0.
 clean_14_tile          2026-12-26  b464278  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
 clean_15_tile          2026-12-26  f1e8187  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
 clean_16_tile          2026-12-26  c8f57ab  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
+clean_17_tile          2026-12-26  5836767  sign-off, PASS         +0.103     0.000      +0.060     0         0      531,793      66%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -136,6 +137,7 @@ eco3_02                 2026-12-26  37a1cc2  sign-off, FAIL (goals)      +0.211 
 eco3_03                 2026-12-26  c8f57ab  frozen, goals, timing       +0.211     n/a        +0.055     0         n/a    n/a          n/a
 clean_16_top            2026-12-26  c8f57ab  sign-off, PASS              +0.214     0.000      +0.055     0         0      429,909      69%
 clean_16_eco3           2026-12-26  c8f57ab  sign-off, PASS              +0.211     0.000      +0.055     0         0      429,909      69%
+clean_17_top            2026-12-27  5836767  sign-off, FAIL (structure)  +0.041     0.000      +0.109     0         0      429,380      69%
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
