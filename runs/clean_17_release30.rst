@@ -117,3 +117,18 @@ it. Their results are in runs/runs.rst.
 ``runs/clean_17_tile.png`` and ``runs/clean_17_top.png`` are the routed tile and top of this run
 (``make tile-picture`` and ``make top-picture`` with ``TILE_STAGE`` and ``TOP_STAGE`` at
 ``6_final``).
+
+Run T6 (top only, commit 7f81790, on clean_17's tile views, 8 threads, 49 minutes) placed all
+220 signal pins at release 2.2's rectangles (a comparison of its final database with the list
+found none apart) and brought the stream registers to 1.367 ns (``make top-clock``). Its ECO
+closed at +0.119 / +0.128 ns. Its sign-off failed the port window instead:
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed
+         fail port_skew/func/slow_1p08V_125C/clk: 0.57297 ns (at most 0.5), u_ingest/s_axis_tready$_DFF_P_/CLK at 1.058, mean 1.631; 1 of 192 port registers over
+
+The ECO found the ``s_axis_tready`` register's hold at +0.164 ns and its pin 2.422 ns from clk,
+over the flow's 2.4 ns bound, so it wanted no pad and had room for none, and the register stayed
+early. In clean_17 the same register read -0.001 ns of hold and 1.990 ns, and took pads. The
+cause of the longer pin path in T6 is not yet found.

@@ -138,6 +138,7 @@ eco3_03                 2026-12-26  c8f57ab  frozen, goals, timing       +0.211 
 clean_16_top            2026-12-26  c8f57ab  sign-off, PASS              +0.214     0.000      +0.055     0         0      429,909      69%
 clean_16_eco3           2026-12-26  c8f57ab  sign-off, PASS              +0.211     0.000      +0.055     0         0      429,909      69%
 clean_17_top            2026-12-27  5836767  sign-off, FAIL (structure)  +0.041     0.000      +0.109     0         0      429,380      69%
+T6                      2026-12-27  7f81790  sign-off, FAIL (clocks)     n/a        n/a        n/a        0         n/a    n/a          n/a
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
