@@ -6,22 +6,11 @@ read_sdc $::env(SSS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The top's s_axis_tready path stays out of repair here, as in the post-route ECO: its hold at the
-# fast corner is kept by padding the register's clock, because its bound from the clk pin leaves
-# no room for a hold cell. In run T6 this repair put a 0.70 ns delay cell on it, the pin then lay
-# 2.42 ns from clk, the ECO could pad nothing, and the register missed the port window. The
-# dont_touch stays on the nets in the database for the later stages.
-if { [llength [get_ports -quiet s_axis_tready]] } {
-  foreach path [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if { ![get_property $pin is_port] } {
-        set_dont_touch [get_nets -of_objects $pin]
-      }
-    }
-  }
-  set_dont_touch [get_nets s_axis_tready]
-}
+# The top's s_axis_tready path stays out of repair here, as in the post-route ECO. In run T6 this
+# repair put a 0.70 ns delay cell on it, the pin then lay 2.42 ns from clk, the ECO could pad
+# nothing, and the register missed the port window.
+source $::env(SSS_FLOW_COMMON)/ready_path.tcl
+keep_ready_path_out_of_repair
 
 # REPAIR
 report_worst_slack -max -digits 3

@@ -89,15 +89,8 @@ if { $port_balance_changes } {
 # REPAIR
 # The s_axis_tready path stays out of repair, because its bound from the clk pin leaves no room
 # for a hold cell.
-foreach path [find_timing_paths -to [get_ports s_axis_tready] -path_delay max] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if { ![get_property $pin is_port] } {
-      set_dont_touch [get_nets -of_objects $pin]
-    }
-  }
-}
-set_dont_touch [get_nets s_axis_tready]
+source $::env(SSS_FLOW_COMMON)/ready_path.tcl
+keep_ready_path_out_of_repair
 
 # Setup repair keeps every buffer, because a removed buffer's merged net stopped the incremental
 # router with signal 11.
