@@ -132,3 +132,30 @@ The ECO found the ``s_axis_tready`` register's hold at +0.164 ns and its pin 2.4
 over the flow's 2.4 ns bound, so it wanted no pad and had room for none, and the register stayed
 early. In clean_17 the same register read -0.001 ns of hold and 1.990 ns, and took pads. The
 cause of the longer pin path in T6 is not yet found.
+
+Run T7 built the tile from synthesis at commit 6495eff (``lane_data`` minimum input delay -0.40
+ns), 8 threads. The ECO's closing rounds read -0.034 ns, then +0.119 ns setup and +0.080 ns hold.
+Its sign-off (``signoff run -j 6 signoff/sss_tile.toml``, no locked files in its work area):
+
+.. code-block:: text
+
+   figures: synth_cells=23808 cell_area_um2=5.3276e+05 power_mw=23.242 setup_slack_ns=0.11923
+            hold_slack_ns=0.080463 (clock pin slew 136.1 ps, IR drop 0.098%, placed cells 32,436)
+   SIGNOFF PASS sss_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+The lane data's hold delay costs 0.05 mW a tile against clean_17 (23.190 mW). The top on this
+tile's views ran at commit aa558b0, with the tree stage keeping the ``s_axis_tready`` path out of
+its repair. Its post-route ECO stopped before its first message:
+
+.. code-block:: text
+
+   source .../flow/sss_top/eco.tcl
+   Error: detail_route.tcl, 73 invalid command name "NULL"
+
+An odb call returned no object and the script called a method on it. Replaying the ECO's clock
+split on T7's global-route database split nothing and raised no error, so the failing call is not
+found. The tree stage's ``dont_touch`` on the tready path is the only change to the top's flow
+against run T6. A pin of a ``dont_touch`` net cannot be disconnected (ODB-0372, tried on T6's
+final database), and the ECO's split and pads disconnect pins, but T6's final database shows that
+the same marking in the ECO never took the register's clock net, so this is not shown to be the
+cause. No flat timing was run on T7, since its top did not finish.

@@ -44,6 +44,7 @@ clean_14_tile          2026-12-26  b464278  sign-off, PASS         +0.149     0.
 clean_15_tile          2026-12-26  f1e8187  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
 clean_16_tile          2026-12-26  c8f57ab  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
 clean_17_tile          2026-12-26  5836767  sign-off, PASS         +0.103     0.000      +0.060     0         0      531,793      66%
+T7_tile                2026-12-27  6495eff  sign-off, PASS         +0.119     0.000      +0.080     0         0      532,755      66%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -139,6 +140,7 @@ clean_16_top            2026-12-26  c8f57ab  sign-off, PASS              +0.214 
 clean_16_eco3           2026-12-26  c8f57ab  sign-off, PASS              +0.211     0.000      +0.055     0         0      429,909      69%
 clean_17_top            2026-12-27  5836767  sign-off, FAIL (structure)  +0.041     0.000      +0.109     0         0      429,380      69%
 T6                      2026-12-27  7f81790  sign-off, FAIL (clocks)     n/a        n/a        n/a        0         n/a    n/a          n/a
+T7_top                  2026-12-27  aa558b0  ECO stopped (Tcl error)     n/a        n/a        n/a        n/a       n/a    n/a          n/a
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
