@@ -24,7 +24,14 @@ proc split_clock_driver { block inst output suffix } {
   set sorted [expr { $width >= $height ? $x_sorted : $y_sorted }]
   set moved [lrange $sorted [expr { [llength $sorted] / 2 }] end]
 
+  # The tree stage and the post-route ECO both name twins by pass (twin1, twin2, ...), so a driver
+  # that both split would get a name that is taken, and odb then returns no instance (run T7's
+  # ECO stopped on it): a number is added until the name and its net are free.
   set name "[$inst getName]_$suffix"
+  set index 1
+  while { [$block findInst $name] != "NULL" || [$block findNet "${name}_clk"] != "NULL" } {
+    set name "[$inst getName]_${suffix}_[incr index]"
+  }
   set twin [odb::dbInst_create $block [$inst getMaster] $name]
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
