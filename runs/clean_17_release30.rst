@@ -153,9 +153,12 @@ its repair. Its post-route ECO stopped before its first message:
    Error: detail_route.tcl, 73 invalid command name "NULL"
 
 An odb call returned no object and the script called a method on it. Replaying the ECO's clock
-split on T7's global-route database split nothing and raised no error, so the failing call is not
-found. The tree stage's ``dont_touch`` on the tready path is the only change to the top's flow
-against run T6. A pin of a ``dont_touch`` net cannot be disconnected (ODB-0372, tried on T6's
-final database), and the ECO's split and pads disconnect pins, but T6's final database shows that
-the same marking in the ECO never took the register's clock net, so this is not shown to be the
-cause. No flat timing was run on T7, since its top did not finish.
+split on T7's global-route database split nothing and raised no error. That database holds six
+twins that the tree stage made (``clock_trunk.tcl`` names them by pass, for example
+``clkbuf_1_0_0_clock_region_c2s_clk_twin1``), and the ECO's first split pass asks for the same
+names, for which ``odb::dbInst_create`` returns no instance; a driver that both stages split then
+stops the ECO. This is the likely cause, not yet shown. Commit e683674 gives the split a free name
+(a number added) when its name is taken, which changes nothing where no name is taken. The tree
+stage's ``dont_touch`` on the tready path (aa558b0) took only ``net3577`` and ``s_axis_tready`` in
+T7's database, no clock net. No flat timing was run on T7, since its top did not finish. Run T7b routes T7's top again from
+its global route at commit e683674.
