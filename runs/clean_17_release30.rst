@@ -160,5 +160,17 @@ names, for which ``odb::dbInst_create`` returns no instance; a driver that both 
 stops the ECO. This is the likely cause, not yet shown. Commit e683674 gives the split a free name
 (a number added) when its name is taken, which changes nothing where no name is taken. The tree
 stage's ``dont_touch`` on the tready path (aa558b0) took only ``net3577`` and ``s_axis_tready`` in
-T7's database, no clock net. No flat timing was run on T7, since its top did not finish. Run T7b routes T7's top again from
-its global route at commit e683674.
+T7's database, no clock net. No flat timing was run on T7, since its top did not finish.
+
+Run T7b routed T7's top again from its global route at commit e683674. Its ECO got past the split
+this time, with the tready path out of the tree stage's repair:
+
+.. code-block:: text
+
+   [INFO FLW-0150] 133 clock drivers split for fanout or slew (twin)
+   [INFO FLW-0097] u_ingest/s_axis_tready$_DFF_P_: hold -0.076 ns at the fast corner, pin 1.763 ns from clk at the slow corner, 4 pads wanted, room for 3
+   [INFO FLW-0151] closing round 1: -0.134 ns setup, 0.017 ns hold, 0 slew, capacitance and fanout violations, 0 clock drivers over 0.20 ns
+
+The run was lost in its second closing round, when the shell that had started it was restarted
+(a ``pkill -f`` whose pattern matched that shell's own command line). Run T7c starts the same
+route again; whatever it reaches is in runs/runs.rst.
