@@ -172,5 +172,26 @@ this time, with the tready path out of the tree stage's repair:
    [INFO FLW-0151] closing round 1: -0.134 ns setup, 0.017 ns hold, 0 slew, capacitance and fanout violations, 0 clock drivers over 0.20 ns
 
 The run was lost in its second closing round, when the shell that had started it was restarted
-(a ``pkill -f`` whose pattern matched that shell's own command line). Run T7c starts the same
-route again; whatever it reaches is in runs/runs.rst.
+(a ``pkill -f`` whose pattern matched that shell's own command line). Run T7c started the same
+route again (detached, 39 minutes) and finished: its ECO read the same first figures, then
+
+.. code-block:: text
+
+   [INFO FLW-0151] closing round 2: 0.140 ns setup, 0.021 ns hold, 0 slew, capacitance and fanout violations, 0 clock drivers over 0.20 ns
+
+On its final database all 220 signal pins equal release 2.2's, and ``make top-clock`` (with
+``make tile-clock`` on T7's tile: 1.757 ns, limit 1.8) read:
+
+.. code-block:: text
+
+   stream_insertion_max_ns                1.403   limit <= 1.500
+   port_registers 192 (farthest from the mean: u_ingest/beat_tdata[18]$_DFF_P_)
+   port_register_offset_max_ns            0.527   limit <= 0.500   MISS
+   tready_clock_to_port_ns                2.010   limit <= 2.500
+   clock_report: FAIL 1 figure(s) out of limit
+
+A stream register now lies 0.527 ns before the mean of the top's registers (1.699 ns). The stream
+registers must sit between the port window's start and the 1.5 ns of the requirements, and the
+flow aims for 1.30 to 1.42 ns here, about two pad steps; with the room counted at 0.13 ns a pad,
+an early stream clone gets too few pads. Neither sign-off nor flat timing was run on T7c, for
+lack of time in the session.

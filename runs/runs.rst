@@ -141,6 +141,7 @@ clean_16_eco3           2026-12-26  c8f57ab  sign-off, PASS              +0.211 
 clean_17_top            2026-12-27  5836767  sign-off, FAIL (structure)  +0.041     0.000      +0.109     0         0      429,380      69%
 T6                      2026-12-27  7f81790  sign-off, FAIL (clocks)     n/a        n/a        n/a        0         n/a    n/a          n/a
 T7_top                  2026-12-27  aa558b0  ECO stopped (Tcl error)     n/a        n/a        n/a        n/a       n/a    n/a          n/a
+T7c_top                 2026-12-27  e683674  final, flow RCX             +0.140     n/a        +0.021     n/a       n/a    n/a          n/a
 ======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's

@@ -55,7 +55,7 @@ Open, and not covered by the table:
 
 ## Releases
 
-- **3.0**: built, not signed off. Release run `clean_17` at commit 5836767 (runs/clean_17_release30.rst): tile signed off, `--release` passed; top 123.38 mW. Open at the end of this run: the top's sign-off entry for `site_data[35]` (mended in bc15ce8; the same build then passed sign-off), the stream insertion (port balance counts 0.13 ns a pad for its room, commit 5c07b31), the top's pins (placed from release 2.2's list, commit 7f81790), and the tile's `lane_data` minimum input delay (-0.40 ns, commit 6495eff, which needs a new tile and top). Run T6 (top only, commit 7f81790) then placed every pin at release 2.2's rectangle and kept the stream registers at 1.367 ns, but failed sign-off's port window on `s_axis_tready` (0.573 ns), because the tree stage's hold repair had put a delay cell on its output path; commit aa558b0 keeps that path out of the tree stage's repair, as the post-route ECO already did. Run T7 built the tile with `lane_data` at -0.40 ns (tile SIGNOFF PASS, +0.119 / +0.080 ns, 23.24 mW), but the top on it stopped in its post-route ECO with a Tcl error (`invalid command name "NULL"`) most likely a twin name that the tree stage had already taken (commit e683674 gives the split a free name; run T7b routes that top again). ECO 3 in the RTL, and power recovery: the baseline and breakdown in runs/power_01_baseline.rst, the tile's levers in runs/power_02_tile_levers.rst, runs/power_04_front_steps.rst and runs/power_06_front_gate.rst, the top's route and levers in runs/power_03_top_route.rst and runs/power_05_top.rst. The top's ECO reads the `s_axis_tready` hold one corner a session, and the hand-off LEF of both levels is held to release 2.2's pins (`make lef-pins`).
+- **3.0**: built, not signed off. Release run `clean_17` at commit 5836767 (runs/clean_17_release30.rst): tile signed off, `--release` passed; top 123.38 mW. Open at the end of this run: the top's sign-off entry for `site_data[35]` (mended in bc15ce8; the same build then passed sign-off), the stream insertion (port balance counts 0.13 ns a pad for its room, commit 5c07b31), the top's pins (placed from release 2.2's list, commit 7f81790), and the tile's `lane_data` minimum input delay (-0.40 ns, commit 6495eff, which needs a new tile and top). Run T6 (top only, commit 7f81790) then placed every pin at release 2.2's rectangle and kept the stream registers at 1.367 ns, but failed sign-off's port window on `s_axis_tready` (0.573 ns), because the tree stage's hold repair had put a delay cell on its output path; commit aa558b0 keeps that path out of the tree stage's repair, as the post-route ECO already did. Run T7 built the tile with `lane_data` at -0.40 ns (tile SIGNOFF PASS, +0.119 / +0.080 ns, 23.24 mW), but the top on it stopped in its post-route ECO with a Tcl error (`invalid command name "NULL"`) most likely a twin name that the tree stage had already taken (commit e683674 gives the split a free name). Run T7c routed that top again to the end: +0.140 / +0.021 ns at the ECO, pins equal release 2.2's, stream registers 1.403 ns and `s_axis_tready` 2.010 ns from clk, but one stream register 0.527 ns before the mean of the top's registers (`make top-clock`, limit 0.5 ns); no sign-off was run on it. ECO 3 in the RTL, and power recovery: the baseline and breakdown in runs/power_01_baseline.rst, the tile's levers in runs/power_02_tile_levers.rst, runs/power_04_front_steps.rst and runs/power_06_front_gate.rst, the top's route and levers in runs/power_03_top_route.rst and runs/power_05_top.rst. The top's ECO reads the `s_axis_tready` hold one corner a session, and the hand-off LEF of both levels is held to release 2.2's pins (`make lef-pins`).
 - **2.2**: run `clean_16` at commit c8f57ab, `sss_tile`, `sss_top` and `sss_top_eco3` signed off, `--release` passed on all three; ECO 3 on release 2.1's routed top. Runs eco3_01 to eco3_03 made the mapping (runs/eco3_01_route.rst, runs/eco3_02_remap.rst). The commits after c8f57ab change documents, records and the text of `make help`, and move the mapping table's parsing in the floorplan check and the spare list into one shared procedure (4dea8a8), which gave the same results on clean_16's databases. Open at its release:
   - `site_data[35]` has a spare `sg13g2_buf_4` between its register and the pin. The plan had the register's Q on the pin, and sign-off's electrical check failed on that (every switching output needs a buffer at its port, as every other output has). The buffer is the port's buffer, not a timing fix.
   - The limit-zero net is held low by the tie cell that held `site_data[35]` low, not by a spare group's tie-low as planned, because sign-off counts a cell left with no connection as removed (run eco3_02).
