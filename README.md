@@ -12,7 +12,7 @@ Release 2.1 (run clean_15, commit f1e8187, and again in clean_16) remains signed
 
 ## Targets and results
 
-Release 3.0's figures are from its first release run, `clean_17` (runs/clean_17_release30.rst), which did not sign the top off. Release 2.2's figures are from run `clean_16` (runs/clean_16_release22.rst), release 2.1's from run `clean_15`, whose databases `clean_16` rebuilt with the same files and figures. Both are timed with the kit's standard-cell Liberty 0.1.4 at 8.000 ns. The tile of release 2.2 is release 2.1's.
+Release 3.0's figures are from its first release run, `clean_17` (runs/clean_17_release30.rst), which did not sign the top off. Release 2.2's figures are from run `clean_16` (runs/clean_16_release22.rst), release 2.1's from run `clean_15`, whose databases `clean_16` rebuilt with the same files and figures. All three are timed with the kit's standard-cell Liberty 0.1.4 at 8.000 ns. The tile of release 2.2 is release 2.1's.
 
 | Target | Specification | Release 3.0 (clean_17) | Release 2.2 (clean_16) | Release 2.1 (clean_15) |
 |---|---|---|---|---|
