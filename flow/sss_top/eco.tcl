@@ -81,10 +81,8 @@ split_clock_drivers twin
 eco_extract
 
 # PORT REGISTERS
+# The balance leaves the extraction current after its last change.
 source [file join [file dirname [file normalize [info script]]] port_balance.tcl]
-if { $port_balance_changes } {
-  eco_extract
-}
 
 # REPAIR
 # The s_axis_tready path stays out of repair, because its bound from the clk pin leaves no room

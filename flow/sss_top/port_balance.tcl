@@ -1,42 +1,46 @@
 # LIMITS
 set port_offset $::env(SSS_PORT_OFFSET)
 set stream_limit $::env(SSS_STREAM_LIMIT)
-# One sg13g2_buf_4 pad's step at the registers below a gate clone at the slow corner. It is about
-# half the pad's own delay, because the clone sheds the registers' load.
+# First estimate of one sg13g2_buf_4 pad's step at the registers below a clock driver, slow corner.
+# It is about half the pad's own delay, because the pad sheds the registers' load off the driver.
 set pad_delay 0.08
-# The room below a driver's limit is counted with the largest step instead, so that its pads never
-# take its registers beyond the limit. Below a stream gate clone of two registers each pad gave
-# 0.123 ns in the release run clean_17 (u_ingest/u_gate_beat/u_gate_clone1: three pads counted at
-# 0.08 ns took it from 1.149 to 1.518 ns, over the 1.5 ns of the requirements).
+# A driver's room below its limit is first counted with the largest step seen instead.
 set pad_step_max 0.13
+# Each padded driver is then measured on a new extraction and its count set from its own step,
+# aiming for this much room at both ends of the window where the window allows it.
+set window_margin 0.04
+set correction_rounds 3
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 
 # REGISTER ARRIVALS
 # Clock gates and macros left out, as in the clock report
-set arrival {}
-set clock_pin {}
-foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  set master [[sta::sta_to_db_inst $cell] getMaster]
-  if { [$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]] } {
-    continue
+proc port_balance_arrivals { } {
+  set arrival {}
+  set clock_pin {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if { [$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]] } {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if { $value eq "" } {
+      continue
+    }
+    dict set arrival [get_full_name $cell] $value
+    dict set clock_pin [get_full_name $cell] $pin
   }
-  set value [get_property $pin arrival_max_rise]
-  if { $value eq "" } {
-    continue
+  if { ![dict size $arrival] } {
+    error "port_balance: no register with a clock arrival"
   }
-  dict set arrival [get_full_name $cell] $value
-  dict set clock_pin [get_full_name $cell] $pin
+  set total 0.0
+  foreach value [dict values $arrival] {
+    set total [expr { $total + $value }]
+  }
+  return [list $arrival $clock_pin [expr { $total / [dict size $arrival] }]]
 }
-if { ![dict size $arrival] } {
-  error "port_balance: no register with a clock arrival"
-}
-set total 0.0
-foreach value [dict values $arrival] {
-  set total [expr { $total + $value }]
-}
-set mean [expr { $total / [dict size $arrival] }]
+lassign [port_balance_arrivals] arrival clock_pin mean
 
 # PORT REGISTERS
 proc port_balance_registers { ports } {
@@ -61,7 +65,6 @@ set stream [port_balance_registers s_axis_*]
 set ports [dict merge [port_balance_registers [all_inputs -no_clocks]] [port_balance_registers [all_outputs]]]
 
 # Their clock drivers
-set window_start [expr { $mean - $port_offset }]
 set drivers {}
 dict for {name unused} $ports {
   if { ![dict exists $arrival $name] } {
@@ -133,28 +136,16 @@ utl::info FLW 97 [format "%s: hold %.3f ns at the fast corner, pin %.3f ns from 
   $ready_register $ready_hold $ready_pin $ready_wanted $ready_room]
 
 # BALANCE
-# Only a driver whose loads are all registers is changed, because the registers behind a clock
-# gate are not measured.
-set padded 0
-set padded_drivers 0
-set removed 0
-set port_balance_changes 0
-dict for {driver_name output} $drivers {
-  set net [$output getNet]
-  set loads {}
+# Earliest port register, latest register and limit of a driver's loads, or an empty list when a
+# load is not a measured register (the registers behind a clock gate are not measured).
+proc port_balance_span { loads arrival ports stream mean port_offset stream_limit } {
   set earliest 1e9
   set latest 0.0
   set limit [expr { $mean + $port_offset }]
-  set registers_only 1
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    lappend loads $iterm
+  foreach iterm $loads {
     set name [string map {\\ {}} [[$iterm getInst] getName]]
     if { ![dict exists $arrival $name] } {
-      set registers_only 0
-      continue
+      return {}
     }
     set value [dict get $arrival $name]
     set latest [expr { max($latest, $value) }]
@@ -165,6 +156,47 @@ dict for {driver_name output} $drivers {
       set limit [expr { min($limit, $stream_limit) }]
     }
   }
+  return [list $earliest $latest $limit]
+}
+
+# Pad count for a driver now at count pads, whose loads move by step a pad: the least count that
+# leaves the margin at both ends, else the count that leaves the most
+proc port_balance_count { count step earliest latest window_start limit margin } {
+  set best 0
+  set best_room -1e9
+  for { set wanted 0 } { $wanted <= $count + 8 } { incr wanted } {
+    set shift [expr { ($wanted - $count) * $step }]
+    set room [expr { min($earliest + $shift - $window_start, $limit - $latest - $shift) }]
+    if { $room >= $margin } {
+      return $wanted
+    }
+    if { $room > $best_room + 1e-6 } {
+      set best $wanted
+      set best_room $room
+    }
+  }
+  return $best
+}
+
+set window_start [expr { $mean - $port_offset }]
+set padded 0
+set removed 0
+set port_balance_changes 0
+set early {}
+dict for {driver_name output} $drivers {
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set span [port_balance_span $loads $arrival $ports $stream $mean $port_offset $stream_limit]
+  if { ![llength $span] } {
+    utl::warn FLW 91 "$driver_name also drives a cell other than a register: not balanced"
+    continue
+  }
+  lassign $span earliest latest limit
   set wanted 0
   if { $earliest < $window_start } {
     set wanted [expr { int(ceil(($window_start - $earliest) / $pad_delay)) }]
@@ -177,22 +209,20 @@ dict for {driver_name output} $drivers {
   if { $wanted > 0 } {
     # Early driver, pads added below it
     set stages [expr { max(0, min($wanted, $room)) }]
-    utl::info FLW 90 [format "%-44s %2d loads, %.3f to %.3f ns, early: %d of %d pads added (window %.3f to %.3f ns)" \
-      $driver_name [llength $loads] $earliest $latest $stages $wanted $window_start $limit]
-    if { !$registers_only } {
-      utl::warn FLW 91 "$driver_name also drives a cell other than a register: not padded"
-      continue
-    }
-    if { $stages < $wanted } {
-      utl::warn FLW 92 "$driver_name: room for $stages of $wanted pads below its limit"
-    }
     lassign [[$output getInst] getLocation] x y
+    set pads {}
     for { set stage 0 } { $stage < $stages } { incr stage } {
-      insert_clock_pad $block $pad_master "port_pad_[incr padded]" $loads $x $y
+      set name "port_pad_[incr padded]"
+      insert_clock_pad $block $pad_master $name $loads $x $y
+      lappend pads [$block findInst $name]
       incr port_balance_changes
     }
-    if { $stages } {
-      incr padded_drivers
+    utl::info FLW 90 [format "%-44s %2d loads, %.3f to %.3f ns, early: %d pads first (window %.3f to %.3f ns)" \
+      $driver_name [llength $loads] $earliest $latest $stages $window_start $limit]
+    # The ready register's count is set by its hold, not by the window
+    if { $driver_name ne $ready_driver } {
+      dict set early $driver_name [dict create output $output loads $loads pads $pads x $x y $y \
+        earliest $earliest latest $latest]
     }
   } elseif { $latest > $limit } {
     # Late driver, tree pads above it taken out
@@ -202,10 +232,6 @@ dict for {driver_name output} $drivers {
     set stages [expr { max(0, min($wanted, $room, [llength $chain])) }]
     utl::info FLW 94 [format "%-44s %2d loads, %.3f to %.3f ns, late: %d of %d pads taken out, %d above it (window %.3f to %.3f ns)" \
       $driver_name [llength $loads] $earliest $latest $stages $wanted [llength $chain] $window_start $limit]
-    if { !$registers_only } {
-      utl::warn FLW 96 "$driver_name also drives a cell other than a register: no pad taken out"
-      continue
-    }
     if { $stages < $wanted } {
       utl::warn FLW 95 "$driver_name: $stages of $wanted pads can be taken out"
     }
@@ -216,5 +242,86 @@ dict for {driver_name output} $drivers {
     }
   }
 }
-utl::info FLW 93 [format "port balance: mean %.3f ns over %d registers, window %.3f to %.3f ns (stream %.3f ns), %d port registers (%d stream) on %d drivers, %d drivers padded with %d buffers, %d pads taken out" \
-  $mean [dict size $arrival] $window_start [expr { $mean + $port_offset }] $stream_limit [dict size $ports] [dict size $stream] [dict size $drivers] $padded_drivers $padded $removed]
+
+# MEASURED CORRECTION
+# A pad's step ranged from 0.08 to 0.131 ns with the driver's load (runs clean_11 to clean_17), and
+# the stream window is about 0.12 ns wide, so a count from a fixed step can miss it either way
+# (run T7c: a stream register 0.527 ns before the mean). Each early driver is measured again on a
+# new extraction, and its count set from its own step.
+set changes $port_balance_changes
+for { set round 1 } { $round <= $correction_rounds && [dict size $early] } { incr round } {
+  if { $changes } {
+    eco_extract
+    lassign [port_balance_arrivals] arrival clock_pin mean
+    set window_start [expr { $mean - $port_offset }]
+  }
+  set changes 0
+  dict for {driver_name entry} $early {
+    set loads [dict get $entry loads]
+    set pads [dict get $entry pads]
+    set count [llength $pads]
+    set span [port_balance_span $loads $arrival $ports $stream $mean $port_offset $stream_limit]
+    if { ![llength $span] } {
+      continue
+    }
+    lassign $span earliest latest limit
+    set step $pad_delay
+    if { $count } {
+      set moved [expr { ($earliest - [dict get $entry earliest] + $latest - [dict get $entry latest]) / 2.0 }]
+      set step [expr { max($pad_delay / 2.0, $moved / $count) }]
+    }
+    set wanted [port_balance_count $count $step $earliest $latest $window_start $limit $window_margin]
+    if { $wanted != $count } {
+      utl::info FLW 160 [format "%-44s round %d: %.3f to %.3f ns with %d pads, %.3f ns a pad, %d pads (window %.3f to %.3f ns)" \
+        $driver_name $round $earliest $latest $count $step $wanted $window_start $limit]
+    }
+    # Pads added below the last, or the last taken out
+    while { [llength $pads] < $wanted } {
+      set name "port_pad_[incr padded]"
+      insert_clock_pad $block $pad_master $name $loads [dict get $entry x] [dict get $entry y]
+      lappend pads [$block findInst $name]
+      incr changes
+    }
+    while { [llength $pads] > $wanted } {
+      set pad [lindex $pads end]
+      remove_clock_buffer $pad [[$pad findITerm A] getNet] [[$pad findITerm X] getNet]
+      set pads [lrange $pads 0 end-1]
+      incr changes
+    }
+    if { $count == 0 && [llength $pads] } {
+      # Arrivals without pads, from which the step is measured
+      dict set entry earliest $earliest
+      dict set entry latest $latest
+    }
+    dict set entry pads $pads
+    dict set early $driver_name $entry
+  }
+  incr port_balance_changes $changes
+  if { !$changes } {
+    break
+  }
+}
+if { $changes } {
+  eco_extract
+  lassign [port_balance_arrivals] arrival clock_pin mean
+  set window_start [expr { $mean - $port_offset }]
+}
+
+# RESULT
+set padded_drivers 0
+set pad_count 0
+dict for {driver_name entry} $early {
+  set pads [llength [dict get $entry pads]]
+  if { $pads } {
+    incr padded_drivers
+    incr pad_count $pads
+  }
+  lassign [port_balance_span [dict get $entry loads] $arrival $ports $stream $mean $port_offset $stream_limit] \
+    earliest latest limit
+  if { $earliest < $window_start || $latest > $limit } {
+    utl::warn FLW 92 [format "%s: %.3f to %.3f ns with %d pads, outside the window %.3f to %.3f ns" \
+      $driver_name $earliest $latest $pads $window_start $limit]
+  }
+}
+utl::info FLW 93 [format "port balance: mean %.3f ns over %d registers, window %.3f to %.3f ns (stream %.3f ns), %d port registers (%d stream) on %d drivers, %d early drivers padded with %d buffers, %d pads taken out" \
+  $mean [dict size $arrival] $window_start [expr { $mean + $port_offset }] $stream_limit [dict size $ports] [dict size $stream] [dict size $drivers] $padded_drivers $pad_count $removed]
