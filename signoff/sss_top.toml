@@ -55,11 +55,6 @@ module = "sss_tile_forward"
 text = ["even_least[8] ? 8'hFF", "odd_least[8] ? 8'hFF"]
 reason = "the forward distance never reaches its saturation at 255: every cell within 7 cells of the map edge is masked (CSARDAS-SSS specification, section Dilation), so f(r,c) is at most min(3(r-7), 3(c-7), 4(120-c)), which is 192 at its largest (rows 71 and below, columns 71 and 72, a map with no hazard), and a hazard only lowers it; the least previous-row term is then at most 196 and never sets bit 8"
 
-[[coverage.exclude]]
-module = "sss_selector"
-text = ["if (record_free) begin"]
-reason = "the wait for a free record register after a map with site count 0 cannot occur: a map is taken only while the selector is idle with no record waiting (busy low), and the collect state never raises record_valid, so record_free is high in every collect cycle; the flush wait has the same line text and is left out with it, although the backpressure run reaches it"
-
 # The project's own case beside the locked ones: a map above 32767 in every strip, so that bit 15 of
 # each stored elevation row reaches the outputs (tests/cases/high_plateau, from model/gen_cases.py).
 [[extra_bench]]
