@@ -244,3 +244,11 @@ two spare tie-low nets. Run r30 is the first with the front end's own gate; its 
 at commit 03e8146 with the wire order repair, and its sign-off stopped after the IR check, since
 its database was removed for run r30b (power from the power check's instance list). Run r30b
 routed run r30's global route again with the ECO's closing rounds.
+
+Coverage runs
+-------------
+
+``coverage_flush_wait.rst`` records ``signoff run --only coverage`` of both levels at commit
+74e881b, where the selector's flush wait left the top's exclusions (606 of 606 lines and 301 of
+301 branches at the top, 255 of 255 and 143 of 143 at the tile). These runs build no layout, so
+they have no row in the tables above.
