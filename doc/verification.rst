@@ -274,14 +274,14 @@ These survivors have no test, because no sequence at the ports shows them:
 Coverage
 ~~~~~~~~
 
-The coverage run on the final cases reached 100% of 576 lines and 99.0% of 287 branches (284), against 90% for both. The first run, before the backpressure and test mode cases, had 97.5%. Two branches were left unreached, and both are unreachable, so each now has a ``[[coverage.exclude]]`` with its reason in the sign-off configuration:
+The coverage run of release 1.1 on its final cases reached 100% of 576 lines and 99.0% of 287 branches (284), against 90% for both. The first run, before the backpressure and test mode cases, had 97.5%. Two branches were left unreached. Both were unreachable in that RTL, and each got a ``[[coverage.exclude]]`` with its reason in the sign-off configuration:
 
-- ``sss_selector``, the wait for a free record register after a map with a site count of 0. A map is taken only while the selector is idle with no record waiting, and the collect state never raises ``record_valid``, so the record register is free in every collect cycle. The flush wait has the same line text and is left out with it, although the backpressure run reaches it.
+- ``sss_selector``, the wait for a free record register after a map with a site count of 0. A map is taken only while the selector is idle with no record waiting, and the collect state never raises ``record_valid``, so the record register is free in every collect cycle. The flush wait has the same line text and was left out with it, although the backpressure run reaches it.
 - ``sss_tile_forward``, the saturation of the forward distance at 255. Every cell within 7 cells of the map edge is masked, so the forward distance is at most min(3(r-7), 3(c-7), 4(120-c)), which is 192 at its largest (a map with no hazard), and the largest term that the saturation sees is 196. The exclusion stands in both configurations, since the tile's bench covers the same module.
 
 With both exclusions the coverage runs ``signoff run --only lock,design,bench,coverage`` reached 100% of 571 lines and 277 branches at the top, and 100% of 248 lines and 143 branches at the tile. The top's run with the map for the tile's mutant 31 (``--only lock,design,bench,coverage,mutants``) reached 100% of 578 lines and 281 branches.
 
-The selector's exclusion holds for the RTL up to release 2.1. With ECO 3 in the RTL the wait is gone, and release 2.2's configuration of the patched copy reached every branch without it (section "Results in release 2.2").
+The selector's exclusion held for the RTL up to release 2.1. With ECO 3 in the RTL the wait is gone, and release 2.2's configuration of the patched copy reached every branch without it (section "Results in release 2.2"). Release 3.0 has the same RTL in the checkout, and its configuration has only the forward distance's exclusion. Without the selector's, the top's coverage run reached 606 of 606 lines and 301 of 301 branches (run coverage_flush_wait). The flush wait is reached for one cycle only, in the backpressure run. A change that stopped reaching it would leave 300 of 301 branches, above the 90% limit, and show only as a line in the coverage check's list of uncovered points. No case of the project holds ``site_ready`` low across the last pick of an eight-pick map, which would hold that wait for many cycles.
 
 Site count and the adjusted bit
 -------------------------------

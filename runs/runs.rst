@@ -74,75 +74,75 @@ mode, in which the flow's own report times ``rst_n`` through the test-mode bypas
 standard cells without the macros. Every row rests on an abstract of the tile, so every figure is
 an estimate.
 
-======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
-Run                     Date        Commit   Stage reached               WNS (ns)   TNS (ns)   Hold WNS   Overflow  DRC    Cell area    Util
-                                                                                               (ns)                        (um2)
-======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
-top_01a_registers       2026-12-23  5751fa2  placement, flow mode        -1.78      -38.15     n/a        27,980    n/a    355,495      74%
-top_01b_no_registers    2026-12-23  5751fa2  placement, flow mode        -1.73      -15.97     n/a        20,697    n/a    353,494      74%
-top_02_tile_views       2026-12-23  5751fa2  placement                   -0.215     -3.105     n/a        60,403    n/a    366,732      76%
-top_02_tile_views       2026-12-23  5751fa2  clock tree, repaired        -1.819     -92.256    +0.033     n/a       n/a    394,950      77%
-top_02b_cts_clusters    2026-12-23  5751fa2  clock tree, not repaired    n/a        n/a        n/a        n/a       n/a    n/a          n/a
-top_02c_no_routability  2026-12-23  5751fa2  placement                   -0.617     -27.964    n/a        59,804    n/a    360,384      76%
-top_02d_no_registers    2026-12-23  5751fa2  placement                   -0.180     -0.956     n/a        55,444    n/a    361,594      76%
-top_03a_sides           2026-12-23  f0bc1a0  placement                   -0.441     -39.938    n/a        491       n/a    368,365      73%
-top_03b_region          2026-12-23  f0bc1a0  placement                   +0.233     0          n/a        5,009     n/a    370,548      73%
-top_03c_flow_sdc        2026-12-23  f0bc1a0  placement                   -0.101     -0.245     n/a        451       n/a    365,718      73%
-top_03c_flow_sdc        2026-12-23  f0bc1a0  clock tree, repaired        -0.303     -9.176     n/a        1,664     n/a    370,495      73%
-top_03d_density         2026-12-23  34fc70f  placement                   -0.031     -0.031     n/a        n/a       n/a    359,160      68%
-top_03d_density         2026-12-23  34fc70f  clock tree, repaired        -0.218     -6.918     n/a        n/a       n/a    382,247      69%
-top_03d_density         2026-12-23  34fc70f  global route                -0.531     -57.011    n/a        0         n/a    389,715      69%
-top_03d_density         2026-12-23  34fc70f  final, part unannotated     -0.323     -3.784     +0.009     0         0      389,856      69%
-top_03f_spokes          2026-12-23  9baa9e3  clock tree, repaired        -0.227     -6.825     n/a        n/a       n/a    383,181      69%
-top_03f_spokes          2026-12-23  9baa9e3  global route                -0.650     -35.640    n/a        0         n/a    390,076      69%
-top_03f_spokes          2026-12-23  9baa9e3  final, extracted            -1.003     -10.914    +0.027     0         0      390,245      69%
-top_03g_gate_enables    2026-12-23  9baa9e3  clock tree, repaired        -0.272     -11.815    n/a        n/a       n/a    383,920      69%
-top_03g_gate_enables    2026-12-23  9baa9e3  global route                n/a        n/a        n/a        0         n/a    392,449      69%
-top_03g_gate_enables    2026-12-23  9baa9e3  final, extracted            -0.316     -6.148     +0.016     0         0      392,585      69%
-top_04_eco              2026-12-24  ffc8bfb  sign-off                    -0.562     -10.29     -0.230     0         0      398,137      n/a
-top_05a_views           2026-12-24  3405990  final, flow extraction      -0.819     -13.061    +0.060     0         n/a    n/a          n/a
-top_05b_east_region     2026-12-24  aea825d  sign-off, partial           -0.498     n/a        +0.006     0         n/a    n/a          n/a
-top_05c_corner_rc       2026-12-24  9d645d5  routed, ECO extraction      -0.476     n/a        +0.046     n/a       n/a    n/a          n/a
-top_05d_insert_reg      2026-12-24  26b6604  routed, ECO extraction      +0.066     n/a        -0.000     n/a       n/a    n/a          n/a
-clean_01_top            2026-12-24  226c92a  sign-off, FAIL electrical   +0.113     0.000      +0.082     0         0      394,191      69%
-top_07_extracted        2026-12-24  b67c5e9  sign-off, FAIL clocks       +0.246     0.000      +0.082     0         0      396,170      n/a
-top_08_eco              2026-12-24  c9e4300  sign-off, partial           -0.189     n/a        +0.115     0         n/a    n/a          n/a
-top_09_split_order      2026-12-24  68ff981  sign-off, partial           +0.058     n/a        +0.115     0         n/a    n/a          n/a
-clean_02_top            2026-12-24  0d06137  sign-off, PASS              +0.100     0.000      +0.133     0         0      400,041      69%
-clean_03_top            2026-12-24  7cce4da  sign-off, PASS              +0.100     0.000      +0.133     0         0      400,041      69%
-clean_04_top            2026-12-25  7c39858  sign-off, PASS              +0.102     0.000      +0.147     0         0      400,861      69%
-eco1_01                 2026-12-25  54ca6f5  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
-clean_05_top            2026-12-25  959d19a  sign-off, PASS              +0.102     0.000      +0.147     0         0      400,861      69%
-clean_05_eco1           2026-12-25  959d19a  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
-eco2_01_top             2026-12-25  183d672  timing only, Liberty 0.1.4  -0.099     -0.485     +0.076     n/a       n/a    402,367      69%
-eco2_02_top             2026-12-25  528756e  sign-off, PASS, 0.1.4       +0.049     0.000      +0.076     0         0      402,467      69%
-clean_06_top            2026-12-25  528756e  sign-off, PASS              +0.102     0.000      +0.147     0         0      400,861      69%
-clean_06_eco1           2026-12-25  528756e  sign-off, PASS              +0.189     0.000      +0.150     0         0      402,367      69%
-clean_06_eco2           2026-12-25  528756e  sign-off, PASS, 0.1.4       +0.049     0.000      +0.076     0         0      402,467      69%
-grade_01_top            2026-12-25  e7cb853  timing only, 8.000 ns       -0.646     -33.162    +0.076     n/a       n/a    402,467      69%
-grade_02_top            2026-12-25  4f15018  clock tree, repaired        -0.257     -5.265     +0.050     n/a       n/a    n/a          n/a
-grade_02_top            2026-12-25  4f15018  global route, flow mode     -0.17      -2.15      n/a        0         n/a    n/a          n/a
-grade_03_top            2026-12-25  4f15018  final, flow RCX (eco)       +0.182     0.000      +0.012     0         n/a    n/a          69%
-grade_04_top            2026-12-25  e924250  final, timing only          +0.059     0.000      +0.055     0         n/a    n/a          69%
-clean_08_top            2026-12-25  d4626a6  sign-off, FAIL (structure)  +0.142     0.000      +0.090     0         0      415,133      69%
-clean_11_top            2026-12-25  40e1d00  sign-off, FAIL (clocks)     +0.040     0.000      +0.111     0         0      416,875      69%
-clean_12_top            2026-12-25  3063918  sign-off, FAIL (clocks)     +0.178     0.000      +0.059     0         0      413,651      69%
-trial_13_top            2026-12-26  63068af  sign-off, clocks and slack  +0.119     n/a        +0.064     n/a       n/a    n/a          n/a
-clean_13_top            2026-12-26  a6c0cbf  sign-off, PASS              +0.119     0.000      +0.064     0         0      413,660      69%
-spare_01_top            2026-12-26  4118252  global route                +0.309     0.000      -0.194     0         n/a    414,060      69%
-clean_14_top            2026-12-26  b464278  sign-off, PASS              +0.213     0.000      +0.010     0         0      429,928      69%
-trial_15_top            2026-12-26  f1e8187  sign-off, clocks and slack  +0.214     n/a        +0.055     n/a       n/a    n/a          n/a
-clean_15_top            2026-12-26  f1e8187  sign-off, PASS              +0.214     0.000      +0.055     0         0      429,909      69%
-eco3_01                 2026-12-26  7054a1f  sign-off, FAIL (electrical) +0.211     0.000      +0.055     0         n/a    429,909      69%
-eco3_02                 2026-12-26  37a1cc2  sign-off, FAIL (goals)      +0.211     0.000      +0.055     0         0      429,909      69%
-eco3_03                 2026-12-26  c8f57ab  frozen, goals, timing       +0.211     n/a        +0.055     0         n/a    n/a          n/a
-clean_16_top            2026-12-26  c8f57ab  sign-off, PASS              +0.214     0.000      +0.055     0         0      429,909      69%
-clean_16_eco3           2026-12-26  c8f57ab  sign-off, PASS              +0.211     0.000      +0.055     0         0      429,909      69%
-clean_17_top            2026-12-27  5836767  sign-off, FAIL (structure)  +0.041     0.000      +0.109     0         0      429,380      69%
-T6                      2026-12-27  7f81790  sign-off, FAIL (clocks)     n/a        n/a        n/a        0         n/a    n/a          n/a
-T7_top                  2026-12-27  aa558b0  ECO stopped (Tcl error)     n/a        n/a        n/a        n/a       n/a    n/a          n/a
-T7c_top                 2026-12-27  e683674  final, flow RCX             +0.140     n/a        +0.021     n/a       n/a    n/a          n/a
-======================  ==========  =======  ==========================  =========  =========  =========  ========  =====  ===========  =====
+======================  ==========  =======  ===========================  =========  =========  =========  ========  =====  ===========  =====
+Run                     Date        Commit   Stage reached                WNS (ns)   TNS (ns)   Hold WNS   Overflow  DRC    Cell area    Util
+                                                                                                (ns)                        (um2)
+======================  ==========  =======  ===========================  =========  =========  =========  ========  =====  ===========  =====
+top_01a_registers       2026-12-23  5751fa2  placement, flow mode         -1.78      -38.15     n/a        27,980    n/a    355,495      74%
+top_01b_no_registers    2026-12-23  5751fa2  placement, flow mode         -1.73      -15.97     n/a        20,697    n/a    353,494      74%
+top_02_tile_views       2026-12-23  5751fa2  placement                    -0.215     -3.105     n/a        60,403    n/a    366,732      76%
+top_02_tile_views       2026-12-23  5751fa2  clock tree, repaired         -1.819     -92.256    +0.033     n/a       n/a    394,950      77%
+top_02b_cts_clusters    2026-12-23  5751fa2  clock tree, not repaired     n/a        n/a        n/a        n/a       n/a    n/a          n/a
+top_02c_no_routability  2026-12-23  5751fa2  placement                    -0.617     -27.964    n/a        59,804    n/a    360,384      76%
+top_02d_no_registers    2026-12-23  5751fa2  placement                    -0.180     -0.956     n/a        55,444    n/a    361,594      76%
+top_03a_sides           2026-12-23  f0bc1a0  placement                    -0.441     -39.938    n/a        491       n/a    368,365      73%
+top_03b_region          2026-12-23  f0bc1a0  placement                    +0.233     0          n/a        5,009     n/a    370,548      73%
+top_03c_flow_sdc        2026-12-23  f0bc1a0  placement                    -0.101     -0.245     n/a        451       n/a    365,718      73%
+top_03c_flow_sdc        2026-12-23  f0bc1a0  clock tree, repaired         -0.303     -9.176     n/a        1,664     n/a    370,495      73%
+top_03d_density         2026-12-23  34fc70f  placement                    -0.031     -0.031     n/a        n/a       n/a    359,160      68%
+top_03d_density         2026-12-23  34fc70f  clock tree, repaired         -0.218     -6.918     n/a        n/a       n/a    382,247      69%
+top_03d_density         2026-12-23  34fc70f  global route                 -0.531     -57.011    n/a        0         n/a    389,715      69%
+top_03d_density         2026-12-23  34fc70f  final, part unannotated      -0.323     -3.784     +0.009     0         0      389,856      69%
+top_03f_spokes          2026-12-23  9baa9e3  clock tree, repaired         -0.227     -6.825     n/a        n/a       n/a    383,181      69%
+top_03f_spokes          2026-12-23  9baa9e3  global route                 -0.650     -35.640    n/a        0         n/a    390,076      69%
+top_03f_spokes          2026-12-23  9baa9e3  final, extracted             -1.003     -10.914    +0.027     0         0      390,245      69%
+top_03g_gate_enables    2026-12-23  9baa9e3  clock tree, repaired         -0.272     -11.815    n/a        n/a       n/a    383,920      69%
+top_03g_gate_enables    2026-12-23  9baa9e3  global route                 n/a        n/a        n/a        0         n/a    392,449      69%
+top_03g_gate_enables    2026-12-23  9baa9e3  final, extracted             -0.316     -6.148     +0.016     0         0      392,585      69%
+top_04_eco              2026-12-24  ffc8bfb  sign-off                     -0.562     -10.29     -0.230     0         0      398,137      n/a
+top_05a_views           2026-12-24  3405990  final, flow extraction       -0.819     -13.061    +0.060     0         n/a    n/a          n/a
+top_05b_east_region     2026-12-24  aea825d  sign-off, partial            -0.498     n/a        +0.006     0         n/a    n/a          n/a
+top_05c_corner_rc       2026-12-24  9d645d5  routed, ECO extraction       -0.476     n/a        +0.046     n/a       n/a    n/a          n/a
+top_05d_insert_reg      2026-12-24  26b6604  routed, ECO extraction       +0.066     n/a        -0.000     n/a       n/a    n/a          n/a
+clean_01_top            2026-12-24  226c92a  sign-off, FAIL electrical    +0.113     0.000      +0.082     0         0      394,191      69%
+top_07_extracted        2026-12-24  b67c5e9  sign-off, FAIL clocks        +0.246     0.000      +0.082     0         0      396,170      n/a
+top_08_eco              2026-12-24  c9e4300  sign-off, partial            -0.189     n/a        +0.115     0         n/a    n/a          n/a
+top_09_split_order      2026-12-24  68ff981  sign-off, partial            +0.058     n/a        +0.115     0         n/a    n/a          n/a
+clean_02_top            2026-12-24  0d06137  sign-off, PASS               +0.100     0.000      +0.133     0         0      400,041      69%
+clean_03_top            2026-12-24  7cce4da  sign-off, PASS               +0.100     0.000      +0.133     0         0      400,041      69%
+clean_04_top            2026-12-25  7c39858  sign-off, PASS               +0.102     0.000      +0.147     0         0      400,861      69%
+eco1_01                 2026-12-25  54ca6f5  sign-off, PASS               +0.189     0.000      +0.150     0         0      402,367      69%
+clean_05_top            2026-12-25  959d19a  sign-off, PASS               +0.102     0.000      +0.147     0         0      400,861      69%
+clean_05_eco1           2026-12-25  959d19a  sign-off, PASS               +0.189     0.000      +0.150     0         0      402,367      69%
+eco2_01_top             2026-12-25  183d672  timing only, Liberty 0.1.4   -0.099     -0.485     +0.076     n/a       n/a    402,367      69%
+eco2_02_top             2026-12-25  528756e  sign-off, PASS, 0.1.4        +0.049     0.000      +0.076     0         0      402,467      69%
+clean_06_top            2026-12-25  528756e  sign-off, PASS               +0.102     0.000      +0.147     0         0      400,861      69%
+clean_06_eco1           2026-12-25  528756e  sign-off, PASS               +0.189     0.000      +0.150     0         0      402,367      69%
+clean_06_eco2           2026-12-25  528756e  sign-off, PASS, 0.1.4        +0.049     0.000      +0.076     0         0      402,467      69%
+grade_01_top            2026-12-25  e7cb853  timing only, 8.000 ns        -0.646     -33.162    +0.076     n/a       n/a    402,467      69%
+grade_02_top            2026-12-25  4f15018  clock tree, repaired         -0.257     -5.265     +0.050     n/a       n/a    n/a          n/a
+grade_02_top            2026-12-25  4f15018  global route, flow mode      -0.17      -2.15      n/a        0         n/a    n/a          n/a
+grade_03_top            2026-12-25  4f15018  final, flow RCX (eco)        +0.182     0.000      +0.012     0         n/a    n/a          69%
+grade_04_top            2026-12-25  e924250  final, timing only           +0.059     0.000      +0.055     0         n/a    n/a          69%
+clean_08_top            2026-12-25  d4626a6  sign-off, FAIL (structure)   +0.142     0.000      +0.090     0         0      415,133      69%
+clean_11_top            2026-12-25  40e1d00  sign-off, FAIL (clocks)      +0.040     0.000      +0.111     0         0      416,875      69%
+clean_12_top            2026-12-25  3063918  sign-off, FAIL (clocks)      +0.178     0.000      +0.059     0         0      413,651      69%
+trial_13_top            2026-12-26  63068af  sign-off, clocks and slack   +0.119     n/a        +0.064     n/a       n/a    n/a          n/a
+clean_13_top            2026-12-26  a6c0cbf  sign-off, PASS               +0.119     0.000      +0.064     0         0      413,660      69%
+spare_01_top            2026-12-26  4118252  global route                 +0.309     0.000      -0.194     0         n/a    414,060      69%
+clean_14_top            2026-12-26  b464278  sign-off, PASS               +0.213     0.000      +0.010     0         0      429,928      69%
+trial_15_top            2026-12-26  f1e8187  sign-off, clocks and slack   +0.214     n/a        +0.055     n/a       n/a    n/a          n/a
+clean_15_top            2026-12-26  f1e8187  sign-off, PASS               +0.214     0.000      +0.055     0         0      429,909      69%
+eco3_01                 2026-12-26  7054a1f  sign-off, FAIL (electrical)  +0.211     0.000      +0.055     0         n/a    429,909      69%
+eco3_02                 2026-12-26  37a1cc2  sign-off, FAIL (goals)       +0.211     0.000      +0.055     0         0      429,909      69%
+eco3_03                 2026-12-26  c8f57ab  frozen, goals, timing        +0.211     n/a        +0.055     0         n/a    n/a          n/a
+clean_16_top            2026-12-26  c8f57ab  sign-off, PASS               +0.214     0.000      +0.055     0         0      429,909      69%
+clean_16_eco3           2026-12-26  c8f57ab  sign-off, PASS               +0.211     0.000      +0.055     0         0      429,909      69%
+clean_17_top            2026-12-27  5836767  sign-off, FAIL (structure)   +0.041     0.000      +0.109     0         0      429,380      69%
+T6                      2026-12-27  7f81790  sign-off, FAIL (clocks)      n/a        n/a        n/a        0         n/a    n/a          n/a
+T7_top                  2026-12-27  aa558b0  ECO stopped (Tcl error)      n/a        n/a        n/a        n/a       n/a    n/a          n/a
+T7c_top                 2026-12-27  e683674  final, flow RCX              +0.140     n/a        +0.021     n/a       n/a    n/a          n/a
+======================  ==========  =======  ===========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
 global route after the tree otherwise (03c was stopped at iteration 20 with 1,664 left). The hold
