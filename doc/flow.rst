@@ -44,9 +44,9 @@ Settings common to both levels stand in ``flow/common/common.mk``, and each leve
 - Before the final stage, ``flow/common/wire_order.py`` (in ``make tile-final`` and ``make top-final``) repairs the order of the router's paths in ``5_route.odb``. The extractor rebuilds each net's tree from the router's two-point paths (odb's ``orderWires``), and for some orders it leaves a piece of a net outside the tree although the shapes touch: in every release 3.0 tile up to run split, one or two spare tie-low nets had a pin on an island of its own in sign-off's extraction, while the routing check and LVS found them whole. The step runs ``orderWires`` on a scratch copy, and writes the paths of each net that it splits in reversed order, then in up to seven seeded shuffles, until every net is one tree. It compares each repaired net's paths, as the DEF writer gives them, with the router's, fails on any difference or on a net still split, and writes the database only if it repaired a net (report ``5_4_wire_order.txt``). On run split's routed tile it repaired ``spare_16_lo`` and ``spare_08_lo`` with the reversed order, and an extraction of the result with sign-off's rules left no island. ``make wire-order-fails`` adds a floating Metal2 piece to one net of the routed tile (``tests/cases/wire_order_open.py``) and shows the step failing on it.
 - After detailed routing each level runs an ECO on the routed database (``POST_DETAIL_ROUTE_TCL``) that judges on its own extraction (OpenRCX in a session of its own, at sign-off's corner capacitance), and the changed nets are routed again with antenna repair. The tile's (``flow/common/eco_hold.tcl``) first splits every gate clone over 0.2 ns of slew at the slow corner (``SSS_ECO_CLOCK_SLEW``) and every leaf buffer that the twins take over 8 loads, as the top's does, since the kit's one scan clock gate, ``sg13g2_slgcp_1``, left 6 flop clock pins at 152 ps in release 3.0's run fin. It then repairs hold in func and shift mode to 0.08 ns (``SSS_ECO_HOLD_MARGIN``), then setup, then slew and capacitance, and setup once more with a 0.05 ns margin, since the last ``repair_design`` met the fanout limit with ``sg13g2_buf_1`` trees that cost ``lane_advance``'s gate enables over 1 ns in run half6. The top's (``flow/sss_top/eco.tcl``) splits clock drivers with more than 8 loads or a slow edge, balances the port registers on the extraction (``flow/sss_top/port_balance.tcl``, below), repairs setup to a 0.1 ns margin (``SSS_ECO_SETUP_MARGIN``) and hold in shift and func mode to 0.15 ns. The margin was set when the tile's fast view read its clock-to-output 0.05 ns later than the tile's netlist (run ``top_07``). That error is gone since the views are written without the SDC's port loads (run ``clean_04``), and the views now carry the 5% derates in their input arcs (integration notes, section Hand-off views, and run ``views_01``). Last before each route, ``flow/common/electrical_repair.tcl`` takes the nets over a slew, capacitance or fanout limit from the extraction's violator list and sizes up or buffers their drivers (for fanout, a buffer takes the half of the loads farthest from the driver), since ``repair_design`` judges nets on its placement estimate (run ``top_07``: the selector's 18 slew and 6 capacitance misses of ``clean_01`` cleared). Each later round starts with the clock split on the extraction, extracts again if it split a driver, and only then repairs, so that the repairs see a gate twin's load on its enable net: in run ``top_08`` the split came after the repairs, and one gate twin took setup from +0.127 to -0.189 ns and left an enable buffer with 9 loads. Up to two closing rounds follow while setup, hold, slew, capacitance, fanout or a clock driver's slew reads a violation, because each routing moved the slack by up to 0.25 ns in run top_05d. Setup repair in the ECO keeps every buffer (``-skip_buffer_removal``): in the same run a removed buffer's merged net stopped the incremental router with signal 11.
 
-  The port balance judges each clock driver of a port register on the extraction, with the figures of the project's clock report: a driver whose earliest port register lies more than 0.40 ns (``SSS_PORT_OFFSET``) before the mean of the top's registers gets ``sg13g2_buf_4`` pads between it and its loads, counted at 0.08 ns each (below), as many as bring that register inside while its latest register stays within 0.40 ns after the mean and a stream register within 1.42 ns (``SSS_STREAM_LIMIT``). Only a driver whose loads are all registers is padded. A driver whose latest port register lies beyond its limit loses pads of the tree stage from the chain straight above it, while its earliest stays inside. The tree stage balances the same registers on placement parasitics, which read the stream spokes 0.2 to 0.32 ns late and the pads early, by a different amount on each spoke: in run clean_12 two stream gate clones of two registers, estimated among the latest stream registers, came earliest once routed (1.144 ns against a mean of 1.666 ns in the flow's extraction, and 0.502 ns in sign-off's port window), and ``beat_valid``, padded by eight buffers from beside the clk pin, came at 1.536 ns. On clean_12's routed database the step pads 12 gate clones with 14 buffers and takes two pads from ``beat_valid``'s chain. The 0.40 ns leaves room for the 0.02 ns by which the flow's extraction and sign-off's read the window apart (runs clean_11 and clean_12) and for the later repair rounds.
+  The port balance judges each clock driver of a port register on the extraction, with the figures of the project's clock report: a driver whose earliest port register lies more than 0.40 ns (``SSS_PORT_OFFSET``) before the mean of the top's registers gets ``sg13g2_buf_4`` pads between it and its loads, as many as bring that register inside while its latest register stays within 0.40 ns after the mean and a stream register within 1.42 ns (``SSS_STREAM_LIMIT``). Only a driver whose loads are all registers is padded. A driver whose latest port register lies beyond its limit loses pads of the tree stage from the chain straight above it, while its earliest stays inside. The tree stage balances the same registers on placement parasitics, which read the stream spokes 0.2 to 0.32 ns late and the pads early, by a different amount on each spoke: in run clean_12 two stream gate clones of two registers, estimated among the latest stream registers, came earliest once routed (1.144 ns against a mean of 1.666 ns in the flow's extraction, and 0.502 ns in sign-off's port window), and ``beat_valid``, padded by eight buffers from beside the clk pin, came at 1.536 ns. The 0.40 ns leaves room for the 0.02 ns by which the flow's extraction and sign-off's read the window apart (runs clean_11 and clean_12) and for the later repair rounds.
 
-  The 0.08 ns is the step that one pad gives the registers below a stream gate clone. It stays a fixed figure, because a pad's own delay overstates it. The pad takes the registers' load off the clone, which then drives faster. On a scratch copy of release 2.2's routed top (run clean_16), timed at the slow corner with placement parasitics, taking out each of the 12 pads below a clone of four registers moved them by 0.080 to 0.097 ns, against 0.159 to 0.162 ns of the pad's own delay. A pad gave 0.08 to 0.10 ns on the routed tops of runs clean_11 and clean_12. Below a driver of one or two registers the step was 0.113 to 0.131 ns, so the balance can overshoot there by up to 0.05 ns a pad.
+  A pad's step at the registers depends on the driver's load, so the count is set in two parts. The first count takes 0.08 ns a pad for the pads wanted and 0.13 ns for the room below the limit. Then up to three rounds extract again, measure each padded driver's own step (the mean move of its earliest and latest register, divided by its pads), and set its count to the least that leaves 0.04 ns inside both ends of its window, or else to the count that leaves the most. Pads are added below the last one or the last one is taken out. The stream window is only about 0.12 ns wide in the flow (from the mean of 1.70 to 1.77 ns less 0.40 ns, up to 1.42 ns), about one step. A pad's own delay overstates the step, because the pad takes the registers' load off the driver, which then drives faster. On a scratch copy of release 2.2's routed top (run clean_16), timed at the slow corner with placement parasitics, taking out each of the 12 pads below a clone of four registers moved them by 0.080 to 0.097 ns, against 0.159 to 0.162 ns of the pad's own delay. Below a driver of one or two registers the step was 0.113 to 0.131 ns (runs clean_11, clean_12 and clean_17). With one fixed figure for both, run clean_17's three pads at 0.08 ns took a stream clone to 1.518 ns, and run T7c's room at 0.13 ns a pad left a stream register 0.527 ns before the mean.
 
   The ``s_axis_tready`` register stays out of repair, so the port balance also pads its clock until the port's hold at the fast corner reads 0.10 ns (``SSS_READY_HOLD``), while its pin stays within 2.4 ns of ``clk`` at the slow corner (``SSS_READY_LIMIT``) and the register within the stream limit. ``flow/sss_top/ready_hold.tcl`` reads the hold, the pin's arrival and the rising-edge delay of every clock pad in the design (``clock_pad_*``, ``port_pad_*``) on a copy of the database, in one session for each corner with only that corner's Liberty and scaled ECO extraction loaded and the SDC in func mode, as sign-off times it. With both corners in one session the SDC can take another reference register for the port's budget than sign-off does. A pad counts at the least delay at the fast corner and the largest at the slow corner, since the register has a clock net of its own and a pad moves it by about its own delay. At the port balance the design holds only the tree stage's pads (16 in clean_16). A session that fails, or a log without its line, stops the ECO (FLW 99). On clean_16's routed top with the ECO's final extraction:
 
