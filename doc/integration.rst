@@ -183,7 +183,7 @@ Reset and test mode
 
 ``rst_n`` comes from the chip's reset controller, synchronous to ``clk`` and active low. It must be held low for at least 8 cycles. The top registers it twice and each tile once more. If ``rst_n`` is sampled low at edge ``n``, ``s_axis_tready`` is low from edge ``n + 1`` and ``site_valid``, ``status_busy`` and ``status_error`` from edge ``n + 2``. Once it is sampled high at edge ``m``, ``s_axis_tready`` rises at edge ``m + 4``. The exact rules are in the interface description, section "Reset".
 
-In functional mode ``test_mode`` and ``scan_en`` must be held low. With ``test_mode`` high both reset registers are bypassed, so ``rst_n`` drives the reset of every flop directly and a shifted 0 never clears a chain. ``rst_n`` must be held high during shift.
+In functional mode ``test_mode`` and ``scan_en`` must be held low. With ``test_mode`` high the logic reset is ``rst_n`` itself, in the top and in every tile, so a shifted 0 never clears a chain. ``rst_n`` must be held high during shift. What ``rst_n`` clears in test mode, and how the block returns to functional mode, is given in the interface description, section "Test mode".
 
 The four SRAMs cannot be tested from the block's ports, and the chip's test plan must carry them as a coverage gap. Each wrapper holds its macro disabled (``A_MEN`` low) while ``scan_en`` is high, so shifting never reaches the array. The BIST ports of every macro are tied off inside the block (``A_BIST_EN`` and the other BIST inputs at 0), so no memory test can be applied to the arrays from outside. The chains reach the wrapper's registers and the logic around each macro, but never the array, its decoders or the path from the array to the read data register. In functional operation a map writes and reads the arrays only with the distances that it produces.
 

@@ -39,8 +39,8 @@ A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and ``s_a
 In the rules below, edge ``e`` is the rising edge that ends the cycle in which the block takes the named beat from its input register. ``s_axis_tready`` is low in these cases and high otherwise:
 
 - Reset. It is low as given in section "Reset".
-- End of a map. After the last beat of a map, it falls at edge ``e`` and rises at edge ``max(e, T) + SSS_MAP_STEPS - 2047``, which starts step ``SSS_MAP_STEPS - 1`` of that map in the tiles. ``T`` is the edge at which the last record of the previous map is taken, or 0 when none is waiting, because the drain that ends in that step waits for it. With no record waiting and ``SSS_MAP_STEPS`` at 4,362, the rise comes at edge ``e + 2315``. ``site_ready`` held low thus also holds the stream.
-- First beat of a configuration packet. It is low in the cycle after edge ``e``. From then until the second beat is accepted, it is high in every other cycle.
+- End of a map. After the last beat of a map, it falls at edge ``e`` and rises at edge ``max(e, T) + SSS_MAP_STEPS - 2047``, which starts step ``SSS_MAP_STEPS - 1`` of that map in the tiles. ``T`` is the edge at which the last record before this map's own is taken, of a map or of a malformed packet, or 0 when none is waiting, because the drain that ends in that step waits for it. With no record waiting and ``SSS_MAP_STEPS`` at 4,362, the rise comes at edge ``e + 2315``. ``site_ready`` held low thus also holds the stream.
+- First beat of a configuration packet. It is low in the cycle after edge ``e``. From then until the second beat is accepted, it is high in every other cycle. It is also low in the cycle after the edge that accepts the second beat, well formed or not.
 - Second beat of a configuration packet. When the beat is well formed, it is low for two cycles from the edge at which the beat was accepted, while the tiles load configuration words 0, 1 and 2.
 - Last beat of a malformed packet. It falls at edge ``e`` and stays low until the error record is loaded into the site record register, and rises at the edge at which ``site_valid`` rises with that record.
 
@@ -103,7 +103,7 @@ Code  Rule broken
 7     a map packet has ``s_axis_tuser`` high on a beat after the first
 ====  ==========================================================================================
 
-The block accepts and drops the rest of a malformed packet up to its ``s_axis_tlast``. It sets ``status_error`` by the second cycle after the beat that shows the fault, abandons the map (a map packet consumes its configuration even when it is malformed), and sends exactly one error record once the packet has ended. A malformed packet that follows a map does not disturb that map's records, which leave first.
+The block accepts and drops the rest of a malformed packet up to its ``s_axis_tlast``. It sets ``status_error`` by the second cycle after the beat that shows the fault, abandons the map (a map packet consumes its configuration even when it is malformed), and sends exactly one error record once the packet has ended. The record is offered at the edge after the later of edge ``e`` of the packet's last beat (section "Stream transfers") and the take of the record before it. A malformed packet that follows a map does not disturb that map's records, which leave first.
 
 The cause is decided by the first beat of the packet that breaks a rule. Faults on the dropped rest of the packet do not change it. When that beat breaks more than one rule, the lowest of their codes is given. For example:
 
@@ -155,22 +155,22 @@ The ``adjusted`` bit and the eight picks for a ``site_count`` of 0 came with rel
 Timing
 ------
 
-With ``s_axis_tvalid`` high throughout a map and ``site_ready`` high:
+With ``s_axis_tvalid`` high throughout a map and ``site_ready`` high, the map's 2,048 beats are accepted in 2,048 consecutive cycles. The records of a map leave within these bounds:
 
-- a map's 2,048 beats are accepted in 2,048 consecutive cycles;
-- the last record of a map is taken at most 2,600 cycles after the map's last beat.
+- the last record of a map is taken at most 2,600 cycles after the later of the map's last beat and ``T`` (section "Stream transfers"), with ``site_ready`` high from then on, whatever the gaps in ``s_axis_tvalid`` before that beat;
+- a map's first record is offered within 28 cycles of the rise of ``s_axis_tready`` after the map, and each later record within 14 cycles of the take of the record before it.
 
-The stream is held off after a map's last beat until that map's backward pass ends, so a new configuration and map can then stream in while the selector is still picking. A map's backward pass starts only once every record of the map before it has been taken. ``site_ready`` held low therefore stalls the block and never mixes two maps' candidates.
+The stream is held off after a map's last beat until that map's backward pass ends, so a new configuration and map can then stream in while the selector is still picking. A map's backward pass starts only once every record before it has been taken. ``site_ready`` held low therefore stalls the block and never mixes two maps' candidates.
 
 Status
 ------
 
-``status_busy`` is high from the edge after the first beat of a packet is accepted until the last record of its outcome has been taken. It is also high while a valid configuration waits for its map, and whenever a map is in the tiles or the selector. It is low when the block is idle, holds no configuration and no record waits. ``status_error`` is set as given above and cleared only by reset.
+``status_busy`` is registered, so it rises at the edge after the one that accepts the first beat of a packet and, with nothing else in progress, falls at the edge after the one that takes the last record. It is also high while a valid configuration waits for its map, and whenever a map is in the tiles or the selector. It is low when the block is idle, holds no configuration and no record waits. ``status_error`` is set as given above and cleared only by reset.
 
 Reset
 -----
 
-``rst_n`` is sampled on the rising edge of ``clk`` and must be held low for at least 8 cycles. It passes through two registers in the top, and each tile registers it once more.
+``rst_n`` is sampled on the rising edge of ``clk`` and must be held low for at least 8 cycles. It may be high for any number of cycles between two resets. It passes through two registers in the top, and each tile registers it once more.
 
 If ``rst_n`` is sampled low at edge ``n``:
 
@@ -179,10 +179,11 @@ If ``rst_n`` is sampled low at edge ``n``:
 - The map in progress, its candidates and any waiting record are discarded, and no record is sent for them.
 - The configuration is discarded, so the next map needs a configuration packet.
 - The sequence number returns to 0.
+- The first beat accepted after reset starts a packet.
 
 If ``rst_n`` is then sampled high at edge ``m``, the top's logic leaves reset after edge ``m + 1`` and the tiles after edge ``m + 2``. ``s_axis_tready`` rises at edge ``m + 4``, so a beat offered in the first cycle after reset is accepted at edge ``m + 5``. The SRAM contents are not cleared and are never read before they are written.
 
 Test mode
 ---------
 
-With ``test_mode`` high the reset registers are bypassed, so ``rst_n`` drives the reset of every flop directly. ``rst_n`` is held high during scan shift. The scan chains and their timing are given in the specification (section "Scan").
+With ``test_mode`` high, ``rst_n`` low clears every flop that has a reset at once, and ``s_axis_tready`` at the next rising edge. ``rst_n`` is held high during scan shift. Before functional use after test mode, ``test_mode`` and ``scan_en`` are held low and a reset is applied as in section "Reset". The scan chains and their timing are given in the specification (section "Scan").
