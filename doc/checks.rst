@@ -133,7 +133,7 @@ Clock budgets
 ==================================  ========  =====================================================
 Figure                              Limit     Measured at
 ==================================  ========  =====================================================
-``tile_insertion_max_ns``           1.4 ns    every register of the tile, from the tile's clk pin
+``tile_insertion_max_ns``           1.8 ns    every register of the tile, from the tile's clk pin
 ``stream_insertion_max_ns``         1.5 ns    registers on paths from or to an ``s_axis_`` port
 ``top_insertion_max_ns``            4.6 ns    every register of the top
 ``tile_register_insertion_max_ns``  4.6 ns    latest tile clk pin plus the tile's own insertion
@@ -142,7 +142,7 @@ Figure                              Limit     Measured at
 ``tready_clock_to_port_ns``         2.5 ns    the ``s_axis_tready`` port, from the clk port
 ==================================  ========  =====================================================
 
-The tile's 1.4 ns and the tile pins' 1.3 ns are derived from the built trees in the chapter Tile flow and constraints, section Tile constraints. The 2.5 ns of ``s_axis_tready`` is the specification's limit for the 125 MHz grade, where releases 1.1 to 1.3 had 2.8 ns at 115 MHz. It counts along the worst path from the ``clk`` port, so the insertion of the launching register is included. A port register ends a timed path from an input or starts one to an output, so ``scan_en`` and ``test_mode``, which the functional case analysis holds constant, add none. Insertion, mean and skew are printed for each level without a limit. The top run needs the tile's own insertion, which the tile run prints.
+The tile's 1.8 ns and the tile pins' 1.3 ns are derived from the built trees in the chapter Tile flow and constraints, section Tile constraints. The 2.5 ns of ``s_axis_tready`` is the specification's limit for the 125 MHz grade, where releases 1.1 to 1.3 had 2.8 ns at 115 MHz. It counts along the worst path from the ``clk`` port, so the insertion of the launching register is included. A port register ends a timed path from an input or starts one to an output, so ``scan_en`` and ``test_mode``, which the functional case analysis holds constant, add none. Insertion, mean and skew are printed for each level without a limit. The top run needs the tile's own insertion, which the tile run prints.
 
 .. code-block:: sh
 
