@@ -13,7 +13,7 @@ func       0          0            any      8.000 ns
 shift      1          1            1        40 ns
 =========  =========  ===========  =======  ===========
 
-In test mode both reset registers are bypassed, so ``rst_n`` drives the reset trees directly and a 0 shifted through a reset register never clears a chain. The SRAM wrappers hold their macros disabled while ``scan_en`` is high.
+In test mode the second reset register is bypassed, so ``rst_n`` drives the reset trees of the top and the tiles directly and a 0 shifted through a reset register never clears a chain. The SRAM wrappers hold their macros disabled while ``scan_en`` is high.
 
 Cells
 -----

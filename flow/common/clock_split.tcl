@@ -56,6 +56,27 @@ proc split_clock_driver { block inst output suffix } {
   return $twin
 }
 
+# Every driver for which select returns an output is split, pass after pass until a pass splits
+# none. The tree stage and the ECOs name their twins by tag and pass.
+proc split_clock_drivers { select tag passes } {
+  set block [ord::get_db_block]
+  set split 0
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set split_before $split
+    foreach inst [$block getInsts] {
+      set output [$select $inst $pass]
+      if { $output ne "" } {
+        split_clock_driver $block $inst $output $tag$pass
+        incr split
+      }
+    }
+    if { $split == $split_before } {
+      break
+    }
+  }
+  return $split
+}
+
 # CLOCK PADS
 proc insert_clock_pad { block master name sinks x y } {
   set feed [[lindex $sinks 0] getNet]

@@ -10,37 +10,31 @@ eco_mode func
 eco_extract
 global_route -start_incremental
 source $::env(SSS_FLOW_COMMON)/clock_split.tcl
-set block [ord::get_db_block]
-set split 0
-for { set pass 1 } { $pass <= 3 } { incr pass } {
-  set split_before $split
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master_name [[$inst getMaster] getName]
-    if { [string match spare_* $name] } {
-      continue
-    }
-    if { $master_name eq "sg13g2_slgcp_1" } {
-      set output [$inst findITerm GCLK]
-    } elseif { [string match clkbuf_* $name] } {
-      set output [$inst findITerm X]
-    } else {
-      continue
-    }
-    set loads [llength [clock_driver_loads $output]]
-    if { $loads < 2 } {
-      continue
-    }
-    set slew [get_property [get_pins $name/[[$output getMTerm] getName]] slew_max]
-    if { $loads > 8 || ($master_name eq "sg13g2_slgcp_1" && $slew > $::env(SSS_ECO_CLOCK_SLEW)) } {
-      split_clock_driver $block $inst $output twin$pass
-      incr split
-    }
+# Output to split in this pass, or none
+proc tile_split_output { inst pass } {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if { [string match spare_* $name] } {
+    return ""
   }
-  if { $split == $split_before } {
-    break
+  if { $master_name eq "sg13g2_slgcp_1" } {
+    set output [$inst findITerm GCLK]
+  } elseif { [string match clkbuf_* $name] } {
+    set output [$inst findITerm X]
+  } else {
+    return ""
   }
+  set loads [llength [clock_driver_loads $output]]
+  if { $loads < 2 } {
+    return ""
+  }
+  set slew [get_property [get_pins $name/[[$output getMTerm] getName]] slew_max]
+  if { $loads > 8 || ($master_name eq "sg13g2_slgcp_1" && $slew > $::env(SSS_ECO_CLOCK_SLEW)) } {
+    return $output
+  }
+  return ""
 }
+set split [split_clock_drivers tile_split_output twin 3]
 utl::info FLW 151 "$split clock drivers split for slew or fanout"
 if { $split } {
   eco_extract

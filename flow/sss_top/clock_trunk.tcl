@@ -160,24 +160,17 @@ utl::info FLW 63 "$spoke clock spokes from $index root buffers"
 # The tree builder can leave a branching net over the kit's fanout of 8, so its driver gets a twin
 # that takes half the loads.
 source [file join [file dirname [file normalize [info script]]] .. common clock_split.tcl]
-set twins 0
-for { set pass 1 } { $pass <= 3 } { incr pass } {
-  set twins_before $twins
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm X]
-    if { ![string match clkbuf_* [$inst getName]] || $output == "NULL" } {
-      continue
-    }
-    if { [llength [clock_driver_loads $output]] <= 8 } {
-      continue
-    }
-    split_clock_driver $block $inst $output twin$pass
-    incr twins
+proc trunk_split_output { inst pass } {
+  set output [$inst findITerm X]
+  if { ![string match clkbuf_* [$inst getName]] || $output == "NULL" } {
+    return ""
   }
-  if { $twins == $twins_before } {
-    break
+  if { [llength [clock_driver_loads $output]] <= 8 } {
+    return ""
   }
+  return $output
 }
+set twins [split_clock_drivers trunk_split_output twin 3]
 utl::info FLW 67 "$twins clock buffers split to keep 8 loads a driver"
 
 # REGISTERS OF EACH REGION

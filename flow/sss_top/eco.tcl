@@ -55,26 +55,12 @@ proc clock_drivers_over_limit { } {
   return $count
 }
 
-proc split_clock_drivers { tag } {
-  set block [ord::get_db_block]
-  set split 0
-  for { set pass 1 } { $pass <= 4 } { incr pass } {
-    set split_before $split
-    foreach inst [$block getInsts] {
-      set output [clock_split_output $inst $pass]
-      if { $output ne "" } {
-        split_clock_driver $block $inst $output $tag$pass
-        incr split
-      }
-    }
-    if { $split == $split_before } {
-      break
-    }
-  }
+proc split_top_clock_drivers { tag } {
+  set split [split_clock_drivers clock_split_output $tag 4]
   utl::info FLW 150 "$split clock drivers split for fanout or slew ($tag)"
   return $split
 }
-split_clock_drivers twin
+split_top_clock_drivers twin
 
 # The extraction follows the split, since the parasitics must match the netlist that the repair
 # starts from (EST-0104).
@@ -113,7 +99,7 @@ eco_extract
 proc eco_repair_round { electrical_margin } {
   global_route -start_incremental
   # Extraction again after a split (EST-0104)
-  if { [split_clock_drivers twin_[incr ::eco_round]_] > 0 } {
+  if { [split_top_clock_drivers twin_[incr ::eco_round]_] > 0 } {
     eco_extract
   }
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
