@@ -215,6 +215,8 @@ sss_top   15 of 15 items  24 of 24 (synthesis and final)  100% lines, 100%  29 o
 
 Release 3.0's RTL (the line buffer's slots and the front end's step limit) left one new survivor in the top's draw, mutant 5: bit 15 of slot 2's stored row R-2 stuck at 0 in tile 3. Every locked map keeps its elevations below 32768 except for no-data cells, so that bit never reaches a record. The project's own case ``high_plateau`` (``model/gen_cases.py``, run in sign-off as an ``[[extra_bench]]`` of ``sss_top`` beside the locked bench) builds two maps on a plateau from 40,005 to 40,939 with three bumps, with configurations for which the model gives at least five sites. ``signoff run -j 4 signoff/sss_top.toml --only lock,design,bench,coverage,mutants`` with it (commit 7e89ad7) caught mutant 5 and passed, with the five older survivors listed below. The regenerated locked cases came out byte for byte as they are.
 
+The second case of the project's own, ``flush_wait``, is listed the same way. Its configuration has site count 8, exclusion radius 1, no fuel or divert cost and every safety entry at 100, and its flat map gives eight picks. ``site_ready`` is high while the first five records are taken and low for 100 cycles from the offer of the sixth, so the selector decides its last pick with two records still waiting and stays in its flush state with ``record_free`` low until ``site_ready`` rises. ``signoff run signoff/sss_top.toml --only lock,design,bench,coverage -j 4`` with it passed, with 606 of 606 lines and 301 of 301 branches (section Coverage).
+
 The sections below give how the bench, its mutants and its coverage came to their present form, on releases 1.1 and 1.2. Release 2.0 has release 1.2's RTL, so their figures still describe it.
 
 Error cause runs
@@ -281,7 +283,7 @@ The coverage run of release 1.1 on its final cases reached 100% of 576 lines and
 
 With both exclusions the coverage runs ``signoff run --only lock,design,bench,coverage`` reached 100% of 571 lines and 277 branches at the top, and 100% of 248 lines and 143 branches at the tile. The top's run with the map for the tile's mutant 31 (``--only lock,design,bench,coverage,mutants``) reached 100% of 578 lines and 281 branches.
 
-The selector's exclusion held for the RTL up to release 2.1. With ECO 3 in the RTL the wait is gone, and release 2.2's configuration of the patched copy reached every branch without it (section "Results in release 2.2"). Release 3.0 has the same RTL in the checkout, and its configuration has only the forward distance's exclusion. Without the selector's, the top's coverage run reached 606 of 606 lines and 301 of 301 branches (run coverage_flush_wait). The flush wait is reached for one cycle only, in the backpressure run. A change that stopped reaching it would leave 300 of 301 branches, above the 90% limit, and show only as a line in the coverage check's list of uncovered points. No case of the project holds ``site_ready`` low across the last pick of an eight-pick map, which would hold that wait for many cycles.
+The selector's exclusion held for the RTL up to release 2.1. With ECO 3 in the RTL the wait is gone, and release 2.2's configuration of the patched copy reached every branch without it (section "Results in release 2.2"). Release 3.0 has the same RTL in the checkout, and its configuration has only the forward distance's exclusion. Without the selector's, the top's coverage run reached 606 of 606 lines and 301 of 301 branches (run coverage_flush_wait). The locked benches reach the flush wait for one cycle only, in the backpressure run. The project's own case ``flush_wait`` holds ``site_ready`` low from the sixth record of an eight-pick map, so the eighth pick is decided while the sixth and seventh records wait, and the flush state waits for its record register for 85 cycles (86 over all fourteen runs, run coverage_flush_wait). A branch that no run reached would still leave 300 of 301 branches, above the 90% limit, and show only as a line in the coverage check's list of uncovered points.
 
 Site count and the adjusted bit
 -------------------------------

@@ -929,6 +929,24 @@ def run_high_plateau():
     return run
 
 
+def run_flush_wait():
+    """Eight picks whose last is decided while the sixth and seventh records still wait."""
+    run = Run("flush_wait", 131)
+    config = model.Config(slope_threshold=0xFFFF, roughness_threshold=0xFFFF, aim_row=64, aim_col=64,
+                          exclusion_radius=1, site_count=8, safety=[100] * 16)
+    assert len(sites(flat(), config)) == 8
+    run.config(config)
+    run.map(flat())
+
+    # The idle count follows the RTL's pick cadence with site_ready high (first record 2,344 cycles
+    # after the last beat, then one every 15), so that site_ready falls after the fifth take and is
+    # low when the sixth is offered. The flush state then finds the seventh record in the selector's
+    # register and waits until site_ready rises.
+    run.idle(2417)
+    run.ready_low(100)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "random_a": lambda: run_random("random_a", 101, 4, 64, 3, 180),
@@ -943,6 +961,7 @@ RUNS = {
     "reset_a": run_reset_a,
     "reset_b": run_reset_b,
     "high_plateau": run_high_plateau,
+    "flush_wait": run_flush_wait,
 }
 
 

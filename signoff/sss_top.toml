@@ -63,3 +63,13 @@ files = ["tb/sss_tb.sv"]
 inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=high_plateau"]
+
+# The project's own case: an eight-pick map with site_ready low from the offer of its sixth record, so
+# that the selector's flush state waits for a free record register (tests/cases/flush_wait, from
+# model/gen_cases.py).
+[[extra_bench]]
+top = "sss_tb"
+files = ["tb/sss_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=flush_wait"]
