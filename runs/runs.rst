@@ -249,6 +249,6 @@ Coverage runs
 -------------
 
 ``coverage_flush_wait.rst`` records ``signoff run --only coverage`` of both levels at commit
-74e881b, where the selector's flush wait left the top's exclusions (606 of 606 lines and 301 of
+e0b9c8f, where the selector's flush wait left the top's exclusions (606 of 606 lines and 301 of
 301 branches at the top, 255 of 255 and 143 of 143 at the tile). These runs build no layout, so
 they have no row in the tables above.
