@@ -199,17 +199,17 @@ Every script was run on a good input and on a bad one. The table gives what was 
      - ``tests/cases/window_share_heavy.v``, a tile netlist whose window file holds most of the area, with one of its clock gates outside the module
      - ``window_file_share_pct 90.20``, two clock gates counted (one outside the module), FAIL, exit 1
    * - flat_timing
-     - ``build/checks/tiny``: worst setup 0.899 ns (func) and 17.854 ns (shift), worst hold 0.072 ns, PASS
-     - the top of ``build/checks/tiny`` linked with the tile netlist and SPEF of ``build/checks/tiny_deep`` (``tile_deep_clock.v``, whose clock runs through 24 inverters)
-     - hold -0.353 ns from a top register into ``g_strip[1].u_tile`` in both modes and setup -0.204 ns in func, FAIL, exit 1
+     - ``build/checks/tiny``: worst setup 0.755 ns (func) and 17.955 ns (shift), worst hold 0.069 ns, 30 tile input pins within their budgets, PASS
+     - the top of ``build/checks/tiny`` linked with the tile netlist and SPEF of ``build/checks/tiny_deep`` (``tile_deep_clock.v``, whose clock runs through 36 inverters)
+     - hold -0.697 ns from a top register into ``g_strip[1].u_tile`` in both modes, and 20 tile input pins earlier than their minimum input delay at the fast corner (``lane_data`` -0.618 against -0.40 ns), FAIL, exit 1
    * - flat_timing
      - as above
      - the top's SPEF given as the tile SPEF, so the tile nets stay bare
-     - 250 unannotated drivers in each session, no slack taken, FAIL, exit 1
+     - 221 unannotated drivers in each session, no slack taken, FAIL, exit 1
    * - clock_report
-     - ``build/checks/tiny``: tile 0.316 ns, stream registers 0.673 ns, port offset 0.008 ns, tile clk pins 0.387 ns at most, ``s_axis_tready`` 1.129 ns, PASS on both levels
+     - ``build/checks/tiny``: tile 0.318 ns, stream registers 0.558 ns, port offset 0.016 ns, tile clk pins 0.418 ns at most, ``s_axis_tready`` 1.735 ns, PASS on both levels
      - ``build/checks/tiny_deep/tile.odb``
-     - ``tile_insertion_max_ns 1.429`` against 1.2 ns, MISS, FAIL, exit 1 (run with the plan's limit; 1.429 also exceeds the derived 1.4 ns)
+     - ``tile_insertion_max_ns 2.031`` against 1.8 ns, MISS, FAIL, exit 1
 
 The script once searched a hierarchical database by module alone. The scan flops that the flow puts in after the floorplan belong to no module, so the 760 flops of the window file were missed and the routed tile read 14.75%. The script now takes the union of the module's instances and those named under ``u_mask/u_window_file``, and gives 26.52% on the same database.
 

@@ -9,7 +9,6 @@ module sss_tile (
   output reg  scan_out,
   input  wire tile_index,
   input  wire lane_advance,
-  input  wire lane_first,
   input  wire lane_data,
   input  wire lane_config_valid,
   input  wire lane_config_index,
@@ -38,7 +37,7 @@ module sss_tile (
       score_valid <= 1'b0;
       scan_out <= 1'b0;
     end else begin
-      state <= {state[2:0], lane_data ^ lane_first ^ lane_config_valid ^ lane_config_index ^ tile_index};
+      state <= {state[2:0], lane_data ^ lane_config_valid ^ lane_config_index ^ tile_index};
       west_out <= state[3] ^ east_in;
       east_out <= state[2] & west_in;
       mem_enable <= lane_advance & mem_read_data;

@@ -1,4 +1,4 @@
-// Small stand-in for sss_tile whose clock runs through 24 inverters, so its tree is too deep.
+// Small stand-in for sss_tile whose clock runs through 36 inverters, so its tree is too deep.
 
 module sss_tile (
   input  wire clk,
@@ -9,7 +9,6 @@ module sss_tile (
   output reg  scan_out,
   input  wire tile_index,
   input  wire lane_advance,
-  input  wire lane_first,
   input  wire lane_data,
   input  wire lane_config_valid,
   input  wire lane_config_index,
@@ -22,18 +21,18 @@ module sss_tile (
   output reg  score_valid
 );
 
-  wire [24:0] chain;
+  wire [36:0] chain;
   wire tile_clk;
 
   // CLOCK
   assign chain[0] = clk;
   genvar stage;
   generate
-    for (stage = 0; stage < 24; stage = stage + 1) begin : delay
+    for (stage = 0; stage < 36; stage = stage + 1) begin : delay
       (* keep *) sg13g2_inv_1 u_inv (.A(chain[stage]), .Y(chain[stage + 1]));
     end
   endgenerate
-  assign tile_clk = chain[24];
+  assign tile_clk = chain[36];
 
   reg [3:0] state;
 
@@ -46,7 +45,7 @@ module sss_tile (
       score_valid <= 1'b0;
       scan_out <= 1'b0;
     end else begin
-      state <= {state[2:0], lane_data ^ lane_first ^ lane_config_valid ^ lane_config_index ^ tile_index};
+      state <= {state[2:0], lane_data ^ lane_config_valid ^ lane_config_index ^ tile_index};
       west_out <= state[3] ^ east_in;
       east_out <= state[2] & west_in;
       mem_enable <= lane_advance & mem_read_data;

@@ -56,7 +56,7 @@ module sss_top (
       site_valid <= site_valid ? ~site_ready : |score_valid;
       status_busy <= |mem_enable;
       status_error <= status_error | beat_valid;
-      scan_out <= scan_en ? tile_scan[3] : test_mode;
+      scan_out <= scan_en ? scan_in ^ tile_scan[3] : test_mode;
     end
   end
 
@@ -69,11 +69,10 @@ module sss_top (
         .rst_n             (reset_sync),
         .test_mode         (test_mode),
         .scan_en           (scan_en),
-        .scan_in           (t == 0 ? scan_in : tile_scan[t - 1]),
+        .scan_in           (1'b0),
         .scan_out          (tile_scan[t]),
         .tile_index        (t[0]),
         .lane_advance      (beat_valid),
-        .lane_first        (lane[t]),
         .lane_data         (beat[t % 2]),
         .lane_config_valid (lane[3 - t]),
         .lane_config_index (beat_valid),
