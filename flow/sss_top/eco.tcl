@@ -102,6 +102,9 @@ proc eco_repair_round { electrical_margin } {
   if { [split_top_clock_drivers twin_[incr ::eco_round]_] > 0 } {
     eco_extract
   }
+  if { [port_balance_routed "round $::eco_round"] > 0 } {
+    eco_extract
+  }
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   eco_mode shift
   repair_timing -hold -hold_margin $::env(SSS_ECO_HOLD_MARGIN) -verbose

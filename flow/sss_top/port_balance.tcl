@@ -9,7 +9,7 @@ set pad_step_max 0.13
 # Each padded driver is then measured on a new extraction and its count set from its own step,
 # aiming for this much room at both ends of the window where the window allows it.
 set window_margin 0.04
-set correction_rounds 3
+set correction_rounds 1
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 
@@ -245,7 +245,7 @@ dict for {driver_name output} $drivers {
 
 # MEASURED CORRECTION
 # A pad's step ranged from 0.08 to 0.131 ns with the driver's load (runs clean_11 to clean_17), and
-# the stream window is about 0.12 ns wide, so a count from a fixed step can miss it either way
+# the stream window is about 0.1 ns wide, so a count from a fixed step can miss it either way
 # (run T7c: a stream register 0.527 ns before the mean). Each early driver is measured again on a
 # new extraction, and its count set from its own step.
 set changes $port_balance_changes
@@ -307,6 +307,10 @@ if { $changes } {
   set window_start [expr { $mean - $port_offset }]
 }
 
+# Kept for the corrections on the routed design
+set ::port_balance [dict create early $early ports $ports stream $stream margin $window_margin \
+  pad_step_max $pad_step_max padded $padded]
+
 # RESULT
 set padded_drivers 0
 set pad_count 0
@@ -325,3 +329,66 @@ dict for {driver_name entry} $early {
 }
 utl::info FLW 93 [format "port balance: mean %.3f ns over %d registers, window %.3f to %.3f ns (stream %.3f ns), %d port registers (%d stream) on %d drivers, %d early drivers padded with %d buffers, %d pads taken out" \
   $mean [dict size $arrival] $window_start [expr { $mean + $port_offset }] $stream_limit [dict size $ports] [dict size $stream] [dict size $drivers] $padded_drivers $pad_count $removed]
+
+# ROUTED CORRECTION
+# Before routing the new pads' nets are estimated at one point and the driver's net keeps its old
+# wire, so the balance reads pads short: in release run clean_18 it left three-pad chains at 1.42
+# to 1.44 ns, which the final extraction read at 1.49 to 1.52 ns (0.135 to 0.155 ns a routed pad).
+# Each repair round therefore sets the early drivers' counts again on the routed extraction,
+# counting a pad at the routed delay of the driver's last pad.
+proc port_balance_routed { label } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set early [dict get $::port_balance early]
+  set ports [dict get $::port_balance ports]
+  set stream [dict get $::port_balance stream]
+  lassign [port_balance_arrivals] arrival clock_pin mean
+  set port_offset $::env(SSS_PORT_OFFSET)
+  set window_start [expr { $mean - $port_offset }]
+  set changes 0
+  set outside 0
+  dict for {driver_name entry} $early {
+    set loads [dict get $entry loads]
+    set pads [dict get $entry pads]
+    set count [llength $pads]
+    set span [port_balance_span $loads $arrival $ports $stream $mean $port_offset $::env(SSS_STREAM_LIMIT)]
+    if { ![llength $span] } {
+      continue
+    }
+    lassign $span earliest latest limit
+    set step [dict get $::port_balance pad_step_max]
+    if { $count } {
+      set last [[lindex $pads end] getName]
+      set step [expr { [get_property [get_pins $last/X] arrival_max_rise] - [get_property [get_pins $last/A] arrival_max_rise] }]
+    }
+    set wanted [port_balance_count $count $step $earliest $latest $window_start $limit [dict get $::port_balance margin]]
+    if { $earliest < $window_start || $latest > $limit } {
+      incr outside
+    }
+    if { $wanted == $count } {
+      continue
+    }
+    utl::info FLW 161 [format "%-44s %s: %.3f to %.3f ns with %d pads, %.3f ns a pad, %d pads (window %.3f to %.3f ns)" \
+      $driver_name $label $earliest $latest $count $step $wanted $window_start $limit]
+    lassign [[[dict get $entry output] getInst] getLocation] x y
+    while { [llength $pads] < $wanted } {
+      dict incr ::port_balance padded
+      set name "port_pad_[dict get $::port_balance padded]"
+      insert_clock_pad $block $master $name $loads $x $y
+      lappend pads [$block findInst $name]
+      incr changes
+    }
+    while { [llength $pads] > $wanted } {
+      set pad [lindex $pads end]
+      remove_clock_buffer $pad [[$pad findITerm A] getNet] [[$pad findITerm X] getNet]
+      set pads [lrange $pads 0 end-1]
+      incr changes
+    }
+    dict set entry pads $pads
+    dict set early $driver_name $entry
+  }
+  dict set ::port_balance early $early
+  utl::info FLW 162 [format "port balance on the routed design (%s): mean %.3f ns, %d early drivers outside the window, %d pads added or taken out" \
+    $label $mean $outside $changes]
+  return $changes
+}
