@@ -46,7 +46,9 @@ Settings common to both levels stand in ``flow/common/common.mk``, and each leve
 
   The port balance judges each clock driver of a port register on the extraction, with the figures of the project's clock report: a driver whose earliest port register lies more than 0.40 ns (``SSS_PORT_OFFSET``) before the mean of the top's registers gets ``sg13g2_buf_4`` pads between it and its loads, as many as bring that register inside while its latest register stays within 0.40 ns after the mean and a stream register within 1.42 ns (``SSS_STREAM_LIMIT``). Only a driver whose loads are all registers is padded. A driver whose latest port register lies beyond its limit loses pads of the tree stage from the chain straight above it, while its earliest stays inside. The tree stage balances the same registers on placement parasitics, which read the stream spokes 0.2 to 0.32 ns late and the pads early, by a different amount on each spoke: in run clean_12 two stream gate clones of two registers, estimated among the latest stream registers, came earliest once routed (1.144 ns against a mean of 1.666 ns in the flow's extraction, and 0.502 ns in sign-off's port window), and ``beat_valid``, padded by eight buffers from beside the clk pin, came at 1.536 ns. The 0.40 ns leaves room for the 0.02 ns by which the flow's extraction and sign-off's read the window apart (runs clean_11 and clean_12) and for the later repair rounds.
 
-  A pad's step at the registers depends on the driver's load, so the count is set in two parts. The first count takes 0.08 ns a pad for the pads wanted and 0.13 ns for the room below the limit. Then up to three rounds extract again, measure each padded driver's own step (the mean move of its earliest and latest register, divided by its pads), and set its count to the least that leaves 0.04 ns inside both ends of its window, or else to the count that leaves the most. Pads are added below the last one or the last one is taken out. The stream window is only about 0.12 ns wide in the flow (from the mean of 1.70 to 1.77 ns less 0.40 ns, up to 1.42 ns), about one step. A pad's own delay overstates the step, because the pad takes the registers' load off the driver, which then drives faster. On a scratch copy of release 2.2's routed top (run clean_16), timed at the slow corner with placement parasitics, taking out each of the 12 pads below a clone of four registers moved them by 0.080 to 0.097 ns, against 0.159 to 0.162 ns of the pad's own delay. Below a driver of one or two registers the step was 0.113 to 0.131 ns (runs clean_11, clean_12 and clean_17). With one fixed figure for both, run clean_17's three pads at 0.08 ns took a stream clone to 1.518 ns, and run T7c's room at 0.13 ns a pad left a stream register 0.527 ns before the mean.
+  A pad's step at the registers depends on the driver's load, and pads read short before they are routed, so the count is set in three parts. The first count takes 0.08 ns a pad for the pads wanted and 0.13 ns for the room below the limit. One round then extracts again, measures each padded driver's own step (the mean move of its earliest and latest register, divided by its pads), and sets its count to the least that leaves 0.04 ns inside both ends of its window, or else to the count that leaves the most. Pads are added below the last one or the last one is taken out. Each later repair round of the ECO (``port_balance_routed``) sets the counts again in the same way on the routed extraction, where a pad counts at the routed delay of the driver's last pad, before that round's repairs. The stream window is only 0.07 to 0.12 ns wide in the flow (from the mean of 1.70 to 1.77 ns less 0.40 ns, up to 1.42 ns), less than one routed pad.
+
+  Before routing, a new pad's nets are estimated at one point, and the driver's net keeps its old wire to the registers. In release run clean_18 the balance read 0.10 to 0.13 ns a pad there and left three-pad stream chains at 1.42 to 1.44 ns, and the final extraction read those chains at 1.49 to 1.52 ns, with each routed pad at 0.135 to 0.155 ns at the slow corner (``stream_insertion_max_ns`` 1.520 against 1.5). A pad's own delay exceeds its step below a driver of several registers, because the pad takes the registers' load off the driver, which then drives faster. On a scratch copy of release 2.2's routed top (run clean_16), timed at the slow corner with placement parasitics, taking out each of the 12 pads below a clone of four registers moved them by 0.080 to 0.097 ns, against 0.159 to 0.162 ns of the pad's own delay. With one fixed figure a pad, run clean_17's three pads at 0.08 ns took a stream clone to 1.518 ns, and run T7c's room at 0.13 ns a pad left a stream register 0.527 ns before the mean.
 
   The ``s_axis_tready`` register stays out of repair, so the port balance also pads its clock until the port's hold at the fast corner reads 0.10 ns (``SSS_READY_HOLD``), while its pin stays within 2.4 ns of ``clk`` at the slow corner (``SSS_READY_LIMIT``) and the register within the stream limit. ``flow/sss_top/ready_hold.tcl`` reads the hold, the pin's arrival and the rising-edge delay of every clock pad in the design (``clock_pad_*``, ``port_pad_*``) on a copy of the database, in one session for each corner with only that corner's Liberty and scaled ECO extraction loaded and the SDC in func mode, as sign-off times it. With both corners in one session the SDC can take another reference register for the port's budget than sign-off does. A pad counts at the least delay at the fast corner and the largest at the slow corner, since the register has a clock net of its own and a pad moves it by about its own delay. At the port balance the design holds only the tree stage's pads (16 in clean_16). A session that fails, or a log without its line, stops the ECO (FLW 99). On clean_16's routed top with the ECO's final extraction:
 

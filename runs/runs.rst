@@ -45,6 +45,8 @@ clean_15_tile          2026-12-26  f1e8187  sign-off, PASS         +0.149     0.
 clean_16_tile          2026-12-26  c8f57ab  sign-off, PASS         +0.149     0.000      +0.080     0         0      490,864      61%
 clean_17_tile          2026-12-26  5836767  sign-off, PASS         +0.103     0.000      +0.060     0         0      531,793      66%
 T7_tile                2026-12-27  6495eff  sign-off, PASS         +0.119     0.000      +0.080     0         0      532,755      66%
+T8_tile                2026-12-27  143dea5  final, flow RCX        +0.119     n/a        +0.080     0         n/a    n/a          n/a
+clean_18_tile          2026-12-27  7adf6db  sign-off, PASS         +0.119     0.000      +0.080     0         0      532,755      66%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -142,6 +144,8 @@ clean_17_top            2026-12-27  5836767  sign-off, FAIL (structure)   +0.041
 T6                      2026-12-27  7f81790  sign-off, FAIL (clocks)      n/a        n/a        n/a        0         n/a    n/a          n/a
 T7_top                  2026-12-27  aa558b0  ECO stopped (Tcl error)      n/a        n/a        n/a        n/a       n/a    n/a          n/a
 T7c_top                 2026-12-27  e683674  final, flow RCX              +0.140     n/a        +0.021     n/a       n/a    n/a          n/a
+clean_18_top            2026-12-27  7adf6db  sign-off, PASS               +0.138     0.000      +0.020     0         0      423,670      69%
+T9_top                  2026-12-27  4f8851f  sign-off, 13 checks          +0.117     n/a        +0.024     n/a       n/a    n/a          n/a
 ======================  ==========  =======  ===========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -247,6 +251,9 @@ routed run r30's global route again with the ECO's closing rounds.
 
 Coverage runs
 -------------
+
+``clean_18_release30.rst`` records release run clean_18 (both levels signed off, the stream
+registers 0.02 ns over their limit) and runs T8 and T9.
 
 ``coverage_flush_wait.rst`` records ``signoff run --only coverage`` of both levels at commit
 e0b9c8f, where the selector's flush wait left the top's exclusions (606 of 606 lines and 301 of
