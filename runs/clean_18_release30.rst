@@ -127,5 +127,17 @@ latency figure that this selection leaves out. Flat timing was not run on T9: th
 flow's netlist was given in its place. Release run clean_19, at commit 4f8851f, builds both
 levels again and runs every check.
 
-Not run or not checked here: ``--release`` on either level, and the distance check of the spare
-cells (both spare lists were read back in the hand-off, 384 cells in 24 groups and 1,056 in 66).
+After the run, ``signoff run -j 3 signoff/NAME.toml --release --out build/signoff-release/NAME``
+on its build passed on both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS sss_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS sss_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``runs/clean_18_tile.png`` and ``runs/clean_18_top.png`` are the routed tile and top of this run
+(``make tile-picture`` and ``make top-picture`` at ``6_final``). CI (``.ci/run`` with ``env -i``
+and an empty home) passed on commit c4048bb in about 22 minutes.
+
+Not checked here: the distance check of the spare cells (both spare lists were read back in the
+hand-off, 384 cells in 24 groups and 1,056 in 66).
