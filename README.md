@@ -4,7 +4,7 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 
 ![Placed top of release 2.1 (run clean_15), which release 2.2 keeps: four tiles, four SRAMs, the ingest at the west edge, the selector in the east region, and the spare groups as small green squares](runs/clean_15_top.png)
 
-**Release 3.0 is built and not yet signed off as a release.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels are built again from that RTL for at least 10% less power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Its second release run, `clean_18` (commit 7adf6db: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads; runs/clean_18_release30.rst), signed both levels off (SIGNOFF PASS, 28 and 30 checks) and measured the top at **123.11 mW** with every tile at its highest strip, 21.0% below release 2.2's 155.924 mW (run power_01) and under the locked 140.0 mW goal. Every one of the project's own checks passed but one: the stream port registers' clock insertion, 1.520 ns against the 1.5 ns of the requirements, because the port balance read its new pads before routing. Run T9 routed that top again with the pad counts set on the routed design (commit 4f8851f) and brought those registers to 1.414 ns (`make top-clock` PASS). Release run `clean_19` at that commit had not finished when this was written. The levers: the tile's mask front end stops after its last output of a map, behind a clock gate of its own; row R-2 of the line buffer in slots written once a row; `sg13g2_buf_8` below the root of the tile's tree and of the top's clock regions. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
+**Release 3.0 is built and not yet signed off as a release.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels are built again from that RTL for at least 10% less power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Its second release run, `clean_18` (commit 7adf6db: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads; runs/clean_18_release30.rst), signed both levels off (SIGNOFF PASS, 28 and 30 checks, and 29 and 31 with `--release`) and measured the top at **123.11 mW** with every tile at its highest strip, 21.0% below release 2.2's 155.924 mW (run power_01) and under the locked 140.0 mW goal. Every one of the project's own checks passed but one: the stream port registers' clock insertion, 1.520 ns against the 1.5 ns of the requirements, because the port balance read its new pads before routing. Run T9 routed that top again with the pad counts set on the routed design (commit 4f8851f) and brought those registers to 1.414 ns (`make top-clock` PASS). Release run `clean_19` at that commit had not finished when this was written. The levers: the tile's mask front end stops after its last output of a map, behind a clock gate of its own; row R-2 of the line buffer in slots written once a row; `sg13g2_buf_8` below the root of the tile's tree and of the top's clock regions. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
 
 **Release 2.2 is signed off.** It changes the top's function in the metal of release 2.1's routed top (ECO 3): a `site_count` of 0 gives eight picks, as 8 and above do, and `site_data` bit 35 (`adjusted`) marks every site and no-site record of a map whose `site_count` was 0 or above 8. The change is mapped by hand onto 17 cells of two spare groups, and only Metal1, Via1, Metal2, Via2 and Metal3 of the top change. No cell is added, removed, moved or resized, the tile is release 2.1's, and ports, pins, outline and cycle counts are unchanged. Its release run `clean_16` (commit c8f57ab: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 147 minutes, exit status 0) rebuilt release 2.1 byte for byte, ran ECO 3 on its top, and gave SIGNOFF PASS at `sss_tile` (28 checks), `sss_top` (30) and `sss_top_eco3` (31, with `[frozen]` holding Via3 to TopMetal1, the pins, the outline and every base layer). `signoff run --release` then passed on all three (29, 31 and 32 checks). Every one of the project's own checks passed on both releases, and both hand-offs were read back and judged at the slow, typical and fast corners; release 2.2's lists the five changed masks from a layer-by-layer comparison of the two top GDS files. `signoff/pending` was empty. The mapping table and the ECO's scripts are at commit c8f57ab, and runs/clean_16_release22.rst is the release run.
 
@@ -19,9 +19,9 @@ Release 3.0's figures are from its second release run, `clean_18` (runs/clean_18
 | Clock | 125 MHz (8.000 ns) | 8.000 ns | 8.000 ns | 8.000 ns |
 | Ingest of one map | 2,048 cycles | 2,048 | 2,048 | 2,048 |
 | Last site record after the map's last beat | at most 2,600 cycles | 2,437 | 2,437 | 2,437 |
-| Tile sign-off | SIGNOFF PASS | PASS (28 checks) | release 2.1's tile | PASS (28 checks; 29 with `--release`) |
+| Tile sign-off | SIGNOFF PASS | PASS (28 checks; 29 with `--release`) | release 2.1's tile | PASS (28 checks; 29 with `--release`) |
 | Tile setup / hold, clock pin slew, IR drop | met, 150 ps, 1.5% a level | +0.119 / +0.080 ns, 136.1 ps, 0.098% | release 2.1's tile | +0.149 / +0.080 ns, 147.7 ps, 0.099% |
-| Top sign-off | SIGNOFF PASS | PASS (30 checks) | `sss_top_eco3` PASS (31 checks; 32 with `--release`) | PASS (30 checks; 31 with `--release`) |
+| Top sign-off | SIGNOFF PASS | PASS (30 checks; 31 with `--release`) | `sss_top_eco3` PASS (31 checks; 32 with `--release`) | PASS (30 checks; 31 with `--release`) |
 | Top setup / hold | met | +0.138 / +0.020 ns | +0.211 / +0.055 ns | +0.214 / +0.055 ns |
 | `site_data[35]` output, setup / hold | met | driven from the RTL; not read apart | +3.249 / +0.142 ns | tied low |
 | Top DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.344% | pass, IR drop 0.227% | pass, IR drop 0.227% |
