@@ -47,6 +47,7 @@ clean_17_tile          2026-12-26  5836767  sign-off, PASS         +0.103     0.
 T7_tile                2026-12-27  6495eff  sign-off, PASS         +0.119     0.000      +0.080     0         0      532,755      66%
 T8_tile                2026-12-27  143dea5  final, flow RCX        +0.119     n/a        +0.080     0         n/a    n/a          n/a
 clean_18_tile          2026-12-27  7adf6db  sign-off, PASS         +0.119     0.000      +0.080     0         0      532,755      66%
+clean_19_tile          2026-12-27  4f8851f  sign-off, PASS         +0.119     0.000      +0.080     0         0      532,755      66%
 =====================  ==========  =======  =====================  =========  =========  =========  ========  =====  ===========  =====
 
 From tile_06 on the rows give the sign-off run's own figures: setup in func mode at the slow
@@ -146,6 +147,7 @@ T7_top                  2026-12-27  aa558b0  ECO stopped (Tcl error)      n/a   
 T7c_top                 2026-12-27  e683674  final, flow RCX              +0.140     n/a        +0.021     n/a       n/a    n/a          n/a
 clean_18_top            2026-12-27  7adf6db  sign-off, PASS               +0.138     0.000      +0.020     0         0      423,670      69%
 T9_top                  2026-12-27  4f8851f  sign-off, 13 checks          +0.117     n/a        +0.024     n/a       n/a    n/a          n/a
+clean_19_top            2026-12-27  4f8851f  sign-off, PASS               +0.117     0.000      +0.024     0         0      423,688      69%
 ======================  ==========  =======  ===========================  =========  =========  =========  ========  =====  ===========  =====
 
 Overflow is from a global route of the placed database for 03a to 03c placement, from the flow's
@@ -252,7 +254,8 @@ routed run r30's global route again with the ECO's closing rounds.
 Coverage runs
 -------------
 
-``clean_18_release30.rst`` records release run clean_18 (both levels signed off, the stream
+``clean_19_release30.rst`` records release run clean_19 (both levels signed off, every project
+check passed). ``clean_18_release30.rst`` records release run clean_18 (both levels signed off, the stream
 registers 0.02 ns over their limit) and runs T8 and T9.
 
 ``coverage_flush_wait.rst`` records ``signoff run --only coverage`` of both levels at commit

@@ -17,18 +17,18 @@ sss_tile,wire_length_um,1.47921e+06
 sss_top,bench_ingest_cycles,2048
 sss_top,bench_map_period_cycles,4367
 sss_top,bench_site_latency_cycles,2437
-sss_top,cell_area_um2,423670
+sss_top,cell_area_um2,423688
 sss_top,core_area_um2,6.2331e+06
 sss_top,die_area_um2,6.31389e+06
 sss_top,excepted_endpoints,0
 sss_top,exceptions,4
-sss_top,hold_slack_ns,0.020104
+sss_top,hold_slack_ns,0.024017
 sss_top,period_ns,8
-sss_top,power_mw,123.109
-sss_top,setup_slack_ns,0.138059
+sss_top,power_mw,123.1
+sss_top,setup_slack_ns,0.116765
 sss_top,synth_cells,17840
-sss_top,timed_endpoints,14040
-sss_top,wire_length_um,2.83122e+06
+sss_top,timed_endpoints,14042
+sss_top,wire_length_um,2.83202e+06
 sss_top_eco3,bench_ingest_cycles,2048
 sss_top_eco3,bench_map_period_cycles,4367
 sss_top_eco3,bench_site_latency_cycles,2437

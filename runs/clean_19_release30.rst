@@ -1,0 +1,68 @@
+Run clean_19: third release run of release 3.0
+===============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 4f8851f (in a folder beside
+the locked files) with an empty build folder and the Makefile's defaults (8 threads). It started
+at 11:58 and shared the machine with run clean_18 and run T9 for its first 90 minutes. Against
+clean_18 the commit adds the port balance's correction on the routed design (run T9).
+
+.. code-block:: text
+
+   SIGNOFF PASS sss_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS sss_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The tile is clean_18's, with the same closing rounds (-0.034 ns, then +0.119 ns setup) and the
+same sign-off figures. The top's ECO read the same figures as run T9 at every step (46 pads
+before routing, 12 changed in the first repair round, closing round 2 at +0.117 / +0.017 ns), and
+its clock report gives T9's figures.
+
+======================================  =========================  =========================
+Figure                                  ``sss_tile``               ``sss_top``
+======================================  =========================  =========================
+Sign-off                                PASS (28 checks)           PASS (30 checks)
+Setup / hold, sign-off                  +0.119 / +0.080 ns         +0.117 / +0.024 ns
+Clock pin slew                          136.1 ps                   123.7 ps
+IR drop                                 0.098%                     0.355%
+Power, typical corner, workload         23.24 mW (strip 3)         123.10 mW (goal 140.0 mW)
+Placed cells                            32,436                     27,941
+Mutants, control mutants                100% / 90%                 96.7% / 80.0%
+Lines, branches covered                 100% / 100%                100% / 100%
+Scan shift                              2 chains of 1,867          8 chains of 2,205 to 2,206
+======================================  =========================  =========================
+
+The project's checks:
+
+- ``make xcheck``: ``XCHECK PASS``. ``make window-share``: 25.56%. ``make power-strips``: 23.194,
+  22.860, 22.992 and 23.242 mW, and the top at 123.100 mW with every tile at strip 3.
+- ``make tile-clock``: 1.757 ns against 1.8 ns.
+- ``make top-clock``: PASS.
+
+.. code-block:: text
+
+   top_insertion_mean_ns                  1.700
+   stream_insertion_max_ns                1.414   limit <= 1.500
+   port_register_offset_max_ns            0.427   limit <= 0.500
+   tready_clock_to_port_ns                2.009   limit <= 2.500
+   clock_report: PASS
+
+- ``make flat-timing``: setup +0.117 ns (func) and 13.221 ns (shift), hold +0.024 ns, and 600 tile
+  input pins within their budgets in each mode and corner (the earliest ``lane_data`` pin at
+  -0.313 ns against -0.40 ns).
+- The hand-off: both spare lists read back (0 failed), both LEF files equal release 2.2's pins
+  (``make lef-pins``: 287 and 222 pins), and view accuracy passed at the slow, typical and fast
+  corners.
+
+The run ended with exit status 0 at 15:45, after 227 minutes, with nothing in ``build/failed``.
+``signoff run -j 3 signoff/sss_tile.toml --release --out build/signoff-release/sss_tile`` on its
+build then passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS sss_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+``runs/signoff.csv`` is this run's ``--record``. ``runs/clean_19_top.png`` is its routed top
+(``make top-picture`` at ``6_final``); its tile is clean_18's (``runs/clean_18_tile.png``).
+
+Still open: the worst hold is the ``s_axis_tready`` output at +0.024 ns, since its register gets
+2 of the 4 pads that its 0.10 ns target wants below the stream limit. The distance check of the
+spare cells was not run.
