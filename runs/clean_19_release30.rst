@@ -30,6 +30,61 @@ Lines, branches covered                 100% / 100%                100% / 100%
 Scan shift                              2 chains of 1,867          8 chains of 2,205 to 2,206
 ======================================  =========================  =========================
 
+Power
+-----
+
+Sign-off's power check (workload run, typical corner) against release 2.2's, measured the same
+way with every tile at strip 3 (run power_01). The 3.0 columns are ``make power-breakdown`` on
+this run's sign-off (``build/power/sss_tile.rst`` and ``sss_top.rst``). At the top the tiles'
+row is four times the tile run's figure.
+
+================================  ============  ============  ============  ============
+Kind (mW)                         Tile 2.2      Tile 3.0      Top 2.2       Top 3.0
+================================  ============  ============  ============  ============
+clock tree buffers and inverters  7.055         4.881         14.194        11.965
+clock gates                       5.362         5.912         2.015         2.015
+flip-flops                        12.993        8.541         5.988         5.979
+window file flip-flops            0.390         0.227         n/a           n/a
+window file and read muxes        3.066         1.593         n/a           n/a
+repair and hold buffers           0.488         0.623         1.185         1.204
+other logic                       1.215         1.224         0.359         0.309
+SRAMs                             n/a           n/a           7.911         7.911
+spare cells                       0.239         0.240         0.651         0.650
+tiles                             n/a           n/a           123.235       92.966
+total                             30.809        23.242        155.639       123.100
+================================  ============  ============  ============  ============
+
+Release 2.2's columns are clean_16's with strip 0, as run power_01 gives them; its top reads
+155.924 mW with every tile at strip 3, the baseline. The top is 21.1% below that baseline and under
+the 140.0 mW goal (sign-off's ``goals`` check passed). The tile's strips read 23.194, 22.860,
+22.992 and 23.242 mW in 3.0, against 30.809, 30.344, 30.499 and 30.880 mW in 2.2 (run power_01). By unit, the
+tile's front end, line buffer and window file carry the saving (``build/power/sss_tile.rst``);
+the top's own cells and SRAMs fell from 32.4 to 30.1 mW, nearly all in its clock tree.
+
+The SRAMs read 7.911 mW at both releases, since the wrapper and the schedule are release 2.2's.
+Their access counts were taken in run power_01 on the same workload (each SRAM 2,052 writes and
+2,028 reads over 17,905 cycles), and were not counted again on this run.
+
+Worst paths
+-----------
+
+Sign-off, func mode, setup at the slow corner and hold at the fast corner:
+
+.. code-block:: text
+
+   sss_tile setup  +0.119  first_step/Q -> u_mask/u_front_gate/u_gate_clone127/GATE
+                   +0.132  first_step/Q -> u_mask/u_front_gate/u_gate_clone146/GATE
+                   +0.132  first_step/Q -> u_mask/u_front_gate/u_gate_clone145/GATE
+   sss_tile hold   +0.080  u_config/slope_threshold[9]/Q -> u_mask/u_hazard/terms_hold[62]/SCD
+                   +0.081  u_config/slope_threshold[4]/Q -> u_mask/u_hazard/cell_terms[74]/SCD
+                   +0.081  u_mask/u_dilation/row_outside[8]/Q -> u_mask/u_line_buffer/line[397]/SCD
+   sss_top setup   +0.117  u_ingest/beat_tlast/Q -> g_strip[0].u_lane/u_gate_data/u_gate_clone3_twin1/GATE
+                   +0.117  u_ingest/beat_tlast/Q -> g_strip[0].u_lane/u_gate_data/u_gate/GATE
+                   +0.118  u_ingest/beat_tlast/Q -> g_strip[0].u_lane/u_gate_data/u_gate_clone1/GATE
+   sss_top hold    +0.024  u_ingest/s_axis_tready/Q -> s_axis_tready (output)
+                   +0.099  u_ingest/s_axis_tready/Q -> u_ingest/beat_tdata[85]/SCD
+                   +0.144  spare_57_flop/Q -> g_strip[0].u_tile/scan_in[1]
+
 The project's checks:
 
 - ``make xcheck``: ``XCHECK PASS``. ``make window-share``: 25.56%. ``make power-strips``: 23.194,
