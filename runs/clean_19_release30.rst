@@ -57,9 +57,27 @@ total                             30.809        23.242        155.639       123.
 Release 2.2's columns are clean_16's with strip 0, as run power_01 gives them; its top reads
 155.924 mW with every tile at strip 3, the baseline. The top is 21.1% below that baseline and under
 the 140.0 mW goal (sign-off's ``goals`` check passed). The tile's strips read 23.194, 22.860,
-22.992 and 23.242 mW in 3.0, against 30.809, 30.344, 30.499 and 30.880 mW in 2.2 (run power_01). By unit, the
-tile's front end, line buffer and window file carry the saving (``build/power/sss_tile.rst``);
-the top's own cells and SRAMs fell from 32.4 to 30.1 mW, nearly all in its clock tree.
+22.992 and 23.242 mW in 3.0, against 30.809, 30.344, 30.499 and 30.880 mW in 2.2 (run power_01). The top's own
+cells and SRAMs fell from 32.4 to 30.1 mW, nearly all in its clock tree.
+
+By unit, release 3.0's tile reads as below (``build/power/sss_tile.rst``; clock gates and their
+clones count in the unit that holds them). Release 2.2 has no breakdown by unit in the records,
+only by kind and by register group (run power_01), so the two releases are compared by kind
+alone.
+
+=========================  ======  ======
+Unit, tile 3.0             Cells   mW
+=========================  ======  ======
+(cells of no module)      3,279   5.764
+u_mask/u_line_buffer       4,175   3.485
+u_mask/u_hazard            6,538   2.879
+u_mask/u_window_file       9,725   2.123
+u_mask/u_front_gate        455     2.120
+u_score                    3,371   1.516
+u_row_store                1,350   1.407
+other units                3,543   3.948
+total                      32,436  23.242
+=========================  ======  ======
 
 The SRAMs read 7.911 mW at both releases, since the wrapper and the schedule are release 2.2's.
 Their access counts were taken in run power_01 on the same workload (each SRAM 2,052 writes and
