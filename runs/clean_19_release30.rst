@@ -65,19 +65,19 @@ clones count in the unit that holds them). Release 2.2 has no breakdown by unit 
 only by kind and by register group (run power_01), so the two releases are compared by kind
 alone.
 
-=========================  ======  ======
-Unit, tile 3.0             Cells   mW
-=========================  ======  ======
-(cells of no module)      3,279   5.764
-u_mask/u_line_buffer       4,175   3.485
-u_mask/u_hazard            6,538   2.879
-u_mask/u_window_file       9,725   2.123
-u_mask/u_front_gate        455     2.120
-u_score                    3,371   1.516
-u_row_store                1,350   1.407
-other units                3,543   3.948
-total                      32,436  23.242
-=========================  ======  ======
+==========================  ======  ======
+Unit, tile 3.0              Cells   mW
+==========================  ======  ======
+(cells of no module)        3,279   5.764
+u_mask/u_line_buffer        4,175   3.485
+u_mask/u_hazard             6,538   2.879
+u_mask/u_window_file        9,725   2.123
+u_mask/u_front_gate         455     2.120
+u_score                     3,371   1.516
+u_row_store                 1,350   1.407
+other units                 3,543   3.948
+total                       32,436  23.242
+==========================  ======  ======
 
 The SRAMs read 7.911 mW at both releases, since the wrapper and the schedule are release 2.2's.
 Their access counts were taken in run power_01 on the same workload (each SRAM 2,052 writes and
