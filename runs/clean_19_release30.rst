@@ -50,6 +50,7 @@ repair and hold buffers           0.488         0.623         1.185         1.20
 other logic                       1.215         1.224         0.359         0.309
 SRAMs                             n/a           n/a           7.911         7.911
 spare cells                       0.239         0.240         0.651         0.650
+tie, fill, decap and antenna      not listed    0.000         not listed    0.100
 tiles                             n/a           n/a           123.235       92.966
 total                             30.809        23.242        155.639       123.100
 ================================  ============  ============  ============  ============
