@@ -127,12 +127,13 @@ The project's checks:
   corners.
 
 The run ended with exit status 0 at 15:45, after 227 minutes, with nothing in ``build/failed``.
-``signoff run -j 3 signoff/sss_tile.toml --release --out build/signoff-release/sss_tile`` on its
-build then passed:
+``signoff run -j N signoff/NAME.toml --release --out build/signoff-release/NAME`` on its build
+then passed on both levels (the top's ``record`` check compared 17 figures with this run's):
 
 .. code-block:: text
 
    SIGNOFF PASS sss_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS sss_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``runs/signoff.csv`` is this run's ``--record``. ``runs/clean_19_top.png`` is its routed top
 (``make top-picture`` at ``6_final``); its tile is clean_18's (``runs/clean_18_tile.png``).

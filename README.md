@@ -4,7 +4,7 @@ CSARDAS-SSS is the hazard-map safe-site selector of a lander hazard detection pr
 
 ![Routed top of release 3.0 (run clean_19): four tiles, four SRAMs, the ingest at the west edge, the selector in the east region, and the spare groups as small green squares](runs/clean_19_top.png)
 
-**Release 3.0 is built, and both levels are signed off by its release run.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels are built again from that RTL for at least 10% less power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Its release run `clean_19` (commit 4f8851f: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, exit status 0; runs/clean_19_release30.rst) gave SIGNOFF PASS at `sss_tile` (28 checks) and `sss_top` (30), and every one of the project's own checks passed. It measured the top at **123.10 mW** with every tile at its highest strip, 21.1% below release 2.2's 155.924 mW (run power_01) and under the locked 140.0 mW goal. `signoff run --release` passed on its tile (29 checks); on its top it had not finished when this was written, and it passed on the top of the previous release run, `clean_18` (31 checks), which differs in the port registers' clock pads alone. The levers: the tile's mask front end stops after its last output of a map, behind a clock gate of its own; row R-2 of the line buffer in slots written once a row; `sg13g2_buf_8` below the root of the tile's tree and of the top's clock regions. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
+**Release 3.0 is signed off.** It carries ECO 3 of release 2.2 in its RTL, model, testbench and cases, and both levels are built again from that RTL for at least 10% less power at the same clock, outline and pins (specification, section "Power recovery (release 3.0)"). Its release run `clean_19` (commit 4f8851f: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, exit status 0; runs/clean_19_release30.rst) gave SIGNOFF PASS at `sss_tile` (28 checks) and `sss_top` (30), and every one of the project's own checks passed. It measured the top at **123.10 mW** with every tile at its highest strip, 21.1% below release 2.2's 155.924 mW (run power_01) and under the locked 140.0 mW goal. `signoff run --release` then passed on both levels (29 and 31 checks). The levers: the tile's mask front end stops after its last output of a map, behind a clock gate of its own; row R-2 of the line buffer in slots written once a row; `sg13g2_buf_8` below the root of the tile's tree and of the top's clock regions. Releases 2.2 and 2.1 are rebuilt from their release commit, c8f57ab, on a machine whose locked files are theirs or absent, as releases 1.1 to 1.3 are from e7cb853 (section "Rebuilding releases 2.2 and 2.1").
 
 **Release 2.2 is signed off.** It changes the top's function in the metal of release 2.1's routed top (ECO 3): a `site_count` of 0 gives eight picks, as 8 and above do, and `site_data` bit 35 (`adjusted`) marks every site and no-site record of a map whose `site_count` was 0 or above 8. The change is mapped by hand onto 17 cells of two spare groups, and only Metal1, Via1, Metal2, Via2 and Metal3 of the top change. No cell is added, removed, moved or resized, the tile is release 2.1's, and ports, pins, outline and cycle counts are unchanged. Its release run `clean_16` (commit c8f57ab: one `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at the default 8 threads, 147 minutes, exit status 0) rebuilt release 2.1 byte for byte, ran ECO 3 on its top, and gave SIGNOFF PASS at `sss_tile` (28 checks), `sss_top` (30) and `sss_top_eco3` (31, with `[frozen]` holding Via3 to TopMetal1, the pins, the outline and every base layer). `signoff run --release` then passed on all three (29, 31 and 32 checks). Every one of the project's own checks passed on both releases, and both hand-offs were read back and judged at the slow, typical and fast corners; release 2.2's lists the five changed masks from a layer-by-layer comparison of the two top GDS files. `signoff/pending` was empty. The mapping table and the ECO's scripts are at commit c8f57ab, and runs/clean_16_release22.rst is the release run.
 
@@ -21,7 +21,7 @@ Release 3.0's figures are from its release run, `clean_19` (runs/clean_19_releas
 | Last site record after the map's last beat | at most 2,600 cycles | 2,437 | 2,437 | 2,437 |
 | Tile sign-off | SIGNOFF PASS | PASS (28 checks; 29 with `--release`) | release 2.1's tile | PASS (28 checks; 29 with `--release`) |
 | Tile setup / hold, clock pin slew, IR drop | met, 150 ps, 1.5% a level | +0.119 / +0.080 ns, 136.1 ps, 0.098% | release 2.1's tile | +0.149 / +0.080 ns, 147.7 ps, 0.099% |
-| Top sign-off | SIGNOFF PASS | PASS (30 checks); `--release` PASS (31) on clean_18's top | `sss_top_eco3` PASS (31 checks; 32 with `--release`) | PASS (30 checks; 31 with `--release`) |
+| Top sign-off | SIGNOFF PASS | PASS (30 checks; 31 with `--release`) | `sss_top_eco3` PASS (31 checks; 32 with `--release`) | PASS (30 checks; 31 with `--release`) |
 | Top setup / hold | met | +0.117 / +0.024 ns | +0.211 / +0.055 ns | +0.214 / +0.055 ns |
 | `site_data[35]` output, setup / hold | met | driven from the RTL; not read apart | +3.249 / +0.142 ns | tied low |
 | Top DRC, LVS, antennas, IR drop | clean, 1.5% a level | pass, IR drop 0.355% | pass, IR drop 0.227% | pass, IR drop 0.227% |
@@ -55,7 +55,7 @@ Open, and not covered by the table:
 
 ## Releases
 
-- **3.0**: run `clean_19` at commit 4f8851f (runs/clean_19_release30.rst), both levels signed off and every project check passed; `--release` passed on the tile. Release run `clean_17` at commit 5836767 (runs/clean_17_release30.rst) signed the tile off; its top failed sign-off on a stale allow entry, and three project checks failed (stream insertion, flat timing's `lane_data` budget, the top's pins). Runs T6, T7 and T7c (same record) tested the mends. Release run `clean_18` at commit 7adf6db (runs/clean_18_release30.rst) signed both levels off, `--release` passed on both, with every project check passed but the stream registers' insertion (1.520 ns); run T9 (commit 4f8851f) set the pads on the routed design and took it to 1.414 ns. ECO 3 in the RTL, and power recovery: the baseline and breakdown in runs/power_01_baseline.rst, the tile's levers in runs/power_02_tile_levers.rst, runs/power_04_front_steps.rst and runs/power_06_front_gate.rst, the top's route and levers in runs/power_03_top_route.rst and runs/power_05_top.rst. The top's ECO reads the `s_axis_tready` hold one corner a session, and the hand-off LEF of both levels is held to release 2.2's pins (`make lef-pins`).
+- **3.0**: run `clean_19` at commit 4f8851f (runs/clean_19_release30.rst), both levels signed off, every project check passed, and `--release` passed on both levels. Release run `clean_17` at commit 5836767 (runs/clean_17_release30.rst) signed the tile off; its top failed sign-off on a stale allow entry, and three project checks failed (stream insertion, flat timing's `lane_data` budget, the top's pins). Runs T6, T7 and T7c (same record) tested the mends. Release run `clean_18` at commit 7adf6db (runs/clean_18_release30.rst) signed both levels off, `--release` passed on both, with every project check passed but the stream registers' insertion (1.520 ns); run T9 (commit 4f8851f) set the pads on the routed design and took it to 1.414 ns. ECO 3 in the RTL, and power recovery: the baseline and breakdown in runs/power_01_baseline.rst, the tile's levers in runs/power_02_tile_levers.rst, runs/power_04_front_steps.rst and runs/power_06_front_gate.rst, the top's route and levers in runs/power_03_top_route.rst and runs/power_05_top.rst. The top's ECO reads the `s_axis_tready` hold one corner a session, and the hand-off LEF of both levels is held to release 2.2's pins (`make lef-pins`).
 - **2.2**: run `clean_16` at commit c8f57ab, `sss_tile`, `sss_top` and `sss_top_eco3` signed off, `--release` passed on all three; ECO 3 on release 2.1's routed top. Runs eco3_01 to eco3_03 made the mapping (runs/eco3_01_route.rst, runs/eco3_02_remap.rst). The commits after c8f57ab change documents, records and the text of `make help`, and move the mapping table's parsing in the floorplan check and the spare list into one shared procedure (4dea8a8), which gave the same results on clean_16's databases. Open at its release:
   - `site_data[35]` has a spare `sg13g2_buf_4` between its register and the pin. The plan had the register's Q on the pin, and sign-off's electrical check failed on that (every switching output needs a buffer at its port, as every other output has). The buffer is the port's buffer, not a timing fix.
   - The limit-zero net is held low by the tie cell that held `site_data[35]` low, not by a spare group's tie-low as planned, because sign-off counts a cell left with no connection as removed (run eco3_02).
