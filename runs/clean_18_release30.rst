@@ -122,13 +122,13 @@ than the window. ``make top-clock`` on T9's final database, with the tile's 1.75
 
 ``signoff run -j 4 signoff/sss_top.toml --only lock,structure,parasitics,electrical,slack,clocks,constrained,sdc,corners,exceptions,placement,goals,power,ir``
 on T9 passed 13 checks with +0.117 / +0.024 ns, and failed ``goals``, which needs the bench's
-latency figure that this selection leaves out. Flat timing was not run on T9: the script stopped on
-219 unannotated drivers, because sign-off's netlist export is not part of that selection and the
-flow's netlist was given in its place. Release run clean_19, at commit 4f8851f, builds both
-levels again and runs every check.
+latency figure that this selection leaves out. Flat timing gave no result on T9: the script stopped
+on 219 unannotated drivers, because sign-off's netlist export is not part of that selection and
+the flow's netlist was given in its place. Release run clean_19 (runs/clean_19_release30.rst)
+then built both levels again at commit 4f8851f and ran every check.
 
-After the run, ``signoff run -j 3 signoff/NAME.toml --release --out build/signoff-release/NAME``
-on its build passed on both levels:
+After clean_18 ended, ``signoff run -j 3 signoff/NAME.toml --release --out
+build/signoff-release/NAME`` on clean_18's build passed on both levels:
 
 .. code-block:: text
 

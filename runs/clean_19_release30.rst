@@ -11,7 +11,7 @@ clean_18 the commit adds the port balance's correction on the routed design (run
    SIGNOFF PASS sss_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
    SIGNOFF PASS sss_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The tile is clean_18's, with the same closing rounds (-0.034 ns, then +0.119 ns setup) and the
+The tile, built again, came out as clean_18's, with the same closing rounds (-0.034 ns, then +0.119 ns setup) and the
 same sign-off figures. The top's ECO read the same figures as run T9 at every step (46 pads
 before routing, 12 changed in the first repair round, closing round 2 at +0.117 / +0.017 ns), and
 its clock report gives T9's figures.
@@ -33,8 +33,7 @@ Scan shift                              2 chains of 1,867          8 chains of 2
 Power
 -----
 
-Sign-off's power check (workload run, typical corner) against release 2.2's, measured the same
-way with every tile at strip 3 (run power_01). The 3.0 columns are ``make power-breakdown`` on
+Sign-off's power check (workload run, typical corner) against release 2.2's (run power_01). The 3.0 columns are ``make power-breakdown`` on
 this run's sign-off (``build/power/sss_tile.rst`` and ``sss_top.rst``). At the top the tiles'
 row is four times the tile run's figure.
 

@@ -214,6 +214,11 @@ clean_15's files, and run eco3_03, the final mapping on clean_15's top, whose ro
 ``signoff run --only frozen,slack,electrical,equiv,structure`` and ``--only frozen,goals``). The
 eco3 rows are ``sss_top_eco3``'s sign-off figures: setup in func mode at the slow corner, hold at
 the fast corner; eco3_01's DRC was not judged.
+Release 3.0 records: ``clean_17_release30.rst`` (the first release run, and runs T6, T7, T7b and
+T7c on its mends), ``clean_18_release30.rst`` (the second, both levels signed off with the stream
+registers 0.02 ns over their limit, and runs T8 and T9; T9's row is the 13 checks named there) and
+``clean_19_release30.rst`` (the release run of release 3.0: both levels signed off, ``--release``
+passed on both, every project check passed).
 
 Power runs (release 3.0)
 ------------------------
@@ -253,10 +258,6 @@ routed run r30's global route again with the ECO's closing rounds.
 
 Coverage runs
 -------------
-
-``clean_19_release30.rst`` records release run clean_19 (both levels signed off, every project
-check passed). ``clean_18_release30.rst`` records release run clean_18 (both levels signed off, the stream
-registers 0.02 ns over their limit) and runs T8 and T9.
 
 ``coverage_flush_wait.rst`` records ``signoff run --only coverage`` of both levels at commit
 e0b9c8f, where the selector's flush wait left the top's exclusions (606 of 606 lines and 301 of
