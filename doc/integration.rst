@@ -3,12 +3,12 @@ CSARDAS-SSS integration notes
 
 CSARDAS-SSS is delivered as one hard macro, ``sss_top``, of 3,553.92 x 1,776.60 um on IHP SG13G2. It has one clock (``clk``, 8.000 ns), one synchronous reset (``rst_n``) and one supply pair (``VDD``, ``VSS``). Inside it stand four copies of the logic-only tile ``sss_tile`` (720.00 x 1,144.08 um, hardened on its own) and four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs from the kit. The chip sees only the ports of ``sss_top``. What crosses them is given in the CSARDAS-SSS interface description, and the floorplan behind these notes in the specification, chapter "Top floorplan and power grid".
 
-Release 2.2 is the current release: release 2.1 with ECO 3, a change of the top's function made in its metal layers alone (the specification, section "Metal-only ECO 3 (release 2.2)"). Run clean_16 (commit c8f57ab) built release 2.1 at both levels from a clean checkout in one ``make signoff``, with the same databases as clean_15, ran ECO 3 on its top, signed off ``sss_tile``, ``sss_top`` and ``sss_top_eco3``, ran the project's own checks on both releases, and wrote and judged both hand-offs. ``signoff run --release`` then passed on all three (section Sign-off status). Releases 2.1 and 2.2 are rebuilt from that commit. Release 3.0 is in progress (section "Changes from release 2.2"). Release 2.1 is release 2.0 with groups of spare cells in both levels (the specification, section "Spare cells (release 2.1)"). Figures below are release 2.1's from clean_15 unless they name another run, and the top's figures of release 2.2 are clean_16's. Release 2.0's come from its release run clean_13 (commit a6c0cbf), and release 1.3's from clean_06; releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
+Release 3.0 is the current release: the function of release 2.2 with ECO 3 in the RTL, built again at both levels for lower power (section "Changes from release 2.2"). Its release run clean_19 (commit 4f8851f) built both levels from a clean checkout in one ``make signoff``, signed off ``sss_tile`` and ``sss_top``, and passed every project check. ``signoff run --release`` then passed on both (section Sign-off status). Release 2.2 is release 2.1 with ECO 3, a change of the top's function made in its metal layers alone (the specification, section "Metal-only ECO 3 (release 2.2)"). Run clean_16 (commit c8f57ab) built release 2.1 at both levels from a clean checkout in one ``make signoff``, with the same databases as clean_15, ran ECO 3 on its top, signed off ``sss_tile``, ``sss_top`` and ``sss_top_eco3``, ran the project's own checks on both releases, and wrote and judged both hand-offs. ``signoff run --release`` then passed on all three. Releases 2.1 and 2.2 are rebuilt from that commit. Release 2.1 is release 2.0 with groups of spare cells in both levels (the specification, section "Spare cells (release 2.1)"). Figures below are release 2.1's from clean_15 unless they name another run, and the top's figures of release 2.2 are clean_16's. Release 2.0's come from its release run clean_13 (commit a6c0cbf), and release 1.3's from clean_06; releases 1.1 to 1.3 are rebuilt from their release commit e7cb853. The table of runs names each run (``runs/runs.rst`` and ``runs/signoff.csv``).
 
 Changes from release 2.2
 ------------------------
 
-Release 3.0 is in progress and has no figures yet. It carries ECO 3 in the RTL, so both levels are built again from synthesis and every view is new. The function and its rules at the ports are those of release 2.2. Its aim is lower power at the same clock, outline and pins (the specification, section "Power recovery (release 3.0)"). There is one hand-off again, ``build/handoff``, and no spare cell is used.
+Release 3.0 is signed off (release run clean_19, section Sign-off status). It carries ECO 3 in the RTL, so both levels are built again from synthesis and every view is new. The function and its rules at the ports are those of release 2.2. It takes less power at the same clock, outline and pins (the specification, section "Power recovery (release 3.0)"): 123.10 mW in clean_19 against 155.924 mW for release 2.2 in the same workload, both with every tile at its highest strip (run power_01). There is one hand-off again, ``build/handoff``, and no spare cell is used.
 
 Changes from release 2.1
 ------------------------
@@ -69,6 +69,8 @@ Sign-off status
 ==============================  ==========================  =========================  ====================  ==========
 Level                           Plain run                   ``--release``              Setup / hold          IR drop
 ==============================  ==========================  =========================  ====================  ==========
+sss_tile, release 3.0           PASS, 28 checks             PASS, 29 checks            +0.119 / +0.080 ns    0.098%
+sss_top, release 3.0            PASS, 30 checks             PASS, 31 checks            +0.117 / +0.024 ns    0.355%
 sss_top_eco3, release 2.2       PASS, 31 checks             PASS, 32 checks            +0.211 / +0.055 ns    0.227%
 sss_tile, release 2.1           PASS, 28 checks             PASS, 29 checks            +0.149 / +0.080 ns    0.099%
 sss_top, release 2.1            PASS, 30 checks             PASS, 31 checks            +0.214 / +0.055 ns    0.227%
@@ -78,9 +80,11 @@ sss_tile, release 1.3           PASS, 29 checks             PASS, 30 checks     
 sss_top, release 1.3            PASS, 31 checks             PASS, 32 checks            +0.049 / +0.076 ns    0.211%
 ==============================  ==========================  =========================  ====================  ==========
 
+Every project check passed on release 3.0 in clean_19: flat timing of both netlists (func +0.117 / +0.024 ns, every tile input within the tile's budgets), the clock reports of both levels, the scan shift simulation, the four-state check, the window file share (25.56%), the spare lists, the pins of both abstracts against release 2.2's, and the view accuracy check. ``signoff/pending`` is empty.
+
 Release 2.2's sign-off (clean_16) also held ``[frozen]``: against release 2.1's top no cell was added, removed, moved or resized, the pins, the outline and every base layer were unchanged, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1 had no change, and 27 nets were rerouted, the nets that the change touches. Release 2.1's tile is the tile of release 2.2, and clean_16 signed it off again with clean_15's figures. Every project check passed on release 2.2's top in clean_16 as well: flat timing with the tile, the clock report, the scan shift simulation with the used spare flops on their chains, the four-state check of the patched RTL, the floorplan check with the used spares held to the mapping table, and the view accuracy of release 2.2's views. The mask comparison of the two releases' top GDS found Metal1, Via1, Metal2, Via2 and Metal3 changed and nothing else.
 
-Every project check passed in clean_15: flat timing of both netlists (func +0.214 / +0.055 ns, every tile input within the tile's budgets), the clock reports of both levels, the scan shift simulation, the four-state check, the window file share (26.96%) and the view accuracy check. ``signoff/pending`` is empty. The first release run of release 2.1, clean_14, signed both levels off with the top's hold at ``s_axis_tready`` at +0.010 ns, and failed only its flat timing check, which took the spare gates' open outputs for missing parasitics. Release 2.0's release run was clean_13, and its first, clean_11, had left the top unsigned (the specification, section "125 MHz grade (release 2.0)").
+Every project check passed in clean_15: flat timing of both netlists (func +0.214 / +0.055 ns, every tile input within the tile's budgets), the clock reports of both levels, the scan shift simulation, the four-state check, the window file share (26.96%) and the view accuracy check. The first release run of release 2.1, clean_14, signed both levels off with the top's hold at ``s_axis_tready`` at +0.010 ns, and failed only its flat timing check, which took the spare gates' open outputs for missing parasitics. Release 2.0's release run was clean_13, and its first, clean_11, had left the top unsigned (the specification, section "125 MHz grade (release 2.0)").
 
 Setup is func mode at the slow corner and hold func mode at the fast corner, with sign-off's extraction and the top timing the tiles by their views. The checks cover setup and hold in both modes at every corner, DRC with the kit's deck and no waiver, LVS, antennas, static IR drop, clocks, the power grid, equivalence, the gate-level bench runs, coverage, mutants and, at the top, the levels check. The project's own checks cover flat timing of both netlists, the clock reports, the scan shift simulation, the four-state check, the window file share and the view accuracy check.
 

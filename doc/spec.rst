@@ -277,7 +277,7 @@ Releases 1.2 and 1.3 were made as ECOs, scripted edits of the routed databases o
      - See change 10.
    * - 3.0
      - 8.000 ns
-     - in progress
+     - clean_19 (commit 4f8851f), both levels signed off, ``--release`` passed on both; first made in clean_17 (commit 5836767), whose top was not signed off, and again in clean_18 (commit 7adf6db), which signed both levels off and missed the stream registers' insertion
      - ECO 3 in the RTL (change 10), and power recovery, section "Power recovery (release 3.0)"
      - A full build carries change 10 without the metal ECO, and the chip can take a block of lower power in place of release 2.2.
 

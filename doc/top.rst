@@ -101,7 +101,7 @@ A charge lane registers the row and column distances, their squares, the sum ``q
 
 A pick is held until the next search shows whether another pick exists, so the last record of a map is known to be last when it is released. The selector copies ``divert_coef``, ``site_count`` (limited to 8) and the exclusion radius at the take, because the next configuration packet can arrive while it picks.
 
-With ``site_ready`` high, the last record of a map with eight picks enters the record register 118 cycles after the last score leaves a tile, and a map with one pick takes 26 to 41 cycles. With the stand-in tiles of the unit testbench (``SSS_MAP_STEPS`` = 4,362) that is 2,435 cycles after the last beat is taken, against the 2,600 of the interface.
+With ``site_ready`` high, the last record of a map with eight picks enters the record register 118 cycles after the last score leaves a tile, and a map with one pick takes 12 cycles with a ``site_count`` of 1 and 26 otherwise. With the stand-in tiles of the unit testbench (``SSS_MAP_STEPS`` = 4,362) that is 2,435 cycles after the last beat is taken, against the 2,600 of the interface.
 
 Record output
 -------------

@@ -325,7 +325,7 @@ The records that the cases already had change with the rule as well. Bit 35 is s
 Results in release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-These are the figures of release 2.2's sign-off configuration ``sss_top_eco3``, which ran the bench on the patched copy (``--only lock,design,bench,coverage,mutants``). The configuration is at commit c8f57ab. Release 3.0 runs the same bench and cases as ``sss_top``, and its figures come with its release run.
+These are the figures of release 2.2's sign-off configuration ``sss_top_eco3``, which ran the bench on the patched copy (``--only lock,design,bench,coverage,mutants``). The configuration is at commit c8f57ab. Release 3.0 runs the same bench and cases as ``sss_top``. In its release run clean_19 the mutants scored 100% over all modules and 90% in control logic at the tile, 96.7% and 80.0% at the top, and both levels covered 100% of lines and branches.
 
 =====================  =======================================================
 Check                  Result
