@@ -213,6 +213,8 @@ sss_top   15 of 15 items  24 of 24 (synthesis and final)  100% lines, 100%  29 o
                                                           branches
 ========  ==============  ==============================  ================  ===========================
 
+In release 3.0's release run clean_19 the mutants scored 100% over all modules and 90% in control logic at the tile, 96.7% and 80.0% at the top, and both levels covered 100% of lines and branches.
+
 Release 3.0's RTL (the line buffer's slots and the front end's step limit) left one new survivor in the top's draw, mutant 5: bit 15 of slot 2's stored row R-2 stuck at 0 in tile 3. Every locked map keeps its elevations below 32768 except for no-data cells, so that bit never reaches a record. The project's own case ``high_plateau`` (``model/gen_cases.py``, run in sign-off as an ``[[extra_bench]]`` of ``sss_top`` beside the locked bench) builds two maps on a plateau from 40,005 to 40,939 with three bumps, with configurations for which the model gives at least five sites. ``signoff run -j 4 signoff/sss_top.toml --only lock,design,bench,coverage,mutants`` with it (commit 7e89ad7) caught mutant 5 and passed, with the five older survivors listed below. The regenerated locked cases came out byte for byte as they are.
 
 The second case of the project's own, ``flush_wait``, is listed the same way. Its configuration has site count 8, exclusion radius 1, no fuel or divert cost and every safety entry at 100, and its flat map gives eight picks. ``site_ready`` is high while the first five records are taken and low for 100 cycles from the offer of the sixth, so the selector decides its last pick with two records still waiting and stays in its flush state with ``record_free`` low until ``site_ready`` rises. ``signoff run signoff/sss_top.toml --only lock,design,bench,coverage -j 4`` with it passed, with 606 of 606 lines and 301 of 301 branches (section Coverage).
@@ -325,7 +327,7 @@ The records that the cases already had change with the rule as well. Bit 35 is s
 Results in release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-These are the figures of release 2.2's sign-off configuration ``sss_top_eco3``, which ran the bench on the patched copy (``--only lock,design,bench,coverage,mutants``). The configuration is at commit c8f57ab. Release 3.0 runs the same bench and cases as ``sss_top``. In its release run clean_19 the mutants scored 100% over all modules and 90% in control logic at the tile, 96.7% and 80.0% at the top, and both levels covered 100% of lines and branches.
+These are the figures of release 2.2's sign-off configuration ``sss_top_eco3``, which ran the bench on the patched copy (``--only lock,design,bench,coverage,mutants``). The configuration is at commit c8f57ab. Release 3.0 runs the same bench and cases as ``sss_top``, and its figures are in section Results.
 
 =====================  =======================================================
 Check                  Result
